@@ -14,7 +14,7 @@ STEP   := tools/run_step.sh
 CHECKS := pins model-tests async-fifo ctl-receiver framer ldpc-encoder \
           param-engine class-expander scheduler planted-faults host-port sdram-ctrl mac \
           seg-crc rate-matcher scrambler lint top-io sim-models no-mult lane \
-          timing-budget synth top-cases-short docs shared-placement
+          timing-budget synth top-cases-short docs shared-placement crossings
 KNOWN_MISSES := placement pack top-cases-uci-resume
 
 .PHONY: test $(CHECKS) $(KNOWN_MISSES)
@@ -107,6 +107,9 @@ timing-budget:
 
 synth:
 	@$(STEP) synth 3600 flow/synth.sh
+
+crossings:
+	@$(STEP) crossings 300 $(PYTHON) -m pytest -q tests/test_check_crossings.py
 
 docs:
 	@$(STEP) docs 300 $(PYTHON) -m pytest -q tests/test_docs.py

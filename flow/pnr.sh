@@ -53,4 +53,6 @@ rsvg-convert --width 800 --keep-aspect-ratio --background-color white \
 
 python3 flow/pnr_summary.py "$out" >"$out/summary.rst" || status=1
 cat "$out/summary.rst"
+echo
+python3 tools/check_crossings.py "$out/pnr.log" | tee "$out/crossings.txt" || status=1
 exit "$status"
