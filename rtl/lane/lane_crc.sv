@@ -20,77 +20,85 @@ module lane_crc (
 );
 
   // A 16-bit CRC sits in bits 23:8 with its polynomial shifted up by 8, so
-  // one 24-bit register serves both lengths. vector[j] is the register after
-  // j + 1 zero steps from bit 23 alone, which makes a wide step the register
-  // shifted by 16 plus the vectors selected by the top 16 bits.
-  logic [23:0] vector [16];
-  logic [23:0] poly_held;
-  logic [4:0]  remaining;
+  // one 24-bit register serves both lengths. A wide step is the register
+  // shifted by 16 plus one term from each of four tables, addressed by four
+  // nibbles of the top 16 register bits added to the data. Table k holds at
+  // entry n the register after 4 k + 4 zero steps from n in bits 23:20.
+  logic [3:0]  address [4];
+  logic [23:0] term    [4];
 
   //============================================================================
-  // Step vectors
+  // Table build
   //============================================================================
 
-  // The generator starts from bit 23 alone, so the first of its 16 steps
-  // gives the polynomial itself.
+  // The generator runs 16 single steps from each nibble and writes a table
+  // every four. A build takes 257 cycles. Its first cycle writes an unknown
+  // value to entry 15 of table 3, which its last cycle overwrites.
+  logic [8:0]  count;
+  logic [23:0] poly_held, generator, source;
+  logic        reload;
+  logic [3:0]  nibble_next;
+  logic [3:0]  write;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      busy      <= 1'b0;
-      remaining <= '0;
+      busy  <= 1'b0;
+      count <= '0;
     end else if (build) begin
-      busy      <= 1'b1;
-      remaining <= 5'd16;
+      busy  <= 1'b1;
+      count <= '1;
     end else if (busy) begin
-      busy      <= remaining != 5'd1;
-      remaining <= remaining - 5'd1;
+      busy  <= count != 9'h0FF;
+      count <= count + 9'd1;
     end
 
-  always_ff @(posedge clk)
-    if (build) begin
-      poly_held  <= poly;
-      vector[15] <= 24'h800000;
-    end else if (busy) begin
-      for (int j = 0; j < 15; j++)
-        vector[j] <= vector[j + 1];
-      vector[15] <= {vector[15][22:0], 1'b0} ^ (vector[15][23] ? poly_held : 24'd0);
-    end
+  always_comb begin
+    reload      = &count[3:0];
+    nibble_next = count[7:4] + 4'd1;
+    source      = reload ? {nibble_next, 20'd0} : generator;
+    for (int k = 0; k < 4; k++)
+      write[k] = busy && count[3:0] == 4'(4 * k + 3);
+  end
+
+  always_ff @(posedge clk) begin
+    if (build)
+      poly_held <= poly;
+    generator <= {source[22:0], 1'b0} ^ (source[23] ? poly_held : 24'd0);
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : nibble
+    logic [23:0] entries [16];
+
+    always_ff @(posedge clk)
+      if (write[k])
+        entries[count[7:4]] <= generator;
+
+    assign term[k] = entries[address[k]];
+  end
 
   //============================================================================
   // Register
   //============================================================================
 
-  // A single step uses the top select bit with the polynomial, so both
-  // widths share the AND-XOR tree of the wide step. A load passes the value
-  // through the base term and must come with wide low, which clears the
-  // other select bits.
-  (* keep *) logic [15:0] select;
-  (* keep *) logic [23:0] top_vector, base;
+  // A single step addresses table 0 with its one select bit, since entry 1
+  // of table 0 is the polynomial, and the other tables with zero. The
+  // shifted register and three terms are summed apart from the last term,
+  // so every path from the register is three LUTs and one table read.
+  logic [15:0] select;
+  (* keep *) logic [23:0] shifted, partial;
   logic [23:0] next;
-  (* keep *) logic [7:0] pair [24];
-  (* keep *) logic [1:0] quad [24];
 
   always_comb begin
-    for (int j = 0; j < 15; j++)
+    for (int j = 0; j < 16; j++)
       select[j] = wide && (state[8 + j] ^ data[j]);
-    select[15] = !load && (state[23] ^ data[15]);
+    if (!wide)
+      select[0] = state[23] ^ data[15];
+    for (int k = 0; k < 4; k++)
+      address[k] = select[4 * k +: 4];
 
-    top_vector = wide ? vector[15] : vector[0];
-
-    if (load)
-      base = value;
-    else if (wide)
-      base = {state[7:0], 16'd0};
-    else
-      base = {state[22:0], 1'b0};
-
-    for (int i = 0; i < 24; i++) begin
-      for (int k = 0; k < 7; k++)
-        pair[i][k] = (select[2 * k] & vector[2 * k][i]) ^ (select[2 * k + 1] & vector[2 * k + 1][i]);
-      pair[i][7] = (select[14] & vector[14][i]) ^ (select[15] & top_vector[i]);
-      quad[i][0] = ^pair[i][3:0];
-      quad[i][1] = ^pair[i][7:4];
-      next[i]    = base[i] ^ quad[i][0] ^ quad[i][1];
-    end
+    shifted = wide ? {state[7:0], 16'd0} : {state[22:0], 1'b0};
+    partial = shifted ^ term[1] ^ term[2] ^ term[3];
+    next    = load ? value : partial ^ term[0];
   end
 
   always_ff @(posedge clk)
