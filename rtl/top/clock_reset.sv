@@ -227,8 +227,8 @@ module clock_reset (
 
   // After lock the edge clock is held stopped, the divider and the gearboxes
   // are released from reset, and the edge clock is restarted, so every
-  // gearbox starts on the same edge-clock edge. Loss of lock stops the edge
-  // clock and resets the divider at once.
+  // gearbox starts on the same edge-clock edge. Loss of lock runs the
+  // sequence in reverse after the domain reset.
   logic out_running, ctl_running;
 
   gear_start #(.STEP (GEAR_STEP)) out_start (
