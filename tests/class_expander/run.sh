@@ -6,7 +6,7 @@ set -uo pipefail
 export TMPDIR=/tmp
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/sched_area/class_expander
+out=${UNIT_BUILD:-$root/build/sched_area}/class_expander
 mkdir -p "$out"
 cd "$root"
 

@@ -10,7 +10,7 @@ seeds=(1 2)
 symbols=60
 if [ "${1:-}" = "--long" ]; then seeds=(1 2 3 4 5 6 7 8); symbols=400; fi
 
-out=build/top/framer
+out=${UNIT_BUILD:-build/top}/framer
 rm -rf "$out"
 mkdir -p "$out"
 

@@ -6,7 +6,7 @@ set -uo pipefail
 export TMPDIR=/tmp
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/sched_area/scheduler
+out=${UNIT_BUILD:-$root/build/sched_area}/scheduler
 mkdir -p "$out"
 cd "$root"
 
