@@ -41,12 +41,12 @@ module class_engine
   //============================================================================
 
   // bit i set where i is a multiple of d, for d from 1 to 11
-  function automatic logic [32:0] comb_of(input logic [3:0] d);
-    logic [32:0] pattern;
+  function automatic logic [43:0] comb_of(input logic [3:0] d);
+    logic [43:0] pattern;
     logic [3:0]  phase;
     pattern = '0;
     phase   = '0;
-    for (int i = 0; i < 33; i++) begin
+    for (int i = 0; i < 44; i++) begin
       pattern[i] = phase == 4'd0;
       phase      = phase + 4'd1 == d ? 4'd0 : phase + 4'd1;
     end
@@ -123,6 +123,22 @@ module class_engine
     for (int k = 0; k < 12; k++) count = count + 4'(mask[k]);
     return count;
   endfunction
+
+  //============================================================================
+  // Choice windows
+  //============================================================================
+
+  // Word r of row d holds bits r to r + 11 of the comb of period d, and row 0
+  // a single choice at r. The table is read as block RAM, registered once
+  // before any logic.
+  logic [11:0] windows [512];
+
+  initial
+    for (int d = 0; d < 16; d++) begin
+      logic [43:0] comb;
+      comb = comb_of(4'(d));
+      for (int r = 0; r < 32; r++) windows[d * 32 + r] = d == 0 ? 12'(44'd1 << r) : 12'(comb >> r);
+    end
 
   //============================================================================
   // Word token
@@ -335,55 +351,44 @@ module class_engine
         reach_left <= start_left - 13'(count);
       end
 
+    // A dense pass reads its comb at the position, a sparse one its single
+    // choice, which lies in the word only below 12.
+    logic [8:0]         window_address;
     logic [11:0][3:0]   loop_offset;
     logic [11:0]        loop_members;
-    logic [11:0]        loop_position;
     logic [3:0]         loop_limit;         // choices only below this member
-    logic               loop_dense;
-    logic [32:0]        loop_comb;
+    logic [11:0]        loop_window;
+
+    assign window_address = dense ? {source_steps[p][3:0], start_position[4:0]}
+                                  : {4'd0, start_position[11:5] == '0 ? start_position[4:0] : 5'd31};
 
     always_ff @(posedge clk) begin
       looped        <= source;
       loop_members  <= members;
       loop_offset   <= ranks(partial);
-      loop_position <= start_position;
+      loop_window   <= windows[window_address];
       if (start_left <= 0)
         loop_limit <= '0;
       else if (start_left[12:4] == '0 && start_left[3:0] < count)
         loop_limit <= start_left[3:0];
       else
         loop_limit <= count;
-      loop_dense    <= dense;
-      loop_comb     <= comb_of(source_steps[p][3:0]);
     end
 
     //--------------------------------------------------------------------------
     // Window: choices among the members of the word
     //--------------------------------------------------------------------------
 
-    logic [11:0]      comb_window, single, window;
+    logic [11:0]      window_read, window_allowed, window;
     logic [11:0]      window_members;
     logic [11:0][3:0] window_offset;
 
-    // a log shifter that keeps only the bits the next level still needs
-    logic [26:0] by16;
-    logic [18:0] by8;
-    logic [14:0] by4;
-    logic [12:0] by2;
-
-    always_comb begin
-      by16        = loop_position[4] ? 27'(loop_comb[32:16]) : loop_comb[26:0];
-      by8         = loop_position[3] ? by16[26:8] : by16[18:0];
-      by4         = loop_position[2] ? by8[18:4] : by8[14:0];
-      by2         = loop_position[1] ? by4[14:2] : by4[12:0];
-      comb_window = loop_position[0] ? by2[12:1] : by2[11:0];
-    end
-
-    assign single = loop_position < 12'd12 ? 12'd1 << loop_position[3:0] : 12'd0;
+    assign window = window_read & window_allowed;
 
     always_ff @(posedge clk) begin
       windowed       <= looped;
-      window         <= (loop_dense ? comb_window : single) & below(loop_limit);
+      window_read    <= loop_window;
+      window_allowed <= below(loop_limit);
       window_members <= loop_members;
       window_offset  <= loop_offset;
     end
