@@ -21,6 +21,13 @@ def test_clean_log_passes():
     assert result.returncode == 0, result.stdout + result.stderr
     assert "clk_sys    clk_dp          7.90      8.33  pass" in result.stdout
     assert "asynchronous endpoint, not bounded" in result.stdout
+    assert "hold: no violation reported  pass" in result.stdout
+
+
+def test_hold_violation_fails():
+    result = check("hold_violation.log")
+    assert result.returncode == 1
+    assert "hold: 3 violations  FAIL" in result.stdout
 
 
 def test_crossing_over_bound_fails():

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 #------------------------------------------------------------------------------
-# check_crossings.py : routed delay of every clock crossing against its bound
+# check_crossings.py : crossing bounds and hold result of a routed log
 #------------------------------------------------------------------------------
 # usage: tools/check_crossings.py PNR_LOG
 import re
@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 FMAX  = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+HOLD  = re.compile(r"^Info: (\d+) Hold/min time violations")
 DELAY = re.compile(r"^Info: Max delay (?:(posedge|negedge) )?(\S+)\s+-> (?:(posedge|negedge) )?(\S+)\s*:\s+([\d.]+) ns")
 
 
@@ -71,6 +72,14 @@ def main():
         result = "pass" if delay <= bound else "FAIL"
         failed |= result == "FAIL"
         print(f"{source:<10} {sink:<10} {delay:9.2f} {bound:9.2f}  {result}")
+
+    # nextpnr prints the hold line only when a hold check fails
+    holds = [int(match.group(1)) for match in map(HOLD.match, lines) if match]
+    if holds:
+        print(f"hold: {holds[-1]} violations  FAIL")
+        failed = True
+    else:
+        print("hold: no violation reported  pass")
     return 1 if failed else 0
 
 
