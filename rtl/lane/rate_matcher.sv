@@ -412,7 +412,7 @@ module rate_matcher (
   logic [18:0] row_state0 [8];
   logic [18:0] row_state1 [8];
   logic [7:0]  inflight, fresh;
-  logic [1:0]  queued [8];
+  logic [2:0]  queued [8];
   logic [2:0]  row_pointer;
   logic [7:0]  row_select, row_open;
   logic        issue;
@@ -425,7 +425,7 @@ module rate_matcher (
   // of per-row flags rather than a multiplexer.
   always_comb
     for (int r = 0; r < 8; r++)
-      row_open[r] = row_select[r] && !inflight[r] && queued[r] != 2'd2;
+      row_open[r] = row_select[r] && !inflight[r] && queued[r] != 3'd4;
 
   assign issue = reading && |row_open;
   assign state = bank ? row_state1[row_pointer] : row_state0[row_pointer];
@@ -533,28 +533,34 @@ module rate_matcher (
   // Packing
   //============================================================================
 
-  // A chunk that starts inside itself only comes first after activation,
-  // when the fill count is zero. Its rotation right by the offset then wraps
-  // the dropped bits into the upper half, which is discarded.
+  // Every row's residue and words are kept rotated left by 4 bits per row
+  // index, which places nibble n of row r at nibble (r + n) mod 8 and lets
+  // the word banks below take a whole word in one write. The chunk rotation
+  // adds the row's turn to the fill count, so it costs no extra stage.
   logic        merge_valid, rotate_valid, shift_valid, store_valid;
   logic [2:0]  merge_row, rotate_row, shift_row, store_row;
   logic        land_ncb, merge_ncb;
   logic [4:0]  land_offset;
   logic [5:0]  land_length;
-  logic [5:0]  merge_amount, rotate_amount;
-  logic [2:0]  shift_amount;
-  logic        merge_emit, rotate_emit, shift_emit, store_emit;
-  logic        land_fresh, merge_fresh, rotate_fresh, shift_fresh, store_fresh;
+  logic [4:0]  merge_amount;
+  logic        merge_cut, merge_emit, merge_fresh;
+  logic [4:0]  rotate_amount;
+  logic        rotate_carry, rotate_whole, rotate_split, rotate_emit, rotate_fresh;
+  logic [1:0]  shift_amount;
+  logic        shift_split, shift_emit, shift_fresh;
+  logic        store_split, store_emit, store_fresh;
+  logic        land_fresh;
   logic [4:0]  fill_count [8];
   logic [4:0]  fill_old;
   logic [5:0]  fill_sum;
   logic [31:0] chunk_held [12];
-  logic [31:0] merged_chunk, rotate_data;
-  logic [63:0] coarse, rotated_input, shifted, rotated, combined, store_sum;
+  logic [31:0] merged_chunk, rotate_data, rotated_input, coarse, rotated;
+  logic [31:0] upper_mask, shift_mask, store_mask;
+  logic [31:0] combined, stored_residue, word, residue_next;
   logic [31:0] residue [8];
-  logic [31:0] word0 [8];
-  logic [31:0] word1 [8];
-  logic [7:0]  write_slot, stored, landing;
+  logic [1:0]  word_slot [8];
+  logic [1:0]  store_slot;
+  logic [7:0]  stored, landing;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -573,6 +579,9 @@ module rate_matcher (
 
   // The RAM outputs go straight to registers, because the RAM's own
   // clock-to-output leaves no time for the merge in the same cycle.
+  // A chunk that starts inside itself only comes first after activation,
+  // when the fill count is zero. It is rotated right by its offset, and the
+  // bits that wrap to the top are cut from the residue.
   always_ff @(posedge clk) begin
     land_row      <= select_row;
     land_ncb      <= at_ncb && !at_fillers;
@@ -580,18 +589,26 @@ module rate_matcher (
     land_length   <= chunk_end - 6'(chunk_offset);
     merge_row     <= land_row;
     merge_ncb     <= land_ncb;
-    merge_amount  <= land_offset != 5'd0 ? 6'd0 - 6'(land_offset) : 6'(fill_old);
+    merge_amount  <= land_offset != 5'd0 ? 5'd0 - land_offset : fill_old;
+    merge_cut     <= land_offset != 5'd0;
     merge_emit    <= fill_sum[5];
     merge_fresh   <= land_fresh;
     rotate_row    <= merge_row;
-    rotate_amount <= merge_amount;
+    {rotate_carry, rotate_amount} <= 6'(merge_amount) + 6'({merge_row, 2'd0});
+    rotate_whole  <= merge_amount == 5'd0;
+    rotate_split  <= merge_emit || merge_cut;
     rotate_emit   <= merge_emit;
     rotate_fresh  <= merge_fresh;
     shift_row     <= rotate_row;
-    shift_amount  <= {rotate_amount[5], rotate_amount[1:0]};
+    shift_amount  <= rotate_amount[1:0];
+    shift_mask    <= upper_mask;
+    shift_split   <= rotate_split;
     shift_emit    <= rotate_emit;
     shift_fresh   <= rotate_fresh;
     store_row     <= shift_row;
+    store_slot    <= word_slot[shift_row];
+    store_mask    <= shift_mask;
+    store_split   <= shift_split;
     store_emit    <= shift_emit;
     store_fresh   <= shift_fresh;
     for (int m = 0; m < 12; m++)
@@ -630,52 +647,78 @@ module rate_matcher (
   always_ff @(posedge clk)
     rotate_data <= merge_ncb ? merged_chunk & ncb_mask : merged_chunk;
 
-  // Rotation into the row's 64-bit window, in two stages: a shift by a
-  // multiple of 4, then by the rest and the swap of the halves.
-  assign coarse  = {32'd0, rotate_data} << {rotate_amount[4:2], 2'd0};
-  assign shifted = rotated_input << shift_amount[1:0];
-  assign rotated = shift_amount[2] ? {shifted[31:0], shifted[63:32]} : shifted;
+  // Rotation in two stages, by a multiple of 4 and then by the rest
+  function automatic logic [31:0] rotate_left(input logic [31:0] data, input logic [4:0] amount);
+    rotate_left = data;
+    for (int s = 4; s >= 0; s--)
+      if (amount[s])
+        rotate_left = (rotate_left << (1 << s)) | (rotate_left >> (32 - (1 << s)));
+  endfunction
+
+  assign coarse  = rotate_left(rotate_data, {rotate_amount[4:2], 2'd0});
+  assign rotated = rotate_left(rotated_input, {3'd0, shift_amount});
 
   always_ff @(posedge clk) begin
     rotated_input <= coarse;
     combined      <= rotated;
   end
 
-  // Merge with the residue and queue whole words, two per row
-  assign store_sum = combined | {32'd0, store_fresh ? 32'd0 : residue[store_row]};
+  // The bits at and above the fill count, which complete the row's word,
+  // lie from the rotation amount up to the row's turn, around the word.
+  always_comb
+    for (int b = 0; b < 32; b++)
+      if (rotate_whole)
+        upper_mask[b] = 1'b1;
+      else if (rotate_carry)
+        upper_mask[b] = 5'(b) >= rotate_amount && 3'(b >> 2) < rotate_row;
+      else
+        upper_mask[b] = 5'(b) >= rotate_amount || 3'(b >> 2) < rotate_row;
+
+  // Merge with the residue. A word that completes keeps only the bits below
+  // the fill count as the next residue.
+  assign stored_residue = residue[store_row];
+  assign word           = (store_fresh ? 32'd0 : stored_residue) | (combined & store_mask);
+  assign residue_next   = (store_fresh || store_emit ? 32'd0 : stored_residue) |
+                          (combined & ~(store_split ? store_mask : 32'd0));
 
   always_ff @(posedge clk)
     if (store_valid)
-      residue[store_row] <= store_emit ? store_sum[63:32] : store_sum[31:0];
-
-  // A row's word is written on its registered store flag, which keeps the
-  // row decode out of the enables of its 64 word bits.
-  always_ff @(posedge clk)
-    for (int r = 0; r < 8; r++)
-      if (stored[r]) begin
-        if (write_slot[r])
-          word1[r] <= store_sum[31:0];
-        else
-          word0[r] <= store_sum[31:0];
-      end
+      residue[store_row] <= residue_next;
 
   //============================================================================
-  // Interleaver output
+  // Word banks
   //============================================================================
 
-  // Whether every row has a word queued, and whether the current words are
-  // on their last nibble, are registered flags, so the load of all rows'
-  // words depends on few signals.
-  logic [31:0] current [8];
-  logic        current_valid, load, read_slot, all_queued, last_nibble;
-  logic [1:0]  queued_next [8];
-  logic [7:0]  kept_idle, kept_load;
-  logic [2:0]  nibble;
+  // Each row queues up to four words, and the word being read keeps its slot
+  // until its last nibble is fetched. All rows are read in step, so a fetch
+  // takes nibble k of every row, row r from bank (r + k) mod 8. Every bank
+  // keeps nibble k at address k of the slot, so all banks are read at one
+  // address and only the write address differs from bank to bank.
+  logic [1:0]  fetch_slot;
+  logic [2:0]  fetch_nibble;
+  logic        fetch, release_words, nibbles_valid, all_queued;
+  logic [31:0] bank_data, nibbles;
+  logic [2:0]  queued_next [8];
+  logic [7:0]  kept_idle, kept_release;
   logic [31:0] interleaved;
   logic [5:0]  out_count;
 
-  // A row still has a word after this cycle's load if it holds two, or one
-  // and a word arrives. Both cases are formed before the load decision.
+  for (genvar b = 0; b < 8; b++) begin : banks
+    logic [3:0] memory [32];
+    logic [2:0] store_nibble;
+
+    always_ff @(posedge clk)
+      store_nibble <= 3'(b) - shift_row;
+
+    always_ff @(posedge clk)
+      if (store_valid && store_emit)
+        memory[{store_slot, store_nibble}] <= word[4 * b +: 4];
+
+    assign bank_data[4 * b +: 4] = memory[{fetch_slot, fetch_nibble}];
+  end
+
+  // A row's store and landing flags are registered per row, which keeps the
+  // row decode out of the queue counts.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       stored  <= '0;
@@ -686,11 +729,15 @@ module rate_matcher (
         landing[r] <= shift_valid && shift_row == 3'(r);
       end
 
+  // Whether every row has a word queued after this cycle is registered, and
+  // formed for both outcomes of the release of the words being read.
+  assign release_words = fetch && fetch_nibble == 3'd7;
+
   always_comb
     for (int r = 0; r < 8; r++) begin
-      queued_next[r] = queued[r] + 2'(stored[r]) - 2'(load && active_rows[r]);
-      kept_idle[r]   = !active_rows[r] || queued[r] != 2'd0 || stored[r];
-      kept_load[r]   = !active_rows[r] || queued[r] == 2'd2 || (queued[r] == 2'd1 && stored[r]);
+      queued_next[r]  = queued[r] + 3'(stored[r]) - 3'(release_words && active_rows[r]);
+      kept_idle[r]    = !active_rows[r] || queued[r] != 3'd0 || stored[r];
+      kept_release[r] = !active_rows[r] || queued[r] >= 3'd2 || (queued[r] == 3'd1 && stored[r]);
     end
 
   // The drain waits on a registered copy of the rows in flight, which also
@@ -700,60 +747,57 @@ module rate_matcher (
       draining <= 1'b0;
     else
       draining <= |inflight || issue;
-  assign load     = all_queued && (!current_valid || (fire && last_nibble));
-  assign fire     = reading && current_valid &&
-                    !spare_valid[handset];
+
+  assign fetch    = (fetch_nibble != 3'd0 || all_queued) && (!nibbles_valid || fire);
+  assign fire     = reading && nibbles_valid && !spare_valid[handset];
   assign fire_res = res_few ? {1'b0, res_left[1:0]} : 3'd4;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       inflight      <= '0;
-      write_slot    <= '0;
-      read_slot     <= 1'b0;
-      current_valid <= 1'b0;
-      nibble        <= '0;
-      last_nibble   <= 1'b0;
+      fetch_slot    <= '0;
+      fetch_nibble  <= '0;
+      nibbles_valid <= 1'b0;
       all_queued    <= 1'b0;
       res_left      <= '0;
       res_few       <= 1'b1;
       res_end       <= 1'b1;
-      for (int r = 0; r < 8; r++)
-        queued[r] <= '0;
+      for (int r = 0; r < 8; r++) begin
+        queued[r]    <= '0;
+        word_slot[r] <= '0;
+      end
     end else if (activate) begin
       inflight      <= '0;
-      write_slot    <= '0;
-      read_slot     <= 1'b0;
-      current_valid <= 1'b0;
-      nibble        <= '0;
-      last_nibble   <= 1'b0;
+      fetch_slot    <= '0;
+      fetch_nibble  <= '0;
+      nibbles_valid <= 1'b0;
       all_queued    <= 1'b0;
       res_left      <= setup_res_left;
       res_few       <= setup_res_left[18:2] == '0;
       res_end       <= setup_res_left[18:2] == '0 || setup_res_left == 19'd4;
-      for (int r = 0; r < 8; r++)
-        queued[r] <= '0;
+      for (int r = 0; r < 8; r++) begin
+        queued[r]    <= '0;
+        word_slot[r] <= '0;
+      end
     end else begin
-      all_queued <= load ? &kept_load : &kept_idle;
+      all_queued <= release_words ? &kept_release : &kept_idle;
       for (int r = 0; r < 8; r++) begin
         if (issue && row_select[r])
           inflight[r] <= 1'b1;
         else if (landing[r])
           inflight[r] <= 1'b0;
         if (stored[r])
-          write_slot[r] <= !write_slot[r];
+          word_slot[r] <= word_slot[r] + 2'd1;
         queued[r] <= queued_next[r];
       end
 
-      if (load) begin
-        current_valid <= 1'b1;
-        nibble        <= '0;
-        last_nibble   <= 1'b0;
-        read_slot     <= !read_slot;
-      end else if (fire) begin
-        current_valid <= !last_nibble;
-        nibble        <= nibble + 3'd1;
-        last_nibble   <= nibble == 3'd6;
-      end
+      if (fetch) begin
+        nibbles_valid <= 1'b1;
+        fetch_nibble  <= fetch_nibble + 3'd1;
+        if (fetch_nibble == 3'd7)
+          fetch_slot <= fetch_slot + 2'd1;
+      end else if (fire)
+        nibbles_valid <= 1'b0;
 
       // The RE count falls by four until its last step, so its flags after
       // a step come from compares of the present count.
@@ -765,11 +809,12 @@ module rate_matcher (
     end
 
   always_ff @(posedge clk)
-    for (int r = 0; r < 8; r++)
-      if (load)
-        current[r] <= read_slot ? word1[r] : word0[r];
-      else if (fire)
-        current[r] <= {4'd0, current[r][31:4]};
+    if (fetch)
+      nibbles <= rotate_left(bank_data, 5'd0 - {fetch_nibble, 2'd0});
+
+  //============================================================================
+  // Interleaver output
+  //============================================================================
 
   // RE q of the cycle carries bit q of every row, row i at bit q Qm + i in
   // time order, and bit 31 of the ring word goes first.
@@ -777,11 +822,11 @@ module rate_matcher (
     interleaved = '0;
     for (int q = 0; q < 4; q++)
       for (int i = 0; i < 8; i++) begin
-        if (i < 1) interleaved[31 - (q + i)]     = interleaved[31 - (q + i)]     | (qm_1 & current[i][q]);
-        if (i < 2) interleaved[31 - (2 * q + i)] = interleaved[31 - (2 * q + i)] | (qm_2 & current[i][q]);
-        if (i < 4) interleaved[31 - (4 * q + i)] = interleaved[31 - (4 * q + i)] | (qm_4 & current[i][q]);
-        if (i < 6) interleaved[31 - (6 * q + i)] = interleaved[31 - (6 * q + i)] | (qm_6 & current[i][q]);
-        interleaved[31 - (8 * q + i)] = interleaved[31 - (8 * q + i)] | (qm_8 & current[i][q]);
+        if (i < 1) interleaved[31 - (q + i)]     = interleaved[31 - (q + i)]     | (qm_1 & nibbles[4 * i + q]);
+        if (i < 2) interleaved[31 - (2 * q + i)] = interleaved[31 - (2 * q + i)] | (qm_2 & nibbles[4 * i + q]);
+        if (i < 4) interleaved[31 - (4 * q + i)] = interleaved[31 - (4 * q + i)] | (qm_4 & nibbles[4 * i + q]);
+        if (i < 6) interleaved[31 - (6 * q + i)] = interleaved[31 - (6 * q + i)] | (qm_6 & nibbles[4 * i + q]);
+        interleaved[31 - (8 * q + i)] = interleaved[31 - (8 * q + i)] | (qm_8 & nibbles[4 * i + q]);
       end
   end
 
