@@ -665,14 +665,18 @@ module rate_matcher (
 
   // The bits at and above the fill count, which complete the row's word,
   // lie from the rotation amount up to the row's turn, around the word.
+  logic [31:0] from_amount, below_turn;
+
+  assign from_amount = 32'hFFFF_FFFF << rotate_amount;
+  assign below_turn  = ~(32'hFFFF_FFFF << {rotate_row, 2'd0});
+
   always_comb
-    for (int b = 0; b < 32; b++)
-      if (rotate_whole)
-        upper_mask[b] = 1'b1;
-      else if (rotate_carry)
-        upper_mask[b] = 5'(b) >= rotate_amount && 3'(b >> 2) < rotate_row;
-      else
-        upper_mask[b] = 5'(b) >= rotate_amount || 3'(b >> 2) < rotate_row;
+    if (rotate_whole)
+      upper_mask = '1;
+    else if (rotate_carry)
+      upper_mask = from_amount & below_turn;
+    else
+      upper_mask = from_amount | below_turn;
 
   // Merge with the residue. A word that completes keeps only the bits below
   // the fill count as the next residue.

@@ -320,8 +320,7 @@ module rm_setup (
         fs_chunk_before   <= fs_chunk - 4'd1;
         ncb_column_before <= ncb_column - 7'd1;
         ncb_chunk_before  <= ncb_chunk - 4'd1;
-        for (int b = 0; b < 32; b++)
-          ncb_mask[b] <= 5'(b) < ncb_offset;
+        ncb_mask          <= ~(32'hFFFF_FFFF << ncb_offset);
         row_index    <= '0;
       end
 
