@@ -70,7 +70,6 @@ module seg_crc
   logic [1:0]  segment;
   logic [13:0] segment_left;
   logic [8:0]  fill, column_left;
-  logic [23:0] emit;
   logic [31:0] word0, word1;
   logic        valid0, valid1, fetched_valid;
   logic [4:0]  bit_offset;
@@ -102,10 +101,11 @@ module seg_crc
 
   // Each handset owns 256 words of the buffer. Pointers count words modulo
   // 1,024, so a fetch pointer that a job start has moved past the write
-  // pointer still compares as not yet written.
+  // pointer still compares as not yet written. Bursts are issued on whole
+  // bursts of the buffer, so the issue pointer counts bursts.
   logic [18:0] read_base     [2];
   logic [8:0]  bursts_left   [2];
-  logic [9:0]  issue_pointer [2];
+  logic [4:0]  issue_pointer [2];
   logic [9:0]  write_pointer [2];
   logic [9:0]  consume_pointer [2];
 
@@ -115,13 +115,13 @@ module seg_crc
   logic        request_turn;
   logic [1:0]  request_wanted;
   logic        request_pick;
-  logic        request_taken, request_issue;
+  logic        request_taken, request_issue, request_issued;
 
-  logic [15:0] tag;
+  logic        tag [16];
   logic [3:0]  tag_write, tag_read;
   logic        completion_handset;
 
-  logic [19:0] job_reach;
+  logic [18:0] job_reach;
 
   logic        handset;
   logic        pop;
@@ -135,7 +135,7 @@ module seg_crc
     else
       for (int h = 0; h < 2; h++)
         request_wanted[h] <= bursts_left[h] != 9'd0 &&
-                             issue_pointer[h] - {consume_pointer[h][9:5], 5'd0} <= 10'd224;
+                             issue_pointer[h] - consume_pointer[h][9:5] <= 5'd7;
 
   assign request_pick         = request_wanted[1] && (!request_wanted[0] || request_turn);
   assign request_issue        = !request_pending && request_wanted != 2'b00;
@@ -146,7 +146,6 @@ module seg_crc
   // A job start is applied a cycle later from registered values.
   logic        job_apply, job_apply_handset;
   logic [23:0] job_apply_address;
-  logic [18:0] job_apply_tbs;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -155,13 +154,12 @@ module seg_crc
       job_apply <= job_start;
 
   // A job of A bits from word offset a of its first burst takes
-  // ceil((32 a + A) / 1,024) bursts.
+  // ceil((32 a + A) / 1,024) bursts, at most 314 for the largest block.
   always_ff @(posedge clk)
     if (job_start) begin
       job_apply_handset <= job_handset;
       job_apply_address <= job_address;
-      job_apply_tbs     <= job_tbs;
-      job_reach         <= 20'({job_address[4:0], 5'd0}) + 20'(job_tbs);
+      job_reach         <= {job_tbs[18:5] + 14'(job_address[4:0]), job_tbs[4:0]};
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -170,6 +168,7 @@ module seg_crc
       request_handset <= 1'b0;
       request_base    <= '0;
       request_turn    <= 1'b0;
+      request_issued  <= 1'b0;
       tag_write       <= '0;
       for (int h = 0; h < 2; h++) begin
         read_base[h]     <= '0;
@@ -187,18 +186,22 @@ module seg_crc
         request_turn    <= !request_pick;
       end
 
-      // Each handset's counters have their own adders, so the pick only
-      // enables them.
+      // The next burst address is written back a cycle after the pick from
+      // the request's own address. The next pick reads it after the request
+      // was taken, which is at least a cycle later.
+      request_issued <= request_issue;
       for (int h = 0; h < 2; h++) begin
         if (job_apply && job_apply_handset == h[0]) begin
           read_base[h]   <= job_apply_address[23:5];
-          bursts_left[h] <= 9'((job_reach + 20'd1023) >> 10);
-        end else if (request_issue && request_pick == h[0]) begin
-          read_base[h]   <= read_base[h] + 19'd1;
-          bursts_left[h] <= bursts_left[h] - 9'd1;
+          bursts_left[h] <= job_reach[18:10] + 9'(|job_reach[9:0]);
+        end else begin
+          if (request_issued && request_handset == h[0])
+            read_base[h] <= request_base + 19'd1;
+          if (request_issue && request_pick == h[0])
+            bursts_left[h] <= bursts_left[h] - 9'd1;
         end
         if (request_issue && request_pick == h[0])
-          issue_pointer[h] <= issue_pointer[h] + 10'd32;
+          issue_pointer[h] <= issue_pointer[h] + 5'd1;
       end
     end
 
@@ -252,8 +255,8 @@ module seg_crc
       if (pop)
         consume_pointer[handset] <= consume_pointer[handset] + 10'd1;
       if (job_apply)
-        consume_pointer[job_apply_handset] <= issue_pointer[job_apply_handset] +
-                                              10'(job_apply_address[4:0]);
+        consume_pointer[job_apply_handset] <= {issue_pointer[job_apply_handset],
+                                               job_apply_address[4:0]};
     end
 
   always_ff @(posedge clk)
@@ -268,26 +271,37 @@ module seg_crc
   // Segmentation context, one per handset
   //============================================================================
 
-  logic [18:0] tb_left      [2];
-  logic [23:0] tb_crc       [2];
-  logic [4:0]  saved_offset [2];
+  // A handset's transport-block CRC and bit offset are saved at the end of
+  // each block. A new job marks its handset fresh, so the next block starts
+  // from a cleared CRC and offset zero instead of the saved context.
+  (* ram_style = "distributed" *)
+  logic [28:0] context_ram [2];
+  logic [28:0] context_read;
+  logic [1:0]  fresh;
 
-  logic [18:0] tb_left_next;
-  logic [23:0] tb_state, cb_state;
+  logic [23:0] tb_state;
+  // CRC bits leave from bits 23:8 of the code-block register, into which
+  // its lower bits shift.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0] cb_state;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        tb_busy, cb_busy;
 
-  always_ff @(posedge clk) begin
-    if (job_apply) begin
-      tb_left[job_apply_handset]      <= job_apply_tbs;
-      tb_crc[job_apply_handset]       <= '0;
-      saved_offset[job_apply_handset] <= '0;
+  always_ff @(posedge clk)
+    if (block_done)
+      context_ram[handset] <= {bit_offset, tb_state};
+
+  assign context_read = context_ram[handset];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      fresh <= '1;
+    else begin
+      if (block_done)
+        fresh[handset] <= 1'b0;
+      if (job_apply)
+        fresh[job_apply_handset] <= 1'b1;
     end
-    if (block_done) begin
-      tb_left[handset]      <= tb_left_next;
-      tb_crc[handset]       <= tb_state;
-      saved_offset[handset] <= bit_offset;
-    end
-  end
 
   //============================================================================
   // Block set-up
@@ -300,6 +314,7 @@ module seg_crc
   logic [13:0] data_length, tb_crc_length, cb_crc_length;
   logic        data_any, data_wide;
   logic [4:0]  columns, columns_before_last;
+  logic        settled;
   logic        tb_vectors_valid, tb_vectors_large, cb_vectors_valid;
   logic        build_tb, build_cb;
 
@@ -317,20 +332,39 @@ module seg_crc
       k_prime   <= block_k_prime;
     end
 
-  always_ff @(posedge clk)
-    if (phase == PREPARE) begin
-      columns       <= bg2 ? 5'd10 : 5'd22;
-      columns_before_last <= bg2 ? 5'd8 : 5'd20;
-      data_length   <= last ? 14'(tb_left[handset]) : segmented ? k_prime - 14'd24 : k_prime;
-      data_any      <= last ? |tb_left[handset][13:0] : segmented ? k_prime > 14'd24 : |k_prime;
-      data_wide     <= last ? |tb_left[handset][13:4] : segmented ? k_prime >= 14'd40 : |k_prime[13:4];
-      tb_crc_length <= last ? 14'(crc_length[crc_large ? 0 : 1]) : 14'd0;
-      cb_crc_length <= segmented ? 14'd24 : 14'd0;
-    end else if (phase == VECTORS)
-      tb_left_next <= tb_left[handset] - 19'(data_length);
+  // A block carries K' bits less its own CRC and, when it is the last one,
+  // less the transport-block CRC. The data flags are formed in the first
+  // cycle of VECTORS, which therefore lasts at least two cycles.
+  logic [5:0] crc_overhead;
 
-  assign build_tb = phase == PREPARE && (!tb_vectors_valid || tb_vectors_large != crc_large);
-  assign build_cb = phase == PREPARE && !cb_vectors_valid;
+  assign crc_overhead = {1'b0, segmented, segmented, 3'd0} +
+                        (last ? {1'b0, crc_length[crc_large ? 0 : 1]} : 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (phase == PREPARE) begin
+      columns             <= bg2 ? 5'd10 : 5'd22;
+      columns_before_last <= bg2 ? 5'd8 : 5'd20;
+      data_length         <= k_prime - 14'(crc_overhead);
+      tb_crc_length       <= last ? 14'(crc_length[crc_large ? 0 : 1]) : 14'd0;
+      cb_crc_length       <= segmented ? 14'd24 : 14'd0;
+    end
+    if (phase == VECTORS) begin
+      data_any  <= |data_length;
+      data_wide <= |data_length[13:4];
+    end
+    settled <= phase == VECTORS;
+  end
+
+  // The two tables are built a cycle apart, so that they share one read
+  // port of the polynomials.
+  logic [1:0]  poly_address;
+  logic [23:0] poly;
+
+  assign build_cb     = phase == PREPARE && !cb_vectors_valid;
+  assign build_tb     = phase == VECTORS && !settled &&
+                        (!tb_vectors_valid || tb_vectors_large != crc_large);
+  assign poly_address = phase == PREPARE ? 2'd2 : crc_large ? 2'd0 : 2'd1;
+  assign poly         = crc_poly[poly_address];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -357,7 +391,7 @@ module seg_crc
   // segment, a column or a 16-bit slot of the column has fewer bits left.
   // The flags below are registered copies of counter compares, which keeps
   // the counters' carry chains out of the piece decision.
-  logic        wide, segment_any, fill_zero, spans, crossing, data_segment;
+  logic        wide, segment_any, fill_zero, spans, crossing, data_segment, crc_segment;
   logic        column_last_wide, column_last_one;
   logic        source_ok, column_ok, fire, column_end, advance;
   logic [4:0]  step;
@@ -372,7 +406,10 @@ module seg_crc
 
   // Window shifter, the largest shift first. The first stage clears the
   // data outside the data segment and the last one adds the CRC bits, so
-  // every stage is one LUT a bit. The stages are kept apart in synthesis,
+  // every stage is one LUT a bit. CRC bits leave from the top of their
+  // engine's register, which the engine shifts by stepping on them. The
+  // register is one piece behind, so a CRC piece waits until the piece
+  // before it has been stepped. The stages are kept apart in synthesis,
   // which would otherwise merge them into deeper logic.
   logic [46:0] window;
   (* keep *) logic [30:0] window_16;
@@ -386,13 +423,14 @@ module seg_crc
   assign window_8  = bit_offset[3] ? window_16[22:0] : window_16[30:8];
   assign window_4  = bit_offset[2] ? window_8[18:0]  : window_8[22:4];
   assign window_2  = bit_offset[1] ? window_4[16:0]  : window_4[18:2];
-  assign crc_piece = segment == SEGMENT_TB_CRC || segment == SEGMENT_CB_CRC ? emit[23:8] : '0;
+  assign crc_piece = segment == SEGMENT_TB_CRC ? tb_state[23:8] :
+                     segment == SEGMENT_CB_CRC ? cb_state[23:8] : '0;
   assign piece     = (bit_offset[0] ? window_2[15:0] : window_2[16:1]) | crc_piece;
 
   always_comb begin
     step = wide ? 5'd16 : 5'd1;
 
-    source_ok  = !data_segment || (valid0 && (!spans || valid1));
+    source_ok  = data_segment ? valid0 && (!spans || valid1) : !(crc_segment && piece_valid);
     column_ok  = !fill_zero || !column_in_flight || (!info_valid && started);
     fire       = phase == RUN && segment_any && source_ok && column_ok;
     advance    = phase == RUN && !segment_any && !piece_valid;
@@ -590,7 +628,7 @@ module seg_crc
     bit_offset_next   = bit_offset;
 
     if (phase == PREPARE)
-      bit_offset_next = saved_offset[handset];
+      bit_offset_next = fresh[handset] ? 5'd0 : context_read[28:24];
 
     if (phase == VECTORS) begin
       segment_left_next = data_length;
@@ -688,6 +726,7 @@ module seg_crc
       phase            <= IDLE;
       segment          <= SEGMENT_DATA;
       data_segment     <= 1'b1;
+      crc_segment      <= 1'b0;
       fill_segment     <= 1'b0;
       column_in_flight <= 1'b0;
       started          <= 1'b0;
@@ -715,10 +754,11 @@ module seg_crc
           phase <= VECTORS;
 
         VECTORS:
-          if (!tb_busy && !cb_busy) begin
+          if (settled && !tb_busy && !cb_busy) begin
             phase         <= RUN;
             segment       <= SEGMENT_DATA;
             data_segment  <= 1'b1;
+            crc_segment   <= 1'b0;
             fill_segment  <= 1'b0;
             started       <= 1'b0;
             start_pending <= 1'b1;
@@ -730,6 +770,7 @@ module seg_crc
           else if (advance) begin
             segment      <= segment + 2'd1;
             data_segment <= 1'b0;
+            crc_segment  <= segment != SEGMENT_CB_CRC;
             fill_segment <= segment == SEGMENT_CB_CRC;
             if (segment == SEGMENT_FILL)
               phase <= FINISH;
@@ -745,14 +786,6 @@ module seg_crc
           phase <= IDLE;
       endcase
     end
-
-  // CRC bits leave from a copy of the register, because the register itself
-  // is one piece behind.
-  always_ff @(posedge clk)
-    if (advance)
-      emit <= segment == SEGMENT_DATA ? tb_state : cb_state;
-    else if (fire && (segment == SEGMENT_TB_CRC || segment == SEGMENT_CB_CRC))
-      emit <= wide ? {emit[7:0], 16'd0} : {emit[22:0], 1'b0};
 
   //============================================================================
   // CRC engines
@@ -783,12 +816,12 @@ module seg_crc
   lane_crc tb_crc_engine (
     .clk, .rst,
     .build (build_tb),
-    .poly  (crc_poly[crc_large ? 0 : 1]),
+    .poly  (poly),
     .busy  (tb_busy),
-    .clear (1'b0),
-    .load  (preparing),
-    .value (tb_crc[handset]),
-    .step  (piece_valid && piece_segment == SEGMENT_DATA),
+    .clear (preparing && fresh[handset]),
+    .load  (preparing && !fresh[handset]),
+    .value (context_read[23:0]),
+    .step  (piece_valid && (piece_segment == SEGMENT_DATA || piece_segment == SEGMENT_TB_CRC)),
     .wide  (piece_wide),
     .data  (piece_data),
     .state (tb_state)
@@ -797,12 +830,12 @@ module seg_crc
   lane_crc cb_crc_engine (
     .clk, .rst,
     .build (build_cb),
-    .poly  (crc_poly[2]),
+    .poly  (poly),
     .busy  (cb_busy),
     .clear (preparing),
     .load  (1'b0),
     .value ('0),
-    .step  (piece_valid && (piece_segment == SEGMENT_DATA || piece_segment == SEGMENT_TB_CRC)),
+    .step  (piece_valid && piece_segment != SEGMENT_FILL),
     .wide  (piece_wide),
     .data  (piece_data),
     .state (cb_state)
