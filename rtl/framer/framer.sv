@@ -66,6 +66,16 @@ module framer
     return &count ? count : count + 16'd1;
   endfunction
 
+  // Bit counts are compared with one and two beats by bit tests, which map to
+  // LUTs rather than carry chains.
+  function automatic logic one_beat(input logic [14:0] bits);
+    return bits[14:6] == '0 && !(bits[5] && bits[4] && bits[3:0] != '0);
+  endfunction
+
+  function automatic logic two_beats(input logic [14:0] bits);
+    return bits[14:7] == '0 && !(bits[6] && bits[5] && bits[4:0] != '0);
+  endfunction
+
   //============================================================================
   // Descriptor intake
   //============================================================================
@@ -201,7 +211,7 @@ module framer
   // A granted word is written one cycle later, and the read side counts it
   // as available only after that write.
   logic [48:0]      payload_ram [256];
-  logic [3:0][6:0]  write_pointer, committed_pointer, read_pointer;
+  logic [3:0][5:0]  write_row, read_row;
   logic [3:0]       lane_full, lane_empty;
   logic [1:0]       last_granted;
   logic [3:0]       grant, taken_grant;
@@ -211,17 +221,6 @@ module framer
   logic [5:0]       taken_count;
   logic             taken_last;
   logic [47:0]      masked;
-
-  // The full flag is registered and set two words early, so a lane never
-  // overruns while the flag catches up.
-  for (genvar l = 0; l < 4; l++) begin : lane_full_flag
-    logic [6:0] occupancy;
-    assign occupancy = write_pointer[l] - read_pointer[l];
-
-    always_ff @(posedge clk or posedge rst)
-      if (rst) lane_full[l] <= 1'b0;
-      else     lane_full[l] <= occupancy >= 7'd62;
-  end
 
   // Round robin, the lane after the last granted one first
   logic [3:0] eligible;
@@ -243,18 +242,14 @@ module framer
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      write_pointer <= '0;
-      last_granted  <= '0;
-      taken_valid   <= 1'b0;
-      taken_grant   <= '0;
+      last_granted <= '0;
+      taken_valid  <= 1'b0;
+      taken_grant  <= '0;
     end else begin
       taken_valid <= |grant;
       taken_grant <= grant;
       for (int l = 0; l < 4; l++)
-        if (grant[l]) begin
-          write_pointer[l] <= write_pointer[l] + 7'd1;
-          last_granted     <= 2'(l);
-        end
+        if (grant[l]) last_granted <= 2'(l);
     end
 
   always_comb begin
@@ -275,31 +270,43 @@ module framer
       end
   end
 
-  // Bits past the count are cleared, so the last beat leaves zero padded
-  always_comb
-    for (int position = 0; position < 48; position++)
-      masked[47 - position] = taken_data[47 - position] && taken_count > 6'(position);
+  // Bits past the count are cleared, so the last beat leaves zero padded.
+  // Group g of eight bits is kept whole above the count's group and in part
+  // within it.
+  logic [7:0] groups_kept, group_split, bits_kept;
 
-  function automatic logic [5:0] row_of(input logic [3:0][6:0] pointers, input logic [1:0] lane);
+  assign groups_kept = ~(8'hff << taken_count[5:3]);
+  assign group_split = 8'd1 << taken_count[5:3];
+  assign bits_kept   = ~(8'hff << taken_count[2:0]);
+
+  always_comb
+    for (int g = 0; g < 6; g++)
+      for (int j = 0; j < 8; j++)
+        masked[47 - (g << 3 | j)] = taken_data[47 - (g << 3 | j)] &&
+                                    (groups_kept[g] || (group_split[g] && bits_kept[j]));
+
+  function automatic logic [5:0] row_of(input logic [3:0][5:0] rows, input logic [1:0] lane);
     case (lane)
-      2'd0:    return pointers[0][5:0];
-      2'd1:    return pointers[1][5:0];
-      2'd2:    return pointers[2][5:0];
-      default: return pointers[3][5:0];
+      2'd0:    return rows[0];
+      2'd1:    return rows[1];
+      2'd2:    return rows[2];
+      default: return rows[3];
     endcase
   endfunction
 
   always_ff @(posedge clk)
-    if (taken_valid) payload_ram[{taken_lane, row_of(committed_pointer, taken_lane)}] <= {taken_last, masked};
+    if (taken_valid) payload_ram[{taken_lane, row_of(write_row, taken_lane)}] <= {taken_last, masked};
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) committed_pointer <= '0;
+    if (rst) write_row <= '0;
     else
       for (int l = 0; l < 4; l++)
-        if (taken_valid && taken_lane == 2'(l)) committed_pointer[l] <= committed_pointer[l] + 7'd1;
+        if (taken_valid && taken_lane == 2'(l)) write_row[l] <= write_row[l] + 6'd1;
 
   // Words written and not yet read, with registered flags for one and two
-  // words, so the read decision needs no comparison
+  // words, so the read decision needs no comparison. A lane holds these
+  // words and the one being written, and its full flag is set two words
+  // early, so a lane never overruns while the flag catches up.
   logic [3:0]      consume;
   logic [3:0][6:0] available;
   logic [3:0]      available_two;
@@ -309,18 +316,25 @@ module framer
     assign commit = taken_valid && taken_lane == 2'(l);
 
     always_ff @(posedge clk or posedge rst)
+      if (rst) lane_full[l] <= 1'b0;
+      else     lane_full[l] <= available[l][6] || &available[l][5:1] || (commit && available[l] == 7'd61);
+
+    always_ff @(posedge clk or posedge rst)
       if (rst) begin
         available[l]     <= '0;
         lane_empty[l]    <= 1'b1;
         available_two[l] <= 1'b0;
-      end else if (commit && !consume[l]) begin
-        available[l]     <= available[l] + 7'd1;
-        lane_empty[l]    <= 1'b0;
-        available_two[l] <= !lane_empty[l];
-      end else if (!commit && consume[l]) begin
-        available[l]     <= available[l] - 7'd1;
-        lane_empty[l]    <= !available_two[l];
-        available_two[l] <= available[l] >= 7'd3;
+      end else if (commit != consume[l]) begin
+        // the step is up exactly when a word commits, and so leaves the read
+        // decision out of the carry chain
+        available[l] <= available[l] + {{6{!commit}}, 1'b1};
+        if (commit) begin
+          lane_empty[l]    <= 1'b0;
+          available_two[l] <= !lane_empty[l];
+        end else begin
+          lane_empty[l]    <= !available_two[l];
+          available_two[l] <= available[l][6:2] != '0 || &available[l][1:0];
+        end
       end
   end
 
@@ -346,7 +360,7 @@ module framer
 
   assign head_pop     = due;
   assign read_enable  = !due && current_pending && !lane_empty[current_lane] && !skip_active[current_lane];
-  assign read_address = {current_lane, row_of(read_pointer, current_lane)};
+  assign read_address = {current_lane, row_of(read_row, current_lane)};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -360,13 +374,13 @@ module framer
       current_lane      <= head.handset[1:0];
       current_bits      <= head.bits;
       current_pending   <= head.bits != '0;
-      current_last      <= head.bits <= 15'(BEAT_WORD);
+      current_last      <= one_beat(head.bits);
       current_enabled   <= output_enable;
       if (current_pending) incomplete_frames <= saturate_increment(incomplete_frames);
     end else if (read_enable) begin
       current_bits      <= current_bits - 15'(BEAT_WORD);
       current_pending   <= !current_last;
-      current_last      <= current_bits <= 15'(2 * BEAT_WORD);
+      current_last      <= two_beats(current_bits);
     end
 
   //============================================================================
@@ -393,11 +407,11 @@ module framer
         if (finishing) begin
           skip_active[l]   <= queued_active[l];
           skip_bits[l]     <= queued_bits[l];
-          skip_last[l]     <= queued_bits[l] <= 15'(BEAT_WORD);
+          skip_last[l]     <= one_beat(queued_bits[l]);
           queued_active[l] <= 1'b0;
         end else if (skip_step[l]) begin
           skip_bits[l]     <= skip_bits[l] - 15'(BEAT_WORD);
-          skip_last[l]     <= skip_bits[l] <= 15'(2 * BEAT_WORD);
+          skip_last[l]     <= two_beats(skip_bits[l]);
         end
 
         if (cut_here && (!skip_active[l] || (finishing && !queued_active[l]))) begin
@@ -422,10 +436,10 @@ module framer
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) read_pointer <= '0;
+    if (rst) read_row <= '0;
     else
       for (int l = 0; l < 4; l++)
-        if (consume[l]) read_pointer[l] <= read_pointer[l] + 7'd1;
+        if (consume[l]) read_row[l] <= read_row[l] + 6'd1;
 
   //============================================================================
   // Header and payload pipeline
