@@ -219,7 +219,7 @@ module admission
 
   always_ff @(posedge clk) begin
     next_admitted <= admitted_any && admitted_slot == next_slot;
-    grant_words   <= 14'((20'(grant.tbs) + 20'd31) >> 5);
+    grant_words   <= grant.tbs[18:5] + 14'(grant.tbs[4:0] != '0);
     grant_in_slot <= grant.slot == next_slot;
     item_in_slot  <= item_slot == next_slot;
     grant_bad     <= present[grant.handset] || grant.qm_code > 3'd4 || grant.ack_mode == 2'd3 ||

@@ -79,6 +79,20 @@ module class_engine
     endcase
   endfunction
 
+  // Compares with constants are written as bit tests, which map to LUTs
+  // rather than carry chains.
+  function automatic logic under_twelve(input logic [11:2] value);
+    return value[11:4] == '0 && !(value[3] && value[2]);
+  endfunction
+
+  function automatic logic one_word(input logic [11:0] value);
+    return value[11:4] == '0 && !(value[3] && value[2] && value[1:0] != '0);
+  endfunction
+
+  function automatic logic two_words(input logic [11:0] value);
+    return value[11:5] == '0 && !(value[4] && value[3] && value[2:0] != '0);
+  endfunction
+
   function automatic logic [11:0] below(input logic [3:0] limit);
     logic [11:0] mask;
     for (int o = 0; o < 12; o++) mask[o] = limit > 4'(o);
@@ -187,10 +201,10 @@ module class_engine
     end else if (load && load_ready) begin
       active     <= 1'b1;
       first_word <= 1'b1;
-      final_word <= n <= 12'd12;
+      final_word <= one_word(n);
     end else if (issue) begin
       first_word <= 1'b0;
-      final_word <= left <= 12'd24;
+      final_word <= two_words(left);
       if (final_word) active <= 1'b0;
     end
 
@@ -199,7 +213,7 @@ module class_engine
       left           <= n;
       has_ptrs       <= ptrs_period != 6'd0;
       ptrs_phase     <= ptrs_offset;
-      if (ptrs_period < 6'd12) begin
+      if (under_twelve(10'(ptrs_period[5:2]))) begin
         ptrs_pattern   <= 12'(comb_of(ptrs_period[3:0]));
         ptrs_wrap      <= 6'(wrap_of(ptrs_period[3:0]));
         ptrs_wrap_less <= 7'(wrap_of(ptrs_period[3:0])) - 7'(ptrs_period);
@@ -229,7 +243,7 @@ module class_engine
     issued.rate     = frame_rate;
     issued.step     = frame_step;
     issued.reach    = frame_reach;
-    ptrs_mask       = has_ptrs && ptrs_phase < 6'd12 ? ptrs_pattern << ptrs_phase[3:0] : 12'd0;
+    ptrs_mask       = has_ptrs && under_twelve(10'(ptrs_phase[5:2])) ? ptrs_pattern << ptrs_phase[3:0] : 12'd0;
     issued.members  = below(issued.count) & ~ptrs_mask;
   end
 
@@ -269,10 +283,10 @@ module class_engine
     first_members        <= tallied_members;
     first_partial        <= partial_ranks(tallied_members);
     first_count          <= tallied.member_count;
-    first_dense          <= tallied_step < 12'd12;
-    first_add            <= tallied_step < 12'd12 ? 12'(tallied.member_count)
+    first_dense          <= under_twelve(tallied_step[11:2]);
+    first_add            <= under_twelve(tallied_step[11:2]) ? 12'(tallied.member_count)
                                                   : tallied_step - 12'(tallied.member_count);
-    first_wrap           <= tallied_step < 12'd12
+    first_wrap           <= under_twelve(tallied_step[11:2])
                             ? 13'(tallied.member_count) - 13'(period_of(tallied_step[3:0]))
                             : -13'(tallied.member_count);
   end
@@ -458,9 +472,9 @@ module class_engine
         next_members <= members_held;
         next_partial <= partial_ranks(members_held);
         next_count   <= remaining;
-        next_dense   <= step_next < 12'd12;
-        next_add     <= step_next < 12'd12 ? 12'(remaining) : step_next - 12'(remaining);
-        next_wrap    <= step_next < 12'd12 ? 13'(remaining) - 13'(period_of(step_next[3:0]))
+        next_dense   <= under_twelve(step_next[11:2]);
+        next_add     <= under_twelve(step_next[11:2]) ? 12'(remaining) : step_next - 12'(remaining);
+        next_wrap    <= under_twelve(step_next[11:2]) ? 13'(remaining) - 13'(period_of(step_next[3:0]))
                                            : -13'(remaining);
       end
     end

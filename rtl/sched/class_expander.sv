@@ -155,22 +155,21 @@ module class_expander
       if (word_valid) word_write <= word_write + 1'b1;
       if (pop)        word_read  <= word_read + 1'b1;
 
-      if (issue && !pop) begin
-        credits <= credits - 1'b1;
-        allow   <= credits > 5'd1;
-      end else if (pop && !issue) begin
-        credits <= credits + 1'b1;
-        allow   <= 1'b1;
+      // one adder each, stepping down on an issue and up on a word
+      if (issue != pop) begin
+        credits <= credits + {{4{issue}}, 1'b1};
+        allow   <= !issue || credits[4:1] != '0;
       end
 
-      if (word_valid && !pop) begin
-        level   <= level + 1'b1;
-        filled  <= 1'b1;
-        several <= filled;
-      end else if (pop && !word_valid) begin
-        level   <= level - 1'b1;
-        filled  <= several;
-        several <= level > 5'd2;
+      if (word_valid != pop) begin
+        level <= level + {{4{!word_valid}}, 1'b1};
+        if (word_valid) begin
+          filled  <= 1'b1;
+          several <= filled;
+        end else begin
+          filled  <= several;
+          several <= level[4:2] != '0 || &level[1:0];
+        end
       end
     end
 

@@ -56,23 +56,23 @@ module table_store
     write_address = {1'b0, table_addr[9:0]};
     write_word    = table_data[23:0];
     case (table_id)
-      TABLE_MAPS:      write = table_valid && table_addr < 12'd1024;
+      TABLE_MAPS:      write = table_valid && table_addr[11:10] == '0;
       TABLE_LIFTING: begin
-        write         = table_valid && table_addr < 12'd64;
+        write         = table_valid && table_addr[11:6] == '0;
         write_address = {5'b10000, table_addr[5:0]};
       end
       TABLE_BG_SELECT: begin
-        write         = table_valid && table_addr < 12'd8;
+        write         = table_valid && table_addr[11:3] == '0;
         write_address = {8'b10001000, table_addr[2:0]};
         write_word    = {5'd0, table_data[18:0]};
       end
       TABLE_RV_START: begin
-        write         = table_valid && table_addr < 12'd8;
+        write         = table_valid && table_addr[11:3] == '0;
         write_address = {8'b10001001, table_addr[2:0]};
         write_word    = {17'd0, table_data[6:0]};
       end
       TABLE_CRC: begin
-        write         = table_valid && table_addr < 12'd2;
+        write         = table_valid && table_addr[11:1] == '0;
         write_address = {10'b1000101000, table_addr[0]};
         write_word    = {19'd0, table_data[28:24]};
       end
@@ -96,7 +96,7 @@ module table_store
   logic [12:0] rooms [16];
 
   always_ff @(posedge clk) begin
-    if (table_valid && table_id == TABLE_SYMBOL_TIME && table_addr < 12'd14) begin
+    if (table_valid && table_id == TABLE_SYMBOL_TIME && table_addr[11:4] == '0 && !(&table_addr[3:1])) begin
       lengths[table_addr[3:0]] <= table_data[12:0];
       rooms[table_addr[3:0]]   <= table_data[12:0] - 13'd64;
     end
