@@ -14,7 +14,10 @@ module shared_assemble
   /* verilator lint_off UNUSEDSIGNAL */
   input  merge_t                   group_merge,
   /* verilator lint_on UNUSEDSIGNAL */
+  // The data offset stays below 72, so the lowest window bits are not used
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [143:0]             data_window,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [6:0]               data_offset,
   input  logic [2:0][191:0]        uci_window,
   input  logic [2:0][5:0]          uci_offset,
@@ -70,12 +73,25 @@ module shared_assemble
   logic [SOURCES-1:0][11:0] send_1;
   logic [SOURCES-1:0][11:0][3:0] shift;
 
+  // Window bits are numbered from the top, so a shift by the offset is a
+  // left shift. The selects are written out, as a shift by a difference
+  // would become a full barrel shifter.
   always_ff @(posedge clk) begin
-    data_coarse <= 63'(data_window >> (8'd81 - {1'b0, data_offset[6:4], 4'h0}));
-    data_fine   <= data_offset[3:0];
+    case (data_offset[6:4])
+      3'd0:    data_coarse <= data_window[143:81];
+      3'd1:    data_coarse <= data_window[127:65];
+      3'd2:    data_coarse <= data_window[111:49];
+      3'd3:    data_coarse <= data_window[95:33];
+      default: data_coarse <= data_window[79:17];
+    endcase
+    data_fine <= data_offset[3:0];
     for (int p = 0; p < 3; p++) begin
-      uci_coarse[p] <= 126'(uci_window[p] >> (8'd66 - {1'b0, uci_offset[p][5:4], 5'h00}));
-      uci_fine[p]   <= uci_offset[p][3:0];
+      case (uci_offset[p][5:4])
+        2'd0:    uci_coarse[p] <= uci_window[p][191:66];
+        2'd1:    uci_coarse[p] <= uci_window[p][159:34];
+        default: uci_coarse[p] <= uci_window[p][127:2];
+      endcase
+      uci_fine[p] <= uci_offset[p][3:0];
     end
     send_1 <= group.send;
     for (int s = 0; s < SOURCES; s++) shift[s] <= network_shift(group.take[s]);
@@ -90,10 +106,25 @@ module shared_assemble
   logic [SOURCES-1:0][3:0][11:0] control;
   logic [SOURCES-1:0][11:0] send_2, send_3;
 
+  // A UCI part advances by Qm symbols per RE from the start of its line, so
+  // its offset is odd only at Qm = 1, where a group takes 12 symbols. The
+  // one-symbol step is therefore applied to the first 12 symbols alone.
   always_ff @(posedge clk) begin
-    data_fine_window <= 48'(data_coarse >> (4'd15 - data_fine));
-    for (int p = 0; p < 3; p++)
-      uci_fine_window[p] <= 96'(uci_coarse[p] >> (5'd30 - {uci_fine[p], 1'b0}));
+    logic [62:0]  data_step;
+    logic [125:0] uci_step;
+    data_step = data_coarse;
+    if (data_fine[3]) data_step = data_step << 8;
+    if (data_fine[2]) data_step = data_step << 4;
+    if (data_fine[1]) data_step = data_step << 2;
+    if (data_fine[0]) data_step = data_step << 1;
+    data_fine_window <= data_step[62:15];
+    for (int p = 0; p < 3; p++) begin
+      uci_step = uci_coarse[p];
+      if (uci_fine[p][3]) uci_step = uci_step << 16;
+      if (uci_fine[p][2]) uci_step = uci_step << 8;
+      if (uci_fine[p][1]) uci_step = uci_step << 4;
+      uci_fine_window[p] <= {uci_fine[p][0] ? uci_step[123:100] : uci_step[125:102], uci_step[101:30]};
+    end
     for (int s = 0; s < SOURCES; s++) control[s] <= network_control(shift[s]);
     send_2 <= send_1;
     send_3 <= send_2;
@@ -154,22 +185,24 @@ module shared_assemble
   end
 
   //============================================================================
-  // Stage 4: network levels 1 and 0, sources that are not sent cleared
+  // Stage 4: network levels 1 and 0, sources that are not sent cleared and
+  // merged
   //============================================================================
 
-  logic [SOURCES-1:0][11:0][5:0][1:0] placed;
+  logic [11:0][5:0][1:0] merged;
 
-  always_ff @(posedge clk)
-    for (int s = 0; s < SOURCES; s++)
-      placed[s] <= lower_levels(upper[s], lower_control[s], send_3[s]);
+  always_ff @(posedge clk) begin
+    logic [11:0][5:0][1:0] any;
+    any = '0;
+    for (int s = 0; s < SOURCES; s++) any |= lower_levels(upper[s], lower_control[s], send_3[s]);
+    merged <= any;
+  end
 
   //============================================================================
-  // Stage 5: one source per node, back to one symbol after the other
+  // Stage 5: back to one symbol after the other
   //============================================================================
 
   always_ff @(posedge clk) begin
-    logic [11:0][5:0][1:0] merged;
-    merged    = placed[DATA] | placed[ACK] | placed[CSI1] | placed[CSI2];
     word_data <= '0;
     for (int j = 0; j < 48; j++)
       case (side[3].qm_code)

@@ -10,7 +10,7 @@ seeds=(7 8)
 long=""
 if [ "${1:-}" = "--long" ]; then seeds=(7 8 9 10 11 12); long="--long"; fi
 
-out=build/place_area/shared_placement
+out=${TB_BUILD:-build/place_area/shared_placement}
 rm -rf "$out"
 mkdir -p "$out"
 

@@ -388,6 +388,23 @@ module tb_shared_placement;
                dut.rings[1].ring.write_odd_address);
   end
 
+  // The merge steps a UCI window by one symbol only at Qm = 1, so every UCI
+  // offset of a group that takes from the part must be a multiple of Qm
+  int uci_steps = 0;
+
+  always @(posedge clk)
+    if (!rst && dut.assemble.take)
+      for (int p = 0; p < 3; p++) begin
+        int qm;
+        qm = dut.assemble.group_merge.qm_code == 3'd0 ? 1 : dut.assemble.group_merge.qm_code == 3'd1 ? 2 :
+             dut.assemble.group_merge.qm_code == 3'd2 ? 4 : dut.assemble.group_merge.qm_code == 3'd3 ? 6 : 8;
+        if (dut.assemble.group.take[p + 1] != '0 && int'(dut.assemble.uci_offset[p]) % qm != 0) begin
+          uci_steps++;
+          if (uci_steps <= 5)
+            $display("FAIL at cycle %0d: UCI part %0d offset %0d at Qm %0d", cycle, p, dut.assemble.uci_offset[p], qm);
+        end
+      end
+
   // Symbol words of the merge engine, before packing and scrambling
   int     symbol_frame = 0;
   string  got_symbols = "";
@@ -607,6 +624,7 @@ module tb_shared_placement;
     end
     check(flag_errors == 0, $sformatf("%0d cycles with window flags unequal to their compare", flag_errors));
     check(ring_clashes == 0, $sformatf("%0d ring lines read while written", ring_clashes));
+    check(uci_steps == 0, $sformatf("%0d UCI offsets off the Qm grid", uci_steps));
     $display("%0d frames, %0d slot counts", frame_now, stats_seen);
     if (!stalls) $display("least margin: %0d cycles on a frame's word span, %0d cycles on a payload deadline (%s)",
                           span_margin, payload_margin, payload_where);
