@@ -4,11 +4,10 @@
 
 module lane_crc (
   input  logic        clk,
-  input  logic        rst,
 
-  input  logic        build,
-  input  logic [23:0] poly,
-  output logic        busy,
+  input  logic [3:0]  entry_write,
+  input  logic [3:0]  entry_address,
+  input  logic [23:0] entry,
 
   input  logic        clear,
   input  logic        load,
@@ -27,58 +26,15 @@ module lane_crc (
   logic [3:0]  address [4];
   logic [23:0] term    [4];
 
-  //============================================================================
-  // Table build
-  //============================================================================
-
-  // The generator runs 16 single steps from each nibble and writes a table
-  // every four. A build takes 257 cycles. Its first cycle writes an unknown
-  // value to entry 15 of table 3, which its last cycle overwrites.
-  logic [8:0]  count;
-  logic [23:0] poly_held, generator, source;
-  logic        reload;
-  logic [3:0]  nibble_next;
-  logic [3:0]  write;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      busy  <= 1'b0;
-      count <= '0;
-    end else if (build) begin
-      busy  <= 1'b1;
-      count <= '1;
-    end else if (busy) begin
-      busy  <= count != 9'h0FF;
-      count <= count + 9'd1;
-    end
-
-  always_comb begin
-    reload      = &count[3:0];
-    nibble_next = count[7:4] + 4'd1;
-    source      = reload ? {nibble_next, 20'd0} : generator;
-    for (int k = 0; k < 4; k++)
-      write[k] = busy && count[3:0] == 4'(4 * k + 3);
-  end
-
-  always_ff @(posedge clk) begin
-    if (build)
-      poly_held <= poly;
-    generator <= {source[22:0], 1'b0} ^ (source[23] ? poly_held : 24'd0);
-  end
-
   for (genvar k = 0; k < 4; k++) begin : nibble
     logic [23:0] entries [16];
 
     always_ff @(posedge clk)
-      if (write[k])
-        entries[count[7:4]] <= generator;
+      if (entry_write[k])
+        entries[entry_address] <= entry;
 
     assign term[k] = entries[address[k]];
   end
-
-  //============================================================================
-  // Register
-  //============================================================================
 
   // A single step addresses table 0 with its one select bit, since entry 1
   // of table 0 is the polynomial, and the other tables with zero. The

@@ -285,7 +285,6 @@ module seg_crc
   /* verilator lint_off UNUSEDSIGNAL */
   logic [23:0] cb_state;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        tb_busy, cb_busy;
 
   always_ff @(posedge clk)
     if (block_done)
@@ -315,8 +314,8 @@ module seg_crc
   logic        data_any, data_wide;
   logic [4:0]  columns, columns_before_last;
   logic        settled;
-  logic        tb_vectors_valid, tb_vectors_large, cb_vectors_valid;
-  logic        build_tb, build_cb;
+  logic        tb_tables_valid, tb_tables_large, cb_tables_valid;
+  logic        start_tb, start_cb, generating;
 
   assign block_ready = phase == IDLE;
 
@@ -355,33 +354,74 @@ module seg_crc
     settled <= phase == VECTORS;
   end
 
-  // The two tables are built a cycle apart, so that they share one read
-  // port of the polynomials.
-  logic [1:0]  poly_address;
-  logic [23:0] poly;
+  //============================================================================
+  // CRC tables
+  //============================================================================
 
-  assign build_cb     = phase == PREPARE && !cb_vectors_valid;
-  assign build_tb     = phase == VECTORS && !settled &&
-                        (!tb_vectors_valid || tb_vectors_large != crc_large);
-  assign poly_address = phase == PREPARE ? 2'd2 : crc_large ? 2'd0 : 2'd1;
-  assign poly         = crc_poly[poly_address];
+  // One generator fills the tables of both engines, the code-block tables
+  // first. It runs 16 single steps from each nibble n in bits 23:20 and
+  // writes entry n of table k after 4 k + 4 steps. A fill takes 257 cycles.
+  // Its first cycle writes an unknown value to entry 15 of table 3, which its
+  // last cycle overwrites.
+  logic [1:0]  poly_address;
+  logic        generating_cb;
+  logic [8:0]  generator_count;
+  logic [23:0] generator_poly, generator, generator_source;
+  logic        generator_reload;
+  logic [3:0]  generator_nibble, generator_write, tb_entry_write, cb_entry_write;
+
+  assign start_cb     = phase == VECTORS && !generating && !cb_tables_valid;
+  assign start_tb     = phase == VECTORS && !generating && cb_tables_valid &&
+                        (!tb_tables_valid || tb_tables_large != crc_large);
+  assign poly_address = !cb_tables_valid ? 2'd2 : crc_large ? 2'd0 : 2'd1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      tb_vectors_valid <= 1'b0;
-      tb_vectors_large <= 1'b0;
-      cb_vectors_valid <= 1'b0;
+      tb_tables_valid <= 1'b0;
+      tb_tables_large <= 1'b0;
+      cb_tables_valid <= 1'b0;
     end else if (crc_changed) begin
-      tb_vectors_valid <= 1'b0;
-      cb_vectors_valid <= 1'b0;
+      tb_tables_valid <= 1'b0;
+      cb_tables_valid <= 1'b0;
     end else begin
-      if (build_tb) begin
-        tb_vectors_valid <= 1'b1;
-        tb_vectors_large <= crc_large;
+      if (start_tb) begin
+        tb_tables_valid <= 1'b1;
+        tb_tables_large <= crc_large;
       end
-      if (build_cb)
-        cb_vectors_valid <= 1'b1;
+      if (start_cb)
+        cb_tables_valid <= 1'b1;
     end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      generating      <= 1'b0;
+      generator_count <= '0;
+    end else if (start_tb || start_cb) begin
+      generating      <= 1'b1;
+      generator_count <= '1;
+    end else if (generating) begin
+      generating      <= generator_count != 9'h0FF;
+      generator_count <= generator_count + 9'd1;
+    end
+
+  always_comb begin
+    generator_reload = &generator_count[3:0];
+    generator_nibble = generator_count[7:4] + 4'd1;
+    generator_source = generator_reload ? {generator_nibble, 20'd0} : generator;
+    for (int k = 0; k < 4; k++)
+      generator_write[k] = generating && generator_count[3:0] == 4'(4 * k + 3);
+    tb_entry_write = generating_cb ? 4'd0 : generator_write;
+    cb_entry_write = generating_cb ? generator_write : 4'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_tb || start_cb) begin
+      generating_cb  <= start_cb;
+      generator_poly <= crc_poly[poly_address];
+    end
+    generator <= {generator_source[22:0], 1'b0} ^
+                 (generator_source[23] ? generator_poly : 24'd0);
+  end
 
   //============================================================================
   // Piece selection
@@ -754,7 +794,7 @@ module seg_crc
           phase <= VECTORS;
 
         VECTORS:
-          if (settled && !tb_busy && !cb_busy) begin
+          if (settled && !generating && !start_tb && !start_cb) begin
             phase         <= RUN;
             segment       <= SEGMENT_DATA;
             data_segment  <= 1'b1;
@@ -814,10 +854,10 @@ module seg_crc
     end
 
   lane_crc tb_crc_engine (
-    .clk, .rst,
-    .build (build_tb),
-    .poly  (poly),
-    .busy  (tb_busy),
+    .clk,
+    .entry_write   (tb_entry_write),
+    .entry_address (generator_count[7:4]),
+    .entry         (generator),
     .clear (preparing && fresh[handset]),
     .load  (preparing && !fresh[handset]),
     .value (context_read[23:0]),
@@ -828,10 +868,10 @@ module seg_crc
   );
 
   lane_crc cb_crc_engine (
-    .clk, .rst,
-    .build (build_cb),
-    .poly  (poly),
-    .busy  (cb_busy),
+    .clk,
+    .entry_write   (cb_entry_write),
+    .entry_address (generator_count[7:4]),
+    .entry         (generator),
     .clear (preparing),
     .load  (1'b0),
     .value ('0),
