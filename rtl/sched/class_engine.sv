@@ -66,19 +66,6 @@ module class_engine
     endcase
   endfunction
 
-  // -12 modulo a PTRS period below 12
-  function automatic logic [3:0] wrap_of(input logic [3:0] period);
-    case (period)
-      4'd5:    return 4'd3;
-      4'd7:    return 4'd2;
-      4'd8:    return 4'd4;
-      4'd9:    return 4'd6;
-      4'd10:   return 4'd8;
-      4'd11:   return 4'd10;
-      default: return 4'd0;
-    endcase
-  endfunction
-
   // Compares with constants are written as bit tests, which map to LUTs
   // rather than carry chains.
   function automatic logic under_twelve(input logic [11:2] value);
@@ -175,50 +162,66 @@ module class_engine
   // Issue and PTRS
   //============================================================================
 
+  // The PTRS REs of a word come from the window table. A dense period d
+  // reads row d at the word's position modulo the smallest multiple of d of
+  // at least 12, and a sparse one reads row 0 at the distance to its next
+  // PTRS RE. The table is read two words ahead, so a frame starts two cycles
+  // after its load while the read settles.
   logic               active, first_word, final_word;
+  logic [1:0]         priming;
   logic [11:0]        left;               // REs from this word on
-  logic               has_ptrs;
-  logic [11:0]        ptrs_pattern;
-  logic [5:0]         ptrs_phase;         // REs from the word start to the next PTRS RE
-  logic [5:0]         ptrs_wrap;          // -12 modulo the period
-  logic signed [6:0]  ptrs_wrap_less;     // the same less the period
+  logic               has_ptrs, ptrs_step;
+  logic [3:0]         ptrs_row;
+  logic [5:0]         ptrs_position;
+  logic [5:0]         ptrs_wrap;          // step of the position
+  logic signed [6:0]  ptrs_wrap_less;     // the same less its modulus
+  logic [8:0]         ptrs_address;
+  logic [11:0]        ptrs_read, ptrs_window;
   logic [2:0][11:0]   frame_step, frame_reach;
   logic               frame_reserved, frame_rate;
-  logic [5:0]         phase_plus;
-  logic [6:0]         phase_minus;
+  logic [5:0]         position_plus;
+  logic [6:0]         position_minus;
 
-  assign issue      = active && allow;
+  assign issue      = active && allow && priming == '0;
   assign load_ready = !active || (issue && final_word);
+  assign ptrs_step  = issue || priming != '0;
 
-  assign phase_plus  = ptrs_phase + ptrs_wrap;
-  assign phase_minus = 7'(ptrs_phase) + ptrs_wrap_less;
+  assign position_plus  = ptrs_position + ptrs_wrap;
+  assign position_minus = 7'(ptrs_position) + ptrs_wrap_less;
+  assign ptrs_address   = {ptrs_row, has_ptrs && !ptrs_position[5] ? ptrs_position[4:0] : 5'd31};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       active     <= 1'b0;
       first_word <= 1'b0;
       final_word <= 1'b0;
+      priming    <= '0;
     end else if (load && load_ready) begin
       active     <= 1'b1;
       first_word <= 1'b1;
       final_word <= one_word(n);
-    end else if (issue) begin
-      first_word <= 1'b0;
-      final_word <= two_words(left);
-      if (final_word) active <= 1'b0;
+      priming    <= 2'd2;
+    end else begin
+      if (priming != '0) priming <= priming - 1'b1;
+      if (issue) begin
+        first_word <= 1'b0;
+        final_word <= two_words(left);
+        if (final_word) active <= 1'b0;
+      end
     end
 
   always_ff @(posedge clk)
     if (load && load_ready) begin
       left           <= n;
       has_ptrs       <= ptrs_period != 6'd0;
-      ptrs_phase     <= ptrs_offset;
       if (under_twelve(10'(ptrs_period[5:2]))) begin
-        ptrs_pattern   <= 12'(comb_of(ptrs_period[3:0]));
-        ptrs_wrap      <= 6'(wrap_of(ptrs_period[3:0]));
-        ptrs_wrap_less <= 7'(wrap_of(ptrs_period[3:0])) - 7'(ptrs_period);
+        ptrs_row       <= ptrs_period[3:0];
+        ptrs_position  <= ptrs_offset == '0 ? 6'd0 : 6'(ptrs_period[3:0] - ptrs_offset[3:0]);
+        ptrs_wrap      <= 6'd12;
+        ptrs_wrap_less <= 7'sd12 - 7'(period_of(ptrs_period[3:0]));
       end else begin
-        ptrs_pattern   <= 12'd1;
+        ptrs_row       <= '0;
+        ptrs_position  <= ptrs_offset;
         ptrs_wrap      <= ptrs_period - 6'd12;
         ptrs_wrap_less <= -7'sd12;
       end
@@ -226,13 +229,18 @@ module class_engine
       frame_reach    <= reach;
       frame_reserved <= reserved_mode;
       frame_rate     <= rate_mode;
-    end else if (issue) begin
-      left       <= left - 12'd12;
-      ptrs_phase <= phase_minus[6] ? phase_plus : phase_minus[5:0];
+    end else begin
+      if (issue)     left          <= left - 12'd12;
+      if (ptrs_step) ptrs_position <= position_minus[6] ? position_plus : position_minus[5:0];
     end
 
-  token_t      issued;
-  logic [11:0] ptrs_mask;
+  always_ff @(posedge clk)
+    if (ptrs_step) begin
+      ptrs_read   <= windows[ptrs_address];
+      ptrs_window <= ptrs_read;
+    end
+
+  token_t issued;
 
   always_comb begin
     issued          = '0;
@@ -243,8 +251,7 @@ module class_engine
     issued.rate     = frame_rate;
     issued.step     = frame_step;
     issued.reach    = frame_reach;
-    ptrs_mask       = has_ptrs && under_twelve(10'(ptrs_phase[5:2])) ? ptrs_pattern << ptrs_phase[3:0] : 12'd0;
-    issued.members  = below(issued.count) & ~ptrs_mask;
+    issued.members  = below(issued.count) & ~ptrs_window;
   end
 
   //============================================================================
