@@ -412,7 +412,7 @@ module rate_matcher (
   logic [18:0] row_state0 [8];
   logic [18:0] row_state1 [8];
   logic [7:0]  inflight, fresh;
-  logic [2:0]  queued [8];
+  logic [1:0]  queued [8];
   logic [2:0]  row_pointer;
   logic [7:0]  row_select, row_open;
   logic        issue;
@@ -425,7 +425,7 @@ module rate_matcher (
   // of per-row flags rather than a multiplexer.
   always_comb
     for (int r = 0; r < 8; r++)
-      row_open[r] = row_select[r] && !inflight[r] && queued[r] != 3'd4;
+      row_open[r] = row_select[r] && !inflight[r] && queued[r] != 2'd2;
 
   assign issue = reading && |row_open;
   assign state = bank ? row_state1[row_pointer] : row_state0[row_pointer];
@@ -558,8 +558,8 @@ module rate_matcher (
   logic [31:0] upper_mask, shift_mask, store_mask;
   logic [31:0] combined, stored_residue, word, residue_next;
   logic [31:0] residue [8];
-  logic [1:0]  word_slot [8];
-  logic [1:0]  store_slot;
+  logic        word_slot [8];
+  logic        store_slot;
   logic [7:0]  stored, landing;
 
   always_ff @(posedge clk or posedge rst)
@@ -693,22 +693,22 @@ module rate_matcher (
   // Word banks
   //============================================================================
 
-  // Each row queues up to four words, and the word being read keeps its slot
+  // Each row queues up to two words, and the word being read keeps its slot
   // until its last nibble is fetched. All rows are read in step, so a fetch
   // takes nibble k of every row, row r from bank (r + k) mod 8. Every bank
   // keeps nibble k at address k of the slot, so all banks are read at one
   // address and only the write address differs from bank to bank.
-  logic [1:0]  fetch_slot;
+  logic        fetch_slot;
   logic [2:0]  fetch_nibble;
   logic        fetch, release_words, nibbles_valid, all_queued;
   logic [31:0] bank_data, nibbles;
-  logic [2:0]  queued_next [8];
+  logic [1:0]  queued_next [8];
   logic [7:0]  kept_idle, kept_release;
   logic [31:0] interleaved;
   logic [5:0]  out_count;
 
   for (genvar b = 0; b < 8; b++) begin : banks
-    logic [3:0] memory [32];
+    logic [3:0] memory [16];
     logic [2:0] store_nibble;
 
     always_ff @(posedge clk)
@@ -739,9 +739,9 @@ module rate_matcher (
 
   always_comb
     for (int r = 0; r < 8; r++) begin
-      queued_next[r]  = queued[r] + 3'(stored[r]) - 3'(release_words && active_rows[r]);
-      kept_idle[r]    = !active_rows[r] || queued[r] != 3'd0 || stored[r];
-      kept_release[r] = !active_rows[r] || queued[r] >= 3'd2 || (queued[r] == 3'd1 && stored[r]);
+      queued_next[r]  = queued[r] + 2'(stored[r]) - 2'(release_words && active_rows[r]);
+      kept_idle[r]    = !active_rows[r] || queued[r] != 2'd0 || stored[r];
+      kept_release[r] = !active_rows[r] || queued[r] == 2'd2 || (queued[r] == 2'd1 && stored[r]);
     end
 
   // The drain waits on a registered copy of the rows in flight, which also
@@ -791,7 +791,7 @@ module rate_matcher (
         else if (landing[r])
           inflight[r] <= 1'b0;
         if (stored[r])
-          word_slot[r] <= word_slot[r] + 2'd1;
+          word_slot[r] <= !word_slot[r];
         queued[r] <= queued_next[r];
       end
 
@@ -799,7 +799,7 @@ module rate_matcher (
         nibbles_valid <= 1'b1;
         fetch_nibble  <= fetch_nibble + 3'd1;
         if (fetch_nibble == 3'd7)
-          fetch_slot <= fetch_slot + 2'd1;
+          fetch_slot <= !fetch_slot;
       end else if (fire)
         nibbles_valid <= 1'b0;
 
