@@ -28,29 +28,25 @@ module olink_tx
   // Muting and launch registers
   //============================================================================
 
-  // The launch registers are cleared through a synchronizer rather than by
-  // rst_dp directly. An asynchronous clear could land inside the gearbox
-  // set-up window and send a word that is part beat and part zero, which
-  // puts the clock pair out of phase at the pins.
-  logic reset_seen;
-
-  sync_bit reset_cell (.clk (clk_dp), .rst (1'b0), .in (rst_dp), .out (reset_seen));
-
   // Muting follows output_enable only on idle beats, so a frame already
   // started is never cut short on the pins.
   logic mute_now;
-  assign mute_now = reset_seen || (beat_code == BEAT_IDLE ? !output_enable : muted);
+  assign mute_now = beat_code == BEAT_IDLE ? !output_enable : muted;
 
-  always_ff @(posedge clk_dp) begin
-    muted <= mute_now;
-    if (mute_now) begin
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp) begin
+      muted     <= 1'b1;
       pair_bits <= '0;
     end else begin
-      for (int pair = 0; pair < 12; pair++) pair_bits[pair] <= beat_data[4 * pair +: 4];
-      pair_bits[12] <= beat_code;
-      pair_bits[13] <= 4'b1010;
+      muted <= mute_now;
+      if (mute_now) begin
+        pair_bits <= '0;
+      end else begin
+        for (int pair = 0; pair < 12; pair++) pair_bits[pair] <= beat_data[4 * pair +: 4];
+        pair_bits[12] <= beat_code;
+        pair_bits[13] <= 4'b1010;
+      end
     end
-  end
 
   //============================================================================
   // Serializers
