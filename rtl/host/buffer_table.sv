@@ -51,6 +51,9 @@ module buffer_table
   // Table, one read-modify-write at a time
   //============================================================================
 
+  // The entry read in the cycle of a write is never used, so the table
+  // needs no collision logic.
+  (* no_rw_check *)
   buffer_entry_t entries [256];
   buffer_entry_t read_entry, entry, updated, write_entry, store_entry;
   logic          table_write;

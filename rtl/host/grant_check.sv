@@ -4,6 +4,7 @@
 
 module grant_check
   import ulsch_pkg::*;
+  import host_pkg::*;
 (
   input  logic             clk,
   input  logic [7:0][31:0] words,
@@ -59,8 +60,8 @@ module grant_check
     unused_zero <= grant.zero0 == '0 && grant.zero1 == '0 && grant.zero2 == '0 && grant.zero3 == '0
                 && grant.zero4 == '0 && grant.zero5 == '0 && grant.zero6 == '0 && grant.zero7 == '0
                 && grant.zero8 == '0 && grant.zero9 == '0;
-    ranges_ok   <= !grant.harq[4] && grant.qm_code <= 3'd4 && grant.rate != '0
-                && grant.tbs >= 19'd8 && grant.tbs <= 19'(MAX_TBS) && grant.tbs[2:0] == '0;
+    ranges_ok   <= !grant.harq[4] && !above(32'(grant.qm_code), 32'd4) && grant.rate != '0
+                && grant.tbs[18:3] != '0 && !above(32'(grant.tbs), MAX_TBS) && grant.tbs[2:0] == '0;
     case (grant.ack_mode)
       ACK_NONE:     mode_ok <= grant.g_ack == '0 && grant.g_reserved == '0;
       ACK_RESERVED: mode_ok <= grant.g_ack != '0 && grant.g_ack <= grant.g_reserved;
@@ -107,6 +108,6 @@ module grant_check
   end
 
   always_ff @(posedge clk)
-    field_ok <= first_ok && multiples && uci_sum <= 15'(UCI_LIMIT);
+    field_ok <= first_ok && multiples && !above(32'(uci_sum), UCI_LIMIT);
 
 endmodule

@@ -16,8 +16,9 @@ module grant_manager
 
   // Grants from the protocol engine, field checks already made
   input  logic               insert_request,
-  input  logic [7:0][31:0]   insert_words,
+  input  logic [31:0]        insert_word,
   input  logic               insert_field_ok,
+  output logic               insert_rotate,
   output logic               insert_done,
   output logic [3:0]         insert_result,
 
@@ -29,9 +30,11 @@ module grant_manager
   input  logic               resume_event,
   input  logic [15:0]        resume_slot,
 
-  // Status records of the datapath
+  // Status records of the datapath, of which word 0 is read here
   input  logic               record_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  status_record_t     record,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic               record_ready,
 
   // Buffer table
@@ -50,9 +53,13 @@ module grant_manager
   input  logic               grant_ready,
   input  logic               grant_drop,
 
-  // Records for the status frames
+  // Records for the status frames, a word at a time; the crossing turns a
+  // datapath record by a word at each step, so its word 0 is the one shown
+  output logic               record_turn,
   output logic               status_valid,
-  output status_record_t     status,
+  output logic [31:0]        status_word,
+  input  logic [1:0]         status_index,
+  input  logic               status_step,
   input  logic               status_ready,
 
   output logic               grant_refused,
@@ -71,9 +78,11 @@ module grant_manager
   // Grant store, 128 entries of 8 words, entry state beside word 0
   //============================================================================
 
-  // Writes are registered on their way in; a write and a read of one word
-  // in the same cycle only meet on word 0, whose state bits the read
-  // does not use.
+  // Writes are registered on their way in. A word is taken three cycles
+  // after its address is set, from the second read, so no read whose word
+  // is used meets a write of that word and the store needs no collision
+  // logic.
+  (* no_rw_check *)
   logic [33:0] store [1024];
   logic        store_write, write_pending;
   logic [9:0]  store_write_address, store_read_address, pending_address;
@@ -169,23 +178,34 @@ module grant_manager
 
   assign record_ready = (state == DISPATCH && do_record && record.epoch != datapath_epoch)
                      || (state == EMIT && status_taken && from_datapath);
+  // Only words 0 and 1 of a host record carry fields.
+  /* verilator lint_off UNUSEDSIGNAL */
+  status_record_t host_status, lost_status;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]    host_word, lost_word;
+
   always_comb begin
-    status                  = '0;
-    status.slot             = host_word0[23:8];
-    status.handset          = host_word0[7:5];
-    status.harq             = host_word0[4:0];
-    status.epoch            = host_epoch;
-    status.training         = training;
-    status.reason           = host_reason;
-    status.flags.refused    = host_refused;
-    status.flags.expired    = host_expired;
-    status.flags.aborted    = host_aborted;
-    status.flags.lost_frame = host_lost;
-    if (from_datapath) begin
-      status                  = record;
-      status.flags.lost_frame = record.flags.lost_frame || record_lost;
-    end
+    host_status                  = '0;
+    host_status.slot             = host_word0[23:8];
+    host_status.handset          = host_word0[7:5];
+    host_status.harq             = host_word0[4:0];
+    host_status.epoch            = host_epoch;
+    host_status.training         = training;
+    host_status.reason           = host_reason;
+    host_status.flags.refused    = host_refused;
+    host_status.flags.expired    = host_expired;
+    host_status.flags.aborted    = host_aborted;
+    host_status.flags.lost_frame = host_lost;
+    lost_status                  = '0;
+    lost_status.flags.lost_frame = record_lost;
   end
+
+  // Words 2 and 3 of a host record are zero.
+  assign host_word   = status_index == 2'd0 ? host_status[127:96]
+                     : status_index == 2'd1 ? host_status[95:64] : '0;
+  assign lost_word   = status_index == 2'd1 ? lost_status[95:64] : '0;
+  assign status_word = from_datapath ? record[127:96] | lost_word : host_word;
+  assign record_turn = state == EMIT && from_datapath && status_step;
 
   //============================================================================
   // Checks that need the host slot: 2 to 32,767 slots ahead
@@ -195,9 +215,9 @@ module grant_manager
   logic        late;
 
   // Registered: the words stand for several cycles before the request.
-  assign lead = insert_words[0][31:16] - host_slot;
+  assign lead = insert_word[31:16] - host_slot;
 
-  always_ff @(posedge clk) late <= lead < 16'd2 || lead[15];
+  always_ff @(posedge clk) late <= !above(32'(lead), 32'd1) || lead[15];
 
   //============================================================================
   // Store port
@@ -221,7 +241,7 @@ module grant_manager
       INSERT_WRITE: begin
         store_write         = 1'b1;
         store_write_address = {free_index, word_index};
-        store_write_data    = {word_index == 3'd0 ? QUEUED : FREE, insert_words[word_index]};
+        store_write_data    = {word_index == 3'd0 ? QUEUED : FREE, insert_word};
       end
       PASS_TABLE: begin
         store_write      = table_done;
@@ -335,6 +355,7 @@ module grant_manager
       host_expired    <= 1'b0;
       host_aborted    <= 1'b0;
       host_lost       <= 1'b0;
+      insert_rotate  <= 1'b0;
       insert_done    <= 1'b0;
       insert_result  <= RESULT_OK;
       table_request  <= 1'b0;
@@ -401,9 +422,9 @@ module grant_manager
               state       <= RECORD_SCAN;
             end
           end else if (do_insert) begin
-            wanted_slot <= insert_words[0][31:16];
+            wanted_slot <= insert_word[31:16];
             host_record(1'b0);
-            insert_word0 <= insert_words[0][31:8];
+            insert_word0 <= insert_word[31:8];
             if (!insert_field_ok) begin
               insert_result <= RESULT_FIELD;
               reason        <= REASON_FIELD;
@@ -415,7 +436,7 @@ module grant_manager
             end else begin
               duplicate  <= 1'b0;
               free_found <= 1'b0;
-              start_scan({insert_words[0][15:13], 4'd0}, {insert_words[0][15:13], 4'd15});
+              start_scan({insert_word[15:13], 4'd0}, {insert_word[15:13], 4'd15});
               state      <= INSERT_SCAN;
             end
           end else
@@ -445,13 +466,17 @@ module grant_manager
             reason        <= REASON_FULL;
             state         <= REFUSE;
           end else begin
-            word_index <= '0;
-            state      <= INSERT_WRITE;
+            word_index    <= '0;
+            insert_rotate <= 1'b1;
+            state         <= INSERT_WRITE;
           end
 
+        // The engine turns its grant words by one word a cycle, so word 0
+        // always holds the word to write. Eight turns restore the order.
         INSERT_WRITE: begin
           word_index <= word_index + 3'd1;
           if (word_index == 3'd7) begin
+            insert_rotate <= 1'b0;
             insert_result <= RESULT_OK;
             insert_done   <= 1'b1;
             state         <= IDLE;
@@ -622,10 +647,10 @@ module grant_manager
         // Shared steps
         //----------------------------------------------------------------------
 
-        // One word of the current entry, two cycles after its address
+        // One word of the current entry, three cycles after its address
         WORD: begin
           wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd2) begin
+          if (wait_count == 2'd3) begin
             read_word <= store_data[31:0];
             state       <= after_word;
           end

@@ -41,6 +41,7 @@ module host_crossing
 
   output logic                   sys_record_valid,
   output status_record_t         sys_record,
+  input  logic                   sys_record_turn,
   input  logic                   sys_record_ready,
 
   output logic [3:0]             sys_port_valid,
@@ -287,9 +288,12 @@ module host_crossing
       end
     end
 
+  // A held record is turned a word at a time as it is sent on, and four
+  // turns restore it. No word is taken while a record is held.
   always_ff @(posedge clk_sys) begin
     record_word_held <= record_fifo_data;
-    if (record_take) sys_record <= {sys_record[95:0], record_word_held};
+    if (record_take || sys_record_turn)
+      sys_record <= {sys_record[95:0], sys_record_turn ? sys_record[127:96] : record_word_held};
   end
 
   //============================================================================

@@ -129,6 +129,23 @@ package host_pkg;
   } commit_t;
 
   //============================================================================
+  // Magnitude compares with a constant
+  //============================================================================
+
+  // The compare is formed bit by bit from the top, so a constant operand
+  // folds it into a few LUTs where a plain compare would take a carry chain.
+  function automatic logic above(input logic [31:0] value, input logic [31:0] limit);
+    logic greater, equal;
+    greater = 1'b0;
+    equal   = 1'b1;
+    for (int b = 31; b >= 0; b--) begin
+      greater = greater | (equal & value[b] & !limit[b]);
+      equal   = equal & (value[b] == limit[b]);
+    end
+    return greater;
+  endfunction
+
+  //============================================================================
   // Frame check sequence (IEEE 802.3, reflected, one byte a step)
   //============================================================================
 

@@ -91,8 +91,9 @@ module host_port
   logic [9:0]  reply_address;
   logic [31:0] reply_data;
   logic [8:0]  reply_words;
-  logic        status_valid, status_ready;
-  status_record_t status;
+  logic        status_valid, status_ready, status_take, record_turn;
+  logic [1:0]  status_index;
+  logic [31:0] status_word;
   logic        tx_word_valid, tx_word_last, tx_word_ready, tx_running, tx_drop;
   logic [31:0] tx_word;
   logic        frame_sent;
@@ -102,7 +103,8 @@ module host_port
     .clk (clk_sys), .rst (rst_sys),
     .mac_address, .source_valid, .source_address,
     .reply_free, .reply_write, .reply_address, .reply_data, .reply_send, .reply_slot, .reply_words,
-    .record_valid (status_valid), .record (status), .record_ready (status_ready),
+    .record_valid (status_valid), .record_data (status_word), .record_index (status_index),
+    .record_take (status_take), .record_ready (status_ready),
     .word_valid (tx_word_valid), .word_last (tx_word_last), .word_data (tx_word),
     .word_ready (tx_word_ready), .word_drop (tx_drop),
     .frame_sent, .records_sent
@@ -249,7 +251,7 @@ module host_port
     end else begin
       release_tick <= slot_cycle == 16'(RELEASE_CYCLE - 1);
       slot_release <= host_slot == release_slot;
-      exit_late    <= slot_cycle >= 16'(RELEASE_CYCLE - EXIT_MARGIN);
+      exit_late    <= above(32'(slot_cycle), RELEASE_CYCLE - EXIT_MARGIN - 1);
     end
 
   typedef enum logic [1:0] {DOWN, RELOAD, WAIT, RUN} phase_t;
@@ -355,14 +357,15 @@ module host_port
   write_descriptor_t push_entry;
   logic              head_valid, head_pop, write_data_pop;
   write_descriptor_t head;
-  logic [3:0][31:0]  write_slots;
+  logic [1:0]        write_index;
+  logic [31:0]       write_word;
   logic [7:0]        queue_pushed, queue_popped;
 
   write_queue queue (
     .clk (clk_sys), .rst (rst_sys),
     .room (queue_room), .push_data, .push_word, .push_descriptor, .push_entry,
     .head_valid, .head, .head_pop,
-    .data_valid (), .data_slots (write_slots), .data_pop (write_data_pop),
+    .data_valid (), .data_index (write_index), .data_word (write_word), .data_pop (write_data_pop),
     .pushed (queue_pushed), .popped (queue_popped)
   );
 
@@ -380,7 +383,7 @@ module host_port
   sdram_ctrl #(.READ_LATENCY (READ_LATENCY), .INIT_CYCLES (SDRAM_INIT)) sdram (
     .clk (clk_sys), .rst (rst_sys), .epoch (epoch_datapath), .ready (),
     .write_valid (head_valid), .write_descriptor (head), .write_pop (head_pop),
-    .write_slots, .write_data_pop,
+    .write_index, .write_word, .write_data_pop,
     .commit_valid, .commit, .commit_ready,
     .port_valid, .port_address, .port_pop,
     .host_valid (host_read_valid), .host_address (host_read_address), .host_count (host_read_count),
@@ -438,7 +441,7 @@ module host_port
     .sys_table_ready, .sys_table_drop, .sys_loading (loading),
     .sys_data_valid (lane_data_valid), .sys_data_lane (lane_data_lane), .sys_data_last (lane_data_last),
     .sys_data (lane_data), .sys_data_overflow (data_overflow),
-    .sys_record_valid, .sys_record, .sys_record_ready,
+    .sys_record_valid, .sys_record, .sys_record_turn (record_turn), .sys_record_ready,
     .sys_port_valid (port_valid), .sys_port_address (port_address), .sys_port_pop (port_pop),
     .sys_slot_event (slot_event), .sys_slot (slot_event_slot),
     .sys_read_budget, .sys_lane_hold, .sys_output_enable, .sys_settings_refresh (dp_exit),
@@ -457,16 +460,16 @@ module host_port
   // Grant queues
   //============================================================================
 
-  logic             insert_request, insert_field_ok, insert_done;
-  logic [7:0][31:0] insert_words;
+  logic             insert_request, insert_field_ok, insert_rotate, insert_done;
+  logic [31:0]      insert_word;
   logic [3:0]       insert_result;
   logic             grant_refused, grant_expired;
 
   grant_manager grants (
     .clk (clk_sys), .rst (rst_sys),
     .host_slot, .host_epoch (epoch_host), .datapath_epoch (epoch_datapath), .training,
-    .insert_request, .insert_words, .insert_field_ok, .insert_done, .insert_result,
-    .slot_event (slot_event && dp_running), .slot_event_slot,
+    .insert_request, .insert_word, .insert_field_ok, .insert_rotate, .insert_done,
+    .insert_result, .slot_event (slot_event && dp_running), .slot_event_slot,
     .resume_event, .resume_slot (resume_target),
     .record_valid (sys_record_valid), .record (sys_record), .record_ready (sys_record_ready),
     .table_request (buffer_request), .table_op (buffer_op), .table_buffer (buffer_index),
@@ -474,7 +477,7 @@ module host_port
     .table_lost (buffer_lost),
     .grant_valid (sys_grant_valid), .grant_mark (sys_grant_mark), .grant_word (sys_grant_word),
     .grant_ready (sys_grant_ready), .grant_drop (sys_grant_drop),
-    .status_valid, .status, .status_ready,
+    .record_turn, .status_valid, .status_word, .status_index, .status_step (status_take), .status_ready,
     .grant_refused, .grant_expired
   );
 
@@ -551,7 +554,7 @@ module host_port
     .accept_request, .accept_buffer, .accept_offset, .accept_count, .accept_restart, .accept_tag,
     .accept_peek, .accept_done, .accept_result, .accept_length, .accept_queue,
     .queue_room, .push_data, .push_word, .push_descriptor, .push_entry, .queue_pushed, .queue_popped,
-    .insert_request, .insert_words, .insert_field_ok, .insert_done, .insert_result,
+    .insert_request, .insert_word, .insert_field_ok, .insert_rotate, .insert_done, .insert_result,
     .table_write_busy (command_loading), .table_load_busy (load_busy || !datapath_released),
     .loader_done (load_done), .loader_aborted (load_aborted), .loader_failed (load_failed),
     .loader_start (command_load), .table_written,

@@ -51,8 +51,9 @@ module host_protocol
 
   // Grant queues
   output logic              insert_request,
-  output logic [7:0][31:0]  insert_words,
+  output logic [31:0]       insert_word,
   output logic              insert_field_ok,
+  input  logic              insert_rotate,
   input  logic              insert_done,
   input  logic [3:0]        insert_result,
 
@@ -154,7 +155,7 @@ module host_protocol
         opcode_known  <= 1'b0;
       end
     endcase
-    request_small <= request_words <= 20'd9;
+    request_small <= !above(32'(request_words), 32'd9);
     request_big   <= request_words[19:9] != '0;
     request_bytes <= 12'd26 + {1'b0, request_words[8:0], 2'b00};
   end
@@ -185,7 +186,11 @@ module host_protocol
   logic [2:0] grant_word;
   logic [1:0] check_wait;
 
+  logic [7:0][31:0] insert_words;
+
   grant_check check (.clk, .words (insert_words), .field_ok (insert_field_ok));
+
+  assign insert_word = insert_words[0];
 
   //============================================================================
   // Memory reads, registered requests
@@ -453,16 +458,16 @@ module host_protocol
           known          <= opcode_known && version == VERSION;
           length_good    <= !request_big && ({1'b0, bytes} == request_bytes
                                               || (request_small && bytes == 11'(MIN_FRAME)));
-          too_many       <= count > 16'(MAX_REGISTERS);
-          no_buffer      <= argument >= 16'd256;
-          grants_bad     <= count == '0 || count > 16'(MAX_GRANTS);
-          memory_bad     <= count != 16'd1 || argument == '0 || argument > 16'(MAX_READ_WORDS);
+          too_many       <= above(32'(count), MAX_REGISTERS);
+          no_buffer      <= argument[15:8] != '0;
+          grants_bad     <= count == '0 || above(32'(count), MAX_GRANTS);
+          memory_bad     <= count != 16'd1 || argument == '0 || above(32'(argument), MAX_READ_WORDS);
           sequence_break <= sequence_number != next_sequence;
           count_words    <= count[8:0];
           count_zero     <= count == '0;
-          block_big      <= count > 16'(MAX_BLOCK_WORDS);
-          table_big      <= count > 16'(MAX_TABLE_WORDS);
-          table_bad      <= table_id == '0 || table_id > 4'd10 || argument[15:4] != '0;
+          block_big      <= above(32'(count), MAX_BLOCK_WORDS);
+          table_big      <= above(32'(count), MAX_TABLE_WORDS);
+          table_bad      <= table_id == '0 || above(32'(table_id), 32'd10) || argument[15:4] != '0;
           table_limit    <= table_words(table_id);
           op_reg_write   <= opcode == OP_REG_WRITE;
           op_reg_read    <= opcode == OP_REG_READ;
@@ -699,7 +704,8 @@ module host_protocol
           end
         end
 
-        GRANT_INSERT:
+        GRANT_INSERT: begin
+          if (insert_rotate) insert_words <= {insert_words[0], insert_words[7:1]};
           if (insert_done) begin
             insert_request <= 1'b0;
             if (result == RESULT_OK) result <= insert_result;
@@ -713,6 +719,7 @@ module host_protocol
               state <= GRANT_READ;
             end
           end
+        end
 
         //----------------------------------------------------------------------
         // Table write into the master copy

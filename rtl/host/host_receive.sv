@@ -36,6 +36,9 @@ module host_receive
   // Frame ring of 1,024 words
   //============================================================================
 
+  // Only words of finished frames are read, and no write reaches them, so
+  // the memory needs no collision logic.
+  (* no_rw_check *)
   logic [31:0] ring [1024];
   logic        ring_write;
   logic [9:0]  ring_write_address, ring_read_address;
@@ -94,8 +97,8 @@ module host_receive
   logic        end_valid, end_accept, end_full, end_runt;
   logic [10:0] end_length;
 
-  assign runt         = in_data[10:0] < 11'(MIN_FRAME);
-  assign giant        = in_data[10:0] > 11'(MAX_FRAME);
+  assign runt         = in_data[10:6] == '0;
+  assign giant        = above(32'(in_data[10:0]), MAX_FRAME);
   assign end_good     = in_data[29] && !in_data[30];
   assign end_overflow = in_data[31] || frame_full;
 

@@ -24,9 +24,11 @@ module host_transmit
   input  logic           reply_slot,
   input  logic [8:0]     reply_words,
 
-  // Records, four words each
+  // Records, four words each, the word of record_index shown
   input  logic           record_valid,
-  input  status_record_t record,
+  input  logic [31:0]    record_data,
+  output logic [1:0]     record_index,
+  output logic           record_take,
   output logic           record_ready,
 
   // Frame words to the transmit MAC
@@ -44,6 +46,9 @@ module host_transmit
   // Reply buffer
   //============================================================================
 
+  // The engine writes only a free slot and the streamer reads only a sent
+  // one, so the memory needs no collision logic.
+  (* no_rw_check *)
   logic [31:0] replies [1024];
   logic [9:0]  reply_read_address;
   logic [31:0] reply_read, reply_out;
@@ -67,6 +72,9 @@ module host_transmit
   // Record queue, 128 records with their arrival times
   //============================================================================
 
+  // A record is read only cycles after its last word is stored, so the
+  // memory needs no collision logic.
+  (* no_rw_check *)
   logic [35:0] records [512];
   logic [8:0]  record_write_address, record_read_address, store_address;
   logic [35:0] record_write_data, record_read, record_out, store_data;
@@ -106,15 +114,18 @@ module host_transmit
 
   always_ff @(posedge clk or posedge rst)
     if (rst) record_room <= 1'b0;
-    else     record_room <= waiting < 8'd127;
+    else     record_room <= !above(32'(waiting), 32'd126);
+
+  assign record_index = record_word;
+  assign record_take  = record_write;
 
   always_comb begin
     record_write_address = {record_tail[6:0], record_word};
     case (record_word)
-      2'd0:    record_write_data = {now[3:0],   record[127:96]};
-      2'd1:    record_write_data = {now[7:4],   record[95:64]};
-      2'd2:    record_write_data = {now[11:8],  record[63:32]};
-      default: record_write_data = {now[15:12], record[31:0]};
+      2'd0:    record_write_data = {now[3:0],   record_data};
+      2'd1:    record_write_data = {now[7:4],   record_data};
+      2'd2:    record_write_data = {now[11:8],  record_data};
+      default: record_write_data = {now[15:12], record_data};
     endcase
   end
 
@@ -139,8 +150,8 @@ module host_transmit
       hold_done <= 1'b0;
       flush_due <= 1'b0;
     end else begin
-      hold_done <= oldest_known && 16'(now - oldest_stamp) >= 16'(HOLD_CYCLES);
-      flush_due <= state == IDLE && (waiting >= 8'(MAX_RECORDS) || (waiting != '0 && hold_done));
+      hold_done <= oldest_known && above(32'(16'(now - oldest_stamp)), HOLD_CYCLES - 1);
+      flush_due <= state == IDLE && (above(32'(waiting), MAX_RECORDS - 1) || (waiting != '0 && hold_done));
     end
 
   //============================================================================
@@ -331,7 +342,7 @@ module host_transmit
           if (flush_due) begin
             state       <= STATUS_HEADER;
             header_word <= '0;
-            batch       <= waiting >= 8'(MAX_RECORDS) ? 5'(MAX_RECORDS) : 5'(waiting);
+            batch       <= above(32'(waiting), MAX_RECORDS - 1) ? 5'(MAX_RECORDS) : 5'(waiting);
             destination <= source_valid ? source_address : BROADCAST;
             frame_sent  <= 1'b1;
           end else if (queued[queue_first]) begin

@@ -36,7 +36,7 @@ module rgmii_tx
   logic [31:0] crc;
   logic [7:0]  out_byte;
   logic        out_enable, out_error;
-  logic [7:0]  data_byte;
+  logic [7:0]  data_byte, crc_byte;
 
   always_comb
     case (lane)
@@ -45,6 +45,9 @@ module rgmii_tx
       2'd2:    data_byte = word[15:8];
       default: data_byte = word[7:0];
     endcase
+
+  // Data and padding bytes share one FCS step.
+  assign crc_byte = state == DATA ? data_byte : 8'h00;
 
   // A new word is taken as the last byte of the current one leaves.
   assign word_ready = (state == PREAMBLE && count == 4'd7)
@@ -93,7 +96,7 @@ module rgmii_tx
         DATA: begin
           out_enable <= 1'b1;
           out_byte   <= data_byte;
-          crc        <= crc32_byte(crc, data_byte);
+          crc        <= crc32_byte(crc, crc_byte);
           if (short != '0) short <= short - 6'd1;
           lane       <= lane + 2'd1;
           if (lane == 2'd3) begin
@@ -117,7 +120,7 @@ module rgmii_tx
         PAD: begin
           out_enable <= 1'b1;
           out_byte   <= '0;
-          crc        <= crc32_byte(crc, 8'h00);
+          crc        <= crc32_byte(crc, crc_byte);
           short      <= short - 6'd1;
           if (short == 6'd1) begin
             state <= FCS;

@@ -19,7 +19,8 @@ module sdram_ctrl
   input  logic                   write_valid,
   input  write_descriptor_t      write_descriptor,
   output logic                   write_pop,
-  input  logic [3:0][31:0]       write_slots,
+  output logic [1:0]             write_index,
+  input  logic [31:0]            write_word,
   output logic                   write_data_pop,
 
   output logic                   commit_valid,
@@ -286,6 +287,8 @@ module sdram_ctrl
   logic       data_take;
   logic [1:0] data_index;
 
+  assign write_index = data_index;
+
   assign data_take = state == ISSUE && kind == KIND_WRITE && !write_empty && issue_now;
 
   always_ff @(posedge clk or posedge rst)
@@ -393,7 +396,7 @@ module sdram_ctrl
       command_bank    <= next_bank;
       command_address <= next_address;
       command_oe      <= next_command == CMD_WRITE;
-      sdram_dq_out    <= write_slots[data_index];
+      sdram_dq_out    <= write_word;
       if (commit_valid && commit_ready) commit_valid <= 1'b0;
 
       if (command_wait != '0) command_wait <= command_wait - 3'd1;

@@ -46,6 +46,9 @@ module table_loader
   // stream pass
   //============================================================================
 
+  // No read whose word is used meets a write of that word, so the memory
+  // needs no collision logic.
+  (* no_rw_check *)
   logic [31:0] scratch [512];
   logic        scratch_write, store;
   logic [8:0]  scratch_write_address, scratch_read_address, store_address;
@@ -111,7 +114,7 @@ module table_loader
 
   always_ff @(posedge clk) begin
     left       <= request_words - requested;
-    next_count <= left >= 12'd32 ? 6'd32 : 6'(left);
+    next_count <= above(32'(left), 32'd31) ? 6'd32 : 6'(left);
     ring_room  <= 7'(ring_reserved - ring_taken) + 7'(next_count) <= 7'd64;
   end
 
@@ -190,8 +193,8 @@ module table_loader
   // before it in stage 2, and their verdict in stage 2
   //----------------------------------------------------------------------------
 
-  logic        graph2;
-  logic [7:0]  row, column, parity, columns, rows;
+  logic        graph2, column_high;
+  logic [7:0]  row, column, parity;
   logic [8:0]  zc, shift;
   logic [4:0]  crc_length;
 
@@ -202,30 +205,28 @@ module table_loader
     if (valid_1) held_word <= word_1;
 
   assign graph2      = table_1 == 4'd3 || table_1 == 4'd4;
+  assign column_high = graph2 ? above(32'(column), 32'd13) : above(32'(column), 32'd25);
   assign parity      = graph2 ? 8'd10 : 8'd22;
-  assign columns     = graph2 ? 8'd52 : 8'd68;
-  assign rows        = graph2 ? 8'd42 : 8'd46;
   assign row         = word_1[15:8];
   assign column      = word_1[7:0];
   assign zc          = word_1[8:0];
   assign crc_length  = word_1[28:24];
 
   // Compares with the word before are made as a word arrives, against the
-  // word that is held when it reaches stage 1. The first word of each group
-  // of four is taken from stage 1 too, ahead of the stage-2 copy.
-  logic [31:0] previous, first_early, first_next;
-  logic        below_held, above_held, below_first, order_low, zc_low;
+  // word that is held when it reaches stage 1. A start-fraction numerator is
+  // compared with the denominator that its group must hold (66 or 50), and
+  // with the word before on seven bits, as any wider word fails anyway.
+  logic [31:0] previous;
+  logic        below_held, above_held, below_fraction, order_low, zc_low;
 
-  assign previous   = valid_1 ? word_1 : held_word;
-  assign first_next = received[1:0] == 2'd1 ? previous : first_early;
+  assign previous = valid_1 ? word_1 : held_word;
 
   always_ff @(posedge clk) begin
-    if (valid_1 && index_1[1:0] == 2'd0) first_early <= word_1;
-    below_held  <= data < previous;
-    above_held  <= previous < data;
-    below_first <= data < first_next;
-    order_low   <= data[15:0] <= previous[15:0];
-    zc_low      <= data[8:0] <= previous[8:0];
+    below_held     <= data < previous;
+    above_held     <= previous[6:0] < data[6:0];
+    below_fraction <= data[31:7] == '0 && data[6:0] < (received[2] ? 7'd50 : 7'd66);
+    order_low      <= data[15:0] <= previous[15:0];
+    zc_low         <= data[8:0] <= previous[8:0];
   end
 
   logic order_bad, range_bad, core_bad, extension_bad, extension_hit, low_row;
@@ -238,16 +239,17 @@ module table_loader
 
   always_ff @(posedge clk) begin
     order_bad     <= index_1 != '0 && order_low;
-    range_bad     <= column >= columns || row >= rows;
-    core_bad      <= row < 8'd4 && column >= parity + 8'd4;
-    extension_bad <= row >= 8'd4 && column >= parity + 8'd4 && column != parity + row;
-    extension_hit <= row >= 8'd4 && column == parity + row;
-    low_row       <= row < 8'd4;
+    range_bad     <= graph2 ? above(32'(column), 32'd51) || above(32'(row), 32'd41)
+                            : above(32'(column), 32'd67) || above(32'(row), 32'd45);
+    core_bad      <= row[7:2] == '0 && column_high;
+    extension_bad <= row[7:2] != '0 && column_high && column != parity + row;
+    extension_hit <= row[7:2] != '0 && column == parity + row;
+    low_row       <= row[7:2] == '0;
     low_index     <= row[1:0];
     core_column   <= {column == parity + 8'd3, column == parity + 8'd2, column == parity + 8'd1, column == parity};
-    flag_zero     <= column > parity;
-    flag_core     <= column == parity && row < 8'd4;
-    shift_big     <= zc > 9'd383;
+    flag_zero     <= graph2 ? above(32'(column), 32'd10) : above(32'(column), 32'd22);
+    flag_core     <= column == parity && row[7:2] == '0;
+    shift_big     <= above(32'(zc), 32'd383);
     shift_nonzero <= zc != '0;
     res_nonzero   <= word_1[11:0] != '0;
     mask_zero     <= word_1[13:0] == '0;
@@ -255,7 +257,7 @@ module table_loader
     // rules decided by this word alone, or by it and the word before it,
     // from one compare with each
     case (table_1)
-      4'd5: rule_bad <= zc < 9'd2 || zc > 9'd384 || (index_1 != '0 && zc_low);
+      4'd5: rule_bad <= zc[8:1] == '0 || above(32'(zc), 32'd384) || (index_1 != '0 && zc_low);
       4'd6: rule_bad <= (crc_length != 5'd16 && crc_length != 5'd24) || !word_1[0]
                      || (index_1 == 12'd2 && crc_length != 5'd24);
       4'd7:
@@ -272,11 +274,12 @@ module table_loader
           3'd0:    rule_bad <= word_1 != 32'd66;
           3'd4:    rule_bad <= word_1 != 32'd50;
           3'd1,
-          3'd5:    rule_bad <= !below_held;
-          default: rule_bad <= !above_held || !below_first;
+          3'd5:    rule_bad <= !below_fraction;
+          default: rule_bad <= !above_held || !below_fraction;
         endcase
-      4'd9:    rule_bad <= word_1 < 32'd4096 || word_1 > 32'd4608;
-      4'd10:   rule_bad <= word_1[11:0] > 12'd3276 || (word_1[17:12] != '0 && word_1[23:18] >= word_1[17:12]);
+      4'd9:    rule_bad <= word_1[31:12] == '0 || above(word_1, 32'd4608);
+      4'd10:   rule_bad <= above(32'(word_1[11:0]), 32'd3276)
+                        || (word_1[17:12] != '0 && word_1[23:18] >= word_1[17:12]);
       default: rule_bad <= 1'b0;
     endcase
   end
@@ -489,7 +492,7 @@ module table_loader
 
       request_taken <= {request_taken[2:0], read_valid && read_ready};
       if (read_taken) begin
-        if (left <= 12'd32) begin
+        if (!above(32'(left), 32'd32)) begin
           requested     <= '0;
           request_table <= request_table + 4'd1;
         end else

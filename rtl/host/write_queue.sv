@@ -22,7 +22,8 @@ module write_queue
   // The controller keeps its own index into the four data slots and
   // reports each word it takes a cycle later.
   output logic              data_valid,
-  output logic [3:0][31:0]  data_slots,
+  input  logic [1:0]        data_index,
+  output logic [31:0]       data_word,
   input  logic              data_pop,
 
   // Entry counts, for waiting until earlier entries have issued
@@ -78,6 +79,9 @@ module write_queue
   // Data words
   //============================================================================
 
+  // A word is fetched only after it is written, so no read meets a write
+  // of its word and the memory needs no collision logic.
+  (* no_rw_check *)
   logic [31:0] words [1024];
   logic [10:0] word_tail, word_fetch, word_head;
   logic [31:0] fetched, staged;
@@ -92,8 +96,8 @@ module write_queue
 
   always_ff @(posedge clk or posedge rst)
     if (rst) room <= 1'b0;
-    else     room <= used <= 11'(1024 - MAX_BLOCK_WORDS - 2)
-                     && descriptor_count <= 5'd14;
+    else     room <= !above(32'(used), 1024 - MAX_BLOCK_WORDS - 2)
+                     && !above(32'(descriptor_count), 32'd14);
 
   // A word taken is reported a cycle late, so the report this cycle already
   // counts as a free slot.
@@ -131,7 +135,7 @@ module write_queue
   // most one high and no slot is refilled before it is taken.
   assign data_valid = skid_count != '0;
 
-  always_comb
-    for (int k = 0; k < SKID; k++) data_slots[k] = skid[k];
+  // The slots are distributed RAM, read by the controller's index.
+  assign data_word = skid[data_index];
 
 endmodule

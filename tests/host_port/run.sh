@@ -6,7 +6,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/host2/host_port
+out=${HOST_BUILD:-build/host2}/host_port
 rm -rf "$out"
 mkdir -p "$out"
 

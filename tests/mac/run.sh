@@ -6,7 +6,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/host2/mac
+out=${HOST_BUILD:-build/host2}/mac
 rm -rf "$out"
 mkdir -p "$out"
 seeds=(1 2)

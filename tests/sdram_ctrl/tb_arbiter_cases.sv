@@ -35,7 +35,8 @@ module tb_arbiter_cases
   write_descriptor_t push_entry = '0;
   logic              head_valid, head_pop, data_valid, data_pop;
   write_descriptor_t head;
-  logic [3:0][31:0]  data_slots;
+  logic [1:0]        data_index;
+  logic [31:0]       data_word;
   logic [7:0]        pushed, popped;
   logic              commit_valid, commit_ready;
   commit_t           commit;
@@ -61,13 +62,13 @@ module tb_arbiter_cases
 
   write_queue queue (
     .clk, .rst, .room, .push_data, .push_word, .push_descriptor, .push_entry,
-    .head_valid, .head, .head_pop, .data_valid, .data_slots, .data_pop, .pushed, .popped
+    .head_valid, .head, .head_pop, .data_valid, .data_index, .data_word, .data_pop, .pushed, .popped
   );
 
   sdram_ctrl dut (
     .clk, .rst, .epoch, .ready,
     .write_valid (head_valid && !held), .write_descriptor (head), .write_pop (head_pop),
-    .write_slots (data_slots), .write_data_pop (data_pop),
+    .write_index (data_index), .write_word (data_word), .write_data_pop (data_pop),
     .commit_valid, .commit, .commit_ready,
     .port_valid, .port_address, .port_pop,
     .host_valid (1'b0), .host_address ('0), .host_count ('0), .host_tag (1'b0), .host_ready,

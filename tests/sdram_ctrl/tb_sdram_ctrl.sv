@@ -29,7 +29,8 @@ module tb_sdram_ctrl
   write_descriptor_t push_entry;
   logic              head_valid, head_pop, data_valid, data_pop;
   write_descriptor_t head;
-  logic [3:0][31:0]  data_slots;
+  logic [1:0]        data_index;
+  logic [31:0]       data_word;
   logic [7:0]        pushed, popped;
   logic              commit_valid, commit_ready;
   commit_t           commit;
@@ -49,13 +50,13 @@ module tb_sdram_ctrl
 
   write_queue queue (
     .clk, .rst, .room, .push_data, .push_word, .push_descriptor, .push_entry,
-    .head_valid, .head, .head_pop, .data_valid, .data_slots, .data_pop, .pushed, .popped
+    .head_valid, .head, .head_pop, .data_valid, .data_index, .data_word, .data_pop, .pushed, .popped
   );
 
   sdram_ctrl dut (
     .clk, .rst, .epoch (design_epoch), .ready,
     .write_valid (head_valid), .write_descriptor (head), .write_pop (head_pop),
-    .write_slots (data_slots), .write_data_pop (data_pop),
+    .write_index (data_index), .write_word (data_word), .write_data_pop (data_pop),
     .commit_valid, .commit, .commit_ready,
     .port_valid, .port_address, .port_pop,
     .host_valid, .host_address, .host_count, .host_tag, .host_ready,
