@@ -53,12 +53,10 @@ module ldpc_encoder
   typedef struct packed {
     logic       upper;       // second pass, source bits below s
     logic       zero;
-    logic [8:0] threshold;
     logic [8:0] rotation;
   } pass_t;
 
   typedef struct packed {
-    logic       first;
     logic       last;
     target_t    target;
   } tag_t;
@@ -105,8 +103,10 @@ module ldpc_encoder
 
   function automatic logic [8:0] reduce_step(input logic [8:0] rest, input logic [8:0] size, input int power);
     logic [16:0] step;
-    step = {8'd0, size} << power;
-    return ({8'd0, rest} >= step) ? rest - step[8:0] : rest;
+    logic [9:0]  difference;
+    step       = {8'd0, size} << power;
+    difference = {1'b0, rest} - {1'b0, step[8:0]};
+    return step[16:9] == 8'd0 && !difference[9] ? difference[8:0] : rest;
   endfunction
 
   //============================================================================
@@ -131,7 +131,7 @@ module ldpc_encoder
   logic         info_want;
   logic         info_issue;
   logic         info_issued;
-  tag_t         info_tag;
+  target_t      info_target;
 
   logic         handoff;
   logic         run_active;
@@ -189,6 +189,9 @@ module ldpc_encoder
   logic [1:0]   core_prep;
   logic [3:0]   core_step;
   logic [1:0]   core_index;
+  logic         capture_valid;
+  logic [1:0]   capture_row;
+  logic [8:0]   capture_shift;
   logic [8:0]   shift_row0;
   logic [8:0]   shift_middle;
   logic [8:0]   shift_row3;
@@ -230,13 +233,20 @@ module ldpc_encoder
 
   logic [3:1]   pass_valid;
   pass_t        pass1, pass2;
+  logic [8:0]   pass_shift;
+  logic [9:0]   limit;
   logic [8:0]   rotation;
   tag_t         pass_tag1, pass_tag2, pass_tag3;
   logic [3:1]   pass_information;  // slot left for an information column
   logic         pass_enable;
   logic         pass_upper;
+  logic         limit_negative;
   logic [1:0]   block_index;
   logic [2:0]   inner_index;
+  logic [3:0]   block_above;
+  logic [7:0]   inner_above;
+  logic [15:0]  low_above;
+  logic [8:0]   wrapped;
   logic [2:0]   block_full;
   logic [2:0]   block_edge;
   logic [7:0]   inner_full;
@@ -244,15 +254,21 @@ module ldpc_encoder
   logic [23:0]  keep_group;
   logic [23:0]  keep_edge;
   logic [15:0]  keep_low;
+  logic [383:376] keep_top;
   logic [TAG_STAGES-1:0] tag_valid;
   logic [TAG_STAGES-1:0] tag_information;
   tag_t         tags [TAG_STAGES];
-  logic [383:0] rotated;
+  tag_t         tag_out;
+  logic [TAG_STAGES+1:0] pass_first;
 
-  tag_t         sum_tag;
+  logic         info_taken;
+  target_t      info_target_held;
+  logic         sum_last;
+  target_t      sum_target;
+  logic         sum_clear;
   logic [383:0] inject;
-  logic [383:0] row_sum;
   logic [383:0] sum_next;
+  logic [383:192] write_hold;
   logic         close_emit;
   logic         close_write;
 
@@ -304,12 +320,12 @@ module ldpc_encoder
       load_parity <= start_bg2 ? 5'd10 : 5'd22;
     end
 
-  // An information column enters the row sum through the first-term input in
-  // a cycle without a pass. Such a slot is issued between two rows and opens
-  // info_ready as it reaches the row sum. While a run issues terms only one
-  // slot is in flight, which costs one cycle a column. The room for another
-  // slot is registered, which is exact because slots are never issued in
-  // consecutive cycles.
+  // An information column enters the rotator's fourth stage in a cycle
+  // without a pass. Such a slot is issued between two rows and opens
+  // info_ready two cycles before it reaches the row sum. While a run issues
+  // terms only one slot is in flight, which costs one cycle a column. The room
+  // for another slot is registered, which is exact because slots are never
+  // issued in consecutive cycles.
   assign info_want = info_room && info_waiting && (info_flight == 3'd0 || !walk_ready)
                   && issue_free && !row_open && !info_issued;
   assign info_issue = info_want && !close_writes;
@@ -323,17 +339,15 @@ module ldpc_encoder
     end else begin
       info_issued <= info_issue;
       info_room   <= load_active && {1'b0, load_count} + {3'd0, info_flight} < {1'b0, load_parity};
-      info_flight <= info_flight + {2'd0, info_issue} - {2'd0, tag_information[TAG_STAGES-1]};
-      info_ready  <= tag_information[TAG_STAGES-2];
+      info_flight <= info_flight + {2'd0, info_issue} - {2'd0, tag_information[TAG_STAGES-2]};
+      info_ready  <= tag_information[TAG_STAGES-3];
     end
 
   always_comb begin
-    info_tag               = '0;
-    info_tag.first         = 1'b1;
-    info_tag.last          = 1'b1;
-    info_tag.target.write  = 1'b1;
-    info_tag.target.slot   = {load_bank, load_count};
-    info_tag.target.column = {2'd0, load_count};
+    info_target        = '0;
+    info_target.write  = 1'b1;
+    info_target.slot   = {load_bank, load_count};
+    info_target.column = {2'd0, load_count};
   end
 
   //============================================================================
@@ -569,15 +583,25 @@ module ldpc_encoder
   // Core parity
   //============================================================================
 
-  // Column p shifts of rows 0 to 3
-  always_ff @(posedge clk)
-    if (head_take && head.core && head.column_p)
-      case (head.row[1:0])
-        2'd0:    shift_row0 <= head.shift;
-        2'd1:    begin shift_middle <= head.shift; middle_row1 <= 1'b1; end
-        2'd2:    begin shift_middle <= head.shift; middle_row1 <= 1'b0; end
-        default: shift_row3 <= head.shift;
+  // Column p shifts of rows 0 to 3, kept a cycle after the entry is taken.
+  // They are first read two cycles after the last core entry.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      capture_valid <= 1'b0;
+    else
+      capture_valid <= head_take && head.core && head.column_p;
+
+  always_ff @(posedge clk) begin
+    capture_row   <= head.row[1:0];
+    capture_shift <= head.shift;
+    if (capture_valid)
+      case (capture_row)
+        2'd0:    shift_row0 <= capture_shift;
+        2'd1:    begin shift_middle <= capture_shift; middle_row1 <= 1'b1; end
+        2'd2:    begin shift_middle <= capture_shift; middle_row1 <= 1'b0; end
+        default: shift_row3 <= capture_shift;
       endcase
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -658,13 +682,17 @@ module ldpc_encoder
   //============================================================================
 
   // Columns 2 to p - 1 pass the rotator unshifted from the store.
-  assign copy_pending = copy_column < parity;
-
-  always_ff @(posedge clk)
-    if (handoff)
-      copy_column <= 5'd2;
-    else if (pick_copy)
-      copy_column <= copy_column + 5'd1;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      copy_column  <= '0;
+      copy_pending <= 1'b0;
+    end else if (handoff) begin
+      copy_column  <= 5'd2;
+      copy_pending <= 1'b1;
+    end else if (pick_copy) begin
+      copy_column  <= copy_column + 5'd1;
+      copy_pending <= copy_column + 5'd1 != parity;
+    end
 
   always_comb begin
     copy_term               = '0;
@@ -755,14 +783,15 @@ module ldpc_encoder
       write_upper <= write_valid && !write_upper;
     end
 
-  // The upper half is taken from the row sum register, which holds the result
-  // in the cycle after the row closes.
+  // The row sum is cleared for the next row as this one closes, so the upper
+  // half waits in a register of its own.
   always_ff @(posedge clk)
     if (close_write) begin
-      write_slot <= sum_tag.target.slot;
+      write_slot <= sum_target.slot;
       write_data <= sum_next[191:0];
+      write_hold <= sum_next[383:192];
     end else
-      write_data <= row_sum[383:192];
+      write_data <= write_hold;
 
   //============================================================================
   // Passes
@@ -787,37 +816,55 @@ module ldpc_encoder
   always_ff @(posedge clk) begin
     pass1.upper      <= issued_upper;
     pass1.zero       <= issued.zero;
-    pass1.threshold  <= issued.shift;
-    pass1.rotation   <= issued_upper ? issued.shift + wrap_shift : issued.shift;
-    pass_tag1.first  <= issued.first && issued_lower;
+    pass_shift       <= issued.shift;
+    pass1.rotation   <= issued_upper ? issued.shift + wrap_shift
+                      : issued_lower ? issued.shift
+                      :                9'd0;
     pass_tag1.last   <= issued.last && issued_upper;
     pass_tag1.target <= issued.target;
     pass2            <= pass1;
+    limit            <= {1'b0, pass_shift} - {7'd0, pass1.rotation[2:0]};
     pass_tag2        <= pass_tag1;
     rotation         <= pass2.rotation;
     pass_tag3        <= pass_tag2;
     tags[0]          <= pass_tag3;
     for (int stage = 1; stage < TAG_STAGES; stage++)
       tags[stage] <= tags[stage - 1];
+    pass_first       <= {pass_first[TAG_STAGES:0], issued.first && issued_lower};
   end
 
-  // Group g = 8 b + i of the source is compared with the threshold's group
-  // t = 8 tb + ti in two parts, b against tb and i against ti.
-  assign pass_enable = pass_valid[2] && !pass2.zero;
-  assign pass_upper  = pass2.upper;
-  assign block_index = pass2.threshold[8:7];
-  assign inner_index = pass2.threshold[6:4];
+  // The mask is applied after the rotation by the shift's three low bits, so
+  // bit k keeps source bit k + r and its limit moves to d = s - r. Group
+  // g = 8 b + i of bit k is compared with the group of d = 8 db + di in two
+  // parts, b against db and i against di. A negative d keeps every bit of a
+  // lower pass and none of an upper pass.
+  assign pass_enable    = pass_valid[2] && !pass2.zero;
+  assign pass_upper     = pass2.upper;
+  assign limit_negative = limit[9];
+  assign block_index    = limit[8:7];
+  assign inner_index    = limit[6:4];
+
+  // Comparisons with constants are decoded from shifted masks, which map to
+  // LUTs rather than carry chains.
+  assign block_above = 4'b1110 << block_index;
+  assign inner_above = 8'b1111_1110 << inner_index;
+  assign low_above   = 16'hffff << limit[3:0];
 
   always_comb begin
     for (int block = 0; block < 3; block++) begin
-      block_full[block] = pass_enable && (pass_upper ? 2'(block) < block_index : 2'(block) > block_index);
-      block_edge[block] = pass_enable && 2'(block) == block_index;
+      block_full[block] = pass_enable && (pass_upper ? !limit_negative && !block_above[block] && 2'(block) != block_index
+                                                     : limit_negative || block_above[block]);
+      block_edge[block] = pass_enable && !limit_negative && 2'(block) == block_index;
     end
     for (int inner = 0; inner < 8; inner++) begin
-      inner_full[inner] = pass_upper ? 3'(inner) < inner_index : 3'(inner) > inner_index;
+      inner_full[inner] = pass_upper ? !inner_above[inner] && 3'(inner) != inner_index : inner_above[inner];
       inner_edge[inner] = 3'(inner) == inner_index;
     end
   end
+
+  // Bit 384 - i of the top 8 holds source bit r - i when i <= r, which lies
+  // at or above s only if d <= -i.
+  assign wrapped = ~(9'b1_1111_1110 << pass2.rotation[2:0]);
 
   always_ff @(posedge clk) begin
     for (int group = 0; group < 24; group++) begin
@@ -825,46 +872,69 @@ module ldpc_encoder
       keep_edge[group]  <= block_edge[group / 8] && inner_edge[group % 8];
     end
     for (int low = 0; low < 16; low++)
-      keep_low[low] <= pass2.upper ? 4'(low) < pass2.threshold[3:0] : 4'(low) >= pass2.threshold[3:0];
+      keep_low[low] <= pass_upper ? !low_above[low] : low_above[low];
+    for (int top = 376; top < 384; top++) begin
+      logic above;
+      if (wrapped[384 - top])
+        above = limit_negative && low_above[top - 368];
+      else
+        above = limit_negative || limit[8:4] != 5'd23 || low_above[top - 368];
+      keep_top[top] <= pass_enable && (pass_upper ? !above : above);
+    end
   end
 
   ldpc_rotator rotator (
     .clk        (clk),
     .source     ({source_high, source_low}),
+    .shift      (rotation),
     .keep_group (keep_group),
     .keep_edge  (keep_edge),
     .keep_low   (keep_low),
-    .shift      (rotation),
-    .data_out   (rotated)
+    .keep_top   (keep_top),
+    .inject     (inject),
+    .clear      (sum_clear),
+    .sum_next   (sum_next)
   );
 
   //============================================================================
   // Row sum
   //============================================================================
 
-  // An information column is loaded through the first-term input, which is
-  // zero at every other time.
+  // An information column joins the rotator's fourth stage, which carries no
+  // pass in its cycle, and the input is zero at every other time.
   always_ff @(posedge clk)
     if (info_take) inject <= info_data;
     else           inject <= '0;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      sum_tag <= '0;
-    else if (info_take)
-      sum_tag <= info_tag;
-    else if (tag_valid[TAG_STAGES-1])
-      sum_tag <= tags[TAG_STAGES-1];
-    else
-      sum_tag <= '0;
-
-  assign sum_next = (sum_tag.first ? inject : row_sum) ^ rotated;
-
   always_ff @(posedge clk)
-    row_sum <= sum_next;
+    if (info_take)
+      info_target_held <= info_target;
 
-  assign close_emit  = sum_tag.last && sum_tag.target.emit;
-  assign close_write = sum_tag.last && sum_tag.target.write;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      info_taken <= 1'b0;
+      sum_last   <= 1'b0;
+      sum_target <= '0;
+      sum_clear  <= 1'b0;
+    end else begin
+      info_taken <= info_take;
+      if (info_taken) begin
+        sum_last   <= 1'b1;
+        sum_target <= info_target_held;
+      end else if (tag_valid[TAG_STAGES-1]) begin
+        sum_last   <= tag_out.last;
+        sum_target <= tag_out.target;
+      end else begin
+        sum_last   <= 1'b0;
+        sum_target <= '0;
+      end
+      sum_clear <= info_take || tag_valid[TAG_STAGES-2] && pass_first[TAG_STAGES+1];
+    end
+
+  assign tag_out = tags[TAG_STAGES-1];
+
+  assign close_emit  = sum_last && sum_target.emit;
+  assign close_write = sum_last && sum_target.write;
 
   //============================================================================
   // Output
@@ -888,7 +958,7 @@ module ldpc_encoder
 
   always_ff @(posedge clk) begin
     if (close_emit)
-      output_word[0] <= {sum_tag.target.column, sum_next};
+      output_word[0] <= {sum_target.column, sum_next};
     for (int stage = 1; stage < OUTPUT_STAGES; stage++)
       if (output_valid[stage - 1] && output_free[stage])
         output_word[stage] <= output_word[stage - 1];

@@ -318,19 +318,19 @@ module ldpc_encoder_tb;
   // Encoder invariants
   //============================================================================
 
-  // An information column enters the row sum through the first-term input,
-  // so that input must be zero whenever a pass starts a row, and the rotator
-  // output must be zero when a column enters. A row written to the block store
-  // must not close while the previous one is still being written. The output
-  // stages must never hold more words than were promised, and a closing row
-  // must always find the first stage free.
+  // An information column enters the rotator's fourth stage through its own
+  // input, so that input must be zero at every other time, and the pass
+  // arriving at that stage must be zero when a column enters. A row written
+  // to the block store must not close while the previous one is still being
+  // written. The output stages must never hold more words than were promised,
+  // and a closing row must always find the first stage free.
   bit info_taken;
 
   always @(posedge clk) info_taken <= info_valid && info_ready;
 
   always @(negedge clk)
     if (!rst) begin
-      if (info_taken && dut.rotated !== '0 || !info_taken && dut.inject !== '0) begin
+      if (info_taken && dut.rotator.passing !== '0 || !info_taken && dut.inject !== '0) begin
         if (invariant_failures < 10)
           $display("ldpc_encoder_tb: information column meets a pass at cycle %0d", cycle);
         invariant_failures = invariant_failures + 1;
