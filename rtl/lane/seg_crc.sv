@@ -103,8 +103,6 @@ module seg_crc
   // 1,024, so a fetch pointer that a job start has moved past the write
   // pointer still compares as not yet written. Bursts are issued on whole
   // bursts of the buffer, so the issue pointer counts bursts.
-  logic [18:0] read_base     [2];
-  logic [8:0]  bursts_left   [2];
   logic [4:0]  issue_pointer [2];
   logic [9:0]  write_pointer [2];
   logic [9:0]  consume_pointer [2];
@@ -116,12 +114,17 @@ module seg_crc
   logic [1:0]  request_wanted;
   logic        request_pick;
   logic        request_taken, request_issue, request_issued;
+  logic [8:0]  request_bursts;
+  logic [1:0]  bursts_more;
 
   logic        tag [16];
   logic [3:0]  tag_write, tag_read;
   logic        completion_handset;
 
   logic [18:0] job_reach;
+  logic        job_apply, job_apply_handset, job_write;
+  logic [23:0] job_apply_address;
+  logic [8:0]  job_bursts;
 
   logic        handset;
   logic        pop;
@@ -134,24 +137,25 @@ module seg_crc
       request_wanted <= '0;
     else
       for (int h = 0; h < 2; h++)
-        request_wanted[h] <= bursts_left[h] != 9'd0 &&
+        request_wanted[h] <= bursts_more[h] &&
                              issue_pointer[h] - consume_pointer[h][9:5] <= 5'd7;
 
   assign request_pick         = request_wanted[1] && (!request_wanted[0] || request_turn);
-  assign request_issue        = !request_pending && request_wanted != 2'b00;
+  assign request_issue        = !request_pending && request_wanted != 2'b00 && !job_apply;
   assign read_request_valid   = request_pending && !lane_hold;
   assign read_request_address = {request_base, 5'd0};
   assign request_taken        = read_request_valid && read_request_ready;
 
-  // A job start is applied a cycle later from registered values.
-  logic        job_apply, job_apply_handset;
-  logic [23:0] job_apply_address;
-
+  // A job start is applied a cycle later from registered values, and its
+  // burst count is written a further cycle later.
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
       job_apply <= 1'b0;
-    else
+      job_write <= 1'b0;
+    end else begin
       job_apply <= job_start;
+      job_write <= job_apply;
+    end
 
   // A job of A bits from word offset a of its first burst takes
   // ceil((32 a + A) / 1,024) bursts, at most 314 for the largest block.
@@ -162,19 +166,38 @@ module seg_crc
       job_reach         <= {job_tbs[18:5] + 14'(job_address[4:0]), job_tbs[4:0]};
     end
 
+  always_ff @(posedge clk)
+    if (job_apply)
+      job_bursts <= job_reach[18:10] + 9'(|job_reach[9:0]);
+
+  // Each handset's next burst address and bursts left are kept in
+  // distributed RAM. They are read at the pick and written back a cycle
+  // later, one burst on. No request is picked while a job start is applied,
+  // so the job's own write a cycle later never meets a write-back.
+  (* ram_style = "distributed" *)
+  logic [27:0] burst_ram [2];
+  logic [27:0] burst_read;
+
+  assign burst_read = burst_ram[request_pick];
+
+  always_ff @(posedge clk)
+    if (job_write)
+      burst_ram[job_apply_handset] <= {job_apply_address[23:5], job_bursts};
+    else if (request_issued)
+      burst_ram[request_handset] <= {request_base + 19'd1, request_bursts - 9'd1};
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       request_pending <= 1'b0;
       request_handset <= 1'b0;
       request_base    <= '0;
+      request_bursts  <= '0;
       request_turn    <= 1'b0;
       request_issued  <= 1'b0;
       tag_write       <= '0;
-      for (int h = 0; h < 2; h++) begin
-        read_base[h]     <= '0;
-        bursts_left[h]   <= '0;
+      bursts_more     <= '0;
+      for (int h = 0; h < 2; h++)
         issue_pointer[h] <= '0;
-      end
     end else begin
       if (request_taken) begin
         request_pending <= 1'b0;
@@ -182,24 +205,19 @@ module seg_crc
       end else if (request_issue) begin
         request_pending <= 1'b1;
         request_handset <= request_pick;
-        request_base    <= read_base[request_pick];
+        request_base    <= burst_read[27:9];
+        request_bursts  <= burst_read[8:0];
         request_turn    <= !request_pick;
       end
 
-      // The next burst address is written back a cycle after the pick from
-      // the request's own address. The next pick reads it after the request
-      // was taken, which is at least a cycle later.
+      // The next pick reads the write-back after the request was taken,
+      // which is at least a cycle after its pick.
       request_issued <= request_issue;
       for (int h = 0; h < 2; h++) begin
-        if (job_apply && job_apply_handset == h[0]) begin
-          read_base[h]   <= job_apply_address[23:5];
-          bursts_left[h] <= job_reach[18:10] + 9'(|job_reach[9:0]);
-        end else begin
-          if (request_issued && request_handset == h[0])
-            read_base[h] <= request_base + 19'd1;
-          if (request_issue && request_pick == h[0])
-            bursts_left[h] <= bursts_left[h] - 9'd1;
-        end
+        if (job_write && job_apply_handset == h[0])
+          bursts_more[h] <= job_bursts != 9'd0;
+        else if (request_issue && request_pick == h[0])
+          bursts_more[h] <= burst_read[8:0] != 9'd1;
         if (request_issue && request_pick == h[0])
           issue_pointer[h] <= issue_pointer[h] + 5'd1;
       end
@@ -507,17 +525,14 @@ module seg_crc
       fetched_valid <= fetch || (fetched_valid && !take_fetched);
     end
 
-  always_ff @(posedge clk)
-    if (pop) begin
+  // Each word has one enable and one source. The second word also takes
+  // the output register when it is left empty, which does no harm.
+  always_ff @(posedge clk) begin
+    if (pop || (fetched_valid && !valid0))
       word0 <= valid1 ? word1 : fetched;
-      if (valid1 && fetched_valid)
-        word1 <= fetched;
-    end else if (fetched_valid) begin
-      if (!valid0)
-        word0 <= fetched;
-      else if (!valid1)
-        word1 <= fetched;
-    end
+    if (take_fetched)
+      word1 <= fetched;
+  end
 
   // The waiting flag lags the pointers by a cycle. A fetch is followed by a
   // cycle with the output register full, and the first cycle after a move of
