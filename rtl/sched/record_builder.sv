@@ -37,6 +37,30 @@ module record_builder
   // Slot snapshot and placement counts
   //============================================================================
 
+  // A handset sends at most one frame a symbol and holds at most 4,608 UCI
+  // symbols a slot, so its counts are held in 4 and 13 bits. The record
+  // carries them in 16-bit fields.
+  typedef struct packed {
+    logic [15:0] slot;
+    logic        underrun;
+    logic        ack_missing;
+    logic        ack_late;
+    logic        csi_missing;
+    logic        csi_late;
+    logic [12:0] late_symbols;
+    logic [12:0] missing_symbols;
+    logic [3:0]  underrun_frames;
+    logic [3:0]  frames;
+  } held_counts_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic held_counts_t held_of(input slot_stats_t counts);
+  /* verilator lint_on UNUSEDSIGNAL */
+    return {counts.slot, counts.underrun, counts.ack_missing, counts.ack_late, counts.csi_missing,
+            counts.csi_late, counts.late_symbols[12:0], counts.missing_symbols[12:0],
+            counts.underrun_frames[3:0], counts.frames[3:0]};
+  endfunction
+
   // The admitted handsets of the slot that ended are read from the slot
   // state one handset a cycle, before the next batch can rewrite them. The
   // slot's valid flag is taken in the first of those cycles, because the next
@@ -51,7 +75,7 @@ module record_builder
   logic [7:0][4:0] snap_harq;
   logic            snap_crc;
   logic [3:0]      snap_training;
-  slot_stats_t     counts [8];
+  held_counts_t    counts [8];
   logic [7:0]      counted;
   logic            take, busy, overdue;
   logic [7:0]      used;
@@ -110,7 +134,7 @@ module record_builder
 
   always_ff @(posedge clk)
     for (int h = 0; h < 8; h++)
-      if (stats_valid[h]) counts[h] <= stats[h];
+      if (stats_valid[h]) counts[h] <= held_of(stats[h]);
 
   //============================================================================
   // Sent records, handset order
@@ -126,9 +150,7 @@ module record_builder
   logic [2:0]      handset;
   logic            built_valid, built_taken;
   logic            built_counted;
-  /* verilator lint_off UNUSEDSIGNAL */
-  slot_stats_t     current;              // the handset is known
-  /* verilator lint_on UNUSEDSIGNAL */
+  held_counts_t    current;
 
   assign take    = snap_pending && !busy;
   assign overdue = snap_pending || snapping;
@@ -251,9 +273,9 @@ module record_builder
       2'd1:    write_value = {8'd0, write_source ? 8'd0 : push_refusal.reason,
                               write_source ? work_training : ctl_trained, out_flags};
       2'd2:    write_value = write_source && built_counted
-                             ? {current.late_symbols, current.missing_symbols} : '0;
+                             ? {16'(current.late_symbols), 16'(current.missing_symbols)} : '0;
       default: write_value = write_source && built_counted
-                             ? {current.underrun_frames, current.frames} : '0;
+                             ? {16'(current.underrun_frames), 16'(current.frames)} : '0;
     endcase
   end
 
