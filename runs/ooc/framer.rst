@@ -11,17 +11,19 @@ Framer Timing Run
 ========
 
 The framer was synthesized and placed alone with ``tools/ooc_timing.sh framer
-160 build/top/ooc_framer rtl/common/ulsch_pkg.sv rtl/framer/framer.sv`` on the
-LFE5U-85F, speed grade 8. It passes 160 MHz on seeds 1 to 3. The report lines
-of seed 3 are listed below.
+160 build/sched3/ooc_framer rtl/common/ulsch_pkg.sv rtl/framer/framer.sv`` on
+the LFE5U-85F, speed grade 8. It passes 160 MHz on seeds 1 to 3. The report
+lines of seed 1 are listed below.
 
 .. code-block:: text
 
    Info:               DP16KD:       2/    208     0%
-   Info:           TRELLIS_FF:     841/  83640     1%
-   Info:         TRELLIS_COMB:    2046/  83640     2%
+   Info:           TRELLIS_FF:     809/  83640     0%
+   Info:         TRELLIS_COMB:    1371/  83640     1%
    Info:         TRELLIS_RAMW:      26/  10455     0%
-   Info: Max frequency for clock 'clk': 161.71 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock 'clk': 172.65 MHz (PASS at 160.00 MHz)
+
+Seeds 2 and 3 give 181.59 MHz and 164.04 MHz with the same counts.
 
 The payload RAM (four lanes of 64 words of 49 bits) is mapped to two DP16KD
 blocks in 512 x 36 mode. The descriptor FIFO of 32 entries takes 26
@@ -60,3 +62,40 @@ Final      1           175.5 MHz        841          2
 Final      2           164.5 MHz        841          2
 Final      3           161.7 MHz        841          2
 =========  ==========  ===============  ===========  ==========
+
+3 Area
+======
+
+Within the whole chip the framer took 1,618 LUT equivalents (LUT4 cells plus
+two for each CCU2C and each TRELLIS_DPR16X4), and alone 1,612. The
+requirements give the framer and the control-link receiver 2,500 LUTs
+together, and the receiver took 1,641. The framer now takes 1,185 LUT
+equivalents and 809 flip-flops with every function, rate and interface
+unchanged.
+
+yosys builds every compare with a constant as a carry chain. The padding
+mask compared the word's bit count with each of the 48 bit positions, which
+took 88 CCU2C. The mask is now decoded from the count in groups of eight
+bits, and the one-beat and two-beat tests of the frame and skip counts and
+the fill tests are written as bit tests. The lane-full flag is formed from
+the count of available words and the word being written, which is the same
+occupancy as before, so the write pointers and their subtractions are
+removed. Each count of available words steps through one adder whose
+direction comes from the registered write, since a direction taken from the
+read decision put that decision in front of the carry chain (158.3 MHz on
+seed 2).
+
+The synthesized counts before and after, and the placed runs, are listed
+below.
+
+==============  ======  =====  =====  =======  ======  ======  ======  ======
+Version         LUT eq  CCU2C  FF     DPR16X4  DP16KD  Seed 1  Seed 2  Seed 3
+                                                       (MHz)   (MHz)   (MHz)
+==============  ======  =====  =====  =======  ======  ======  ======  ======
+Before          1,612   297    841    26       2       175.5   164.5   161.7
+After           1,185   83     809    26       2       172.7   181.6   164.0
+==============  ======  =====  =====  =======  ======  ======  ======  ======
+
+The largest parts left are the select of the granted lane's word from four
+parallel payload ports, about 150 LUT4, and the tails of cut frames, whose
+bit counts each lane keeps and steps by one beat.

@@ -18,24 +18,24 @@ scripts.
 
 .. code-block:: text
 
-   tools/ooc_timing.sh scheduler 160 build/sched_area/ooc/scheduler_s1 FILES -- 1
-   tools/ooc_timing.sh class_expander 160 build/sched_area/ooc/class_expander FILES
-   tools/ooc_timing.sh param_engine 160 build/sched_area/ooc/param_engine FILES
+   tools/ooc_timing.sh scheduler 160 build/sched3/ooc/scheduler_s1 FILES -- 1
+   tools/ooc_timing.sh class_expander 160 build/sched3/ooc/class_expander FILES
+   tools/ooc_timing.sh param_engine 160 build/sched3/ooc/param_engine FILES
 
 The scheduler passes 160 MHz on seeds 1 to 3, and both parts pass alone on
 seed 1. The report lines of the scheduler on seed 1 are listed below.
 
 .. code-block:: text
 
-   Info:               DP16KD:      13/    208     6%
+   Info:               DP16KD:      15/    208     7%
    Info:           MULT18X18D:       0/    156     0%
-   Info:           TRELLIS_FF:    5286/  83640     6%
-   Info:         TRELLIS_COMB:    4825/  83640     5%
+   Info:           TRELLIS_FF:    4923/  83640     5%
+   Info:         TRELLIS_COMB:    4119/  83640     4%
    Info:         TRELLIS_RAMW:      49/  10455     0%
-   Info: Max frequency for clock 'clk': 170.65 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock 'clk': 170.30 MHz (PASS at 160.00 MHz)
 
-Seeds 2 and 3 give 173.16 MHz and 173.22 MHz with the same counts. The class
-expander alone reaches 183.12 MHz and the parameter engine alone 185.84 MHz.
+Seeds 2 and 3 give 177.90 MHz and 174.46 MHz with the same counts. The class
+expander alone reaches 187.20 MHz and the parameter engine alone 185.84 MHz.
 
 2 Cause and Fix
 ===============
@@ -110,9 +110,10 @@ Scheduler         Final     3     173.2 MHz          10,826        8,471       1
 ======
 
 The first version took 10,826 TRELLIS_COMB, 8,471 flip-flops and 18 block
-RAMs against an estimate of 3,500 LUTs and 20 RAMs. The scheduler now takes
-4,825 TRELLIS_COMB, 5,286 flip-flops and 13 block RAMs with every function,
-rate and interface unchanged, which is 38 % above the LUT estimate. The
+RAMs against an estimate of 3,500 LUTs and 20 RAMs. The first area pass
+brought the scheduler to 4,825 TRELLIS_COMB, 5,286 flip-flops and 13 block
+RAMs with every function, rate and interface unchanged, which was 38 % above
+the LUT estimate. The
 synthesized counts of the parts before and after are listed below (yosys
 ``stat`` with the hierarchy kept). The class expander includes its engines,
 the parameter engine its divider, and the top level the entry store and the
@@ -191,3 +192,85 @@ Final                       3     173.2       4,825         5,286       13
 The largest parts left are the class engine (1,310 LUT4) and the record
 builder, where the counts of eight placement units arrive in parallel and
 their select takes about 380 LUT4.
+
+4 Second Area Pass
+==================
+
+The figures in this section count LUT equivalents, which are LUT4 cells
+plus two for each CCU2C and each TRELLIS_DPR16X4 in the yosys ``stat``
+output. Within the whole chip the scheduler took 4,405 of them, and alone
+4,371. The second pass brought it to 3,688 LUT equivalents, 5,002
+flip-flops and 15 block RAMs, with every function, rate and interface
+unchanged. This is still 188 LUT equivalents, or 5 %, above the estimate of
+3,500.
+
+4.1 Cause and Fix
+-----------------
+
+Each of the three passes of the class engine shifted a comb of 33 bits by
+its position, and the PTRS REs of a word came from a second shifter with
+its own phase arithmetic. Both now read a table of 512 windows of 12 bits,
+which is built at elaboration and mapped to two DP16KD with four read ports.
+Word r of row d holds bits r to r + 11 of the comb of period d, and row 0 a
+single choice at r. A pass reads the table in the cycle of its position
+loop, and the window passes a plain register before the spread. The PTRS
+reads run two words ahead, so a frame starts two cycles after its load. The
+class queue absorbs this, and the full-rate slots of the testbench take two
+cycles more in total.
+
+yosys builds every compare with a constant as a carry chain. Such compares
+in the class engine, the table store and the class queue are written as bit
+tests. The queue's credit and fill counts each step through one adder whose
+direction comes from a registered event, and the block size in words is a
+14-bit increment.
+
+The record builder selected 82 bits of placement counts for each handset
+through an eight-way select of about 430 LUT4. A handset sends at most one
+frame a symbol and holds at most 4,608 UCI symbols a slot, so the counts are
+now held in 4 and 13 bits before the select, and the record carries them in
+their 16-bit fields.
+
+4.2 Results
+-----------
+
+The synthesized counts of the parts before and after the pass are listed
+below.
+
+=================  ======  ======  ======  ======  ======  ======  =======  =======
+Part               LUT eq  LUT eq  FF      FF      DP16KD  DP16KD  DPR16X4  DPR16X4
+                   before  after   before  after   before  after   before   after
+=================  ======  ======  ======  ======  ======  ======  =======  =======
+Class engine       1,612   1,169   1,827   1,734   0       2       0        0
+Record builder     744     564     1,156   886     1       1       0        0
+Parameter engine   596     596     468     468     2       2       6        6
+Admission          461     454     830     830     1       1       7        7
+Frame sequencer    339     339     384     384     0       0       0        0
+Slot timer         256     256     184     184     0       0       0        0
+Class expander     155     134     222     222     0       0       21       21
+Table store        108     76      51      51      3       3       8        8
+HARQ cache         70      70      77      77      1       1       0        0
+Top level          30      30      166     166     5       5       10       10
+Scheduler          4,371   3,688   5,365   5,002   13      15      52       52
+=================  ======  ======  ======  ======  ======  ======  =======  =======
+
+The placed runs of each step are listed below. Every step passed the unit
+testbenches and the top-level smoke and lowqm cases.
+
+=====================  ============  ==========  ======  ======  ======  ======
+Version                TRELLIS_COMB  TRELLIS_FF  DP16KD  Seed 1  Seed 2  Seed 3
+                                                         (MHz)   (MHz)   (MHz)
+=====================  ============  ==========  ======  ======  ======  ======
+Before                 4,825         5,286       13      170.7   173.2   173.2
+Window table           4,477         5,187       15      166.3   172.0   166.4
+Bit tests              4,318         5,187       15      163.5   173.9   168.8
+PTRS from the table    4,284         5,193       15      180.9   177.6   184.3
+Counts to their range  4,119         4,923       15      170.3   177.9   174.5
+=====================  ============  ==========  ======  ======  ======  ======
+
+The largest parts left are the class engine's spread and ranks, about 380
+LUT4 for the three passes, the record builder's select of 55 bits from eight
+handsets, about 290 LUT4, and the parameter engine's operand select of 280
+bits, about 170 LUT4. The record builder's select follows from its eight
+parallel count ports. A single count port carrying the handset number, which
+is how the datapath drives it, would let the counts sit in distributed RAM
+and save most of it.
