@@ -150,7 +150,8 @@ module rate_matcher (
   // that a change of handset has made useless is dropped when it completes.
   logic        prepare_go, prepare_busy, prepare_valid, prepare_stale;
   logic [1:0]  prepare_area;
-  logic [18:0] prepare_offset;
+  logic        prepare_resume;
+  logic [18:0] prepare_remaining;
   logic        params_load, setup_start, setup_done;
   logic [76:0] params_held;
 
@@ -172,7 +173,8 @@ module rate_matcher (
   //============================================================================
 
   logic [1:0]  toggle;
-  logic [18:0] consumed [2];
+  logic [1:0]  resumed;
+  logic [18:0] remaining [2];
   logic [1:0]  eligible;
   logic [5:0]  stuck;
   logic        choice;
@@ -181,6 +183,15 @@ module rate_matcher (
   always_comb
     for (int h = 0; h < 2; h++)
       eligible[h] = area_ready[{h[0], toggle[h]}] && !spare_valid[h];
+
+  // A handset that is left inside a block keeps its count of REs still to
+  // send, from which the set-up finds where the block resumes.
+  always_ff @(posedge clk) begin
+    if (phase == DRAIN && !draining && !complete)
+      remaining[handset] <= res_left;
+    if (phase == IDLE)
+      prepare_remaining <= remaining[choice];
+  end
 
   assign choice          = eligible[handset] ? handset : !handset;
   assign next_ready      = area_ready[{handset, !toggle[handset]}];
@@ -199,12 +210,11 @@ module rate_matcher (
       prepare_valid  <= 1'b0;
       prepare_stale  <= 1'b0;
       prepare_area   <= '0;
-      prepare_offset <= '0;
+      prepare_resume <= 1'b0;
       params_load    <= 1'b0;
       setup_start    <= 1'b0;
       activate       <= 1'b0;
-      for (int h = 0; h < 2; h++)
-        consumed[h] <= '0;
+      resumed        <= '0;
     end else begin
       prepare_go  <= 1'b0;
       params_load <= prepare_go;
@@ -219,9 +229,6 @@ module rate_matcher (
         stuck <= &stuck ? stuck : stuck + 6'd1;
       else if (ring_valid[handset])
         stuck <= stuck < 6'd2 ? '0 : stuck - 6'd2;
-
-      if (fire)
-        consumed[handset] <= consumed[handset] + 19'(fire_res);
 
       if (prepare_go)
         prepare_busy <= 1'b1;
@@ -242,7 +249,7 @@ module rate_matcher (
             handset        <= choice;
             prepare_go     <= 1'b1;
             prepare_area   <= {choice, toggle[choice]};
-            prepare_offset <= consumed[choice];
+            prepare_resume <= resumed[choice];
           end
 
         SETUP:
@@ -256,7 +263,7 @@ module rate_matcher (
           if (!prepare_busy && !prepare_valid && !prepare_go && next_ready) begin
             prepare_go     <= 1'b1;
             prepare_area   <= {handset, !toggle[handset]};
-            prepare_offset <= '0;
+            prepare_resume <= 1'b0;
           end
           if (fire && res_end) begin
             phase    <= DRAIN;
@@ -271,14 +278,15 @@ module rate_matcher (
         DRAIN:
           if (!draining) begin
             if (complete) begin
-              toggle[handset]   <= !toggle[handset];
-              consumed[handset] <= '0;
+              toggle[handset]  <= !toggle[handset];
+              resumed[handset] <= 1'b0;
               if (prepare_busy || prepare_valid || prepare_go)
                 phase <= SETUP;
               else
                 phase <= IDLE;
             end else begin
-              phase <= IDLE;
+              phase            <= IDLE;
+              resumed[handset] <= 1'b1;
               if ((prepare_busy && !setup_done) || prepare_go)
                 prepare_stale <= 1'b1;
               prepare_valid <= 1'b0;
@@ -318,7 +326,8 @@ module rate_matcher (
     .k0                (setup_k0),
     .qm                (setup_qm),
     .e                 (setup_e),
-    .offset            (prepare_offset),
+    .resume            (prepare_resume),
+    .remaining         (prepare_remaining),
     .done              (setup_done),
     .res_left          (setup_res_left),
     .last_chunk        (setup_last_chunk),
