@@ -14,7 +14,7 @@ STEP   := tools/run_step.sh
 CHECKS := pins model-tests async-fifo ctl-receiver framer ldpc-encoder \
           param-engine class-expander scheduler planted-faults host-port sdram-ctrl mac \
           seg-crc rate-matcher scrambler lint top-io sim-models no-mult lane \
-          timing-budget synth top-cases-short docs shared-placement crossings
+          timing-budget synth top-cases-short docs shared-placement crossings four-state
 KNOWN_MISSES := placement pack top-cases-uci-resume
 
 .PHONY: test $(CHECKS) $(KNOWN_MISSES)
@@ -116,6 +116,9 @@ docs:
 
 shared-placement:
 	@$(STEP) shared-placement 900 tests/shared_placement/run.sh
+
+four-state:
+	@$(STEP) four-state 900 tests/four_state/run.sh
 
 # pack needs the netlist of synth
 pack: synth
