@@ -418,8 +418,9 @@ module rate_matcher (
   // chunk that holds the filler start, the one that holds Ncb and the last
   // chunk of a column. They are kept one chunk ahead, so the next state is
   // picked by registered flags and only compared against constants.
-  logic [18:0] row_state0 [8];
-  logic [18:0] row_state1 [8];
+  logic [18:0] row_state [16];
+  logic        setup_pending;
+  logic [2:0]  pending_index;
   logic [7:0]  inflight, fresh;
   logic [1:0]  queued [8];
   logic [2:0]  row_pointer;
@@ -436,8 +437,8 @@ module rate_matcher (
     for (int r = 0; r < 8; r++)
       row_open[r] = row_select[r] && !inflight[r] && queued[r] != 2'd2;
 
-  assign issue = reading && |row_open;
-  assign state = bank ? row_state1[row_pointer] : row_state0[row_pointer];
+  assign issue = reading && |row_open && !setup_pending;
+  assign state = row_state[{bank, row_pointer}];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -503,22 +504,31 @@ module rate_matcher (
 
   // The next state is written back a cycle after the read, which is safe
   // because a row has only one chunk in flight. The set-up fills the spare
-  // bank while the pipeline works on the other.
+  // bank through the same write port. A set-up write that meets a write-back
+  // is held, and issue stops until it is done, which takes at most three
+  // cycles, well before the set-up's block can be activated.
   logic [18:0] land_state;
 
   always_ff @(posedge clk)
     land_state <= state_next;
 
-  always_ff @(posedge clk) begin
-    if (setup_row_write && bank)
-      row_state0[setup_row_index] <= setup_row_state;
-    else if (land_valid && !bank)
-      row_state0[land_row] <= land_state;
-    if (setup_row_write && !bank)
-      row_state1[setup_row_index] <= setup_row_state;
-    else if (land_valid && bank)
-      row_state1[land_row] <= land_state;
-  end
+  always_ff @(posedge clk)
+    if (land_valid)
+      row_state[{bank, land_row}] <= land_state;
+    else if (setup_row_write)
+      row_state[{!bank, setup_row_index}] <= setup_row_state;
+    else if (setup_pending)
+      row_state[{!bank, pending_index}] <= setup_row_state;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      setup_pending <= 1'b0;
+    else
+      setup_pending <= (setup_row_write || setup_pending) && land_valid;
+
+  always_ff @(posedge clk)
+    if (setup_row_write)
+      pending_index <= setup_row_index;
 
   //============================================================================
   // Circular-buffer RAMs

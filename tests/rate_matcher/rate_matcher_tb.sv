@@ -243,6 +243,14 @@ module rate_matcher_tb;
   // Checks
   //============================================================================
 
+  // A set-up row write that meets a row write-back is held for a few
+  // cycles. It must be done before the set-up's block is activated.
+  int held_at_activation = 0;
+
+  always @(posedge clk)
+    if (dut.activate && dut.setup_pending)
+      held_at_activation++;
+
   task automatic check(input bit condition, input string what);
     if (condition)
       passed++;
@@ -322,6 +330,8 @@ module rate_matcher_tb;
     end
     while (read_scenario())
       run_scenario(number++);
+    check(held_at_activation == 0,
+          $sformatf("set-up row write still held at %0d activations", held_at_activation));
     if (number == 0)
       failed++;
     $display("%0d passed, %0d failed", passed, failed);
