@@ -170,21 +170,23 @@ module seg_crc
     if (job_apply)
       job_bursts <= job_reach[18:10] + 9'(|job_reach[9:0]);
 
-  // Each handset's next burst address and bursts left are kept in
-  // distributed RAM. They are read at the pick and written back a cycle
-  // later, one burst on. No request is picked while a job start is applied,
-  // so the job's own write a cycle later never meets a write-back.
-  (* ram_style = "distributed" *)
-  logic [27:0] burst_ram [2];
+  // Each handset's next burst address and bursts left are kept with one
+  // write port. They are read at the pick and written back a cycle later,
+  // one burst on. No request is picked while a job start is applied, so the
+  // job's own write a cycle later never meets a write-back. The two entries
+  // stay in flip-flops, because distributed RAM packs into six logic cells
+  // for every 16 x 4 bits.
+  (* ram_style = "logic" *)
+  logic [27:0] burst_state [2];
   logic [27:0] burst_read;
 
-  assign burst_read = burst_ram[request_pick];
+  assign burst_read = burst_state[request_pick];
 
   always_ff @(posedge clk)
     if (job_write)
-      burst_ram[job_apply_handset] <= {job_apply_address[23:5], job_bursts};
+      burst_state[job_apply_handset] <= {job_apply_address[23:5], job_bursts};
     else if (request_issued)
-      burst_ram[request_handset] <= {request_base + 19'd1, request_bursts - 9'd1};
+      burst_state[request_handset] <= {request_base + 19'd1, request_bursts - 9'd1};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -292,8 +294,8 @@ module seg_crc
   // A handset's transport-block CRC and bit offset are saved at the end of
   // each block. A new job marks its handset fresh, so the next block starts
   // from a cleared CRC and offset zero instead of the saved context.
-  (* ram_style = "distributed" *)
-  logic [28:0] context_ram [2];
+  (* ram_style = "logic" *)
+  logic [28:0] saved_context [2];
   logic [28:0] context_read;
   logic [1:0]  fresh;
 
@@ -306,9 +308,9 @@ module seg_crc
 
   always_ff @(posedge clk)
     if (block_done)
-      context_ram[handset] <= {bit_offset, tb_state};
+      saved_context[handset] <= {bit_offset, tb_state};
 
-  assign context_read = context_ram[handset];
+  assign context_read = saved_context[handset];
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
