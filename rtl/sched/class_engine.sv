@@ -167,6 +167,7 @@ module class_engine
   // at least 12, and a sparse one reads row 0 at the distance to its next
   // PTRS RE. The table is read two words ahead, so a frame starts two cycles
   // after its load while the read settles.
+  logic               restart;            // the first cycle after reset
   logic               active, first_word, final_word;
   logic [1:0]         priming;
   logic [11:0]        left;               // REs from this word on
@@ -189,6 +190,10 @@ module class_engine
   assign position_plus  = ptrs_position + ptrs_wrap;
   assign position_minus = 7'(ptrs_position) + ptrs_wrap_less;
   assign ptrs_address   = {ptrs_row, has_ptrs && !ptrs_position[5] ? ptrs_position[4:0] : 5'd31};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) restart <= 1'b1;
+    else     restart <= 1'b0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -359,18 +364,21 @@ module class_engine
     // Loop: position and members left before reach, word by word
     //--------------------------------------------------------------------------
 
-    logic [11:0]        position, start_position;
+    // The position is cleared after a frame's last word and after reset, so
+    // that a first word finds it zero. The clear maps to the flip-flops' own
+    // synchronous reset.
+    logic [11:0]        position;
     logic signed [12:0] reach_left, start_left, wrapped;
 
-    assign start_position = source.first ? 12'd0 : position;
-    assign start_left     = source.first ? 13'(source_reaches[p]) : reach_left;
-    assign wrapped        = $signed(13'(start_position)) + wrap;
+    assign start_left = source.first ? 13'(source_reaches[p]) : reach_left;
+    assign wrapped    = $signed(13'(position)) + wrap;
 
     always_ff @(posedge clk)
-      if (source_valid) begin
-        position   <= wrapped < 0 ? start_position + add : wrapped[11:0];
-        reach_left <= start_left - 13'(count);
-      end
+      if (restart || (source_valid && source.last)) position <= '0;
+      else if (source_valid)                        position <= wrapped < 0 ? position + add : wrapped[11:0];
+
+    always_ff @(posedge clk)
+      if (source_valid) reach_left <= start_left - 13'(count);
 
     // A dense pass reads its comb at the position, a sparse one its single
     // choice, which lies in the word only below 12.
@@ -380,8 +388,8 @@ module class_engine
     logic [3:0]         loop_limit;         // choices only below this member
     logic [11:0]        loop_window;
 
-    assign window_address = dense ? {source_steps[p][3:0], start_position[4:0]}
-                                  : {4'd0, start_position[11:5] == '0 ? start_position[4:0] : 5'd31};
+    assign window_address = dense ? {source_steps[p][3:0], position[4:0]}
+                                  : {4'd0, position[11:5] == '0 ? position[4:0] : 5'd31};
 
     always_ff @(posedge clk) begin
       looped        <= source;
