@@ -29,12 +29,12 @@ seed 1. The report lines of the scheduler on seed 1 are listed below.
 
    Info:               DP16KD:      15/    208     7%
    Info:           MULT18X18D:       0/    156     0%
-   Info:           TRELLIS_FF:    4923/  83640     5%
-   Info:         TRELLIS_COMB:    4119/  83640     4%
+   Info:           TRELLIS_FF:    4924/  83640     5%
+   Info:         TRELLIS_COMB:    4064/  83640     4%
    Info:         TRELLIS_RAMW:      49/  10455     0%
-   Info: Max frequency for clock 'clk': 170.30 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock 'clk': 174.61 MHz (PASS at 160.00 MHz)
 
-Seeds 2 and 3 give 177.90 MHz and 174.46 MHz with the same counts. The class
+Seeds 2 and 3 give 164.55 MHz and 176.09 MHz with the same counts. The class
 expander alone reaches 187.20 MHz and the parameter engine alone 185.84 MHz.
 
 2 Cause and Fix
@@ -199,9 +199,9 @@ their select takes about 380 LUT4.
 The figures in this section count LUT equivalents, which are LUT4 cells
 plus two for each CCU2C and each TRELLIS_DPR16X4 in the yosys ``stat``
 output. Within the whole chip the scheduler took 4,405 of them, and alone
-4,371. The second pass brought it to 3,688 LUT equivalents, 5,002
+4,371. The second pass brought it to 3,655 LUT equivalents, 5,003
 flip-flops and 15 block RAMs, with every function, rate and interface
-unchanged. This is still 188 LUT equivalents, or 5 %, above the estimate of
+unchanged. This is still 155 LUT equivalents, or 4 %, above the estimate of
 3,500.
 
 4.1 Cause and Fix
@@ -216,7 +216,9 @@ single choice at r. A pass reads the table in the cycle of its position
 loop, and the window passes a plain register before the spread. The PTRS
 reads run two words ahead, so a frame starts two cycles after its load. The
 class queue absorbs this, and the full-rate slots of the testbench take two
-cycles more in total.
+cycles more in total. Each pass's position is cleared after a frame's last
+word, and in the first cycle after reset, by the flip-flops' own synchronous
+reset, so a frame's first word needs no select in front of the loop.
 
 yosys builds every compare with a constant as a carry chain. Such compares
 in the class engine, the table store and the class queue are written as bit
@@ -240,7 +242,7 @@ below.
 Part               LUT eq  LUT eq  FF      FF      DP16KD  DP16KD  DPR16X4  DPR16X4
                    before  after   before  after   before  after   before   after
 =================  ======  ======  ======  ======  ======  ======  =======  =======
-Class engine       1,612   1,169   1,827   1,734   0       2       0        0
+Class engine       1,612   1,136   1,827   1,735   0       2       0        0
 Record builder     744     564     1,156   886     1       1       0        0
 Parameter engine   596     596     468     468     2       2       6        6
 Admission          461     454     830     830     1       1       7        7
@@ -250,7 +252,7 @@ Class expander     155     134     222     222     0       0       21       21
 Table store        108     76      51      51      3       3       8        8
 HARQ cache         70      70      77      77      1       1       0        0
 Top level          30      30      166     166     5       5       10       10
-Scheduler          4,371   3,688   5,365   5,002   13      15      52       52
+Scheduler          4,371   3,655   5,365   5,003   13      15      52       52
 =================  ======  ======  ======  ======  ======  ======  =======  =======
 
 The placed runs of each step are listed below. Every step passed the unit
@@ -265,9 +267,10 @@ Window table           4,477         5,187       15      166.3   172.0   166.4
 Bit tests              4,318         5,187       15      163.5   173.9   168.8
 PTRS from the table    4,284         5,193       15      180.9   177.6   184.3
 Counts to their range  4,119         4,923       15      170.3   177.9   174.5
+Position reset         4,064         4,924       15      174.6   164.6   176.1
 =====================  ============  ==========  ======  ======  ======  ======
 
-The largest parts left are the class engine's spread and ranks, about 380
+The largest parts left are the class engine's spread and ranks, about 360
 LUT4 for the three passes, the record builder's select of 55 bits from eight
 handsets, about 290 LUT4, and the parameter engine's operand select of 280
 bits, about 170 LUT4. The record builder's select follows from its eight
