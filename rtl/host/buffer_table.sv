@@ -70,6 +70,7 @@ module buffer_table
 
   table_state_t state;
   table_op_t    op;
+  logic         length_gap;
   logic         commit_held;
   commit_t      held_commit;
 
@@ -153,6 +154,7 @@ module buffer_table
       accept_result <= RESULT_OK;
       accept_length <= '0;
       accept_queue  <= 1'b0;
+      length_gap    <= 1'b0;
       grant_done    <= 1'b0;
       grant_passed  <= 1'b0;
       grant_lost    <= 1'b0;
@@ -201,34 +203,36 @@ module buffer_table
         // The client drops its request as it sees the answer.
         DONE: state <= IDLE;
 
-        STORE: state <= DONE;
+        // An answer's length is the new entry's, except for a gap.
+        STORE: begin
+          state <= DONE;
+          if (op == OP_LENGTH || op == OP_ACCEPT) begin
+            accept_done   <= 1'b1;
+            accept_length <= length_gap ? length : write_entry.written;
+          end
+        end
 
         APPLY: begin
-          state <= STORE;
+          state      <= STORE;
+          length_gap <= 1'b0;
           case (op)
             OP_COMMIT: commit_held <= 1'b0;
             OP_LENGTH: begin
-              accept_done   <= 1'b1;
               accept_result <= RESULT_FIELD;
-              accept_length <= entry.written;
               accept_queue  <= 1'b0;
             end
-            OP_ACCEPT: begin
-              accept_done <= 1'b1;
+            OP_ACCEPT:
               if (owned) begin
                 accept_result <= RESULT_OWNED;
-                accept_length <= entry.written;
                 accept_queue  <= 1'b0;
               end else if (gap) begin
                 accept_result <= RESULT_GAP;
-                accept_length <= length;
                 accept_queue  <= accept_restart;
+                length_gap    <= 1'b1;
               end else begin
                 accept_result <= RESULT_OK;
-                accept_length <= grows ? finish : length;
                 accept_queue  <= 1'b1;
               end
-            end
             default: begin
               grant_done   <= 1'b1;
               grant_passed <= op == OP_PASS && updated.passes != entry.passes;

@@ -84,7 +84,6 @@ module host_port
   // Transmit: replies and status frames in clk_sys, RGMII MAC in clk_gtx
   //============================================================================
 
-  logic        source_valid;
   logic [47:0] source_address;
   logic [1:0]  reply_free;
   logic        reply_write, reply_send, reply_slot;
@@ -101,7 +100,7 @@ module host_port
 
   host_transmit #(.HOLD_CYCLES (STATUS_HOLD)) transmit (
     .clk (clk_sys), .rst (rst_sys),
-    .mac_address, .source_valid, .source_address,
+    .mac_address, .source_address,
     .reply_free, .reply_write, .reply_address, .reply_data, .reply_send, .reply_slot, .reply_words,
     .record_valid (status_valid), .record_data (status_word), .record_index (status_index),
     .record_take (status_take), .record_ready (status_ready),
@@ -549,7 +548,7 @@ module host_port
   host_protocol engine (
     .clk (clk_sys), .rst (rst_sys),
     .frame_valid, .frame_take, .frame_done, .frame_words, .frame_index, .frame_data,
-    .source_valid, .source_address,
+    .source_address,
     .reg_write, .reg_write_address, .reg_write_data, .reg_read_address, .reg_read_data,
     .accept_request, .accept_buffer, .accept_offset, .accept_count, .accept_restart, .accept_tag,
     .accept_peek, .accept_done, .accept_result, .accept_length, .accept_queue,

@@ -17,7 +17,7 @@ module host_protocol
   output logic [8:0]        frame_index,
   input  logic [31:0]       frame_data,
 
-  output logic              source_valid,
+  // Source of the last host frame, broadcast until the first
   output logic [47:0]       source_address,
 
   // Registers, read two cycles after the address
@@ -132,7 +132,7 @@ module host_protocol
   logic        sequence_seen, sequence_break;
 
   // A request shorter than the minimum frame arrives padded to 64 bytes.
-  logic [19:0] request_words;
+  logic [8:0]  request_words;
   logic        opcode_known, request_small, request_big;
   logic [11:0] request_bytes;
   logic        known, length_good, too_many, no_buffer, grants_bad, memory_bad;
@@ -143,21 +143,31 @@ module host_protocol
   always_ff @(posedge clk) begin
     opcode_known <= 1'b1;
     case (opcode)
-      OP_REG_WRITE:   request_words <= 20'(count) << 1;
-      OP_REG_READ:    request_words <= 20'(count);
-      OP_BLOCK_WRITE: request_words <= 20'(count) + 20'd1;
-      OP_GRANT:       request_words <= 20'(count) << 3;
-      OP_TABLE_WRITE: request_words <= 20'(count) + 20'd1;
+      OP_REG_WRITE:   request_words <= {count[7:0], 1'b0};
+      OP_REG_READ:    request_words <= count[8:0];
+      OP_BLOCK_WRITE: request_words <= count[8:0] + 9'd1;
+      OP_GRANT:       request_words <= {count[5:0], 3'd0};
+      OP_TABLE_WRITE: request_words <= count[8:0] + 9'd1;
       OP_TABLE_LOAD:  request_words <= '0;
-      OP_MEM_READ:    request_words <= 20'(count);
+      OP_MEM_READ:    request_words <= count[8:0];
       default: begin
         request_words <= '0;
         opcode_known  <= 1'b0;
       end
     endcase
+
+    // A request of 512 words or more is too long for any frame.
+    case (opcode)
+      OP_REG_WRITE:   request_big <= count[15:8] != '0;
+      OP_GRANT:       request_big <= count[15:6] != '0;
+      OP_BLOCK_WRITE,
+      OP_TABLE_WRITE: request_big <= count[15:9] != '0 || count[8:0] == '1;
+      OP_TABLE_LOAD:  request_big <= 1'b0;
+      default:        request_big <= count[15:9] != '0;
+    endcase
+
     request_small <= !above(32'(request_words), 32'd9);
-    request_big   <= request_words[19:9] != '0;
-    request_bytes <= 12'd26 + {1'b0, request_words[8:0], 2'b00};
+    request_bytes <= 12'd26 + {1'b0, request_words, 2'b00};
   end
 
   //============================================================================
@@ -169,9 +179,10 @@ module host_protocol
   logic        count_zero, request_bad, copy_words, entry_only;
   logic        block_big, table_big, table_bad;
   logic [11:0] table_limit;
-  logic [14:0] block_end;
+  logic [9:0]  block_end;
+  logic        block_top, memory_top;
   logic [12:0] table_end;
-  logic [24:0] memory_end;
+  logic [9:0]  memory_end;
   logic [7:0]  buffer;
   logic [3:0]  table_id;
 
@@ -289,8 +300,7 @@ module host_protocol
       no_buffer         <= 1'b0;
       grants_bad        <= 1'b0;
       memory_bad        <= 1'b0;
-      source_valid      <= 1'b0;
-      source_address    <= '0;
+      source_address    <= BROADCAST;
       out_slot          <= 1'b0;
       holding_frame     <= 1'b0;
       result            <= RESULT_OK;
@@ -317,6 +327,8 @@ module host_protocol
       copy_words        <= 1'b0;
       entry_only        <= 1'b0;
       block_end         <= '0;
+      block_top         <= 1'b0;
+      memory_top        <= 1'b0;
       table_end         <= '0;
       memory_end        <= '0;
       grants_left       <= '0;
@@ -433,7 +445,6 @@ module host_protocol
                 reply_word(9'd0, {16'h0000, frame_data[31:16]});
               end
               3'd3: begin
-                source_valid   <= 1'b1;
                 source_address <= {held_word, frame_data[31:16]};
                 reply_word(9'd1, {held_word[15:0], frame_data[31:16]});
               end
@@ -606,7 +617,8 @@ module host_protocol
         BLOCK_OFFSET:
           if (arrive_2) begin
             offset_word <= frame_data;
-            block_end   <= 15'(frame_data[13:0]) + 15'(count[8:0]);
+            block_end   <= 10'(frame_data[8:0]) + 10'(count[8:0]);
+            block_top   <= frame_data[13:9] == '1;
             state       <= BLOCK_CHECK;
           end
 
@@ -617,7 +629,7 @@ module host_protocol
           accept_restart <= offset_word[31];
           accept_tag     <= offset_word[23:16];
           request_bad    <= offset_word[30:24] != '0 || offset_word[15:14] != '0 || block_big
-                            || (block_end[14] && block_end[13:0] != '0);
+                            || (block_top && above(32'(block_end), 32'd512));
           state          <= BLOCK_PEEK;
         end
 
@@ -772,12 +784,13 @@ module host_protocol
         MEMORY_ADDRESS:
           if (arrive_2) begin
             offset_word <= frame_data;
-            memory_end  <= 25'(frame_data[23:0]) + 25'(argument[8:0]);
+            memory_end  <= 10'(frame_data[8:0]) + 10'(argument[8:0]);
+            memory_top  <= frame_data[23:9] == '1;
             state       <= MEMORY_CHECK;
           end
 
         MEMORY_CHECK: begin
-          request_bad <= offset_word[31:24] != '0 || (memory_end[24] && memory_end[23:0] != '0);
+          request_bad <= offset_word[31:24] != '0 || (memory_top && above(32'(memory_end), 32'd512));
           state       <= MEMORY_DECIDE;
         end
 

@@ -175,11 +175,14 @@ module host_registers
           if (turn_hot[c] || clear_hot[c]) pending[c] <= dropped_step;
           else if ({1'b0, pending[c]} + 7'(dropped_step) < 7'd64)
             pending[c] <= pending[c] + dropped_step;
+        end else if (c == CNT_RECORDS) begin
+          if (turn_hot[c] || clear_hot[c]) pending[c] <= 6'(records_sent);
+          else                             pending[c] <= pending[c] + 6'(records_sent);
         end else begin
-          logic [5:0] arriving;
-          arriving = c == CNT_RECORDS ? 6'(records_sent) : 6'(count_event[c]);
-          if (turn_hot[c] || clear_hot[c]) pending[c] <= arriving;
-          else                             pending[c] <= pending[c] + arriving;
+          // A one-bit event comes at most 14 times from one turn to the
+          // next, so four bits hold its count.
+          if (turn_hot[c] || clear_hot[c]) pending[c] <= 6'(count_event[c]);
+          else                             pending[c] <= 6'(pending[c][3:0] + 4'(count_event[c]));
         end
       end
     end

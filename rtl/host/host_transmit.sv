@@ -12,7 +12,6 @@ module host_transmit
   input  logic           rst,
 
   input  logic [47:0]    mac_address,
-  input  logic           source_valid,
   input  logic [47:0]    source_address,
 
   // Replies, built by the protocol engine in one of two slots
@@ -343,7 +342,7 @@ module host_transmit
             state       <= STATUS_HEADER;
             header_word <= '0;
             batch       <= above(32'(waiting), MAX_RECORDS - 1) ? 5'(MAX_RECORDS) : 5'(waiting);
-            destination <= source_valid ? source_address : BROADCAST;
+            destination <= source_address;
             frame_sent  <= 1'b1;
           end else if (queued[queue_first]) begin
             state        <= REPLY;
