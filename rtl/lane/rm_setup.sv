@@ -45,26 +45,24 @@ module rm_setup (
 
   // The set-up runs a fixed program on one adder and a register file in
   // distributed RAM. Every step either forms a + b or a - b and writes it
-  // to the file, or starts a division and waits for it.
+  // to the file, or starts a division and waits for it. A step with no
+  // target and a subtraction only tests whether a is below b.
   typedef enum logic [3:0] {
-    A_FILE,
-    A_ZERO,
-    A_ZC,
-    A_QM,
-    A_K_PRIME,
-    A_NCB,
-    A_K0,
-    A_E,
-    A_REMAINING,
-    A_QUOTIENT,
-    A_REMAINDER
-  } source_t;
+    X_ZERO,
+    X_ZC,
+    X_K_PRIME,
+    X_NCB,
+    X_K0,
+    X_E,
+    X_REMAINING,
+    X_QUOTIENT,
+    X_REMAINDER
+  } input_t;
 
   typedef enum logic [2:0] {
     ALWAYS,
     CARRY,
     FLAG_CLEAR,
-    FLAG_SET,
     GRAPH_1,
     RESUMED
   } condition_t;
@@ -79,22 +77,19 @@ module rm_setup (
   } capture_t;
 
   typedef struct packed {
-    source_t    source;
+    logic       external;
     logic [3:0] a;
     logic [3:0] b;
-    logic       b_zero;
     logic       subtract;
-    logic       write;
     logic [3:0] target;
     condition_t condition;
-    logic       test;
     logic       divide;
-    logic       narrow;
+    logic       stall;
     capture_t   capture;
-    logic       last;
   } step_t;
 
-  // Register file
+  // Register file. NOTHING as b reads zero, or Qm in a division, and as a
+  // target writes nothing.
   localparam logic [3:0] ZC       = 4'd0;
   localparam logic [3:0] TWO      = 4'd1;
   localparam logic [3:0] FOUR     = 4'd2;
@@ -105,76 +100,70 @@ module rm_setup (
   localparam logic [3:0] FILL     = 4'd7;
   localparam logic [3:0] NV       = 4'd8;
   localparam logic [3:0] INDEX    = 4'd9;
-  localparam logic [3:0] TOTAL    = 4'd10;
-  localparam logic [3:0] MODULO   = 4'd11;
-  localparam logic [3:0] OFFSET   = 4'd12;
-  localparam logic [3:0] POSITION = 4'd13;
-  localparam logic [3:0] QM       = 4'd14;
-  localparam logic [3:0] UNUSED   = 4'd15;
+  localparam logic [3:0] MODULO   = 4'd10;
+  localparam logic [3:0] OFFSET   = 4'd11;
+  localparam logic [3:0] POSITION = 4'd12;
+  localparam logic [3:0] NOTHING  = 4'd15;
 
-  localparam logic [5:0] ROW_LOOP  = 6'd32;
-  localparam logic [5:0] LAST_STEP = 6'd37;
+  localparam logic [5:0] ROW_LOOP  = 6'd27;
+  localparam logic [5:0] LAST_STEP = 6'd32;
 
-  function automatic step_t make(input source_t source, input logic [3:0] a, input logic [3:0] b,
-                                 input logic b_zero, input logic subtract, input logic write,
-                                 input logic [3:0] target, input condition_t condition,
-                                 input logic test, input logic divide, input logic narrow,
-                                 input capture_t capture, input logic last);
-    make = {source, a, b, b_zero, subtract, write, target, condition, test, divide, narrow,
-            capture, last};
+  localparam logic FILE     = 1'b0;
+  localparam logic EXTERNAL = 1'b1;
+
+  function automatic step_t make(input logic external, input logic [3:0] a, input logic [3:0] b,
+                                 input logic subtract, input logic [3:0] target,
+                                 input condition_t condition, input logic divide,
+                                 input logic stall, input capture_t capture);
+    make = {external, a, b, subtract, target, condition, divide, stall, capture};
   endfunction
 
   // Positions count from coded column 2. Fillers lie in [fs, fe), and the
   // virtual index counts positions below Ncb that are not fillers. A step
-  // is read while the step before it executes, so no step reads the result
-  // of the step just before it. The row loop's first step is the only
-  // exception and waits a cycle after the loop's last step.
+  // is read while the step before it executes, so a step that reads the
+  // result of the step just before it is marked to stall a cycle. A capture
+  // on a division step takes the results of the division before it.
   function automatic step_t step_at(input logic [5:0] index);
     case (index)
-      //                   source       a         b       b_zero sub   write target    condition   test  div   narrow capture       last
-      // Zc multiples, filler start and end, RE count per row
-      6'd0:  step_at = make(A_ZC,        UNUSED,   UNUSED, 1'b1,  1'b0, 1'b1, ZC,       ALWAYS,     1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd1:  step_at = make(A_QM,        UNUSED,   UNUSED, 1'b1,  1'b0, 1'b1, QM,       ALWAYS,     1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd2:  step_at = make(A_FILE,      ZC,       ZC,     1'b0,  1'b0, 1'b1, TWO,      ALWAYS,     1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd3:  step_at = make(A_K0,        UNUSED,   UNUSED, 1'b1,  1'b0, 1'b1, INDEX,    ALWAYS,     1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd4:  step_at = make(A_FILE,      TWO,      TWO,    1'b0,  1'b0, 1'b1, FOUR,     ALWAYS,     1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd5:  step_at = make(A_FILE,      TWO,      TWO,    1'b0,  1'b1, 1'b1, FS,       ALWAYS,     1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd6:  step_at = make(A_FILE,      FOUR,     FOUR,   1'b0,  1'b0, 1'b1, EIGHT,    ALWAYS,     1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd7:  step_at = make(A_K_PRIME,   UNUSED,   TWO,    1'b0,  1'b1, 1'b1, FS,       CARRY,      1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd8:  step_at = make(A_ZERO,      UNUSED,   EIGHT,  1'b0,  1'b0, 1'b1, FE,       ALWAYS,     1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd9:  step_at = make(A_FILE,      EIGHT,    EIGHT,  1'b0,  1'b0, 1'b1, TEMP,     ALWAYS,     1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd10: step_at = make(A_E,         UNUSED,   QM,     1'b0,  1'b0, 1'b0, UNUSED,   ALWAYS,     1'b0, 1'b1, 1'b0, NONE,         1'b0);
-      6'd11: step_at = make(A_FILE,      TEMP,     FOUR,   1'b0,  1'b0, 1'b1, FE,       GRAPH_1,    1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd12: step_at = make(A_QUOTIENT,  UNUSED,   UNUSED, 1'b1,  1'b0, 1'b1, TOTAL,    ALWAYS,     1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd13: step_at = make(A_FILE,      FE,       FS,     1'b0,  1'b1, 1'b1, FILL,     ALWAYS,     1'b0, 1'b0, 1'b0, FILLERS,      1'b0);
+      //                   from      a            b        sub   target    condition   div   stall capture
+      // Zc multiples, filler start and end, RE count per row, Ncb position
+      6'd0:  step_at = make(EXTERNAL, X_ZC,        NOTHING, 1'b0, ZC,       ALWAYS,     1'b0, 1'b0, NONE);
+      6'd1:  step_at = make(EXTERNAL, X_K0,        NOTHING, 1'b0, INDEX,    ALWAYS,     1'b0, 1'b0, NONE);
+      6'd2:  step_at = make(FILE,     ZC,          ZC,      1'b0, TWO,      ALWAYS,     1'b0, 1'b0, NONE);
+      6'd3:  step_at = make(EXTERNAL, X_NCB,       ZC,      1'b0, NOTHING,  ALWAYS,     1'b1, 1'b0, NONE);
+      6'd4:  step_at = make(FILE,     TWO,         TWO,     1'b0, FOUR,     ALWAYS,     1'b0, 1'b0, NCB_POSITION);
+      6'd5:  step_at = make(FILE,     TWO,         TWO,     1'b1, FS,       ALWAYS,     1'b0, 1'b0, NONE);
+      6'd6:  step_at = make(FILE,     FOUR,        FOUR,    1'b0, EIGHT,    ALWAYS,     1'b0, 1'b0, NONE);
+      6'd7:  step_at = make(EXTERNAL, X_K_PRIME,   TWO,     1'b1, FS,       CARRY,      1'b0, 1'b0, NONE);
+      6'd8:  step_at = make(EXTERNAL, X_ZERO,      EIGHT,   1'b0, FE,       ALWAYS,     1'b0, 1'b0, NONE);
+      6'd9:  step_at = make(FILE,     EIGHT,       EIGHT,   1'b0, TEMP,     ALWAYS,     1'b0, 1'b0, NONE);
+      6'd10: step_at = make(EXTERNAL, X_E,         NOTHING, 1'b0, NOTHING,  ALWAYS,     1'b1, 1'b0, NONE);
+      6'd11: step_at = make(FILE,     TEMP,        FOUR,    1'b0, FE,       GRAPH_1,    1'b0, 1'b0, NONE);
       // Virtual index of k0, REs left and the row modulo
-      6'd14: step_at = make(A_K0,        UNUSED,   FS,     1'b0,  1'b1, 1'b0, UNUSED,   ALWAYS,     1'b1, 1'b0, 1'b0, NONE,         1'b0);
-      6'd15: step_at = make(A_ZERO,      UNUSED,   TOTAL,  1'b0,  1'b0, 1'b1, TEMP,     ALWAYS,     1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd16: step_at = make(A_NCB,       UNUSED,   FILL,   1'b0,  1'b1, 1'b1, NV,       ALWAYS,     1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd17: step_at = make(A_ZERO,      UNUSED,   FS,     1'b0,  1'b0, 1'b1, INDEX,    FLAG_CLEAR, 1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd18: step_at = make(A_K0,        UNUSED,   FE,     1'b0,  1'b1, 1'b0, UNUSED,   ALWAYS,     1'b1, 1'b0, 1'b0, NONE,         1'b0);
-      6'd19: step_at = make(A_REMAINING, UNUSED,   UNUSED, 1'b1,  1'b0, 1'b1, TEMP,     RESUMED,    1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd20: step_at = make(A_K0,        UNUSED,   FILL,   1'b0,  1'b1, 1'b1, INDEX,    FLAG_CLEAR, 1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd21: step_at = make(A_FILE,      TOTAL,    TEMP,   1'b0,  1'b1, 1'b1, OFFSET,   ALWAYS,     1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd22: step_at = make(A_FILE,      TOTAL,    NV,     1'b0,  1'b0, 1'b0, UNUSED,   ALWAYS,     1'b0, 1'b1, 1'b0, NONE,         1'b0);
-      6'd23: step_at = make(A_ZERO,      UNUSED,   TEMP,   1'b0,  1'b0, 1'b0, UNUSED,   ALWAYS,     1'b0, 1'b0, 1'b0, RES_LEFT,     1'b0);
-      6'd24: step_at = make(A_REMAINDER, UNUSED,   UNUSED, 1'b1,  1'b0, 1'b1, MODULO,   ALWAYS,     1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      // Filler start, Ncb and, for a resumed block, the first row
-      6'd25: step_at = make(A_FILE,      INDEX,    OFFSET, 1'b0,  1'b0, 1'b1, TEMP,     RESUMED,    1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd26: step_at = make(A_FILE,      FS,       ZC,     1'b0,  1'b0, 1'b0, UNUSED,   ALWAYS,     1'b0, 1'b1, 1'b1, NONE,         1'b0);
-      6'd27: step_at = make(A_ZERO,      UNUSED,   UNUSED, 1'b1,  1'b0, 1'b0, UNUSED,   ALWAYS,     1'b0, 1'b0, 1'b0, FS_POSITION,  1'b0);
-      6'd28: step_at = make(A_FILE,      TEMP,     NV,     1'b0,  1'b0, 1'b0, UNUSED,   RESUMED,    1'b0, 1'b1, 1'b0, NONE,         1'b0);
-      6'd29: step_at = make(A_REMAINDER, UNUSED,   UNUSED, 1'b1,  1'b0, 1'b1, INDEX,    RESUMED,    1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd30: step_at = make(A_NCB,       UNUSED,   ZC,     1'b0,  1'b0, 1'b0, UNUSED,   ALWAYS,     1'b0, 1'b1, 1'b1, NONE,         1'b0);
-      6'd31: step_at = make(A_ZERO,      UNUSED,   UNUSED, 1'b1,  1'b0, 1'b0, UNUSED,   ALWAYS,     1'b0, 1'b0, 1'b0, NCB_POSITION, 1'b0);
+      6'd12: step_at = make(EXTERNAL, X_K0,        FS,      1'b1, NOTHING,  ALWAYS,     1'b0, 1'b0, NONE);
+      6'd13: step_at = make(FILE,     FE,          FS,      1'b1, FILL,     ALWAYS,     1'b0, 1'b0, FILLERS);
+      6'd14: step_at = make(EXTERNAL, X_QUOTIENT,  NOTHING, 1'b0, TEMP,     ALWAYS,     1'b0, 1'b0, RES_LEFT);
+      6'd15: step_at = make(EXTERNAL, X_ZERO,      FS,      1'b0, INDEX,    FLAG_CLEAR, 1'b0, 1'b0, NONE);
+      6'd16: step_at = make(EXTERNAL, X_NCB,       FILL,    1'b1, NV,       ALWAYS,     1'b0, 1'b0, NONE);
+      6'd17: step_at = make(EXTERNAL, X_K0,        FE,      1'b1, NOTHING,  ALWAYS,     1'b0, 1'b0, NONE);
+      6'd18: step_at = make(EXTERNAL, X_REMAINING, NOTHING, 1'b0, TEMP,     RESUMED,    1'b0, 1'b0, RES_LEFT);
+      6'd19: step_at = make(EXTERNAL, X_K0,        FILL,    1'b1, INDEX,    FLAG_CLEAR, 1'b0, 1'b0, NONE);
+      6'd20: step_at = make(EXTERNAL, X_QUOTIENT,  TEMP,    1'b1, OFFSET,   ALWAYS,     1'b0, 1'b0, NONE);
+      6'd21: step_at = make(EXTERNAL, X_QUOTIENT,  NV,      1'b0, NOTHING,  ALWAYS,     1'b1, 1'b0, NONE);
+      6'd22: step_at = make(EXTERNAL, X_REMAINDER, NOTHING, 1'b0, MODULO,   ALWAYS,     1'b0, 1'b0, NONE);
+      // Filler start position and, for a resumed block, the first row
+      6'd23: step_at = make(FILE,     INDEX,       OFFSET,  1'b0, TEMP,     RESUMED,    1'b0, 1'b0, NONE);
+      6'd24: step_at = make(FILE,     FS,          ZC,      1'b0, NOTHING,  ALWAYS,     1'b1, 1'b0, NONE);
+      6'd25: step_at = make(FILE,     TEMP,        NV,      1'b0, NOTHING,  RESUMED,    1'b1, 1'b0, FS_POSITION);
+      6'd26: step_at = make(EXTERNAL, X_REMAINDER, NOTHING, 1'b0, INDEX,    RESUMED,    1'b0, 1'b0, NONE);
       // Row starts
-      6'd32: step_at = make(A_FILE,      INDEX,    FS,     1'b0,  1'b1, 1'b0, UNUSED,   ALWAYS,     1'b1, 1'b0, 1'b0, NONE,         1'b0);
-      6'd33: step_at = make(A_ZERO,      UNUSED,   INDEX,  1'b0,  1'b0, 1'b1, POSITION, ALWAYS,     1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd34: step_at = make(A_FILE,      INDEX,    FILL,   1'b0,  1'b0, 1'b1, POSITION, FLAG_CLEAR, 1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd35: step_at = make(A_FILE,      INDEX,    MODULO, 1'b0,  1'b0, 1'b1, INDEX,    ALWAYS,     1'b0, 1'b0, 1'b0, NONE,         1'b0);
-      6'd36: step_at = make(A_FILE,      POSITION, ZC,     1'b0,  1'b0, 1'b0, UNUSED,   ALWAYS,     1'b0, 1'b1, 1'b1, NONE,         1'b0);
-      6'd37: step_at = make(A_FILE,      INDEX,    NV,     1'b0,  1'b1, 1'b1, INDEX,    CARRY,      1'b0, 1'b0, 1'b0, ROW,          1'b1);
-      default: step_at = make(A_ZERO,    UNUSED,   UNUSED, 1'b1,  1'b0, 1'b0, UNUSED,   ALWAYS,     1'b0, 1'b0, 1'b0, NONE,         1'b0);
+      6'd27: step_at = make(FILE,     INDEX,       FS,      1'b1, NOTHING,  ALWAYS,     1'b0, 1'b1, NONE);
+      6'd28: step_at = make(EXTERNAL, X_ZERO,      INDEX,   1'b0, POSITION, ALWAYS,     1'b0, 1'b0, NONE);
+      6'd29: step_at = make(FILE,     INDEX,       FILL,    1'b0, POSITION, FLAG_CLEAR, 1'b0, 1'b0, NONE);
+      6'd30: step_at = make(FILE,     INDEX,       MODULO,  1'b0, INDEX,    ALWAYS,     1'b0, 1'b0, NONE);
+      6'd31: step_at = make(FILE,     POSITION,    ZC,      1'b0, NOTHING,  ALWAYS,     1'b1, 1'b0, NONE);
+      6'd32: step_at = make(FILE,     INDEX,       NV,      1'b1, INDEX,    CARRY,      1'b0, 1'b0, ROW);
+      default: step_at = make(EXTERNAL, X_ZERO,    NOTHING, 1'b0, NOTHING,  ALWAYS,     1'b0, 1'b0, NONE);
     endcase
   endfunction
 
@@ -192,20 +181,24 @@ module rm_setup (
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic [5:0]  fetch_pc;
-  logic        issuing, exec_valid, waiting, flag, take, divide_take;
-  logic        hazard, exec_done, exec_free, issue, more_rows;
+  logic        issuing, exec_valid, exec_first, waiting, flag, take, divide_take;
+  logic        exec_write, exec_test, exec_narrow;
+  logic        exec_done, exec_free, issue, more_rows;
   logic        divide_start, divide_busy;
   logic [18:0] quotient;
   logic [14:0] remainder;
   logic [19:0] a_value, b_value, a_held, b_held, operand;
   logic [20:0] sum;
 
+  assign exec_write   = exec.target != NOTHING;
+  assign exec_test    = exec.subtract && exec.target == NOTHING;
+  assign exec_narrow  = exec.b == ZC;
+  assign exec_first   = exec_valid && !waiting;
   assign divide_take  = exec.condition != RESUMED || resume;
-  assign divide_start = exec_valid && exec.divide && divide_take && !waiting;
+  assign divide_start = exec_first && exec.divide && divide_take;
   assign exec_done    = exec_valid && (!exec.divide || (waiting ? !divide_busy : !divide_take));
   assign exec_free    = !exec_valid || exec_done;
-  assign hazard       = exec_valid && exec.last;
-  assign issue        = issuing && exec_free && !hazard;
+  assign issue        = issuing && exec_free && !(exec_valid && step.stall);
   assign more_rows    = 4'(row_index) + 4'd1 != qm;
 
   always_ff @(posedge clk or posedge rst)
@@ -224,7 +217,7 @@ module rm_setup (
         exec_valid <= issue;
       if (issue) begin
         fetch_pc <= fetch_pc == LAST_STEP && more_rows ? ROW_LOOP : fetch_pc + 6'd1;
-        if (step.last && !more_rows)
+        if (step.capture == ROW && !more_rows)
           issuing <= 1'b0;
       end
       if (divide_start)
@@ -240,7 +233,7 @@ module rm_setup (
       step   <= step_at(fetch_pc);
       exec   <= step;
       a_held <= a_value;
-      b_held <= b_value;
+      b_held <= operand;
     end
 
   //============================================================================
@@ -251,29 +244,38 @@ module rm_setup (
   logic [19:0] file_b [16];
 
   always_comb
-    case (step.source)
-      A_FILE:      a_value = file_a[step.a];
-      A_ZC:        a_value = 20'(zc);
-      A_QM:        a_value = 20'(qm);
-      A_K_PRIME:   a_value = 20'(k_prime);
-      A_NCB:       a_value = 20'(ncb);
-      A_K0:        a_value = 20'(k0);
-      A_E:         a_value = 20'(e);
-      A_REMAINING: a_value = 20'(remaining);
-      A_QUOTIENT:  a_value = 20'(quotient);
-      A_REMAINDER: a_value = 20'(remainder);
-      default:     a_value = '0;
-    endcase
+    if (step.external)
+      case (step.a)
+        X_ZC:        a_value = 20'(zc);
+        X_K_PRIME:   a_value = 20'(k_prime);
+        X_NCB:       a_value = 20'(ncb);
+        X_K0:        a_value = 20'(k0);
+        X_E:         a_value = 20'(e);
+        X_REMAINING: a_value = 20'(remaining);
+        X_QUOTIENT:  a_value = 20'(quotient);
+        X_REMAINDER: a_value = 20'(remainder);
+        default:     a_value = '0;
+      endcase
+    else
+      a_value = file_a[step.a];
 
-  assign b_value = step.b_zero ? '0 : file_b[step.b];
-  assign operand = exec.subtract ? ~b_held : b_held;
-  assign sum     = 21'(a_held) + 21'(operand) + 21'(exec.subtract);
+  // The subtrahend is inverted as it is read, and the adder's carry-in
+  // completes the subtraction.
+  always_comb
+    if (step.b != NOTHING)
+      b_value = file_b[step.b];
+    else if (step.divide)
+      b_value = 20'(qm);
+    else
+      b_value = '0;
+
+  assign operand = step.subtract ? ~b_value : b_value;
+  assign sum     = 21'(a_held) + 21'(b_held) + 21'(exec.subtract);
 
   always_comb
     case (exec.condition)
       CARRY:      take = sum[20];
       FLAG_CLEAR: take = !flag;
-      FLAG_SET:   take = flag;
       GRAPH_1:    take = !bg2;
       RESUMED:    take = resume;
       default:    take = 1'b1;
@@ -281,19 +283,19 @@ module rm_setup (
 
   // Both copies of the file take every write, so each has one read port.
   always_ff @(posedge clk)
-    if (exec_valid && exec.write && take) begin
+    if (exec_valid && exec_write && take) begin
       file_a[exec.target] <= sum[19:0];
       file_b[exec.target] <= sum[19:0];
     end
 
   always_ff @(posedge clk)
-    if (exec_valid && exec.test)
+    if (exec_valid && exec_test)
       flag <= !sum[20];
 
   rm_divider divider (
     .clk, .rst,
     .start     (divide_start),
-    .narrow    (exec.narrow),
+    .narrow    (exec_narrow),
     .dividend  (a_held),
     .divisor   (b_held[14:0]),
     .busy      (divide_busy),
@@ -318,7 +320,7 @@ module rm_setup (
       done      <= 1'b0;
       row_index <= '0;
     end else begin
-      row_write <= exec_valid && exec.capture == ROW;
+      row_write <= exec_first && exec.capture == ROW;
       done      <= row_write && !more_rows;
       if (start)
         row_index <= '0;
@@ -333,16 +335,18 @@ module rm_setup (
       last_chunk_before <= zc[8:5] - 4'(zc[4:0] == 5'd0) - 4'd1;
       tail_length       <= zc[4:0] == 5'd0 ? 6'd32 : 6'(zc[4:0]);
       jump_column       <= bg2 ? 7'd8 : 7'd20;
+      jump_flags        <= {2'b00, zc <= 9'd32};
     end
 
   always_ff @(posedge clk)
-    if (exec_valid)
+    if (exec_first)
       case (exec.capture)
         FILLERS:
           fs_enable <= sum[19:0] != '0;
 
         RES_LEFT:
-          res_left <= sum[18:0];
+          if (take)
+            res_left <= sum[18:0];
 
         FS_POSITION: begin
           fs_column        <= quotient[6:0];
@@ -350,6 +354,8 @@ module rm_setup (
           fs_chunk         <= remainder[8:5];
           fs_chunk_before  <= remainder[8:5] - 4'd1;
           fs_offset        <= remainder[4:0];
+          zero_flags       <= {fs_enable && quotient[6:0] == 7'd0 && remainder[8:5] == 4'd0, 1'b0,
+                               last_chunk == 4'd0};
         end
 
         NCB_POSITION: begin
@@ -358,10 +364,6 @@ module rm_setup (
           ncb_chunk         <= remainder[8:5];
           ncb_chunk_before  <= remainder[8:5] - 4'd1;
           ncb_offset        <= remainder[4:0];
-          ncb_mask          <= ~(32'hFFFF_FFFF << remainder[4:0]);
-          jump_flags        <= {2'b00, last_chunk == 4'd0};
-          zero_flags        <= {fs_enable && fs_column == 7'd0 && fs_chunk == 4'd0, 1'b0,
-                                last_chunk == 4'd0};
         end
 
         ROW:
@@ -370,5 +372,23 @@ module rm_setup (
 
         default: ;
       endcase
+
+  // The Ncb mask is filled with ones from bit 0, one a cycle, while the
+  // rest of the set-up runs, which takes far longer than 32 cycles.
+  logic [4:0] mask_count;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      mask_count <= '0;
+    else if (exec_first && exec.capture == NCB_POSITION)
+      mask_count <= remainder[4:0];
+    else if (mask_count != 5'd0)
+      mask_count <= mask_count - 5'd1;
+
+  always_ff @(posedge clk)
+    if (exec_first && exec.capture == NCB_POSITION)
+      ncb_mask <= '0;
+    else if (mask_count != 5'd0)
+      ncb_mask <= {ncb_mask[30:0], 1'b1};
 
 endmodule
