@@ -70,7 +70,8 @@ Within the whole chip the framer took 1,618 LUT equivalents (LUT4 cells plus
 two for each CCU2C and each TRELLIS_DPR16X4), and alone 1,612. The
 requirements give the framer and the control-link receiver 2,500 LUTs
 together, and the receiver took 1,641. The framer now takes 1,185 LUT
-equivalents and 809 flip-flops with every function, rate and interface
+equivalents alone and 1,200 within the whole chip, where its output latency
+is three cycles, and 809 flip-flops, with every function, rate and interface
 unchanged.
 
 yosys builds every compare with a constant as a carry chain. The padding

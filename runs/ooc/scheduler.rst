@@ -199,9 +199,9 @@ their select takes about 380 LUT4.
 The figures in this section count LUT equivalents, which are LUT4 cells
 plus two for each CCU2C and each TRELLIS_DPR16X4 in the yosys ``stat``
 output. Within the whole chip the scheduler took 4,405 of them, and alone
-4,371. The second pass brought it to 3,655 LUT equivalents, 5,003
-flip-flops and 15 block RAMs, with every function, rate and interface
-unchanged. This is still 155 LUT equivalents, or 4 %, above the estimate of
+4,371. The second pass brought it to 3,655 LUT equivalents alone and 3,661
+within the whole chip, with 5,003 flip-flops and 15 block RAMs and every
+function, rate and interface unchanged. This is still 155 LUT equivalents, or 4 %, above the estimate of
 3,500.
 
 4.1 Cause and Fix
