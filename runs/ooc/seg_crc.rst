@@ -11,26 +11,37 @@ Segmentation and CRC Timing Run
 ========
 
 The segmentation and CRC unit was synthesized and placed alone on the
-LFE5U-85F, speed grade 8, with the command below.
+LFE5U-85F, speed grade 8, with the command below, on seeds 1 to 3.
 
 .. code-block:: text
 
-   tools/ooc_timing.sh seg_crc 160 build/lane2/ooc_seg_crc rtl/common/ulsch_pkg.sv \
-     rtl/lane/lane_crc.sv rtl/lane/seg_crc.sv
+   tools/ooc_timing.sh seg_crc 160 build/seg3/ooc rtl/common/ulsch_pkg.sv \
+     rtl/lane/lane_crc.sv rtl/lane/seg_crc.sv -- SEED
 
 The report lines of seed 1 are listed below.
 
 .. code-block:: text
 
    Info: DP16KD: 1/ 208 0%
-   Info: TRELLIS_FF: 2301/ 83640 2%
-   Info: TRELLIS_COMB: 2188/ 83640 2%
-   Info: TRELLIS_RAMW: 14/ 10455 0%
-   Info: Max frequency for clock 'clk': 179.34 MHz (PASS at 160.00 MHz)
+   Info: TRELLIS_FF: 1467/ 83640 1%
+   Info: TRELLIS_COMB: 1594/ 83640 1%
+   Info: TRELLIS_RAMW: 57/ 10455 0%
+   Info: Max frequency for clock 'clk': 174.98 MHz (PASS at 160.00 MHz)
 
-The unit passes 160 MHz on seeds 1 to 3, with 179.3, 168.3 and 183.3 MHz.
-Synthesis gives 1,730 LUT4, 134 CCU2C, 14 TRELLIS_DPR16X4, 2,301 flip-flops
-and one DP16KD.
+The unit passes 160 MHz on seeds 1 to 3, with 175.0, 180.5 and 180.4 MHz. The
+critical path runs from the block RAM's output, whose register is off, through
+one LUT into the first word of the queue. Synthesis of the unit alone gives
+960 LUT4, 103 CCU2C, 57 TRELLIS_DPR16X4, 1,467 flip-flops and one DP16KD. In
+the whole-chip synthesis, which keeps the hierarchy, each of the four
+instances takes 963 or 964 LUT4, 103 CCU2C and 57 TRELLIS_DPR16X4, which is
+1,283 or 1,284 LUT-equivalents with two for each CCU2C and each
+TRELLIS_DPR16X4.
+
+The segmentation testbench passes with 35 passed, 0 failed, and catches its
+six planted faults. The lane testbench passes with 17 passed, 0 failed, at
+14.24 bits a cycle over both handsets in its rate case, against 14.25 bits a
+cycle with the previous unit and the same encoder and rate matcher. The
+top-level smoke case passes with 87 passed, 0 failed.
 
 2 Structure
 ===========
@@ -40,20 +51,44 @@ where a segment, a column or a 16-bit slot of the column has fewer bits left.
 Both CRCs step on the same pieces, the transport-block CRC on the block's bits
 and the code-block CRC on those and on the transport-block CRC bits. The
 filler segment has no length of its own and runs to the end of the block's
-last column, so the unit forms neither K nor K - K'.
+last column, so the unit forms neither K nor K - K'. The data length of a
+block is K' less the code-block CRC and, in the last block, less the
+transport-block CRC, so no count of the transport block's bits is kept.
 
-A CRC with a programmable polynomial costs one AND term per polynomial bit and
-input bit. The step vectors are the register after 1 to 16 zero steps from
-bit 23 alone and are derived by a 24-bit LFSR in 16 cycles after the CRC
-table changes or when the transport-block polynomial changes. A wide step
-forms 16 select bits, pairs of AND terms, sums of four pairs and the final
-sum with the shifted register, one LUT level each. A single-bit step uses the
-top select bit with the polynomial as its vector, so it shares the tree. Each
-engine takes about 350 LUT4 in the unit.
+A CRC engine steps 16 bits by four table look-ups. The register shifted by 16
+is added to one term from each of four tables of 16 entries, addressed by the
+four nibbles of the top 16 register bits added to the data. Table k holds at
+entry n the register after 4 k + 4 zero steps from n in bits 23:20. Entry 1 of
+table 0 is therefore the polynomial, and a single-bit step addresses it with
+its one select bit while the other tables read entry 0. The tables are
+distributed RAM, six TRELLIS_DPR16X4 each, and every path from the register
+back to itself is three LUTs and one table read. An engine takes 89 LUT4 and
+24 TRELLIS_DPR16X4.
+
+One generator fills the tables of both engines, the code-block tables first.
+It steps a 24-bit LFSR 16 times from each nibble and writes a table every four
+steps, so a fill takes 257 cycles. The tables are filled after every load of
+the CRC table, which costs 514 cycles, and the transport-block tables again
+whenever a block uses a different transport-block CRC from the block before.
+Such a change happens where the lane turns between a handset whose transport
+block has the large-block CRC and one whose block has the small-block CRC. With
+the threshold of 3,824 bits, a transport block with the small-block CRC is a
+single code block. A lane then fills at most four times in a slot of 59,934
+cycles, which is 1,028 cycles or 1.7 % of the slot.
+
+The CRC bits leave from the top 16 bits of their engine's register. The engine
+steps on the bits it sends, which addresses entry 0 of every table and only
+shifts the register. The register is one piece behind the piece decision, so
+a CRC piece is taken only after the piece before it has been stepped. This
+slows at most the 48 CRC bits of a block.
 
 The block reader holds 256 words per handset in one DP16KD, eight bursts, and
 requests a burst only when all 32 words have room. A job of A bits from word
-offset a of its first burst takes ceil((32 a + A) / 1,024) bursts.
+offset a of its first burst takes ceil((32 a + A) / 1,024) bursts, at most 314
+for the largest transport block. The next burst address and bursts left of
+each handset are read at the pick and written back a cycle later, one burst
+on, through one adder. The issue pointers count bursts, so a job start sets
+its consume pointer without an adder.
 
 3 CRC Width
 ===========
@@ -70,54 +105,87 @@ a cycle.
 Two engines of 8 bits a cycle, or one engine of 16 bits a cycle shared by the
 two CRCs, give 16 bit steps a cycle and limit segmentation to 8 information
 bits a cycle. Only transport blocks of one code block, which are below 8,424
-bits, would stream at 16 bits a cycle with a shared engine. A shared engine
-also needs the step vectors of both polynomials and a select on each of its
-384 vector bits, which costs about as much as the second tree it replaces.
-
-The lane testbench was run with the piece decision allowed every other cycle,
-which stands for both 8-bit options, and with it allowed three cycles in four,
+bits, would stream at 16 bits a cycle with a shared engine. The lane
+testbench was run with the piece decision allowed every other cycle, which
+stands for both 8-bit options, and with it allowed three cycles in four,
 which stands for two engines of 12 bits a cycle. The results are listed below
-(two handsets, graph 1 at Zc 384, E = 9,464, code rate 0.88). The CRC area of
-the narrower engines is scaled from the 16-bit engines.
+(two handsets, graph 1 at Zc 384, E = 9,464, code rate 0.88, encoder of that
+time).
 
-==============================================  ===========  ==================
-Segmentation                                    CRC LUT4     Lane rate
-==============================================  ===========  ==================
-16 bits a cycle, two engines                    about 700    13.55 bits a cycle
-12 bits a cycle, two engines                    about 530    12.83 bits a cycle
-8 bits a cycle, two engines                     about 350    8.68 bits a cycle
-8 bits a cycle, one 16-bit engine shared        about 700    8.68 bits a cycle
-==============================================  ===========  ==================
+==============================================  ==================
+Segmentation                                    Lane rate
+==============================================  ==================
+16 bits a cycle, two engines                    13.55 bits a cycle
+12 bits a cycle, two engines                    12.83 bits a cycle
+8 bits a cycle, two engines                     8.68 bits a cycle
+8 bits a cycle, one 16-bit engine shared        8.68 bits a cycle
+==============================================  ==================
 
 At 8 bits a cycle the lane falls 29 % short of 12.2 bits a cycle. Engines of
 12 bits a cycle would give about 12.2 bits a cycle at the highest code rate,
 with no margin, and pieces of 12 bits do not fit the 16-bit slots of the
-columns. Both engines therefore stay at 16 bits a cycle, and the area was
-reduced in the rest of the unit.
+columns. Both engines therefore stay at 16 bits a cycle. An engine of 8 bits a
+cycle would save two of its four tables.
 
 4 Area
 ======
 
-The versions of the unit are listed below, from synthesis of the unit alone.
+At commit f3d63a2 the unit took 2,818 LUT-equivalents and 2,301 flip-flops
+per instance in the whole-chip synthesis, against an estimate of 600 LUTs.
+Each CRC engine held its 16 step vectors in 384 flip-flops and formed a wide
+step as an AND-XOR tree of 384 terms, which came to 812 LUT-equivalents an
+engine once the hierarchy is kept. The rest of the unit kept a count of each
+handset's transport-block bits with its own subtraction, a copy of the CRC
+register for the CRC bits, request counters with an adder for each handset,
+and a word queue whose enables synthesis had merged into the data.
 
-====================================================  =====  =====  ==========
-Version                                               LUT4   CCU2C  TRELLIS_FF
-====================================================  =====  =====  ==========
-Previous                                              1877   131    2316
-CRC step as a four-level tree                         1816   137    2318
-Piece flags from registers, one-LUT shifter stages    1909   137    2341
-Request counters per handset, data-length flags       1781   150    2332
-Filler segment to the end of the last column (final)  1730   134    2301
-====================================================  =====  =====  ==========
+The engines now add four table terms, and one generator fills both. The data
+length comes from K' and the CRC lengths, and the CRC bits are shifted out of
+the engines. The request address has one adder for its write-back, the issue
+pointers count bursts, the request tags sit in distributed RAM, the
+polynomials are kept once with one read port, and each word of the queue has
+one enable and one source. A handset's burst state and saved context stay in flip-flops, since
+distributed RAM packs into six logic cells (four RAM LUTs and two RAMW LUTs)
+for every 16 x 4 bits, which is more than two entries take in flip-flops.
 
-The request counters of each handset have their own adders, which removes the
-handset multiplexer in front of a shared adder and its write-back. The
-window shifter is one 2:1 multiplexer a bit in each of its five stages, and
-the last stage also adds the CRC bits. The unit remains well above the
-estimate of 600 LUTs, since the two engines alone take about 700.
+The versions are listed below. LUT-equivalents are from the whole-chip
+synthesis, counted with two for each CCU2C and each TRELLIS_DPR16X4. The other
+columns are from synthesis and placement of the unit alone, with Fmax in MHz.
 
-5 Cause and Fix
-===============
+======================================  =======  ============  ====  ======  ======  ======  ======  ======
+Version                                 LUT-eq.  TRELLIS_COMB  FF    DPR     DP16KD  Seed 1  Seed 2  Seed 3
+======================================  =======  ============  ====  ======  ======  ======  ======  ======
+Previous                                2818     2188          2301  14      1       179.3   168.3   178.4
+CRC steps from four tables              1584     1936          1589  62      1       179.3   175.4   177.4
+Data length from K', CRC bits shifted   1359     1712          1445  65      1       180.0   180.4   179.3
+One table generator                     1329     1655          1388  65      1       172.4   183.7   180.7
+Queue enables, burst state in RAM       1251     1632          1353  72      1       181.2   179.9   184.2
+Burst state and context in registers    1284     1594          1467  57      1       175.0   180.5   180.4
+======================================  =======  ============  ====  ======  ======  ======  ======  ======
+
+The DPR column counts TRELLIS_DPR16X4. The last version is kept, because
+TRELLIS_COMB, which decides whether the chip fits, is lowest. The
+LUT-equivalents of the final version are split as listed below, with logic
+shared by several registers divided among them.
+
+=================================================  ===============
+Part                                               LUT-equivalents
+=================================================  ===============
+CRC engines, two                                   274
+Block reader, requests, pointers and word queue    about 360
+Piece decision, segment and column counters        about 190
+Table generator, block set-up and handset context  about 190
+Window shifter and piece register                  about 130
+Column builder and encoder port                    about 110
+Other control                                      about 20
+=================================================  ===============
+
+The unit remains above the estimate of 600 LUTs. The block reader keeps word
+pointers, requests and a three-word queue for two handsets, and the two
+engines take 274 LUT-equivalents, or 466 logic cells after packing.
+
+5 Timing
+========
 
 The first complete version reached 116.7 MHz. Its critical path ran from the
 issue and consume pointers through the free-space compare and the round-robin
@@ -128,10 +196,10 @@ queue and the counters' own adders. A fetch pointer, its distance to the
 write pointer and the fetch decision formed a third path, and in the lane the
 merged slot fanned out to the 24 column slots over long routes.
 
-In the lane, with longer routes, the CRC step failed with eight LUT levels
-between the piece register and the CRC register, and the piece decision
-failed through the length of the next segment, its flags and the spanning
-flag. Synthesis had built the select of each CRC vector as a chain of
+In the lane, with longer routes, the CRC step of that time failed with eight
+LUT levels between the piece register and the CRC register, and the piece
+decision failed through the length of the next segment, its flags and the
+spanning flag. Synthesis had built the select of each CRC vector as a chain of
 multiplexers, and the next segment's length came from a multiplexer on the
 segment number before its compare.
 
@@ -146,11 +214,10 @@ The fix keeps each decision on registered state:
   parallel with the counters' adders.
 - Every flag has a value after a fired piece and a value otherwise, both
   formed from registers, and the piece decision only selects between them.
-  The length and flags of the next segment and of the block's data are held
-  in registers, and the offset flags after a piece are formed without the
-  adder.
-- The CRC step is a tree of four LUT levels, and its load comes with the wide
-  flag cleared, so the load does not reach the select bits.
+  The length and flags of the next segment are held in registers, and the
+  offset flags after a piece are formed without the adder.
+- The CRC step was a tree of four LUT levels. The tables of Section 2 replace
+  it with three LUT levels and one table read.
 - The word-waiting flag is registered, and the first cycle after the fetch
   pointer moves is skipped.
 - Completion words are registered with their handset before they are written,
@@ -158,9 +225,9 @@ The fix keeps each decision on registered state:
 - Whether a piece spans into the second word and whether it leaves the first
   are registered flags, so the word queue moves on few signals.
 
-The CRC tree, the shifter stages and the CRC bits of a piece are kept apart in
-synthesis, which would otherwise merge them into deeper logic. The results
-before and after the fix are listed below (seed 1).
+The window shifter stages and the CRC sums are kept apart in synthesis, which
+would otherwise merge them into deeper logic. The results before and after the
+fix are listed below (seed 1).
 
 =============================================  ================  ==========
 Version                                        Fmax              TRELLIS_FF
@@ -173,5 +240,5 @@ Registered word-waiting flag                   162.7 MHz         2280
 Job start applied a cycle later                158.7 MHz (fail)  not kept
 Completion stage and registered slot write     170.3 MHz         2316
 Registered span and crossing flags             180.0 MHz         2316
-Lane fixes and filler segment (final)          179.3 MHz         2301
+Lane fixes and filler segment                  179.3 MHz         2301
 =============================================  ================  ==========
