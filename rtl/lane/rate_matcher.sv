@@ -302,15 +302,13 @@ module rate_matcher (
   // Set-up engine and the active block
   //============================================================================
 
-  logic [3:0]  setup_last_chunk, setup_last_chunk_before;
+  logic [3:0]  setup_last_chunk;
   logic [5:0]  setup_tail_length;
   logic        setup_fs_enable;
-  logic [6:0]  setup_fs_column, setup_fs_column_before, setup_ncb_column;
-  logic [6:0]  setup_ncb_column_before, setup_jump_column;
-  logic [3:0]  setup_fs_chunk, setup_fs_chunk_before, setup_ncb_chunk, setup_ncb_chunk_before;
+  logic [6:0]  setup_fs_column, setup_ncb_column, setup_jump_column;
+  logic [3:0]  setup_fs_chunk, setup_ncb_chunk;
   logic [4:0]  setup_fs_offset, setup_ncb_offset;
   logic [31:0] setup_ncb_mask;
-  logic [2:0]  setup_jump_flags, setup_zero_flags;
   logic [18:0] setup_res_left;
   logic        setup_row_write;
   logic [2:0]  setup_row_index;
@@ -331,37 +329,29 @@ module rate_matcher (
     .done              (setup_done),
     .res_left          (setup_res_left),
     .last_chunk        (setup_last_chunk),
-    .last_chunk_before (setup_last_chunk_before),
     .tail_length       (setup_tail_length),
     .fs_enable         (setup_fs_enable),
     .fs_column         (setup_fs_column),
-    .fs_column_before  (setup_fs_column_before),
     .fs_chunk          (setup_fs_chunk),
-    .fs_chunk_before   (setup_fs_chunk_before),
     .fs_offset         (setup_fs_offset),
     .ncb_column        (setup_ncb_column),
-    .ncb_column_before (setup_ncb_column_before),
     .ncb_chunk         (setup_ncb_chunk),
-    .ncb_chunk_before  (setup_ncb_chunk_before),
     .ncb_offset        (setup_ncb_offset),
     .ncb_mask          (setup_ncb_mask),
     .jump_column       (setup_jump_column),
-    .jump_flags        (setup_jump_flags),
-    .zero_flags        (setup_zero_flags),
     .row_write         (setup_row_write),
     .row_index         (setup_row_index),
     .row_state         (setup_row_state)
   );
 
   // The active block's constants are copied from the set-up on activation.
-  logic [3:0]  last_chunk, last_chunk_before;
+  logic [3:0]  last_chunk;
   logic [5:0]  tail_length;
   logic        fs_enable;
-  logic [6:0]  fs_column, fs_column_before, ncb_column, ncb_column_before, jump_column;
-  logic [3:0]  fs_chunk, fs_chunk_before, ncb_chunk, ncb_chunk_before;
+  logic [6:0]  fs_column, ncb_column, jump_column;
+  logic [3:0]  fs_chunk, ncb_chunk;
   logic [4:0]  fs_offset, ncb_offset;
   logic [31:0] ncb_mask;
-  logic [2:0]  jump_flags, zero_flags;
   logic [7:0]  active_rows;
   logic [2:0]  last_row;
   logic        qm_1, qm_2, qm_4, qm_6, qm_8;
@@ -372,23 +362,16 @@ module rate_matcher (
       area              <= prepare_area;
       qm                <= setup_qm;
       last_chunk        <= setup_last_chunk;
-      last_chunk_before <= setup_last_chunk_before;
       tail_length       <= setup_tail_length;
       fs_enable         <= setup_fs_enable;
       fs_column         <= setup_fs_column;
-      fs_column_before  <= setup_fs_column_before;
       fs_chunk          <= setup_fs_chunk;
-      fs_chunk_before   <= setup_fs_chunk_before;
       fs_offset         <= setup_fs_offset;
       ncb_column        <= setup_ncb_column;
-      ncb_column_before <= setup_ncb_column_before;
       ncb_chunk         <= setup_ncb_chunk;
-      ncb_chunk_before  <= setup_ncb_chunk_before;
       ncb_offset        <= setup_ncb_offset;
       ncb_mask          <= setup_ncb_mask;
       jump_column       <= setup_jump_column;
-      jump_flags        <= setup_jump_flags;
-      zero_flags        <= setup_zero_flags;
       case (setup_qm)
         4'd1:    active_rows <= 8'h01;
         4'd2:    active_rows <= 8'h03;
@@ -416,8 +399,8 @@ module rate_matcher (
 
   // A row state is {column, chunk, offset, fs, ncb, last}. The flags mark the
   // chunk that holds the filler start, the one that holds Ncb and the last
-  // chunk of a column. They are kept one chunk ahead, so the next state is
-  // picked by registered flags and only compared against constants.
+  // chunk of a column. They are formed when the state is written, so a
+  // chunk's length and the next place are picked by registered flags.
   logic [18:0] row_state [16];
   logic        setup_pending;
   logic [2:0]  pending_index;
@@ -486,21 +469,28 @@ module rate_matcher (
     else
       chunk_end = 6'd32;
 
+  logic [6:0]  next_column;
+  logic [3:0]  next_chunk;
+
   always_comb
-    if (at_fillers)
-      state_next = {jump_column, 4'd0, 5'd0, jump_flags};
-    else if (at_ncb)
-      state_next = {7'd0, 4'd0, 5'd0, zero_flags};
-    else if (at_last)
-      state_next = {column + 7'd1, 4'd0, 5'd0,
-                    fs_enable && column == fs_column_before && fs_chunk == 4'd0,
-                    column == ncb_column_before && ncb_chunk == 4'd0,
-                    last_chunk == 4'd0};
-    else
-      state_next = {column, chunk + 4'd1, 5'd0,
-                    fs_enable && column == fs_column && chunk == fs_chunk_before,
-                    column == ncb_column && chunk == ncb_chunk_before,
-                    chunk == last_chunk_before};
+    if (at_fillers) begin
+      next_column = jump_column;
+      next_chunk  = 4'd0;
+    end else if (at_ncb) begin
+      next_column = 7'd0;
+      next_chunk  = 4'd0;
+    end else if (at_last) begin
+      next_column = column + 7'd1;
+      next_chunk  = 4'd0;
+    end else begin
+      next_column = column;
+      next_chunk  = chunk + 4'd1;
+    end
+
+  assign state_next = {next_column, next_chunk, 5'd0,
+                       fs_enable && next_column == fs_column && next_chunk == fs_chunk,
+                       next_column == ncb_column && next_chunk == ncb_chunk,
+                       next_chunk == last_chunk};
 
   // The next state is written back a cycle after the read, which is safe
   // because a row has only one chunk in flight. The set-up fills the spare
@@ -564,7 +554,7 @@ module rate_matcher (
   logic [4:0]  merge_amount;
   logic        merge_cut, merge_emit, merge_fresh;
   logic [4:0]  rotate_amount;
-  logic        rotate_carry, rotate_whole, rotate_split, rotate_emit, rotate_fresh;
+  logic        rotate_carry, rotate_split, rotate_emit, rotate_fresh;
   logic [1:0]  shift_amount;
   logic        shift_split, shift_emit, shift_fresh;
   logic        store_split, store_emit, store_fresh;
@@ -614,7 +604,6 @@ module rate_matcher (
     merge_fresh   <= land_fresh;
     rotate_row    <= merge_row;
     {rotate_carry, rotate_amount} <= 6'(merge_amount) + 6'({merge_row, 2'd0});
-    rotate_whole  <= merge_amount == 5'd0;
     rotate_split  <= merge_emit || merge_cut;
     rotate_emit   <= merge_emit;
     rotate_fresh  <= merge_fresh;
@@ -683,19 +672,14 @@ module rate_matcher (
   end
 
   // The bits at and above the fill count, which complete the row's word,
-  // lie from the rotation amount up to the row's turn, around the word.
+  // lie from the rotation amount up to the row's turn, around the word. A
+  // fill count of zero gives the whole word.
   logic [31:0] from_amount, below_turn;
 
   assign from_amount = 32'hFFFF_FFFF << rotate_amount;
   assign below_turn  = ~(32'hFFFF_FFFF << {rotate_row, 2'd0});
 
-  always_comb
-    if (rotate_whole)
-      upper_mask = '1;
-    else if (rotate_carry)
-      upper_mask = from_amount & below_turn;
-    else
-      upper_mask = from_amount | below_turn;
+  assign upper_mask = rotate_carry ? from_amount & below_turn : from_amount | below_turn;
 
   // Merge with the residue. A word that completes keeps only the bits below
   // the fill count as the next residue.

@@ -20,23 +20,16 @@ module rm_setup (
 
   output logic [18:0] res_left,
   output logic [3:0]  last_chunk,
-  output logic [3:0]  last_chunk_before,
   output logic [5:0]  tail_length,
   output logic        fs_enable,
   output logic [6:0]  fs_column,
-  output logic [6:0]  fs_column_before,
   output logic [3:0]  fs_chunk,
-  output logic [3:0]  fs_chunk_before,
   output logic [4:0]  fs_offset,
   output logic [6:0]  ncb_column,
-  output logic [6:0]  ncb_column_before,
   output logic [3:0]  ncb_chunk,
-  output logic [3:0]  ncb_chunk_before,
   output logic [4:0]  ncb_offset,
   output logic [31:0] ncb_mask,
   output logic [6:0]  jump_column,
-  output logic [2:0]  jump_flags,
-  output logic [2:0]  zero_flags,
 
   output logic        row_write,
   output logic [2:0]  row_index,
@@ -332,10 +325,8 @@ module rm_setup (
   always_ff @(posedge clk)
     if (start) begin
       last_chunk        <= zc[8:5] - 4'(zc[4:0] == 5'd0);
-      last_chunk_before <= zc[8:5] - 4'(zc[4:0] == 5'd0) - 4'd1;
       tail_length       <= zc[4:0] == 5'd0 ? 6'd32 : 6'(zc[4:0]);
       jump_column       <= bg2 ? 7'd8 : 7'd20;
-      jump_flags        <= {2'b00, zc <= 9'd32};
     end
 
   always_ff @(posedge clk)
@@ -350,19 +341,13 @@ module rm_setup (
 
         FS_POSITION: begin
           fs_column        <= quotient[6:0];
-          fs_column_before <= quotient[6:0] - 7'd1;
           fs_chunk         <= remainder[8:5];
-          fs_chunk_before  <= remainder[8:5] - 4'd1;
           fs_offset        <= remainder[4:0];
-          zero_flags       <= {fs_enable && quotient[6:0] == 7'd0 && remainder[8:5] == 4'd0, 1'b0,
-                               last_chunk == 4'd0};
         end
 
         NCB_POSITION: begin
           ncb_column        <= quotient[6:0];
-          ncb_column_before <= quotient[6:0] - 7'd1;
           ncb_chunk         <= remainder[8:5];
-          ncb_chunk_before  <= remainder[8:5] - 4'd1;
           ncb_offset        <= remainder[4:0];
         end
 
