@@ -12,18 +12,22 @@ module grant_check
 );
 
   // A multiple of three has a base-4 digit sum that is a multiple of three.
-  function automatic logic [4:0] digit_sum(input logic [12:0] value);
-    logic [4:0] sum;
-    sum = 5'(value[12]);
-    for (int d = 0; d < 6; d++) sum = sum + 5'(value[2*d +: 2]);
-    return sum;
+  // Digits and residues are summed modulo 3 in pairs, by a table of the
+  // residues of 0 to 15, so no adder is needed.
+  localparam logic [31:0] RESIDUES = 32'b00_10_01_00_10_01_00_10_01_00_10_01_00_10_01_00;
+
+  function automatic logic [1:0] sum_mod3(input logic [1:0] a, input logic [1:0] b);
+    return RESIDUES[{a, b, 1'b0} +: 2];
   endfunction
 
-  function automatic logic multiple_of_three(input logic [4:0] sum);
-    case (sum)
-      5'd0, 5'd3, 5'd6, 5'd9, 5'd12, 5'd15, 5'd18: return 1'b1;
-      default:                                     return 1'b0;
-    endcase
+  // Residues of the low eight bits and of the high five bits
+  function automatic logic [3:0] residues(input logic [12:0] value);
+    return {sum_mod3(sum_mod3(value[9:8], value[11:10]), {1'b0, value[12]}),
+            sum_mod3(sum_mod3(value[1:0], value[3:2]), sum_mod3(value[5:4], value[7:6]))};
+  endfunction
+
+  function automatic logic multiple_of_three(input logic [3:0] halves);
+    return sum_mod3(halves[3:2], halves[1:0]) == 2'd0;
   endfunction
 
   function automatic logic multiple_of_qm(input logic [2:0] value, input logic [2:0] qm_code,
@@ -46,11 +50,11 @@ module grant_check
   assign grant = {words[0], words[1], words[2], words[3], words[4], words[5], words[6], words[7]};
 
   //============================================================================
-  // First stage: field ranges, digit sums and a partial UCI sum
+  // First stage: field ranges, residues and a partial UCI sum
   //============================================================================
 
   logic        unused_zero, ranges_ok, mode_ok;
-  logic [3:0][4:0] digits;
+  logic [3:0][3:0] residue;
   logic [13:0] uci_partial;
   logic [12:0] csi2;
   logic [2:0]  qm_code;
@@ -70,8 +74,8 @@ module grant_check
     endcase
     uci_partial <= 14'(grant.g_ack) + 14'(grant.g_csi1);
     csi2        <= grant.g_csi2;
-    digits      <= {digit_sum(grant.g_csi2), digit_sum(grant.g_csi1), digit_sum(grant.g_reserved),
-                    digit_sum(grant.g_ack)};
+    residue     <= {residues(grant.g_csi2), residues(grant.g_csi1), residues(grant.g_reserved),
+                    residues(grant.g_ack)};
     qm_code     <= grant.qm_code;
     low_bits    <= {grant.g_csi2[2:0], grant.g_csi1[2:0], grant.g_reserved[2:0], grant.g_ack[2:0]};
   end
@@ -88,8 +92,8 @@ module grant_check
 
   always_ff @(posedge clk) begin
     first_ok <= unused_zero && ranges_ok && mode_ok;
-    three    <= {multiple_of_three(digits[3]), multiple_of_three(digits[2]), multiple_of_three(digits[1]),
-                 multiple_of_three(digits[0])};
+    three    <= {multiple_of_three(residue[3]), multiple_of_three(residue[2]), multiple_of_three(residue[1]),
+                 multiple_of_three(residue[0])};
     uci_sum  <= 15'(uci_partial) + 15'(csi2);
     qm_held  <= qm_code;
     low_held <= low_bits;

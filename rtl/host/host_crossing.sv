@@ -118,7 +118,8 @@ module host_crossing
   logic        grant_fifo_valid, grant_fifo_ready, grant_running;
   logic [32:0] grant_fifo_data;
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(4)) grant_fifo (
+  // Eight places hold a whole grant.
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(3)) grant_fifo (
     .write_clk (clk_sys), .write_rst (rst_sys), .write_clear (clear_copy[0]),
     .write_valid (sys_grant_valid), .write_data ({sys_grant_mark, sys_grant_word}),
     .write_ready (sys_grant_ready), .write_running (grant_running),
@@ -256,7 +257,7 @@ module host_crossing
     if (rst_dp)                             serial_word <= '0;
     else if (record_valid && record_accept) serial_word <= serial_word + 2'd1;
 
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) record_fifo (
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(3)) record_fifo (
     .write_clk (clk_dp), .write_rst (rst_dp), .write_clear (1'b0),
     .write_valid (record_valid), .write_data (record_word),
     .write_ready (record_accept), .write_running (),
@@ -300,12 +301,14 @@ module host_crossing
   // Lane read requests
   //============================================================================
 
-  // The head request of each port waits in a register for the arbiter.
+  // The head request of each port waits in a register for the arbiter. A
+  // lane asks for a burst of 32 words far less often than the arbiter comes
+  // back to its port, so four places per port keep its requests flowing.
   for (genvar l = 0; l < 4; l++) begin : request_port
     logic        fifo_valid, fifo_ready;
     logic [23:0] fifo_address;
 
-    async_fifo #(.WIDTH(24), .DEPTH_LOG2(4)) request_fifo (
+    async_fifo #(.WIDTH(24), .DEPTH_LOG2(2)) request_fifo (
       .write_clk (clk_dp), .write_rst (rst_dp), .write_clear (1'b0),
       .write_valid (read_request_valid[l]), .write_data (read_request_address[l]),
       .write_ready (read_request_ready[l]), .write_running (),

@@ -107,6 +107,16 @@ package host_pkg;
     endcase
   endfunction
 
+  // Index of the last word of table t, formed from constants so that no
+  // subtractor follows the look-up
+  function automatic logic [11:0] table_final(input logic [3:0] table_id);
+    logic [11:0] last;
+    last = '1;
+    for (int t = 1; t <= 10; t++)
+      if (table_id == 4'(t)) last = table_words(4'(t)) - 12'd1;
+    return last;
+  endfunction
+
   //============================================================================
   // Write queue descriptor
   //============================================================================

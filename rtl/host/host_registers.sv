@@ -191,32 +191,31 @@ module host_registers
   // Reads, in two steps
   //============================================================================
 
-  logic        read_counter, read_mapped, read_lanes;
-  logic [31:0] counter_value, setting_value, lane_value;
+  logic        read_counter, read_mapped;
+  logic [31:0] counter_value, setting_value;
 
   always_ff @(posedge clk) begin
     read_mapped   <= read_address[15:6] == '0;
     read_counter  <= read_address[5:0] >= REG_COUNTER_FIRST[5:0] && read_address[5:0] <= REG_COUNTER_LAST[5:0];
-    read_lanes    <= read_address[5];
     counter_value <= counters[read_address[3:0]];
-    lane_value    <= read_address[4:2] != '0 ? '0 : {14'd0, ctl_lane_state[read_address[1:0]]};
-    case (read_address[4:0])
-      REG_ID[4:0]:           setting_value <= ID_VALUE;
-      REG_VERSION[4:0]:      setting_value <= IMAGE_VERSION;
-      REG_CONTROL[4:0]:      setting_value <= {29'd0, dp_reset, ctl_reset, output_enable};
-      REG_STATUS[4:0]:       setting_value <= {21'd0, table_busy, tables_valid, ctl_aligned, ctl_trained,
+    case (read_address[5:0])
+      REG_ID[5:0]:           setting_value <= ID_VALUE;
+      REG_VERSION[5:0]:      setting_value <= IMAGE_VERSION;
+      REG_CONTROL[5:0]:      setting_value <= {29'd0, dp_reset, ctl_reset, output_enable};
+      REG_STATUS[5:0]:       setting_value <= {21'd0, table_busy, tables_valid, ctl_aligned, ctl_trained,
                                                ctl_locked, dp_running, ref_locked, ref_present};
-      REG_FAULT[4:0]:        setting_value <= {28'd0, fault};
-      REG_SLOT[4:0]:         setting_value <= {resume_slot, host_slot};
-      REG_EPOCH[4:0]:        setting_value <= {28'd0, epoch};
-      REG_TABLE_STATUS[4:0]: setting_value <= {23'd0, table_status};
-      REG_READ_BUDGET[4:0]:  setting_value <= {16'd0, read_budget};
-      REG_MAC_LO[4:0]:       setting_value <= mac_address[31:0];
-      REG_MAC_HI[4:0]:       setting_value <= {16'd0, mac_address[47:32]};
-      REG_LANE_HOLD[4:0]:    setting_value <= {28'd0, lane_hold};
-      default:               setting_value <= '0;
+      REG_FAULT[5:0]:        setting_value <= {28'd0, fault};
+      REG_SLOT[5:0]:         setting_value <= {resume_slot, host_slot};
+      REG_EPOCH[5:0]:        setting_value <= {28'd0, epoch};
+      REG_TABLE_STATUS[5:0]: setting_value <= {23'd0, table_status};
+      REG_READ_BUDGET[5:0]:  setting_value <= {16'd0, read_budget};
+      REG_MAC_LO[5:0]:       setting_value <= mac_address[31:0];
+      REG_MAC_HI[5:0]:       setting_value <= {16'd0, mac_address[47:32]};
+      REG_LANE_HOLD[5:0]:    setting_value <= {28'd0, lane_hold};
+      default:               setting_value <= read_address[5:2] == REG_CTL_LANE_FIRST[5:2]
+                                              ? {14'd0, ctl_lane_state[read_address[1:0]]} : '0;
     endcase
-    read_data <= !read_mapped ? '0 : read_counter ? counter_value : read_lanes ? lane_value : setting_value;
+    read_data <= !read_mapped ? '0 : read_counter ? counter_value : setting_value;
   end
 
 endmodule

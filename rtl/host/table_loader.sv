@@ -79,8 +79,9 @@ module table_loader
   loader_state_t state;
   logic [7:0]    drain_mark;
   logic [3:0]    request_table, receive_table;
-  logic [11:0]   requested, received;
-  logic [11:0]   request_words, receive_words, left;
+  logic [11:5]   requested;
+  logic [11:0]   received;
+  logic [11:0]   request_words, left;
   logic [9:0]    words_asked, words_come;
   logic          failed;
   logic [3:0]    failed_id;
@@ -89,7 +90,6 @@ module table_loader
   logic          read_taken;
 
   assign request_words = table_words(request_table);
-  assign receive_words = table_words(receive_table);
 
   // Last word and last graph entry of the table being received, registered;
   // a new table's first word can never look like the old table's last
@@ -98,7 +98,7 @@ module table_loader
   logic        at_last, at_entry_last;
 
   always_ff @(posedge clk) begin
-    receive_last <= receive_words - 12'd1;
+    receive_last <= table_final(receive_table);
     entry_last   <= receive_table == 4'd4 ? 9'd196 : 9'd315;
   end
 
@@ -113,7 +113,7 @@ module table_loader
   logic        ring_room, request_due;
 
   always_ff @(posedge clk) begin
-    left       <= request_words - requested;
+    left       <= request_words - {requested, 5'd0};
     next_count <= above(32'(left), 32'd31) ? 6'd32 : 6'(left);
     ring_room  <= 7'(ring_reserved - ring_taken) + 7'(next_count) <= 7'd64;
   end
@@ -130,7 +130,7 @@ module table_loader
       read_valid <= 1'b0;
     end else if (!read_valid) begin
       read_valid   <= request_due && request_taken == '0;
-      read_address <= {TABLE_BASE[23:16], request_table, requested};
+      read_address <= {TABLE_BASE[23:16], request_table, requested, 5'd0};
       read_count   <= next_count;
     end
 
@@ -378,7 +378,7 @@ module table_loader
   assign {table_id, table_addr, table_data, table_last} = out_queue[out_read];
 
   always_ff @(posedge clk) begin
-    next_final <= table_words(out_table + 4'd1) - 12'd1;
+    next_final <= table_final(out_table + 4'd1);
     if (take)
       out_queue[out_write] <= {out_table, out_index, skid[skid_read], out_table == LAST_TABLE && out_last};
     else if (mark)
@@ -496,7 +496,7 @@ module table_loader
           requested     <= '0;
           request_table <= request_table + 4'd1;
         end else
-          requested <= requested + 12'd32;
+          requested <= requested + 7'd1;
       end
 
       // position of the arriving word
@@ -630,7 +630,7 @@ module table_loader
             ring_taken    <= '0;
             out_table     <= 4'd1;
             out_index     <= '0;
-            out_final     <= table_words(4'd1) - 12'd1;
+            out_final     <= table_final(4'd1);
           end
 
         STREAM:
