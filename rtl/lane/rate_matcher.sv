@@ -312,7 +312,7 @@ module rate_matcher (
   logic [18:0] setup_res_left;
   logic        setup_row_write;
   logic [2:0]  setup_row_index;
-  logic [18:0] setup_row_state;
+  logic [15:0] setup_row_state;
 
   rm_setup setup (
     .clk, .rst,
@@ -397,11 +397,11 @@ module rate_matcher (
   // Row reads
   //============================================================================
 
-  // A row state is {column, chunk, offset, fs, ncb, last}. The flags mark the
-  // chunk that holds the filler start, the one that holds Ncb and the last
-  // chunk of a column. They are formed when the state is written, so a
-  // chunk's length and the next place are picked by registered flags.
-  logic [18:0] row_state [16];
+  // A row state is {column, chunk, offset}. Flags that mark the chunk that
+  // holds the filler start, the one that holds Ncb and the last chunk of a
+  // column are formed as the state is read, so a chunk's length and the
+  // next place are picked by registered flags.
+  logic [15:0] row_state [16];
   logic        setup_pending;
   logic [2:0]  pending_index;
   logic [7:0]  inflight, fresh;
@@ -410,7 +410,7 @@ module rate_matcher (
   logic [7:0]  row_select, row_open;
   logic        issue;
 
-  logic [18:0] state;
+  logic [15:0] state;
 
   // Chunks are issued and words read out only while reading, which is the
   // run phase after its activation cycle.
@@ -446,7 +446,7 @@ module rate_matcher (
   logic [4:0]  chunk_offset;
   logic        at_fillers, at_ncb, at_last;
   logic [5:0]  chunk_end;
-  logic [18:0] state_next;
+  logic [15:0] state_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -456,7 +456,10 @@ module rate_matcher (
 
   always_ff @(posedge clk) begin
     select_row <= row_pointer;
-    {column, chunk, chunk_offset, at_fillers, at_ncb, at_last} <= state;
+    {column, chunk, chunk_offset} <= state;
+    at_fillers <= fs_enable && state[15:9] == fs_column && state[8:5] == fs_chunk;
+    at_ncb     <= state[15:9] == ncb_column && state[8:5] == ncb_chunk;
+    at_last    <= state[8:5] == last_chunk;
   end
 
   always_comb
@@ -487,17 +490,14 @@ module rate_matcher (
       next_chunk  = chunk + 4'd1;
     end
 
-  assign state_next = {next_column, next_chunk, 5'd0,
-                       fs_enable && next_column == fs_column && next_chunk == fs_chunk,
-                       next_column == ncb_column && next_chunk == ncb_chunk,
-                       next_chunk == last_chunk};
+  assign state_next = {next_column, next_chunk, 5'd0};
 
   // The next state is written back a cycle after the read, which is safe
   // because a row has only one chunk in flight. The set-up fills the spare
   // bank through the same write port. A set-up write that meets a write-back
   // is held, and issue stops until it is done, which takes at most three
   // cycles, well before the set-up's block can be activated.
-  logic [18:0] land_state;
+  logic [15:0] land_state;
 
   always_ff @(posedge clk)
     land_state <= state_next;
@@ -699,10 +699,12 @@ module rate_matcher (
   // Each row queues up to two words, and the word being read keeps its slot
   // until its last nibble is fetched. All rows are read in step, so a fetch
   // takes nibble k of every row, row r from bank (r + k) mod 8. Every bank
-  // keeps nibble k at address k of the slot, so all banks are read at one
-  // address and only the write address differs from bank to bank.
+  // keeps row r at address r of the slot, so a word is written to one
+  // address of all banks. Bank b reads row (b - k) mod 8, and as k steps
+  // each bank takes the row address of the bank below it.
   logic        fetch_slot;
   logic [2:0]  fetch_nibble;
+  logic [2:0]  bank_row [8];
   logic        fetch, release_words, nibbles_valid, all_queued;
   logic [31:0] bank_data, nibbles;
   logic [1:0]  queued_next [8];
@@ -712,16 +714,18 @@ module rate_matcher (
 
   for (genvar b = 0; b < 8; b++) begin : banks
     logic [3:0] memory [16];
-    logic [2:0] store_nibble;
-
-    always_ff @(posedge clk)
-      store_nibble <= 3'(b) - shift_row;
 
     always_ff @(posedge clk)
       if (store_valid && store_emit)
-        memory[{store_slot, store_nibble}] <= word[4 * b +: 4];
+        memory[{store_slot, store_row}] <= word[4 * b +: 4];
 
-    assign bank_data[4 * b +: 4] = memory[{fetch_slot, fetch_nibble}];
+    assign bank_data[4 * b +: 4] = memory[{fetch_slot, bank_row[b]}];
+
+    always_ff @(posedge clk)
+      if (activate)
+        bank_row[b] <= 3'(b);
+      else if (fetch)
+        bank_row[b] <= bank_row[(b + 7) % 8];
   end
 
   // A row's store and landing flags are registered per row, which keeps the

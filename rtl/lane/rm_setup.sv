@@ -33,7 +33,7 @@ module rm_setup (
 
   output logic        row_write,
   output logic [2:0]  row_index,
-  output logic [18:0] row_state
+  output logic [15:0] row_state
 );
 
   // The set-up runs a fixed program on one adder and a register file in
@@ -300,12 +300,6 @@ module rm_setup (
   // Results
   //============================================================================
 
-  function automatic logic [2:0] flags(input logic [6:0] column, input logic [3:0] chunk);
-    flags[2] = fs_enable && column == fs_column && chunk == fs_chunk;
-    flags[1] = column == ncb_column && chunk == ncb_chunk;
-    flags[0] = chunk == last_chunk;
-  endfunction
-
   // The set-up is done a cycle after the last row is written.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -352,8 +346,7 @@ module rm_setup (
         end
 
         ROW:
-          row_state <= {quotient[6:0], remainder[8:5], remainder[4:0],
-                        flags(quotient[6:0], remainder[8:5])};
+          row_state <= {quotient[6:0], remainder[8:5], remainder[4:0]};
 
         default: ;
       endcase
