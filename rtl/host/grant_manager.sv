@@ -515,7 +515,7 @@ module grant_manager
             table_request <= 1'b1;
             table_op      <= TABLE_PASS;
             table_buffer  <= read_word[31:24];
-            table_need    <= 15'((read_word[18:0] + 19'd31) >> 5);
+            table_need    <= 15'(read_word[18:5]) + 15'(read_word[4:0] != '0);
           end else if (table_done) begin
             if (table_passed) begin
               word_index <= '0;

@@ -288,7 +288,9 @@ module table_loader
   logic [5:0]  extension_rows;
   logic [1:0]  core_count;
   logic [8:0]  core_first, core_second;
-  logic [19:0] symbol_sum;
+  // Every length in range keeps the sum of 14 below 65,536, and a length out
+  // of range fails the table anyway, so the sum is kept on 16 bits.
+  logic [15:0] symbol_sum;
   logic [13:0] dmrs_mask;
   logic        dmrs_seen, res_after;
   logic [3:0]  symbol;
@@ -342,7 +344,7 @@ module table_loader
       verdict_fail  <= fail_now || (end_2 && fail_end);
       verdict_sum   <= end_2 && table_2 == 4'd9;
       sum_valid     <= verdict_valid && verdict_sum;
-      sum_bad       <= symbol_sum != 20'd60000;
+      sum_bad       <= symbol_sum != 16'd60000;
       verdict_table <= table_2;
     end
 
@@ -546,7 +548,7 @@ module table_loader
             end
             if (set_end_2) core_count <= '0;
           end
-          4'd9:       symbol_sum <= index_2 == '0 ? word_2[19:0] : symbol_sum + word_2[19:0];
+          4'd9:       symbol_sum <= index_2 == '0 ? word_2[15:0] : symbol_sum + word_2[15:0];
           4'd10: begin
             map_word <= map_word + 4'd1;
             if (map_word == 4'd0) begin
