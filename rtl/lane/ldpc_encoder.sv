@@ -241,19 +241,18 @@ module ldpc_encoder
   logic         pass_enable;
   logic         pass_upper;
   logic         limit_negative;
-  logic [1:0]   block_index;
-  logic [2:0]   inner_index;
-  logic [3:0]   block_above;
-  logic [7:0]   inner_above;
+  logic         limit_small;
+  logic [3:0]   group_above;
   logic [15:0]  low_above;
+  logic [7:0]   high_above;
+  logic [7:0]   eighth_above;
   logic [8:0]   wrapped;
-  logic [2:0]   block_full;
-  logic [2:0]   block_edge;
-  logic [7:0]   inner_full;
-  logic [7:0]   inner_edge;
-  logic [23:0]  keep_group;
-  logic [23:0]  keep_edge;
-  logic [15:0]  keep_low;
+  logic [3:0]   bit_group;
+  logic [3:0]   bit_edge;
+  logic [15:0]  bit_low;
+  logic [5:1]   block_group;
+  logic [5:1]   block_edge;
+  logic [7:0]   block_low;
   logic [383:376] keep_top;
   logic [TAG_STAGES-1:0] tag_valid;
   logic [TAG_STAGES-1:0] tag_information;
@@ -834,45 +833,44 @@ module ldpc_encoder
   end
 
   // The mask is applied after the rotation by the shift's three low bits, so
-  // bit k keeps source bit k + r and its limit moves to d = s - r. Group
-  // g = 8 b + i of bit k is compared with the group of d = 8 db + di in two
-  // parts, b against db and i against di. A negative d keeps every bit of a
-  // lower pass and none of an upper pass.
+  // bit k keeps source bit k + r and its limit moves to d = s - r. Bits below
+  // 64 are compared with d by their group of 16 and their place in it, and
+  // blocks of 8 above them by their group of 64 and their place in it. A
+  // negative d keeps every bit of a lower pass and none of an upper pass.
   assign pass_enable    = pass_valid[2] && !pass2.zero;
   assign pass_upper     = pass2.upper;
   assign limit_negative = limit[9];
-  assign block_index    = limit[8:7];
-  assign inner_index    = limit[6:4];
+  assign limit_small    = limit[8:6] == 3'd0;
 
   // Comparisons with constants are decoded from shifted masks, which map to
   // LUTs rather than carry chains.
-  assign block_above = 4'b1110 << block_index;
-  assign inner_above = 8'b1111_1110 << inner_index;
-  assign low_above   = 16'hffff << limit[3:0];
-
-  always_comb begin
-    for (int block = 0; block < 3; block++) begin
-      block_full[block] = pass_enable && (pass_upper ? !limit_negative && !block_above[block] && 2'(block) != block_index
-                                                     : limit_negative || block_above[block]);
-      block_edge[block] = pass_enable && !limit_negative && 2'(block) == block_index;
-    end
-    for (int inner = 0; inner < 8; inner++) begin
-      inner_full[inner] = pass_upper ? !inner_above[inner] && 3'(inner) != inner_index : inner_above[inner];
-      inner_edge[inner] = 3'(inner) == inner_index;
-    end
-  end
+  assign group_above  = 4'b1110 << limit[5:4];
+  assign low_above    = 16'hffff << limit[3:0];
+  assign high_above   = 8'b1111_1110 << limit[8:6];
+  assign eighth_above = 8'hff << limit[5:3];
 
   // Bit 384 - i of the top 8 holds source bit r - i when i <= r, which lies
   // at or above s only if d <= -i.
   assign wrapped = ~(9'b1_1111_1110 << pass2.rotation[2:0]);
 
   always_ff @(posedge clk) begin
-    for (int group = 0; group < 24; group++) begin
-      keep_group[group] <= block_full[group / 8] || block_edge[group / 8] && inner_full[group % 8];
-      keep_edge[group]  <= block_edge[group / 8] && inner_edge[group % 8];
+    for (int group = 0; group < 4; group++) begin
+      bit_group[group] <= pass_enable
+                       && (pass_upper ? !limit_negative && (!limit_small || !group_above[group] && 2'(group) != limit[5:4])
+                                      : limit_negative || limit_small && group_above[group]);
+      bit_edge[group]  <= pass_enable && !limit_negative && limit_small && 2'(group) == limit[5:4];
     end
     for (int low = 0; low < 16; low++)
-      keep_low[low] <= pass_upper ? !low_above[low] : low_above[low];
+      bit_low[low] <= pass_upper ? !low_above[low] : low_above[low];
+
+    for (int group = 1; group < 6; group++) begin
+      block_group[group] <= pass_enable && (pass_upper ? !limit_negative && !high_above[group] && 3'(group) != limit[8:6]
+                                                       : limit_negative || high_above[group]);
+      block_edge[group]  <= pass_enable && !limit_negative && 3'(group) == limit[8:6];
+    end
+    for (int eighth = 0; eighth < 8; eighth++)
+      block_low[eighth] <= pass_upper ? !eighth_above[eighth] : eighth_above[eighth];
+
     for (int top = 376; top < 384; top++) begin
       logic above;
       if (wrapped[384 - top])
@@ -884,16 +882,19 @@ module ldpc_encoder
   end
 
   ldpc_rotator rotator (
-    .clk        (clk),
-    .source     ({source_high, source_low}),
-    .shift      (rotation),
-    .keep_group (keep_group),
-    .keep_edge  (keep_edge),
-    .keep_low   (keep_low),
-    .keep_top   (keep_top),
-    .inject     (inject),
-    .clear      (sum_clear),
-    .sum_next   (sum_next)
+    .clk         (clk),
+    .source      ({source_high, source_low}),
+    .shift       (rotation),
+    .bit_group   (bit_group),
+    .bit_edge    (bit_edge),
+    .bit_low     (bit_low),
+    .block_group (block_group),
+    .block_edge  (block_edge),
+    .block_low   (block_low),
+    .keep_top    (keep_top),
+    .inject      (inject),
+    .clear       (sum_clear),
+    .sum_next    (sum_next)
   );
 
   //============================================================================
@@ -914,22 +915,16 @@ module ldpc_encoder
     if (rst) begin
       info_taken <= 1'b0;
       sum_last   <= 1'b0;
-      sum_target <= '0;
       sum_clear  <= 1'b0;
     end else begin
       info_taken <= info_take;
-      if (info_taken) begin
-        sum_last   <= 1'b1;
-        sum_target <= info_target_held;
-      end else if (tag_valid[TAG_STAGES-1]) begin
-        sum_last   <= tag_out.last;
-        sum_target <= tag_out.target;
-      end else begin
-        sum_last   <= 1'b0;
-        sum_target <= '0;
-      end
-      sum_clear <= info_take || tag_valid[TAG_STAGES-2] && pass_first[TAG_STAGES+1];
+      sum_last   <= info_taken || tag_valid[TAG_STAGES-1] && tag_out.last;
+      sum_clear  <= info_take || tag_valid[TAG_STAGES-2] && pass_first[TAG_STAGES+1];
     end
+
+  // The target is read only with the last pass of a row.
+  always_ff @(posedge clk)
+    sum_target <= info_taken ? info_target_held : tag_out.target;
 
   assign tag_out = tags[TAG_STAGES-1];
 

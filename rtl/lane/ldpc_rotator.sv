@@ -6,9 +6,12 @@ module ldpc_rotator (
   input  logic         clk,
   input  logic [383:0] source,
   input  logic [8:0]   shift,
-  input  logic [23:0]  keep_group,
-  input  logic [23:0]  keep_edge,
-  input  logic [15:0]  keep_low,
+  input  logic [3:0]   bit_group,
+  input  logic [3:0]   bit_edge,
+  input  logic [15:0]  bit_low,
+  input  logic [5:1]   block_group,
+  input  logic [5:1]   block_edge,
+  input  logic [7:0]   block_low,
   input  logic [383:376] keep_top,
   input  logic [383:0] inject,
   input  logic         clear,
@@ -40,11 +43,11 @@ module ldpc_rotator (
   // which are masked bit by bit. Elsewhere one flag serves 8 bits.
   always_ff @(posedge clk) begin
     for (int bit_index = 0; bit_index < 64; bit_index++)
-      keep_bit[bit_index] <= keep_group[bit_index / 16]
-                          || keep_edge[bit_index / 16] && keep_low[bit_index % 16];
+      keep_bit[bit_index] <= bit_group[bit_index / 16]
+                          || bit_edge[bit_index / 16] && bit_low[bit_index % 16];
     for (int block = 8; block < 47; block++)
-      keep_block[block] <= keep_group[block / 2]
-                        || keep_edge[block / 2] && keep_low[8 * (block % 2)];
+      keep_block[block] <= block_group[block / 8]
+                        || block_edge[block / 8] && block_low[block % 8];
     keep_wrap <= keep_top;
   end
 

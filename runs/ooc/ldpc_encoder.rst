@@ -11,26 +11,29 @@ LDPC Encoder Timing Run
 ========
 
 The encoder was synthesized and placed alone with ``tools/ooc_timing.sh
-ldpc_encoder 160 build/encoder_area/ooc rtl/common/ulsch_pkg.sv
-rtl/lane/ldpc_tables.sv rtl/lane/ldpc_rotator.sv rtl/lane/ldpc_encoder.sv`` on
-the LFE5U-85F, speed grade 8. It passes 160 MHz on seeds 1 to 3 at 171.8,
-176.8 and 176.8 MHz. The report lines of seed 1 are listed below. The first
-frequency line is the estimate after placement and the second the result after
-routing.
+ldpc_encoder 160 build/enc3/ooc rtl/common/ulsch_pkg.sv
+rtl/lane/ldpc_tables.sv rtl/lane/ldpc_rotator.sv rtl/lane/ldpc_encoder.sv --
+SEED`` on the LFE5U-85F, speed grade 8. It passes 160 MHz on seeds 1 to 3 at
+169.0, 176.8 and 164.2 MHz. The report lines of seed 1 are listed below. The
+first frequency line is the estimate after placement and the second the result
+after routing.
 
 .. code-block:: text
 
    Info:                DP16KD:       9/    208     4%
    Info:            MULT18X18D:       0/    156     0%
-   Info:            TRELLIS_FF:    4692/  83640     5%
-   Info:          TRELLIS_COMB:    5265/  83640     6%
-   Info: Max frequency for clock 'clk': 159.57 MHz (FAIL at 160.00 MHz)
-   Info: Max frequency for clock 'clk': 171.79 MHz (PASS at 160.00 MHz)
+   Info:            TRELLIS_FF:    4999/  83640     5%
+   Info:          TRELLIS_COMB:    4570/  83640     5%
+   Info: Max frequency for clock 'clk': 127.19 MHz (FAIL at 160.00 MHz)
+   Info: Max frequency for clock 'clk': 169.03 MHz (PASS at 160.00 MHz)
 
-Synthesis gives 4,927 LUT4, 104 CCU2C, 3 TRELLIS_DPR16X4, 4,692 flip-flops
-and 9 DP16KD. On all three seeds the worst path runs from the head of the
-entry queue through the issue decision into the count of promised output words
-and its room flag, 5.7 to 6.2 ns of which 4.0 to 4.5 ns is routing.
+Synthesis gives 4,278 LUT4, 90 CCU2C, 3 TRELLIS_DPR16X4, 4,999 flip-flops
+and 9 DP16KD, which is 4,464 LUT-equivalents (LUT4, and two for each CCU2C and
+each TRELLIS_DPR16X4). With the hierarchy kept, as in the synthesis of the
+whole chip, the encoder is 4,458 LUT-equivalents. On all three seeds the worst
+path runs from the information slot and the core-parity state through the
+issue decision into the entry queue, the issue register or the count of
+promised output words, 5.7 to 6.1 ns of which 4.0 to 4.4 ns is routing.
 
 2 Design
 ========
@@ -45,13 +48,27 @@ and above, so the two passes together give the cyclic shift of a Zc-bit block
 for every lifting size, and both add into one row sum. For Zc = 384 the two
 passes are one rotation by s split in two.
 
-The mask is applied to the source, where it is a single threshold. It is built
-from 64 registered flags, 24 for whole groups of 16 bits, 24 for the group
-that holds the threshold and 16 for the bit within that group, so each source
-bit takes one LUT4. The mask and the first two rotation steps share one
-register stage, three further stages take two steps each, and the last step
-shares a LUT level with the row sum. Stages of two steps map to two LUT4 levels
-in synthesis, while stages of three steps cost a fourth LUT per bit.
+The rotation takes nine steps of one 2:1 select each, in four register stages
+of two steps and a last step that shares its LUT with the row sum. Each step
+is one LUT4 a bit, and three of them also take the mask, the information
+column and the row sum, so a bit costs nine LUT4 in all.
+
+The mask is applied in the third step, after the rotation by the three low
+bits r of the rotation. Bit k then holds source bit k + r, and the pass keeps
+it when k is at or above d = s - r (lower pass) or below it (upper pass). For
+a lower pass d is a multiple of 8. For an upper pass d - Zc is a multiple of
+8, so d is one as well unless Zc is not a multiple of 8, and all such sizes
+are 60 or below. Their source bits then lie in the lowest 64 bits and in the
+top 8 bits, where bits wrapped from the bottom land. The lowest 64 and the top
+8 bits therefore take a flag of their own, and the 39 blocks of 8 bits between
+them share one. The 111 flags are registered one stage ahead from 42 group
+and place flags and 8 top-bit flags, which in turn are registered from d.
+
+An information column enters in the eighth step, in a cycle in which the
+rotator carries no pass, and reaches the row sum through an unshifted ninth
+step. The row sum is cleared by the synchronous reset of its flip-flops in the
+cycle before a row's first pass, so the last step needs no select between the
+sum and a first term.
 
 2.2 Block Store
 ---------------
@@ -60,11 +77,12 @@ The information columns, the core parity and the row sums of rows 0 to 3 are
 kept in six DP16KD as words of 192 bits, two words to a column. One source is
 read every two cycles, which is the rate of the two passes. The store has two
 banks of 32 columns, one for the block that runs and one for the block that
-loads. The upper half of a result is written from the row sum register, which
-holds it in the cycle after the row closes.
+loads. The lower half of a result is written in the cycle after the row
+closes and the upper half in the next, from a register of its own, since the
+row sum is cleared as the row closes.
 
-An information column enters the row sum through its first-term input in a
-cycle that carries no pass, is written to the store from there, and is sent
+An information column enters the rotator's fourth stage in a cycle that
+carries no pass, is written to the store from the row sum, and is sent
 later by a copy term of its own block that passes the rotator unshifted. The
 next block's columns are taken while a block is encoded. Their cycles are
 issued between two rows, one column at a time while terms are issued, and
@@ -92,15 +110,18 @@ seed 1 and their reshaped copy.
 =====  ======  ================  ===============
 Graph  Zc      Generated tables  Reshaped tables
 =====  ======  ================  ===============
-1      384     688               729
-2      384     434               422
-1      352     688               729
-2      352     434               422
+1      384     684               725
+2      384     433               421
+1      352     684               725
+2      352     433               421
 =====  ======  ================  ===============
 
-In the lane testbench (two handsets, graph 1 at Zc 384, E = 9,464) the
-encoder hands over a block every 658 cycles and the lane reaches 13.56 bits a
-cycle against the 12.2 required.
+In the lane testbench (two handsets, graph 1 at Zc 384, E = 9,464) with the
+present segmentation and rate matcher, the encoder hands over a block every
+659 cycles and the lane reaches 14.36 bits a cycle against the 12.2 required.
+The previous encoder gives 658 cycles and 14.53 bits a cycle in the same
+testbench. An information column now enters a cycle earlier, which moves some
+information slots and costs one cycle a block in the lane.
 
 3 Area
 ======
@@ -120,10 +141,10 @@ buffer is two register stages, and the shift table loader stores graph 2 at a
 fixed offset instead of dropping one word of each set. The first version of
 this structure waited for all information columns of a block before encoding
 it. In the lane, whose columns arrive at 16 bits a cycle, that made a block
-cost 1,089 cycles and dropped the lane to 8.6 bits a cycle. The final version
-takes the next block's columns while it encodes.
+cost 1,089 cycles and dropped the lane to 8.6 bits a cycle. The version that
+closed this first pass takes the next block's columns while it encodes.
 
-The versions are listed below, all on seed 1. The cycle counts are graph 1 at
+The versions of the first pass are listed below, all on seed 1. The cycle counts are graph 1 at
 Zc 384 with the generated tables.
 
 ===================================  ============  ==========  ======  ==========  =========  ======
@@ -133,25 +154,53 @@ Previous, distributed store          9068          4296        3       174.7 MHz
 Block RAM store, two passes          5205          6038        9       183.2 MHz   668
 Merged rotator stages                5190          4824        9       187.3 MHz   663        8.6
 Upper half from the row sum          5182          4632        9       185.2 MHz   658
-Loading during encoding (final)      5265          4692        9       171.8 MHz   688        13.56
+Loading during encoding              5265          4692        9       171.8 MHz   688        13.56
 ===================================  ============  ==========  ======  ==========  =========  ======
 
-The lane column is in bits a cycle over both handsets. The final version's
-LUT4 are split as listed below.
+The lane column is in bits a cycle over both handsets.
 
-=============================  =====
-Part                           LUT4
-=============================  =====
-Rotation, nine steps           3456
-Source mask                    384
-Row sum                        384
-Store write select             192
-Tables                         31
-Control                        480
-=============================  =====
+A second pass took the encoder from 5,146 to 4,458 LUT-equivalents with the
+hierarchy kept, below the estimate of 4,500. Beside the 3,456 LUT4 of the nine
+rotation steps, 768 LUT4 did no rotation. The source mask took one LUT4 for
+each source bit, and the row sum one LUT4 a bit next to the last step to
+choose between the running sum and the first term. The shift reduction took
+two carry chains a stage. The mask now shares the LUTs of the third step and
+needs 111 flags. The information column uses the free input of the eighth
+step, and the row sum is cleared by the synchronous reset of its flip-flops,
+so the last step and the sum share one LUT. Each reduction stage is one
+subtraction whose borrow selects the result, and comparisons with constants
+in the mask flags are decoded from shifted masks instead of carry chains. The
+change adds 307 flip-flops, mainly 192 for the upper half of a stored result
+and 111 for the mask flags.
 
-The unit uses nine DP16KD against an estimate of four, six of them for the
-block store. A store read at full width would take eleven.
+The steps of this pass are listed below. LUT-equivalents are counted with the
+hierarchy kept, the other figures come from the timing runs, and the
+frequencies are after routing on seeds 1, 2 and 3.
+
+=======================================  =======  ============  ==========  ======  ========  ===================
+Version                                  LUT-eq.  TRELLIS_COMB  TRELLIS_FF  DP16KD  DPR16X4   Fmax (MHz)
+=======================================  =======  ============  ==========  ======  ========  ===================
+Before, commit f3d63a2                   5146     5265          4692        9       3         161.5, 171.8, 176.8
+Mask in the third step, sum cleared      4492     4599          5022        9       3         163.1, 173.6, 178.0
+Flags by group of 64, plain sum target   4458     4570          4999        9       3         169.0, 176.8, 164.2
+=======================================  =======  ============  ==========  ======  ========  ===================
+
+The final version's LUT-equivalents are split as listed below.
+
+=====================================  =======
+Part                                   LUT-eq.
+=====================================  =======
+Rotation and row sum, nine steps       3456
+Mask flags in the rotator              103
+Store write select                     192
+Tables                                 59
+Control, shift reduction, mask decode  648
+=====================================  =======
+
+The store write select remains because the block RAM's write port is 192 bits
+wide and takes the two halves of a result in turn. The unit uses nine DP16KD
+against an estimate of four, six of them for the block store. A store read at
+full width would take eleven.
 
 4 Timing
 ========
@@ -167,6 +216,7 @@ registered.
   counters of issued and landed writes.
 * The room for another information slot is registered. Slots are never issued
   in consecutive cycles, so the flag is exact when it is used.
+* The row sum's clear is registered a cycle ahead from the pass tags.
 * Block RAM outputs enter plain registers before any logic.
 
 The first version that placed reached 115.2 MHz, with a hold of the whole
@@ -176,20 +226,30 @@ through the information slot room, a carry chain in front of the issue
 decision, and then at 154.3 MHz through an output room flag computed from two
 counters. Both are registered now.
 
+After the second area pass the encoder failed at 152.4 MHz on seed 2, through
+the issue decision into the registers of the column p shifts. These shifts are
+now stored a cycle after their entry is taken, which is safe because they are
+first read two cycles after the last core entry, and the flag for pending copy
+terms is registered.
+
 5 Checks
 ========
 
 The unit testbench also asserts on every cycle that an information column
-meets a zero rotator output and that the first-term input is zero at every
-other time, that no two store writes overlap, and that the output stages never
-hold more words than were promised. Each check was run once against a changed
-copy of the RTL, as listed below.
+meets a zero pass at the rotator's fourth stage and that its input there is
+zero at every other time, that no two store writes overlap, and that the
+output stages never hold more words than were promised. Each check was run
+once against a changed copy of the present RTL, as listed below.
 
-====================================================  =============================
+====================================================  ===========================================
 Change                                                Failed check
-====================================================  =============================
+====================================================  ===========================================
 Information slot allowed right after a stored row      store writes overlap
 Information column taken one cycle early               store writes overlap
+Information column taken one cycle late                information column meets a pass, columns
 Room flag one word too large                           output overflow
 Last eight shift words never written                   column and parity checks
-====================================================  =============================
+====================================================  ===========================================
+
+A room flag one word too large only in the cycle after a reservation is not
+caught, and cannot fail, since no row is issued in that cycle.
