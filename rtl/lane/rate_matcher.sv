@@ -589,8 +589,9 @@ module rate_matcher (
   // The RAM outputs go straight to registers, because the RAM's own
   // clock-to-output leaves no time for the merge in the same cycle.
   // A chunk that starts inside itself only comes first after activation,
-  // when the fill count is zero. It is rotated right by its offset, and the
-  // bits that wrap to the top are cut from the residue.
+  // when the fill count is zero. It is rotated right by its offset, which is
+  // the fill count less the offset, and the bits that wrap to the top are
+  // cut from the residue.
   always_ff @(posedge clk) begin
     land_row      <= select_row;
     land_ncb      <= at_ncb && !at_fillers;
@@ -598,7 +599,7 @@ module rate_matcher (
     land_length   <= chunk_end - 6'(chunk_offset);
     merge_row     <= land_row;
     merge_ncb     <= land_ncb;
-    merge_amount  <= land_offset != 5'd0 ? 5'd0 - land_offset : fill_old;
+    merge_amount  <= fill_old - land_offset;
     merge_cut     <= land_offset != 5'd0;
     merge_emit    <= fill_sum[5];
     merge_fresh   <= land_fresh;

@@ -16,14 +16,17 @@ module rm_divider (
 
   // A long division takes 20 steps and keeps 19 quotient bits, enough for
   // E / 6. A narrow one takes 7 and needs a dividend below 128 times the
-  // divisor, which holds for a circular-buffer position divided by Zc.
+  // divisor, which holds for a circular-buffer position divided by Zc. It
+  // starts with the dividend's bits 14 to 7 as the remainder and takes its
+  // next bits from bit 6 of the shifting dividend.
   logic [19:0] bits;
   logic [4:0]  count;
   logic [14:0] divisor_held;
+  logic        wide;
   logic [15:0] trial;
   logic [15:0] difference;
 
-  assign trial      = {remainder, bits[19]};
+  assign trial      = {remainder, wide ? bits[19] : bits[6]};
   assign difference = trial - {1'b0, divisor_held};
 
   always_ff @(posedge clk or posedge rst)
@@ -41,8 +44,9 @@ module rm_divider (
   always_ff @(posedge clk)
     if (start) begin
       divisor_held <= divisor;
+      wide         <= !narrow;
       remainder    <= narrow ? {7'd0, dividend[14:7]} : '0;
-      bits         <= narrow ? {dividend[6:0], 13'd0} : dividend;
+      bits         <= dividend;
       quotient     <= '0;
     end else if (busy) begin
       remainder <= difference[15] ? trial[14:0] : difference[14:0];
