@@ -683,11 +683,12 @@ module rate_matcher (
   assign upper_mask = rotate_carry ? from_amount & below_turn : from_amount | below_turn;
 
   // Merge with the residue. A word that completes keeps only the bits below
-  // the fill count as the next residue.
+  // the fill count as the next residue, and so does a first chunk that is
+  // cut. Otherwise the merged word is the next residue, since a chunk that
+  // does not complete the word has no bits below the fill count.
   assign stored_residue = residue[store_row];
   assign word           = (store_fresh ? 32'd0 : stored_residue) | (combined & store_mask);
-  assign residue_next   = (store_fresh || store_emit ? 32'd0 : stored_residue) |
-                          (combined & ~(store_split ? store_mask : 32'd0));
+  assign residue_next   = store_split ? combined & ~store_mask : word;
 
   always_ff @(posedge clk)
     if (store_valid)
