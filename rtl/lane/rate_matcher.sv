@@ -312,7 +312,7 @@ module rate_matcher (
   logic [18:0] setup_res_left;
   logic        setup_row_write;
   logic [2:0]  setup_row_index;
-  logic [15:0] setup_row_state;
+  logic [16:0] setup_row_state;
 
   rm_setup setup (
     .clk, .rst,
@@ -397,20 +397,21 @@ module rate_matcher (
   // Row reads
   //============================================================================
 
-  // A row state is {column, chunk, offset}. Flags that mark the chunk that
+  // A row state is {column, chunk, offset, fresh}, where fresh marks a row
+  // whose first chunk is still to come. Flags that mark the chunk that
   // holds the filler start, the one that holds Ncb and the last chunk of a
   // column are formed as the state is read, so a chunk's length and the
   // next place are picked by registered flags.
-  logic [15:0] row_state [16];
+  logic [16:0] row_state [16];
   logic        setup_pending;
   logic [2:0]  pending_index;
-  logic [7:0]  inflight, fresh;
+  logic [7:0]  inflight;
   logic [1:0]  queued [8];
   logic [2:0]  row_pointer;
   logic [7:0]  row_select, row_open;
   logic        issue;
 
-  logic [15:0] state;
+  logic [16:0] state;
 
   // Chunks are issued and words read out only while reading, which is the
   // run phase after its activation cycle.
@@ -446,7 +447,8 @@ module rate_matcher (
   logic [4:0]  chunk_offset;
   logic        at_fillers, at_ncb, at_last;
   logic [5:0]  chunk_end;
-  logic [15:0] state_next;
+  logic [16:0] state_next;
+  logic        select_fresh;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -456,10 +458,10 @@ module rate_matcher (
 
   always_ff @(posedge clk) begin
     select_row <= row_pointer;
-    {column, chunk, chunk_offset} <= state;
-    at_fillers <= fs_enable && state[15:9] == fs_column && state[8:5] == fs_chunk;
-    at_ncb     <= state[15:9] == ncb_column && state[8:5] == ncb_chunk;
-    at_last    <= state[8:5] == last_chunk;
+    {column, chunk, chunk_offset, select_fresh} <= state;
+    at_fillers <= fs_enable && state[16:10] == fs_column && state[9:6] == fs_chunk;
+    at_ncb     <= state[16:10] == ncb_column && state[9:6] == ncb_chunk;
+    at_last    <= state[9:6] == last_chunk;
   end
 
   always_comb
@@ -490,14 +492,14 @@ module rate_matcher (
       next_chunk  = chunk + 4'd1;
     end
 
-  assign state_next = {next_column, next_chunk, 5'd0};
+  assign state_next = {next_column, next_chunk, 5'd0, 1'b0};
 
   // The next state is written back a cycle after the read, which is safe
   // because a row has only one chunk in flight. The set-up fills the spare
   // bank through the same write port. A set-up write that meets a write-back
   // is held, and issue stops until it is done, which takes at most three
   // cycles, well before the set-up's block can be activated.
-  logic [15:0] land_state;
+  logic [16:0] land_state;
 
   always_ff @(posedge clk)
     land_state <= state_next;
@@ -628,8 +630,8 @@ module rate_matcher (
   // read a stage early, since a row has only one chunk in flight. A row's
   // first chunk after activation finds a fill count and a residue of zero.
   always_ff @(posedge clk) begin
-    land_fresh <= fresh[select_row];
-    fill_old   <= fresh[select_row] ? 5'd0 : fill_count[select_row];
+    land_fresh <= select_fresh;
+    fill_old   <= select_fresh ? 5'd0 : fill_count[select_row];
   end
 
   assign fill_sum = 6'(fill_old) + land_length;
@@ -637,14 +639,6 @@ module rate_matcher (
   always_ff @(posedge clk)
     if (land_valid)
       fill_count[land_row] <= fill_sum[4:0];
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      fresh <= '0;
-    else if (activate)
-      fresh <= '1;
-    else if (land_valid)
-      fresh[land_row] <= 1'b0;
 
   // Chunk select and Ncb mask
   always_comb begin

@@ -33,7 +33,7 @@ module rm_setup (
 
   output logic        row_write,
   output logic [2:0]  row_index,
-  output logic [15:0] row_state
+  output logic [16:0] row_state
 );
 
   // The set-up runs a fixed program on one adder and a register file in
@@ -346,7 +346,7 @@ module rm_setup (
         end
 
         ROW:
-          row_state <= {quotient[6:0], remainder[8:5], remainder[4:0]};
+          row_state <= {quotient[6:0], remainder[8:5], remainder[4:0], 1'b1};
 
         default: ;
       endcase
