@@ -229,16 +229,17 @@ counters. Both are registered now.
 After the second area pass the encoder failed at 152.4 MHz on seed 2, through
 the issue decision into the registers of the column p shifts. These shifts are
 now stored a cycle after their entry is taken, which is safe because they are
-first read two cycles after the last core entry, and the flag for pending copy
-terms is registered.
+first read two cycles after the last core entry (the testbench asserts it).
+The flag for pending copy terms is registered as well.
 
 5 Checks
 ========
 
 The unit testbench also asserts on every cycle that an information column
 meets a zero pass at the rotator's fourth stage and that its input there is
-zero at every other time, that no two store writes overlap, and that the
-output stages never hold more words than were promised. Each check was run
+zero at every other time, that no two store writes overlap, that the output
+stages never hold more words than were promised, and that no column p shift
+is stored in the cycle in which the core parity reads it. Each check was run
 once against a changed copy of the present RTL, as listed below.
 
 ====================================================  ===========================================
@@ -249,6 +250,7 @@ Information column taken one cycle early               store writes overlap
 Information column taken one cycle late                information column meets a pass, columns
 Room flag one word too large                           output overflow
 Last eight shift words never written                   column and parity checks
+Column p shifts stored two cycles later                column p shift stored as it is read, columns
 ====================================================  ===========================================
 
 A room flag one word too large only in the cycle after a reservation is not

@@ -323,7 +323,9 @@ module ldpc_encoder_tb;
   // arriving at that stage must be zero when a column enters. A row written
   // to the block store must not close while the previous one is still being
   // written. The output stages must never hold more words than were promised,
-  // and a closing row must always find the first stage free.
+  // and a closing row must always find the first stage free. A column p shift
+  // of the core rows is stored a cycle after its entry is taken and must not
+  // be stored while the core parity reads it.
   bit info_taken;
 
   always @(posedge clk) info_taken <= info_valid && info_ready;
@@ -344,6 +346,11 @@ module ldpc_encoder_tb;
           || dut.close_emit && dut.output_valid[0] && !dut.output_leave[0]) begin
         if (invariant_failures < 10)
           $display("ldpc_encoder_tb: output overflow at cycle %0d", cycle);
+        invariant_failures = invariant_failures + 1;
+      end
+      if (dut.capture_valid && dut.core_prep == 2'd2) begin
+        if (invariant_failures < 10)
+          $display("ldpc_encoder_tb: column p shift stored as it is read at cycle %0d", cycle);
         invariant_failures = invariant_failures + 1;
       end
     end
