@@ -29,8 +29,10 @@ after routing.
 
 Synthesis gives 4,278 LUT4, 90 CCU2C, 3 TRELLIS_DPR16X4, 4,999 flip-flops
 and 9 DP16KD, which is 4,464 LUT-equivalents (LUT4, and two for each CCU2C and
-each TRELLIS_DPR16X4). With the hierarchy kept, as in the synthesis of the
-whole chip, the encoder is 4,458 LUT-equivalents. On all three seeds the worst
+each TRELLIS_DPR16X4). Synthesized alone with the hierarchy kept, the encoder
+is 4,458 LUT-equivalents, and in a synthesis of the whole chip with the
+flow's command each of the four encoders is 4,460 to 4,465 (5,129 at commit
+f3d63a2). On all three seeds the worst
 path runs from the information slot and the core-parity state through the
 issue decision into the entry queue, the issue register or the count of
 promised output words, 5.7 to 6.1 ns of which 4.0 to 4.4 ns is routing.
@@ -53,15 +55,15 @@ of two steps and a last step that shares its LUT with the row sum. Each step
 is one LUT4 a bit, and three of them also take the mask, the information
 column and the row sum, so a bit costs nine LUT4 in all.
 
-The mask is applied in the third step, after the rotation by the three low
-bits r of the rotation. Bit k then holds source bit k + r, and the pass keeps
+The mask is applied in the third step, after the rotation by r, the three low
+bits of the rotation. Bit k then holds source bit k + r, and the pass keeps
 it when k is at or above d = s - r (lower pass) or below it (upper pass). For
 a lower pass d is a multiple of 8. For an upper pass d - Zc is a multiple of
 8, so d is one as well unless Zc is not a multiple of 8, and all such sizes
 are 60 or below. Their source bits then lie in the lowest 64 bits and in the
-top 8 bits, where bits wrapped from the bottom land. The lowest 64 and the top
-8 bits therefore take a flag of their own, and the 39 blocks of 8 bits between
-them share one. The 111 flags are registered one stage ahead from 42 group
+top 8 bits, where bits wrapped from the bottom land. Each of the lowest 64 and
+the top 8 bits therefore has a flag of its own, and each of the 39 blocks of 8
+bits between them shares one. The 111 flags are registered one stage ahead from 42 group
 and place flags and 8 top-bit flags, which in turn are registered from d.
 
 An information column enters in the eighth step, in a cycle in which the
