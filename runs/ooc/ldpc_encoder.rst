@@ -56,15 +56,16 @@ is one LUT4 a bit, and three of them also take the mask, the information
 column and the row sum, so a bit costs nine LUT4 in all.
 
 The mask is applied in the third step, after the rotation by r, the three low
-bits of the rotation. Bit k then holds source bit k + r, and the pass keeps
-it when k is at or above d = s - r (lower pass) or below it (upper pass). For
-a lower pass d is a multiple of 8. For an upper pass d - Zc is a multiple of
-8, so d is one as well unless Zc is not a multiple of 8, and all such sizes
-are 60 or below. Their source bits then lie in the lowest 64 bits and in the
-top 8 bits, where bits wrapped from the bottom land. Each of the lowest 64 and
-the top 8 bits therefore has a flag of its own, and each of the 39 blocks of 8
-bits between them shares one. The 111 flags are registered one stage ahead from 42 group
-and place flags and 8 top-bit flags, which in turn are registered from d.
+bits of the rotation. Bit k then holds source bit k + r, and the pass keeps it
+when k is at or above d = s - r (lower pass) or below it (upper pass). For a
+lower pass d is a multiple of 8. For an upper pass d - Zc is a multiple of 8,
+so d is one as well unless Zc is not a multiple of 8. Each of the 51 lifting
+sizes that is not a multiple of 8 is 60 or below, so its source bits lie in
+the lowest 64 bits and in the top 8 bits, where bits wrapped from the bottom
+land. Each of the lowest 64 and the top 8 bits therefore has a flag of its
+own, and each of the 39 blocks of 8 bits between them shares one. The 111
+flags are registered one stage ahead from 42 group and place flags and 8 top-
+bit flags, which in turn are registered from d.
 
 An information column enters in the eighth step, in a cycle in which the
 rotator carries no pass, and reaches the row sum through an unshifted ninth
