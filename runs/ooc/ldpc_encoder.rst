@@ -64,8 +64,8 @@ sizes that is not a multiple of 8 is 60 or below, so its source bits lie in
 the lowest 64 bits and in the top 8 bits, where bits wrapped from the bottom
 land. Each of the lowest 64 and the top 8 bits therefore has a flag of its
 own, and each of the 39 blocks of 8 bits between them shares one. The 111
-flags are registered one stage ahead from 42 group and place flags and 8 top-
-bit flags, which in turn are registered from d.
+flags are registered one stage ahead from 42 group and place flags and 8
+top-bit flags, which in turn are registered from d.
 
 An information column enters in the eighth step, in a cycle in which the
 rotator carries no pass, and reaches the row sum through an unshifted ninth
