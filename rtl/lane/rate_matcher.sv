@@ -550,7 +550,8 @@ module rate_matcher (
   // adds the row's turn to the fill count, so it costs no extra stage.
   logic        merge_valid, rotate_valid, shift_valid, store_valid;
   logic [2:0]  merge_row, rotate_row, shift_row, store_row;
-  logic        land_ncb, merge_ncb;
+  logic        land_ncb;
+  logic [31:0] merge_mask;
   logic [4:0]  land_offset;
   logic [5:0]  land_length;
   logic [4:0]  merge_amount;
@@ -600,7 +601,6 @@ module rate_matcher (
     land_offset   <= chunk_offset;
     land_length   <= chunk_end - 6'(chunk_offset);
     merge_row     <= land_row;
-    merge_ncb     <= land_ncb;
     merge_amount  <= fill_old - land_offset;
     merge_cut     <= land_offset != 5'd0;
     merge_emit    <= fill_sum[5];
@@ -640,7 +640,12 @@ module rate_matcher (
     if (land_valid)
       fill_count[land_row] <= fill_sum[4:0];
 
-  // Chunk select and Ncb mask
+  // Chunk select and Ncb mask. The mask is registered as all ones for every
+  // other chunk, which a register's set does without logic, so the AND joins
+  // the last level of the OR.
+  always_ff @(posedge clk)
+    merge_mask <= land_ncb ? ncb_mask : '1;
+
   always_comb begin
     merged_chunk = '0;
     for (int m = 0; m < 12; m++)
@@ -648,7 +653,7 @@ module rate_matcher (
   end
 
   always_ff @(posedge clk)
-    rotate_data <= merge_ncb ? merged_chunk & ncb_mask : merged_chunk;
+    rotate_data <= merged_chunk & merge_mask;
 
   // Rotation in two stages, by a multiple of 4 and then by the rest
   function automatic logic [31:0] rotate_left(input logic [31:0] data, input logic [4:0] amount);
