@@ -79,18 +79,17 @@ completion.
 -------------
 
 The scheduler sends one ``lane_job_t`` per admitted grant to the lane of its
-handset, a ``slot_setup`` per grant to the placement unit and scrambler of its
-handset at admission, and a ``frame_t`` for every frame to the placement
-units and the framer at least 64 cycles before the frame's merge starts.
+handset, a ``slot_setup`` per grant to the placement and scrambling unit at
+admission, and a ``frame_t`` for every frame to the placement unit and the
+framer at least 64 cycles before the frame's merge starts.
 
 The merge of a frame starts 48 cycles before its header beat. From then the
 scheduler streams the frame's classes on the class bus, 12 REs a word with RE
 *k* of the word in bits 3 *k* + 2 to 3 *k*, with ``class_count`` valid REs
 and ``class_last`` on the frame's last word. Only one frame is merged at a
-time, because frames leave in handset order, so one class bus serves all
-placement units.
+time, because frames leave in handset order.
 
-At the end of a slot each placement unit reports its counts for every handset
+At the end of a slot the placement unit reports its counts for every handset
 that had frames (``slot_stats``), and the scheduler combines them with its
 own flags into the status record.
 
