@@ -199,19 +199,21 @@ module rm_setup (
       issuing    <= 1'b0;
       exec_valid <= 1'b0;
       waiting    <= 1'b0;
-      fetch_pc   <= '0;
+      fetch_pc   <= 6'd1;
     end else if (start) begin
       issuing    <= 1'b1;
       exec_valid <= 1'b0;
       waiting    <= 1'b0;
-      fetch_pc   <= 6'd1;
+      fetch_pc   <= 6'd2;
     end else begin
       if (exec_free)
         exec_valid <= issue;
       if (issue) begin
         fetch_pc <= fetch_pc == LAST_STEP && more_rows ? ROW_LOOP : fetch_pc + 6'd1;
-        if (step.capture == ROW && !more_rows)
-          issuing <= 1'b0;
+        if (step.capture == ROW && !more_rows) begin
+          issuing  <= 1'b0;
+          fetch_pc <= 6'd1;
+        end
       end
       if (divide_start)
         waiting <= 1'b1;
@@ -219,11 +221,21 @@ module rm_setup (
         waiting <= 1'b0;
     end
 
+  // Steps are fetched a cycle ahead, and the first step waits fetched while
+  // the set-up is idle.
+  step_t       next;
+
+  always_ff @(posedge clk)
+    if (!issuing && !start)
+      next <= step_at('0);
+    else if (start || issue)
+      next <= step_at(fetch_pc);
+
   always_ff @(posedge clk)
     if (start)
-      step <= step_at('0);
+      step <= next;
     else if (issue) begin
-      step   <= step_at(fetch_pc);
+      step   <= next;
       exec   <= step;
       a_held <= a_value;
       b_held <= operand;
@@ -236,21 +248,33 @@ module rm_setup (
   logic [19:0] file_a [16];
   logic [19:0] file_b [16];
 
-  always_comb
-    if (step.external)
-      case (step.a)
-        X_ZC:        a_value = 20'(zc);
-        X_K_PRIME:   a_value = 20'(k_prime);
-        X_NCB:       a_value = 20'(ncb);
-        X_K0:        a_value = 20'(k0);
-        X_E:         a_value = 20'(e);
-        X_REMAINING: a_value = 20'(remaining);
-        X_QUOTIENT:  a_value = 20'(quotient);
-        X_REMAINDER: a_value = 20'(remainder);
-        default:     a_value = '0;
-      endcase
-    else
-      a_value = file_a[step.a];
+  // Inputs that hold still through the set-up are gated into registers of
+  // their own as a step is fetched, which takes a register's reset rather
+  // than logic, and the a operand is an OR of its sources.
+  logic        file_selected, quotient_selected, remainder_selected;
+  logic [8:0]  zc_gated;
+  logic [13:0] k_prime_gated;
+  logic [14:0] ncb_gated, k0_gated;
+  logic [18:0] e_gated, remaining_gated;
+
+  always_ff @(posedge clk)
+    if (start || issue) begin
+      file_selected      <= !next.external;
+      quotient_selected  <= next.external && next.a == X_QUOTIENT;
+      remainder_selected <= next.external && next.a == X_REMAINDER;
+      zc_gated           <= next.external && next.a == X_ZC ? zc : '0;
+      k_prime_gated      <= next.external && next.a == X_K_PRIME ? k_prime : '0;
+      ncb_gated          <= next.external && next.a == X_NCB ? ncb : '0;
+      k0_gated           <= next.external && next.a == X_K0 ? k0 : '0;
+      e_gated            <= next.external && next.a == X_E ? e : '0;
+      remaining_gated    <= next.external && next.a == X_REMAINING ? remaining : '0;
+    end
+
+  assign a_value = ({20{file_selected}} & file_a[step.a])  |
+                   ({20{quotient_selected}} & 20'(quotient)) |
+                   ({20{remainder_selected}} & 20'(remainder)) |
+                   20'(zc_gated) | 20'(k_prime_gated) | 20'(ncb_gated) | 20'(k0_gated) |
+                   20'(e_gated) | 20'(remaining_gated);
 
   // The subtrahend is inverted as it is read, and the adder's carry-in
   // completes the subtraction.
