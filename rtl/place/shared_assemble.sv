@@ -135,19 +135,38 @@ module shared_assemble
   //============================================================================
 
   // Window symbol of node n and slot o for each Qm
-  function automatic logic [11:0][5:0][1:0] spread(input logic [2:0] qm_code, input logic [47:0][1:0] symbols);
+  // Qm = 1, 2 and 6 as separate flags, zero for Qm = 4 and 8
+  typedef struct packed {
+    logic one;
+    logic two;
+    logic six;
+  } spacing_t;
+
+  function automatic spacing_t spacing(input logic [2:0] qm_code);
+    return '{one: qm_code == 3'd0, two: qm_code == 3'd1, six: qm_code == 3'd3};
+  endfunction
+
+  function automatic logic [11:0][5:0][1:0] spread(input spacing_t qm, input logic [47:0][1:0] symbols);
     logic [11:0][5:0][1:0] nodes;
     nodes = '0;
     for (int n = 0; n < 12; n++)
       for (int o = 0; o < 6; o++)
-        case (qm_code)
-          3'd0:    if (o == 0)          nodes[n][o] = symbols[47 - n];
-          3'd1:    if (o < 2)           nodes[n][o] = symbols[47 - (2 * n + o)];
-          3'd3:    if (n < 8)           nodes[n][o] = symbols[47 - (6 * n + o)];
-          default: if (o < 4)           nodes[n][o] = symbols[47 - (4 * n + o)];
-        endcase
+        if (qm.one)      begin if (o == 0) nodes[n][o] = symbols[47 - n];           end
+        else if (qm.two) begin if (o < 2)  nodes[n][o] = symbols[47 - (2 * n + o)]; end
+        else if (qm.six) begin if (n < 8)  nodes[n][o] = symbols[47 - (6 * n + o)]; end
+        else             begin if (o < 4)  nodes[n][o] = symbols[47 - (4 * n + o)]; end
     return nodes;
   endfunction
+
+  // One copy of the spacing per source, so the spread does not wait for the
+  // fanout of one register
+  (* keep *) spacing_t [SOURCES-1:0] source_spacing;
+  (* keep *) spacing_t               word_spacing;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SOURCES; s++) source_spacing[s] <= spacing(side[0].qm_code);
+    word_spacing <= spacing(side[2].qm_code);
+  end
 
   function automatic logic [11:0][5:0][1:0] upper_levels(input logic [11:0][5:0][1:0] nodes,
                                                          input logic [3:0][11:0] controls);
@@ -178,9 +197,9 @@ module shared_assemble
   always_ff @(posedge clk) begin
     logic [47:0][1:0] data_symbols;
     for (int i = 0; i < 48; i++) data_symbols[i] = {1'b0, data_fine_window[i]};
-    upper[DATA] <= upper_levels(spread(side[1].qm_code, data_symbols), control[DATA]);
+    upper[DATA] <= upper_levels(spread(source_spacing[DATA], data_symbols), control[DATA]);
     for (int p = 0; p < 3; p++)
-      upper[p + 1] <= upper_levels(spread(side[1].qm_code, uci_fine_window[p]), control[p + 1]);
+      upper[p + 1] <= upper_levels(spread(source_spacing[p + 1], uci_fine_window[p]), control[p + 1]);
     for (int s = 0; s < SOURCES; s++) lower_control[s] <= control[s][1:0];
   end
 
@@ -205,12 +224,10 @@ module shared_assemble
   always_ff @(posedge clk) begin
     word_data <= '0;
     for (int j = 0; j < 48; j++)
-      case (side[3].qm_code)
-        3'd0:    if (j < 12) word_data[95 - 2 * j -: 2] <= merged[j][0];
-        3'd1:    if (j < 24) word_data[95 - 2 * j -: 2] <= merged[j / 2][j % 2];
-        3'd3:    word_data[95 - 2 * j -: 2] <= merged[j / 6][j % 6];
-        default: word_data[95 - 2 * j -: 2] <= merged[j / 4][j % 4];
-      endcase
+      if (word_spacing.one)      begin if (j < 12) word_data[95 - 2 * j -: 2] <= merged[j][0];         end
+      else if (word_spacing.two) begin if (j < 24) word_data[95 - 2 * j -: 2] <= merged[j / 2][j % 2]; end
+      else if (word_spacing.six) word_data[95 - 2 * j -: 2] <= merged[j / 6][j % 6];
+      else                       word_data[95 - 2 * j -: 2] <= merged[j / 4][j % 4];
     word_count         <= 6'(times_qm(side[3].qm_code, side[3].count));
     word_first         <= side[3].first;
     word_last          <= side[3].last;

@@ -9,8 +9,9 @@ module shared_classes
   input  logic              clk,
   input  logic              rst,
 
-  // Merge start; the merge context is valid from the next cycle
-  input  logic              start,
+  // Merge start allowed for the handset on the bus; the merge context is
+  // valid from the cycle after the start
+  input  logic              start_allowed,
   input  merge_t            merge,
   output logic              class_open,
   output logic              class_room,
@@ -73,38 +74,47 @@ module shared_classes
   logic [4:0] words_queued;
   logic       open, accept;
   word_t      next_word;
-  logic       word_valid, word_load, word_bypass;
+  logic       word_valid, word_load;
 
   merge_t     contexts [16];
   logic [3:0] context_write, context_read;
   logic       started, take, first_take;
   merge_t     next_context;
-  logic       context_valid, context_load, context_bypass;
+  logic       context_valid, context_load;
 
   (* keep *) logic [4:0] queued_more, queued_less;
 
   assign queued_more = words_queued + 5'd1;
   assign queued_less = words_queued - 5'd1;
-  assign class_ready    = (start || open) && class_room;
-  assign accept      = class_valid && class_ready;
+  logic start;
+
+  assign start       = start_allowed && class_valid && !open && class_room;
+  assign class_ready = class_room && (open || (start_allowed && class_valid));
+  assign accept      = class_valid && class_room && (open || start_allowed);
   assign class_open  = open;
 
   // Both queues keep their head in a register; an entry that finds its queue
-  // empty goes straight to the head
-  assign word_load      = !word_valid || take;
-  assign word_bypass    = word_load && word_write == word_read;
-  assign context_load   = !context_valid || first_take;
-  assign context_bypass = context_load && context_write == context_read;
+  // empty goes straight to the head and is passed over in the queue. The
+  // free entry at each write pointer is written in every cycle, so the
+  // writes wait for no enable.
+  logic word_empty, context_empty, word_advance, context_advance;
+
+  assign word_empty      = word_write == word_read;
+  assign context_empty   = context_write == context_read;
+  assign word_load       = !word_valid || take;
+  assign word_advance    = word_load && (!word_empty || accept);
+  assign context_load    = !context_valid || first_take;
+  assign context_advance = context_load && (!context_empty || started);
 
   always_ff @(posedge clk) begin
-    if (accept && !word_bypass) words[word_write] <= '{word: class_word, count: class_count, last: class_last};
-    if (started && !context_bypass) contexts[context_write] <= merge;
+    words[word_write]       <= '{word: class_word, count: class_count, last: class_last};
+    contexts[context_write] <= merge;
   end
 
   always_ff @(posedge clk) begin
-    if (word_load)    next_word    <= word_bypass ? '{word: class_word, count: class_count, last: class_last}
-                                                  : words[word_read];
-    if (context_load) next_context <= context_bypass ? merge : contexts[context_read];
+    if (word_load)    next_word    <= word_empty ? '{word: class_word, count: class_count, last: class_last}
+                                                 : words[word_read];
+    if (context_load) next_context <= context_empty ? merge : contexts[context_read];
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -123,21 +133,17 @@ module shared_classes
       started <= start;
       if (start)                       open <= !class_last;
       else if (accept && class_last)   open <= 1'b0;
-      if (accept && !word_bypass) word_write <= word_write + 4'd1;
-      if (word_load) begin
-        word_valid <= !word_bypass || accept;
-        if (!word_bypass) word_read <= word_read + 4'd1;
-      end
+      if (accept) word_write <= word_write + 4'd1;
+      if (word_load) word_valid <= !word_empty || accept;
+      if (word_advance) word_read <= word_read + 4'd1;
       // The bus word is known late, so it only selects. The room is
       // registered, so it stops two words short of a full queue.
       if (accept && !take)      words_queued <= queued_more;
       else if (!accept && take) words_queued <= queued_less;
       class_room   <= accept ? words_queued < 5'd13 : words_queued < 5'd14;
-      if (started && !context_bypass) context_write <= context_write + 4'd1;
-      if (context_load) begin
-        context_valid <= !context_bypass || started;
-        if (!context_bypass) context_read <= context_read + 4'd1;
-      end
+      if (started) context_write <= context_write + 4'd1;
+      if (context_load) context_valid <= !context_empty || started;
+      if (context_advance) context_read <= context_read + 4'd1;
     end
 
   //============================================================================

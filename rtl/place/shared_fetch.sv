@@ -209,7 +209,11 @@ module shared_fetch
 
   logic [3:0]       idle, wants, granted, finished;
   logic             data_ending;
-  logic [3:0][4:0]  stock;
+  logic [3:1][4:0]  stock;
+  // The data window's stock plays no part in the store's choice
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0]       data_stock;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [10:0]      data_end_line, data_line;
   // Bits 10:9 of a ring line count only for the flow control
   /* verilator lint_off UNUSEDSIGNAL */
@@ -273,7 +277,7 @@ module shared_fetch
     .idle          (idle[DATA]),
     .wants         (wants[DATA]),
     .request_line  (data_request),
-    .stock         (stock[DATA]),
+    .stock         (data_stock),
     .granted       (granted[DATA]),
     .ending        (data_ending),
     .finished      (finished[DATA]),
@@ -608,17 +612,31 @@ module shared_fetch
   logic [3:0][1:0] tag_part;
   logic [3:0]      tag_valid;
 
+  // The stock compares and the urgent flags are formed side by side and
+  // joined by one select
+  logic [2:0] urgent;
+  logic       stock_01, stock_02, stock_12;
+
+  assign stock_01 = stock[1] <= stock[2];
+  assign stock_02 = stock[1] <= stock[3];
+  assign stock_12 = stock[2] <= stock[3];
+
+  always_comb
+    for (int p = 0; p < 3; p++) urgent[p] = group_valid && !priming && group_use[p + 1] != '0;
+
+  function automatic logic first_of(input logic urgent_a, input logic urgent_b, input logic stock_le);
+    return urgent_a != urgent_b ? urgent_a : stock_le;
+  endfunction
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       pick  <= '0;
       found <= 1'b0;
     end else begin
-      logic [2:0][5:0] key;
-      logic            first_second, first_third, second_third;
-      for (int p = 0; p < 3; p++) key[p] = {!(group_valid && !priming && group_use[p + 1] != '0), stock[p + 1]};
-      first_second = !wants[2] || (wants[1] && key[0] <= key[1]);
-      first_third  = !wants[3] || (wants[1] && key[0] <= key[2]);
-      second_third = !wants[3] || (wants[2] && key[1] <= key[2]);
+      logic first_second, first_third, second_third;
+      first_second = !wants[2] || (wants[1] && first_of(urgent[0], urgent[1], stock_01));
+      first_third  = !wants[3] || (wants[1] && first_of(urgent[0], urgent[2], stock_02));
+      second_third = !wants[3] || (wants[2] && first_of(urgent[1], urgent[2], stock_12));
       found <= wants[3:1] != '0;
       if (wants[1] && first_second && first_third) pick <= 2'd0;
       else if (wants[2] && second_third)          pick <= 2'd1;

@@ -20,6 +20,7 @@ module shared_frames
   input  logic                  class_open,
   input  logic                  class_room,
   output logic                  start,
+  output logic                  start_allowed,
   output merge_t                merge,
   output logic [14:0]           merge_data_bits,
   output logic [2:0][12:0]      merge_symbols,
@@ -70,9 +71,9 @@ module shared_frames
   logic [3:0] queue_write, queue_read;
   logic [4:0] queued;
   pending_t   head;
-  logic       head_valid, refill;
+  logic       head_valid, refill, queue_some;
 
-  assign refill = queued != '0 && (!head_valid || start);
+  assign refill = queue_some && (!head_valid || start);
 
   always_ff @(posedge clk)
     if (frame_valid)
@@ -96,11 +97,22 @@ module shared_frames
       queue_write <= '0;
       queue_read  <= '0;
       queued      <= '0;
+      queue_some  <= 1'b0;
       head_valid  <= 1'b0;
     end else begin
       if (frame_valid) queue_write <= queue_write + 4'd1;
       if (refill)      queue_read  <= queue_read + 4'd1;
-      queued     <= queued + 5'(frame_valid) - 5'(refill);
+      case ({frame_valid, refill})
+        2'b10: begin
+          queued     <= queued + 5'd1;
+          queue_some <= 1'b1;
+        end
+        2'b01: begin
+          queued     <= queued - 5'd1;
+          queue_some <= queued != 5'd1;
+        end
+        default: ;
+      endcase
       head_valid <= refill || (head_valid && !start);
     end
 
@@ -240,7 +252,10 @@ module shared_frames
       can_start   <= head_valid && !start && tally_ready;
     end
 
-  assign start = can_start && class_valid && !class_open && class_room && class_handset == head.handset;
+  // The class stage forms its own start from the same terms, so neither
+  // waits for the other's fanout
+  assign start_allowed = can_start && class_handset == head.handset;
+  assign start         = start_allowed && class_valid && !class_open && class_room;
 
   always_ff @(posedge clk)
     if (start) tallies[head.handset] <= tally_next;

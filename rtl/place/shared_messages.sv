@@ -146,20 +146,38 @@ module shared_messages
       wait_setup <= in_slots && matched && !area_ready[check_index];
     end
 
-  // The older version takes the message, unless it is locked for a merge
+  // The older version takes the message, unless it is locked for a merge.
+  // The handset and part are decoded once the header is in, so the lock is
+  // an AND-OR of flags rather than a chain of selects.
   logic [2:0] newest_here;
   logic       accepted_now, target_now;
+  logic [7:0] handset_hot;
+  logic [2:0] part_hot;
 
-  logic locked_head, locked_busy;
+  always_ff @(posedge clk)
+    if (checking) begin
+      handset_hot <= 8'(1) << header.handset;
+      part_hot    <= header.part == 2'd3 ? 3'd0 : 3'(1) << header.part;
+    end
 
-  assign locked_head = head_lock && head_index == check_index && head_part[part] &&
-                       head_version[part] == !newest_here[part];
-  assign locked_busy = busy[header.handset] && busy_area[header.handset] == area &&
-                       busy_part[header.handset][part] && busy_version[header.handset][part] == !newest_here[part];
-  assign locked      = part_ok && (locked_head || locked_busy);
+  logic [1:0] holds;
+  logic       newest_part;
 
+  always_comb begin
+    logic head_here;
+    head_here = head_lock && head_index == check_index && (head_part & part_hot) != '0;
+    holds     = {head_here && (head_version & part_hot) != '0, head_here && (head_version & part_hot) == '0};
+    for (int h = 0; h < 8; h++) begin
+      logic busy_here;
+      busy_here = handset_hot[h] && busy[h] && busy_area[h] == area && (busy_part[h] & part_hot) != '0;
+      holds |= {busy_here && (busy_version[h] & part_hot) != '0, busy_here && (busy_version[h] & part_hot) == '0};
+    end
+  end
+
+  assign newest_part  = (newest_here & part_hot) != '0;
+  assign locked       = holds[!newest_part];
   assign accepted_now = in_slots && matched && part_ok && !harq_stale && size_ok;
-  assign target_now   = locked ? newest_here[part] : !newest_here[part];
+  assign target_now   = locked ? newest_part : !newest_part;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -192,13 +210,28 @@ module shared_messages
   logic        take_header, take_word, finish, lone_header;
 
   // Store layout: both versions of ACK, then of CSI part 1, then of part 2.
-  // The layout of a slot at the UCI limit ends below line 256.
-  always_comb
+  // The layout of a slot at the UCI limit ends below line 256. The base of
+  // each version is registered in every cycle; the layout is ready a cycle
+  // before the decision, which then only selects.
+  logic [7:0] base_first, base_second;
+
+  always_ff @(posedge clk)
     case (part)
-      2'd0:    base = target ? check_lines[0] : '0;
-      2'd1:    base = 8'({check_lines[0], 1'b0}) + (target ? check_lines[1] : '0);
-      default: base = 8'({check_lines[0], 1'b0}) + 8'({check_lines[1], 1'b0}) + (target ? check_lines[2] : '0);
+      2'd0: begin
+        base_first  <= '0;
+        base_second <= check_lines[0];
+      end
+      2'd1: begin
+        base_first  <= 8'({check_lines[0], 1'b0});
+        base_second <= 8'({check_lines[0], 1'b0}) + check_lines[1];
+      end
+      default: begin
+        base_first  <= 8'({check_lines[0], 1'b0}) + 8'({check_lines[1], 1'b0});
+        base_second <= 8'({check_lines[0], 1'b0}) + 8'({check_lines[1], 1'b0}) + check_lines[2];
+      end
     endcase
+
+  assign base = target ? base_second : base_first;
 
   // A header that is also the last word carries no payload and is dropped
   assign message_ready = !checking && !deciding && !clearing;

@@ -187,7 +187,7 @@ module shared_placement
   // Frames and merge starts
   //============================================================================
 
-  logic   start, class_open, class_room, done;
+  logic   start, start_allowed, class_open, class_room, done;
   logic [2:0] done_handset;
   merge_t merge;
   logic [14:0]      merge_data_bits;
@@ -197,7 +197,7 @@ module shared_placement
     .clk, .rst,
     .frame_valid, .frame,
     .class_valid, .class_handset, .class_open, .class_room,
-    .start, .merge, .merge_data_bits, .merge_symbols,
+    .start, .start_allowed, .merge, .merge_data_bits, .merge_symbols,
     .frame_index,
     .area_valid,
     .frame_slot, .frame_state, .frame_stamp, .frame_newest, .frame_received,
@@ -221,7 +221,7 @@ module shared_placement
 
   shared_classes classes (
     .clk, .rst,
-    .start,
+    .start_allowed,
     .merge,
     .class_open, .class_room,
     .class_valid, .class_word, .class_count, .class_last, .class_ready,

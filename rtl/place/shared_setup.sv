@@ -116,7 +116,8 @@ module shared_setup
   assign difference = {1'b0, trial} - {1'b0, divisor};
 
   logic       finish;
-  logic [3:0] first_waiting;
+  logic [3:0] first_waiting, chosen;
+  logic       any_waiting;
   logic [12:0] job_carriers;
 
   always_comb begin
@@ -124,6 +125,17 @@ module shared_setup
     for (int i = 15; i >= 0; i--)
       if (waiting[i]) first_waiting = 4'(i);
   end
+
+  // The entry to divide next is chosen a cycle ahead. An entry refused in
+  // that cycle may still be divided, which writes a layout no frame reads.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      chosen      <= '0;
+      any_waiting <= 1'b0;
+    end else begin
+      chosen      <= first_waiting;
+      any_waiting <= waiting != '0;
+    end
 
   assign finish   = busy && job == 2'd3 && step == 4'd12;
   assign job_carriers = job_sizes.ack_mode == ACK_RESERVED ? {quotient, !difference[7]} : '0;
@@ -152,10 +164,10 @@ module shared_setup
       if (setup_valid && (busy || loading) && index == divide_index) begin
         busy    <= 1'b0;
         loading <= 1'b0;
-      end else if (!busy && !loading && waiting != '0) begin
+      end else if (!busy && !loading && any_waiting) begin
         loading      <= 1'b1;
-        divide_index <= first_waiting;
-        waiting[first_waiting] <= 1'b0;
+        divide_index <= chosen;
+        waiting[chosen] <= 1'b0;
       end else if (loading && !check_read) begin
         loading   <= 1'b0;
         busy      <= 1'b1;
