@@ -221,8 +221,8 @@ module rm_setup (
         waiting <= 1'b0;
     end
 
-  // Steps are fetched a cycle ahead, and the first step waits fetched while
-  // the set-up is idle.
+  // Steps are fetched a cycle ahead. The first step is fetched while the
+  // set-up is idle, and the fetch address then points at the second.
   step_t       next;
 
   always_ff @(posedge clk)

@@ -11,53 +11,73 @@ Rate Matcher Timing Run
 ========
 
 The rate matcher was synthesized and placed alone on the LFE5U-85F, speed
-grade 8, with the command below.
+grade 8, with the command below, on seeds 1 to 3.
 
 .. code-block:: text
 
-   tools/ooc_timing.sh rate_matcher 160 build/lane2/ooc_rate_matcher rtl/lane/rm_ram.sv \
-     rtl/lane/rm_divider.sv rtl/lane/rm_setup.sv rtl/lane/rate_matcher.sv
+   tools/ooc_timing.sh rate_matcher 160 build/rm3/ooc rtl/lane/rm_ram.sv \
+     rtl/lane/rm_divider.sv rtl/lane/rm_setup.sv rtl/lane/rate_matcher.sv -- SEED
 
-The report lines of seed 1 are listed below.
+The report lines of seed 1 are listed below. The first frequency line is the
+estimate after placement and the second the result after routing.
 
 .. code-block:: text
 
    Info: DP16KD: 12/ 208 5%
-   Info: TRELLIS_FF: 2423/ 83640 2%
-   Info: TRELLIS_COMB: 2959/ 83640 3%
-   Info: TRELLIS_RAMW: 41/ 10455 0%
-   Info: Max frequency for clock 'clk': 170.74 MHz (PASS at 160.00 MHz)
+   Info: TRELLIS_FF: 1641/ 83640 1%
+   Info: TRELLIS_COMB: 1968/ 83640 2%
+   Info: TRELLIS_RAMW: 59/ 10455 0%
+   Info: Max frequency for clock 'clk': 173.88 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock 'clk': 177.24 MHz (PASS at 160.00 MHz)
 
-The rate matcher passes 160 MHz on seeds 1 to 3, with 170.7, 189.8 and 188.2
-MHz.
+The rate matcher passes 160 MHz on seeds 1 to 3, with 177.2, 192.5 and 189.0
+MHz. Synthesis with the hierarchy kept, as in the whole-chip synthesis of
+commit f3d63a2, gives 1,430 LUT4, 67 CCU2C, 59 TRELLIS_DPR16X4, 1,646
+flip-flops and 12 DP16KD, which is 1,682 LUT-equivalents with two for each
+CCU2C and each TRELLIS_DPR16X4, against an estimate of 1,800 LUTs and 12
+RAMs. The rate-matcher testbench passes with 32 passed, 0 failed (175 passed
+with --long), and the lane testbench with 17 passed, 0 failed (33 with
+--long).
 
 2 Structure
 ===========
 
 The four circular buffers take the twelve DP16KD blocks in 512 x 36 mode, one
 32-bit chunk of every column in each. Every interleaver row keeps its place in
-the buffer as a column, a chunk, an offset and three flags that mark the chunk
-holding the filler start, the chunk holding Ncb and the last chunk of a
-column. The flags are kept one chunk ahead, so the next place is chosen by
-registered flags and the only arithmetic in the loop is the column increment.
-Rows read one chunk a cycle in turn. A shared packer rotates each chunk into
-the row's 64-bit window next to its residue, and every row queues up to two
-whole words. All rows give 4 bits a cycle in step, which is 4 REs of Qm bits.
+the buffer as a column, a chunk, an offset and a mark for its first chunk, in
+one distributed RAM that holds the active bank and the spare bank. As a place
+is read, it is compared with the chunks that hold the filler start, Ncb and
+the end of a column, and the flags are registered with it, so the chunk
+length and the next place are picked by registered flags. Rows read one chunk
+a cycle in turn.
 
-The row starts of a block are computed by a sequential restoring divider, one
-quotient bit a cycle: E / Qm and its remainder modulo the non-filler length of
-the buffer, the filler start and Ncb in columns and chunks, and each row's
-start in turn, about 150 cycles for Qm = 8. While a block is read, the same
-handset's next block is prepared in a spare bank of row states, so the next
-block starts a few cycles after the last one ends. Each ring gets an output
-word and a spare, and the readout stops only on a full spare.
+A shared packer merges the twelve RAM outputs, masks the Ncb chunk and
+rotates the chunk in two stages to the row's fill count, merges it with the
+row's residue and writes whole words. Every row's residue and words are kept
+rotated left by 4 bits per row index, so the rotation adds the row's turn to
+the fill count. Words go into eight banks of distributed RAM, nibble n of row
+r in bank (r + n) mod 8 at the row's address, two words a row. All rows are
+read in step, one nibble of every row a cycle, and a rotation by the nibble
+index puts the rows back in order before the interleaver. All rows give 4 bits
+a cycle, which is 4 REs of Qm bits.
 
-The rate matcher takes 2,183 LUT4, 189 carry cells, 41 TRELLIS_DPR16X4 and
-twelve DP16KD against an estimate of 1,800 LUTs and twelve RAMs. The set-up
-engine alone synthesizes to 459 LUT4 and 140 carry cells.
+The set-up runs a fixed program of 33 steps on one adder and a register file
+of 16 words in distributed RAM. A step is read in one cycle, with its
+operands taken from the file, the inputs or the divider, and executed in the
+next. The restoring divider gives one quotient bit a cycle. The set-up takes
+208 cycles for Qm = 8 and 103 cycles for Qm = 1, or 21 more for a resumed
+block. While a block is read, the same handset's next block is prepared in
+the spare bank of row states. A handset that is left inside a block keeps
+its count of REs still to send, from which the set-up finds where the block
+resumes. Each ring gets an output word and a spare, and the readout stops only
+on a full spare.
 
-3 Cause and Fix
-===============
+3 Timing
+========
+
+The timing work below was done before the area pass of Section 5, which
+replaced the word queues, the per-row flags and the set-up engine that it
+names.
 
 The first version did not finish placement. The static placer kept 7 of the 12
 RAM cells overlapping for more than 49,000 iterations (over 30 minutes). A
@@ -151,3 +171,89 @@ Two words a row, set-up ahead of need     25.2 bits a cycle
 With one word a row, all rows had to refill within the eight cycles of a
 word, and a block waited about 143 cycles for its set-up. The readout rate is about
 Zc bits a cycle for Zc below 32, because all of a column then lies in one RAM.
+
+These figures are for the version before the area pass. On the same encoder
+the lane testbench gives 14.4 bits a cycle over both handsets with the
+present rate matcher and 13.5 with the version before the area pass, against
+the 12.2 bits a cycle that the lane must deliver. The set-up now takes 208
+cycles for Qm = 8, where it took 161. A slot at the largest allocation
+carries about 340,000 bits a handset, so a block of a transport block with
+the most code blocks (84) carries about 4,000 bits and lasts about 330
+cycles at 12.2 bits a cycle, which leaves the set-up of the next block about
+120 cycles of margin.
+
+5 Area
+======
+
+At commit f3d63a2 the rate matcher took 2,677 LUT-equivalents and 2,433
+flip-flops per instance in the whole-chip synthesis, against an estimate of
+1,800 LUTs. Most of it sat in four structures. Every row kept two queued words
+and a 32-bit shift register of the word being read, 768 flip-flops whose load
+and shift selects took about 480 LUTs. The packer rotated each chunk into a
+64-bit window in five stages, and split it again in front of the residue. The
+set-up engine had an adder or a compare for every quantity it formed, with
+wide selects in front of the divider, 656 LUT-equivalents. Thirty-one compares
+of the Ncb mask and the residue mask had been built as carry chains.
+
+The fix keeps every function, rate and port of the rate matcher:
+
+- Row words are nibbles in eight banks of distributed RAM, nibble n of row r
+  in bank (r + n) mod 8, so a word is written to all banks at one address and
+  nibble k of every row is read from all banks at once. Each bank takes the
+  read address of the bank below it as k steps, and one 32-bit rotation by
+  the nibble index replaces the shift registers. Two words a row are kept,
+  which gives the lane a higher rate than four.
+- The residue is kept rotated by the row's turn, so one 32-bit rotation of
+  the chunk by the fill count plus the turn serves both. A mask of the bits at
+  and above the fill count, formed from shifts of a constant, splits the
+  rotated chunk between the word and the next residue, and the merged word is
+  the next residue unless the word completes or the first chunk is cut.
+- The set-up runs a program of 33 steps on one adder and a two-port register
+  file in distributed RAM. Inputs that hold still through the set-up are gated
+  into registers of their own as a step is fetched, and the operand is their
+  OR. A handset left inside a block keeps its REs still to send instead of a
+  running count of those sent.
+- Both banks of row states share one distributed RAM. A set-up write that
+  meets a row write-back is held, and issue stops until it is done, which
+  takes at most three cycles. The testbench checks that no such write is still
+  held when its block is activated.
+- A row's flags are formed as its place is read, and its first-chunk mark is
+  kept with its place, so the set-up and the write-back compare no places and
+  no per-row flags are kept.
+- The Ncb mask is registered as all ones for every chunk but the Ncb chunk, so
+  its AND joins the last level of the chunk merge.
+
+The gated set-up inputs add 123 flip-flops for 32 LUT-equivalents, since the
+flip-flops of the lane are well below its logic cells. The versions are
+listed below. LUT-equivalents are from synthesis with the hierarchy kept. The
+other columns are from synthesis and placement of the unit alone, with Fmax in
+MHz.
+
+==========================================  =======  ============  ====  =======  ======  ======  ======  ======
+Version                                     LUT-eq.  TRELLIS_COMB  FF    DPR16X4  DP16KD  Seed 1  Seed 2  Seed 3
+==========================================  =======  ============  ====  =======  ======  ======  ======  ======
+Previous                                    2679     2959          2433  41       12      170.7   189.8   188.2
+Row words in nibble banks                   2418     2793          1733  57       12      187.7   188.8   189.4
+Masks from shifts of a constant             2367     2671          1733  57       12      182.3   186.3   187.7
+Two words a row                             2266     2555          1715  49       12      175.5   188.8   181.8
+Set-up program on one adder                 1962     2259          1548  64       12      177.6   188.3   190.0
+Row states in one distributed RAM           1919     2195          1552  59       12      178.3   183.8   179.9
+Set-up program of 33 steps                  1889     2187          1553  59       12      185.5   190.3   189.5
+Flags from the next place                   1846     2134          1491  59       12      174.7   180.6   166.3
+Flags formed as a place is read             1805     2091          1498  58       12      178.0   183.7   188.9
+Narrow division without a shifted copy      1794     2071          1499  58       12      180.7   190.0   184.0
+Residue from the merged word                1765     2039          1499  58       12      177.3   184.6   179.6
+First-chunk mark in the row state           1748     2031          1492  59       12      173.5   172.9   189.8
+Ncb mask joined to the merge                1714     1994          1523  59       12      186.5   189.4   183.2
+Gated set-up inputs (final)                 1682     1968          1646  59       12      177.2   192.5   189.0
+==========================================  =======  ============  ====  =======  ======  ======  ======  ======
+
+In logic cells after packing (TRELLIS_COMB), the rate matcher went from 2,959
+to 1,968.
+
+The whole-chip synthesis of commit ec1b1fa, which flattens the design before
+mapping, names 1,523, 1,625 and 1,542 LUT-equivalents after the rate matchers
+of lanes 0, 2 and 3. In lane 1 it names 2,291, of which 121 carry cells take
+their names from a rate-matcher signal that flattening has merged with logic
+outside the unit, so the figures with the hierarchy kept are the ones
+compared above.
