@@ -253,7 +253,7 @@ to 1,968.
 
 The whole-chip synthesis of commit ec1b1fa, which flattens the design before
 mapping, names 1,523, 1,625 and 1,542 LUT-equivalents after the rate matchers
-of lanes 0, 2 and 3. In lane 1 it names 2,291, of which 121 carry cells take
-their names from a rate-matcher signal that flattening has merged with logic
-outside the unit, so the figures with the hierarchy kept are the ones
-compared above.
+of lanes 0, 2 and 3. In lane 1 it names 2,291, including 121 carry cells
+named after the set-up request signals, which the other lanes do not show.
+The count by name therefore does not separate the units reliably, and the
+figures with the hierarchy kept are the ones compared above.
