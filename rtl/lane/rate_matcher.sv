@@ -49,7 +49,6 @@ module rate_matcher (
   logic        complete, draining, reading;
   logic        activate;
   logic        fire;
-  logic [2:0]  fire_res;
   logic        res_few, res_end;
   logic [18:0] res_left;
   logic [1:0]       spare_valid;
@@ -762,7 +761,6 @@ module rate_matcher (
 
   assign fetch    = (fetch_nibble != 3'd0 || all_queued) && (!nibbles_valid || fire);
   assign fire     = reading && nibbles_valid && !spare_valid[handset];
-  assign fire_res = res_few ? {1'b0, res_left[1:0]} : 3'd4;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -811,10 +809,11 @@ module rate_matcher (
       end else if (fire)
         nibbles_valid <= 1'b0;
 
-      // The RE count falls by four until its last step, so its flags after
-      // a step come from compares of the present count.
+      // The RE count falls by four a step, so its flags after a step come
+      // from compares of the present count. Its last step ends the block,
+      // so the count after it is never used.
       if (fire) begin
-        res_left <= res_left - 19'(fire_res);
+        res_left <= {res_left[18:2] - 17'd1, res_left[1:0]};
         res_few  <= res_few || res_left[18:3] == '0;
         res_end  <= res_few || res_left[18:3] == '0 || res_left == 19'd8;
       end

@@ -25,15 +25,15 @@ estimate after placement and the second the result after routing.
 
    Info: DP16KD: 12/ 208 5%
    Info: TRELLIS_FF: 1641/ 83640 1%
-   Info: TRELLIS_COMB: 1968/ 83640 2%
+   Info: TRELLIS_COMB: 1964/ 83640 2%
    Info: TRELLIS_RAMW: 59/ 10455 0%
-   Info: Max frequency for clock 'clk': 173.88 MHz (PASS at 160.00 MHz)
-   Info: Max frequency for clock 'clk': 177.24 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock 'clk': 174.34 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock 'clk': 185.32 MHz (PASS at 160.00 MHz)
 
-The rate matcher passes 160 MHz on seeds 1 to 3, with 177.2, 192.5 and 189.0
+The rate matcher passes 160 MHz on seeds 1 to 3, with 185.3, 187.6 and 189.0
 MHz. Synthesis with the hierarchy kept, as in the whole-chip synthesis of
-commit f3d63a2, gives 1,430 LUT4, 67 CCU2C, 59 TRELLIS_DPR16X4, 1,646
-flip-flops and 12 DP16KD, which is 1,682 LUT-equivalents with two for each
+commit f3d63a2, gives 1,430 LUT4, 66 CCU2C, 59 TRELLIS_DPR16X4, 1,646
+flip-flops and 12 DP16KD, which is 1,680 LUT-equivalents with two for each
 CCU2C and each TRELLIS_DPR16X4, against an estimate of 1,800 LUTs and 12
 RAMs. The rate-matcher testbench passes with 32 passed, 0 failed (175 passed
 with --long), and the lane testbench with 17 passed, 0 failed (33 with
@@ -245,11 +245,12 @@ Narrow division without a shifted copy      1794     2071          1499  58     
 Residue from the merged word                1765     2039          1499  58       12      177.3   184.6   179.6
 First-chunk mark in the row state           1748     2031          1492  59       12      173.5   172.9   189.8
 Ncb mask joined to the merge                1714     1994          1523  59       12      186.5   189.4   183.2
-Gated set-up inputs (final)                 1682     1968          1646  59       12      177.2   192.5   189.0
+Gated set-up inputs                         1682     1968          1646  59       12      177.2   192.5   189.0
+RE count stepped by four (final)            1680     1964          1646  59       12      185.3   187.6   189.0
 ==========================================  =======  ============  ====  =======  ======  ======  ======  ======
 
 In logic cells after packing (TRELLIS_COMB), the rate matcher went from 2,959
-to 1,968.
+to 1,964.
 
 The whole-chip synthesis of commit ec1b1fa, which flattens the design before
 mapping, names 1,523, 1,625 and 1,542 LUT-equivalents after the rate matchers
