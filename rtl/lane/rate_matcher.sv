@@ -404,7 +404,7 @@ module rate_matcher (
   logic [16:0] row_state [16];
   logic        setup_pending;
   logic [2:0]  pending_index;
-  logic [7:0]  inflight;
+  logic        in_flight;
   logic [1:0]  queued [8];
   logic [2:0]  row_pointer;
   logic [7:0]  row_select, row_open;
@@ -418,9 +418,9 @@ module rate_matcher (
   // of per-row flags rather than a multiplexer.
   always_comb
     for (int r = 0; r < 8; r++)
-      row_open[r] = row_select[r] && !inflight[r] && queued[r] != 2'd2;
+      row_open[r] = row_select[r] && queued[r] != 2'd2;
 
-  assign issue = reading && |row_open && !setup_pending;
+  assign issue = reading && |row_open && !in_flight && !setup_pending;
   assign state = row_state[{bank, row_pointer}];
 
   always_ff @(posedge clk or posedge rst)
@@ -571,7 +571,7 @@ module rate_matcher (
   logic [31:0] residue [8];
   logic        word_slot [8];
   logic        store_slot;
-  logic [7:0]  stored, landing;
+  logic [7:0]  stored;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -587,6 +587,15 @@ module rate_matcher (
       shift_valid  <= rotate_valid;
       store_valid  <= shift_valid;
     end
+
+  // A row has at most one chunk in flight. The pointer steps every cycle,
+  // so the pointer's row has a chunk in flight when the packer holds a chunk
+  // issued a multiple of Qm cycles ago.
+  assign in_flight = (qm_1 && (select_valid || land_valid || merge_valid || rotate_valid ||
+                               shift_valid || store_valid)) ||
+                     (qm_2 && (land_valid || rotate_valid || store_valid)) ||
+                     (qm_4 && rotate_valid) ||
+                     (qm_6 && store_valid);
 
   // The RAM outputs go straight to registers, because the RAM's own
   // clock-to-output leaves no time for the merge in the same cycle.
@@ -728,17 +737,14 @@ module rate_matcher (
         bank_row[b] <= bank_row[(b + 7) % 8];
   end
 
-  // A row's store and landing flags are registered per row, which keeps the
-  // row decode out of the queue counts.
+  // A row's store flag is registered per row, which keeps the row decode
+  // out of the queue counts.
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      stored  <= '0;
-      landing <= '0;
-    end else
-      for (int r = 0; r < 8; r++) begin
-        stored[r]  <= shift_valid && shift_emit && shift_row == 3'(r);
-        landing[r] <= shift_valid && shift_row == 3'(r);
-      end
+    if (rst)
+      stored <= '0;
+    else
+      for (int r = 0; r < 8; r++)
+        stored[r] <= shift_valid && shift_emit && shift_row == 3'(r);
 
   // Whether every row has a word queued after this cycle is registered, and
   // formed for both outcomes of the release of the words being read.
@@ -751,20 +757,20 @@ module rate_matcher (
       kept_release[r] = !active_rows[r] || queued[r] == 2'd2 || (queued[r] == 2'd1 && stored[r]);
     end
 
-  // The drain waits on a registered copy of the rows in flight, which also
+  // The drain waits until the packer is empty, and the registered flag also
   // covers a chunk issued in the cycle before the drain.
   always_ff @(posedge clk or posedge rst)
     if (rst)
       draining <= 1'b0;
     else
-      draining <= |inflight || issue;
+      draining <= issue || select_valid || land_valid || merge_valid || rotate_valid ||
+                  shift_valid || store_valid;
 
   assign fetch    = (fetch_nibble != 3'd0 || all_queued) && (!nibbles_valid || fire);
   assign fire     = reading && nibbles_valid && !spare_valid[handset];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      inflight      <= '0;
       fetch_slot    <= '0;
       fetch_nibble  <= '0;
       nibbles_valid <= 1'b0;
@@ -777,7 +783,6 @@ module rate_matcher (
         word_slot[r] <= '0;
       end
     end else if (activate) begin
-      inflight      <= '0;
       fetch_slot    <= '0;
       fetch_nibble  <= '0;
       nibbles_valid <= 1'b0;
@@ -792,10 +797,6 @@ module rate_matcher (
     end else begin
       all_queued <= release_words ? &kept_release : &kept_idle;
       for (int r = 0; r < 8; r++) begin
-        if (issue && row_select[r])
-          inflight[r] <= 1'b1;
-        else if (landing[r])
-          inflight[r] <= 1'b0;
         if (stored[r])
           word_slot[r] <= !word_slot[r];
         queued[r] <= queued_next[r];

@@ -24,18 +24,18 @@ estimate after placement and the second the result after routing.
 .. code-block:: text
 
    Info: DP16KD: 12/ 208 5%
-   Info: TRELLIS_FF: 1641/ 83640 1%
-   Info: TRELLIS_COMB: 1964/ 83640 2%
+   Info: TRELLIS_FF: 1625/ 83640 1%
+   Info: TRELLIS_COMB: 1934/ 83640 2%
    Info: TRELLIS_RAMW: 59/ 10455 0%
-   Info: Max frequency for clock 'clk': 174.34 MHz (PASS at 160.00 MHz)
-   Info: Max frequency for clock 'clk': 185.32 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock 'clk': 179.24 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock 'clk': 189.36 MHz (PASS at 160.00 MHz)
 
-The rate matcher passes 160 MHz on seeds 1 to 3, with 185.3, 187.6 and 189.0
+The rate matcher passes 160 MHz on seeds 1 to 3, with 189.4, 175.4 and 185.8
 MHz. Synthesis with the hierarchy kept, as in the whole-chip synthesis of
-commit f3d63a2, gives 1,430 LUT4, 66 CCU2C, 59 TRELLIS_DPR16X4, 1,646
-flip-flops and 12 DP16KD, which is 1,680 LUT-equivalents with two for each
+commit f3d63a2, gives 1,398 LUT4, 66 CCU2C, 59 TRELLIS_DPR16X4, 1,630
+flip-flops and 12 DP16KD, which is 1,648 LUT-equivalents with two for each
 CCU2C and each TRELLIS_DPR16X4, against an estimate of 1,800 LUTs and 12
-RAMs. The rate-matcher testbench passes with 32 passed, 0 failed (175 passed
+RAMs. The rate-matcher testbench passes with 33 passed, 0 failed (176 passed
 with --long), and the lane testbench with 17 passed, 0 failed (33 with
 --long).
 
@@ -222,6 +222,11 @@ The fix keeps every function, rate and port of the rate matcher:
   no per-row flags are kept.
 - The Ncb mask is registered as all ones for every chunk but the Ncb chunk, so
   its AND joins the last level of the chunk merge.
+- The row pointer steps every cycle, so the pointer's row has a chunk in the
+  packer exactly when the packer holds a chunk issued a multiple of Qm cycles
+  ago, and no per-row flag of chunks in flight is kept. The testbench checks
+  that no chunk is issued to a row with a chunk in the packer, which fails
+  when the rule is removed.
 
 The gated set-up inputs add 123 flip-flops for 32 LUT-equivalents, since the
 flip-flops of the lane are well below its logic cells. The versions are
@@ -246,11 +251,12 @@ Residue from the merged word                1765     2039          1499  58     
 First-chunk mark in the row state           1748     2031          1492  59       12      173.5   172.9   189.8
 Ncb mask joined to the merge                1714     1994          1523  59       12      186.5   189.4   183.2
 Gated set-up inputs                         1682     1968          1646  59       12      177.2   192.5   189.0
-RE count stepped by four (final)            1680     1964          1646  59       12      185.3   187.6   189.0
+RE count stepped by four                    1680     1964          1646  59       12      185.3   187.6   189.0
+Chunk in flight from the packer's valids    1648     1934          1630  59       12      189.4   175.4   185.8
 ==========================================  =======  ============  ====  =======  ======  ======  ======  ======
 
 In logic cells after packing (TRELLIS_COMB), the rate matcher went from 2,959
-to 1,964.
+to 1,934.
 
 The whole-chip synthesis of commit ec1b1fa, which flattens the design before
 mapping, names 1,523, 1,625 and 1,542 LUT-equivalents after the rate matchers

@@ -251,6 +251,20 @@ module rate_matcher_tb;
     if (dut.activate && dut.setup_pending)
       held_at_activation++;
 
+  // A row has at most one chunk in the packer, from its issue to its store.
+  bit [7:0] in_packer = '0;
+  int       second_chunk = 0;
+
+  always @(posedge clk) begin
+    if (dut.store_valid)
+      in_packer[dut.store_row] = 1'b0;
+    if (dut.issue) begin
+      if (in_packer[dut.row_pointer])
+        second_chunk++;
+      in_packer[dut.row_pointer] = 1'b1;
+    end
+  end
+
   task automatic check(input bit condition, input string what);
     if (condition)
       passed++;
@@ -332,6 +346,8 @@ module rate_matcher_tb;
       run_scenario(number++);
     check(held_at_activation == 0,
           $sformatf("set-up row write still held at %0d activations", held_at_activation));
+    check(second_chunk == 0,
+          $sformatf("%0d chunks issued to a row with a chunk in the packer", second_chunk));
     if (number == 0)
       failed++;
     $display("%0d passed, %0d failed", passed, failed);
