@@ -63,10 +63,11 @@ module ldpc_encoder
 
   typedef struct packed {
     logic       final_entry;
-    logic       real_entry;  // information or core parity source
     logic       first;
     logic       last;
     logic       empty_row;   // first entry of a row without a source
+    logic       needs_term;
+    logic       emit_last;   // closes a row that emits
     logic       core;        // rows 0 to 3
     logic       column_p;
     logic [5:0] row;
@@ -143,6 +144,7 @@ module ldpc_encoder
   logic [8:0]   entry_last;
   logic [8:0]   wrap_shift;
   logic         walk_ready;
+  logic         run_walking;
   logic [3:0]   writes_issued;
   logic [3:0]   writes_landed;
   logic         writes_done;
@@ -173,6 +175,10 @@ module ldpc_encoder
   logic [8:0]   reduce_rest   [8];
 
   logic         tail_valid;
+  logic         tail_real;   // information or core parity source
+  logic         tail_last;
+  logic         tail_empty;
+  logic         tail_core;
   entry_t       tail;
   logic [1:0]   queue_valid;
   entry_t       queue [2];
@@ -359,22 +365,28 @@ module ldpc_encoder
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      run_active <= 1'b0;
-      run_loaded <= 1'b0;
-      walk_ready <= 1'b0;
+      run_active  <= 1'b0;
+      run_loaded  <= 1'b0;
+      walk_ready  <= 1'b0;
+      run_walking <= 1'b0;
     end else begin
       if (handoff) begin
-        run_active <= 1'b1;
-        run_loaded <= load_complete || info_take && load_final;
-        walk_ready <= 1'b0;
+        run_active  <= 1'b1;
+        run_loaded  <= load_complete || info_take && load_final;
+        walk_ready  <= 1'b0;
+        run_walking <= 1'b0;
       end else begin
         if (load_handed && info_take && load_final)
           run_loaded <= 1'b1;
-        if (run_loaded && writes_done)
-          walk_ready <= 1'b1;
+        if (run_loaded && writes_done) begin
+          walk_ready  <= 1'b1;
+          run_walking <= run_active;
+        end
       end
-      if (head_take && head.final_entry)
-        run_active <= 1'b0;
+      if (head_take && head.final_entry) begin
+        run_active  <= 1'b0;
+        run_walking <= 1'b0;
+      end
     end
 
   always_ff @(posedge clk)
@@ -518,14 +530,21 @@ module ldpc_encoder
     else if (walk_advance)
       tail_valid <= reduce_valid[7];
 
+  assign tail_last  = !(reduce_valid[6] && reduce_real[6]);
+  assign tail_empty = !reduce_real[7] && (!tail_valid || tail.row != reduce_row[7]);
+  assign tail_core  = reduce_row[7] < 6'd4;
+
+  // The flags that decide an issue are formed here, a stage ahead of the head.
   always_ff @(posedge clk)
     if (walk_advance) begin
       tail.final_entry <= reduce_final[7];
-      tail.real_entry  <= reduce_real[7];
-      tail.first       <= !tail_valid || !tail.real_entry;
-      tail.last        <= !(reduce_valid[6] && reduce_real[6]);
-      tail.empty_row   <= !reduce_real[7] && (!tail_valid || tail.row != reduce_row[7]);
-      tail.core        <= reduce_row[7] < 6'd4;
+      tail_real        <= reduce_real[7];
+      tail.first       <= !tail_valid || !tail_real;
+      tail.last        <= tail_last;
+      tail.empty_row   <= tail_empty;
+      tail.needs_term  <= reduce_real[7] || tail_empty;
+      tail.emit_last   <= (tail_empty || tail_last) && !tail_core;
+      tail.core        <= tail_core;
       tail.column_p    <= reduce_column[7] == {2'd0, parity};
       tail.row         <= reduce_row[7];
       tail.column      <= reduce_column[7];
@@ -565,8 +584,8 @@ module ldpc_encoder
   //============================================================================
 
   assign head_wait_core  = !head.core && !core_done;
-  assign head_needs_term = head.real_entry || head.empty_row;
-  assign head_ready      = run_active && walk_ready && head_valid && !head_wait_core;
+  assign head_needs_term = head.needs_term;
+  assign head_ready      = run_walking && head_valid && !head_wait_core;
 
   assign head_term.zero          = head.empty_row;
   assign head_term.source        = {run_bank, head.column[4:0]};
@@ -715,9 +734,8 @@ module ldpc_encoder
   assign core_ok      = core_busy && core_prep == 2'd0 && core_step != 4'd12
                      && (writes_done || (core_step != 4'd0 && core_step != 4'd4))
                      && !(core_term.last && !output_room);
-  assign copy_ok      = run_active && walk_ready && copy_pending && output_room && !row_open;
-  assign head_ok      = head_ready && head_needs_term
-                     && !(head_term.last && head_term.target.emit && !output_room);
+  assign copy_ok      = run_walking && copy_pending && output_room && !row_open;
+  assign head_ok      = head_ready && head_needs_term && !(head.emit_last && !output_room);
 
   assign pick_core = issue_free && !info_want && core_ok;
   assign pick_copy = issue_free && !info_want && !core_ok && copy_ok;

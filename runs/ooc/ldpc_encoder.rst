@@ -14,7 +14,7 @@ The encoder was synthesized and placed alone with ``tools/ooc_timing.sh
 ldpc_encoder 160 build/enc3/ooc rtl/common/ulsch_pkg.sv
 rtl/lane/ldpc_tables.sv rtl/lane/ldpc_rotator.sv rtl/lane/ldpc_encoder.sv --
 SEED`` on the LFE5U-85F, speed grade 8. It passes 160 MHz on seeds 1 to 3 at
-169.0, 176.8 and 164.2 MHz. The report lines of seed 1 are listed below. The
+166.1, 172.3 and 172.0 MHz. The report lines of seed 1 are listed below. The
 first frequency line is the estimate after placement and the second the result
 after routing.
 
@@ -22,20 +22,19 @@ after routing.
 
    Info:                DP16KD:       9/    208     4%
    Info:            MULT18X18D:       0/    156     0%
-   Info:            TRELLIS_FF:    4999/  83640     5%
-   Info:          TRELLIS_COMB:    4570/  83640     5%
-   Info: Max frequency for clock 'clk': 127.19 MHz (FAIL at 160.00 MHz)
-   Info: Max frequency for clock 'clk': 169.03 MHz (PASS at 160.00 MHz)
+   Info:            TRELLIS_FF:    5004/  83640     5%
+   Info:          TRELLIS_COMB:    4574/  83640     5%
+   Info: Max frequency for clock 'clk': 143.78 MHz (FAIL at 160.00 MHz)
+   Info: Max frequency for clock 'clk': 166.11 MHz (PASS at 160.00 MHz)
 
-Synthesis gives 4,278 LUT4, 90 CCU2C, 3 TRELLIS_DPR16X4, 4,999 flip-flops
-and 9 DP16KD, which is 4,464 LUT-equivalents (LUT4, and two for each CCU2C and
+Synthesis gives 4,282 LUT4, 90 CCU2C, 3 TRELLIS_DPR16X4, 5,004 flip-flops
+and 9 DP16KD, which is 4,468 LUT-equivalents (LUT4, and two for each CCU2C and
 each TRELLIS_DPR16X4). Synthesized alone with the hierarchy kept, the encoder
-is 4,458 LUT-equivalents, and in a synthesis of the whole chip with the
-flow's command each of the four encoders is 4,460 to 4,465 (5,129 at commit
-f3d63a2). On all three seeds the worst
-path runs from the information slot and the core-parity state through the
-issue decision into the entry queue, the issue register or the count of
-promised output words, 5.7 to 6.1 ns of which 4.0 to 4.4 ns is routing.
+is 4,463 LUT-equivalents. In a synthesis of the whole chip with the flow's
+command, the version before the last timing step gave 4,460 to 4,465 for each
+of the four encoders (5,129 at commit f3d63a2). On all three seeds the worst
+path runs from the issue register through the issue decision into the table
+walk or the issue register, 5.8 to 6.0 ns of which 4.2 to 4.4 ns is routing.
 
 2 Design
 ========
@@ -162,7 +161,7 @@ Loading during encoding              5265          4692        9       171.8 MHz
 
 The lane column is in bits a cycle over both handsets.
 
-A second pass took the encoder from 5,146 to 4,458 LUT-equivalents with the
+A second pass took the encoder from 5,146 to 4,463 LUT-equivalents with the
 hierarchy kept, below the estimate of 4,500. Beside the 3,456 LUT4 of the nine
 rotation steps, 768 LUT4 did no rotation. The source mask took one LUT4 for
 each source bit, and the row sum one LUT4 a bit next to the last step to
@@ -173,7 +172,7 @@ step, and the row sum is cleared by the synchronous reset of its flip-flops,
 so the last step and the sum share one LUT. Each reduction stage is one
 subtraction whose borrow selects the result, and comparisons with constants
 in the mask flags are decoded from shifted masks instead of carry chains. The
-change adds 307 flip-flops, mainly 192 for the upper half of a stored result
+change adds 312 flip-flops, mainly 192 for the upper half of a stored result
 and 111 for the mask flags.
 
 The steps of this pass are listed below. LUT-equivalents are counted with the
@@ -186,6 +185,7 @@ Version                                  LUT-eq.  TRELLIS_COMB  TRELLIS_FF  DP16
 Before, commit f3d63a2                   5146     5265          4692        9       3         161.5, 171.8, 176.8
 Mask in the third step, sum cleared      4492     4599          5022        9       3         163.1, 173.6, 178.0
 Flags by group of 64, plain sum target   4458     4570          4999        9       3         169.0, 176.8, 164.2
+Issue flags formed at the queue tail     4463     4574          5004        9       3         166.1, 172.3, 172.0
 =======================================  =======  ============  ==========  ======  ========  ===================
 
 The final version's LUT-equivalents are split as listed below.
@@ -197,7 +197,7 @@ Rotation and row sum, nine steps       3456
 Mask flags in the rotator              103
 Store write select                     192
 Tables                                 59
-Control, shift reduction, mask decode  648
+Control, shift reduction, mask decode  653
 =====================================  =======
 
 The store write select remains because the block RAM's write port is 192 bits
@@ -224,16 +224,23 @@ registered.
 
 The first version that placed reached 115.2 MHz, with a hold of the whole
 datapath on a full output. Four table RAMs did not place with the static
-placer, and three do. The final version first failed at 131.0 to 142.5 MHz
-through the information slot room, a carry chain in front of the issue
-decision, and then at 154.3 MHz through an output room flag computed from two
-counters. Both are registered now.
+placer, and three do. The version that closed the first area pass first failed
+at 131.0 to 142.5 MHz through the information slot room, a carry chain in
+front of the issue decision, and then at 154.3 MHz through an output room flag
+computed from two counters. Both are registered now.
 
 After the second area pass the encoder failed at 152.4 MHz on seed 2, through
 the issue decision into the registers of the column p shifts. These shifts are
 now stored a cycle after their entry is taken, which is safe because they are
 first read two cycles after the last core entry (the testbench asserts it).
-The flag for pending copy terms is registered as well.
+The flag for pending copy terms is registered as well. In a run of the lane
+the issue decision then still failed on one seed of three, at 157.8 MHz. Each
+queue entry now carries its need for a term and whether it closes an emitting
+row, both formed at the queue's tail, and the run's readiness for terms is one
+register. The lane timed with the segmentation unit and rate matcher of the
+same tree passes 160 MHz on seeds 1 to 3 with this encoder (161.8, 166.3 and
+161.0 MHz), against 150.3, 163.6 and 154.7 MHz with the encoder of commit
+f3d63a2, whose issue decision failed on seeds 1 and 3.
 
 5 Checks
 ========
