@@ -569,7 +569,6 @@ module rate_matcher (
   logic [31:0] upper_mask, shift_mask, store_mask;
   logic [31:0] combined, stored_residue, word, residue_next;
   logic [31:0] residue [8];
-  logic        word_slot [8];
   logic        store_slot;
   logic [7:0]  stored;
 
@@ -625,7 +624,6 @@ module rate_matcher (
     shift_emit    <= rotate_emit;
     shift_fresh   <= rotate_fresh;
     store_row     <= shift_row;
-    store_slot    <= word_slot[shift_row];
     store_mask    <= shift_mask;
     store_split   <= shift_split;
     store_emit    <= shift_emit;
@@ -721,6 +719,10 @@ module rate_matcher (
   logic [31:0] interleaved;
   logic [5:0]  out_count;
 
+  // A row's words fill the slots from the one being read on, so a new word
+  // goes to the slot after the row's queued words.
+  assign store_slot = fetch_slot ^ queued[store_row][0];
+
   for (genvar b = 0; b < 8; b++) begin : banks
     logic [3:0] memory [16];
 
@@ -778,10 +780,8 @@ module rate_matcher (
       res_left      <= '0;
       res_few       <= 1'b1;
       res_end       <= 1'b1;
-      for (int r = 0; r < 8; r++) begin
-        queued[r]    <= '0;
-        word_slot[r] <= '0;
-      end
+      for (int r = 0; r < 8; r++)
+        queued[r] <= '0;
     end else if (activate) begin
       fetch_slot    <= '0;
       fetch_nibble  <= '0;
@@ -790,17 +790,12 @@ module rate_matcher (
       res_left      <= setup_res_left;
       res_few       <= setup_res_left[18:2] == '0;
       res_end       <= setup_res_left[18:2] == '0 || setup_res_left == 19'd4;
-      for (int r = 0; r < 8; r++) begin
-        queued[r]    <= '0;
-        word_slot[r] <= '0;
-      end
+      for (int r = 0; r < 8; r++)
+        queued[r] <= '0;
     end else begin
       all_queued <= release_words ? &kept_release : &kept_idle;
-      for (int r = 0; r < 8; r++) begin
-        if (stored[r])
-          word_slot[r] <= !word_slot[r];
+      for (int r = 0; r < 8; r++)
         queued[r] <= queued_next[r];
-      end
 
       if (fetch) begin
         nibbles_valid <= 1'b1;

@@ -24,16 +24,16 @@ estimate after placement and the second the result after routing.
 .. code-block:: text
 
    Info: DP16KD: 12/ 208 5%
-   Info: TRELLIS_FF: 1625/ 83640 1%
-   Info: TRELLIS_COMB: 1934/ 83640 2%
+   Info: TRELLIS_FF: 1616/ 83640 1%
+   Info: TRELLIS_COMB: 1921/ 83640 2%
    Info: TRELLIS_RAMW: 59/ 10455 0%
-   Info: Max frequency for clock 'clk': 179.24 MHz (PASS at 160.00 MHz)
-   Info: Max frequency for clock 'clk': 189.36 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock 'clk': 166.47 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock 'clk': 188.96 MHz (PASS at 160.00 MHz)
 
-The rate matcher passes 160 MHz on seeds 1 to 3, with 189.4, 175.4 and 185.8
+The rate matcher passes 160 MHz on seeds 1 to 3, with 189.0, 176.3 and 176.6
 MHz. Synthesis with the hierarchy kept, as in the whole-chip synthesis of
-commit f3d63a2, gives 1,398 LUT4, 66 CCU2C, 59 TRELLIS_DPR16X4, 1,630
-flip-flops and 12 DP16KD, which is 1,648 LUT-equivalents with two for each
+commit f3d63a2, gives 1,380 LUT4, 66 CCU2C, 59 TRELLIS_DPR16X4, 1,621
+flip-flops and 12 DP16KD, which is 1,630 LUT-equivalents with two for each
 CCU2C and each TRELLIS_DPR16X4, against an estimate of 1,800 LUTs and 12
 RAMs. The rate-matcher testbench passes with 33 passed, 0 failed (176 passed
 with --long), and the lane testbench with 17 passed, 0 failed (33 with
@@ -226,7 +226,8 @@ The fix keeps every function, rate and port of the rate matcher:
   packer exactly when the packer holds a chunk issued a multiple of Qm cycles
   ago, and no per-row flag of chunks in flight is kept. The testbench checks
   that no chunk is issued to a row with a chunk in the packer, which fails
-  when the rule is removed.
+  when the rule is removed. A new word goes to the slot after the row's
+  queued words, so no per-row write slot is kept.
 
 The gated set-up inputs add 123 flip-flops for 32 LUT-equivalents, since the
 flip-flops of the lane are well below its logic cells. The versions are
@@ -253,10 +254,11 @@ Ncb mask joined to the merge                1714     1994          1523  59     
 Gated set-up inputs                         1682     1968          1646  59       12      177.2   192.5   189.0
 RE count stepped by four                    1680     1964          1646  59       12      185.3   187.6   189.0
 Chunk in flight from the packer's valids    1648     1934          1630  59       12      189.4   175.4   185.8
+Write slot from the queue count             1630     1921          1621  59       12      189.0   176.3   176.6
 ==========================================  =======  ============  ====  =======  ======  ======  ======  ======
 
 In logic cells after packing (TRELLIS_COMB), the rate matcher went from 2,959
-to 1,934.
+to 1,921.
 
 The whole-chip synthesis of commit ec1b1fa, which flattens the design before
 mapping, names 1,523, 1,625 and 1,542 LUT-equivalents after the rate matchers
