@@ -609,8 +609,8 @@ module shared_fetch
   // granted in the next cycle if the part still asks.
   logic [1:0]      pick;
   logic            found;
-  logic [3:0][1:0] tag_part;
-  logic [3:0]      tag_valid;
+  // The part of each read in flight, one-hot, so the return needs no decode
+  logic [3:0][3:1] tag_hot;
 
   // The stock compares and the urgent flags are formed side by side and
   // joined by one select
@@ -648,18 +648,17 @@ module shared_fetch
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       store_read_enable <= '0;
-      tag_valid         <= '0;
+      tag_hot           <= '0;
     end else begin
       store_read_enable <= granted[3:1] != '0 ? 4'(1) << request_handset[1:0] : '0;
-      tag_valid         <= {tag_valid[2:0], granted[3:1] != '0};
+      tag_hot           <= {tag_hot[2:0], granted[3:1]};
     end
 
   always_ff @(posedge clk) begin
     store_read_address <= {request_handset[2], request_area, bases[pick] + part_request[pick]};
-    tag_part           <= {tag_part[2:0], pick};
     part_line_in       <= store_read_data[0] | store_read_data[1] | store_read_data[2] | store_read_data[3];
   end
 
-  assign returned[3:1] = tag_valid[3] ? 3'(1) << tag_part[3] : '0;
+  assign returned[3:1] = tag_hot[3];
 
 endmodule
