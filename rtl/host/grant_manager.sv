@@ -113,7 +113,7 @@ module grant_manager
 
   logic [15:0]    pass_slot, resume_target;
   logic           pass_pending, resume_pending, aborting;
-  logic           do_resume, do_pass, do_record, do_insert;
+  logic           do_resume, do_pass, do_record, do_insert, record_current;
 
   // Scan: an address every cycle, compared two cycles later
   logic [6:0]     issue_index, stage_index, compare_index, scan_last, scan_first, scan_final;
@@ -176,7 +176,7 @@ module grant_manager
       best_index    <= decide_index;
     end
 
-  assign record_ready = (state == DISPATCH && do_record && record.epoch != datapath_epoch)
+  assign record_ready = (state == DISPATCH && do_record && !record_current)
                      || (state == EMIT && status_taken && from_datapath);
   // Only words 0 and 1 of a host record carry fields.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -396,6 +396,8 @@ module grant_manager
           do_pass   <= !resume_pending && pass_pending;
           do_record <= !resume_pending && !pass_pending && record_valid;
           do_insert <= !resume_pending && !pass_pending && !record_valid && insert_request && !insert_done;
+          // A record's epoch is compared a cycle ahead of the dispatch.
+          record_current <= record.epoch == datapath_epoch;
           if (resume_pending || pass_pending || record_valid || (insert_request && !insert_done))
             state <= DISPATCH;
         end
@@ -416,7 +418,7 @@ module grant_manager
             record_lost   <= 1'b0;
             from_datapath <= 1'b1;
             state <= IDLE;
-            if (record.epoch == datapath_epoch) begin
+            if (record_current) begin
               wanted_slot <= record.slot;
               start_scan({record.handset, 4'd0}, {record.handset, 4'd15});
               state       <= RECORD_SCAN;
@@ -496,12 +498,14 @@ module grant_manager
         // Slot pass, in handset order, then the end-of-slot mark
         //----------------------------------------------------------------------
 
+        // Every entry compared is taken, so the match decides only the
+        // state. The scan leaves with the entry that matched.
         PASS_SCAN:
           if (decide_valid) begin
+            entry       <= decide_index;
+            entry_word0 <= compare_word;
             if (queued_match) begin
               scan_stop   <= 1'b1;
-              entry       <= decide_index;
-              entry_word0 <= compare_word;
               word_index  <= 3'd1;
               wait_count  <= '0;
               after_word  <= PASS_TABLE;
@@ -567,10 +571,10 @@ module grant_manager
 
         RECORD_SCAN:
           if (decide_valid) begin
+            entry       <= decide_index;
+            entry_word0 <= compare_word;
             if (passed_match) begin
               scan_stop   <= 1'b1;
-              entry       <= decide_index;
-              entry_word0 <= compare_word;
               word_index  <= 3'd1;
               wait_count  <= '0;
               after_word  <= RECORD_TABLE;

@@ -104,7 +104,9 @@ module host_crossing
 
   // The copies follow one another a cycle apart, so each drives a few loads
   // and none is merged with another. The last still comes three cycles
-  // ahead of the datapath reset request.
+  // ahead of the datapath reset request. The table FIFO takes the last copy,
+  // which has no other load, because its write ready reaches the loader's
+  // queue in the same cycle.
   logic [4:0] clear_copy;
 
   always_ff @(posedge clk_sys or posedge rst_sys)
@@ -176,7 +178,7 @@ module host_crossing
   logic [48:0] table_fifo_data;
 
   async_fifo #(.WIDTH(49), .DEPTH_LOG2(4)) table_fifo (
-    .write_clk (clk_sys), .write_rst (rst_sys), .write_clear (clear_copy[1]),
+    .write_clk (clk_sys), .write_rst (rst_sys), .write_clear (clear_copy[4]),
     .write_valid (sys_table_valid),
     .write_data ({sys_table_id, sys_table_addr, sys_table_data, sys_table_last}),
     .write_ready (sys_table_ready), .write_running (table_running),
@@ -206,7 +208,7 @@ module host_crossing
   logic [34:0] data_fifo_data;
 
   async_fifo #(.WIDTH(35), .DEPTH_LOG2(4)) data_fifo (
-    .write_clk (clk_sys), .write_rst (rst_sys), .write_clear (clear_copy[2]),
+    .write_clk (clk_sys), .write_rst (rst_sys), .write_clear (clear_copy[1]),
     .write_valid (sys_data_valid), .write_data ({sys_data_lane, sys_data_last, sys_data}),
     .write_ready (data_fifo_ready), .write_running (),
     .read_clk (clk_dp), .read_rst (rst_dp), .read_clear (1'b0),
@@ -216,7 +218,7 @@ module host_crossing
 
   // The datapath side drains a word every cycle and clk_dp is the faster
   // clock, so a full queue means a word was lost.
-  assign sys_data_overflow = sys_data_valid && !data_fifo_ready && !clear_copy[2];
+  assign sys_data_overflow = sys_data_valid && !data_fifo_ready && !clear_copy[1];
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) read_data_valid <= '0;
@@ -261,7 +263,7 @@ module host_crossing
     .write_clk (clk_dp), .write_rst (rst_dp), .write_clear (1'b0),
     .write_valid (record_valid), .write_data (record_word),
     .write_ready (record_accept), .write_running (),
-    .read_clk (clk_sys), .read_rst (rst_sys), .read_clear (clear_copy[3]),
+    .read_clk (clk_sys), .read_rst (rst_sys), .read_clear (clear_copy[2]),
     .read_valid (record_fifo_valid), .read_data (record_fifo_data), .read_ready (record_fifo_ready),
     .read_running ()
   );
@@ -282,7 +284,7 @@ module host_crossing
     end else begin
       record_take <= record_fifo_valid && record_fifo_ready;
       if (sys_record_valid && sys_record_ready) sys_record_valid <= 1'b0;
-      if (clear_copy[3]) assembled_words <= '0;
+      if (clear_copy[2]) assembled_words <= '0;
       else if (record_take) begin
         assembled_words <= assembled_words + 2'd1;
         if (assembled_words == 2'd3) sys_record_valid <= 1'b1;
@@ -312,7 +314,7 @@ module host_crossing
       .write_clk (clk_dp), .write_rst (rst_dp), .write_clear (1'b0),
       .write_valid (read_request_valid[l]), .write_data (read_request_address[l]),
       .write_ready (read_request_ready[l]), .write_running (),
-      .read_clk (clk_sys), .read_rst (rst_sys), .read_clear (clear_copy[4]),
+      .read_clk (clk_sys), .read_rst (rst_sys), .read_clear (clear_copy[3]),
       .read_valid (fifo_valid), .read_data (fifo_address), .read_ready (fifo_ready),
       .read_running ()
     );
@@ -323,7 +325,7 @@ module host_crossing
 
     always_ff @(posedge clk_sys or posedge rst_sys)
       if (rst_sys)                 sys_port_valid[l] <= 1'b0;
-      else if (clear_copy[4])      sys_port_valid[l] <= 1'b0;
+      else if (clear_copy[3])      sys_port_valid[l] <= 1'b0;
       else if (sys_port_pop[l])    sys_port_valid[l] <= 1'b0;
       else if (!sys_port_valid[l]) sys_port_valid[l] <= fifo_valid;
 
@@ -346,20 +348,25 @@ module host_crossing
   //============================================================================
 
   logic [20:0] settings, settings_sent;
-  logic        settings_send, settings_ready, settings_arrive, refresh_pending;
+  logic        settings_send, settings_ready, settings_arrive, refresh_pending, settings_changed;
   logic [20:0] settings_dp;
 
+  // A change is registered before it starts a transfer, so a setting leaves
+  // a cycle later. The flag is cleared as a transfer takes the settings.
   assign settings      = {sys_output_enable, sys_lane_hold, sys_read_budget};
-  assign settings_send = settings != settings_sent || refresh_pending;
+  assign settings_send = settings_changed || refresh_pending;
 
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
-      settings_sent   <= {1'b0, 4'd0, 16'(READ_BUDGET_INIT)};
-      refresh_pending <= 1'b0;
+      settings_sent    <= {1'b0, 4'd0, 16'(READ_BUDGET_INIT)};
+      settings_changed <= 1'b0;
+      refresh_pending  <= 1'b0;
     end else begin
+      settings_changed <= settings != settings_sent;
       if (settings_send && settings_ready) begin
-        settings_sent   <= settings;
-        refresh_pending <= 1'b0;
+        settings_sent    <= settings;
+        settings_changed <= 1'b0;
+        refresh_pending  <= 1'b0;
       end
       if (sys_settings_refresh) refresh_pending <= 1'b1;
     end

@@ -55,7 +55,9 @@ module host_port
     .word_valid (rx_word_valid), .word_end (rx_word_end), .word_data (rx_word), .word_ready (rx_word_ready)
   );
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(4)) rx_fifo (
+  // The frame buffer takes a word every cycle and the MAC writes one every
+  // four, so eight places never fill.
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(3)) rx_fifo (
     .write_clk (clk_rx), .write_rst (rst_rx), .write_clear (1'b0),
     .write_valid (rx_word_valid), .write_data ({rx_word_end, rx_word}),
     .write_ready (rx_word_ready), .write_running (),

@@ -208,7 +208,7 @@ module host_protocol
   //============================================================================
 
   logic [23:0] memory_next;
-  logic [8:0]  memory_left, memory_received, memory_final;
+  logic [8:0]  memory_left, memory_due;
   logic [7:0]  drain_mark;
   logic [5:0]  run;
   logic        memory_taken;
@@ -263,11 +263,48 @@ module host_protocol
     issue_on   <= words != '0;
   endtask
 
-  task automatic reply_word(input logic [8:0] index, input logic [31:0] value);
-    reply_write   <= 1'b1;
-    reply_address <= {out_slot, index};
-    reply_data    <= value;
-  endtask
+
+  // The reply word and its address follow the state every cycle, and
+  // reply_write alone marks the cycles that write, so no enable reaches the
+  // word from the engine's decisions.
+  always_ff @(posedge clk)
+    case (state)
+      IDLE: begin
+        reply_address <= {!reply_free[0], 9'(PAYLOAD_BASE)};
+        reply_data    <= {28'd0, load_table};
+      end
+      HEAD: begin
+        reply_address <= {out_slot, 8'd0, head_word == 3'd3};
+        reply_data    <= {head_word == 3'd3 ? held_word[15:0] : 16'h0000, frame_data[31:16]};
+      end
+      REG_READ: begin
+        reply_address <= {out_slot, reply_next};
+        reply_data    <= reg_value_ready ? reg_read_data : frame_data;
+      end
+      BLOCK_ACCEPT: begin
+        reply_address <= {out_slot, 9'(PAYLOAD_BASE)};
+        reply_data    <= {17'd0, accept_length};
+      end
+      GRANT_INSERT: begin
+        reply_address <= {out_slot, reply_next};
+        reply_data    <= {28'd0, insert_result};
+      end
+      MEMORY_READ: begin
+        reply_address <= {out_slot, reply_next};
+        reply_data    <= data;
+      end
+      default: begin
+        reply_address <= {out_slot, 6'd0, head_word};
+        case (head_word)
+          3'd0:    reply_data <= {16'h0000, load_destination[47:32]};
+          3'd1:    reply_data <= load_destination[31:0];
+          3'd2:    reply_data <= mac_address[47:16];
+          3'd3:    reply_data <= {mac_address[15:0], ETHERTYPE};
+          3'd4:    reply_data <= {VERSION, opcode + OP_REPLY, sequence_number};
+          default: reply_data <= {reply_count, 12'd0, result};
+        endcase
+      end
+    endcase
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -336,8 +373,7 @@ module host_protocol
       check_wait        <= '0;
       memory_next       <= '0;
       memory_left       <= '0;
-      memory_received   <= '0;
-      memory_final      <= '0;
+      memory_due        <= '0;
       drain_mark        <= '0;
       load_waiting      <= 1'b0;
       load_reply_due    <= 1'b0;
@@ -367,8 +403,6 @@ module host_protocol
       loader_start      <= 1'b0;
       table_written     <= 1'b0;
       reply_write       <= 1'b0;
-      reply_address     <= '0;
-      reply_data        <= '0;
       reply_send        <= 1'b0;
       reply_slot        <= 1'b0;
       reply_words       <= '0;
@@ -422,8 +456,6 @@ module host_protocol
               reply_count     <= 16'd1;
               reply_next      <= 9'(PAYLOAD_BASE + 1);
               reply_write     <= 1'b1;
-              reply_address   <= {!reply_free[0], 9'(PAYLOAD_BASE)};
-              reply_data      <= {28'd0, load_table};
               state           <= FINISH;
             end else if (frame_valid) begin
               frame_take    <= 1'b1;
@@ -441,12 +473,12 @@ module host_protocol
             case (head_word)
               3'd0: bytes <= frame_data[26:16];
               3'd2: begin
-                held_word <= frame_data;
-                reply_word(9'd0, {16'h0000, frame_data[31:16]});
+                held_word   <= frame_data;
+                reply_write <= 1'b1;
               end
               3'd3: begin
                 source_address <= {held_word, frame_data[31:16]};
-                reply_word(9'd1, {held_word[15:0], frame_data[31:16]});
+                reply_write    <= 1'b1;
               end
               3'd4: {version, opcode, sequence_number} <= frame_data;
               3'd5: begin
@@ -601,11 +633,11 @@ module host_protocol
           reg_value_ready <= reg_value_wait;
           if (arrive_2) begin
             reg_read_address <= frame_data[31:16] == '0 ? frame_data[15:0] : 16'hFFFF;
-            reply_word(reply_next, frame_data);
+            reply_write      <= 1'b1;
             reply_next       <= reply_next + 9'd1;
           end
           if (reg_value_ready) begin
-            reply_word(reply_next, reg_read_data);
+            reply_write <= 1'b1;
             reply_next <= reply_next + 9'd1;
           end
         end
@@ -659,7 +691,7 @@ module host_protocol
             entry_only     <= accept_queue;
             reply_count    <= 16'd1;
             reply_next     <= 9'(PAYLOAD_BASE + 1);
-            reply_word(9'(PAYLOAD_BASE), {17'd0, accept_length});
+            reply_write    <= 1'b1;
             state          <= BLOCK_DECIDE;
           end
 
@@ -721,7 +753,7 @@ module host_protocol
           if (insert_done) begin
             insert_request <= 1'b0;
             if (result == RESULT_OK) result <= insert_result;
-            reply_word(reply_next, {28'd0, insert_result});
+            reply_write <= 1'b1;
             reply_next  <= reply_next + 9'd1;
             grants_left <= grants_left - 6'd1;
             if (grants_left == 6'd1)
@@ -801,8 +833,7 @@ module host_protocol
           end else begin
             memory_next     <= offset_word[23:0];
             memory_left     <= 9'(argument);
-            memory_final    <= 9'(argument - 16'd1);
-            memory_received <= '0;
+            memory_due      <= 9'(argument);
             drain_mark      <= queue_pushed;
             state           <= MEMORY_DRAIN;
           end
@@ -816,10 +847,10 @@ module host_protocol
             memory_left <= memory_left - 9'(read_count);
           end
           if (data_valid) begin
-            reply_word(reply_next, data);
+            reply_write     <= 1'b1;
             reply_next      <= reply_next + 9'd1;
-            memory_received <= memory_received + 9'd1;
-            if (memory_received == memory_final) begin
+            memory_due      <= memory_due - 9'd1;
+            if (memory_due == 9'd1) begin
               reply_count   <= argument;
               state         <= FINISH;
             end
@@ -832,15 +863,8 @@ module host_protocol
 
         // Words 0 and 1 of a frame's reply were written with its header.
         FINISH: begin
-          head_word <= head_word + 3'd1;
-          case (head_word)
-            3'd0:    reply_word(9'd0, {16'h0000, load_destination[47:32]});
-            3'd1:    reply_word(9'd1, load_destination[31:0]);
-            3'd2:    reply_word(9'd2, mac_address[47:16]);
-            3'd3:    reply_word(9'd3, {mac_address[15:0], ETHERTYPE});
-            3'd4:    reply_word(9'd4, {VERSION, opcode + OP_REPLY, sequence_number});
-            default: reply_word(9'd5, {reply_count, 12'd0, result});
-          endcase
+          head_word   <= head_word + 3'd1;
+          reply_write <= 1'b1;
           if (head_word == 3'd5) begin
             reply_send    <= 1'b1;
             reply_slot    <= out_slot;

@@ -10,23 +10,23 @@ Host Port Timing Run
 1 Result
 ========
 
-The host port was synthesized and placed alone with ``tools/ooc_timing.sh
-host_port 160 build/host2/ooc`` and the files of ``rtl/common`` and
-``rtl/host`` on the LFE5U-85F, speed grade 8. Every clock passes 160 MHz on
-seeds 1 to 3, and clk_sys reaches 161.3 to 163.2 MHz. The report lines of
-seed 1 are listed below.
+The host port was synthesized and placed alone with ``tools/ooc_timing.sh``
+at 160 MHz and the files of ``rtl/common`` and ``rtl/host`` on the
+LFE5U-85F, speed grade 8. Every clock passes 160 MHz on seeds 1 to 3, and
+clk_sys reaches 164.3 to 170.7 MHz. The report lines of seed 1 are listed
+below.
 
 .. code-block:: text
 
    Info:               DP16KD:      12/    208     5%
-   Info:           TRELLIS_FF:    6874/  83640     8%
-   Info:         TRELLIS_COMB:    9399/  83640    11%
-   Info:         TRELLIS_RAMW:     156/  10455     1%
-   Info: Max frequency for clock 'clk_gtx': 186.74 MHz (PASS at 160.00 MHz)
-   Info: Max frequency for clock  'clk_rx': 208.38 MHz (PASS at 160.00 MHz)
-   Info: Max frequency for clock  'clk_dp': 171.47 MHz (PASS at 160.00 MHz)
-   Info: Max frequency for clock 'clk_ctl': 472.14 MHz (PASS at 160.00 MHz)
-   Info: Max frequency for clock 'clk_sys': 162.52 MHz (PASS at 160.00 MHz)
+   Info:           TRELLIS_FF:    5958/  83640     7%
+   Info:         TRELLIS_COMB:    8021/  83640     9%
+   Info:         TRELLIS_RAMW:     164/  10455     1%
+   Info: Max frequency for clock 'clk_gtx': 182.48 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock  'clk_rx': 197.78 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock  'clk_dp': 231.11 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock 'clk_ctl': 478.70 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock 'clk_sys': 169.06 MHz (PASS at 160.00 MHz)
 
 2 Cause and Fix
 ===============
@@ -80,7 +80,7 @@ in the testbench's burst case.
 ==================================  ==================================  ===========================
 Stage                               Rate or time                        Need at line rate
 ==================================  ==================================  ===========================
-MAC into the receive FIFO (16)      one word each 32 ns                 drained each 10 ns
+MAC into the receive FIFO (8)       one word each 32 ns                 drained each 10 ns
 Engine, shortest block write        36 to 55 cycles                     84 byte times, 67 cycles
 Engine, longest block write         392 to 400 cycles                   1,538 byte times, 1,230
                                                                         cycles
@@ -101,34 +101,97 @@ frames.
 4 Area
 ======
 
-The host port takes 9,399 TRELLIS_COMB against an estimate of 4,500 LUTs.
-The per-unit counts from a synthesis with the hierarchy kept are listed
-below. They sum to less than the placed figure, which adds route-through
-cells for flip-flops that have no logic of their own in the slice.
+The host port takes 6,996 LUT-equivalents (a LUT4 counts one, a CCU2C and a
+TRELLIS_DPR16X4 two each) and 5,994 flip-flops in a synthesis with the
+hierarchy kept, down from 8,323 and 6,910. This is still above the estimate
+of 4,500 LUTs. DP16KD stays at 12, and distributed RAM rises from 160 to 168
+TRELLIS_DPR16X4. The figures of the port placed alone before and after the
+changes are listed below.
 
-===================  =====  =====  ===========  ==========  ======
-Unit                 LUT4   CCU2C  TRELLIS_FF   DPR16X4     DP16KD
-===================  =====  =====  ===========  ==========  ======
-Protocol engine      906    151    1132         0           0
-Table loader         788    170    695          21          1
-Grant manager        813    57     545          0           2
-Transmitter          623    65     546          18          3
-SDRAM controller     619    44     482          0           0
-Crossing FIFOs (10)  421    60     360          81          0
-Registers            488    66     447          16          0
-Buffer table         336    67     381          0           2
-Receive ring         192    37     272          0           2
-Grant check          153    52     98           0           0
-RGMII transmit       241    3      93           0           0
-RGMII receive        190    11     147          9           0
-Host port glue       151    40     136          0           0
-Crossing             195    9      670          0           0
-Write queue          85     45     307          15          2
-===================  =====  =====  ===========  ==========  ======
+========  ====  ===========  ===========  ===========  ===========  ============  ==========
+Version   Seed  clk_sys      clk_gtx      clk_rx       clk_dp       TRELLIS_COMB  TRELLIS_FF
+========  ====  ===========  ===========  ===========  ===========  ============  ==========
+Before    1     162.5 MHz    186.7 MHz    208.4 MHz    171.5 MHz    9399          6874
+Before    2     163.2 MHz    196.5 MHz    223.4 MHz    198.4 MHz    9399          6874
+Before    3     161.3 MHz    188.7 MHz    186.9 MHz    180.5 MHz    9399          6874
+After     1     169.1 MHz    182.5 MHz    197.8 MHz    231.1 MHz    8021          5958
+After     2     164.3 MHz    181.8 MHz    200.2 MHz    205.3 MHz    8021          5958
+After     3     170.7 MHz    180.9 MHz    212.5 MHz    221.0 MHz    8021          5958
+========  ====  ===========  ===========  ===========  ===========  ============  ==========
 
-The removed status-record copy, host-record registers and engine adders
-about offset the logic that the timing fixes added, so the total is where it
-was. The rules of every table in the loader, the grant store scans and the
-ten crossing FIFOs remain the largest parts. Shrinking them needs a change of
-design, as one FIFO for the four lane ports would change the order in which
-the arbiter serves them and the FIFO cell is shared by every unit.
+4.1 Cause and Fix
+-----------------
+
+Every block RAM that is read and written in the same clock carried collision
+logic from synthesis, a copy of the written word and a compare of the two
+addresses, because a read that meets a write must return the old word. No
+read whose word is used meets a write of that word, so the receive ring, the
+reply buffer, the record queue, the loader's scratch RAM, the write queue and
+the buffer table are marked ``no_rw_check``. The grant store read word 0 of
+an entry in the cycle of its state write, so each word is now taken from its
+second read, a cycle later. This removed about 250 LUTs and 580 flip-flops,
+and with them the address compare that had become the longest clk_sys path.
+
+Wide selects gave way to narrower structures. The grant manager wrote the
+eight words of a new grant through an 8:1 select of 32 bits. The engine now
+turns its grant words by one word a cycle, so the store always writes word 0.
+A status record passed a 128-bit select in the grant manager and a word
+select in the transmitter. The crossing now turns a held datapath record by
+a word at each step, and the transmitter takes the word shown. The SDRAM
+controller picked its write data from four slot registers, which are now
+distributed RAM read by its own index. Status frames take the last source
+address, broadcast from reset, without a select, and the buffer table gives
+an answer's length a cycle later from the new entry.
+
+Compares with a constant were built as carry chains, about 20
+LUT-equivalents for 16 bits. They are now formed bit by bit in a function of
+the host package, which folds into a few LUTs. Checks were cut to the ranges
+they test. Request lengths are formed on nine bits, address ends on ten, the
+symbol-length sum on 16 and one-bit event counts on four, and a start-fraction
+numerator is compared with its fixed denominator on seven bits. Multiples of
+three come from a residue table, the last-word index of each table is a
+constant, and the transmit MAC uses one FCS step for data and padding.
+
+The lane request FIFOs hold four requests, and the grant, record and receive
+FIFOs eight, as each is drained faster than it fills. The smaller logic
+placed differently, and clk_sys paths that fell just short of 160 MHz on one
+seed or another were cut. The table FIFO takes the last copy of the crossing
+clear, which has no other load, and a settings change is registered before
+it starts a transfer to clk_dp. The engine's reply word and address follow
+its state every cycle, and the write strobe alone marks a write. The grant
+manager compares a record's epoch a cycle ahead of its dispatch, and a scan
+takes every entry it compares, so a match decides only the next state.
+
+4.2 Units
+---------
+
+The per-unit counts before and after the changes are listed below.
+
+===================  ===========  ===========  =====  =====  ==========  =======  ======
+Unit                 LUT-eq       LUT-eq       LUT4   CCU2C  TRELLIS_FF  DPR16X4  DP16KD
+                     before       after
+===================  ===========  ===========  =====  =====  ==========  =======  ======
+Protocol engine      1208         1122         924    99     1094        0        0
+Table loader         1170         975          721    106    572         21       1
+Crossing FIFOs (10)  703          613          415    18     552         81       0
+Registers            652          628          464    66     416         16       0
+SDRAM controller     707          605          517    44     482         0        0
+Grant manager        927          586          490    48     468         0        2
+Transmitter          789          547          401    55     387         18       3
+Buffer table         470          440          306    67     264         0        2
+Crossing             213          245          227    9      671         0        0
+RGMII receive        230          227          187    11     147         9        0
+Host port glue       231          221          157    32     136         0        0
+Receive ring         266          210          150    30     196         0        2
+RGMII transmit       247          181          175    3      93          0        0
+Grant check          257          177          135    21     94          0        0
+Write queue          205          171          41     42     103         23       2
+Other cells          48           48           32     8      319         0        0
+Total                8323         6996         5342   659    5994        168      12
+===================  ===========  ===========  =====  =====  ==========  =======  ======
+
+The engine's reply select (fourteen sources of 32 bits, about 240 LUTs) and
+its command sequence, the loader's table rules and position counters, the
+pending event counts of the register file (about 300 LUTs) and the ten
+crossing FIFOs remain the largest parts. Reaching the estimate needs a change
+of design in these units, which is not made here.
