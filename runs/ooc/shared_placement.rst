@@ -17,27 +17,23 @@ the order of ``tests/shared_placement/run.sh``.
 
 .. code-block:: text
 
-   tools/ooc_timing.sh shared_placement 160 build/place_area/t31/seed1 FILES -- 1
+   tools/ooc_timing.sh shared_placement 160 build/place3/a9/seed1 FILES -- 1
 
-The report lines of seed 1 are listed below.
+The report lines of the current version on seed 1 are listed below.
 
 .. code-block:: text
 
    Info:               DP16KD:      41/    208    19%
    Info:           MULT18X18D:       0/    156     0%
-   Info:           TRELLIS_FF:    9570/  83640    11%
-   Info:         TRELLIS_COMB:   18685/  83640    22%
-   Info:         TRELLIS_RAMW:     432/  10455     4%
-   ERROR: Max frequency for clock 'clk': 139.61 MHz (FAIL at 160.00 MHz)
+   Info:           TRELLIS_FF:    9278/  83640    11%
+   Info:         TRELLIS_COMB:   18084/  83640    21%
+   Info:         TRELLIS_RAMW:     425/  10455     4%
+   ERROR: Max frequency for clock 'clk': 154.70 MHz (FAIL at 160.00 MHz)
 
-The unit does not pass 160 MHz. Seeds 2 and 3 reach 133.85 MHz and
-143.45 MHz, so it passes the 120 MHz of clk_dp with about 10 % margin but not
-the out-of-context target. Its worst paths lie in a different part on each
-seed: the set-up table writes (seed 1), the take into the class output
-register (seed 2) and the Qm selects of the merge network (seed 3), each
-four to seven LUT levels with long routes across the unit. The parts alone
-pass 160 MHz except the fetch stage, which reaches 151.56 MHz on a path from
-a saved ring position through the window's load sum to the ring's read line.
+The unit does not pass 160 MHz. Seeds 2 and 3 reach 148.63 MHz and
+142.07 MHz, so it passes the 120 MHz of clk_dp with at least 18 % margin but
+not the out-of-context target. Sections 2 and 3 record the first versions,
+and Section 4 the area and timing pass that led to the current one.
 
 2 Area
 ======
@@ -166,3 +162,112 @@ shared_fetch        151.6 MHz (fail)  4,994
 shared_assemble     206.8 MHz         5,363
 shared_scrambler    173.7 MHz         2,015
 ==================  ================  ============
+
+4 Area and Timing Pass
+======================
+
+4.1 Area
+--------
+
+LUT-equivalents below are LUT4 cells plus two per CCU2C and two per
+TRELLIS_DPR16X4, from a synthesis that keeps the hierarchy. The merge network
+took 5,215 of the unit's 16,564, and three fifths of it was the alignment of
+the four windows to their offsets. Each alignment was written as a shift by a
+difference (a constant less the offset), which synthesis builds as a barrel
+shifter over the whole window and every bit of the shift amount. The
+alignments are now written as a select of the coarse position in steps of 16
+units and four one-level steps, which gives the same words from 650 fewer
+LUTs.
+
+A UCI part starts each slot at the start of a store line, a line holds 48
+symbols and every RE takes Qm symbols, so the offset of a part is always a
+multiple of Qm. It is odd only at Qm = 1, where a group takes 12 symbols, and
+the one-symbol step is therefore applied to the first 12 symbols alone. The
+testbench checks the offset of every part that a group reads against the Qm
+grid, and the check fails when the window's offset step is altered. The four
+sources are merged into one node word in the last network stage, so one
+register of 144 bits replaces four of them.
+
+The parts before and after the pass are listed below.
+
+==================  ==========  ==========
+Part                Before      After
+==================  ==========  ==========
+shared_assemble     5,215       4,518
+shared_fetch        3,762       3,752
+shared_scrambler    1,762       1,759
+shared_classes      1,438       1,423
+shared_frames       1,098       1,117
+Two shared_ring     2,212       2,212
+shared_messages     685         701
+shared_setup        360         367
+Four shared_store   28          28
+Total               16,564      15,881
+==================  ==========  ==========
+
+The unit stays well above the 10,000 LUTs of the requirements. Its logic is
+set by the rate. A group of up to 12 REs (48 bits at Qm up to 4) is taken in
+every cycle, and any RE of it may come from data, ACK, CSI part 1 or CSI
+part 2. Each source therefore has its own window of two lines, its own
+alignment to 48 symbols and its own network to the 12 nodes, about 1,200
+LUTs for a UCI part and 600 for data. The UCI parts cannot share one window,
+because their REs interleave within a group. A cut to 10,000 needs a merge
+with fewer paths at the full rate, for example the three UCI parts resolved
+into one stream ahead of the merge, which has not been attempted. The block
+RAM count is unchanged at 41 (Section 2).
+
+4.2 Timing
+----------
+
+The unit failed on a different path on each seed. The paths below were cut
+without moving any decision to another cycle.
+
+- The set-up divider chose its next entry through a priority encoder over
+  16 entries in front of its state. The choice is registered a cycle ahead,
+  as in the scrambler's state preparation. An entry refused in that cycle may
+  still be divided, which writes a layout that no frame reads.
+- The message lock selected the busy flags, parts and versions of the
+  message's handset by index. The handset and part are decoded once the
+  header is in, and the lock is an AND-OR of flags. The store base of each
+  version is registered in every cycle, because the layout is ready a cycle
+  before the decision.
+- The store read choice compared six-bit keys behind the urgent flags. The
+  stock compares and the urgent flags are formed side by side and joined by
+  one select. Reads in flight carry a one-hot part tag, so a returned line
+  reaches the window flags without a decode.
+- The class queues wrote an entry only when it did not go straight to the
+  head, which put the take in front of the write enables. The free entry is
+  now written in every cycle and the read pointer passes over an entry that
+  went to the head. The class stage forms its own merge start from the terms
+  of the frame stage.
+- The frame queue keeps a registered flag for a queue that is not empty, and
+  the merge spread takes a registered Qm decode.
+
+Each fix removed the path it was made for, but the worst path of the next
+run lay elsewhere. The remaining worst paths run from the next frame's
+handset through the merge start to the refill of the frame queue (seeds 1
+and 3), from the issue decision of the next segment to the skip counters
+(seed 2), and around the take of a group, which joins the readiness of four
+windows placed apart. Routing takes about 60 % of their delay, and one
+version varies by 10 to 15 MHz between seeds.
+
+4.3 Results
+-----------
+
+The versions of the pass are listed below. LUT-equivalents come from the
+hierarchical synthesis, and the other counts from the seed 1 report.
+
+==============================  =======  ============  =====  ======  =======  ===========================
+Version                         LUT eq.  TRELLIS_COMB  FF     DP16KD  DPR16X4  Fmax seeds 1, 2, 3 (MHz)
+==============================  =======  ============  =====  ======  =======  ===========================
+Before the pass                 16,564   18,685        9,570  41      435      139.6, 133.9, 143.5
+Alignments as selects           15,848   18,021        9,244  41      435      133.4, 146.4, 134.7
+Paths cut in five parts         15,882   18,102        9,278  41      435      144.3, 143.6, 129.6
+One-hot store read tags         15,881   18,084        9,278  41      435      154.7, 148.6, 142.1
+==============================  =======  ============  =====  ======  =======  ===========================
+
+The current version passes its testbench (``tests/shared_placement/run.sh``:
+1,171,156 checks passed, none failed, and with ``--long`` 5,100,288 passed,
+none failed). Its least margins are unchanged at 0 cycles on a frame's word
+span and 2 cycles on a payload deadline (seed 12). The top-level smoke case
+passes with 87 checks.
