@@ -53,8 +53,8 @@ module grant_manager
   input  logic               grant_ready,
   input  logic               grant_drop,
 
-  // Records for the status frames, a word at a time; the crossing turns a
-  // datapath record by a word at each step, so its word 0 is the one shown
+  // Records for the status frames, a word at a time. The crossing turns a
+  // datapath record by a word at each step, so its word 0 is the one shown.
   output logic               record_turn,
   output logic               status_valid,
   output logic [31:0]        status_word,
