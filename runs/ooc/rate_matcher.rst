@@ -260,9 +260,9 @@ Write slot from the queue count             1630     1921          1621  59     
 In logic cells after packing (TRELLIS_COMB), the rate matcher went from 2,959
 to 1,921.
 
-The whole-chip synthesis of commit ec1b1fa, which flattens the design before
-mapping, names 1,523, 1,625 and 1,542 LUT-equivalents after the rate matchers
-of lanes 0, 2 and 3. In lane 1 it names 2,291, including 121 carry cells
-named after the set-up request signals, which the other lanes do not show.
-The count by name therefore does not separate the units reliably, and the
-figures with the hierarchy kept are the ones compared above.
+The whole-chip synthesis of commit 9d7231f, which flattens the design before
+mapping, names 1,409 and 1,410 LUT-equivalents after the rate matchers of
+lanes 1 and 2 and 1,640 after that of lane 0. In lane 3 it names 2,353,
+including 848 cells named after the issue signal, which lanes 1 and 2 do not
+show. The count by name therefore does not separate the units reliably, and
+the figures with the hierarchy kept are the ones compared above.
