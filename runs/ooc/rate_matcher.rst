@@ -192,8 +192,8 @@ and a 32-bit shift register of the word being read, 768 flip-flops whose load
 and shift selects took about 480 LUTs. The packer rotated each chunk into a
 64-bit window in five stages, and split it again in front of the residue. The
 set-up engine had an adder or a compare for every quantity it formed, with
-wide selects in front of the divider, 656 LUT-equivalents. Thirty-one compares
-of the Ncb mask and the residue mask had been built as carry chains.
+wide selects in front of the divider, 656 LUT-equivalents, and its 31 compares
+for the Ncb mask had been built as carry chains.
 
 The fix keeps every function, rate and port of the rate matcher:
 
@@ -202,7 +202,7 @@ The fix keeps every function, rate and port of the rate matcher:
   nibble k of every row is read from all banks at once. Each bank takes the
   read address of the bank below it as k steps, and one 32-bit rotation by
   the nibble index replaces the shift registers. Two words a row are kept,
-  which gives the lane a higher rate than four.
+  which gives the lane a higher rate than four words a row.
 - The residue is kept rotated by the row's turn, so one 32-bit rotation of
   the chunk by the fill count plus the turn serves both. A mask of the bits at
   and above the fill count, formed from shifts of a constant, splits the
@@ -229,8 +229,8 @@ The fix keeps every function, rate and port of the rate matcher:
   when the rule is removed. A new word goes to the slot after the row's
   queued words, so no per-row write slot is kept.
 
-The gated set-up inputs add 123 flip-flops for 32 LUT-equivalents, since the
-flip-flops of the lane are well below its logic cells. The versions are
+The gated set-up inputs trade 123 flip-flops for 32 LUT-equivalents, which
+suits a chip that uses fewer flip-flops than logic cells. The versions are
 listed below. LUT-equivalents are from synthesis with the hierarchy kept. The
 other columns are from synthesis and placement of the unit alone, with Fmax in
 MHz.
