@@ -608,6 +608,14 @@ module table_loader
             entry         <= '0;
             map_word      <= '0;
             core_count    <= '0;
+
+            // A graph check cut short by a failed or cancelled load leaves
+            // its flags behind, so every load starts them clear.
+            core_p         <= '0;
+            core_1         <= '0;
+            core_2         <= '0;
+            core_3         <= '0;
+            extension_rows <= '0;
           end
 
         DRAIN:

@@ -229,6 +229,7 @@ def mutations(tables):
             (pos_id, entry(pos_id, 0, p + 1), 0 << 8 | p + 4),       # core row in an extension column
             (pos_id, core[1], pos[core[1]] & 0xFF00 | p - 1 if pos[core[1]] - 1 not in pos else pos[core[1]]),
             (pos_id, entry(pos_id, 4, p + 4), 4 << 8 | p + 5),       # extension row, wrong column
+            (pos_id, entries // 2, pos[entries // 2 - 1]),           # repeated among the extension rows
             (shift_id, 7, 384),                                      # V above 383
             (shift_id, entries + entry(pos_id, 0, p + 1), 5),        # V of a parity column not zero
         ]
