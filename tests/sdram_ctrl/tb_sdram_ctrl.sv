@@ -326,7 +326,23 @@ module tb_sdram_ctrl
   // completions.
   logic [3:0] design_epoch;
 
+  function automatic bit burst_returning();
+    for (int l = 0; l < 4; l++)
+      if (lane_pending[l].size() != 0 && lane_pending[l][0].received inside {[1:16]}) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The change waits for a lane burst that has returned part of its words,
+  // so some completions are in flight and must be dropped. At a fixed time
+  // it can fall between lane bursts, when there is nothing to drop.
   task automatic new_epoch();
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!burst_returning() && waited < 20000);
+    check(burst_returning(), "a lane burst returning at the epoch change");
     @(posedge clk);
     #0.1;
     purge_epoch = int'(epoch);
