@@ -248,8 +248,15 @@ run lay elsewhere. The remaining worst paths run from the next frame's
 handset through the merge start to the refill of the frame queue (seeds 1
 and 3), from the issue decision of the next segment to the skip counters
 (seed 2), and around the take of a group, which joins the readiness of four
-windows placed apart. Routing takes about 60 % of their delay, and one
-version varies by 10 to 15 MHz between seeds.
+windows placed apart. Routing takes about 70 % of their delay.
+
+Three further cuts were tried and not kept. The class stage enables were
+registered from the next stage flags, the fetch registers followed the next
+segment while every window was idle, and the frame head loaded its later
+fields a cycle after the refill. Each removed its own path and passed the
+testbench, but the worst of the three seeds fell to between 115 and 136 MHz
+on paths from the class bus through the merge start, because one netlist
+varies by up to 34 MHz between seeds.
 
 4.3 Results
 -----------
