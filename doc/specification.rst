@@ -141,7 +141,9 @@ lifted parity-check matrix sums to zero.
 
 The lifting table holds, in each word, Zc in bits 8:0 and the set index in
 bits 18:16. Sizes must be strictly ascending, between 2 and 384, with set
-indices below 8.
+indices below 8. Each size must be *a* times a power of two, with *a* equal to
+2, 3, 5, 7, 9, 11, 13 or 15 for set index 0 to 7 in that order, because the
+encoder is built for these 51 sizes only.
 
 2.2 CRC, selection and start fractions
 --------------------------------------

@@ -287,6 +287,13 @@ def check_lifting(lifting):
             raise TableError(LIFTING, f"entry {index} (Zc = {zc}) is not ascending")
         if set_index >= SETS:
             raise TableError(LIFTING, f"entry {index} has set {set_index}")
+
+        # The encoder is correct for the standard sizes only (a 2^j, a the set's base).
+        sets = [number for number, base in enumerate(LIFTING_BASES)
+                if zc % base == 0 and (zc // base) & (zc // base - 1) == 0]
+        if sets != [set_index]:
+            raise TableError(LIFTING, f"entry {index} has Zc = {zc} in set {set_index}, "
+                                      "not a standard size of that set")
         previous = zc
 
 

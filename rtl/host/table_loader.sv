@@ -217,7 +217,22 @@ module table_loader
   // compared with the denominator that its group must hold (66 or 50), and
   // with the word before on seven bits, as any wider word fails anyway.
   logic [31:0] previous;
-  logic        below_held, above_held, below_fraction, order_low, zc_low;
+  logic        below_held, above_held, below_fraction, order_low, zc_low, size_bad;
+
+  // The encoder takes the standard lifting sizes only, a 2^j with a = 2, 3,
+  // 5, ..., 15 for sets 0 to 7. Above its lowest set bit, such a size holds
+  // its set index in the next three bits and nothing higher.
+  function automatic logic standard_size(input logic [8:0] size, input logic [2:0] set_index);
+    logic found, good;
+    found = 1'b0;
+    good  = 1'b0;
+    for (int j = 0; j < 9; j++)
+      if (!found && size[j]) begin
+        found = 1'b1;
+        good  = (size >> (j + 4)) == '0 && 3'(size >> (j + 1)) == set_index;
+      end
+    return good;
+  endfunction
 
   assign previous = valid_1 ? word_1 : held_word;
 
@@ -227,6 +242,7 @@ module table_loader
     below_fraction <= data[31:7] == '0 && data[6:0] < (received[2] ? 7'd50 : 7'd66);
     order_low      <= data[15:0] <= previous[15:0];
     zc_low         <= data[8:0] <= previous[8:0];
+    size_bad       <= !standard_size(data[8:0], data[18:16]);
   end
 
   logic order_bad, range_bad, core_bad, extension_bad, extension_hit, low_row;
@@ -257,7 +273,7 @@ module table_loader
     // rules decided by this word alone, or by it and the word before it,
     // from one compare with each
     case (table_1)
-      4'd5: rule_bad <= zc[8:1] == '0 || above(32'(zc), 32'd384) || (index_1 != '0 && zc_low);
+      4'd5: rule_bad <= zc[8:1] == '0 || above(32'(zc), 32'd384) || (index_1 != '0 && zc_low) || size_bad;
       4'd6: rule_bad <= (crc_length != 5'd16 && crc_length != 5'd24) || !word_1[0]
                      || (index_1 == 12'd2 && crc_length != 5'd24);
       4'd7:

@@ -316,6 +316,12 @@ def test_params_match_lane_job_fields():
 
 
 def test_own_lifting_sizes_used(tables):
-    changed = with_words(tables, tb.LIFTING, {50: 383 | 5 << 16})
+    # The loader takes the standard sizes only, so this table is built
+    # without its check.
+    words = copy.deepcopy(tables.words)
+    words[tb.LIFTING][50] = 383 | 5 << 16
+    changed = Tables.from_words(words)
+    with pytest.raises(tb.TableError, match="Zc = 383 in set 5"):
+        tb.check_tables(changed)
     params = compute_params(Grant(tbs=8000, rate=1000), changed)
     assert (params.k_prime, params.zc, params.set_index) == (8024, 383, 5)

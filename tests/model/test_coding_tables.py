@@ -250,6 +250,21 @@ def plant_lifting_repeat(words):
     words[tb.LIFTING][11] = words[tb.LIFTING][10]
 
 
+def plant_lifting_odd_size(words):
+    assert words[tb.LIFTING][35] == 104 | 6 << 16
+    words[tb.LIFTING][35] = 100 | 6 << 16
+
+
+def plant_lifting_set_52(words):
+    assert words[tb.LIFTING][27] == 52 | 6 << 16
+    words[tb.LIFTING][27] = 52
+
+
+def plant_lifting_set_384(words):
+    assert words[tb.LIFTING][50] == 384 | 1 << 16
+    words[tb.LIFTING][50] = 384
+
+
 def plant_crc_length(words):
     words[tb.CRC][1] = 20 << 24 | 0x1235
 
@@ -355,6 +370,9 @@ PLANTS = [
     ("lifting large",     plant_lifting_large,         tb.LIFTING,     "Zc = 385"),
     ("lifting order",     plant_lifting_order,         tb.LIFTING,     "ascending"),
     ("lifting repeat",    plant_lifting_repeat,        tb.LIFTING,     "ascending"),
+    ("lifting size 100",  plant_lifting_odd_size,      tb.LIFTING,     "entry 35 has Zc = 100 in set 6"),
+    ("lifting set 52",    plant_lifting_set_52,        tb.LIFTING,     "entry 27 has Zc = 52 in set 0"),
+    ("lifting set 384",   plant_lifting_set_384,       tb.LIFTING,     "entry 50 has Zc = 384 in set 0"),
     ("crc length",        plant_crc_length,            tb.CRC,         "length 20"),
     ("crc bit 0",         plant_crc_bit0,              tb.CRC,         "bit 0"),
     ("crc block length",  plant_crc_block_length,      tb.CRC,         "code-block"),
@@ -384,6 +402,17 @@ def test_planted_fault(tables, name, plant, table_id, fragment):
         check_tables(Tables.from_words(words))
     assert error.value.table_id == table_id
     assert fragment in error.value.message
+
+
+def test_lifting_sizes_of_the_encoder_only():
+    standard = set(tb.lifting_sizes())
+    for zc in range(2, 385):
+        for set_index in range(8):
+            if (zc, set_index) in standard:
+                tb.check_lifting([(zc, set_index)])
+            else:
+                with pytest.raises(TableError, match=f"Zc = {zc} in set {set_index}"):
+                    tb.check_lifting([(zc, set_index)])
 
 
 def test_planted_map_base(tables):
