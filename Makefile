@@ -14,8 +14,8 @@ STEP   := tools/run_step.sh
 CHECKS := pins model-tests async-fifo ctl-receiver framer ldpc-encoder \
           param-engine class-expander scheduler planted-faults host-port sdram-ctrl mac \
           seg-crc rate-matcher scrambler lint top-io sim-models no-mult lane \
-          timing-budget synth top-cases-short docs shared-placement crossings four-state
-KNOWN_MISSES := placement pack top-cases-uci-resume
+          timing-budget synth top-cases-short docs shared-placement crossings pack four-state
+KNOWN_MISSES := placement
 
 .PHONY: test $(CHECKS) $(KNOWN_MISSES)
 
@@ -85,10 +85,7 @@ placement:
 	@$(STEP) placement 900 tests/placement/run.sh
 
 top-cases-short:
-	@$(STEP) top-cases-short 2400 tests/top/run.sh smoke sdram_read rx_burst lowqm drop budget
-
-top-cases-uci-resume:
-	@$(STEP) top-cases-uci-resume 2400 env TB_BUILD=build/tb_long tests/top/run.sh uci resume
+	@$(STEP) top-cases-short 2400 tests/top/run.sh smoke sdram_read rx_burst lowqm drop budget uci resume
 
 lint:
 	@$(STEP) lint 900 flow/lint.sh

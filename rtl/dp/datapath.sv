@@ -54,7 +54,8 @@ module datapath
 
   // events for the host counters
   output logic                 underrun_event,
-  output logic [15:0]          dropped_messages
+  output logic [15:0]          dropped_messages,
+  output logic [15:0]          stored_messages
 );
 
   //============================================================================
@@ -170,7 +171,7 @@ module datapath
     .flags            (shared_flags),
     .stats_valid,
     .stats            (shared_stats),
-    .dropped_messages
+    .dropped_messages, .stored_messages
   );
 
   for (genvar l = 0; l < LANES; l++) begin : payload_lanes

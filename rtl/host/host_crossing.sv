@@ -58,6 +58,7 @@ module host_crossing
 
   output logic                   sys_underrun,
   output logic [5:0]             sys_dropped,
+  output logic [5:0]             sys_stored,
 
   //============================================================================
   // clk_dp side
@@ -95,7 +96,8 @@ module host_crossing
   output logic                   output_enable,
 
   input  logic                   underrun_event,
-  input  logic [15:0]            dropped_messages
+  input  logic [15:0]            dropped_messages,
+  input  logic [15:0]            stored_messages
 );
 
   //============================================================================
@@ -428,6 +430,43 @@ module host_crossing
         dropped_difference <= {1'b0, dropped_sample} - {1'b0, dropped_last};
       end
       if (dropped_counted) sys_dropped <= dropped_step[15:6] != '0 ? 6'd63 : dropped_step[5:0];
+    end
+
+
+  // The stored-message count is sampled continuously and its increase
+  // counted; the count restarts from zero after a datapath reset.
+  logic        stored_arrive;
+  logic [15:0] stored_sample, stored_last, stored_step;
+  logic [16:0] stored_difference;
+
+  handshake_sync #(.WIDTH(16)) stored_cell (
+    .source_clk (clk_dp), .source_rst (rst_dp), .source_valid (1'b1), .source_data (stored_messages),
+    .source_ready (),
+    .dest_clk (clk_sys), .dest_rst (rst_sys), .dest_valid (stored_arrive), .dest_data (stored_sample)
+  );
+
+  // The difference is registered before it is turned into a step.
+  logic        stored_counted;
+  logic [15:0] stored_held;
+
+  assign stored_step = stored_difference[16] ? stored_held : stored_difference[15:0];
+
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys) begin
+      stored_last       <= '0;
+      stored_held       <= '0;
+      stored_difference <= '0;
+      stored_counted    <= 1'b0;
+      sys_stored        <= '0;
+    end else begin
+      stored_counted <= stored_arrive;
+      sys_stored     <= '0;
+      if (stored_arrive) begin
+        stored_last       <= stored_sample;
+        stored_held       <= stored_sample;
+        stored_difference <= {1'b0, stored_sample} - {1'b0, stored_last};
+      end
+      if (stored_counted) sys_stored <= stored_step[15:6] != '0 ? 6'd63 : stored_step[5:0];
     end
 
 endmodule

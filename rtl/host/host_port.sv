@@ -35,9 +35,9 @@ module host_port
   input  logic slot_start, input logic [15:0] current_slot,
   output logic [15:0] read_budget, output logic [3:0] lane_hold, output logic output_enable,
   output logic [3:0] epoch, output logic [15:0] resume_slot,
-  input  logic underrun_event, input logic [15:0] dropped_messages,
+  input  logic underrun_event, input logic [15:0] dropped_messages, input logic [15:0] stored_messages,
   input  logic [3:0] ctl_trained, input logic ctl_aligned, input logic [3:0][17:0] ctl_lane_state,
-  input  logic ctl_message_event, ctl_crc_error_event
+  input  logic ctl_crc_error_event
 );
 
   //============================================================================
@@ -151,7 +151,7 @@ module host_port
   logic [3:0]       training;
   logic             aligned;
   logic [71:0]      lane_state;
-  logic             ctl_message_pulse, ctl_crc_pulse;
+  logic             ctl_crc_pulse;
 
   sync_bit #(.WIDTH(5)) ctl_status_cell (
     .clk (clk_sys), .rst (rst_sys), .in ({ctl_aligned, ctl_trained}), .out ({aligned, training})
@@ -162,11 +162,6 @@ module host_port
     .source_clk (clk_ctl), .source_rst (rst_ctl), .source_valid (1'b1), .source_data (ctl_lane_state),
     .source_ready (),
     .dest_clk (clk_sys), .dest_rst (rst_sys), .dest_valid (), .dest_data (lane_state)
-  );
-
-  pulse_sync message_cell (
-    .source_clk (clk_ctl), .source_rst (rst_ctl), .source_pulse (ctl_message_event),
-    .dest_clk (clk_sys), .dest_rst (rst_sys), .dest_pulse (ctl_message_pulse)
   );
 
   pulse_sync crc_cell (
@@ -433,7 +428,7 @@ module host_port
   logic [3:0]     sys_lane_hold;
   logic           sys_output_enable;
   logic           underrun_pulse;
-  logic [5:0]     dropped_step;
+  logic [5:0]     dropped_step, stored_step;
 
   host_crossing crossing (
     .clk_sys, .rst_sys, .clear (crossing_clear), .clk_dp, .rst_dp,
@@ -446,7 +441,7 @@ module host_port
     .sys_port_valid (port_valid), .sys_port_address (port_address), .sys_port_pop (port_pop),
     .sys_slot_event (slot_event), .sys_slot (slot_event_slot),
     .sys_read_budget, .sys_lane_hold, .sys_output_enable, .sys_settings_refresh (dp_exit),
-    .sys_underrun (underrun_pulse), .sys_dropped (dropped_step),
+    .sys_underrun (underrun_pulse), .sys_dropped (dropped_step), .sys_stored (stored_step),
     .grant_valid, .grant_item, .grant_ready,
     .table_valid, .table_id, .table_addr, .table_data, .table_last, .table_ready, .tables_loading,
     .record_valid, .record, .record_ready,
@@ -454,7 +449,7 @@ module host_port
     .read_data_valid, .read_data, .read_data_last,
     .slot_start, .current_slot,
     .read_budget, .lane_hold, .output_enable,
-    .underrun_event, .dropped_messages
+    .underrun_event, .dropped_messages, .stored_messages
   );
 
   //============================================================================
@@ -593,7 +588,6 @@ module host_port
     count_event[CNT_GRANTS_REFUSED] = grant_refused;
     count_event[CNT_GRANTS_EXPIRED] = grant_expired;
     count_event[CNT_TX_FRAMES]      = frame_sent;
-    count_event[CNT_CTL_MESSAGES]   = ctl_message_pulse;
     count_event[CNT_CTL_CRC_ERRORS] = ctl_crc_pulse;
     count_event[CNT_UNDERRUNS]      = underrun_pulse;
   end
@@ -606,7 +600,7 @@ module host_port
     .tables_valid, .table_busy (command_loading), .host_slot, .resume_slot (resume_target),
     .epoch (epoch_host), .ctl_lane_state (lane_state),
     .table_result (load_done && !load_aborted), .table_failed (load_failed),
-    .fault_set, .count_event, .records_sent, .dropped_step,
+    .fault_set, .count_event, .records_sent, .dropped_step, .stored_step,
     .output_enable (sys_output_enable), .ctl_reset (control_ctl_reset), .dp_reset (control_dp_reset),
     .system_reset, .read_budget (sys_read_budget), .mac_address, .lane_hold (sys_lane_hold)
   );

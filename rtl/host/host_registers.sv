@@ -38,6 +38,7 @@ module host_registers
   input  logic [COUNTERS-1:0] count_event,
   input  logic [4:0]        records_sent,
   input  logic [5:0]        dropped_step,
+  input  logic [5:0]        stored_step,
 
   output logic              output_enable,
   output logic              ctl_reset,
@@ -171,10 +172,12 @@ module host_registers
       sum        <= zero ? 32'(taken) : total[32] ? '1 : total[31:0];
       clear_pending <= (clear_pending & ~turn_hot) | (clear_hot & ~turn_hot);
       for (int c = 0; c < COUNTERS; c++) begin
-        if (c == CNT_CTL_DROPPED) begin
-          if (turn_hot[c] || clear_hot[c]) pending[c] <= dropped_step;
-          else if ({1'b0, pending[c]} + 7'(dropped_step) < 7'd64)
-            pending[c] <= pending[c] + dropped_step;
+        if (c == CNT_CTL_DROPPED || c == CNT_CTL_MESSAGES) begin
+          logic [5:0] step;
+          step = c == CNT_CTL_DROPPED ? dropped_step : stored_step;
+          if (turn_hot[c] || clear_hot[c]) pending[c] <= step;
+          else if ({1'b0, pending[c]} + 7'(step) < 7'd64)
+            pending[c] <= pending[c] + step;
         end else if (c == CNT_RECORDS) begin
           if (turn_hot[c] || clear_hot[c]) pending[c] <= 6'(records_sent);
           else                             pending[c] <= pending[c] + 6'(records_sent);

@@ -53,7 +53,8 @@ module shared_messages
   output logic [2:0]           frame_newest,
   output logic [2:0]           frame_received,
 
-  output logic [15:0]          dropped_messages
+  output logic [15:0]          dropped_messages,
+  output logic [15:0]          stored_messages
 );
 
   //============================================================================
@@ -439,5 +440,9 @@ module shared_messages
   always_ff @(posedge clk or posedge rst)
     if (rst) dropped_messages <= '0;
     else if (drop_end && !(&dropped_messages)) dropped_messages <= dropped_messages + 16'd1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) stored_messages <= '0;
+    else if (good_end && !(&stored_messages)) stored_messages <= stored_messages + 16'd1;
 
 endmodule

@@ -44,7 +44,8 @@ module shared_placement
   output frame_flags_t     flags,
   output logic [7:0]       stats_valid,
   output slot_stats_t      stats,
-  output logic [15:0]      dropped_messages
+  output logic [15:0]      dropped_messages,
+  output logic [15:0]      stored_messages
 );
 
   //============================================================================
@@ -180,7 +181,7 @@ module shared_placement
     .write_address (store_write_address),
     .write_data    (store_write_data),
     .frame_index, .frame_state, .frame_stamp, .frame_newest, .frame_received,
-    .dropped_messages
+    .dropped_messages, .stored_messages
   );
 
   //============================================================================

@@ -111,11 +111,11 @@ module ulsch_top
   logic [3:0]          lane_hold, epoch;
   logic                output_enable;
   logic                underrun_event;
-  logic [15:0]         dropped_messages;
+  logic [15:0]         dropped_messages, stored_messages;
   logic [3:0]          ctl_trained;
   logic                ctl_aligned;
   logic [3:0][17:0]    ctl_lane_state;
-  logic                ctl_message_event, ctl_crc_error_event;
+  logic                ctl_crc_error_event;
 
   host_port host_port (
     .clk_sys, .rst_sys, .clk_rx, .rst_rx, .clk_gtx, .rst_gtx, .clk_dp, .rst_dp, .clk_ctl, .rst_ctl,
@@ -135,8 +135,8 @@ module ulsch_top
     .read_data_valid, .read_data, .read_data_last,
     .slot_start, .current_slot,
     .read_budget, .lane_hold, .output_enable, .epoch, .resume_slot,
-    .underrun_event, .dropped_messages,
-    .ctl_trained, .ctl_aligned, .ctl_lane_state, .ctl_message_event, .ctl_crc_error_event
+    .underrun_event, .dropped_messages, .stored_messages,
+    .ctl_trained, .ctl_aligned, .ctl_lane_state, .ctl_crc_error_event
   );
 
   //============================================================================
@@ -157,7 +157,10 @@ module ulsch_top
     .frame_tick_gray,
     .message_valid, .message_first, .message_header, .message_data,
     .message_last, .message_crc_ok, .message_ready,
-    .ctl_trained, .ctl_aligned, .ctl_lane_state, .ctl_message_event, .ctl_crc_error_event,
+    .ctl_trained, .ctl_aligned, .ctl_lane_state, .ctl_crc_error_event,
+    /* verilator lint_off PINCONNECTEMPTY */
+    .ctl_message_event (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .trained_dp, .crc_error_dp
   );
 
@@ -182,7 +185,7 @@ module ulsch_top
     .ctl_trained (trained_dp), .ctl_crc_error (crc_error_dp),
     .frame_tick_gray,
     .beat_data, .beat_code,
-    .underrun_event, .dropped_messages
+    .underrun_event, .dropped_messages, .stored_messages
   );
 
   //============================================================================

@@ -90,8 +90,8 @@ module tb_host_port
   logic [3:0]       lane_hold, epoch;
   logic             output_enable;
   logic [3:0][17:0] ctl_lane_state = {18'h0_1234, 18'h1_1111, 18'h2_2222, 18'h3_3333};
-  logic             underrun_event = 1'b0, ctl_message_event = 1'b0, ctl_crc_error_event = 1'b0;
-  logic [15:0]      dropped_messages = '0;
+  logic             underrun_event = 1'b0, ctl_crc_error_event = 1'b0;
+  logic [15:0]      dropped_messages = '0, stored_messages = '0;
 
   host_port #(
     .SDRAM_INIT (10100), .PHY_RESET_CYCLES (100), .SLOT_SYS_CYCLES (SLOT_SYS), .STATUS_HOLD (HOLD)
@@ -112,8 +112,8 @@ module tb_host_port
     .read_data_valid, .read_data, .read_data_last,
     .slot_start, .current_slot,
     .read_budget, .lane_hold, .output_enable, .epoch, .resume_slot,
-    .underrun_event, .dropped_messages,
-    .ctl_trained (4'hF), .ctl_aligned (1'b1), .ctl_lane_state, .ctl_message_event, .ctl_crc_error_event
+    .underrun_event, .dropped_messages, .stored_messages,
+    .ctl_trained (4'hF), .ctl_aligned (1'b1), .ctl_lane_state, .ctl_crc_error_event
   );
 
   sdram_model part (

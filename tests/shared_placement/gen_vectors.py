@@ -254,6 +254,7 @@ def generate(seed, long_run):
     rings = {handset: [] for handset in range(HANDSETS)}
     stops = {handset: [] for handset in range(HANDSETS)}
     dropped = 0
+    stored = 0
 
     def event(cycle, text):
         events.append((cycle, len(events), text))
@@ -420,6 +421,7 @@ def generate(seed, long_run):
                 store[key].append(StoreEntry(stamp, arrival, None))
             continue
         store.setdefault(key, []).append(StoreEntry(stamp, arrival, list(message.symbols)))
+        stored += 1
         harq_cache[(handset, message.harq)] = max(header_slot, cached if cached is not None else header_slot)
 
     # Frames, class streams and expected payload of every handset and slot
@@ -510,7 +512,7 @@ def generate(seed, long_run):
     event(total + 3000, "E")
     stats_out.sort()
     return {"events": events, "messages": messages, "streams": streams, "rings": rings, "stops": stops,
-            "frames": frames_out, "stats": [text for _, text in stats_out], "dropped": dropped,
+            "frames": frames_out, "stats": [text for _, text in stats_out], "dropped": dropped, "stored": stored,
             "frame_count": len(frame_list)}
 
 
@@ -540,6 +542,8 @@ def write(out, folder):
         handle.write("\n".join(out["stats"]) + "\nZ\n")
     with open(folder / "expect_dropped.txt", "w") as handle:
         handle.write(f"{out['dropped']}\n")
+    with open(folder / "expect_stored.txt", "w") as handle:
+        handle.write(f"{out['stored']}\n")
 
 
 def main():

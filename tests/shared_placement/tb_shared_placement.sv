@@ -41,6 +41,7 @@ module tb_shared_placement;
   logic [7:0]       stats_valid;
   slot_stats_t      stats;
   logic [15:0]      dropped_messages;
+  logic [15:0]      stored_messages;
 
   shared_placement dut (.*);
 
@@ -616,6 +617,10 @@ module tb_shared_placement;
       code = $fscanf(dfd, "%d", rest);
       check(code == 1 && dropped_messages == 16'(rest),
             $sformatf("dropped messages %0d, want %0d", dropped_messages, rest));
+      dfd = $fopen({folder, "/expect_stored.txt"}, "r");
+      code = $fscanf(dfd, "%d", rest);
+      check(code == 1 && stored_messages == 16'(rest),
+            $sformatf("stored messages %0d, want %0d", stored_messages, rest));
     end
     if (!stalls) begin
       check(late_spans == 0, $sformatf("%0d frames spread over more than D - 1 cycles (worst by %0d)",
