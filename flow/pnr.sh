@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 seed=${1:?usage: flow/pnr.sh SEED}
 out=build/pnr/seed$seed
 mkdir -p "$out"
-rm -f "$out"/{report.json,pnr.log,placed.svg,placed_cells.svg,placed.png,routed.json,ulsch_top.config,summary.rst}
+rm -f "$out"/{report.json,pnr.log,placed.svg,placed.png,routed.json,ulsch_top.config,summary.rst,crossings.txt}
 
 #==============================================================================
 # Place and route
@@ -19,13 +19,14 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json build/synth/ulsch_top.json \
   --lpf constraints/ulsch_top.lpf \
   --placer static --seed "$seed" \
-  --report "$out/report.json" --placed-svg "$out/placed.svg" \
+  --report "$out/report.json" \
   --write "$out/routed.json" --textcfg "$out/ulsch_top.config" \
   --log "$out/pnr.log" >/dev/null 2>&1 && status=0 || status=$?
 
-# A clock below its target still leaves a routed design, which is kept.
+# A clock below its target or a hold violation still leaves a routed design,
+# which is kept.
 # Any other error ends the run with the utilization summary alone.
-if grep -E "^ERROR" "$out/pnr.log" | grep -v -q "Max frequency for clock" || [ ! -f "$out/routed.json" ]; then
+if grep -E "^ERROR" "$out/pnr.log" | grep -v -q -E "Max frequency for clock|Hold/min time violation" || [ ! -f "$out/routed.json" ]; then
   echo "pnr.sh: nextpnr failed, see $out/pnr.log" >&2
   grep -E "^ERROR" "$out/pnr.log" >&2 || true
   python3 flow/pnr_summary.py "$out" >"$out/summary.rst" || true
@@ -43,13 +44,9 @@ ecppack --compress "$out/ulsch_top.config" "build/ulsch_top_seed$seed.bit"
 # Picture and summary
 #==============================================================================
 
-# Empty site outlines are dropped and placed cells drawn solid, so the
-# picture stays readable at 800 pixels.
-grep -v -E 'stroke="#(808080|C0C0C0)" fill="none"' "$out/placed.svg" \
-  | sed -e 's/stroke="#FF3030" fill="#FF8080"/stroke="#B00000" stroke-width="10" fill="#B00000"/g' \
-        -e 's/stroke="#fff" fill="#fff"/stroke="#000" stroke-width="20" fill="#fff"/' >"$out/placed_cells.svg"
+tools/placement_map.py "$out/routed.json" "$out/placed.svg"
 rsvg-convert --width 800 --keep-aspect-ratio --background-color white \
-  -o "$out/placed.png" "$out/placed_cells.svg"
+  -o "$out/placed.png" "$out/placed.svg"
 
 python3 flow/pnr_summary.py "$out" >"$out/summary.rst" || status=1
 cat "$out/summary.rst"
