@@ -149,6 +149,36 @@ def directed_cases(rng):
     case.underrun = {5}
     cases.append(case)
 
+    # PTRS REs, which the class bus carries as class none and which are not
+    # sent: dense periods at low Qm, periods that end a frame on a PTRS RE,
+    # and PTRS beside ACK (rate-matched and reserved), CSI part 1 and part 2
+    ptrs_cases = (
+        ("ptrs_p2_qm1", 0, ACK_RATE, (6, 0, 10, 8), [0, 0, 0, 48, 60, 24, 13, 96, 0, 0, 0, 0, 0, 0],
+         {3: (2, 0), 4: (2, 1), 5: (5, 2), 6: (12, 0), 7: (2, 0)}),
+        ("ptrs_p5_qm1_reserved", 0, ACK_RESERVED, (3, 12, 8, 10), [0, 0, 0, 60, 60, 35, 25, 0, 0, 0, 0, 0, 0, 0],
+         {3: (5, 0), 4: (5, 4), 5: (5, 2), 6: (2, 1)}),
+        ("ptrs_p5_qm2_reserved", 1, ACK_RESERVED, (4, 16, 12, 20), [0, 0, 0, 36, 36, 36, 36, 24, 0, 0, 0, 0, 0, 0],
+         {3: (5, 0), 4: (5, 4), 5: (2, 1), 6: (3, 2)}),
+        ("ptrs_p5_qm4", 2, ACK_RATE, (8, 0, 16, 24), [0, 0, 0, 40, 40, 30, 25, 0, 0, 0, 0, 0, 0, 0],
+         {3: (5, 1), 4: (4, 3), 5: (2, 0), 6: (24, 0)}),
+        ("ptrs_qm6_reserved", 3, ACK_RESERVED, (6, 18, 12, 24), [0, 0, 0, 48, 48, 40, 17, 0, 0, 0, 0, 0, 0, 0],
+         {3: (2, 0), 4: (5, 3), 5: (7, 6), 6: (8, 0)}),
+        ("ptrs_qm8", 4, ACK_RATE, (16, 0, 24, 32), [0, 0, 0, 36, 36, 30, 13, 0, 0, 0, 0, 0, 0, 0],
+         {3: (2, 1), 4: (5, 0), 5: (12, 11), 6: (12, 0)}),
+        ("ptrs_full_band_p2_qm1", 0, ACK_RATE, (4, 0, 6, 0), [0, 0, 0, 3276, 24, 0, 0, 0, 0, 0, 0, 0, 0, 0],
+         {3: (2, 0), 4: (2, 1)}),
+    )
+    for name, qm_code, ack_mode, sizes, res, ptrs in ptrs_cases:
+        qm = QM_OF_CODE[qm_code]
+        g_ack, g_reserved, g_csi1, g_csi2 = (qm * size for size in sizes)
+        grant = Grant(qm_code=qm_code, ack_mode=ack_mode, g_ack=g_ack, g_reserved=g_reserved, g_csi1=g_csi1,
+                      g_csi2=g_csi2)
+        case = SlotCase(name, grant, res, ptrs=ptrs)
+        for part, size in enumerate((g_ack, g_csi1, g_csi2)):
+            if size:
+                case.messages.append(Message(part, uci_symbols(rng, size, qm, "any"), 0, 50 + 300 * part))
+        cases.append(case)
+
     # Two slots at the UCI limit live at once: the second slot's messages
     # arrive while the first slot's frames are merged
     for index in range(2):
@@ -291,8 +321,9 @@ def generate(seed, long_run):
                 if entry is None or not entry[0].admitted:
                     continue
                 case, classes, counts = entry
-                codes = [code for code in classes[symbol] if code != NONE]
-                if codes:
+                # The bus carries every RE of the symbol, PTRS REs as class none
+                codes = classes[symbol]
+                if any(code != NONE for code in codes):
                     present.append((handset, codes, counts[symbol]))
             if not present:
                 continue
@@ -300,10 +331,14 @@ def generate(seed, long_run):
             longest = 0
             for handset, codes, count in present:
                 d = beats(count.bits, count.res)
+                # D leaves out PTRS REs, so dense PTRS at low Qm gives more
+                # class words than D - 1 cycles; such a frame cannot meet the
+                # timing contract, and the next header waits for its stream
+                words = -(-len(codes) // 12)
                 frame_list.append({"slot_index": index, "handset": handset, "symbol": symbol, "codes": codes,
                                    "counts": count, "header": header, "merge": header - LEAD, "beats": d,
-                                   "cutoff": tick})
-                header += d + rng.choice((0, 0, 0, 1, 3))
+                                   "words": words, "cutoff": tick})
+                header += (d if words <= d - 1 else words + 16) + rng.choice((0, 0, 0, 1, 3))
                 longest = max(longest, count.data_bits)
             tick += 1000
             underrun_wait = any(symbol in plans[(h, index)][0].underrun for h, _, _ in present)
@@ -505,7 +540,7 @@ def generate(seed, long_run):
         streams.append((handset, frame["codes"]))
         symbols, words = payload_of[frame["number"]]
         frames_out.append(f"{handset} {grant.slot} {frame['symbol']} {frame['header']} {frame['beats']} "
-                          f"{flags_of[frame['number']]} {first} {len(words)} " +
+                          f"{flags_of[frame['number']]} {first} {frame['words']} {len(words)} " +
                           "".join(str(s) for s in symbols))
         frames_out += [f"  {word}" for word in words]
 

@@ -65,6 +65,7 @@ for seed in "${seeds[@]}"; do
     read -r p _ f _ <<<"$line"
     passed=$((passed + p)); failed=$((failed + f))
     echo "$mode seed $seed: $line$(grep -E "^least margin" "$log" | sed 's/^/, /')"
+    grep -E "^[0-9]+ frames with more class words" "$log" | sed 's/^/  /'
   done
 done
 
