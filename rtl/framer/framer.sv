@@ -297,6 +297,11 @@ module framer
   always_ff @(posedge clk)
     if (taken_valid) payload_ram[{taken_lane, row_of(write_row, taken_lane)}] <= {taken_last, masked};
 
+  // The last flags are kept apart from the RAM as well, and the flag of the
+  // word at each lane's read row is registered, so the read decision knows
+  // a frame's end before the word leaves the RAM
+  logic [3:0] head_last;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) write_row <= '0;
     else
@@ -350,17 +355,25 @@ module framer
   logic             current_enabled;
   logic             read_enable;
   logic [7:0]       read_address;
-  logic [3:0]       skip_active, skip_last, queued_active;
-  logic [3:0][14:0] skip_bits, queued_bits;
-  logic [3:0]       skip_step;
+  logic [3:0]       skip_active, skip_step;
+  logic [3:0][1:0]  skip_frames;
+  logic             beat_enable, current_padding, current_flagged;
+  logic             short_here, long_here;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) due <= 1'b0;
     else     due <= head_valid && !due && slot_cycle == head.target;
 
   assign head_pop     = due;
-  assign read_enable  = !due && current_pending && !lane_empty[current_lane] && !skip_active[current_lane];
+  assign beat_enable  = !due && current_pending &&
+                        (current_padding || (!lane_empty[current_lane] && !skip_active[current_lane]));
+  assign read_enable  = beat_enable && !current_padding;
   assign read_address = {current_lane, row_of(read_row, current_lane)};
+
+  // A payload that ends before the header's bit count is padded with zero
+  // beats, and one that runs on is passed over after the frame's last beat
+  assign short_here = read_enable && !current_last && head_last[current_lane];
+  assign long_here  = read_enable && current_last && !head_last[current_lane];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -369,6 +382,8 @@ module framer
       current_pending   <= 1'b0;
       current_last      <= 1'b0;
       current_enabled   <= 1'b0;
+      current_padding   <= 1'b0;
+      current_flagged   <= 1'b0;
       incomplete_frames <= '0;
     end else if (due) begin
       current_lane      <= head.handset[1:0];
@@ -376,70 +391,83 @@ module framer
       current_pending   <= head.bits != '0;
       current_last      <= one_beat(head.bits);
       current_enabled   <= output_enable;
+      current_padding   <= 1'b0;
+      current_flagged   <= flags_one[head.handset] && flags_first[head.handset].underrun;
       if (current_pending) incomplete_frames <= saturate_increment(incomplete_frames);
-    end else if (read_enable) begin
+    end else if (beat_enable) begin
       current_bits      <= current_bits - 15'(BEAT_WORD);
       current_pending   <= !current_last;
       current_last      <= two_beats(current_bits);
+      if (short_here) current_padding <= 1'b1;
     end
 
   //============================================================================
-  // Tails of incomplete frames
+  // Tails of frames that end early
   //============================================================================
 
-  // Words of a frame cut off by the next header still arrive and are passed
-  // over one a cycle. A lane holds one such frame and queues a second.
-  for (genvar l = 0; l < 4; l++) begin : lane_skip
-    logic finishing, cut_here;
+  // The rest of a frame's payload, up to and including the word with the
+  // last flag, is passed over one word a cycle when the frame is cut off by
+  // the next header or runs on past its last beat. A lane counts up to three
+  // such frames.
+  logic [3:0] skip_overflow;
 
-    assign skip_step[l] = skip_active[l] && !lane_empty[l];
-    assign finishing    = skip_step[l] && skip_last[l];
-    assign cut_here     = due && current_pending && current_lane == 2'(l);
+  for (genvar l = 0; l < 4; l++) begin : lane_skip
+    logic finishing, ending;
+
+    assign skip_active[l] = skip_frames[l] != '0;
+    assign skip_step[l]   = skip_active[l] && !lane_empty[l];
+    assign finishing      = skip_step[l] && head_last[l];
+    assign ending         = current_lane == 2'(l) &&
+                            ((due && current_pending && !current_padding) || long_here);
 
     always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        skip_active[l]   <= 1'b0;
-        skip_last[l]     <= 1'b0;
-        skip_bits[l]     <= '0;
-        queued_active[l] <= 1'b0;
-        queued_bits[l]   <= '0;
-      end else begin
-        if (finishing) begin
-          skip_active[l]   <= queued_active[l];
-          skip_bits[l]     <= queued_bits[l];
-          skip_last[l]     <= one_beat(queued_bits[l]);
-          queued_active[l] <= 1'b0;
-        end else if (skip_step[l]) begin
-          skip_bits[l]     <= skip_bits[l] - 15'(BEAT_WORD);
-          skip_last[l]     <= two_beats(skip_bits[l]);
-        end
+      if (rst) skip_frames[l] <= '0;
+      else if (ending && !finishing && skip_frames[l] != 2'd3) skip_frames[l] <= skip_frames[l] + 2'd1;
+      else if (finishing && !ending)                          skip_frames[l] <= skip_frames[l] - 2'd1;
 
-        if (cut_here && (!skip_active[l] || (finishing && !queued_active[l]))) begin
-          skip_active[l]   <= 1'b1;
-          skip_bits[l]     <= current_bits;
-          skip_last[l]     <= current_last;
-        end else if (cut_here && (!queued_active[l] || finishing)) begin
-          queued_active[l] <= 1'b1;
-          queued_bits[l]   <= current_bits;
-        end
-      end
+    assign skip_overflow[l] = ending && !finishing && skip_frames[l] == 2'd3;
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) skip_overflows <= '0;
-    else if (due && current_pending && skip_active[current_lane] && queued_active[current_lane] &&
-             !(skip_step[current_lane] && skip_last[current_lane]))
-      skip_overflows <= saturate_increment(skip_overflows);
+    else if (skip_overflow != '0) skip_overflows <= saturate_increment(skip_overflows);
 
   for (genvar l = 0; l < 4; l++) begin : lane_consume
     assign consume[l] = skip_step[l] || (read_enable && current_lane == 2'(l));
   end
 
+  logic [3:0][5:0] read_ahead;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) read_row <= '0;
-    else
+    if (rst) begin
+      read_row   <= '0;
+      read_ahead <= {4{6'd1}};
+    end else
       for (int l = 0; l < 4; l++)
-        if (consume[l]) read_row[l] <= read_row[l] + 6'd1;
+        if (consume[l]) begin
+          read_row[l]   <= read_ahead[l];
+          read_ahead[l] <= read_ahead[l] + 6'd1;
+        end
+
+  // Flag of the word at the read row after this cycle: the row moves on
+  // with a consumed word, and a word committed to that row in this cycle
+  // is not yet in the flags
+  for (genvar l = 0; l < 4; l++) begin : lane_head
+    logic commit;
+    logic last_flags [64];
+
+    assign commit = taken_valid && taken_lane == 2'(l);
+
+    always_ff @(posedge clk)
+      if (commit) last_flags[write_row[l]] <= taken_last;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) head_last[l] <= 1'b0;
+      else if (consume[l])
+        head_last[l] <= commit && write_row[l] == read_ahead[l] ? taken_last : last_flags[read_ahead[l]];
+      else
+        head_last[l] <= commit && write_row[l] == read_row[l] ? taken_last : last_flags[read_row[l]];
+  end
 
   //============================================================================
   // Header and payload pipeline
@@ -447,6 +475,8 @@ module framer
 
   kind_t       decided_kind, fetched_kind;
   logic        decided_enabled, fetched_enabled;
+  logic        decided_padding, fetched_padding, decided_short, fetched_short;
+  logic [5:0]  decided_count, fetched_count;
   logic [39:0] decided_header;
   logic [47:0] fetched_header;
   logic [48:0] ram_word, fetched_word;
@@ -460,11 +490,20 @@ module framer
       decided_enabled <= 1'b0;
     end else begin
       if (due)               decided_kind <= KIND_HEADER;
-      else if (!read_enable) decided_kind <= KIND_IDLE;
+      else if (!beat_enable) decided_kind <= KIND_IDLE;
       else if (current_last) decided_kind <= KIND_LAST;
       else                   decided_kind <= KIND_PAYLOAD;
       decided_enabled <= due ? output_enable : current_enabled;
     end
+
+  // The last beat keeps the header's bits alone, so a payload that runs on
+  // still leaves zero padding. A frame padded here counts as an underrun
+  // unless its header already says so.
+  always_ff @(posedge clk) begin
+    decided_padding <= current_padding;
+    decided_short   <= short_here && !current_flagged;
+    decided_count   <= current_last ? current_bits[5:0] : BEAT_WORD;
+  end
 
   always_ff @(posedge clk)
     if (due) decided_header <= {head.symbol, head.handset, head.slot, head.bits,
@@ -489,13 +528,33 @@ module framer
     end
 
   always_ff @(posedge clk) begin
-    fetched_header <= {decided_header, header_crc(decided_header)};
-    fetched_word   <= ram_word;
+    fetched_header  <= {decided_header, header_crc(decided_header)};
+    fetched_word    <= ram_word;
+    fetched_padding <= decided_padding;
+    fetched_short   <= decided_short;
+    fetched_count   <= decided_count;
   end
+
+  // Header bits kept in the last beat, decoded in groups of eight bits as
+  // for the payload words
+  logic [47:0] beat_mask, beat_word;
+  logic [7:0]  beat_groups, beat_split, beat_bits;
+
+  assign beat_groups = ~(8'hff << fetched_count[5:3]);
+  assign beat_split  = 8'd1 << fetched_count[5:3];
+  assign beat_bits   = ~(8'hff << fetched_count[2:0]);
+
+  always_comb
+    for (int g = 0; g < 6; g++)
+      for (int j = 0; j < 8; j++)
+        beat_mask[47 - (g << 3 | j)] = beat_groups[g] || (beat_split[g] && beat_bits[j]);
+
+  assign beat_word = fetched_padding ? '0 : fetched_word[47:0] & beat_mask;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) length_mismatches <= '0;
-    else if ((fetched_kind == KIND_PAYLOAD && fetched_word[48]) || (fetched_kind == KIND_LAST && !fetched_word[48]))
+    else if (!fetched_padding &&
+             ((fetched_kind == KIND_PAYLOAD && fetched_word[48]) || (fetched_kind == KIND_LAST && !fetched_word[48])))
       length_mismatches <= saturate_increment(length_mismatches);
 
   //============================================================================
@@ -508,15 +567,15 @@ module framer
       beat_data      <= '0;
       underrun_event <= 1'b0;
     end else begin
-      underrun_event <= fetched_kind == KIND_HEADER && fetched_header[17];
+      underrun_event <= (fetched_kind == KIND_HEADER && fetched_header[17]) || fetched_short;
       if (!fetched_enabled) begin
         beat_code <= BEAT_IDLE;
         beat_data <= '0;
       end else begin
         case (fetched_kind)
           KIND_HEADER:  begin beat_code <= BEAT_HEADER;  beat_data <= fetched_header;     end
-          KIND_PAYLOAD: begin beat_code <= BEAT_PAYLOAD; beat_data <= fetched_word[47:0]; end
-          KIND_LAST:    begin beat_code <= BEAT_LAST;    beat_data <= fetched_word[47:0]; end
+          KIND_PAYLOAD: begin beat_code <= BEAT_PAYLOAD; beat_data <= beat_word;          end
+          KIND_LAST:    begin beat_code <= BEAT_LAST;    beat_data <= beat_word;          end
           default:      begin beat_code <= BEAT_IDLE;    beat_data <= '0;                 end
         endcase
       end

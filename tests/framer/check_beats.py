@@ -86,8 +86,10 @@ def main():
             payload = payload[:-1]
         checks.expect(len(sent) == len(payload),
                       f"frame at {cycle} sent {len(sent)} payload beats, expected {len(payload)}")
-        for position, ((beat_cycle, (_, code, data, _)), word) in enumerate(zip(sent, payload)):
+        for position, ((beat_cycle, (_, code, data, underrun)), word) in enumerate(zip(sent, payload)):
             final = position == len(frame["payload"]) - 1
+            padded = position == frame["short_beat"] and not frame["underrun"]
+            checks.expect(underrun == int(padded), f"underrun event at beat {position} of the frame at {cycle}")
             checks.expect(code == (BEAT_LAST if final else BEAT_PAYLOAD),
                           f"beat {position} of the frame at {cycle} has code {code:x}")
             checks.expect(data == word, f"beat {position} of the frame at {cycle} is {data:012x}, "

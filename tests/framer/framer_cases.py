@@ -20,7 +20,8 @@ START_CYCLE     = SLOT_CYCLES - 3000
 FIRST_SYMBOL    = START_CYCLE + 400
 RESET_CYCLES    = 20
 MIN_SYMBOL      = 160
-CASES           = ("normal", "stall", "enable", "cut", "lead")
+CASES           = ("normal", "stall", "enable", "cut", "lead", "long", "short")
+BAD_FRAMES      = 4
 
 #------------------------------------------------------------------------------
 # Frame schedule
@@ -66,7 +67,11 @@ def cut_candidate(frames):
 # Stimulus
 #------------------------------------------------------------------------------
 
-def stimulus(rng, frames, cut_frame, short_lead_frame, toggle_enable):
+def mask(count):
+    return ((1 << count) - 1) << (BEAT_BITS - count)
+
+
+def stimulus(rng, frames, cut_frame, short_lead_frame, toggle_enable, long_frames=(), short_frames=()):
     flags, payload, enables = [], [], [(0, 1)]
     send = 0
     for index, frame in enumerate(frames):
@@ -85,15 +90,35 @@ def stimulus(rng, frames, cut_frame, short_lead_frame, toggle_enable):
         window  = frame["beats"] - 1
         offsets = sorted(rng.sample(range(window), words)) if rng.random() < 0.5 else list(range(words))
         start   = frame["absolute"] - MERGE_LEAD + latency
-        frame["payload"] = []
+        frame["payload"], frame["short_beat"] = [], -1
+        stream = []
         for word in range(words):
             count   = min(BEAT_BITS, frame["bits"] - BEAT_BITS * word)
             data    = rng.getrandbits(BEAT_BITS)
             arrival = start + offsets[word]
             if index == cut_frame and word == words - 1:
                 arrival = frames[index + 1]["absolute"] + 20
-            frame["payload"].append(data & (((1 << count) - 1) << (BEAT_BITS - count)))
-            payload.append((arrival, frame["handset"] % 4, count, int(word == words - 1), data))
+            frame["payload"].append(data & mask(count))
+            stream.append([arrival, frame["handset"] % 4, count, int(word == words - 1), data])
+
+        # A payload longer than the header's bit count: the header's last
+        # word is full and one or two words follow, the last of them flagged
+        if index in long_frames:
+            stream[-1][2:4] = [BEAT_BITS, 0]
+            for extra in range(rng.randint(1, 2)):
+                count = rng.randint(1, BEAT_BITS)
+                stream.append([stream[-1][0] + 1, frame["handset"] % 4, count, 0, rng.getrandbits(BEAT_BITS)])
+            stream[-1][3] = 1
+
+        # A payload shorter than the header's bit count: its last flag comes
+        # one or two words early and the frame is padded with zero beats
+        if index in short_frames:
+            missing = rng.randint(1, min(2, words - 1))
+            stream = stream[:words - missing]
+            stream[-1][3] = 1
+            frame["payload"] = frame["payload"][:words - missing] + [0] * missing
+            frame["short_beat"] = words - missing - 1
+        payload += [tuple(entry) for entry in stream]
 
     if toggle_enable:
         quiet = set()
@@ -137,13 +162,20 @@ def main():
 
     rng    = random.Random(f"{arguments.case}-{arguments.seed}")
     frames = schedule(rng, arguments.symbols, large_share=0.2 if arguments.case == "normal" else 0.1,
-                      same_lane_pairs=arguments.case in ("stall", "cut"))
+                      same_lane_pairs=arguments.case in ("stall", "cut", "long", "short"))
     cut_frame        = cut_candidate(frames) if arguments.case == "cut" else -1
+    long_frames, short_frames = set(), set()
+    if arguments.case == "long":
+        long_frames = set(rng.sample(range(len(frames) // 4, len(frames) - 2), BAD_FRAMES))
+    if arguments.case == "short":
+        candidates   = [index for index, frame in enumerate(frames[:-2]) if frame["bits"] > 2 * BEAT_BITS]
+        short_frames = set(rng.sample(candidates, BAD_FRAMES))
     short_lead_frame = -1
     if arguments.case == "lead":
         short_lead_frame = next(index for index in range(len(frames) // 2, len(frames) - 1)
                                 if frames[index + 1]["absolute"] - frames[index]["absolute"] >= 200)
-    flags, payload, enables = stimulus(rng, frames, cut_frame, short_lead_frame, arguments.case == "enable")
+    flags, payload, enables = stimulus(rng, frames, cut_frame, short_lead_frame, arguments.case == "enable",
+                                       long_frames, short_frames)
 
     out = arguments.out
     out.mkdir(parents=True, exist_ok=True)
@@ -164,10 +196,12 @@ def main():
                         csi_late=bool(frame["flags"] & 1))
         expected.append(dict(cycle=frame["absolute"], header=header.to_beat(), beats=frame["beats"],
                              payload=frame["payload"], sent=enabled_at(enables, frame["absolute"]),
-                             cut=index == cut_frame, underrun=bool(frame["flags"] & 16)))
+                             cut=index == cut_frame, underrun=bool(frame["flags"] & 16),
+                             short_beat=frame["short_beat"]))
     end      = frames[-1]["absolute"] + frames[-1]["beats"] + 200
     counters = dict(incomplete_frames=int(cut_frame >= 0), late_descriptors=int(short_lead_frame >= 0),
-                    descriptor_overflows=0, length_mismatches=0, skip_overflows=0,
+                    descriptor_overflows=0, length_mismatches=len(long_frames) + len(short_frames),
+                    skip_overflows=0,
                     missing_flags=0, flags_overflows=0)
     (out / "expected.json").write_text(json.dumps(dict(case=arguments.case, start=START_CYCLE, end=end,
                                                        reset=RESET_CYCLES, frames=expected,

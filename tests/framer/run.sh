@@ -28,7 +28,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Irtl/common --top-m
   -Mdir "$out/tb" -o tb_framer rtl/common/ulsch_pkg.sv rtl/framer/framer.sv tests/framer/tb_framer.sv \
   >"$out/build.log" 2>&1 || { grep -E "%Error" "$out/build.log" | head -20; echo "$passed passed, $((failed + 1)) failed"; exit 1; }
 
-for case in normal stall enable cut lead; do
+for case in normal stall enable cut lead long short; do
   for seed in "${seeds[@]}"; do
     run="$out/$case-$seed"
     if python3 tests/framer/framer_cases.py "$case" "$run" --seed "$seed" --symbols "$symbols" >"$out/$case-$seed.log" 2>&1 \
