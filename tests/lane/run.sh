@@ -6,7 +6,7 @@ set -uo pipefail
 export TMPDIR=/tmp
 cd "$(dirname "$0")/../.."
 
-out=build/lane/lane
+out=${TB_BUILD:-build/lane}/lane
 mkdir -p "$out"
 fail() { echo "$1"; echo "0 passed, 1 failed"; exit 1; }
 
