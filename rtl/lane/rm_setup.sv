@@ -114,34 +114,37 @@ module rm_setup (
   // Positions count from coded column 2. Fillers lie in [fs, fe), and the
   // virtual index counts positions below Ncb that are not fillers. A step
   // is read while the step before it executes, so a step that reads the
-  // result of the step just before it is marked to stall a cycle. A capture
-  // on a division step takes the results of the division before it.
+  // result of the step just before it is marked to stall a cycle. The held
+  // inputs are gated a cycle after a step is read, so a step also stalls
+  // where the held input of its a operand changes, unless the step before
+  // it is a division. A capture on a division step takes the results of the
+  // division before it.
   function automatic step_t step_at(input logic [5:0] index);
     case (index)
       //                   from      a            b        sub   target    condition   div   stall capture
       // Zc multiples, filler start and end, RE count per row, Ncb position
       6'd0:  step_at = make(EXTERNAL, X_ZC,        NOTHING, 1'b0, ZC,       ALWAYS,     1'b0, 1'b0, NONE);
-      6'd1:  step_at = make(EXTERNAL, X_K0,        NOTHING, 1'b0, INDEX,    ALWAYS,     1'b0, 1'b0, NONE);
-      6'd2:  step_at = make(FILE,     ZC,          ZC,      1'b0, TWO,      ALWAYS,     1'b0, 1'b0, NONE);
-      6'd3:  step_at = make(EXTERNAL, X_NCB,       ZC,      1'b0, NOTHING,  ALWAYS,     1'b1, 1'b0, NONE);
+      6'd1:  step_at = make(EXTERNAL, X_K0,        NOTHING, 1'b0, INDEX,    ALWAYS,     1'b0, 1'b1, NONE);
+      6'd2:  step_at = make(FILE,     ZC,          ZC,      1'b0, TWO,      ALWAYS,     1'b0, 1'b1, NONE);
+      6'd3:  step_at = make(EXTERNAL, X_NCB,       ZC,      1'b0, NOTHING,  ALWAYS,     1'b1, 1'b1, NONE);
       6'd4:  step_at = make(FILE,     TWO,         TWO,     1'b0, FOUR,     ALWAYS,     1'b0, 1'b0, NCB_POSITION);
       6'd5:  step_at = make(FILE,     TWO,         TWO,     1'b1, FS,       ALWAYS,     1'b0, 1'b0, NONE);
       6'd6:  step_at = make(FILE,     FOUR,        FOUR,    1'b0, EIGHT,    ALWAYS,     1'b0, 1'b0, NONE);
-      6'd7:  step_at = make(EXTERNAL, X_K_PRIME,   TWO,     1'b1, FS,       CARRY,      1'b0, 1'b0, NONE);
-      6'd8:  step_at = make(EXTERNAL, X_ZERO,      EIGHT,   1'b0, FE,       ALWAYS,     1'b0, 1'b0, NONE);
+      6'd7:  step_at = make(EXTERNAL, X_K_PRIME,   TWO,     1'b1, FS,       CARRY,      1'b0, 1'b1, NONE);
+      6'd8:  step_at = make(EXTERNAL, X_ZERO,      EIGHT,   1'b0, FE,       ALWAYS,     1'b0, 1'b1, NONE);
       6'd9:  step_at = make(FILE,     EIGHT,       EIGHT,   1'b0, TEMP,     ALWAYS,     1'b0, 1'b0, NONE);
-      6'd10: step_at = make(EXTERNAL, X_E,         NOTHING, 1'b0, NOTHING,  ALWAYS,     1'b1, 1'b0, NONE);
+      6'd10: step_at = make(EXTERNAL, X_E,         NOTHING, 1'b0, NOTHING,  ALWAYS,     1'b1, 1'b1, NONE);
       6'd11: step_at = make(FILE,     TEMP,        FOUR,    1'b0, FE,       GRAPH_1,    1'b0, 1'b0, NONE);
       // Virtual index of k0, REs left and the row modulo
-      6'd12: step_at = make(EXTERNAL, X_K0,        FS,      1'b1, NOTHING,  ALWAYS,     1'b0, 1'b0, NONE);
-      6'd13: step_at = make(FILE,     FE,          FS,      1'b1, FILL,     ALWAYS,     1'b0, 1'b0, FILLERS);
+      6'd12: step_at = make(EXTERNAL, X_K0,        FS,      1'b1, NOTHING,  ALWAYS,     1'b0, 1'b1, NONE);
+      6'd13: step_at = make(FILE,     FE,          FS,      1'b1, FILL,     ALWAYS,     1'b0, 1'b1, FILLERS);
       6'd14: step_at = make(EXTERNAL, X_QUOTIENT,  NOTHING, 1'b0, TEMP,     ALWAYS,     1'b0, 1'b0, RES_LEFT);
       6'd15: step_at = make(EXTERNAL, X_ZERO,      FS,      1'b0, INDEX,    FLAG_CLEAR, 1'b0, 1'b0, NONE);
-      6'd16: step_at = make(EXTERNAL, X_NCB,       FILL,    1'b1, NV,       ALWAYS,     1'b0, 1'b0, NONE);
-      6'd17: step_at = make(EXTERNAL, X_K0,        FE,      1'b1, NOTHING,  ALWAYS,     1'b0, 1'b0, NONE);
-      6'd18: step_at = make(EXTERNAL, X_REMAINING, NOTHING, 1'b0, TEMP,     RESUMED,    1'b0, 1'b0, RES_LEFT);
-      6'd19: step_at = make(EXTERNAL, X_K0,        FILL,    1'b1, INDEX,    FLAG_CLEAR, 1'b0, 1'b0, NONE);
-      6'd20: step_at = make(EXTERNAL, X_QUOTIENT,  TEMP,    1'b1, OFFSET,   ALWAYS,     1'b0, 1'b0, NONE);
+      6'd16: step_at = make(EXTERNAL, X_NCB,       FILL,    1'b1, NV,       ALWAYS,     1'b0, 1'b1, NONE);
+      6'd17: step_at = make(EXTERNAL, X_K0,        FE,      1'b1, NOTHING,  ALWAYS,     1'b0, 1'b1, NONE);
+      6'd18: step_at = make(EXTERNAL, X_REMAINING, NOTHING, 1'b0, TEMP,     RESUMED,    1'b0, 1'b1, RES_LEFT);
+      6'd19: step_at = make(EXTERNAL, X_K0,        FILL,    1'b1, INDEX,    FLAG_CLEAR, 1'b0, 1'b1, NONE);
+      6'd20: step_at = make(EXTERNAL, X_QUOTIENT,  TEMP,    1'b1, OFFSET,   ALWAYS,     1'b0, 1'b1, NONE);
       6'd21: step_at = make(EXTERNAL, X_QUOTIENT,  NV,      1'b0, NOTHING,  ALWAYS,     1'b1, 1'b0, NONE);
       6'd22: step_at = make(EXTERNAL, X_REMAINDER, NOTHING, 1'b0, MODULO,   ALWAYS,     1'b0, 1'b0, NONE);
       // Filler start position and, for a resumed block, the first row
@@ -231,11 +234,13 @@ module rm_setup (
     else if (start || issue)
       next <= step_at(fetch_pc);
 
+  // The first step also waits in the read stage while the set-up is idle.
   always_ff @(posedge clk)
-    if (start)
+    if (start || issue || !issuing)
       step <= next;
-    else if (issue) begin
-      step   <= next;
+
+  always_ff @(posedge clk)
+    if (issue) begin
       exec   <= step;
       a_held <= a_value;
       b_held <= operand;
@@ -249,26 +254,38 @@ module rm_setup (
   logic [19:0] file_b [16];
 
   // Inputs that hold still through the set-up are gated into registers of
-  // their own as a step is fetched, which takes a register's reset rather
-  // than logic, and the a operand is an OR of its sources.
+  // their own, which takes a register's reset rather than logic, and the a
+  // operand is an OR of its sources. The clear flags are registered with the
+  // step and the gated registers follow a cycle later, so the issue decision
+  // stays out of their resets.
   logic        file_selected, quotient_selected, remainder_selected;
+  logic        zc_clear, k_prime_clear, ncb_clear, k0_clear, e_clear, remaining_clear;
   logic [8:0]  zc_gated;
   logic [13:0] k_prime_gated;
   logic [14:0] ncb_gated, k0_gated;
   logic [18:0] e_gated, remaining_gated;
 
   always_ff @(posedge clk)
-    if (start || issue) begin
+    if (start || issue || !issuing) begin
       file_selected      <= !next.external;
       quotient_selected  <= next.external && next.a == X_QUOTIENT;
       remainder_selected <= next.external && next.a == X_REMAINDER;
-      zc_gated           <= next.external && next.a == X_ZC ? zc : '0;
-      k_prime_gated      <= next.external && next.a == X_K_PRIME ? k_prime : '0;
-      ncb_gated          <= next.external && next.a == X_NCB ? ncb : '0;
-      k0_gated           <= next.external && next.a == X_K0 ? k0 : '0;
-      e_gated            <= next.external && next.a == X_E ? e : '0;
-      remaining_gated    <= next.external && next.a == X_REMAINING ? remaining : '0;
+      zc_clear           <= !(next.external && next.a == X_ZC);
+      k_prime_clear      <= !(next.external && next.a == X_K_PRIME);
+      ncb_clear          <= !(next.external && next.a == X_NCB);
+      k0_clear           <= !(next.external && next.a == X_K0);
+      e_clear            <= !(next.external && next.a == X_E);
+      remaining_clear    <= !(next.external && next.a == X_REMAINING);
     end
+
+  always_ff @(posedge clk) begin
+    zc_gated        <= zc_clear        ? '0 : zc;
+    k_prime_gated   <= k_prime_clear   ? '0 : k_prime;
+    ncb_gated       <= ncb_clear       ? '0 : ncb;
+    k0_gated        <= k0_clear        ? '0 : k0;
+    e_gated         <= e_clear         ? '0 : e;
+    remaining_gated <= remaining_clear ? '0 : remaining;
+  end
 
   assign a_value = ({20{file_selected}} & file_a[step.a])  |
                    ({20{quotient_selected}} & 20'(quotient)) |
