@@ -143,6 +143,17 @@ it takes three RAMs where the size estimate gives one. The merge engine reads
 the ring and store of the frame's handset through registered read ports and a
 line queue per source.
 
+The class bus carries every RE of a symbol, PTRS REs as class none, and an RE
+of class none is not sent. Each bus word therefore loses its class-none REs,
+and the REs left are packed into full words of 12 before they are regrouped.
+Every group but a frame's last thus holds 12, 8 or 6 sent REs, and the group
+count and symbol count hold only the REs that are sent. The packing adds four
+cycles between the class bus and the regrouping, and one cycle at the end of a
+frame whose last words overflow a full word. A frame whose class words exceed
+D - 1 cannot keep its words within D - 1 cycles (dense PTRS at low Qm, where D
+counts only the sent REs), and its payload may reach the framer after its
+header's time.
+
 At merge start the unit decides, from the message stamps and the frame's
 cut-off tick, which UCI parts are placed, decides underrun, and reports the
 header flags to the framer. The scrambler takes the merged symbols with the
@@ -155,6 +166,16 @@ The framer sends each frame's header beat exactly at its header cycle, then
 a payload beat on every cycle that the frame's scrambler has 48 bits, or the
 last bits, ready, and idle beats otherwise. It gives the output serializer one
 beat and one frame code per cycle.
+
+A frame's payload ends with the word that carries the last flag, and the
+frame ends with the beat that completes the header's bit count. The last beat
+keeps the header's bits alone. When a frame ends before its payload, at its
+last beat or cut off by the next header, the rest of its payload up to and
+including the last flag is passed over as it arrives. A payload that ends
+before the header's bit count is padded with zero beats to the full length
+and counted as a padded frame (``UNDERRUNS``). Its header has already left,
+so the header's underrun flag stays clear. A payload of the wrong length
+therefore never shifts the frames that follow on its lane.
 
 2.5 Control link
 ----------------

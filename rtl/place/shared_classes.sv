@@ -58,21 +58,173 @@ module shared_classes
   assign move[1] = !spare_valid || !valid[5] || !valid[4] || !valid[3] || !valid[2] || !valid[1];
 
   //============================================================================
-  // Regrouping into groups of 12, 8 or 6 REs
+  // Squeeze: class words without their class-none REs
   //============================================================================
 
-  // The queue takes a frame's words at the pace of the bus while the window
-  // stage waits, so the next frame starts, and asks for its lines, on time
+  // A PTRS RE has class none and is not sent, so it must not take a place in
+  // a group. Each bus word loses its class-none REs and the rest is packed
+  // into full words of 12, as the regrouping needs every word but a frame's
+  // last to be full. A full word is held back until the frame's next RE
+  // arrives, so the last word is never empty.
   typedef struct packed {
     logic [35:0] word;
     logic [3:0]  count;
     logic        last;
   } word_t;
 
+  logic             open, accept, room_registered, flush;
+  logic             bus_valid, squeeze_valid, packed_valid, squeezed_valid;
+  word_t            squeezed;
+  logic [35:0]      bus_word;
+  logic             bus_last;
+  logic [11:0][2:0] squeeze_class, packed_class, fill_word;
+  logic [11:0][3:0] squeeze_shift;
+  logic [3:0]       squeeze_sent, packed_sent, fill;
+  logic [3:0]       packed_less;
+  logic             squeeze_last, packed_last;
+  logic [11:0]      bus_skipped;
+
+  assign class_room = room_registered;
+
+  // Bus word registered with its class-none REs and those past the count,
+  // then the shift of every RE that is sent
+  always_ff @(posedge clk)
+    if (accept) begin
+      logic [11:0] counted;
+      counted = ~(12'hfff << class_count);
+      bus_word <= class_word;
+      bus_last <= class_last;
+      for (int k = 0; k < 12; k++) bus_skipped[k] <= !counted[k] || class_word[3 * k +: 3] == 3'(CLASS_NONE);
+    end
+
+  always_ff @(posedge clk)
+    if (!flush) begin
+      begin
+        logic [11:0]      skipped;
+        logic [5:0][1:0]  pair;
+        logic [2:0][2:0]  quad;
+        logic [11:0][3:0] below;
+        skipped = bus_skipped;
+        // Skipped REs below each RE from sums of pairs and quads
+        for (int j = 0; j < 6; j++) pair[j] = 2'(skipped[2 * j]) + 2'(skipped[2 * j + 1]);
+        for (int q = 0; q < 3; q++) quad[q] = 3'(pair[2 * q]) + 3'(pair[2 * q + 1]);
+        for (int k = 0; k < 12; k++) begin
+          below[k] = k >= 8 ? 4'(quad[0]) + 4'(quad[1]) : k >= 4 ? 4'(quad[0]) : 4'd0;
+          if (k % 4 >= 2) below[k] = below[k] + 4'(pair[k / 2 - (k % 4) / 2]);
+          if (k % 2 == 1) below[k] = below[k] + 4'(skipped[k - 1]);
+        end
+        for (int k = 0; k < 12; k++) begin
+          squeeze_class[k] <= bus_word[3 * k +: 3];
+          squeeze_shift[k] <= skipped[k] ? 4'd0 : below[k];
+        end
+        squeeze_sent <= 4'd12 - 4'(quad[0]) - 4'(quad[1]) - 4'(quad[2]);
+        squeeze_last <= bus_last;
+      end
+    end
+
+  // Each sent RE moves down by its shift, one bit of it per level from the
+  // lowest, so no two REs meet at a level
+  always_ff @(posedge clk)
+    if (!flush) begin
+      logic [11:0][6:0] node, next;
+      for (int k = 0; k < 12; k++) node[k] = {squeeze_class[k], squeeze_shift[k]};
+      for (int t = 0; t < 4; t++) begin
+        for (int k = 0; k < 12; k++)
+          if (k + (1 << t) < 12 && node[k + (1 << t)][t]) next[k] = node[k + (1 << t)];
+          else if (node[k][t])                            next[k] = '0;
+          else                                            next[k] = node[k];
+        node = next;
+      end
+      for (int k = 0; k < 12; k++) packed_class[k] <= node[k][6:4];
+      packed_sent <= squeeze_sent;
+      packed_less <= squeeze_sent - 4'd12;
+      packed_last <= squeeze_last;
+    end
+
+  // Packing into full words: the REs held fill the word from the start and
+  // the new ones follow, turned by the fill so their overflow is the next
+  // word's start
+  logic [11:0][2:0] turned, joined;
+  logic [11:0]      held_mask;
+  logic [4:0]       total;
+  logic [3:0]       total_less;
+  logic             over, flush_next;
+
+  function automatic logic [11:0][2:0] turn(input logic [11:0][2:0] word, input logic [3:0] by);
+    logic [11:0][2:0] level, next;
+    level = word;
+    for (int t = 0; t < 4; t++) begin
+      for (int k = 0; k < 12; k++) next[k] = by[t] ? level[(k + 12 - ((1 << t) % 12)) % 12] : level[k];
+      level = next;
+    end
+    return level;
+  endfunction
+
+  assign turned = turn(packed_class, fill == 4'd12 ? 4'd0 : fill);
+
+  always_comb
+    for (int k = 0; k < 12; k++) joined[k] = held_mask[k] ? fill_word[k] : turned[k];
+
+  // Both sums are formed beside each other and the overflow is a bit test
+  // of the first, so the fill loop holds one carry chain and one select
+  assign held_mask  = ~(12'hfff << fill);
+  assign flush_next = !flush && packed_valid && over && packed_last;
+  assign total      = 5'(fill) + 5'(packed_sent);
+  assign total_less = fill + packed_less;
+  assign over       = total[4] || (total[3] && total[2] && (total[1] || total[0]));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      bus_valid      <= 1'b0;
+      squeeze_valid  <= 1'b0;
+      packed_valid   <= 1'b0;
+      squeezed_valid <= 1'b0;
+      fill           <= '0;
+      flush          <= 1'b0;
+    end else begin
+      squeezed_valid <= 1'b0;
+      if (flush) begin
+        squeezed_valid <= 1'b1;
+        fill           <= '0;
+        flush          <= 1'b0;
+      end else begin
+        bus_valid     <= accept;
+        squeeze_valid <= bus_valid;
+        packed_valid  <= squeeze_valid;
+        if (packed_valid) begin
+          if (over) begin
+            squeezed_valid <= 1'b1;
+            fill           <= total_less;
+            flush          <= packed_last;
+          end else begin
+            squeezed_valid <= packed_last;
+            fill           <= packed_last ? 4'd0 : 4'(total);
+          end
+        end
+      end
+    end
+
+  // A flushed word is the held REs alone, which the joined word holds
+  // below the fill. Held REs stay in place unless the word overflows.
+  always_ff @(posedge clk) begin
+    if (flush || packed_valid) begin
+      squeezed.word  <= joined;
+      squeezed.count <= flush ? fill : over ? 4'd12 : 4'(total);
+      squeezed.last  <= flush || (!over && packed_last);
+    end
+    for (int k = 0; k < 12; k++)
+      if (!flush && packed_valid && (over || !held_mask[k])) fill_word[k] <= turned[k];
+  end
+
+  //============================================================================
+  // Regrouping into groups of 12, 8 or 6 REs
+  //============================================================================
+
+  // The queue takes a frame's words at the pace of the bus while the window
+  // stage waits, so the next frame starts, and asks for its lines, on time
   word_t      words [16];
   logic [3:0] word_write, word_read;
   logic [4:0] words_queued;
-  logic       open, accept;
   word_t      next_word;
   logic       word_valid, word_load;
 
@@ -102,18 +254,17 @@ module shared_classes
   assign word_empty      = word_write == word_read;
   assign context_empty   = context_write == context_read;
   assign word_load       = !word_valid || take;
-  assign word_advance    = word_load && (!word_empty || accept);
+  assign word_advance    = word_load && (!word_empty || squeezed_valid);
   assign context_load    = !context_valid || first_take;
   assign context_advance = context_load && (!context_empty || started);
 
   always_ff @(posedge clk) begin
-    words[word_write]       <= '{word: class_word, count: class_count, last: class_last};
+    words[word_write]       <= squeezed;
     contexts[context_write] <= merge;
   end
 
   always_ff @(posedge clk) begin
-    if (word_load)    next_word    <= word_empty ? '{word: class_word, count: class_count, last: class_last}
-                                                 : words[word_read];
+    if (word_load)    next_word    <= word_empty ? squeezed : words[word_read];
     if (context_load) next_context <= context_empty ? merge : contexts[context_read];
   end
 
@@ -125,7 +276,7 @@ module shared_classes
       word_read     <= '0;
       word_valid    <= 1'b0;
       words_queued  <= '0;
-      class_room    <= 1'b0;
+      room_registered <= 1'b0;
       context_write <= '0;
       context_read  <= '0;
       context_valid <= 1'b0;
@@ -133,14 +284,17 @@ module shared_classes
       started <= start;
       if (start)                       open <= !class_last;
       else if (accept && class_last)   open <= 1'b0;
-      if (accept) word_write <= word_write + 4'd1;
-      if (word_load) word_valid <= !word_empty || accept;
+      if (squeezed_valid) word_write <= word_write + 4'd1;
+      if (word_load) word_valid <= !word_empty || squeezed_valid;
       if (word_advance) word_read <= word_read + 4'd1;
-      // The bus word is known late, so it only selects. The room is
-      // registered, so it stops two words short of a full queue.
-      if (accept && !take)      words_queued <= queued_more;
-      else if (!accept && take) words_queued <= queued_less;
-      class_room   <= accept ? words_queued < 5'd13 : words_queued < 5'd14;
+      // The room is registered and counts every word in the squeeze as
+      // queued, one word for a bus word accepted meanwhile and one for a
+      // frame's flush. It is closed in the flush cycle, as the squeeze
+      // stands still then.
+      if (squeezed_valid && !take)      words_queued <= queued_more;
+      else if (!squeezed_valid && take) words_queued <= queued_less;
+      room_registered <= 5'(words_queued) + 5'(bus_valid) + 5'(squeeze_valid) + 5'(packed_valid)
+                         + 5'(squeezed_valid) + 5'(flush) < 5'd12 && !flush_next;
       if (started) context_write <= context_write + 4'd1;
       if (context_load) context_valid <= !context_empty || started;
       if (context_advance) context_read <= context_read + 4'd1;

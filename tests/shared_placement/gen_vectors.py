@@ -308,7 +308,10 @@ def generate(seed, long_run):
 
     # Slot timing: in each symbol the frames of the handsets follow each other
     # in handset order, headers back to back or a few beats apart
-    slot_start = 0
+    # The set-ups of the first two slots arrive together, and the scrambler
+    # prepares the state of each of the 16 entries in 200 cycles, so the
+    # first slot starts late enough for all of them
+    slot_start = 1000
     starts, frame_list = [], []
     tick = FIRST_TICK
     for index in range(slot_count):
