@@ -367,7 +367,8 @@ module framer
   assign head_pop     = due;
   assign beat_enable  = !due && current_pending &&
                         (current_padding || (!lane_empty[current_lane] && !skip_active[current_lane]));
-  assign read_enable  = beat_enable && !current_padding;
+  assign read_enable  = !due && current_pending && !current_padding && !lane_empty[current_lane] &&
+                        !skip_active[current_lane];
   assign read_address = {current_lane, row_of(read_row, current_lane)};
 
   // A payload that ends before the header's bit count is padded with zero
@@ -414,16 +415,24 @@ module framer
   for (genvar l = 0; l < 4; l++) begin : lane_skip
     logic finishing, ending;
 
-    assign skip_active[l] = skip_frames[l] != '0;
     assign skip_step[l]   = skip_active[l] && !lane_empty[l];
     assign finishing      = skip_step[l] && head_last[l];
     assign ending         = current_lane == 2'(l) &&
                             ((due && current_pending && !current_padding) || long_here);
 
+    // The count is not zero exactly when the lane skips, which is also kept
+    // as a flag of its own for the read decision
     always_ff @(posedge clk or posedge rst)
-      if (rst) skip_frames[l] <= '0;
-      else if (ending && !finishing && skip_frames[l] != 2'd3) skip_frames[l] <= skip_frames[l] + 2'd1;
-      else if (finishing && !ending)                          skip_frames[l] <= skip_frames[l] - 2'd1;
+      if (rst) begin
+        skip_frames[l] <= '0;
+        skip_active[l] <= 1'b0;
+      end else if (ending && !finishing && skip_frames[l] != 2'd3) begin
+        skip_frames[l] <= skip_frames[l] + 2'd1;
+        skip_active[l] <= 1'b1;
+      end else if (finishing && !ending) begin
+        skip_frames[l] <= skip_frames[l] - 2'd1;
+        skip_active[l] <= skip_frames[l] != 2'd1;
+      end
 
     assign skip_overflow[l] = ending && !finishing && skip_frames[l] == 2'd3;
   end
@@ -452,21 +461,25 @@ module framer
   // Flag of the word at the read row after this cycle: the row moves on
   // with a consumed word, and a word committed to that row in this cycle
   // is not yet in the flags
+  // The flags are held twice, one copy read at each row, as synthesis would
+  // share one read port and put the read decision in front of the RAM
   for (genvar l = 0; l < 4; l++) begin : lane_head
-    logic commit;
-    logic last_flags [64];
+    logic commit, flag_here, flag_ahead;
+    logic flags_here [64], flags_ahead [64];
 
-    assign commit = taken_valid && taken_lane == 2'(l);
+    assign commit     = taken_valid && taken_lane == 2'(l);
+    assign flag_here  = commit && write_row[l] == read_row[l] ? taken_last : flags_here[read_row[l]];
+    assign flag_ahead = commit && write_row[l] == read_ahead[l] ? taken_last : flags_ahead[read_ahead[l]];
 
     always_ff @(posedge clk)
-      if (commit) last_flags[write_row[l]] <= taken_last;
+      if (commit) begin
+        flags_here[write_row[l]]  <= taken_last;
+        flags_ahead[write_row[l]] <= taken_last;
+      end
 
     always_ff @(posedge clk or posedge rst)
       if (rst) head_last[l] <= 1'b0;
-      else if (consume[l])
-        head_last[l] <= commit && write_row[l] == read_ahead[l] ? taken_last : last_flags[read_ahead[l]];
-      else
-        head_last[l] <= commit && write_row[l] == read_row[l] ? taken_last : last_flags[read_row[l]];
+      else     head_last[l] <= consume[l] ? flag_ahead : flag_here;
   end
 
   //============================================================================
