@@ -100,3 +100,63 @@ After           1,185   83     809    26       2       172.7   181.6   164.0
 The largest parts left are the select of the granted lane's word from four
 parallel payload ports, about 150 LUT4, and the tails of cut frames, whose
 bit counts each lane keeps and steps by one beat.
+
+4 Payload Length Recovery
+=========================
+
+4.1 Change
+----------
+
+The framer sent the beats of the header's bit count and read the lane's
+payload words in order, so a payload longer than its header left words that
+opened the lane's next frame, and a shorter one took the next frame's words.
+Every later frame of the lane was shifted. It now ends a frame's payload at
+the word with the last flag.
+
+- When a frame ends, at its last beat or cut off by the next header, the rest
+  of its payload up to and including the last flag is passed over as it
+  arrives. A lane counts up to three such frames, where it held one cut frame
+  and one queued before.
+- A payload that ends before the header's bit count is padded with zero
+  beats to the full length, and the frame is counted as padded on
+  ``underrun_event`` unless its header already carries the underrun flag.
+- The last beat keeps the header's bits alone, so a payload that runs on
+  still leaves zero padding.
+
+Each lane keeps the last flags of its 64 words in distributed RAM beside the
+payload RAM and registers the flag of the word at its read row, so the read
+decision knows a frame's end before the word leaves the block RAM. The flags
+are held twice, one copy read at the read row and one at the row after it,
+because synthesis shared one read port between the two rows and put the read
+decision in front of the RAM (159.0 MHz on seed 3). The testbench cases
+``long`` (one or two words more than the header, on four frames) and
+``short`` (one or two words fewer, on four frames) gave 253,151 passed and
+7,260 failed before the change and pass now with 261,365 checks.
+
+4.2 Results
+-----------
+
+The framer was run with the command of Section 1. The report lines of seed 1
+are listed below.
+
+.. code-block:: text
+
+   Info:               DP16KD:       2/    208     0%
+   Info:           TRELLIS_FF:     735/  83640     0%
+   Info:         TRELLIS_COMB:    1504/  83640     1%
+   Info:         TRELLIS_RAMW:      58/  10455     0%
+   Info: Max frequency for clock 'clk': 175.56 MHz (PASS at 160.00 MHz)
+
+The figures before and after are listed below.
+
+==============  ======  =====  =====  =======  ======  ======  ======  ======
+Version         LUT eq  CCU2C  FF     DPR16X4  DP16KD  Seed 1  Seed 2  Seed 3
+                                                       (MHz)   (MHz)   (MHz)
+==============  ======  =====  =====  =======  ======  ======  ======  ======
+Before          1,185   83     809    26       2       172.7   181.6   164.0
+After           1,206   59     735    58       2       175.6   168.7   169.6
+==============  ======  =====  =====  =======  ======  ======  ======  ======
+
+The bit counts that each lane kept for its cut frames are gone, which frees
+the carry chains and flip-flops that pay for the last flags, the padding and
+the mask of the last beat.
