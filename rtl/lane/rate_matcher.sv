@@ -52,6 +52,7 @@ module rate_matcher (
   logic        res_few, res_end;
   logic [18:0] res_left;
   logic [1:0]       spare_valid;
+  logic             spare_full;
   logic [1:0][31:0] spare_data;
   logic [1:0][5:0]  spare_count;
   logic [1:0]       out_free;
@@ -711,6 +712,7 @@ module rate_matcher (
   // each bank takes the row address of the bank below it.
   logic        fetch_slot;
   logic [2:0]  fetch_nibble;
+  logic        fetch_last;
   logic [2:0]  bank_row [8];
   logic        fetch, release_words, nibbles_valid, all_queued;
   logic [31:0] bank_data, nibbles;
@@ -750,7 +752,7 @@ module rate_matcher (
 
   // Whether every row has a word queued after this cycle is registered, and
   // formed for both outcomes of the release of the words being read.
-  assign release_words = fetch && fetch_nibble == 3'd7;
+  assign release_words = fetch_last && (!nibbles_valid || fire);
 
   always_comb
     for (int r = 0; r < 8; r++) begin
@@ -769,12 +771,13 @@ module rate_matcher (
                   shift_valid || store_valid;
 
   assign fetch    = (fetch_nibble != 3'd0 || all_queued) && (!nibbles_valid || fire);
-  assign fire     = reading && nibbles_valid && !spare_valid[handset];
+  assign fire     = reading && nibbles_valid && !spare_full;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       fetch_slot    <= '0;
       fetch_nibble  <= '0;
+      fetch_last    <= 1'b0;
       nibbles_valid <= 1'b0;
       all_queued    <= 1'b0;
       res_left      <= '0;
@@ -785,6 +788,7 @@ module rate_matcher (
     end else if (activate) begin
       fetch_slot    <= '0;
       fetch_nibble  <= '0;
+      fetch_last    <= 1'b0;
       nibbles_valid <= 1'b0;
       all_queued    <= 1'b0;
       res_left      <= setup_res_left;
@@ -800,6 +804,7 @@ module rate_matcher (
       if (fetch) begin
         nibbles_valid <= 1'b1;
         fetch_nibble  <= fetch_nibble + 3'd1;
+        fetch_last    <= fetch_nibble == 3'd6;
         if (fetch_nibble == 3'd7)
           fetch_slot <= !fetch_slot;
       end else if (fire)
@@ -870,6 +875,19 @@ module rate_matcher (
           ring_valid[h]  <= spare_valid[h];
           spare_valid[h] <= 1'b0;
         end
+
+  // The reading handset's spare is also kept in a register of its own, so
+  // the readout decision takes no select by handset. The handset changes
+  // only while no words are read.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      spare_full <= 1'b0;
+    else if (fire)
+      spare_full <= !out_free[handset];
+    else if (out_free[handset])
+      spare_full <= 1'b0;
+    else
+      spare_full <= spare_valid[handset];
 
   always_ff @(posedge clk)
     for (int h = 0; h < 2; h++)

@@ -265,6 +265,14 @@ module rate_matcher_tb;
     end
   end
 
+  // The reading handset's spare has a register of its own, which must match
+  // that handset's flag whenever words are read.
+  int spare_mismatch = 0;
+
+  always @(negedge clk)
+    if (dut.reading && dut.spare_full != dut.spare_valid[dut.handset])
+      spare_mismatch++;
+
   task automatic check(input bit condition, input string what);
     if (condition)
       passed++;
@@ -348,6 +356,8 @@ module rate_matcher_tb;
           $sformatf("set-up row write still held at %0d activations", held_at_activation));
     check(second_chunk == 0,
           $sformatf("%0d chunks issued to a row with a chunk in the packer", second_chunk));
+    check(spare_mismatch == 0,
+          $sformatf("spare flag of the reading handset wrong in %0d cycles", spare_mismatch));
     if (number == 0)
       failed++;
     $display("%0d passed, %0d failed", passed, failed);
