@@ -15,7 +15,7 @@ grade 8, with the command below, on seeds 1 to 3.
 
 .. code-block:: text
 
-   tools/ooc_timing.sh rate_matcher 160 build/rm3/ooc rtl/lane/rm_ram.sv \
+   tools/ooc_timing.sh rate_matcher 160 build/lanetime/ooc rtl/lane/rm_ram.sv \
      rtl/lane/rm_divider.sv rtl/lane/rm_setup.sv rtl/lane/rate_matcher.sv -- SEED
 
 The report lines of seed 1 are listed below. The first frequency line is the
@@ -24,20 +24,19 @@ estimate after placement and the second the result after routing.
 .. code-block:: text
 
    Info: DP16KD: 12/ 208 5%
-   Info: TRELLIS_FF: 1616/ 83640 1%
-   Info: TRELLIS_COMB: 1921/ 83640 2%
+   Info: TRELLIS_FF: 1624/ 83640 1%
+   Info: TRELLIS_COMB: 1924/ 83640 2%
    Info: TRELLIS_RAMW: 59/ 10455 0%
-   Info: Max frequency for clock 'clk': 166.47 MHz (PASS at 160.00 MHz)
-   Info: Max frequency for clock 'clk': 188.96 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock 'clk': 189.97 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock 'clk': 189.79 MHz (PASS at 160.00 MHz)
 
-The rate matcher passes 160 MHz on seeds 1 to 3, with 189.0, 176.3 and 176.6
-MHz. Synthesis with the hierarchy kept, as in the whole-chip synthesis of
-commit f3d63a2, gives 1,380 LUT4, 66 CCU2C, 59 TRELLIS_DPR16X4, 1,621
-flip-flops and 12 DP16KD, which is 1,630 LUT-equivalents with two for each
-CCU2C and each TRELLIS_DPR16X4, against an estimate of 1,800 LUTs and 12
-RAMs. The rate-matcher testbench passes with 33 passed, 0 failed (176 passed
-with --long), and the lane testbench with 17 passed, 0 failed (33 with
---long).
+The rate matcher passes 160 MHz on seeds 1 to 3, with 189.8, 188.9 and 183.7
+MHz. Synthesis of the unit alone gives 1,374 LUT4, 66 CCU2C, 59
+TRELLIS_DPR16X4, 1,624 flip-flops and 12 DP16KD, which is 1,624
+LUT-equivalents with two for each CCU2C and each TRELLIS_DPR16X4, against an
+estimate of 1,800 LUTs and 12 RAMs. The rate-matcher testbench passes with 34
+passed, 0 failed (177 passed with --long), and the lane testbench with 17
+passed, 0 failed (33 with --long).
 
 2 Structure
 ===========
@@ -65,7 +64,7 @@ The set-up runs a fixed program of 33 steps on one adder and a register file
 of 16 words in distributed RAM. A step is read in one cycle, with its
 operands taken from the file, the inputs or the divider, and executed in the
 next. The restoring divider gives one quotient bit a cycle. The set-up takes
-208 cycles for Qm = 8 and 103 cycles for Qm = 1, or 21 more for a resumed
+221 cycles for Qm = 8 and 116 cycles for Qm = 1, or 21 more for a resumed
 block. While a block is read, the same handset's next block is prepared in
 the spare bank of row states. A handset that is left inside a block keeps
 its count of REs still to send, from which the set-up finds where the block
@@ -153,6 +152,43 @@ Divisor held in the divider                   168.0 MHz             2323
 Lane fixes (final)                            170.7 MHz             2423
 ============================================  ====================  ==========
 
+After the area pass of Section 5 the lane failed on seeds 1 and 2, with 157.4
+and 139.3 MHz, and passed on seed 3 with 163.4 MHz. On all three seeds the
+worst path ran from the set-up's step registers through the issue decision
+into the synchronous reset (LSR) of the gated set-up inputs, seven LUT levels
+with 5.2 ns of routing on seed 2. Those registers were loaded or cleared as a
+step was issued, and a register of the device clears regardless of its
+enable, so synthesis built the reset from the issue decision.
+
+The clear of each gated input is now a flag registered with the step, and the
+gated register follows the flag a cycle later with no enable. A step
+therefore stalls a cycle where the held input of its a operand changes,
+unless the step before it is a division. This adds 13 cycles to a set-up. The
+testbench fails 20 checks when the stall of one such step is removed.
+
+The lane then failed on seed 2 in the readout, from the spare flags through
+the handset select, the fetch decision and the word release into the queue
+counts. The reading handset's spare flag and the flag of the last nibble are
+now registers of their own. The handset changes only while no words are read,
+and the testbench checks the spare register against the handset's flag in
+every cycle that words are read, which fails on a planted wrong handset.
+
+The versions are listed below. Alone n and Lane n are the Fmax in MHz of the
+unit alone and of the lane on seed n. LUT-equivalents are from synthesis of
+the unit alone, which counts the version of commit 9f29a66 as 1,621 where the
+whole-chip synthesis with the hierarchy kept gave 1,630.
+
+===================================  =======  ============  ====  =======  =======  =======  ======  ======  ======
+Version                              LUT-eq.  TRELLIS_COMB  FF    Alone 1  Alone 2  Alone 3  Lane 1  Lane 2  Lane 3
+===================================  =======  ============  ====  =======  =======  =======  ======  ======  ======
+Area pass, commit 9f29a66            1621     1921          1616  189.0    176.3    176.6    157.4   139.3   163.4
+Gated inputs cleared from registers  1614     1914          1622  189.1    189.4    189.8    157.4   156.7   159.3
+Readout flags in registers           1624     1924          1624  189.8    188.9    183.7    155.6   160.1   156.6
+===================================  =======  ============  ====  =======  =======  =======  ======  ======  ======
+
+With the last version the worst path of the lane lies in the segmentation
+unit on every seed (the Lane Timing Run, Section 2).
+
 4 Throughput
 ============
 
@@ -173,14 +209,14 @@ word, and a block waited about 143 cycles for its set-up. The readout rate is ab
 Zc bits a cycle for Zc below 32, because all of a column then lies in one RAM.
 
 These figures are for the version before the area pass. On the same encoder
-the lane testbench gives 14.4 bits a cycle over both handsets with the
+the lane testbench gives 14.5 bits a cycle over both handsets with the
 present rate matcher and 13.5 with the version before the area pass, against
-the 12.2 bits a cycle that the lane must deliver. The set-up now takes 208
+the 12.2 bits a cycle that the lane must deliver. The set-up now takes 221
 cycles for Qm = 8, where it took 161. A slot at the largest allocation
 carries about 340,000 bits a handset, so a block of a transport block with
 the most code blocks (84) carries about 4,000 bits and lasts about 330
 cycles at 12.2 bits a cycle, which leaves the set-up of the next block about
-120 cycles of margin.
+110 cycles of margin.
 
 5 Area
 ======
@@ -210,9 +246,9 @@ The fix keeps every function, rate and port of the rate matcher:
   the next residue unless the word completes or the first chunk is cut.
 - The set-up runs a program of 33 steps on one adder and a two-port register
   file in distributed RAM. Inputs that hold still through the set-up are gated
-  into registers of their own as a step is fetched, and the operand is their
-  OR. A handset left inside a block keeps its REs still to send instead of a
-  running count of those sent.
+  into registers of their own, cleared by flags registered with the step
+  (Section 3), and the operand is their OR. A handset left inside a block
+  keeps its REs still to send instead of a running count of those sent.
 - Both banks of row states share one distributed RAM. A set-up write that
   meets a row write-back is held, and issue stops until it is done, which
   takes at most three cycles. The testbench checks that no such write is still
