@@ -90,3 +90,42 @@ model's codeword bits for all eight handsets, the ring RAM writes and reads
 match those bits, and the data window and offset at every group take match
 them too. The first difference lies in the words that leave
 ``shared_assemble``, and only for the grants with PTRS.
+
+4 Run After the Class-None Fix
+==============================
+
+The case was run again on a clean export of commit 6b743e6, in which the
+shared placement unit removes class-none REs before its groups are formed and
+the framer recovers from a payload whose length differs from its header. The
+commands are listed below.
+
+.. code-block:: text
+
+   git worktree add --detach /var/cache/ulsch-build/ptrs_wt 6b743e6
+   python3 tests/cases/gen_cases.py --case long --out build/cases
+   TB_BUILD=build/tb tests/top/run.sh --timeout 14400 build/cases/long
+
+The generator took 12.1 s and wrote the same 426 stimulus events, 637 frames,
+80 status records, 213 replies and 10 status frames. The run took 80.2 s with
+its build, of which the 9.325 ms of simulation took 55.3 s, and closed with
+940 passed, 0 failed. The checks by kind are listed below.
+
+==============  =======  ======
+Check           Passed   Failed
+==============  =======  ======
+frame           637      0
+record          80       0
+reply           213      0
+status          10       0
+olink                    0
+==============  =======  ======
+
+Every frame matches the model, the 84 frames of the nine grants with PTRS
+among them, and no failure remains.
+
+The 229 output-link failures (padding bits of the last beat not zero) were a
+knock-on effect of the placement fault. A longer payload left a full word in
+its frame's last beat, and each shifted frame after it carried a word of
+another frame there. A diagnostic run of the same case with the fixed
+placement unit and the framer of commit 3f7d5be, which does not yet limit its
+last beat to the header's bits, also closed with 940 passed, 0 failed.
