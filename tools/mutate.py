@@ -94,6 +94,25 @@ def draw(arguments):
         print(f"{row['id']} {row['file']}:{row['line']} {row['operator']}")
 
 
+def retire(arguments):
+    # A row whose line no longer stands exactly once in its file leaves the
+    # active set, and a new row must be drawn in its place.
+    table = Path(arguments.table)
+    rows = read_table(table)
+    retired = 0
+    for row in rows:
+        if row["state"] != "active":
+            continue
+        path = ROOT / row["file"]
+        lines = path.read_text().splitlines() if path.is_file() else []
+        if sum(text.strip() == row["original"] for text in lines) != 1:
+            row["state"] = "gone"
+            retired += 1
+            print(f"{row['id']} gone: {row['file']} no longer holds its line once")
+    write_table(table, rows)
+    print(f"{retired} rows retired")
+
+
 FIELDS = ["id", "file", "line", "operator", "check", "state", "original", "mutated"]
 
 
@@ -176,6 +195,8 @@ def main():
     draw_parser.add_argument("--check", required=True)
     draw_parser.add_argument("--table", default="tests/mutants.tsv")
     draw_parser.add_argument("files", nargs="+")
+    retire_parser = commands.add_parser("retire")
+    retire_parser.add_argument("--table", default="tests/mutants.tsv")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--table", default="tests/mutants.tsv")
     run_parser.add_argument("--timeout", type=int, default=900)
@@ -183,6 +204,9 @@ def main():
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments)
+        return 0
+    if arguments.command == "retire":
+        retire(arguments)
         return 0
     return run(arguments)
 
