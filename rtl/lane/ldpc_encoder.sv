@@ -145,13 +145,16 @@ module ldpc_encoder
   logic [8:0]   wrap_shift;
   logic         walk_ready;
   logic         run_walking;
-  logic [3:0]   writes_issued;
-  logic [3:0]   writes_landed;
+  logic [3:0]   writes_pending;
+  logic         write_issue;
+  logic         write_land;
   logic         writes_done;
+  logic         writes_clear;
   logic [1:0]   output_held;
   logic         output_room;
   logic         reserve;
   logic         output_taken;
+  logic         room_next;
 
   logic         walk_advance;
   logic         walk_done;
@@ -181,6 +184,9 @@ module ldpc_encoder
   logic         tail_core;
   entry_t       tail;
   logic [1:0]   queue_valid;
+  logic         queue_push;
+  logic         queue_write;
+  logic         queue_read;
   entry_t       queue [2];
   entry_t       head;
   logic         head_valid;
@@ -213,9 +219,22 @@ module ldpc_encoder
   logic         issue_free;
   logic         row_open;
   logic         close_writes;
+  logic         info_next;
+  logic         walk_end;
   logic         core_ok;
   logic         copy_ok;
+  logic         head_skip;
+  logic         second_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  entry_t       after;       // flags only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic         coming_valid;
+  logic         coming_core;
+  logic         coming_term;
+  logic         coming_emit;
   logic         head_ok;
+  logic         head_next;
+  logic         pick_next;
   logic         pick_core;
   logic         pick_copy;
   logic         pick_head;
@@ -268,8 +287,8 @@ module ldpc_encoder
 
   logic         info_taken;
   target_t      info_target_held;
-  logic         sum_last;
-  target_t      sum_target;
+  logic [5:0]   sum_slot;
+  logic [6:0]   sum_column;
   logic         sum_clear;
   logic [383:0] inject;
   logic [383:0] sum_next;
@@ -330,9 +349,9 @@ module ldpc_encoder
   // info_ready two cycles before it reaches the row sum. While a run issues
   // terms only one slot is in flight, which costs one cycle a column. The room
   // for another slot is registered, which is exact because slots are never
-  // issued in consecutive cycles.
+  // issued in consecutive cycles. A term decided for this cycle goes first.
   assign info_want = info_room && info_waiting && (info_flight == 3'd0 || !walk_ready)
-                  && issue_free && !row_open && !info_issued;
+                  && issue_free && !row_open && !info_issued && !pick;
   assign info_issue = info_want && !close_writes;
 
   always_ff @(posedge clk or posedge rst)
@@ -360,8 +379,13 @@ module ldpc_encoder
   //============================================================================
 
   // The second pass of a term reads the block's wrap shift, so a block is
-  // handed over only once the last term has left the issue register.
-  assign handoff = load_active && !load_handed && !run_active && !issued_lower && !issued_upper;
+  // handed over only once the last term has left the issue register. The
+  // handoff is registered, as it loads the whole run set-up.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      handoff <= 1'b0;
+    else
+      handoff <= load_active && !load_handed && !handoff && !run_active && !pick && !issued_lower;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -401,22 +425,23 @@ module ldpc_encoder
 
   // Store writes still on their way. Reads wait for them at four points: the
   // first term of a run, core steps 0 and 4 and the first extension row.
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      writes_issued <= '0;
-      writes_landed <= '0;
-    end else begin
-      writes_issued <= writes_issued + {3'd0, info_take} + {3'd0, pick && picked.last && picked.target.write};
-      if (write_valid && write_upper)
-        writes_landed <= writes_landed + 4'd1;
-    end
+  assign write_issue = pick && picked.last && picked.target.write;
+  assign write_land  = write_valid && write_upper;
 
-  assign writes_done = writes_issued == writes_landed;
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      writes_pending <= '0;
+    else
+      writes_pending <= writes_pending + {3'd0, info_take} + {3'd0, write_issue} - {3'd0, write_land};
+
+  assign writes_done  = writes_pending == 4'd0;
+  assign writes_clear = !info_take && (writes_done || writes_pending == 4'd1 && write_land);
 
   // Output words promised to issued rows and not yet taken. A row is promised
   // its word when it is issued, so the datapath never stalls.
   assign reserve      = pick && picked.last && picked.target.emit;
   assign output_taken = coded_valid && coded_ready;
+  assign room_next    = output_room || output_taken;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -552,31 +577,32 @@ module ldpc_encoder
       tail.shift       <= reduce_rest[7];
     end
 
-  // Two entries, so that the walk moves on a registered flag
+  // Two entries, so that the walk moves on a registered flag. Entries stay in
+  // place and are read through a pointer, so a take enables no entry register.
+  assign queue_push = walk_advance && tail_valid;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
       queue_valid <= '0;
-    else
-      case ({head_take, walk_advance && tail_valid})
+      queue_write <= 1'b0;
+      queue_read  <= 1'b0;
+    end else begin
+      case ({head_take, queue_push})
         2'b01:   queue_valid <= {queue_valid[0], 1'b1};
         2'b10:   queue_valid <= {1'b0, queue_valid[1]};
         default: queue_valid <= queue_valid;
       endcase
+      if (queue_push)
+        queue_write <= !queue_write;
+      if (head_take)
+        queue_read <= !queue_read;
+    end
 
   always_ff @(posedge clk)
-    case ({head_take, walk_advance && tail_valid})
-      2'b01: begin
-        if (queue_valid[0]) queue[1] <= tail;
-        else                queue[0] <= tail;
-      end
-      2'b10:
-        queue[0] <= queue[1];
-      2'b11:
-        queue[0] <= tail;
-      default: ;
-    endcase
+    if (queue_push)
+      queue[queue_write] <= tail;
 
-  assign head       = queue[0];
+  assign head       = queue[queue_read];
   assign head_valid = queue_valid[0];
 
   //============================================================================
@@ -731,16 +757,49 @@ module ldpc_encoder
   // to the store, and terms wait for a cycle while a slot is wanted.
   assign issue_free   = !issued_lower;
   assign close_writes = issued_upper && issued.last && issued.target.write;
-  assign core_ok      = core_busy && core_prep == 2'd0 && core_step != 4'd12
-                     && (writes_done || (core_step != 4'd0 && core_step != 4'd4))
-                     && !(core_term.last && !output_room);
-  assign copy_ok      = run_walking && copy_pending && output_room && !row_open;
-  assign head_ok      = head_ready && head_needs_term && !(head.emit_last && !output_room);
 
-  assign pick_core = issue_free && !info_want && core_ok;
-  assign pick_copy = issue_free && !info_want && !core_ok && copy_ok;
-  assign pick_head = issue_free && !info_want && !core_busy && !copy_ok && head_ok;
-  assign pick      = pick_core || pick_copy || pick_head;
+  // The pick is decided a cycle ahead, so the issue register and the core,
+  // copy and queue state take their enables from flip-flops. No pick follows
+  // a pick, so the decision sees the state that the last pick left. Until the
+  // pick a source can only become ready, except through an information column
+  // taken or a final entry passed over, which are checked here.
+  assign info_next = info_room && info_valid && !info_take && (info_flight == 3'd0 || !walk_ready)
+                  && !row_open && !info_issue;
+  assign head_skip = head_ready && !head_needs_term;
+  assign walk_end  = head_skip && head.final_entry;
+  assign core_ok   = core_busy && !core_prep[1] && core_step != 4'd12
+                  && (writes_clear || (core_step != 4'd0 && core_step != 4'd4))
+                  && !(core_term.last && !room_next);
+  assign copy_ok   = run_walking && !walk_end && copy_pending && room_next && !row_open;
+
+  // An entry that needs no term is taken without a pick, so the decision
+  // looks at the entry behind it, or at the tail where it enters the queue.
+  assign second_valid = head_skip ? queue_valid[1] : head_valid;
+  assign after        = queue[!queue_read];
+  assign coming_valid = second_valid || queue_push;
+
+  assign coming_core  = !second_valid ? tail.core       : head_skip ? after.core       : head.core;
+  assign coming_term  = !second_valid ? tail.needs_term : head_skip ? after.needs_term : head.needs_term;
+  assign coming_emit  = !second_valid ? tail.emit_last  : head_skip ? after.emit_last  : head.emit_last;
+
+  assign head_ok      = run_walking && !walk_end && coming_valid && (coming_core || core_done)
+                     && coming_term && !(coming_emit && !room_next);
+  assign head_next    = !core_busy && !copy_ok && head_ok;
+  assign pick_next    = !pick && !info_next && (core_ok || copy_ok || head_next);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pick      <= 1'b0;
+      pick_core <= 1'b0;
+      pick_copy <= 1'b0;
+      pick_head <= 1'b0;
+    end else begin
+      pick      <= pick_next;
+      pick_core <= pick_next && core_ok;
+      pick_copy <= pick_next && !core_ok && copy_ok;
+      pick_head <= pick_next && !core_ok && !copy_ok;
+    end
+
   assign head_take = head_ready && (head_needs_term ? pick_head : 1'b1);
 
   always_comb
@@ -804,7 +863,7 @@ module ldpc_encoder
   // half waits in a register of its own.
   always_ff @(posedge clk)
     if (close_write) begin
-      write_slot <= sum_target.slot;
+      write_slot <= sum_slot;
       write_data <= sum_next[191:0];
       write_hold <= sum_next[383:192];
     end else
@@ -929,25 +988,30 @@ module ldpc_encoder
     if (info_take)
       info_target_held <= info_target;
 
+  // The closing flags enable the write and output registers, so each is a
+  // flip-flop of its own.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      info_taken <= 1'b0;
-      sum_last   <= 1'b0;
-      sum_clear  <= 1'b0;
+      info_taken  <= 1'b0;
+      close_emit  <= 1'b0;
+      close_write <= 1'b0;
+      sum_clear   <= 1'b0;
     end else begin
-      info_taken <= info_take;
-      sum_last   <= info_taken || tag_valid[TAG_STAGES-1] && tag_out.last;
-      sum_clear  <= info_take || tag_valid[TAG_STAGES-2] && pass_first[TAG_STAGES+1];
+      info_taken  <= info_take;
+      close_emit  <= info_taken ? info_target_held.emit
+                   : tag_valid[TAG_STAGES-1] && tag_out.last && tag_out.target.emit;
+      close_write <= info_taken ? info_target_held.write
+                   : tag_valid[TAG_STAGES-1] && tag_out.last && tag_out.target.write;
+      sum_clear   <= info_take || tag_valid[TAG_STAGES-2] && pass_first[TAG_STAGES+1];
     end
 
   // The target is read only with the last pass of a row.
-  always_ff @(posedge clk)
-    sum_target <= info_taken ? info_target_held : tag_out.target;
+  always_ff @(posedge clk) begin
+    sum_slot   <= info_taken ? info_target_held.slot   : tag_out.target.slot;
+    sum_column <= info_taken ? info_target_held.column : tag_out.target.column;
+  end
 
   assign tag_out = tags[TAG_STAGES-1];
-
-  assign close_emit  = sum_last && sum_target.emit;
-  assign close_write = sum_last && sum_target.write;
 
   //============================================================================
   // Output
@@ -971,7 +1035,7 @@ module ldpc_encoder
 
   always_ff @(posedge clk) begin
     if (close_emit)
-      output_word[0] <= {sum_target.column, sum_next};
+      output_word[0] <= {sum_column, sum_next};
     for (int stage = 1; stage < OUTPUT_STAGES; stage++)
       if (output_valid[stage - 1] && output_free[stage])
         output_word[stage] <= output_word[stage - 1];
