@@ -39,8 +39,10 @@ and what was not run.
        until both are up (``async_fifo``). SDRAM requests carry the epoch.
      - Top-level test of each reset alone in mid-traffic, with an access in
        the first cycle after it ends.
-     - FIFO testbench passes (three clock ratios, stopped clock, three
-       planted faults caught). Top-level reset tests not run.
+     - FIFO testbench passes (three clock ratios, stopped clock, three planted
+       faults caught). Top-level resume case passes with the datapath reset
+       and FIFO clear in mid-traffic (203 checks, commit 546c36b). Resets of
+       the other domains alone in the top level not run.
    * - R2
      - Reference lost 0.4 ms into slot n after the grants of slot n + 1 were
        taken. They are wiped, slot n + 1 goes out empty and their buffers are
@@ -51,8 +53,8 @@ and what was not run.
        is reported missing (specification, Section 7.2).
      - Top-level reference-loss test in mid-slot, comparing resumed slots,
        records and buffer ownership with the model. Model test of resume.
-     - Model test passes. Top-level resume case fails: the resumed datapath
-       starts off the slot grid.
+     - Model test passes. Top-level resume case passes (203 checks, commit
+       546c36b).
    * - R3
      - Frame 5 of a 12-frame block is lost. The buffer became datapath-owned
        when the grant arrived, so the resend is refused and every handset
@@ -85,7 +87,8 @@ and what was not run.
        rules.
      - Model and placement-plus-scrambler cases with 1- and 2-bit ACK and CSI
        part 1 at every Qm.
-     - Model tests and placement and scrambler testbench cases pass.
+     - Model tests and the shared placement and scrambling testbench cases
+       pass (commit 98a373b).
    * - R6
      - With one ACK bit, CSI part 1 and a CSI part 2 reaching the reserved
        symbols, reserved REs lie over data and over CSI part 2. A 2-bit class
@@ -94,8 +97,9 @@ and what was not run.
      - 3-bit class with seven values. Class store of 157,248 bits.
      - Model and top-level case with reserved REs over data and over CSI part
        2, ACK present and absent.
-     - Model tests and placement testbench cases pass. Top-level case not
-       passing yet.
+     - Model tests and the shared placement testbench cases pass. Top-level
+       uci case, with reserved REs over data and CSI part 2 in one slot, ACK
+       present and absent, passes (364 checks, commit 3f7d5be).
    * - R7
      - A legal 1,728-bit CSI part 2 with a large offset codes to 37,216 bits,
        more than the placement unit's two RAMs.
@@ -114,8 +118,9 @@ and what was not run.
        one tick of 33.3 ns. A stamp one tick late is placed and flagged.
      - Top-level cases at the deadline and one and two ticks after, with
        drifting clocks, for the first and last handset of a symbol.
-     - Receiver testbench stamp checks pass. Top-level uci case not passing
-       yet.
+     - Receiver testbench stamp checks pass. Top-level uci case passes (364
+       checks, commit 3f7d5be) with stamps at the cut-off tick and one and two
+       ticks after, for handset 0 only.
    * - R9
      - A control-link reset alone starts a sweep, but the card sends its
        training word only at start-up, so no window is found.
@@ -171,7 +176,9 @@ and what was not run.
        released (specification, Section 7.2).
      - Model test of resume. Top-level case with the reference lost between
        a slot's last frame and its record.
-     - Model test passes. Top-level case not run.
+     - Model test passes. Top-level resume case passes (203 checks, commit
+       546c36b). Whether its loss falls between a slot's last frame and its
+       record was not checked.
    * - R15
      - The reference is lost for 10 ms. The downlink card moves on 20 slots
        but the datapath resumes at the slot it stopped in, and the offset
@@ -200,7 +207,7 @@ and what was not run.
        unit). Messages are accepted for the running and the next slot only,
        and earlier ones are counted.
      - Placement testbench with two slots at the limit live at once.
-     - Placement testbench case passes.
+     - Shared placement testbench case with two slots at the limit passes.
    * - R18
      - A restart write of chunk 0 is accepted and still queued when chunk 1
        arrives. Chunk 1 is refused as GAP with length 0, because the

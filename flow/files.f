@@ -2,7 +2,6 @@
 rtl/common/ulsch_pkg.sv
 rtl/sched/sched_pkg.sv
 rtl/host/host_pkg.sv
-rtl/place/place_pkg.sv
 rtl/place/shared_pkg.sv
 
 # Crossing cells
@@ -64,18 +63,6 @@ rtl/lane/ldpc_encoder.sv
 rtl/lane/lane.sv
 
 # Placement and scrambler
-rtl/place/place_setup.sv
-rtl/place/place_ring.sv
-rtl/place/place_store.sv
-rtl/place/place_message.sv
-rtl/place/place_classes.sv
-rtl/place/place_expand.sv
-rtl/place/place_assemble.sv
-rtl/place/place_chunker.sv
-rtl/place/placement.sv
-rtl/place/scrambler.sv
-
-# Shared placement and scrambler
 rtl/place/shared_setup.sv
 rtl/place/shared_ring.sv
 rtl/place/shared_store.sv

@@ -10,6 +10,11 @@ Scrambler Timing Run
 1 Result
 ========
 
+The per-lane scrambler recorded here was replaced by the shared placement and
+scrambling unit (run record shared_placement.rst) and has since been removed
+from the design with its testbench. The record is kept as the run that
+decided the change.
+
 The scrambler of one lane was synthesized and placed alone on the LFE5U-85F,
 speed grade 8, with the command below.
 
