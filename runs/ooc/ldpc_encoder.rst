@@ -14,7 +14,7 @@ The encoder was synthesized and placed alone with ``tools/ooc_timing.sh
 ldpc_encoder 160 build/enc3/ooc rtl/common/ulsch_pkg.sv
 rtl/lane/ldpc_tables.sv rtl/lane/ldpc_rotator.sv rtl/lane/ldpc_encoder.sv --
 SEED`` on the LFE5U-85F, speed grade 8. It passes 160 MHz on seeds 1 to 3 at
-166.1, 172.3 and 172.0 MHz. The report lines of seed 1 are listed below. The
+182.1, 183.1 and 185.2 MHz. The report lines of seed 1 are listed below. The
 first frequency line is the estimate after placement and the second the result
 after routing.
 
@@ -22,15 +22,15 @@ after routing.
 
    Info:                DP16KD:       9/    208     4%
    Info:            MULT18X18D:       0/    156     0%
-   Info:            TRELLIS_FF:    5004/  83640     5%
-   Info:          TRELLIS_COMB:    4574/  83640     5%
-   Info: Max frequency for clock 'clk': 143.78 MHz (FAIL at 160.00 MHz)
-   Info: Max frequency for clock 'clk': 166.11 MHz (PASS at 160.00 MHz)
+   Info:            TRELLIS_FF:    5006/  83640     5%
+   Info:          TRELLIS_COMB:    4584/  83640     5%
+   Info: Max frequency for clock 'clk': 138.08 MHz (FAIL at 160.00 MHz)
+   Info: Max frequency for clock 'clk': 182.05 MHz (PASS at 160.00 MHz)
 
-Synthesis gives 4,282 LUT4, 90 CCU2C, 3 TRELLIS_DPR16X4, 5,004 flip-flops
-and 9 DP16KD, which is 4,468 LUT-equivalents (LUT4, and two for each CCU2C and
-each TRELLIS_DPR16X4). Synthesized alone with the hierarchy kept, the encoder
-is 4,463 LUT-equivalents. In a synthesis of the whole chip with the flow's
+Synthesized alone with the hierarchy kept, the encoder is 4,292 LUT4, 90
+CCU2C, 3 TRELLIS_DPR16X4, 5,006 flip-flops and 9 DP16KD, which is 4,478
+LUT-equivalents (LUT4, and two for each CCU2C and each TRELLIS_DPR16X4),
+against 4,463 before the issue was decided a cycle ahead. In a synthesis of the whole chip with the flow's
 command, the version before the last timing step gave 4,460 to 4,465 for each
 of the four encoders (5,129 at commit f3d63a2). On all three seeds the worst
 path runs from the issue register through the issue decision into the table
@@ -112,10 +112,10 @@ seed 1 and their reshaped copy.
 =====  ======  ================  ===============
 Graph  Zc      Generated tables  Reshaped tables
 =====  ======  ================  ===============
-1      384     684               725
-2      384     433               421
-1      352     684               725
-2      352     433               421
+1      384     685               726
+2      384     435               423
+1      352     685               726
+2      352     435               423
 =====  ======  ================  ===============
 
 In the lane testbench (two handsets, graph 1 at Zc 384, E = 9,464) with the
@@ -186,6 +186,7 @@ Before, commit f3d63a2                   5146     5265          4692        9   
 Mask in the third step, sum cleared      4492     4599          5022        9       3         163.1, 173.6, 178.0
 Flags by group of 64, plain sum target   4458     4570          4999        9       3         169.0, 176.8, 164.2
 Issue flags formed at the queue tail     4463     4574          5004        9       3         166.1, 172.3, 172.0
+Pick decided a cycle ahead               4478     4584          5006        9       3         182.1, 183.1, 185.2
 =======================================  =======  ============  ==========  ======  ========  ===================
 
 The final version's LUT-equivalents are split as listed below.
@@ -241,6 +242,62 @@ register. The lane timed with the segmentation unit and rate matcher of the
 same tree passes 160 MHz on seeds 1 to 3 with this encoder (161.8, 166.3 and
 161.0 MHz), against 150.3, 163.6 and 154.7 MHz with the encoder of commit
 f3d63a2, whose issue decision failed on seeds 1 and 3.
+
+4.1 Issue in the Full Chip
+--------------------------
+
+In the whole design placed and routed on seed 1, the worst clk_dp path
+(93.1 MHz against 120 MHz) ran in lane 1's encoder from a register through
+five LUT levels of the issue decision into the pick, which then took 7.0 ns of
+routing to the clock enables of the issue register and the other registers
+that the pick enabled. In the full chip the placer spreads these registers
+towards the block RAMs and the rotator, so a net driven by logic to all of
+them cannot be short. Alone the unit is compact and passed at 163 to 185 MHz.
+
+The pick is now decided a cycle ahead and held in four flip-flops (pick and
+the one-hot choice of core, copy or head term). A pick is never followed by
+another, so the decision sees the state that the last pick left. Between the
+decision and the issue a source can only become ready, apart from an
+information column taken, which delays core steps 0 and 4 through the count
+of pending store writes, and a final entry passed over, which ends the copy
+terms. Both are checked in the decision. An entry that needs no term is taken
+without a pick, so the decision looks at the entry behind it or at the tail
+entering the queue, and no cycle is lost at a row end. The issue register is
+enabled by the pick flip-flop and its source select comes from the choice
+flip-flops.
+
+Other nets formed by logic that enabled or selected many registers were
+changed in the same way. The two-entry queue keeps its entries in place and
+is read through a pointer, so taking an entry enables two pointer and count
+flip-flops instead of 74 entry bits. The handoff, which loads the whole run
+set-up (about 85 registers), is registered and waits for a cycle without a
+run, a pass or a pick. The closing flags of a row, which enable the 390 store
+write registers and the 391 bits of the first output stage, are flip-flops
+formed a cycle ahead from the pass tags. Two nets are left driven by one LUT
+from two flip-flops: the information take (the handshake of a registered
+valid from the segmentation unit with a registered ready, loading the 384-bit
+injection register) and the move into the second output stage (a registered
+ready from the rate matcher, 391 bits).
+
+The figures before and after, alone on seeds 1 to 3 and in the unit and lane
+testbenches, are listed below. The lane rate is scenario 2 of the lane
+testbench, with the segmentation unit and rate matcher of the same tree.
+
+======================  ===================  ==========  ==========  =======  ===========
+Version                 Fmax (MHz)           Graph 1     Graph 2     LUT-eq.  Lane rate
+======================  ===================  ==========  ==========  =======  ===========
+Pick from logic         163.3, 179.2, 185.1  684         433         4463     14.49
+Pick decided ahead      182.1, 183.1, 185.2  685         435         4478     14.12
+======================  ===================  ==========  ==========  =======  ===========
+
+The lane loses 0.37 bits a cycle, although a block alone takes one or two
+cycles more. The decision a cycle ahead takes a cycle longer to see an
+information column waiting or an output word freed, and blocks in the lane
+are loaded while the one before is encoded. The cause was not traced further.
+
+Alone, the worst paths now run from the block store's outputs into the
+source registers and, on seed 2, from the information ready into the table
+walk. The run of the whole chip was not repeated here.
 
 5 Checks
 ========
