@@ -119,7 +119,7 @@ pack: synth
 # Runs outside CI
 #==============================================================================
 
-.PHONY: model model-mutants mutants pnr pnr-seeds cases-all top-cases release
+.PHONY: model model-mutants mutants pnr pnr-seeds cases-all top-cases top-long release
 
 SEED  ?= 1
 SEEDS := 1 2 3 4
@@ -140,8 +140,13 @@ cases-all:
 top-cases:
 	tests/top/run.sh smoke drop budget uci lowqm resume sdram_read rx_burst
 
+# the long case is written from the model on demand and not committed
+top-long:
+	$(PYTHON) tests/cases/gen_cases.py --case long --out build/cases
+	TB_BUILD=build/tb_long tests/top/run.sh --timeout 14400 build/cases/long
+
 # every full-size result, from committed files
-release: test model model-mutants top-cases pnr-seeds
+release: test model model-mutants top-cases top-long pnr-seeds
 
 model:
 	$(MAKE) -C model/murphi model
