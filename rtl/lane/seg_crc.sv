@@ -127,20 +127,28 @@ module seg_crc
   logic [8:0]  job_bursts;
 
   logic        handset;
-  logic        pop;
+  logic        pop, popped;
 
-  // The wanted flags lag the pointers by a cycle. That is safe, because a
-  // new request is picked only after the last one was taken, which is at
-  // least a cycle after its pick, and a consumer moving on only adds room.
+  // The wanted flags and the pick lag the pointers by a cycle. That is safe,
+  // because a new request is picked only after the last one was taken, which
+  // is at least a cycle after its pick, and a consumer moving on only adds
+  // room. The pick also reads the turn a cycle late, which differs only in
+  // the cycle after an issue, when nothing is picked.
+  logic [1:0] wanted_next;
+
+  always_comb
+    for (int h = 0; h < 2; h++)
+      wanted_next[h] = bursts_more[h] && issue_pointer[h] - consume_pointer[h][9:5] <= 5'd7;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
       request_wanted <= '0;
-    else
-      for (int h = 0; h < 2; h++)
-        request_wanted[h] <= bursts_more[h] &&
-                             issue_pointer[h] - consume_pointer[h][9:5] <= 5'd7;
+      request_pick   <= 1'b0;
+    end else begin
+      request_wanted <= wanted_next;
+      request_pick   <= wanted_next[1] && (!wanted_next[0] || request_turn);
+    end
 
-  assign request_pick         = request_wanted[1] && (!request_wanted[0] || request_turn);
   assign request_issue        = !request_pending && request_wanted != 2'b00 && !job_apply;
   assign read_request_valid   = request_pending && !lane_hold;
   assign read_request_address = {request_base, 5'd0};
@@ -263,16 +271,22 @@ module seg_crc
   always_ff @(posedge clk)
     landed_data <= read_data;
 
+  // A pop moves the consume pointer a cycle later, which keeps the piece
+  // decision out of the pointer's adder. The late pointer only delays room
+  // for a request, and the handset is kept for at least two cycles after a
+  // block's last pop.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      popped <= 1'b0;
       for (int h = 0; h < 2; h++) begin
         write_pointer[h]   <= '0;
         consume_pointer[h] <= '0;
       end
     end else begin
+      popped <= pop;
       if (landed_valid)
         write_pointer[completion_handset] <= write_pointer[completion_handset] + 10'd1;
-      if (pop)
+      if (popped)
         consume_pointer[handset] <= consume_pointer[handset] + 10'd1;
       if (job_apply)
         consume_pointer[job_apply_handset] <= {issue_pointer[job_apply_handset],
@@ -333,7 +347,7 @@ module seg_crc
   logic [13:0] data_length, tb_crc_length, cb_crc_length;
   logic        data_any, data_wide;
   logic [4:0]  columns, columns_before_last;
-  logic        settled;
+  logic        settled, tables_ready;
   logic        tb_tables_valid, tb_tables_large, cb_tables_valid;
   logic        start_tb, start_cb, generating;
 
@@ -373,6 +387,16 @@ module seg_crc
     end
     settled <= phase == VECTORS;
   end
+
+  // The exit from VECTORS is decided a cycle ahead from registers, so the
+  // table state never reaches the phase and flag registers in the same
+  // cycle. A CRC table write in that cycle holds the exit back.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      tables_ready <= 1'b0;
+    else
+      tables_ready <= phase == VECTORS && settled && !generating && !start_tb && !start_cb &&
+                      !crc_changed;
 
   //============================================================================
   // CRC tables
@@ -811,7 +835,7 @@ module seg_crc
           phase <= VECTORS;
 
         VECTORS:
-          if (settled && !generating && !start_tb && !start_cb) begin
+          if (tables_ready) begin
             phase         <= RUN;
             segment       <= SEGMENT_DATA;
             data_segment  <= 1'b1;
