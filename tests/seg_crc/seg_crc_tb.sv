@@ -202,6 +202,28 @@ module seg_crc_tb;
   end
 
   //============================================================================
+  // Lagged pick and consume pointer
+  //============================================================================
+
+  // The registered pick must equal the pick from the present wanted flags
+  // and turn whenever a request is issued. A late pop must find its handset
+  // unchanged, and none may be left when a block start reloads the fetch
+  // pointer.
+  int   lag_errors = 0;
+  logic pop_handset;
+
+  always @(posedge clk) begin
+    pop_handset <= dut.handset;
+    if (!rst) begin
+      if (dut.request_issue &&
+          dut.request_pick != (dut.request_wanted[1] && (!dut.request_wanted[0] || dut.request_turn)))
+        lag_errors++;
+      if (dut.popped && (dut.handset != pop_handset || dut.phase == dut.PREPARE))
+        lag_errors++;
+    end
+  end
+
+  //============================================================================
   // Encoder side
   //============================================================================
 
@@ -359,6 +381,7 @@ module seg_crc_tb;
     if (plant_protocol)
       request_queue.push_back(0);
     check(!info_valid && !start_valid && request_queue.size() == 0, "idle at the end");
+    check(lag_errors == 0, $sformatf("%0d lagged pick or pop errors", lag_errors));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1);
