@@ -477,7 +477,11 @@ module seg_crc
   // the counters' carry chains out of the piece decision.
   logic        wide, segment_any, fill_zero, spans, crossing, data_segment, crc_segment;
   logic        column_last_wide, column_last_one;
-  logic        source_ok, column_ok, fire, column_end, advance;
+  logic        column_end, advance;
+  // The piece decision and its two terms are kept as nets of their own.
+  // Synthesis would otherwise fold them into every flag that the decision
+  // selects, which deepens those paths in the lane.
+  (* keep *) logic source_ok, column_ok, fire;
   logic [4:0]  step;
   logic [15:0] piece;
   logic        take_fetched;
