@@ -93,7 +93,8 @@ Word writes on per-row store flags                 164.8      163.2      164.0
 Area passes of the units, commit 9f29a66           157.4      139.3      163.4
 Gates cleared, stalls after divisions (not kept)   151.7      154.2      163.8
 Set-up gates cleared from registers                157.4      156.7      159.3
-Readout spare and last-nibble flags (present)      155.6      160.1      156.6
+Readout spare and last-nibble flags                155.6      160.1      156.6
+Segmentation exit, pick and pop (present)          165.8      150.3      168.3
 =================================================  =========  =========  =========
 
 All figures are in MHz. From the one-hot row pointer on, every failing run

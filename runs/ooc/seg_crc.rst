@@ -15,7 +15,7 @@ LFE5U-85F, speed grade 8, with the command below, on seeds 1 to 3.
 
 .. code-block:: text
 
-   tools/ooc_timing.sh seg_crc 160 build/seg3/ooc rtl/common/ulsch_pkg.sv \
+   tools/ooc_timing.sh seg_crc 160 build/segtime/ooc rtl/common/ulsch_pkg.sv \
      rtl/lane/lane_crc.sv rtl/lane/seg_crc.sv -- SEED
 
 The report lines of seed 1 are listed below.
@@ -23,25 +23,21 @@ The report lines of seed 1 are listed below.
 .. code-block:: text
 
    Info: DP16KD: 1/ 208 0%
-   Info: TRELLIS_FF: 1467/ 83640 1%
-   Info: TRELLIS_COMB: 1594/ 83640 1%
+   Info: TRELLIS_FF: 1470/ 83640 1%
+   Info: TRELLIS_COMB: 1576/ 83640 1%
    Info: TRELLIS_RAMW: 57/ 10455 0%
-   Info: Max frequency for clock 'clk': 174.98 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock 'clk': 181.19 MHz (PASS at 160.00 MHz)
 
-The unit passes 160 MHz on seeds 1 to 3, with 175.0, 180.5 and 180.4 MHz. The
-critical path runs from the block RAM's output, whose register is off, through
-one LUT into the first word of the queue. Synthesis of the unit alone gives
-960 LUT4, 103 CCU2C, 57 TRELLIS_DPR16X4, 1,467 flip-flops and one DP16KD. In
-the whole-chip synthesis, which keeps the hierarchy, each of the four
-instances takes 963 or 964 LUT4, 103 CCU2C and 57 TRELLIS_DPR16X4, which is
-1,283 or 1,284 LUT-equivalents with two for each CCU2C and each
-TRELLIS_DPR16X4.
+The unit passes 160 MHz on seeds 1 to 3, with 181.2, 181.9 and 179.4 MHz.
+Synthesis of the unit alone gives 942 LUT4, 103 CCU2C, 57 TRELLIS_DPR16X4,
+1,470 flip-flops and one DP16KD, which is 1,262 LUT-equivalents with two for
+each CCU2C and each TRELLIS_DPR16X4 (1,280 before the changes of Section 6,
+when each instance in the whole-chip synthesis took 1,283 or 1,284).
 
-The segmentation testbench passes with 35 passed, 0 failed, and catches its
-six planted faults. The lane testbench passes with 17 passed, 0 failed, at
-14.24 bits a cycle over both handsets in its rate case, against 14.25 bits a
-cycle with the previous unit and the same encoder and rate matcher. The
-top-level smoke case passes with 87 passed, 0 failed.
+The segmentation testbench passes with 36 passed, 0 failed (280 passed, 0
+failed with --long), and catches its six planted faults. The lane testbench
+passes with 17 passed, 0 failed, at 14.20 bits a cycle over both handsets in
+its rate case. The top-level smoke case passes with 87 passed, 0 failed.
 
 2 Structure
 ===========
@@ -242,3 +238,57 @@ Completion stage and registered slot write     170.3 MHz         2316
 Registered span and crossing flags             180.0 MHz         2316
 Lane fixes and filler segment                  179.3 MHz         2301
 =============================================  ================  ==========
+
+6 Timing in the Lane
+====================
+
+The unit passed 175 to 180 MHz alone, but the whole lane reached 155.6, 160.1
+and 156.6 MHz on seeds 1 to 3 with every worst path in this unit. Synthesis
+maps the flattened lane for the depth of its deepest path, seven LUT levels in
+the encoder, and folds shallower logic up to that depth. Counted along the
+LUT4 cells of the mapped lane, 28 registers of the unit ended paths of six or
+seven LUT levels. The failing paths ran from the phase register through the
+table-fill checks into the exit from VECTORS, and from the segmentation flags
+through the piece decision, the pop and the handset select into the consume
+pointer, whose adder feeds the carry chain of the request compare.
+
+The fix cuts each of these decisions at its cause:
+
+- The exit from VECTORS is decided a cycle ahead in a registered flag from
+  the phase, the table state and the CRC table write. A block therefore
+  spends one more cycle in VECTORS.
+- The request pick is registered beside the wanted flags, from their next
+  values and the present turn. The turn it reads is a cycle late only in the
+  cycle after an issue, when no request is picked.
+- A pop moves the consume pointer a cycle later. The late pointer only delays
+  room for a request, and a block's last pop lies at least two cycles before
+  the handset changes.
+- The piece decision and its source and column terms are kept as nets of
+  their own, so synthesis does not fold them into the flags they select.
+
+The testbench checks the registered pick against the pick from the present
+wanted flags and turn at every issue, and checks that a late pop keeps its
+handset and never meets a block start. A pick from the previous wanted flags
+and a pop planted in PREPARE each give 16 errors.
+
+After the fix no path of the unit is deeper than six LUT levels in the lane,
+and three registers end paths of six levels (the late pop and two registers
+of the word queue). The lane runs are listed below, in MHz, with the worst
+path of each seed.
+
+===========================================  =================  =================  =================
+Version                                      Seed 1             Seed 2             Seed 3
+===========================================  =================  =================  =================
+Before                                       155.6 (unit)       160.1 (unit)       156.6 (unit)
+Exit, pick and pop registered                156.7 (matcher)    170.0 (encoder)    159.2 (encoder)
+Piece decision kept (present)                165.8 (unit)       150.3 (encoder)    168.3 (matcher)
+===========================================  =================  =================  =================
+
+On seed 2 the present version fails 160 MHz in the encoder's pick logic, on
+a path of seven LUT levels with 5.0 ns of routing. The lane rate is 14.20
+bits a cycle, against 14.49 before, and stays above 14.0. The registered
+pick alone leaves the rate at 14.49. With the later exit or the later pop
+added to it the rate is 14.12, and with both 14.20, so the loss was not
+traced to a single change. One cycle more per block in VECTORS accounts for
+about 0.1 % of a block interval of 710 cycles.
+
