@@ -32,7 +32,10 @@ The unit passes 160 MHz on seeds 1 to 3, with 181.2, 181.9 and 179.4 MHz.
 Synthesis of the unit alone gives 942 LUT4, 103 CCU2C, 57 TRELLIS_DPR16X4,
 1,470 flip-flops and one DP16KD, which is 1,262 LUT-equivalents with two for
 each CCU2C and each TRELLIS_DPR16X4 (1,280 before the changes of Section 6,
-when each instance in the whole-chip synthesis took 1,283 or 1,284).
+when each instance in the whole-chip synthesis took 1,283 or 1,284). The
+present whole-chip synthesis flattens the design before mapping, and there
+the four instances take 1,203 to 1,229 LUT-equivalents, counted by the
+hierarchy prefix of their cells.
 
 The segmentation testbench passes with 36 passed, 0 failed (280 passed, 0
 failed with --long), and catches its six planted faults. The lane testbench
