@@ -119,7 +119,7 @@ pack: synth
 # Runs outside CI
 #==============================================================================
 
-.PHONY: model model-mutants mutants pnr pnr-seeds cases-all top-cases top-long release
+.PHONY: model model-mutants mutants pnr pnr-seeds cases-all top-cases top-long coverage gate-smoke release
 
 SEED  ?= 1
 SEEDS := 1 2 3 4
@@ -146,7 +146,20 @@ top-long:
 	TB_BUILD=build/tb_long tests/top/run.sh --timeout 14400 build/cases/long
 
 # every full-size result, from committed files
-release: test model model-mutants top-cases top-long pnr-seeds
+# line coverage of rtl/ over the short cases and the long one
+coverage:
+	$(PYTHON) tests/cases/gen_cases.py --case long --out build/cases
+	TB_BUILD=build/tb_coverage tests/top/run.sh --coverage --timeout 14400 \
+	  smoke sdram_read rx_burst lowqm drop budget uci resume build/cases/long
+	tests/top/coverage.sh build/tb_coverage/top_coverage
+
+# smoke case on the synthesized netlist
+gate-smoke:
+	flow/synth.sh
+	yosys -q -p "read_json build/synth/ulsch_top.json; write_verilog -noattr build/synth/ulsch_top_gate.v"
+	TB_BUILD=build/tb_gate tests/top/run.sh --netlist build/synth/ulsch_top_gate.v --timeout 14400 smoke
+
+release: test model model-mutants top-cases top-long coverage gate-smoke pnr-seeds
 
 model:
 	$(MAKE) -C model/murphi model

@@ -7,7 +7,10 @@ cd "$(dirname "$0")/../.."
 
 folder=${1:-build/tb/top_coverage}
 shopt -s nullglob
-runs=("$folder"/*.dat)
+runs=()
+for run in "$folder"/*.dat; do
+  [ "$(basename "$run")" = merged.dat ] || runs+=("$run")
+done
 if [ ${#runs[@]} -eq 0 ]; then
   echo "no coverage files in $folder, run tests/top/run.sh --coverage first"
   exit 1
@@ -30,4 +33,5 @@ awk -v runs="${#runs[@]}" '
     close("sort -k6")
     if (total == 0) { print "no rtl/ lines in the coverage files"; exit 1 }
     printf "rtl line coverage over %d runs: %d of %d lines, %.1f %%\n", runs, hit, total, 100 * hit / total
+    if (100 * hit / total < 90) { print "below the 90 % line coverage of the sign-off"; exit 1 }
   }' "$folder/merged.info"
