@@ -494,8 +494,11 @@ module framer
   logic [47:0] fetched_header;
   logic [48:0] ram_word, fetched_word;
 
+  // The payload RAM is read in every cycle, so the read decision does not
+  // reach its clock enable. A word is used only a cycle after a read with
+  // read_enable, and padding beats clear it.
   always_ff @(posedge clk)
-    if (read_enable) ram_word <= payload_ram[read_address];
+    ram_word <= payload_ram[read_address];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -6,8 +6,9 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp
 
-usage="usage: tests/top/run.sh [--loop] [--coverage] [--trace FROM:TO] [--timeout S] CASE [CASE ...]"
+usage="usage: tests/top/run.sh [--loop | --netlist FILE] [--coverage] [--trace FROM:TO] [--timeout S] CASE [CASE ...]"
 variant=top
+netlist=
 coverage=
 trace=
 timeout=1800
@@ -16,6 +17,7 @@ cases=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --loop)     variant=loop ;;
+    --netlist)  variant=gate; netlist=$2; shift ;;
     --coverage) coverage=1 ;;
     --trace)    trace=$2; shift ;;
     --timeout)  timeout=$2; shift ;;
@@ -35,6 +37,23 @@ flags=()
 if [ "$variant" = loop ]; then
   sources=(tests/sim_models/*.v tests/top/loop_top.sv)
   flags+=(+define+TB_LOOP)
+elif [ "$variant" = gate ]; then
+  # The synthesized netlist with the library's cell models; the device's
+  # clocking and I/O-gearing cells keep the project's models.
+  if [ ! -f "$netlist" ]; then
+    echo "netlist $netlist is missing"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  # Verilator takes no tristate through the library's I/O cell, so the
+  # bidirectional pads are simulated with the project's buffer model.
+  mkdir -p "${TB_BUILD:-build/tb}/gate"
+  gate=${TB_BUILD:-build/tb}/gate/netlist.v
+  perl -0pe 's/TRELLIS_IO #\(\s*\.DIR\("BIDIR"\)\s*\)/BB/g' "$netlist" >"$gate"
+  cells=$(yosys-config --datdir)/ecp5/cells_sim.v
+  sources=(rtl/common/ulsch_pkg.sv "$gate" "$cells"
+           tests/sim_models/{EHXPLLL,ECLKSYNCB,ECLKBRIDGECS,CLKDIVF,ODDRX1F,ODDRX2F,IDDRX1F,IDDRX2F,DELAYF,BB}.v)
+  flags+=(+define+NO_INCLUDES -I"$(dirname "$cells")")
 else
   if [ ! -f flow/files.f ]; then
     echo "flow/files.f is missing, so the top level cannot be built"
