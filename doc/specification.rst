@@ -650,8 +650,8 @@ Output at 4 Gb/s                        69 % of capacity, about 142,900 bits
 Largest frame                           3,276 x 8 = 26,208 bits, 547 beats
 Data ring per handset                   36,864 bits (two RAMs, 1,024 x 36),
                                         one largest frame plus 10,656 bits
-UCI store per handset                   2 slots x 4,608 symbols x 2 bits =
-                                        18,432 bits, one RAM
+UCI store per handset                   2 slots x 4,608 symbols x 2 bits x
+                                        2 versions = 36,864 bits, three RAMs
 Classes                                 made at stream time, 12 REs per
                                         clk_dp cycle, from per-symbol pass
                                         counts kept one symbol ahead
@@ -669,6 +669,7 @@ ACK deadline                            960 clk_dp cycles before the header
 Lane-to-lane skew                       520 ps, a quarter of 2,083 ps
 ======================================  =======================================
 
-The placement unit takes three RAMs where the size estimate gives two, because
-the UCI store holds two slots at the limit beside a data ring that holds a
-largest frame.
+Each handset takes five RAMs of the placement unit where the size estimate
+gives two, because the data ring holds a largest frame and the UCI store
+holds two slots at the limit with both versions of every part, since a frame
+already frozen keeps a replaced message (Section 5.3).
