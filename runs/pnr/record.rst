@@ -10,177 +10,210 @@ Whole-Chip Place-and-Route Record
 1 Result
 ========
 
-The whole design, with every unit in its committed form, was synthesized by
-``flow/synth.sh`` and placed by ``flow/pnr.sh 1`` on the LFE5U-85F, speed
+The complete design was synthesized by ``flow/synth.sh`` and placed and
+routed by ``flow/pnr.sh SEED`` (``make pnr-seeds``) on the LFE5U-85F, speed
 grade 8, CABGA381, against the frozen pin plan, with yosys 0.69 and
-nextpnr-ecp5 0.11.1 (static placer, seed 1). Synthesis passes and holds no
-multiplier. The design does not fit the device. It needs 2.28 times the
-device's logic cells and 1.26 times its flip-flops, so placement cannot
-converge and no timing, bitstream or placement picture exists for it.
+nextpnr-ecp5 0.11.1 (static placer). Each run was made from a clean export
+of its commit. Every routed run packs to a bitstream, reports no hold
+violation and keeps every clock crossing within its bound. Every clock
+passes its target except clk_dp, which reaches 117.8 MHz at best
+against 120 MHz.
 
-The device use reported by nextpnr after packing is listed below.
+2 Runs
+======
 
-===============  ========  =========  =====
-Cell             Used      Available  Share
-===============  ========  =========  =====
-TRELLIS_COMB     190,925   83,640     228 %
-TRELLIS_FF       105,216   83,640     126 %
-TRELLIS_RAMW     4,031     10,455     39 %
-DP16KD           138       208        66 %
-TRELLIS_IO       93        365        25 %
-IOLOGIC          50        224        22 %
-SIOLOGIC         36        141        26 %
-EHXPLLL          3         4          75 %
-DCCA             6         56         11 %
-===============  ========  =========  =====
+The routed runs are listed below. Fmax figures are those after routing, in
+MHz, and the logic cells are those of packing (83,640 on the device).
 
-The static placer brought the logic-cell overlap down to about 51 % by
-iteration 800 and held it there, with 18 % flip-flop overlap. The run was
-stopped after 60 minutes and 3,976 iterations.
+=======  ====  ===========  ======  =======  =======  =======  ======  =======  =======
+Commit   Seed  Logic cells  clk_dp  clk_sys  clk_ctl  clk_gtx  clk_rx  ref_clk  Minutes
+=======  ====  ===========  ======  =======  =======  =======  ======  =======  =======
+8716d0a  1     67,350       93.1    145.8    118.8    183.3    163.9   735.8    51
+8716d0a  2     67,350       103.0   122.2    110.0    185.6    184.3   601.3    75
+3f7d5be  1     66,869       106.8   142.1    122.3    165.1    174.7   739.1    35
+3f7d5be  2     66,869       104.7   141.1    125.0    173.7    147.1   412.2    89
+3f7d5be  4     66,869       117.8   129.7    104.7    178.4    178.2   578.0    72
+bf8ecf4  1     67,633       94.9    122.3    120.6    192.6    203.7   766.3    54
+bf8ecf4  2     67,633       91.0    124.8    115.3    183.9    157.1   740.7    58
+bf8ecf4  3     67,633       101.7   127.8    123.8    189.9    174.2   613.1    42
+bf8ecf4  4     67,633       89.7    132.7    116.7    194.3    184.2   434.4    47
+=======  ====  ===========  ======  =======  =======  =======  ======  =======  =======
 
-2 Utilization per Unit
+The targets are 120 MHz for clk_dp, 100 MHz for clk_sys and clk_ctl and
+125 MHz for clk_gtx and clk_rx (ref_clk is constrained to 120 MHz). Every
+clock except clk_dp passes on every run. The minutes run from packing to the
+end of routing, with up to eight runs and other jobs sharing the machine.
+Seed 3 of commit 3f7d5be was stopped during routing with 262,816 arcs
+still to route, as its routing made almost no progress.
+
+The report lines of seed 3 of commit bf8ecf4 are listed below.
+
+.. code-block:: text
+
+   Info:                DP16KD:     160/    208    76%
+   Info:            TRELLIS_FF:   55240/  83640    66%
+   Info:          TRELLIS_COMB:   67633/  83640    80%
+   Info:          TRELLIS_RAMW:    1336/  10455    12%
+   Info: Max frequency for clock   '$glbnet$ref_clk$TRELLIS_IO_IN': 613.12 MHz (PASS at 120.00 MHz)
+   Info: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 174.22 MHz (PASS at 125.00 MHz)
+   Info: Max frequency for clock                 '$glbnet$clk_gtx': 189.93 MHz (PASS at 125.00 MHz)
+   ERROR: Max frequency for clock                  '$glbnet$clk_dp': 101.72 MHz (FAIL at 120.02 MHz)
+   Info: Max frequency for clock                 '$glbnet$clk_ctl': 123.78 MHz (PASS at 100.00 MHz)
+   Info: Max frequency for clock                 '$glbnet$clk_sys': 127.83 MHz (PASS at 100.00 MHz)
+
+3 Utilization per Unit
 ======================
 
-The cells of the synthesized netlist are counted by their hierarchy prefix.
-LUTs are LUT4 cells plus two per CCU2C carry cell, and the estimates are those
-of the requirements, multiplied by the instance count.
+The cells of the synthesized netlist of commit bf8ecf4 are counted by
+the hierarchy prefix of their names. LUTs are LUT4 cells plus two per CCU2C
+carry cell, and the estimates are those of the requirements, multiplied by
+the instance count. Since the netlist is flattened before mapping, a cell on
+a unit boundary can carry the name of either side, so a unit's count is good
+to a few percent.
 
-=====================  =====  =======  ========  =======  ======  ========  =======
-Unit                   Count  LUTs     Estimate  FFs      DP16KD  Estimate  DPR16X4
-=====================  =====  =======  ========  =======  ======  ========  =======
-Host port              1      8,045    4,500     6,111    12      12        142
-Scheduler              1      10,245   3,500     8,523    18      20        35
-Lane                   4      51,641   27,600    36,436   64      72        1,540
-Placement              8      71,851   7,200     46,568   40      16        2,104
-Scrambler              4      12,641   2,800     5,560    0       16        164
-Framer                 1      1,565              841      2       2         26
-Control-link receiver  1      1,608              1,013    2       6         20
-Datapath glue          1      211                3        0                 0
-Top level              1      208                281      0       0         0
-Total                         158,015            105,336  138               4,031
-=====================  =====  =======  ========  =======  ======  ========  =======
+=====================  =====  ======  ========  ======  ======  ========  =======
+Unit                   Count  LUTs    Estimate  FFs     DP16KD  Estimate  DPR16X4
+=====================  =====  ======  ========  ======  ======  ========  =======
+Host port              1      6,623   4,500     6,035   12      12        164
+Scheduler              1      3,485   3,500     4,845   15      20        49
+Lane                   4      28,898  27,600    32,973  88      72        620
+Placement, scrambling  1      14,912  10,000    9,411   41      32        425
+Framer                 1      1,083             736     2       2         58
+Control-link receiver  1      1,601             1,009   2       6         20
+Top level              1      237               351     0       0         0
+Total                         56,839            55,360  160               1,336
+=====================  =====  ======  ========  ======  ======  ========  =======
 
-The framer and the control-link receiver together take 3,173 LUTs against
-their joint estimate of 2,500. The placement units take ten times their
-estimate and the scramblers four and a half times, and these two alone exceed
-the device. The top level itself (clocks, resets, monitors and I/O cells)
-takes 208 LUTs and 281 flip-flops.
+The framer and the control-link receiver together take 2,684 LUTs against
+their joint estimate of 2,500. The whole design takes 56,839 LUTs against
+about 48,100 and 160 block RAMs against 144. The placement and scrambling
+unit is the largest excess, because each of its four sources has its own
+full-rate window, alignment and network.
 
-A shared placement unit and scrambler for all eight handsets has been written
-since, with 18,876 logic cells out of context, but the datapath integration
-does not instantiate it yet. In place of the 84,492 LUTs above it would leave
-about 92,000, still above the 83,640 of the device.
+A TRELLIS_DPR16X4 distributed RAM packs into four logic cells and a write
+port that blocks two more, so the 1,336 of them take about 8,000 logic-cell
+sites that the LUT column does not show.
 
-3 Structure Run
+4 Floorplan
+===========
+
+The placement of seed 3 of commit bf8ecf4 is shown below, one square per logic tile,
+coloured by the unit that holds most of its cells.
+
+.. image:: placed.png
+   :width: 800
+
+The host port lies at the top left beside the SDRAM and RGMII pins, the
+placement unit and the framer on the right beside the output-link banks, and
+the four lanes in the lower half. At 80 % of the logic cells the placer
+interleaves the units at their borders and stretches each lane over a large
+part of the die.
+
+5 Failing Paths
+===============
+
+The worst clk_dp path of every routed run is listed below. Every unit
+passes 160 MHz alone or comes within a few MHz of it, but in the full chip
+the static placer spreads each unit over a large part of the die, so a
+signal formed through a few LUT levels that fans out to registers placed
+apart takes 3 to 7 ns of routing. The worst path changes from seed to seed,
+and the slack histograms show between a handful and about two thousand
+failing endpoints.
+
+=======  ====  ======  ==========================================================
+Commit   Seed  Slack   Worst path and action
+=======  ====  ======  ==========================================================
+8716d0a  1     -2.41   encoder issue decision ``pick`` (five LUT levels) into
+                       the enables of the issue registers, 7.0 ns on one net;
+                       decided a cycle ahead in registers since cca9289
+8716d0a  2     -1.38   rate matcher set-up, issue decision into the synchronous
+                       resets of the gated operand registers; clears taken from
+                       registers since 7228d02
+3f7d5be  1     -1.03   segmentation CRC engine, step-width register through the
+                       table addresses and a distributed-RAM read into the CRC
+                       register, 8.2 ns of routing; not changed
+3f7d5be  2     -1.22   encoder issue decision, as on 8716d0a seed 1
+3f7d5be  4     -0.16   framer read decision into the payload RAM's clock
+                       enable, 3.5 ns on one net; RAM read in every cycle since
+                       801ab36, not yet placed and routed
+bf8ecf4  1     -2.21   scheduler ``class_last`` through the placement unit's
+                       class start into its frame-queue refill, as on seed 3
+bf8ecf4  2     -2.66   segmentation CRC engine, as on 3f7d5be seed 1, with
+                       6.1 ns on the step-width net
+bf8ecf4  3     -1.50   scheduler ``class_last`` through the placement unit's
+                       class start into its frame-queue refill, 9.8 ns across
+                       two units; not changed
+bf8ecf4  4     -2.81   segmentation CRC engine, as on 3f7d5be seed 1, with
+                       4.9 ns on the step-width net; not changed
+=======  ====  ======  ==========================================================
+
+Closing the clock needs either fewer logic levels on the nets that fan out
+far, replicated registers that synthesis does not merge, or a floorplan that
+keeps each unit together. A first test of one region constraint on a lane
+placed alone did not finish placement within 11 minutes with either placer,
+and its region may have held too few block RAMs. It was not pursued.
+
+6 Cross-Clock Paths
+===================
+
+nextpnr reports the worst path between every pair of clocks. The bound
+applied by ``tools/check_crossings.py`` is one period of the faster clock of
+the pair, which covers a Gray-coded pointer and a synchronizer input. The
+worst delays of seed 3 of commit bf8ecf4 are listed below.
+
+.. code-block:: text
+
+   From       To          Delay ns  Bound ns  Result
+   clk_ctl    clk_dp          2.10      8.33  pass
+   clk_ctl    clk_sys         1.64     10.00  pass
+   clk_dp     clk_ctl         1.94      8.33  pass
+   clk_dp     clk_sys         2.06      8.33  pass
+   clk_gtx    clk_sys         1.88      8.00  pass
+   clk_sys    <async>         5.01         -  asynchronous endpoint, not bounded
+   clk_sys    clk_ctl         1.64     10.00  pass
+   clk_sys    clk_dp          6.47      8.33  pass
+   clk_sys    clk_gtx         2.04      8.00  pass
+   clk_sys    ref_clk         1.60      8.33  pass
+   clk_sys    rgmii_rxc       2.81      8.00  pass
+   ref_clk    clk_sys         0.78      8.33  pass
+   rgmii_rxc  clk_sys         1.91      8.00  pass
+   hold: no violation reported  pass
+
+The path from clk_sys to an asynchronous endpoint ends in the asynchronous
+reset input of a reset synchronizer or an output enable, and carries no
+bound.
+
+7 Area History
+==============
+
+The design first packed to more than twice the device. The area passes that
+brought it onto the device are listed below, by packing of whole-chip
+synthesis.
+
+==========  ============  ==========  ==============================================
+Commit      Logic cells   Share       Change
+==========  ============  ==========  ==============================================
+ea98b68     169,242       202 %       per-handset placement, per-lane scramblers
+5f78ea7     84,066        100.5 %     one shared placement and scrambling unit
+fd8a054     78,891        94 %        design flattened before mapping
+8716d0a     67,350        81 %        area passes of every unit
+3f7d5be     66,869        80 %        host port, rate matcher and encoder passes
+==========  ============  ==========  ==============================================
+
+A first placement of the 94 % netlist (commit fd8a054, seed 1) spread the
+cells in 13 minutes but had not finished strict legalisation after a further
+35 minutes and was stopped.
+
+8 Structure Run
 ===============
 
 Before the host port, placement units, scramblers and encoders were written,
 the same flow was run with small stand-ins in their place, so that the
-clocking and every I/O cell were placed and routed on the frozen pins. That
-run completed routing. Its clock results are listed below.
-
-=======  ==========  ========  ======
-Clock    Target MHz  Fmax MHz  Result
-=======  ==========  ========  ======
-clk_sys  100.0       186.8     pass
-clk_gtx  125.0       450.2     pass
-clk_rx   125.0       606.4     pass
-clk_ctl  100.0       151.3     pass
-clk_dp   120.0       104.6     fail
-ref_clk  120.0       765.7     pass
-=======  ==========  ========  ======
-
+clocking and every I/O cell were placed and routed on the frozen pins. Every
+clock passed except clk_dp (104.6 MHz), on a chain of seven unregistered
+16-bit adders in the datapath integration that has since been registered.
 Every PLL, edge-clock and divider frequency is derived by nextpnr from the
 four FREQUENCY PORT constraints of the pin plan (240 MHz for ``eclk_out``,
 200 MHz for ``eclk_ctl``, 120 MHz for ``clk_dp`` and 100 MHz for
-``clk_ctl``). ``ref_clk`` drives both the lower-right PLL on its dedicated
-input and, through a DCCA, the divided toggle of the reference monitor.
-The bridge and the edge clock of the output link reach banks 2 and 3. Every
-I/O register and gearbox is packed into the I/O logic, 50 IOLOGIC and 36
-SIOLOGIC sites.
-
-The failing ``clk_dp`` path runs from a placement stand-in through the sum of
-the eight ``dropped_messages`` counts in the datapath integration, a chain of
-seven 16-bit adders without a register, into the host port. The real units
-keep that sum, so it needs registers in the integration.
-
-The placement of the structure run is shown below, one mark per occupied
-logic site.
-
-.. image:: placed_stand_in.png
-   :width: 800
-
-4 Cross-Clock Paths
-===================
-
-nextpnr reports paths between unrelated clocks without a limit. In the
-structure run the longest were 7.8 ns from ``clk_sys`` to ``clk_dp`` and
-2.3 ns from ``clk_ctl`` to ``clk_sys``. Every such path ends in a
-synchronizer or a Gray-coded FIFO pointer, and the 7.8 ns path lies within one
-``clk_dp`` period, but no tool bounds it.
-
-5 Synthesis and Packing after the Area Passes
-=============================================
-
-After the area passes of the encoder and the scheduler, the whole design of
-commit ea98b68 was synthesized with ``flow/synth.sh`` and packed with
-``flow/pack.sh`` from a clean checkout. Synthesis passes and holds no
-multiplier among 243,782 cells. Packing still fails, because the design needs
-more logic cells and flip-flops than the device has. The placement units and
-scramblers in this commit are still the per-handset and per-lane units, since
-the shared placement unit was not yet instantiated by the datapath.
-
-.. code-block:: text
-
-   Info:                DP16KD:     157/    208    75%
-   Info:            MULT18X18D:       0/    156     0%
-   Info:            TRELLIS_FF:  106927/  83640   127%
-   Info:          TRELLIS_COMB:  169242/  83640   202%
-   Info:          TRELLIS_RAMW:    3296/  10455    31%
-   pack.sh: TRELLIS_FF: 106927 of 83640 over capacity
-   pack.sh: TRELLIS_COMB: 169242 of 83640 over capacity
-
-The utilization per unit of that netlist is listed below.
-
-=====================  =====  =======  ========  =======  ======  ========
-Unit                   Count  LUTs     Estimate  FFs      DP16KD  Estimate
-=====================  =====  =======  ========  =======  ======  ========
-Host port              1      7,996    4,500     6,121    12      12
-Scheduler              1      4,379    3,500     5,188    13      20
-Lane                   4      40,577   27,600    38,152   88      72
-Placement              8      72,775   7,200     49,768   40      16
-Scrambler              4      12,515   2,800     5,568    0       16
-Framer                 1      1,567              841      2       2
-Control-link receiver  1      1,605              1,013    2       6
-Datapath glue          1      128                115      0
-Top level              1      208                281      0       0
-Total                         141,750            107,047  157
-=====================  =====  =======  ========  =======  ======  ========
-
-The scheduler fell from 10,245 to 4,379 LUTs and the lanes from 51,641 to
-40,577, mostly in the encoders. The placement units and scramblers together
-still take 85,290 LUTs. Their shared replacement measured 18,876 logic cells
-out of context before its timing work, so with it the design would still need
-about 90,000 logic cells, which is above the device's 83,640. The lanes, at
-40,577 LUTs and 38,152 flip-flops against 27,600 LUTs, are the next largest
-excess. No place and route of the complete design was possible.
-
-6 Packing with the Shared Placement Unit
-========================================
-
-From commit 15f9846 the datapath instantiates one shared placement and
-scrambling unit in place of the eight placement units and four scramblers.
-CI synthesized and packed commit 5f78ea7 from a clean checkout. Packing still
-fails, by 426 logic cells.
-
-.. code-block:: text
-
-   Info:                DP16KD:     158/    208    75%
-   Info:            TRELLIS_FF:   62216/  83640    74%
-   Info:          TRELLIS_COMB:   84066/  83640   100%
-   pack.sh: TRELLIS_COMB: 84066 of 83640 over capacity
-
-A design at full fill could not be placed to close timing, so the lanes
-(about 40,000 LUTs against 27,600) and the shared unit (15,323 against the
-7,200 and 2,800 of the units it replaces) need further area work before a
-place and route of the complete design is attempted.
+``clk_ctl``). Every I/O register and gearbox is packed into the I/O logic,
+50 IOLOGIC and 36 SIOLOGIC sites.

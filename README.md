@@ -42,8 +42,7 @@ make test
 pytest and docutils from PyPI), checks that yosys, nextpnr-ecp5, ecppack,
 Verilator, Icarus and the Trellis database are on the machine, and runs
 `make test`. Each check writes its log to `build/logs/`. The last line gives
-the totals as `N passed, N failed`. Checks listed as known misses below run
-and are reported, but are not counted.
+the totals as `N passed, N failed`.
 
 Runs outside CI:
 
@@ -54,6 +53,7 @@ Runs outside CI:
 | `make mutants` | the planted RTL and constraint faults of tests/mutants.tsv |
 | `make cases-all` | every system case from the reference model, the long one included |
 | `make top-cases` | the top-level testbench on every committed case |
+| `make top-long` | the long top-level case, written from the model, about 5 minutes |
 | `make pnr SEED=N` | synthesis, place and route and bitstream on one seed |
 | `make pnr-seeds` | the same on seeds 1 to 4 side by side |
 | `make release` | every result above, from committed files |
@@ -62,7 +62,8 @@ Runs outside CI:
 
 Figures below name the commit of the run that made them. Unit timing figures
 are out-of-context runs at 160 MHz on the LFE5U-85F, speed grade 8, with the
-static placer (records in runs/ooc/).
+static placer (records in runs/ooc/). Whole-chip figures are in
+runs/pnr/record.rst.
 
 ### Met
 
@@ -70,76 +71,106 @@ static placer (records in runs/ooc/).
 |---|---|---|
 | Specification, interface, design, pinout, timing budget, verification and review documents | written | this landing |
 | Frozen pin and bank plan | every port placed and checked against the Trellis database; check fails on 15 planted bad files | 05cf49d |
-| Reference model | 500 tests pass, parity of every code block for both base graphs and every lifting set, 189 checks re-derived from the documents | 399889c |
+| Reference model | 504 tests pass, parity of every code block for both base graphs and every lifting set, 189 checks re-derived from the documents | 8246767 |
 | Ownership and arbiter models (`make model`) | 4,105,439 and 20,737,614 states, both pass; 14 broken rules all fail | b3418c1 |
-| No multiplier | synthesis of the whole design holds no MULT18X18D | ea98b68 |
-| Top-level testbench against the model, full width, real top level | smoke 87, sdram_read 4, rx_burst 9, lowqm 87, drop 127, budget 113 checks pass, 0 fail | 399889c |
-| Planted faults | 4 of 4 caught (one in the constraints) | 399889c, 06fae52 |
-| Units at 160 MHz alone, seeds 1 to 3 | encoder 171.8 to 176.8 MHz, segmentation 168.3 to 183.3, rate matcher 170.7 to 189.8, lane 164.0 to 164.8, framer 161.7 to 175.5, control-link receiver 181.7 to 186.1, scheduler 170.7 to 173.2 after its area pass, per-lane scrambler 163.7 to 167.6 | runs/ooc records |
+| No multiplier | synthesis of the whole design holds no MULT18X18D among 109,654 cells | 3f7d5be |
+| The design fits the device | packing needs 66,869 logic cells (80 %), 55,018 flip-flops (66 %), 160 DP16KD (77 %) | 3f7d5be |
+| Whole design placed and routed on the frozen pins | Nine routed runs at 80 to 81 % of the logic cells, with utilization per unit, Fmax per clock and a floorplan picture (runs/pnr); clk_sys, clk_ctl, clk_gtx, clk_rx and ref_clk pass on every run | 8716d0a, 3f7d5be, bf8ecf4 |
+| Hold | no hold violation reported on any routed run | 8716d0a, 3f7d5be, bf8ecf4 |
+| Clock crossings bounded after routing | every crossing within one period of the faster clock of its pair on every routed run (tools/check_crossings.py) | 8716d0a, 3f7d5be, bf8ecf4 |
+| Bitstream | ecppack packs every routed run | 8716d0a, 3f7d5be, bf8ecf4 |
+| Top-level testbench against the model, full width, real top level | smoke 87, sdram_read 4, rx_burst 9, lowqm 87, drop 127, budget 113, uci 364, resume 203 checks pass, 0 fail | 6b743e6, 28ead64 |
+| Long top-level case (both base graphs, redundancy versions 0 to 3, every Qm, eight handsets, ten slots) | 940 passed, 0 failed (`make top-long`, runs/top/long_case.rst) | 6b743e6 |
+| Line coverage of rtl/ by the top-level testbench | 91.3 % over the eight short cases and the long case (`make coverage`, runs/top/coverage.rst) | 28ead64 |
+| Four-state run after reset (Icarus, on the synthesized netlist) | 57 passed, 0 failed; fails on a planted missing reset | b90f382 |
+| Planted faults | 4 of 4 active faults caught (one in the constraints); one retired when its line was removed | 0799b2b |
+| Units at 160 MHz alone, seeds 1 to 3 | encoder 182.1 to 185.2 MHz, segmentation 179.4 to 181.9, rate matcher 183.7 to 189.8, scheduler 164.6 to 176.1, framer 168.7 to 175.6, host clk_sys 162.9 to 169.3, control-link receiver 181.7 to 186.1 | runs/ooc records |
 | Crossing FIFO under resets in mid-traffic | 158,067 checks at three clock ratios, three planted faults caught | d3219b5 |
-| CI | every counted check passes; known misses reported | this landing |
+| CI | every check passes | this landing |
 
 ### Open
 
-The known issues below stand with their reasons. Checks listed as known
-misses run in CI and are reported but not counted.
+The known issues below stand with their reasons.
 
-1. **The design does not fit the device.** Synthesis of ea98b68 packs to
-   169,242 logic cells (202 % of 83,640) and 106,927 flip-flops (127 %), and
-   141,750 LUTs against the requirements' 48,100 (runs/pnr/record.rst).
-   Packing is a known miss in CI. Cause: placement units (72,775 LUTs against
-   7,200) and scramblers (12,515 against 2,800) built per handset and per lane
-   although frames are merged one at a time, and lanes at 40,577 LUTs against
-   27,600. Since commit 15f9846 the datapath instantiates one shared placement
-   and scrambling unit (15,323 LUTs, 41 DP16KD, runs/ooc/shared_placement.rst)
-   in place of them. Packing of commit 5f78ea7 in CI then needs 84,066 logic
-   cells against the device's 83,640 (100.5 %), 62,216 flip-flops (74 %) and
-   158 DP16KD (75 %), so the design is 426 cells over and still cannot be
-   placed, and at full fill could not close. The shared unit reaches 133.9 to
-   143.5 MHz alone, short of 160 (clk_dp is 120 MHz).
-2. **No place and route of the complete design**, so no Fmax per clock, hold
-   result, seed comparison or crossing-delay bound for it. The structure run
-   with stand-ins (runs/pnr/record.rst, Section 3) routed on the frozen pins
-   with every clock passing except clk_dp (104.6 MHz against 120), on a path
-   since given registers.
-3. **Top-level cases uci and resume fail** (known miss): with the shared
-   unit, uci 363 passed, 1 failed (CTL_MESSAGES reads 42 against 38, counted
-   upstream of the host port); resume 203 passed, 1 failed (the output clock
-   pair goes out of phase with the beats at the reference loss).
-4. **Placement unit testbench** of the per-handset units, no longer
-   instantiated: 7,536 passed, 1 failed (known miss). A class word that mixes ACK, CSI part 1 and CSI part 2
-   leaves as several words, so some frames end up to 66 cycles later than
-   D - 1 cycles after their first word.
-5. **Unit timing margins are thin, and area grew with them**: the host port
-   passes 160 MHz on seeds 1 to 3 (clk_sys 161.3 to 163.2 MHz, commit
-   55efcf3) but stays at 9,399 logic cells against 4,500.
-   The whole lane passes at 164.8, 163.2 and 164.0 MHz with 2 to 3 % margin
-   (commit 116071d), and the per-handset placement unit at 162.0 to 168.9 MHz
-   (commit 399889c), but the latter is ten times its size estimate (item 1).
-6. **RGMII receive capture is not signed off**: it holds only if the primary
+1. **clk_dp misses 120 MHz in the whole chip.** The routed runs reach 89.7
+   to 117.8 MHz (best 117.8 MHz, seed 4 of 3f7d5be, 0.16 ns short; 89.7 to 101.7 MHz on seeds 1 to 4 of bf8ecf4).
+   Every unit passes 160 MHz alone or nearly so, but at 80 % of the logic
+   cells the static placer spreads each unit over a large part of the die,
+   and signals formed through a few LUT levels that fan out to registers
+   placed apart take 3 to 7 ns of routing. The worst path moves from seed to
+   seed (runs/pnr/record.rst, Section 5). The encoder's issue decision, the
+   rate matcher's set-up resets and the framer's RAM enable were cut after
+   they showed up; the segmentation CRC engine's step-width net and the
+   class-bus start between the scheduler and the placement unit were not.
+2. **Area above the requirements' estimates.** The netlist of bf8ecf4 takes
+   56,839 LUTs (LUT4 plus two per CCU2C) against about 48,100, and 160 block
+   RAMs against 144 (runs/pnr/record.rst, Section 3). The shared placement
+   and scrambling unit takes 14,912 LUTs against 10,000, because each of its
+   four sources (data and three UCI parts) has its own full-rate window,
+   alignment and network. The host port takes 6,623 against 4,500, and the
+   lanes about 7,220 each against 6,900. Area passes of every unit brought
+   the design from 169,242 logic cells (ea98b68) to 66,869 (3f7d5be).
+3. **Units short of the 160 MHz rule alone.** The shared placement unit
+   reaches 148.4, 129.8 and 141.5 MHz on seeds 1 to 3 (runs/ooc/shared_placement.rst)
+   after two timing passes, with routing about 70 % of its worst paths. The
+   whole lane reaches 165.8, 150.3 and 168.3 MHz (runs/ooc/lane.rst) after
+   three timing passes, with the worst path of seed 2 in the encoder's issue
+   decision although the encoder alone passes 182 MHz.
+4. **Dense PTRS against the frame length.** The frame length D leaves out
+   PTRS REs while the class bus carries them at 12 REs a cycle, so with
+   dense PTRS at low Qm a frame's classes cannot stream within D beats
+   (3,276 REs, PTRS period 2, Qm 1: 273 class words against D = 138). Such a
+   frame is merged correctly but late, and the framer cuts it at the next
+   header without shifting later frames. No host register counts a cut
+   frame. The admission check or D should count class words.
+5. **RGMII receive capture is not signed off**: it holds only if the primary
    clock insertion delay lies between -0.795 and 0.903 ns, which the open
    database does not give (doc/timing_budget.rst). The SDRAM read capture
    relies on a round trip of 2.758 to 8.183 ns, and its hold side fails below
    68 % of the database's minimum I/O delays.
-7. **Output-link skew margin** is 26 ps on assumed device and board figures.
-8. **Sign-off items not done**: full-length 4 Gb/s run, the long case, 90 %
-   line coverage on the final design (a diagnostic run of smoke reached
-   90.0 % on an earlier commit), gate-level smoke test, Icarus four-state run
-   of the top level (units have their own), bounded crossing delays after
-   routing, four seeds, and a bitstream.
-9. **Weaknesses found**: a trained control-link lane is never re-swept, so
-   drift after training comes off its margin; on a jitter-free eye the
-   receiver can train on a bit edge (the testbench card adds 60 ps of jitter);
-   the encoder's margin on the lane rate is 11 % (13.56 against 12.2 bits a
-   cycle); the parameter engine takes up to 2,586 cycles a grant, so an
-   eight-grant slot is admitted about 21,000 cycles into the slot before; the frame length
-   D leaves out PTRS REs while the class bus carries them, so with dense PTRS
-   at low Qm a frame's classes cannot stream within D beats (3,276 REs,
-   PTRS period 2, Qm 1: 273 class words against D = 138); the SDRAM
-   testbench's primitive models are functional, not cycle-exact to silicon;
-   with CI set, pytest does not truncate assertion explanations, and a model
-   check that expects an AssertionError on two long bit lists then spends
-   hours building the diff; CI drops the variable for the model tests, and
-   those checks should compare through a helper that reports only the first
-   difference.
-
+6. **Output-link skew margin** is 26 ps on assumed device and board figures.
+7. **Gate-level smoke test fails.** The smoke case on the synthesized
+   netlist of bf8ecf4 with the library's cell models
+   (`tests/top/run.sh --netlist`, `make gate-smoke`) builds in 24 minutes and
+   gives 0 passed, 94 failed: the testbench sees replies of zero bytes and no
+   frames. The cause was not found, and it may lie in the simulation of the
+   netlist rather than in the netlist.
+8. **Sign-off items not done**: full-length 4 Gb/s run, a four-state run of
+   the RTL itself (Icarus 13 rejects named struct patterns and selects of
+   multi-dimensional packed arrays in the RTL, so the run uses the
+   synthesized netlist), and timing met on the committed seed and one other.
+9. **Weaknesses found**:
+   - The datapath reset clears the output launch registers asynchronously,
+     so in hardware it can cut a word on the output clock pair; the
+     testbench does not model this.
+   - A control-link part-3 message with a good CRC and a malformed count is
+     counted as a CRC error by the receiver, but as dropped by the model and
+     the verification document; no case covers it.
+   - Block RAMs of the host port that are read and written in one cycle are
+     marked without collision logic; their safety rests on reasoning, not on
+     an assertion, since Verilator returns the old data on a collision.
+   - The clk_sys to clk_dp crossing reaches 6.47 ns against its 8.33 ns
+     bound on seed 3 of bf8ecf4.
+   - The encoder decides its issue a cycle ahead; no assertion checks that
+     decision against the present state, and two encoder nets still fan out
+     from one LUT (the information take into the 384-bit injection register
+     and the move into the second output stage).
+   - The lifting table can only hold the 51 standard sizes in order, since
+     the encoder needs them, so it is host-loaded in form only.
+   - The segmentation CRC tables are refilled after every CRC table load and
+     when consecutive blocks change transport-block CRC (about 1.7 % of lane
+     time at most); no test measures this.
+   - The rate matcher's set-up takes 221 cycles a code block at Qm 8, which
+     leaves about 110 cycles of margin for the smallest blocks at full load.
+   - A trained control-link lane is never re-swept, so drift after training
+     comes off its margin; on a jitter-free eye the receiver can train on a
+     bit edge (the testbench card adds 60 ps of jitter).
+   - The parameter engine takes up to 2,586 cycles a grant, so an
+     eight-grant slot is admitted about 21,000 cycles into the slot before.
+   - The SDRAM testbench's primitive models are functional, not cycle-exact
+     to silicon.
+   - With CI set, pytest does not truncate assertion explanations, and a
+     model check that expects an AssertionError on two long bit lists then
+     spends hours building the diff. CI drops the variable for the model
+     tests, and those checks should compare through a helper that reports
+     only the first difference.
