@@ -133,8 +133,11 @@ The known issues below stand with their reasons.
    netlist of bf8ecf4 with the library's cell models
    (`tests/top/run.sh --netlist`, `make gate-smoke`) builds in 24 minutes and
    gives 0 passed, 94 failed: the testbench sees replies of zero bytes and no
-   frames. The cause was not found, and it may lie in the simulation of the
-   netlist rather than in the netlist.
+   frames. The cause was not found. One untested candidate lies in the
+   simulation rather than the netlist: the library's flip-flop model takes
+   its clock through a continuous assignment, while the project's I/O
+   gearing models take the clock directly, so the two can sample a shared
+   signal in different orders.
 8. **Sign-off items not done**: full-length 4 Gb/s run, a four-state run of
    the RTL itself (Icarus 13 rejects named struct patterns and selects of
    multi-dimensional packed arrays in the RTL, so the run uses the
