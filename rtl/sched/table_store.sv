@@ -11,9 +11,7 @@ module table_store
   input  logic        table_valid,
   input  logic [3:0]  table_id,
   input  logic [11:0] table_addr,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] table_data,       // no table field reaches above bit 28
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0] table_data,
   input  logic        table_last,
   output logic        tables_seen,
 
@@ -41,7 +39,8 @@ module table_store
   // Maps fill words 0 to 1,023 and lifting sizes start at 1,024. The
   // selection thresholds, start fractions and the two transport-block CRC
   // lengths follow from 1,088, each stored from bit 0 with the bits above
-  // it cleared.
+  // it cleared. A threshold at or above 2^19 is stored as all ones in 19
+  // bits, which compares the same, because A and B stay below 2^19.
   // A grant checked while a table loads is refused with its slot, so a read
   // that meets a write needs no defined result.
   (* no_rw_check *)
@@ -64,7 +63,7 @@ module table_store
       TABLE_BG_SELECT: begin
         write         = table_valid && table_addr[11:3] == '0;
         write_address = {8'b10001000, table_addr[2:0]};
-        write_word    = {5'd0, table_data[18:0]};
+        write_word    = {5'd0, table_data[31:19] != '0 ? 19'h7FFFF : table_data[18:0]};
       end
       TABLE_RV_START: begin
         write         = table_valid && table_addr[11:3] == '0;

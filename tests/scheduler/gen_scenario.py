@@ -115,6 +115,35 @@ def scenario(rng, slots, s0):
 TABLES = ref.make_tables(21, maps())
 
 #------------------------------------------------------------------------------
+# Selection thresholds above 19 bits
+#------------------------------------------------------------------------------
+
+# Words 0 to 4 send every block size to graph 2 with the 16-bit CRC, or
+# words 3, 5, 6 and 7 send every block to graph 2 with Kb = 6.
+def select_words(kind, power):
+    high = 1 << power
+    if kind == "tbs":
+        return {0: high + 1000, 1: high + 1000, 2: 0, 3: 0, 4: high + 2000}
+    return {3: 1023, 5: high + 300, 6: high + 200, 7: high + 100}
+
+
+def select_scenario(kind, s0):
+    sizes = (800, 1600, 6000, 24008) if kind == "tbs" else (64, 400, 1200, 2000)
+    return [[grant(s0, h, map=0, qm_code=2, tbs=tbs, rate=700) for h, tbs in enumerate(sizes)],
+            [grant(s0 + 1, h + 4, map=4, qm_code=1, tbs=tbs, rate=300, rv=h) for h, tbs in enumerate(sizes)],
+            []]
+
+
+def check_select(batches, kind):
+    for g in (g for batch in batches for g in batch):
+        p = ref.compute_params(g, TABLES)
+        assert p["reason"] == 0 and p["bg2"] == 1, f"block of {g['tbs']} bits not on graph 2"
+        if kind == "tbs":
+            assert p["crc_large"] == 0, f"block of {g['tbs']} bits takes the large CRC"
+        else:
+            assert p["k_prime"] <= 6 * p["zc"], f"block of {g['tbs']} bits not at Kb = 6"
+
+#------------------------------------------------------------------------------
 # Expected outputs
 #------------------------------------------------------------------------------
 
@@ -127,12 +156,21 @@ def main():
     parser.add_argument("--after-reset", action="store_true",
                         help="first slot's buffers moved, so a stale HARQ cache would flag them")
     parser.add_argument("--seed", type=int, default=3)
+    parser.add_argument("--select", choices=("tbs", "kb"),
+                        help="selection thresholds of 2^POWER and above, with blocks that they steer")
+    parser.add_argument("--power", type=int, default=19)
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
 
+    global TABLES
     rng = random.Random(args.seed)
     resume, epoch = args.resume, args.epoch
-    batches = scenario(rng, args.slots, resume)
+    if args.select:
+        TABLES = ref.make_tables(21, maps(), select_words(args.select, args.power))
+        batches = select_scenario(args.select, resume)
+        check_select(batches, args.select)
+    else:
+        batches = scenario(rng, args.slots, resume)
     if args.after_reset:
         for g in batches[0]:
             g["buffer"] = (g["buffer"] + 32) & 0xFF
@@ -244,6 +282,8 @@ def main():
     # reasons of the directed slots that the run holds
     needed = {1, 2} | ({3} if args.slots > 1 else set()) | ({4} if args.slots > 2 else set()) \
         | ({6, 7} if args.slots > 3 else set()) | ({5} if args.slots > 5 else set())
+    if args.select:
+        needed = {0}
     for needed in sorted(needed):
         if needed not in reasons_seen:
             sys.exit(f"scenario misses refusal reason {needed}")

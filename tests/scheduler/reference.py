@@ -33,12 +33,14 @@ def make_map(dmrs, symbols):
     return words
 
 
-def make_tables(seed, maps=()):
-    """Model tables of the given seed with the first maps replaced."""
+def make_tables(seed, maps=(), select=None):
+    """Model tables of the given seed with the first maps, and the selection words, replaced."""
     tables = model_tables.generate_tables(seed)
     words = {table_id: list(values) for table_id, values in tables.words.items()}
     for index, map_words in enumerate(maps):
         words[model_tables.MAPS][16 * index:16 * index + 16] = map_words
+    for index, value in (select or {}).items():
+        words[model_tables.BG_SELECT][index] = value
     tables = model_tables.Tables.from_words(words)
     model_tables.check_tables(tables)
     return tables

@@ -18,6 +18,11 @@ fail() { echo "$1"; echo "0 passed, 1 failed"; exit 1; }
 python3 tests/scheduler/gen_scenario.py "$out/scenario" --slots $slots || fail "scenario generation failed"
 python3 tests/scheduler/gen_scenario.py "$out/scenario_reset" --slots 5 --seed 9 --resume 0x0100 --epoch 6 \
   --after-reset || fail "scenario generation failed"
+selects="tbs:19 tbs:20 tbs:31 kb:19 kb:20 kb:31"
+for select in $selects; do
+  python3 tests/scheduler/gen_scenario.py "$out/select_${select/:/_}" --select "${select%:*}" \
+    --power "${select#*:}" --resume 0x2000 >/dev/null || fail "scenario generation failed"
+done
 
 iverilog -g2012 -o "$out/scheduler_x.vvp" -Irtl/common rtl/common/ulsch_pkg.sv rtl/sched/sched_pkg.sv \
   rtl/sched/table_store.sv rtl/sched/slot_timer.sv \
@@ -78,6 +83,18 @@ r_summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/sim_reset.log" | tail
 [ -n "$r_summary" ] || fail "reset run ended without a result (exit $r_status)"
 echo "reset run: $r_summary"
 
+# selection thresholds of 2^19 and above
+s_passed=0; s_failed=0
+for select in $selects; do
+  log=$out/select_${select/:/_}.log
+  "$out/obj/Vtb_scheduler" +scenario="$out/select_${select/:/_}" > "$log" 2>&1
+  s_summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
+  [ -n "$s_summary" ] || s_summary="0 passed, 1 failed"
+  echo "thresholds ${select%:*} at 2^${select#*:}: $s_summary"
+  read -r sp _ sf _ <<< "${s_summary//,/}"
+  s_passed=$((s_passed + sp)); s_failed=$((s_failed + sf))
+done
+
 # four-state run under Icarus
 vvp -n "$out/scheduler_x.vvp" > "$out/icarus_sim.log" 2>&1
 x_status=$?
@@ -88,5 +105,5 @@ echo "four-state run: $x_summary"
 read -r p1 _ f1 _ <<< "${summary//,/}"
 read -r p2 _ f2 _ <<< "${x_summary//,/}"
 read -r p3 _ f3 _ <<< "${r_summary//,/}"
-echo "$((p1 + p2 + p3)) passed, $((f1 + f2 + f3)) failed"
-[ $status -eq 0 ] && [ $x_status -eq 0 ] && [ $r_status -eq 0 ] && [ $((f1 + f2 + f3)) -eq 0 ]
+echo "$((p1 + p2 + p3 + s_passed)) passed, $((f1 + f2 + f3 + s_failed)) failed"
+[ $status -eq 0 ] && [ $x_status -eq 0 ] && [ $r_status -eq 0 ] && [ $((f1 + f2 + f3 + s_failed)) -eq 0 ]
