@@ -171,7 +171,8 @@ Address  Name               Type  Content
 0x0019   TX_FRAMES          RC    frames sent
 0x001A   CTL_MESSAGES       RC    control-link messages accepted
 0x001B   CTL_CRC_ERRORS     RC    control-link CRC errors
-0x001C   CTL_DROPPED        RC    early, stale or size-error messages
+0x001C   CTL_DROPPED        RC    early, stale, size-error or part 3
+                                  messages
 0x001D   UNDERRUNS          RC    frames padded
 0x0020   CTL_LANE0          RO    6:0 tap, 13:7 window, 14 trained,
                                   17:16 bit slip
@@ -233,6 +234,8 @@ The CRC polynomial is x^16 + x^12 + x^5 + 1, with the register starting at
 0xFFFF, bits entering most significant first and no final inversion. Unused
 symbol positions of the last payload word are zero. A message with a bad CRC
 is dropped and counted, and the records of the running slot set ``crc_error``.
+A message for part 3 with a good CRC is dropped and counted in
+``CTL_DROPPED``, and sets no flag.
 
 4.4 Arrival stamp
 -----------------

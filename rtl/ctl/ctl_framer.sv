@@ -89,12 +89,12 @@ module ctl_framer
 
   always_ff @(posedge clk) tick_delayed <= tick;
 
-  // A count above the limit leaves the length unknown, and part 3 is
-  // undefined, so such a message is dropped and framing waits for the next
-  // start word.
+  // A count above the limit leaves the length unknown, so such a message is
+  // dropped and framing waits for the next start word. A message for part 3
+  // is framed and checked like any other, and the placement unit drops it.
   assign count_field   = word[12:0];
   assign payload_words = 10'((14'(count_field) + 14'd7) >> 3);
-  assign malformed     = count_field > 13'(UCI_LIMIT) || header.part == 2'd3;
+  assign malformed     = count_field > 13'(UCI_LIMIT);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -40,12 +40,14 @@ def directed(rng):
     for _ in range(12):
         lines.append(line(DIRECTED, random_message(rng, rng.randrange(MAX_SYMBOLS + 1))))
 
-    # Bad CRC, count above the limit, and the undefined part 3
+    # Bad CRC, count above the limit, and part 3 with good and bad CRC
     special = [line(DIRECTED, random_message(rng, 50), corrupt=True),
                line(DIRECTED, random_message(rng, MAX_SYMBOLS), corrupt=True),
                line(DIRECTED, random_message(rng, MAX_SYMBOLS + 1), deliver=False),
                line(DIRECTED, random_message(rng, 8191), deliver=False),
-               line(DIRECTED, random_message(rng, 16, part=3), deliver=False)]
+               line(DIRECTED, random_message(rng, 16, part=3)),
+               line(DIRECTED, random_message(rng, 10, part=3)),
+               line(DIRECTED, random_message(rng, 40, part=3), corrupt=True)]
     for index, entry in enumerate(special):
         lines.insert(2 + 4 * index, entry)
 

@@ -146,9 +146,6 @@ The known issues below stand with their reasons.
    - The datapath reset clears the output launch registers asynchronously,
      so in hardware it can cut a word on the output clock pair; the
      testbench does not model this.
-   - A control-link part-3 message with a good CRC and a malformed count is
-     counted as a CRC error by the receiver, but as dropped by the model and
-     the verification document; no case covers it.
    - Block RAMs of the host port that are read and written in one cycle are
      marked without collision logic; their safety rests on reasoning, not on
      an assertion, since Verilator returns the old data on a collision.
