@@ -216,14 +216,26 @@ From       To         Content                           Cell
 clk_rx     clk_sys    received frames                   async_fifo
 clk_sys    clk_gtx    transmitted frames                async_fifo
 clk_sys    clk_dp     grants, tables, read data         async_fifo
-clk_dp     clk_sys    read requests, records, slots     async_fifo
+clk_dp     clk_sys    read requests, records            async_fifo
+clk_dp     clk_sys    slots, message counts             four-phase handshake
+clk_dp     clk_sys    underrun events                   pulse_sync
 clk_sys    clk_dp     settings                          four-phase handshake
 clk_ctl    clk_dp     messages with stamps              async_fifo
+clk_ctl    clk_dp     CRC-error events                  pulse_sync
 clk_dp     clk_ctl    frame timer                       Gray counter
-clk_ctl    clk_sys    lane state, counters              handshake, pulse_sync
+clk_ctl    clk_sys    lane state                        four-phase handshake
+clk_ctl    clk_sys    CRC-error events                  pulse_sync
 ref_clk    clk_sys    activity                          divided toggle
 locks      each       reset                             reset_sync
 =========  =========  ================================  ====================
+
+An event crosses as a change of a toggle level (``pulse_sync``). The toggle
+and the destination's synchronizer take no reset and start from their
+configuration value, and while the destination is in reset its last-seen
+level follows the synchronizer. A reset of either side alone therefore
+neither creates nor removes an event on the other side. Events must be at
+least three destination cycles apart, and an event that arrives while the
+destination is in reset is lost.
 
 ``clock_reset`` holds the PLLs, the gearing cells, the reference monitor and
 the reset synchronizers. The host port raises ``dp_reset_request`` in clk_sys

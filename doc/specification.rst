@@ -551,6 +551,9 @@ ctl    control PLL unlocked, or     none                 all past the message
        ``CONTROL.ctl_reset``                             FIFO
 =====  ===========================  ===================  ===================
 
+A domain reset alone never adds or removes an event that another domain
+counts or flags.
+
 A datapath reset is sequenced from clk_sys. The host side first stops every
 transfer across the clk_sys and clk_dp FIFOs and clears its own halves
 synchronously, and only then asserts the clk_dp reset. A control-link reset

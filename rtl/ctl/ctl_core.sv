@@ -170,7 +170,6 @@ module ctl_core
 
   pulse_sync sync_crc_error (
     .source_clk   (clk_ctl),
-    .source_rst   (rst_ctl),
     .source_pulse (ctl_crc_error_event),
     .dest_clk     (clk_dp),
     .dest_rst     (rst_dp),

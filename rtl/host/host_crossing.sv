@@ -392,7 +392,7 @@ module host_crossing
   //============================================================================
 
   pulse_sync underrun_cell (
-    .source_clk (clk_dp), .source_rst (rst_dp), .source_pulse (underrun_event),
+    .source_clk (clk_dp), .source_pulse (underrun_event),
     .dest_clk (clk_sys), .dest_rst (rst_sys), .dest_pulse (sys_underrun)
   );
 

@@ -165,7 +165,7 @@ module host_port
   );
 
   pulse_sync crc_cell (
-    .source_clk (clk_ctl), .source_rst (rst_ctl), .source_pulse (ctl_crc_error_event),
+    .source_clk (clk_ctl), .source_pulse (ctl_crc_error_event),
     .dest_clk (clk_sys), .dest_rst (rst_sys), .dest_pulse (ctl_crc_pulse)
   );
 
