@@ -244,3 +244,12 @@ after it has stopped and cleared its halves of the datapath FIFOs.
 reference is not good, and releases it after the gearing start-up once both
 have cleared. The reference is good after its PLL has held lock for 100 us
 with the reference toggling.
+
+The gearing start-up of each edge clock holds the edge clock stopped, releases
+the CLKDIVF and every x2 gearbox on it from one reset net, and then restarts
+the edge clock. The output gearboxes (ODDRX2F) and the control-link gearboxes
+(IDDRX2F) both take that net, so every lane's word phase is tied to its
+divided clock. The domain resets rst_dp and rst_ctl reach the fabric logic
+only. ``CONTROL.ctl_reset`` therefore retrains the control-link lanes without
+resetting their gearboxes, and only a loss of the control PLL's lock runs the
+sequence again.

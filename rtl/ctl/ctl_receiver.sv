@@ -8,6 +8,7 @@ module ctl_receiver
   input  logic                  clk_ctl,
   input  logic                  rst_ctl,
   input  logic                  eclk_ctl,
+  input  logic                  gear_reset,
   input  logic [3:0]            ctl_data_in,
 
   input  logic                  clk_dp,
@@ -37,6 +38,10 @@ module ctl_receiver
   // Input delays and x2 gearboxes
   //============================================================================
 
+  // The gearboxes take the divider's own reset, which is released while the
+  // edge clock is stopped, so every lane starts on the same edge-clock edge.
+  // rst_ctl is released with the edge clock running and would let a lane
+  // start one edge-clock cycle off.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic delayed;
     logic q0, q1, q2, q3;
@@ -56,7 +61,7 @@ module ctl_receiver
       .D       (delayed),
       .SCLK    (clk_ctl),
       .ECLK    (eclk_ctl),
-      .RST     (rst_ctl),
+      .RST     (gear_reset),
       .ALIGNWD (1'b0),
       .Q0      (q0),
       .Q1      (q1),

@@ -27,6 +27,7 @@ module clock_reset (
   output logic rst_dp,
   output logic rst_ctl,
   output logic gear_reset_out,
+  output logic gear_reset_ctl,
 
   // status, clk_sys
   output logic ref_present,
@@ -117,6 +118,7 @@ module clock_reset (
   );
 
   assign gear_reset_out = out_divider_reset;
+  assign gear_reset_ctl = ctl_divider_reset;
 
   //============================================================================
   // Power-up and system reset

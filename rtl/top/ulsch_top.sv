@@ -42,7 +42,7 @@ module ulsch_top
   //============================================================================
 
   logic clk_sys, clk_gtx, clk_rx, eclk_out, clk_dp, eclk_ctl, clk_ctl;
-  logic rst_sys, rst_gtx, rst_rx, rst_dp, rst_ctl, gear_reset;
+  logic rst_sys, rst_gtx, rst_rx, rst_dp, rst_ctl, gear_reset, ctl_gear_reset;
   logic ref_present, ref_locked, ref_good, ctl_locked, dp_running;
   logic sys_reset_request, dp_reset_request, ctl_reset_request;
 
@@ -52,6 +52,7 @@ module ulsch_top
     .clk_sys, .clk_gtx, .clk_rx, .eclk_out, .clk_dp, .eclk_ctl, .clk_ctl,
     .rst_sys, .rst_gtx, .rst_rx, .rst_dp, .rst_ctl,
     .gear_reset_out (gear_reset),
+    .gear_reset_ctl (ctl_gear_reset),
     .ref_present, .ref_locked, .ref_good, .ctl_locked, .dp_running
   );
 
@@ -152,6 +153,7 @@ module ulsch_top
 
   ctl_receiver ctl_receiver (
     .clk_ctl, .rst_ctl, .eclk_ctl,
+    .gear_reset  (ctl_gear_reset),
     .ctl_data_in (ctl_data),
     .clk_dp, .rst_dp,
     .frame_tick_gray,

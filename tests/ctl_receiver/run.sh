@@ -135,6 +135,7 @@ declare -A planted=(
   [dpreset]="trained copy kept through the datapath reset"
   [timeout]="time-out"
   [nofile]="not readable"
+  [gear]="gearbox reset releases"
 )
 for plant in "${!planted[@]}"; do
   extra=+quick

@@ -76,8 +76,11 @@ module tb_ctl_receiver;
   logic clk_dp   = 1'b0;
   logic clk_ctl;
   logic divider_reset = 1'b1;
+  logic eclk_stop     = 1'b1;
 
-  initial forever #(UI) eclk_ctl = !eclk_ctl;
+  // The edge clock is held stopped while the divider leaves reset, as the
+  // start-up sequence of the clock block does.
+  initial forever #(UI) eclk_ctl = !eclk_ctl && !eclk_stop;
   initial forever #(DP_HALF) clk_dp = !clk_dp;
 
   CLKDIVF #(.DIV("2.0")) divider (.CLKI(eclk_ctl), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(clk_ctl));
@@ -116,7 +119,7 @@ module tb_ctl_receiver;
   logic             ctl_message_event, ctl_crc_error_event, crc_error_dp;
 
   ctl_receiver dut (
-    .clk_ctl, .rst_ctl, .eclk_ctl, .ctl_data_in,
+    .clk_ctl, .rst_ctl, .eclk_ctl, .gear_reset (divider_reset), .ctl_data_in,
     .clk_dp, .rst_dp, .frame_tick_gray,
     .message_valid, .message_first, .message_header, .message_data,
     .message_last, .message_crc_ok, .message_ready,
@@ -399,6 +402,27 @@ module tb_ctl_receiver;
     if (crc_error_dp) crc_events_dp++;
 
   //============================================================================
+  // Gearbox resets
+  //============================================================================
+
+  // Every gearbox must leave reset while the edge clock is stopped, so that
+  // its word phase is tied to the divided clock.
+  int gear_releases, gear_faults;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_gear
+    always @(negedge dut.g_lane[lane].gearbox.RST) begin
+      gear_releases++;
+      if (!eclk_stop) gear_faults++;
+    end
+  end
+
+  task automatic check_gear_resets();
+    check(gear_releases == 4 && gear_faults == 0,
+          $sformatf("%0d gearbox reset releases, %0d of them with the edge clock running",
+                    gear_releases, gear_faults));
+  endtask
+
+  //============================================================================
   // Training checks
   //============================================================================
 
@@ -657,7 +681,9 @@ module tb_ctl_receiver;
     if (plant == "oversize")
       foreach (catalogue[i]) if (catalogue[i].count > UCI_LIMIT) catalogue[i].deliver = 1'b1;
 
+    if (plant == "gear") eclk_stop = 1'b0;
     #(20000.0) divider_reset = 1'b0;
+    #(20000.0) eclk_stop     = 1'b0;
     #(200000.0);
     ctl_reset_request = 1'b0;
     dp_reset_request  = 1'b0;
@@ -674,6 +700,7 @@ module tb_ctl_receiver;
       link_reset();
     end
 
+    check_gear_resets();
     $display("stamps: %0d on the tick, %0d one tick late, %0d outside",
              stamp_histogram[0], stamp_histogram[1], stamp_histogram[2]);
     $display("%0d passed, %0d failed", passed, failed);

@@ -36,7 +36,7 @@ module tb_top_io;
 
   logic sys_reset_request = 1'b0, dp_reset_request = 1'b0, ctl_reset_request = 1'b0;
   logic clk_sys, clk_gtx, clk_rx, eclk_out, clk_dp, eclk_ctl, clk_ctl;
-  logic rst_sys, rst_gtx, rst_rx, rst_dp, rst_ctl, gear_reset;
+  logic rst_sys, rst_gtx, rst_rx, rst_dp, rst_ctl, gear_reset, gear_reset_ctl;
   logic ref_present, ref_locked, ref_good, ctl_locked, dp_running;
 
   clock_reset dut_clocks (
@@ -45,6 +45,7 @@ module tb_top_io;
     .clk_sys, .clk_gtx, .clk_rx, .eclk_out, .clk_dp, .eclk_ctl, .clk_ctl,
     .rst_sys, .rst_gtx, .rst_rx, .rst_dp, .rst_ctl,
     .gear_reset_out (gear_reset),
+    .gear_reset_ctl,
     .ref_present, .ref_locked, .ref_good, .ctl_locked, .dp_running
   );
 
@@ -159,6 +160,8 @@ module tb_top_io;
     if (!dut_clocks.out_stop) order_faults++;
   always @(negedge dut_clocks.out_stop)
     if (dut_clocks.out_divider_reset) order_faults++;
+  always @(negedge gear_reset_ctl)
+    if (!dut_clocks.ctl_stop) order_faults++;
 
   //============================================================================
   // Start-up
@@ -322,6 +325,7 @@ module tb_top_io;
     @(posedge clk_sys) ctl_reset_request <= 1'b1;
     repeat (10) @(posedge clk_sys);
     check(rst_ctl === 1'b1 && rst_dp === 1'b0, "ctl_reset_request resets the control link only");
+    check(gear_reset_ctl === 1'b0, "ctl_reset_request leaves the control gearboxes running");
     @(posedge clk_sys) ctl_reset_request <= 1'b0;
     `WAIT_FOR(rst_ctl, 1'b0, 1_000_000, "rst_ctl released after the request");
 
@@ -355,6 +359,7 @@ module tb_top_io;
     `WAIT_FOR(rst_ctl, 1'b1, 2_000_000, "control PLL unlock resets the control link");
     ctl_on = 1'b1;
     `WAIT_FOR(rst_ctl, 1'b0, 5_000_000, "control link resumes");
+    check(order_faults == 0, "gearing after the control clock loss released while the edge clock stops");
 
     // System reset request, self-clearing in the host port
     @(posedge clk_sys) sys_reset_request <= 1'b1;
