@@ -76,12 +76,16 @@ module datapath
   logic [3:0]      class_count;
   logic [7:0]      stats_valid;
   slot_stats_t     stats [8];
+  logic            slots_coding, table_take;
 
-  assign table_ready = 1'b1;
+  // Table words held under admitted slots
+  assign table_ready = !slots_coding;
+  assign table_take  = table_valid && table_ready;
 
   scheduler scheduler (
     .clk, .rst,
-    .table_valid, .table_id, .table_addr, .table_data, .table_last, .tables_loading,
+    .table_valid (table_take), .table_id, .table_addr, .table_data, .table_last, .tables_loading,
+    .slots_coding,
     .grant_valid, .grant_item, .grant_ready,
     .read_budget, .resume_slot, .epoch, .ctl_trained, .ctl_crc_error,
     .slot_start, .current_slot, .slot_cycle, .frame_tick, .frame_tick_gray,
@@ -108,7 +112,8 @@ module datapath
 
     lane lane (
       .clk, .rst,
-      .table_valid, .table_id, .table_addr, .table_data,
+      .table_valid          (table_take),
+      .table_id, .table_addr, .table_data,
       .job_valid            (job_valid[l]),
       .job,
       .job_ready            (job_ready[l]),

@@ -36,6 +36,7 @@ module admission
   output slot_state_t      state_word,
   output logic [1:0][15:0] state_slot,
   output logic [1:0]       state_valid,
+  output logic             slots_coding,
 
   output logic [3:0]       job_valid,
   output lane_job_t        job,
@@ -482,5 +483,30 @@ module admission
         default: state <= IDLE;
       endcase
     end
+
+  //============================================================================
+  // Slots being coded
+  //============================================================================
+
+  // A slot is coded from its first admitted handset to the end of its own
+  // slot time. Table words wait while a batch is open or the current or next
+  // slot is coded, so no lane takes a new table under a block of a slot
+  // admitted with the old one.
+  logic [1:0] coded, coding_now;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) coded <= '0;
+    else begin
+      if (state == OPEN && !next_admitted)   coded[next_slot[0]] <= 1'b0;
+      if (state_write && state_word.admitted) coded[state_address[3]] <= 1'b1;
+    end
+
+  always_comb
+    for (int p = 0; p < 2; p++)
+      coding_now[p] = coded[p] && (state_slot[p] == next_slot || state_slot[p] == next_slot - 16'd1);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) slots_coding <= 1'b0;
+    else     slots_coding <= batch_open || coding_now != '0;
 
 endmodule

@@ -16,6 +16,7 @@ module scheduler
   input  logic [31:0]    table_data,
   input  logic           table_last,
   input  logic           tables_loading,
+  output logic           slots_coding,
   input  logic           grant_valid,
   input  grant_item_t    grant_item,
   output logic           grant_ready,
@@ -114,7 +115,7 @@ module scheduler
     .state_write,
     .state_address  (state_write_address),
     .state_word     (state_write_word),
-    .state_slot, .state_valid,
+    .state_slot, .state_valid, .slots_coding,
     .job_valid, .job, .job_ready, .setup_valid, .setup,
     .refused_valid, .refusal, .refused_ready
   );

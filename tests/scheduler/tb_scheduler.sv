@@ -16,7 +16,7 @@ module tb_scheduler;
   // Device under test
   //============================================================================
 
-  logic           table_valid = 1'b0, table_last = 1'b0, tables_loading = 1'b0;
+  logic           table_valid = 1'b0, table_last = 1'b0, tables_loading = 1'b0, slots_coding;
   logic [3:0]     table_id = '0;
   logic [11:0]    table_addr = '0;
   logic [31:0]    table_data = '0;
@@ -405,6 +405,37 @@ module tb_scheduler;
     end
 
   //============================================================================
+  // Table hold
+  //============================================================================
+
+  // A slot with a job must hold table words from its first job to its end,
+  // and the hold must drop in a slot that is not coded and whose next slot
+  // is not admitted.
+  bit          job_slot [logic [15:0]];
+  int          hold_faults = 0, hold_drops = 0;
+  logic [15:0] hold_fault_slot;
+
+  always @(posedge clk)
+    if (!rst && first_base >= 0) begin
+      if ((job_valid & job_ready) != 0) job_slot[dut.next_slot] = 1'b1;
+      if (!slot_start && !slots_coding) begin
+        if (job_slot.exists(current_slot) || job_slot.exists(current_slot + 16'd1)) begin
+          if (hold_faults == 0) hold_fault_slot = current_slot;
+          hold_faults++;
+        end else
+          hold_drops++;
+      end
+    end
+
+  task automatic check_hold();
+    if (hold_faults == 0) passed++;
+    else fail($sformatf("table words free in %0d cycles of coded slots, the first in slot %h",
+                        hold_faults, hold_fault_slot));
+    if (hold_drops > 0) passed++;
+    else fail("table words held through every slot");
+  endtask
+
+  //============================================================================
   // Run
   //============================================================================
 
@@ -488,6 +519,7 @@ module tb_scheduler;
     repeat (batches + 1) @(posedge slot_start);
     repeat (20000) @(posedge clk);
 
+    check_hold();
     if (job_index != job_want.size()) fail($sformatf("%0d of %0d jobs", job_index, job_want.size()));
     if (setup_index != setup_want.size()) fail($sformatf("%0d of %0d setups", setup_index, setup_want.size()));
     if (frame_index != frame_want.size()) fail($sformatf("%0d of %0d frames", frame_index, frame_want.size()));

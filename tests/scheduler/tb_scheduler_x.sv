@@ -16,7 +16,7 @@ module tb_scheduler_x;
   // Device under test
   //============================================================================
 
-  logic           table_valid, table_last, tables_loading;
+  logic           table_valid, table_last, tables_loading, slots_coding;
   logic [3:0]     table_id;
   logic [11:0]    table_addr;
   logic [31:0]    table_data;
@@ -55,7 +55,7 @@ module tb_scheduler_x;
   always @(posedge clk)
     if (checking) begin
       if ((^{grant_ready, slot_start, current_slot, slot_cycle, frame_tick, frame_tick_gray,
-             job_valid, setup_valid, frame_valid, class_valid, record_valid}) === 1'bx) begin
+             job_valid, setup_valid, frame_valid, class_valid, record_valid, slots_coding}) === 1'bx) begin
         failed++;
         if (failed < 10) $display("%0t: unknown control output", $time);
       end else
