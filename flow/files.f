@@ -36,7 +36,6 @@ rtl/sched/frame_sequencer.sv
 rtl/sched/harq_cache.sv
 rtl/sched/param_engine.sv
 rtl/sched/record_builder.sv
-rtl/sched/shift_divider.sv
 rtl/sched/slot_timer.sv
 rtl/sched/table_store.sv
 rtl/sched/scheduler.sv
