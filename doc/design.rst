@@ -73,7 +73,10 @@ resume_slot             out    16                 stable at datapath reset exit
 ======================  =====  =================  ==============================
 
 A lane issues a read request only when it has room for all 32 words of the
-completion.
+completion. The datapath holds ``table_ready`` low while the scheduler's
+``slots_coding`` is high, which it is while a batch of grants is open and
+while the current or the next slot has an admitted grant. The scheduler and
+the lanes see only the words that are taken.
 
 2.2 Scheduler
 -------------

@@ -371,6 +371,10 @@ Grant and restart write on one buffer      The restart clears the committed
 Table write during a load                  Refused as BUSY. The load is not
                                            disturbed.
 Table load during a load                   Refused as BUSY.
+Table load while admitted slots are coded  The datapath takes the new tables after
+                                           the last admitted slot's slot time, and
+                                           the reply waits for it. Slots are
+                                           refused until the load ends.
 Register access during a domain reset      Served from clk_sys. A datapath
                                            setting takes effect at reset exit.
 Two messages for one part of a slot        The later one replaces the earlier

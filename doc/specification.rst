@@ -84,6 +84,12 @@ copies. A table that fails a check leaves the previous copies in use, sets
 response. The datapath reloads all tables from the master copies after every
 datapath reset. Table identifiers and sizes follow.
 
+The datapath takes no word of a load while a slot admitted before the load
+is still being coded, that is, until the end of the last admitted slot's own
+slot time. Such a slot is sent whole with the tables it was admitted with,
+and the load response comes later by the wait. No slot is admitted while the
+load runs (Section 5.1).
+
 ===  ============  ======  ===========================================
 Id   Name          Words   Content
 ===  ============  ======  ===========================================
@@ -175,7 +181,9 @@ Word  Name             Use
 ====  ===============  ==============================================
 
 The loader requires tbs_small <= tbs_mid, rate values below 1024 and
-kb_10 > kb_9 > kb_8.
+kb_10 > kb_9 > kb_8. A threshold may take any 32-bit value. A and B are always
+below 2^19, so the scheduler stores a threshold of 2^19 or more as 2^19 - 1,
+which selects exactly as the full value does.
 
 The start-fraction table holds, for base graph 1 in words 0 to 3 and for base
 graph 2 in words 4 to 7, a denominator followed by the numerators of
