@@ -157,6 +157,13 @@ The known issues below stand with their reasons.
      and the move into the second output stage).
    - The lifting table can only hold the 51 standard sizes in order, since
      the encoder needs them, so it is host-loaded in form only.
+   - A table load waits for the last admitted slot's slot time before the
+     datapath takes its words, but the reference model still applies a load
+     at its own latency, so no case covers a load under an admitted slot.
+     The hold is checked only in the scheduler testbench.
+   - A lane that is still coding a slot after its slot time (an underrun,
+     whose late bits are discarded) can take the words of a table load that
+     follows; no test covers that case.
    - The segmentation CRC tables are refilled after every CRC table load and
      when consecutive blocks change transport-block CRC (about 1.7 % of lane
      time at most); no test measures this.
