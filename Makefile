@@ -14,8 +14,9 @@ STEP   := tools/run_step.sh
 CHECKS := pins model-tests async-fifo ctl-receiver framer ldpc-encoder \
           param-engine class-expander scheduler planted-faults host-port sdram-ctrl mac \
           seg-crc rate-matcher lint top-io sim-models no-mult lane \
-          timing-budget synth top-cases-short docs shared-placement crossings pack four-state
-KNOWN_MISSES :=
+          timing-budget synth top-cases-short docs shared-placement crossings pack four-state \
+          gear-reset-check
+KNOWN_MISSES := gear-reset
 
 .PHONY: test $(CHECKS) $(KNOWN_MISSES)
 
@@ -110,6 +111,12 @@ shared-placement:
 
 four-state:
 	@$(STEP) four-state 900 tests/four_state/run.sh
+
+gear-reset-check:
+	@$(STEP) gear-reset-check 300 $(PYTHON) -m pytest -q tests/test_check_gear_reset.py
+
+gear-reset:
+	@$(STEP) gear-reset 600 flow/check_gear_reset.sh
 
 # pack needs the netlist of synth
 pack: synth
