@@ -182,6 +182,7 @@ class HostSide:
         self.replies         = []
         self.status_frames   = []
         self.records         = []
+        self.resetting       = False
 
     #--------------------------------------------------------------------------
     # Helpers
@@ -196,12 +197,17 @@ class HostSide:
     def host_slot(self, time):
         return timing.slot_number(self.system.first_slot, self.host_index(time))
 
-    def send(self, destination, message):
+    def send(self, destination, message, source=None):
         self.count(TX_FRAMES)
-        return proto.build(destination, self.mac, message)
+        return proto.build(destination, self.mac if source is None else source, message)
 
-    def send_reply(self, destination, message):
-        self.replies.append(self.send(destination, message))
+    def send_reply(self, destination, message, source=None):
+        self.replies.append(self.send(destination, message, source))
+
+    def system_reset(self):
+        kept = (self.sdram, self.replies, self.status_frames, self.records)
+        self.__init__(self.system, self.version)
+        self.sdram, self.replies, self.status_frames, self.records = kept
 
     #--------------------------------------------------------------------------
     # Receive path
@@ -224,8 +230,10 @@ class HostSide:
             self.count(RX_SEQ_GAPS)
         self.last_sequence = message.sequence
 
+        # A reply leaves from the address that the request was sent to.
+        address = self.mac
         if error is not None:
-            self.send_reply(received.source, proto.reply(message, error, count=0))
+            self.send_reply(received.source, proto.reply(message, error, count=0), address)
             return
         handler = {
             proto.REG_WRITE:   self.reg_write,
@@ -237,8 +245,9 @@ class HostSide:
             proto.MEM_READ:    self.mem_read,
         }[message.opcode]
         response = handler(message, received.source, time)
-        if response is not None:
-            self.send_reply(received.source, response)
+        if response is not None and not self.resetting:
+            self.send_reply(received.source, response, address)
+        self.resetting = False
 
     #--------------------------------------------------------------------------
     # Registers
@@ -250,6 +259,8 @@ class HostSide:
             return self.counters[address]
         if address in CTL_LANES:
             raise ModelError(f"register {address:#06x} holds training results that the model does not know")
+        if address == SLOT and not system.slot_known:
+            raise ModelError("the host slot timer restarts at a system reset, off the model's grid")
         trained = system.trained_lanes(time)
         status = (system.ref_present << 0 | system.ref_locked(time) << 1 | system.dp_running << 2
                   | system.ctl_locked << 3 | trained << 4 | (trained == 0xF) << 8
@@ -274,9 +285,10 @@ class HostSide:
         system = self.system
         if address in self.counters:
             self.counters[address] = 0
+        elif address == CONTROL and value & SYSTEM_RESET:
+            system.system_reset(time)
+            self.resetting = True
         elif address == CONTROL:
-            if value & SYSTEM_RESET:
-                raise ModelError("a system reset restarts the host slot timer and is not modelled")
             old, self.control = self.control, value & (OUTPUT_ENABLE | CTL_RESET | DP_RESET)
             system.control_changed(old, self.control, time)
         elif address == FAULT:
@@ -300,6 +312,8 @@ class HostSide:
             address, value = pairs[index], pairs[index + 1]
             if address <= 0xFFFF:
                 self.write_register(address, value, time)
+            if self.resetting:
+                break
         return proto.reply(message, proto.OK)
 
     def reg_read(self, message, source, time):
@@ -386,8 +400,9 @@ class HostSide:
     def table_load(self, message, source, time):
         if self.system.table_busy(time) or not self.system.dp_running:
             return proto.reply(message, proto.BUSY)
+        address = self.mac
         self.system.start_table_load(time, lambda result, table_id:
-                                     self.send_reply(source, proto.reply(message, result, [table_id])))
+                                     self.send_reply(source, proto.reply(message, result, [table_id]), address))
         return None
 
     def table_result(self, table_id):
@@ -409,6 +424,8 @@ class HostSide:
     #--------------------------------------------------------------------------
 
     def grant_frame(self, message, source, time):
+        if not self.system.slot_known:
+            raise ModelError("grants after a system reset are not modelled")
         if not 1 <= message.count <= proto.MAX_GRANTS:
             return proto.reply(message, proto.FIELD, count=0)
         results = []

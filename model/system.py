@@ -10,7 +10,7 @@ from model import protocol as proto
 from model import timing
 from model.hostside import (CTL_CRC_ERRORS, CTL_DROPPED, CTL_LANES, CTL_LOST, CTL_MESSAGES,
                             DP_RESET, CTL_RESET, OUTPUT_ENABLE, READ_BUDGET_RESET,
-                            REASON_LINK, REASON_SDRAM, REASON_TABLE, REF_LOST, UNDERRUNS, HostSide,
+                            REASON_LINK, REASON_SDRAM, REASON_TABLE, REF_LOST, SLOT, UNDERRUNS, HostSide,
                             ModelError, StatusRecord)
 from model.params import Refused, compute_params
 from model.timing import LATENCY_NOMINAL, SLOT_CYCLES, ceil_div
@@ -23,7 +23,8 @@ PARTS        = (proto.PART_ACK, proto.PART_CSI1, proto.PART_CSI2)
 LANES        = 4
 ALL_TRAINED  = 0xF
 VERSION      = 0x00010000
-EVENT_KINDS  = ("eth", "ctl", "ref_loss", "ref_back", "ctl_reset", "drop_next_eth", "end")
+EVENT_KINDS  = ("eth", "ctl", "ref_loss", "ref_back", "ctl_reset", "ctl_stop", "rx_stop", "drop_next_eth",
+                "end")
 NEVER        = float("-inf")
 
 # Same-cycle order of model events
@@ -191,6 +192,12 @@ class System:
         self.ctl_held     = False
         self.trained_from = timing.slot_start(-first_slot) + latency.training
 
+        # Host port, open once the SDRAM is initialised after the system reset
+        release = timing.slot_start(-first_slot)
+        self.port_closed  = (release + timing.PORT_OPEN_EARLY, release + timing.PORT_OPEN_LATE)
+        self.slot_known   = True
+        self.rx_stops     = []
+
         # Stimulus bookkeeping
         self.drop_next    = False
         self.wire_free    = None
@@ -212,6 +219,10 @@ class System:
                 raise ModelError(f"unknown event kind {event.kind}")
             if event.kind == "end":
                 end = event.time
+            if event.kind == "rx_stop":
+                if event.data < timing.RX_STOP_MINIMUM:
+                    raise ModelError(f"receive clock stop at {event.time} is too short to reset the rx domain")
+                self.rx_stops.append((event.time, event.time + event.data))
             self.at(event.time, self.stimulus, event, priority=FIRST)
         if end is None:
             raise ModelError("the stimulus has no end event")
@@ -222,7 +233,7 @@ class System:
 
         registers = {}
         for address in range(0x24):
-            if address not in CTL_LANES:
+            if address not in CTL_LANES and (address != SLOT or self.slot_known):
                 registers[address] = self.host.read_register(address, end)
         return Result(self.frames, self.host.records, self.host.replies, self.host.status_frames,
                       registers, end)
@@ -239,6 +250,9 @@ class System:
         elif event.kind == "ctl_reset":
             self.host.fault |= CTL_LOST
             self.trained_from = time + self.latency.training
+        elif event.kind == "ctl_stop":
+            self.host.fault |= CTL_LOST
+            self.trained_from = time + event.data + self.latency.training
         elif event.kind == "drop_next_eth":
             self.drop_next = True
 
@@ -292,7 +306,23 @@ class System:
         if self.wire_free is not None and time < self.wire_free:
             raise ModelError(f"Ethernet frame at {time} overlaps the previous one on the wire")
         self.wire_free = time + timing.wire_slot_cycles(len(frame))
-        effect = time + timing.wire_cycles(len(frame)) + self.latency.host
+        last = time + timing.wire_cycles(len(frame))
+
+        # A frame cut by a receive clock stop is lost. One that starts while
+        # the rx domain may still be in reset has no defined outcome.
+        for stop, restart in self.rx_stops:
+            if stop - 2 <= time < restart + timing.RX_RECOVERY or stop - 2 <= last < stop + 2:
+                raise ModelError(f"Ethernet frame at {time} meets the receive clock stop at {stop}")
+            if time < stop < last:
+                self.wire_free = max(self.wire_free, restart)
+                return
+
+        opening, opened = self.port_closed
+        if last >= opening and time < opened:
+            raise ModelError(f"Ethernet frame at {time} arrives while the host port may be opening")
+        if last < opening:
+            return
+        effect = last + self.latency.host
         if self.host_free is not None:
             effect = max(effect, self.host_free)
         self.host_free = effect
@@ -301,6 +331,23 @@ class System:
     #--------------------------------------------------------------------------
     # Reference, resets and resume
     #--------------------------------------------------------------------------
+
+    # The host slot timer restarts off the model's grid, so the datapath, the
+    # grant queues and SLOT are not modelled after a system reset.
+    def system_reset(self, time):
+        if self.ref_present or self.dp_running or self.plans:
+            raise ModelError(f"system reset at {time} with the reference present is not modelled")
+        if any(handler == self.host.receive for _, _, _, handler, _ in self.events):
+            raise ModelError(f"Ethernet frame arrives while the system reset at {time} takes effect")
+        self.host_free    = None
+        self.slot_known   = False
+        self.port_closed  = (time + timing.PORT_OPEN_EARLY, time + timing.PORT_OPEN_LATE)
+        self.ctl_held     = False
+        self.trained_from = time + self.latency.training
+        self.settings     = {"read_budget":   [(NEVER, READ_BUDGET_RESET)],
+                             "lane_hold":     [(NEVER, 0)],
+                             "output_enable": [(NEVER, 0)]}
+        self.host.system_reset()
 
     def reference_lost(self, time):
         self.ref_present = False

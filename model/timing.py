@@ -27,6 +27,18 @@ BYTE_CYCLES_DEN = 25
 PREAMBLE_BYTES  = 8
 GAP_BYTES       = 12
 
+# The host port takes frames only once the SDRAM is initialised, about
+# 101 us after the system reset's release. A frame on the wire inside the
+# window below has no defined outcome, so a case keeps clear of it.
+PORT_OPEN_EARLY = 11400
+PORT_OPEN_LATE  = 15000
+
+# The receive clock must be missing 1 us before the rx reset is sure, so a
+# shorter stop is not modelled. The rx domain leaves reset well within 2 us
+# of the clock's return.
+RX_STOP_MINIMUM = 240
+RX_RECOVERY     = 240
+
 # One 16-bit control-link word lasts one clk_ctl cycle of 10 ns.
 CTL_WORD_CYCLES_NUM = 6
 CTL_WORD_CYCLES_DEN = 5

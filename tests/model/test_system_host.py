@@ -12,8 +12,9 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "cases"))
 from gen_cases import make_grant
 from model import protocol as proto
 from model import hostside
+from model import timing
 from model.hostside import ModelError, StatusRecord
-from model.system import System
+from model.system import Event, System, simulate
 
 FIRST_SLOT = 2
 
@@ -231,3 +232,72 @@ def test_block_tag_keeps_blocks_apart(system):
 def answer_write(system, host, buffer, offset, words, restart=False, tag=0):
     message = answer(system, host.block_write(buffer, offset, words, restart, tag), 1000)
     return message.argument, message.payload[0]
+
+#------------------------------------------------------------------------------
+# Port opening, receive clock stops and system reset
+#------------------------------------------------------------------------------
+
+RELEASE = -60000 * FIRST_SLOT
+
+
+def replies_to(events):
+    result = simulate(events + [Event(200000, "end")], FIRST_SLOT)
+    return [proto.parse_frame(frame) for frame in result.replies], result
+
+
+def test_reply_leaves_from_the_address_the_request_was_sent_to():
+    host = proto.Host()
+    change = host.reg_write([(0x0009, 0xCDEF0123), (0x000A, 0x02AB)])
+    host.device = bytes.fromhex("02abcdef0123")
+    read = host.reg_read([0x0009])
+    replies, _ = replies_to([Event(-30000, "eth", change), Event(-20000, "eth", read)])
+    assert [source for _, source, _ in replies] == [proto.DEVICE_MAC, host.device]
+
+
+def test_frames_before_the_port_opens_are_ignored():
+    host = proto.Host()
+    early = Event(RELEASE + timing.PORT_OPEN_EARLY - 200, "eth", host.reg_read([0]))
+    late = Event(RELEASE + timing.PORT_OPEN_LATE, "eth", host.reg_read([0x0010]))
+    replies, _ = replies_to([early, late])
+    assert [message.payload[:2] for _, _, message in replies] == [[0x10, 1]]
+    with pytest.raises(ModelError):
+        replies_to([Event(RELEASE + timing.PORT_OPEN_EARLY + 100, "eth", host.reg_read([0]))])
+
+
+def test_receive_clock_stop_loses_the_frame_it_cuts():
+    host = proto.Host()
+    cut = host.reg_read([0] * 100)
+    stop = -30000 + timing.wire_cycles(200)
+    after = host.reg_read([0x0010])
+    replies, _ = replies_to([Event(-30000, "eth", cut), Event(stop, "rx_stop", 360),
+                             Event(stop + 360 + timing.RX_RECOVERY, "eth", after)])
+    assert [message.sequence for _, _, message in replies] == [1]
+    with pytest.raises(ModelError):
+        replies_to([Event(-30000, "eth", cut), Event(stop, "rx_stop", 360), Event(stop + 400, "eth", after)])
+    with pytest.raises(ModelError):
+        replies_to([Event(-30000, "eth", cut), Event(stop, "rx_stop", 100)])
+
+
+def test_system_reset_returns_registers_to_their_defaults():
+    host = proto.Host()
+    setup = host.reg_write([(0x0008, 1000), (0x000B, 3)])
+    check = host.reg_read([0])
+    reset = host.reg_write([(0x0002, 0x8)])
+    read = host.reg_read([0x0008, 0x000B, 0x0010, 0x0019])
+    events = [Event(-30000, "eth", setup), Event(-28000, "eth", check),
+              Event(-26000, "eth", reset), Event(-26000 + 6000 + timing.PORT_OPEN_LATE, "eth", read)]
+    replies, result = replies_to(events)
+    assert [message.sequence for _, _, message in replies] == [0, 1, 3]
+    assert replies[-1][2].payload[:8] == [0x0008, 20937, 0x000B, 0, 0x0010, 1, 0x0019, 0]
+    assert 0x0005 not in result.registers
+    with pytest.raises(ModelError):
+        replies_to(events[:3] + [Event(-26000 + 2000 + timing.PORT_OPEN_EARLY + 1000, "eth", read)])
+
+
+def test_control_clock_stop_retrains_after_the_stop():
+    words = proto.message_words(proto.ControlMessage(0, 1, 0, 3, [0] * 8), corrupt=True)
+    trained = RELEASE + timing.LATENCY_NOMINAL.training
+    events = [Event(trained + 1000, "ctl_stop", 2400), Event(trained + 3000 + timing.LATENCY_NOMINAL.training, "ctl", words),
+              Event(trained + 4000 + timing.LATENCY_NOMINAL.training, "ctl", words)]
+    _, result = replies_to(events)
+    assert result.registers[0x001B] == 1 and result.registers[0x0004] & 0x2

@@ -100,7 +100,7 @@ static std::string read_stimulus(const std::string& path, Case& result) {
     bool    ended    = false;
     for (const auto& line : lines) {
         if (line.fields.size() != 3) return where(path, line) + "expected three fields";
-        Stimulus event{0, line.fields[1], {}, {}, line.number};
+        Stimulus event{0, line.fields[1], {}, {}, 0, line.number};
         if (!parse_integer(line.fields[0], event.time)) return where(path, line) + "bad time";
         if (event.time < previous) return where(path, line) + "events out of time order";
         previous = event.time;
@@ -116,6 +116,10 @@ static std::string read_stimulus(const std::string& path, Case& result) {
             }
             if (event.words.size() < 5 || event.words[0] != 0x5A5A)
                 return where(path, line) + "message does not begin with the start word";
+        } else if (event.kind == "rx_stop" || event.kind == "ctl_stop") {
+            uint64_t length = 0;
+            if (!parse_hex_value(data, length) || length == 0) return where(path, line) + "bad stop length";
+            event.length = int64_t(length);
         } else if (event.kind == "drop_next_eth" || event.kind == "ref_loss" || event.kind == "ref_back"
                    || event.kind == "ctl_reset" || event.kind == "end") {
             if (data != "-") return where(path, line) + "event carries data";

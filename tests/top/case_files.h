@@ -14,6 +14,7 @@ struct Stimulus {
     std::string           kind;
     std::vector<uint8_t>  bytes;
     std::vector<uint16_t> words;
+    int64_t               length;
     int                   line;
 };
 

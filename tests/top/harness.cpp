@@ -374,6 +374,11 @@ int main(int argc, char** argv) {
                 events.add(at, [&](Time now) { reference.start(now); });
             } else if (event.kind == "ctl_reset") {
                 events.add(at, [&](Time now) { card.interrupt(now, CTL_INTERRUPT); });
+            } else if (event.kind == "ctl_stop") {
+                Time length = cycles_to_time(event.length);
+                events.add(at, [&, length](Time now) { card.interrupt(now, length); });
+            } else if (event.kind == "rx_stop") {
+                rgmii_driver.stop(at, cycles_to_time(event.length));
             } else if (event.kind == "end") {
                 events.add(at, [&](Time) { finished = true; });
             }

@@ -27,12 +27,40 @@ void RgmiiDriver::queue(Time start, const std::vector<uint8_t>& frame, int line)
     pending_.push_back({start, frame, line});
 }
 
+void RgmiiDriver::stop(Time from, Time length) {
+    stop_from_  = from;
+    stop_until_ = from + length;
+}
+
+// The clock and the line stay low for the stop, and a frame on the wire is
+// lost. The inter-frame gap is counted again from the restart.
+void RgmiiDriver::cut(Time now) {
+    if (sending_) {
+        size_t sent = position_ > PREAMBLE + 1 ? position_ - PREAMBLE - 1 : 0;
+        checks.note("receive clock stopped at " + format_time(now) + " after " + std::to_string(sent)
+                    + " bytes of the frame of stimulus line " + std::to_string(line_));
+        sending_ = false;
+    }
+    idle_bytes_       = 0;
+    byte_             = 0;
+    valid_            = false;
+    top_.rgmii_rxc    = 0;
+    top_.rgmii_rxd    = 0;
+    top_.rgmii_rx_ctl = 0;
+}
+
 Time RgmiiDriver::next() const { return phase_ - RGMII_SETUP + step_ * (RGMII_HALF / 2); }
 
 void RgmiiDriver::fire(Time now) {
     int64_t edge   = step_ >> 1;
     bool    rising = (edge & 1) == 0;
     Time    edge_time = phase_ + edge * RGMII_HALF;
+
+    if (edge_time >= stop_from_ && edge_time < stop_until_) {
+        cut(now);
+        step_++;
+        return;
+    }
 
     if (step_ & 1) {
         top_.rgmii_rxc = rising;
@@ -61,6 +89,7 @@ void RgmiiDriver::fire(Time now) {
                 bytes_.assign(PREAMBLE, 0x55);
                 bytes_.push_back(0xD5);
                 bytes_.insert(bytes_.end(), frame.frame.begin(), frame.frame.end());
+                line_ = frame.line;
                 pending_.pop_front();
                 sending_  = true;
                 position_ = 1;

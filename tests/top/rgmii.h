@@ -16,6 +16,7 @@ public:
     RgmiiDriver(Vtb_top& top, Time phase);
 
     void queue(Time start, const std::vector<uint8_t>& frame, int line);
+    void stop(Time from, Time length);
     bool busy() const { return sending_ || !pending_.empty(); }
 
     Time next() const override;
@@ -28,6 +29,8 @@ private:
         int                  line;
     };
 
+    void cut(Time now);
+
     Vtb_top&             top_;
     Time                 phase_;
     int64_t              step_ = 0;
@@ -38,6 +41,9 @@ private:
     int64_t              idle_bytes_ = 1000;
     uint8_t              byte_       = 0;
     bool                 valid_      = false;
+    int                  line_       = 0;
+    Time                 stop_from_  = NEVER;
+    Time                 stop_until_ = NEVER;
 };
 
 class RgmiiMonitor : public Source {
