@@ -16,7 +16,7 @@ CHECKS := pins model-tests async-fifo ctl-receiver framer ldpc-encoder \
           seg-crc rate-matcher lint top-io sim-models no-mult lane \
           timing-budget synth top-cases-short docs shared-placement crossings pack four-state \
           gear-reset-check
-KNOWN_MISSES := gear-reset
+KNOWN_MISSES := gear-reset host-registers top-cases-host top-system-reset
 
 .PHONY: test $(CHECKS) $(KNOWN_MISSES)
 
@@ -82,6 +82,18 @@ lane:
 top-cases-short:
 	@$(STEP) top-cases-short 2400 tests/top/run.sh smoke sdram_read rx_burst lowqm drop budget uci resume
 
+# The host-side cases build their own copy of the testbench, so they can run
+# beside top-cases-short.
+top-cases-host:
+	@TB_BUILD=build/tb_host $(STEP) top-cases-host 1800 tests/top/run.sh rx_cut mac_change power_up \
+	  ctl_crc_reset ctl_reset_slot part3 hold_reset
+
+top-system-reset:
+	@TB_BUILD=build/tb_system_reset $(STEP) top-system-reset 900 tests/top/run.sh system_reset
+
+host-registers:
+	@$(STEP) host-registers 600 tests/host_registers/run.sh
+
 lint:
 	@$(STEP) lint 900 flow/lint.sh
 
@@ -145,7 +157,8 @@ cases-all:
 	$(PYTHON) tests/cases/gen_cases.py --all --out build/cases
 
 top-cases:
-	tests/top/run.sh smoke drop budget uci lowqm resume sdram_read rx_burst
+	tests/top/run.sh smoke drop budget uci lowqm resume sdram_read rx_burst rx_cut system_reset mac_change \
+	  power_up ctl_crc_reset ctl_reset_slot part3 hold_reset
 
 # the long case is written from the model on demand and not committed
 top-long:

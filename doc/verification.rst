@@ -38,12 +38,16 @@ Module             Content
 The model produces every output-link frame with its header cycle, every status
 record, every reply and status frame with its FCS, and the registers that the
 host reads. It does not model the training results in ``CTL_LANE0`` to
-``CTL_LANE3``, a system reset through ``CONTROL.reset``, receive overflow,
-SDRAM timing or an underrun that is not forced. It places idle beats inside a
-frame by a reference pacing only, so the position of idle beats is not an
-expected result. A stimulus that reaches one of these points, or that changes
-``LANE_HOLD`` while a held lane has a job, or that cuts a frame with a
-datapath reset, stops the model with an error.
+``CTL_LANE3``, a system reset through ``CONTROL.reset`` once the reference has
+been present, the host slot timer and grants after such a reset, receive
+overflow, SDRAM timing or an underrun that is not forced. It places idle beats
+inside a frame by a reference pacing only, so the position of idle beats is
+not an expected result. A stimulus that reaches one of these points stops the
+model with an error, and so does one that changes ``LANE_HOLD`` while a held
+lane has a job, cuts a frame with a datapath reset, or leaves the outcome of a
+frame open. The last happens when a frame is on the wire while the host port
+may be opening, when a frame starts within 2 us after a receive clock stop,
+and when a stop is shorter than 2 us.
 
 1.2 Time Base
 -------------
@@ -103,6 +107,15 @@ and the device follow these rules.
 
 Host port and frames:
 
+- The host port takes no frame until the SDRAM is initialised, about 101 us
+  after the release of the system reset. A frame that ends within 95 us of
+  the release is ignored whole, without a reply, a count or a fault bit, and
+  a frame that starts 125 us or more after it is served.
+- A frame cut by a receive clock stop is lost without a reply. Frames that
+  start after the rx reset has ended are served.
+- A reply leaves from the device address as it was when its request arrived,
+  so the reply to a REG_WRITE that changes ``MAC_LO`` or ``MAC_HI`` carries
+  the old address.
 - Runts and frames longer than 1,518 bytes are counted in ``RX_DROPPED``.
 - ``RX_SEQ_GAPS`` counts one for every accepted frame whose sequence number
   is not one more than that of the previous accepted frame.
@@ -153,6 +166,13 @@ Admission and records:
 
 Resets and the control link:
 
+- ``CONTROL.reset`` returns every host register to its default and clears
+  every counter, while the SDRAM keeps its contents. The REG_WRITE that sets
+  it gets no reply, and the host port opens again as after power-up.
+- A reset of one domain adds no event to a counter or a record flag of
+  another domain.
+- A stop of the control clock sets ``FAULT.ctl_lost``, and the link trains
+  again from the end of the stop.
 - The epoch is 0 after the system reset and advances at every datapath reset
   exit, so the first datapath run has epoch 1.
 - The datapath's first slot boundary after a reset exit is the next boundary
@@ -227,7 +247,8 @@ Key                                   Value
 
 A stimulus line holds the time in clk_dp cycles as a signed decimal number,
 the kind of event and one hexadecimal field, which is ``-`` for an event
-without data. The kinds are listed below.
+without data and a length in clk_dp cycles for a stop. The kinds are listed
+below.
 
 =================  =============================================================
 Kind               Event
@@ -245,6 +266,11 @@ Kind               Event
                    datapath for the first time.
 ``ctl_reset``      The control-link clock is interrupted, so the receiver
                    resets and trains again.
+``ctl_stop``       The control-link clock is held low for the length in the
+                   field.
+``rx_stop``        The RGMII receive clock and line are held low for the
+                   length in the field. A frame on the wire is cut, and the
+                   line is idle when the clock returns.
 ``end``            The testbench stops.
 =================  =============================================================
 
@@ -274,33 +300,39 @@ The cases are listed below. The committed cases are short enough for a
 full-width simulation of the top level, and ``long`` is written on demand
 only.
 
-=========  ===========  =======================================================
-Case       First slot   Content
-=========  ===========  =======================================================
-smoke      2            two handsets on two lanes over two slots, small blocks,
-                        one on each base graph
-drop       2            a dropped block frame found by a GAP refusal and resent
-                        before the pass, a grant that expires, writes to owned
-                        buffers, two grants on one buffer, a HARQ mismatch,
-                        and grants refused as LATE, FIELD and FULL
-budget     2            a slot over the SDRAM read budget, a slot over the
-                        link, grants refused alone for the map and for
-                        segmentation, and an underrun forced by ``LANE_HOLD``
-uci        7            ACK placeholders of one and two bits at every
-                        modulation order, reserved REs over data and CSI part 2
-                        with the ACK present and absent, messages at the
-                        cut-off tick and one and two ticks after, a CRC error,
-                        stale, early, HARQ-stale and wrong-size messages, and a
-                        replacing message
-lowqm      2            Qm = 1 and 2 at full band, so frames have idle beats
-resume     2            a reference loss with aborted, expired and replayed
-                        grants, a late and a good grant taken during the loss,
-                        a failed table reload that refuses a slot, and the
-                        repaired load
-long       7            ten slots of all eight handsets with random maps, both
-                        base graphs, every redundancy version and modulation
-                        order, and UCI on most grants
-=========  ===========  =======================================================
+==============  ===========  =======================================================
+Case            First slot   Content
+==============  ===========  =======================================================
+smoke           2            two handsets on two lanes over two slots, small blocks,
+                             one on each base graph
+drop            2            a dropped block frame found by a GAP refusal and resent
+                             before the pass, a grant that expires, writes to owned
+                             buffers, two grants on one buffer, a HARQ mismatch,
+                             and grants refused as LATE, FIELD and FULL
+budget          2            a slot over the SDRAM read budget, a slot over the
+                             link, grants refused alone for the map and for
+                             segmentation, and an underrun forced by ``LANE_HOLD``
+uci             7            ACK placeholders of one and two bits at every
+                             modulation order, reserved REs over data and CSI part 2
+                             with the ACK present and absent, messages at the
+                             cut-off tick and one and two ticks after, a CRC error,
+                             stale, early, HARQ-stale and wrong-size messages, and a
+                             replacing message
+lowqm           2            Qm = 1 and 2 at full band, so frames have idle beats
+resume          2            a reference loss with aborted, expired and replayed
+                             grants, a late and a good grant taken during the loss,
+                             a failed table reload that refuses a slot, and the
+                             repaired load
+ctl_reset_slot  2            a bad CRC in slot 1, the UCI of slot 2 stored during
+                             slot 1, and ``CONTROL.ctl_reset`` held while the
+                             records of slot 2 are formed
+part3           2            a part 3 message with a good CRC in a running slot
+hold_reset      2            seven frames padded by ``LANE_HOLD`` in one slot, then
+                             ``CONTROL.dp_reset`` for 10 us
+long            7            ten slots of all eight handsets with random maps, both
+                             base graphs, every redundancy version and modulation
+                             order, and UCI on most grants
+==============  ===========  =======================================================
 
 2.5 Generation
 --------------
@@ -338,6 +370,8 @@ RGMII receive       ``rgmii_rxc`` at 125 MHz. Each frame gets a preamble of
                     seven 0x55 bytes and the SFD, starts on the first rising
                     edge at or after its case time and keeps a gap of at least
                     12 bytes. Each nibble is set 2 ns before its clock edge.
+                    An ``rx_stop`` holds the clock and the line low, drops the
+                    rest of a frame on the wire and counts the gap afresh.
 RGMII transmit      Nibbles are sampled 2 ns after each ``rgmii_txc`` edge.
 Downlink card       Forwarded clock and four lanes, described in Section 3.2.
 SDRAM               The part of interface Section 6, described in Section 3.3.
@@ -357,7 +391,8 @@ followed by either idle word. A ``ctl`` event is placed so that the word
 period that contains its case time, measured on the mean lane skew, holds its
 CRC word. A message that would start before the current word, or less than 32
 idle words after the previous message, fails the run. A ``ctl_reset`` event
-holds the forwarded clock low for 1 us.
+holds the forwarded clock low for 1 us, and a ``ctl_stop`` event for its
+length.
 
 The line figures of the card are listed below. The skews are measured from
 the forwarded clock edge that opens the bit, and they spread the lanes over
@@ -536,7 +571,36 @@ sdram_read      eight words written to buffer 0 and read back by two MEM_READ
                 requests
 rx_burst        four pairs of a short and a long block write at the shortest
                 gap, then the registers
+rx_cut          a 770-byte REG_READ cut after 300 bytes by a 3 us stop of the
+                receive clock, then reads 5 us and 100 us after the clock
+                returns
+system_reset    settings and counters moved from their defaults, a bad FCS, a
+                frame for another address, then ``CONTROL.reset`` and the
+                registers once the port has opened again
+mac_change      ``MAC_LO`` and ``MAC_HI`` changed by one REG_WRITE and written
+                back by another
+power_up        a REG_READ and five block writes at line rate before the SDRAM
+                is initialised, then 14 block writes of 366 words at 900 Mb/s
+                into one buffer and a MEM_READ of its last words
+ctl_crc_reset   a bad CRC followed by ``CONTROL.ctl_reset`` for 10 us, and a
+                second one followed by a 20 us stop of the control clock
 ==============  ===============================================================
 
 ``tests/top/coverage.sh`` merges the coverage files of a coverage run and
 gives the line coverage of every file under ``rtl/`` and in total.
+
+4 Structural Check
+==================
+
+The control-link gearboxes must leave reset together with their divider
+while the edge clock is stopped, which no simulation model shows. The check
+``flow/check_gear_reset.sh`` elaborates and flattens the top level with
+yosys, so that every alias of a net carries one bit number in the JSON
+netlist, and ``tools/check_gear_reset.py`` then requires the following.
+
+- There are four IDDRX2F cells on one edge clock.
+- Exactly one CLKDIVF takes that edge clock, and its reset is a net.
+- Every IDDRX2F takes the divided clock of that CLKDIVF on SCLK and the
+  reset net of that CLKDIVF on RST.
+
+A missing or unreadable netlist fails the check.

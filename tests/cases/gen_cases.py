@@ -13,17 +13,20 @@ sys.path.insert(0, str(ROOT))
 
 from model import olink, timing
 from model import protocol as proto
-from model.hostside import CONTROL, LANE_HOLD, OUTPUT_ENABLE, READ_BUDGET
+from model.hostside import (CONTROL, CTL_CRC_ERRORS, CTL_DROPPED, CTL_RESET, DP_RESET, LANE_HOLD, OUTPUT_ENABLE,
+                            READ_BUDGET, UNDERRUNS)
 from model.params import QM_OF_CODE, Grant, Refused, compute_params
 from model.system import Event, ModelError, check_robust, simulate
 from model.tables import TABLE_WORDS, format_tables, generate_tables
 
 RULE         = "#" + "-" * 78
 TABLE_SEED   = 1
-SMALL_CASES  = ("smoke", "drop", "budget", "uci", "lowqm", "resume")
+SMALL_CASES  = ("smoke", "drop", "budget", "uci", "lowqm", "resume", "ctl_reset_slot", "part3", "hold_reset")
 LARGE_CASES  = ("long",)
 # VERSION is left out, because the image version is not a model result
 REGISTERS    = (0x00,) + tuple(range(0x02, 0x0C)) + tuple(range(0x10, 0x1E))
+# Events whose field is a length in clk_dp cycles
+STOP_KINDS   = ("rx_stop", "ctl_stop")
 
 #------------------------------------------------------------------------------
 # Stimulus script
@@ -93,8 +96,8 @@ class Script:
         self.events.append(Event(self.link, "ctl", list(words)))
         return self.link
 
-    def other(self, kind, at):
-        self.events.append(Event(at, kind))
+    def other(self, kind, at, length=None):
+        self.events.append(Event(at, kind, length))
 
     # Output on, tables written, reference started
     def setup(self, ref_back=-56000):
@@ -102,8 +105,8 @@ class Script:
         self.tables_write()
         self.other("ref_back", ref_back)
 
-    def finish(self, at):
-        self.reg_read(REGISTERS, at)
+    def finish(self, at, registers=REGISTERS):
+        self.reg_read(registers, at)
         end = self.cursor + 2 * timing.STATUS_HOLD + 20000
         self.other("end", end)
         self.events.sort(key=lambda event: event.time)
@@ -187,6 +190,8 @@ def write_case(folder, name, first_slot, tables, events, result, latency, forced
             data = bytes(event.data).hex()
         elif event.kind == "ctl":
             data = "".join(f"{word:04x}" for word in event.data)
+        elif event.kind in STOP_KINDS:
+            data = f"{event.data:x}"
         else:
             data = "-"
         lines.append(f"{event.time} {event.kind} {data}")
@@ -224,6 +229,8 @@ def read_stimulus(path):
             payload = bytes.fromhex(data)
         elif kind == "ctl":
             payload = [int(data[index:index + 4], 16) for index in range(0, len(data), 4)]
+        elif kind in STOP_KINDS:
+            payload = int(data, 16)
         elif data == "-":
             payload = None
         else:
@@ -587,6 +594,79 @@ def case_uci(tables):
     return script.first_slot, events, expect, script.forced
 
 
+def last_header(tables, index, grants):
+    cutoffs = frame_cutoffs(tables, index, grants)
+    return timing.TICK_CYCLES * max(cutoffs.values()) + timing.CUTOFF_CYCLES
+
+
+def case_ctl_reset_slot(tables):
+    script = Script(first_slot=2, tables=tables, seed=18)
+    rng = script.random
+    script.setup()
+    first = make_grant(script.slot(1), 0, 256, 2, 2, buffer=1, harq=1, g_csi1=20)
+    second = make_grant(script.slot(2), 0, 256, 2, 2, buffer=2, harq=2, g_csi1=20)
+    for grant in (first, second):
+        script.block(grant.buffer, script.payload(grant.tbs))
+    script.grants([first, second])
+
+    # A bad CRC in slot 1, and the UCI of slot 2 stored during slot 1
+    script.ctl(message(0, proto.PART_CSI1, first.slot, uci_symbols(rng, 20, 2)), script.start(0) + 25000)
+    script.ctl(message(1, proto.PART_CSI1, first.slot, [0] * 20, corrupt=True), script.start(1) + 10000)
+    script.ctl(message(0, proto.PART_CSI1, second.slot, uci_symbols(rng, 20, 2)), script.start(1) + 25000)
+
+    # The control-link reset of slot 2 is held while its records are formed,
+    # so they report no trained lane in every latency set.
+    formed = last_header(tables, 2, [second])
+    script.reg_write([(CONTROL, OUTPUT_ENABLE | CTL_RESET)], at=formed - 9000)
+    released = script.reg_write([(CONTROL, OUTPUT_ENABLE)], at=formed - 8000)
+    events = script.finish(at=released + 6000 + 100000)
+
+    def expect(result):
+        assert record_for(result, first.slot, 0).flags == {"sent", "crc_error"}
+        assert record_for(result, second.slot, 0).flags == {"sent"}
+        assert record_for(result, second.slot, 0).training == 0
+        assert result.registers[CTL_CRC_ERRORS] == 1
+    return script.first_slot, events, expect, script.forced
+
+
+def case_part3(tables):
+    script = Script(first_slot=2, tables=tables, seed=19)
+    rng = script.random
+    script.setup()
+    grant = make_grant(script.slot(1), 0, 256, 2, 2, buffer=1, harq=1, g_csi1=20)
+    script.block(grant.buffer, script.payload(grant.tbs))
+    script.grants([grant])
+    script.ctl(message(0, proto.PART_CSI1, grant.slot, uci_symbols(rng, 20, 2)), script.start(0) + 25000)
+    script.ctl(message(0, 3, grant.slot, uci_symbols(rng, 10, 2)), script.start(1) + 10000)
+    events = script.finish(at=script.start(2) + 6500)
+
+    def expect(result):
+        assert record_for(result, grant.slot, 0).flags == {"sent"}
+        assert result.registers[CTL_DROPPED] == 1 and result.registers[CTL_CRC_ERRORS] == 0
+    return script.first_slot, events, expect, script.forced
+
+
+def case_hold_reset(tables):
+    script = Script(first_slot=2, tables=tables, seed=20)
+    script.setup()
+
+    # Map 10 gives seven frames, every one of them padded on the held lane
+    held = make_grant(script.slot(2), 1, 512, 4, 10, buffer=1)
+    script.block(held.buffer, script.payload(held.tbs))
+    script.grants([held])
+    script.reg_write([(LANE_HOLD, 0x2)], at=script.start(0) + 30000)
+    script.reg_write([(LANE_HOLD, 0x0)], at=script.start(3) + 1000)
+    script.reg_write([(CONTROL, OUTPUT_ENABLE | DP_RESET)], at=script.start(3) + 10000)
+    script.reg_write([(CONTROL, OUTPUT_ENABLE)], at=script.start(3) + 11200)
+    events = script.finish(at=script.start(4) + 10000)
+
+    def expect(result):
+        record = record_for(result, held.slot, 1)
+        assert record.flags == {"sent", "underrun"} and record.underrun_frames == record.frames == 7
+        assert result.registers[UNDERRUNS] == 7 and result.registers[0x0006] == 2
+    return script.first_slot, events, expect, script.forced
+
+
 def case_long(tables):
     script = Script(first_slot=7, tables=tables, seed=17)
     rng = script.random
@@ -647,6 +727,9 @@ CASES = {
     "uci":    case_uci,
     "lowqm":  case_lowqm,
     "resume": case_resume,
+    "ctl_reset_slot": case_ctl_reset_slot,
+    "part3":  case_part3,
+    "hold_reset": case_hold_reset,
     "long":   case_long,
 }
 

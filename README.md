@@ -148,7 +148,7 @@ The known issues below stand with their reasons.
      testbench does not model this.
    - A control-link part-3 message with a good CRC and a malformed count is
      counted as a CRC error by the receiver, but as dropped by the model and
-     the verification document; no case covers it.
+     the verification document; the case part3 shows it.
    - Block RAMs of the host port that are read and written in one cycle are
      marked without collision logic; their safety rests on reasoning, not on
      an assertion, since Verilator returns the old data on a collision.
@@ -177,3 +177,16 @@ The known issues below stand with their reasons.
      spends hours building the diff. CI drops the variable for the model
      tests, and those checks should compare through a helper that reports
      only the first difference.
+   - `CONTROL.reset` cuts a reply that is on the wire, which the host
+     sees as a runt with a bad FCS. The system_reset case waits for the
+     reply to leave before it writes the reset.
+   - After `CONTROL.reset` the SDRAM controller runs its 100 us power-up
+     wait again and issues no refresh meanwhile, which breaks the refresh
+     rule of the testbench's SDRAM model.
+10. **Regression checks that fail on the present RTL.** Four checks run in
+    CI as known misses until the RTL changes that they test are made:
+    `top-cases-host` (cases rx_cut, mac_change, power_up, ctl_crc_reset,
+    ctl_reset_slot, part3 and hold_reset), `host-registers` (counters
+    across a reset of the register file), `gear-reset` (control-link
+    gearbox resets against their divider) and `top-system-reset`. The last
+    one also needs the refresh gap after `CONTROL.reset` closed.
