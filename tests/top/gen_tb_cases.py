@@ -52,10 +52,8 @@ def case_rx_burst(script):
         script.eth(script.host.block_write(2 * buffer + 1, 0, list(range(138)), restart=True))
 
 
-
-
+# Cycles from one frame start to the next at a line rate in Mb/s
 def paced(frame, rate):
-    # Cycles from one frame start to the next at the given line rate in Mb/s
     wire_bits = 8 * (timing.PREAMBLE_BYTES + len(frame) + timing.GAP_BYTES)
     return timing.ceil_div(wire_bits * 120, rate)
 
