@@ -58,10 +58,14 @@ receive data on the receive clock edges.
 Frames use EtherType 0x88B5 and carry an 8-byte header, then a payload of
 32-bit words. Every field is big-endian. Frames for other destination
 addresses or EtherTypes, runts and frames with a bad FCS are dropped and
-counted. The device's MAC address is held in ``MAC_LO`` and ``MAC_HI``
-(default 02:00:00:55:4C:53). Replies go to the source address of the frame
-that caused them, and status frames go to the source address of the last
-accepted frame.
+counted. A frame may begin with any number of preamble bytes (0x55), one
+or more, and is taken from the SFD (0xD5) that ends them. The device's MAC
+address is held in ``MAC_LO`` and ``MAC_HI`` (default 02:00:00:55:4C:53).
+Replies go to the source address of the frame that caused them, and status
+frames go to the source address of the last accepted frame. A reply carries
+as its own source the device's address as it was when the request arrived,
+so the reply to a REG_WRITE that changes the address still leaves from the
+old one.
 
 ====  =====  ==========  ===================================================
 Byte  Size   Field       Meaning
@@ -81,9 +85,11 @@ the same, because a block write carries its own offset.
 2.2 Commands and replies
 ------------------------
 
-Every host frame with a valid header gets exactly one reply with the opcode
-plus 0x80, the same sequence number, and a result code in the argument field.
-The host opcodes are listed below.
+Every host frame that the port takes and that has a valid header gets
+exactly one reply with the opcode plus 0x80, the same sequence number, and a
+result code in the argument field. The one exception is a REG_WRITE that sets
+``CONTROL.reset``, which gets no reply because the reset clears the port
+before the reply leaves. The host opcodes are listed below.
 
 ======  ===========  ============  ==============================================
 Opcode  Name         Argument      Payload
@@ -115,11 +121,28 @@ Code  Name        Meaning
 3     FIELD       a field breaks its rule, refused
 4     LATE        grant's slot is less than 2 slots ahead, refused
 5     FULL        handset's grant queue is full, refused
-6     BUSY        a table load is running, refused
+6     BUSY        a table load is running, or the datapath has not reached its
+                  first slot boundary since reset (TABLE_LOAD), refused
 7     TABLE       table load failed a check (table id in the reply word)
 8     LENGTH      count does not match the frame length
 9     OPCODE      unknown opcode or version
 ====  ==========  ============================================================
+
+The port takes no frame until the SDRAM has been initialised, about 105 us
+after power-up (the system reset, 101 us of SDRAM power-up wait and the
+initialisation commands). A frame that arrives earlier is ignored whole, with
+no reply, no count and no fault.
+
+A reply can be far longer than its request. A MEM_READ of 256 words is a
+64-byte request and a 1,050-byte reply, so a host can send requests faster
+than the port answers them. Received frames wait in a ring of 1,024 words
+(4 KiB) until their replies are queued. A frame occupies its length from the
+destination address to the FCS plus 2 bytes, rounded up to whole words, and a
+frame that finds no room is dropped with no reply and no count and sets
+``FAULT.rx_overflow``. A host is clear of this at any rate when the frames of
+the requests that it has sent and whose replies it has not yet received take
+at most 1,016 words together. Block writes alone are served at up to line
+rate, however many are in flight.
 
 2.3 Status frames
 -----------------
@@ -137,7 +160,12 @@ Registers are 32 bits wide with 16-bit word addresses and live in clk_sys.
 Datapath settings are copied to clk_dp through a four-phase handshake, and a
 write made while the datapath is in reset takes effect when it leaves reset.
 Reads never wait for another domain. Counters saturate and are cleared by
-writing any value. The register map follows.
+writing any value, and a system reset returns every register to its default
+and clears every counter. ``RX_FRAMES`` counts a frame when it is accepted,
+before it is served, and ``TX_FRAMES`` counts a reply or status frame when its
+transmission starts. A read of ``RX_FRAMES`` therefore includes the frame that
+carries the read, and a write that clears it leaves zero. The register map
+follows.
 
 =======  =================  ====  ===========================================
 Address  Name               Type  Content
@@ -155,7 +183,7 @@ Address  Name               Type  Content
 0x0005   SLOT               RO    15:0 host slot, 31:16 resume slot
 0x0006   EPOCH              RO    3:0 datapath epoch
 0x0007   TABLE_STATUS       RO    7:0 failed table id, 8 error
-0x0008   READ_BUDGET        RW    SDRAM words per slot, default 20,937
+0x0008   READ_BUDGET        RW    15:0 SDRAM words per slot, default 20,937
 0x0009   MAC_LO             RW    low 32 bits of the MAC address
 0x000A   MAC_HI             RW    high 16 bits of the MAC address
 0x000B   LANE_HOLD          RW    3:0 hold lane SDRAM reads (diagnostic)
@@ -181,6 +209,9 @@ Address  Name               Type  Content
 =======  =================  ====  ===========================================
 
 A read of an unmapped address returns zero and a write to one is ignored.
+``FAULT.ref_lost`` latches only when a good reference (specification, Section
+7.2) is lost, and ``FAULT.ctl_lost`` only when the control-link PLL loses a
+lock it held, so a clock that is absent from power-up sets neither.
 
 4 Control Link
 ==============
@@ -192,7 +223,9 @@ The downlink card sends four data pairs at 400 Mb/s and a forwarded 200 MHz
 clock pair (assumed, Section 6). The receiver forms one 16-bit word per
 clk_ctl cycle from four bits of each lane, lane *i* giving bits 4 *i* + 3 to
 4 *i*, first bit first. Lane skew is removed by per-lane delay training and
-bit slip.
+bit slip. The lanes must arrive within 3 bit periods (7.5 ns) of each other,
+because the receiver takes as the latest lane the one that every other lane
+leads by less than half the 8-bit idle pattern.
 
 The card sends the idle word pair 0xEEEE, 0x4444 whenever it has no message,
 so each lane repeats the 8-bit pattern 11100100. That pattern differs from
@@ -238,9 +271,14 @@ is dropped and counted, and the records of the running slot set ``crc_error``.
 -----------------
 
 The stamp is the 20-bit frame-timer tick seen in clk_ctl when the CRC word is
-sampled, less the receiver's fixed pipeline depth in ticks. The stamp's
-resolution is one tick, 33.3 ns (4 clk_dp cycles). The rule that places or
-flags a message from its stamp is given in the specification, Section 4.
+sampled, with the receiver's pipeline depth taken off by an equal delay of the
+tick. Its resolution is one tick, 33.3 ns (4 clk_dp cycles), and it gives the
+tick in which the CRC word ends at the pins to within 25 ns (3 clk_dp cycles)
+either way. A message whose CRC word ends within 25 ns of a tick boundary may
+therefore take either tick. In the uci case on 1c2a47c, with its message at
+the cut-off moved in steps of one cycle, a CRC word that ended up to 2 cycles
+after the boundary still took the cut-off tick. The rule that places or flags
+a message from its stamp is given in the specification, Section 4.
 
 5 Output Link
 =============
@@ -365,9 +403,15 @@ Two grants naming one buffer               Both may pass. The buffer returns to
 Grant and restart write on one buffer      The restart clears the committed
                                            length, so a grant that had not yet
                                            passed waits for the new block.
-Table write during a load                  Refused as BUSY. The load is not
+Table write during a commanded load        Refused as BUSY. The load is not
                                            disturbed.
+Table write during a reset-exit reload     Taken, and the reload starts again.
 Table load during a load                   Refused as BUSY.
+Table load while admitted slots are coded  The datapath takes no table word until
+                                           the last admitted slot has been coded,
+                                           so the load and its reply wait. No slot
+                                           is admitted from the request until the
+                                           load ends.
 Register access during a domain reset      Served from clk_sys. A datapath
                                            setting takes effect at reset exit.
 Two messages for one part of a slot        The later one replaces the earlier

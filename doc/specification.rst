@@ -76,13 +76,14 @@ Control-link message payload                    4,608 symbols
 2 Host-Loaded Tables
 ====================
 
-Every coding constant is a host-loaded table. The host writes a table into
-its master copy in SDRAM and then starts a load. The loader reads every
-master copy, checks its shape and, if all checks pass, writes the datapath
-copies. A table that fails a check leaves the previous copies in use, sets
+Every coding constant is a host-loaded table. The host writes a table into its
+master copy in SDRAM and then starts a load. The loader reads every master
+copy, checks its shape and, if all checks pass, writes the datapath copies. A
+table that fails a check leaves the previous copies in use, sets
 ``TABLE_STATUS.error`` with the table's identifier and is reported in the load
-response. The datapath reloads all tables from the master copies after every
-datapath reset. Table identifiers and sizes follow.
+response. A good load clears ``TABLE_STATUS``. The datapath reloads all tables
+from the master copies after every datapath reset. Table identifiers and sizes
+follow.
 
 ===  ============  ======  ===========================================
 Id   Name          Words   Content
@@ -366,8 +367,10 @@ i counts every sent bit of the handset's slot from zero, across frames.
 An ACK, CSI part 1 or CSI part 2 RE whose symbols are not placed (Section 5)
 sends the symbol 0 Qm times. A reserved RE whose ACK is not placed sends the
 bits or CSI part 2 symbols that lie under it, which are zeros if CSI part 2 is
-not placed either. Both are counted as missing symbols. A y symbol at the
-start of a slot scrambles to 0.
+not placed either. Both are counted as missing symbols. In a frame where CSI
+part 2 is not placed, the CSI part 2 symbols under reserved REs that carry a
+placed ACK are also counted as missing and set the frame's ``csi_missing``
+flag. A y symbol at the start of a slot scrambles to 0.
 
 4 Timing and Frame Schedule
 ===========================
@@ -388,12 +391,12 @@ D-th beat.
 The cut-off of a frame is 960 cycles (8 us) before its header beat leaves the
 pins. UCI placed in a frame is frozen at its cut-off. The frame timer is a
 free-running count of clk_dp cycles divided by 4 (one tick = 33.3 ns), held
-as a 20-bit Gray code. A control-link message is stamped with the tick at
-which its last word reached the pins, corrected for the receiver's pipeline
-depth. A message whose stamp is at or before the cut-off tick, which is the
-cut-off cycle divided by 4 and rounded down, is placed. A stamp one tick after
-the cut-off is placed and flagged late. A later stamp is flagged late and
-never placed.
+as a 20-bit Gray code. A control-link message carries the arrival stamp of
+interface Section 4.4, the tick in which its last word reached the pins. A
+message whose stamp is at or before the cut-off tick, which is the cut-off
+cycle divided by 4 and rounded down, is placed. A stamp one tick after the
+cut-off is placed and flagged late. A later stamp is flagged late and never
+placed.
 
 5 Admission and UCI
 ===================
@@ -412,7 +415,7 @@ refused.
 - SDRAM: the sum of ceil(A / 32) over the slot's grants is at most
   ``READ_BUDGET`` words (default 20,937, which is 1.34 Gb/s for 0.5 ms).
 - UCI: every grant's UCI fits the store, which the grant check guarantees.
-- Tables: no table load is running.
+- Tables: no table load has been requested and not yet ended.
 
 A refused grant sends no frames and its status record has ``refused`` set.
 
@@ -461,8 +464,8 @@ and slot that it holds at that moment.
 
 The slot's status record counts every symbol that was not placed as missing.
 It also counts as late every symbol of the slot that was placed late or not
-placed, if a message of that part arrived before the slot's last frame was
-merged, and sets the part's late flag.
+placed, if a good message of that part arrived before the slot's last frame
+was merged, and sets the part's late flag.
 
 A message is written into the store as it arrives and becomes valid on a good
 last word. A message with a bad CRC or a wrong size that overwrote an earlier
@@ -556,7 +559,12 @@ transfer across the clk_sys and clk_dp FIFOs and clears its own halves
 synchronously, and only then asserts the clk_dp reset. A control-link reset
 is sequenced the same way from clk_dp for the message FIFO. Each crossing
 FIFO is reset as a whole, and neither side transfers until both are out of
-reset.
+reset. A reset on one side of a crossing never makes a counted event appear or
+vanish on the other side.
+
+A receive clock that stops inside a frame loses that frame, which gets no
+reply and is counted nowhere. Frames that start 1 us or more after the
+receive clock returns are taken.
 
 While the logic behind a port is in reset the port accepts nothing. The
 output link is muted (every pair held low, the clock pair stopped), the RGMII

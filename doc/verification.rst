@@ -109,10 +109,15 @@ Host port and frames:
 - A request is answered with LENGTH unless its data field is exactly as long
   as its count implies, or 46 bytes when it is shorter than that.
 - A count above the frame limit of its opcode is refused as FIELD. The limits
-  are 186 register pairs, 366 block words, 366 table words, 32 grants and 256
-  words read. A block write beyond word 16,383 of its buffer, a table write
-  beyond its table and a memory read beyond word 0xFFFFFF are refused as
-  FIELD.
+  are 186 register pairs or register addresses, 366 block words, 366 table
+  words, 32 grants and 256 words read. A block write beyond word 16,383 of its
+  buffer, a table write beyond its table and a memory read beyond word
+  0xFFFFFF are refused as FIELD.
+- A REG_WRITE or REG_READ with a count of zero is answered OK and does
+  nothing else. A BLOCK_WRITE or TABLE_WRITE with a count of zero carries only
+  its offset word and writes no data, and is otherwise handled like any other
+  write, so the restart flag of a block write applies. A GRANT with a count of
+  zero and a MEM_READ of zero words are refused as FIELD.
 - A REG_WRITE reply and a TABLE_WRITE reply carry no payload. A block-write
   reply carries the written length for OK, OWNED, GAP and FIELD, and zero
   after a tag mismatch. The model issues writes at once, so its written and
@@ -129,9 +134,11 @@ Host port and frames:
 - A grant refused at the host port ends in a record with ``refused`` set and
   reason 6, 7 or 8, sent at once.
 - TABLE_LOAD is answered when the load ends, with one word that holds zero or
-  the failing table's identifier. It is refused as BUSY while a load runs and
-  while the datapath is in reset, and a load cut by a datapath reset is
-  answered with BUSY.
+  the failing table's identifier. It is refused as BUSY while a load runs,
+  while the datapath is in reset, and from its reset exit until its first slot
+  boundary, and a load cut by a datapath reset is answered with BUSY. The
+  model takes a load between the end of the reload and that boundary, so no
+  case sends one there.
 - Status frames and replies are kept in separate outputs.
 
 Admission and records:
@@ -183,8 +190,8 @@ UCI messages:
   message stamped later than that was held.
 - The late flag of a part in the record is set when its late-symbol count is
   not zero.
-- A lane whose ``LANE_HOLD`` bit is set when a slot is admitted pads every
-  frame of its two handsets in that slot.
+- A lane's ``LANE_HOLD`` bit holds its SDRAM reads while it is set, and a frame
+  whose data is not in the ring when its merge starts is padded.
 
 2 Case Files
 ============
