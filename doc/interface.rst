@@ -239,11 +239,14 @@ separate two messages.
 
 Each lane sweeps its input delay from tap 0 to tap 127. At each tap it watches
 up to 2,048 words and passes the tap as soon as it sees 32 consecutive idle
-words with no bit error, so a sweep takes between 0.3 and 2.6 ms. The longest message is 581 words, so with the 32-word gap every
-dwell holds at least one whole gap, and a message in flight during training
-does not fail a good tap. The sampling tap is the centre of the widest run of
-passing taps. A lane whose widest run is shorter than 8 taps is not trained
-and sweeps again.
+words with no bit error. A tap takes 42 clk_ctl cycles when it passes at once
+and 2,061 when it fails, so a sweep takes between 54 us and 2.6 ms. On an idle
+link the four lanes trained 158 us after the control-link reset was released
+(resume case on 1c2a47c). The longest message is 581 words, so with the
+32-word gap every dwell holds at least one whole gap, and a message in flight
+during training does not fail a good tap. The sampling tap is the centre of
+the widest run of passing taps. A lane whose widest run is shorter than 8 taps
+is not trained and sweeps again.
 
 4.3 Message
 -----------

@@ -84,7 +84,7 @@ ref_detect      200      120      400      reference stopped to the datapath
                                            reset
 message         150      50       400      CRC word at the pins to the message
                                            in its UCI store
-training        75,000   20,000   100,000  control-link reset released to all
+training        75,000   6,400    100,000  control-link reset released to all
                                            four lanes trained
 ==============  =======  =======  =======  ====================================
 

@@ -58,7 +58,7 @@ class Latency:
 
 LATENCY_NOMINAL = Latency()
 LATENCY_EARLY   = Latency(host=300, pass_point=10, admission=100, record=10, table_load=6000,
-                          resume=12000, ref_detect=120, message=50, training=20000)
+                          resume=12000, ref_detect=120, message=50, training=6400)
 LATENCY_LATE    = Latency(host=6000, pass_point=300, admission=20000, record=6000, table_load=40000,
                           resume=40000, ref_detect=400, message=400, training=100000)
 
@@ -66,7 +66,7 @@ LATENCY_LATE    = Latency(host=6000, pass_point=300, admission=20000, record=600
 LATENCY_SPLIT   = Latency(host=300, pass_point=300, admission=20000, record=10, table_load=40000,
                           resume=40000, ref_detect=400, message=50, training=100000)
 LATENCY_REVERSE = Latency(host=6000, pass_point=10, admission=100, record=6000, table_load=6000,
-                          resume=12000, ref_detect=120, message=400, training=20000)
+                          resume=12000, ref_detect=120, message=400, training=6400)
 LATENCY_SETS    = (LATENCY_NOMINAL, LATENCY_EARLY, LATENCY_LATE, LATENCY_SPLIT, LATENCY_REVERSE)
 
 #------------------------------------------------------------------------------
