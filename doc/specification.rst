@@ -583,13 +583,31 @@ The host side keeps its own slot timer of 50,000 clk_sys cycles per slot.
 While the datapath runs, it is realigned to the datapath's slot number at
 every slot boundary. During a loss it runs on.
 
-After the PLL has held lock for 100 us, the gearing start-up sequence runs,
-the datapath leaves reset with the next epoch and reloads its tables. The
-epoch advances at the reset's exit, so a record that arrives during the reset
-still retires its grant. The
-resume slot is the host slot timer's slot + 2, and the datapath's slot timer
-starts at the boundary of the slot before it, which gives one slot of lead
-time. Then:
+At the ports, relock is the return of the reference PLL's lock on a reference
+that toggles at the ``ref_clk`` pair, and output is frames on the output link.
+The reference is good once the PLL has held lock for 100 us. The gearing
+start-up sequence then runs, and about 0.5 us later the datapath leaves reset
+with the next epoch. From then the output link sends idle beats while
+``CONTROL.output_enable`` is set. The epoch advances at the reset's exit, so a
+record that arrives during the reset still retires its grant. The tables are
+then reloaded from the master copies, which takes 128 us (first start of the
+resume case on 1c2a47c), and a table write during the reload starts it again.
+When the reload ends, ``STATUS.dp_running`` reads 1 and the resume slot is set
+to the host slot timer's slot + 2. A reload that ends in the last 0.2 us of a
+host slot counts as ending in the next one. The datapath's slot timer starts
+at the next host slot boundary, where the datapath admits the resume slot, and
+frames are sent from the resume slot on.
+
+Output therefore resumes at the start of the resume slot, the second host slot
+boundary after the reload ends. With no table write during the reload, the
+reload ends 229 us after relock, so output resumes at the second slot boundary
+after relock when relock comes at least 229 us before the end of a host slot,
+and at the third one otherwise. This is 0.73 to 1.23 ms after relock, and the
+first header beat leaves at least 32 cycles after that boundary. The host need
+not reload anything. The requirement that output resume at the first slot
+boundary after relock is not met.
+
+When the resume slot is set:
 
 - every passed, unretired grant of a slot before the resume slot is retired
   with ``aborted`` and its buffer released,

@@ -172,8 +172,26 @@ The known issues below stand with their reasons.
      eight-grant slot is admitted about 21,000 cycles into the slot before.
    - The SDRAM testbench's primitive models are functional, not cycle-exact
      to silicon.
+   - The PLL simulation model takes the length of a reference stop as the
+     reference period when the reference returns, so the reference PLL's
+     outputs stall for a quarter of the stop. In the resume case the stop of
+     846 us held the datapath in reset 111 us beyond the 100 us of held lock.
    - With CI set, pytest does not truncate assertion explanations, and a
      model check that expects an AssertionError on two long bit lists then
      spends hours building the diff. CI drops the variable for the model
      tests, and those checks should compare through a helper that reports
      only the first difference.
+10. **Output does not resume at the first slot boundary after relock.** The
+    requirements ask for it, but frames resume at the second or third slot
+    boundary after relock, 0.73 to 1.23 ms later. The datapath leaves reset
+    only after the reference PLL has held lock for 100 us and then reloads
+    its tables (128 us), so the reload ends 229 us after relock. Its slot
+    timer starts at the next host slot boundary, and the first slot is spent
+    admitting the resume slot, so frames start at the second host slot
+    boundary after the reload ends (doc/specification.rst, Section 7.2). The
+    first start of the resume case on 1c2a47c ended its reload 229 us after
+    lock and sent its first frames at the second boundary after it. Variants
+    of that case with good tables and relock 206, 276, 351 and 417 us into a
+    slot resumed at the second, third, third and third boundary after
+    relock. The muting, the latched fault, the host port
+    running on and the absence of a host reload hold.
