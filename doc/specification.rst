@@ -76,13 +76,14 @@ Control-link message payload                    4,608 symbols
 2 Host-Loaded Tables
 ====================
 
-Every coding constant is a host-loaded table. The host writes a table into
-its master copy in SDRAM and then starts a load. The loader reads every
-master copy, checks its shape and, if all checks pass, writes the datapath
-copies. A table that fails a check leaves the previous copies in use, sets
+Every coding constant is a host-loaded table. The host writes a table into its
+master copy in SDRAM and then starts a load. The loader reads every master
+copy, checks its shape and, if all checks pass, writes the datapath copies. A
+table that fails a check leaves the previous copies in use, sets
 ``TABLE_STATUS.error`` with the table's identifier and is reported in the load
-response. The datapath reloads all tables from the master copies after every
-datapath reset. Table identifiers and sizes follow.
+response. A good load clears ``TABLE_STATUS``. The datapath reloads all tables
+from the master copies after every datapath reset. Table identifiers and sizes
+follow.
 
 The datapath takes no word of a load while a slot admitted before the load
 is still being coded, that is, until the end of the last admitted slot's own
@@ -374,8 +375,10 @@ i counts every sent bit of the handset's slot from zero, across frames.
 An ACK, CSI part 1 or CSI part 2 RE whose symbols are not placed (Section 5)
 sends the symbol 0 Qm times. A reserved RE whose ACK is not placed sends the
 bits or CSI part 2 symbols that lie under it, which are zeros if CSI part 2 is
-not placed either. Both are counted as missing symbols. A y symbol at the
-start of a slot scrambles to 0.
+not placed either. Both are counted as missing symbols. In a frame where CSI
+part 2 is not placed, the CSI part 2 symbols under reserved REs that carry a
+placed ACK are also counted as missing and set the frame's ``csi_missing``
+flag. A y symbol at the start of a slot scrambles to 0.
 
 4 Timing and Frame Schedule
 ===========================
@@ -396,12 +399,12 @@ D-th beat.
 The cut-off of a frame is 960 cycles (8 us) before its header beat leaves the
 pins. UCI placed in a frame is frozen at its cut-off. The frame timer is a
 free-running count of clk_dp cycles divided by 4 (one tick = 33.3 ns), held
-as a 20-bit Gray code. A control-link message is stamped with the tick at
-which its last word reached the pins, corrected for the receiver's pipeline
-depth. A message whose stamp is at or before the cut-off tick, which is the
-cut-off cycle divided by 4 and rounded down, is placed. A stamp one tick after
-the cut-off is placed and flagged late. A later stamp is flagged late and
-never placed.
+as a 20-bit Gray code. A control-link message carries the arrival stamp of
+interface Section 4.4, the tick in which its last word reached the pins. A
+message whose stamp is at or before the cut-off tick, which is the cut-off
+cycle divided by 4 and rounded down, is placed. A stamp one tick after the
+cut-off is placed and flagged late. A later stamp is flagged late and never
+placed.
 
 5 Admission and UCI
 ===================
@@ -420,7 +423,7 @@ refused.
 - SDRAM: the sum of ceil(A / 32) over the slot's grants is at most
   ``READ_BUDGET`` words (default 20,937, which is 1.34 Gb/s for 0.5 ms).
 - UCI: every grant's UCI fits the store, which the grant check guarantees.
-- Tables: no table load is running.
+- Tables: no table load has been requested and not yet ended.
 
 A refused grant sends no frames and its status record has ``refused`` set.
 
@@ -469,8 +472,8 @@ and slot that it holds at that moment.
 
 The slot's status record counts every symbol that was not placed as missing.
 It also counts as late every symbol of the slot that was placed late or not
-placed, if a message of that part arrived before the slot's last frame was
-merged, and sets the part's late flag.
+placed, if a good message of that part arrived before the slot's last frame
+was merged, and sets the part's late flag.
 
 A message is written into the store as it arrives and becomes valid on a good
 last word. A message with a bad CRC or a wrong size that overwrote an earlier
@@ -567,7 +570,12 @@ transfer across the clk_sys and clk_dp FIFOs and clears its own halves
 synchronously, and only then asserts the clk_dp reset. A control-link reset
 is sequenced the same way from clk_dp for the message FIFO. Each crossing
 FIFO is reset as a whole, and neither side transfers until both are out of
-reset.
+reset. A reset on one side of a crossing never makes a counted event appear or
+vanish on the other side.
+
+A receive clock that stops inside a frame loses that frame, which gets no
+reply and is counted nowhere. Frames that start 1 us or more after the
+receive clock returns are taken.
 
 While the logic behind a port is in reset the port accepts nothing. The
 output link is muted (every pair held low, the clock pair stopped), the RGMII
@@ -586,13 +594,31 @@ The host side keeps its own slot timer of 50,000 clk_sys cycles per slot.
 While the datapath runs, it is realigned to the datapath's slot number at
 every slot boundary. During a loss it runs on.
 
-After the PLL has held lock for 100 us, the gearing start-up sequence runs,
-the datapath leaves reset with the next epoch and reloads its tables. The
-epoch advances at the reset's exit, so a record that arrives during the reset
-still retires its grant. The
-resume slot is the host slot timer's slot + 2, and the datapath's slot timer
-starts at the boundary of the slot before it, which gives one slot of lead
-time. Then:
+At the ports, relock is the return of the reference PLL's lock on a reference
+that toggles at the ``ref_clk`` pair, and output is frames on the output link.
+The reference is good once the PLL has held lock for 100 us. The gearing
+start-up sequence then runs, and about 0.5 us later the datapath leaves reset
+with the next epoch. From then the output link sends idle beats while
+``CONTROL.output_enable`` is set. The epoch advances at the reset's exit, so a
+record that arrives during the reset still retires its grant. The tables are
+then reloaded from the master copies, which takes 128 us (first start of the
+resume case on 1c2a47c), and a table write during the reload starts it again.
+When the reload ends, ``STATUS.dp_running`` reads 1 and the resume slot is set
+to the host slot timer's slot + 2. A reload that ends in the last 0.2 us of a
+host slot counts as ending in the next one. The datapath's slot timer starts
+at the next host slot boundary, where the datapath admits the resume slot, and
+frames are sent from the resume slot on.
+
+Output therefore resumes at the start of the resume slot, the second host slot
+boundary after the reload ends. With no table write during the reload, the
+reload ends 229 us after relock, so output resumes at the second slot boundary
+after relock when relock comes at least 229 us before the end of a host slot,
+and at the third one otherwise. This is 0.73 to 1.23 ms after relock, and the
+first header beat leaves at least 32 cycles after that boundary. The host need
+not reload anything. The requirement that output resume at the first slot
+boundary after relock is not met.
+
+When the resume slot is set:
 
 - every passed, unretired grant of a slot before the resume slot is retired
   with ``aborted`` and its buffer released,
