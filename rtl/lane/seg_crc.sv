@@ -73,7 +73,7 @@ module seg_crc
   logic [31:0] word0, word1;
   logic        valid0, valid1, fetched_valid;
   logic [4:0]  bit_offset;
-  logic        started, start_pending;
+  logic        started, start_pending, overlap;
   logic        column_in_flight, copy_pending;
   logic [4:0]  columns_taken;
 
@@ -515,11 +515,15 @@ module seg_crc
                      segment == SEGMENT_CB_CRC ? cb_state[23:8] : '0;
   assign piece     = (bit_offset[0] ? window_2[15:0] : window_2[16:1]) | crc_piece;
 
+  // The first piece of a column may fire while the column before it is still
+  // on its way to the info register, because its slot writes land after the
+  // copy. A column of one or two pieces (Zc 2, 16 and 32) would end before
+  // that copy and overwrite it, so for those sizes the overlap flag stays low.
   always_comb begin
     step = wide ? 5'd16 : 5'd1;
 
     source_ok  = data_segment ? valid0 && (!spans || valid1) : !(crc_segment && piece_valid);
-    column_ok  = !fill_zero || !column_in_flight || (!info_valid && started);
+    column_ok  = !fill_zero || !column_in_flight || (!info_valid && overlap);
     fire       = phase == RUN && segment_any && source_ok && column_ok;
     advance    = phase == RUN && !segment_any && !piece_valid;
     column_end = wide ? column_last_wide : column_last_one;
@@ -592,7 +596,7 @@ module seg_crc
   logic        tb_crc_any, tb_crc_wide, cb_crc_any, cb_crc_wide;
   logic        fill_segment, last_column, block_full;
   logic [4:0]  columns_built;
-  logic        zc_wide, zc_16;
+  logic        zc_wide, zc_16, column_short;
   logic        segment_wide, column_wide, lane_zero;
 
   logic        fired_any, fired_segment_wide, fired_column_wide, fired_lane_zero;
@@ -610,12 +614,13 @@ module seg_crc
 
   always_ff @(posedge clk)
     if (phase == PREPARE) begin
-      zc_wide     <= |zc[8:4];
-      zc_16       <= zc == 9'd16;
-      tb_crc_any  <= last && |crc_length[crc_large ? 0 : 1];
-      tb_crc_wide <= last && crc_length[crc_large ? 0 : 1][4];
-      cb_crc_any  <= segmented;
-      cb_crc_wide <= segmented;
+      zc_wide      <= |zc[8:4];
+      zc_16        <= zc == 9'd16;
+      column_short <= zc == 9'd2 || zc == 9'd16 || zc == 9'd32;
+      tb_crc_any   <= last && |crc_length[crc_large ? 0 : 1];
+      tb_crc_wide  <= last && crc_length[crc_large ? 0 : 1][4];
+      cb_crc_any   <= segmented;
+      cb_crc_wide  <= segmented;
     end
 
   always_ff @(posedge clk)
@@ -815,6 +820,7 @@ module seg_crc
       fill_segment     <= 1'b0;
       column_in_flight <= 1'b0;
       started          <= 1'b0;
+      overlap          <= 1'b0;
       start_pending    <= 1'b0;
       block_done       <= 1'b0;
       preparing        <= 1'b0;
@@ -825,6 +831,7 @@ module seg_crc
       if (start_valid && start_ready) begin
         start_pending <= 1'b0;
         started       <= 1'b1;
+        overlap       <= !column_short;
       end
 
       if (copy_pending && !info_valid && started)
@@ -846,6 +853,7 @@ module seg_crc
             crc_segment   <= 1'b0;
             fill_segment  <= 1'b0;
             started       <= 1'b0;
+            overlap       <= 1'b0;
             start_pending <= 1'b1;
           end
 

@@ -32,6 +32,13 @@ SHORT_JOBS = {
     ],
 }
 
+# Lifting sizes 32 and 16, whose columns take two pieces and one piece, each
+# followed by a block of the same handset and beside the other handset.
+SMALL_LIFTING_JOBS = {
+    0: [(648, 900, 2, 1560, 0, 0), (2000, 500, 4, 4000, 1, 0)],
+    1: [(80, 100, 2, 600, 0, 0), (8, 100, 2, 200, 0, 0), (3000, 300, 8, 16000, 2, 0)],
+}
+
 # Two handsets at 256QAM and a high code rate, each with large blocks of
 # graph 1, read out with rings that are always ready. The lane must keep up
 # the requirements' 12.2 bits a cycle over both handsets.
@@ -119,6 +126,7 @@ def main():
                             plant=arguments.plant)
     blocks += write_scenario(lines, rng, tables, LONG_BLOCK_JOBS, {0: SLOW, 1: FAST},
                              slow_handset=0, plant=arguments.plant)
+    blocks += write_scenario(lines, rng, tables, SMALL_LIFTING_JOBS, {0: FAST, 1: FAST})
     if not arguments.plant:
         blocks += write_scenario(lines, rng, tables, RATE_JOBS, {0: FAST, 1: FAST},
                                  least_rate=LEAST_RATE)

@@ -19,12 +19,14 @@ SHORT_JOBS = {
         (200,    100, 2, 3000,   0),     # graph 2, C = 1, small transport-block CRC
         (60000,  800, 6, 72000,  0),     # C > 1, transport-block CRC across blocks
         (8000,   900, 8, 9000,   5),     # graph 1, Zc 384, start inside a burst
+        (648,    900, 2, 1560,   0),     # graph 1, Zc 32, two pieces a column
     ],
     1: [
         (24000,  600, 2, 30000,  0),     # graph 1, C > 1
         (96,     50,  6, 600,    0),     # smallest blocks, odd Zc
         (3000,   300, 8, 16000,  31),    # graph 2, Zc 320, last word of a burst
         (1200,   700, 4, 2400,   0),     # Zc not a multiple of 16
+        (80,     100, 2, 600,    0),     # graph 2, Zc 16, one piece a column
     ],
 }
 
