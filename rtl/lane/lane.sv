@@ -81,7 +81,8 @@ module lane
   /* verilator lint_off UNUSEDSIGNAL */
   lane_job_t   head;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]  started, last_sent, fill_toggle;
+  logic [1:0]  started, last_sent;
+  logic [1:0]  fill_place [2];
   logic [6:0]  next_block [2];
   logic [6:0]  blocks_left [2];
   logic [1:0]  wants_start, wants_block;
@@ -89,7 +90,7 @@ module lane
   logic        pick_block;
 
   logic        block_ready, block_done, block_done_handset;
-  logic [3:0]  area_busy;
+  logic [7:0]  area_busy;
   logic        reading_handset;
 
   // The head job is read into a register before it is used, and so is the
@@ -108,8 +109,9 @@ module lane
   always_comb
     for (int h = 0; h < 2; h++) begin
       wants_start[h] = job_count[h] != 2'd0 && !started[h];
-      wants_block[h] = started[h] && blocks_left[h] != 7'd0 && !area_busy[{h[0], fill_toggle[h]}];
-      areas_used[h]  = 2'(area_busy[{h[0], 1'b0}]) + 2'(area_busy[{h[0], 1'b1}]);
+      wants_block[h] = started[h] && blocks_left[h] != 7'd0 && !area_busy[{h[0], fill_place[h]}];
+      areas_used[h]  = 2'(area_busy[{h[0], 2'd0}]) + 2'(area_busy[{h[0], 2'd1}]) +
+                       2'(area_busy[{h[0], 2'd2}]);
     end
 
   // A job leaves its queue when its last block has left segmentation.
@@ -132,10 +134,10 @@ module lane
       start_next  <= 1'b0;
       started     <= '0;
       last_sent   <= '0;
-      fill_toggle <= '0;
       for (int h = 0; h < 2; h++) begin
         next_block[h]  <= '0;
         blocks_left[h] <= '0;
+        fill_place[h]  <= '0;
       end
     end else begin
       case (order)
@@ -165,7 +167,7 @@ module lane
 
         ORDER_BLOCK: begin
           order                <= ORDER_IDLE;
-          fill_toggle[chosen]  <= !fill_toggle[chosen];
+          fill_place[chosen]   <= fill_place[chosen] == 2'd2 ? 2'd0 : fill_place[chosen] + 2'd1;
           next_block[chosen]   <= next_block[chosen] + 7'd1;
           blocks_left[chosen]  <= blocks_left[chosen] - 7'd1;
           if (blocks_left[chosen] == 7'd1)
@@ -237,7 +239,7 @@ module lane
   rate_matcher rate_matcher (
     .clk, .rst,
     .area_valid         (order == ORDER_BLOCK),
-    .area_index         ({chosen, fill_toggle[chosen]}),
+    .area_index         ({chosen, fill_place[chosen]}),
     .area_bg2           (head.bg2),
     .area_zc            (head.zc),
     .area_k_prime       (head.k_prime),

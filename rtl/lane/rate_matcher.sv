@@ -7,7 +7,7 @@ module rate_matcher (
   input  logic             rst,
 
   input  logic             area_valid,
-  input  logic [1:0]       area_index,
+  input  logic [2:0]       area_index,
   input  logic             area_bg2,
   input  logic [8:0]       area_zc,
   input  logic [13:0]      area_k_prime,
@@ -15,7 +15,7 @@ module rate_matcher (
   input  logic [14:0]      area_k0,
   input  logic [3:0]       area_qm,
   input  logic [18:0]      area_e,
-  output logic [3:0]       area_busy,
+  output logic [7:0]       area_busy,
 
   input  logic             coded_valid,
   output logic             coded_ready,
@@ -30,7 +30,7 @@ module rate_matcher (
   input  logic [1:0]       ring_ready
 );
 
-  // Areas 2h and 2h + 1 belong to handset h and are filled and read in turn.
+  // Areas 4h to 4h + 2 belong to handset h and are filled and read in turn.
   // Interleaver row i of a code block is the run of e bits from i E / Qm on.
   // Every row reads 32-bit chunks of the buffer, packs them into whole
   // words and gives 4 bits a cycle, so a cycle carries 4 REs of Qm bits.
@@ -44,7 +44,8 @@ module rate_matcher (
 
   phase_t      phase;
   logic        handset;
-  logic [1:0]  area;
+  logic [2:0]  area;
+  logic [8:0]  area_start;
   logic [3:0]  qm;
   logic        complete, draining, reading;
   logic        activate;
@@ -61,8 +62,19 @@ module rate_matcher (
   // Area parameters
   //============================================================================
 
-  logic [76:0] area_params [4];
-  logic [3:0]  area_ready;
+  logic [76:0] area_params [8];
+  logic [7:0]  area_ready;
+
+  // The six areas lie 66 columns apart in the chunk RAMs, which leaves 116
+  // of their 512 columns unused. Every column that the row states and the
+  // block constants hold is a RAM address.
+  function automatic logic [8:0] first_column(input logic [2:0] index);
+    first_column = (index[2] ? 9'd198 : 9'd0) + (index[1] ? 9'd132 : index[0] ? 9'd66 : 9'd0);
+  endfunction
+
+  function automatic logic [1:0] following(input logic [1:0] place);
+    following = place == 2'd2 ? 2'd0 : place + 2'd1;
+  endfunction
 
   always_ff @(posedge clk)
     if (area_valid)
@@ -74,29 +86,32 @@ module rate_matcher (
 
   // Blocks leave the encoder in the order of their areas' set-up. The area
   // at the head of that order and its column count are held in registers.
-  logic [2:0]  tag_entry [4];
-  logic [1:0]  tag_head, tag_tail;
-  logic [2:0]  tag_count;
+  logic [3:0]  tag_entry [8];
+  logic [2:0]  tag_head, tag_tail;
+  logic [3:0]  tag_count;
   logic [6:0]  columns_left;
   logic        write, block_end, pop;
-  logic [1:0]  head_area;
-  logic [2:0]  next_entry;
+  logic [2:0]  head_area;
+  logic [8:0]  head_offset;
+  logic [3:0]  next_entry;
   logic        head_load;
   logic [8:0]  write_address;
 
+  // The head offset is the area's first column less 2, modulo 512, since the
+  // encoder numbers its columns from 2.
   assign write         = coded_valid && coded_ready;
   assign block_end     = columns_left == 7'd0;
   assign pop           = write && block_end;
-  assign write_address = {head_area, coded_column - 7'd2};
+  assign write_address = head_offset + 9'(coded_column);
 
   // The next head is the area being set up when the order is empty or holds
   // only the block that ends now, and otherwise the entry after the head.
   always_comb
-    if (tag_count == 3'd0 || (tag_count == 3'd1 && pop)) begin
+    if (tag_count == 4'd0 || (tag_count == 4'd1 && pop)) begin
       next_entry = {area_bg2, area_index};
       head_load  = area_valid;
     end else begin
-      next_entry = tag_entry[tag_head + 2'd1];
+      next_entry = tag_entry[tag_head + 3'd1];
       head_load  = pop;
     end
 
@@ -111,26 +126,28 @@ module rate_matcher (
       tag_count    <= '0;
       columns_left <= '0;
       head_area    <= '0;
+      head_offset  <= '0;
       coded_ready  <= 1'b0;
       area_busy    <= '0;
       area_ready   <= '0;
     end else begin
       if (area_valid) begin
-        tag_tail              <= tag_tail + 2'd1;
+        tag_tail              <= tag_tail + 3'd1;
         area_busy[area_index] <= 1'b1;
       end
       if (pop) begin
-        tag_head              <= tag_head + 2'd1;
+        tag_head              <= tag_head + 3'd1;
         area_ready[head_area] <= 1'b1;
       end
-      tag_count <= tag_count + 3'(area_valid) - 3'(pop);
+      tag_count <= tag_count + 4'(area_valid) - 4'(pop);
 
       // The encoder's ready comes straight from a register.
-      coded_ready <= tag_count + 3'(area_valid) - 3'(pop) != 3'd0;
+      coded_ready <= tag_count + 4'(area_valid) - 4'(pop) != 4'd0;
 
       if (head_load) begin
-        head_area    <= next_entry[1:0];
-        columns_left <= next_entry[2] ? 7'd49 : 7'd65;
+        head_area    <= next_entry[2:0];
+        head_offset  <= first_column(next_entry[2:0]) - 9'd2;
+        columns_left <= next_entry[3] ? 7'd49 : 7'd65;
       end else if (write)
         columns_left <= columns_left - 7'd1;
 
@@ -149,7 +166,8 @@ module rate_matcher (
   // same handset's next block, so that it follows without a gap. A set-up
   // that a change of handset has made useless is dropped when it completes.
   logic        prepare_go, prepare_busy, prepare_valid, prepare_stale;
-  logic [1:0]  prepare_area;
+  logic [2:0]  prepare_area;
+  logic [8:0]  prepare_start;
   logic        prepare_resume;
   logic [18:0] prepare_remaining;
   logic        params_load, setup_start, setup_done;
@@ -163,8 +181,10 @@ module rate_matcher (
   logic [18:0] setup_e;
 
   always_ff @(posedge clk)
-    if (params_load)
-      params_held <= area_params[prepare_area];
+    if (params_load) begin
+      params_held   <= area_params[prepare_area];
+      prepare_start <= first_column(prepare_area);
+    end
 
   assign {setup_bg2, setup_zc, setup_k_prime, setup_ncb, setup_k0, setup_qm, setup_e} = params_held;
 
@@ -172,7 +192,7 @@ module rate_matcher (
   // Readout order
   //============================================================================
 
-  logic [1:0]  toggle;
+  logic [1:0]  place [2];
   logic [1:0]  resumed;
   logic [18:0] remaining [2];
   logic [1:0]  eligible;
@@ -182,7 +202,7 @@ module rate_matcher (
 
   always_comb
     for (int h = 0; h < 2; h++)
-      eligible[h] = area_ready[{h[0], toggle[h]}] && !spare_valid[h];
+      eligible[h] = area_ready[{h[0], place[h]}] && !spare_valid[h];
 
   // A handset that is left inside a block keeps its count of REs still to
   // send, from which the set-up finds where the block resumes.
@@ -194,14 +214,13 @@ module rate_matcher (
   end
 
   assign choice          = eligible[handset] ? handset : !handset;
-  assign next_ready      = area_ready[{handset, !toggle[handset]}];
+  assign next_ready      = area_ready[{handset, following(place[handset])}];
   assign reading_handset = handset;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       phase          <= IDLE;
       handset        <= 1'b0;
-      toggle         <= '0;
       complete       <= 1'b0;
       reading        <= 1'b0;
       stuck          <= '0;
@@ -215,6 +234,8 @@ module rate_matcher (
       setup_start    <= 1'b0;
       activate       <= 1'b0;
       resumed        <= '0;
+      for (int h = 0; h < 2; h++)
+        place[h] <= '0;
     end else begin
       prepare_go  <= 1'b0;
       params_load <= prepare_go;
@@ -248,7 +269,7 @@ module rate_matcher (
             phase          <= SETUP;
             handset        <= choice;
             prepare_go     <= 1'b1;
-            prepare_area   <= {choice, toggle[choice]};
+            prepare_area   <= {choice, place[choice]};
             prepare_resume <= resumed[choice];
           end
 
@@ -262,7 +283,7 @@ module rate_matcher (
         RUN: begin
           if (!prepare_busy && !prepare_valid && !prepare_go && next_ready) begin
             prepare_go     <= 1'b1;
-            prepare_area   <= {handset, !toggle[handset]};
+            prepare_area   <= {handset, following(place[handset])};
             prepare_resume <= 1'b0;
           end
           if (fire && res_end) begin
@@ -278,7 +299,7 @@ module rate_matcher (
         DRAIN:
           if (!draining) begin
             if (complete) begin
-              toggle[handset]  <= !toggle[handset];
+              place[handset]   <= following(place[handset]);
               resumed[handset] <= 1'b0;
               if (prepare_busy || prepare_valid || prepare_go)
                 phase <= SETUP;
@@ -348,7 +369,7 @@ module rate_matcher (
   logic [3:0]  last_chunk;
   logic [5:0]  tail_length;
   logic        fs_enable;
-  logic [6:0]  fs_column, ncb_column, jump_column;
+  logic [8:0]  fs_column, ncb_column, jump_column;
   logic [3:0]  fs_chunk, ncb_chunk;
   logic [4:0]  fs_offset, ncb_offset;
   logic [31:0] ncb_mask;
@@ -360,18 +381,19 @@ module rate_matcher (
   always_ff @(posedge clk)
     if (activate) begin
       area              <= prepare_area;
+      area_start        <= prepare_start;
       qm                <= setup_qm;
       last_chunk        <= setup_last_chunk;
       tail_length       <= setup_tail_length;
       fs_enable         <= setup_fs_enable;
-      fs_column         <= setup_fs_column;
+      fs_column         <= prepare_start + 9'(setup_fs_column);
       fs_chunk          <= setup_fs_chunk;
       fs_offset         <= setup_fs_offset;
-      ncb_column        <= setup_ncb_column;
+      ncb_column        <= prepare_start + 9'(setup_ncb_column);
       ncb_chunk         <= setup_ncb_chunk;
       ncb_offset        <= setup_ncb_offset;
       ncb_mask          <= setup_ncb_mask;
-      jump_column       <= setup_jump_column;
+      jump_column       <= prepare_start + 9'(setup_jump_column);
       case (setup_qm)
         4'd1:    active_rows <= 8'h01;
         4'd2:    active_rows <= 8'h03;
@@ -402,7 +424,7 @@ module rate_matcher (
   // holds the filler start, the one that holds Ncb and the last chunk of a
   // column are formed as the state is read, so a chunk's length and the
   // next place are picked by registered flags.
-  logic [16:0] row_state [16];
+  logic [18:0] row_state [16];
   logic        setup_pending;
   logic [2:0]  pending_index;
   logic        in_flight;
@@ -411,7 +433,7 @@ module rate_matcher (
   logic [7:0]  row_select, row_open;
   logic        issue;
 
-  logic [16:0] state;
+  logic [18:0] state;
 
   // Chunks are issued and words read out only while reading, which is the
   // run phase after its activation cycle.
@@ -442,12 +464,12 @@ module rate_matcher (
 
   logic        select_valid, land_valid;
   logic [2:0]  select_row, land_row;
-  logic [6:0]  column;
+  logic [8:0]  column;
   logic [3:0]  chunk;
   logic [4:0]  chunk_offset;
   logic        at_fillers, at_ncb, at_last;
   logic [5:0]  chunk_end;
-  logic [16:0] state_next;
+  logic [18:0] state_next;
   logic        select_fresh;
 
   always_ff @(posedge clk or posedge rst)
@@ -459,8 +481,8 @@ module rate_matcher (
   always_ff @(posedge clk) begin
     select_row <= row_pointer;
     {column, chunk, chunk_offset, select_fresh} <= state;
-    at_fillers <= fs_enable && state[16:10] == fs_column && state[9:6] == fs_chunk;
-    at_ncb     <= state[16:10] == ncb_column && state[9:6] == ncb_chunk;
+    at_fillers <= fs_enable && state[18:10] == fs_column && state[9:6] == fs_chunk;
+    at_ncb     <= state[18:10] == ncb_column && state[9:6] == ncb_chunk;
     at_last    <= state[9:6] == last_chunk;
   end
 
@@ -474,7 +496,7 @@ module rate_matcher (
     else
       chunk_end = 6'd32;
 
-  logic [6:0]  next_column;
+  logic [8:0]  next_column;
   logic [3:0]  next_chunk;
 
   always_comb
@@ -482,10 +504,10 @@ module rate_matcher (
       next_column = jump_column;
       next_chunk  = 4'd0;
     end else if (at_ncb) begin
-      next_column = 7'd0;
+      next_column = area_start;
       next_chunk  = 4'd0;
     end else if (at_last) begin
-      next_column = column + 7'd1;
+      next_column = column + 9'd1;
       next_chunk  = 4'd0;
     end else begin
       next_column = column;
@@ -499,7 +521,10 @@ module rate_matcher (
   // bank through the same write port. A set-up write that meets a write-back
   // is held, and issue stops until it is done, which takes at most three
   // cycles, well before the set-up's block can be activated.
-  logic [16:0] land_state;
+  logic [18:0] land_state;
+  logic [18:0] setup_row_placed;
+
+  assign setup_row_placed = {prepare_start + 9'(setup_row_state[16:10]), setup_row_state[9:0]};
 
   always_ff @(posedge clk)
     land_state <= state_next;
@@ -508,9 +533,9 @@ module rate_matcher (
     if (land_valid)
       row_state[{bank, land_row}] <= land_state;
     else if (setup_row_write)
-      row_state[{!bank, setup_row_index}] <= setup_row_state;
+      row_state[{!bank, setup_row_index}] <= setup_row_placed;
     else if (setup_pending)
-      row_state[{!bank, pending_index}] <= setup_row_state;
+      row_state[{!bank, pending_index}] <= setup_row_placed;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -535,7 +560,7 @@ module rate_matcher (
       .write_address (write_address),
       .write_data    (coded_data[32 * m +: 32]),
       .read_select   (select_valid && chunk == 4'(m)),
-      .read_address  ({area, column}),
+      .read_address  (column),
       .read_data     (chunk_data[m])
     );
   end

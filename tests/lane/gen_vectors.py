@@ -39,6 +39,21 @@ SMALL_LIFTING_JOBS = {
     1: [(80, 100, 2, 600, 0, 0), (8, 100, 2, 200, 0, 0), (3000, 300, 8, 16000, 2, 0)],
 }
 
+# One handset with 84 short blocks of graph 2 at 256QAM and one with six
+# blocks of graph 1 longer than the ring, both at the largest allocation of
+# 3,276 REs in 13 symbols. Each ring is drained by one frame a symbol of 4,281
+# cycles, the second handset's merge starting after the first one's frame of
+# 547 beats, and every frame must be in its ring at its merge start.
+SHORT_BLOCK_JOBS = {
+    0: [(316824, 200, 8, 340704, 0, 0)],
+    1: [(44000, 900, 6, 255528, 0, 0)],
+}
+SYMBOL_CYCLES = 4281
+FIRST_MERGE = 40000
+FRAME_RES = 3276
+FRAME_BEATS = 547
+MERGE_RES = 12
+
 # Two handsets at 256QAM and a high code rate, each with large blocks of
 # graph 1, read out with rings that are always ready. The lane must keep up
 # the requirements' 12.2 bits a cycle over both handsets.
@@ -62,7 +77,7 @@ def block_words(tb_bytes):
 
 
 def write_scenario(lines, rng, tables, jobs, drains, slow_handset=None, plant=False,
-                   least_rate=None):
+                   least_rate=None, frames=False):
     expected = {0: [], 1: []}
     ends = {0: [], 1: []}
     buffer = 0
@@ -78,6 +93,11 @@ def write_scenario(lines, rng, tables, jobs, drains, slow_handset=None, plant=Fa
             ends[handset].append(len(expected[handset]))
             blocks += params.blocks
             lines.append(f"job {handset} {ref.job_word(params, handset, slot, address):x}")
+            if frames:
+                symbols = params.g // (FRAME_RES * qm)
+                lines.append(f"frames {handset} {FRAME_RES * qm} {MERGE_RES * qm} "
+                             f"{FIRST_MERGE + handset * FRAME_BEATS} {SYMBOL_CYCLES} {symbols} "
+                             f"{params.e_low}")
 
             words = block_words(tb_bytes)
             total = -(-len(words) // 32) * 32
@@ -127,6 +147,8 @@ def main():
     blocks += write_scenario(lines, rng, tables, LONG_BLOCK_JOBS, {0: SLOW, 1: FAST},
                              slow_handset=0, plant=arguments.plant)
     blocks += write_scenario(lines, rng, tables, SMALL_LIFTING_JOBS, {0: FAST, 1: FAST})
+    if not arguments.plant:
+        blocks += write_scenario(lines, rng, tables, SHORT_BLOCK_JOBS, {0: 0, 1: 0}, frames=True)
     if not arguments.plant:
         blocks += write_scenario(lines, rng, tables, RATE_JOBS, {0: FAST, 1: FAST},
                                  least_rate=LEAST_RATE)

@@ -54,6 +54,15 @@ module lane_tb
   real         least_rate;
   bit          plant_protocol;
 
+  // Frames of a slot, one a symbol per handset
+  bit          have_frames;
+  int          frame_bits [2];
+  int          frame_rate [2];
+  int          frame_first [2];
+  int          frame_count [2];
+  int          frame_period;
+  int          block_bits [2];
+
   int passed = 0;
   int failed = 0;
   int file;
@@ -82,6 +91,7 @@ module lane_tb
     have_order     = 1'b0;
     least_rate     = 0.0;
     plant_protocol = 1'b0;
+    have_frames    = 1'b0;
 
     forever begin
       if ($fscanf(file, "%s", token) != 1)
@@ -129,6 +139,13 @@ module lane_tb
         end
         "rate":
           void'($fscanf(file, "%f", least_rate));
+        "frames": begin
+          void'($fscanf(file, "%d", handset));
+          void'($fscanf(file, "%d %d %d %d %d %d", frame_bits[handset], frame_rate[handset],
+                        frame_first[handset], frame_period, frame_count[handset],
+                        block_bits[handset]));
+          have_frames = 1'b1;
+        end
         "plant_protocol":
           plant_protocol = 1'b1;
         "run":
@@ -223,8 +240,17 @@ module lane_tb
     end
   end
 
-  // Rings with a steady drain and random back-pressure
+  // Rings with a steady drain and random back-pressure, or drained by the
+  // merge of each frame from its merge start. A frame whose bits are not all
+  // in the ring at its merge start is padded, and its bits are passed over
+  // as they arrive.
   int level [2];
+  int run_start;
+  int consumed [2];
+  int frames_due [2];
+  int underruns [2];
+  int blocks_seen [2];
+  int symbol_blocks [$];
   int first_activity;
   int last_activity;
   int received [2];
@@ -250,7 +276,33 @@ module lane_tb
           end
           level[h] += int'(ring_count[h]);
         end
-        level[h] = level[h] > drain[h] ? level[h] - drain[h] : 0;
+        if (have_frames) begin
+          automatic int due = frames_due[h];
+          automatic int take;
+          if (due < frame_count[h] && cycle - run_start == frame_first[h] + due * frame_period) begin
+            if (received[h] < (due + 1) * frame_bits[h]) begin
+              underruns[h]++;
+              $display("scenario frame %0d of handset %0d padded, %0d of %0d bits in the ring",
+                       due, h, received[h] - due * frame_bits[h], frame_bits[h]);
+            end
+            if (h == 0) begin
+              symbol_blocks.push_back(received[0] / block_bits[0] - blocks_seen[0]);
+              $display("scenario frame %0d: %0d blocks of handset 0 and %0d of handset 1 since the frame before",
+                       due, received[0] / block_bits[0] - blocks_seen[0],
+                       received[1] / block_bits[1] - blocks_seen[1]);
+              blocks_seen[0] = received[0] / block_bits[0];
+              blocks_seen[1] = received[1] / block_bits[1];
+            end
+            frames_due[h]++;
+          end
+          take = (received[h] < frames_due[h] * frame_bits[h] ? received[h]
+                                                            : frames_due[h] * frame_bits[h]) -
+                 consumed[h];
+          take = take > frame_rate[h] ? frame_rate[h] : take;
+          consumed[h] += take;
+          level[h]    -= take;
+        end else
+          level[h] = level[h] > drain[h] ? level[h] - drain[h] : 0;
       end
 
   always @(negedge clk)
@@ -284,7 +336,12 @@ module lane_tb
       received[h]    = 0;
       reach_cycle[h] = -1;
       first_bad[h].delete();
+      consumed[h]    = 0;
+      frames_due[h]  = 0;
+      underruns[h]   = 0;
+      blocks_seen[h] = 0;
     end
+    symbol_blocks.delete();
     request_queue.delete();
     requests_seen   = 0;
     completion_word = -1;
@@ -294,8 +351,10 @@ module lane_tb
     send_tables();
     running = 1'b1;
     start = cycle;
+    run_start = cycle;
     last_activity = cycle;
-    while ((received[0] < expected[0].size() || received[1] < expected[1].size()) &&
+    while ((received[0] < expected[0].size() || received[1] < expected[1].size() ||
+            (have_frames && (frames_due[0] < frame_count[0] || frames_due[1] < frame_count[1]))) &&
            cycle - start < TIMEOUT && cycle - last_activity < STALL)
       @(negedge clk);
     repeat (300) @(negedge clk);
@@ -314,6 +373,21 @@ module lane_tb
             $sformatf("scenario %0d: handset %0d bit %0d at cycle %0d, handset %0d bit %0d at cycle %0d",
                       number, order_check[0], order_check[1], reach_cycle[0], order_check[2],
                       order_check[3], reach_cycle[1]));
+    if (have_frames) begin
+      int least = 1 << 30;
+      int total = 0;
+      foreach (symbol_blocks[k])
+        if (k != 0) begin
+          least = symbol_blocks[k] < least ? symbol_blocks[k] : least;
+          total += symbol_blocks[k];
+        end
+      for (int h = 0; h < 2; h++)
+        check(frames_due[h] == frame_count[h] && underruns[h] == 0,
+              $sformatf("scenario %0d handset %0d: %0d of %0d frames padded, %0d frames due",
+                        number, h, underruns[h], frame_count[h], frames_due[h]));
+      $display("scenario %0d blocks of handset 0 a symbol after the first frame: least %0d, mean %.2f",
+               number, least, real'(total) / real'(symbol_blocks.size() - 1));
+    end
     if (least_rate > 0.0) begin
       real rate = real'(received[0] + received[1]) / real'(last_activity - first_activity + 1);
       check(first_activity >= 0 && rate >= least_rate,

@@ -16,14 +16,14 @@ module rate_matcher_tb;
   always #4 clk = ~clk;
 
   logic             area_valid = 1'b0;
-  logic [1:0]       area_index;
+  logic [2:0]       area_index;
   logic             area_bg2;
   logic [8:0]       area_zc;
   logic [13:0]      area_k_prime;
   logic [14:0]      area_ncb, area_k0;
   logic [3:0]       area_qm;
   logic [18:0]      area_e;
-  logic [3:0]       area_busy;
+  logic [7:0]       area_busy;
   logic             coded_valid = 1'b0;
   logic             coded_ready;
   logic [6:0]       coded_column;
@@ -138,7 +138,7 @@ module rate_matcher_tb;
   // edge from the values that both sides show just before it.
   bit running = 1'b0;
   int next_block [2];
-  bit toggle [2];
+  bit [1:0] place [2];
   int handset_blocks [2][$];
   int encoder_queue [$];
   int column_order [$];
@@ -160,10 +160,10 @@ module rate_matcher_tb;
         automatic int h = (cycle + turn) % 2;
         automatic int index;
         if (!area_valid && next_block[h] < handset_blocks[h].size() &&
-            !area_busy[{h[0], toggle[h]}]) begin
+            !area_busy[{h[0], place[h]}]) begin
           index = handset_blocks[h][next_block[h]];
           area_valid   = 1'b1;
-          area_index   = {h[0], toggle[h]};
+          area_index   = {h[0], place[h]};
           area_bg2     = blocks[index].bg2[0];
           area_zc      = 9'(blocks[index].zc);
           area_k_prime = 14'(blocks[index].k_prime);
@@ -171,7 +171,7 @@ module rate_matcher_tb;
           area_k0      = 15'(blocks[index].k0);
           area_qm      = 4'(blocks[index].qm);
           area_e       = 19'(blocks[index].e);
-          toggle[h]    = !toggle[h];
+          place[h]     = place[h] == 2'd2 ? 2'd0 : place[h] + 2'd1;
           next_block[h]++;
           encoder_queue.push_back(index);
         end
@@ -289,7 +289,7 @@ module rate_matcher_tb;
     for (int h = 0; h < 2; h++) begin
       handset_blocks[h].delete();
       next_block[h]  = 0;
-      toggle[h]      = 1'b0;
+      place[h]       = 2'd0;
       level[h]       = 0;
       received[h]    = 0;
       bad_bits[h]    = 0;
