@@ -163,8 +163,10 @@ module rate_matcher (
 
   // One set-up engine writes a block's row starts into the spare bank of row
   // states: the block chosen to be read next, or, while a block is read, the
-  // same handset's next block, so that it follows without a gap. A set-up
-  // that a change of handset has made useless is dropped when it completes.
+  // same handset's next block as soon as its area is taken, long before it
+  // is encoded. A set-up that a change of handset has made useless is
+  // dropped when it completes, and a prepared block that is not yet encoded
+  // gives way to the other handset.
   logic        prepare_go, prepare_busy, prepare_valid, prepare_stale;
   logic [2:0]  prepare_area;
   logic [8:0]  prepare_start;
@@ -198,11 +200,17 @@ module rate_matcher (
   logic [1:0]  eligible;
   logic [5:0]  stuck;
   logic        choice;
-  logic        next_ready;
+  logic        next_taken, prepared_ready;
 
   always_comb
     for (int h = 0; h < 2; h++)
       eligible[h] = area_ready[{h[0], place[h]}] && !spare_valid[h];
+
+  // The encoded flag of the prepared area is registered. That delays an
+  // activation by a cycle at most, because an area stays encoded until it
+  // has been read.
+  always_ff @(posedge clk)
+    prepared_ready <= area_ready[prepare_area];
 
   // A handset that is left inside a block keeps its count of REs still to
   // send, from which the set-up finds where the block resumes.
@@ -214,7 +222,7 @@ module rate_matcher (
   end
 
   assign choice          = eligible[handset] ? handset : !handset;
-  assign next_ready      = area_ready[{handset, following(place[handset])}];
+  assign next_taken      = area_busy[{handset, following(place[handset])}];
   assign reading_handset = handset;
 
   always_ff @(posedge clk or posedge rst)
@@ -274,14 +282,17 @@ module rate_matcher (
           end
 
         SETUP:
-          if (prepare_valid && !activate) begin
+          if (prepare_valid && !activate && prepared_ready) begin
             phase    <= RUN;
             activate <= 1'b1;
             complete <= 1'b0;
+          end else if (prepare_valid && !activate && eligible[!handset]) begin
+            phase         <= IDLE;
+            prepare_valid <= 1'b0;
           end
 
         RUN: begin
-          if (!prepare_busy && !prepare_valid && !prepare_go && next_ready) begin
+          if (!prepare_busy && !prepare_valid && !prepare_go && next_taken) begin
             prepare_go     <= 1'b1;
             prepare_area   <= {handset, following(place[handset])};
             prepare_resume <= 1'b0;
