@@ -67,9 +67,30 @@ module rate_matcher (
 
   // The six areas lie 66 columns apart in the chunk RAMs, which leaves 116
   // of their 512 columns unused. Every column that the row states and the
-  // block constants hold is a RAM address.
+  // block constants hold is a RAM address. Both tables are written out as
+  // constants, which keeps them to one LUT a bit.
   function automatic logic [8:0] first_column(input logic [2:0] index);
-    first_column = (index[2] ? 9'd198 : 9'd0) + (index[1] ? 9'd132 : index[0] ? 9'd66 : 9'd0);
+    case (index)
+      3'd1:    first_column = 9'd66;
+      3'd2:    first_column = 9'd132;
+      3'd4:    first_column = 9'd198;
+      3'd5:    first_column = 9'd264;
+      3'd6:    first_column = 9'd330;
+      default: first_column = 9'd0;
+    endcase
+  endfunction
+
+  // First column less 2, modulo 512, since the encoder numbers its columns
+  // from 2
+  function automatic logic [8:0] write_offset(input logic [2:0] index);
+    case (index)
+      3'd1:    write_offset = 9'd64;
+      3'd2:    write_offset = 9'd130;
+      3'd4:    write_offset = 9'd196;
+      3'd5:    write_offset = 9'd262;
+      3'd6:    write_offset = 9'd328;
+      default: write_offset = 9'd510;
+    endcase
   endfunction
 
   function automatic logic [1:0] following(input logic [1:0] place);
@@ -97,8 +118,6 @@ module rate_matcher (
   logic        head_load;
   logic [8:0]  write_address;
 
-  // The head offset is the area's first column less 2, modulo 512, since the
-  // encoder numbers its columns from 2.
   assign write         = coded_valid && coded_ready;
   assign block_end     = columns_left == 7'd0;
   assign pop           = write && block_end;
@@ -146,7 +165,7 @@ module rate_matcher (
 
       if (head_load) begin
         head_area    <= next_entry[2:0];
-        head_offset  <= first_column(next_entry[2:0]) - 9'd2;
+        head_offset  <= write_offset(next_entry[2:0]);
         columns_left <= next_entry[3] ? 7'd49 : 7'd65;
       end else if (write)
         columns_left <= columns_left - 7'd1;

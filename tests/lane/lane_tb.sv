@@ -283,7 +283,8 @@ module lane_tb
             if (received[h] < (due + 1) * frame_bits[h]) begin
               underruns[h]++;
               $display("scenario frame %0d of handset %0d padded, %0d of %0d bits in the ring",
-                       due, h, received[h] - due * frame_bits[h], frame_bits[h]);
+                       due, h, received[h] > due * frame_bits[h] ? received[h] - due * frame_bits[h] : 0,
+                       frame_bits[h]);
             end
             if (h == 0) begin
               symbol_blocks.push_back(received[0] / block_bits[0] - blocks_seen[0]);
@@ -377,7 +378,7 @@ module lane_tb
       int least = 1 << 30;
       int total = 0;
       foreach (symbol_blocks[k])
-        if (k != 0) begin
+        if (k != 0 && k != symbol_blocks.size() - 1) begin
           least = symbol_blocks[k] < least ? symbol_blocks[k] : least;
           total += symbol_blocks[k];
         end
@@ -385,8 +386,8 @@ module lane_tb
         check(frames_due[h] == frame_count[h] && underruns[h] == 0,
               $sformatf("scenario %0d handset %0d: %0d of %0d frames padded, %0d frames due",
                         number, h, underruns[h], frame_count[h], frames_due[h]));
-      $display("scenario %0d blocks of handset 0 a symbol after the first frame: least %0d, mean %.2f",
-               number, least, real'(total) / real'(symbol_blocks.size() - 1));
+      $display("scenario %0d blocks of handset 0 a symbol between the first and last frames: least %0d, mean %.2f",
+               number, least, real'(total) / real'(symbol_blocks.size() - 2));
     end
     if (least_rate > 0.0) begin
       real rate = real'(received[0] + received[1]) / real'(last_activity - first_activity + 1);
