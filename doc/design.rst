@@ -97,19 +97,29 @@ own flags into the status record.
 --------
 
 A lane takes ``lane_job_t`` jobs for its two handsets and keeps one job, one
-segmentation context, two circular buffers and one rate-matcher context per
+segmentation context, three circular buffers and one rate-matcher context per
 handset. The encoder works on the handset whose next free circular buffer is
 needed first. The rate matcher reads out the handset whose ring has room, and
 switches to the other handset as soon as that ring is full or its code block
 is not yet encoded. A long code block of one handset therefore never starves
 the other handset of its lane.
 
+The rate matcher's set-up of a code block takes 221 cycles at Qm 8, longer
+than the readout of a short block (4,056 bits in about 130 cycles). The
+set-up of a handset's next block therefore starts as soon as segmentation
+takes its circular buffer, while the block before it is encoded or read, and
+a prepared block that is not yet encoded gives way to the other handset. The
+third buffer keeps a handset with short blocks encoding while the rate
+matcher reads a long block of the other handset.
+
 The segmentation unit sends each code block to the encoder as K / Zc columns
 of Zc bits (bit *k* of column *j* is code-block bit *j* Zc + *k*), fillers
 included as zero. The encoder returns coded columns 2 to 67 (graph 1) or 2 to
 51 (graph 2) with their column index, 384 bits a word, and the rate matcher
 stores column *c* - 2 of a code block as twelve 32-bit chunks, chunk *m* in
-RAM *m*.
+RAM *m*. The six circular buffers of a lane start 66 columns apart in the
+512 columns of these RAMs, buffer *i* of handset *h* at column 198 *h* + 66
+*i*, so they need no RAM beyond the twelve DP16KD.
 
 Each handset's ring takes codeword bits in order as ``ring_data`` (32 bits)
 with ``ring_count`` (1 to 32) valid bits from bit 31 down.

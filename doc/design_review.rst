@@ -150,7 +150,7 @@ and what was not run.
        E = 85,176 bits. Handset 0's ring holds 36,864 bits, so the lane stalls
        on it for eight frames and handset 4 underruns for seven symbols.
      - high
-     - Each lane keeps a job, segmentation context, two circular buffers and
+     - Each lane keeps a job, segmentation context, three circular buffers and
        a rate-matcher context per handset, and the rate matcher switches
        handset when a ring is full (specification, Section 5.5).
      - Lane testbench with a long block on one handset and data due on the

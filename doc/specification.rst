@@ -471,7 +471,7 @@ message of the same part leaves that part not valid.
 5.5 Lane order
 --------------
 
-A lane keeps one job, one segmentation context, two circular buffers and one
+A lane keeps one job, one segmentation context, three circular buffers and one
 rate-matcher context for each of its two handsets. The encoder serves the
 handset whose next circular buffer is needed first. The rate matcher reads out
 one handset until that handset's ring is full or its next code block is not
@@ -656,7 +656,7 @@ Classes                                 made at stream time, 12 REs per
                                         clk_dp cycle, from per-symbol pass
                                         counts kept one symbol ahead
 Circular buffer                         68 columns x 384 bits = 26,112 bits
-                                        per code block, four per lane
+                                        per code block, six per lane
 Encoder rate, graph 1                   25,344 coded bits per block in about
                                         690 cycles at Zc = 384, 37 bits per
                                         cycle, one block at a time

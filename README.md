@@ -84,7 +84,7 @@ runs/pnr/record.rst.
 | Line coverage of rtl/ by the top-level testbench | 91.3 % over the eight short cases and the long case (`make coverage`, runs/top/coverage.rst) | 28ead64 |
 | Four-state run after reset (Icarus, on the synthesized netlist) | 57 passed, 0 failed; fails on a planted missing reset | b90f382 |
 | Planted faults | 4 of 4 active faults caught (one in the constraints); one retired when its line was removed | 0799b2b |
-| Units at 160 MHz alone, seeds 1 to 3 | encoder 182.1 to 185.2 MHz, segmentation 179.4 to 181.9, rate matcher 183.7 to 189.8, scheduler 164.6 to 176.1, framer 168.7 to 175.6, host clk_sys 162.9 to 169.3, control-link receiver 181.7 to 186.1 | runs/ooc records |
+| Units at 160 MHz alone, seeds 1 to 3 | encoder 182.1 to 185.2 MHz, segmentation 177.9 to 181.5, rate matcher 178.1 to 186.4, scheduler 164.6 to 176.1, framer 168.7 to 175.6, host clk_sys 162.9 to 169.3, control-link receiver 181.7 to 186.1 | runs/ooc records |
 | Crossing FIFO under resets in mid-traffic | 158,067 checks at three clock ratios, three planted faults caught | d3219b5 |
 | CI | every check passes | this landing |
 
@@ -113,9 +113,11 @@ The known issues below stand with their reasons.
 3. **Units short of the 160 MHz rule alone.** The shared placement unit
    reaches 148.4, 129.8 and 141.5 MHz on seeds 1 to 3 (runs/ooc/shared_placement.rst)
    after two timing passes, with routing about 70 % of its worst paths. The
-   whole lane reaches 165.8, 150.3 and 168.3 MHz (runs/ooc/lane.rst) after
-   three timing passes, with the worst path of seed 2 in the encoder's issue
-   decision although the encoder alone passes 182 MHz.
+   whole lane reaches 163.7, 150.3 and 160.0 MHz at b5fcd91
+   (runs/ooc/lane_short_blocks.rst), and 165.9, 158.1 and 157.4 MHz with the
+   same tools at 1c2a47c. The worst paths of seeds 2 and 3 run from the rate
+   matcher's set-up adder through its carry condition into the write enable
+   of its register file, which passes in the rate matcher alone.
 4. **Dense PTRS against the frame length.** The frame length D leaves out
    PTRS REs while the class bus carries them at 12 REs a cycle, so with
    dense PTRS at low Qm a frame's classes cannot stream within D beats
@@ -163,8 +165,12 @@ The known issues below stand with their reasons.
    - The segmentation CRC tables are refilled after every CRC table load and
      when consecutive blocks change transport-block CRC (about 1.7 % of lane
      time at most); no test measures this.
-   - The rate matcher's set-up takes 221 cycles a code block at Qm 8, which
-     leaves about 110 cycles of margin for the smallest blocks at full load.
+   - A lane sustains a handset of short graph-2 blocks (E = 4,056, Qm 8)
+     beside a handset of long blocks with about 4 % of margin in symbol
+     time (runs/ooc/lane_short_blocks.rst). Two handsets of such short
+     blocks in one lane exceed the encoder, which takes 435 cycles a
+     graph-2 block (9.3 bits a cycle against 12.2), and their frames are
+     padded although the slot is admitted.
    - A trained control-link lane is never re-swept, so drift after training
      comes off its margin; on a jitter-free eye the receiver can train on a
      bit edge (the testbench card adds 60 ps of jitter).
