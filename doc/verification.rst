@@ -76,7 +76,9 @@ pass_point      100      10       300      slot boundary to the pass decision
 admission       4,000    100      20,000   pass decision to slot admission
 record          200      10       6,000    last frame of a slot to the record at
                                            the host port
-table_load      15,000   6,000    40,000   TABLE_LOAD effect to the load result
+table_load      15,000   6,000    40,000   TABLE_LOAD effect, or the last merge
+                                           start of a slot admitted before it
+                                           if later, to the load result
 resume          24,000   12,000   40,000   reference back (or ``dp_reset``
                                            cleared) to the datapath leaving
                                            reset with its tables reloaded
@@ -132,6 +134,9 @@ Host port and frames:
   the failing table's identifier. It is refused as BUSY while a load runs and
   while the datapath is in reset, and a load cut by a datapath reset is
   answered with BUSY.
+- A slot is coded and sent with the tables it was admitted with. A load that
+  starts while an admitted slot is coded changes no datapath copy before the
+  last merge of that slot has started.
 - Status frames and replies are kept in separate outputs.
 
 Admission and records:

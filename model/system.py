@@ -104,6 +104,7 @@ class Job:
     params:        object
     classes:       list[list[int]]
     counts:        list
+    tables:        object
     frames:        list = field(default_factory=list)
     harq_mismatch: bool = False
     held:          bool = False
@@ -369,8 +370,12 @@ class System:
         self.host.table_result(0)
         return 0
 
+    # The datapath takes no table word before the last merge of every admitted
+    # slot has started, so a load that meets a slot in coding ends that much later.
     def start_table_load(self, time, respond):
-        end = time + self.latency.table_load
+        coding = [timing.slot_start(plan.index) + max(frame.merge_cycle for frame in plan.frames)
+                  for plan in self.plans.values() if plan.jobs and not plan.done]
+        end = max([time] + coding) + self.latency.table_load
         self.load = (time, end, respond)
         self.at(end, self.finish_table_load, self.generation, priority=RESET)
 
@@ -424,7 +429,7 @@ class System:
                 refused.append((entry, refusal.reason))
                 continue
             counts = frame_counts(classes, grant)
-            jobs.append(Job(entry, tb_bytes, params, classes, counts))
+            jobs.append(Job(entry, tb_bytes, params, classes, counts, self.tables))
 
         if jobs:
             lengths = self.tables.symbol_lengths
@@ -551,7 +556,7 @@ class System:
         # Merge and scramble
         underrun = {frame.symbol: job.held or (slot, frame.symbol, grant.handset) in self.forced
                     for frame in job.frames}
-        data = codeword_bits(job.tb_bytes, grant, job.params, self.tables)
+        data = codeword_bits(job.tb_bytes, grant, job.params, job.tables)
         uci = {part: (sources[part] if sources[part] else None) for part in PARTS}
         merged = merge_slot(job.classes, qm, data, uci[proto.PART_ACK], uci[proto.PART_CSI1],
                             uci[proto.PART_CSI2], grant.ack_mode, grant.g_ack, placed,
