@@ -259,13 +259,13 @@ the message is the time divided by 4 and rounded down.
 2.3 Expected Outputs
 --------------------
 
-A line of ``frames.txt`` holds the slot number and the symbol, handset and
-header cycle of the frame in decimal, then the 48-bit header beat as 12 digits
-and the payload beats as 12 digits each, the last beat padded with zeros. The
-header beat must leave exactly at its header cycle. The payload beats must
-follow in order, and the last of them must leave no later than beat *D* of the
-frame, where *D* follows from the header's bit count and Qm. Idle beats are
-allowed between payload beats.
+A line of ``frames.txt`` holds the slot number and the symbol, handset,
+header cycle and length *D* in beats of the frame in decimal, then the 48-bit
+header beat as 12 digits and the payload beats as 12 digits each, the last
+beat padded with zeros. *D* is the frame length of the model's schedule, with
+the header beat as beat 1. The header beat must leave exactly at its header
+cycle. The payload beats must follow in order, and the last of them must
+leave no later than beat *D*. Idle beats are allowed between payload beats.
 
 A line of ``records.txt`` holds the four words of a status record as 8 digits
 each. A line of ``replies.txt`` or ``status.txt`` holds one transmitted frame
@@ -473,14 +473,15 @@ Check            Fails on
 ===============  ==============================================================
 frame            a missing, extra or differing frame of ``frames.txt``, with
                  the header cycle, the first differing header bit and field,
-                 and the first differing payload bit
+                 and the first differing payload bit, a frame cut by the next
+                 header, or a last payload beat after beat *D* of the line
 record           a missing, extra or differing record of ``records.txt``,
                  taken from the status frames in order
 reply, status    a missing, extra or differing frame of ``replies.txt`` or
                  ``status.txt``, with the first differing bit
 olink            a header CRC-8 error, set bits 9:8, an unknown frame code,
                  data on an idle beat or idle link, a payload beat outside a
-                 frame, a wrong beat count, a last beat after beat *D*, padding
+                 frame, a header inside a frame, a wrong beat count, padding
                  that is not zero, a clock pair out of phase or stopped inside
                  a frame
 rgmii            a wrong preamble or SFD, a bad FCS, a frame shorter than 64 or

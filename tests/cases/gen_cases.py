@@ -194,7 +194,7 @@ def write_case(folder, name, first_slot, tables, events, result, latency, forced
 
     lines = banner("frames.txt", f"expected output-link frames of case {name}")
     for frame in result.frames:
-        lines.append(f"{frame.slot} {frame.symbol} {frame.handset} {frame.cycle} "
+        lines.append(f"{frame.slot} {frame.symbol} {frame.handset} {frame.cycle} {frame.beats} "
                      f"{frame.header_beat:012x} {olink.payload_hex(frame.payload)}")
     (folder / "frames.txt").write_text("\n".join(lines) + "\n")
 

@@ -44,9 +44,10 @@ def test_case_files_replay_through_the_model(name):
     frames = [line.split() for line in data_lines(folder / "frames.txt")]
     assert len(frames) == len(result.frames)
     for fields, frame in zip(frames, result.frames):
-        assert [int(field) for field in fields[:4]] == [frame.slot, frame.symbol, frame.handset, frame.cycle]
-        header = olink.Header.from_beat(int(fields[4], 16))
-        beats = [int(fields[5][index:index + 12], 16) for index in range(0, len(fields[5]), 12)]
+        assert [int(field) for field in fields[:5]] == [frame.slot, frame.symbol, frame.handset, frame.cycle,
+                                                        frame.beats]
+        header = olink.Header.from_beat(int(fields[5], 16))
+        beats = [int(fields[6][index:index + 12], 16) for index in range(0, len(fields[6]), 12)]
         assert olink.unpack_payload(beats, header.bits) == frame.payload
     for file, frames in (("replies.txt", result.replies), ("status.txt", result.status_frames)):
         lines = data_lines(folder / file)

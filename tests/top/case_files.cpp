@@ -138,22 +138,23 @@ static std::string read_frames(const std::string& path, Case& result) {
     if (!read_lines(path, lines, fault)) return fault;
     for (const auto& line : lines) {
         const auto& fields = line.fields;
-        if (fields.size() != 5 && fields.size() != 6) return where(path, line) + "expected five or six fields";
+        if (fields.size() != 6 && fields.size() != 7) return where(path, line) + "expected six or seven fields";
         int64_t slot, symbol, handset;
         ExpectedFrame frame{};
         if (!parse_integer(fields[0], slot) || !parse_integer(fields[1], symbol)
             || !parse_integer(fields[2], handset) || !parse_integer(fields[3], frame.cycle))
             return where(path, line) + "bad slot, symbol, handset or cycle";
+        if (!parse_integer(fields[4], frame.beats) || frame.beats < 1) return where(path, line) + "bad frame length";
         frame.slot    = int(slot);
         frame.symbol  = int(symbol);
         frame.handset = int(handset);
-        if (fields[4].size() != 12 || !parse_hex_value(fields[4], frame.header))
+        if (fields[5].size() != 12 || !parse_hex_value(fields[5], frame.header))
             return where(path, line) + "bad header beat";
-        if (fields.size() == 6) {
-            if (fields[5].size() % 12) return where(path, line) + "payload is not whole beats";
-            for (size_t index = 0; index < fields[5].size(); index += 12) {
+        if (fields.size() == 7) {
+            if (fields[6].size() % 12) return where(path, line) + "payload is not whole beats";
+            for (size_t index = 0; index < fields[6].size(); index += 12) {
                 uint64_t beat = 0;
-                if (!parse_hex_value(fields[5].substr(index, 12), beat)) return where(path, line) + "bad payload";
+                if (!parse_hex_value(fields[6].substr(index, 12), beat)) return where(path, line) + "bad payload";
                 frame.payload.push_back(beat);
             }
         }

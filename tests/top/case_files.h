@@ -22,6 +22,7 @@ struct ExpectedFrame {
     int                   symbol;
     int                   handset;
     int64_t               cycle;
+    int64_t               beats;
     uint64_t              header;
     std::vector<uint64_t> payload;
 };

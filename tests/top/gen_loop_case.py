@@ -9,7 +9,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model import olink
+from model import olink, timing
 from model import protocol as proto
 
 RULE       = "#" + "-" * 78
@@ -33,6 +33,11 @@ def frames(slot):
     return [(slot, 0, 0, 32, first.to_beat(), first_payload),
             (slot, 0, 5, 37, second.to_beat(), second_payload),
             (slot, 1, 1, 4376, third.to_beat(), received(slot))]
+
+def beats(beat):
+    header = olink.Header.from_beat(beat)
+    qm = (1, 2, 4, 6, 8)[header.qm_code]
+    return timing.frame_beats(header.bits, header.bits // qm)
 
 #------------------------------------------------------------------------------
 # Control-link messages, shown by the stand-in in the next slot's third frame
@@ -107,7 +112,8 @@ def main():
         "stimulus.txt": banner("stimulus.txt", "stimulus of case loop")
                         + [f"{time} {kind} {field(data)}" for time, kind, data in events],
         "frames.txt":   banner("frames.txt", "expected output-link frames of case loop")
-                        + [f"{slot} {symbol} {handset} {cycle} {header:012x} {''.join(f'{beat:012x}' for beat in payload)}"
+                        + [f"{slot} {symbol} {handset} {cycle} {beats(header)} {header:012x} "
+                           f"{''.join(f'{beat:012x}' for beat in payload)}"
                            for index in SLOTS for slot, symbol, handset, cycle, header, payload in frames(index)],
         "records.txt":  banner("records.txt", "expected status records of case loop")
                         + [" ".join(f"{word:08x}" for word in record) for record in records],

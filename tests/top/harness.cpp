@@ -157,6 +157,8 @@ struct TimedFrame {
     Time                  time;
     uint64_t              header;
     std::vector<uint64_t> payload;
+    int64_t               last_beat;
+    int64_t               cut_beats;
 };
 
 struct EthernetItem {
@@ -220,6 +222,12 @@ static const char* header_field(int bit) {
 
 static std::string frame_difference(const ExpectedFrame& expected, const TimedFrame& seen) {
     std::string text;
+    if (seen.cut_beats >= 0)
+        text += "cut by the next header after " + std::to_string(seen.cut_beats) + " of "
+                + std::to_string(expected.payload.size()) + " payload beats; ";
+    else if (seen.last_beat > expected.beats)
+        text += "last payload beat is beat " + std::to_string(seen.last_beat) + " of the frame, after its D = "
+                + std::to_string(expected.beats) + "; ";
     if (expected.cycle != seen.cycle)
         text += "header cycle " + std::to_string(seen.cycle) + ", expected " + std::to_string(expected.cycle) + "; ";
     if (expected.header != seen.header) {
@@ -569,7 +577,7 @@ int main(int argc, char** argv) {
 
     for (const auto& raw : raw_frames) {
         TimedFrame frame{-1, int(raw.header >> 44 & 0xF), int(raw.header >> 41 & 7), 0, raw.header_time, raw.header,
-                         raw.payload};
+                         raw.payload, raw.last_beat, raw.cut_beats};
         if (have_probe) {
             const Boundary* last = nullptr;
             for (const auto& boundary : boundaries)
@@ -696,9 +704,11 @@ int main(int argc, char** argv) {
             return file;
         };
         FILE* file = open("frames.txt");
+        // The length column holds the beats seen up to the last payload beat.
         for (const auto& frame : frames_seen) {
-            fprintf(file, "%d %d %d %lld %s ", frame.slot, frame.symbol, frame.handset, (long long)frame.cycle,
-                    hex_value(frame.header, 12).c_str());
+            int64_t beats = std::max<int64_t>(frame.last_beat, int64_t(frame.payload.size()) + 1);
+            fprintf(file, "%d %d %d %lld %lld %s ", frame.slot, frame.symbol, frame.handset, (long long)frame.cycle,
+                    (long long)beats, hex_value(frame.header, 12).c_str());
             for (uint64_t beat : frame.payload) fprintf(file, "%s", hex_value(beat, 12).c_str());
             fprintf(file, "\n");
         }

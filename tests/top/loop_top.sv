@@ -173,6 +173,12 @@ module ulsch_top (
 
   initial bad_crc = $test$plusargs("olink_bad_crc");
 
+  // Plusarg olink_cut sends the second header of slot 2 in place of the
+  // first frame's last payload beat.
+  logic early_header;
+
+  initial early_header = $test$plusargs("olink_cut");
+
   logic [3:0][31:0] read_words;
   logic [47:0]      beat_data;
   logic [3:0]       beat_code;
@@ -195,10 +201,14 @@ module ulsch_top (
           beat_code <= 4'h5;
           beat_data <= {read_words[0], read_words[1][31:16]};
         end
-        16'd32: begin
-          beat_code <= 4'hA;
-          beat_data <= {read_words[1][15:0], read_words[2]};
-        end
+        16'd32:
+          if (early_header && current_slot == 16'd2) begin
+            beat_code <= 4'hE;
+            beat_data <= header(4'd0, 3'd5, current_slot[7:0], 15'd144, 5'b00100, 3'd2);
+          end else begin
+            beat_code <= 4'hA;
+            beat_data <= {read_words[1][15:0], read_words[2]};
+          end
         16'd34: begin
           beat_code <= 4'hE;
           beat_data <= header(4'd0, 3'd5, current_slot[7:0], 15'd144, 5'b00100, 3'd2)

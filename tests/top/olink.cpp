@@ -10,7 +10,6 @@ constexpr Time SAMPLE_DELAY = 1 * NANOSECOND;
 constexpr Time CLOCK_GAP    = 3 * NANOSECOND;
 constexpr int  PAIRS        = 12;
 constexpr int  BEAT_BITS    = 48;
-constexpr int  BEAT_RES     = 12;
 
 static const int QM_OF_CODE[8] = {1, 2, 4, 6, 8, 0, 0, 0};
 
@@ -86,9 +85,14 @@ void OlinkMonitor::take_beat(Time start, int code, uint64_t data) {
             break;
 
         case BEAT_HEADER: {
+            // A frame cut by the next header is still handed on, so that the
+            // frame check names it against its expected frame.
             if (open_) {
-                checks.fail("olink", where + ": header inside the frame with header " + hex_value(frame_.header, 12));
-                open_ = false;
+                checks.fail("olink", where + ": header inside the frame with header " + hex_value(frame_.header, 12)
+                                     + " after " + std::to_string(frame_.payload.size()) + " of "
+                                     + std::to_string(payload_beats_) + " payload beats");
+                frame_.cut_beats = int64_t(frame_.payload.size());
+                close_frame();
             }
             if (crc8_header(data >> 8) != (data & 0xFF))
                 checks.fail("olink", where + ": header " + hex_value(data, 12) + " fails its CRC-8");
@@ -98,13 +102,9 @@ void OlinkMonitor::take_beat(Time start, int code, uint64_t data) {
             frame_.header      = data;
             bits_              = int((data >> 18) & 0x7FFF);
             int qm             = QM_OF_CODE[(data >> 10) & 7];
-            if (!qm || bits_ % qm) {
+            if (!qm || bits_ % qm)
                 checks.fail("olink", where + ": header " + hex_value(data, 12) + " has a bad Qm code or bit count");
-                qm = 1;
-            }
-            int res        = bits_ / qm;
             payload_beats_ = (bits_ + BEAT_BITS - 1) / BEAT_BITS;
-            limit_beats_   = 1 + std::max<int64_t>(payload_beats_, (res + BEAT_RES - 1) / BEAT_RES);
             open_          = true;
             if (payload_beats_ == 0) close_frame();
             break;
@@ -130,10 +130,7 @@ void OlinkMonitor::take_beat(Time start, int code, uint64_t data) {
             }
             if (!last) break;
 
-            int64_t position = std::llround(time_to_cycles(start - frame_.header_time)) + 1;
-            if (position > limit_beats_)
-                checks.fail("olink", where + ": last payload beat is beat " + std::to_string(position)
-                                     + " of the frame, limit D = " + std::to_string(limit_beats_));
+            frame_.last_beat = std::llround(time_to_cycles(start - frame_.header_time)) + 1;
             int used = bits_ - BEAT_BITS * int(payload_beats_ - 1);
             uint64_t padding = used == BEAT_BITS ? 0 : data & ((uint64_t(1) << (BEAT_BITS - used)) - 1);
             if (padding) checks.fail("olink", where + ": padding bits of the last beat are not zero");

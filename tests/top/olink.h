@@ -16,6 +16,8 @@ struct ObservedFrame {
     uint64_t              header      = 0;
     std::vector<uint64_t> payload;
     int                   idle_beats  = 0;
+    int64_t               last_beat   = 0;
+    int64_t               cut_beats   = -1;
 };
 
 class OlinkMonitor : public Source {
@@ -55,6 +57,5 @@ private:
     bool          open_           = false;
     ObservedFrame frame_;
     int64_t       payload_beats_  = 0;
-    int64_t       limit_beats_    = 0;
     int           bits_           = 0;
 };

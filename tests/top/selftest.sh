@@ -55,12 +55,16 @@ variant good 0 '^17 passed, 0 failed$' tests/cases/loop
 #==============================================================================
 
 folder=$(copy payload)
-sed -i 's/^1 0 0 32 0002018004ed 1234/1 0 0 32 0002018004ed 3234/' "$folder/frames.txt"
+sed -i 's/^1 0 0 32 5 0002018004ed 1234/1 0 0 32 5 0002018004ed 3234/' "$folder/frames.txt"
 variant payload 1 'FAIL frame: slot 1 symbol 0 handset 0: payload bit 2 ' "$folder"
 
 folder=$(copy record)
 sed -i '0,/^00010101 00000001/s//00010101 00000003/' "$folder/records.txt"
 variant record 1 'FAIL record: word 0 00010101: word 1 is 00000001, expected 00000003' "$folder"
+
+folder=$(copy late)
+sed -i 's/^1 0 0 32 5 /1 0 0 32 3 /' "$folder/frames.txt"
+variant late 1 'FAIL frame: slot 1 symbol 0 handset 0: last payload beat is beat 4 of the frame, after its D = 3' "$folder"
 
 folder=$(copy extra)
 sed -i '/^2 0 5 37 /d' "$folder/frames.txt"
@@ -88,6 +92,8 @@ variant missing 2 'FAIL case: .*replies.txt: cannot be opened' "$folder"
 
 variant sdram 1 'FAIL sdram: tRCD READ after ACTIVE' tests/cases/loop +sdram_violate
 variant header 1 'FAIL olink: .*fails its CRC-8' tests/cases/loop +olink_bad_crc
+variant cut 1 'FAIL frame: slot 2 symbol 0 handset 0: cut by the next header after 1 of 2 payload beats' \
+  tests/cases/loop +olink_cut
 variant rgmii_gap 1 'FAIL rgmii: inter-frame gap of 1 bytes' tests/cases/loop +rgmii_cut
 variant rgmii_preamble 1 'FAIL rgmii: .*preamble or SFD wrong' tests/cases/loop +rgmii_cut
 variant timeout 3 'FAIL watchdog: run exceeded 1 s' tests/cases/loop --timeout 1
