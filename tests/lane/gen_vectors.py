@@ -11,7 +11,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import reference as ref
 from model import ratematch
-from model.tables import TABLE_WORDS
+from model.params import Grant, Refused, compute_params
+from model.tables import BG_SELECT, TABLE_WORDS, Tables
 
 # Ring drain in bits per cycle: fast never fills the ring, slow fills it.
 FAST = 64
@@ -49,13 +50,42 @@ LONG_BLOCK_JOBS = {
 }
 
 
+# Graph-2 Kb thresholds below the shortest block give Kb = 10 to every
+# graph-2 block, so that Zc 3, 5, 9 and 13 are reached too. Zc 2 would need
+# K' <= 20, below the shortest block. The lane never reads this table.
+LIFTING_KB = [30, 20, 10]
+
+
+def lifting_jobs(tables):
+    words = {table_id: list(values) for table_id, values in tables.words.items()}
+    words[BG_SELECT][5:8] = LIFTING_KB
+    select = Tables.from_words(words)
+    search = ref.tables_with_res(select, 4300)
+
+    # First block size of each lifting size, C = 1, about 3 K' / 2 bits sent
+    jobs, sizes = {0: [], 1: []}, set()
+    for rate in (900, 100):
+        for tbs in range(8, 8448, 8):
+            try:
+                params = compute_params(Grant(tbs=tbs, rate=rate, map=ref.CASE_MAP), search)
+            except Refused:
+                continue
+            if params.blocks == 1 and params.zc not in sizes:
+                sizes.add(params.zc)
+                jobs[len(sizes) % 2].append((tbs, rate, 2, 2 * -(-3 * params.k_prime // 4), 0, 0))
+    missing = {zc for zc, _ in tables.lifting} - sizes
+    if missing != {2}:
+        raise ValueError(f"lifting sizes {sorted(missing)} not reached")
+    return select, jobs
+
+
 def block_words(tb_bytes):
     padded = tb_bytes + bytes(-len(tb_bytes) % 4)
     return [int.from_bytes(padded[index:index + 4], "big") for index in range(0, len(padded), 4)]
 
 
 def write_scenario(lines, rng, tables, jobs, drains, slow_handset=None, plant=False,
-                   least_rate=None):
+                   least_rate=None, gapless=False):
     expected = {0: [], 1: []}
     ends = {0: [], 1: []}
     buffer = 0
@@ -96,6 +126,8 @@ def write_scenario(lines, rng, tables, jobs, drains, slow_handset=None, plant=Fa
         lines.append("before " + " ".join(map(str, order)))
     if least_rate is not None:
         lines.append(f"rate {least_rate}")
+    if gapless:
+        lines.append("gapless")
     lines.append("run")
     return blocks
 
@@ -122,6 +154,8 @@ def main():
     if not arguments.plant:
         blocks += write_scenario(lines, rng, tables, RATE_JOBS, {0: FAST, 1: FAST},
                                  least_rate=LEAST_RATE)
+        select, jobs = lifting_jobs(tables)
+        blocks += write_scenario(lines, rng, select, jobs, {0: FAST, 1: FAST}, gapless=True)
     if arguments.long:
         for _ in range(4):
             jobs = {handset: [ref.random_case(rng, tables, 40000) for _ in range(3)]

@@ -53,6 +53,7 @@ module lane_tb
   bit          have_order;
   real         least_rate;
   bit          plant_protocol;
+  bit          gapless;
 
   int passed = 0;
   int failed = 0;
@@ -82,6 +83,7 @@ module lane_tb
     have_order     = 1'b0;
     least_rate     = 0.0;
     plant_protocol = 1'b0;
+    gapless        = 1'b0;
 
     forever begin
       if ($fscanf(file, "%s", token) != 1)
@@ -131,6 +133,8 @@ module lane_tb
           void'($fscanf(file, "%f", least_rate));
         "plant_protocol":
           plant_protocol = 1'b1;
+        "gapless":
+          gapless = 1'b1;
         "run":
           return 1'b1;
         default: begin
@@ -154,7 +158,8 @@ module lane_tb
   always @(posedge clk)
     cycle++;
 
-  // SDRAM with a random latency and gaps between completion words
+  // SDRAM with a random latency and gaps between completion words, or with
+  // the words of a completion back to back as the top level delivers them
   int request_queue [$];
   int completion_base;
   int completion_word = -1;
@@ -189,7 +194,7 @@ module lane_tb
     if (completion_word >= 0) begin
       if (completion_wait != 0)
         completion_wait--;
-      else if ($urandom_range(3) != 0) begin
+      else if (gapless || $urandom_range(3) != 0) begin
         read_data_valid = 1'b1;
         read_data       = sdram.exists(completion_base + completion_word)
                         ? sdram[completion_base + completion_word] : 32'hDEADBEEF;
