@@ -78,8 +78,11 @@ rate-matcher:
 lane:
 	@$(STEP) lane 900 tests/lane/run.sh
 
+SHORT_CASES := smoke sdram_read rx_burst lowqm drop budget uci resume lifting short_blocks \
+               merge_narrow merge_uci merge_ptrs select_tbs select_kb table_load
+
 top-cases-short:
-	@$(STEP) top-cases-short 2400 tests/top/run.sh smoke sdram_read rx_burst lowqm drop budget uci resume
+	@$(STEP) top-cases-short 2400 tests/top/run.sh $(SHORT_CASES)
 
 lint:
 	@$(STEP) lint 900 flow/lint.sh
@@ -138,7 +141,7 @@ cases-all:
 	$(PYTHON) tests/cases/gen_cases.py --all --out build/cases
 
 top-cases:
-	tests/top/run.sh smoke drop budget uci lowqm resume sdram_read rx_burst
+	tests/top/run.sh $(SHORT_CASES)
 
 # the long case is written from the model on demand and not committed
 top-long:

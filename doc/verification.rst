@@ -307,6 +307,32 @@ long       7            ten slots of all eight handsets with random maps, both
                         order, and UCI on most grants
 =========  ===========  =======================================================
 
+The cases below each hold one slot at a corner of the coding chain or the
+merge schedule, and every frame of the slot must be sent exact and whole.
+
+============  ===========  ====================================================
+Case          First slot   Content
+============  ===========  ====================================================
+lifting       2            one block a lane at Zc 32 (graph 1) and Zc 8, 4 and
+                           16 (graph 2), 30 REs in each of 13 symbols
+short_blocks  2            lane 0 with 84 blocks of E = 4,056 bits at Qm 8 on
+                           handset 0 and six blocks longer than the ring on
+                           handset 4, full band
+merge_narrow  2            eight frames of D = 3 back to back in every symbol
+merge_uci     7            eight frames of D = 85 a symbol, each with CSI
+                           part 1 of 600 and part 2 of 4,008 symbols
+merge_ptrs    2            3,276 REs at PTRS period 2 and Qm 1 in one symbol
+                           (273 class words), another handset's frame after it
+select_tbs    2            tbs_small, tbs_mid and crc_threshold above 2^19 and
+                           the rate thresholds at zero, so every block takes
+                           graph 2 and the 16-bit CRC
+select_kb     2            kb_10, kb_9 and kb_8 above 2^31 and rate_low at
+                           1,023, so every block takes graph 2 with Kb = 6
+table_load    2            a load of other shifts, CRC polynomials and start
+                           fractions 40 us into a slot whose two full-band
+                           handsets on lane 0 are coded for most of it
+============  ===========  ====================================================
+
 2.5 Generation
 --------------
 

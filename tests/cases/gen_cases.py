@@ -4,6 +4,7 @@
 #------------------------------------------------------------------------------
 
 import argparse
+import dataclasses
 import pathlib
 import random
 import sys
@@ -16,11 +17,14 @@ from model import protocol as proto
 from model.hostside import CONTROL, LANE_HOLD, OUTPUT_ENABLE, READ_BUDGET
 from model.params import QM_OF_CODE, Grant, Refused, compute_params
 from model.system import Event, ModelError, check_robust, simulate
-from model.tables import TABLE_WORDS, format_tables, generate_tables
+from model.tables import (BG_SELECT, CRC, GRAPH_SHAPES, MAP_WORDS, MAPS, RV_START, SYMBOLS, TABLE_WORDS,
+                          ResourceMap, Tables, check_tables, format_tables, generate_crc, generate_rv_start,
+                          generate_shifts, generate_tables)
 
 RULE         = "#" + "-" * 78
 TABLE_SEED   = 1
-SMALL_CASES  = ("smoke", "drop", "budget", "uci", "lowqm", "resume")
+SMALL_CASES  = ("smoke", "drop", "budget", "uci", "lowqm", "resume", "lifting", "short_blocks",
+                "merge_narrow", "merge_uci", "merge_ptrs", "select_tbs", "select_kb", "table_load")
 LARGE_CASES  = ("long",)
 # VERSION is left out, because the image version is not a model result
 REGISTERS    = (0x00,) + tuple(range(0x02, 0x0C)) + tuple(range(0x10, 0x1E))
@@ -64,10 +68,11 @@ class Script:
     def reg_read(self, addresses, at=None):
         return self.eth(self.host.reg_read(list(addresses)), at)
 
-    def tables_write(self, at=None):
-        for table_id, count in TABLE_WORDS.items():
-            words = self.tables.words[table_id]
-            for offset in range(0, count, proto.MAX_TABLE_WORDS):
+    def tables_write(self, at=None, tables=None, table_ids=TABLE_WORDS):
+        tables = self.tables if tables is None else tables
+        for table_id in table_ids:
+            words = tables.words[table_id]
+            for offset in range(0, TABLE_WORDS[table_id], proto.MAX_TABLE_WORDS):
                 chunk = words[offset:offset + proto.MAX_TABLE_WORDS]
                 self.eth(self.host.table_write(table_id, offset, chunk), at)
 
@@ -139,6 +144,24 @@ def fitted(grant, tables):
 
 def bg_of(grant, tables):
     return 2 if compute_params(grant, tables).bg2 else 1
+
+
+def patch_tables(tables, changes):
+    # Words replaced in place, so the case's tables file shows them
+    words = {table_id: list(values) for table_id, values in tables.words.items()}
+    for table_id, offset, values in changes:
+        words[table_id][offset:offset + len(values)] = values
+    patched = Tables.from_words(words)
+    check_tables(patched)
+    tables.__dict__.update(patched.__dict__)
+
+
+def map_change(index, res, period=None, dmrs_mask=1 << 2):
+    # res holds the REs of each symbol, or one count for every non-DMRS symbol
+    if isinstance(res, int):
+        res = [0 if dmrs_mask >> symbol & 1 else res for symbol in range(SYMBOLS)]
+    resource_map = ResourceMap(dmrs_mask, list(res), list(period or [0] * SYMBOLS), [0] * SYMBOLS)
+    return MAPS, index * MAP_WORDS, resource_map.to_words()
 
 
 def uci_symbols(rng, count, qm, bits_per_re=None):
@@ -637,17 +660,249 @@ def case_long(tables):
     return script.first_slot, events, expect, script.forced
 
 #------------------------------------------------------------------------------
+# Coding and merge cases
+#------------------------------------------------------------------------------
+
+def all_sent(result, count):
+    return len(result.records) == count and all(record.flags == {"sent"} for record in result.records)
+
+
+def case_lifting(tables):
+    script = Script(first_slot=2, tables=tables, seed=18)
+    patch_tables(tables, [map_change(3, 30)])
+    script.setup()
+
+    # One grant a lane, graph 1 at Zc 32 and graph 2 at Zc 8, 4 and 16
+    slot = script.slot(1)
+    grants = [make_grant(slot, 0, 648, 2, 3, buffer=0, rate=900),
+              make_grant(slot, 1, 32, 2, 3, buffer=1),
+              make_grant(slot, 2, 8, 2, 3, buffer=2),
+              make_grant(slot, 3, 80, 2, 3, buffer=3)]
+    for grant in grants:
+        script.block(grant.buffer, script.payload(grant.tbs))
+    script.grants(grants)
+    events = script.finish(at=script.start(2) + 15000)
+
+    def expect(result):
+        lifting = [(bg_of(grant, tables), compute_params(grant, tables).zc) for grant in grants]
+        assert lifting == [(1, 32), (2, 8), (2, 4), (2, 16)], lifting
+        assert all_sent(result, 4) and len(result.frames) == 4 * 13
+    return script.first_slot, events, expect, script.forced
+
+
+def case_short_blocks(tables):
+    script = Script(first_slot=2, tables=tables, seed=19)
+    script.setup()
+
+    # Lane 0 shared by 84 short blocks at Qm 8 and six blocks longer than the ring
+    slot  = script.slot(1)
+    short = make_grant(slot, 0, 316824, 8, 0, buffer=0, rate=200)
+    long  = fitted(make_grant(slot, 4, 44000, 6, 0, buffer=1, rate=600), tables)
+    for grant in (short, long):
+        script.block(grant.buffer, script.payload(grant.tbs))
+    script.grants([short, long])
+    events = script.finish(at=script.start(2) + 15000)
+
+    def expect(result):
+        short_params, long_params = compute_params(short, tables), compute_params(long, tables)
+        assert (short_params.bg2, short_params.blocks, short_params.zc) == (True, 84, 384)
+        assert short_params.e_low == short_params.e_high == 4056
+        assert (long_params.bg2, long_params.blocks) == (False, 6) and long_params.e_low > 36864
+        assert all_sent(result, 2) and len(result.frames) == 2 * 13
+    return script.first_slot, events, expect, script.forced
+
+
+def case_merge_narrow(tables):
+    script = Script(first_slot=2, tables=tables, seed=20)
+    widths = (13, 24, 17, 20, 15, 22, 19, 14)
+    patch_tables(tables, [map_change(3 + handset, width) for handset, width in enumerate(widths)])
+    script.setup()
+
+    # Eight frames of three beats back to back in every symbol
+    slot = script.slot(1)
+    grants = [make_grant(slot, handset, 256, 4, 3 + handset, buffer=handset) for handset in range(8)]
+    for grant in grants:
+        script.block(grant.buffer, script.payload(grant.tbs))
+    script.grants(grants)
+    events = script.finish(at=script.start(2) + 15000)
+
+    def expect(result):
+        assert all_sent(result, 8) and len(result.frames) == 8 * 13
+        assert all(frame.beats == 3 for frame in result.frames)
+    return script.first_slot, events, expect, script.forced
+
+
+def case_merge_uci(tables):
+    script = Script(first_slot=7, tables=tables, seed=21)
+    patch_tables(tables, [map_change(3, 1000)])
+    script.setup()
+
+    # Eight wide frames a symbol, each with CSI parts 1 and 2 at the limit
+    slot = script.slot(1)
+    grants = [fitted(make_grant(slot, handset, 8000, 2, 3, buffer=handset, g_csi1=600, g_csi2=4008), tables)
+              for handset in range(8)]
+    for grant in grants:
+        script.block(grant.buffer, script.payload(grant.tbs))
+    script.grants(grants)
+    at = script.start(0) + 25000
+    for grant in grants:
+        for part, total in ((1, grant.g_csi1), (2, grant.g_csi2)):
+            words = message(grant.handset, part, grant.slot, uci_symbols(script.random, total, grant.qm))
+            at = script.ctl(words, at, exact=False) + 50
+    events = script.finish(at=script.start(2) + 15000)
+
+    def expect(result):
+        assert all_sent(result, 8) and len(result.frames) == 8 * 13
+        assert all(frame.beats == 85 for frame in result.frames)
+        assert not any(frame.header.csi_missing or frame.header.csi_late for frame in result.frames)
+        assert {frame.handset for frame in result.frames if frame.csi2_symbols} == set(range(8))
+    return script.first_slot, events, expect, script.forced
+
+
+def case_merge_ptrs(tables):
+    script = Script(first_slot=2, tables=tables, seed=22)
+    res, period = [0] * SYMBOLS, [0] * SYMBOLS
+    res[3], period[3] = 3276, 2
+    patch_tables(tables, [map_change(3, res, period=period)])
+    script.setup()
+
+    # Symbol 3 carries 273 class words for handset 0, half of them PTRS, and
+    # handset 1's frame follows it at once.
+    slot = script.slot(1)
+    grants = [make_grant(slot, 0, 256, 1, 3, buffer=0), make_grant(slot, 1, 256, 2, 2, buffer=1)]
+    for grant in grants:
+        script.block(grant.buffer, script.payload(grant.tbs))
+    script.grants(grants)
+    events = script.finish(at=script.start(2) + 15000)
+
+    def expect(result):
+        assert all_sent(result, 2)
+        dense, behind = [frame for frame in result.frames if frame.symbol == 3]
+        assert (dense.handset, dense.res, behind.handset) == (0, 1638, 1)
+        assert behind.cycle == dense.cycle + dense.beats
+    return script.first_slot, events, expect, script.forced
+
+
+def cut_selection(tables):
+    words = dict(tables.words)
+    words[BG_SELECT] = [word & 0x7FFFF for word in words[BG_SELECT]]
+    return Tables.from_words(words)
+
+
+def case_select_tbs(tables):
+    script = Script(first_slot=2, tables=tables, seed=23)
+    select = list(tables.words[BG_SELECT])
+    select[0:5] = [(1 << 19) + 1000, (1 << 19) + 1000, 0, 0, (1 << 19) + 2000]
+    patch_tables(tables, [(BG_SELECT, 0, select), map_change(3, 300)])
+    script.setup()
+
+    # Every block below tbs_small and crc_threshold, which need bit 19
+    slot = script.slot(1)
+    grants = [make_grant(slot, handset, tbs, 8, 3, buffer=handset)
+              for handset, tbs in enumerate((800, 1600, 6000, 24008))]
+    for grant in grants:
+        script.block(grant.buffer, script.payload(grant.tbs))
+    script.grants(grants)
+    events = script.finish(at=script.start(2) + 15000)
+
+    def expect(result):
+        params = [compute_params(grant, tables) for grant in grants]
+        assert all(item.bg2 and item.l_tb == 16 for item in params)
+        cut = cut_selection(tables)
+        assert [compute_params(grant, cut).bg2 for grant in grants[1:3]] == [False, False]
+        assert all_sent(result, 4) and len(result.frames) == 4 * 13
+    return script.first_slot, events, expect, script.forced
+
+
+def case_select_kb(tables):
+    script = Script(first_slot=2, tables=tables, seed=24)
+    select = list(tables.words[BG_SELECT])
+    select[3] = 1023
+    select[5:8] = [(1 << 31) + 300, (1 << 31) + 200, (1 << 31) + 100]
+    patch_tables(tables, [(BG_SELECT, 0, select), map_change(3, 300)])
+    script.setup()
+
+    # Every block on graph 2 with Kb = 6, below kb_8
+    slot = script.slot(1)
+    grants = [make_grant(slot, handset, tbs, 2, 3, buffer=handset)
+              for handset, tbs in enumerate((64, 400, 1200, 2000))]
+    for grant in grants:
+        script.block(grant.buffer, script.payload(grant.tbs))
+    script.grants(grants)
+    events = script.finish(at=script.start(2) + 15000)
+
+    def expect(result):
+        params = [compute_params(grant, tables) for grant in grants]
+        assert all(item.bg2 and item.kb == 6 for item in params)
+        assert compute_params(grants[1], cut_selection(tables)).kb != 6
+        assert all_sent(result, 4) and len(result.frames) == 4 * 13
+    return script.first_slot, events, expect, script.forced
+
+
+def other_tables(tables, seed):
+    # Other shifts on the same graphs, other CRC polynomials and start fractions
+    rng = random.Random(seed)
+    words = {table_id: list(values) for table_id, values in tables.words.items()}
+    for bg2, shape in GRAPH_SHAPES.items():
+        shifts = generate_shifts(rng, shape, tables.graph(bg2).positions)
+        words[shape.shift_id] = [value for shift_set in shifts for value in shift_set]
+    words[CRC] = generate_crc(rng)
+    words[RV_START] = generate_rv_start(rng)
+    other = Tables.from_words(words)
+    check_tables(other)
+    return other
+
+
+def case_table_load(tables):
+    script = Script(first_slot=2, tables=tables, seed=25)
+    script.setup()
+
+    # Lane 0 codes slot 2 for most of the slot
+    slot = script.slot(2)
+    grants = [fitted(make_grant(slot, 0, 96000, 8, 0, buffer=0, rate=700, rv=2), tables),
+              fitted(make_grant(slot, 4, 126000, 8, 0, buffer=1, rate=800, rv=3), tables)]
+    for grant in grants:
+        script.block(grant.buffer, script.payload(grant.tbs))
+    script.grants(grants)
+
+    # Set B written after slot 2 is admitted and loaded 40 us into it
+    other = other_tables(tables, 26)
+    changed = [table_id for table_id in TABLE_WORDS if other.words[table_id] != tables.words[table_id]]
+    script.tables_write(at=script.start(1) + 25000, tables=other, table_ids=changed)
+    script.eth(script.host.table_load(), at=script.start(2) + 4800)
+    events = script.finish(at=script.start(3) + 45000)
+
+    def expect(result):
+        # Only the start of each circular buffer moves between the sets
+        assert len(changed) == 4
+        for grant in grants:
+            params, moved = compute_params(grant, tables), compute_params(grant, other)
+            assert params.k0 != moved.k0 and dataclasses.replace(moved, k0=params.k0) == params
+        assert [compute_params(grant, tables).blocks for grant in grants] == [12, 15]
+        assert [message.argument for message in replies_of(result, proto.TABLE_LOAD)] == [proto.OK]
+        assert all_sent(result, 2) and len(result.frames) == 2 * 13
+    return script.first_slot, events, expect, script.forced
+
+#------------------------------------------------------------------------------
 # Main
 #------------------------------------------------------------------------------
 
 CASES = {
-    "smoke":  case_smoke,
-    "drop":   case_drop,
-    "budget": case_budget,
-    "uci":    case_uci,
-    "lowqm":  case_lowqm,
-    "resume": case_resume,
-    "long":   case_long,
+    "smoke":        case_smoke,
+    "drop":         case_drop,
+    "budget":       case_budget,
+    "uci":          case_uci,
+    "lowqm":        case_lowqm,
+    "resume":       case_resume,
+    "long":         case_long,
+    "lifting":      case_lifting,
+    "short_blocks": case_short_blocks,
+    "merge_narrow": case_merge_narrow,
+    "merge_uci":    case_merge_uci,
+    "merge_ptrs":   case_merge_ptrs,
+    "select_tbs":   case_select_tbs,
+    "select_kb":    case_select_kb,
+    "table_load":   case_table_load,
 }
 
 

@@ -177,3 +177,19 @@ The known issues below stand with their reasons.
      spends hours building the diff. CI drops the variable for the model
      tests, and those checks should compare through a helper that reports
      only the first difference.
+10. **Coding and merge cases fail on the present RTL.** Eight top-level
+    cases and the lifting-size scenario of the lane testbench are among the
+    CI checks and fail until the RTL is mended, so `make test` fails at
+    `top-cases-short` and `lane`. Their results on 1c2a47c are listed below.
+
+    | Case | Checks | Failure seen |
+    |---|---|---|
+    | lifting | 56 pass, 30 fail | every frame of the Zc 32 and Zc 16 blocks padded |
+    | short_blocks | 74 pass, 12 fail | handset 0 padded from symbol 5 on |
+    | merge_narrow | 120 pass, 39 fail | in every symbol handset 6 cut after 0 of 2 payload beats, handset 7 ending at beat 8 of D = 3 |
+    | merge_uci | 142 pass, 7 fail | symbol 0 frames of handsets 4 to 6 cut after 40, 39 and 36 of 42 payload beats |
+    | merge_ptrs | 42 pass, 3 fail | the PTRS frame cut after 19 of 35 payload beats |
+    | select_tbs | 43 pass, 49 fail | 1,600- and 6,000-bit blocks sent wrong, the 24,008-bit block refused (reason 1) |
+    | select_kb | 47 pass, 39 fail | 400- to 2,000-bit blocks sent with the wrong Kb |
+    | table_load | 72 pass, 17 fail | both handsets wrong from symbol 5 or 6 on |
+    | lane | 19 pass, 2 fail | the lane stops at the Zc 16 block of the lifting-size scenario |
