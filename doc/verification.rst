@@ -80,7 +80,9 @@ pass_point      100      10       300      slot boundary to the pass decision
 admission       4,000    100      20,000   pass decision to slot admission
 record          200      10       6,000    last frame of a slot to the record at
                                            the host port
-table_load      15,000   6,000    40,000   TABLE_LOAD effect to the load result
+table_load      15,000   6,000    40,000   TABLE_LOAD effect, or the last merge
+                                           start of a slot admitted before it
+                                           if later, to the load result
 resume          24,000   12,000   40,000   reference back (or ``dp_reset``
                                            cleared) to the datapath leaving
                                            reset with its tables reloaded
@@ -152,6 +154,9 @@ Host port and frames:
   boundary, and a load cut by a datapath reset is answered with BUSY. The
   model takes a load between the end of the reload and that boundary, so no
   case sends one there.
+- A slot is coded and sent with the tables it was admitted with. A load that
+  starts while an admitted slot is coded changes no datapath copy before the
+  last merge of that slot has started.
 - Status frames and replies are kept in separate outputs.
 
 Admission and records:
@@ -287,13 +292,13 @@ the message is the time divided by 4 and rounded down.
 2.3 Expected Outputs
 --------------------
 
-A line of ``frames.txt`` holds the slot number and the symbol, handset and
-header cycle of the frame in decimal, then the 48-bit header beat as 12 digits
-and the payload beats as 12 digits each, the last beat padded with zeros. The
-header beat must leave exactly at its header cycle. The payload beats must
-follow in order, and the last of them must leave no later than beat *D* of the
-frame, where *D* follows from the header's bit count and Qm. Idle beats are
-allowed between payload beats.
+A line of ``frames.txt`` holds the slot number and the symbol, handset,
+header cycle and length *D* in beats of the frame in decimal, then the 48-bit
+header beat as 12 digits and the payload beats as 12 digits each, the last
+beat padded with zeros. *D* is the frame length of the model's schedule, with
+the header beat as beat 1. The header beat must leave exactly at its header
+cycle. The payload beats must follow in order, and the last of them must
+leave no later than beat *D*. Idle beats are allowed between payload beats.
 
 A line of ``records.txt`` holds the four words of a status record as 8 digits
 each. A line of ``replies.txt`` or ``status.txt`` holds one transmitted frame
@@ -340,6 +345,32 @@ long            7            ten slots of all eight handsets with random maps, b
                              base graphs, every redundancy version and modulation
                              order, and UCI on most grants
 ==============  ===========  =======================================================
+
+The cases below each hold one slot at a corner of the coding chain or the
+merge schedule, and every frame of the slot must be sent exact and whole.
+
+============  ===========  ====================================================
+Case          First slot   Content
+============  ===========  ====================================================
+lifting       2            one block a lane at Zc 32 (graph 1) and Zc 8, 4 and
+                           16 (graph 2), 30 REs in each of 13 symbols
+short_blocks  2            lane 0 with 84 blocks of E = 4,056 bits at Qm 8 on
+                           handset 0 and six blocks longer than the ring on
+                           handset 4, full band
+merge_narrow  2            eight frames of D = 3 back to back in every symbol
+merge_uci     7            eight frames of D = 85 a symbol, each with CSI
+                           part 1 of 600 and part 2 of 4,008 symbols
+merge_ptrs    2            3,276 REs at PTRS period 2 and Qm 1 in one symbol
+                           (273 class words), another handset's frame after it
+select_tbs    2            tbs_small, tbs_mid and crc_threshold above 2^19 and
+                           the rate thresholds at zero, so every block takes
+                           graph 2 and the 16-bit CRC
+select_kb     2            kb_10, kb_9 and kb_8 above 2^31 and rate_low at
+                           1,023, so every block takes graph 2 with Kb = 6
+table_load    2            a load of other shifts, CRC polynomials and start
+                           fractions 40 us into a slot whose two full-band
+                           handsets on lane 0 are coded for most of it
+============  ===========  ====================================================
 
 2.5 Generation
 --------------
@@ -510,14 +541,15 @@ Check            Fails on
 ===============  ==============================================================
 frame            a missing, extra or differing frame of ``frames.txt``, with
                  the header cycle, the first differing header bit and field,
-                 and the first differing payload bit
+                 and the first differing payload bit, a frame cut by the next
+                 header, or a last payload beat after beat *D* of the line
 record           a missing, extra or differing record of ``records.txt``,
                  taken from the status frames in order
 reply, status    a missing, extra or differing frame of ``replies.txt`` or
                  ``status.txt``, with the first differing bit
 olink            a header CRC-8 error, set bits 9:8, an unknown frame code,
                  data on an idle beat or idle link, a payload beat outside a
-                 frame, a wrong beat count, a last beat after beat *D*, padding
+                 frame, a header inside a frame, a wrong beat count, padding
                  that is not zero, a clock pair out of phase or stopped inside
                  a frame
 rgmii            a wrong preamble or SFD, a bad FCS, a frame shorter than 64 or

@@ -53,6 +53,7 @@ module lane_tb
   bit          have_order;
   real         least_rate;
   bit          plant_protocol;
+  bit          gapless;
 
   // Frames of a slot, one a symbol per handset
   bit          have_frames;
@@ -92,6 +93,7 @@ module lane_tb
     least_rate     = 0.0;
     plant_protocol = 1'b0;
     have_frames    = 1'b0;
+    gapless        = 1'b0;
 
     forever begin
       if ($fscanf(file, "%s", token) != 1)
@@ -148,6 +150,8 @@ module lane_tb
         end
         "plant_protocol":
           plant_protocol = 1'b1;
+        "gapless":
+          gapless = 1'b1;
         "run":
           return 1'b1;
         default: begin
@@ -171,7 +175,8 @@ module lane_tb
   always @(posedge clk)
     cycle++;
 
-  // SDRAM with a random latency and gaps between completion words
+  // SDRAM with a random latency and gaps between completion words, or with
+  // the words of a completion back to back as the top level delivers them
   int request_queue [$];
   int completion_base;
   int completion_word = -1;
@@ -206,7 +211,7 @@ module lane_tb
     if (completion_word >= 0) begin
       if (completion_wait != 0)
         completion_wait--;
-      else if ($urandom_range(3) != 0) begin
+      else if (gapless || $urandom_range(3) != 0) begin
         read_data_valid = 1'b1;
         read_data       = sdram.exists(completion_base + completion_word)
                         ? sdram[completion_base + completion_word] : 32'hDEADBEEF;
