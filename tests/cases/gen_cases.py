@@ -642,7 +642,7 @@ def case_ctl_reset_slot(tables):
     # so they report no trained lane in every latency set.
     formed = last_header(tables, 2, [second])
     script.reg_write([(CONTROL, OUTPUT_ENABLE | CTL_RESET)], at=formed - 9000)
-    released = script.reg_write([(CONTROL, OUTPUT_ENABLE)], at=formed - 8000)
+    released = script.reg_write([(CONTROL, OUTPUT_ENABLE)], at=formed + 7000)
     events = script.finish(at=released + 6000 + 100000)
 
     def expect(result):
