@@ -24,6 +24,7 @@ class Surroundings:
         self.dp_running  = True
         self.ctl_locked  = True
         self.epoch       = 1
+        self.slot_known  = True
         self.tables      = object()
         self.events      = []
 
