@@ -36,7 +36,7 @@ def reply(code, count, payload=()):
 
 
 def setup(seed):
-    lines = ["section setup"]
+    lines = ["section setup", "wait_port"]
     tables = model_tables.generate_tables(seed)
     for table_id, count in model_tables.TABLE_WORDS.items():
         words = tables.words[table_id]
@@ -288,6 +288,83 @@ def status_case():
     return lines
 
 
+def receive_stop_case():
+    # A frame cut by a receive clock stop is lost, and the frames after the
+    # receive reset are served, whether they come soon or late.
+    lines = ["section receive_stop", "wait_port"]
+    for delay in (500, 5000, 50000):
+        lines += ["cut 300 3000", f"wait {delay}"]
+        for _ in range(3):
+            lines += [f"register {REG_ID:x} {ID_VALUE:x} ffffffff", "wait 10000"]
+    lines += ["stop 3000", f"register {REG_ID:x} {ID_VALUE:x} ffffffff"]
+    lines += [send(OP_REG_READ, 4, 0, [RX_FCS_ERRORS, RX_DROPPED, REG_FAULT, REG_ID]),
+              reply(0, 4, [RX_FCS_ERRORS, 0, RX_DROPPED, 0, REG_FAULT, 0, REG_ID, ID_VALUE])]
+    return lines
+
+
+def counter_reset_case():
+    # Frames of every kind, one with a bad FCS, then CONTROL.reset: every
+    # counter starts again from zero, as the other registers do.
+    lines = ["section counter_reset", "wait_port", f"write_register {REG_READ_BUDGET:x} 3039"]
+    for _ in range(3):
+        lines.append(f"register {REG_ID:x} {ID_VALUE:x} ffffffff")
+    host = protocol_vectors.proto.Host(mac=HOST_MAC_BYTES)
+    lines += [protocol_vectors.frame_line(host.reg_read([REG_ID]), flags=1), "no_reply 2000",
+              send(OP_REG_READ, 3, 0, [RX_FRAMES, RX_FCS_ERRORS, TX_FRAMES]),
+              reply(0, 3, [RX_FRAMES, 6, RX_FCS_ERRORS, 1, TX_FRAMES, 5])]
+    # After the reset the first answered read and this one are the only
+    # frames in, and the reply to the first the only frame out.
+    lines += ["system_reset", "wait_port",
+              send(OP_REG_READ, 6, 0, [RX_FRAMES, RX_FCS_ERRORS, TX_FRAMES, RX_SEQ_GAPS, REG_READ_BUDGET, REG_FAULT]),
+              reply(0, 6, [RX_FRAMES, 2, RX_FCS_ERRORS, 0, TX_FRAMES, 1, RX_SEQ_GAPS, 0, REG_READ_BUDGET, 20937,
+                           REG_FAULT, 0])]
+    return lines
+
+
+def address_case():
+    # The reply to a write of a new address leaves from the address that the
+    # request was sent to, both ways.
+    new = 0x02AB_CDEF_0123
+    default = 0x0200_0055_4C53
+    lines = ["section address", "wait_port",
+             send(OP_REG_WRITE, 2, 0, [REG_MAC_LO, new & 0xFFFFFFFF, REG_MAC_HI, new >> 32]), reply(0, 0),
+             f"device {new:012x}",
+             send(OP_REG_READ, 2, 0, [REG_MAC_LO, REG_MAC_HI]),
+             reply(0, 2, [REG_MAC_LO, new & 0xFFFFFFFF, REG_MAC_HI, new >> 32]),
+             send(OP_REG_WRITE, 2, 0, [REG_MAC_LO, default & 0xFFFFFFFF, REG_MAC_HI, default >> 32]), reply(0, 0),
+             f"device {default:012x}",
+             send(OP_REG_READ, 2, 0, [REG_MAC_LO, REG_MAC_HI]),
+             reply(0, 2, [REG_MAC_LO, default & 0xFFFFFFFF, REG_MAC_HI, default >> 32])]
+    return lines
+
+
+def power_up_case():
+    # Frames before the SDRAM is set up are ignored whole. Block writes of the
+    # largest size right after the port answers, at 900 Mb/s and then at line
+    # rate, are all stored.
+    host = protocol_vectors.proto.Host(mac=HOST_MAC_BYTES)
+    other = protocol_vectors.proto.build(bytes.fromhex("020000554c54"), HOST_MAC_BYTES,
+                                         protocol_vectors.proto.Message(OP_REG_READ, 0, 1, 0, [REG_ID]))
+    lines = ["section power_up", send(OP_REG_READ, 1, 0, [REG_ID]),
+             protocol_vectors.frame_line(host.reg_read([REG_ID]), flags=1),
+             protocol_vectors.frame_line(other), "no_reply 2000", "wait_port"]
+    writes = 14
+    for rate, buffer, gap in (("900", 20, 168), ("line", 21, 0)):
+        for index in range(writes):
+            lines.append(block(buffer, index * 366, 0x200 + index, 366, restart=index == 0, tag=1))
+            if gap:
+                lines.append(f"idle {gap}")
+        for index in range(writes):
+            lines.append(f"reply_for {writes - 1 - index} 10 0 1 1 {366 * (index + 1):08x}")
+    for buffer in (20, 21):
+        for index in (0, writes - 1):
+            lines += [send(OP_MEM_READ, 1, 16, [buffer * BUFFER_WORDS + index * 366 + 350]),
+                      reply(0, 16, [0x200 + index] * 16)]
+    lines += [send(OP_REG_READ, 4, 0, [RX_FRAMES, RX_FCS_ERRORS, RX_DROPPED, REG_FAULT]),
+              reply(0, 4, [RX_FRAMES, 2 * writes + 6, RX_FCS_ERRORS, 0, RX_DROPPED, 0, REG_FAULT, 0])]
+    return lines
+
+
 def bad_cases():
     # Each case holds one wrong expectation, which the testbench must report.
     good = full_block(9, 0x44) + [f"grant 6 2 9 {BLOCK_BITS}", reply(0, 1, [0]), "boundary 3", "frames 6 2 44",
@@ -314,6 +391,10 @@ def bad_cases():
 
 
 HOST_MAC_BYTES = bytes.fromhex("020000000001")
+
+REG_ID, REG_FAULT, REG_READ_BUDGET, REG_MAC_LO, REG_MAC_HI = 0x0000, 0x0004, 0x0008, 0x0009, 0x000A
+RX_FRAMES, RX_FCS_ERRORS, RX_SEQ_GAPS, RX_DROPPED, TX_FRAMES = 0x0010, 0x0011, 0x0012, 0x0013, 0x0019
+ID_VALUE = 0x554C5343
 
 SYSTEM_CASES = ("duplicate_handset_slot", "gap_after_queued_write", "lost_restart", "old_epoch_record",
                 "pass_waits_for_queued_write", "refused_restart", "restart_behind_queued_writes",
@@ -342,6 +423,10 @@ def main():
     scripts["status"] = prefix + status_case()
     scripts["burst"] = prefix + burst_case()
     scripts["grid"] = prefix + grid_case(args.seed)
+    scripts["receive_stop"] = receive_stop_case()
+    scripts["counter_reset"] = counter_reset_case()
+    scripts["address"] = address_case()
+    scripts["power_up"] = power_up_case()
     for name, lines in bad_cases().items():
         scripts[name] = prefix + [f"section {name}"] + lines
     for name in SYSTEM_CASES:

@@ -18,9 +18,10 @@ module tb_host_port
   //============================================================================
 
   logic clk_sys = 1'b0, clk_rx = 1'b0, clk_gtx = 1'b0, clk_dp = 1'b0, clk_ctl = 1'b0;
+  logic rx_clock_on = 1'b1;
 
   always #5.000 clk_sys = ~clk_sys;
-  always #4.000 clk_rx  = ~clk_rx;
+  always #4.000 clk_rx  = rx_clock_on ? ~clk_rx : 1'b0;
   always #4.010 clk_gtx = ~clk_gtx;
   always #4.167 clk_dp  = ~clk_dp;
   always #5.050 clk_ctl = ~clk_ctl;
@@ -34,6 +35,22 @@ module tb_host_port
     #200 rst_sys = 1'b0;
     #50 rst_rx = 1'b0; rst_gtx = 1'b0; rst_ctl = 1'b0;
   end
+
+  // System reset on request, held as long as the clock and reset block holds
+  // it, every domain with it
+  int system_resets = 0;
+
+  always @(posedge clk_sys)
+    if (sys_reset_request && !rst_sys) begin
+      repeat (2) @(posedge clk_sys);
+      rst_sys = 1'b1; rst_rx = 1'b1; rst_gtx = 1'b1; rst_ctl = 1'b1;
+      repeat (66) @(posedge clk_sys);
+      rst_sys = 1'b0;
+      @(posedge clk_rx) rst_rx <= 1'b0;
+      @(posedge clk_gtx) rst_gtx <= 1'b0;
+      @(posedge clk_ctl) rst_ctl <= 1'b0;
+      system_resets++;
+    end
 
   // Datapath reset as the clock and reset block sequences it
   logic       dp_reset_request, ctl_reset_request, sys_reset_request, dp_running;
@@ -153,6 +170,9 @@ module tb_host_port
 
   localparam logic [47:0] HOST_MAC = 48'h0200_0000_0001;
 
+  // The address the host sends to, and expects every reply from
+  logic [47:0] device_mac = DEFAULT_MAC;
+
   typedef byte unsigned bytes_t [$];
 
   function automatic logic [31:0] crc32(input bytes_t data);
@@ -197,6 +217,39 @@ module tb_host_port
     repeat (12) @(posedge clk_rx);
   endtask
 
+  // The receive clock stops with the line idle, and the receive reset follows
+  // after 1 us as the clock monitor asserts it. It is released shortly after
+  // the clock returns.
+  task automatic stop_receive_clock(input realtime stop);
+    rx_ctl_rise <= 1'b0;
+    rx_ctl_fall <= 1'b0;
+    {rx_data_fall, rx_data_rise} <= 8'h00;
+    @(negedge clk_rx) rx_clock_on = 1'b0;
+    #1050ns rst_rx = 1'b1;
+    #(stop - 1050ns) rx_clock_on = 1'b1;
+    #100ns;
+    @(posedge clk_rx) rst_rx <= 1'b0;
+    repeat (12) @(posedge clk_rx);
+  endtask
+
+  // The first bytes of a frame, then the receive clock stops
+  task automatic send_cut(input bytes_t frame, input int bytes, input realtime stop);
+    @(posedge clk_rx);
+    for (int i = 0; i < 8; i++) begin
+      {rx_data_fall, rx_data_rise} <= i == 7 ? 8'hD5 : 8'h55;
+      rx_ctl_rise <= 1'b1;
+      rx_ctl_fall <= 1'b1;
+      @(posedge clk_rx);
+    end
+    for (int i = 0; i < bytes; i++) begin
+      {rx_data_fall, rx_data_rise} <= frame[i];
+      rx_ctl_rise <= 1'b1;
+      rx_ctl_fall <= 1'b1;
+      @(posedge clk_rx);
+    end
+    stop_receive_clock(stop);
+  endtask
+
   logic [15:0] sequence_number = '0;
   logic [7:0]  last_opcode;
   logic [15:0] last_sequence;
@@ -214,7 +267,7 @@ module tb_host_port
   task automatic send_message(input logic [7:0] opcode, input logic [15:0] count, input logic [15:0] argument,
                               input logic [31:0] payload [$], input bit lose);
     bytes_t frame;
-    frame = ethernet(DEFAULT_MAC, message(opcode, count, argument, payload));
+    frame = ethernet(device_mac, message(opcode, count, argument, payload));
     last_opcode   = opcode;
     last_sequence = sequence_number;
     sequence_number++;
@@ -300,8 +353,9 @@ module tb_host_port
     r.argument        = {frame[20], frame[21]};
     for (int i = 22; i + 3 < frame.size() - 4; i += 4)
       r.payload.push_back({frame[i], frame[i+1], frame[i+2], frame[i+3]});
-    check(r.source == dut.mac_address && r.ethertype == ETHERTYPE && r.version == 8'd1, "frame header");
+    check(r.ethertype == ETHERTYPE && r.version == 8'd1, "frame header");
     if (r.opcode == OP_STATUS) begin
+      check(r.source == dut.mac_address, "status frame from the device address");
       check(int'(r.sequence_number) == status_sequence, "status frame sequence");
       check(r.count >= 1 && r.count <= 16 && r.argument == 0, "status frame count");
       status_sequence++;
@@ -318,6 +372,7 @@ module tb_host_port
         end
       end
     end else begin
+      check(r.source == device_mac, $sformatf("reply from %h, the request went to %h", r.source, device_mac));
       last_reply_time = $realtime;
       if (verbose) $display("reply %h sequence %0d result %0d count %0d at %0t", r.opcode, r.sequence_number,
                             r.argument, r.count, $time);

@@ -359,6 +359,55 @@
           void'($fscanf(file, "%d", a));
           repeat (a) @(posedge clk_sys);
         end
+        "wait_port": begin
+          // A read of ID every 20 us until the port answers. Each try goes
+          // out with the sequence number before the next, so the frames
+          // that follow show no gap.
+          int tries;
+          tries = 0;
+          do begin
+            sequence_number--;
+            send_message(OP_REG_READ, 16'd1, 16'd0, '{32'(REG_ID)}, 1'b0);
+            for (int k = 0; k < 2000 && replies.size() == 0; k++) @(posedge clk_sys);
+            tries++;
+          end while (replies.size() == 0 && tries < 100);
+          if (verbose) $display("port answers after %0d tries at %0t", tries, $time);
+          expect_reply(0, 1, '{32'(REG_ID), ID_VALUE});
+        end
+        "idle": begin
+          // line idle for this many bytes ahead of the next frame
+          void'($fscanf(file, "%d", a));
+          repeat (a) @(posedge clk_rx);
+        end
+        "device": begin
+          logic [47:0] address;
+          void'($fscanf(file, "%h", address));
+          device_mac = address;
+        end
+        "cut": begin
+          // a REG_READ padded to 1,000 bytes, cut after this many bytes by a
+          // receive clock stop of this many ns
+          bytes_t frame;
+          void'($fscanf(file, "%d %d", a, b));
+          frame = ethernet(device_mac, message(OP_REG_READ, 16'd1, 16'd0, '{32'(REG_ID)}));
+          while (frame.size() < 1000) frame.push_back(8'h00);
+          sequence_number++;
+          send_cut(frame, a, b * 1ns);
+        end
+        "stop": begin
+          // a receive clock stop of this many ns between frames
+          void'($fscanf(file, "%d", a));
+          stop_receive_clock(a * 1ns);
+        end
+        "system_reset": begin
+          // CONTROL.reset, whose reply the reset may cut off
+          int resets;
+          resets = system_resets;
+          send_message(OP_REG_WRITE, 16'd1, 16'd0, '{32'(REG_CONTROL), 32'h8}, 1'b0);
+          while (system_resets == resets) @(posedge clk_sys);
+          repeat (200) @(posedge clk_sys);
+          replies.delete();
+        end
         "idle_writes": begin
           while (dut.head_valid || dut.queue_pushed != dut.queue_popped) @(posedge clk_sys);
         end
@@ -374,6 +423,8 @@
     section = "end";
     check(replies.size() == 0, $sformatf("%0d replies not expected", replies.size()));
     check(part.violations == 0, $sformatf("%0d SDRAM rule violations", part.violations));
+    check(part.restarts == system_resets, $sformatf("%0d SDRAM restarts for %0d system resets", part.restarts,
+                                                    system_resets));
     check(datapath.old_epoch_words == 0, "no read data without a request");
     $display("status frames %0d, table loads %0d, grants %0d, marks %0d", status_frames, datapath.table_loads,
              datapath.grants_taken, datapath.marks_taken);

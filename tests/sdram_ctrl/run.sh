@@ -49,7 +49,7 @@ done
 
 # Every rule of the part model broken once, and a clean sequence
 rules=(none tRCD tRP tRAS tRC tWR tRFC tRRD tMRD refresh "open bank" "closed bank" turnaround "clock enable"
-       mode power-up initialization)
+       mode power-up initialization restart)
 for rule in "${rules[@]}"; do
   ( timeout 120 "$out/model/Vtb_sdram_model" "+rule=$rule" +sdram_quiet >"$out/rule_${rule// /_}.log" 2>&1 ) &
 done

@@ -45,7 +45,7 @@ module sdram_model #(
   //============================================================================
 
   int unsigned violations;
-  int unsigned commands, reads, writes, refreshes, activates;
+  int unsigned commands, reads, writes, refreshes, activates, restarts;
   string       seen [$];
 
   bit quiet;
@@ -60,6 +60,7 @@ module sdram_model #(
     writes     = 0;
     refreshes  = 0;
     activates  = 0;
+    restarts   = 0;
   end
 
   task automatic violation(input string text);
@@ -115,7 +116,7 @@ module sdram_model #(
   longint bank_written [4];
   bit     bank_open [4];
   int     bank_row [4];
-  longint last_activate, last_refresh, last_mode;
+  longint last_activate, last_refresh, last_mode, refresh_before_restart;
   bit     cke_last;
   bit     precharged_all, mode_set, initialized;
   int     init_refreshes;
@@ -294,6 +295,9 @@ module sdram_model #(
         initialized      = 1'b1;
         initialized_at   = cycle;
         refresh_baseline = refreshes;
+        if (restarts != 0)
+          $display("NOTE sdram: restart %0d, no REFRESH for %0d cycles up to the new initialization", restarts,
+                   cycle - refresh_before_restart);
       end
     end
 
@@ -308,7 +312,18 @@ module sdram_model #(
       end
     end
 
-    if (cke_last && !cke_q) violation("CKE low after initialization is not modelled");
+    // A controller reset drops CKE and initializes the part again. The refresh
+    // rate is checked afresh from the new initialization, and the pause is
+    // reported, so a testbench must count restarts against its resets.
+    if (cke_last && !cke_q) begin
+      if (!initialized) violation("CKE low before initialization is not modelled");
+      restarts++;
+      refresh_before_restart = last_refresh;
+      initialized    = 1'b0;
+      precharged_all = 1'b0;
+      mode_set       = 1'b0;
+      init_refreshes = 0;
+    end
     cke_last = cke_q;
   end
 

@@ -101,6 +101,14 @@ module tb_sdram_model;
         word = "CKE";
       end
       "mode":        begin issue(MODE, 0, 13'h030, 3); word = "CAS latency"; end
+      "restart": begin
+        @(negedge clk) cke = 1'b0;
+        repeat (20) @(negedge clk);
+        cke = 1'b1;
+        repeat (5) @(negedge clk);
+        issue(ACT, 0, 5, 3);
+        word = "before initialization";
+      end
       "power-up":    word = "power-up";
       "initialization": word = "before initialization";
       default: word = "no such rule";
@@ -111,9 +119,20 @@ module tb_sdram_model;
     foreach (part.seen[i])
       for (int k = 0; k + word.len() <= part.seen[i].len() && word != ""; k++)
         if (part.seen[i].substr(k, k + word.len() - 1) == word) found = 1'b1;
+    // The clean sequence ends with a restart, initialization and a refresh
+    // rate kept after it.
     if (rule == "none") begin
-      if (part.violations == 0) $display("1 passed, 0 failed");
-      else $display("FAIL clean sequence gave %0d violations\n0 passed, 1 failed", part.violations);
+      @(negedge clk) cke = 1'b0;
+      repeat (20) @(negedge clk);
+      initialize();
+      repeat (3) begin issue(REF, 0, 0, 700); end
+      issue(ACT, 0, 5, 2); issue(RD, 0, 3, 2);
+      repeat (10) @(negedge clk);
+    end
+    if (rule == "none") begin
+      if (part.violations == 0 && part.restarts == 1) $display("1 passed, 0 failed");
+      else $display("FAIL clean sequence gave %0d violations and %0d restarts\n0 passed, 1 failed",
+                    part.violations, part.restarts);
     end else if (found && part.violations > 0) $display("%s: caught\n1 passed, 0 failed", rule);
     else begin
       $display("FAIL %s: not caught (%0d violations)", rule, part.violations);
