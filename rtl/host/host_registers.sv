@@ -118,6 +118,8 @@ module host_registers
   // later, which is less than the wait ahead of the first register read of
   // a frame. A one-bit event comes at most once a cycle, so its count never
   // overflows in a turn, and the record count comes at most once a turn.
+  // The counter memory has no reset, so a reset marks every counter for a
+  // clear at its first turn.
   logic [31:0]         counters [16];
   logic [5:0]          pending [COUNTERS];
   logic [COUNTERS-1:0] turn_hot, clear_hot, clear_pending;
@@ -151,7 +153,7 @@ module host_registers
     if (rst) begin
       turn          <= '0;
       turn_hot      <= COUNTERS'(1);
-      clear_pending <= '0;
+      clear_pending <= '1;
       read_index    <= '0;
       current       <= '0;
       taken         <= '0;
