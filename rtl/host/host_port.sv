@@ -556,7 +556,7 @@ module host_port
     .loader_start (command_load), .table_written,
     .read_valid (engine_read_valid), .read_address (engine_read_address), .read_count (engine_read_count),
     .read_ready (engine_read_ready), .data_valid (host_data_valid && !host_data_tag), .data (host_data),
-    .mac_address, .reply_free, .reply_write, .reply_address, .reply_data, .reply_send, .reply_slot,
+    .reply_free, .reply_write, .reply_address, .reply_data, .reply_send, .reply_slot,
     .reply_words,
     .sequence_gap, .writes_owned, .writes_gap
   );

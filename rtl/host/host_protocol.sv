@@ -75,7 +75,6 @@ module host_protocol
   input  logic [31:0]       data,
 
   // Replies
-  input  logic [47:0]       mac_address,
   input  logic [1:0]        reply_free,
   output logic              reply_write,
   output logic [9:0]        reply_address,
@@ -241,13 +240,14 @@ module host_protocol
   logic        load_waiting, load_reply_due;
   logic [3:0]  load_result, load_table;
   logic [15:0] load_sequence;
-  logic [47:0] load_destination;
+  logic [47:0] load_destination, load_source;
 
   //============================================================================
   // Engine
   //============================================================================
 
   logic        out_slot, holding_frame;
+  logic [47:0] reply_source;
   logic [3:0]  result;
   logic [15:0] reply_count;
   logic [8:0]  reply_next;
@@ -298,8 +298,8 @@ module host_protocol
         case (head_word)
           3'd0:    reply_data <= {16'h0000, load_destination[47:32]};
           3'd1:    reply_data <= load_destination[31:0];
-          3'd2:    reply_data <= mac_address[47:16];
-          3'd3:    reply_data <= {mac_address[15:0], ETHERTYPE};
+          3'd2:    reply_data <= reply_source[47:16];
+          3'd3:    reply_data <= {reply_source[15:0], ETHERTYPE};
           3'd4:    reply_data <= {VERSION, opcode + OP_REPLY, sequence_number};
           default: reply_data <= {reply_count, 12'd0, result};
         endcase
@@ -381,6 +381,8 @@ module host_protocol
       load_table        <= '0;
       load_sequence     <= '0;
       load_destination  <= '0;
+      load_source       <= '0;
+      reply_source      <= DEFAULT_MAC;
       frame_take        <= 1'b0;
       frame_done        <= 1'b0;
       reg_write         <= 1'b0;
@@ -451,6 +453,7 @@ module host_protocol
             if (load_reply_due) begin
               load_reply_due  <= 1'b0;
               sequence_number <= load_sequence;
+              reply_source    <= load_source;
               opcode          <= OP_TABLE_LOAD;
               result          <= load_result;
               reply_count     <= 16'd1;
@@ -466,12 +469,19 @@ module host_protocol
             end
           end
 
-        // Words 2 and 3 hold the source, which the reply goes back to.
+        // Words 0 and 1 hold the destination and words 2 and 3 the source,
+        // which the reply goes back to. The reply leaves from the destination,
+        // the device's address when the frame arrived, since a write to MAC_LO
+        // or MAC_HI in the frame lands while the reply header is formed.
         HEAD:
           if (arrive_2) begin
             head_word <= head_word + 3'd1;
             case (head_word)
-              3'd0: bytes <= frame_data[26:16];
+              3'd0: begin
+                bytes               <= frame_data[26:16];
+                reply_source[47:32] <= frame_data[15:0];
+              end
+              3'd1: reply_source[31:0] <= frame_data;
               3'd2: begin
                 held_word   <= frame_data;
                 reply_write <= 1'b1;
@@ -584,6 +594,7 @@ module host_protocol
               load_waiting     <= 1'b1;
               load_sequence    <= sequence_number;
               load_destination <= source_address;
+              load_source      <= reply_source;
               frame_done       <= 1'b1;
               holding_frame    <= 1'b0;
               state            <= IDLE;
