@@ -46,7 +46,7 @@ module host_port
 
   logic        rx_word_valid, rx_word_end, rx_word_ready;
   logic [31:0] rx_word;
-  logic        rx_fifo_valid, rx_fifo_ready;
+  logic        rx_fifo_valid, rx_fifo_ready, rx_fifo_running;
   logic [32:0] rx_fifo_data;
 
   rgmii_rx receiver (
@@ -63,7 +63,7 @@ module host_port
     .write_ready (rx_word_ready), .write_running (),
     .read_clk (clk_sys), .read_rst (rst_sys), .read_clear (1'b0),
     .read_valid (rx_fifo_valid), .read_data (rx_fifo_data), .read_ready (rx_fifo_ready),
-    .read_running ()
+    .read_running (rx_fifo_running)
   );
 
   logic        frame_valid, frame_take, frame_done;
@@ -75,7 +75,7 @@ module host_port
   host_receive receive (
     .clk (clk_sys), .rst (rst_sys),
     .word_valid (rx_fifo_valid), .word_end (rx_fifo_data[32]), .word_data (rx_fifo_data[31:0]),
-    .word_ready (rx_fifo_ready),
+    .word_ready (rx_fifo_ready), .link_up (rx_fifo_running),
     .mac_address,
     .frame_valid, .frame_take, .frame_done, .frame_words,
     .read_index (frame_index), .read_data (frame_data),

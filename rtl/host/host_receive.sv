@@ -12,6 +12,7 @@ module host_receive
   input  logic        word_end,
   input  logic [31:0] word_data,
   output logic        word_ready,
+  input  logic        link_up,
 
   input  logic [47:0] mac_address,
 
@@ -67,18 +68,20 @@ module host_receive
   // Frame intake
   //============================================================================
 
-  logic        in_valid, in_end;
+  logic        in_valid, in_end, link_lost;
   logic [31:0] in_data;
 
   assign word_ready = 1'b1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      in_valid <= 1'b0;
-      in_end   <= 1'b0;
+      in_valid  <= 1'b0;
+      in_end    <= 1'b0;
+      link_lost <= 1'b1;
     end else begin
-      in_valid <= word_valid;
-      in_end   <= word_end;
+      in_valid  <= word_valid;
+      in_end    <= word_end;
+      link_lost <= !link_up;
     end
 
   always_ff @(posedge clk) in_data <= word_data;
@@ -190,6 +193,14 @@ module host_receive
           write_pointer <= frame_start;
         rx_overflow <= end_full;
         if (end_runt && !end_full) rx_dropped <= 1'b1;
+      end
+
+      // A receive reset cuts the frame in flight, whose end word then never
+      // comes. Its words are given back and the next word starts a frame.
+      if (link_lost && !end_valid) begin
+        frame_full    <= 1'b0;
+        word_index    <= '0;
+        write_pointer <= frame_start;
       end
     end
 

@@ -14,8 +14,9 @@ module tb_mac
 
   logic clk_rx = 1'b0, clk_sys = 1'b0, clk_gtx = 1'b0;
   logic rst_rx = 1'b0, rst_sys = 1'b0, rst_gtx = 1'b0;
+  logic rx_clock_on = 1'b1;
 
-  always #4.000 clk_rx  = ~clk_rx;
+  always #4.000 clk_rx  = rx_clock_on ? ~clk_rx : 1'b0;
   always #5.000 clk_sys = ~clk_sys;
   always #4.010 clk_gtx = ~clk_gtx;
 
@@ -28,7 +29,7 @@ module tb_mac
   logic        rx_ctl_rise = 1'b0, rx_ctl_fall = 1'b0;
   logic        word_valid, word_end, word_ready;
   logic [31:0] word_data;
-  logic        fifo_valid, fifo_ready;
+  logic        fifo_valid, fifo_ready, fifo_running;
   logic [32:0] fifo_data;
   logic [47:0] mac_address = DEFAULT_MAC;
   logic        frame_valid, frame_take, frame_done;
@@ -46,13 +47,13 @@ module tb_mac
     .write_valid (word_valid), .write_data ({word_end, word_data}), .write_ready (word_ready),
     .write_running (),
     .read_clk (clk_sys), .read_rst (rst_sys), .read_clear (1'b0),
-    .read_valid (fifo_valid), .read_data (fifo_data), .read_ready (fifo_ready), .read_running ()
+    .read_valid (fifo_valid), .read_data (fifo_data), .read_ready (fifo_ready), .read_running (fifo_running)
   );
 
   host_receive receive (
     .clk (clk_sys), .rst (rst_sys),
     .word_valid (fifo_valid), .word_end (fifo_data[32]), .word_data (fifo_data[31:0]), .word_ready (fifo_ready),
-    .mac_address,
+    .link_up (fifo_running), .mac_address,
     .frame_valid, .frame_take, .frame_done, .frame_words,
     .read_index, .read_data,
     .rx_accepted, .rx_fcs_error, .rx_dropped, .rx_overflow
@@ -151,7 +152,8 @@ module tb_mac
     end
   end
 
-  task automatic send_frame(input bytes_t frame, input bit error_at_end, input int preamble);
+  // The first bytes of a frame, or all of it when bytes is negative
+  task automatic send_part(input bytes_t frame, input bit error_at_end, input int preamble, input int bytes);
     @(posedge clk_rx);
     for (int i = 0; i < preamble; i++) begin
       {rx_data_fall, rx_data_rise} <= i == preamble - 1 ? 8'hD5 : 8'h55;
@@ -160,6 +162,7 @@ module tb_mac
       @(posedge clk_rx);
     end
     foreach (frame[i]) begin
+      if (bytes >= 0 && i >= bytes) break;
       {rx_data_fall, rx_data_rise} <= frame[i];
       rx_ctl_rise <= 1'b1;
       rx_ctl_fall <= !(error_at_end && i == frame.size() - 1);
@@ -168,6 +171,21 @@ module tb_mac
     rx_ctl_rise <= 1'b0;
     rx_ctl_fall <= 1'b0;
     {rx_data_fall, rx_data_rise} <= 8'h00;
+    if (bytes < 0) repeat (12) @(posedge clk_rx);
+  endtask
+
+  task automatic send_frame(input bytes_t frame, input bit error_at_end, input int preamble);
+    send_part(frame, error_at_end, preamble, -1);
+  endtask
+
+  // Receive clock stopped for 3 us, with the receive reset from 1 us on, as
+  // the clock monitor asserts it
+  task automatic stop_receive_clock();
+    @(negedge clk_rx) rx_clock_on = 1'b0;
+    #1050ns rst_rx = 1'b1;
+    #1950ns rx_clock_on = 1'b1;
+    #100ns;
+    @(posedge clk_rx) rst_rx <= 1'b0;
     repeat (12) @(posedge clk_rx);
   endtask
 
@@ -292,6 +310,22 @@ module tb_mac
         default: check(1'b0, {"unknown vector ", kind});
       endcase
     end
+
+    repeat (3000) @(posedge clk_sys);
+
+    // A frame cut by a receive clock stop is lost, and the next ones are
+    // taken whole, also after a stop between frames.
+    send_part(good_frame, 1'b0, 8, 50);
+    stop_receive_clock();
+    repeat (2) begin
+      expect_accepted++;
+      expected_frames.push_back(good_frame);
+      send_frame(good_frame, 1'b0, 8);
+    end
+    stop_receive_clock();
+    expect_accepted++;
+    expected_frames.push_back(good_frame);
+    send_frame(good_frame, 1'b0, 8);
 
     // A shorter preamble is accepted.
     expect_accepted++;
