@@ -71,12 +71,13 @@ module host_port
   logic [31:0] frame_data;
   logic        rx_accepted, rx_fcs_error, rx_dropped, rx_overflow;
   logic [47:0] mac_address;
+  logic        port_open;
 
   host_receive receive (
     .clk (clk_sys), .rst (rst_sys),
     .word_valid (rx_fifo_valid), .word_end (rx_fifo_data[32]), .word_data (rx_fifo_data[31:0]),
     .word_ready (rx_fifo_ready), .link_up (rx_fifo_running),
-    .mac_address,
+    .mac_address, .port_open,
     .frame_valid, .frame_take, .frame_done, .frame_words,
     .read_index (frame_index), .read_data (frame_data),
     .rx_accepted, .rx_fcs_error, .rx_dropped, .rx_overflow
@@ -376,8 +377,10 @@ module host_port
   logic [1:0]       lane_data_lane;
   logic [31:0]      lane_data, host_data;
 
+  logic sdram_ready, buffers_ready;
+
   sdram_ctrl #(.READ_LATENCY (READ_LATENCY), .INIT_CYCLES (SDRAM_INIT)) sdram (
-    .clk (clk_sys), .rst (rst_sys), .epoch (epoch_datapath), .ready (),
+    .clk (clk_sys), .rst (rst_sys), .epoch (epoch_datapath), .ready (sdram_ready),
     .write_valid (head_valid), .write_descriptor (head), .write_pop (head_pop),
     .write_index, .write_word, .write_data_pop,
     .commit_valid, .commit, .commit_ready,
@@ -402,7 +405,7 @@ module host_port
   logic [14:0] buffer_need;
 
   buffer_table buffers (
-    .clk (clk_sys), .rst (rst_sys), .ready (),
+    .clk (clk_sys), .rst (rst_sys), .ready (buffers_ready),
     .commit_valid, .commit, .commit_ready,
     .accept_request, .accept_buffer, .accept_offset, .accept_count, .accept_restart, .accept_tag,
     .accept_peek, .accept_done, .accept_result, .accept_length, .accept_queue,
@@ -410,6 +413,12 @@ module host_port
     .grant_need (buffer_need), .grant_done (buffer_done), .grant_passed (buffer_passed),
     .grant_lost (buffer_lost)
   );
+
+  // Host frames are taken only once the SDRAM is set up, as block writes
+  // arriving earlier would wait in the receive ring until it overflows.
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys) port_open <= 1'b0;
+    else         port_open <= sdram_ready && buffers_ready;
 
   //============================================================================
   // Datapath crossings

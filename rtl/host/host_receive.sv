@@ -15,6 +15,7 @@ module host_receive
   input  logic        link_up,
 
   input  logic [47:0] mac_address,
+  input  logic        port_open,
 
   // Accepted frames in arrival order. Word 0 of a frame holds its byte
   // count in bits 26:16. A frame stays in the ring until frame_done.
@@ -86,7 +87,7 @@ module host_receive
 
   always_ff @(posedge clk) in_data <= word_data;
 
-  logic        frame_full, store;
+  logic        frame_full, store, ignore_frame;
   logic [2:0]  word_index;
   logic [47:0] destination;
   logic [15:0] ethertype;
@@ -105,7 +106,7 @@ module host_receive
   assign end_good     = in_data[29] && !in_data[30];
   assign end_overflow = in_data[31] || frame_full;
 
-  assign store = in_valid && !in_end && room && !frame_full;
+  assign store = in_valid && !in_end && room && !frame_full && !ignore_frame;
 
   // The byte count is written into word 0 when the frame is accepted.
   always_comb begin
@@ -129,6 +130,7 @@ module host_receive
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       frame_full      <= 1'b0;
+      ignore_frame    <= 1'b1;
       word_index      <= '0;
       destination     <= '0;
       ethertype       <= '0;
@@ -160,6 +162,10 @@ module host_receive
       // frame for many cycles after a take.
       frame_valid <= waiting != '0;
 
+      // A frame whose first word comes while the port is closed is ignored
+      // whole, and counts nowhere.
+      if (!in_valid && word_index == '0) ignore_frame <= !port_open;
+
       if (in_valid && !in_end) begin
         if (!room) frame_full <= 1'b1;
         if (store) write_pointer <= write_pointer + 11'd1;
@@ -176,10 +182,10 @@ module host_receive
         frame_full <= 1'b0;
         word_index <= '0;
         end_length <= in_data[10:0];
-        end_full   <= end_overflow;
-        end_runt   <= runt || giant;
-        end_accept <= !end_overflow && !runt && !giant && end_good && address_match && type_match;
-        if (!end_overflow && !runt && !giant) begin
+        end_full   <= end_overflow && !ignore_frame;
+        end_runt   <= (runt || giant) && !ignore_frame;
+        end_accept <= !ignore_frame && !end_overflow && !runt && !giant && end_good && address_match && type_match;
+        if (!ignore_frame && !end_overflow && !runt && !giant) begin
           rx_fcs_error <= !end_good;
           rx_dropped   <= end_good && !(address_match && type_match);
         end

@@ -32,6 +32,7 @@ module tb_mac
   logic        fifo_valid, fifo_ready, fifo_running;
   logic [32:0] fifo_data;
   logic [47:0] mac_address = DEFAULT_MAC;
+  logic        port_open = 1'b1;
   logic        frame_valid, frame_take, frame_done;
   logic [8:0]  frame_words, read_index;
   logic [31:0] read_data;
@@ -53,7 +54,7 @@ module tb_mac
   host_receive receive (
     .clk (clk_sys), .rst (rst_sys),
     .word_valid (fifo_valid), .word_end (fifo_data[32]), .word_data (fifo_data[31:0]), .word_ready (fifo_ready),
-    .link_up (fifo_running), .mac_address,
+    .link_up (fifo_running), .mac_address, .port_open,
     .frame_valid, .frame_take, .frame_done, .frame_words,
     .read_index, .read_data,
     .rx_accepted, .rx_fcs_error, .rx_dropped, .rx_overflow
@@ -311,7 +312,31 @@ module tb_mac
       endcase
     end
 
+    // Frames that start while the port is closed leave no trace, even when
+    // it opens during one of them.
     repeat (3000) @(posedge clk_sys);
+    begin
+      int seen_before;
+      seen_before = accepted + fcs_errors + dropped + overflows;
+      port_open = 1'b0;
+      send_frame(good_frame, 1'b0, 8);
+      send_frame(good_frame, 1'b1, 8);
+      send_part(good_frame, 1'b0, 8, 40);
+      fork
+        send_frame(good_frame, 1'b0, 8);
+        begin
+          repeat (30) @(posedge clk_rx);
+          port_open = 1'b1;
+        end
+      join
+      repeat (500) @(posedge clk_sys);
+      check(accepted + fcs_errors + dropped + overflows == seen_before,
+            $sformatf("%0d verdicts on frames started while the port was closed", accepted + fcs_errors + dropped
+                      + overflows - seen_before));
+    end
+    expect_accepted++;
+    expected_frames.push_back(good_frame);
+    send_frame(good_frame, 1'b0, 8);
 
     // A frame cut by a receive clock stop is lost, and the next ones are
     // taken whole, also after a stop between frames.
