@@ -61,7 +61,9 @@ addresses or EtherTypes, runts and frames with a bad FCS are dropped and
 counted. The device's MAC address is held in ``MAC_LO`` and ``MAC_HI``
 (default 02:00:00:55:4C:53). Replies go to the source address of the frame
 that caused them, and status frames go to the source address of the last
-accepted frame.
+accepted frame. A reply leaves from the device's address as it was when the
+frame that caused it arrived, so the reply to a write of ``MAC_LO`` or
+``MAC_HI`` carries the old address. Status frames carry the present address.
 
 ====  =====  ==========  ===================================================
 Byte  Size   Field       Meaning
@@ -83,7 +85,10 @@ the same, because a block write carries its own offset.
 
 Every host frame with a valid header gets exactly one reply with the opcode
 plus 0x80, the same sequence number, and a result code in the argument field.
-The host opcodes are listed below.
+A frame that arrives before the SDRAM is ready after a system reset, or that
+is cut by a stop of the receive clock, gets no reply (specification, Section
+7.1). The host should therefore repeat its first register read until it is
+answered. The host opcodes are listed below.
 
 ======  ===========  ============  ==============================================
 Opcode  Name         Argument      Payload
@@ -137,7 +142,10 @@ Registers are 32 bits wide with 16-bit word addresses and live in clk_sys.
 Datapath settings are copied to clk_dp through a four-phase handshake, and a
 write made while the datapath is in reset takes effect when it leaves reset.
 Reads never wait for another domain. Counters saturate and are cleared by
-writing any value. The register map follows.
+writing any value. A system reset (power-up or ``CONTROL.reset``) returns
+every register to its default and clears every counter. A REG_WRITE that
+sets ``CONTROL.reset`` gets no reply, because the reset takes the port down
+before the reply leaves. The register map follows.
 
 =======  =================  ====  ===========================================
 Address  Name               Type  Content

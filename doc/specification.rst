@@ -563,6 +563,16 @@ output link is muted (every pair held low, the clock pair stopped), the RGMII
 transmitter sends idle, the SDRAM sees CKE low and no command, and the control
 link receiver discards what it samples.
 
+After a sys reset the SDRAM controller initializes the part again, and the
+host port takes no Ethernet frame until the SDRAM is ready, 101.2 us after
+the sys reset is released. A frame that starts earlier is ignored whole, so
+it gets no reply and is counted nowhere, and it sets no ``FAULT`` bit. From
+then on every block write is served at up to line rate.
+
+An rx reset cuts the frame in flight. That frame is lost without a reply and
+is counted nowhere, and every frame that starts after the rx reset ends is
+served. A stop of the receive clock between frames loses nothing.
+
 7.2 Reference loss and resume
 -----------------------------
 
