@@ -36,8 +36,8 @@ module tb_host_port
     #50 rst_rx = 1'b0; rst_gtx = 1'b0; rst_ctl = 1'b0;
   end
 
-  // System reset on request, held as long as the clock and reset block holds
-  // it, every domain with it
+  // A system reset request resets every domain for as long as the clock and
+  // reset block would hold it
   int system_resets = 0;
 
   always @(posedge clk_sys)
