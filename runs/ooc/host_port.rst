@@ -199,3 +199,48 @@ its command sequence, the loader's table rules and position counters, the
 pending event counts of the register file (about 300 LUTs) and the ten
 crossing FIFOs remain the largest parts. Reaching the estimate needs a change
 of design in these units, which is not made here.
+
+5 Receive Recovery, Port Gate and Reply Source
+==============================================
+
+Four host-port changes were placed alone at 160 MHz on seeds 1 to 3, with
+the same script and files as above, against the commit they start from
+(1c2a47c). The receive ring gives back the words of a frame cut by a
+receive reset and ignores frames that start before the SDRAM is ready, the
+register file clears its counters at reset, and the engine keeps each
+request's destination as the source of its reply. The results are listed
+below.
+
+========  ====  ===========  ===========  ===========  ===========  ============  ==========
+Version   Seed  clk_sys      clk_gtx      clk_rx       clk_dp       TRELLIS_COMB  TRELLIS_FF
+========  ====  ===========  ===========  ===========  ===========  ============  ==========
+Before    1     167.0 MHz    195.4 MHz    204.4 MHz    211.1 MHz    8089          6035
+Before    2     169.9 MHz    186.1 MHz    216.9 MHz    223.8 MHz    8089          6035
+Before    3     170.0 MHz    197.6 MHz    200.9 MHz    211.1 MHz    8089          6035
+After     1     168.8 MHz    189.5 MHz    203.6 MHz    221.2 MHz    8150          6135
+After     2     168.2 MHz    186.6 MHz    229.0 MHz    231.1 MHz    8150          6135
+After     3     167.1 MHz    188.0 MHz    193.6 MHz    207.2 MHz    8150          6135
+========  ====  ===========  ===========  ===========  ===========  ============  ==========
+
+Every clock passes 160 MHz on every seed. The 100 added flip-flops are
+mostly the two 48-bit reply sources, one for the frame in hand and one for
+a deferred TABLE_LOAD reply. The synthesis grows from 6,911 to 6,972
+LUT-equivalents (5,302 LUT4, 671 CCU2C and 164 TRELLIS_DPR16X4 after), and
+DP16KD stays at 12. The worst clk_sys path runs from the write queue's head
+descriptor into the SDRAM controller's pop decision on seeds 1 and 3 and
+into the table loader's last-word flag on seed 2, so none passes through the
+changed logic. The lines of seed 1 after the change are listed below.
+
+.. code-block:: text
+
+   Info:               DP16KD:      12/    208     5%
+   Info:           TRELLIS_FF:    6135/  83640     7%
+   Info:         TRELLIS_COMB:    8150/  83640     9%
+   Info:         TRELLIS_RAMW:     164/  10455     1%
+   Info: Max frequency for clock 'clk_gtx': 189.50 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock  'clk_rx': 203.62 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock  'clk_dp': 221.24 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock 'clk_ctl': 447.23 MHz (PASS at 160.00 MHz)
+   Info: Max frequency for clock 'clk_sys': 168.83 MHz (PASS at 160.00 MHz)
+
+The whole chip was not placed with these changes.
