@@ -65,7 +65,7 @@ Replies go to the source address of the frame that caused them, and status
 frames go to the source address of the last accepted frame. A reply carries
 as its own source the device's address as it was when the request arrived,
 so the reply to a REG_WRITE that changes the address still leaves from the
-old one.
+old one. Status frames carry the present address.
 
 ====  =====  ==========  ===================================================
 Byte  Size   Field       Meaning
@@ -87,9 +87,12 @@ the same, because a block write carries its own offset.
 
 Every host frame that the port takes and that has a valid header gets
 exactly one reply with the opcode plus 0x80, the same sequence number, and a
-result code in the argument field. The one exception is a REG_WRITE that sets
-``CONTROL.reset``, which gets no reply because the reset clears the port
-before the reply leaves. The host opcodes are listed below.
+result code in the argument field. Three kinds of frame get no reply: a frame
+that arrives before the SDRAM is ready after a system reset, a frame cut by a
+stop of the receive clock (specification, Section 7.1), and a REG_WRITE that
+sets ``CONTROL.reset``, because the reset clears the port before the reply
+leaves. The host should therefore repeat its first register read until it is
+answered. The host opcodes are listed below.
 
 ======  ===========  ============  ==============================================
 Opcode  Name         Argument      Payload

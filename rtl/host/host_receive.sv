@@ -12,8 +12,10 @@ module host_receive
   input  logic        word_end,
   input  logic [31:0] word_data,
   output logic        word_ready,
+  input  logic        link_up,
 
   input  logic [47:0] mac_address,
+  input  logic        port_open,
 
   // Accepted frames in arrival order. Word 0 of a frame holds its byte
   // count in bits 26:16. A frame stays in the ring until frame_done.
@@ -67,23 +69,25 @@ module host_receive
   // Frame intake
   //============================================================================
 
-  logic        in_valid, in_end;
+  logic        in_valid, in_end, link_lost;
   logic [31:0] in_data;
 
   assign word_ready = 1'b1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      in_valid <= 1'b0;
-      in_end   <= 1'b0;
+      in_valid  <= 1'b0;
+      in_end    <= 1'b0;
+      link_lost <= 1'b1;
     end else begin
-      in_valid <= word_valid;
-      in_end   <= word_end;
+      in_valid  <= word_valid;
+      in_end    <= word_end;
+      link_lost <= !link_up;
     end
 
   always_ff @(posedge clk) in_data <= word_data;
 
-  logic        frame_full, store;
+  logic        frame_full, store, ignore_frame;
   logic [2:0]  word_index;
   logic [47:0] destination;
   logic [15:0] ethertype;
@@ -102,7 +106,7 @@ module host_receive
   assign end_good     = in_data[29] && !in_data[30];
   assign end_overflow = in_data[31] || frame_full;
 
-  assign store = in_valid && !in_end && room && !frame_full;
+  assign store = in_valid && !in_end && room && !frame_full && !ignore_frame;
 
   // The byte count is written into word 0 when the frame is accepted.
   always_comb begin
@@ -126,6 +130,7 @@ module host_receive
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       frame_full      <= 1'b0;
+      ignore_frame    <= 1'b1;
       word_index      <= '0;
       destination     <= '0;
       ethertype       <= '0;
@@ -157,6 +162,10 @@ module host_receive
       // frame for many cycles after a take.
       frame_valid <= waiting != '0;
 
+      // A frame whose first word comes while the port is closed is ignored
+      // whole, and counts nowhere.
+      if (!in_valid && word_index == '0) ignore_frame <= !port_open;
+
       if (in_valid && !in_end) begin
         if (!room) frame_full <= 1'b1;
         if (store) write_pointer <= write_pointer + 11'd1;
@@ -173,10 +182,10 @@ module host_receive
         frame_full <= 1'b0;
         word_index <= '0;
         end_length <= in_data[10:0];
-        end_full   <= end_overflow;
-        end_runt   <= runt || giant;
-        end_accept <= !end_overflow && !runt && !giant && end_good && address_match && type_match;
-        if (!end_overflow && !runt && !giant) begin
+        end_full   <= end_overflow && !ignore_frame;
+        end_runt   <= (runt || giant) && !ignore_frame;
+        end_accept <= !ignore_frame && !end_overflow && !runt && !giant && end_good && address_match && type_match;
+        if (!ignore_frame && !end_overflow && !runt && !giant) begin
           rx_fcs_error <= !end_good;
           rx_dropped   <= end_good && !(address_match && type_match);
         end
@@ -190,6 +199,14 @@ module host_receive
           write_pointer <= frame_start;
         rx_overflow <= end_full;
         if (end_runt && !end_full) rx_dropped <= 1'b1;
+      end
+
+      // A receive reset cuts the frame in flight, whose end word then never
+      // comes. Its words are given back and the next word starts a frame.
+      if (link_lost && !end_valid) begin
+        frame_full    <= 1'b0;
+        word_index    <= '0;
+        write_pointer <= frame_start;
       end
     end
 
