@@ -70,8 +70,8 @@ module datapath
   slot_setup_t     setup;
   logic            frame_valid;
   frame_t          frame;
-  logic            class_valid, class_last, class_ready;
-  logic [2:0]      class_handset;
+  logic            class_due, class_valid, class_last, class_ready;
+  logic [2:0]      class_due_handset;
   logic [35:0]     class_word;
   logic [3:0]      class_count;
   logic [7:0]      stats_valid;
@@ -88,7 +88,8 @@ module datapath
     .job_valid, .job, .job_ready,
     .setup_valid, .setup,
     .frame_valid, .frame,
-    .class_valid, .class_handset, .class_word, .class_count, .class_last, .class_ready,
+    .class_due, .class_due_handset,
+    .class_valid, .class_word, .class_count, .class_last, .class_ready,
     .stats_valid, .stats,
     .record_valid, .record, .record_ready
   );
@@ -158,7 +159,8 @@ module datapath
     .current_slot,
     .setup_valid, .setup,
     .frame_valid, .frame,
-    .class_valid, .class_handset, .class_word, .class_count, .class_last, .class_ready,
+    .class_due, .class_due_handset,
+    .class_valid, .class_word, .class_count, .class_last, .class_ready,
     .ring_valid, .ring_data, .ring_count, .ring_ready,
     .message_valid, .message_first, .message_header, .message_data, .message_last, .message_crc_ok,
     .message_ready,

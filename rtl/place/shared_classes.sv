@@ -9,12 +9,9 @@ module shared_classes
   input  logic              clk,
   input  logic              rst,
 
-  // Merge start allowed for the handset on the bus; the merge context is
-  // valid from the cycle after the start
-  input  logic              start_allowed,
+  // Merge start; the context is valid from the cycle after it
+  input  logic              start,
   input  merge_t            merge,
-  output logic              class_open,
-  output logic              class_room,
 
   input  logic              class_valid,
   input  logic [35:0]       class_word,
@@ -72,7 +69,7 @@ module shared_classes
     logic        last;
   } word_t;
 
-  logic             open, accept, room_registered, flush;
+  logic             accept, class_room, flush;
   logic             bus_valid, squeeze_valid, packed_valid, squeezed_valid;
   word_t            squeezed;
   logic [35:0]      bus_word;
@@ -83,8 +80,6 @@ module shared_classes
   logic [3:0]       packed_less;
   logic             squeeze_last, packed_last;
   logic [11:0]      bus_skipped;
-
-  assign class_room = room_registered;
 
   // Bus word registered with its class-none REs and those past the count,
   // then the shift of every RE that is sent
@@ -238,12 +233,12 @@ module shared_classes
 
   assign queued_more = words_queued + 5'd1;
   assign queued_less = words_queued - 5'd1;
-  logic start;
 
-  assign start       = start_allowed && class_valid && !open && class_room;
-  assign class_ready = class_room && (open || (start_allowed && class_valid));
-  assign accept      = class_valid && class_room && (open || start_allowed);
-  assign class_open  = open;
+  // Words are taken whenever the queue has room, so the bus never waits
+  // for a frame's decisions, and the regrouping pairs each frame's first
+  // word with the next context
+  assign class_ready = class_room;
+  assign accept      = class_valid && class_room;
 
   // Both queues keep their head in a register; an entry that finds its queue
   // empty goes straight to the head and is passed over in the queue. The
@@ -270,20 +265,17 @@ module shared_classes
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      open          <= 1'b0;
       started       <= 1'b0;
       word_write    <= '0;
       word_read     <= '0;
       word_valid    <= 1'b0;
       words_queued  <= '0;
-      room_registered <= 1'b0;
+      class_room    <= 1'b0;
       context_write <= '0;
       context_read  <= '0;
       context_valid <= 1'b0;
     end else begin
       started <= start;
-      if (start)                       open <= !class_last;
-      else if (accept && class_last)   open <= 1'b0;
       if (squeezed_valid) word_write <= word_write + 4'd1;
       if (word_load) word_valid <= !word_empty || squeezed_valid;
       if (word_advance) word_read <= word_read + 4'd1;
@@ -293,7 +285,7 @@ module shared_classes
       // stands still then.
       if (squeezed_valid && !take)      words_queued <= queued_more;
       else if (!squeezed_valid && take) words_queued <= queued_less;
-      room_registered <= 5'(words_queued) + 5'(bus_valid) + 5'(squeeze_valid) + 5'(packed_valid)
+      class_room <= 5'(words_queued) + 5'(bus_valid) + 5'(squeeze_valid) + 5'(packed_valid)
                          + 5'(squeezed_valid) + 5'(flush) < 5'd12 && !flush_next;
       if (started) context_write <= context_write + 4'd1;
       if (context_load) context_valid <= !context_empty || started;

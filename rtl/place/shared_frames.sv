@@ -14,13 +14,10 @@ module shared_frames
   input  frame_t                frame,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Merge start on the first class word of the next frame
-  input  logic                  class_valid,
-  input  logic [2:0]            class_handset,
-  input  logic                  class_open,
-  input  logic                  class_room,
+  // Merge start of the next frame, announced a few cycles ahead
+  input  logic                  class_due,
+  input  logic [2:0]            class_due_handset,
   output logic                  start,
-  output logic                  start_allowed,
   output merge_t                merge,
   output logic [14:0]           merge_data_bits,
   output logic [2:0][12:0]      merge_symbols,
@@ -35,10 +32,13 @@ module shared_frames
   input  logic [2:0]            frame_received,
   input  logic [7:0][16:0]      received,
 
-  // Versions in use: the next frame, and the frame of each handset in merge
+  // Versions in use: the frame about to start, and the frame of each
+  // handset in merge; no message is decided while a frame is sampled
   input  logic                  done,
   input  logic [2:0]            done_handset,
+  output logic                  sampling,
   output logic                  head_lock,
+  output logic [3:0]            head_index,
   output logic [2:0]            head_part,
   output logic [2:0]            head_version,
   output logic [7:0]            busy,
@@ -71,9 +71,9 @@ module shared_frames
   logic [3:0] queue_write, queue_read;
   logic [4:0] queued;
   pending_t   head;
-  logic       head_valid, refill, queue_some;
+  logic       head_valid, refill, queue_some, announced, enter;
 
-  assign refill = queue_some && (!head_valid || start);
+  assign refill = queue_some && (!head_valid || enter);
 
   always_ff @(posedge clk)
     if (frame_valid)
@@ -113,15 +113,35 @@ module shared_frames
         end
         default: ;
       endcase
-      head_valid <= refill || (head_valid && !start);
+      head_valid <= refill || (head_valid && !enter);
     end
 
   //============================================================================
-  // Decisions for the next frame, held ready for its merge start
+  // Decisions, sampled as the frame enters
   //============================================================================
 
+  // A frame enters when its merge start is announced and passes three
+  // register stages: the tables, the stamps against the cut-off, then the
+  // choice. It starts in the third, by its merge start, and frames enter as
+  // often as every second cycle, so a short frame never waits for the one
+  // before. Two frames of one handset are at least a symbol apart, so a
+  // frame never reads a count that a frame ahead of it is still forming.
+  logic [2:0] announced_handset;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      announced         <= 1'b0;
+      announced_handset <= '0;
+    end else if (class_due) begin
+      announced         <= 1'b1;
+      announced_handset <= class_due_handset;
+    end else if (enter)
+      announced <= 1'b0;
+
+  assign enter = announced && head_valid && announced_handset == head.handset;
+
   // Counts of each handset's slot so far and the bits it has claimed from
-  // its ring, read for the next frame and written at its start
+  // its ring, read as the frame enters and written at its start
   typedef struct packed {
     logic [16:0]      claimed;
     logic [3:0]       frames;
@@ -138,29 +158,48 @@ module shared_frames
   assign frame_index = {head.handset, head.slot[0]};
   assign tally_here  = tally_known[head.handset] ? tallies[head.handset] : '0;
 
-  // Three register stages: the tables, the stamps against the cut-off, then
-  // the choice. A new next frame waits for the three stages.
-  logic [1:0] decided;
+  pending_t   tabled, staged;
+  // The cut-off is read in the stamp stage only
+  /* verilator lint_off UNUSEDSIGNAL */
+  pending_t   chosen;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0] stages;
+  logic       chosen_valid;
+  logic [19:0] tabled_after;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) decided <= '0;
-    else     decided <= head_valid && !start ? {decided[0], 1'b1} : '0;
-
-  logic [2:0][1:0][1:0]  chosen_state;
-  logic [2:0][1:0][19:0] chosen_stamp;
-  logic [2:0]            chosen_newest, chosen_received;
-  logic                  chosen_area_ok;
-  logic [16:0]           chosen_received_bits;
-  tally_t                chosen_tally;
+    if (rst) begin
+      stages       <= '0;
+      chosen_valid <= 1'b0;
+    end else begin
+      stages       <= {stages[0], enter};
+      chosen_valid <= stages[1];
+    end
 
   always_ff @(posedge clk) begin
-    chosen_state    <= frame_state;
-    chosen_stamp    <= frame_stamp;
-    chosen_newest   <= frame_newest;
-    chosen_received <= frame_received;
-    chosen_area_ok  <= area_valid[frame_index] && frame_slot == head.slot;
-    chosen_received_bits <= received[head.handset];
-    chosen_tally    <= tally_here;
+    tabled       <= head;
+    tabled_after <= cutoff_after;
+    staged       <= tabled;
+    chosen       <= staged;
+  end
+
+  assign sampling = announced || stages != '0;
+
+  logic [2:0][1:0][1:0]  table_state;
+  logic [2:0][1:0][19:0] table_stamp;
+  logic [2:0]            table_newest, table_received;
+  logic                  table_area_ok;
+  logic [16:0]           table_received_bits;
+  tally_t                table_tally;
+
+  always_ff @(posedge clk) begin
+    table_state         <= frame_state;
+    table_stamp         <= frame_stamp;
+    table_newest        <= frame_newest;
+    table_received      <= frame_received;
+    table_area_ok       <= area_valid[frame_index] && frame_slot == head.slot;
+    table_received_bits <= received[head.handset];
+    table_tally         <= tally_here;
   end
 
   logic [2:0][1:0] meets, good, late_one, good_after;
@@ -171,7 +210,7 @@ module shared_frames
   // Bits received less bits claimed is negative while the lane is behind
   logic [16:0] unclaimed;
 
-  assign unclaimed = chosen_received_bits - chosen_tally.claimed;
+  assign unclaimed = table_received_bits - table_tally.claimed;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 3; p++)
@@ -182,24 +221,25 @@ module shared_frames
         logic [19:0] lead;
         /* verilator lint_on UNUSEDSIGNAL */
         logic        held, at, after;
-        lead              = chosen_stamp[p][v] - head.cutoff_tick;
-        at                = chosen_stamp[p][v] == head.cutoff_tick;
-        after             = chosen_stamp[p][v] == cutoff_after;
-        held              = chosen_state[p][v] == VERSION_GOOD || chosen_state[p][v] == VERSION_BAD;
+        lead              = table_stamp[p][v] - tabled.cutoff_tick;
+        at                = table_stamp[p][v] == tabled.cutoff_tick;
+        after             = table_stamp[p][v] == tabled_after;
+        held              = table_state[p][v] == VERSION_GOOD || table_state[p][v] == VERSION_BAD;
         meets[p][v]      <= held && (lead[19] || at || after);
-        good[p][v]       <= chosen_state[p][v] == VERSION_GOOD;
+        good[p][v]       <= table_state[p][v] == VERSION_GOOD;
         late_one[p][v]   <= after;
-        good_after[p][v] <= chosen_state[p][v] == VERSION_GOOD && !lead[19] && !at && !after;
+        good_after[p][v] <= table_state[p][v] == VERSION_GOOD && !lead[19] && !at && !after;
       end
-    newer       <= chosen_newest;
-    heard       <= chosen_received;
-    area_ok     <= chosen_area_ok;
-    short_data  <= head.data_bits != '0 && (unclaimed[16] || unclaimed[15:0] < 16'(head.data_bits));
-    stage_tally <= chosen_tally;
+    newer       <= table_newest;
+    heard       <= table_received;
+    area_ok     <= table_area_ok;
+    short_data  <= tabled.data_bits != '0 && (unclaimed[16] || unclaimed[15:0] < 16'(tabled.data_bits));
+    stage_tally <= table_tally;
   end
 
   logic [2:0] next_placed, next_late, next_version, next_heard;
   logic       next_underrun;
+  tally_t     chosen_tally;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 3; p++) begin
@@ -211,28 +251,27 @@ module shared_frames
     end
     next_underrun <= short_data;
     next_heard    <= heard;
+    chosen_tally  <= stage_tally;
   end
 
-  // The updated counts are formed every cycle from registers, ready for the
-  // start
+  // The updated counts are formed in the start cycle
   logic [2:0] needed, lost, flagged;
 
-  always_comb
+  always_comb begin
     for (int p = 0; p < 3; p++) begin
-      needed[p]  = head.symbols[p] != '0;
+      needed[p]  = chosen.symbols[p] != '0;
       lost[p]    = needed[p] && !next_placed[p];
       flagged[p] = needed[p] && next_late[p];
     end
-
-  always_ff @(posedge clk) begin
-    tally_next.claimed         <= stage_tally.claimed + 17'(head.data_bits);
-    tally_next.frames          <= (head.first_of_slot ? 4'd0 : stage_tally.frames) + 4'd1;
-    tally_next.underrun_frames <= (head.first_of_slot ? 4'd0 : stage_tally.underrun_frames) + 4'(next_underrun);
+    tally_next.claimed         = chosen_tally.claimed + 17'(chosen.data_bits);
+    tally_next.frames          = (chosen.first_of_slot ? 4'd0 : chosen_tally.frames) + 4'd1;
+    tally_next.underrun_frames = (chosen.first_of_slot ? 4'd0 : chosen_tally.underrun_frames) +
+                                 4'(next_underrun);
     for (int p = 0; p < 3; p++) begin
-      tally_next.missing[p] <= (head.first_of_slot ? 13'd0 : stage_tally.missing[p]) +
-                               (lost[p] ? head.symbols[p] : 13'd0);
-      tally_next.late[p]    <= (head.first_of_slot ? 13'd0 : stage_tally.late[p]) +
-                               (lost[p] || flagged[p] ? head.symbols[p] : 13'd0);
+      tally_next.missing[p] = (chosen.first_of_slot ? 13'd0 : chosen_tally.missing[p]) +
+                              (lost[p] ? chosen.symbols[p] : 13'd0);
+      tally_next.late[p]    = (chosen.first_of_slot ? 13'd0 : chosen_tally.late[p]) +
+                              (lost[p] || flagged[p] ? chosen.symbols[p] : 13'd0);
     end
   end
 
@@ -240,43 +279,28 @@ module shared_frames
   // Start
   //============================================================================
 
-  // The tally registers need one more stage than the choice
-  logic can_start, tally_ready;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      tally_ready <= 1'b0;
-      can_start   <= 1'b0;
-    end else begin
-      tally_ready <= head_valid && !start && decided[1];
-      can_start   <= head_valid && !start && tally_ready;
-    end
-
-  // The class stage forms its own start from the same terms, so neither
-  // waits for the other's fanout
-  assign start_allowed = can_start && class_handset == head.handset;
-  assign start         = start_allowed && class_valid && !class_open && class_room;
+  assign start = chosen_valid;
 
   always_ff @(posedge clk)
-    if (start) tallies[head.handset] <= tally_next;
+    if (start) tallies[chosen.handset] <= tally_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)        tally_known <= '0;
-    else if (start) tally_known[head.handset] <= 1'b1;
+    else if (start) tally_known[chosen.handset] <= 1'b1;
 
   always_ff @(posedge clk)
     if (start) begin
-      merge_data_bits <= head.data_bits;
-      merge_symbols   <= head.symbols;
+      merge_data_bits <= chosen.data_bits;
+      merge_symbols   <= chosen.symbols;
     end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) merge <= '0;
     else if (start)
-      merge <= '{handset: head.handset, slot: head.slot, qm_code: head.qm_code, underrun: next_underrun,
-                 placed: next_placed & needed, version: next_version, uses: {needed, head.data_bits != '0},
-                 first_of_slot: head.first_of_slot,
-                 last_of_slot: head.last_of_slot};
+      merge <= '{handset: chosen.handset, slot: chosen.slot, qm_code: chosen.qm_code, underrun: next_underrun,
+                 placed: next_placed & needed, version: next_version, uses: {needed, chosen.data_bits != '0},
+                 first_of_slot: chosen.first_of_slot,
+                 last_of_slot: chosen.last_of_slot};
 
   //============================================================================
   // Versions in use
@@ -292,14 +316,15 @@ module shared_frames
     end else begin
       if (done) busy[done_handset] <= 1'b0;
       if (start) begin
-        busy[head.handset]         <= 1'b1;
-        busy_area[head.handset]    <= head.slot[0];
-        busy_part[head.handset]    <= next_placed & needed;
-        busy_version[head.handset] <= next_version;
+        busy[chosen.handset]         <= 1'b1;
+        busy_area[chosen.handset]    <= chosen.slot[0];
+        busy_part[chosen.handset]    <= next_placed & needed;
+        busy_version[chosen.handset] <= next_version;
       end
     end
 
-  assign head_lock    = head_valid;
+  assign head_lock    = chosen_valid;
+  assign head_index   = {chosen.handset, chosen.slot[0]};
   assign head_part    = next_placed;
   assign head_version = next_version;
 
@@ -317,8 +342,8 @@ module shared_frames
       flags       <= '0;
       report      <= 1'b0;
     end else begin
-      flags_valid <= start ? 8'(1) << head.handset : '0;
-      report      <= start && head.last_of_slot;
+      flags_valid <= start ? 8'(1) << chosen.handset : '0;
+      report      <= start && chosen.last_of_slot;
       if (start)
         flags <= '{underrun: next_underrun, ack_missing: lost[0], ack_late: flagged[0],
                    csi_missing: lost[1] || lost[2], csi_late: flagged[1] || flagged[2]};
@@ -327,7 +352,7 @@ module shared_frames
   always_ff @(posedge clk)
     if (start) begin
       report_heard   <= next_heard;
-      report_handset <= head.handset;
+      report_handset <= chosen.handset;
     end
 
   // The slot's totals leave three cycles after its last frame starts. Every
@@ -349,7 +374,7 @@ module shared_frames
   always_ff @(posedge clk) begin
     if (start) begin
       final_tally <= tally_next;
-      slot_here   <= head.slot;
+      slot_here   <= chosen.slot;
     end
     missing_pair   <= 14'(final_tally.missing[0]) + 14'(final_tally.missing[1]);
     missing_last   <= final_tally.missing[2];

@@ -30,7 +30,9 @@ module shared_messages
   input  logic [2:0][12:0]     check_symbols,
   input  logic [2:0][7:0]      check_lines,
 
-  // Versions read by the next frame and by each handset's frame in merge
+  // Versions read by the frame about to start and by each handset's frame
+  // in merge
+  input  logic                 sampling,
   input  logic                 head_lock,
   input  logic [3:0]           head_index,
   input  logic [2:0]           head_part,
@@ -189,8 +191,10 @@ module shared_messages
       target   <= target_now;
     end
 
-  // A decision waits for the registered cache check and the set-up layout
-  assign decide = deciding && decide_age == 2'd2 && !wait_setup;
+  // A decision waits for the registered cache check and the set-up layout.
+  // It also waits while a frame's tables are sampled, because that frame's
+  // versions are not locked until its choice is made.
+  assign decide = deciding && decide_age == 2'd2 && !wait_setup && !sampling;
 
   //============================================================================
   // Message state

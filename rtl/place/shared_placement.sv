@@ -14,8 +14,9 @@ module shared_placement
   input  logic             frame_valid,
   input  frame_t           frame,
 
+  input  logic             class_due,
+  input  logic [2:0]       class_due_handset,
   input  logic             class_valid,
-  input  logic [2:0]       class_handset,
   input  logic [35:0]      class_word,
   input  logic [3:0]       class_count,
   input  logic             class_last,
@@ -155,7 +156,8 @@ module shared_placement
   // Messages
   //============================================================================
 
-  logic                  head_lock;
+  logic                  sampling, head_lock;
+  logic [3:0]            head_index;
   logic [2:0]            head_part, head_version;
   logic [7:0]            busy, busy_area;
   logic [7:0][2:0]       busy_part, busy_version;
@@ -171,9 +173,7 @@ module shared_placement
     .check_read, .check_index,
     .area_valid, .area_admitted, .area_ready,
     .check_slot, .check_symbols, .check_lines,
-    .head_lock,
-    .head_index    (frame_index),
-    .head_part, .head_version,
+    .sampling, .head_lock, .head_index, .head_part, .head_version,
     .busy, .busy_area, .busy_part, .busy_version,
     .write_valid   (store_write_valid),
     .write_lane    (store_write_lane),
@@ -188,7 +188,7 @@ module shared_placement
   // Frames and merge starts
   //============================================================================
 
-  logic   start, start_allowed, class_open, class_room, done;
+  logic       start, done;
   logic [2:0] done_handset;
   merge_t merge;
   logic [14:0]      merge_data_bits;
@@ -197,14 +197,14 @@ module shared_placement
   shared_frames frames (
     .clk, .rst,
     .frame_valid, .frame,
-    .class_valid, .class_handset, .class_open, .class_room,
-    .start, .start_allowed, .merge, .merge_data_bits, .merge_symbols,
+    .class_due, .class_due_handset,
+    .start, .merge, .merge_data_bits, .merge_symbols,
     .frame_index,
     .area_valid,
     .frame_slot, .frame_state, .frame_stamp, .frame_newest, .frame_received,
     .received,
     .done, .done_handset,
-    .head_lock, .head_part, .head_version,
+    .sampling, .head_lock, .head_index, .head_part, .head_version,
     .busy, .busy_area, .busy_part, .busy_version,
     .flags_valid, .flags,
     .stats_valid, .stats
@@ -222,9 +222,8 @@ module shared_placement
 
   shared_classes classes (
     .clk, .rst,
-    .start_allowed,
+    .start,
     .merge,
-    .class_open, .class_room,
     .class_valid, .class_word, .class_count, .class_last, .class_ready,
     .carriers_index,
     .carriers_initial (carriers),

@@ -20,8 +20,10 @@ module class_expander
   input  symbol_entry_t entry_data,     // frame counts are not needed here
   /* verilator lint_on UNUSEDSIGNAL */
 
+  output logic          class_due,
+  output logic [2:0]    class_due_handset,
+
   output logic          class_valid,
-  output logic [2:0]    class_handset,
   output logic [35:0]   class_word,
   output logic [3:0]    class_count,
   output logic          class_last,
@@ -33,13 +35,13 @@ module class_expander
   //============================================================================
 
   logic [9:0]  fetch_queue [16];
-  logic [24:0] output_queue [16];
+  logic [21:0] output_queue [16];
   logic [4:0]  queue_write, fetch_read, output_read;
 
   always_ff @(posedge clk)
     if (push) begin
       fetch_queue[queue_write[3:0]]  <= {pushed.parity, pushed.handset, pushed.symbol, pushed.ack_mode};
-      output_queue[queue_write[3:0]] <= {pushed.handset, pushed.merge_cycle};
+      output_queue[queue_write[3:0]] <= pushed.merge_cycle;
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -174,44 +176,92 @@ module class_expander
     end
 
   //============================================================================
+  // Merge starts, announced in frame order
+  //============================================================================
+
+  // The announced frame is read from its queue a cycle after its pointer
+  // moves, and the queue's fill is taken a cycle late, so a pulse never
+  // compares a stale entry; pulses are therefore two cycles apart at least,
+  // which no frame of two beats or more outruns.
+  logic [24:0] due_queue [16];
+  logic [24:0] due_frame;
+  logic [4:0]  due_read, written;
+  logic        announce;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [21:0] due_left;                // only the sign is read
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk)
+    if (push) due_queue[queue_write[3:0]] <= {pushed.handset, pushed.merge_cycle - 22'(DECISION_LEAD)};
+
+  assign due_left = cycle_count - due_frame[21:0];
+  assign announce = !class_due && due_read != written && !due_left[21];
+
+  always_ff @(posedge clk) begin
+    due_frame <= due_queue[due_read[3:0]];
+    if (!class_due) class_due_handset <= due_frame[24:22];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      written   <= '0;
+      due_read  <= '0;
+      class_due <= 1'b0;
+    end else begin
+      written   <= queue_write;
+      class_due <= announce;
+      if (announce) due_read <= due_read + 1'b1;
+    end
+
+  //============================================================================
   // Class bus, each frame from its merge start
   //============================================================================
 
-  // The frame at the output head is registered out of its queue and its
-  // start compared a cycle later, so a new head waits until its age shows
-  // that both registers hold it.
-  logic [24:0] head_frame;
-  logic [1:0]  head_age;
-  logic        reached, open, ready_word;
+  // The frame after the head is read from its queue and its start compared
+  // in every cycle, so the head passes to it with the last word and its
+  // first word can follow at once. Either frame's register may be stale for
+  // a cycle after a push, but a word of that frame is then still in the
+  // engine, so no word is released on it.
+  logic [21:0] head_frame, next_frame;
+  logic [4:0]  next_read;
+  logic        reached, next_reached, open, ready_word, pass;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [21:0] wait_left;               // only the sign is read
+  logic [21:0] wait_left, next_wait_left;   // only the signs are read
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign wait_left  = cycle_count - head_frame[21:0];
-  assign ready_word = filled && (open || (head_age[1] && reached));
-  assign pop        = ready_word && (!class_valid || class_ready);
+  assign wait_left      = cycle_count - head_frame;
+  assign next_wait_left = cycle_count - next_frame;
+  assign ready_word     = filled && (open || reached);
+  assign pop            = ready_word && (!class_valid || class_ready);
+  assign pass           = pop && head_word[40];
 
   always_ff @(posedge clk) begin
-    head_frame <= output_queue[output_read[3:0]];
-    reached    <= !wait_left[21];
+    next_frame   <= output_queue[next_read[3:0]];
+    next_reached <= !next_wait_left[21];
+    if (pass) begin
+      head_frame <= next_frame;
+      reached    <= next_reached;
+    end else begin
+      head_frame <= output_queue[output_read[3:0]];
+      reached    <= !wait_left[21];
+    end
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       output_read <= '0;
-      head_age    <= '0;
+      next_read   <= 5'd1;
       open        <= 1'b0;
       class_valid <= 1'b0;
     end else begin
       if (class_valid && class_ready) class_valid <= 1'b0;
-      if (!head_age[1]) head_age <= head_age + 1'b1;
       if (pop) begin
         class_valid <= 1'b1;
         open        <= !head_word[40];
-        if (head_word[40]) begin
-          output_read <= output_read + 1'b1;
-          head_age    <= '0;
-        end
+      end
+      if (pass) begin
+        output_read <= output_read + 1'b1;
+        next_read   <= next_read + 1'b1;
       end
     end
 
@@ -220,7 +270,6 @@ module class_expander
       class_word    <= head_word[35:0];
       class_count   <= head_word[39:36];
       class_last    <= head_word[40];
-      class_handset <= head_frame[24:22];
     end
 
 endmodule

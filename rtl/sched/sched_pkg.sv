@@ -11,6 +11,10 @@ package sched_pkg;
   localparam int FRAME_LEAD     = 256;            // frame descriptors ahead of the symbol
   localparam int MERGE_LEAD     = 48;
 
+  // A frame is announced to the placement unit this many cycles before its
+  // merge start, which is the time its decisions take to form
+  localparam int DECISION_LEAD  = 4;
+
   //============================================================================
   // Per-symbol entry of one handset, written at grant time
   //============================================================================

@@ -36,8 +36,9 @@ module scheduler
   output slot_setup_t    setup,
   output logic           frame_valid,
   output frame_t         frame,
+  output logic           class_due,
+  output logic [2:0]     class_due_handset,
   output logic           class_valid,
-  output logic [2:0]     class_handset,
   output logic [35:0]    class_word,
   output logic [3:0]     class_count,
   output logic           class_last,
@@ -186,7 +187,8 @@ module scheduler
     .entry_address   (expander_address),
     .entry_grant     (expander_grant),
     .entry_data      (entry_read_data),
-    .class_valid, .class_handset, .class_word, .class_count, .class_last, .class_ready
+    .class_due, .class_due_handset,
+    .class_valid, .class_word, .class_count, .class_last, .class_ready
   );
 
   //============================================================================

@@ -23,15 +23,16 @@ module tb_class_expander;
   logic          entry_request, entry_grant;
   logic [7:0]    entry_address;
   symbol_entry_t entry_data;
-  logic          class_valid, class_last, class_ready = 1'b0;
-  logic [2:0]    class_handset;
+  logic          class_due, class_valid, class_last, class_ready = 1'b0;
+  logic [2:0]    class_due_handset;
   logic [35:0]   class_word;
   logic [3:0]    class_count;
 
   class_expander dut (
     .clk, .rst, .push, .pushed, .cycle_count,
     .entry_request, .entry_address, .entry_grant, .entry_data,
-    .class_valid, .class_handset, .class_word, .class_count, .class_last, .class_ready
+    .class_due, .class_due_handset,
+    .class_valid, .class_word, .class_count, .class_last, .class_ready
   );
 
   symbol_entry_t entries [256];
@@ -68,6 +69,7 @@ module tb_class_expander;
   } frame_check_t;
 
   frame_check_t frames [$];
+  frame_check_t to_announce [$];
 
   task automatic fail(input string message);
     failed++;
@@ -87,11 +89,32 @@ module tb_class_expander;
   longint head_since;
   longint last_end = -1;
   logic   head_seen = 1'b0;
+  logic   next_waiting = 1'b0;             // the next frame's first word was queued
 
   always @(posedge clk)
     if (!rst && class_valid && !head_seen) begin
       head_seen  = 1'b1;
       head_since = longint'(cycle_count);
+    end
+
+  // Merge starts are announced in frame order, four cycles ahead, and
+  // before the frame's first word
+  always @(posedge clk)
+    if (!rst && class_due) begin
+      if (to_announce.size() == 0)
+        fail("merge start announced without a frame");
+      else begin
+        frame_check_t f;
+        f = to_announce.pop_front();
+        if (class_due_handset !== f.handset)
+          fail($sformatf("frame %0d announced for handset %0d", f.key, class_due_handset));
+        else if (longint'(cycle_count) < f.merge - 4)
+          fail($sformatf("frame %0d announced %0d cycles before its merge", f.key, f.merge - longint'(cycle_count)));
+        else if (f.timed && longint'(cycle_count) > f.merge - 2)
+          fail($sformatf("frame %0d announced %0d cycles before its merge", f.key, f.merge - longint'(cycle_count)));
+        else
+          passed++;
+      end
     end
 
   always @(posedge clk)
@@ -108,15 +131,18 @@ module tb_class_expander;
           // a frame whose stream had the bus to itself starts at most 4 cycles late
           else if (f.timed && last_end < f.merge && head_since > f.merge + 4)
             fail($sformatf("frame %0d starts %0d cycles after its merge", f.key, head_since - f.merge));
+          // a frame due and queued as the frame ahead of it ends follows that frame at once
+          else if (f.timed && last_end >= f.merge && next_waiting && head_since > last_end + 1)
+            fail($sformatf("frame %0d starts %0d cycles after the frame before", f.key, head_since - last_end));
           else
             passed++;
         end
         remaining = want_n[f.key] - 12 * word_index;
-        if (class_handset !== f.handset || class_word !== want[f.key * WORDS + word_index] ||
+        if (class_word !== want[f.key * WORDS + word_index] ||
             class_count !== 4'(remaining > 12 ? 12 : remaining) ||
             class_last !== (word_index == want_count[f.key] - 1))
-          fail($sformatf("frame %0d word %0d: handset %0d count %0d last %0d %h, want %h",
-                         f.key, word_index, class_handset, class_count, class_last, class_word,
+          fail($sformatf("frame %0d word %0d: count %0d last %0d %h, want %h",
+                         f.key, word_index, class_count, class_last, class_word,
                          want[f.key * WORDS + word_index]));
         else
           passed++;
@@ -124,8 +150,9 @@ module tb_class_expander;
         head_seen = 1'b0;
         if (class_last) begin
           void'(frames.pop_front());
-          word_index = 0;
-          last_end   = longint'(cycle_count);
+          word_index   = 0;
+          last_end     = longint'(cycle_count);
+          next_waiting = dut.filled;
         end
       end
     end
@@ -142,6 +169,7 @@ module tb_class_expander;
     f.merge   = merge + merge_shift;
     f.timed   = timed;
     frames.push_back(f);
+    to_announce.push_back(f);
     @(posedge clk);
     push                <= 1'b1;
     pushed.handset      <= 3'(handset);
@@ -172,6 +200,7 @@ module tb_class_expander;
       if (cycles > limit) begin
         fail($sformatf("%s: %0d frames left after %0d cycles", what, frames.size(), limit));
         frames.delete();
+        to_announce.delete();
         word_index = 0;
         break;
       end

@@ -35,7 +35,8 @@ module tb_scheduler;
   logic           frame_valid;
   frame_t         frame;
   logic           class_valid, class_last, class_ready = 1'b0;
-  logic [2:0]     class_handset;
+  logic           class_due;
+  logic [2:0]     class_due_handset;
   logic [35:0]    class_word;
   logic [3:0]     class_count;
   logic [7:0]     stats_valid = '0;
@@ -62,7 +63,8 @@ module tb_scheduler;
   logic [107:0] setup_want [$];
   logic [191:0] frame_want [$];
   int           frame_header [$];
-  logic [2:0]   class_handset_want [$];
+  logic [2:0]   due_want [$];
+  int           due_merge [$];
   logic [3:0]   class_count_want [$];
   logic         class_last_want [$];
   logic [35:0]  class_word_want [$];
@@ -85,7 +87,8 @@ module tb_scheduler;
     setup_want.delete();
     frame_want.delete();
     frame_header.delete();
-    class_handset_want.delete();
+    due_want.delete();
+    due_merge.delete();
     class_count_want.delete();
     class_last_want.delete();
     class_word_want.delete();
@@ -139,7 +142,6 @@ module tb_scheduler;
     file = $fopen({directory, "/classes.txt"}, "r");
     if (file == 0) $fatal(1, "no classes file");
     while ($fscanf(file, "%h %h %h %h\n", handset, count, last, value) == 4) begin
-      class_handset_want.push_back(3'(handset));
       class_count_want.push_back(4'(count));
       class_last_want.push_back(last[0]);
       class_word_want.push_back(value[35:0]);
@@ -349,10 +351,28 @@ module tb_scheduler;
                            $signed(merge_cycle - cycle)));
           end
           merge_of.push_back(int'(merge_cycle));
+          due_want.push_back(frame.handset);
+          due_merge.push_back(int'(merge_cycle));
           frames_of[int'(frame.slot) * 8 + int'(frame.handset)] =
             frames_of.exists(int'(frame.slot) * 8 + int'(frame.handset))
             ? frames_of[int'(frame.slot) * 8 + int'(frame.handset)] + 1 : 1;
           frame_index++;
+        end
+      end
+
+      // merge starts announced in frame order, four cycles ahead
+      if (class_due) begin
+        if (due_want.size() == 0) fail("merge start announced without a frame");
+        else begin
+          logic [2:0] handset;
+          int         merge;
+          handset = due_want.pop_front();
+          merge   = due_merge.pop_front();
+          if (class_due_handset !== handset)
+            fail($sformatf("merge start announced for handset %0d, want %0d", class_due_handset, handset));
+          else if ($signed(22'(cycle) - 22'(merge)) < -4 || $signed(22'(cycle) - 22'(merge)) > 0)
+            fail($sformatf("merge start announced %0d cycles from the merge", $signed(22'(cycle) - 22'(merge))));
+          else passed++;
         end
       end
 
@@ -364,11 +384,10 @@ module tb_scheduler;
       if (class_valid && class_ready) begin
         if (word_index >= class_word_want.size()) fail("unexpected class word");
         else begin
-          if (class_handset !== class_handset_want[word_index] || class_count !== class_count_want[word_index] ||
-              class_last !== class_last_want[word_index] || class_word !== class_word_want[word_index])
-            fail($sformatf("class word %0d: handset %0d count %0d last %0d %h, want %0d %0d %0d %h",
-                           word_index, class_handset, class_count, class_last, class_word,
-                           class_handset_want[word_index], class_count_want[word_index],
+          if (class_count !== class_count_want[word_index] || class_last !== class_last_want[word_index] ||
+              class_word !== class_word_want[word_index])
+            fail($sformatf("class word %0d: count %0d last %0d %h, want %0d %0d %h",
+                           word_index, class_count, class_last, class_word, class_count_want[word_index],
                            class_last_want[word_index], class_word_want[word_index]));
           else passed++;
 

@@ -47,6 +47,7 @@ class SlotCase:
     messages:  list = field(default_factory=list)
     underrun:  set = field(default_factory=set)
     admitted:  bool = True
+    packed:    bool = False    # headers back to back in every symbol
 
 
 def map_words(res, dmrs, ptrs):
@@ -224,7 +225,48 @@ def y_start_case(rng):
     return case
 
 
-def build_schedule(rng, long_run):
+def burst_slots(rng):
+    """Slots with a frame of every handset in each symbol, headers back to
+    back: short frames of one or two class words, wide frames with both CSI
+    parts at the UCI limit, and wide frames followed by short ones."""
+    slots = []
+    short = ((2, (13, 14, 16, 18, 20, 21, 23, 24)), (1, (1, 3, 5, 7, 8, 10, 11, 12)),
+             (4, (1, 2, 3, 4, 5, 6, 6, 6)), (0, (12, 24, 36, 12, 24, 36, 12, 24)))
+    for qm_code, widths in short:
+        qm = QM_OF_CODE[qm_code]
+        slot = []
+        for handset, width in enumerate(widths):
+            res = [0 if symbol == 2 else width for symbol in range(14)]
+            uci = handset % 2 == 1
+            grant = Grant(qm_code=qm_code, ack_mode=ACK_RATE if uci else ACK_NONE, g_ack=qm if uci else 0,
+                          g_csi1=2 * qm if uci else 0)
+            case = SlotCase(f"burst_short_qm{qm}", grant, res, packed=True)
+            if uci:
+                case.messages.append(Message(0, uci_symbols(rng, grant.g_ack, qm), 0, 50 + 40 * handset))
+                case.messages.append(Message(1, uci_symbols(rng, grant.g_csi1, qm), 0, 400 + 40 * handset))
+            slot.append(case)
+        slots.append(slot)
+
+    slot = []
+    for handset in range(HANDSETS):
+        res = [0 if symbol == 2 else 1000 for symbol in range(14)]
+        grant = Grant(qm_code=1, g_csi1=600, g_csi2=4008)
+        case = SlotCase("burst_wide_csi", grant, res, packed=True)
+        case.messages.append(Message(1, uci_symbols(rng, 600, 2), 0, ("previous", 100 + 1300 * handset)))
+        case.messages.append(Message(2, uci_symbols(rng, 4008, 2), 0, ("previous", 700 + 1300 * handset)))
+        slot.append(case)
+    slots.append(slot)
+
+    slot = []
+    for handset in range(HANDSETS):
+        width = 300 if handset < 4 else 6
+        res = [0 if symbol == 2 else width for symbol in range(14)]
+        slot.append(SlotCase("burst_wide_short", Grant(qm_code=2), res, packed=True))
+    slots.append(slot)
+    return slots
+
+
+def build_schedule(rng, long_run, seed):
     """Per-handset case lists of equal length, one entry per slot."""
     directed = directed_cases(rng)
     slots = len(directed) + (8 if long_run else 2)
@@ -247,7 +289,14 @@ def build_schedule(rng, long_run):
             else:
                 entries.append(random_case(rng, 1000 * handset + slot, large=long_run and roll < 0.4))
         lists[handset] = entries
-    return lists, slots
+
+    # The burst slots draw from a generator of their own, so the slots
+    # before them keep their random content
+    bursts = burst_slots(random.Random(seed * 7919 + 1))
+    for handset in range(HANDSETS):
+        lists.setdefault(handset, [SlotCase("idle", None) for _ in range(slots)])
+        lists[handset] += [burst[handset] for burst in bursts]
+    return lists, slots + len(bursts)
 
 #------------------------------------------------------------------------------
 # Schedule and expected outputs
@@ -256,6 +305,7 @@ def build_schedule(rng, long_run):
 FIRST_SLOT = 100
 FIRST_TICK = 5000
 LEAD       = 48
+ANNOUNCE   = 4        # the merge start is announced this many cycles ahead
 
 
 def beats(bits, res):
@@ -279,7 +329,7 @@ def message_words(handset, part, harq, slot, count, stamp, symbols, crc_ok):
 
 def generate(seed, long_run):
     rng = random.Random(seed)
-    lists, slot_count = build_schedule(rng, long_run)
+    lists, slot_count = build_schedule(rng, long_run, seed)
     events, messages, streams, frames_out, stats_out = [], [], [], [], []
     rings = {handset: [] for handset in range(HANDSETS)}
     stops = {handset: [] for handset in range(HANDSETS)}
@@ -341,7 +391,9 @@ def generate(seed, long_run):
                 frame_list.append({"slot_index": index, "handset": handset, "symbol": symbol, "codes": codes,
                                    "counts": count, "header": header, "merge": header - LEAD, "beats": d,
                                    "words": words, "cutoff": tick})
-                header += (d if words <= d - 1 else words + 16) + rng.choice((0, 0, 0, 1, 3))
+                header += d if words <= d - 1 else words + 16
+                if not plans[(handset, index)][0].packed:
+                    header += rng.choice((0, 0, 0, 1, 3))
                 longest = max(longest, count.data_bits)
             tick += 1000
             underrun_wait = any(symbol in plans[(h, index)][0].underrun for h, _, _ in present)
@@ -539,6 +591,7 @@ def generate(seed, long_run):
         event(frame["merge"] - 120, f"F {handset} {grant.slot} {frame['symbol']} {grant.qm_code} {c.res} {c.bits} "
                                     f"{c.data_bits} {c.ack_symbols} {c.csi1_symbols} {c.csi2_symbols} "
                                     f"{frame['cutoff']} {first} {last}")
+        event(frame["merge"] - ANNOUNCE, f"D {handset}")
         event(frame["merge"], f"C {len(streams)}")
         streams.append((handset, frame["codes"]))
         symbols, words = payload_of[frame["number"]]

@@ -14,8 +14,9 @@ module tb_shared_placement;
   slot_setup_t      setup = '0;
   logic             frame_valid = 1'b0;
   frame_t           frame = '0;
+  logic             class_due = 1'b0;
+  logic [2:0]       class_due_handset = '0;
   logic             class_valid = 1'b0;
-  logic [2:0]       class_handset = '0;
   logic [35:0]      class_word = '0;
   logic [3:0]       class_count = '0;
   logic             class_last = 1'b0;
@@ -202,14 +203,16 @@ module tb_shared_placement;
     end
   end
 
-  // Frames are streamed one after the other, as the scheduler does
-  longint stream_started [$];
-
+  // Frames are streamed one after the other, as the scheduler does: a
+  // queued frame's first word follows the last word of the frame before
   initial begin : class_driver
     @(negedge rst);
+    @(posedge clk);
     forever begin
-      @(posedge clk);
-      if (stream_queue.size() != 0) begin
+      if (stream_queue.size() == 0) begin
+        #1 class_valid = 1'b0;
+        @(posedge clk);
+      end else begin
         int index, position;
         index = stream_queue.pop_front();
         position = stream_start[index];
@@ -218,7 +221,6 @@ module tb_shared_placement;
           entry = class_entries[position];
           #1;
           class_valid   = 1'b1;
-          class_handset = entry.handset;
           class_word    = entry.word;
           class_count   = entry.count;
           class_last    = entry.last;
@@ -226,8 +228,6 @@ module tb_shared_placement;
           position++;
           if (entry.last) break;
         end
-        #1;
-        class_valid = 1'b0;
       end
     end
   end
@@ -504,6 +504,16 @@ module tb_shared_placement;
       end
   end
 
+  // The class bus is held only for want of queue room, never while a
+  // frame's decisions are formed
+  int held_words = 0;
+
+  always @(posedge clk)
+    if (!rst && class_valid && !class_ready && dut.classes.class_room) begin
+      held_words++;
+      if (held_words <= 5) $display("FAIL at cycle %0d: class word held with room in the queue", cycle);
+    end
+
   // Flags in frame order
   int flags_seen = 0;
 
@@ -603,6 +613,14 @@ module tb_shared_placement;
           code = $fscanf(fd, "%d", a);
           stream_queue.push_back(a);
         end
+        "D": begin
+          code = $fscanf(fd, "%d", a);
+          #1;
+          class_due         = 1'b1;
+          class_due_handset = 3'(a);
+          @(posedge clk);
+          #1 class_due = 1'b0;
+        end
         default: begin
           check(0, {"unparsed event ", kind});
           break;
@@ -635,6 +653,7 @@ module tb_shared_placement;
                                        late_spans, worst_span));
       check(late_words == 0, $sformatf("%0d payload words after their framer deadline", late_words));
     end
+    check(held_words == 0, $sformatf("%0d cycles with a class word held while the queue had room", held_words));
     check(flag_errors == 0, $sformatf("%0d cycles with window flags unequal to their compare", flag_errors));
     check(ring_clashes == 0, $sformatf("%0d ring lines read while written", ring_clashes));
     check(uci_steps == 0, $sformatf("%0d UCI offsets off the Qm grid", uci_steps));
