@@ -83,11 +83,15 @@ handset, a ``slot_setup`` per grant to the placement and scrambling unit at
 admission, and a ``frame_t`` for every frame to the placement unit and the
 framer at least 64 cycles before the frame's merge starts.
 
-The merge of a frame starts 48 cycles before its header beat. From then the
-scheduler streams the frame's classes on the class bus, 12 REs a word with RE
-*k* of the word in bits 3 *k* + 2 to 3 *k*, with ``class_count`` valid REs
-and ``class_last`` on the frame's last word. Only one frame is merged at a
-time, because frames leave in handset order.
+The merge of a frame starts 48 cycles before its header beat. Four cycles
+earlier the scheduler announces it with a one-cycle ``class_due`` pulse and
+the frame's handset on ``class_due_handset``, in frame order and at least two
+cycles apart. From the merge start the scheduler streams the frame's classes
+on the class bus, 12 REs a word with RE *k* of the word in bits 3 *k* + 2 to
+3 *k*, with ``class_count`` valid REs and ``class_last`` on the frame's last
+word. The first word of a frame whose merge has started follows the last
+word of the frame before in the next cycle. Frames are merged in order,
+because they leave in handset order.
 
 At the end of a slot the placement unit reports its counts for every handset
 that had frames (``slot_stats``), and the scheduler combines them with its
@@ -154,9 +158,16 @@ D - 1 cannot keep its words within D - 1 cycles (dense PTRS at low Qm, where D
 counts only the sent REs), and its payload may reach the framer after its
 header's time.
 
-At merge start the unit decides, from the message stamps and the frame's
-cut-off tick, which UCI parts are placed, decides underrun, and reports the
-header flags to the framer. The scrambler takes the merged symbols with the
+The unit takes class words whenever its class queue has room and pairs each
+frame's first word with the frame's merge context. A frame's decisions are
+formed in three register stages from its announcement: the message state,
+stamps, ring fill and slot counts are read, the stamps are compared with the
+frame's cut-off tick, and the placed parts, versions and underrun are
+chosen. The frame starts in the third stage, which is its merge start, and
+the unit then reports the header flags to the framer. A frame can enter the
+stages every second cycle, so short frames start at the rate of the link. A
+message is not decided while a frame is in the first two stages, because the
+frame's versions are locked only once its choice is made. The scrambler takes the merged symbols with the
 frame's handset, starts from that handset's saved Gold state and last bit,
 and sends 48-bit payload words to the framer on the handset's lane. The slot
 counts of a handset leave three cycles after the merge of its last frame of
