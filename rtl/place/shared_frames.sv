@@ -237,9 +237,13 @@ module shared_frames
     stage_tally <= table_tally;
   end
 
-  logic [2:0] next_placed, next_late, next_version, next_heard;
+  logic [2:0] next_placed, next_late, next_version, next_heard, needed;
   logic       next_underrun;
-  tally_t     chosen_tally;
+
+  // Both sums of each count are formed beside the choice, so the start only
+  // selects between registers
+  tally_t           kept_tally;
+  logic [2:0][12:0] missing_more, late_more;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 3; p++) begin
@@ -248,30 +252,31 @@ module shared_frames
       next_version[p] <= pick;
       next_placed[p]  <= meets[p] != 2'b00 && good[p][pick] && area_ok;
       next_late[p]    <= meets[p] != 2'b00 && good[p][pick] ? late_one[p][pick] : |good_after[p];
+      needed[p]       <= staged.symbols[p] != '0;
     end
     next_underrun <= short_data;
     next_heard    <= heard;
-    chosen_tally  <= stage_tally;
+
+    kept_tally.claimed         <= stage_tally.claimed + 17'(staged.data_bits);
+    kept_tally.frames          <= (staged.first_of_slot ? 4'd0 : stage_tally.frames) + 4'd1;
+    kept_tally.underrun_frames <= (staged.first_of_slot ? 4'd0 : stage_tally.underrun_frames) + 4'(short_data);
+    for (int p = 0; p < 3; p++) begin
+      kept_tally.missing[p] <= staged.first_of_slot ? 13'd0 : stage_tally.missing[p];
+      kept_tally.late[p]    <= staged.first_of_slot ? 13'd0 : stage_tally.late[p];
+      missing_more[p]       <= (staged.first_of_slot ? 13'd0 : stage_tally.missing[p]) + staged.symbols[p];
+      late_more[p]          <= (staged.first_of_slot ? 13'd0 : stage_tally.late[p]) + staged.symbols[p];
+    end
   end
 
-  // The updated counts are formed in the start cycle
-  logic [2:0] needed, lost, flagged;
+  logic [2:0] lost, flagged;
 
   always_comb begin
+    tally_next = kept_tally;
     for (int p = 0; p < 3; p++) begin
-      needed[p]  = chosen.symbols[p] != '0;
       lost[p]    = needed[p] && !next_placed[p];
       flagged[p] = needed[p] && next_late[p];
-    end
-    tally_next.claimed         = chosen_tally.claimed + 17'(chosen.data_bits);
-    tally_next.frames          = (chosen.first_of_slot ? 4'd0 : chosen_tally.frames) + 4'd1;
-    tally_next.underrun_frames = (chosen.first_of_slot ? 4'd0 : chosen_tally.underrun_frames) +
-                                 4'(next_underrun);
-    for (int p = 0; p < 3; p++) begin
-      tally_next.missing[p] = (chosen.first_of_slot ? 13'd0 : chosen_tally.missing[p]) +
-                              (lost[p] ? chosen.symbols[p] : 13'd0);
-      tally_next.late[p]    = (chosen.first_of_slot ? 13'd0 : chosen_tally.late[p]) +
-                              (lost[p] || flagged[p] ? chosen.symbols[p] : 13'd0);
+      if (lost[p])               tally_next.missing[p] = missing_more[p];
+      if (lost[p] || flagged[p]) tally_next.late[p]    = late_more[p];
     end
   end
 
