@@ -84,7 +84,7 @@ runs/pnr/record.rst.
 | Line coverage of rtl/ by the top-level testbench | 91.3 % over the eight short cases and the long case (`make coverage`, runs/top/coverage.rst) | 28ead64 |
 | Four-state run after reset (Icarus, on the synthesized netlist) | 57 passed, 0 failed; fails on a planted missing reset | b90f382 |
 | Planted faults | 4 of 4 active faults caught (one in the constraints); one retired when its line was removed | 0799b2b |
-| Units at 160 MHz alone, seeds 1 to 3 | encoder 182.1 to 185.2 MHz, segmentation 179.4 to 181.9, rate matcher 183.7 to 189.8, scheduler 164.6 to 176.1, framer 168.7 to 175.6, host clk_sys 162.9 to 169.3, control-link receiver 181.7 to 186.1 | runs/ooc records |
+| Units at 160 MHz alone, seeds 1 to 3 | encoder 182.1 to 185.2 MHz, segmentation 179.4 to 181.9, rate matcher 183.7 to 189.8, scheduler 159.7 to 174.5 (seed 1 short by 0.3 MHz), framer 168.7 to 175.6, host clk_sys 162.9 to 169.3, control-link receiver 181.7 to 186.1 | runs/ooc records |
 | Crossing FIFO under resets in mid-traffic | 158,067 checks at three clock ratios, three planted faults caught | d3219b5 |
 | CI | every check passes | this landing |
 
@@ -100,8 +100,9 @@ The known issues below stand with their reasons.
    placed apart take 3 to 7 ns of routing. The worst path moves from seed to
    seed (runs/pnr/record.rst, Section 5). The encoder's issue decision, the
    rate matcher's set-up resets and the framer's RAM enable were cut after
-   they showed up; the segmentation CRC engine's step-width net and the
-   class-bus start between the scheduler and the placement unit were not.
+   they showed up, and the class-bus start between the scheduler and the
+   placement unit now leaves from registers; the segmentation CRC engine's
+   step-width net was not cut.
 2. **Area above the requirements' estimates.** The netlist of bf8ecf4 takes
    56,839 LUTs (LUT4 plus two per CCU2C) against about 48,100, and 160 block
    RAMs against 144 (runs/pnr/record.rst, Section 3). The shared placement
@@ -111,7 +112,7 @@ The known issues below stand with their reasons.
    lanes about 7,220 each against 6,900. Area passes of every unit brought
    the design from 169,242 logic cells (ea98b68) to 66,869 (3f7d5be).
 3. **Units short of the 160 MHz rule alone.** The shared placement unit
-   reaches 148.4, 129.8 and 141.5 MHz on seeds 1 to 3 (runs/ooc/shared_placement.rst)
+   reaches 135.7, 134.4 and 147.0 MHz on seeds 1 to 3 (runs/ooc/merge_pace.rst)
    after two timing passes, with routing about 70 % of its worst paths. The
    whole lane reaches 165.8, 150.3 and 168.3 MHz (runs/ooc/lane.rst) after
    three timing passes, with the worst path of seed 2 in the encoder's issue
