@@ -151,6 +151,32 @@ module sdram_ctrl
   assign all_ras_done  = &ras_idle;
 
   //============================================================================
+  // Part set-up, kept across resets
+  //============================================================================
+
+  // Only the first start after configuration runs the 100 us power-up wait.
+  // The set-up flag and CKE take no reset, so a later reset leaves CKE high
+  // and goes on to precharge-all, two refreshes and the mode set after a
+  // short wait, well within the refresh interval.
+  localparam int WARM_CYCLES = 8;
+
+  logic part_ready, init_done;
+
+  initial begin
+    part_ready = 1'b0;
+    sdram_cke  = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == INIT_WAIT && init_count == 14'd100) sdram_cke  <= 1'b1;
+    if (state == INIT_MODE && command_idle)          part_ready <= 1'b1;
+  end
+
+  // The short wait covers tRAS, tWR and tRFC of a command issued just
+  // before the reset, however short the reset was.
+  assign init_done = part_ready ? init_count == 14'(WARM_CYCLES) : init_count == 14'(INIT_CYCLES);
+
+  //============================================================================
   // Selection
   //============================================================================
 
@@ -311,7 +337,7 @@ module sdram_ctrl
     next_address = '0;
     case (state)
       INIT_WAIT:
-        if (init_count == 14'(INIT_CYCLES)) begin
+        if (init_done) begin
           next_command = CMD_PRECHARGE;
           next_address = 13'h0400;
         end
@@ -385,7 +411,6 @@ module sdram_ctrl
       target_hit    <= 1'b0;
       commit_valid  <= 1'b0;
       commit        <= '0;
-      sdram_cke     <= 1'b0;
       command       <= CMD_NOP;
       command_bank  <= '0;
       command_address <= '0;
@@ -415,8 +440,7 @@ module sdram_ctrl
 
         INIT_WAIT: begin
           init_count <= init_count + 14'd1;
-          if (init_count == 14'd100) sdram_cke <= 1'b1;
-          if (init_count == 14'(INIT_CYCLES)) begin
+          if (init_done) begin
             command_wait <= 3'(T_RP);
             command_idle <= 1'b0;
             state        <= INIT_PRECHARGE;

@@ -38,6 +38,8 @@ verilator "${flags[@]}" --top-module tb_sdram_ctrl -Mdir "$out/load" "${rtl[@]}"
   tests/sdram_ctrl/sdram_model.sv tests/sdram_ctrl/tb_sdram_ctrl.sv >"$out/load_build.log" 2>&1 \
   && verilator "${flags[@]}" --top-module tb_sdram_model -Mdir "$out/model" \
        tests/sdram_ctrl/sdram_model.sv tests/sdram_ctrl/tb_sdram_model.sv >"$out/model_build.log" 2>&1 \
+  && verilator "${flags[@]}" --top-module tb_sdram_reset -Mdir "$out/reset" "${rtl[@]}" \
+       tests/sdram_ctrl/sdram_model.sv tests/sdram_ctrl/tb_sdram_reset.sv >"$out/reset_build.log" 2>&1 \
   && verilator "${flags[@]}" --top-module tb_arbiter_cases -Mdir "$out/cases" "${rtl[@]}" rtl/host/buffer_table.sv \
        tests/sdram_ctrl/sdram_model.sv tests/sdram_ctrl/tb_arbiter_cases.sv >"$out/cases_build.log" 2>&1 \
   || { grep -h -E "%Error" "$out"/*_build.log | head -20; echo "$passed passed, $((failed + 1)) failed"; exit 1; }
@@ -46,6 +48,13 @@ verilator "${flags[@]}" --top-module tb_sdram_ctrl -Mdir "$out/load" "${rtl[@]}"
 for seed in "${seeds[@]}"; do
   ( timeout 300 "$out/load/Vtb_sdram_ctrl" +seed="$seed" >"$out/load_$seed.log" 2>&1 ) &
 done
+
+# Resets in mid-traffic, then the checks of that testbench on bad inputs
+for seed in "${seeds[@]}"; do
+  ( timeout 300 "$out/reset/Vtb_sdram_reset" +seed="$seed" >"$out/reset_$seed.log" 2>&1 ) &
+done
+( timeout 300 "$out/reset/Vtb_sdram_reset" +fault=hold +sdram_quiet >"$out/reset_fault_hold.log" 2>&1 ) &
+( timeout 300 "$out/reset/Vtb_sdram_reset" +sdram_corrupt_read=9000 +sdram_quiet >"$out/reset_fault_data.log" 2>&1 ) &
 
 # Every rule of the part model broken once, and a clean sequence
 rules=(none tRCD tRP tRAS tRC tWR tRFC tRRD tMRD refresh "open bank" "closed bank" turnaround "clock enable"
@@ -69,6 +78,8 @@ done
 wait
 
 for seed in "${seeds[@]}"; do result "$out/load_$seed.log" "load, seed $seed" pass; done
+for seed in "${seeds[@]}"; do result "$out/reset_$seed.log" "resets, seed $seed" pass; done
+for fault in hold data; do result "$out/reset_fault_$fault.log" "reset bad input $fault" fail; done
 for rule in "${rules[@]}"; do result "$out/rule_${rule// /_}.log" "model rule $rule" pass; done
 for fault in data epoch order bound light; do result "$out/fault_$fault.log" "bad input $fault" fail; done
 for name in $(cat "$out/cases.txt"); do result "$out/case_$name.log" "case $name" pass; done
