@@ -16,6 +16,7 @@ module host_port
   parameter logic [31:0] IMAGE_VERSION    = 32'h0001_0000
 ) (
   input  logic clk_sys, rst_sys, clk_rx, rst_rx, clk_gtx, rst_gtx, clk_dp, rst_dp, clk_ctl, rst_ctl,
+  input  logic rst_power,
   input  logic [3:0] rx_data_rise, rx_data_fall, input logic rx_ctl_rise, rx_ctl_fall,
   output logic [3:0] tx_data_rise, tx_data_fall, output logic tx_ctl_rise, tx_ctl_fall,
   output logic phy_mdc, mdio_out, mdio_oe, input logic mdio_in, output logic phy_reset_n,
@@ -377,7 +378,7 @@ module host_port
   logic [31:0]      lane_data, host_data;
 
   sdram_ctrl #(.READ_LATENCY (READ_LATENCY), .INIT_CYCLES (SDRAM_INIT)) sdram (
-    .clk (clk_sys), .rst (rst_sys), .epoch (epoch_datapath), .ready (),
+    .clk (clk_sys), .rst (rst_sys), .power_rst (rst_power), .epoch (epoch_datapath), .ready (),
     .write_valid (head_valid), .write_descriptor (head), .write_pop (head_pop),
     .write_index, .write_word, .write_data_pop,
     .commit_valid, .commit, .commit_ready,

@@ -11,6 +11,7 @@ module sdram_ctrl
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   power_rst,
 
   input  logic [3:0]             epoch,
   output logic                   ready,
@@ -154,23 +155,21 @@ module sdram_ctrl
   // Part set-up, kept across resets
   //============================================================================
 
-  // Only the first start after configuration runs the 100 us power-up wait.
-  // The set-up flag and CKE take no reset, so a later reset leaves CKE high
-  // and goes on to precharge-all, two refreshes and the mode set after a
-  // short wait, well within the refresh interval.
+  // Only the power-up reset clears the set-up flag and CKE, so a system
+  // reset alone leaves CKE high and goes on to precharge-all, two refreshes
+  // and the mode set after a short wait, well within the refresh interval.
   localparam int WARM_CYCLES = 8;
 
   logic part_ready, init_done;
 
-  initial begin
-    part_ready = 1'b0;
-    sdram_cke  = 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (state == INIT_WAIT && init_count == 14'd100) sdram_cke  <= 1'b1;
-    if (state == INIT_MODE && command_idle)          part_ready <= 1'b1;
-  end
+  always_ff @(posedge clk or posedge power_rst)
+    if (power_rst) begin
+      sdram_cke  <= 1'b0;
+      part_ready <= 1'b0;
+    end else begin
+      if (state == INIT_WAIT && init_count == 14'd100) sdram_cke  <= 1'b1;
+      if (state == INIT_MODE && command_idle)          part_ready <= 1'b1;
+    end
 
   // The short wait covers tRAS, tWR and tRFC of a command issued just
   // before the reset, however short the reset was.

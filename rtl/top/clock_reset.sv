@@ -21,6 +21,7 @@ module clock_reset (
   output logic eclk_ctl,
   output logic clk_ctl,
 
+  output logic rst_power,
   output logic rst_sys,
   output logic rst_gtx,
   output logic rst_rx,
@@ -131,6 +132,8 @@ module clock_reset (
   logic       sys_source, sys_pending;
 
   reset_sync power_sync (.clk (clk_sys), .rst_in (!host_locked), .rst_out (power_reset));
+
+  assign rst_power = power_reset;
 
   always_ff @(posedge clk_sys or posedge power_reset)
     if (power_reset)            sys_hold <= 7'(SYS_HOLD);

@@ -42,7 +42,7 @@ module ulsch_top
   //============================================================================
 
   logic clk_sys, clk_gtx, clk_rx, eclk_out, clk_dp, eclk_ctl, clk_ctl;
-  logic rst_sys, rst_gtx, rst_rx, rst_dp, rst_ctl, gear_reset, ctl_gear_reset;
+  logic rst_power, rst_sys, rst_gtx, rst_rx, rst_dp, rst_ctl, gear_reset, ctl_gear_reset;
   logic ref_present, ref_locked, ref_good, ctl_locked, dp_running;
   logic sys_reset_request, dp_reset_request, ctl_reset_request;
 
@@ -50,7 +50,7 @@ module ulsch_top
     .osc_clk, .ref_clk, .ctl_clk, .rgmii_rxc,
     .sys_reset_request, .dp_reset_request, .ctl_reset_request,
     .clk_sys, .clk_gtx, .clk_rx, .eclk_out, .clk_dp, .eclk_ctl, .clk_ctl,
-    .rst_sys, .rst_gtx, .rst_rx, .rst_dp, .rst_ctl,
+    .rst_power, .rst_sys, .rst_gtx, .rst_rx, .rst_dp, .rst_ctl,
     .gear_reset_out (gear_reset),
     .gear_reset_ctl (ctl_gear_reset),
     .ref_present, .ref_locked, .ref_good, .ctl_locked, .dp_running
@@ -119,7 +119,7 @@ module ulsch_top
   logic                ctl_crc_error_event;
 
   host_port host_port (
-    .clk_sys, .rst_sys, .clk_rx, .rst_rx, .clk_gtx, .rst_gtx, .clk_dp, .rst_dp, .clk_ctl, .rst_ctl,
+    .clk_sys, .rst_sys, .rst_power, .clk_rx, .rst_rx, .clk_gtx, .rst_gtx, .clk_dp, .rst_dp, .clk_ctl, .rst_ctl,
     .rx_data_rise, .rx_data_fall, .rx_ctl_rise, .rx_ctl_fall,
     .tx_data_rise, .tx_data_fall, .tx_ctl_rise, .tx_ctl_fall,
     .phy_mdc (mdc), .mdio_out, .mdio_oe, .mdio_in, .phy_reset_n (phy_reset_n_out),

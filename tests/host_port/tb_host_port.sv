@@ -97,6 +97,7 @@ module tb_host_port
     .SDRAM_INIT (10100), .PHY_RESET_CYCLES (100), .SLOT_SYS_CYCLES (SLOT_SYS), .STATUS_HOLD (HOLD)
   ) dut (
     .clk_sys, .rst_sys, .clk_rx, .rst_rx, .clk_gtx, .rst_gtx, .clk_dp, .rst_dp, .clk_ctl, .rst_ctl,
+    .rst_power (rst_sys),
     .rx_data_rise, .rx_data_fall, .rx_ctl_rise, .rx_ctl_fall,
     .tx_data_rise, .tx_data_fall, .tx_ctl_rise, .tx_ctl_fall,
     .phy_mdc, .mdio_out, .mdio_oe, .mdio_in (1'b1), .phy_reset_n,

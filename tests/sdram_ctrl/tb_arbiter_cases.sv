@@ -66,7 +66,7 @@ module tb_arbiter_cases
   );
 
   sdram_ctrl dut (
-    .clk, .rst, .epoch, .ready,
+    .clk, .rst, .power_rst (rst), .epoch, .ready,
     .write_valid (head_valid && !held), .write_descriptor (head), .write_pop (head_pop),
     .write_index (data_index), .write_word (data_word), .write_data_pop (data_pop),
     .commit_valid, .commit, .commit_ready,

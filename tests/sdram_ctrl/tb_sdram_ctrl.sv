@@ -54,7 +54,7 @@ module tb_sdram_ctrl
   );
 
   sdram_ctrl dut (
-    .clk, .rst, .epoch (design_epoch), .ready,
+    .clk, .rst, .power_rst (rst), .epoch (design_epoch), .ready,
     .write_valid (head_valid), .write_descriptor (head), .write_pop (head_pop),
     .write_index (data_index), .write_word (data_word), .write_data_pop (data_pop),
     .commit_valid, .commit, .commit_ready,

@@ -14,10 +14,13 @@ module tb_sdram_reset
   // Clock, reset, design
   //============================================================================
 
+  // The power-up reset comes once. Every later reset is a system reset.
   logic clk = 1'b0;
-  logic rst = 1'b0;
+  logic rst = 1'b0, power_rst = 1'b0;
 
-  initial #1 rst = 1'b1;
+  initial begin
+    #1 rst = 1'b1; power_rst = 1'b1;
+  end
 
   always #5 clk = ~clk;
 
@@ -54,7 +57,7 @@ module tb_sdram_reset
   );
 
   sdram_ctrl dut (
-    .clk, .rst, .epoch (4'd1), .ready,
+    .clk, .rst, .power_rst, .epoch (4'd1), .ready,
     .write_valid (head_valid), .write_descriptor (head), .write_pop (head_pop),
     .write_index (data_index), .write_word (data_word), .write_data_pop (data_pop),
     .commit_valid, .commit, .commit_ready,
@@ -287,7 +290,7 @@ module tb_sdram_reset
     for (int l = 0; l < 4; l++) lane_received[l] = 0;
 
     repeat (5) @(posedge clk);
-    #0.1 rst = 1'b0;
+    #0.1 rst = 1'b0; power_rst = 1'b0;
 
     // Power-up and the checked region
     while (!ready) @(posedge clk);

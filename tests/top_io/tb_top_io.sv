@@ -36,14 +36,14 @@ module tb_top_io;
 
   logic sys_reset_request = 1'b0, dp_reset_request = 1'b0, ctl_reset_request = 1'b0;
   logic clk_sys, clk_gtx, clk_rx, eclk_out, clk_dp, eclk_ctl, clk_ctl;
-  logic rst_sys, rst_gtx, rst_rx, rst_dp, rst_ctl, gear_reset, gear_reset_ctl;
+  logic rst_power, rst_sys, rst_gtx, rst_rx, rst_dp, rst_ctl, gear_reset, gear_reset_ctl;
   logic ref_present, ref_locked, ref_good, ctl_locked, dp_running;
 
   clock_reset dut_clocks (
     .osc_clk, .ref_clk, .ctl_clk, .rgmii_rxc,
     .sys_reset_request, .dp_reset_request, .ctl_reset_request,
     .clk_sys, .clk_gtx, .clk_rx, .eclk_out, .clk_dp, .eclk_ctl, .clk_ctl,
-    .rst_sys, .rst_gtx, .rst_rx, .rst_dp, .rst_ctl,
+    .rst_power, .rst_sys, .rst_gtx, .rst_rx, .rst_dp, .rst_ctl,
     .gear_reset_out (gear_reset),
     .gear_reset_ctl,
     .ref_present, .ref_locked, .ref_good, .ctl_locked, .dp_running
@@ -367,6 +367,7 @@ module tb_top_io;
     repeat (4) @(posedge clk_sys);
     check(rst_sys === 1'b1 && rst_dp === 1'b1 && rst_ctl === 1'b1 && rst_gtx === 1'b1 && rst_rx === 1'b1,
           "system reset resets every domain");
+    check(rst_power === 1'b0, "system reset leaves the power-up reset low");
     repeat (40) @(posedge clk_sys);
     check(rst_sys === 1'b1, "system reset outlives its one-cycle request");
     `WAIT_FOR(rst_sys, 1'b0, 2_000_000, "system reset released");
