@@ -19,6 +19,7 @@ module host_port
   input  logic rst_power,
   input  logic [3:0] rx_data_rise, rx_data_fall, input logic rx_ctl_rise, rx_ctl_fall,
   output logic [3:0] tx_data_rise, tx_data_fall, output logic tx_ctl_rise, tx_ctl_fall,
+  input  logic tx_hold, output logic tx_held,
   output logic phy_mdc, mdio_out, mdio_oe, input logic mdio_in, output logic phy_reset_n,
   output logic sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
   output logic [1:0] sdram_ba, output logic [12:0] sdram_a, output logic [3:0] sdram_dqm,
@@ -133,6 +134,7 @@ module host_port
     .word_valid (tx_fifo_valid), .word_last (tx_fifo_data[32]), .word_data (tx_fifo_data[31:0]),
     .word_ready (tx_fifo_ready),
     .tx_data_rise, .tx_data_fall, .tx_ctl_rise, .tx_ctl_fall,
+    .hold (tx_hold), .held (tx_held),
     .underrun ()
   );
 

@@ -19,6 +19,11 @@ module rgmii_tx
   output logic        tx_ctl_rise,
   output logic        tx_ctl_fall,
 
+  // No frame starts while hold is high, and held reports that none is on
+  // the wire.
+  input  logic        hold,
+  output logic        held,
+
   output logic        underrun
 );
 
@@ -66,15 +71,17 @@ module rgmii_tx
       out_enable <= 1'b0;
       out_error  <= 1'b0;
       underrun   <= 1'b0;
+      held       <= 1'b0;
     end else begin
       out_enable <= 1'b0;
       out_error  <= 1'b0;
       out_byte   <= '0;
       underrun   <= 1'b0;
+      held       <= hold && state == IDLE;
 
       case (state)
         IDLE:
-          if (word_valid) begin
+          if (word_valid && !hold) begin
             state <= PREAMBLE;
             count <= '0;
           end

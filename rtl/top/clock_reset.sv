@@ -13,6 +13,10 @@ module clock_reset (
   input  logic dp_reset_request,
   input  logic ctl_reset_request,
 
+  // RGMII transmitter between frames, clk_gtx
+  output logic tx_hold,
+  input  logic tx_held,
+
   output logic clk_sys,
   output logic clk_gtx,
   output logic clk_rx,
@@ -41,6 +45,7 @@ module clock_reset (
   localparam int MISSING_CYCLES = 100;      // 1 us of clk_sys
   localparam int GOOD_CYCLES    = 10000;    // 100 us of clk_sys
   localparam int SYS_HOLD       = 64;
+  localparam int DRAIN_CYCLES   = 2048;     // 20.48 us of clk_sys
   localparam int GEAR_STEP      = 16;
 
   //============================================================================
@@ -125,20 +130,40 @@ module clock_reset (
   // Power-up and system reset
   //============================================================================
 
-  // The hold counter is cleared only by the PLL lock, so a reset request from
-  // the host port outlives the reset it causes.
-  logic       power_reset;
-  logic [6:0] sys_hold;
-  logic       sys_source, sys_pending;
+  logic        power_reset;
+  logic [6:0]  sys_hold;
+  logic        sys_source, sys_pending;
+  logic        drain, drain_end, drained;
+  logic [10:0] drain_count;
 
   reset_sync power_sync (.clk (clk_sys), .rst_in (!host_locked), .rst_out (power_reset));
 
   assign rst_power = power_reset;
 
+  // A reset request first holds the RGMII transmitter, so a frame on the
+  // wire leaves whole. The reset follows once the transmitter reports that
+  // it is held, or after 20.48 us, longer than the largest frame takes.
+  sync_bit drained_cell (.clk (clk_sys), .rst (power_reset), .in (tx_held), .out (drained));
+  sync_bit hold_cell    (.clk (clk_gtx), .rst (rst_gtx), .in (drain), .out (tx_hold));
+
+  assign drain_end = drain && (drained || drain_count == 11'(DRAIN_CYCLES - 1));
+
   always_ff @(posedge clk_sys or posedge power_reset)
-    if (power_reset)            sys_hold <= 7'(SYS_HOLD);
-    else if (sys_reset_request) sys_hold <= 7'(SYS_HOLD);
-    else if (sys_hold != '0)    sys_hold <= sys_hold - 7'd1;
+    if (power_reset) begin
+      drain       <= 1'b0;
+      drain_count <= '0;
+    end else begin
+      if (drain_end)              drain <= 1'b0;
+      else if (sys_reset_request) drain <= 1'b1;
+      drain_count <= drain ? drain_count + 11'd1 : '0;
+    end
+
+  // The hold counter is cleared only by the PLL lock, so the reset outlives
+  // the host port's request.
+  always_ff @(posedge clk_sys or posedge power_reset)
+    if (power_reset)         sys_hold <= 7'(SYS_HOLD);
+    else if (drain_end)      sys_hold <= 7'(SYS_HOLD);
+    else if (sys_hold != '0) sys_hold <= sys_hold - 7'd1;
 
   // Two copies, one for asynchronous resets and one for the other sources
   always_ff @(posedge clk_sys or posedge power_reset)

@@ -45,10 +45,12 @@ module ulsch_top
   logic rst_power, rst_sys, rst_gtx, rst_rx, rst_dp, rst_ctl, gear_reset, ctl_gear_reset;
   logic ref_present, ref_locked, ref_good, ctl_locked, dp_running;
   logic sys_reset_request, dp_reset_request, ctl_reset_request;
+  logic tx_hold, tx_held;
 
   clock_reset clock_reset (
     .osc_clk, .ref_clk, .ctl_clk, .rgmii_rxc,
     .sys_reset_request, .dp_reset_request, .ctl_reset_request,
+    .tx_hold, .tx_held,
     .clk_sys, .clk_gtx, .clk_rx, .eclk_out, .clk_dp, .eclk_ctl, .clk_ctl,
     .rst_power, .rst_sys, .rst_gtx, .rst_rx, .rst_dp, .rst_ctl,
     .gear_reset_out (gear_reset),
@@ -122,6 +124,7 @@ module ulsch_top
     .clk_sys, .rst_sys, .rst_power, .clk_rx, .rst_rx, .clk_gtx, .rst_gtx, .clk_dp, .rst_dp, .clk_ctl, .rst_ctl,
     .rx_data_rise, .rx_data_fall, .rx_ctl_rise, .rx_ctl_fall,
     .tx_data_rise, .tx_data_fall, .tx_ctl_rise, .tx_ctl_fall,
+    .tx_hold, .tx_held,
     .phy_mdc (mdc), .mdio_out, .mdio_oe, .mdio_in, .phy_reset_n (phy_reset_n_out),
     .sdram_cke (cke), .sdram_cs_n (cs_n), .sdram_ras_n (ras_n), .sdram_cas_n (cas_n),
     .sdram_we_n (we_n), .sdram_ba (ba), .sdram_a (a), .sdram_dqm (dqm),

@@ -100,6 +100,7 @@ module tb_host_port
     .rst_power (rst_sys),
     .rx_data_rise, .rx_data_fall, .rx_ctl_rise, .rx_ctl_fall,
     .tx_data_rise, .tx_data_fall, .tx_ctl_rise, .tx_ctl_fall,
+    .tx_hold (1'b0), .tx_held (),
     .phy_mdc, .mdio_out, .mdio_oe, .mdio_in (1'b1), .phy_reset_n,
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a, .sdram_dqm,
     .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in,

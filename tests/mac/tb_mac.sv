@@ -62,11 +62,13 @@ module tb_mac
   logic [31:0] tx_word = '0;
   logic [3:0]  tx_data_rise, tx_data_fall;
   logic        tx_ctl_rise, tx_ctl_fall, underrun;
+  logic        tx_hold = 1'b0, tx_held;
 
   rgmii_tx transmitter (
     .clk (clk_gtx), .rst (rst_gtx),
     .word_valid (tx_valid), .word_last (tx_last), .word_data (tx_word), .word_ready (tx_ready),
-    .tx_data_rise, .tx_data_fall, .tx_ctl_rise, .tx_ctl_fall, .underrun
+    .tx_data_rise, .tx_data_fall, .tx_ctl_rise, .tx_ctl_fall,
+    .hold (tx_hold), .held (tx_held), .underrun
   );
 
   //============================================================================
@@ -178,10 +180,11 @@ module tb_mac
   bytes_t wire_expected [$];
   bytes_t seen;
   bit     sending = 1'b0;
-  int     gap = 100, frames_out = 0;
+  int     gap = 100, frames_out = 0, held_on_wire = 0;
 
   always @(posedge clk_gtx) begin
     check(!underrun, "no transmit underrun");
+    if (tx_held && (sending || tx_ctl_rise)) held_on_wire++;
     if (tx_ctl_rise) begin
       if (!sending) check(gap >= 12, $sformatf("gap of %0d bytes", gap));
       check(tx_ctl_fall == 1'b1, "no transmit error");
@@ -231,6 +234,8 @@ module tb_mac
     int    file, code, error_flag, n, value;
     int    expect_accepted, expect_fcs, expect_dropped;
     bytes_t frame, good_frame, longest_frame;
+    logic [31:0] hold_words [$];
+    bytes_t      hold_bytes;
 
     if (!$value$plusargs("vectors=%s", path) || (file = $fopen(path, "r")) == 0) begin
       $display("FAIL no vectors");
@@ -288,9 +293,44 @@ module tb_mac
           end
           wire_expected.push_back(line_bytes);
           transmit(words);
+          if (words.size() > hold_words.size()) begin
+            hold_words = words;
+            hold_bytes = line_bytes;
+          end
         end
         default: check(1'b0, {"unknown vector ", kind});
       endcase
+    end
+
+    // A hold raised inside a frame lets that frame finish whole, and the
+    // transmitter reports itself held only after it. No frame starts until
+    // the hold falls.
+    begin
+      int frames_before;
+      while (sending || wire_expected.size() != 0) @(posedge clk_gtx);
+      frames_before = frames_out;
+      wire_expected.push_back(hold_bytes);
+      fork
+        transmit(hold_words);
+        begin
+          wait (sending);
+          repeat (20) @(posedge clk_gtx);
+          @(negedge clk_gtx) tx_hold = 1'b1;
+        end
+      join
+      repeat (2000) @(posedge clk_gtx) if (tx_held) break;
+      check(tx_held && frames_out == frames_before + 1, "transmitter held after the frame on the wire left whole");
+      wire_expected.push_back(hold_bytes);
+      fork
+        transmit(hold_words);
+      join_none
+      repeat (3000) @(posedge clk_gtx);
+      check(frames_out == frames_before + 1 && !sending && tx_held, "no frame starts while the hold is high");
+      @(negedge clk_gtx) tx_hold = 1'b0;
+      wait fork;
+      repeat (2000) @(posedge clk_gtx);
+      check(frames_out == frames_before + 2 && !tx_held, "the waiting frame leaves once the hold falls");
+      check(held_on_wire == 0, $sformatf("held reported on %0d cycles with a frame on the wire", held_on_wire));
     end
 
     // A shorter preamble is accepted.

@@ -35,6 +35,7 @@ module tb_top_io;
   //============================================================================
 
   logic sys_reset_request = 1'b0, dp_reset_request = 1'b0, ctl_reset_request = 1'b0;
+  logic tx_hold, tx_held = 1'b0;
   logic clk_sys, clk_gtx, clk_rx, eclk_out, clk_dp, eclk_ctl, clk_ctl;
   logic rst_power, rst_sys, rst_gtx, rst_rx, rst_dp, rst_ctl, gear_reset, gear_reset_ctl;
   logic ref_present, ref_locked, ref_good, ctl_locked, dp_running;
@@ -42,6 +43,7 @@ module tb_top_io;
   clock_reset dut_clocks (
     .osc_clk, .ref_clk, .ctl_clk, .rgmii_rxc,
     .sys_reset_request, .dp_reset_request, .ctl_reset_request,
+    .tx_hold, .tx_held,
     .clk_sys, .clk_gtx, .clk_rx, .eclk_out, .clk_dp, .eclk_ctl, .clk_ctl,
     .rst_power, .rst_sys, .rst_gtx, .rst_rx, .rst_dp, .rst_ctl,
     .gear_reset_out (gear_reset),
@@ -361,17 +363,36 @@ module tb_top_io;
     `WAIT_FOR(rst_ctl, 1'b0, 5_000_000, "control link resumes");
     check(order_faults == 0, "gearing after the control clock loss released while the edge clock stops");
 
-    // System reset request, self-clearing in the host port
+    // System reset request, self-clearing in the host port. The transmitter
+    // model reports itself held 3 us after the hold, as after a long frame.
     @(posedge clk_sys) sys_reset_request <= 1'b1;
     @(posedge clk_sys) sys_reset_request <= 1'b0;
-    repeat (4) @(posedge clk_sys);
+    `WAIT_FOR(tx_hold, 1'b1, 100_000, "system reset request holds the transmitter");
+    #3_000_000;
+    check(rst_sys === 1'b0 && rst_gtx === 1'b0, "system reset waits while the transmitter sends");
+    @(posedge clk_gtx) tx_held <= 1'b1;
+    repeat (6) @(posedge clk_sys);
     check(rst_sys === 1'b1 && rst_dp === 1'b1 && rst_ctl === 1'b1 && rst_gtx === 1'b1 && rst_rx === 1'b1,
-          "system reset resets every domain");
+          "system reset resets every domain once the transmitter is held");
     check(rst_power === 1'b0, "system reset leaves the power-up reset low");
+    tx_held = 1'b0;
     repeat (40) @(posedge clk_sys);
     check(rst_sys === 1'b1, "system reset outlives its one-cycle request");
     `WAIT_FOR(rst_sys, 1'b0, 2_000_000, "system reset released");
+    check(tx_hold === 1'b0, "transmitter hold released with the system reset");
     `WAIT_FOR(rst_dp, 1'b0, 5_000_000, "datapath released after the system reset");
+
+    // A transmitter that never reports itself held delays the reset by
+    // 20.48 us only.
+    @(posedge clk_sys) sys_reset_request <= 1'b1;
+    start = $realtime;
+    @(posedge clk_sys) sys_reset_request <= 1'b0;
+    `WAIT_FOR(rst_sys, 1'b1, 25_000_000, "system reset taken without the transmitter");
+    check($realtime - start >= 20_400_000 && $realtime - start <= 20_600_000,
+          $sformatf("system reset after %0.2f us without the transmitter, 20.48 expected",
+                    ($realtime - start) / 1e6));
+    `WAIT_FOR(rst_sys, 1'b0, 2_000_000, "system reset released after the bound");
+    `WAIT_FOR(rst_dp, 1'b0, 5_000_000, "datapath released after the second system reset");
   endtask
 
   //============================================================================
