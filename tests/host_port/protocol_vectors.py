@@ -26,6 +26,7 @@ class Surroundings:
         self.epoch       = 1
         self.tables      = object()
         self.events      = []
+        self.slot_known  = True
 
     def trained_lanes(self, time):
         return 0xF
