@@ -80,7 +80,7 @@ lane:
 	@$(STEP) lane 900 tests/lane/run.sh
 
 top-cases-short:
-	@$(STEP) top-cases-short 2400 tests/top/run.sh smoke sdram_read rx_burst lowqm drop budget uci resume
+	@$(STEP) top-cases-short 2400 tests/top/run.sh smoke sdram_read rx_burst lowqm drop budget uci resume reset_reply
 
 # The host-side cases build their own copy of the testbench, so they can run
 # beside top-cases-short.
@@ -157,7 +157,7 @@ cases-all:
 	$(PYTHON) tests/cases/gen_cases.py --all --out build/cases
 
 top-cases:
-	tests/top/run.sh smoke drop budget uci lowqm resume sdram_read rx_burst rx_cut system_reset mac_change \
+	tests/top/run.sh smoke drop budget uci lowqm resume sdram_read rx_burst rx_cut system_reset reset_reply mac_change \
 	  power_up ctl_crc_reset ctl_reset_slot part3 hold_reset
 
 # the long case is written from the model on demand and not committed

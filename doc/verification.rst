@@ -108,9 +108,12 @@ and the device follow these rules.
 Host port and frames:
 
 - The host port takes no frame until the SDRAM is initialised, about 101 us
-  after the release of the system reset. A frame that ends within 95 us of
-  the release is ignored whole, without a reply, a count or a fault bit, and
-  a frame that starts 125 us or more after it is served.
+  after the release of the system reset at power-up. A frame that ends within
+  95 us of the release is ignored whole, without a reply, a count or a fault
+  bit, and a frame that starts 125 us or more after it is served.
+- ``CONTROL.reset`` takes effect once the frame on the wire has left, and the
+  port opens again within 30 us of the write. A frame on the wire in that
+  time has no defined outcome, and a frame that starts later is served.
 - A frame cut by a receive clock stop is lost without a reply. Frames that
   start after the rx reset has ended are served.
 - A reply leaves from the device address as it was when its request arrived,
@@ -577,6 +580,9 @@ rx_cut          a 770-byte REG_READ cut after 300 bytes by a 3 us stop of the
 system_reset    settings and counters moved from their defaults, a bad FCS, a
                 frame for another address, then ``CONTROL.reset`` and the
                 registers once the port has opened again
+reset_reply     ``CONTROL.reset`` written right behind a read of 186
+                registers, so the reply to the read is on the wire when the
+                reset is asked for, then the registers 30 us later
 mac_change      ``MAC_LO`` and ``MAC_HI`` changed by one REG_WRITE and written
                 back by another
 power_up        a REG_READ and five block writes at line rate before the SDRAM

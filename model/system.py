@@ -341,7 +341,7 @@ class System:
             raise ModelError(f"Ethernet frame arrives while the system reset at {time} takes effect")
         self.host_free    = None
         self.slot_known   = False
-        self.port_closed  = (time + timing.PORT_OPEN_EARLY, time + timing.PORT_OPEN_LATE)
+        self.port_closed  = (time, time + timing.PORT_REOPEN_LATE)
         self.ctl_held     = False
         self.trained_from = time + self.latency.training
         self.settings     = {"read_budget":   [(NEVER, READ_BUDGET_RESET)],

@@ -33,6 +33,12 @@ GAP_BYTES       = 12
 PORT_OPEN_EARLY = 11400
 PORT_OPEN_LATE  = 15000
 
+# CONTROL.reset waits up to 20.48 us for the transmitter to finish its frame,
+# and the SDRAM needs no power-up wait after it, so the port opens again
+# within 30 us of the write. A frame on the wire before then has no defined
+# outcome.
+PORT_REOPEN_LATE = 3600
+
 # The receive clock must be missing 1 us before the rx reset is sure, so a
 # shorter stop is not modelled. The rx domain leaves reset well within 2 us
 # of the clock's return.

@@ -285,13 +285,13 @@ def test_system_reset_returns_registers_to_their_defaults():
     reset = host.reg_write([(0x0002, 0x8)])
     read = host.reg_read([0x0008, 0x000B, 0x0010, 0x0019])
     events = [Event(-30000, "eth", setup), Event(-28000, "eth", check),
-              Event(-26000, "eth", reset), Event(-26000 + 6000 + timing.PORT_OPEN_LATE, "eth", read)]
+              Event(-26000, "eth", reset), Event(-26000 + 6000 + timing.PORT_REOPEN_LATE, "eth", read)]
     replies, result = replies_to(events)
     assert [message.sequence for _, _, message in replies] == [0, 1, 3]
     assert replies[-1][2].payload[:8] == [0x0008, 20937, 0x000B, 0, 0x0010, 1, 0x0019, 0]
     assert 0x0005 not in result.registers
     with pytest.raises(ModelError):
-        replies_to(events[:3] + [Event(-26000 + 2000 + timing.PORT_OPEN_EARLY + 1000, "eth", read)])
+        replies_to(events[:3] + [Event(-26000 + 3000, "eth", read)])
 
 
 def test_control_clock_stop_retrains_after_the_stop():

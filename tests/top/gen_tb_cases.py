@@ -90,6 +90,16 @@ def case_system_reset(script):
     return script.finish(at=reset + 6000 + TRAINING_LATE, registers=SETTINGS + COUNTERS)
 
 
+# CONTROL.reset is written right behind a read of 186 registers, so the reply
+# to the read is on the wire when the reset is asked for.
+def case_reset_reply(script):
+    script.reg_read([ID], at=-40000)
+    script.reg_read([ID] * proto.MAX_REGISTERS)
+    reset = script.reg_write([(CONTROL, SYSTEM_RESET)])
+    script.reg_read([ID, CONTROL, READ_BUDGET], at=reset + 6000 + timing.PORT_REOPEN_LATE + 1200)
+    return script.finish(at=reset + 6000 + TRAINING_LATE, registers=SETTINGS)
+
+
 # The address is changed by one REG_WRITE and written back by another.
 def case_mac_change(script):
     host = script.host
@@ -163,6 +173,7 @@ CASES = {
     "rx_burst":      plain(case_rx_burst),
     "rx_cut":        case_rx_cut,
     "system_reset":  case_system_reset,
+    "reset_reply":   case_reset_reply,
     "mac_change":    case_mac_change,
     "power_up":      case_power_up,
     "ctl_crc_reset": case_ctl_crc_reset,
