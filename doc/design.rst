@@ -218,6 +218,8 @@ From       To         Content                           Cell
 =========  =========  ================================  ====================
 clk_rx     clk_sys    received frames                   async_fifo
 clk_sys    clk_gtx    transmitted frames                async_fifo
+clk_sys    clk_gtx    transmitter hold                  sync_bit
+clk_gtx    clk_sys    transmitter held                  sync_bit
 clk_sys    clk_dp     grants, tables, read data         async_fifo
 clk_dp     clk_sys    read requests, records            async_fifo
 clk_dp     clk_sys    slots, message counts             four-phase handshake
@@ -241,7 +243,13 @@ least three destination cycles apart, and an event that arrives while the
 destination is in reset is lost.
 
 ``clock_reset`` holds the PLLs, the gearing cells, the reference monitor and
-the reset synchronizers. The host port raises ``dp_reset_request`` in clk_sys
+the reset synchronizers. On ``sys_reset_request`` it first raises
+``tx_hold`` to the RGMII transmitter in clk_gtx and asserts the sys reset
+once the transmitter answers ``tx_held`` from its idle state, or after 2,048
+clk_sys cycles. The SDRAM controller's set-up flag and CKE are cleared only
+by the power-up reset ``rst_power``, which follows the lock of the host PLL,
+so a system reset from ``CONTROL.reset`` does not wait 100 us again. The
+host port raises ``dp_reset_request`` in clk_sys
 after it has stopped and cleared its halves of the datapath FIFOs.
 ``clock_reset`` asserts the clk_dp reset while the request is high or the
 reference is not good, and releases it after the gearing start-up once both

@@ -571,8 +571,19 @@ reset.
 
 While the logic behind a port is in reset the port accepts nothing. The
 output link is muted (every pair held low, the clock pair stopped), the RGMII
-transmitter sends idle, the SDRAM sees CKE low and no command, and the control
-link receiver discards what it samples.
+transmitter sends idle, the SDRAM sees no command, and the control link
+receiver discards what it samples.
+
+A sys reset from ``CONTROL.reset`` is taken only while the RGMII transmitter
+is between frames. No frame is started once the reset is asked for, so a
+reply or status frame already on the wire leaves whole, and the reset follows
+at most 20.48 us after the request.
+
+The SDRAM power-up wait of 100 us runs only at power-up, with CKE low. After
+a sys reset from ``CONTROL.reset``, CKE stays high and the controller
+precharges every bank, refreshes twice and sets the mode again within 0.3 us
+of the release, so the refresh interval is kept and the SDRAM contents
+survive.
 
 7.2 Reference loss and resume
 -----------------------------

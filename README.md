@@ -181,16 +181,10 @@ The known issues below stand with their reasons.
      spends hours building the diff. CI drops the variable for the model
      tests, and those checks should compare through a helper that reports
      only the first difference.
-   - `CONTROL.reset` cuts a reply that is on the wire, which the host
-     sees as a runt with a bad FCS. The system_reset case waits for the
-     reply to leave before it writes the reset.
-   - After `CONTROL.reset` the SDRAM controller runs its 100 us power-up
-     wait again and issues no refresh meanwhile, which breaks the refresh
-     rule of the testbench's SDRAM model.
 10. **Regression checks that fail on the present RTL.** Four checks run in
     CI as known misses until the RTL changes that they test are made:
     `top-cases-host` (cases rx_cut, mac_change, power_up, ctl_crc_reset,
     ctl_reset_slot, part3 and hold_reset), `host-registers` (counters
     across a reset of the register file), `gear-reset` (control-link
-    gearbox resets against their divider) and `top-system-reset`. The last
-    one also needs the refresh gap after `CONTROL.reset` closed.
+    gearbox resets against their divider) and `top-system-reset`
+    (counters cleared by `CONTROL.reset`).
