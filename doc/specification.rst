@@ -573,24 +573,31 @@ FIFO is reset as a whole, and neither side transfers until both are out of
 reset. A reset on one side of a crossing never makes a counted event appear or
 vanish on the other side.
 
-A receive clock that stops inside a frame loses that frame, which gets no
-reply and is counted nowhere. Frames that start 1 us or more after the
-receive clock returns are taken.
+A receive clock that stops inside a frame causes an rx reset that cuts the
+frame in flight. That frame is lost without a reply and is counted nowhere.
+Frames that start 1 us or more after the receive clock returns are taken, and
+a stop of the receive clock between frames loses nothing.
 
 While the logic behind a port is in reset the port accepts nothing. The
 output link is muted (every pair held low, the clock pair stopped), the RGMII
-transmitter sends idle, the SDRAM sees CKE low and no command, and the control
-link receiver discards what it samples.
+transmitter sends idle, the SDRAM sees no command, and the control link
+receiver discards what it samples.
 
-After a sys reset the SDRAM controller initializes the part again, and the
-host port takes no Ethernet frame until the SDRAM is ready, 101.2 us after
-the sys reset is released. A frame that starts earlier is ignored whole, so
-it gets no reply and is counted nowhere, and it sets no ``FAULT`` bit. From
-then on every block write is served at up to line rate.
+A sys reset from ``CONTROL.reset`` is taken only while the RGMII transmitter
+is between frames. No frame is started once the reset is asked for, so a
+reply or status frame already on the wire leaves whole, and the reset follows
+at most 20.48 us after the request.
 
-An rx reset cuts the frame in flight. That frame is lost without a reply and
-is counted nowhere, and every frame that starts after the rx reset ends is
-served. A stop of the receive clock between frames loses nothing.
+The SDRAM power-up wait of 100 us runs only at power-up, with CKE low, and
+the host port takes no Ethernet frame until the SDRAM is ready, 101.2 us
+after the sys reset is released. After a sys reset from ``CONTROL.reset``,
+CKE stays high and the controller precharges every bank, refreshes twice and
+sets the mode again within 0.3 us of the release, so the refresh interval is
+kept and the SDRAM contents survive. The port then takes frames again once
+its buffer table has been cleared, about 3 us after the release. A frame
+that starts before the port takes frames is ignored whole, so it gets no
+reply, is counted nowhere and sets no ``FAULT`` bit. From then on every block
+write is served at up to line rate.
 
 7.2 Reference loss and resume
 -----------------------------

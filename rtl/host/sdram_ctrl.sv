@@ -11,6 +11,7 @@ module sdram_ctrl
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   power_rst,
 
   input  logic [3:0]             epoch,
   output logic                   ready,
@@ -149,6 +150,30 @@ module sdram_ctrl
   assign all_closed    = bank_open == '0;
   assign refresh_issue = state == REFRESH && all_closed && command_idle;
   assign all_ras_done  = &ras_idle;
+
+  //============================================================================
+  // Part set-up, kept across resets
+  //============================================================================
+
+  // Only the power-up reset clears the set-up flag and CKE, so a system
+  // reset alone leaves CKE high and goes on to precharge-all, two refreshes
+  // and the mode set after a short wait, well within the refresh interval.
+  localparam int WARM_CYCLES = 8;
+
+  logic part_ready, init_done;
+
+  always_ff @(posedge clk or posedge power_rst)
+    if (power_rst) begin
+      sdram_cke  <= 1'b0;
+      part_ready <= 1'b0;
+    end else begin
+      if (state == INIT_WAIT && init_count == 14'd100) sdram_cke  <= 1'b1;
+      if (state == INIT_MODE && command_idle)          part_ready <= 1'b1;
+    end
+
+  // The short wait covers tRAS, tWR and tRFC of a command issued just
+  // before the reset, however short the reset was.
+  assign init_done = part_ready ? init_count == 14'(WARM_CYCLES) : init_count == 14'(INIT_CYCLES);
 
   //============================================================================
   // Selection
@@ -311,7 +336,7 @@ module sdram_ctrl
     next_address = '0;
     case (state)
       INIT_WAIT:
-        if (init_count == 14'(INIT_CYCLES)) begin
+        if (init_done) begin
           next_command = CMD_PRECHARGE;
           next_address = 13'h0400;
         end
@@ -385,7 +410,6 @@ module sdram_ctrl
       target_hit    <= 1'b0;
       commit_valid  <= 1'b0;
       commit        <= '0;
-      sdram_cke     <= 1'b0;
       command       <= CMD_NOP;
       command_bank  <= '0;
       command_address <= '0;
@@ -415,8 +439,7 @@ module sdram_ctrl
 
         INIT_WAIT: begin
           init_count <= init_count + 14'd1;
-          if (init_count == 14'd100) sdram_cke <= 1'b1;
-          if (init_count == 14'(INIT_CYCLES)) begin
+          if (init_done) begin
             command_wait <= 3'(T_RP);
             command_idle <= 1'b0;
             state        <= INIT_PRECHARGE;

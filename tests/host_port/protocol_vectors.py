@@ -27,6 +27,7 @@ class Surroundings:
         self.slot_known  = True
         self.tables      = object()
         self.events      = []
+        self.slot_known  = True
 
     def trained_lanes(self, time):
         return 0xF
