@@ -15,8 +15,8 @@ CHECKS := pins model-tests async-fifo ctl-receiver framer ldpc-encoder \
           param-engine class-expander scheduler planted-faults host-port sdram-ctrl mac \
           seg-crc rate-matcher lint top-io sim-models no-mult lane \
           timing-budget synth top-cases-short docs shared-placement crossings pack four-state \
-          gear-reset-check
-KNOWN_MISSES := gear-reset host-registers top-cases-host top-system-reset
+          gear-reset-check gear-reset host-registers top-cases-host top-system-reset
+KNOWN_MISSES :=
 
 .PHONY: test $(CHECKS) $(KNOWN_MISSES)
 
