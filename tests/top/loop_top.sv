@@ -462,7 +462,9 @@ module ulsch_top (
   assign sdram_a   = address;
   assign sdram_dqm = 4'b0000;
 
-  ODDRX1F sdram_clock_cell (.SCLK(clk_sys), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk));
+  // The SDRAM clock is inverted, as in the design, so read data reaches the
+  // capture register inside the window that the testbench's SDRAM model drives.
+  ODDRX1F sdram_clock_cell (.SCLK(clk_sys), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sdram_clk));
 
   logic [31:0] dq_pad;
 
