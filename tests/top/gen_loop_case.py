@@ -3,6 +3,7 @@
 # gen_loop_case.py : case of the loop-back stand-in
 #------------------------------------------------------------------------------
 
+import argparse
 import pathlib
 import sys
 
@@ -18,6 +19,14 @@ SLOTS      = (1, 2, 3)
 END        = 125000
 HOST_MAC   = bytes.fromhex("020000000001")
 READ_BACK  = (0x12345678, 0x9ABCDEF0, 0x0F1E2D3C)
+
+# The receive clock stop cuts a 770-byte REG_READ after 300 bytes. The control
+# clock stop falls between the two messages and lasts close to an odd number
+# of forwarded clock periods (3,997.07), so a receiver that kept its word lock
+# through it would be half a word off.
+RX_STOP_LENGTH  = 360
+CTL_STOP        = 40000
+CTL_STOP_LENGTH = 2398
 
 #------------------------------------------------------------------------------
 # Stand-in output frames
@@ -77,13 +86,17 @@ def frame(opcode, sequence, payload, count=None, argument=0):
 def field(data):
     if data is None:
         return "-"
+    if isinstance(data, int):
+        return f"{data:x}"
     if isinstance(data, list):
         return "".join(f"{word:04x}" for word in data)
     return data.hex()
 
 
 def main():
-    out = ROOT / "tests" / "cases" / "loop"
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases" / "loop")
+    out = parser.parse_args().out
     out.mkdir(parents=True, exist_ok=True)
 
     records = [(0x00010101, 0x00000001, 0x00000000, 0x0000000D),
@@ -95,11 +108,14 @@ def main():
     dropped       = frame(proto.REG_READ, 1, [0x0000])
     block         = frame(proto.BLOCK_WRITE, 2, [0x80000000] + [0x01010101 * index for index in range(40)],
                           count=40, argument=7)
-    read          = frame(proto.MEM_READ, 3, [0x00400000], count=0, argument=4)
+    cut           = frame(proto.REG_READ, 3, [0x0010] * proto.MAX_REGISTERS)
+    read          = frame(proto.MEM_READ, 4, [0x00400000], count=0, argument=4)
 
     events = [(-40000, "eth", register), (-39000, "drop_next_eth", None), (-39000, "eth", dropped),
               (-30000, "eth", status_first), (-20000, "ref_back", None), (10000, "eth", block),
-              (60010, "eth", status_second), (100000, "eth", read), (END, "end", None)]
+              (CTL_STOP, "ctl_stop", CTL_STOP_LENGTH), (60010, "eth", status_second), (80000, "eth", cut),
+              (80000 + timing.wire_cycles(300), "rx_stop", RX_STOP_LENGTH), (100000, "eth", read),
+              (END, "end", None)]
     events += [(time, "ctl", proto.message_words(message, corrupt)) for time, message, corrupt in MESSAGES]
     events.sort(key=lambda event: event[0])
 

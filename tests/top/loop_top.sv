@@ -273,6 +273,8 @@ module ulsch_top (
 
   logic [3:0] rx_rise, rx_fall;
   logic       ctl_rise, ctl_fall;
+  logic [7:0] tx_byte;
+  logic       tx_enable;
 
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : rgmii_bits
     IDDRX1F rx_cell (
@@ -280,43 +282,116 @@ module ulsch_top (
       .Q0(rx_rise[bit_index]), .Q1(rx_fall[bit_index])
     );
     ODDRX1F tx_cell (
-      .SCLK(rgmii_rxc), .RST(1'b0), .D0(rx_rise[bit_index]), .D1(rx_fall[bit_index]),
+      .SCLK(rgmii_rxc), .RST(1'b0), .D0(tx_byte[bit_index]), .D1(tx_byte[bit_index + 4]),
       .Q(rgmii_txd[bit_index])
     );
   end
 
   IDDRX1F rx_ctl_cell (.D(rgmii_rx_ctl), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
 
+  ODDRX1F tx_ctl_cell (.SCLK(rgmii_rxc), .RST(1'b0), .D0(tx_enable), .D1(tx_enable), .Q(rgmii_tx_ctl));
+  ODDRX1F tx_clock_cell (.SCLK(rgmii_rxc), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
+
   // Plusarg rgmii_cut drops TX_EN for byte 30 of the second frame, which
   // splits it into two frames one byte apart.
-  logic       cut;
-  logic       rx_valid;
-  logic [7:0] frame_count;
-  logic [11:0] byte_count;
-  logic       cut_now;
+  logic split_second;
+
+  initial split_second = $test$plusargs("rgmii_cut");
+
+  // Plusarg rgmii_serve_cut echoes a frame cut by a receive clock stop,
+  // closed by a fresh FCS.
+  logic serve_cut;
+
+  initial serve_cut = $test$plusargs("rgmii_serve_cut");
+
+  // Plusarg reply_source flips the last source address bit of the first
+  // REG_WRITE echo and renews its FCS.
+  logic wrong_source;
+
+  initial wrong_source = $test$plusargs("reply_source");
+
+  localparam int      PREAMBLE_BYTES = 8;
+  localparam int      GAP_BYTES      = 12;
+  localparam realtime RECEIVE_STOP   = 100_000;
+
+  logic [7:0] receiving [$];
+  logic [7:0] waiting [$];
+  int         waiting_lengths [$];
+  logic       receive_cut;
+  realtime    last_receive_edge;
+  int         send_left, send_position, sent_frames, idle_bytes;
 
   initial begin
-    cut         = $test$plusargs("rgmii_cut");
-    rx_valid    = 1'b0;
-    frame_count = '0;
-    byte_count  = '0;
+    receive_cut       = 1'b0;
+    last_receive_edge = 0;
+    send_left         = 0;
+    send_position     = 0;
+    sent_frames       = 0;
+    idle_bytes        = GAP_BYTES;
+    tx_byte           = '0;
+    tx_enable         = 1'b0;
   end
 
-  always_ff @(posedge rgmii_rxc) begin
-    rx_valid <= ctl_rise;
-    if (ctl_rise && !rx_valid) begin
-      frame_count <= frame_count + 8'd1;
-      byte_count  <= '0;
-    end else if (ctl_rise) begin
-      byte_count <= byte_count + 12'd1;
+  function automatic void renew_fcs();
+    logic [31:0] crc;
+    crc = '1;
+    for (int index = PREAMBLE_BYTES; index < receiving.size() - 4; index++) begin
+      crc = crc ^ {24'd0, receiving[index]};
+      for (int position = 0; position < 8; position++)
+        crc = (crc >> 1) ^ (crc[0] ? 32'hEDB88320 : 32'h0);
+    end
+    for (int index = 0; index < 4; index++)
+      receiving[receiving.size() - 4 + index] = ~crc[8 * index +: 8];
+  endfunction
+
+  // Each frame is echoed once it has ended, so a frame that a receive clock
+  // stop cuts can be dropped whole. The stop shows as a receive clock period
+  // far above 8 ns.
+  always @(posedge rgmii_rxc) begin
+    if ($realtime - last_receive_edge > RECEIVE_STOP && receiving.size() != 0) receive_cut = 1'b1;
+    last_receive_edge = $realtime;
+
+    // Receive
+    if (ctl_rise) begin
+      receiving.push_back({rx_fall, rx_rise});
+    end else if (receiving.size() != 0) begin
+      if (receive_cut && serve_cut) begin
+        for (int index = 0; index < 4; index++) receiving.push_back('0);
+        renew_fcs();
+      end
+
+      if (wrong_source && receiving.size() > PREAMBLE_BYTES + 15 && receiving[PREAMBLE_BYTES + 15] == 8'h01) begin
+        wrong_source = 1'b0;
+        receiving[PREAMBLE_BYTES + 11] ^= 8'h01;
+        renew_fcs();
+      end
+
+      if (!receive_cut || serve_cut) begin
+        foreach (receiving[index]) waiting.push_back(receiving[index]);
+        waiting_lengths.push_back(receiving.size());
+      end
+      receiving.delete();
+      receive_cut = 1'b0;
+    end
+
+    // Transmit
+    if (send_left == 0 && idle_bytes >= GAP_BYTES && waiting_lengths.size() != 0) begin
+      send_left     = waiting_lengths.pop_front();
+      send_position = 0;
+      sent_frames++;
+    end
+    if (send_left != 0) begin
+      tx_byte   <= waiting.pop_front();
+      tx_enable <= !(split_second && sent_frames == 2 && send_position == 30);
+      send_left--;
+      send_position++;
+      idle_bytes = 0;
+    end else begin
+      tx_byte   <= '0;
+      tx_enable <= 1'b0;
+      idle_bytes++;
     end
   end
-
-  assign cut_now = cut && frame_count == 8'd2 && byte_count == 12'd29;
-
-  ODDRX1F tx_ctl_cell (.SCLK(rgmii_rxc), .RST(1'b0), .D0(ctl_rise && !cut_now), .D1(ctl_fall && !cut_now),
-                       .Q(rgmii_tx_ctl));
-  ODDRX1F tx_clock_cell (.SCLK(rgmii_rxc), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
 
   assign phy_mdc     = 1'b0;
   assign phy_reset_n = 1'b1;
@@ -493,8 +568,14 @@ module ulsch_top (
   // The lanes are delayed to the latest lane's skew, as set in the downlink
   // card model, and sampled in the middle of each bit by a delayed clock. The
   // stand-in has no training, so it only checks the card's bit and word order.
-  localparam int LANE_DELAY [4] = '{5460, 2620, 0, 4370};
-  localparam int SAMPLE_DELAY   = 2080;
+  localparam int      LANE_DELAY [4] = '{5460, 2620, 0, 4370};
+  localparam int      SAMPLE_DELAY   = 2080;
+  localparam realtime CONTROL_STOP   = 10_000;
+
+  // Plusarg ctl_keep_lock keeps the word lock across a control clock stop.
+  logic keep_lock;
+
+  initial keep_lock = $test$plusargs("ctl_keep_lock");
 
   logic [3:0] lane_aligned;
   logic       sample_clock;
@@ -522,8 +603,10 @@ module ulsch_top (
   logic            message_crc_ok;
   logic [8:0][15:0] last_message;
   logic [15:0]     last_length;
+  realtime         last_sample;
 
   initial begin
+    last_sample       = 0;
     word_locked       = 1'b0;
     message_index     = '0;
     messages_received = '0;
@@ -532,7 +615,16 @@ module ulsch_top (
     last_length       = '0;
   end
 
+  // A stop of the forwarded clock loses a number of bits, so the word lock
+  // is taken again from the idle words and a message in progress is lost.
   always @(sample_clock) begin
+    if ($realtime - last_sample > CONTROL_STOP && !keep_lock) begin
+      lane_history  = '0;
+      word_locked   = 1'b0;
+      message_index = '0;
+    end
+    last_sample = $realtime;
+
     for (int lane = 0; lane < 4; lane++) lane_history[lane] = {lane_history[lane][6:0], lane_aligned[lane]};
     if (!word_locked) begin
       if (lane_history[0] == 8'b11100100) begin

@@ -13,6 +13,22 @@ parallel=4
 rm -rf "$out"
 mkdir -p "$out"
 
+passed=0
+failed=0
+
+#==============================================================================
+# Committed case against its generator
+#==============================================================================
+
+if ${PYTHON:-python3} tests/top/gen_loop_case.py --out "$out/generated" >"$out/generated.log" 2>&1 \
+   && diff -r tests/cases/loop "$out/generated" >"$out/generated.diff"; then
+  passed=$((passed + 1))
+  echo "pass generated: tests/cases/loop is what gen_loop_case.py writes"
+else
+  failed=$((failed + 1))
+  echo "FAIL generated: tests/cases/loop differs from what gen_loop_case.py writes, see $out/generated.diff"
+fi
+
 #==============================================================================
 # Stand-in
 #==============================================================================
@@ -22,8 +38,8 @@ mkdir -p "$out"
 rm -f "$simulator"
 TB_BUILD=$build tests/top/run.sh --loop loop >"$out/build.log" 2>&1
 if [ ! -x "$simulator" ] || grep -q '^build failed' "$out/build.log"; then
-  echo "stand-in build failed, see $out/build.log"
-  echo "0 passed, 1 failed"
+  echo "FAIL build: the stand-in cannot be built, see $out/build.log"
+  echo "$passed passed, $((failed + 1)) failed"
   exit 1
 fi
 
@@ -91,6 +107,10 @@ folder=$(copy parse)
 sed -i 's/^60010 eth /60010 eht /' "$folder/stimulus.txt"
 variant parse 2 'case=1' 'FAIL case: .*unknown event kind eht' "$folder"
 
+folder=$(copy stop_length)
+sed -i 's/ rx_stop [0-9a-f]*$/ rx_stop 0/' "$folder/stimulus.txt"
+variant stop_length 2 'case=1' 'FAIL case: .*stimulus.txt line [0-9]+: bad stop length' "$folder"
+
 folder=$(copy missing)
 rm "$folder/replies.txt"
 variant missing 2 'case=1' 'FAIL case: .*replies.txt: cannot be opened' "$folder"
@@ -108,6 +128,10 @@ variant rgmii_gap 1 'record=2 rgmii=4 status=2' 'FAIL rgmii: inter-frame gap of 
   tests/cases/loop +rgmii_cut
 variant rgmii_preamble 1 'record=2 rgmii=4 status=2' 'FAIL rgmii: .*preamble or SFD wrong' \
   tests/cases/loop +rgmii_cut
+variant source 1 'reply=1' 'FAIL reply: opcode 01 sequence 0: first differing bit 95 \(byte 11 bit 0\)' \
+  tests/cases/loop +reply_source
+variant rx_stop 1 'reply=1' 'FAIL reply: extra frame .*88b50102000300ba' tests/cases/loop +rgmii_serve_cut
+variant ctl_stop 1 'frame=1' 'FAIL frame: slot 3 symbol 1 handset 1: payload bit ' tests/cases/loop +ctl_keep_lock
 variant timeout 3 'watchdog=1' 'FAIL watchdog: run exceeded 1 s' tests/cases/loop --timeout 1
 variant stall 3 'watchdog=1' 'FAIL watchdog: simulated time stood still' tests/cases/loop --stall 5 +stand_in_hang
 
@@ -117,8 +141,6 @@ variant stall 3 'watchdog=1' 'FAIL watchdog: simulated time stood still' tests/c
 
 wait
 
-passed=0
-failed=0
 for name in "${names[@]}"; do
   log=$out/$name.log
   status=$(cat "$out/$name.status" 2>/dev/null || echo none)
