@@ -15,7 +15,7 @@ CHECKS := pins model-tests async-fifo ctl-receiver framer ldpc-encoder \
           param-engine class-expander scheduler planted-faults host-port sdram-ctrl mac \
           seg-crc rate-matcher lint top-io sim-models no-mult lane \
           timing-budget synth top-cases-short docs shared-placement crossings pack four-state \
-          gear-reset-check
+          gear-reset-check tb-selftest
 KNOWN_MISSES := gear-reset host-registers top-cases-host top-system-reset
 
 .PHONY: test $(CHECKS) $(KNOWN_MISSES)
@@ -90,6 +90,10 @@ top-cases-short:
 top-cases-host:
 	@TB_BUILD=build/tb_host $(STEP) top-cases-host 1800 tests/top/run.sh rx_cut mac_change power_up \
 	  ctl_crc_reset ctl_reset_slot part3 hold_reset
+
+# The testbench checkers against the loop-back stand-in, in a build of their own
+tb-selftest:
+	@TB_BUILD=build/tb_selftest $(STEP) tb-selftest 600 tests/top/selftest.sh
 
 top-system-reset:
 	@TB_BUILD=build/tb_system_reset $(STEP) top-system-reset 900 tests/top/run.sh system_reset

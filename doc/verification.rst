@@ -591,14 +591,6 @@ Option               Effect
 ``+name``            plusargs passed to the simulation
 ===================  ==========================================================
 
-The loop-back stand-in (``loop_top.sv``) has the ports of ``ulsch_top``. It
-echoes the RGMII receive pins to the transmit pins, initializes the SDRAM,
-writes four words and reads them back, decodes control-link messages with
-fixed lane delays and sends three frames per slot that carry the read words
-and the last message. Its case ``loop`` is written by
-``tests/top/gen_loop_case.py``. ``tests/top/selftest.sh`` runs the good case and
-shows every kind of check failing once on a bad input.
-
 Two short cases need the host port and the SDRAM only, as no reference clock
 is started. They are written from the reference model by
 ``tests/top/gen_tb_cases.py`` and are listed below.
@@ -627,6 +619,68 @@ ctl_crc_reset   a bad CRC followed by ``CONTROL.ctl_reset`` for 10 us, and a
 
 ``tests/top/coverage.sh`` merges the coverage files of a coverage run and
 gives the line coverage of every file under ``rtl/`` and in total.
+
+3.7 Checker Self-Test
+---------------------
+
+The checkers are tested against a loop-back stand-in (``loop_top.sv``) that
+has the ports of ``ulsch_top``. The stand-in initializes the SDRAM, writes
+four words and reads them back, and sends three frames per slot that carry
+the read words and the last control-link message. It echoes each Ethernet
+frame once the frame has ended and drops a frame that a receive clock stop
+has cut. It decodes control-link messages with fixed lane delays and takes
+its word lock again from the idle words after a stop of the forwarded clock.
+
+The case ``loop`` is written by ``tests/top/gen_loop_case.py``. Besides
+Ethernet frames, status frames and two messages, it holds a 3 us receive
+clock stop that cuts a 770-byte REG_READ after 300 bytes, and a control
+clock stop of 2,398 cycles between the messages. That stop lasts close to an
+odd number of forwarded clock periods (3,997.07), so a receiver that kept
+its word lock through it would read the next message half a word off.
+
+``tests/top/selftest.sh`` runs in CI as ``make tb-selftest`` and builds the
+stand-in in its own folder (``TB_BUILD``, ``build/tb_selftest`` in CI). It
+first requires the committed case to equal what the generator writes. It then
+runs the good case, which must pass its 17 checks, and the variants below,
+four at a time. Each variant must exit with the status of its check (1, or 2
+for a case file that cannot be read, or 3 for the watchdog), report exactly
+the failure counts listed and print its own failure line. A stand-in that
+cannot be built fails the self-test. It takes about 35 s with the build.
+
+The variants are listed below. The first nine change a copy of the case, and
+the others run the committed case with a fault of the stand-in or a limit.
+
+=========================  ==================================  ==================
+Variant                    Fault                               Failures
+=========================  ==================================  ==================
+payload                    one payload bit of a frame changed  frame 1
+record                     one record word changed             record 1
+late                       *D* of a frame set to 3, below its  frame 1
+                           last payload beat 4
+extra                      one expected frame removed          frame 1
+fcs                        FCS of a stimulus frame broken      rgmii 1, reply 1
+ctl_gap                    a message repeated after 25 idle    ctl 1, frame 2
+                           words
+parse                      an unknown event kind               case 1
+stop_length                an ``rx_stop`` of length zero       case 1
+missing                    ``replies.txt`` removed             case 1
+sdram                      READ one cycle after its ACTIVE     sdram 1
+header                     a header CRC bit flipped in slot 2  frame 1, olink 1
+cut                        a header sent in place of a         frame 3, olink 2
+                           frame's last payload beat
+rgmii_gap, rgmii_preamble  TX_EN dropped for one byte of the   record 2, rgmii 4,
+                           second echo                         status 2
+source                     the first REG_WRITE echoed from a   reply 1
+                           source address one bit off, with a
+                           fresh FCS
+rx_stop                    the cut REG_READ echoed with a      reply 1
+                           fresh FCS
+ctl_stop                   the word lock kept across the       frame 1
+                           control clock stop
+timeout                    a wall-time limit of 1 s            watchdog 1
+stall                      simulated time stopped at 1 ms,     watchdog 1
+                           with a stall limit of 5 s
+=========================  ==================================  ==================
 
 4 Structural Check
 ==================
