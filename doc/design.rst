@@ -86,6 +86,11 @@ handset, a ``slot_setup`` per grant to the placement and scrambling unit at
 admission, and a ``frame_t`` for every frame to the placement unit and the
 framer at least 64 cycles before the frame's merge starts.
 
+The parameter engine writes each frame's length D into the grant's symbol
+entry, from the sent REs and the allocated REs of the symbol. Admission adds
+these lengths for the link check, and the frame sequencer places each header
+D beats after the one before.
+
 The merge of a frame starts 48 cycles before its header beat. Four cycles
 earlier the scheduler announces it with a one-cycle ``class_due`` pulse and
 the frame's handset on ``class_due_handset``, in frame order and at least two
@@ -166,10 +171,8 @@ and the REs left are packed into full words of 12 before they are regrouped.
 Every group but a frame's last thus holds 12, 8 or 6 sent REs, and the group
 count and symbol count hold only the REs that are sent. The packing adds four
 cycles between the class bus and the regrouping, and one cycle at the end of a
-frame whose last words overflow a full word. A frame whose class words exceed
-D - 1 cannot keep its words within D - 1 cycles (dense PTRS at low Qm, where D
-counts only the sent REs), and its payload may reach the framer after its
-header's time.
+frame whose last words overflow a full word. D counts the class words of a
+frame, PTRS REs included, so every frame's words fit within D - 1 cycles.
 
 The unit takes class words whenever its class queue has room and pairs each
 frame's first word with the frame's merge context. A frame's decisions are

@@ -338,6 +338,14 @@ Bits     Field          Meaning
 The header CRC uses x^8 + x^2 + x + 1 with the register starting at zero,
 bits 47 to 8 entering most significant first.
 
+The frames of a symbol leave in handset order. The first header leaves 32
+cycles after the symbol starts and each later header D beats after the one
+before, with D as given in the specification, Section 4. Idle beats fill a
+frame after its last payload beat. D counts every allocated RE, PTRS REs
+included, so a frame with dense PTRS at low Qm ends in a long run of idle
+beats (3,276 REs at PTRS period 2 and Qm 1 give 35 payload beats in a frame
+of 274 beats).
+
 5.3 Muting
 ----------
 

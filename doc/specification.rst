@@ -389,12 +389,14 @@ T(s), the sum of the lengths of the symbols before it. The frames of symbol
 that has REs in that symbol and an admitted grant. The first header beat
 leaves at T(s) + 32. Each frame occupies
 
-   D = 1 + max(ceil(bits / 48), ceil(REs / 12))
+   D = 1 + max(ceil(bits / 48), ceil(n(l) / 12))
 
-beats, where REs excludes class none and bits = Qm REs, and the next frame's
-header follows at once. The framer fills beats that have no payload ready
-with idle beats, and the frame's last payload beat is sent no later than its
-D-th beat.
+beats, where bits is Qm times the frame's REs of a class other than none and
+n(l) is the number of allocated REs of the symbol, PTRS REs included. The
+merge takes the classes of 12 allocated REs a cycle, so with dense PTRS at
+low Qm the second term is the larger. The next frame's header follows at
+once. The framer fills beats that have no payload ready with idle beats, and
+the frame's last payload beat is sent no later than its D-th beat.
 
 The cut-off of a frame is 960 cycles (8 us) before its header beat leaves the
 pins. UCI placed in a frame is frozen at its cut-off. The frame timer is a
@@ -695,6 +697,14 @@ Output link capacity                    12 pairs x 480 Mb/s = 5.76 Gb/s,
 Output at 4 Gb/s                        69 % of capacity, about 142,900 bits
                                         per symbol of 4,281 cycles
 Largest frame                           3,276 x 8 = 26,208 bits, 547 beats
+Link at 4 Gb/s                          eight frames of 17,863 bits at Qm 6
+                                        or 8, D = 374 beats each, 32 + 2,992
+                                        of the 4,249 beats that a symbol of
+                                        4,281 cycles allows
+Class stream of a frame                 at most 273 cycles (3,276 REs), so
+                                        the n(l) term of D never exceeds 274
+                                        beats and never lengthens a frame of
+                                        the 4 Gb/s load
 Data ring per handset                   36,864 bits (two RAMs, 1,024 x 36),
                                         one largest frame plus 10,656 bits
 UCI store per handset                   2 slots x 4,608 symbols x 2 bits x

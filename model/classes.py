@@ -97,6 +97,7 @@ def expand(map_words, grant):
 @dataclass
 class FrameCounts:
     res:          int
+    allocated:    int                  # REs on the class bus, PTRS included
     bits:         int
     data_bits:    int
     ack_symbols:  int
@@ -125,6 +126,7 @@ def frame_counts(classes, grant):
         tally = [row.count(code) for code in range(7)]
         counts.append(FrameCounts(
             res          = len(row) - tally[NONE],
+            allocated    = len(row),
             bits         = qm * (len(row) - tally[NONE]),
             data_bits    = qm * (tally[DATA] + tally[RESERVED_DATA]),
             ack_symbols  = qm * (tally[ACK] + carried),

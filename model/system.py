@@ -483,7 +483,9 @@ class System:
             frames = timing.schedule_slot(lengths,
                                           {job.grant.handset: [count.res for count in job.counts]
                                            for job in jobs},
-                                          {job.grant.handset: job.grant.qm for job in jobs})
+                                          {job.grant.handset: job.grant.qm for job in jobs},
+                                          {job.grant.handset: [count.allocated for count in job.counts]
+                                           for job in jobs})
             words = sum(ceil_div(job.grant.tbs, 32) for job in jobs)
             reason = None
             if timing.link_overruns(lengths, frames):

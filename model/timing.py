@@ -158,11 +158,16 @@ def symbol_starts(lengths):
     return starts
 
 
-def frame_beats(bits, res):
-    return 1 + max(ceil_div(bits, BEAT_BITS), ceil_div(res, BEAT_RES))
+# The class bus takes a cycle for every 12 allocated REs, PTRS REs included,
+# so a frame's length counts those REs rather than the sent ones.
+def frame_beats(bits, allocated):
+    return 1 + max(ceil_div(bits, BEAT_BITS), ceil_div(allocated, BEAT_RES))
 
 
-def schedule_slot(lengths, res_by_handset, qm_by_handset):
+def schedule_slot(lengths, res_by_handset, qm_by_handset, allocated_by_handset=None):
+    # without allocated counts, every allocated RE is sent
+    if allocated_by_handset is None:
+        allocated_by_handset = res_by_handset
     starts = symbol_starts(lengths)
     frames = []
     for symbol in range(SYMBOLS):
@@ -172,7 +177,7 @@ def schedule_slot(lengths, res_by_handset, qm_by_handset):
             if res == 0:
                 continue
             bits  = qm_by_handset[handset] * res
-            beats = frame_beats(bits, res)
+            beats = frame_beats(bits, allocated_by_handset[handset][symbol])
             frames.append(FrameTime(handset, symbol, res, bits, beats, cycle))
             cycle += beats
     return frames

@@ -238,7 +238,7 @@ module param_engine
       9'd73 : return '{OP_QLOAD, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // TMP
       9'd74 : return '{OP_DIV, X_RF, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd20, 1'b0};             // C
       9'd75 : return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd76 : return '{OP_BR, X_NONE, 4'd0, 14'd502, IF_NE, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target refuse_segmentation
+      9'd76 : return '{OP_BR, X_NONE, 4'd0, 14'd506, IF_NE, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target refuse_segmentation
       9'd77 : return '{OP_LOAD, X_Q, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
       9'd78 : return '{OP_NOP, X_NONE, 4'd4, 14'd0, IF_ALWAYS, TO_H_KPRIME, DO_NONE, 5'd0, 1'b1};        // store KP
       9'd79 : return '{OP_LOAD, X_IMM, 4'd0, 14'd22, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
@@ -371,7 +371,7 @@ module param_engine
       9'd206: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // lift_1
       9'd207: return '{OP_LOAD, X_RF, 4'd7, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // IDX
       9'd208: return '{OP_CMP, X_IMM, 4'd0, 14'd50, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd209: return '{OP_BR, X_NONE, 4'd0, 14'd502, IF_GT, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target refuse_segmentation
+      9'd209: return '{OP_BR, X_NONE, 4'd0, 14'd506, IF_GT, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target refuse_segmentation
       9'd210: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_T_LIFT, 5'd0, 1'b0};          // tag size
       9'd211: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
       9'd212: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
@@ -403,7 +403,7 @@ module param_engine
       9'd238: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
       9'd239: return '{OP_LOAD, X_Q, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
       9'd240: return '{OP_CMP, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // K
-      9'd241: return '{OP_BR, X_NONE, 4'd0, 14'd502, IF_LT, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target refuse_segmentation
+      9'd241: return '{OP_BR, X_NONE, 4'd0, 14'd506, IF_LT, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target refuse_segmentation
       9'd242: return '{OP_CMP, X_RF, 4'd9, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // N
       9'd243: return '{OP_BR, X_NONE, 4'd0, 14'd245, IF_LT, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target ncb_done
       9'd244: return '{OP_LOAD, X_RF, 4'd9, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // ncb_full, N
@@ -492,184 +492,188 @@ module param_engine
       9'd327: return '{OP_LOAD, X_T_N, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // no_ptrs, expect map, N
       9'd328: return '{OP_NOP, X_NONE, 4'd9, 14'd0, IF_ALWAYS, TO_ERES, DO_NONE, 5'd0, 1'b1};            // res_done, store RES
       9'd329: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd330: return '{OP_BR, X_NONE, 4'd0, 14'd343, IF_EQ, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target beats_done
-      9'd331: return '{OP_ADD, X_IMM, 4'd0, 14'd7, IF_QM6, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd332: return '{OP_ADD, X_IMM, 4'd0, 14'd5, IF_QM8, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd333: return '{OP_ADD, X_IMM, 4'd0, 14'd11, IF_QMLOW, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd334: return '{OP_NOP, X_NONE, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store TMP
-      9'd335: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd336: return '{OP_QLOADH, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};           // TMP
-      9'd337: return '{OP_DIV, X_IMM, 4'd0, 14'd8, IF_QM6, TO_NONE, DO_NONE, 5'd11, 1'b0};
-      9'd338: return '{OP_DIV, X_IMM, 4'd0, 14'd6, IF_QM8, TO_NONE, DO_NONE, 5'd11, 1'b0};
-      9'd339: return '{OP_DIV, X_IMM, 4'd0, 14'd12, IF_QMLOW, TO_NONE, DO_NONE, 5'd11, 1'b0};
-      9'd340: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd341: return '{OP_LOAD, X_Q, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd342: return '{OP_ADD, X_IMM, 4'd0, 14'd1, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd343: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_EBEATS, DO_NONE, 5'd0, 1'b0};          // beats_done
-      9'd344: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd345: return '{OP_LOAD, X_RF, 4'd9, 14'd0, IF_AFTER, TO_NONE, DO_NONE, 5'd0, 1'b0};              // RES
-      9'd346: return '{OP_NOP, X_NONE, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};           // store MEM
-      9'd347: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd348: return '{OP_BR, X_NONE, 4'd0, 14'd374, IF_EQ, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target pass0_none
-      9'd349: return '{OP_LOAD, X_RF, 4'd3, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // REM0
-      9'd350: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd351: return '{OP_BR, X_NONE, 4'd0, 14'd374, IF_EQ, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target pass0_none
-      9'd352: return '{OP_CMP, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // MEM
-      9'd353: return '{OP_BR, X_NONE, 4'd0, 14'd359, IF_LT, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target pass0_step
-      9'd354: return '{OP_SUB, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // MEM
-      9'd355: return '{OP_NOP, X_NONE, 4'd3, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store REM0
-      9'd356: return '{OP_LOAD, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // MEM
-      9'd357: return '{OP_NOP, X_NONE, 4'd11, 14'd0, IF_ALWAYS, TO_EREACH0, DO_NONE, 5'd0, 1'b1};        // store T0
-      9'd358: return '{OP_BR, X_NONE, 4'd0, 14'd376, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};           // target pass0_done
-      9'd359: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // pass0_step
-      9'd360: return '{OP_QLOADH, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};          // MEM
-      9'd361: return '{OP_DIV, X_RF, 4'd3, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd11, 1'b0};             // REM0
-      9'd362: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd363: return '{OP_LOAD, X_Q, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};              // store TMP
-      9'd364: return '{OP_NOP, X_NONE, 4'd2, 14'd0, IF_ALWAYS, TO_ESTEP0, DO_NONE, 5'd0, 1'b1};          // store TMP2
-      9'd365: return '{OP_LOAD, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // MEM
-      9'd366: return '{OP_SUB, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // TMP
-      9'd367: return '{OP_SUB, X_RF, 4'd2, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // TMP2
-      9'd368: return '{OP_ADD, X_IMM, 4'd0, 14'd1, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd369: return '{OP_LOAD, X_RF, 4'd3, 14'd0, IF_ALWAYS, TO_EREACH0, DO_NONE, 5'd0, 1'b0};          // REM0
-      9'd370: return '{OP_NOP, X_NONE, 4'd11, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};           // store T0
-      9'd371: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd372: return '{OP_NOP, X_NONE, 4'd3, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store REM0
-      9'd373: return '{OP_BR, X_NONE, 4'd0, 14'd376, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};           // target pass0_done
-      9'd374: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // pass0_none
-      9'd375: return '{OP_NOP, X_NONE, 4'd11, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};           // store T0
-      9'd376: return '{OP_LOAD, X_RF, 4'd9, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // pass0_done, RES
-      9'd377: return '{OP_SUB, X_RF, 4'd11, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // T0
-      9'd378: return '{OP_NOP, X_NONE, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};           // store MEM
-      9'd379: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd380: return '{OP_BR, X_NONE, 4'd0, 14'd406, IF_EQ, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target pass1_none
-      9'd381: return '{OP_LOAD, X_RF, 4'd4, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // REM1
-      9'd382: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd383: return '{OP_BR, X_NONE, 4'd0, 14'd406, IF_EQ, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target pass1_none
-      9'd384: return '{OP_CMP, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // MEM
-      9'd385: return '{OP_BR, X_NONE, 4'd0, 14'd391, IF_LT, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target pass1_step
-      9'd386: return '{OP_SUB, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // MEM
-      9'd387: return '{OP_NOP, X_NONE, 4'd4, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store REM1
-      9'd388: return '{OP_LOAD, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // MEM
-      9'd389: return '{OP_NOP, X_NONE, 4'd12, 14'd0, IF_ALWAYS, TO_EREACH1, DO_NONE, 5'd0, 1'b1};        // store T1
-      9'd390: return '{OP_BR, X_NONE, 4'd0, 14'd408, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};           // target pass1_done
-      9'd391: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // pass1_step
-      9'd392: return '{OP_QLOADH, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};          // MEM
-      9'd393: return '{OP_DIV, X_RF, 4'd4, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd11, 1'b0};             // REM1
-      9'd394: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd395: return '{OP_LOAD, X_Q, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};              // store TMP
-      9'd396: return '{OP_NOP, X_NONE, 4'd2, 14'd0, IF_ALWAYS, TO_ESTEP1, DO_NONE, 5'd0, 1'b1};          // store TMP2
-      9'd397: return '{OP_LOAD, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // MEM
-      9'd398: return '{OP_SUB, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // TMP
-      9'd399: return '{OP_SUB, X_RF, 4'd2, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // TMP2
-      9'd400: return '{OP_ADD, X_IMM, 4'd0, 14'd1, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd401: return '{OP_LOAD, X_RF, 4'd4, 14'd0, IF_ALWAYS, TO_EREACH1, DO_NONE, 5'd0, 1'b0};          // REM1
-      9'd402: return '{OP_NOP, X_NONE, 4'd12, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};           // store T1
-      9'd403: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd404: return '{OP_NOP, X_NONE, 4'd4, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store REM1
-      9'd405: return '{OP_BR, X_NONE, 4'd0, 14'd408, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};           // target pass1_done
-      9'd406: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // pass1_none
-      9'd407: return '{OP_NOP, X_NONE, 4'd12, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};           // store T1
-      9'd408: return '{OP_LOAD, X_RF, 4'd9, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // pass1_done, RES
-      9'd409: return '{OP_SUB, X_RF, 4'd11, 14'd0, IF_MODE2, TO_NONE, DO_NONE, 5'd0, 1'b0};              // T0
-      9'd410: return '{OP_SUB, X_RF, 4'd12, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // T1
-      9'd411: return '{OP_NOP, X_NONE, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};           // store MEM
-      9'd412: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd413: return '{OP_BR, X_NONE, 4'd0, 14'd439, IF_EQ, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target pass2_none
-      9'd414: return '{OP_LOAD, X_RF, 4'd5, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // REM2
-      9'd415: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd416: return '{OP_BR, X_NONE, 4'd0, 14'd439, IF_EQ, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target pass2_none
-      9'd417: return '{OP_CMP, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // MEM
-      9'd418: return '{OP_BR, X_NONE, 4'd0, 14'd424, IF_LT, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target pass2_step
-      9'd419: return '{OP_SUB, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // MEM
-      9'd420: return '{OP_NOP, X_NONE, 4'd5, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store REM2
-      9'd421: return '{OP_LOAD, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // MEM
-      9'd422: return '{OP_NOP, X_NONE, 4'd13, 14'd0, IF_ALWAYS, TO_EREACH2, DO_NONE, 5'd0, 1'b1};        // store T2
-      9'd423: return '{OP_BR, X_NONE, 4'd0, 14'd441, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};           // target pass2_done
-      9'd424: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // pass2_step
-      9'd425: return '{OP_QLOADH, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};          // MEM
-      9'd426: return '{OP_DIV, X_RF, 4'd5, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd11, 1'b0};             // REM2
-      9'd427: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd428: return '{OP_LOAD, X_Q, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};              // store TMP
-      9'd429: return '{OP_NOP, X_NONE, 4'd2, 14'd0, IF_ALWAYS, TO_ESTEP2, DO_NONE, 5'd0, 1'b1};          // store TMP2
-      9'd430: return '{OP_LOAD, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // MEM
-      9'd431: return '{OP_SUB, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // TMP
-      9'd432: return '{OP_SUB, X_RF, 4'd2, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // TMP2
-      9'd433: return '{OP_ADD, X_IMM, 4'd0, 14'd1, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd434: return '{OP_LOAD, X_RF, 4'd5, 14'd0, IF_ALWAYS, TO_EREACH2, DO_NONE, 5'd0, 1'b0};          // REM2
-      9'd435: return '{OP_NOP, X_NONE, 4'd13, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};           // store T2
-      9'd436: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd437: return '{OP_NOP, X_NONE, 4'd5, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store REM2
-      9'd438: return '{OP_BR, X_NONE, 4'd0, 14'd441, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};           // target pass2_done
-      9'd439: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // pass2_none
-      9'd440: return '{OP_NOP, X_NONE, 4'd13, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};           // store T2
-      9'd441: return '{OP_LOAD, X_RF, 4'd12, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // pass2_done, T1
-      9'd442: return '{OP_LOAD, X_RF, 4'd13, 14'd0, IF_ALWAYS, TO_ECSI1, DO_NONE, 5'd0, 1'b0};           // T2
-      9'd443: return '{OP_LOAD, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_ECSI2, DO_NONE, 5'd0, 1'b0};           // MEM
-      9'd444: return '{OP_SUB, X_RF, 4'd13, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // T2
-      9'd445: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_EDATA, DO_NONE, 5'd0, 1'b0};
-      9'd446: return '{OP_LOAD, X_RF, 4'd11, 14'd0, IF_MODE2, TO_NONE, DO_NONE, 5'd0, 1'b0};             // T0
-      9'd447: return '{OP_BR, X_NONE, 4'd0, 14'd449, IF_MODE1, TO_NONE, DO_NONE, 5'd0, 1'b0};            // target ack_reserved
-      9'd448: return '{OP_BR, X_NONE, 4'd0, 14'd458, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};           // target ack_done
-      9'd449: return '{OP_LOAD, X_RF, 4'd11, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // ack_reserved, T0
-      9'd450: return '{OP_CMP, X_RF, 4'd6, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // ACK
-      9'd451: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd452: return '{OP_LOAD, X_RF, 4'd6, 14'd0, IF_GE, TO_NONE, DO_NONE, 5'd0, 1'b0};                 // ACK
-      9'd453: return '{OP_NOP, X_NONE, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store TMP
-      9'd454: return '{OP_LOAD, X_RF, 4'd6, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // ACK
-      9'd455: return '{OP_SUB, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // TMP
-      9'd456: return '{OP_NOP, X_NONE, 4'd6, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store ACK
-      9'd457: return '{OP_LOAD, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // TMP
-      9'd458: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_EACK, DO_NONE, 5'd0, 1'b0};            // ack_done
-      9'd459: return '{OP_LOAD, X_RF, 4'd8, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // TOT
-      9'd460: return '{OP_ADD, X_RF, 4'd9, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // RES
-      9'd461: return '{OP_NOP, X_NONE, 4'd8, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store TOT
-      9'd462: return '{OP_LOAD, X_RF, 4'd9, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // RES
-      9'd463: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd464: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd465: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_NE, TO_NONE, DO_MARK, 5'd0, 1'b0};
-      9'd466: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_EWRITE, 5'd0, 1'b0};
-      9'd467: return '{OP_BR, X_NONE, 4'd0, 14'd469, IF_SYMLAST, TO_NONE, DO_NONE, 5'd0, 1'b0};          // target walk_done
-      9'd468: return '{OP_BR, X_NONE, 4'd0, 14'd306, IF_ALWAYS, TO_NONE, DO_SYM_INC, 5'd0, 1'b0};        // target symbol_next
-      9'd469: return '{OP_LOAD, X_RF, 4'd3, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // walk_done, REM0
-      9'd470: return '{OP_ADD, X_RF, 4'd4, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // REM1
-      9'd471: return '{OP_ADD, X_RF, 4'd5, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // REM2
-      9'd472: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd473: return '{OP_BR, X_NONE, 4'd0, 14'd505, IF_NE, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target refuse_map
-      9'd474: return '{OP_LOAD, X_RF, 4'd8, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // TOT
-      9'd475: return '{OP_CMP, X_RF, 4'd7, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // UCI
-      9'd476: return '{OP_BR, X_NONE, 4'd0, 14'd502, IF_LT, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target refuse_segmentation
-      9'd477: return '{OP_SUB, X_RF, 4'd7, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // UCI
-      9'd478: return '{OP_CMP, X_RF, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // C
-      9'd479: return '{OP_BR, X_NONE, 4'd0, 14'd502, IF_LT, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target refuse_segmentation
-      9'd480: return '{OP_NOP, X_NONE, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store TMP
-      9'd481: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd482: return '{OP_QLOAD, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // TMP
-      9'd483: return '{OP_DIV, X_RF, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd20, 1'b0};             // C
-      9'd484: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd485: return '{OP_LOAD, X_Q, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};              // store TMP
-      9'd486: return '{OP_NOP, X_NONE, 4'd2, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store TMP2
-      9'd487: return '{OP_LOAD, X_RF, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // C
-      9'd488: return '{OP_SUB, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // TMP
-      9'd489: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_H_ESPLIT, DO_NONE, 5'd0, 1'b0};
-      9'd490: return '{OP_QLOADH, X_QM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd491: return '{OP_MUL, X_RF, 4'd2, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd11, 1'b0};             // TMP2
-      9'd492: return '{OP_LOAD, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_H_ELOW, DO_NONE, 5'd0, 1'b0};           // TMP
-      9'd493: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd494: return '{OP_LOAD, X_RF, 4'd2, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // TMP2
-      9'd495: return '{OP_ADD, X_IMM, 4'd0, 14'd1, IF_NE, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd496: return '{OP_NOP, X_NONE, 4'd2, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store TMP2
-      9'd497: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd498: return '{OP_QLOADH, X_QM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
-      9'd499: return '{OP_MUL, X_RF, 4'd2, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd11, 1'b0};             // TMP2
-      9'd500: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_H_EHIGH, DO_NONE, 5'd0, 1'b0};
-      9'd501: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_H_STATUS, DO_DONE, 5'd0, 1'b0};
-      9'd502: return '{OP_LOAD, X_IMM, 4'd0, 14'd1, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // refuse_segmentation
-      9'd503: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_REASON, DO_NONE, 5'd0, 1'b0};
-      9'd504: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_H_STATUS, DO_DONE, 5'd0, 1'b0};
-      9'd505: return '{OP_LOAD, X_IMM, 4'd0, 14'd2, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // refuse_map
-      9'd506: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_REASON, DO_NONE, 5'd0, 1'b0};
-      9'd507: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_H_STATUS, DO_DONE, 5'd0, 1'b0};
+      9'd330: return '{OP_BR, X_NONE, 4'd0, 14'd347, IF_EQ, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target beats_done
+      9'd331: return '{OP_ADD, X_RF, 4'd9, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // RES
+      9'd332: return '{OP_ADD, X_RF, 4'd9, 14'd0, IF_QM6, TO_NONE, DO_NONE, 5'd0, 1'b0};                 // RES
+      9'd333: return '{OP_ADD, X_RF, 4'd9, 14'd0, IF_QM8, TO_NONE, DO_NONE, 5'd0, 1'b0};                 // RES
+      9'd334: return '{OP_ADD, X_RF, 4'd9, 14'd0, IF_QM8, TO_NONE, DO_NONE, 5'd0, 1'b0};                 // RES
+      9'd335: return '{OP_LOAD, X_T_N, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store TMP, expect map
+      9'd336: return '{OP_ADD, X_T_N, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // expect map, N
+      9'd337: return '{OP_CMP, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // TMP
+      9'd338: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd339: return '{OP_LOAD, X_RF, 4'd1, 14'd0, IF_LT, TO_NONE, DO_NONE, 5'd0, 1'b0};                 // TMP
+      9'd340: return '{OP_ADD, X_IMM, 4'd0, 14'd47, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd341: return '{OP_NOP, X_NONE, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store TMP
+      9'd342: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd343: return '{OP_QLOAD, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // TMP
+      9'd344: return '{OP_DIV, X_IMM, 4'd0, 14'd24, IF_ALWAYS, TO_NONE, DO_NONE, 5'd20, 1'b0};
+      9'd345: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd346: return '{OP_LOAD, X_Q, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd347: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_EBEATS, DO_NONE, 5'd0, 1'b0};          // beats_done
+      9'd348: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd349: return '{OP_LOAD, X_RF, 4'd9, 14'd0, IF_AFTER, TO_NONE, DO_NONE, 5'd0, 1'b0};              // RES
+      9'd350: return '{OP_NOP, X_NONE, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};           // store MEM
+      9'd351: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd352: return '{OP_BR, X_NONE, 4'd0, 14'd378, IF_EQ, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target pass0_none
+      9'd353: return '{OP_LOAD, X_RF, 4'd3, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // REM0
+      9'd354: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd355: return '{OP_BR, X_NONE, 4'd0, 14'd378, IF_EQ, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target pass0_none
+      9'd356: return '{OP_CMP, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // MEM
+      9'd357: return '{OP_BR, X_NONE, 4'd0, 14'd363, IF_LT, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target pass0_step
+      9'd358: return '{OP_SUB, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // MEM
+      9'd359: return '{OP_NOP, X_NONE, 4'd3, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store REM0
+      9'd360: return '{OP_LOAD, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // MEM
+      9'd361: return '{OP_NOP, X_NONE, 4'd11, 14'd0, IF_ALWAYS, TO_EREACH0, DO_NONE, 5'd0, 1'b1};        // store T0
+      9'd362: return '{OP_BR, X_NONE, 4'd0, 14'd380, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};           // target pass0_done
+      9'd363: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // pass0_step
+      9'd364: return '{OP_QLOADH, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};          // MEM
+      9'd365: return '{OP_DIV, X_RF, 4'd3, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd11, 1'b0};             // REM0
+      9'd366: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd367: return '{OP_LOAD, X_Q, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};              // store TMP
+      9'd368: return '{OP_NOP, X_NONE, 4'd2, 14'd0, IF_ALWAYS, TO_ESTEP0, DO_NONE, 5'd0, 1'b1};          // store TMP2
+      9'd369: return '{OP_LOAD, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // MEM
+      9'd370: return '{OP_SUB, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // TMP
+      9'd371: return '{OP_SUB, X_RF, 4'd2, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // TMP2
+      9'd372: return '{OP_ADD, X_IMM, 4'd0, 14'd1, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd373: return '{OP_LOAD, X_RF, 4'd3, 14'd0, IF_ALWAYS, TO_EREACH0, DO_NONE, 5'd0, 1'b0};          // REM0
+      9'd374: return '{OP_NOP, X_NONE, 4'd11, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};           // store T0
+      9'd375: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd376: return '{OP_NOP, X_NONE, 4'd3, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store REM0
+      9'd377: return '{OP_BR, X_NONE, 4'd0, 14'd380, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};           // target pass0_done
+      9'd378: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // pass0_none
+      9'd379: return '{OP_NOP, X_NONE, 4'd11, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};           // store T0
+      9'd380: return '{OP_LOAD, X_RF, 4'd9, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // pass0_done, RES
+      9'd381: return '{OP_SUB, X_RF, 4'd11, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // T0
+      9'd382: return '{OP_NOP, X_NONE, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};           // store MEM
+      9'd383: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd384: return '{OP_BR, X_NONE, 4'd0, 14'd410, IF_EQ, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target pass1_none
+      9'd385: return '{OP_LOAD, X_RF, 4'd4, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // REM1
+      9'd386: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd387: return '{OP_BR, X_NONE, 4'd0, 14'd410, IF_EQ, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target pass1_none
+      9'd388: return '{OP_CMP, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // MEM
+      9'd389: return '{OP_BR, X_NONE, 4'd0, 14'd395, IF_LT, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target pass1_step
+      9'd390: return '{OP_SUB, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // MEM
+      9'd391: return '{OP_NOP, X_NONE, 4'd4, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store REM1
+      9'd392: return '{OP_LOAD, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // MEM
+      9'd393: return '{OP_NOP, X_NONE, 4'd12, 14'd0, IF_ALWAYS, TO_EREACH1, DO_NONE, 5'd0, 1'b1};        // store T1
+      9'd394: return '{OP_BR, X_NONE, 4'd0, 14'd412, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};           // target pass1_done
+      9'd395: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // pass1_step
+      9'd396: return '{OP_QLOADH, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};          // MEM
+      9'd397: return '{OP_DIV, X_RF, 4'd4, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd11, 1'b0};             // REM1
+      9'd398: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd399: return '{OP_LOAD, X_Q, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};              // store TMP
+      9'd400: return '{OP_NOP, X_NONE, 4'd2, 14'd0, IF_ALWAYS, TO_ESTEP1, DO_NONE, 5'd0, 1'b1};          // store TMP2
+      9'd401: return '{OP_LOAD, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // MEM
+      9'd402: return '{OP_SUB, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // TMP
+      9'd403: return '{OP_SUB, X_RF, 4'd2, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // TMP2
+      9'd404: return '{OP_ADD, X_IMM, 4'd0, 14'd1, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd405: return '{OP_LOAD, X_RF, 4'd4, 14'd0, IF_ALWAYS, TO_EREACH1, DO_NONE, 5'd0, 1'b0};          // REM1
+      9'd406: return '{OP_NOP, X_NONE, 4'd12, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};           // store T1
+      9'd407: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd408: return '{OP_NOP, X_NONE, 4'd4, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store REM1
+      9'd409: return '{OP_BR, X_NONE, 4'd0, 14'd412, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};           // target pass1_done
+      9'd410: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // pass1_none
+      9'd411: return '{OP_NOP, X_NONE, 4'd12, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};           // store T1
+      9'd412: return '{OP_LOAD, X_RF, 4'd9, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // pass1_done, RES
+      9'd413: return '{OP_SUB, X_RF, 4'd11, 14'd0, IF_MODE2, TO_NONE, DO_NONE, 5'd0, 1'b0};              // T0
+      9'd414: return '{OP_SUB, X_RF, 4'd12, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // T1
+      9'd415: return '{OP_NOP, X_NONE, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};           // store MEM
+      9'd416: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd417: return '{OP_BR, X_NONE, 4'd0, 14'd443, IF_EQ, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target pass2_none
+      9'd418: return '{OP_LOAD, X_RF, 4'd5, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // REM2
+      9'd419: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd420: return '{OP_BR, X_NONE, 4'd0, 14'd443, IF_EQ, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target pass2_none
+      9'd421: return '{OP_CMP, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // MEM
+      9'd422: return '{OP_BR, X_NONE, 4'd0, 14'd428, IF_LT, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target pass2_step
+      9'd423: return '{OP_SUB, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // MEM
+      9'd424: return '{OP_NOP, X_NONE, 4'd5, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store REM2
+      9'd425: return '{OP_LOAD, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // MEM
+      9'd426: return '{OP_NOP, X_NONE, 4'd13, 14'd0, IF_ALWAYS, TO_EREACH2, DO_NONE, 5'd0, 1'b1};        // store T2
+      9'd427: return '{OP_BR, X_NONE, 4'd0, 14'd445, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};           // target pass2_done
+      9'd428: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // pass2_step
+      9'd429: return '{OP_QLOADH, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};          // MEM
+      9'd430: return '{OP_DIV, X_RF, 4'd5, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd11, 1'b0};             // REM2
+      9'd431: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd432: return '{OP_LOAD, X_Q, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};              // store TMP
+      9'd433: return '{OP_NOP, X_NONE, 4'd2, 14'd0, IF_ALWAYS, TO_ESTEP2, DO_NONE, 5'd0, 1'b1};          // store TMP2
+      9'd434: return '{OP_LOAD, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // MEM
+      9'd435: return '{OP_SUB, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // TMP
+      9'd436: return '{OP_SUB, X_RF, 4'd2, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // TMP2
+      9'd437: return '{OP_ADD, X_IMM, 4'd0, 14'd1, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd438: return '{OP_LOAD, X_RF, 4'd5, 14'd0, IF_ALWAYS, TO_EREACH2, DO_NONE, 5'd0, 1'b0};          // REM2
+      9'd439: return '{OP_NOP, X_NONE, 4'd13, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};           // store T2
+      9'd440: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd441: return '{OP_NOP, X_NONE, 4'd5, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store REM2
+      9'd442: return '{OP_BR, X_NONE, 4'd0, 14'd445, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};           // target pass2_done
+      9'd443: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // pass2_none
+      9'd444: return '{OP_NOP, X_NONE, 4'd13, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};           // store T2
+      9'd445: return '{OP_LOAD, X_RF, 4'd12, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // pass2_done, T1
+      9'd446: return '{OP_LOAD, X_RF, 4'd13, 14'd0, IF_ALWAYS, TO_ECSI1, DO_NONE, 5'd0, 1'b0};           // T2
+      9'd447: return '{OP_LOAD, X_RF, 4'd10, 14'd0, IF_ALWAYS, TO_ECSI2, DO_NONE, 5'd0, 1'b0};           // MEM
+      9'd448: return '{OP_SUB, X_RF, 4'd13, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // T2
+      9'd449: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_EDATA, DO_NONE, 5'd0, 1'b0};
+      9'd450: return '{OP_LOAD, X_RF, 4'd11, 14'd0, IF_MODE2, TO_NONE, DO_NONE, 5'd0, 1'b0};             // T0
+      9'd451: return '{OP_BR, X_NONE, 4'd0, 14'd453, IF_MODE1, TO_NONE, DO_NONE, 5'd0, 1'b0};            // target ack_reserved
+      9'd452: return '{OP_BR, X_NONE, 4'd0, 14'd462, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};           // target ack_done
+      9'd453: return '{OP_LOAD, X_RF, 4'd11, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // ack_reserved, T0
+      9'd454: return '{OP_CMP, X_RF, 4'd6, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // ACK
+      9'd455: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd456: return '{OP_LOAD, X_RF, 4'd6, 14'd0, IF_GE, TO_NONE, DO_NONE, 5'd0, 1'b0};                 // ACK
+      9'd457: return '{OP_NOP, X_NONE, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store TMP
+      9'd458: return '{OP_LOAD, X_RF, 4'd6, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // ACK
+      9'd459: return '{OP_SUB, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // TMP
+      9'd460: return '{OP_NOP, X_NONE, 4'd6, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store ACK
+      9'd461: return '{OP_LOAD, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // TMP
+      9'd462: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_EACK, DO_NONE, 5'd0, 1'b0};            // ack_done
+      9'd463: return '{OP_LOAD, X_RF, 4'd8, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // TOT
+      9'd464: return '{OP_ADD, X_RF, 4'd9, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // RES
+      9'd465: return '{OP_NOP, X_NONE, 4'd8, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store TOT
+      9'd466: return '{OP_LOAD, X_RF, 4'd9, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // RES
+      9'd467: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd468: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd469: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_NE, TO_NONE, DO_MARK, 5'd0, 1'b0};
+      9'd470: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_EWRITE, 5'd0, 1'b0};
+      9'd471: return '{OP_BR, X_NONE, 4'd0, 14'd473, IF_SYMLAST, TO_NONE, DO_NONE, 5'd0, 1'b0};          // target walk_done
+      9'd472: return '{OP_BR, X_NONE, 4'd0, 14'd306, IF_ALWAYS, TO_NONE, DO_SYM_INC, 5'd0, 1'b0};        // target symbol_next
+      9'd473: return '{OP_LOAD, X_RF, 4'd3, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // walk_done, REM0
+      9'd474: return '{OP_ADD, X_RF, 4'd4, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // REM1
+      9'd475: return '{OP_ADD, X_RF, 4'd5, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // REM2
+      9'd476: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd477: return '{OP_BR, X_NONE, 4'd0, 14'd509, IF_NE, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target refuse_map
+      9'd478: return '{OP_LOAD, X_RF, 4'd8, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // TOT
+      9'd479: return '{OP_CMP, X_RF, 4'd7, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // UCI
+      9'd480: return '{OP_BR, X_NONE, 4'd0, 14'd506, IF_LT, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target refuse_segmentation
+      9'd481: return '{OP_SUB, X_RF, 4'd7, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // UCI
+      9'd482: return '{OP_CMP, X_RF, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // C
+      9'd483: return '{OP_BR, X_NONE, 4'd0, 14'd506, IF_LT, TO_NONE, DO_NONE, 5'd0, 1'b0};               // target refuse_segmentation
+      9'd484: return '{OP_NOP, X_NONE, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store TMP
+      9'd485: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd486: return '{OP_QLOAD, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // TMP
+      9'd487: return '{OP_DIV, X_RF, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd20, 1'b0};             // C
+      9'd488: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd489: return '{OP_LOAD, X_Q, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};              // store TMP
+      9'd490: return '{OP_NOP, X_NONE, 4'd2, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store TMP2
+      9'd491: return '{OP_LOAD, X_RF, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // C
+      9'd492: return '{OP_SUB, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};              // TMP
+      9'd493: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_H_ESPLIT, DO_NONE, 5'd0, 1'b0};
+      9'd494: return '{OP_QLOADH, X_QM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd495: return '{OP_MUL, X_RF, 4'd2, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd11, 1'b0};             // TMP2
+      9'd496: return '{OP_LOAD, X_RF, 4'd1, 14'd0, IF_ALWAYS, TO_H_ELOW, DO_NONE, 5'd0, 1'b0};           // TMP
+      9'd497: return '{OP_CMP, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd498: return '{OP_LOAD, X_RF, 4'd2, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};             // TMP2
+      9'd499: return '{OP_ADD, X_IMM, 4'd0, 14'd1, IF_NE, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd500: return '{OP_NOP, X_NONE, 4'd2, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b1};            // store TMP2
+      9'd501: return '{OP_LOAD, X_IMM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd502: return '{OP_QLOADH, X_QM, 4'd0, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};
+      9'd503: return '{OP_MUL, X_RF, 4'd2, 14'd0, IF_ALWAYS, TO_NONE, DO_NONE, 5'd11, 1'b0};             // TMP2
+      9'd504: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_H_EHIGH, DO_NONE, 5'd0, 1'b0};
+      9'd505: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_H_STATUS, DO_DONE, 5'd0, 1'b0};
+      9'd506: return '{OP_LOAD, X_IMM, 4'd0, 14'd1, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // refuse_segmentation
+      9'd507: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_REASON, DO_NONE, 5'd0, 1'b0};
+      9'd508: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_H_STATUS, DO_DONE, 5'd0, 1'b0};
+      9'd509: return '{OP_LOAD, X_IMM, 4'd0, 14'd2, IF_ALWAYS, TO_NONE, DO_NONE, 5'd0, 1'b0};            // refuse_map
+      9'd510: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_REASON, DO_NONE, 5'd0, 1'b0};
+      9'd511: return '{OP_NOP, X_NONE, 4'd0, 14'd0, IF_ALWAYS, TO_H_STATUS, DO_DONE, 5'd0, 1'b0};
       default: return '0;
     endcase
   endfunction

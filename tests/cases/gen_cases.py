@@ -496,12 +496,13 @@ def case_resume(tables):
 
 def frame_cutoffs(tables, index, grants):
     from model.classes import expand, frame_counts
-    res, qms = {}, {}
+    res, qms, allocated = {}, {}, {}
     for grant in grants:
         counts = frame_counts(expand(tables.map_words(grant.map), grant), grant)
         res[grant.handset] = [count.res for count in counts]
+        allocated[grant.handset] = [count.allocated for count in counts]
         qms[grant.handset] = grant.qm
-    frames = timing.schedule_slot(tables.symbol_lengths, res, qms)
+    frames = timing.schedule_slot(tables.symbol_lengths, res, qms, allocated)
     return {(frame.handset, frame.symbol): timing.cutoff_tick(timing.slot_start(index), frame)
             for frame in frames}
 

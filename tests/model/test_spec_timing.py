@@ -35,11 +35,11 @@ def symbol_starts(lengths):
     return [sum(lengths[:symbol]) for symbol in range(14)]
 
 
-def frame_beats(bits, res):
-    return 1 + max(-(-bits // 48), -(-res // 12))
+def frame_beats(bits, allocated):
+    return 1 + max(-(-bits // 48), -(-allocated // 12))
 
 
-def reference_schedule(lengths, res_by_handset, qm_by_handset):
+def reference_schedule(lengths, res_by_handset, qm_by_handset, allocated_by_handset):
     frames = []
     for symbol, start in enumerate(symbol_starts(lengths)):
         cycle = start + 32
@@ -48,7 +48,7 @@ def reference_schedule(lengths, res_by_handset, qm_by_handset):
                 continue
             res = res_by_handset[handset][symbol]
             bits = qm_by_handset[handset] * res
-            beats = frame_beats(bits, res)
+            beats = frame_beats(bits, allocated_by_handset[handset][symbol])
             frames.append(dict(handset=handset, symbol=symbol, res=res, bits=bits, beats=beats, cycle=cycle))
             cycle += beats
     return frames
@@ -95,8 +95,8 @@ def test_symbol_starts():
         assert timing.symbol_starts(lengths) == symbol_starts(lengths)
 
 
-def check_schedule(lengths, res_by_handset, qm_by_handset, frames):
-    expected = reference_schedule(lengths, res_by_handset, qm_by_handset)
+def check_schedule(lengths, res_by_handset, qm_by_handset, allocated_by_handset, frames):
+    expected = reference_schedule(lengths, res_by_handset, qm_by_handset, allocated_by_handset)
     found = [dict(handset=frame.handset, symbol=frame.symbol, res=frame.res, bits=frame.bits,
                   beats=frame.beats, cycle=frame.cycle) for frame in frames]
     assert len(found) == len(expected), f"{len(found)} frames, expected {len(expected)}"
@@ -104,31 +104,38 @@ def check_schedule(lengths, res_by_handset, qm_by_handset, frames):
         assert frame == want, f"frame {frame}, expected {want}"
 
 
+def ptrs_count(allocated, period, offset):
+    return sum(1 for re in range(allocated) if period and re % period == offset)
+
+
 def random_allocation(rng):
-    res = {}
-    qms = {}
+    res, qms, allocated = {}, {}, {}
     for handset in rng.sample(range(8), rng.randint(1, 8)):
-        res[handset] = [rng.choice((0, rng.randint(1, 3276), rng.randint(1, 30), 3276)) for _ in range(14)]
+        allocated[handset] = [rng.choice((0, rng.randint(1, 3276), rng.randint(1, 30), 3276)) for _ in range(14)]
+        res[handset] = []
+        for count in allocated[handset]:
+            period = rng.choice((0, 0, 1, 2, 3, 4, rng.randint(1, 63)))
+            res[handset].append(count - ptrs_count(count, period, rng.randrange(period) if period else 0))
         qms[handset] = rng.choice((1, 2, 4, 6, 8))
-    return res, qms
+    return res, qms, allocated
 
 
 def test_schedule_matches_on_random_allocations():
     rng = random.Random(42)
     for _ in range(300):
         lengths = random_lengths(rng)
-        res, qms = random_allocation(rng)
-        check_schedule(lengths, res, qms, timing.schedule_slot(lengths, res, qms))
+        res, qms, allocated = random_allocation(rng)
+        check_schedule(lengths, res, qms, allocated, timing.schedule_slot(lengths, res, qms, allocated))
 
 
 def test_schedule_check_detects_a_frame_one_cycle_late():
     rng = random.Random(43)
     lengths = random_lengths(rng)
-    res, qms = random_allocation(rng)
-    frames = timing.schedule_slot(lengths, res, qms)
+    res, qms, allocated = random_allocation(rng)
+    frames = timing.schedule_slot(lengths, res, qms, allocated)
     frames[-1].cycle += 1
     with pytest.raises(AssertionError):
-        check_schedule(lengths, res, qms, frames)
+        check_schedule(lengths, res, qms, allocated, frames)
 
 
 def test_schedule_check_detects_beats_rounded_down():
@@ -138,7 +145,16 @@ def test_schedule_check_detects_beats_rounded_down():
     for frame in frames:
         frame.beats = 1 + max(frame.bits // 48, frame.res // 12)
     with pytest.raises(AssertionError):
-        check_schedule(lengths, res, qms, frames)
+        check_schedule(lengths, res, qms, res, frames)
+
+
+def test_schedule_check_detects_ptrs_left_out():
+    # 3,276 REs with PTRS period 2 at Qm 1 take 273 class words
+    lengths = generate_tables(1).words[SYMBOL_TIME]
+    res, qms, allocated = {0: [1638] * 14}, {0: 1}, {0: [3276] * 14}
+    assert reference_schedule(lengths, res, qms, allocated)[0]["beats"] == 274
+    with pytest.raises(AssertionError):
+        check_schedule(lengths, res, qms, allocated, timing.schedule_slot(lengths, res, qms))
 
 #------------------------------------------------------------------------------
 # Cut-off ticks
@@ -153,8 +169,8 @@ def test_cutoff_ticks():
     rng = random.Random(44)
     for _ in range(100):
         lengths = random_lengths(rng)
-        res, qms = random_allocation(rng)
-        for frame in timing.schedule_slot(lengths, res, qms):
+        res, qms, allocated = random_allocation(rng)
+        for frame in timing.schedule_slot(lengths, res, qms, allocated):
             slot_begin = SLOT_CYCLES * rng.randint(-3, 1000)
             check_cutoff(slot_begin, frame, timing.cutoff_tick(slot_begin, frame))
             assert frame.cutoff_cycle == frame.cycle - 960
@@ -319,13 +335,14 @@ def slot_grants(tables):
 
 
 def expected_schedule(tables, grants):
-    res, qms = {}, {}
+    res, qms, allocated = {}, {}, {}
     for grant in grants:
         rows = reference_classes(map_words_of(tables, grant.map), grant.qm, grant.ack_mode, grant.g_ack,
                                  grant.g_reserved, grant.g_csi1, grant.g_csi2)
         res[grant.handset] = [sum(code != NONE for code in row) for row in rows]
+        allocated[grant.handset] = [len(row) for row in rows]
         qms[grant.handset] = grant.qm
-    return reference_schedule(tables.words[SYMBOL_TIME], res, qms)
+    return reference_schedule(tables.words[SYMBOL_TIME], res, qms, allocated)
 
 
 def ack_frame_symbol(tables, grant):

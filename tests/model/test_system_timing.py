@@ -21,11 +21,12 @@ def test_symbol_starts():
     assert starts[13] + LENGTHS[13] == timing.SLOT_CYCLES
 
 
-@pytest.mark.parametrize("bits, res, beats", [
+@pytest.mark.parametrize("bits, allocated, beats", [
     (1, 1, 2), (48, 12, 2), (49, 12, 3), (48, 13, 3), (26208, 3276, 547), (3276, 3276, 274),
-    (6552, 3276, 274), (13104, 3276, 274), (13152, 3288, 275), (19656, 3276, 411)])
-def test_frame_beats(bits, res, beats):
-    assert timing.frame_beats(bits, res) == beats
+    (6552, 3276, 274), (13104, 3276, 274), (13152, 3288, 275), (19656, 3276, 411), (1638, 3276, 274),
+    (9828, 3276, 274), (40, 13, 3)])
+def test_frame_beats(bits, allocated, beats):
+    assert timing.frame_beats(bits, allocated) == beats
 
 
 def test_first_header_at_t_plus_32_and_frames_back_to_back():
@@ -104,3 +105,21 @@ def test_bad_message_leaves_the_part_not_valid():
     bad = StoreEntry(950, 4 * 950 + 150, None)
     assert not place([good, bad], 1000, merge_time=4 * 1000 + 912).placed
     assert place([good, bad], 940, merge_time=4 * 940 + 912).placed
+
+
+def test_full_load_with_ptrs_is_admitted():
+    # Eight handsets at Qm 8 on 3,276 REs with PTRS period 4 carry 157,248 bits
+    # a symbol, above the 142,900 of 4 Gb/s, in frames whose bits set D
+    res = {handset: [2457] * 14 for handset in range(8)}
+    allocated = {handset: [3276] * 14 for handset in range(8)}
+    frames = timing.schedule_slot(LENGTHS, res, dict.fromkeys(res, 8), allocated)
+    assert {frame.beats for frame in frames} == {411}
+    assert sum(frame.bits for frame in frames if frame.symbol == 1) == 157248
+    assert timing.link_overruns(LENGTHS, frames) == []
+    assert timing.link_overruns([8 * 411 + 63] * 14, frames) == list(range(14))
+
+    # PTRS period 2 at Qm 1 sets D by the class words alone
+    res = {handset: [1638] * 14 for handset in range(8)}
+    frames = timing.schedule_slot(LENGTHS, res, dict.fromkeys(res, 1), allocated)
+    assert {frame.beats for frame in frames} == {274}
+    assert timing.link_overruns(LENGTHS, frames) == []

@@ -145,7 +145,7 @@ def symbol_entries(g, tables):
         entries.append({
             "n": resource_map.res[l], "period": resource_map.period[l],
             "offset": resource_map.offset[l], "res": res,
-            "beats": model_timing.frame_beats(bits, res) if res else 0,
+            "beats": model_timing.frame_beats(bits, resource_map.res[l]) if res else 0,
             "taken": taken, "step": step, "ack": ack,
             "data": res - (taken[0] if mode == 2 else 0) - taken[1] - taken[2],
         })
@@ -161,6 +161,7 @@ def check_entries(g, tables, entries):
     for l, (e, row, count) in enumerate(zip(entries, classes, counts)):
         tally = [row.count(code) for code in range(7)]
         assert e["res"] == count.res, l
+        assert e["beats"] == (model_timing.frame_beats(count.bits, count.allocated) if count.res else 0), l
         assert qm * e["data"] == count.data_bits, l
         assert qm * e["ack"] == count.ack_symbols, l
         assert e["taken"][1] == tally[model_classes.CSI1], l
@@ -222,19 +223,20 @@ def class_words(row):
 
 def slot_frames(grants, tables):
     """Frames of one admitted slot in sending order, with their counts and classes."""
-    res, qm, counts, rows, params = {}, {}, {}, {}, {}
+    res, allocated, qm, counts, rows, params = {}, {}, {}, {}, {}, {}
     for g in grants:
         grant = model_grant(g)
         classes = expand(g, tables)
         h = g["handset"]
         counts[h] = model_classes.frame_counts(classes, grant)
         res[h] = [c.res for c in counts[h]]
+        allocated[h] = [c.allocated for c in counts[h]]
         qm[h] = grant.qm
         rows[h] = classes
         params[h] = compute_params(g, tables)
     by_handset = {g["handset"]: g for g in grants}
     frames = []
-    for f in model_timing.schedule_slot(tables.symbol_lengths, res, qm):
+    for f in model_timing.schedule_slot(tables.symbol_lengths, res, qm, allocated):
         g = by_handset[f.handset]
         c = counts[f.handset][f.symbol]
         frames.append({
@@ -266,14 +268,14 @@ def slot_reason(grants, tables, read_budget, tables_loading=False):
     good = [g for g in grants if compute_params(g, tables)["reason"] == 0]
     if not good:
         return 0
-    res = {}
-    qm = {}
+    res, allocated, qm = {}, {}, {}
     for g in good:
         grant = model_grant(g)
         counts = model_classes.frame_counts(expand(g, tables), grant)
         res[g["handset"]] = [c.res for c in counts]
+        allocated[g["handset"]] = [c.allocated for c in counts]
         qm[g["handset"]] = grant.qm
-    frames = model_timing.schedule_slot(tables.symbol_lengths, res, qm)
+    frames = model_timing.schedule_slot(tables.symbol_lengths, res, qm, allocated)
     if model_timing.link_overruns(tables.symbol_lengths, frames):
         return model_params.REASON_LINK
     if sum(model_timing.ceil_div(g["tbs"], 32) for g in good) > read_budget:

@@ -308,8 +308,8 @@ LEAD       = 48
 ANNOUNCE   = 4        # the merge start is announced this many cycles ahead
 
 
-def beats(bits, res):
-    return 1 + max(-(-bits // 48), -(-res // 12))
+def beats(bits, allocated):
+    return 1 + max(-(-bits // 48), -(-allocated // 12))
 
 
 def message_words(handset, part, harq, slot, count, stamp, symbols, crc_ok):
@@ -383,15 +383,12 @@ def generate(seed, long_run):
             header = cycle + 200
             longest = 0
             for handset, codes, count in present:
-                d = beats(count.bits, count.res)
-                # D leaves out PTRS REs, so dense PTRS at low Qm gives more
-                # class words than D - 1 cycles; such a frame cannot meet the
-                # timing contract, and the next header waits for its stream
+                d = beats(count.bits, len(codes))
                 words = -(-len(codes) // 12)
                 frame_list.append({"slot_index": index, "handset": handset, "symbol": symbol, "codes": codes,
                                    "counts": count, "header": header, "merge": header - LEAD, "beats": d,
                                    "words": words, "cutoff": tick})
-                header += d if words <= d - 1 else words + 16
+                header += d
                 if not plans[(handset, index)][0].packed:
                     header += rng.choice((0, 0, 0, 1, 3))
                 longest = max(longest, count.data_bits)

@@ -411,7 +411,7 @@ module tb_shared_placement;
   int     symbol_frame = 0;
   string  got_symbols = "";
   longint first_word = -1;
-  int     late_spans = 0, worst_span = 0, long_streams = 0;
+  int     late_spans = 0, worst_span = 0;
   int     span_margin = 1 << 30;
 
   always @(posedge clk)
@@ -434,12 +434,12 @@ module tb_shared_placement;
                 break;
               end
           check(int'(dut.assemble.word_handset) == want.handset, "handset of merged symbols");
-          // A frame whose class words alone take more than D - 1 cycles
-          // cannot meet the timing contract and is counted apart
-          if (want.class_words > want.beats - 1) long_streams++;
-          else if (want.beats - 2 - int'(cycle - first_word) < span_margin)
+          check(want.class_words <= want.beats - 1,
+                $sformatf("handset %0d slot %0d symbol %0d: %0d class words against D = %0d", want.handset,
+                          want.slot, want.symbol, want.class_words, want.beats));
+          if (want.beats - 2 - int'(cycle - first_word) < span_margin)
             span_margin = want.beats - 2 - int'(cycle - first_word);
-          if (!stalls && want.class_words <= want.beats - 1 && cycle - first_word > longint'(want.beats - 2)) begin
+          if (!stalls && cycle - first_word > longint'(want.beats - 2)) begin
             late_spans++;
             if (int'(cycle - first_word) - (want.beats - 2) > worst_span)
               worst_span = int'(cycle - first_word) - (want.beats - 2);
@@ -456,7 +456,6 @@ module tb_shared_placement;
   // three cycles before its beat, less two cycles to commit it
   int frame_now = 0, word_now = 0;
   int late_words = 0;
-  int long_stream_lateness = -(1 << 30), long_stream_late = 0;
   int    payload_margin = 1 << 30;
   string payload_where  = "";
 
@@ -481,15 +480,12 @@ module tb_shared_placement;
                           want.handset, want.slot, want.symbol, word_now, payload_data, payload_count,
                           payload_last, want.data[word_now], want.count[word_now], want.last[word_now]));
           deadline = want.header + want.beats - 6 - (words - 1 - word_now);
-          if (want.class_words > want.beats - 1) begin
-            if (int'(cycle - deadline) > long_stream_lateness) long_stream_lateness = int'(cycle - deadline);
-            if (cycle > deadline && word_now == words - 1) long_stream_late++;
-          end else if (int'(deadline - cycle) < payload_margin) begin
+          if (int'(deadline - cycle) < payload_margin) begin
             payload_margin = int'(deadline - cycle);
             payload_where  = $sformatf("handset %0d slot %0d symbol %0d word %0d of %0d", want.handset, want.slot,
                                        want.symbol, word_now, words);
           end
-          if (!stalls && want.class_words <= want.beats - 1 && cycle > deadline) begin
+          if (!stalls && cycle > deadline) begin
             late_words++;
             if (late_words <= 10)
               $display("LATE payload handset %0d slot %0d symbol %0d word %0d: cycle %0d, deadline %0d",
@@ -658,9 +654,6 @@ module tb_shared_placement;
     check(ring_clashes == 0, $sformatf("%0d ring lines read while written", ring_clashes));
     check(uci_steps == 0, $sformatf("%0d UCI offsets off the Qm grid", uci_steps));
     $display("%0d frames, %0d slot counts", frame_now, stats_seen);
-    if (!stalls && long_streams != 0)
-      $display("%0d frames with more class words than D - 1, timing not checked: %0d end after their deadline, by up to %0d cycles",
-               long_streams, long_stream_late, long_stream_lateness);
     if (!stalls) $display("least margin: %0d cycles on a frame's word span, %0d cycles on a payload deadline (%s)",
                           span_margin, payload_margin, payload_where);
     $display("%0d passed, %0d failed", passed, failed);

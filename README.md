@@ -119,20 +119,13 @@ The known issues below stand with their reasons.
    same tools at 1c2a47c. The worst paths of seeds 2 and 3 run from the rate
    matcher's set-up adder through its carry condition into the write enable
    of its register file, which passes in the rate matcher alone.
-4. **Dense PTRS against the frame length.** The frame length D leaves out
-   PTRS REs while the class bus carries them at 12 REs a cycle, so with
-   dense PTRS at low Qm a frame's classes cannot stream within D beats
-   (3,276 REs, PTRS period 2, Qm 1: 273 class words against D = 138). Such a
-   frame is merged correctly but late, and the framer cuts it at the next
-   header without shifting later frames. No host register counts a cut
-   frame. The admission check or D should count class words.
-5. **RGMII receive capture is not signed off**: it holds only if the primary
+4. **RGMII receive capture is not signed off**: it holds only if the primary
    clock insertion delay lies between -0.795 and 0.903 ns, which the open
    database does not give (doc/timing_budget.rst). The SDRAM read capture
    relies on a round trip of 2.758 to 8.183 ns, and its hold side fails below
    68 % of the database's minimum I/O delays.
-6. **Output-link skew margin** is 26 ps on assumed device and board figures.
-7. **Gate-level smoke test fails.** The smoke case on the synthesized
+5. **Output-link skew margin** is 26 ps on assumed device and board figures.
+6. **Gate-level smoke test fails.** The smoke case on the synthesized
    netlist of bf8ecf4 with the library's cell models
    (`tests/top/run.sh --netlist`, `make gate-smoke`) builds in 24 minutes and
    gives 0 passed, 94 failed: the testbench sees replies of zero bytes and no
@@ -141,11 +134,11 @@ The known issues below stand with their reasons.
    its clock through a continuous assignment, while the project's I/O
    gearing models take the clock directly, so the two can sample a shared
    signal in different orders.
-8. **Sign-off items not done**: full-length 4 Gb/s run, a four-state run of
+7. **Sign-off items not done**: full-length 4 Gb/s run, a four-state run of
    the RTL itself (Icarus 13 rejects named struct patterns and selects of
    multi-dimensional packed arrays in the RTL, so the run uses the
    synthesized netlist), and timing met on the committed seed and one other.
-9. **Weaknesses found**:
+8. **Weaknesses found**:
    - The datapath reset clears the output launch registers asynchronously,
      so in hardware it can cut a word on the output clock pair; the
      testbench does not model this.
@@ -179,8 +172,8 @@ The known issues below stand with their reasons.
    - A trained control-link lane is never re-swept, so drift after training
      comes off its margin; on a jitter-free eye the receiver can train on a
      bit edge (the testbench card adds 60 ps of jitter).
-   - The parameter engine takes up to 2,586 cycles a grant, so an
-     eight-grant slot is admitted about 21,000 cycles into the slot before.
+   - The parameter engine takes up to 2,755 cycles a grant, so an
+     eight-grant slot is admitted about 22,000 cycles into the slot before.
    - The SDRAM testbench's primitive models are functional, not cycle-exact
      to silicon.
    - The PLL simulation model takes the length of a reference stop as the
@@ -198,14 +191,14 @@ The known issues below stand with their reasons.
    - After `CONTROL.reset` the SDRAM controller runs its 100 us power-up
      wait again and issues no refresh meanwhile, which breaks the refresh
      rule of the testbench's SDRAM model.
-10. **Regression checks that fail on the present RTL.** Four checks run in
+9. **Regression checks that fail on the present RTL.** Four checks run in
     CI as known misses until the RTL changes that they test are made:
     `top-cases-host` (cases rx_cut, mac_change, power_up, ctl_crc_reset,
     ctl_reset_slot, part3 and hold_reset), `host-registers` (counters
     across a reset of the register file), `gear-reset` (control-link
     gearbox resets against their divider) and `top-system-reset`. The last
     one also needs the refresh gap after `CONTROL.reset` closed.
-11. **Output does not resume at the first slot boundary after relock.** The
+10. **Output does not resume at the first slot boundary after relock.** The
     requirements ask for it, but frames resume at the second or third slot
     boundary after relock, 0.73 to 1.23 ms later. The datapath leaves reset
     only after the reference PLL has held lock for 100 us and then reloads
@@ -219,7 +212,7 @@ The known issues below stand with their reasons.
     slot resumed at the second, third, third and third boundary after
     relock. The muting, the latched fault, the host port
     running on and the absence of a host reload hold.
-12. **Coding and merge cases fail on the present RTL.** Eight top-level
+11. **Coding and merge cases fail on the present RTL.** Seven top-level
     cases and the lifting-size scenario of the lane testbench are among the
     CI checks and fail until the RTL is mended, so `make test` fails at
     `top-cases-short` and `lane`. Their results on 1c2a47c are listed below.
@@ -230,7 +223,6 @@ The known issues below stand with their reasons.
     | short_blocks | 74 pass, 12 fail | handset 0 padded from symbol 5 on |
     | merge_narrow | 120 pass, 39 fail | in every symbol handset 6 cut after 0 of 2 payload beats, handset 7 ending at beat 8 of D = 3 |
     | merge_uci | 142 pass, 7 fail | symbol 0 frames of handsets 4 to 6 cut after 40, 39 and 36 of 42 payload beats |
-    | merge_ptrs | 42 pass, 3 fail | the PTRS frame cut after 19 of 35 payload beats |
     | select_tbs | 43 pass, 49 fail | 1,600- and 6,000-bit blocks sent wrong, the 24,008-bit block refused (reason 1) |
     | select_kb | 47 pass, 39 fail | 400- to 2,000-bit blocks sent with the wrong Kb |
     | table_load | 72 pass, 17 fail | both handsets wrong from symbol 5 or 6 on |
