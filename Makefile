@@ -16,7 +16,7 @@ CHECKS := pins model-tests async-fifo ctl-receiver framer ldpc-encoder \
           seg-crc rate-matcher lint top-io sim-models no-mult lane \
           timing-budget synth top-cases-short docs shared-placement crossings pack four-state \
           gear-reset-check
-KNOWN_MISSES := gear-reset host-registers top-cases-host top-system-reset
+KNOWN_MISSES := gear-reset host-registers top-cases-host top-system-reset top-cases-merge
 
 .PHONY: test $(CHECKS) $(KNOWN_MISSES)
 
@@ -80,7 +80,7 @@ lane:
 	@$(STEP) lane 900 tests/lane/run.sh
 
 SHORT_CASES := smoke sdram_read rx_burst lowqm drop budget uci resume lifting short_blocks \
-               merge_narrow merge_uci merge_ptrs select_tbs select_kb table_load
+               merge_narrow merge_uci merge_ptrs merge_drain select_tbs select_kb table_load
 
 top-cases-short:
 	@$(STEP) top-cases-short 2400 tests/top/run.sh $(SHORT_CASES)
@@ -90,6 +90,11 @@ top-cases-short:
 top-cases-host:
 	@TB_BUILD=build/tb_host $(STEP) top-cases-host 1800 tests/top/run.sh rx_cut mac_change power_up \
 	  ctl_crc_reset ctl_reset_slot part3 hold_reset
+
+# The UCI merge-pace case fails on the present RTL, so it has a testbench
+# build of its own beside top-cases-short.
+top-cases-merge:
+	@TB_BUILD=build/tb_merge $(STEP) top-cases-merge 1800 tests/top/run.sh merge_uci_qm
 
 top-system-reset:
 	@TB_BUILD=build/tb_system_reset $(STEP) top-system-reset 900 tests/top/run.sh system_reset
@@ -160,7 +165,7 @@ cases-all:
 	$(PYTHON) tests/cases/gen_cases.py --all --out build/cases
 
 top-cases:
-	tests/top/run.sh $(SHORT_CASES) rx_cut system_reset mac_change power_up ctl_crc_reset ctl_reset_slot part3 hold_reset
+	tests/top/run.sh $(SHORT_CASES) merge_uci_qm rx_cut system_reset mac_change power_up ctl_crc_reset ctl_reset_slot part3 hold_reset
 
 # the long case is written from the model on demand and not committed
 top-long:

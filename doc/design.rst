@@ -101,6 +101,12 @@ word. The first word of a frame whose merge has started follows the last
 word of the frame before in the next cycle. Frames are merged in order,
 because they leave in handset order.
 
+The class engine takes about five cycles to fetch a frame's entry and prime
+its PTRS table, so frames of one or two class words are formed more slowly
+than they leave. Its word queue holds 32 words, so that during a long frame
+the engine runs far enough ahead for the short frames that follow it in the
+same symbol.
+
 At the end of a slot the placement unit reports its counts for every handset
 that had frames (``slot_stats``), and the scheduler combines them with its
 own flags into the status record.

@@ -362,6 +362,12 @@ merge_uci     7            eight frames of D = 85 a symbol, each with CSI
                            part 1 of 600 and part 2 of 4,008 symbols
 merge_ptrs    2            3,276 REs at PTRS period 2 and Qm 1 in one symbol
                            (273 class words), another handset's frame after it
+merge_drain   2            a frame of 273 class words (D = 274) in every
+                           symbol, then frames of one class word (D = 2) or
+                           two (D = 3) up to handset 7
+merge_uci_qm  7            eight frames of D = 9 or 10 a symbol at Qm 4, 6
+                           and 8, each grant with ACK and both CSI parts at
+                           1,536 symbols
 select_tbs    2            tbs_small, tbs_mid and crc_threshold above 2^19 and
                            the rate thresholds at zero, so every block takes
                            graph 2 and the 16-bit CRC

@@ -132,10 +132,13 @@ module class_expander
   // overflows; a place is returned when its word leaves for the class bus.
   // The queue's fill and the room for another word are held as flags that
   // change by one step, so that the bus handshake reaches no compare.
-  logic [40:0] words [16];
+  // The queue holds 32 words where the pipeline needs 14, because a short
+  // frame costs the engine about five cycles. During a long frame the engine
+  // then gets far enough ahead for the short frames behind it.
+  logic [40:0] words [32];
   logic [40:0] head_word;
-  logic [3:0]  word_write, word_read;
-  logic [4:0]  credits, level;
+  logic [4:0]  word_write, word_read;
+  logic [5:0]  credits, level;
   logic        filled, several;           // at least one word, at least two
   logic        pop;
 
@@ -148,7 +151,7 @@ module class_expander
     if (rst) begin
       word_write <= '0;
       word_read  <= '0;
-      credits    <= 5'd16;
+      credits    <= 6'd32;
       allow      <= 1'b1;
       level      <= '0;
       filled     <= 1'b0;
@@ -159,18 +162,18 @@ module class_expander
 
       // one adder each, stepping down on an issue and up on a word
       if (issue != pop) begin
-        credits <= credits + {{4{issue}}, 1'b1};
-        allow   <= !issue || credits[4:1] != '0;
+        credits <= credits + {{5{issue}}, 1'b1};
+        allow   <= !issue || credits[5:1] != '0;
       end
 
       if (word_valid != pop) begin
-        level <= level + {{4{!word_valid}}, 1'b1};
+        level <= level + {{5{!word_valid}}, 1'b1};
         if (word_valid) begin
           filled  <= 1'b1;
           several <= filled;
         end else begin
           filled  <= several;
-          several <= level[4:2] != '0 || &level[1:0];
+          several <= level[5:2] != '0 || &level[1:0];
         end
       end
     end

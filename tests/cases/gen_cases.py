@@ -25,8 +25,8 @@ from model.tables import (BG_SELECT, CRC, GRAPH_SHAPES, MAP_WORDS, MAPS, RV_STAR
 RULE         = "#" + "-" * 78
 TABLE_SEED   = 1
 SMALL_CASES  = ("smoke", "drop", "budget", "uci", "lowqm", "resume", "lifting", "short_blocks",
-                "merge_narrow", "merge_uci", "merge_ptrs", "select_tbs", "select_kb", "table_load",
-                "ctl_reset_slot", "part3", "hold_reset")
+                "merge_narrow", "merge_uci", "merge_ptrs", "merge_drain", "merge_uci_qm", "select_tbs",
+                "select_kb", "table_load", "ctl_reset_slot", "part3", "hold_reset")
 LARGE_CASES  = ("long",)
 # VERSION is left out, because the image version is not a model result
 REGISTERS    = (0x00,) + tuple(range(0x02, 0x0C)) + tuple(range(0x10, 0x1E))
@@ -865,6 +865,75 @@ def case_merge_ptrs(tables):
     return script.first_slot, events, expect, script.forced
 
 
+def case_merge_drain(tables):
+    script = Script(first_slot=2, tables=tables, seed=30)
+    changes = []
+    for handset in range(8):
+        res, period = [0] * SYMBOLS, [0] * SYMBOLS
+        for symbol in range(SYMBOLS):
+            if symbol == 2:
+                continue
+            if (handset, symbol < 7) in ((0, True), (3, False)):
+                res[symbol], period[symbol] = 3276, 2 if symbol % 2 else 0
+            else:
+                res[symbol] = 24 if symbol % 3 == 0 else 12
+        changes.append(map_change(3 + handset, res, period=period))
+    patch_tables(tables, changes)
+    script.setup()
+
+    # A frame of 273 class words, then frames of one or two words each, so the
+    # short frames find the class queue holding only the long frame's words.
+    # Handset 0 leads in symbols 0 to 6 and handset 3 in symbols 7 to 13.
+    slot = script.slot(1)
+    grants = [fitted(make_grant(slot, handset, 8000, 2, 3 + handset, buffer=handset), tables)
+              if handset in (0, 3) else make_grant(slot, handset, 256, 4, 3 + handset, buffer=handset)
+              for handset in range(8)]
+    for grant in grants:
+        script.block(grant.buffer, script.payload(grant.tbs))
+    script.grants(grants)
+    events = script.finish(at=script.start(2) + 15000)
+
+    def expect(result):
+        assert all_sent(result, 8) and len(result.frames) == 8 * 13
+        assert {frame.beats for frame in result.frames} == {2, 3, 274}
+    return script.first_slot, events, expect, script.forced
+
+
+def case_merge_uci_qm(tables):
+    script = Script(first_slot=7, tables=tables, seed=31)
+    qms = (4, 6, 8, 4, 6, 8, 8, 6)
+    width = {4: 100, 6: 72, 8: 48}
+    patch_tables(tables, [map_change(3 + handset, width[qm]) for handset, qm in enumerate(qms)])
+    script.setup()
+
+    # Eight narrow frames a symbol at Qm 4 to 8, ACK and both CSI parts at
+    # 1,536 symbols each, ACK rate-matched on even handsets and over reserved
+    # REs on odd ones
+    slot = script.slot(1)
+    grants = []
+    for handset, qm in enumerate(qms):
+        mode = 2 if handset % 2 == 0 else 1
+        grants.append(fitted(make_grant(slot, handset, 64, qm, 3 + handset, buffer=handset, ack_mode=mode,
+                                        g_ack=1536, g_reserved=1536 if mode == 1 else 0, g_csi1=1536,
+                                        g_csi2=1536), tables))
+    for grant in grants:
+        script.block(grant.buffer, script.payload(grant.tbs))
+    script.grants(grants)
+    at = script.start(0) + 25000
+    for grant in grants:
+        for part, total in enumerate((grant.g_ack, grant.g_csi1, grant.g_csi2)):
+            words = message(grant.handset, part, grant.slot, uci_symbols(script.random, total, grant.qm))
+            at = script.ctl(words, at, exact=False) + 50
+    events = script.finish(at=script.start(2) + 15000)
+
+    def expect(result):
+        assert all_sent(result, 8) and len(result.frames) == 8 * 13
+        assert {frame.beats for frame in result.frames} == {9, 10}
+        assert not any(frame.header.ack_missing or frame.header.ack_late or frame.header.csi_missing or
+                       frame.header.csi_late for frame in result.frames)
+    return script.first_slot, events, expect, script.forced
+
+
 def cut_selection(tables):
     words = dict(tables.words)
     words[BG_SELECT] = [word & 0x7FFFF for word in words[BG_SELECT]]
@@ -982,6 +1051,8 @@ CASES = {
     "merge_narrow": case_merge_narrow,
     "merge_uci":    case_merge_uci,
     "merge_ptrs":   case_merge_ptrs,
+    "merge_drain":  case_merge_drain,
+    "merge_uci_qm": case_merge_uci_qm,
     "select_tbs":   case_select_tbs,
     "select_kb":    case_select_kb,
     "table_load":   case_table_load,

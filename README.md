@@ -84,7 +84,7 @@ runs/pnr/record.rst.
 | Line coverage of rtl/ by the top-level testbench | 91.3 % over the eight short cases and the long case (`make coverage`, runs/top/coverage.rst) | 28ead64 |
 | Four-state run after reset (Icarus, on the synthesized netlist) | 57 passed, 0 failed; fails on a planted missing reset | b90f382 |
 | Planted faults | 4 of 4 active faults caught (one in the constraints); one retired when its line was removed | 0799b2b |
-| Units at 160 MHz alone, seeds 1 to 3 | encoder 182.1 to 185.2 MHz, segmentation 177.9 to 181.5, rate matcher 178.1 to 186.4, scheduler 159.7 to 174.5 (seed 1 short by 0.3 MHz), framer 168.7 to 175.6, host clk_sys 162.9 to 169.3, control-link receiver 181.7 to 186.1 | runs/ooc records |
+| Units at 160 MHz alone, seeds 1 to 3 | encoder 182.1 to 185.2 MHz, segmentation 177.9 to 181.5, rate matcher 178.1 to 186.4, scheduler 174.7 to 175.4, framer 168.7 to 175.6, host clk_sys 162.9 to 169.3, control-link receiver 181.7 to 186.1 | runs/ooc records |
 | Crossing FIFO under resets in mid-traffic | 158,067 checks at three clock ratios, three planted faults caught | d3219b5 |
 | CI | every check passes | this landing |
 
@@ -119,13 +119,26 @@ The known issues below stand with their reasons.
    same tools at 1c2a47c. The worst paths of seeds 2 and 3 run from the rate
    matcher's set-up adder through its carry condition into the write enable
    of its register file, which passes in the rate matcher alone.
-4. **RGMII receive capture is not signed off**: it holds only if the primary
+4. **UCI-dense frames at Qm 4 to 8 fall behind the merge schedule.** In
+   the case merge_uci_qm, eight frames of D = 9 or 10 a symbol carry ACK and
+   both CSI parts at 1,536 symbols per grant. From symbol 3 on, where the
+   ACK REs begin, each frame's payload reaches the framer later than the one
+   before, so handsets 3 to 6 are cut by the next header (after 0 to 7 of 8
+   or 9 payload beats) and handset 7 ends at beat 33 of D = 10 (126 passed,
+   36 failed). The placement unit alone shows the same with a class bus at
+   full pace: its payload words reach the framer up to 23 cycles after
+   their deadline while each frame's merged words still span no more than
+   D - 1 cycles, so the time is lost between frames. The cause was not
+   isolated. The likely place is the line requests of the UCI windows, which
+   start for a frame only once every window has asked for all lines of the
+   frame before. The case runs as the known miss `top-cases-merge`.
+5. **RGMII receive capture is not signed off**: it holds only if the primary
    clock insertion delay lies between -0.795 and 0.903 ns, which the open
    database does not give (doc/timing_budget.rst). The SDRAM read capture
    relies on a round trip of 2.758 to 8.183 ns, and its hold side fails below
    68 % of the database's minimum I/O delays.
-5. **Output-link skew margin** is 26 ps on assumed device and board figures.
-6. **Gate-level smoke test fails.** The smoke case on the synthesized
+6. **Output-link skew margin** is 26 ps on assumed device and board figures.
+7. **Gate-level smoke test fails.** The smoke case on the synthesized
    netlist of bf8ecf4 with the library's cell models
    (`tests/top/run.sh --netlist`, `make gate-smoke`) builds in 24 minutes and
    gives 0 passed, 94 failed: the testbench sees replies of zero bytes and no
@@ -134,11 +147,11 @@ The known issues below stand with their reasons.
    its clock through a continuous assignment, while the project's I/O
    gearing models take the clock directly, so the two can sample a shared
    signal in different orders.
-7. **Sign-off items not done**: full-length 4 Gb/s run, a four-state run of
+8. **Sign-off items not done**: full-length 4 Gb/s run, a four-state run of
    the RTL itself (Icarus 13 rejects named struct patterns and selects of
    multi-dimensional packed arrays in the RTL, so the run uses the
    synthesized netlist), and timing met on the committed seed and one other.
-8. **Weaknesses found**:
+9. **Weaknesses found**:
    - The datapath reset clears the output launch registers asynchronously,
      so in hardware it can cut a word on the output clock pair; the
      testbench does not model this.
@@ -191,14 +204,15 @@ The known issues below stand with their reasons.
    - After `CONTROL.reset` the SDRAM controller runs its 100 us power-up
      wait again and issues no refresh meanwhile, which breaks the refresh
      rule of the testbench's SDRAM model.
-9. **Regression checks that fail on the present RTL.** Four checks run in
+10. **Regression checks that fail on the present RTL.** Five checks run in
     CI as known misses until the RTL changes that they test are made:
     `top-cases-host` (cases rx_cut, mac_change, power_up, ctl_crc_reset,
     ctl_reset_slot, part3 and hold_reset), `host-registers` (counters
     across a reset of the register file), `gear-reset` (control-link
-    gearbox resets against their divider) and `top-system-reset`. The last
-    one also needs the refresh gap after `CONTROL.reset` closed.
-10. **Output does not resume at the first slot boundary after relock.** The
+    gearbox resets against their divider), `top-system-reset` and
+    `top-cases-merge` (item 4). `top-system-reset` also needs the refresh
+    gap after `CONTROL.reset` closed.
+11. **Output does not resume at the first slot boundary after relock.** The
     requirements ask for it, but frames resume at the second or third slot
     boundary after relock, 0.73 to 1.23 ms later. The datapath leaves reset
     only after the reference PLL has held lock for 100 us and then reloads
@@ -212,7 +226,7 @@ The known issues below stand with their reasons.
     slot resumed at the second, third, third and third boundary after
     relock. The muting, the latched fault, the host port
     running on and the absence of a host reload hold.
-11. **Coding and merge cases fail on the present RTL.** Seven top-level
+12. **Coding and merge cases fail on the present RTL.** Seven top-level
     cases and the lifting-size scenario of the lane testbench are among the
     CI checks and fail until the RTL is mended, so `make test` fails at
     `top-cases-short` and `lane`. Their results on 1c2a47c are listed below.
