@@ -84,7 +84,7 @@ runs/pnr/record.rst.
 | Line coverage of rtl/ by the top-level testbench | 91.3 % over the eight short cases and the long case (`make coverage`, runs/top/coverage.rst) | 28ead64 |
 | Four-state run after reset (Icarus, on the synthesized netlist) | 57 passed, 0 failed; fails on a planted missing reset | b90f382 |
 | Planted faults | 4 of 4 active faults caught (one in the constraints); one retired when its line was removed | 0799b2b |
-| Units at 160 MHz alone, seeds 1 to 3 | encoder 182.1 to 185.2 MHz, segmentation 177.9 to 181.5, rate matcher 178.1 to 186.4, scheduler 159.7 to 174.5 (seed 1 short by 0.3 MHz), framer 168.7 to 175.6, host clk_sys 162.9 to 169.3, control-link receiver 181.7 to 186.1 | runs/ooc records |
+| Units at 160 MHz alone, seeds 1 to 3 | encoder 182.1 to 185.2 MHz, segmentation 177.9 to 181.5, rate matcher 178.1 to 186.4, scheduler 174.7 to 175.4, framer 168.7 to 175.6, host clk_sys 162.9 to 169.3, control-link receiver 181.7 to 186.1 | runs/ooc records |
 | Crossing FIFO under resets in mid-traffic | 158,067 checks at three clock ratios, three planted faults caught | d3219b5 |
 | CI | every check passes | this landing |
 
@@ -119,13 +119,19 @@ The known issues below stand with their reasons.
    same tools at 1c2a47c. The worst paths of seeds 2 and 3 run from the rate
    matcher's set-up adder through its carry condition into the write enable
    of its register file, which passes in the rate matcher alone.
-4. **Dense PTRS against the frame length.** The frame length D leaves out
-   PTRS REs while the class bus carries them at 12 REs a cycle, so with
-   dense PTRS at low Qm a frame's classes cannot stream within D beats
-   (3,276 REs, PTRS period 2, Qm 1: 273 class words against D = 138). Such a
-   frame is merged correctly but late, and the framer cuts it at the next
-   header without shifting later frames. No host register counts a cut
-   frame. The admission check or D should count class words.
+4. **UCI-dense frames at Qm 4 to 8 fall behind the merge schedule.** In
+   the case merge_uci_qm, eight frames of D = 9 or 10 a symbol carry ACK and
+   both CSI parts at 1,536 symbols per grant. From symbol 3 on, where the
+   ACK REs begin, each frame's payload reaches the framer later than the one
+   before, so handsets 3 to 6 are cut by the next header (after 0 to 7 of 8
+   or 9 payload beats) and handset 7 ends at beat 33 of D = 10 (126 passed,
+   36 failed). The placement unit alone shows the same with a class bus at
+   full pace: its payload words reach the framer up to 23 cycles after
+   their deadline while each frame's merged words still span no more than
+   D - 1 cycles, so the time is lost between frames. The cause was not
+   isolated. The likely place is the line requests of the UCI windows, which
+   start for a frame only once every window has asked for all lines of the
+   frame before. The case runs as the known miss `top-cases-merge`.
 5. **RGMII receive capture is not signed off**: it holds only if the primary
    clock insertion delay lies between -0.795 and 0.903 ns, which the open
    database does not give (doc/timing_budget.rst). The SDRAM read capture
@@ -179,8 +185,8 @@ The known issues below stand with their reasons.
    - A trained control-link lane is never re-swept, so drift after training
      comes off its margin; on a jitter-free eye the receiver can train on a
      bit edge (the testbench card adds 60 ps of jitter).
-   - The parameter engine takes up to 2,586 cycles a grant, so an
-     eight-grant slot is admitted about 21,000 cycles into the slot before.
+   - The parameter engine takes up to 2,755 cycles a grant, so an
+     eight-grant slot is admitted about 22,000 cycles into the slot before.
    - The SDRAM testbench's primitive models are functional, not cycle-exact
      to silicon.
    - The PLL simulation model takes the length of a reference stop as the
@@ -197,8 +203,9 @@ The known issues below stand with their reasons.
     `top-cases-host` (cases rx_cut, mac_change, power_up, ctl_crc_reset,
     ctl_reset_slot, part3 and hold_reset), `host-registers` (counters
     across a reset of the register file), `gear-reset` (control-link
-    gearbox resets against their divider) and `top-system-reset`. The last
-    one also needs the refresh gap after `CONTROL.reset` closed.
+    gearbox resets against their divider), `top-system-reset` and
+    `top-cases-merge` (item 4). `top-system-reset` also needs the refresh
+    gap after `CONTROL.reset` closed.
 11. **Output does not resume at the first slot boundary after relock.** The
     requirements ask for it, but frames resume at the second or third slot
     boundary after relock, 0.73 to 1.23 ms later. The datapath leaves reset
@@ -213,7 +220,7 @@ The known issues below stand with their reasons.
     slot resumed at the second, third, third and third boundary after
     relock. The muting, the latched fault, the host port
     running on and the absence of a host reload hold.
-12. **Coding and merge cases fail on the present RTL.** Eight top-level
+12. **Coding and merge cases fail on the present RTL.** Seven top-level
     cases and the lifting-size scenario of the lane testbench are among the
     CI checks and fail until the RTL is mended, so `make test` fails at
     `top-cases-short` and `lane`. Their results on 1c2a47c are listed below.
@@ -224,7 +231,6 @@ The known issues below stand with their reasons.
     | short_blocks | 74 pass, 12 fail | handset 0 padded from symbol 5 on |
     | merge_narrow | 120 pass, 39 fail | in every symbol handset 6 cut after 0 of 2 payload beats, handset 7 ending at beat 8 of D = 3 |
     | merge_uci | 142 pass, 7 fail | symbol 0 frames of handsets 4 to 6 cut after 40, 39 and 36 of 42 payload beats |
-    | merge_ptrs | 42 pass, 3 fail | the PTRS frame cut after 19 of 35 payload beats |
     | select_tbs | 43 pass, 49 fail | 1,600- and 6,000-bit blocks sent wrong, the 24,008-bit block refused (reason 1) |
     | select_kb | 47 pass, 39 fail | 400- to 2,000-bit blocks sent with the wrong Kb |
     | table_load | 72 pass, 17 fail | both handsets wrong from symbol 5 or 6 on |
