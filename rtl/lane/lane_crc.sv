@@ -36,25 +36,28 @@ module lane_crc (
     assign term[k] = entries[address[k]];
   end
 
-  // A single step addresses table 0 with its one select bit, since entry 1
-  // of table 0 is the polynomial, and the other tables with zero. The
-  // shifted register and three terms are summed apart from the last term,
-  // so every path from the register is three LUTs and one table read.
-  logic [15:0] select;
-  (* keep *) logic [23:0] shifted, partial;
-  logic [23:0] next;
+  // A single step adds the polynomial, entry 1 of table 0, kept here as a
+  // register. The table addresses then depend on the register and the data
+  // alone, and the step width, which fans out widely in the lane, selects
+  // only between the two finished sums in front of the register.
+  logic [23:0] polynomial;
+
+  always_ff @(posedge clk)
+    if (entry_write[0] && entry_address == 4'd1)
+      polynomial <= entry;
+
+  (* keep *) logic [23:0] partial;
+  logic [23:0] wide_next, single_next, next;
 
   always_comb begin
-    for (int j = 0; j < 16; j++)
-      select[j] = wide && (state[8 + j] ^ data[j]);
-    if (!wide)
-      select[0] = state[23] ^ data[15];
     for (int k = 0; k < 4; k++)
-      address[k] = select[4 * k +: 4];
+      for (int j = 0; j < 4; j++)
+        address[k][j] = state[8 + 4 * k + j] ^ data[4 * k + j];
 
-    shifted = wide ? {state[7:0], 16'd0} : {state[22:0], 1'b0};
-    partial = shifted ^ term[1] ^ term[2] ^ term[3];
-    next    = load ? value : partial ^ term[0];
+    partial     = {state[7:0], 16'd0} ^ term[1] ^ term[2] ^ term[3];
+    wide_next   = partial ^ term[0];
+    single_next = {state[22:0], 1'b0} ^ (state[23] ^ data[15] ? polynomial : 24'd0);
+    next        = load ? value : wide ? wide_next : single_next;
   end
 
   always_ff @(posedge clk)
