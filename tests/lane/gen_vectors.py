@@ -48,6 +48,12 @@ SHORT_BLOCK_JOBS = {
     0: [(316824, 200, 8, 340704, 0, 0)],
     1: [(44000, 900, 6, 255528, 0, 0)],
 }
+# Both handsets with the short graph-2 blocks above, the lane's heaviest
+# count of code blocks
+TWO_SHORT_BLOCK_JOBS = {
+    0: [(316824, 200, 8, 340704, 0, 0)],
+    1: [(316824, 200, 8, 340704, 0, 0)],
+}
 SYMBOL_CYCLES = 4281
 FIRST_MERGE = 40000
 FRAME_RES = 3276
@@ -149,6 +155,7 @@ def main():
     blocks += write_scenario(lines, rng, tables, SMALL_LIFTING_JOBS, {0: FAST, 1: FAST})
     if not arguments.plant:
         blocks += write_scenario(lines, rng, tables, SHORT_BLOCK_JOBS, {0: 0, 1: 0}, frames=True)
+        blocks += write_scenario(lines, rng, tables, TWO_SHORT_BLOCK_JOBS, {0: 0, 1: 0}, frames=True)
     if not arguments.plant:
         blocks += write_scenario(lines, rng, tables, RATE_JOBS, {0: FAST, 1: FAST},
                                  least_rate=LEAST_RATE)
