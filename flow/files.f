@@ -55,6 +55,7 @@ rtl/lane/seg_crc.sv
 rtl/lane/rm_divider.sv
 rtl/lane/rm_ram.sv
 rtl/lane/rm_setup.sv
+rtl/lane/rm_window.sv
 rtl/lane/rate_matcher.sv
 rtl/lane/ldpc_tables.sv
 rtl/lane/ldpc_rotator.sv

@@ -90,6 +90,7 @@ module lane
   logic        pick_block;
 
   logic        block_ready, block_done, block_done_handset;
+  logic        window_idle;
   logic [7:0]  area_busy;
   logic        reading_handset;
 
@@ -146,7 +147,7 @@ module lane
             order      <= ORDER_LOAD;
             chosen     <= !wants_start[0];
             start_next <= 1'b1;
-          end else if (wants_block != 2'b00 && block_ready) begin
+          end else if (wants_block != 2'b00 && block_ready && window_idle) begin
             order      <= ORDER_LOAD;
             chosen     <= pick_block;
             start_next <= 1'b0;
@@ -217,10 +218,36 @@ module lane
   );
 
   //============================================================================
+  // Readout window
+  //============================================================================
+
+  // Each block's window is worked out while segmentation reads it, and the
+  // encoder computes only the rows and copies the columns that the window
+  // holds.
+  logic         plan_valid, plan_ready, plan_bg2, plan_copies;
+  logic [4:0]   plan_copy_first, plan_copy_last;
+  logic [5:0]   plan_split_row, plan_gap_row, plan_last_row;
+  logic [6:0]   plan_emits;
+
+  rm_window window (
+    .clk, .rst,
+    .start     (order == ORDER_BLOCK),
+    .bg2       (head.bg2),
+    .zc        (head.zc),
+    .k_prime   (head.k_prime),
+    .ncb       (head.ncb),
+    .k0        (head.k0),
+    .e         (e_high ? head.e_high : head.e_low),
+    .idle      (window_idle),
+    .plan_valid, .plan_ready, .plan_bg2, .plan_copies, .plan_copy_first, .plan_copy_last,
+    .plan_split_row, .plan_gap_row, .plan_last_row, .plan_emits
+  );
+
+  //============================================================================
   // Encoder
   //============================================================================
 
-  logic         coded_valid, coded_ready;
+  logic         coded_valid, coded_ready, coded_last;
   logic [6:0]   coded_column;
   logic [383:0] coded_data;
 
@@ -228,8 +255,10 @@ module lane
     .clk, .rst,
     .table_valid, .table_id, .table_addr, .table_data,
     .start_valid, .start_ready, .start_bg2, .start_zc, .start_set,
+    .plan_valid, .plan_ready, .plan_bg2, .plan_copies, .plan_copy_first, .plan_copy_last,
+    .plan_split_row, .plan_gap_row, .plan_last_row, .plan_emits,
     .info_valid, .info_ready, .info_data,
-    .coded_valid, .coded_ready, .coded_column, .coded_data
+    .coded_valid, .coded_ready, .coded_column, .coded_last, .coded_data
   );
 
   //============================================================================
@@ -248,7 +277,7 @@ module lane
     .area_qm            (head.qm),
     .area_e             (e_high ? head.e_high : head.e_low),
     .area_busy,
-    .coded_valid, .coded_ready, .coded_column, .coded_data,
+    .coded_valid, .coded_ready, .coded_column, .coded_last, .coded_data,
     .reading_handset,
     .ring_valid, .ring_data, .ring_count, .ring_ready
   );

@@ -19,6 +19,17 @@ module ldpc_encoder
   input  logic [8:0]   start_zc,
   input  logic [2:0]   start_set,
 
+  input  logic         plan_valid,
+  output logic         plan_ready,
+  input  logic         plan_bg2,
+  input  logic         plan_copies,
+  input  logic [4:0]   plan_copy_first,
+  input  logic [4:0]   plan_copy_last,
+  input  logic [5:0]   plan_split_row,
+  input  logic [5:0]   plan_gap_row,
+  input  logic [5:0]   plan_last_row,
+  input  logic [6:0]   plan_emits,
+
   input  logic         info_valid,
   output logic         info_ready,
   input  logic [383:0] info_data,
@@ -26,6 +37,7 @@ module ldpc_encoder
   output logic         coded_valid,
   input  logic         coded_ready,
   output logic [6:0]   coded_column,
+  output logic         coded_last,
   output logic [383:0] coded_data
 );
 
@@ -37,6 +49,7 @@ module ldpc_encoder
     logic       write;       // result to the block store
     logic [5:0] slot;        // bank and column
     logic       emit;        // result to the output
+    logic       block_end;   // last output word of the block
     logic [6:0] column;
   } target_t;
 
@@ -125,6 +138,23 @@ module ldpc_encoder
   logic [4:0]   load_count;
   logic         load_final;
   logic         load_complete;
+  logic         plan_take;
+  logic         load_planned;
+  logic [1:0]   lookup_step;
+  logic         load_mapped;
+  logic [5:0]   lookup_row;
+  logic [8:0]   row_end;
+  logic         load_plan_bg2;
+  logic         load_copies;
+  logic [4:0]   load_copy_first;
+  logic [4:0]   load_copy_last;
+  logic [5:0]   load_split_row;
+  logic [5:0]   load_gap_row;
+  logic [5:0]   load_last_row;
+  logic [6:0]   load_emits;
+  logic [8:0]   load_split;
+  logic [8:0]   load_resume;
+  logic [8:0]   load_entry_last;
   logic         info_take;
   logic         info_waiting;
   logic [2:0]   info_flight;
@@ -142,6 +172,11 @@ module ldpc_encoder
   logic [8:0]   zc;
   logic [4:0]   parity;
   logic [8:0]   entry_last;
+  logic [8:0]   entry_split;
+  logic [8:0]   entry_resume;
+  logic [12:0]  shift_resume;
+  logic [6:0]   emits_left;
+  logic         emit_final;
   logic [8:0]   wrap_shift;
   logic         walk_ready;
   logic         run_walking;
@@ -213,6 +248,7 @@ module ldpc_encoder
   term_t        core_term;
 
   logic [4:0]   copy_column;
+  logic [4:0]   copy_last;
   logic         copy_pending;
   term_t        copy_term;
 
@@ -289,6 +325,7 @@ module ldpc_encoder
   target_t      info_target_held;
   logic [5:0]   sum_slot;
   logic [6:0]   sum_column;
+  logic         sum_end;
   logic         sum_clear;
   logic [383:0] inject;
   logic [383:0] sum_next;
@@ -299,7 +336,7 @@ module ldpc_encoder
   logic [OUTPUT_STAGES-1:0] output_valid;
   logic [OUTPUT_STAGES-1:0] output_leave;
   logic [OUTPUT_STAGES-1:0] output_free;
-  logic [390:0] output_word [OUTPUT_STAGES];
+  logic [391:0] output_word [OUTPUT_STAGES];
 
   //============================================================================
   // Loading
@@ -375,6 +412,63 @@ module ldpc_encoder
   end
 
   //============================================================================
+  // Plan
+  //============================================================================
+
+  // The plan of the next block to be handed over names the rows to encode
+  // and the systematic columns to copy. Its rows are turned into table
+  // entries, one a cycle, before the handoff.
+  assign plan_ready = !load_planned;
+  assign plan_take  = plan_valid && plan_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      load_planned <= 1'b0;
+      lookup_step  <= '0;
+      load_mapped  <= 1'b0;
+    end else begin
+      if (plan_take) begin
+        load_planned <= 1'b1;
+        lookup_step  <= 2'd1;
+        load_mapped  <= 1'b0;
+      end else if (handoff) begin
+        load_planned <= 1'b0;
+        load_mapped  <= 1'b0;
+      end
+      if (lookup_step != 2'd0)
+        lookup_step <= lookup_step == 2'd3 ? 2'd0 : lookup_step + 2'd1;
+      if (lookup_step == 2'd3)
+        load_mapped <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (plan_take) begin
+      load_plan_bg2   <= plan_bg2;
+      load_copies     <= plan_copies;
+      load_copy_first <= plan_copy_first;
+      load_copy_last  <= plan_copy_last;
+      load_split_row  <= plan_split_row;
+      load_gap_row    <= plan_gap_row;
+      load_last_row   <= plan_last_row;
+      load_emits      <= plan_emits;
+    end
+
+  always_comb
+    case (lookup_step)
+      2'd1:    lookup_row = load_split_row;
+      2'd2:    lookup_row = load_gap_row;
+      default: lookup_row = load_last_row;
+    endcase
+
+  always_ff @(posedge clk)
+    case (lookup_step)
+      2'd1:    load_split      <= row_end;
+      2'd2:    load_resume     <= row_end + 9'd1;
+      2'd3:    load_entry_last <= row_end;
+      default: ;
+    endcase
+
+  //============================================================================
   // Running
   //============================================================================
 
@@ -385,7 +479,7 @@ module ldpc_encoder
     if (rst)
       handoff <= 1'b0;
     else
-      handoff <= load_active && !load_handed && !handoff && !run_active && !pick && !issued_lower;
+      handoff <= load_active && load_mapped && !load_handed && !handoff && !run_active && !pick && !issued_lower;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -418,9 +512,12 @@ module ldpc_encoder
       run_bank   <= load_bank;
       graph2     <= load_bg2;
       zc         <= load_zc;
-      parity     <= load_parity;
-      entry_last <= load_bg2 ? 9'd196 : 9'd315;
-      wrap_shift <= 9'd384 - load_zc;
+      parity       <= load_parity;
+      entry_last   <= load_entry_last;
+      entry_split  <= load_split;
+      entry_resume <= load_resume;
+      shift_resume <= set_start(load_bg2, load_set) + 13'(load_resume);
+      wrap_shift   <= 9'd384 - load_zc;
     end
 
   // Store writes still on their way. Reads wait for them at four points: the
@@ -440,6 +537,16 @@ module ldpc_encoder
   // Output words promised to issued rows and not yet taken. A row is promised
   // its word when it is issued, so the datapath never stalls.
   assign reserve      = pick && picked.last && picked.target.emit;
+
+  // Rows that emit are counted as they are issued, and the last one carries
+  // the block's end to the output.
+  always_ff @(posedge clk) begin
+    if (handoff)
+      emits_left <= load_emits;
+    else if (reserve)
+      emits_left <= emits_left - 7'd1;
+    emit_final <= emits_left == 7'd1;
+  end
   assign output_taken = coded_valid && coded_ready;
   assign room_next    = output_room || output_taken;
 
@@ -489,8 +596,13 @@ module ldpc_encoder
       entry_next <= '0;
       shift_next <= set_start(load_bg2, load_set);
     end else if (read_enable) begin
-      entry_next <= entry_next + 9'd1;
-      shift_next <= shift_next + 13'd1;
+      if (entry_next == entry_split) begin
+        entry_next <= entry_resume;
+        shift_next <= shift_resume;
+      end else begin
+        entry_next <= entry_next + 9'd1;
+        shift_next <= shift_next + 13'd1;
+      end
     end
 
   always_ff @(posedge clk)
@@ -512,7 +624,10 @@ module ldpc_encoder
     .read_shift_addr (shift_next),
     .entry_row       (entry_row),
     .entry_column    (entry_column),
-    .entry_shift     (entry_shift)
+    .entry_shift     (entry_shift),
+    .row_bg2         (load_plan_bg2),
+    .row_index       (lookup_row),
+    .row_end         (row_end)
   );
 
   assign read_real = entry_column < {2'd0, parity}
@@ -611,7 +726,8 @@ module ldpc_encoder
 
   assign head_wait_core  = !head.core && !core_done;
   assign head_needs_term = head.needs_term;
-  assign head_ready      = run_walking && head_valid && !head_wait_core;
+  // The final entry ends the run, so it waits until every copy is issued.
+  assign head_ready      = run_walking && head_valid && !head_wait_core && !(head.final_entry && copy_pending);
 
   assign head_term.zero          = head.empty_row;
   assign head_term.source        = {run_bank, head.column[4:0]};
@@ -621,6 +737,7 @@ module ldpc_encoder
   assign head_term.target.write  = head.core;
   assign head_term.target.slot   = {run_bank, LAMBDA_SLOT + {3'd0, head.row[1:0]}};
   assign head_term.target.emit   = !head.core;
+  assign head_term.target.block_end = 1'b0;
   assign head_term.target.column = head.target;
 
   //============================================================================
@@ -725,18 +842,22 @@ module ldpc_encoder
   // Systematic columns
   //============================================================================
 
-  // Columns 2 to p - 1 pass the rotator unshifted from the store.
+  // Systematic columns pass the rotator unshifted from the store.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       copy_column  <= '0;
       copy_pending <= 1'b0;
     end else if (handoff) begin
-      copy_column  <= 5'd2;
-      copy_pending <= 1'b1;
+      copy_column  <= load_copy_first;
+      copy_pending <= load_copies;
     end else if (pick_copy) begin
       copy_column  <= copy_column + 5'd1;
-      copy_pending <= copy_column + 5'd1 != parity;
+      copy_pending <= copy_column != copy_last;
     end
+
+  always_ff @(posedge clk)
+    if (handoff)
+      copy_last <= load_copy_last;
 
   always_comb begin
     copy_term               = '0;
@@ -802,10 +923,12 @@ module ldpc_encoder
 
   assign head_take = head_ready && (head_needs_term ? pick_head : 1'b1);
 
-  always_comb
+  always_comb begin
     if (pick_core)      picked = core_term;
     else if (pick_copy) picked = copy_term;
     else                picked = head_term;
+    picked.target.block_end = emit_final;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1009,6 +1132,7 @@ module ldpc_encoder
   always_ff @(posedge clk) begin
     sum_slot   <= info_taken ? info_target_held.slot   : tag_out.target.slot;
     sum_column <= info_taken ? info_target_held.column : tag_out.target.column;
+    sum_end    <= info_taken ? info_target_held.block_end : tag_out.target.block_end;
   end
 
   assign tag_out = tags[TAG_STAGES-1];
@@ -1035,13 +1159,13 @@ module ldpc_encoder
 
   always_ff @(posedge clk) begin
     if (close_emit)
-      output_word[0] <= {sum_column, sum_next};
+      output_word[0] <= {sum_end, sum_column, sum_next};
     for (int stage = 1; stage < OUTPUT_STAGES; stage++)
       if (output_valid[stage - 1] && output_free[stage])
         output_word[stage] <= output_word[stage - 1];
   end
 
   assign coded_valid                = output_valid[OUTPUT_STAGES-1];
-  assign {coded_column, coded_data} = output_word[OUTPUT_STAGES-1];
+  assign {coded_last, coded_column, coded_data} = output_word[OUTPUT_STAGES-1];
 
 endmodule

@@ -23,7 +23,12 @@ module ldpc_tables
   input  logic [12:0] read_shift_addr,
   output logic [5:0]  entry_row,
   output logic [6:0]  entry_column,
-  output logic [8:0]  entry_shift
+  output logic [8:0]  entry_shift,
+
+  // last entry of a row, unregistered
+  input  logic        row_bg2,
+  input  logic [5:0]  row_index,
+  output logic [8:0]  row_end
 );
 
   // Tables are loaded only while no block is in flight.
@@ -55,6 +60,16 @@ module ldpc_tables
     if (read_enable)
       position_word <= positions[{read_bg2, read_entry}];
   end
+
+  // Entries arrive sorted by row, so the last write of a row holds its last
+  // entry.
+  logic [8:0] row_ends [128];
+
+  always_ff @(posedge clk)
+    if (table_valid && (table_id == TABLE_BG1_POS || table_id == TABLE_BG2_POS) && table_addr < 12'd512)
+      row_ends[{table_id == TABLE_BG2_POS, table_data[13:8]}] <= table_addr[8:0];
+
+  assign row_end = row_ends[{row_bg2, row_index}];
 
   //============================================================================
   // Shifts

@@ -20,6 +20,7 @@ module rate_matcher (
   input  logic             coded_valid,
   output logic             coded_ready,
   input  logic [6:0]       coded_column,
+  input  logic             coded_last,
   input  logic [383:0]     coded_data,
 
   output logic             reading_handset,
@@ -105,29 +106,28 @@ module rate_matcher (
   // Encoder columns
   //============================================================================
 
-  // Blocks leave the encoder in the order of their areas' set-up. The area
-  // at the head of that order and its column count are held in registers.
-  logic [3:0]  tag_entry [8];
+  // Blocks leave the encoder in the order of their areas' set-up, each
+  // with only the columns that its readout needs, the last one marked. The
+  // area at the head of that order is held in registers.
+  logic [2:0]  tag_entry [8];
   logic [2:0]  tag_head, tag_tail;
   logic [3:0]  tag_count;
-  logic [6:0]  columns_left;
-  logic        write, block_end, pop;
+  logic        write, pop;
   logic [2:0]  head_area;
   logic [8:0]  head_offset;
-  logic [3:0]  next_entry;
+  logic [2:0]  next_entry;
   logic        head_load;
   logic [8:0]  write_address;
 
   assign write         = coded_valid && coded_ready;
-  assign block_end     = columns_left == 7'd0;
-  assign pop           = write && block_end;
+  assign pop           = write && coded_last;
   assign write_address = head_offset + 9'(coded_column);
 
   // The next head is the area being set up when the order is empty or holds
   // only the block that ends now, and otherwise the entry after the head.
   always_comb
     if (tag_count == 4'd0 || (tag_count == 4'd1 && pop)) begin
-      next_entry = {area_bg2, area_index};
+      next_entry = area_index;
       head_load  = area_valid;
     end else begin
       next_entry = tag_entry[tag_head + 3'd1];
@@ -136,14 +136,13 @@ module rate_matcher (
 
   always_ff @(posedge clk)
     if (area_valid)
-      tag_entry[tag_tail] <= {area_bg2, area_index};
+      tag_entry[tag_tail] <= area_index;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       tag_head     <= '0;
       tag_tail     <= '0;
       tag_count    <= '0;
-      columns_left <= '0;
       head_area    <= '0;
       head_offset  <= '0;
       coded_ready  <= 1'b0;
@@ -164,11 +163,9 @@ module rate_matcher (
       coded_ready <= tag_count + 4'(area_valid) - 4'(pop) != 4'd0;
 
       if (head_load) begin
-        head_area    <= next_entry[2:0];
-        head_offset  <= write_offset(next_entry[2:0]);
-        columns_left <= next_entry[3] ? 7'd49 : 7'd65;
-      end else if (write)
-        columns_left <= columns_left - 7'd1;
+        head_area   <= next_entry;
+        head_offset <= write_offset(next_entry);
+      end
 
       if (phase == DRAIN && complete && !draining) begin
         area_busy[area]  <= 1'b0;

@@ -310,6 +310,34 @@ module lane_tb
     for (int h = 0; h < 2; h++)
       ring_ready[h] = running && level[h] + 64 <= RING_BITS && $urandom_range(7) != 0;
 
+  // Every chunk the rate matcher reads must lie in a column that the encoder
+  // wrote for the block in that area. An area's columns are forgotten when
+  // it is taken for its next block. The chunk at Ncb carries no bits when
+  // Ncb ends a column, and it is not counted. With +short_window every
+  // readout window is worked out for a 64-bit block, so the check must fail.
+  bit written [512];
+  int unwritten_reads;
+
+  function automatic int area_column(input logic [2:0] index);
+    return int'(index[2]) * 198 + int'(index[1:0]) * 66;
+  endfunction
+
+  initial
+    if ($test$plusargs("short_window"))
+      force dut.window.e = 19'd64;
+
+  always @(posedge clk)
+    if (!rst) begin
+      if (dut.rate_matcher.area_valid)
+        for (int c = 0; c < 66; c++)
+          written[area_column(dut.rate_matcher.area_index) + c] = 1'b0;
+      if (dut.rate_matcher.write)
+        written[dut.rate_matcher.write_address] = 1'b1;
+      if (dut.rate_matcher.select_valid && !written[dut.rate_matcher.column] &&
+          dut.rate_matcher.chunk_end != 6'(dut.rate_matcher.chunk_offset))
+        unwritten_reads++;
+    end
+
   //============================================================================
   // Scenarios
   //============================================================================
@@ -343,6 +371,7 @@ module lane_tb
       blocks_seen[h] = 0;
     end
     symbol_blocks.delete();
+    unwritten_reads = 0;
     request_queue.delete();
     requests_seen   = 0;
     completion_word = -1;
@@ -369,6 +398,9 @@ module lane_tb
             $sformatf("scenario %0d handset %0d: %0d bits received, %0d expected",
                       number, h, received[h], expected[h].size()));
     end
+    check(unwritten_reads == 0,
+          $sformatf("scenario %0d: %0d chunks read from columns not written for their block",
+                    number, unwritten_reads));
     if (have_order)
       check(reach_cycle[0] >= 0 && reach_cycle[1] >= 0 && reach_cycle[0] < reach_cycle[1],
             $sformatf("scenario %0d: handset %0d bit %0d at cycle %0d, handset %0d bit %0d at cycle %0d",

@@ -3,7 +3,8 @@
 //------------------------------------------------------------------------------
 
 // Encodes by the dual-diagonal method from the loaded base graphs, with the
-// encoder's ports, a fixed latency and coded columns in a scrambled order.
+// encoder's ports, a fixed latency and the planned columns in a scrambled
+// order.
 module ldpc_encoder (
   input  logic         clk,
   input  logic         rst,
@@ -19,6 +20,21 @@ module ldpc_encoder (
   input  logic [8:0]   start_zc,
   input  logic [2:0]   start_set,
 
+  input  logic         plan_valid,
+  output logic         plan_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         plan_bg2,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         plan_copies,
+  input  logic [4:0]   plan_copy_first,
+  input  logic [4:0]   plan_copy_last,
+  input  logic [5:0]   plan_split_row,
+  input  logic [5:0]   plan_gap_row,
+  input  logic [5:0]   plan_last_row,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [6:0]   plan_emits,
+  /* verilator lint_on UNUSEDSIGNAL */
+
   input  logic         info_valid,
   output logic         info_ready,
   input  logic [383:0] info_data,
@@ -26,6 +42,7 @@ module ldpc_encoder (
   output logic         coded_valid,
   input  logic         coded_ready,
   output logic [6:0]   coded_column,
+  output logic         coded_last,
   output logic [383:0] coded_data
 );
 
@@ -107,8 +124,10 @@ module ldpc_encoder (
 
   initial begin
     start_ready = 1'b0;
+    plan_ready  = 1'b0;
     info_ready  = 1'b0;
     coded_valid = 1'b0;
+    coded_last  = 1'b0;
     forever begin
       @(negedge clk);
       if (rst)
@@ -133,18 +152,28 @@ module ldpc_encoder (
       end
       info_ready = 1'b0;
 
+      plan_ready = 1'b1;
+      do @(posedge clk); while (!plan_valid);
+      order.delete();
+      if (plan_copies)
+        for (int c = int'(plan_copy_first); c <= int'(plan_copy_last); c++)
+          order.push_back(c);
+      for (int r = 0; r < columns[graph] - parity[graph]; r++)
+        if (r <= int'(plan_split_row) || r > int'(plan_gap_row) && r <= int'(plan_last_row))
+          order.push_back(parity[graph] + r);
+      @(negedge clk);
+      plan_ready = 1'b0;
+
       encode();
       repeat (LATENCY) @(negedge clk);
 
-      order.delete();
-      for (int c = 2; c < columns[graph]; c++)
-        order.push_back(c);
       order.shuffle();
       foreach (order[i]) begin
         while ($urandom_range(3) == 0)
           @(negedge clk);
         coded_valid  = 1'b1;
         coded_column = 7'(order[i]);
+        coded_last   = i == order.size() - 1;
         coded_data   = block[order[i]];
         do @(posedge clk); while (!coded_ready);
         @(negedge clk);

@@ -33,6 +33,7 @@ done
 
 lane_sources="rtl/common/ulsch_pkg.sv rtl/lane/lane_crc.sv rtl/lane/seg_crc.sv
   rtl/lane/rm_ram.sv rtl/lane/rm_divider.sv rtl/lane/rm_setup.sv rtl/lane/rate_matcher.sv
+  rtl/lane/rm_window.sv
   rtl/lane/lane.sv"
 
 if [ "$encoder" = rtl ]; then
@@ -67,6 +68,17 @@ if grep -Eq '^[0-9]+ passed, 4 failed$' "$out/planted.log"; then
 else
   echo "planted faults not caught as expected:"
   grep -E "FAIL|passed" "$out/planted.log"
+  failed=$((failed + 1))
+fi
+
+# Readout windows worked out for 64-bit blocks leave columns unwritten that
+# the rate matcher reads, which the column check must report.
+"$out/obj_$encoder/lane_tb" +vectors="$out/planted.txt" +short_window >"$out/short_window.log" 2>&1
+if grep -q "read from columns not written" "$out/short_window.log"; then
+  echo "short readout windows caught"
+  passed=$((passed + 1))
+else
+  echo "FAIL short readout windows not caught, see $out/short_window.log"
   failed=$((failed + 1))
 fi
 

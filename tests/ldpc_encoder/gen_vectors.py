@@ -90,7 +90,26 @@ def block_columns(bits, zc):
             for column in range(len(bits) // zc)]
 
 
-def block_lines(index, tables, reference, bg2, zc, set_index, fast, rng):
+def full_plan(graph):
+    """Copy first and last, split row, gap row, last row for the whole codeword."""
+    return 2, graph.parity - 1, 3, 3, graph.rows - 1
+
+
+def random_plan(graph, rng):
+    """A plan of core rows, one or two runs of extension rows and a run of copies."""
+    p = graph.parity
+    if rng.random() < 0.3:
+        copy_first, copy_last = p, p - 1
+    else:
+        copy_first = rng.randint(2, p - 1)
+        copy_last = rng.randint(copy_first, p - 1)
+    split = 3 if rng.random() < 0.5 else rng.randint(4, graph.rows - 2)
+    gap = rng.randint(split, graph.rows - 2)
+    last = rng.randint(gap + 1, graph.rows - 1)
+    return copy_first, copy_last, split, gap, last
+
+
+def block_lines(index, tables, reference, bg2, zc, set_index, fast, plan, rng):
     graph = tables.graph(bg2)
     p = graph.parity
     info = [rng.getrandbits(1) for _ in range(p * zc)]
@@ -100,7 +119,7 @@ def block_lines(index, tables, reference, bg2, zc, set_index, fast, rng):
     codeword = ldpc.encode(info, bg2, zc, set_index, reference)
     columns = block_columns(codeword, zc)
 
-    lines = [f"B {index} {int(bg2)} {zc} {set_index} {int(fast)}"]
+    lines = [f"B {index} {int(bg2)} {zc} {set_index} {int(fast)}", "P " + " ".join(map(str, plan))]
     lines += [f"I {column:096x}" for column in columns[:p]]
     lines += [f"E {number} {columns[number]:096x}" for number in range(2, graph.columns)]
     return lines
@@ -116,7 +135,10 @@ def table_lines(tables, reference):
 
 
 def schedule(tables, long_run, rng):
-    """(bg2, zc, set, fast) for one table section."""
+    """(bg2, zc, set, fast, plan) for one table section, plan None for a random one.
+
+    The timed blocks at the end encode the whole codeword, only the core and
+    row 4, or the core and ten rows further on."""
     sizes = {set_index: [zc for zc, index in tables.lifting if index == set_index] for set_index in range(SETS)}
     blocks = []
     for bg2 in (False, True):
@@ -125,10 +147,17 @@ def schedule(tables, long_run, rng):
                 chosen = sizes[set_index]
             else:
                 chosen = sorted({sizes[set_index][0], sizes[set_index][-1], rng.choice(sizes[set_index])})
-            blocks += [(bg2, zc, set_index, False) for zc in chosen]
+            blocks += [(bg2, zc, set_index, False, None) for zc in chosen]
+    blocks += [(bg2, zc, set_index, False, full_plan(tables.graph(bg2)))
+               for bg2, zc, set_index, _, _ in blocks]
     rng.shuffle(blocks)
     set_of = dict(tables.lifting)
-    blocks += [(bg2, zc, set_of[zc], True) for zc in (384, 352) for bg2 in (False, True)]
+    blocks += [(bg2, zc, set_of[zc], True, full_plan(tables.graph(bg2)))
+               for zc in (384, 352) for bg2 in (False, True)]
+    for bg2 in (False, True):
+        p = tables.graph(bg2).parity
+        blocks += [(bg2, 384, set_of[384], True, (2, p - 1, 3, 3, 4)),
+                   (bg2, 384, set_of[384], True, (p, p - 1, 3, 20, 30))]
     return blocks
 
 #------------------------------------------------------------------------------
@@ -152,11 +181,12 @@ def main():
         blocks = schedule(tables, arguments.long, rng)
         reference = tables
         if arguments.plant:
-            bg2, zc, set_index, _ = blocks[0]
+            bg2, zc, set_index, _, _ = blocks[0]
             reference = planted(tables, bg2, set_index, zc)
         lines += table_lines(tables, reference)
-        for bg2, zc, set_index, fast in blocks:
-            lines += block_lines(index, tables, reference, bg2, zc, set_index, fast, rng)
+        for bg2, zc, set_index, fast, plan in blocks:
+            plan = plan or random_plan(tables.graph(bg2), rng)
+            lines += block_lines(index, tables, reference, bg2, zc, set_index, fast, plan, rng)
             index += 1
         if arguments.plant:
             break

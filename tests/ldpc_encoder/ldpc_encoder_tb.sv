@@ -25,12 +25,23 @@ module ldpc_encoder_tb;
   logic         start_bg2 = 1'b0;
   logic [8:0]   start_zc = '0;
   logic [2:0]   start_set = '0;
+  logic         plan_valid = 1'b0;
+  logic         plan_ready;
+  logic         plan_bg2 = 1'b0;
+  logic         plan_copies = 1'b0;
+  logic [4:0]   plan_copy_first = '0;
+  logic [4:0]   plan_copy_last = '0;
+  logic [5:0]   plan_split_row = '0;
+  logic [5:0]   plan_gap_row = '0;
+  logic [5:0]   plan_last_row = '0;
+  logic [6:0]   plan_emits = '0;
   logic         info_valid = 1'b0;
   logic         info_ready;
   logic [383:0] info_data = '0;
   logic         coded_valid;
   logic         coded_ready = 1'b0;
   logic [6:0]   coded_column;
+  logic         coded_last;
   logic [383:0] coded_data;
 
   always #4 clk = !clk;
@@ -45,6 +56,8 @@ module ldpc_encoder_tb;
   int           block_zc       [BLOCKS];
   int           block_set      [BLOCKS];
   bit           block_fast     [BLOCKS];
+  int           block_plan     [BLOCKS][6];   // copy first, copy last, split, gap, last row, emits
+  bit           block_wanted   [BLOCKS][68];
   logic [383:0] block_info     [BLOCKS][22];
   logic [383:0] block_expected [BLOCKS][68];
   int           block_first    [BLOCKS];
@@ -65,6 +78,8 @@ module ldpc_encoder_tb;
   int           high_bit_failures;
   int           order_failures;
   int           invariant_failures;
+  int           last_failures;
+  int           plans_given;
   bit           vectors_done;
   bit           flip;
   string        vector_path;
@@ -131,6 +146,33 @@ module ldpc_encoder_tb;
     end
   endtask
 
+  // Plans are offered in block order, each as soon as its block is read.
+  // With +emits_off each plan counts one column too many.
+  bit emits_off;
+
+  initial emits_off = $test$plusargs("emits_off");
+
+  initial begin : plan_driver
+    forever begin
+      @(negedge clk);
+      if (plans_given < started + 1 && block_plan[plans_given][5] != 0) begin
+        plan_valid      = 1'b1;
+        plan_bg2        = block_bg2[plans_given];
+        plan_copies     = block_plan[plans_given][0] <= block_plan[plans_given][1];
+        plan_copy_first = 5'(block_plan[plans_given][0]);
+        plan_copy_last  = 5'(block_plan[plans_given][1]);
+        plan_split_row  = 6'(block_plan[plans_given][2]);
+        plan_gap_row    = 6'(block_plan[plans_given][3]);
+        plan_last_row   = 6'(block_plan[plans_given][4]);
+        plan_emits      = 7'(block_plan[plans_given][5] + int'(emits_off));
+        do @(posedge clk); while (!plan_ready);
+        @(negedge clk);
+        plan_valid = 1'b0;
+        plans_given++;
+      end
+    end
+  end
+
   task automatic wait_drained();
     while (checked != started) @(negedge clk);
     repeat (4) @(negedge clk);
@@ -138,6 +180,7 @@ module ldpc_encoder_tb;
 
   task automatic read_vectors();
     int    file, count, index, graph2, zc, set_index, fast, id, address, column;
+    int    copy_first, copy_last, split_row, gap_row, last_row;
     logic [31:0]  word;
     logic [383:0] data;
     string tag;
@@ -178,6 +221,25 @@ module ldpc_encoder_tb;
         block_zc[index]   = zc;
         block_set[index]  = set_index;
         block_fast[index] = fast[0];
+        count = $fscanf(file, " P %d %d %d %d %d", copy_first, copy_last, split_row, gap_row, last_row);
+        if (count != 5) begin
+          $display("ldpc_encoder_tb: block %0d plan line unparsed", index);
+          failed = failed + 1;
+        end
+        block_plan[index][0] = copy_first;
+        block_plan[index][1] = copy_last;
+        block_plan[index][2] = split_row;
+        block_plan[index][3] = gap_row;
+        block_plan[index][4] = last_row;
+        block_plan[index][5] = 0;
+        for (int column = 2; column < columns_of(graph2[0]); column++) begin
+          int row = column - parity_of(graph2[0]);
+          block_wanted[index][column] =
+            column < parity_of(graph2[0]) ? column >= block_plan[index][0] && column <= block_plan[index][1]
+                                          : row <= block_plan[index][2] ||
+                                            row > block_plan[index][3] && row <= block_plan[index][4];
+          block_plan[index][5] += int'(block_wanted[index][column]);
+        end
         for (int number = 0; number < parity_of(graph2[0]); number++) begin
           count = $fscanf(file, " I %h", data);
           block_info[index][number] = data;
@@ -222,6 +284,8 @@ module ldpc_encoder_tb;
 
     // Against the model
     for (int column = 2; column < columns; column++) begin
+      if (!block_wanted[index][column])
+        continue;
       if (!seen[column]) begin
         $display("ldpc_encoder_tb: block %0d column %0d missing", index, column);
         order_failures = order_failures + 1;
@@ -239,11 +303,11 @@ module ldpc_encoder_tb;
       end
     end
 
-    // Every row of the lifted parity-check matrix
-    codeword[0] = block_info[index][0];
-    codeword[1] = block_info[index][1];
-    for (int column = 2; column < columns; column++)
-      codeword[column] = received[column];
+    // Every planned row of the lifted parity-check matrix, with the copies
+    // that were sent in place of their information columns
+    for (int column = 0; column < columns; column++)
+      codeword[column] = column < parity_of(graph2) && !block_wanted[index][column] ? block_info[index][column]
+                                                                                     : received[column];
     for (int row = 0; row < 46; row++)
       syndrome[row] = '0;
     for (int entry = 0; entry < entries; entry++) begin
@@ -253,7 +317,7 @@ module ldpc_encoder_tb;
       syndrome[row] = syndrome[row] ^ lift(codeword[column], shift, zc);
     end
     for (int row = 0; row < (graph2 ? 42 : 46); row++)
-      if (syndrome[row] != '0) begin
+      if (block_wanted[index][parity_of(graph2) + row] && syndrome[row] != '0) begin
         if (parity_failures < 10)
           $display("ldpc_encoder_tb: block %0d (bg%0d zc %0d set %0d) row %0d check fails",
                    index, graph2 ? 2 : 1, zc, block_set[index], row);
@@ -286,7 +350,7 @@ module ldpc_encoder_tb;
       if (coded_valid && coded_ready) begin
         last_progress = cycle;
         if (index >= started || int'(coded_column) < 2 || int'(coded_column) >= columns_of(block_bg2[index])
-            || seen[coded_column]) begin
+            || seen[coded_column] || !block_wanted[index][coded_column]) begin
           $display("ldpc_encoder_tb: column %0d unexpected for block %0d", coded_column, index);
           order_failures = order_failures + 1;
           failed = failed + 1;
@@ -297,10 +361,19 @@ module ldpc_encoder_tb;
           if (flip && index == 0 && count == 1)
             received[coded_column][0] = !received[coded_column][0];
         end
-        if (index < started && count == columns_of(block_bg2[index]) - 2) begin
+        if (index < started && coded_last != (count == block_plan[index][5])) begin
+          if (last_failures < 10)
+            $display("ldpc_encoder_tb: block %0d column %0d of %0d has the last flag %0d",
+                     index, count, block_plan[index][5], coded_last);
+          last_failures = last_failures + 1;
+        end
+        if (index < started && count == block_plan[index][5]) begin
           if (block_fast[index]) begin
-            $display("ldpc_encoder_tb: bg%0d zc %0d block in %0d cycles, first column to last",
-                     block_bg2[index] ? 2 : 1, block_zc[index], cycle - block_first[index] + 1);
+            $display("ldpc_encoder_tb: bg%0d zc %0d rows %0d copies %0d block in %0d cycles, first column to last",
+                     block_bg2[index] ? 2 : 1, block_zc[index],
+                     block_plan[index][2] + 1 + block_plan[index][4] - block_plan[index][3],
+                     block_plan[index][0] <= block_plan[index][1] ? block_plan[index][1] - block_plan[index][0] + 1 : 0,
+                     cycle - block_first[index] + 1);
             if (cycle - block_first[index] + 1 <= FAST_LIMIT) passed = passed + 1;
             else                                               failed = failed + 1;
           end
@@ -370,9 +443,12 @@ module ldpc_encoder_tb;
 
     $display("ldpc_encoder_tb: %0d blocks, %0d column mismatches, %0d parity failures, %0d high-bit failures, %0d order failures",
              checked, column_mismatches, parity_failures, high_bit_failures, order_failures);
-    $display("ldpc_encoder_tb: %0d invariant failures", invariant_failures);
+    $display("ldpc_encoder_tb: %0d invariant failures, %0d last-flag failures", invariant_failures,
+             last_failures);
     if (invariant_failures == 0) passed = passed + 1;
     else                         failed = failed + 1;
+    if (last_failures == 0) passed = passed + 1;
+    else                    failed = failed + 1;
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

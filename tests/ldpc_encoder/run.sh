@@ -158,4 +158,20 @@ else
   failed=$((failed + 1))
 fi
 
+# A plan that counts one column too many must fail the last-flag check.
+if [ -f "$out/vectors1.txt" ]; then
+  simulate emits +vectors="$out/vectors1.txt" +emits_off
+  last=$(count emits emits "last-flag failures")
+  if [ "$run_failed" -gt 0 ] && [ "$last" -gt 0 ]; then
+    echo "pass  plan count off by one caught ($last last-flag failures)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  plan count off by one not caught, see $out/emits.log"
+    failed=$((failed + 1))
+  fi
+else
+  echo "FAIL  plan count off by one, no vectors"
+  failed=$((failed + 1))
+fi
+
 finish

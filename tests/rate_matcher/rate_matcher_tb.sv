@@ -27,6 +27,7 @@ module rate_matcher_tb;
   logic             coded_valid = 1'b0;
   logic             coded_ready;
   logic [6:0]       coded_column;
+  logic             coded_last;
   logic [383:0]     coded_data;
   logic             reading_handset;
   logic [1:0]       ring_valid;
@@ -196,6 +197,7 @@ module rate_matcher_tb;
       if (!coded_valid && column_position < column_order.size() && $urandom_range(3) != 0) begin
         coded_valid  = 1'b1;
         coded_column = 7'(column_order[column_position] + 2);
+        coded_last   = column_position == column_order.size() - 1;
         coded_data   = column_store[blocks[encoder_queue[0]].first_column +
                                     column_order[column_position]];
       end
