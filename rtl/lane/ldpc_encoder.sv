@@ -140,10 +140,11 @@ module ldpc_encoder
   logic         load_complete;
   logic         plan_take;
   logic         load_planned;
-  logic [1:0]   lookup_step;
+  logic [2:0]   lookup_step;
   logic         load_mapped;
   logic [5:0]   lookup_row;
   logic [8:0]   row_end;
+  logic [8:0]   row_end_held;
   logic         load_plan_bg2;
   logic         load_copies;
   logic [4:0]   load_copy_first;
@@ -417,7 +418,8 @@ module ldpc_encoder
 
   // The plan of the next block to be handed over names the rows to encode
   // and the systematic columns to copy. Its rows are turned into table
-  // entries, one a cycle, before the handoff.
+  // entries before the handoff, one a cycle, with the row and the entry
+  // registered on both sides of the row table.
   assign plan_ready = !load_planned;
   assign plan_take  = plan_valid && plan_ready;
 
@@ -429,15 +431,15 @@ module ldpc_encoder
     end else begin
       if (plan_take) begin
         load_planned <= 1'b1;
-        lookup_step  <= 2'd1;
+        lookup_step  <= 3'd1;
         load_mapped  <= 1'b0;
       end else if (handoff) begin
         load_planned <= 1'b0;
         load_mapped  <= 1'b0;
       end
-      if (lookup_step != 2'd0)
-        lookup_step <= lookup_step == 2'd3 ? 2'd0 : lookup_step + 2'd1;
-      if (lookup_step == 2'd3)
+      if (lookup_step != 3'd0)
+        lookup_step <= lookup_step == 3'd5 ? 3'd0 : lookup_step + 3'd1;
+      if (lookup_step == 3'd5)
         load_mapped <= 1'b1;
     end
 
@@ -453,20 +455,20 @@ module ldpc_encoder
       load_emits      <= plan_emits;
     end
 
-  always_comb
+  always_ff @(posedge clk) begin
     case (lookup_step)
-      2'd1:    lookup_row = load_split_row;
-      2'd2:    lookup_row = load_gap_row;
-      default: lookup_row = load_last_row;
+      3'd1:    lookup_row <= load_split_row;
+      3'd2:    lookup_row <= load_gap_row;
+      default: lookup_row <= load_last_row;
     endcase
-
-  always_ff @(posedge clk)
+    row_end_held <= row_end;
     case (lookup_step)
-      2'd1:    load_split      <= row_end;
-      2'd2:    load_resume     <= row_end + 9'd1;
-      2'd3:    load_entry_last <= row_end;
+      3'd3:    load_split      <= row_end_held;
+      3'd4:    load_resume     <= row_end_held + 9'd1;
+      3'd5:    load_entry_last <= row_end_held;
       default: ;
     endcase
+  end
 
   //============================================================================
   // Running

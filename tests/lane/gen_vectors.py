@@ -54,6 +54,14 @@ TWO_SHORT_BLOCK_JOBS = {
     0: [(316824, 200, 8, 340704, 0, 0)],
     1: [(316824, 200, 8, 340704, 0, 0)],
 }
+# The densest mixes at the highest code rate a grant can state (1,023 /
+# 1,024), 26,208 bits in each of 12 symbols: graph 2 at Zc 384 with 82
+# blocks and graph 1 with 38. The encoder's readout windows wrap with
+# redundancy version 3 and start inside the parity columns with 1 and 2.
+HIGH_RATE_JOBS = [
+    {0: [(311904, 200, 8, 314496, 1, 0)], 1: [(311904, 200, 8, 314496, 3, 0)]},
+    {0: [(313000, 900, 8, 314496, 2, 0)], 1: [(313000, 900, 8, 314496, 3, 0)]},
+]
 SYMBOL_CYCLES = 4281
 FIRST_MERGE = 40000
 FRAME_RES = 3276
@@ -68,6 +76,13 @@ RATE_JOBS = {
     1: [(150000, 900, 8, 170352, 2, 0)],
 }
 LEAST_RATE = "12.2"
+
+# The short graph-2 blocks of both handsets at redundancy versions 1 and 3,
+# read out with rings that are always ready
+SHORT_RATE_JOBS = {
+    0: [(316824, 200, 8, 340704, 1, 0)],
+    1: [(316824, 200, 8, 340704, 3, 0)],
+}
 
 # Handset l holds a block longer than its ring and drains slowly, while
 # handset l + 4 needs its data at the same time.
@@ -156,8 +171,12 @@ def main():
     if not arguments.plant:
         blocks += write_scenario(lines, rng, tables, SHORT_BLOCK_JOBS, {0: 0, 1: 0}, frames=True)
         blocks += write_scenario(lines, rng, tables, TWO_SHORT_BLOCK_JOBS, {0: 0, 1: 0}, frames=True)
+        for jobs in HIGH_RATE_JOBS:
+            blocks += write_scenario(lines, rng, tables, jobs, {0: 0, 1: 0}, frames=True)
     if not arguments.plant:
         blocks += write_scenario(lines, rng, tables, RATE_JOBS, {0: FAST, 1: FAST},
+                                 least_rate=LEAST_RATE)
+        blocks += write_scenario(lines, rng, tables, SHORT_RATE_JOBS, {0: FAST, 1: FAST},
                                  least_rate=LEAST_RATE)
     if arguments.long:
         for _ in range(4):
