@@ -222,10 +222,8 @@ module lane
   //============================================================================
 
   // Each block's window is worked out while segmentation reads it, and the
-  // encoder computes only the rows and copies the columns that the window
-  // holds.
-  logic         plan_valid, plan_ready, plan_bg2, plan_copies;
-  logic [4:0]   plan_copy_first, plan_copy_last;
+  // encoder computes only the parity rows that the window holds.
+  logic         plan_valid, plan_ready, plan_bg2;
   logic [5:0]   plan_split_row, plan_gap_row, plan_last_row;
   logic [6:0]   plan_emits;
 
@@ -239,8 +237,8 @@ module lane
     .k0        (head.k0),
     .e         (e_high ? head.e_high : head.e_low),
     .idle      (window_idle),
-    .plan_valid, .plan_ready, .plan_bg2, .plan_copies, .plan_copy_first, .plan_copy_last,
-    .plan_split_row, .plan_gap_row, .plan_last_row, .plan_emits
+    .plan_valid, .plan_ready, .plan_bg2, .plan_split_row, .plan_gap_row, .plan_last_row,
+    .plan_emits
   );
 
   //============================================================================
@@ -255,8 +253,8 @@ module lane
     .clk, .rst,
     .table_valid, .table_id, .table_addr, .table_data,
     .start_valid, .start_ready, .start_bg2, .start_zc, .start_set,
-    .plan_valid, .plan_ready, .plan_bg2, .plan_copies, .plan_copy_first, .plan_copy_last,
-    .plan_split_row, .plan_gap_row, .plan_last_row, .plan_emits,
+    .plan_valid, .plan_ready, .plan_bg2, .plan_split_row, .plan_gap_row, .plan_last_row,
+    .plan_emits,
     .info_valid, .info_ready, .info_data,
     .coded_valid, .coded_ready, .coded_column, .coded_last, .coded_data
   );

@@ -22,9 +22,6 @@ module ldpc_encoder
   input  logic         plan_valid,
   output logic         plan_ready,
   input  logic         plan_bg2,
-  input  logic         plan_copies,
-  input  logic [4:0]   plan_copy_first,
-  input  logic [4:0]   plan_copy_last,
   input  logic [5:0]   plan_split_row,
   input  logic [5:0]   plan_gap_row,
   input  logic [5:0]   plan_last_row,
@@ -146,9 +143,6 @@ module ldpc_encoder
   logic [8:0]   row_end;
   logic [8:0]   row_end_held;
   logic         load_plan_bg2;
-  logic         load_copies;
-  logic [4:0]   load_copy_first;
-  logic [4:0]   load_copy_last;
   logic [5:0]   load_split_row;
   logic [5:0]   load_gap_row;
   logic [5:0]   load_last_row;
@@ -249,7 +243,6 @@ module ldpc_encoder
   term_t        core_term;
 
   logic [4:0]   copy_column;
-  logic [4:0]   copy_last;
   logic         copy_pending;
   term_t        copy_term;
 
@@ -417,9 +410,9 @@ module ldpc_encoder
   //============================================================================
 
   // The plan of the next block to be handed over names the rows to encode
-  // and the systematic columns to copy. Its rows are turned into table
-  // entries before the handoff, one a cycle, with the row and the entry
-  // registered on both sides of the row table.
+  // and the count of columns that the block sends. Its rows are turned into
+  // table entries before the handoff, one a cycle, with the row and the
+  // entry registered on both sides of the row table.
   assign plan_ready = !load_planned;
   assign plan_take  = plan_valid && plan_ready;
 
@@ -446,9 +439,6 @@ module ldpc_encoder
   always_ff @(posedge clk)
     if (plan_take) begin
       load_plan_bg2   <= plan_bg2;
-      load_copies     <= plan_copies;
-      load_copy_first <= plan_copy_first;
-      load_copy_last  <= plan_copy_last;
       load_split_row  <= plan_split_row;
       load_gap_row    <= plan_gap_row;
       load_last_row   <= plan_last_row;
@@ -844,22 +834,18 @@ module ldpc_encoder
   // Systematic columns
   //============================================================================
 
-  // Systematic columns pass the rotator unshifted from the store.
+  // Columns 2 to p - 1 pass the rotator unshifted from the store.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       copy_column  <= '0;
       copy_pending <= 1'b0;
     end else if (handoff) begin
-      copy_column  <= load_copy_first;
-      copy_pending <= load_copies;
+      copy_column  <= 5'd2;
+      copy_pending <= 1'b1;
     end else if (pick_copy) begin
       copy_column  <= copy_column + 5'd1;
-      copy_pending <= copy_column != copy_last;
+      copy_pending <= copy_column + 5'd1 != parity;
     end
-
-  always_ff @(posedge clk)
-    if (handoff)
-      copy_last <= load_copy_last;
 
   always_comb begin
     copy_term               = '0;

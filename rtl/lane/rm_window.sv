@@ -18,9 +18,6 @@ module rm_window (
   output logic        plan_valid,
   input  logic        plan_ready,
   output logic        plan_bg2,
-  output logic        plan_copies,
-  output logic [4:0]  plan_copy_first,
-  output logic [4:0]  plan_copy_last,
   output logic [5:0]  plan_split_row,
   output logic [5:0]  plan_gap_row,
   output logic [5:0]  plan_last_row,
@@ -29,28 +26,29 @@ module rm_window (
 
   // The rate matcher fetches up to two words, a residue and a chunk in
   // flight ahead of what each row sends, so the window reaches this many
-  // bits past the last bit read. A smaller value lets the last row read a
-  // column that the encoder has not written.
-  localparam logic [7:0] READ_AHEAD = 8'd128;
+  // bits past the last bit read. Without it the last row reads columns
+  // that the encoder has not written.
+  localparam logic [16:0] READ_AHEAD = 17'd128;
 
   typedef enum logic [3:0] {
     IDLE,
     FILLERS,
     SPAN,
     REACH,
-    OVER,
     TAIL,
-    WHOLE,
     DIVIDE_START,
     DIVIDE_TAIL,
     DIVIDE_NCB,
+    RANGES,
     ROWS,
+    PLAN,
     COUNT,
+    TOTAL,
     HOLD
   } step_t;
 
   step_t       step;
-  logic        divide_start, divide_busy, divide_wait;
+  logic        divide_start, divide_busy, divide_wait, divided;
   logic [19:0] dividend;
 
   // A column needs the narrow quotient only.
@@ -63,7 +61,8 @@ module rm_window (
   // Sequence
   //============================================================================
 
-  assign idle = step == IDLE;
+  assign idle    = step == IDLE;
+  assign divided = !divide_start && !divide_wait;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -83,24 +82,24 @@ module rm_window (
           if (start)
             step <= FILLERS;
 
-        FILLERS, SPAN, REACH, OVER, TAIL:
+        FILLERS, SPAN, REACH:
           step <= step_t'(step + 4'd1);
 
-        WHOLE: begin
+        TAIL: begin
           step         <= DIVIDE_START;
           divide_start <= 1'b1;
         end
 
         DIVIDE_START, DIVIDE_TAIL, DIVIDE_NCB:
-          if (!divide_start && !divide_wait) begin
+          if (divided) begin
             step         <= step_t'(step + 4'd1);
             divide_start <= step != DIVIDE_NCB;
           end
 
-        ROWS:
-          step <= COUNT;
+        RANGES, ROWS, PLAN, COUNT:
+          step <= step_t'(step + 4'd1);
 
-        COUNT: begin
+        TOTAL: begin
           step       <= HOLD;
           plan_valid <= 1'b1;
         end
@@ -120,28 +119,39 @@ module rm_window (
   // Positions
   //============================================================================
 
-  // Positions count from the first bit of coded column 2. Fillers lie in
-  // [fs, fe), and fs is zero when K' is below 2 Zc.
+  // Positions count from the first bit of coded column 2, and the fillers
+  // lie in [fs, fe). A block of 2^16 bits or more covers every buffer, so E
+  // is held saturated to 16 bits.
   logic        graph2;
   logic [8:0]  size;
   logic [13:0] info_bits;
-  logic [14:0] buffer_end, start_position, ncb_last;
-  logic [18:0] length;
+  logic [14:0] buffer_end, start_position;
+  logic [15:0] length;
   logic [13:0] filler_end, filler_count;
-  logic [14:0] filler_start;
-  logic [19:0] reach, span_end, tail;
-  logic [20:0] over;
+  logic [14:0] filler_start, ncb_last;
+  logic [16:0] ahead, base, with_fillers, span_end, tail;
   logic        early, wrap, whole;
+
+  logic [6:0] core, lowest, above_core;
 
   always_ff @(posedge clk)
     if (step == IDLE && start) begin
       graph2         <= bg2;
+      core           <= bg2 ? 7'd8 : 7'd20;
+      above_core     <= bg2 ? 7'd9 : 7'd21;
+      lowest         <= bg2 ? 7'd12 : 7'd24;
       size           <= zc;
       info_bits      <= k_prime;
       buffer_end     <= ncb;
       start_position <= k0;
-      length         <= e;
+      length         <= e[18:16] != 3'd0 ? 16'hFFFF : e[15:0];
     end
+
+  // A read from below fe passes the fillers before any wrap, and one from
+  // above passes them only after it, so a read that wraps ends at the same
+  // place either way. The window is the whole buffer when that end reaches
+  // k0 again.
+  assign span_end = early ? with_fillers : base;
 
   always_ff @(posedge clk)
     case (step)
@@ -149,29 +159,25 @@ module rm_window (
         filler_end   <= graph2 ? {2'd0, size, 3'd0} : {1'b0, size, 4'd0} + {3'd0, size, 2'd0};
         filler_start <= {1'b0, info_bits} - {5'd0, size, 1'b0};
         ncb_last     <= buffer_end - 15'd1;
-        reach        <= 20'(start_position) + 20'(length) + 20'(READ_AHEAD) - 20'd1;
+        ahead        <= {1'b0, length} + READ_AHEAD - 17'd1;
       end
 
       SPAN: begin
         filler_count <= filler_start[14] ? filler_end : filler_end - filler_start[13:0];
         early        <= start_position < {1'b0, filler_end};
+        base         <= ahead + 17'(start_position);
       end
 
       REACH:
-        span_end <= reach + (early ? 20'(filler_count) : 20'd0);
+        with_fillers <= base + 17'(filler_count);
 
-      OVER:
-        over <= {1'b0, span_end} - 21'(buffer_end);
-
-      // A read that wraps passes the fillers after the wrap if it started
-      // beyond them.
       TAIL: begin
-        wrap <= !over[20];
-        tail <= over[20] ? span_end : over[19:0] + (early ? 20'd0 : 20'(filler_count));
+        wrap <= span_end >= 17'(buffer_end);
+        tail <= span_end >= 17'(buffer_end) ? with_fillers - 17'(buffer_end) : span_end;
       end
 
-      WHOLE:
-        whole <= wrap && tail >= 20'(start_position);
+      DIVIDE_START:
+        whole <= wrap && tail >= 17'(start_position);
 
       default: ;
     endcase
@@ -181,13 +187,13 @@ module rm_window (
   //============================================================================
 
   // Each position is divided by Zc in the divider's narrow mode, since every
-  // position lies below 66 Zc. A whole buffer needs no tail column.
+  // position lies below 66 Zc.
   logic [6:0] first_column, tail_column, ncb_column;
 
   always_comb
     case (step)
       DIVIDE_START: dividend = 20'(start_position);
-      DIVIDE_TAIL:  dividend = whole ? 20'(start_position) : tail;
+      DIVIDE_TAIL:  dividend = whole ? 20'(start_position) : 20'(tail);
       default:      dividend = 20'(ncb_last);
     endcase
 
@@ -203,7 +209,7 @@ module rm_window (
   );
 
   always_ff @(posedge clk)
-    if (!divide_start && !divide_wait)
+    if (divided)
       case (step)
         DIVIDE_START: first_column <= quotient[6:0];
         DIVIDE_TAIL:  tail_column  <= quotient[6:0];
@@ -212,59 +218,52 @@ module rm_window (
       endcase
 
   //============================================================================
-  // Plan
+  // Rows
   //============================================================================
 
-  // Columns here count from coded column 2, so the core parity starts at
-  // column core and extension row r sits in column core + r. Rows 0 to
-  // split_row and gap_row + 1 to last_row are encoded. A read that wraps
-  // into the extension columns needs both ends of the extension rows,
-  // and a block that needs none still encodes row 4, whose wait for the
-  // core parity ends the run.
-  logic [6:0] core, extension, upper_first, upper_last;
+  // Columns here count from coded column 2, so extension row r lies in
+  // column core + r. Rows 0 to split_row and gap_row + 1 to last_row are
+  // encoded. A window that wraps into the extension columns takes rows from
+  // both of their ends. A window that needs no extension row still has row
+  // 4 encoded, since the run ends on a row that waits for the core parity.
+  logic [6:0] upper_first, upper_last;
   logic       lower, upper;
-  logic [6:0] copy_count;
+  logic [5:0] tail_row, split_row, gap_row, last_row;
+  logic [6:0] copies_split, rows_after;
 
-  assign core      = graph2 ? 7'd8 : 7'd20;
-  assign extension = core + 7'd4;
+  always_ff @(posedge clk)
+    case (step)
+      RANGES: begin
+        upper_first <= whole || first_column < lowest ? lowest : first_column;
+        upper_last  <= whole || wrap ? ncb_column : tail_column;
+        lower       <= wrap && !whole && tail_column >= lowest;
+        tail_row    <= 6'(tail_column - core);
+      end
 
-  always_comb begin
-    upper_first = whole || first_column < extension ? extension : first_column;
-    upper_last  = whole || wrap ? ncb_column : tail_column;
-    lower       = wrap && !whole && tail_column >= extension;
-    upper       = upper_last >= upper_first;
+      ROWS: begin
+        upper     <= upper_last >= upper_first;
+        split_row <= lower ? tail_row : 6'd3;
+        gap_row   <= 6'(upper_first - above_core);
+        last_row  <= 6'(upper_last - core);
+      end
+
+      PLAN: begin
+        plan_split_row <= upper ? split_row : 6'd3;
+        plan_gap_row   <= !upper ? 6'd3 : gap_row < split_row ? split_row : gap_row;
+        plan_last_row  <= upper ? last_row : 6'd4;
+      end
+
+      default: ;
+    endcase
+
+  // Every systematic column is copied, so a block sends p - 2 copies, four
+  // core columns and one column a further row.
+  always_ff @(posedge clk) begin
+    copies_split <= above_core + 7'(plan_split_row);
+    rows_after   <= 7'(plan_last_row) - 7'(plan_gap_row);
+    if (step == TOTAL)
+      plan_emits <= copies_split + rows_after;
   end
-
-  always_ff @(posedge clk)
-    if (step == ROWS) begin
-      if (!upper) begin
-        plan_split_row <= 6'd3;
-        plan_gap_row   <= 6'd3;
-        plan_last_row  <= 6'd4;
-      end else begin
-        plan_split_row <= lower ? 6'(tail_column - core) : 6'd3;
-        plan_gap_row   <= lower && upper_first <= tail_column + 7'd1 ? 6'(tail_column - core)
-                        : 6'(upper_first - core - 7'd1);
-        plan_last_row  <= 6'(upper_last - core);
-      end
-
-      if (wrap) begin
-        plan_copies     <= 1'b1;
-        plan_copy_first <= 5'd2;
-        plan_copy_last  <= whole || first_column < core || tail_column >= core ? 5'(core + 7'd1)
-                         : 5'(tail_column + 7'd2);
-      end else begin
-        plan_copies     <= first_column < core;
-        plan_copy_first <= 5'(first_column + 7'd2);
-        plan_copy_last  <= tail_column >= core ? 5'(core + 7'd1) : 5'(tail_column + 7'd2);
-      end
-    end
-
-  assign copy_count = plan_copies ? 7'(plan_copy_last) - 7'(plan_copy_first) + 7'd1 : 7'd0;
-
-  always_ff @(posedge clk)
-    if (step == COUNT)
-      plan_emits <= copy_count + 7'(plan_split_row) + 7'(plan_last_row) - 7'(plan_gap_row) + 7'd1;
 
   assign plan_bg2 = graph2;
 

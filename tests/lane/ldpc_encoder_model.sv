@@ -25,9 +25,6 @@ module ldpc_encoder (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         plan_bg2,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic         plan_copies,
-  input  logic [4:0]   plan_copy_first,
-  input  logic [4:0]   plan_copy_last,
   input  logic [5:0]   plan_split_row,
   input  logic [5:0]   plan_gap_row,
   input  logic [5:0]   plan_last_row,
@@ -155,9 +152,8 @@ module ldpc_encoder (
       plan_ready = 1'b1;
       do @(posedge clk); while (!plan_valid);
       order.delete();
-      if (plan_copies)
-        for (int c = int'(plan_copy_first); c <= int'(plan_copy_last); c++)
-          order.push_back(c);
+      for (int c = 2; c < parity[graph]; c++)
+        order.push_back(c);
       for (int r = 0; r < columns[graph] - parity[graph]; r++)
         if (r <= int'(plan_split_row) || r > int'(plan_gap_row) && r <= int'(plan_last_row))
           order.push_back(parity[graph] + r);

@@ -91,22 +91,16 @@ def block_columns(bits, zc):
 
 
 def full_plan(graph):
-    """Copy first and last, split row, gap row, last row for the whole codeword."""
-    return 2, graph.parity - 1, 3, 3, graph.rows - 1
+    """Split row, gap row and last row for the whole codeword."""
+    return 3, 3, graph.rows - 1
 
 
 def random_plan(graph, rng):
-    """A plan of core rows, one or two runs of extension rows and a run of copies."""
-    p = graph.parity
-    if rng.random() < 0.3:
-        copy_first, copy_last = p, p - 1
-    else:
-        copy_first = rng.randint(2, p - 1)
-        copy_last = rng.randint(copy_first, p - 1)
+    """Rows 0 to split and gap + 1 to last, with one or two runs of extension rows."""
     split = 3 if rng.random() < 0.5 else rng.randint(4, graph.rows - 2)
     gap = rng.randint(split, graph.rows - 2)
     last = rng.randint(gap + 1, graph.rows - 1)
-    return copy_first, copy_last, split, gap, last
+    return split, gap, last
 
 
 def block_lines(index, tables, reference, bg2, zc, set_index, fast, plan, rng):
@@ -155,9 +149,8 @@ def schedule(tables, long_run, rng):
     blocks += [(bg2, zc, set_of[zc], True, full_plan(tables.graph(bg2)))
                for zc in (384, 352) for bg2 in (False, True)]
     for bg2 in (False, True):
-        p = tables.graph(bg2).parity
-        blocks += [(bg2, 384, set_of[384], True, (2, p - 1, 3, 3, 4)),
-                   (bg2, 384, set_of[384], True, (p, p - 1, 3, 20, 30))]
+        blocks += [(bg2, 384, set_of[384], True, (3, 3, 4)),
+                   (bg2, 384, set_of[384], True, (3, 20, 30))]
     return blocks
 
 #------------------------------------------------------------------------------

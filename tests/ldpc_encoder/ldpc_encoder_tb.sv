@@ -28,9 +28,6 @@ module ldpc_encoder_tb;
   logic         plan_valid = 1'b0;
   logic         plan_ready;
   logic         plan_bg2 = 1'b0;
-  logic         plan_copies = 1'b0;
-  logic [4:0]   plan_copy_first = '0;
-  logic [4:0]   plan_copy_last = '0;
   logic [5:0]   plan_split_row = '0;
   logic [5:0]   plan_gap_row = '0;
   logic [5:0]   plan_last_row = '0;
@@ -56,7 +53,7 @@ module ldpc_encoder_tb;
   int           block_zc       [BLOCKS];
   int           block_set      [BLOCKS];
   bit           block_fast     [BLOCKS];
-  int           block_plan     [BLOCKS][6];   // copy first, copy last, split, gap, last row, emits
+  int           block_plan     [BLOCKS][4];   // split, gap and last row, columns sent
   bit           block_wanted   [BLOCKS][68];
   logic [383:0] block_info     [BLOCKS][22];
   logic [383:0] block_expected [BLOCKS][68];
@@ -155,16 +152,13 @@ module ldpc_encoder_tb;
   initial begin : plan_driver
     forever begin
       @(negedge clk);
-      if (plans_given < started + 1 && block_plan[plans_given][5] != 0) begin
+      if (plans_given < started + 1 && block_plan[plans_given][3] != 0) begin
         plan_valid      = 1'b1;
         plan_bg2        = block_bg2[plans_given];
-        plan_copies     = block_plan[plans_given][0] <= block_plan[plans_given][1];
-        plan_copy_first = 5'(block_plan[plans_given][0]);
-        plan_copy_last  = 5'(block_plan[plans_given][1]);
-        plan_split_row  = 6'(block_plan[plans_given][2]);
-        plan_gap_row    = 6'(block_plan[plans_given][3]);
-        plan_last_row   = 6'(block_plan[plans_given][4]);
-        plan_emits      = 7'(block_plan[plans_given][5] + int'(emits_off));
+        plan_split_row  = 6'(block_plan[plans_given][0]);
+        plan_gap_row    = 6'(block_plan[plans_given][1]);
+        plan_last_row   = 6'(block_plan[plans_given][2]);
+        plan_emits      = 7'(block_plan[plans_given][3] + int'(emits_off));
         do @(posedge clk); while (!plan_ready);
         @(negedge clk);
         plan_valid = 1'b0;
@@ -180,7 +174,7 @@ module ldpc_encoder_tb;
 
   task automatic read_vectors();
     int    file, count, index, graph2, zc, set_index, fast, id, address, column;
-    int    copy_first, copy_last, split_row, gap_row, last_row;
+    int    split_row, gap_row, last_row;
     logic [31:0]  word;
     logic [383:0] data;
     string tag;
@@ -221,24 +215,19 @@ module ldpc_encoder_tb;
         block_zc[index]   = zc;
         block_set[index]  = set_index;
         block_fast[index] = fast[0];
-        count = $fscanf(file, " P %d %d %d %d %d", copy_first, copy_last, split_row, gap_row, last_row);
-        if (count != 5) begin
+        count = $fscanf(file, " P %d %d %d", split_row, gap_row, last_row);
+        if (count != 3) begin
           $display("ldpc_encoder_tb: block %0d plan line unparsed", index);
           failed = failed + 1;
         end
-        block_plan[index][0] = copy_first;
-        block_plan[index][1] = copy_last;
-        block_plan[index][2] = split_row;
-        block_plan[index][3] = gap_row;
-        block_plan[index][4] = last_row;
-        block_plan[index][5] = 0;
+        block_plan[index][0] = split_row;
+        block_plan[index][1] = gap_row;
+        block_plan[index][2] = last_row;
+        block_plan[index][3] = 0;
         for (int column = 2; column < columns_of(graph2[0]); column++) begin
           int row = column - parity_of(graph2[0]);
-          block_wanted[index][column] =
-            column < parity_of(graph2[0]) ? column >= block_plan[index][0] && column <= block_plan[index][1]
-                                          : row <= block_plan[index][2] ||
-                                            row > block_plan[index][3] && row <= block_plan[index][4];
-          block_plan[index][5] += int'(block_wanted[index][column]);
+          block_wanted[index][column] = row < 0 || row <= split_row || row > gap_row && row <= last_row;
+          block_plan[index][3] += int'(block_wanted[index][column]);
         end
         for (int number = 0; number < parity_of(graph2[0]); number++) begin
           count = $fscanf(file, " I %h", data);
@@ -303,11 +292,11 @@ module ldpc_encoder_tb;
       end
     end
 
-    // Every planned row of the lifted parity-check matrix, with the copies
-    // that were sent in place of their information columns
-    for (int column = 0; column < columns; column++)
-      codeword[column] = column < parity_of(graph2) && !block_wanted[index][column] ? block_info[index][column]
-                                                                                     : received[column];
+    // Every planned row of the lifted parity-check matrix
+    codeword[0] = block_info[index][0];
+    codeword[1] = block_info[index][1];
+    for (int column = 2; column < columns; column++)
+      codeword[column] = received[column];
     for (int row = 0; row < 46; row++)
       syndrome[row] = '0;
     for (int entry = 0; entry < entries; entry++) begin
@@ -361,18 +350,17 @@ module ldpc_encoder_tb;
           if (flip && index == 0 && count == 1)
             received[coded_column][0] = !received[coded_column][0];
         end
-        if (index < started && coded_last != (count == block_plan[index][5])) begin
+        if (index < started && coded_last != (count == block_plan[index][3])) begin
           if (last_failures < 10)
             $display("ldpc_encoder_tb: block %0d column %0d of %0d has the last flag %0d",
-                     index, count, block_plan[index][5], coded_last);
+                     index, count, block_plan[index][3], coded_last);
           last_failures = last_failures + 1;
         end
-        if (index < started && count == block_plan[index][5]) begin
+        if (index < started && count == block_plan[index][3]) begin
           if (block_fast[index]) begin
-            $display("ldpc_encoder_tb: bg%0d zc %0d rows %0d copies %0d block in %0d cycles, first column to last",
+            $display("ldpc_encoder_tb: bg%0d zc %0d rows %0d block in %0d cycles, first column to last",
                      block_bg2[index] ? 2 : 1, block_zc[index],
-                     block_plan[index][2] + 1 + block_plan[index][4] - block_plan[index][3],
-                     block_plan[index][0] <= block_plan[index][1] ? block_plan[index][1] - block_plan[index][0] + 1 : 0,
+                     block_plan[index][0] + 1 + block_plan[index][2] - block_plan[index][1],
                      cycle - block_first[index] + 1);
             if (cycle - block_first[index] + 1 <= FAST_LIMIT) passed = passed + 1;
             else                                               failed = failed + 1;
