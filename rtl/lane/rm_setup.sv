@@ -287,7 +287,18 @@ module rm_setup (
     remaining_gated <= remaining_clear ? '0 : remaining;
   end
 
-  assign a_value = ({20{file_selected}} & file_a[step.a])  |
+  // A file write lands a cycle after its step executes, so that the adder's
+  // carry reaches only a register and not the write enable of the file. A
+  // step read in that cycle takes the written value from the register.
+  logic        pending_write;
+  logic [3:0]  pending_target;
+  logic [19:0] pending_sum;
+  logic [19:0] file_a_read, file_b_read;
+
+  assign file_a_read = pending_write && pending_target == step.a ? pending_sum : file_a[step.a];
+  assign file_b_read = pending_write && pending_target == step.b ? pending_sum : file_b[step.b];
+
+  assign a_value = ({20{file_selected}} & file_a_read)  |
                    ({20{quotient_selected}} & 20'(quotient)) |
                    ({20{remainder_selected}} & 20'(remainder)) |
                    20'(zc_gated) | 20'(k_prime_gated) | 20'(ncb_gated) | 20'(k0_gated) |
@@ -297,7 +308,7 @@ module rm_setup (
   // completes the subtraction.
   always_comb
     if (step.b != NOTHING)
-      b_value = file_b[step.b];
+      b_value = file_b_read;
     else if (step.divide)
       b_value = 20'(qm);
     else
@@ -315,11 +326,22 @@ module rm_setup (
       default:    take = 1'b1;
     endcase
 
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      pending_write <= 1'b0;
+    else
+      pending_write <= exec_valid && exec_write && take;
+
+  always_ff @(posedge clk) begin
+    pending_target <= exec.target;
+    pending_sum    <= sum[19:0];
+  end
+
   // Both copies of the file take every write, so each has one read port.
   always_ff @(posedge clk)
-    if (exec_valid && exec_write && take) begin
-      file_a[exec.target] <= sum[19:0];
-      file_b[exec.target] <= sum[19:0];
+    if (pending_write) begin
+      file_a[pending_target] <= pending_sum;
+      file_b[pending_target] <= pending_sum;
     end
 
   always_ff @(posedge clk)
