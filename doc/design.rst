@@ -25,6 +25,7 @@ Scheduler                  scheduler, sched             1      13      20
 Segmentation and CRC       seg_crc, lane                4      1       2
 LDPC encoder               ldpc_encoder, lane           4      9       4
 Rate matcher               rate_matcher, lane           4      12      12
+Readout window             rm_window, lane              4      0
 Lane control               lane, lane                   4      0
 Placement and scrambler    shared_placement, place      1      41      32
 Framer                     framer, framer               1      2       8 with the
@@ -117,12 +118,96 @@ matcher reads a long block of the other handset.
 
 The segmentation unit sends each code block to the encoder as K / Zc columns
 of Zc bits (bit *k* of column *j* is code-block bit *j* Zc + *k*), fillers
-included as zero. The encoder returns coded columns 2 to 67 (graph 1) or 2 to
-51 (graph 2) with their column index, 384 bits a word, and the rate matcher
-stores column *c* - 2 of a code block as twelve 32-bit chunks, chunk *m* in
-RAM *m*. The six circular buffers of a lane start 66 columns apart in the
-512 columns of these RAMs, buffer *i* of handset *h* at column 198 *h* + 66
-*i*, so they need no RAM beyond the twelve DP16KD.
+included as zero. The encoder returns the systematic columns 2 to *p* - 1,
+the core parity columns *p* to *p* + 3 and the extension columns that the
+block's readout needs, each with its column index, 384 bits a word, and marks
+the block's last word. The rate matcher stores column *c* - 2 of a code block
+as twelve 32-bit chunks, chunk *m* in RAM *m*. The six circular buffers of a
+lane start 66 columns apart in the 512 columns of these RAMs, buffer *i* of
+handset *h* at column 198 *h* + 66 *i*, so they need no RAM beyond the twelve
+DP16KD.
+
+2.3.1 Readout window
+^^^^^^^^^^^^^^^^^^^^
+
+While segmentation reads a block, the readout window unit works out which
+columns the rate matcher will read. The read starts at k0 and takes E bits,
+passes over the fillers and wraps at Ncb. The rate matcher fetches up to 128
+bits beyond the last bit it sends, so the window reaches 128 bits further.
+Each end is divided by Zc in seven steps of a restoring division, so the
+unit needs no multiplier and takes about 40 cycles, far less than the
+segmentation of a block. A window that comes back to k0 is the whole buffer.
+
+The window becomes a plan of rows for the encoder. Rows 0 to 3 are always
+encoded, because every extension row may read the core parity. Extension row
+*r* is encoded when its column *p* + *r* lies in the window. A window that
+wraps can hold both ends of the extension columns, so the plan names rows 0
+to *s* and rows *g* + 1 to *l*. A window that needs no extension column still
+has row 4 encoded, because the run ends on an extension row that waits for
+the core parity. The plan also gives the number of columns the block sends,
+from which the encoder marks the last word.
+
+The encoder keeps the last table entry of every row in a table of 128 words
+of 9 bits in distributed RAM, written with the position table, since the
+entries arrive sorted by row. It looks up the plan's three rows before the
+handoff, walks the entries of rows 0 to *s*, and then continues at the first
+entry of row *g* + 1. The run ends on the last entry of row *l*, which waits
+until every systematic column has been sent. The lane testbench checks on
+every chunk that the rate matcher reads only columns written for the block
+in that buffer.
+
+2.3.2 Lane rate
+^^^^^^^^^^^^^^^
+
+A lane must deliver 26,208 bits in each symbol to both handsets, 12.24 bits a
+cycle. The stages work on different blocks at once, so each block costs the
+lane the time of its slowest stage. The times of the stages at Zc 384 are
+listed below, for the encoder from its first column to its last in the
+encoder testbench.
+
+==========================================  ==============  ==============
+Stage                                       Graph 2         Graph 1
+==========================================  ==============  ==============
+Segmentation, K' of 3,828 and 8,264         306             584
+Encoder, rows 0 to 4                        141 to 173      262 to 319
+Encoder, rows 0 to 3 and 10 further rows    215 to 249      344 to 385
+Encoder, every row                          423 to 435      685 to 726
+Rate-matcher set-up at Qm 8                 221             221
+Readout of E bits                           E / 32          E / 32
+==========================================  ==============  ==============
+
+Segmentation takes 16 bits a cycle and about 67 cycles more a block, mostly
+single-bit pieces at the ends of the data, CRC and filler segments and the
+hand-off between blocks. At a code rate of at most 1,023 / 1,024, E is at
+least K'. With E equal to K' a window holds at most 11 extension columns on
+graph 2 and 23 on graph 1, which take the encoder at most about 260 and 530
+cycles. Each further 384 bits of E add one extension row, about 7 cycles on
+graph 2 and 11 on graph 1, so a longer block only raises the rate.
+Segmentation is therefore the slowest stage, and it bounds the lane at
+16 E / (K' + 1,072) bits a cycle.
+
+The densest demand has 26,208 bits in each of 12 or 13 symbols for both
+handsets. A block count of 12 or more needs Zc 384, and at 26,208 bits a
+symbol with the largest transport block the blocks are those listed below.
+The rates were measured with rings that are always ready, the first in the
+lane testbench and the others from edited vector files. In the lane
+testbench the three mixes, drained one frame a symbol, pad no frame.
+
+=====================================================  ==========  =========
+Mix, both handsets                                     Lane rate   Margin
+=====================================================  ==========  =========
+Graph 2, 84 blocks, K' 3,796, E 4,056, 13 symbols      13.1        7 %
+Graph 2, 82 blocks, K' 3,828, E 3,832, 12 symbols      12.5        2 %
+Graph 1, 38 blocks, K' 8,264, E 8,272, 12 symbols      13.6        11 %
+=====================================================  ==========  =========
+
+The second mix is the worst legal one. Graph 1 falls below the bound
+(14.2 bits a cycle), because its encoder runs are close to its segmentation
+time. Blocks with Zc below 384 occur only with 11 blocks or fewer, which
+hold at most 38,720 bits of a handset on graph 2 at a code rate near one.
+Where the bound falls below 12.24 bits a cycle (Zc 320 and below on graph
+2), such blocks fill less than one symbol, and the shortfall is below the
+10,656 bits that the ring holds beyond a frame.
 
 Each handset's ring takes codeword bits in order as ``ring_data`` (32 bits)
 with ``ring_count`` (1 to 32) valid bits from bit 31 down.

@@ -84,7 +84,7 @@ runs/pnr/record.rst.
 | Line coverage of rtl/ by the top-level testbench | 91.3 % over the eight short cases and the long case (`make coverage`, runs/top/coverage.rst) | 28ead64 |
 | Four-state run after reset (Icarus, on the synthesized netlist) | 57 passed, 0 failed; fails on a planted missing reset | b90f382 |
 | Planted faults | 4 of 4 active faults caught (one in the constraints); one retired when its line was removed | 0799b2b |
-| Units at 160 MHz alone, seeds 1 to 3 | encoder 182.1 to 185.2 MHz, segmentation 177.9 to 181.5, rate matcher 178.1 to 186.4, scheduler 164.6 to 176.1, framer 168.7 to 175.6, host clk_sys 162.9 to 169.3, control-link receiver 181.7 to 186.1 | runs/ooc records |
+| Units at 160 MHz alone, seeds 1 to 3 | encoder 169.4 to 189.7 MHz, segmentation 177.9 to 181.5, rate matcher 179.2 to 194.6, whole lane 160.3 to 166.3, scheduler 164.6 to 176.1, framer 168.7 to 175.6, host clk_sys 162.9 to 169.3, control-link receiver 181.7 to 186.1 | runs/ooc records |
 | Crossing FIFO under resets in mid-traffic | 158,067 checks at three clock ratios, three planted faults caught | d3219b5 |
 | CI | every check passes | this landing |
 
@@ -108,16 +108,18 @@ The known issues below stand with their reasons.
    and scrambling unit takes 14,912 LUTs against 10,000, because each of its
    four sources (data and three UCI parts) has its own full-rate window,
    alignment and network. The host port takes 6,623 against 4,500, and the
-   lanes about 7,220 each against 6,900. Area passes of every unit brought
-   the design from 169,242 logic cells (ea98b68) to 66,869 (3f7d5be).
+   lanes about 7,220 each against 6,900. The readout window and the
+   encoder's row table add about 680 LUT-equivalents to each lane in
+   synthesis of the lane alone (runs/ooc/lane_readout_window.rst), which
+   the netlist figures above do not yet hold. Area passes of every unit
+   brought the design from 169,242 logic cells (ea98b68) to 66,869 (3f7d5be).
 3. **Units short of the 160 MHz rule alone.** The shared placement unit
    reaches 148.4, 129.8 and 141.5 MHz on seeds 1 to 3 (runs/ooc/shared_placement.rst)
    after two timing passes, with routing about 70 % of its worst paths. The
-   whole lane reaches 163.7, 150.3 and 160.0 MHz at b5fcd91
-   (runs/ooc/lane_short_blocks.rst), and 165.9, 158.1 and 157.4 MHz with the
-   same tools at 1c2a47c. The worst paths of seeds 2 and 3 run from the rate
-   matcher's set-up adder through its carry condition into the write enable
-   of its register file, which passes in the rate matcher alone.
+   whole lane reaches 161.7, 166.3 and 160.3 MHz at 773efe3
+   (runs/ooc/lane_readout_window.rst), so it passes, but with 0.3 MHz to
+   spare on seed 3, where the worst path runs from the rate matcher's set-up
+   adder through its carry condition into a clock enable.
 4. **Dense PTRS against the frame length.** The frame length D leaves out
    PTRS REs while the class bus carries them at 12 REs a cycle, so with
    dense PTRS at low Qm a frame's classes cannot stream within D beats
@@ -169,12 +171,13 @@ The known issues below stand with their reasons.
    - The segmentation CRC tables are refilled after every CRC table load and
      when consecutive blocks change transport-block CRC (about 1.7 % of lane
      time at most); no test measures this.
-   - A lane sustains a handset of short graph-2 blocks (E = 4,056, Qm 8)
-     beside a handset of long blocks with about 4 % of margin in symbol
-     time (runs/ooc/lane_short_blocks.rst). Two handsets of such short
-     blocks in one lane exceed the encoder, which takes 435 cycles a
-     graph-2 block (9.3 bits a cycle against 12.2), and their frames are
-     padded although the slot is admitted.
+   - A lane sustains its demand of 12.24 bits a cycle at the worst legal
+     mix (both handsets on graph 2, 82 blocks at code rate 1,023 / 1,024
+     over 12 symbols) with about 2 % of margin, set by segmentation at 16
+     bits a cycle and about 67 cycles a block (doc/design.rst, Section
+     2.3.2). Blocks at a code rate just above one, which no grant check
+     refuses, pad frames at that demand. Blocks with Zc below 384 rely on
+     the ring's spare 10,656 bits, which no test covers.
    - A trained control-link lane is never re-swept, so drift after training
      comes off its margin; on a jitter-free eye the receiver can train on a
      bit edge (the testbench card adds 60 ps of jitter).
