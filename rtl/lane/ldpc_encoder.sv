@@ -501,9 +501,9 @@ module ldpc_encoder
 
   always_ff @(posedge clk)
     if (handoff) begin
-      run_bank   <= load_bank;
-      graph2     <= load_bg2;
-      zc         <= load_zc;
+      run_bank     <= load_bank;
+      graph2       <= load_bg2;
+      zc           <= load_zc;
       parity       <= load_parity;
       entry_last   <= load_entry_last;
       entry_split  <= load_split;
@@ -529,6 +529,8 @@ module ldpc_encoder
   // Output words promised to issued rows and not yet taken. A row is promised
   // its word when it is issued, so the datapath never stalls.
   assign reserve      = pick && picked.last && picked.target.emit;
+  assign output_taken = coded_valid && coded_ready;
+  assign room_next    = output_room || output_taken;
 
   // Rows that emit are counted as they are issued, and the last one carries
   // the block's end to the output.
@@ -539,8 +541,6 @@ module ldpc_encoder
       emits_left <= emits_left - 7'd1;
     emit_final <= emits_left == 7'd1;
   end
-  assign output_taken = coded_valid && coded_ready;
-  assign room_next    = output_room || output_taken;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -721,16 +721,16 @@ module ldpc_encoder
   // The final entry ends the run, so it waits until every copy is issued.
   assign head_ready      = run_walking && head_valid && !head_wait_core && !(head.final_entry && copy_pending);
 
-  assign head_term.zero          = head.empty_row;
-  assign head_term.source        = {run_bank, head.column[4:0]};
-  assign head_term.shift         = head.shift;
-  assign head_term.first         = head.empty_row || head.first;
-  assign head_term.last          = head.empty_row || head.last;
-  assign head_term.target.write  = head.core;
-  assign head_term.target.slot   = {run_bank, LAMBDA_SLOT + {3'd0, head.row[1:0]}};
-  assign head_term.target.emit   = !head.core;
+  assign head_term.zero             = head.empty_row;
+  assign head_term.source           = {run_bank, head.column[4:0]};
+  assign head_term.shift            = head.shift;
+  assign head_term.first            = head.empty_row || head.first;
+  assign head_term.last             = head.empty_row || head.last;
+  assign head_term.target.write     = head.core;
+  assign head_term.target.slot      = {run_bank, LAMBDA_SLOT + {3'd0, head.row[1:0]}};
+  assign head_term.target.emit      = !head.core;
   assign head_term.target.block_end = 1'b0;
-  assign head_term.target.column = head.target;
+  assign head_term.target.column    = head.target;
 
   //============================================================================
   // Core parity
@@ -1118,8 +1118,8 @@ module ldpc_encoder
 
   // The target is read only with the last pass of a row.
   always_ff @(posedge clk) begin
-    sum_slot   <= info_taken ? info_target_held.slot   : tag_out.target.slot;
-    sum_column <= info_taken ? info_target_held.column : tag_out.target.column;
+    sum_slot   <= info_taken ? info_target_held.slot      : tag_out.target.slot;
+    sum_column <= info_taken ? info_target_held.column    : tag_out.target.column;
     sum_end    <= info_taken ? info_target_held.block_end : tag_out.target.block_end;
   end
 
@@ -1153,7 +1153,7 @@ module ldpc_encoder
         output_word[stage] <= output_word[stage - 1];
   end
 
-  assign coded_valid                = output_valid[OUTPUT_STAGES-1];
+  assign coded_valid                            = output_valid[OUTPUT_STAGES-1];
   assign {coded_last, coded_column, coded_data} = output_word[OUTPUT_STAGES-1];
 
 endmodule

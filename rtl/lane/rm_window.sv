@@ -131,8 +131,7 @@ module rm_window (
   logic [14:0] filler_start, ncb_last;
   logic [16:0] ahead, base, with_fillers, span_end, tail;
   logic        early, wrap, whole;
-
-  logic [6:0] core, lowest, above_core;
+  logic [6:0]  core, lowest, above_core;
 
   always_ff @(posedge clk)
     if (step == IDLE && start) begin
