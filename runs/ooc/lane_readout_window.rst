@@ -58,6 +58,11 @@ Readout window               443    +443
 Lane                 7,662   8,340  +678
 ===================  ======  =====  ======
 
+Synthesis and packing of the whole chip with ``flow/synth.sh`` and
+``flow/pack.sh`` take 71,638 logic cells (85 %) and 57,422 flip-flops at
+commit 9d4f452, against 68,174 (81 %) and 55,434 at e96e653, the starting
+point. No multiplier is inferred, and the block RAMs stay at 160.
+
 2 Cause and Fix
 ===============
 
