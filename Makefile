@@ -177,11 +177,12 @@ top-long:
 	TB_BUILD=build/tb_long tests/top/run.sh --timeout 14400 build/cases/long
 
 # every full-size result, from committed files
-# line coverage of rtl/ over the short cases and the long one
+# line coverage of rtl/ over every committed case that passes and the long one
 coverage:
 	$(PYTHON) tests/cases/gen_cases.py --case long --out build/cases
 	TB_BUILD=build/tb_coverage tests/top/run.sh --coverage --timeout 14400 \
-	  smoke sdram_read rx_burst lowqm drop budget uci resume build/cases/long
+	  $(SHORT_CASES) rx_cut system_reset mac_change power_up ctl_crc_reset ctl_reset_slot part3 hold_reset \
+	  build/cases/long
 	tests/top/coverage.sh build/tb_coverage/top_coverage
 
 # smoke case on the synthesized netlist
