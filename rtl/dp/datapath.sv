@@ -82,9 +82,31 @@ module datapath
   assign table_ready = !slots_coding;
   assign table_take  = table_valid && table_ready;
 
+  // A taken word is registered before it fans out to the scheduler and the
+  // four lanes, so the read side of the crossing FIFO stays local.
+  logic        held_valid, held_last;
+  logic [3:0]  held_id;
+  logic [11:0] held_addr;
+  logic [31:0] held_data;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      held_valid <= 1'b0;
+    else
+      held_valid <= table_take;
+
+  always_ff @(posedge clk)
+    if (table_take) begin
+      held_id   <= table_id;
+      held_addr <= table_addr;
+      held_data <= table_data;
+      held_last <= table_last;
+    end
+
   scheduler scheduler (
     .clk, .rst,
-    .table_valid (table_take), .table_id, .table_addr, .table_data, .table_last, .tables_loading,
+    .table_valid (held_valid), .table_id (held_id), .table_addr (held_addr), .table_data (held_data),
+    .table_last (held_last), .tables_loading,
     .slots_coding,
     .grant_valid, .grant_item, .grant_ready,
     .read_budget, .resume_slot, .epoch, .ctl_trained, .ctl_crc_error,
@@ -113,8 +135,10 @@ module datapath
 
     lane lane (
       .clk, .rst,
-      .table_valid          (table_take),
-      .table_id, .table_addr, .table_data,
+      .table_valid          (held_valid),
+      .table_id             (held_id),
+      .table_addr           (held_addr),
+      .table_data           (held_data),
       .job_valid            (job_valid[l]),
       .job,
       .job_ready            (job_ready[l]),
