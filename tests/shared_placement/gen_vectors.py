@@ -228,7 +228,8 @@ def y_start_case(rng):
 def burst_slots(rng):
     """Slots with a frame of every handset in each symbol, headers back to
     back: short frames of one or two class words, wide frames with both CSI
-    parts at the UCI limit, and wide frames followed by short ones."""
+    parts at the UCI limit, wide frames followed by short ones, and narrow
+    frames dense with all three UCI parts."""
     slots = []
     short = ((2, (13, 14, 16, 18, 20, 21, 23, 24)), (1, (1, 3, 5, 7, 8, 10, 11, 12)),
              (4, (1, 2, 3, 4, 5, 6, 6, 6)), (0, (12, 24, 36, 12, 24, 36, 12, 24)))
@@ -262,6 +263,24 @@ def burst_slots(rng):
         width = 300 if handset < 4 else 6
         res = [0 if symbol == 2 else width for symbol in range(14)]
         slot.append(SlotCase("burst_wide_short", Grant(qm_code=2), res, packed=True))
+    slots.append(slot)
+
+    # Narrow frames at Qm 4 to 8 with ACK and both CSI parts at 1,536
+    # symbols each, ACK rate-matched on even handsets and over reserved REs
+    # on odd ones, as the top-level case merge_uci_qm
+    slot = []
+    for handset, qm_code in enumerate((2, 3, 4, 2, 3, 4, 4, 3)):
+        qm = QM_OF_CODE[qm_code]
+        width = {4: 100, 6: 72, 8: 48}[qm]
+        res = [0 if symbol == 2 else width for symbol in range(14)]
+        reserved = handset % 2 == 1
+        grant = Grant(qm_code=qm_code, ack_mode=ACK_RESERVED if reserved else ACK_RATE, g_ack=1536,
+                      g_reserved=1536 if reserved else 0, g_csi1=1536, g_csi2=1536)
+        case = SlotCase("burst_uci_qm", grant, res, packed=True)
+        for part in PARTS:
+            at = 100 + 300 * (3 * handset + part)
+            case.messages.append(Message(part, uci_symbols(rng, 1536, qm), 0, ("previous", at)))
+        slot.append(case)
     slots.append(slot)
     return slots
 
