@@ -37,7 +37,7 @@ module shared_fetch
   output logic [7:0][10:0]        read_line,
 
   output logic [3:0]              store_read_enable,
-  output logic [9:0]              store_read_address,
+  output logic [3:0][9:0]         store_read_address,
   input  logic [3:0][95:0]        store_read_data,
 
   // Windows of the group taken, valid in its take cycle
@@ -71,6 +71,7 @@ module shared_fetch
   logic [2:0] starts_queued;
   logic       starts_waiting;
   logic       started, next_segment, switching;
+  logic [3:0] taken, taking, load;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) started <= 1'b0;
@@ -126,8 +127,9 @@ module shared_fetch
   //============================================================================
 
   // A handset's ring position is zero until its first frame is fetched. The
-  // second head takes every write to its handset's positions, so it never
-  // holds a stale one.
+  // second head takes every write to its handset's positions until the
+  // window of the position has taken the frame, so it never holds a stale
+  // one.
   logic [17:0]      data_positions [8];
   logic [7:0]       data_known;
   logic [17:0]      data_position, data_write_value;
@@ -173,7 +175,7 @@ module shared_fetch
     if (segment_move) begin
       if (data_save && data_save_handset == head.handset) data_position <= data_save_value;
       else data_position <= data_known[head.handset] ? data_positions[head.handset] : '0;
-    end else if (data_save && data_save_handset == segment.handset)
+    end else if (data_save && data_save_handset == segment.handset && !taken[DATA])
       data_position <= data_save_value;
 
   for (genvar p = 0; p < 3; p++) begin : saves
@@ -187,7 +189,7 @@ module shared_fetch
         if (head.first_of_slot) part_position[p] <= '0;
         else if (part_save[p] && part_save_handset[p] == head.handset) part_position[p] <= part_save_value[p];
         else part_position[p] <= positions[head.handset];
-      end else if (part_save[p] && part_save_handset[p] == segment.handset)
+      end else if (part_save[p] && part_save_handset[p] == segment.handset && !taken[p + 1])
         part_position[p] <= part_save_value[p];
   end
 
@@ -230,24 +232,44 @@ module shared_fetch
   logic [6:0]       switch_data_left;
   logic [2:0][6:0]  switch_part_left;
   logic [71:0]      data_line_in;
-  logic [95:0]      part_line_in;
+  logic [2:0][95:0] part_line_in;
   logic             take;
 
-  // The next frame's requests start when every window has asked for all
-  // lines of the frame before. An underrun frame reads no data: its ring
+  // Each window takes the frame in the second head as soon as it has asked
+  // for all lines of its own frame before, so a window can run a frame ahead
+  // of the others and the lanes' stores are read side by side. A window
+  // that the frame does not use takes it at once, or once idle where a
+  // slot's first frame clears its position. The frame leaves the head when
+  // every window has taken it. An underrun frame reads no data: its ring
   // bits are counted over by the skip.
-  logic skipping, skip_load;
+  logic       skipping, skip_load, open;
 
-  assign skip_load    = segment.uses[DATA] && segment.underrun;
-  // At most four frames are asked for ahead of the window stage
-  logic save_pending;
+  assign skip_load = segment.uses[DATA] && segment.underrun;
 
-  assign save_pending = (data_save && data_save_handset == segment.handset) ||
-                        (part_save[0] && part_save_handset[0] == segment.handset) ||
-                        (part_save[1] && part_save_handset[1] == segment.handset) ||
-                        (part_save[2] && part_save_handset[2] == segment.handset);
-  assign next_segment = segment_valid && idle == '1 && !(skip_load && skipping) && !save_pending &&
-                        starts_queued < 3'd4;
+  // At most four frames are asked for ahead of the window stage. A window
+  // waits while its own position of the frame's handset is being written.
+  // Once a window has taken the frame, its position in the head no longer
+  // follows the writes, because its own frame end must not reach the start
+  // offsets that leave with the frame.
+  logic [3:0] save_pending;
+
+  assign open            = segment_valid && starts_queued < 3'd4;
+  assign save_pending[0] = data_save && data_save_handset == segment.handset;
+  assign taking[DATA]    = open && !taken[DATA] && !save_pending[DATA] &&
+                           (!segment.uses[DATA] || (skip_load ? !skipping : idle[DATA]));
+  for (genvar p = 1; p < SOURCES; p++) begin : takes
+    assign save_pending[p] = part_save[p - 1] && part_save_handset[p - 1] == segment.handset;
+    assign taking[p]       = open && !taken[p] && !save_pending[p] &&
+                             (segment.uses[p] || segment.first_of_slot ? idle[p] : 1'b1);
+  end
+
+  assign load         = taking & {segment.uses[3:1], segment.uses[DATA] && !segment.underrun};
+  assign next_segment = open && (taken | taking) == '1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)               taken <= '0;
+    else if (next_segment) taken <= '0;
+    else                   taken <= taken | taking;
 
   // Frames asked for and not yet switched to, with a registered flag for the
   // switch
@@ -271,7 +293,7 @@ module shared_fetch
 
   shared_window #(.WIDTH(72), .LENGTH(72), .LINE(11), .UNITS(16)) data_source (
     .clk, .rst,
-    .load          (next_segment && segment.uses[DATA] && !segment.underrun),
+    .load          (load[DATA]),
     .load_line     (data_position[17:7]),
     .load_units    (16'(data_position[6:0]) + 16'(segment.data_bits)),
     .idle          (idle[DATA]),
@@ -311,7 +333,7 @@ module shared_fetch
 
     shared_window #(.WIDTH(96), .LENGTH(48), .LINE(8), .UNITS(14)) part_source (
       .clk, .rst,
-      .load          (next_segment && segment.uses[p + 1]),
+      .load          (load[p + 1]),
       .load_line     (part_position[p][13:6]),
       .load_units    (14'(part_position[p][5:0]) + 14'(segment.symbols[p])),
       .idle          (idle[p + 1]),
@@ -324,7 +346,7 @@ module shared_fetch
       .end_line      (part_end_line[p]),
       .end_offset    (part_end_offset[p]),
       .returned      (returned[p + 1]),
-      .returned_data (part_line_in),
+      .returned_data (part_line_in[p]),
       .switch_frame  (switch_frame[p + 1]),
       .switch_offset (switch_part_offset[p]),
       .switch_left   (switch_part_left[p]),
@@ -345,19 +367,23 @@ module shared_fetch
   end
 
   //============================================================================
-  // Segment in request and saved positions
+  // Frame of each window and saved positions
   //============================================================================
 
-  logic [2:0]      request_handset;
-  logic            request_area;
-  logic [2:0][7:0] bases;
+  logic [2:0]      data_handset;
+  logic [2:0][2:0] part_handset;
+  logic [2:0]      part_area;
+  logic [2:0][7:0] part_base;
 
-  always_ff @(posedge clk)
-    if (next_segment) begin
-      request_handset <= segment.handset;
-      request_area    <= segment.area;
-      bases           <= segment_bases;
-    end
+  always_ff @(posedge clk) begin
+    if (load[DATA]) data_handset <= segment.handset;
+    for (int p = 0; p < 3; p++)
+      if (load[p + 1]) begin
+        part_handset[p] <= segment.handset;
+        part_area[p]    <= segment.area;
+        part_base[p]    <= segment_bases[p];
+      end
+  end
 
   // The position after a frame is known once its last line is asked for;
   // the handset's next frame is a symbol later
@@ -372,11 +398,11 @@ module shared_fetch
 
   always_ff @(posedge clk or posedge rst)
     if (rst) skipping <= 1'b0;
-    else if (next_segment && skip_load) skipping <= 1'b1;
+    else if (taking[DATA] && skip_load) skipping <= 1'b1;
     else if (skip_save)                 skipping <= 1'b0;
 
   always_ff @(posedge clk)
-    if (next_segment && skip_load) begin
+    if (taking[DATA] && skip_load) begin
       skip_handset <= segment.handset;
       skip_line    <= data_position[17:7];
       skip_left    <= 16'(data_position[6:0]) + 16'(segment.data_bits);
@@ -395,14 +421,14 @@ module shared_fetch
   // part is cleared only while its window is idle, so the values are chosen
   // without the grant
   assign data_write         = finished[DATA] || skip_save;
-  assign data_write_handset = skip_save ? skip_handset : request_handset;
+  assign data_write_handset = skip_save ? skip_handset : data_handset;
   assign data_write_value   = skip_save ? {skip_end_line, skip_end_offset} : {data_end_line, data_end_offset};
 
-  // A slot's first frame also clears the parts it does not use; no window
-  // finishes while the next frame is loaded
+  // A slot's first frame also clears the parts it does not use, each while
+  // its window is idle, so no window finishes in the same cycle
   for (genvar p = 0; p < 3; p++) begin : clears
-    assign part_write[p]         = finished[p + 1] || (next_segment && segment.first_of_slot && !segment.uses[p + 1]);
-    assign part_write_handset[p] = idle[p + 1] ? segment.handset : request_handset;
+    assign part_write[p]         = finished[p + 1] || (taking[p + 1] && segment.first_of_slot && !segment.uses[p + 1]);
+    assign part_write_handset[p] = idle[p + 1] ? segment.handset : part_handset[p];
     assign part_write_value[p]   = idle[p + 1] ? '0 : {part_end_line[p], part_end_offset[p]};
   end
 
@@ -551,8 +577,8 @@ module shared_fetch
   logic       data_clash;
   logic [2:0] data_tag;
 
-  assign data_lane    = request_handset[1:0];
-  assign data_address = {request_handset[2], data_request[8:0]};
+  assign data_lane    = data_handset[1:0];
+  assign data_address = {data_handset[2], data_request[8:0]};
 
   // The clash of the line asked for in the next cycle is registered. That
   // line is the next frame's first after a load, the one after a grant, or
@@ -565,12 +591,12 @@ module shared_fetch
   logic clash_load, clash_after, clash_same;
 
   assign clash_load  = clash(segment.handset[1:0], {segment.handset[2], data_position[15:7]});
-  assign clash_after = clash(data_lane, {request_handset[2], data_request[8:0] + 9'd1});
+  assign clash_after = clash(data_lane, {data_handset[2], data_request[8:0] + 9'd1});
   assign clash_same  = clash(data_lane, data_address);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) data_clash <= 1'b0;
-    else     data_clash <= next_segment ? clash_load : granted[DATA] ? clash_after : clash_same;
+    else     data_clash <= load[DATA] ? clash_load : granted[DATA] ? clash_after : clash_same;
 
   assign granted[DATA] = wants[DATA] && !data_clash;
 
@@ -599,18 +625,30 @@ module shared_fetch
   assign returned[DATA] = data_back;
 
   //============================================================================
-  // Store reads, one part per cycle
+  // Store reads, one line per lane and cycle
   //============================================================================
 
-  // A part that the waiting group reads goes first, then the part with the
-  // fewest lines held or on their way, so the part a frame reads now is not
-  // held behind one it reads later. While a frame primes, the fewest lines
-  // alone decide, so every part it uses fills. The choice is registered and
-  // granted in the next cycle if the part still asks.
-  logic [1:0]      pick;
-  logic            found;
-  // The part of each read in flight, one-hot, so the return needs no decode
+  // Parts of different handsets' lanes are read side by side. Of the parts
+  // that ask in one lane, a part that the waiting group reads goes first,
+  // then the part with the fewest lines held or on their way, so the part a
+  // frame reads now is not held behind one it reads later. While a frame
+  // primes, the fewest lines alone decide, so every part it uses fills. The
+  // choice is registered and granted in the next cycle if the part still
+  // asks.
+  logic [2:0]      allowed;
+  logic [2:0][1:0] part_lane;
+  logic            lane_01, lane_02, lane_12;
+  // The part of each read in flight, one-hot, and its lane
   logic [3:0][3:1] tag_hot;
+  logic [2:0][2:0][1:0] tag_lane;
+
+  for (genvar p = 0; p < 3; p++) begin : lanes
+    assign part_lane[p] = part_handset[p][1:0];
+  end
+
+  assign lane_01 = part_lane[0] == part_lane[1];
+  assign lane_02 = part_lane[0] == part_lane[2];
+  assign lane_12 = part_lane[1] == part_lane[2];
 
   // The stock compares and the urgent flags are formed side by side and
   // joined by one select
@@ -629,34 +667,43 @@ module shared_fetch
   endfunction
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      pick  <= '0;
-      found <= 1'b0;
-    end else begin
+    if (rst) allowed <= '0;
+    else begin
       logic first_second, first_third, second_third;
-      first_second = !wants[2] || (wants[1] && first_of(urgent[0], urgent[1], stock_01));
-      first_third  = !wants[3] || (wants[1] && first_of(urgent[0], urgent[2], stock_02));
-      second_third = !wants[3] || (wants[2] && first_of(urgent[1], urgent[2], stock_12));
-      found <= wants[3:1] != '0;
-      if (wants[1] && first_second && first_third) pick <= 2'd0;
-      else if (wants[2] && second_third)          pick <= 2'd1;
-      else                                        pick <= 2'd2;
+      first_second = first_of(urgent[0], urgent[1], stock_01);
+      first_third  = first_of(urgent[0], urgent[2], stock_02);
+      second_third = first_of(urgent[1], urgent[2], stock_12);
+      allowed[0] <= wants[1] && (!(wants[2] && lane_01) || first_second) && (!(wants[3] && lane_02) || first_third);
+      allowed[1] <= wants[2] && (!(wants[1] && lane_01) || !first_second) && (!(wants[3] && lane_12) || second_third);
+      allowed[2] <= wants[3] && (!(wants[1] && lane_02) || !first_third) && (!(wants[2] && lane_12) || !second_third);
     end
 
-  assign granted[3:1] = found ? (3'(1) << pick) & wants[3:1] : '0;
+  assign granted[3:1] = allowed & wants[3:1];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       store_read_enable <= '0;
       tag_hot           <= '0;
     end else begin
-      store_read_enable <= granted[3:1] != '0 ? 4'(1) << request_handset[1:0] : '0;
-      tag_hot           <= {tag_hot[2:0], granted[3:1]};
+      for (int l = 0; l < 4; l++)
+        store_read_enable[l] <= (granted[1] && part_lane[0] == 2'(l)) || (granted[2] && part_lane[1] == 2'(l)) ||
+                                (granted[3] && part_lane[2] == 2'(l));
+      tag_hot <= {tag_hot[2:0], granted[3:1]};
     end
 
+  logic [2:0][9:0] part_address;
+
+  for (genvar p = 0; p < 3; p++) begin : addresses
+    assign part_address[p] = {part_handset[p][2], part_area[p], part_base[p] + part_request[p]};
+  end
+
   always_ff @(posedge clk) begin
-    store_read_address <= {request_handset[2], request_area, bases[pick] + part_request[pick]};
-    part_line_in       <= store_read_data[0] | store_read_data[1] | store_read_data[2] | store_read_data[3];
+    tag_lane <= {tag_lane[1:0], part_lane};
+    for (int l = 0; l < 4; l++)
+      if (granted[1] && part_lane[0] == 2'(l))      store_read_address[l] <= part_address[0];
+      else if (granted[2] && part_lane[1] == 2'(l)) store_read_address[l] <= part_address[1];
+      else                                          store_read_address[l] <= part_address[2];
+    for (int p = 0; p < 3; p++) part_line_in[p] <= store_read_data[tag_lane[2][p]];
   end
 
   assign returned[3:1] = tag_hot[3];

@@ -109,18 +109,18 @@ module shared_placement
   logic [9:0]       store_write_address;
   logic [15:0]      store_write_data;
   logic [3:0]       store_read_enable;
-  logic [9:0]       store_read_address;
+  logic [3:0][9:0]  store_read_address;
   logic [3:0][95:0] store_read_data;
 
   for (genvar l = 0; l < LANES; l++) begin : stores
     shared_store store (
-      .clk, .rst,
+      .clk,
       .write_valid   (store_write_valid && store_write_lane == 2'(l)),
       .write_column  (store_write_column),
       .write_address (store_write_address),
       .write_data    (store_write_data),
       .read_enable   (store_read_enable[l]),
-      .read_address  (store_read_address),
+      .read_address  (store_read_address[l]),
       .read_data     (store_read_data[l])
     );
   end

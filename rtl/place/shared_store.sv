@@ -4,7 +4,6 @@
 
 module shared_store (
   input  logic        clk,
-  input  logic        rst,
 
   // One message word (8 symbols) into one column
   input  logic        write_valid,
@@ -19,7 +18,6 @@ module shared_store (
 );
 
   logic [5:0][15:0] read_q;
-  logic             read_held;
 
   for (genvar c = 0; c < 6; c++) begin : columns
     (* no_rw_check *) logic [15:0] column [1024];
@@ -31,13 +29,6 @@ module shared_store (
       if (read_enable) read_q[5 - c] <= column[read_address];
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) read_held <= 1'b0;
-    else     read_held <= read_enable;
-
-  // Cleared when this lane was not read, so the lanes can be ORed
-  always_ff @(posedge clk)
-    if (read_held) read_data <= read_q;
-    else           read_data <= '0;
+  always_ff @(posedge clk) read_data <= read_q;
 
 endmodule
