@@ -15,8 +15,9 @@ CHECKS := pins model-tests async-fifo ctl-receiver framer ldpc-encoder \
           param-engine class-expander scheduler planted-faults host-port sdram-ctrl mac \
           seg-crc rate-matcher lint top-io sim-models no-mult lane \
           timing-budget synth top-cases-short docs shared-placement crossings pack four-state \
-          gear-reset-check gear-reset host-registers top-cases-host top-system-reset tb-selftest
-KNOWN_MISSES := top-cases-merge
+          gear-reset-check gear-reset host-registers top-cases-host top-system-reset tb-selftest \
+          top-cases-merge
+KNOWN_MISSES := shared-placement-worst
 
 .PHONY: test $(CHECKS) $(KNOWN_MISSES)
 
@@ -95,8 +96,8 @@ top-cases-host:
 tb-selftest:
 	@TB_BUILD=build/tb_selftest $(STEP) tb-selftest 600 tests/top/selftest.sh
 
-# The UCI merge-pace case fails on the present RTL, so it has a testbench
-# build of its own beside top-cases-short.
+# The UCI merge-pace case has a testbench build of its own beside
+# top-cases-short, as it takes about a minute.
 top-cases-merge:
 	@TB_BUILD=build/tb_merge $(STEP) top-cases-merge 1800 tests/top/run.sh merge_uci_qm
 
@@ -132,6 +133,12 @@ docs:
 
 shared-placement:
 	@$(STEP) shared-placement 900 tests/shared_placement/run.sh
+
+# A slot whose reserved REs all take ACK and CSI part 2 needs two store lines
+# a group from one lane, beyond the read rate of the present RTL
+shared-placement-worst:
+	@TB_BUILD=build/place_area/shared_placement_worst $(STEP) shared-placement-worst 900 \
+	  tests/shared_placement/run.sh --worst
 
 four-state:
 	@$(STEP) four-state 900 tests/four_state/run.sh

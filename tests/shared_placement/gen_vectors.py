@@ -225,7 +225,7 @@ def y_start_case(rng):
     return case
 
 
-def burst_slots(rng):
+def burst_slots(rng, worst=False):
     """Slots with a frame of every handset in each symbol, headers back to
     back: short frames of one or two class words, wide frames with both CSI
     parts at the UCI limit, wide frames followed by short ones, and narrow
@@ -267,25 +267,31 @@ def burst_slots(rng):
 
     # Narrow frames at Qm 4 to 8 with ACK and both CSI parts at 1,536
     # symbols each, ACK rate-matched on even handsets and over reserved REs
-    # on odd ones, as the top-level case merge_uci_qm
-    slot = []
-    for handset, qm_code in enumerate((2, 3, 4, 2, 3, 4, 4, 3)):
-        qm = QM_OF_CODE[qm_code]
-        width = {4: 100, 6: 72, 8: 48}[qm]
-        res = [0 if symbol == 2 else width for symbol in range(14)]
-        reserved = handset % 2 == 1
-        grant = Grant(qm_code=qm_code, ack_mode=ACK_RESERVED if reserved else ACK_RATE, g_ack=1536,
-                      g_reserved=1536 if reserved else 0, g_csi1=1536, g_csi2=1536)
-        case = SlotCase("burst_uci_qm", grant, res, packed=True)
-        for part in PARTS:
-            at = 100 + 300 * (3 * handset + part)
-            case.messages.append(Message(part, uci_symbols(rng, 1536, qm), 0, ("previous", at)))
-        slot.append(case)
-    slots.append(slot)
+    # on odd ones, as the top-level case merge_uci_qm. In the worst slot
+    # every handset reserves, so in symbols 3 to 5 every RE takes ACK and
+    # CSI part 2 symbols both, two store lines a group.
+    dense = [("burst_uci_qm", (1, 3, 5, 7))]
+    if worst:
+        dense.append(("burst_uci_reserved", range(HANDSETS)))
+    for name, reserved_on in dense:
+        slot = []
+        for handset, qm_code in enumerate((2, 3, 4, 2, 3, 4, 4, 3)):
+            qm = QM_OF_CODE[qm_code]
+            width = {4: 100, 6: 72, 8: 48}[qm]
+            res = [0 if symbol == 2 else width for symbol in range(14)]
+            reserved = handset in reserved_on
+            grant = Grant(qm_code=qm_code, ack_mode=ACK_RESERVED if reserved else ACK_RATE, g_ack=1536,
+                          g_reserved=1536 if reserved else 0, g_csi1=1536, g_csi2=1536)
+            case = SlotCase(name, grant, res, packed=True)
+            for part in PARTS:
+                at = 100 + 300 * (3 * handset + part)
+                case.messages.append(Message(part, uci_symbols(rng, 1536, qm), 0, ("previous", at)))
+            slot.append(case)
+        slots.append(slot)
     return slots
 
 
-def build_schedule(rng, long_run, seed):
+def build_schedule(rng, long_run, seed, worst):
     """Per-handset case lists of equal length, one entry per slot."""
     directed = directed_cases(rng)
     slots = len(directed) + (8 if long_run else 2)
@@ -311,7 +317,7 @@ def build_schedule(rng, long_run, seed):
 
     # The burst slots draw from a generator of their own, so the slots
     # before them keep their random content
-    bursts = burst_slots(random.Random(seed * 7919 + 1))
+    bursts = burst_slots(random.Random(seed * 7919 + 1), worst)
     for handset in range(HANDSETS):
         lists.setdefault(handset, [SlotCase("idle", None) for _ in range(slots)])
         lists[handset] += [burst[handset] for burst in bursts]
@@ -346,9 +352,9 @@ def message_words(handset, part, harq, slot, count, stamp, symbols, crc_ok):
     return lines
 
 
-def generate(seed, long_run):
+def generate(seed, long_run, worst=False):
     rng = random.Random(seed)
-    lists, slot_count = build_schedule(rng, long_run, seed)
+    lists, slot_count = build_schedule(rng, long_run, seed, worst)
     events, messages, streams, frames_out, stats_out = [], [], [], [], []
     rings = {handset: [] for handset in range(HANDSETS)}
     stops = {handset: [] for handset in range(HANDSETS)}
@@ -658,8 +664,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--long", action="store_true")
+    parser.add_argument("--worst", action="store_true", help="add the slot beyond the store's read rate")
     args = parser.parse_args()
-    out = generate(args.seed, args.long)
+    out = generate(args.seed, args.long, args.worst)
     write(out, Path(args.out))
     print(f"{out['frame_count']} frames, {len(out['stats'])} slot counts, {len(out['messages'])} messages, "
           f"{out['dropped']} dropped")

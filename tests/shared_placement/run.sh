@@ -2,13 +2,14 @@
 #------------------------------------------------------------------------------
 # run.sh : shared placement testbench against the reference model
 #------------------------------------------------------------------------------
-# usage: tests/shared_placement/run.sh [--long]
+# usage: tests/shared_placement/run.sh [--long | --worst]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 seeds=(7 8)
 long=""
 if [ "${1:-}" = "--long" ]; then seeds=(7 8 9 10 11 12); long="--long"; fi
+if [ "${1:-}" = "--worst" ]; then seeds=(7); long="--worst"; fi
 
 out=${TB_BUILD:-build/place_area/shared_placement}
 rm -rf "$out"
