@@ -171,6 +171,17 @@ it takes three RAMs where the size estimate gives one. The merge engine reads
 the ring and store of the frame's handset through registered read ports and a
 line queue per source.
 
+Each source's window asks for the lines of its frames in order and takes the
+next frame as soon as it has asked for every line of the frame before, so a
+window can run a frame ahead of the others. Each lane's UCI store has its own
+read port, so parts of frames in different lanes are read in the same cycle,
+while the parts of one frame share the one port of their lane. A frame's
+first group waits one cycle while the windows switch to it, and a frame that
+reads two or three UCI parts also waits until each of them holds four lines.
+A group reads at most one line of each part, so a group that takes ACK and
+CSI part 2 symbols from the same REs (ACK over reserved REs) needs two lines
+of one lane in its cycle.
+
 The class bus carries every RE of a symbol, PTRS REs as class none, and an RE
 of class none is not sent. Each bus word therefore loses its class-none REs,
 and the REs left are packed into full words of 12 before they are regrouped.

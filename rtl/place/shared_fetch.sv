@@ -370,10 +370,18 @@ module shared_fetch
   // Frame of each window and saved positions
   //============================================================================
 
+  // Frames are numbered as they leave the head, so windows in one lane can
+  // tell which of their frames merges first
   logic [2:0]      data_handset;
   logic [2:0][2:0] part_handset;
   logic [2:0]      part_area;
   logic [2:0][7:0] part_base;
+  logic [3:0]      segment_number;
+  logic [2:0][3:0] part_number;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)               segment_number <= '0;
+    else if (next_segment) segment_number <= segment_number + 4'd1;
 
   always_ff @(posedge clk) begin
     if (load[DATA]) data_handset <= segment.handset;
@@ -382,6 +390,7 @@ module shared_fetch
         part_handset[p] <= segment.handset;
         part_area[p]    <= segment.area;
         part_base[p]    <= segment_bases[p];
+        part_number[p]  <= segment_number;
       end
   end
 
@@ -629,12 +638,12 @@ module shared_fetch
   //============================================================================
 
   // Parts of different handsets' lanes are read side by side. Of the parts
-  // that ask in one lane, a part that the waiting group reads goes first,
-  // then the part with the fewest lines held or on their way, so the part a
-  // frame reads now is not held behind one it reads later. While a frame
-  // primes, the fewest lines alone decide, so every part it uses fills. The
-  // choice is registered and granted in the next cycle if the part still
-  // asks.
+  // that ask in one lane, the part of the earlier frame goes first. Within
+  // one frame a part that the waiting group reads goes first, then the part
+  // with the fewest lines held or on their way, so the part a frame reads
+  // now is not held behind one it reads later. While a frame primes, the
+  // fewest lines alone decide, so every part it uses fills. The choice is
+  // registered and granted in the next cycle if the part still asks.
   logic [2:0]      allowed;
   logic [2:0][1:0] part_lane;
   logic            lane_01, lane_02, lane_12;
@@ -666,13 +675,30 @@ module shared_fetch
     return urgent_a != urgent_b ? urgent_a : stock_le;
   endfunction
 
+  // A window is at most five frames behind another, so the sign of the
+  // four-bit difference orders their frames
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic earlier(input logic [3:0] number_a, input logic [3:0] number_b);
+    logic [3:0] difference;
+    difference = number_a - number_b;
+    return difference[3];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [2:0] frame_order, frame_same;
+
+  assign frame_same  = {part_number[1] == part_number[2], part_number[0] == part_number[2],
+                        part_number[0] == part_number[1]};
+  assign frame_order = {earlier(part_number[1], part_number[2]), earlier(part_number[0], part_number[2]),
+                        earlier(part_number[0], part_number[1])};
+
   always_ff @(posedge clk or posedge rst)
     if (rst) allowed <= '0;
     else begin
       logic first_second, first_third, second_third;
-      first_second = first_of(urgent[0], urgent[1], stock_01);
-      first_third  = first_of(urgent[0], urgent[2], stock_02);
-      second_third = first_of(urgent[1], urgent[2], stock_12);
+      first_second = frame_same[0] ? first_of(urgent[0], urgent[1], stock_01) : frame_order[0];
+      first_third  = frame_same[1] ? first_of(urgent[0], urgent[2], stock_02) : frame_order[1];
+      second_third = frame_same[2] ? first_of(urgent[1], urgent[2], stock_12) : frame_order[2];
       allowed[0] <= wants[1] && (!(wants[2] && lane_01) || first_second) && (!(wants[3] && lane_02) || first_third);
       allowed[1] <= wants[2] && (!(wants[1] && lane_01) || !first_second) && (!(wants[3] && lane_12) || second_third);
       allowed[2] <= wants[3] && (!(wants[1] && lane_02) || !first_third) && (!(wants[2] && lane_12) || !second_third);

@@ -112,26 +112,25 @@ The known issues below stand with their reasons.
    lanes about 7,220 each against 6,900. Area passes of every unit brought
    the design from 169,242 logic cells (ea98b68) to 66,869 (3f7d5be).
 3. **Units short of the 160 MHz rule alone.** The shared placement unit
-   reaches 135.7, 134.4 and 147.0 MHz on seeds 1 to 3 (runs/ooc/merge_pace.rst)
-   after two timing passes, with routing about 70 % of its worst paths. The
+   reaches 147.4, 137.9 and 123.6 MHz on seeds 1 to 3 with its per-lane UCI
+   store reads (runs/ooc/uci_pace.rst), against 135.7, 134.4 and 147.0 MHz
+   before them, with routing about 70 to 86 % of its worst paths. The
    whole lane reaches 163.7, 150.3 and 160.0 MHz at b5fcd91
    (runs/ooc/lane_short_blocks.rst), and 165.9, 158.1 and 157.4 MHz with the
    same tools at 1c2a47c. The worst paths of seeds 2 and 3 run from the rate
    matcher's set-up adder through its carry condition into the write enable
    of its register file, which passes in the rate matcher alone.
-4. **UCI-dense frames at Qm 4 to 8 fall behind the merge schedule.** In
-   the case merge_uci_qm, eight frames of D = 9 or 10 a symbol carry ACK and
-   both CSI parts at 1,536 symbols per grant. From symbol 3 on, where the
-   ACK REs begin, each frame's payload reaches the framer later than the one
-   before, so handsets 3 to 6 are cut by the next header (after 0 to 7 of 8
-   or 9 payload beats) and handset 7 ends at beat 33 of D = 10 (126 passed,
-   36 failed). The placement unit alone shows the same with a class bus at
-   full pace: its payload words reach the framer up to 23 cycles after
-   their deadline while each frame's merged words still span no more than
-   D - 1 cycles, so the time is lost between frames. The cause was not
-   isolated. The likely place is the line requests of the UCI windows, which
-   start for a frame only once every window has asked for all lines of the
-   frame before. The case runs as the known miss `top-cases-merge`.
+4. **Frames whose every RE takes ACK and CSI part 2 fall behind the merge
+   schedule.** A group reads at most one store line of each UCI part, and
+   the parts of one frame share their lane's read port at one line a cycle.
+   When every handset carries ACK over reserved REs that also take CSI part
+   2, with ACK and both CSI parts at 1,536 symbols at Qm 4 to 8, symbol 3
+   needs 138 store lines against 77 cycles of D, and the placement unit
+   alone delivers payload words up to 39 cycles after their deadline
+   (`make shared-placement-worst`, a known miss). The case merge_uci_qm,
+   where half of the handsets reserve, passes with 3 cycles of margin in
+   the unit. Frames of one source also lose one cycle each against D, which
+   the lead absorbs for up to 20 frames back to back (runs/ooc/uci_pace.rst).
 5. **RGMII receive capture is not signed off**: it holds only if the primary
    clock insertion delay lies between -0.795 and 0.903 ns, which the open
    database does not give (doc/timing_budget.rst). The SDRAM read capture
@@ -198,14 +197,9 @@ The known issues below stand with their reasons.
      spends hours building the diff. CI drops the variable for the model
      tests, and those checks should compare through a helper that reports
      only the first difference.
-10. **Regression checks that fail on the present RTL.** Four checks run in
-    CI as known misses until the RTL changes that they test are made:
-    `top-cases-host` (cases rx_cut, mac_change, power_up, ctl_crc_reset,
-    ctl_reset_slot, part3 and hold_reset), `host-registers` (counters
-    across a reset of the register file), `gear-reset` (control-link
-    gearbox resets against their divider), `top-system-reset` and
-    `top-cases-merge` (item 4). `top-system-reset` also needs the refresh
-    gap after `CONTROL.reset` closed.
+10. **Regression checks that fail on the present RTL.** One check runs in
+    CI as a known miss until the RTL change that it tests is made:
+    `shared-placement-worst` (item 4).
 11. **Output does not resume at the first slot boundary after relock.** The
     requirements ask for it, but frames resume at the second or third slot
     boundary after relock, 0.73 to 1.23 ms later. The datapath leaves reset
