@@ -50,9 +50,17 @@ elif [ "$variant" = gate ]; then
   mkdir -p "${TB_BUILD:-build/tb}/gate"
   gate=${TB_BUILD:-build/tb}/gate/netlist.v
   perl -0pe 's/TRELLIS_IO #\(\s*\.DIR\("BIDIR"\)\s*\)/BB/g' "$netlist" >"$gate"
+
+  # The library declares the block RAM as an empty black box, which would
+  # read as zeros, so the project's model takes its place.
   cells=$(yosys-config --datdir)/ecp5/cells_sim.v
-  sources=(rtl/common/ulsch_pkg.sv "$gate" "$cells"
-           tests/sim_models/{EHXPLLL,ECLKSYNCB,ECLKBRIDGECS,CLKDIVF,ODDRX1F,ODDRX2F,IDDRX1F,IDDRX2F,DELAYF,BB}.v)
+  library=${TB_BUILD:-build/tb}/gate/cells_sim.v
+  models=(tests/sim_models/{EHXPLLL,ECLKSYNCB,ECLKBRIDGECS,CLKDIVF,ODDRX1F,ODDRX2F,IDDRX1F,IDDRX2F,DELAYF,BB,DP16KD}.v)
+  if ! python3 tests/sim_models/gate_library.py "$cells" "$gate" "$library" "${models[@]}"; then
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  sources=(rtl/common/ulsch_pkg.sv "$gate" "$library" "${models[@]}")
   flags+=(+define+NO_INCLUDES -I"$(dirname "$cells")")
 else
   if [ ! -f flow/files.f ]; then
