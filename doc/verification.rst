@@ -514,8 +514,26 @@ Option               Effect
 ``--trace FROM:TO``  FST trace of the case cycles FROM to TO
 ``--timeout S``      wall-time limit per case in seconds
 ``--loop``           build against the loop-back stand-in instead of the RTL
+``--netlist FILE``   build against a synthesized netlist in Verilog
 ``+name``            plusargs passed to the simulation
 ===================  ==========================================================
+
+A netlist run (``make gate-smoke``) simulates every cell with the ECP5
+models of yosys, except the PLL, edge-clock, I/O-gearing, delay, buffer and
+block RAM cells, which take the project's models under
+``tests/sim_models/``. The yosys library declares DP16KD as an empty black
+box, whose outputs a simulator holds at zero without a warning. The script
+``tests/sim_models/gate_library.py`` therefore writes a copy of the library
+without the black boxes that a project model replaces, and it stops the
+build when any cell of the netlist has no model with a body.
+
+The block RAM model is checked by ``tests/sim_models/run.sh`` against the
+source of seven memory styles (``ram_shapes.sv``). They are synthesized as
+the design is, and the netlist and the source are run side by side for
+40,000 cycles under Verilator and under Icarus, with every read port
+compared at each cycle. The synthesized styles must hold block RAMs of 9, 18
+and 36 bits, with synchronous and asynchronous output reset, read before
+write and initial contents.
 
 The loop-back stand-in (``loop_top.sv``) has the ports of ``ulsch_top``. It
 echoes the RGMII receive pins to the transmit pins, initializes the SDRAM,

@@ -1,0 +1,119 @@
+..
+   ---------------------------------------------------------------------------
+   gate_smoke.rst : smoke case on the synthesized netlist
+   ---------------------------------------------------------------------------
+
+=====================================
+Gate-Level Smoke Run
+=====================================
+
+1 Cause
+=======
+
+The cell library of yosys 0.69 (``share/yosys/ecp5/cells_sim.v``) declares
+DP16KD as an empty black box. Verilator took the 160 block RAMs of the netlist
+without a model and held every output at zero, with no message under the
+warning flags of the run. Every block RAM therefore read as zeros, among them
+the receive ring, the reply store and the grant store of the host port and
+every store and table of the datapath. The testbench saw seven replies of 60
+zero bytes and their FCS, no status frame and no output-link frame.
+
+The suspected ordering race between the library's flip-flop model, which
+takes its clock through a continuous assignment, and the project's gearing
+models was not the cause. With a block RAM model in place the smoke case
+passes, and the first frame header leaves at case cycle 60032.52, as in the
+RTL run.
+
+2 Fix
+=====
+
+The block RAM is simulated with the project's model
+``tests/sim_models/DP16KD.v``. It covers the configurations that synthesis
+writes for this design, which are listed below with their number in the
+netlist of 1c2a47c. Four of the blocks hold initial contents (the parameter
+program and the class windows of the scheduler).
+
+=========  ===============================  ============  =================  ======
+Width      Ports                            Output reset  Write mode         Blocks
+=========  ===============================  ============  =================  ======
+9 bits     A writes and reads, B reads      asynchronous  read before write  13
+18 bits    A writes and reads, B reads      asynchronous  read before write  55
+36 bits    A writes, B reads                asynchronous  not applicable     44
+36 bits    A writes, B reads                synchronous   not applicable     48
+=========  ===============================  ============  =================  ======
+
+The layout of INITVAL, the pairing of the two 18-bit halves in the 36-bit
+mode and the byte enables on the low address bits follow the block RAM map
+of yosys. Other widths and the output register stop the run at time 0.
+
+``tests/top/run.sh --netlist`` now builds with a copy of the library from
+which ``tests/sim_models/gate_library.py`` has removed the black boxes that a
+project model replaces. The same script stops the build when a cell of the
+netlist has no model with a body, and it fails on the netlist of 1c2a47c
+without the new model:
+
+.. code-block:: text
+
+   FAIL cell DP16KD of build/synth/ulsch_top_gate.v has no simulation model (black box in .../ecp5/cells_sim.v)
+
+The model is checked in ``tests/sim_models/run.sh`` (CI check
+``sim-models``) against seven memory styles (``ram_shapes.sv``), which are
+synthesized as the design is and run beside their source for 40,000 cycles.
+Planted faults in the model (INITVAL stride, order of the 9-bit halves,
+order of the 36-bit halves, synchronous reset ignored, write mode ignored)
+each made at least one read port differ.
+
+3 Result
+========
+
+The netlist was written from ``ulsch_top.json`` of commit 1c2a47c with yosys
+``read_json`` and ``write_verilog -noattr``, as ``make gate-smoke`` does, and
+run with the command below (four build jobs).
+
+.. code-block:: text
+
+   TB_BUILD=build/tb_after tests/top/run.sh --netlist build/synth/ulsch_top_gate.v --timeout 14400 smoke
+
+The last lines of the case log are shown below.
+
+.. code-block:: text
+
+   SDRAM: 18389 commands, 374 refreshes, last edge at 2896.2227 us (case cycle 227141.0)
+   first frame header at case cycle 60032.52, expected 60032, so the datapath starts +0.52 cycles from the model's time 0 by the header
+   seen: 52 frames (167108 beats), 4 records, 29 replies, 2 status frames, 18389 SDRAM commands
+   wall time 304.6 s for 2.896 ms simulated
+   87 passed, 0 failed
+
+The results before and after the change, both on the netlist of 1c2a47c, are
+compared below.
+
+==================================  ======================  ======================
+Item                                Library black box       Project model
+==================================  ======================  ======================
+Smoke case on the netlist           0 passed, 94 failed     87 passed, 0 failed
+Frames, records, replies, status    0, 0, 7, 0              52, 4, 29, 2
+SDRAM commands                      442                     18,389
+Block RAM check, Verilator          0 passed, 8 failed      8 passed, 0 failed
+Block RAM check, Icarus             0 passed, 8 failed      8 passed, 0 failed
+Generated C++ of the testbench      132 MB, 120 files       268 MB, 213 files
+Build time                          24 min on three jobs    70 min on four jobs
+Simulation time                     139 s                   305 s
+==================================  ======================  ======================
+
+The build takes longer because Verilator no longer folds away the logic
+behind the block RAM outputs. One generated file took 55 minutes to compile
+on a shared machine.
+
+4 Not Checked
+=============
+
+Only the smoke case was run on the netlist. The other seven short cases and
+the long case were not. The netlist is the synthesized one, simulated without
+delays, so neither placement nor routing nor timing is covered. The block RAM
+model is checked against the yosys mapping of the same sources, not against
+the device. In particular the device does not define a read and a write of
+one word on the two ports at the same edge, where the model returns the old
+word. No memory of the design reads a word that it writes on the same port,
+so the write modes are exercised by the model check alone. A trace build of
+the netlist (``--trace``) stops in Verilator 5.046 with an internal error
+(``String not in reverse hash map``) and was not pursued.
