@@ -104,12 +104,30 @@ The build takes longer because Verilator no longer folds away the logic
 behind the block RAM outputs. One generated file took 55 minutes to compile
 on a shared machine.
 
+The other seven short cases were then run on the same build, each with the
+command that ``run.sh`` uses for a case
+(``tb_top_sim tests/cases/CASE --timeout 14400 --dump DIR``). Every case
+passes on the netlist with the counts of the RTL run, as listed below.
+
+==========  ====================  ====================  ============
+Case        Netlist               RTL                   Netlist time
+==========  ====================  ====================  ============
+smoke       87 passed, 0 failed   87 passed, 0 failed   305 s
+sdram_read  4 passed, 0 failed    4 passed, 0 failed    19 s
+rx_burst    9 passed, 0 failed    9 passed, 0 failed    19 s
+lowqm       87 passed, 0 failed   87 passed, 0 failed   293 s
+drop        127 passed, 0 failed  127 passed, 0 failed  397 s
+budget      113 passed, 0 failed  113 passed, 0 failed  427 s
+uci         364 passed, 0 failed  364 passed, 0 failed  793 s
+resume      203 passed, 0 failed  203 passed, 0 failed  691 s
+==========  ====================  ====================  ============
+
 4 Not Checked
 =============
 
-Only the smoke case was run on the netlist. The other seven short cases and
-the long case were not. The netlist is the synthesized one, simulated without
-delays, so neither placement nor routing nor timing is covered. The block RAM
+The long case was not run on the netlist. The netlist is the synthesized
+one, simulated without delays, so neither placement nor routing nor timing
+is covered. The block RAM
 model is checked against the yosys mapping of the same sources, not against
 the device. In particular the device does not define a read and a write of
 one word on the two ports at the same edge, where the model returns the old

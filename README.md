@@ -83,7 +83,7 @@ runs/pnr/record.rst.
 | Long top-level case (both base graphs, redundancy versions 0 to 3, every Qm, eight handsets, ten slots) | 940 passed, 0 failed (`make top-long`, runs/top/long_case.rst) | 6b743e6 |
 | Line coverage of rtl/ by the top-level testbench | 91.3 % over the eight short cases and the long case (`make coverage`, runs/top/coverage.rst) | 28ead64 |
 | Four-state run after reset (Icarus, on the synthesized netlist) | 57 passed, 0 failed; fails on a planted missing reset | b90f382 |
-| Smoke case on the synthesized netlist (`make gate-smoke`) | 87 passed, 0 failed with the project's block RAM model, which matches seven synthesized memory styles under Verilator and Icarus (runs/top/gate_smoke.rst) | 1c2a47c |
+| Top-level cases on the synthesized netlist | the eight short cases 994 passed, 0 failed (smoke 87, `make gate-smoke`) with the project's block RAM model, which matches seven synthesized memory styles under Verilator and Icarus (runs/top/gate_smoke.rst) | 1c2a47c |
 | Planted faults | 4 of 4 active faults caught (one in the constraints); one retired when its line was removed | 0799b2b |
 | Units at 160 MHz alone, seeds 1 to 3 | encoder 182.1 to 185.2 MHz, segmentation 179.4 to 181.9, rate matcher 183.7 to 189.8, scheduler 164.6 to 176.1, framer 168.7 to 175.6, host clk_sys 162.9 to 169.3, control-link receiver 181.7 to 186.1 | runs/ooc records |
 | Crossing FIFO under resets in mid-traffic | 158,067 checks at three clock ratios, three planted faults caught | d3219b5 |
@@ -130,10 +130,11 @@ The known issues below stand with their reasons.
    relies on a round trip of 2.758 to 8.183 ns, and its hold side fails below
    68 % of the database's minimum I/O delays.
 6. **Output-link skew margin** is 26 ps on assumed device and board figures.
-7. **Gate-level runs cover the smoke case only.** The smoke case passes on
-   the synthesized netlist (runs/top/gate_smoke.rst), but no other case was
-   run on it, and its testbench takes 70 minutes to build on four jobs. The
-   netlist is simulated without delays, so it says nothing about timing.
+7. **Gate-level runs without delays or the long case.** The eight short
+   cases pass on the synthesized netlist (runs/top/gate_smoke.rst), but the
+   long case was not run on it, and its testbench takes 70 minutes to build
+   on four jobs. The netlist is simulated without delays, so the run says
+   nothing about timing.
 8. **Sign-off items not done**: full-length 4 Gb/s run, a four-state run of
    the RTL itself (Icarus 13 rejects named struct patterns and selects of
    multi-dimensional packed arrays in the RTL, so the run uses the
