@@ -10,8 +10,10 @@
 // writes, with byte enables on ADA3 to ADA0, port B only reads, and location
 // a is word 2a on DIA and DOA and word 2a+1 on DIB and DOB. A write lands
 // after its edge, so a read of the same word at that edge returns the old
-// word. Other widths and the output register are not modelled and stop the
-// run at time 0.
+// word. A synchronous output reset also blocks a write on its own port. That
+// case is not checked, as no memory of the design writes on a port with a
+// synchronous reset. Other widths and the output register are not modelled
+// and stop the run at time 0.
 module DP16KD (
   input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
   input  ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
