@@ -125,13 +125,14 @@ resume      203 passed, 0 failed  203 passed, 0 failed  691 s
 4 Not Checked
 =============
 
-The long case was not run on the netlist. The netlist is the synthesized
-one, simulated without delays, so neither placement nor routing nor timing
-is covered. The block RAM
-model is checked against the yosys mapping of the same sources, not against
-the device. In particular the device does not define a read and a write of
-one word on the two ports at the same edge, where the model returns the old
-word. No memory of the design reads a word that it writes on the same port,
-so the write modes are exercised by the model check alone. A trace build of
-the netlist (``--trace``) stops in Verilator 5.046 with an internal error
-(``String not in reverse hash map``) and was not pursued.
+The long case was not run on the netlist. The netlist is the synthesized one,
+simulated without delays, so neither placement nor routing nor timing is
+covered. The block RAM model is checked against the yosys mapping of the same
+sources, not against the device. In particular the device does not define a
+read and a write of one word on the two ports at the same edge, where the
+model returns the old word. No memory of the design reads a word that it
+writes on the same port, so the write modes are exercised by the model check
+alone. A synchronous output reset on a port that writes is not covered by
+either. A trace build of the netlist (``--trace``) stops in Verilator 5.046
+with an internal error (``String not in reverse hash map``) and was not
+pursued.
