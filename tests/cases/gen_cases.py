@@ -25,8 +25,8 @@ from model.tables import (BG_SELECT, CRC, GRAPH_SHAPES, MAP_WORDS, MAPS, RV_STAR
 RULE         = "#" + "-" * 78
 TABLE_SEED   = 1
 SMALL_CASES  = ("smoke", "drop", "budget", "uci", "lowqm", "resume", "lifting", "short_blocks",
-                "merge_narrow", "merge_uci", "merge_ptrs", "merge_drain", "merge_uci_qm", "select_tbs",
-                "select_kb", "table_load", "ctl_reset_slot", "part3", "hold_reset")
+                "merge_narrow", "merge_uci", "merge_ptrs", "merge_drain", "merge_uci_qm", "merge_uci_reserved",
+                "merge_full", "select_tbs", "select_kb", "table_load", "ctl_reset_slot", "part3", "hold_reset")
 LARGE_CASES  = ("long",)
 # VERSION is left out, because the image version is not a model result
 REGISTERS    = (0x00,) + tuple(range(0x02, 0x0C)) + tuple(range(0x10, 0x1E))
@@ -934,6 +934,77 @@ def case_merge_uci_qm(tables):
     return script.first_slot, events, expect, script.forced
 
 
+def case_merge_uci_reserved(tables):
+    script = Script(first_slot=7, tables=tables, seed=32)
+    qms = (4, 6, 8, 4, 6, 8, 8, 6)
+    width = {4: 100, 6: 72, 8: 48}
+    patch_tables(tables, [map_change(3 + handset, width[qm]) for handset, qm in enumerate(qms)])
+    script.setup()
+
+    # The frames of merge_uci_qm with ACK over reserved REs on every handset,
+    # so that every RE of symbols 3 to 5 takes ACK and CSI part 2 symbols
+    slot = script.slot(1)
+    grants = [fitted(make_grant(slot, handset, 64, qm, 3 + handset, buffer=handset, ack_mode=1, g_ack=1536,
+                                g_reserved=1536, g_csi1=1536, g_csi2=1536), tables)
+              for handset, qm in enumerate(qms)]
+    for grant in grants:
+        script.block(grant.buffer, script.payload(grant.tbs))
+    script.grants(grants)
+    at = script.start(0) + 25000
+    for grant in grants:
+        for part, total in enumerate((grant.g_ack, grant.g_csi1, grant.g_csi2)):
+            words = message(grant.handset, part, grant.slot, uci_symbols(script.random, total, grant.qm))
+            at = script.ctl(words, at, exact=False) + 50
+    events = script.finish(at=script.start(2) + 15000)
+
+    def expect(result):
+        assert all_sent(result, 8) and len(result.frames) == 8 * 13
+        assert {frame.beats for frame in result.frames} == {9, 10}
+        assert not any(frame.header.ack_missing or frame.header.ack_late or frame.header.csi_missing or
+                       frame.header.csi_late for frame in result.frames)
+    return script.first_slot, events, expect, script.forced
+
+
+def case_merge_full(tables):
+    script = Script(first_slot=7, tables=tables, seed=33)
+    lengths = tables.symbol_lengths
+
+    # Eight frames of equal width in every symbol at Qm 8, as wide as the
+    # link check admits: 8 D <= length - 64 with D = 1 + ceil(REs / 6)
+    res = [0 if symbol == 2 else 6 * ((length - 64) // 8 - 1) for symbol, length in enumerate(lengths)]
+    patch_tables(tables, [map_change(3, res)])
+    script.setup()
+
+    # Slot 1 carries data alone, slot 2 also ACK over reserved REs and both
+    # CSI parts at the UCI limit. The blocks use the whole read budget.
+    grants = []
+    for index in (1, 2):
+        uci = index == 2
+        for handset in range(8):
+            size = 1536 if uci else 0
+            grants.append(fitted(make_grant(script.slot(index), handset, 80000, 8, 3, buffer=8 * index + handset,
+                                            rate=256, harq=index, ack_mode=1 if uci else 0, g_ack=size,
+                                            g_reserved=size, g_csi1=size, g_csi2=size), tables))
+    for grant in grants:
+        script.block(grant.buffer, script.payload(grant.tbs))
+    script.grants(grants)
+    at = script.start(1) + 25000
+    for grant in grants[8:]:
+        for part, total in enumerate((grant.g_ack, grant.g_csi1, grant.g_csi2)):
+            words = message(grant.handset, part, grant.slot, uci_symbols(script.random, total, grant.qm))
+            at = script.ctl(words, at, exact=False) + 50
+    events = script.finish(at=script.start(3) + 15000)
+
+    def expect(result):
+        assert all_sent(result, 16) and len(result.frames) == 16 * 13
+        for symbol in range(SYMBOLS):
+            frames = [frame for frame in result.frames if frame.symbol == symbol]
+            assert not frames or sum(frame.beats for frame in frames) >= lengths[symbol] - 64 - 8
+        assert not any(frame.header.ack_missing or frame.header.ack_late or frame.header.csi_missing or
+                       frame.header.csi_late for frame in result.frames)
+    return script.first_slot, events, expect, script.forced
+
+
 def cut_selection(tables):
     words = dict(tables.words)
     words[BG_SELECT] = [word & 0x7FFFF for word in words[BG_SELECT]]
@@ -1053,6 +1124,8 @@ CASES = {
     "merge_ptrs":   case_merge_ptrs,
     "merge_drain":  case_merge_drain,
     "merge_uci_qm": case_merge_uci_qm,
+    "merge_uci_reserved": case_merge_uci_reserved,
+    "merge_full":   case_merge_full,
     "select_tbs":   case_select_tbs,
     "select_kb":    case_select_kb,
     "table_load":   case_table_load,

@@ -48,6 +48,7 @@ class SlotCase:
     underrun:  set = field(default_factory=set)
     admitted:  bool = True
     packed:    bool = False    # headers back to back in every symbol
+    gap:       int | None = None   # beats from a symbol's last frame end to the next symbol's first header
 
 
 def map_words(res, dmrs, ptrs):
@@ -225,7 +226,7 @@ def y_start_case(rng):
     return case
 
 
-def burst_slots(rng, worst=False):
+def burst_slots(rng, worst=False, full=False):
     """Slots with a frame of every handset in each symbol, headers back to
     back: short frames of one or two class words, wide frames with both CSI
     parts at the UCI limit, wide frames followed by short ones, and narrow
@@ -288,10 +289,30 @@ def burst_slots(rng, worst=False):
                 case.messages.append(Message(part, uci_symbols(rng, 1536, qm), 0, ("previous", at)))
             slot.append(case)
         slots.append(slot)
+
+    # Slots at the link check's limit between symbols: eight frames back to
+    # back in every symbol and 64 beats from a symbol's last frame to the
+    # next symbol's first header, with data alone and then with ACK over
+    # reserved REs and both CSI parts at 1,536 symbols. The frames hold 1,008
+    # REs at Qm 8 (D = 169) rather than a full band, because the testbench
+    # reads a frame's symbols as one string of at most 8,191 characters.
+    if full:
+        for name, size in (("burst_full", 0), ("burst_full_uci", 1536)):
+            slot = []
+            for handset in range(HANDSETS):
+                res = [0 if symbol == 2 else 1008 for symbol in range(14)]
+                grant = Grant(qm_code=4, ack_mode=ACK_RESERVED if size else ACK_NONE, g_ack=size,
+                              g_reserved=size, g_csi1=size, g_csi2=size)
+                case = SlotCase(name, grant, res, packed=True, gap=64)
+                for part in PARTS if size else ():
+                    at = 100 + 300 * (3 * handset + part)
+                    case.messages.append(Message(part, uci_symbols(rng, size, 8), 0, ("previous", at)))
+                slot.append(case)
+            slots.append(slot)
     return slots
 
 
-def build_schedule(rng, long_run, seed, worst):
+def build_schedule(rng, long_run, seed, worst, full):
     """Per-handset case lists of equal length, one entry per slot."""
     directed = directed_cases(rng)
     slots = len(directed) + (8 if long_run else 2)
@@ -317,7 +338,7 @@ def build_schedule(rng, long_run, seed, worst):
 
     # The burst slots draw from a generator of their own, so the slots
     # before them keep their random content
-    bursts = burst_slots(random.Random(seed * 7919 + 1), worst)
+    bursts = burst_slots(random.Random(seed * 7919 + 1), worst, full)
     for handset in range(HANDSETS):
         lists.setdefault(handset, [SlotCase("idle", None) for _ in range(slots)])
         lists[handset] += [burst[handset] for burst in bursts]
@@ -352,9 +373,9 @@ def message_words(handset, part, harq, slot, count, stamp, symbols, crc_ok):
     return lines
 
 
-def generate(seed, long_run, worst=False):
+def generate(seed, long_run, worst=False, full=False):
     rng = random.Random(seed)
-    lists, slot_count = build_schedule(rng, long_run, seed, worst)
+    lists, slot_count = build_schedule(rng, long_run, seed, worst, full)
     events, messages, streams, frames_out, stats_out = [], [], [], [], []
     rings = {handset: [] for handset in range(HANDSETS)}
     stops = {handset: [] for handset in range(HANDSETS)}
@@ -419,7 +440,11 @@ def generate(seed, long_run, worst=False):
                 longest = max(longest, count.data_bits)
             tick += 1000
             underrun_wait = any(symbol in plans[(h, index)][0].underrun for h, _, _ in present)
-            cycle = max(header + 150, cycle + 200 + longest // 12 + 200) + (2000 if underrun_wait else 0)
+            gaps = {plans[(h, index)][0].gap for h, _, _ in present} - {None}
+            if gaps:
+                cycle = header + min(gaps) - 200
+            else:
+                cycle = max(header + 150, cycle + 200 + longest // 12 + 200) + (2000 if underrun_wait else 0)
         slot_start = cycle + 400
     total = slot_start
 
@@ -664,9 +689,10 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--long", action="store_true")
-    parser.add_argument("--worst", action="store_true", help="add the slot beyond the store's read rate")
+    parser.add_argument("--worst", action="store_true", help="add the slot whose reserved REs all take ACK")
+    parser.add_argument("--full", action="store_true", help="add the slots at the link check's limit")
     args = parser.parse_args()
-    out = generate(args.seed, args.long, args.worst)
+    out = generate(args.seed, args.long, args.worst, args.full)
     write(out, Path(args.out))
     print(f"{out['frame_count']} frames, {len(out['stats'])} slot counts, {len(out['messages'])} messages, "
           f"{out['dropped']} dropped")

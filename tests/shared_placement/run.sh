@@ -6,10 +6,15 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-seeds=(7 8)
-long=""
-if [ "${1:-}" = "--long" ]; then seeds=(7 8 9 10 11 12); long="--long"; fi
-if [ "${1:-}" = "--worst" ]; then seeds=(7); long="--worst"; fi
+# Each run is a seed, the generator's options and the output modes. The
+# slots at the link limit run without output stalls, because a link that
+# stalls half of its cycles cannot keep up with frames at the full rate.
+runs=("7||steady stalls" "8||steady stalls")
+if [ "${1:-}" = "--long" ]; then
+  runs=()
+  for seed in 7 8 9 10 11 12; do runs+=("$seed|--long|steady stalls"); done
+fi
+if [ "${1:-}" = "--worst" ]; then runs=("7|--worst|steady stalls" "7|--full|steady"); fi
 
 out=${TB_BUILD:-build/place_area/shared_placement}
 rm -rf "$out"
@@ -43,29 +48,31 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Irtl/common --top-m
   -Mdir "$out/tb" -o tb_shared_placement -j 8 $sources tests/shared_placement/tb_shared_placement.sv \
   >"$out/build.log" 2>&1 || { grep -E "%Error" "$out/build.log" | head -20; echo "$passed passed, $((failed + 1)) failed"; exit 1; }
 
-for seed in "${seeds[@]}"; do
-  vectors="$out/vectors-$seed"
-  if ! python3 tests/shared_placement/gen_vectors.py --out "$vectors" --seed "$seed" $long >"$out/gen-$seed.log" 2>&1; then
-    tail -5 "$out/gen-$seed.log"
-    echo "FAIL vector generation, seed $seed"
+for run in "${runs[@]}"; do
+  IFS="|" read -r seed options modes <<<"$run"
+  name="$seed${options:+-${options#--}}"
+  vectors="$out/vectors-$name"
+  if ! python3 tests/shared_placement/gen_vectors.py --out "$vectors" --seed "$seed" $options >"$out/gen-$name.log" 2>&1; then
+    tail -5 "$out/gen-$name.log"
+    echo "FAIL vector generation, seed $seed${options:+ $options}"
     failed=$((failed + 1))
     continue
   fi
-  for mode in steady stalls; do
-    log="$out/$mode-$seed.log"
+  for mode in $modes; do
+    log="$out/$mode-$name.log"
     plus="+vectors=$vectors"
     [ "$mode" = stalls ] && plus="$plus +stalls"
     timeout 600 "$out/tb/tb_shared_placement" $plus >"$log" 2>&1
     grep -E "^(FAIL|LATE|  first)" "$log" | head -12
     line=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$log" | tail -1)
     if [ -z "$line" ]; then
-      echo "FAIL $mode seed $seed: no result line, see $log"
+      echo "FAIL $mode seed $seed${options:+ $options}: no result line, see $log"
       failed=$((failed + 1))
       continue
     fi
     read -r p _ f _ <<<"$line"
     passed=$((passed + p)); failed=$((failed + f))
-    echo "$mode seed $seed: $line$(grep -E "^least margin" "$log" | sed 's/^/, /')"
+    echo "$mode seed $seed${options:+ $options}: $line$(grep -E "^least margin" "$log" | sed 's/^/, /')"
     grep -E "^[0-9]+ frames with more class words" "$log" | sed 's/^/  /'
   done
 done
