@@ -39,6 +39,11 @@ module shared_fetch
   output logic [3:0]              store_read_enable,
   output logic [3:0][9:0]         store_read_address,
   input  logic [3:0][95:0]        store_read_data,
+  output logic [3:0]              store_second_enable,
+  output logic [3:0][9:0]         store_second_address,
+  input  logic [3:0][95:0]        store_second_data,
+  input  logic                    store_write_next,
+  input  logic [1:0]              store_write_next_lane,
 
   // Windows of the group taken, valid in its take cycle
   output logic [143:0]            data_window,
@@ -634,25 +639,30 @@ module shared_fetch
   assign returned[DATA] = data_back;
 
   //============================================================================
-  // Store reads, one line per lane and cycle
+  // Store reads, two lines per lane and cycle
   //============================================================================
 
-  // Parts of different handsets' lanes are read side by side. Of the parts
-  // that ask in one lane, the part of the earlier frame goes first. Within
-  // one frame a part that the waiting group reads goes first, then the part
-  // with the fewest lines held or on their way, so the part a frame reads
-  // now is not held behind one it reads later. While a frame primes, the
-  // fewest lines alone decide, so every part it uses fills. The choice is
-  // registered and granted in the next cycle if the part still asks.
-  logic [2:0]      allowed;
+  // Parts of different handsets' lanes are read side by side, and each lane
+  // reads up to two lines a cycle, the second on the write port. Of the
+  // parts that ask in one lane, the part of the earlier frame goes first.
+  // Within one frame a part that the waiting group reads goes first, then
+  // the part with the fewest lines held or on their way, so the part a frame
+  // reads now is not held behind one it reads later. While a frame primes,
+  // the fewest lines alone decide, so every part it uses fills. The first
+  // part of a lane takes the read port and the second the write port, unless
+  // a line is written there. The order is registered and granted in the next
+  // cycle if the part still asks.
+  logic [2:0]      allowed, spare, write_block;
   logic [2:0][1:0] part_lane;
   logic            lane_01, lane_02, lane_12;
-  // The part of each read in flight, one-hot, and its lane
-  logic [3:0][3:1] tag_hot;
+  // The part of each read in flight, one-hot, its lane and its port
+  logic [3:0][3:1]      tag_hot;
   logic [2:0][2:0][1:0] tag_lane;
+  logic [2:0][2:0]      tag_second;
 
   for (genvar p = 0; p < 3; p++) begin : lanes
-    assign part_lane[p] = part_handset[p][1:0];
+    assign part_lane[p]   = part_handset[p][1:0];
+    assign write_block[p] = store_write_next && store_write_next_lane == part_lane[p];
   end
 
   assign lane_01 = part_lane[0] == part_lane[1];
@@ -693,27 +703,40 @@ module shared_fetch
                         earlier(part_number[0], part_number[1])};
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) allowed <= '0;
-    else begin
-      logic first_second, first_third, second_third;
+    if (rst) begin
+      allowed <= '0;
+      spare   <= '0;
+    end else begin
+      logic            first_second, first_third, second_third;
+      logic [2:0][1:0] ahead;
       first_second = frame_same[0] ? first_of(urgent[0], urgent[1], stock_01) : frame_order[0];
       first_third  = frame_same[1] ? first_of(urgent[0], urgent[2], stock_02) : frame_order[1];
       second_third = frame_same[2] ? first_of(urgent[1], urgent[2], stock_12) : frame_order[2];
-      allowed[0] <= wants[1] && (!(wants[2] && lane_01) || first_second) && (!(wants[3] && lane_02) || first_third);
-      allowed[1] <= wants[2] && (!(wants[1] && lane_01) || !first_second) && (!(wants[3] && lane_12) || second_third);
-      allowed[2] <= wants[3] && (!(wants[1] && lane_02) || !first_third) && (!(wants[2] && lane_12) || !second_third);
+      ahead[0] = 2'(wants[2] && lane_01 && !first_second) + 2'(wants[3] && lane_02 && !first_third);
+      ahead[1] = 2'(wants[1] && lane_01 && first_second) + 2'(wants[3] && lane_12 && !second_third);
+      ahead[2] = 2'(wants[1] && lane_02 && first_third) + 2'(wants[2] && lane_12 && second_third);
+      for (int p = 0; p < 3; p++) begin
+        allowed[p] <= wants[p + 1] && ahead[p] == 2'd0;
+        spare[p]   <= wants[p + 1] && ahead[p] == 2'd1;
+      end
     end
 
-  assign granted[3:1] = allowed & wants[3:1];
+  assign granted[3:1] = wants[3:1] & (allowed | (spare & ~write_block));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      store_read_enable <= '0;
-      tag_hot           <= '0;
+      store_read_enable   <= '0;
+      store_second_enable <= '0;
+      tag_hot             <= '0;
     end else begin
-      for (int l = 0; l < 4; l++)
-        store_read_enable[l] <= (granted[1] && part_lane[0] == 2'(l)) || (granted[2] && part_lane[1] == 2'(l)) ||
-                                (granted[3] && part_lane[2] == 2'(l));
+      for (int l = 0; l < 4; l++) begin
+        store_read_enable[l]   <= (granted[1] && allowed[0] && part_lane[0] == 2'(l)) ||
+                                  (granted[2] && allowed[1] && part_lane[1] == 2'(l)) ||
+                                  (granted[3] && allowed[2] && part_lane[2] == 2'(l));
+        store_second_enable[l] <= (granted[1] && spare[0] && part_lane[0] == 2'(l)) ||
+                                  (granted[2] && spare[1] && part_lane[1] == 2'(l)) ||
+                                  (granted[3] && spare[2] && part_lane[2] == 2'(l));
+      end
       tag_hot <= {tag_hot[2:0], granted[3:1]};
     end
 
@@ -723,13 +746,21 @@ module shared_fetch
     assign part_address[p] = {part_handset[p][2], part_area[p], part_base[p] + part_request[p]};
   end
 
+  // The addresses follow the registered order alone; a port without a grant
+  // ignores its address
   always_ff @(posedge clk) begin
-    tag_lane <= {tag_lane[1:0], part_lane};
-    for (int l = 0; l < 4; l++)
-      if (granted[1] && part_lane[0] == 2'(l))      store_read_address[l] <= part_address[0];
-      else if (granted[2] && part_lane[1] == 2'(l)) store_read_address[l] <= part_address[1];
+    tag_lane   <= {tag_lane[1:0], part_lane};
+    tag_second <= {tag_second[1:0], spare};
+    for (int l = 0; l < 4; l++) begin
+      if (allowed[0] && part_lane[0] == 2'(l))      store_read_address[l] <= part_address[0];
+      else if (allowed[1] && part_lane[1] == 2'(l)) store_read_address[l] <= part_address[1];
       else                                          store_read_address[l] <= part_address[2];
-    for (int p = 0; p < 3; p++) part_line_in[p] <= store_read_data[tag_lane[2][p]];
+      if (spare[0] && part_lane[0] == 2'(l))        store_second_address[l] <= part_address[0];
+      else if (spare[1] && part_lane[1] == 2'(l))   store_second_address[l] <= part_address[1];
+      else                                          store_second_address[l] <= part_address[2];
+    end
+    for (int p = 0; p < 3; p++)
+      part_line_in[p] <= tag_second[2][p] ? store_second_data[tag_lane[2][p]] : store_read_data[tag_lane[2][p]];
   end
 
   assign returned[3:1] = tag_hot[3];

@@ -42,11 +42,11 @@ module shared_messages
   input  logic [7:0][2:0]      busy_part,
   input  logic [7:0][2:0]      busy_version,
 
+  // A whole store line; the data holds only in the cycle of write_valid
   output logic                 write_valid,
   output logic [1:0]           write_lane,
-  output logic [2:0]           write_column,
   output logic [9:0]           write_address,
-  output logic [15:0]          write_data,
+  output logic [95:0]          write_data,
 
   // Versions of one {handset, slot parity} for the frame decisions
   input  logic [3:0]           frame_index,
@@ -307,19 +307,26 @@ module shared_messages
     end
 
   //============================================================================
-  // Store writes, one payload word per column
+  // Store writes, one line of six payload words
   //============================================================================
+
+  // A line is written once full or at the message's last word, so the
+  // store's write port is free for reads in at least five of six cycles
+  logic [5:0][15:0] line_words;
+
+  always_ff @(posedge clk)
+    if (take_word) line_words[3'd5 - column] <= message_data;
 
   always_ff @(posedge clk) begin
     write_lane    <= message_handset[1:0];
-    write_column  <= column;
     write_address <= {message_handset[2], message_area, line};
-    write_data    <= message_data;
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) write_valid <= 1'b0;
-    else     write_valid <= take_word && writing;
+    else     write_valid <= take_word && writing && (column == 3'd5 || message_last);
+
+  assign write_data = line_words;
 
   //============================================================================
   // Versions

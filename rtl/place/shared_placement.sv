@@ -103,25 +103,40 @@ module shared_placement
   // UCI stores, one RAM set per lane
   //============================================================================
 
-  logic             store_write_valid;
-  logic [1:0]       store_write_lane;
-  logic [2:0]       store_write_column;
-  logic [9:0]       store_write_address;
-  logic [15:0]      store_write_data;
-  logic [3:0]       store_read_enable;
-  logic [3:0][9:0]  store_read_address;
-  logic [3:0][95:0] store_read_data;
+  logic             line_valid, store_write_valid;
+  logic [1:0]       line_lane, store_write_lane;
+  logic [9:0]       line_address, store_write_address;
+  logic [95:0]      line_data, store_write_data;
+  logic [3:0]       store_read_enable, store_second_enable;
+  logic [3:0][9:0]  store_read_address, store_second_address;
+  logic [3:0][95:0] store_read_data, store_second_data;
+
+  // Each line write is held for a cycle, so that the fetch stage knows it a
+  // cycle ahead and leaves that lane's second read port free. A message's
+  // last line then lands a cycle after its good end, still several cycles
+  // before a frame that chooses the message can ask for that line.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) store_write_valid <= 1'b0;
+    else     store_write_valid <= line_valid;
+
+  always_ff @(posedge clk) begin
+    store_write_lane    <= line_lane;
+    store_write_address <= line_address;
+    store_write_data    <= line_data;
+  end
 
   for (genvar l = 0; l < LANES; l++) begin : stores
     shared_store store (
       .clk,
-      .write_valid   (store_write_valid && store_write_lane == 2'(l)),
-      .write_column  (store_write_column),
-      .write_address (store_write_address),
-      .write_data    (store_write_data),
-      .read_enable   (store_read_enable[l]),
-      .read_address  (store_read_address[l]),
-      .read_data     (store_read_data[l])
+      .write_valid    (store_write_valid && store_write_lane == 2'(l)),
+      .write_address  (store_write_address),
+      .write_data     (store_write_data),
+      .read_enable    (store_read_enable[l]),
+      .read_address   (store_read_address[l]),
+      .read_data      (store_read_data[l]),
+      .second_enable  (store_second_enable[l]),
+      .second_address (store_second_address[l]),
+      .second_data    (store_second_data[l])
     );
   end
 
@@ -175,11 +190,10 @@ module shared_placement
     .check_slot, .check_symbols, .check_lines,
     .sampling, .head_lock, .head_index, .head_part, .head_version,
     .busy, .busy_area, .busy_part, .busy_version,
-    .write_valid   (store_write_valid),
-    .write_lane    (store_write_lane),
-    .write_column  (store_write_column),
-    .write_address (store_write_address),
-    .write_data    (store_write_data),
+    .write_valid   (line_valid),
+    .write_lane    (line_lane),
+    .write_address (line_address),
+    .write_data    (line_data),
     .frame_index, .frame_state, .frame_stamp, .frame_newest, .frame_received,
     .dropped_messages, .stored_messages
   );
@@ -251,6 +265,8 @@ module shared_placement
     .ring_pending, .ring_pending_address, .ring_pending_next, .ring_pending_next_address,
     .read_line,
     .store_read_enable, .store_read_address, .store_read_data,
+    .store_second_enable, .store_second_address, .store_second_data,
+    .store_write_next (line_valid), .store_write_next_lane (line_lane),
     .data_window, .data_offset, .uci_window, .uci_offset,
     .done, .done_handset
   );

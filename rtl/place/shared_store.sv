@@ -5,30 +5,40 @@
 module shared_store (
   input  logic        clk,
 
-  // One message word (8 symbols) into one column
+  // One line of 48 symbols, symbol 0 in bits 95:94
   input  logic        write_valid,
-  input  logic [2:0]  write_column,
   input  logic [9:0]  write_address,
-  input  logic [15:0] write_data,
+  input  logic [95:0] write_data,
 
-  // A line of 48 symbols, symbol 0 in bits 95:94
   input  logic        read_enable,
   input  logic [9:0]  read_address,
-  output logic [95:0] read_data
+  output logic [95:0] read_data,
+
+  // Second read, on the write port in a cycle without a write
+  input  logic        second_enable,
+  input  logic [9:0]  second_address,
+  output logic [95:0] second_data
 );
 
-  logic [5:0][15:0] read_q;
+  logic [5:0][15:0] read_q, second_q;
+  logic [9:0]       shared_address;
+
+  assign shared_address = write_valid ? write_address : second_address;
 
   for (genvar c = 0; c < 6; c++) begin : columns
     (* no_rw_check *) logic [15:0] column [1024];
 
     always_ff @(posedge clk)
-      if (write_valid && write_column == 3'(c)) column[write_address] <= write_data;
+      if (write_valid) column[shared_address] <= write_data[16 * (5 - c) +: 16];
+      else if (second_enable) second_q[5 - c] <= column[shared_address];
 
     always_ff @(posedge clk)
       if (read_enable) read_q[5 - c] <= column[read_address];
   end
 
-  always_ff @(posedge clk) read_data <= read_q;
+  always_ff @(posedge clk) begin
+    read_data   <= read_q;
+    second_data <= second_q;
+  end
 
 endmodule

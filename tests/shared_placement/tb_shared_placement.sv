@@ -390,6 +390,24 @@ module tb_shared_placement;
                dut.rings[1].ring.write_odd_address);
   end
 
+  // No UCI store reads a line on its write port in a cycle that writes a line
+  int port_clashes = 0;
+
+  task automatic port_clash(input int lane, input bit second_enable, input bit write_valid);
+    if (second_enable && write_valid) begin
+      port_clashes++;
+      if (port_clashes <= 5)
+        $display("FAIL at cycle %0d: UCI store %0d read on its write port while written", cycle, lane);
+    end
+  endtask
+
+  always @(posedge clk) if (!rst) begin
+    port_clash(0, dut.stores[0].store.second_enable, dut.stores[0].store.write_valid);
+    port_clash(1, dut.stores[1].store.second_enable, dut.stores[1].store.write_valid);
+    port_clash(2, dut.stores[2].store.second_enable, dut.stores[2].store.write_valid);
+    port_clash(3, dut.stores[3].store.second_enable, dut.stores[3].store.write_valid);
+  end
+
   // The merge steps a UCI window by one symbol only at Qm = 1, so every UCI
   // offset of a group that takes from the part must be a multiple of Qm
   int uci_steps = 0;
@@ -652,6 +670,7 @@ module tb_shared_placement;
     check(held_words == 0, $sformatf("%0d cycles with a class word held while the queue had room", held_words));
     check(flag_errors == 0, $sformatf("%0d cycles with window flags unequal to their compare", flag_errors));
     check(ring_clashes == 0, $sformatf("%0d ring lines read while written", ring_clashes));
+    check(port_clashes == 0, $sformatf("%0d UCI store reads on a write port while written", port_clashes));
     check(uci_steps == 0, $sformatf("%0d UCI offsets off the Qm grid", uci_steps));
     $display("%0d frames, %0d slot counts", frame_now, stats_seen);
     if (!stalls) $display("least margin: %0d cycles on a frame's word span, %0d cycles on a payload deadline (%s)",
