@@ -16,8 +16,8 @@ CHECKS := pins model-tests async-fifo ctl-receiver framer ldpc-encoder \
           seg-crc rate-matcher lint top-io sim-models no-mult lane \
           timing-budget synth top-cases-short docs shared-placement crossings pack four-state \
           gear-reset-check gear-reset host-registers top-cases-host top-system-reset tb-selftest \
-          top-cases-merge
-KNOWN_MISSES := shared-placement-worst
+          top-cases-merge shared-placement-worst
+KNOWN_MISSES :=
 
 .PHONY: test $(CHECKS) $(KNOWN_MISSES)
 
@@ -96,10 +96,10 @@ top-cases-host:
 tb-selftest:
 	@TB_BUILD=build/tb_selftest $(STEP) tb-selftest 600 tests/top/selftest.sh
 
-# The UCI merge-pace case has a testbench build of its own beside
-# top-cases-short, as it takes about a minute.
+# The UCI merge-pace cases have a testbench build of their own beside
+# top-cases-short, as they take about two minutes.
 top-cases-merge:
-	@TB_BUILD=build/tb_merge $(STEP) top-cases-merge 1800 tests/top/run.sh merge_uci_qm
+	@TB_BUILD=build/tb_merge $(STEP) top-cases-merge 1800 tests/top/run.sh merge_uci_qm merge_uci_reserved merge_full
 
 top-system-reset:
 	@TB_BUILD=build/tb_system_reset $(STEP) top-system-reset 900 tests/top/run.sh system_reset
@@ -134,8 +134,8 @@ docs:
 shared-placement:
 	@$(STEP) shared-placement 900 tests/shared_placement/run.sh
 
-# A slot whose reserved REs all take ACK and CSI part 2 needs two store lines
-# a group from one lane, beyond the read rate of the present RTL
+# The slot whose reserved REs all take ACK and CSI part 2, and the slots at
+# the link check's limit
 shared-placement-worst:
 	@TB_BUILD=build/place_area/shared_placement_worst $(STEP) shared-placement-worst 900 \
 	  tests/shared_placement/run.sh --worst
@@ -176,7 +176,7 @@ cases-all:
 	$(PYTHON) tests/cases/gen_cases.py --all --out build/cases
 
 top-cases:
-	tests/top/run.sh $(SHORT_CASES) merge_uci_qm rx_cut system_reset mac_change power_up ctl_crc_reset ctl_reset_slot part3 hold_reset
+	tests/top/run.sh $(SHORT_CASES) merge_uci_qm merge_uci_reserved merge_full rx_cut system_reset mac_change power_up ctl_crc_reset ctl_reset_slot part3 hold_reset
 
 # the long case is written from the model on demand and not committed
 top-long:

@@ -258,14 +258,22 @@ line queue per source.
 
 Each source's window asks for the lines of its frames in order and takes the
 next frame as soon as it has asked for every line of the frame before, so a
-window can run a frame ahead of the others. Each lane's UCI store has its own
-read port, so parts of frames in different lanes are read in the same cycle,
-while the parts of one frame share the one port of their lane. A frame's
-first group waits one cycle while the windows switch to it, and a frame that
-reads two or three UCI parts also waits until each of them holds four lines.
-A group reads at most one line of each part, so a group that takes ACK and
-CSI part 2 symbols from the same REs (ACK over reserved REs) needs two lines
-of one lane in its cycle.
+window can run a frame ahead of the others. A group reads at most one line of
+each part, and a group that takes ACK and CSI part 2 symbols from the same
+REs (ACK over reserved REs) needs two lines of its lane. Each lane's UCI
+store therefore reads up to two lines a cycle, one on its read port and one
+on its write port, and parts of frames in different lanes are read side by
+side. Of the parts that ask in one lane, the part of the earlier frame goes
+first, and within one frame the part that the waiting group reads. The first
+part takes the read port and the second the write port.
+
+The message intake gathers six payload words into a store line and writes the
+whole line at once, so messages take the write port in at most one cycle of
+six. A line write reaches the store a cycle after the intake forms it, and the
+fetch stage grants no second read in that lane for the cycle of the write. A
+frame's first group waits one cycle while the windows switch to it, and a
+frame that reads two or three UCI parts also waits until each of them holds
+four lines.
 
 The class bus carries every RE of a symbol, PTRS REs as class none, and an RE
 of class none is not sent. Each bus word therefore loses its class-none REs,

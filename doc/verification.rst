@@ -350,36 +350,45 @@ long            7            ten slots of all eight handsets with random maps, b
 ==============  ===========  =======================================================
 
 The cases below each hold one slot at a corner of the coding chain or the
-merge schedule, and every frame of the slot must be sent exact and whole.
+merge schedule (merge_full holds two), and every frame must be sent exact
+and whole.
 
-============  ===========  ====================================================
-Case          First slot   Content
-============  ===========  ====================================================
-lifting       2            one block a lane at Zc 32 (graph 1) and Zc 8, 4 and
-                           16 (graph 2), 30 REs in each of 13 symbols
-short_blocks  2            lane 0 with 84 blocks of E = 4,056 bits at Qm 8 on
-                           handset 0 and six blocks longer than the ring on
-                           handset 4, full band
-merge_narrow  2            eight frames of D = 3 back to back in every symbol
-merge_uci     7            eight frames of D = 85 a symbol, each with CSI
-                           part 1 of 600 and part 2 of 4,008 symbols
-merge_ptrs    2            3,276 REs at PTRS period 2 and Qm 1 in one symbol
-                           (273 class words), another handset's frame after it
-merge_drain   2            a frame of 273 class words (D = 274) in every
-                           symbol, then frames of one class word (D = 2) or
-                           two (D = 3) up to handset 7
-merge_uci_qm  7            eight frames of D = 9 or 10 a symbol at Qm 4, 6
-                           and 8, each grant with ACK and both CSI parts at
-                           1,536 symbols
-select_tbs    2            tbs_small, tbs_mid and crc_threshold above 2^19 and
-                           the rate thresholds at zero, so every block takes
-                           graph 2 and the 16-bit CRC
-select_kb     2            kb_10, kb_9 and kb_8 above 2^31 and rate_low at
-                           1,023, so every block takes graph 2 with Kb = 6
-table_load    2            a load of other shifts, CRC polynomials and start
-                           fractions 40 us into a slot whose two full-band
-                           handsets on lane 0 are coded for most of it
-============  ===========  ====================================================
+==================  ===========  ====================================================
+Case                First slot   Content
+==================  ===========  ====================================================
+lifting             2            one block a lane at Zc 32 (graph 1) and Zc 8, 4 and
+                                 16 (graph 2), 30 REs in each of 13 symbols
+short_blocks        2            lane 0 with 84 blocks of E = 4,056 bits at Qm 8 on
+                                 handset 0 and six blocks longer than the ring on
+                                 handset 4, full band
+merge_narrow        2            eight frames of D = 3 back to back in every symbol
+merge_uci           7            eight frames of D = 85 a symbol, each with CSI
+                                 part 1 of 600 and part 2 of 4,008 symbols
+merge_ptrs          2            3,276 REs at PTRS period 2 and Qm 1 in one symbol
+                                 (273 class words), another handset's frame after it
+merge_drain         2            a frame of 273 class words (D = 274) in every
+                                 symbol, then frames of one class word (D = 2) or
+                                 two (D = 3) up to handset 7
+merge_uci_qm        7            eight frames of D = 9 or 10 a symbol at Qm 4, 6
+                                 and 8, each grant with ACK and both CSI parts at
+                                 1,536 symbols
+merge_uci_reserved  7            the frames of merge_uci_qm with ACK over reserved
+                                 REs on every handset, so that every RE of symbols
+                                 3 to 5 takes ACK and CSI part 2 symbols
+merge_full          7            eight frames a symbol at Qm 8 that fill the link up
+                                 to the link check's limit (D = 527, and 535 in
+                                 symbol 0), with data alone in the first slot and
+                                 with ACK over reserved REs and both CSI parts at
+                                 1,536 symbols in the second
+select_tbs          2            tbs_small, tbs_mid and crc_threshold above 2^19 and
+                                 the rate thresholds at zero, so every block takes
+                                 graph 2 and the 16-bit CRC
+select_kb           2            kb_10, kb_9 and kb_8 above 2^31 and rate_low at
+                                 1,023, so every block takes graph 2 with Kb = 6
+table_load          2            a load of other shifts, CRC polynomials and start
+                                 fractions 40 us into a slot whose two full-band
+                                 handsets on lane 0 are coded for most of it
+==================  ===========  ====================================================
 
 2.5 Generation
 --------------

@@ -81,6 +81,7 @@ runs/pnr/record.rst.
 | Bitstream | ecppack packs every routed run | 8716d0a, 3f7d5be, bf8ecf4 |
 | Top-level testbench against the model, full width, real top level | smoke 87, sdram_read 4, rx_burst 9, lowqm 87, drop 127, budget 113, uci 364, resume 203 checks pass, 0 fail | 6b743e6, 28ead64 |
 | Long top-level case (both base graphs, redundancy versions 0 to 3, every Qm, eight handsets, ten slots) | 940 passed, 0 failed (`make top-long`, runs/top/long_case.rst) | 6b743e6 |
+| Merge of the densest UCI slot and of a link filled to the link check's limit | shared placement `--worst` 1,504,625 passed, 0 failed; top level merge_uci_reserved 146 and merge_full 363 checks pass, 0 fail (runs/ooc/uci_worst.rst) | this landing |
 | Line coverage of rtl/ by the top-level testbench | 91.3 % over the eight short cases and the long case (`make coverage`, runs/top/coverage.rst) | 28ead64 |
 | Four-state run after reset (Icarus, on the synthesized netlist) | 57 passed, 0 failed; fails on a planted missing reset | b90f382 |
 | Planted faults | 4 of 4 active faults caught (one in the constraints); one retired when its line was removed | 0799b2b |
@@ -112,34 +113,26 @@ The known issues below stand with their reasons.
    lanes about 7,220 each against 6,900. The readout window and the
    encoder's row table add about 680 LUT-equivalents to each lane in
    synthesis of the lane alone (runs/ooc/lane_readout_window.rst), which
-   the netlist figures above do not yet hold. Area passes of every unit
-   brought the design from 169,242 logic cells (ea98b68) to 66,869 (3f7d5be).
+   the netlist figures above do not yet hold. The second UCI store read
+   of each lane adds 1,006 LUT-equivalents to the shared placement unit in
+   synthesis of the unit alone (runs/ooc/uci_worst.rst). Area passes of
+   every unit brought the design from 169,242 logic cells (ea98b68) to
+   66,869 (3f7d5be).
 3. **Units short of the 160 MHz rule alone.** The shared placement unit
-   reaches 147.4, 137.9 and 123.6 MHz on seeds 1 to 3 with its per-lane UCI
-   store reads (runs/ooc/uci_pace.rst), against 135.7, 134.4 and 147.0 MHz
-   before them, with routing about 70 to 86 % of its worst paths. The
+   reaches 132.0, 142.7 and 145.0 MHz on seeds 1 to 3 with two UCI store
+   reads per lane (runs/ooc/uci_worst.rst), against 147.4, 137.9 and
+   123.6 MHz with one, with routing 75 to 78 % of its worst paths. The
    whole lane reaches 161.7, 166.3 and 160.3 MHz at 773efe3
    (runs/ooc/lane_readout_window.rst), so it passes, but with 0.3 MHz to
    spare on seed 3, where the worst path runs from the rate matcher's set-up
    adder through its carry condition into a clock enable.
-4. **Frames whose every RE takes ACK and CSI part 2 fall behind the merge
-   schedule.** A group reads at most one store line of each UCI part, and
-   the parts of one frame share their lane's read port at one line a cycle.
-   When every handset carries ACK over reserved REs that also take CSI part
-   2, with ACK and both CSI parts at 1,536 symbols at Qm 4 to 8, symbol 3
-   needs 138 store lines against 77 cycles of D, and the placement unit
-   alone delivers payload words up to 39 cycles after their deadline
-   (`make shared-placement-worst`, a known miss). The case merge_uci_qm,
-   where half of the handsets reserve, passes with 3 cycles of margin in
-   the unit. Frames of one source also lose one cycle each against D, which
-   the lead absorbs for up to 20 frames back to back (runs/ooc/uci_pace.rst).
-5. **RGMII receive capture is not signed off**: it holds only if the primary
+4. **RGMII receive capture is not signed off**: it holds only if the primary
    clock insertion delay lies between -0.795 and 0.903 ns, which the open
    database does not give (doc/timing_budget.rst). The SDRAM read capture
    relies on a round trip of 2.758 to 8.183 ns, and its hold side fails below
    68 % of the database's minimum I/O delays.
-6. **Output-link skew margin** is 26 ps on assumed device and board figures.
-7. **Gate-level smoke test fails.** The smoke case on the synthesized
+5. **Output-link skew margin** is 26 ps on assumed device and board figures.
+6. **Gate-level smoke test fails.** The smoke case on the synthesized
    netlist of bf8ecf4 with the library's cell models
    (`tests/top/run.sh --netlist`, `make gate-smoke`) builds in 24 minutes and
    gives 0 passed, 94 failed: the testbench sees replies of zero bytes and no
@@ -148,11 +141,11 @@ The known issues below stand with their reasons.
    its clock through a continuous assignment, while the project's I/O
    gearing models take the clock directly, so the two can sample a shared
    signal in different orders.
-8. **Sign-off items not done**: full-length 4 Gb/s run, a four-state run of
+7. **Sign-off items not done**: full-length 4 Gb/s run, a four-state run of
    the RTL itself (Icarus 13 rejects named struct patterns and selects of
    multi-dimensional packed arrays in the RTL, so the run uses the
    synthesized netlist), and timing met on the committed seed and one other.
-9. **Weaknesses found**:
+8. **Weaknesses found**:
    - The datapath reset clears the output launch registers asynchronously,
      so in hardware it can cut a word on the output clock pair; the
      testbench does not model this.
@@ -200,24 +193,31 @@ The known issues below stand with their reasons.
      spends hours building the diff. CI drops the variable for the model
      tests, and those checks should compare through a helper that reports
      only the first difference.
-10. **Regression checks that fail on the present RTL.** One check runs in
-    CI as a known miss until the RTL change that it tests is made:
-    `shared-placement-worst` (item 4).
-11. **Output does not resume at the first slot boundary after relock.** The
-    requirements ask for it, but frames resume at the second or third slot
-    boundary after relock, 0.73 to 1.23 ms later. The datapath leaves reset
-    only after the reference PLL has held lock for 100 us and then reloads
-    its tables (128 us), so the reload ends 229 us after relock. Its slot
-    timer starts at the next host slot boundary, and the first slot is spent
-    admitting the resume slot, so frames start at the second host slot
-    boundary after the reload ends (doc/specification.rst, Section 7.2). The
-    first start of the resume case on 1c2a47c ended its reload 229 us after
-    lock and sent its first frames at the second boundary after it. Variants
-    of that case with good tables and relock 206, 276, 351 and 417 us into a
-    slot resumed at the second, third, third and third boundary after
-    relock. The muting, the latched fault, the host port
-    running on and the absence of a host reload hold.
-12. **Coding and merge cases fail on the present RTL.** Seven top-level
+   - Frames of one source take D + 1 cycles at the merge. A symbol of eight
+     frames back to back therefore ends up to eight cycles late at the
+     merge, which the 48-cycle lead absorbs, and the 64 beats that the link
+     check leaves between symbols keep the loss from carrying over (least
+     payload margin 13 cycles in the unit at that gap). The lost cycle
+     itself was not isolated.
+   - A store line write takes the second read port of its lane for a
+     cycle. No test writes a message into a lane while one of its frames
+     reads ACK and CSI part 2 in every group, where each write costs that
+     frame a cycle.
+9. **Output does not resume at the first slot boundary after relock.** The
+   requirements ask for it, but frames resume at the second or third slot
+   boundary after relock, 0.73 to 1.23 ms later. The datapath leaves reset
+   only after the reference PLL has held lock for 100 us and then reloads
+   its tables (128 us), so the reload ends 229 us after relock. Its slot
+   timer starts at the next host slot boundary, and the first slot is spent
+   admitting the resume slot, so frames start at the second host slot
+   boundary after the reload ends (doc/specification.rst, Section 7.2). The
+   first start of the resume case on 1c2a47c ended its reload 229 us after
+   lock and sent its first frames at the second boundary after it. Variants
+   of that case with good tables and relock 206, 276, 351 and 417 us into a
+   slot resumed at the second, third, third and third boundary after
+   relock. The muting, the latched fault, the host port
+   running on and the absence of a host reload hold.
+10. **Coding and merge cases fail on the present RTL.** Seven top-level
     cases and the lifting-size scenario of the lane testbench are among the
     CI checks and fail until the RTL is mended, so `make test` fails at
     `top-cases-short` and `lane`. Their results on 1c2a47c are listed below.
