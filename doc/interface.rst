@@ -131,10 +131,11 @@ Code  Name        Meaning
 9     OPCODE      unknown opcode or version
 ====  ==========  ============================================================
 
-The port takes no frame until the SDRAM has been initialised, about 105 us
-after power-up (the system reset, 101 us of SDRAM power-up wait and the
-initialisation commands). A frame that arrives earlier is ignored whole, with
-no reply, no count and no fault.
+The port takes no frame until the SDRAM is ready, about 105 us after
+power-up (the system reset, 101 us of SDRAM power-up wait and the
+initialisation commands) and about 3 us after a ``CONTROL.reset``
+(specification, Section 7.1). A frame that arrives earlier is ignored whole,
+with no reply, no count and no fault.
 
 A reply can be far longer than its request. A MEM_READ of 256 words is a
 64-byte request and a 1,050-byte reply, so a host can send requests faster
