@@ -183,13 +183,12 @@ top-long:
 	$(PYTHON) tests/cases/gen_cases.py --case long --out build/cases
 	TB_BUILD=build/tb_long tests/top/run.sh --timeout 14400 build/cases/long
 
-# every full-size result, from committed files
-# line coverage of rtl/ over every committed case that passes and the long one
+# line coverage of rtl/ over every committed case and the long one
 coverage:
 	$(PYTHON) tests/cases/gen_cases.py --case long --out build/cases
 	TB_BUILD=build/tb_coverage tests/top/run.sh --coverage --timeout 14400 \
-	  $(SHORT_CASES) rx_cut system_reset mac_change power_up ctl_crc_reset ctl_reset_slot part3 hold_reset \
-	  build/cases/long
+	  $(SHORT_CASES) merge_uci_qm merge_uci_reserved merge_full rx_cut system_reset mac_change power_up \
+	  ctl_crc_reset ctl_reset_slot part3 hold_reset build/cases/long
 	tests/top/coverage.sh build/tb_coverage/top_coverage
 
 # smoke case on the synthesized netlist
@@ -198,6 +197,7 @@ gate-smoke:
 	yosys -q -p "read_json build/synth/ulsch_top.json; write_verilog -noattr build/synth/ulsch_top_gate.v"
 	TB_BUILD=build/tb_gate tests/top/run.sh --netlist build/synth/ulsch_top_gate.v --timeout 14400 smoke
 
+# every full-size result, from committed files
 release: test model model-mutants top-cases top-long coverage gate-smoke pnr-seeds
 
 model:

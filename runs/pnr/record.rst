@@ -14,10 +14,14 @@ The complete design was synthesized by ``flow/synth.sh`` and placed and
 routed by ``flow/pnr.sh SEED`` (``make pnr-seeds``) on the LFE5U-85F, speed
 grade 8, CABGA381, against the frozen pin plan, with yosys 0.69 and
 nextpnr-ecp5 0.11.1 (static placer). Each run was made from a clean export
-of its commit. Every routed run packs to a bitstream, reports no hold
-violation and keeps every clock crossing within its bound. Every clock
-passes its target except clk_dp, which reaches 117.8 MHz at best
-against 120 MHz.
+of its commit. Thirteen runs on five commits up to 05984ce were routed. Each
+packs to a bitstream, reports no hold violation and keeps every clock
+crossing within its bound, and every clock passes its target except clk_dp,
+which reaches 117.8 MHz at best against 120 MHz.
+
+The design with every defect mend of this layout (commits 95d9d35 to 86a43bc)
+has not been placed. It fills about 92 % of the LUT sites, and nextpnr's
+strict legalisation did not finish on any of 13 attempts (Section 7).
 
 2 Runs
 ======
@@ -37,6 +41,10 @@ bf8ecf4  1     67,633       94.9    122.3    120.6    192.6    203.7   766.3    
 bf8ecf4  2     67,633       91.0    124.8    115.3    183.9    157.1   740.7    58
 bf8ecf4  3     67,633       101.7   127.8    123.8    189.9    174.2   613.1    42
 bf8ecf4  4     67,633       89.7    132.7    116.7    194.3    184.2   434.4    47
+1c2a47c  1     67,648       99.2    149.2    104.5    163.2    171.5   705.7    51
+1c2a47c  4     67,648       98.4    127.7    110.4    185.3    177.6   526.0    63
+05984ce  1     68,550       105.9   164.3    125.9    171.1    178.9   535.9    37
+05984ce  2     68,550       102.3   131.6    102.5    176.7    202.4   768.6    42
 =======  ====  ===========  ======  =======  =======  =======  ======  =======  =======
 
 The targets are 120 MHz for clk_dp, 100 MHz for clk_sys and clk_ctl and
@@ -44,7 +52,10 @@ The targets are 120 MHz for clk_dp, 100 MHz for clk_sys and clk_ctl and
 clock except clk_dp passes on every run. The minutes run from packing to the
 end of routing, with up to eight runs and other jobs sharing the machine.
 Seed 3 of commit 3f7d5be was stopped during routing with 262,816 arcs
-still to route, as its routing made almost no progress.
+still to route, as its routing made almost no progress. Commit 1c2a47c is the
+layout before this round of defect mends, and 05984ce holds the mends of the
+table store, the event crossings, the control link and the host port but
+not those of the lanes and the placement unit.
 
 The report lines of seed 3 of commit bf8ecf4 are listed below.
 
@@ -64,50 +75,53 @@ The report lines of seed 3 of commit bf8ecf4 are listed below.
 3 Utilization per Unit
 ======================
 
-The cells of the synthesized netlist of commit bf8ecf4 are counted by
-the hierarchy prefix of their names. LUTs are LUT4 cells plus two per CCU2C
-carry cell, and the estimates are those of the requirements, multiplied by
-the instance count. Since the netlist is flattened before mapping, a cell on
-a unit boundary can carry the name of either side, so a unit's count is good
-to a few percent.
+The cells of the synthesized netlist of commit 86a43bc, which holds every
+defect mend of this layout, are counted by the hierarchy prefix of their
+names. LUTs are LUT4 cells plus two per CCU2C carry cell, and the estimates
+are those of the requirements, multiplied by the instance count. Since the
+netlist is flattened before mapping, a cell on a unit boundary can carry the
+name of either side, so a unit's count is good to a few percent.
 
 =====================  =====  ======  ========  ======  ======  ========  =======
 Unit                   Count  LUTs    Estimate  FFs     DP16KD  Estimate  DPR16X4
 =====================  =====  ======  ========  ======  ======  ========  =======
-Host port              1      6,623   4,500     6,035   12      12        164
-Scheduler              1      3,485   3,500     4,845   15      20        49
-Lane                   4      28,898  27,600    32,973  88      72        620
-Placement, scrambling  1      14,912  10,000    9,411   41      32        425
-Framer                 1      1,083             736     2       2         58
-Control-link receiver  1      1,601             1,009   2       6         20
-Top level              1      237               351     0       0         0
-Total                         56,839            55,360  160               1,336
+Host port              1      6,405   4,500     6,068   12      12        164
+Scheduler              1      3,767   3,500     4,904   15      20        72
+Lane                   4      32,059  27,600    35,343  88      72        716
+Placement, scrambling  1      16,929  10,000    10,708  41      32        425
+Framer                 1      957               759     2       2         58
+Control-link receiver  1      1,521             988     2       6         20
+Datapath glue          1      23                53      0                 0
+Top level              1      463               392     0       0         0
+Total                         62,124            59,215  160               1,455
 =====================  =====  ======  ========  ======  ======  ========  =======
 
-The framer and the control-link receiver together take 2,684 LUTs against
-their joint estimate of 2,500. The whole design takes 56,839 LUTs against
-about 48,100 and 160 block RAMs against 144. The placement and scrambling
-unit is the largest excess, because each of its four sources has its own
-full-rate window, alignment and network.
+The whole design takes 62,124 LUTs against about 48,100, and 160 block RAMs
+against 144. At 1c2a47c it took 56,854 LUTs. The lanes grew by 3,163 LUTs
+(the readout window and row plan of the encoder, and the third circular
+buffer and early set-up of the rate matcher), and the placement and
+scrambling unit by 2,020 (per-lane UCI store reads and a second read port
+per store).
 
 A TRELLIS_DPR16X4 distributed RAM packs into four logic cells and a write
-port that blocks two more, so the 1,336 of them take about 8,000 logic-cell
-sites that the LUT column does not show.
+port that blocks two more, so the 1,455 of them take about 8,700 logic-cell
+sites, 2,910 of which the logic-cell count does not show.
 
 4 Floorplan
 ===========
 
-The placement of seed 3 of commit bf8ecf4 is shown below, one square per logic tile,
-coloured by the unit that holds most of its cells.
+The placement of seed 1 of commit 05984ce, the latest routed run, is shown
+below, one square per logic tile, coloured by the unit that holds most of its
+cells.
 
 .. image:: placed.png
    :width: 800
 
 The host port lies at the top left beside the SDRAM and RGMII pins, the
-placement unit and the framer on the right beside the output-link banks, and
-the four lanes in the lower half. At 80 % of the logic cells the placer
-interleaves the units at their borders and stretches each lane over a large
-part of the die.
+framer at the top right beside the output-link banks, the placement unit in
+the middle right, lane 1 along the top and the other three lanes in the lower
+half. At 82 % of the logic cells the placer interleaves the units at their
+borders and stretches each lane over a large part of the die.
 
 5 Failing Paths
 ===============
@@ -145,6 +159,16 @@ bf8ecf4  3     -1.50   scheduler ``class_last`` through the placement unit's
                        two units; not changed
 bf8ecf4  4     -2.81   segmentation CRC engine, as on 3f7d5be seed 1, with
                        4.9 ns on the step-width net; not changed
+1c2a47c  1     -1.75   segmentation CRC engine, 4.7 ns from the step-width
+                       register to a table address; since e5f3022 the table
+                       addresses take the register and data alone and the
+                       step width only picks between two finished sums
+1c2a47c  4     -1.83   segmentation CRC engine, as on seed 1, 5.0 ns
+05984ce  1     -1.11   table words from the crossing FIFO through the table
+                       consumers back into its read pointer; each taken word
+                       is registered before it fans out since 4159b89
+05984ce  2     -1.44   segmentation CRC engine, as on 1c2a47c seed 1
+                       (05984ce precedes e5f3022)
 =======  ====  ======  ==========================================================
 
 Closing the clock needs either fewer logic levels on the nets that fan out
@@ -159,24 +183,24 @@ and its region may have held too few block RAMs. It was not pursued.
 nextpnr reports the worst path between every pair of clocks. The bound
 applied by ``tools/check_crossings.py`` is one period of the faster clock of
 the pair, which covers a Gray-coded pointer and a synchronizer input. The
-worst delays of seed 3 of commit bf8ecf4 are listed below.
+worst delays of seed 1 of commit 05984ce are listed below.
 
 .. code-block:: text
 
    From       To          Delay ns  Bound ns  Result
-   clk_ctl    clk_dp          2.10      8.33  pass
-   clk_ctl    clk_sys         1.64     10.00  pass
-   clk_dp     clk_ctl         1.94      8.33  pass
-   clk_dp     clk_sys         2.06      8.33  pass
-   clk_gtx    clk_sys         1.88      8.00  pass
-   clk_sys    <async>         5.01         -  asynchronous endpoint, not bounded
-   clk_sys    clk_ctl         1.64     10.00  pass
-   clk_sys    clk_dp          6.47      8.33  pass
-   clk_sys    clk_gtx         2.04      8.00  pass
-   clk_sys    ref_clk         1.60      8.33  pass
-   clk_sys    rgmii_rxc       2.81      8.00  pass
-   ref_clk    clk_sys         0.78      8.33  pass
-   rgmii_rxc  clk_sys         1.91      8.00  pass
+   clk_ctl    clk_dp          1.74      8.33  pass
+   clk_ctl    clk_sys         3.26     10.00  pass
+   clk_dp     clk_ctl         1.96      8.33  pass
+   clk_dp     clk_sys         2.02      8.33  pass
+   clk_gtx    clk_sys         2.13      8.00  pass
+   clk_sys    <async>         6.37         -  asynchronous endpoint, not bounded
+   clk_sys    clk_ctl         4.21     10.00  pass
+   clk_sys    clk_dp          6.53      8.33  pass
+   clk_sys    clk_gtx         2.25      8.00  pass
+   clk_sys    ref_clk         1.20      8.33  pass
+   clk_sys    rgmii_rxc       2.07      8.00  pass
+   ref_clk    clk_sys         0.91      8.33  pass
+   rgmii_rxc  clk_sys         1.74      8.00  pass
    hold: no violation reported  pass
 
 The path from clk_sys to an asynchronous endpoint ends in the asynchronous
