@@ -83,8 +83,9 @@ module ctl_framer
   // the stamp register, and the tick takes as many (two synchronizer stages,
   // the Gray conversion and tick_delayed). The stamp is therefore the tick at
   // the sampling edge, and the pipeline depth is taken off by the matched
-  // delay instead of a subtraction. That edge comes 1 to 12 ns after the word
-  // reaches the pins, so the stamp is never early and at most one tick late.
+  // delay instead of a subtraction. The tick crosses from clk_dp through a
+  // synchronizer, so the stamp matches the tick at the pins to within about
+  // three clk_dp cycles either way.
   logic [19:0] tick_delayed;
 
   always_ff @(posedge clk) tick_delayed <= tick;
