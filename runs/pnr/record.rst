@@ -207,7 +207,40 @@ The path from clk_sys to an asynchronous endpoint ends in the asynchronous
 reset input of a reset synchronizer or an output enable, and carries no
 bound.
 
-7 Area History
+7 Placement of the Mended Design
+================================
+
+The mends of the lanes and the placement unit grew the design by about
+5,300 LUTs. Its placement attempts are listed below. Every one spread the
+cells within 5 to 25 minutes, with the same overlap as the runs that placed
+(COMB 10 %, FF 3 % at the end of spreading), and then stayed in strict
+legalisation until it was stopped. The LUT sites count the logic cells plus
+two for each distributed-RAM write port.
+
+=======  ======  ======  ===========  =============  ======  ========================
+Commit   Seeds   Placer  Logic cells  LUT sites      DP16KD  Stopped after
+=======  ======  ======  ===========  =============  ======  ========================
+1c2a47c  1, 4    static  67,648       70,320 (84 %)  160     placed
+05984ce  1, 2    static  68,550       71,246 (85 %)  160     placed
+95d9d35  1 to 4  static  72,206       75,116 (90 %)  160     R1_MIN
+ac71e32  1 to 4  static  73,055       75,965 (91 %)  160     R2_MIN
+ac71e32  1       HeAP    73,055       75,965 (91 %)  160     HEAP_MIN
+86a43bc  1 to 4  static  74,088       76,998 (92 %)  160     R3_MIN
+trial    1 to 3  static  72,607       74,767 (89 %)  205     AREA_MIN
+=======  ======  ======  ===========  =============  ======  ========================
+
+The legaliser places the largest macros first and searches ever wider
+windows for a free site of a matching control set, ripping up cells when it
+has to. At 84 % of the LUT sites it finished within the placement time of the
+routed runs. From 90 % on it ran for the times above without a result, and
+the HeAP placer needed 4 to 6 minutes for each of its spreading iterations.
+The trial row is 86a43bc with 378 distributed RAMs of registered read (the
+encoder's row table, the rate matcher's area parameters, residues and set-up
+files, the framer's descriptors and eight stores of the placement unit)
+mapped into 45 idle block RAMs by a ``ram_style`` attribute. It lowered the
+share of LUT sites to 89 % and did not place either, so it was not kept.
+
+8 Area History
 ==============
 
 The design first packed to more than twice the device. The area passes that
@@ -222,13 +255,15 @@ ea98b68     169,242       202 %       per-handset placement, per-lane scramblers
 fd8a054     78,891        94 %        design flattened before mapping
 8716d0a     67,350        81 %        area passes of every unit
 3f7d5be     66,869        80 %        host port, rate matcher and encoder passes
+1c2a47c     67,648        81 %        before the defect mends of this layout
+86a43bc     74,088        88 %        lane and placement-unit defect mends
 ==========  ============  ==========  ==============================================
 
 A first placement of the 94 % netlist (commit fd8a054, seed 1) spread the
 cells in 13 minutes but had not finished strict legalisation after a further
 35 minutes and was stopped.
 
-8 Structure Run
+9 Structure Run
 ===============
 
 Before the host port, placement units, scramblers and encoders were written,

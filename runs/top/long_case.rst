@@ -129,3 +129,14 @@ its frame's last beat, and each shifted frame after it carried a word of
 another frame there. A diagnostic run of the same case with the fixed
 placement unit and the framer of commit 3f7d5be, which does not yet limit its
 last beat to the header's bits, also closed with 940 passed, 0 failed.
+
+5 Runs After the Defect Mends
+=============================
+
+The case was run again on the RTL with the defect mends of the lanes, the
+merge schedule, the tables, the host port and the control link. ``make
+top-long`` on 95d9d35 gave 940 passed, 0 failed. The model now counts PTRS
+REs in the frame length D, which lengthens 21 of the 637 frames of the case,
+and the case, written from the model on demand, changed with it. The coverage run on
+86a43bc (``make coverage``), which holds every mend of the layout, ran the
+case again with 940 passed, 0 failed.

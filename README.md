@@ -63,7 +63,11 @@ Runs outside CI:
 Figures below name the commit of the run that made them. Unit timing figures
 are out-of-context runs at 160 MHz on the LFE5U-85F, speed grade 8, with the
 static placer (records in runs/ooc/). Whole-chip figures are in
-runs/pnr/record.rst.
+runs/pnr/record.rst. The latest landing mends defects of the lane, the merge
+schedule, the tables, the host port, the event crossings and the control
+link, each with a regression test that fails on 1c2a47c and passes after the
+mend (doc/verification.rst, Section 2.4). The mended design has been
+synthesized and packed but not yet placed (Open, item 1).
 
 ### Met
 
@@ -71,96 +75,105 @@ runs/pnr/record.rst.
 |---|---|---|
 | Specification, interface, design, pinout, timing budget, verification and review documents | written | this landing |
 | Frozen pin and bank plan | every port placed and checked against the Trellis database; check fails on 15 planted bad files | 05cf49d |
-| Reference model | 504 tests pass, parity of every code block for both base graphs and every lifting set, 189 checks re-derived from the documents | 8246767 |
+| Reference model | 540 tests pass, parity of every code block for both base graphs and every lifting set, 189 checks re-derived from the documents | 86a43bc |
 | Ownership and arbiter models (`make model`) | 4,105,439 and 20,737,614 states, both pass; 14 broken rules all fail | b3418c1 |
-| No multiplier | synthesis of the whole design holds no MULT18X18D among 109,654 cells | 3f7d5be |
-| The design fits the device | packing needs 66,869 logic cells (80 %), 55,018 flip-flops (66 %), 160 DP16KD (77 %) | 3f7d5be |
-| Whole design placed and routed on the frozen pins | Nine routed runs at 80 to 81 % of the logic cells, with utilization per unit, Fmax per clock and a floorplan picture (runs/pnr); clk_sys, clk_ctl, clk_gtx, clk_rx and ref_clk pass on every run | 8716d0a, 3f7d5be, bf8ecf4 |
-| Hold | no hold violation reported on any routed run | 8716d0a, 3f7d5be, bf8ecf4 |
-| Clock crossings bounded after routing | every crossing within one period of the faster clock of its pair on every routed run (tools/check_crossings.py) | 8716d0a, 3f7d5be, bf8ecf4 |
-| Bitstream | ecppack packs every routed run | 8716d0a, 3f7d5be, bf8ecf4 |
-| Top-level testbench against the model, full width, real top level | smoke 87, sdram_read 4, rx_burst 9, lowqm 87, drop 127, budget 113, uci 364, resume 203 checks pass, 0 fail | 6b743e6, 28ead64 |
-| Long top-level case (both base graphs, redundancy versions 0 to 3, every Qm, eight handsets, ten slots) | 940 passed, 0 failed (`make top-long`, runs/top/long_case.rst) | 6b743e6 |
-| Merge of the densest UCI slot and of a link filled to the link check's limit | shared placement `--worst` 1,504,625 passed, 0 failed; top level merge_uci_reserved 146 and merge_full 363 checks pass, 0 fail (runs/ooc/uci_worst.rst) | this landing |
-| Line coverage of rtl/ by the top-level testbench | 91.3 % over the eight short cases and the long case (`make coverage`, runs/top/coverage.rst) | 28ead64 |
-| Four-state run after reset (Icarus, on the synthesized netlist) | 57 passed, 0 failed; fails on a planted missing reset | b90f382 |
-| Top-level cases on the synthesized netlist | the eight short cases 994 passed, 0 failed (smoke 87, `make gate-smoke`) with the project's block RAM model, which matches seven synthesized memory styles under Verilator and Icarus (runs/top/gate_smoke.rst) | 1c2a47c |
+| No multiplier | synthesis of the whole design holds no MULT18X18D among 119,122 cells | 86a43bc |
+| Whole design placed and routed on the frozen pins, before the lane and placement-unit mends | 13 routed runs at 80 to 82 % of the logic cells, with utilization per unit, Fmax per clock and a floorplan picture (runs/pnr); clk_sys, clk_ctl, clk_gtx, clk_rx and ref_clk pass on every run | 8716d0a to 05984ce |
+| Hold | no hold violation reported on any routed run | 8716d0a to 05984ce |
+| Clock crossings bounded after routing | every crossing within one period of the faster clock of its pair on every routed run (tools/check_crossings.py) | 8716d0a to 05984ce |
+| Bitstream | ecppack packs every routed run | 8716d0a to 05984ce |
+| Top-level testbench against the model, full width, real top level | 30 committed cases pass in CI, among them the regression cases of every defect mend (`make test`) | this landing |
+| Long top-level case (both base graphs, redundancy versions 0 to 3, every Qm, eight handsets, ten slots) | 940 passed, 0 failed (`make top-long`, runs/top/long_case.rst) | 86a43bc |
+| Merge of the densest UCI slot and of a link filled to the link check's limit | shared placement `--worst` 1,504,625 passed, 0 failed; top level merge_uci_reserved 146 and merge_full 363 checks pass, 0 fail (runs/ooc/uci_worst.rst) | e666076 |
+| Line coverage of rtl/ by the top-level testbench | 91.7 % over 26 committed cases and the long case (`make coverage`, runs/top/coverage.rst) | 86a43bc |
+| Four-state run after reset (Icarus, on the synthesized netlist) | 57 passed, 0 failed; fails on a planted missing reset | this landing |
+| Top-level cases on the synthesized netlist | the first eight short cases 994 passed, 0 failed with the project's block RAM model, which matches seven synthesized memory styles under Verilator and Icarus (runs/top/gate_smoke.rst) | 1c2a47c |
+| Testbench checkers against a loop-back stand-in | 21 variants, each bad one failing for its own reason (`make tb-selftest`, in CI) | this landing |
 | Planted faults | 4 of 4 active faults caught (one in the constraints); one retired when its line was removed | 0799b2b |
-| Units at 160 MHz alone, seeds 1 to 3 | encoder 169.4 to 189.7 MHz, segmentation 177.9 to 181.5, rate matcher 179.2 to 194.6, whole lane 160.3 to 166.3, scheduler 174.7 to 175.4, framer 168.7 to 175.6, host clk_sys 162.9 to 169.3, control-link receiver 181.7 to 186.1 | runs/ooc records |
-| Crossing FIFO under resets in mid-traffic | 158,067 checks at three clock ratios, three planted faults caught | d3219b5 |
+| Units at 160 MHz alone, seeds 1 to 3 | encoder 169.4 to 189.7 MHz, segmentation 178.3 to 181.5, rate matcher 179.2 to 194.6, whole lane 160.3 to 166.3, scheduler 174.7 to 175.4, framer 168.7 to 175.6, host clk_sys 167.1 to 168.8, control-link receiver 181.7 to 186.1 | runs/ooc records |
+| Crossing FIFO and event crossing under one-sided resets | 160,470 checks at three clock ratios, planted faults caught | 86a43bc |
 | CI | every check passes | this landing |
 
 ### Open
 
 The known issues below stand with their reasons.
 
-1. **clk_dp misses 120 MHz in the whole chip.** The routed runs reach 89.7
-   to 117.8 MHz (best 117.8 MHz, seed 4 of 3f7d5be, 0.16 ns short; 89.7 to 101.7 MHz on seeds 1 to 4 of bf8ecf4).
-   Every unit passes 160 MHz alone or nearly so, but at 80 % of the logic
-   cells the static placer spreads each unit over a large part of the die,
-   and signals formed through a few LUT levels that fan out to registers
-   placed apart take 3 to 7 ns of routing. The worst path moves from seed to
-   seed (runs/pnr/record.rst, Section 5). The encoder's issue decision, the
-   rate matcher's set-up resets and the framer's RAM enable were cut after
-   they showed up, and the class-bus start between the scheduler and the
-   placement unit now leaves from registers; the segmentation CRC engine's
-   step-width net was not cut.
-2. **Area above the requirements' estimates.** The netlist of bf8ecf4 takes
-   56,839 LUTs (LUT4 plus two per CCU2C) against about 48,100, and 160 block
-   RAMs against 144 (runs/pnr/record.rst, Section 3). The shared placement
-   and scrambling unit takes 14,912 LUTs against 10,000, because each of its
-   four sources (data and three UCI parts) has its own full-rate window,
-   alignment and network. The host port takes 6,623 against 4,500, and the
-   lanes about 7,220 each against 6,900. The readout window and the
-   encoder's row table add about 680 LUT-equivalents to each lane in
-   synthesis of the lane alone (runs/ooc/lane_readout_window.rst), which
-   the netlist figures above do not yet hold. The second UCI store read
-   of each lane adds 1,006 LUT-equivalents to the shared placement unit in
-   synthesis of the unit alone (runs/ooc/uci_worst.rst). Area passes of
-   every unit brought the design from 169,242 logic cells (ea98b68) to
-   66,869 (3f7d5be).
-3. **Units short of the 160 MHz rule alone.** The shared placement unit
-   reaches 132.0, 142.7 and 145.0 MHz on seeds 1 to 3 with two UCI store
-   reads per lane (runs/ooc/uci_worst.rst), against 147.4, 137.9 and
-   123.6 MHz with one, with routing 75 to 78 % of its worst paths. The
-   whole lane reaches 161.7, 166.3 and 160.3 MHz at 773efe3
-   (runs/ooc/lane_readout_window.rst), so it passes, but with 0.3 MHz to
-   spare on seed 3, where the worst path runs from the rate matcher's set-up
-   adder through its carry condition into a clock enable.
-4. **RGMII receive capture is not signed off**: it holds only if the primary
+1. **The mended design is not placed.** With the mends of the lanes and the
+   placement unit, the netlist of 86a43bc packs to 74,088 logic cells
+   (88 %) and 1,455 distributed-RAM write ports, so about 92 % of the LUT
+   sites are taken, against 84 % at 1c2a47c. nextpnr's strict legalisation
+   did not finish on any of 13 attempts on 95d9d35, ac71e32 and 86a43bc
+   (runs/pnr/record.rst, Section 7), so the mended design has no Fmax,
+   crossing or hold figures and no bitstream. A trial that moved 378
+   distributed RAMs with a registered read into 45 idle block RAMs lowered
+   the share to 89 % and did not finish either. The design has to shrink by
+   several thousand LUTs before it places. The encoder's 384-bit selects and
+   the placement unit's fetch stage are the largest candidates.
+2. **clk_dp misses 120 MHz in the whole chip.** The routed runs reach 89.7
+   to 117.8 MHz (best 117.8 MHz, seed 4 of 3f7d5be, 0.16 ns short; 98.4 to
+   105.9 MHz on 1c2a47c and 05984ce). Every unit but the placement unit
+   passes 160 MHz alone, but at 80 % of the logic cells the static placer
+   spreads each unit over a large part of the die, and signals formed
+   through a few LUT levels that fan out to registers placed apart take 3 to
+   7 ns of routing. The worst path moves from seed to seed
+   (runs/pnr/record.rst, Section 5). The worst paths of the last four runs
+   (the segmentation CRC engine's step width and the table words out of the
+   crossing FIFO) were cut in e5f3022 and 4159b89, which have not been placed.
+3. **Area above the requirements' estimates.** The netlist of 86a43bc takes
+   62,124 LUTs (LUT4 plus two per CCU2C) against about 48,100, and 160 block
+   RAMs against 144 (runs/pnr/record.rst, Section 3). The lanes take 32,059
+   against 27,600, the placement and scrambling unit 16,929 against 10,000,
+   and the host port 6,405 against 4,500. The defect mends of this landing
+   added 5,270 LUTs, most of them the encoder's readout window and row plan
+   and the placement unit's UCI store reads.
+4. **Placement unit short of the 160 MHz rule alone.** It reaches 132.0,
+   142.7 and 145.0 MHz on seeds 1 to 3 (runs/ooc/uci_worst.rst), with
+   routing about 70 to 86 % of its worst paths. The whole lane passes, with
+   0.3 MHz to spare on seed 3 (runs/ooc/lane_readout_window.rst).
+5. **RGMII receive capture is not signed off**: it holds only if the primary
    clock insertion delay lies between -0.795 and 0.903 ns, which the open
    database does not give (doc/timing_budget.rst). The SDRAM read capture
    relies on a round trip of 2.758 to 8.183 ns, and its hold side fails below
    68 % of the database's minimum I/O delays.
-5. **Output-link skew margin** is 26 ps on assumed device and board figures.
-6. **Gate-level runs without delays or the long case.** The eight short
-   cases pass on the synthesized netlist (runs/top/gate_smoke.rst), but the
-   long case was not run on it, and its testbench takes 70 minutes to build
-   on four jobs. The netlist is simulated without delays, so the run says
-   nothing about timing.
-7. **Sign-off items not done**: full-length 4 Gb/s run, a four-state run of
+6. **Output-link skew margin** is 26 ps on assumed device and board figures.
+7. **Gate-level runs.** The eight first short cases pass on the synthesized
+   netlist of 1c2a47c (runs/top/gate_smoke.rst). The mended netlist was
+   GATE_STATUS The long case was not run on a netlist, its testbench takes
+   70 minutes to build on four jobs, and the netlist is simulated without
+   delays, so the runs say nothing about timing.
+8. **Output does not resume at the first slot boundary after relock.** The
+   requirements ask for it, but frames resume at the second or third slot
+   boundary after relock, 0.73 to 1.23 ms later. The datapath leaves reset
+   only after the reference PLL has held lock for 100 us and then reloads
+   its tables (128 us), so the reload ends 229 us after relock. Its slot
+   timer starts at the next host slot boundary, and the first slot is spent
+   admitting the resume slot, so frames start at the second host slot
+   boundary after the reload ends (doc/specification.rst, Section 7.2). The
+   first start of the resume case on 1c2a47c ended its reload 229 us after
+   lock and sent its first frames at the second boundary after it. Variants
+   of that case with good tables and relock 206, 276, 351 and 417 us into a
+   slot resumed at the second, third, third and third boundary after
+   relock. The muting, the latched fault, the host port running on and the
+   absence of a host reload hold.
+9. **Sign-off items not done**: full-length 4 Gb/s run, a four-state run of
    the RTL itself (Icarus 13 rejects named struct patterns and selects of
    multi-dimensional packed arrays in the RTL, so the run uses the
    synthesized netlist), and timing met on the committed seed and one other.
-8. **Weaknesses found**:
+10. **Weaknesses found**:
    - The datapath reset clears the output launch registers asynchronously,
      so in hardware it can cut a word on the output clock pair; the
      testbench does not model this.
    - Block RAMs of the host port that are read and written in one cycle are
      marked without collision logic; their safety rests on reasoning, not on
      an assertion, since Verilator returns the old data on a collision.
-   - The clk_sys to clk_dp crossing reaches 6.47 ns against its 8.33 ns
-     bound on seed 3 of bf8ecf4.
+   - The clk_sys to clk_dp crossing reaches 6.53 ns against its 8.33 ns
+     bound on seed 1 of 05984ce.
    - The encoder decides its issue a cycle ahead; no assertion checks that
      decision against the present state, and two encoder nets still fan out
      from one LUT (the information take into the 384-bit injection register
      and the move into the second output stage).
    - The lifting table can only hold the 51 standard sizes in order, since
      the encoder needs them, so it is host-loaded in form only.
-   - A table load waits for the last admitted slot's slot time before the
-     datapath takes its words, but the reference model still applies a load
-     at its own latency, so no case covers a load under an admitted slot.
-     The hold is checked only in the scheduler testbench.
    - A lane that is still coding a slot after its slot time (an underrun,
      whose late bits are discarded) can take the words of a table load that
      follows; no test covers that case.
@@ -200,32 +213,17 @@ The known issues below stand with their reasons.
      cycle. No test writes a message into a lane while one of its frames
      reads ACK and CSI part 2 in every group, where each write costs that
      frame a cycle.
-9. **Output does not resume at the first slot boundary after relock.** The
-   requirements ask for it, but frames resume at the second or third slot
-   boundary after relock, 0.73 to 1.23 ms later. The datapath leaves reset
-   only after the reference PLL has held lock for 100 us and then reloads
-   its tables (128 us), so the reload ends 229 us after relock. Its slot
-   timer starts at the next host slot boundary, and the first slot is spent
-   admitting the resume slot, so frames start at the second host slot
-   boundary after the reload ends (doc/specification.rst, Section 7.2). The
-   first start of the resume case on 1c2a47c ended its reload 229 us after
-   lock and sent its first frames at the second boundary after it. Variants
-   of that case with good tables and relock 206, 276, 351 and 417 us into a
-   slot resumed at the second, third, third and third boundary after
-   relock. The muting, the latched fault, the host port
-   running on and the absence of a host reload hold.
-10. **Coding and merge cases fail on the present RTL.** Seven top-level
-    cases and the lifting-size scenario of the lane testbench are among the
-    CI checks and fail until the RTL is mended, so `make test` fails at
-    `top-cases-short` and `lane`. Their results on 1c2a47c are listed below.
-
-    | Case | Checks | Failure seen |
-    |---|---|---|
-    | lifting | 56 pass, 30 fail | every frame of the Zc 32 and Zc 16 blocks padded |
-    | short_blocks | 74 pass, 12 fail | handset 0 padded from symbol 5 on |
-    | merge_narrow | 120 pass, 39 fail | in every symbol handset 6 cut after 0 of 2 payload beats, handset 7 ending at beat 8 of D = 3 |
-    | merge_uci | 142 pass, 7 fail | symbol 0 frames of handsets 4 to 6 cut after 40, 39 and 36 of 42 payload beats |
-    | select_tbs | 43 pass, 49 fail | 1,600- and 6,000-bit blocks sent wrong, the 24,008-bit block refused (reason 1) |
-    | select_kb | 47 pass, 39 fail | 400- to 2,000-bit blocks sent with the wrong Kb |
-    | table_load | 72 pass, 17 fail | both handsets wrong from symbol 5 or 6 on |
-    | lane | 19 pass, 2 fail | the lane stops at the Zc 16 block of the lifting-size scenario |
+   - A table load is also held while a grant batch is open (up to about
+     21,000 cycles), longer than the coding of admitted slots needs.
+   - The parameter engine's microprogram fills its ROM (512 of 512 words),
+     so any further step needs a larger ROM.
+   - The write that sets `CONTROL.reset` gets no reply only because the
+     transmit hold reaches the MAC a few cycles before that reply's first
+     word; nothing interlocks the two. For up to 20.48 us after that write
+     the port still serves frames whose replies are never sent.
+   - A loss of the host PLL's lock reruns the SDRAM power-up with no
+     refresh, so the SDRAM contents are lost; the specification promises
+     them only through a sys reset.
+   - An event that reaches a crossing while its destination is in reset is
+     lost, and events closer than about one destination cycle merge; the
+     framer's underruns come at least two clk_dp cycles apart.
