@@ -122,6 +122,12 @@ uci         364 passed, 0 failed  364 passed, 0 failed  793 s
 resume      203 passed, 0 failed  203 passed, 0 failed  691 s
 ==========  ====================  ====================  ============
 
+The smoke case was run again on the netlist of ac71e32, which holds the
+defect mends of the lanes, the merge schedule, the tables, the host port and
+the control link but not the second UCI store port of e666076. The testbench
+of cf06c53 was built with ``tests/top/run.sh --netlist`` from that netlist,
+and the case gave 87 passed, 0 failed.
+
 4 Not Checked
 =============
 
