@@ -54,6 +54,8 @@ Runs outside CI:
 | `make cases-all` | every system case from the reference model, the long one included |
 | `make top-cases` | the top-level testbench on every committed case |
 | `make top-long` | the long top-level case, written from the model, about 5 minutes |
+| `make coverage` | line coverage of rtl/ over every committed case and the long case, about 20 minutes |
+| `make gate-smoke` | synthesis and the smoke case on the synthesized netlist, about 80 minutes |
 | `make pnr SEED=N` | synthesis, place and route and bitstream on one seed |
 | `make pnr-seeds` | the same on seeds 1 to 4 side by side |
 | `make release` | every result above, from committed files |
