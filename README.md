@@ -39,7 +39,8 @@ make test
 ```
 
 `.ci/run` installs what the checks use (make, g++, librsvg2-bin from Debian,
-pytest and docutils from PyPI), checks that yosys, nextpnr-ecp5, ecppack,
+pytest and docutils from PyPI, or from Debian where pip may not install into
+the system interpreter), checks that yosys, nextpnr-ecp5, ecppack,
 Verilator, Icarus and the Trellis database are on the machine, and runs
 `make test`. Each check writes its log to `build/logs/`. The last line gives
 the totals as `N passed, N failed`.
