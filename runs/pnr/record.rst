@@ -211,28 +211,29 @@ bound.
 ================================
 
 The mends of the lanes and the placement unit grew the design by about
-5,300 LUTs. Its placement attempts are listed below. Every one spread the
-cells within 5 to 25 minutes, with the same overlap as the runs that placed
-(COMB 10 %, FF 3 % at the end of spreading), and then stayed in strict
-legalisation until it was stopped. The LUT sites count the logic cells plus
+5,300 LUTs. Its placement attempts are listed below. Every static run spread
+the cells within 5 to 25 minutes, with the same overlap as the runs that
+placed (COMB 10 %, FF 3 % at the end of spreading), and then stayed in strict
+legalisation until it was stopped. The HeAP run was stopped during its
+spreading iterations. The LUT sites count the logic cells plus
 two for each distributed-RAM write port.
 
-=======  ======  ======  ===========  =============  ======  ========================
+=======  ======  ======  ===========  =============  ======  =======================
 Commit   Seeds   Placer  Logic cells  LUT sites      DP16KD  Stopped after
-=======  ======  ======  ===========  =============  ======  ========================
+=======  ======  ======  ===========  =============  ======  =======================
 1c2a47c  1, 4    static  67,648       70,320 (84 %)  160     placed
 05984ce  1, 2    static  68,550       71,246 (85 %)  160     placed
-95d9d35  1 to 4  static  72,206       75,116 (90 %)  160     R1_MIN
-ac71e32  1 to 4  static  73,055       75,965 (91 %)  160     R2_MIN
-ac71e32  1       HeAP    73,055       75,965 (91 %)  160     HEAP_MIN
-86a43bc  1 to 4  static  74,088       76,998 (92 %)  160     R3_MIN
-trial    1 to 3  static  72,607       74,767 (89 %)  205     AREA_MIN
-=======  ======  ======  ===========  =============  ======  ========================
+95d9d35  1 to 4  static  72,206       75,116 (90 %)  160     37 min legalising
+ac71e32  1 to 4  static  73,055       75,965 (91 %)  160     50 to 66 min legalising
+ac71e32  1       HeAP    73,055       75,965 (91 %)  160     64 min, 6 iterations
+86a43bc  1 to 4  static  74,088       76,998 (92 %)  160     91 min legalising
+trial    1 to 3  static  72,607       74,767 (89 %)  205     75 min legalising
+=======  ======  ======  ===========  =============  ======  =======================
 
 The legaliser places the largest macros first and searches ever wider
 windows for a free site of a matching control set, ripping up cells when it
-has to. At 84 % of the LUT sites it finished within the placement time of the
-routed runs. From 90 % on it ran for the times above without a result, and
+has to. At 84 and 85 % of the LUT sites it finished within the placement time of the
+routed runs. From 89 % on it ran for the times above without a result, and
 the HeAP placer needed 4 to 6 minutes for each of its spreading iterations.
 The trial row is 86a43bc with 378 distributed RAMs of registered read (the
 encoder's row table, the rate matcher's area parameters, residues and set-up

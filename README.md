@@ -105,13 +105,16 @@ The known issues below stand with their reasons.
    placement unit, the netlist of 86a43bc packs to 74,088 logic cells
    (88 %) and 1,455 distributed-RAM write ports, so about 92 % of the LUT
    sites are taken, against 84 % at 1c2a47c. nextpnr's strict legalisation
-   did not finish on any of 13 attempts on 95d9d35, ac71e32 and 86a43bc
-   (runs/pnr/record.rst, Section 7), so the mended design has no Fmax,
+   did not finish on any of 13 attempts on 95d9d35, ac71e32 and 86a43bc,
+   stopped after 37 to 91 minutes of legalisation (runs/pnr/record.rst,
+   Section 7), so the mended design has no Fmax,
    crossing or hold figures and no bitstream. A trial that moved 378
    distributed RAMs with a registered read into 45 idle block RAMs lowered
-   the share to 89 % and did not finish either. The design has to shrink by
-   several thousand LUTs before it places. The encoder's 384-bit selects and
-   the placement unit's fetch stage are the largest candidates.
+   the share to 89 % and did not finish either. Area passes of the encoder
+   (1,607 logic cells fewer, with 24 more block RAMs) and of the placement
+   unit (821 LUTs fewer, with a lower Fmax alone) were made but not taken in,
+   as neither brings the share near 84 %. The design has to shrink by several
+   thousand LUTs before it places.
 2. **clk_dp misses 120 MHz in the whole chip.** The routed runs reach 89.7
    to 117.8 MHz (best 117.8 MHz, seed 4 of 3f7d5be, 0.16 ns short; 98.4 to
    105.9 MHz on 1c2a47c and 05984ce). Every unit but the placement unit
