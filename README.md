@@ -106,7 +106,7 @@ The known issues below stand with their reasons.
    (88 %) and 1,455 distributed-RAM write ports, so about 92 % of the LUT
    sites are taken, against 84 % at 1c2a47c. nextpnr's strict legalisation
    did not finish on any of 13 attempts on 95d9d35, ac71e32 and 86a43bc,
-   stopped after 37 to 91 minutes of legalisation (runs/pnr/record.rst,
+   stopped after 37 to 91 minutes (runs/pnr/record.rst,
    Section 7), so the mended design has no Fmax,
    crossing or hold figures and no bitstream. A trial that moved 378
    distributed RAMs with a registered read into 45 idle block RAMs lowered
