@@ -120,6 +120,9 @@ module framer
   // Descriptor FIFO and head register
   //============================================================================
 
+  // Read only when not empty and written only when not full, so a read
+  // never meets a write to its entry
+  (* ram_style = "block", no_rw_check *)
   descriptor_t descriptors [32];
   logic [5:0]  descriptor_write, descriptor_read;
   logic        descriptors_empty, descriptors_full;

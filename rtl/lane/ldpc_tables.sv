@@ -63,6 +63,8 @@ module ldpc_tables
 
   // Entries arrive sorted by row, so the last write of a row holds its last
   // entry.
+  // Written only by a table load, which waits until no slot is coded
+  (* ram_style = "block", no_rw_check *)
   logic [8:0] row_ends [128];
 
   always_ff @(posedge clk)

@@ -63,6 +63,9 @@ module rate_matcher (
   // Area parameters
   //============================================================================
 
+  // An area's parameters are written while it is free and read while it is
+  // taken, so a read never meets a write to its entry
+  (* ram_style = "block", no_rw_check *)
   logic [76:0] area_params [8];
   logic [7:0]  area_ready;
 

@@ -185,7 +185,9 @@ module class_expander
   // The announced frame is read from its queue a cycle after its pointer
   // moves, and the queue's fill is taken a cycle late, so a pulse never
   // compares a stale entry; pulses are therefore two cycles apart at least,
-  // which no frame of two beats or more outruns.
+  // which no frame of two beats or more outruns. A read that meets the write
+  // of its entry finds the queue empty, so its result is not used.
+  (* ram_style = "block", no_rw_check *)
   logic [24:0] due_queue [16];
   logic [24:0] due_frame;
   logic [4:0]  due_read, written;
