@@ -35,30 +35,52 @@ module lane
   // Job queues
   //============================================================================
 
-  // Each handset keeps its running job and the next one, in slot order.
-  lane_job_t   jobs [4];
+  // Each handset keeps its running job and the next one, in slot order. A
+  // job arrives in the pending register and moves to the head register in
+  // the next cycle that finds the head free. The head is read two cycles
+  // after its job is counted at the earliest, so the move is never seen
+  // late. Both registers take a single source, which keeps the queue free of
+  // input multiplexers.
+  lane_job_t   head_jobs [2];
+  lane_job_t   pending_jobs [2];
+  logic [1:0]  head_full, pending_full;
   logic [1:0]  job_count [2];
-  logic [1:0]  job_head;
   logic        job_taken;
   logic [1:0]  job_popped;
+  logic [1:0]  job_moved;
 
   assign job_ready = job_count[job.handset_high] != 2'd2;
   assign job_taken = job_valid && job_ready;
 
+  always_comb
+    for (int h = 0; h < 2; h++)
+      job_moved[h] = pending_full[h] && !head_full[h];
+
   always_ff @(posedge clk)
-    if (job_taken)
-      jobs[{job.handset_high, job_head[job.handset_high] ^ job_count[job.handset_high][0]}] <= job;
+    for (int h = 0; h < 2; h++) begin
+      if (job_taken && job.handset_high == h[0])
+        pending_jobs[h] <= job;
+      if (job_moved[h])
+        head_jobs[h] <= pending_jobs[h];
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      job_head <= '0;
+      head_full    <= '0;
+      pending_full <= '0;
       for (int h = 0; h < 2; h++)
         job_count[h] <= '0;
     end else
       for (int h = 0; h < 2; h++) begin
         job_count[h] <= job_count[h] + 2'(job_taken && job.handset_high == h[0]) - 2'(job_popped[h]);
-        if (job_popped[h])
-          job_head[h] <= !job_head[h];
+        if (job_taken && job.handset_high == h[0])
+          pending_full[h] <= 1'b1;
+        else if (job_moved[h])
+          pending_full[h] <= 1'b0;
+        if (job_moved[h])
+          head_full[h] <= 1'b1;
+        else if (job_popped[h])
+          head_full[h] <= 1'b0;
       end
 
   //============================================================================
@@ -94,18 +116,16 @@ module lane
   logic [7:0]  area_busy;
   logic        reading_handset;
 
-  // The head job is read into a register before it is used, and so is the
-  // choice of the block's E.
-  lane_job_t   read_job;
+  // The chosen handset's head register holds still from the load to the
+  // start or block, so it is used in place. The choice of the block's E is
+  // registered at the load.
   logic        e_high;
 
-  assign read_job = jobs[{chosen, job_head[chosen]}];
+  assign head = head_jobs[chosen];
 
   always_ff @(posedge clk)
-    if (order == ORDER_LOAD) begin
-      head   <= read_job;
-      e_high <= next_block[chosen] >= read_job.e_split;
-    end
+    if (order == ORDER_LOAD)
+      e_high <= next_block[chosen] >= head.e_split;
 
   always_comb
     for (int h = 0; h < 2; h++) begin

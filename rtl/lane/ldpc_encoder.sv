@@ -112,13 +112,6 @@ module ldpc_encoder
     endcase
   endfunction
 
-  function automatic logic [8:0] reduce_step(input logic [8:0] rest, input logic [8:0] size, input int power);
-    logic [16:0] step;
-    logic [9:0]  difference;
-    step       = {8'd0, size} << power;
-    difference = {1'b0, rest} - {1'b0, step[8:0]};
-    return step[16:9] == 8'd0 && !difference[9] ? difference[8:0] : rest;
-  endfunction
 
   //============================================================================
   // Declarations
@@ -169,7 +162,7 @@ module ldpc_encoder
   logic [8:0]   entry_last;
   logic [8:0]   entry_split;
   logic [8:0]   entry_resume;
-  logic [12:0]  shift_resume;
+  logic [12:0]  shift_base;
   logic [6:0]   emits_left;
   logic         emit_final;
   logic [8:0]   wrap_shift;
@@ -190,7 +183,6 @@ module ldpc_encoder
   logic         walk_done;
   logic         read_enable;
   logic [8:0]   entry_next;
-  logic [12:0]  shift_next;
   logic         ram_valid;
   logic         ram_final;
   logic         read_valid;
@@ -206,6 +198,7 @@ module ldpc_encoder
   logic [5:0]   reduce_row    [8];
   logic [6:0]   reduce_column [8];
   logic [8:0]   reduce_rest   [8];
+  logic [7:1]   reduce_fits;
 
   logic         tail_valid;
   logic         tail_real;   // information or core parity source
@@ -508,7 +501,9 @@ module ldpc_encoder
       entry_last   <= load_entry_last;
       entry_split  <= load_split;
       entry_resume <= load_resume;
-      shift_resume <= set_start(load_bg2, load_set) + 13'(load_resume);
+      shift_base   <= set_start(load_bg2, load_set);
+      for (int power = 1; power < 8; power++)
+        reduce_fits[power] <= load_zc >> (9 - power) == 9'd0;
       wrap_shift   <= 9'd384 - load_zc;
     end
 
@@ -584,18 +579,10 @@ module ldpc_encoder
     end
 
   always_ff @(posedge clk)
-    if (handoff) begin
+    if (handoff)
       entry_next <= '0;
-      shift_next <= set_start(load_bg2, load_set);
-    end else if (read_enable) begin
-      if (entry_next == entry_split) begin
-        entry_next <= entry_resume;
-        shift_next <= shift_resume;
-      end else begin
-        entry_next <= entry_next + 9'd1;
-        shift_next <= shift_next + 13'd1;
-      end
-    end
+    else if (read_enable)
+      entry_next <= entry_next == entry_split ? entry_resume : entry_next + 9'd1;
 
   always_ff @(posedge clk)
     if (walk_advance) begin
@@ -613,7 +600,7 @@ module ldpc_encoder
     .read_enable     (read_enable),
     .read_bg2        (graph2),
     .read_entry      (entry_next),
-    .read_shift_addr (shift_next),
+    .read_shift_addr (shift_base + 13'(entry_next)),
     .entry_row       (entry_row),
     .entry_column    (entry_column),
     .entry_shift     (entry_shift),
@@ -641,13 +628,40 @@ module ldpc_encoder
       reduce_real      <= {reduce_real[6:0], read_real};
       reduce_row[0]    <= entry_row;
       reduce_column[0] <= entry_column;
-      reduce_rest[0]   <= reduce_step(entry_shift, zc, 7);
       for (int stage = 1; stage < 8; stage++) begin
         reduce_row[stage]    <= reduce_row[stage - 1];
         reduce_column[stage] <= reduce_column[stage - 1];
-        reduce_rest[stage]   <= reduce_step(reduce_rest[stage - 1], zc, 7 - stage);
       end
     end
+
+  // Stage k subtracts Zc * 2^(7 - k), which touches only the bits from 7 - k
+  // up. Whether that multiple fits in 9 bits is kept from the handoff.
+  for (genvar stage = 0; stage < 8; stage++) begin : reduce
+    localparam int POWER = 7 - stage;
+    logic [8:0]       rest;
+    logic [9-POWER:0] difference;
+    logic             take;
+
+    if (stage == 0) begin : first
+      assign rest = entry_shift;
+    end else begin : later
+      assign rest = reduce_rest[stage - 1];
+    end
+
+    assign difference = {1'b0, rest[8:POWER]} - {1'b0, zc[8-POWER:0]};
+
+    if (POWER == 0) begin : whole
+      assign take = !difference[9];
+      always_ff @(posedge clk)
+        if (walk_advance)
+          reduce_rest[stage] <= take ? difference[8:0] : rest;
+    end else begin : upper
+      assign take = reduce_fits[POWER] && !difference[9-POWER];
+      always_ff @(posedge clk)
+        if (walk_advance)
+          reduce_rest[stage] <= take ? {difference[8-POWER:0], rest[POWER-1:0]} : rest;
+    end
+  end
 
   //============================================================================
   // Entry queue
