@@ -396,7 +396,7 @@ module rate_matcher (
   logic [3:0]  last_chunk;
   logic [5:0]  tail_length;
   logic        fs_enable;
-  logic [8:0]  fs_column, ncb_column, jump_column;
+  logic [6:0]  fs_column, ncb_column, jump_column;
   logic [3:0]  fs_chunk, ncb_chunk;
   logic [4:0]  fs_offset, ncb_offset;
   logic [31:0] ncb_mask;
@@ -413,14 +413,14 @@ module rate_matcher (
       last_chunk        <= setup_last_chunk;
       tail_length       <= setup_tail_length;
       fs_enable         <= setup_fs_enable;
-      fs_column         <= prepare_start + 9'(setup_fs_column);
+      fs_column         <= setup_fs_column;
       fs_chunk          <= setup_fs_chunk;
       fs_offset         <= setup_fs_offset;
-      ncb_column        <= prepare_start + 9'(setup_ncb_column);
+      ncb_column        <= setup_ncb_column;
       ncb_chunk         <= setup_ncb_chunk;
       ncb_offset        <= setup_ncb_offset;
       ncb_mask          <= setup_ncb_mask;
-      jump_column       <= prepare_start + 9'(setup_jump_column);
+      jump_column       <= setup_jump_column;
       case (setup_qm)
         4'd1:    active_rows <= 8'h01;
         4'd2:    active_rows <= 8'h03;
@@ -447,11 +447,12 @@ module rate_matcher (
   //============================================================================
 
   // A row state is {column, chunk, offset, fresh}, where fresh marks a row
-  // whose first chunk is still to come. Flags that mark the chunk that
+  // whose first chunk is still to come. Columns count from the block's
+  // first, and the area's first column is added as the state is read. Flags that mark the chunk that
   // holds the filler start, the one that holds Ncb and the last chunk of a
   // column are formed as the state is read, so a chunk's length and the
   // next place are picked by registered flags.
-  logic [18:0] row_state [16];
+  logic [16:0] row_state [16];
   logic        setup_pending;
   logic [2:0]  pending_index;
   logic        in_flight;
@@ -460,7 +461,7 @@ module rate_matcher (
   logic [7:0]  row_select, row_open;
   logic        issue;
 
-  logic [18:0] state;
+  logic [16:0] state;
 
   // Chunks are issued and words read out only while reading, which is the
   // run phase after its activation cycle.
@@ -492,11 +493,12 @@ module rate_matcher (
   logic        select_valid, land_valid;
   logic [2:0]  select_row, land_row;
   logic [8:0]  column;
+  logic [6:0]  block_column;
   logic [3:0]  chunk;
   logic [4:0]  chunk_offset;
   logic        at_fillers, at_ncb, at_last;
   logic [5:0]  chunk_end;
-  logic [18:0] state_next;
+  logic [16:0] state_next;
   logic        select_fresh;
 
   always_ff @(posedge clk or posedge rst)
@@ -507,10 +509,11 @@ module rate_matcher (
 
   always_ff @(posedge clk) begin
     select_row <= row_pointer;
-    {column, chunk, chunk_offset, select_fresh} <= state;
-    at_fillers <= fs_enable && state[18:10] == fs_column && state[9:6] == fs_chunk;
-    at_ncb     <= state[18:10] == ncb_column && state[9:6] == ncb_chunk;
-    at_last    <= state[9:6] == last_chunk;
+    {block_column, chunk, chunk_offset, select_fresh} <= state;
+    column      <= area_start + 9'(state[16:10]);
+    at_fillers  <= fs_enable && state[16:10] == fs_column && state[9:6] == fs_chunk;
+    at_ncb      <= state[16:10] == ncb_column && state[9:6] == ncb_chunk;
+    at_last     <= state[9:6] == last_chunk;
   end
 
   always_comb
@@ -523,7 +526,7 @@ module rate_matcher (
     else
       chunk_end = 6'd32;
 
-  logic [8:0]  next_column;
+  logic [6:0]  next_column;
   logic [3:0]  next_chunk;
 
   always_comb
@@ -531,13 +534,13 @@ module rate_matcher (
       next_column = jump_column;
       next_chunk  = 4'd0;
     end else if (at_ncb) begin
-      next_column = area_start;
+      next_column = '0;
       next_chunk  = 4'd0;
     end else if (at_last) begin
-      next_column = column + 9'd1;
+      next_column = block_column + 7'd1;
       next_chunk  = 4'd0;
     end else begin
-      next_column = column;
+      next_column = block_column;
       next_chunk  = chunk + 4'd1;
     end
 
@@ -548,10 +551,7 @@ module rate_matcher (
   // bank through the same write port. A set-up write that meets a write-back
   // is held, and issue stops until it is done, which takes at most three
   // cycles, well before the set-up's block can be activated.
-  logic [18:0] land_state;
-  logic [18:0] setup_row_placed;
-
-  assign setup_row_placed = {prepare_start + 9'(setup_row_state[16:10]), setup_row_state[9:0]};
+  logic [16:0] land_state;
 
   always_ff @(posedge clk)
     land_state <= state_next;
@@ -560,9 +560,9 @@ module rate_matcher (
     if (land_valid)
       row_state[{bank, land_row}] <= land_state;
     else if (setup_row_write)
-      row_state[{!bank, setup_row_index}] <= setup_row_placed;
+      row_state[{!bank, setup_row_index}] <= setup_row_state;
     else if (setup_pending)
-      row_state[{!bank, pending_index}] <= setup_row_placed;
+      row_state[{!bank, pending_index}] <= setup_row_state;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)

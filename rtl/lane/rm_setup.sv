@@ -246,6 +246,16 @@ module rm_setup (
       b_held <= operand;
     end
 
+  // The RE count is captured by steps that wait for no carry or flag, so
+  // its enable is formed at the issue and keeps the adder's carry out of it.
+  logic res_left_take;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      res_left_take <= 1'b0;
+    else
+      res_left_take <= issue && step.capture == RES_LEFT && (step.condition != RESUMED || resume);
+
   //============================================================================
   // Adder and register file
   //============================================================================
@@ -392,10 +402,6 @@ module rm_setup (
         FILLERS:
           fs_enable <= sum[19:0] != '0;
 
-        RES_LEFT:
-          if (take)
-            res_left <= sum[18:0];
-
         FS_POSITION: begin
           fs_column        <= quotient[6:0];
           fs_chunk         <= remainder[8:5];
@@ -413,6 +419,10 @@ module rm_setup (
 
         default: ;
       endcase
+
+  always_ff @(posedge clk)
+    if (res_left_take)
+      res_left <= sum[18:0];
 
   // The Ncb mask is filled with ones from bit 0, one a cycle, while the
   // rest of the set-up runs, which takes far longer than 32 cycles.
