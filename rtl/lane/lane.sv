@@ -106,7 +106,12 @@ module lane
   logic [1:0]  started, last_sent;
   logic [1:0]  fill_place [2];
   logic [6:0]  next_block [2];
-  logic [6:0]  blocks_left [2];
+  logic [6:0]  block_after;
+  logic        block_last;
+  /* verilator lint_off UNUSEDSIGNAL */
+  lane_job_t   head_job_0, head_job_1;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [6:0]  head_blocks [2];
   logic [1:0]  wants_start, wants_block;
   logic [1:0]  areas_used [2];
   logic        pick_block;
@@ -127,10 +132,22 @@ module lane
     if (order == ORDER_LOAD)
       e_high <= next_block[chosen] >= head.e_split;
 
+  // A started job's block count is read from its head register, so the
+  // blocks still to send need no counter of their own.
+  assign block_after = next_block[chosen] + 7'd1;
+  assign block_last  = block_after == head.blocks;
+
+  // Icarus cannot select a member of an array element, so each head
+  // register is also seen as a plain struct.
+  assign head_job_0     = head_jobs[0];
+  assign head_job_1     = head_jobs[1];
+  assign head_blocks[0] = head_job_0.blocks;
+  assign head_blocks[1] = head_job_1.blocks;
+
   always_comb
     for (int h = 0; h < 2; h++) begin
       wants_start[h] = job_count[h] != 2'd0 && !started[h];
-      wants_block[h] = started[h] && blocks_left[h] != 7'd0 && !area_busy[{h[0], fill_place[h]}];
+      wants_block[h] = started[h] && next_block[h] != head_blocks[h] && !area_busy[{h[0], fill_place[h]}];
       areas_used[h]  = 2'(area_busy[{h[0], 2'd0}]) + 2'(area_busy[{h[0], 2'd1}]) +
                        2'(area_busy[{h[0], 2'd2}]);
     end
@@ -157,7 +174,6 @@ module lane
       last_sent   <= '0;
       for (int h = 0; h < 2; h++) begin
         next_block[h]  <= '0;
-        blocks_left[h] <= '0;
         fill_place[h]  <= '0;
       end
     end else begin
@@ -183,15 +199,13 @@ module lane
           order               <= ORDER_IDLE;
           started[chosen]     <= 1'b1;
           next_block[chosen]  <= '0;
-          blocks_left[chosen] <= head.blocks;
         end
 
         ORDER_BLOCK: begin
           order                <= ORDER_IDLE;
           fill_place[chosen]   <= fill_place[chosen] == 2'd2 ? 2'd0 : fill_place[chosen] + 2'd1;
-          next_block[chosen]   <= next_block[chosen] + 7'd1;
-          blocks_left[chosen]  <= blocks_left[chosen] - 7'd1;
-          if (blocks_left[chosen] == 7'd1)
+          next_block[chosen]   <= block_after;
+          if (block_last)
             last_sent[chosen] <= 1'b1;
         end
       endcase
@@ -227,7 +241,7 @@ module lane
     .block_set          (head.set_index),
     .block_crc_large    (head.crc_large),
     .block_segmented    (head.blocks != 7'd1),
-    .block_last         (blocks_left[chosen] == 7'd1),
+    .block_last         (block_last),
     .block_k_prime      (head.k_prime),
     .block_done,
     .block_done_handset,

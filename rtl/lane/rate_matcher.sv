@@ -732,13 +732,26 @@ module rate_matcher (
 
   // The bits at and above the fill count, which complete the row's word,
   // lie from the rotation amount up to the row's turn, around the word. A
-  // fill count of zero gives the whole word.
-  logic [31:0] from_amount, below_turn;
+  // fill count of zero gives the whole word. Both ends are compared by
+  // nibble, and the nibble that holds the amount keeps its bits from the
+  // amount's low two bits on.
+  logic [7:0] nibble_whole, nibble_edge;
+  logic [3:0] from_low;
 
-  assign from_amount = 32'hFFFF_FFFF << rotate_amount;
-  assign below_turn  = ~(32'hFFFF_FFFF << {rotate_row, 2'd0});
-
-  assign upper_mask = rotate_carry ? from_amount & below_turn : from_amount | below_turn;
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      logic above, at, turn;
+      above           = 3'(n) > rotate_amount[4:2];
+      at              = 3'(n) == rotate_amount[4:2];
+      turn            = 3'(n) < rotate_row;
+      nibble_whole[n] = rotate_carry ? above && turn : above || turn;
+      nibble_edge[n]  = at && (turn || !rotate_carry);
+    end
+    for (int m = 0; m < 4; m++)
+      from_low[m] = 2'(m) >= rotate_amount[1:0];
+    for (int j = 0; j < 32; j++)
+      upper_mask[j] = nibble_whole[j / 4] || nibble_edge[j / 4] && from_low[j % 4];
+  end
 
   // Merge with the residue. A word that completes keeps only the bits below
   // the fill count as the next residue, and so does a first chunk that is
