@@ -36,11 +36,11 @@ module lane
   //============================================================================
 
   // Each handset keeps its running job and the next one, in slot order. A
-  // job arrives in the pending register and moves to the head register in
-  // the next cycle that finds the head free. The head is read two cycles
-  // after its job is counted at the earliest, so the move is never seen
-  // late. Both registers take a single source, which keeps the queue free of
-  // input multiplexers.
+  // job is taken into the pending register and moves to the head register
+  // in the next cycle that finds the head free. The order logic reads a head
+  // no earlier than two cycles after its job is taken or the job before it
+  // leaves, when the move has landed. Both registers take a single source,
+  // so the queue has no input multiplexers.
   lane_job_t   head_jobs [2];
   lane_job_t   pending_jobs [2];
   logic [1:0]  head_full, pending_full;
