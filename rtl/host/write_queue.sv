@@ -13,7 +13,9 @@ module write_queue
   input  logic              push_data,
   input  logic [31:0]       push_word,
   input  logic              push_descriptor,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  write_descriptor_t push_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Controller
   output logic              head_valid,
@@ -37,11 +39,25 @@ module write_queue
   // Descriptors
   //============================================================================
 
-  write_descriptor_t descriptors [16];
-  logic [4:0]        descriptor_tail, descriptor_head, descriptor_count;
+  // A buffer write's buffer and offset are bits 21:14 and 13:0 of its
+  // address, so only the address is stored and the head takes both from it.
+  // The controller reads them only for buffer writes.
+  typedef struct packed {
+    logic [23:0] address;
+    logic [8:0]  count;
+    logic        buffer_write;
+    logic        restart;
+  } stored_descriptor_t;
+
+  stored_descriptor_t descriptors [16];
+  stored_descriptor_t head_stored;
+  logic [4:0]         descriptor_tail, descriptor_head, descriptor_count;
 
   always_ff @(posedge clk)
-    if (push_descriptor) descriptors[descriptor_tail[3:0]] <= push_entry;
+    if (push_descriptor)
+      descriptors[descriptor_tail[3:0]] <= '{address: push_entry.address, count: push_entry.count,
+                                             buffer_write: push_entry.buffer_write,
+                                             restart: push_entry.restart};
 
   // The head flag is registered from the next count, so the controller's
   // choice of burst sees no compare of the pointers. Both next counts are
@@ -73,7 +89,10 @@ module write_queue
       end
     end
 
-  assign head = descriptors[descriptor_head[3:0]];
+  assign head_stored = descriptors[descriptor_head[3:0]];
+  assign head        = '{address: head_stored.address, count: head_stored.count,
+                         buffer_write: head_stored.buffer_write, buffer: head_stored.address[21:14],
+                         restart: head_stored.restart, offset: head_stored.address[13:0]};
 
   //============================================================================
   // Data words
