@@ -209,6 +209,7 @@ module host_transmit
 
   // Words leave through a queue of two whose count is registered, so the
   // transmit FIFO's ready reaches no decision of the streamer.
+  (* ram_style = "logic" *)
   logic [32:0] out_queue [2];
   logic [1:0]  out_count;
   logic        out_room, out_read, out_write, out_push, out_pop;

@@ -160,6 +160,7 @@ module rgmii_rx
   //============================================================================
 
   logic [1:0]  queue_count;
+  (* ram_style = "logic" *)
   logic [32:0] queue_word [2];
   logic        queue_read, queue_push, queue_pop;
   logic [32:0] queue_in;

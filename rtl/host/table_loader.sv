@@ -380,6 +380,7 @@ module table_loader
 
   // Words leave through a queue of two whose count is registered, so the
   // crossing FIFO's ready reaches no decision of the stream.
+  (* ram_style = "logic" *)
   logic [48:0] out_queue [2];
   logic [1:0]  out_count;
   logic        out_read, out_write, out_pop, mark;
