@@ -126,7 +126,7 @@ module host_registers
   logic [3:0]          turn, read_index, sum_index;
   logic [31:0]         current, sum;
   logic [5:0]          taken;
-  logic                clearing, zero, sum_valid;
+  logic                clearing, started, sum_valid;
   logic [32:0]         total;
 
   // The count of the counter whose turn it is, from the one-hot turn
@@ -149,29 +149,35 @@ module host_registers
   always_ff @(posedge clk)
     if (sum_valid) counters[sum_index] <= sum;
 
+  // A cleared counter is read as zero, and a sum that overflows is set to
+  // all ones, by the synchronous set and reset of the registers. Neither
+  // register is reset, so the first sum after reset is not written.
+  always_ff @(posedge clk) begin
+    if (((clear_pending | clear_hot) & turn_hot) != '0) current <= '0;
+    else                                                current <= counters[turn];
+    if (total[32]) sum <= '1;
+    else           sum <= total[31:0];
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       turn          <= '0;
       turn_hot      <= COUNTERS'(1);
       clear_pending <= '1;
       read_index    <= '0;
-      current       <= '0;
       taken         <= '0;
-      zero          <= 1'b0;
       sum_index     <= '0;
-      sum           <= '0;
+      started       <= 1'b0;
       sum_valid     <= 1'b0;
       for (int c = 0; c < COUNTERS; c++) pending[c] <= '0;
     end else begin
       turn       <= turn == 4'(COUNTERS - 1) ? 4'd0 : turn + 4'd1;
       turn_hot   <= {turn_hot[COUNTERS-2:0], turn_hot[COUNTERS-1]};
       read_index <= turn;
-      current    <= counters[turn];
       taken      <= (clear_hot & turn_hot) != '0 ? 6'd0 : pending_turn;
-      zero       <= ((clear_pending | clear_hot) & turn_hot) != '0;
       sum_index  <= read_index;
-      sum_valid  <= 1'b1;
-      sum        <= zero ? 32'(taken) : total[32] ? '1 : total[31:0];
+      started    <= 1'b1;
+      sum_valid  <= started;
       clear_pending <= (clear_pending & ~turn_hot) | (clear_hot & ~turn_hot);
       for (int c = 0; c < COUNTERS; c++) begin
         if (c == CNT_CTL_DROPPED || c == CNT_CTL_MESSAGES) begin
@@ -203,23 +209,27 @@ module host_registers
     read_mapped   <= read_address[15:6] == '0;
     read_counter  <= read_address[5:0] >= REG_COUNTER_FIRST[5:0] && read_address[5:0] <= REG_COUNTER_LAST[5:0];
     counter_value <= counters[read_address[3:0]];
-    case (read_address[5:0])
-      REG_ID[5:0]:           setting_value <= ID_VALUE;
-      REG_VERSION[5:0]:      setting_value <= IMAGE_VERSION;
-      REG_CONTROL[5:0]:      setting_value <= {29'd0, dp_reset, ctl_reset, output_enable};
-      REG_STATUS[5:0]:       setting_value <= {21'd0, table_busy, tables_valid, ctl_aligned, ctl_trained,
-                                               ctl_locked, dp_running, ref_locked, ref_present};
-      REG_FAULT[5:0]:        setting_value <= {28'd0, fault};
-      REG_SLOT[5:0]:         setting_value <= {resume_slot, host_slot};
-      REG_EPOCH[5:0]:        setting_value <= {28'd0, epoch};
-      REG_TABLE_STATUS[5:0]: setting_value <= {23'd0, table_status};
-      REG_READ_BUDGET[5:0]:  setting_value <= {16'd0, read_budget};
-      REG_MAC_LO[5:0]:       setting_value <= mac_address[31:0];
-      REG_MAC_HI[5:0]:       setting_value <= {16'd0, mac_address[47:32]};
-      REG_LANE_HOLD[5:0]:    setting_value <= {28'd0, lane_hold};
-      default:               setting_value <= read_address[5:2] == REG_CTL_LANE_FIRST[5:2]
-                                              ? {14'd0, ctl_lane_state[read_address[1:0]]} : '0;
-    endcase
+    if (read_address[4] || (read_address[5] && read_address[3:2] != '0))
+      setting_value <= '0;
+    else if (read_address[5])
+      setting_value <= {14'd0, ctl_lane_state[read_address[1:0]]};
+    else
+      case (read_address[3:0])
+        REG_ID[3:0]:           setting_value <= ID_VALUE;
+        REG_VERSION[3:0]:      setting_value <= IMAGE_VERSION;
+        REG_CONTROL[3:0]:      setting_value <= {29'd0, dp_reset, ctl_reset, output_enable};
+        REG_STATUS[3:0]:       setting_value <= {21'd0, table_busy, tables_valid, ctl_aligned, ctl_trained,
+                                                 ctl_locked, dp_running, ref_locked, ref_present};
+        REG_FAULT[3:0]:        setting_value <= {28'd0, fault};
+        REG_SLOT[3:0]:         setting_value <= {resume_slot, host_slot};
+        REG_EPOCH[3:0]:        setting_value <= {28'd0, epoch};
+        REG_TABLE_STATUS[3:0]: setting_value <= {23'd0, table_status};
+        REG_READ_BUDGET[3:0]:  setting_value <= {16'd0, read_budget};
+        REG_MAC_LO[3:0]:       setting_value <= mac_address[31:0];
+        REG_MAC_HI[3:0]:       setting_value <= {16'd0, mac_address[47:32]};
+        REG_LANE_HOLD[3:0]:    setting_value <= {28'd0, lane_hold};
+        default:               setting_value <= '0;
+      endcase
     read_data <= !read_mapped ? '0 : read_counter ? counter_value : setting_value;
   end
 
