@@ -119,24 +119,48 @@ module host_crossing
   // Grants: eight words, or one end-of-slot mark
   //============================================================================
 
-  logic        grant_fifo_valid, grant_fifo_ready, grant_running;
+  // Grant words come at most one every five cycles, so each crosses alone
+  // in a toggle handshake and waits in a register until clk_dp takes it.
+  // Words are taken only while the grant side is open. Closed, clk_dp
+  // follows the toggle, so a word left over from a reset of either side is
+  // dropped and never taken. The toggle crosses in three stages and the open
+  // flag in two, so a reset that changes both is seen closed first.
+  logic        grant_open, grant_toggle, grant_taken, grant_taken_sync;
+  logic        grant_open_sync, grant_request_sync, grant_request_late;
+  logic        grant_arrive, grant_fifo_ready;
   logic [32:0] grant_fifo_data;
 
-  // Eight places hold a whole grant.
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(3)) grant_fifo (
-    .write_clk (clk_sys), .write_rst (rst_sys), .write_clear (clear_copy[0]),
-    .write_valid (sys_grant_valid), .write_data ({sys_grant_mark, sys_grant_word}),
-    .write_ready (sys_grant_ready), .write_running (grant_running),
-    .read_clk (clk_dp), .read_rst (rst_dp), .read_clear (1'b0),
-    .read_valid (grant_fifo_valid), .read_data (grant_fifo_data), .read_ready (grant_fifo_ready),
-    .read_running ()
-  );
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys) grant_open <= 1'b0;
+    else         grant_open <= !clear_copy[0];
 
-  // A queue that stops drops what is offered; the flag may come a cycle
+  sync_bit sync_grant_taken (.clk (clk_sys), .rst (rst_sys), .in (grant_taken), .out (grant_taken_sync));
+
+  assign sys_grant_ready = grant_open && grant_toggle == grant_taken_sync;
+
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys)                                 grant_toggle <= 1'b0;
+    else if (sys_grant_valid && sys_grant_ready) grant_toggle <= !grant_toggle;
+
+  always_ff @(posedge clk_sys)
+    if (sys_grant_valid && sys_grant_ready) grant_fifo_data <= {sys_grant_mark, sys_grant_word};
+
+  // A side that closes drops what is offered; the flag may come a cycle
   // late, as nothing offered then reaches the datapath either way.
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) sys_grant_drop <= 1'b1;
-    else         sys_grant_drop <= !grant_running;
+    else         sys_grant_drop <= !grant_open;
+
+  sync_bit sync_grant_open (.clk (clk_dp), .rst (rst_dp), .in (grant_open), .out (grant_open_sync));
+  sync_bit sync_grant_request (.clk (clk_dp), .rst (1'b0), .in (grant_toggle), .out (grant_request_late));
+
+  always_ff @(posedge clk_dp) grant_request_sync <= grant_request_late;
+
+  assign grant_arrive = grant_open_sync && grant_request_sync != grant_taken && grant_fifo_ready;
+
+  always_ff @(posedge clk_dp)
+    if (!grant_open_sync)  grant_taken <= grant_request_sync;
+    else if (grant_arrive) grant_taken <= !grant_taken;
 
   logic [2:0] grant_count;
 
@@ -148,7 +172,7 @@ module host_crossing
       grant_count <= '0;
     end else begin
       if (grant_valid && grant_ready) grant_valid <= 1'b0;
-      if (grant_fifo_valid && grant_fifo_ready) begin
+      if (grant_arrive) begin
         if (grant_fifo_data[32]) begin
           grant_valid <= 1'b1;
           grant_count <= '0;
@@ -161,7 +185,7 @@ module host_crossing
 
   // Grant words shift in, word 0 ending at the top.
   always_ff @(posedge clk_dp)
-    if (grant_fifo_valid && grant_fifo_ready) begin
+    if (grant_arrive) begin
       if (grant_fifo_data[32]) begin
         grant_item.end_of_slot <= 1'b1;
         grant_item.slot        <= grant_fifo_data[15:0];
@@ -305,34 +329,64 @@ module host_crossing
   // Lane read requests
   //============================================================================
 
-  // The head request of each port waits in a register for the arbiter. A
-  // lane asks for a burst of 32 words far less often than the arbiter comes
-  // back to its port, so four places per port keep its requests flowing.
+  // The head request of each port waits in a register for the arbiter, and
+  // one more request waits in the lane's half of a toggle handshake. A lane
+  // asks for a burst of 32 words far less often than the arbiter comes back
+  // to its port, so two places per port keep its requests flowing.
+  //
+  // While the ports clear, each follows its lane's toggle, so the toggle a
+  // datapath reset puts back is never taken for a request. The clear flag
+  // itself is used, as it rises a cycle before that toggle can arrive. The
+  // lanes see the ports open only a cycle after the clear ends, so no
+  // request is taken and then dropped.
+  logic ports_clearing, ports_open, ports_open_sync;
+
+  assign ports_clearing = clear || clear_copy[3];
+
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys) ports_open <= 1'b0;
+    else         ports_open <= !ports_clearing;
+
+  sync_bit sync_ports_open (.clk (clk_dp), .rst (rst_dp), .in (ports_open), .out (ports_open_sync));
+
   for (genvar l = 0; l < 4; l++) begin : request_port
-    logic        fifo_valid, fifo_ready;
-    logic [23:0] fifo_address;
+    logic        request_toggle, taken_sync, request_sync, taken_toggle, request_new;
+    logic [23:0] request_held;
 
-    async_fifo #(.WIDTH(24), .DEPTH_LOG2(2)) request_fifo (
-      .write_clk (clk_dp), .write_rst (rst_dp), .write_clear (1'b0),
-      .write_valid (read_request_valid[l]), .write_data (read_request_address[l]),
-      .write_ready (read_request_ready[l]), .write_running (),
-      .read_clk (clk_sys), .read_rst (rst_sys), .read_clear (clear_copy[3]),
-      .read_valid (fifo_valid), .read_data (fifo_address), .read_ready (fifo_ready),
-      .read_running ()
-    );
+    // lane half
+    sync_bit sync_taken (.clk (clk_dp), .rst (rst_dp), .in (taken_toggle), .out (taken_sync));
 
-    // A popped head is refilled a cycle later, so the pop reaches no
-    // pointer of the FIFO.
-    assign fifo_ready = !sys_port_valid[l];
+    assign read_request_ready[l] = ports_open_sync && request_toggle == taken_sync;
+
+    always_ff @(posedge clk_dp or posedge rst_dp)
+      if (rst_dp)                                              request_toggle <= 1'b0;
+      else if (read_request_valid[l] && read_request_ready[l]) request_toggle <= !request_toggle;
+
+    always_ff @(posedge clk_dp)
+      if (read_request_valid[l] && read_request_ready[l]) request_held <= read_request_address[l];
+
+    // port half, the held address stable from its toggle until the take is
+    // seen back in clk_dp
+    sync_bit sync_request (.clk (clk_sys), .rst (rst_sys), .in (request_toggle), .out (request_sync));
+
+    assign request_new = request_sync != taken_toggle;
 
     always_ff @(posedge clk_sys or posedge rst_sys)
-      if (rst_sys)                 sys_port_valid[l] <= 1'b0;
-      else if (clear_copy[3])      sys_port_valid[l] <= 1'b0;
-      else if (sys_port_pop[l])    sys_port_valid[l] <= 1'b0;
-      else if (!sys_port_valid[l]) sys_port_valid[l] <= fifo_valid;
+      if (rst_sys) begin
+        sys_port_valid[l] <= 1'b0;
+        taken_toggle      <= 1'b0;
+      end else if (ports_clearing) begin
+        sys_port_valid[l] <= 1'b0;
+        taken_toggle      <= request_sync;
+      end else if (sys_port_pop[l])
+        sys_port_valid[l] <= 1'b0;
+      else if (!sys_port_valid[l] && request_new) begin
+        sys_port_valid[l] <= 1'b1;
+        taken_toggle      <= !taken_toggle;
+      end
 
     always_ff @(posedge clk_sys)
-      if (fifo_ready) sys_port_address[l] <= fifo_address;
+      if (!sys_port_valid[l]) sys_port_address[l] <= request_held;
   end
 
   //============================================================================
