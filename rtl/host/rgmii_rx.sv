@@ -60,15 +60,14 @@ module rgmii_rx
   logic        data_push, end_push;
 
   logic tail_word, tail_overflow, tail_push;
-  logic queue_ready;
 
   // The partial last word leaves ahead of the end word.
   assign tail_word     = lane != 2'd0 && stored != 9'(STORE_WORDS);
-  assign tail_overflow = tail_word && data_pending && !queue_ready;
+  assign tail_overflow = tail_word && data_pending && !word_ready;
   assign tail_push     = tail_word && !tail_overflow;
 
-  assign data_push = data_pending && queue_ready;
-  assign end_push  = end_pending && !data_pending && queue_ready;
+  assign data_push = data_pending && word_ready;
+  assign end_push  = end_pending && !data_pending && word_ready;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -130,7 +129,7 @@ module rgmii_rx
               assembly <= '0;
               if (stored != 9'(STORE_WORDS)) begin
                 stored <= stored + 9'd1;
-                if (data_pending && !queue_ready)
+                if (data_pending && !word_ready)
                   frame_overflow <= 1'b1;
                 else begin
                   data_pending <= 1'b1;
@@ -156,40 +155,11 @@ module rgmii_rx
     end
 
   //============================================================================
-  // Output queue of two words, so the FIFO's ready reaches no decision above
+  // Output: the data word ahead of the end word
   //============================================================================
 
-  logic [1:0]  queue_count;
-  (* ram_style = "logic" *)
-  logic [32:0] queue_word [2];
-  logic        queue_read, queue_push, queue_pop;
-  logic [32:0] queue_in;
-
-  assign queue_ready = queue_count != 2'd2;
-  assign queue_push  = (data_pending || end_pending) && queue_ready;
-  assign queue_in    = data_pending ? {1'b0, data_word} : {1'b1, end_word};
-  assign queue_pop   = word_valid && word_ready;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      queue_count <= '0;
-      queue_read  <= 1'b0;
-    end else begin
-      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
-      if (queue_pop) queue_read <= !queue_read;
-    end
-
-  logic queue_write;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)             queue_write <= 1'b0;
-    else if (queue_push) queue_write <= !queue_write;
-
-  always_ff @(posedge clk)
-    if (queue_push) queue_word[queue_write] <= queue_in;
-
-  assign word_valid = queue_count != '0;
-  assign word_end   = queue_word[queue_read][32];
-  assign word_data  = queue_word[queue_read][31:0];
+  assign word_valid = data_pending || end_pending;
+  assign word_end   = !data_pending;
+  assign word_data  = data_pending ? data_word : end_word;
 
 endmodule
