@@ -164,22 +164,23 @@ module host_transmit
   logic [47:0]   destination;
   logic [11:0]   stamp;
 
-  // Buffer words are fetched ahead into a skid of four, three cycles a read.
+  // Buffer words are fetched ahead into a skid of two, three cycles a read,
+  // which keeps well ahead of the transmit MAC's word every 3.2 cycles.
   logic [8:0]    fetch_index, fetch_left, out_left;
   logic [1:0]    stamp_word;
   logic          stamp_pause;
-  logic [2:0]    occupancy;
+  logic [1:0]    occupancy;
   logic          out_last;
   logic          fetch_on, fetch, fetch_addressed, fetch_valid, fetch_staged;
-  logic [31:0]   skid [4];
-  logic [3:0]    skid_spare [4];
-  logic [1:0]    skid_read, skid_write;
-  logic [2:0]    skid_count;
+  (* ram_style = "logic" *)
+  logic [35:0]   skid [2];
+  logic          skid_read, skid_write;
+  logic [1:0]    skid_count;
   logic          take;
   logic [31:0]   fetched;
   logic [3:0]    fetched_spare;
 
-  assign fetch = fetch_on && fetch_left != '0 && !occupancy[2];
+  assign fetch = fetch_on && fetch_left != '0 && !occupancy[1];
 
   // Buffer addresses are registered from the fetch index, a cycle ahead of
   // the read.
@@ -197,42 +198,28 @@ module host_transmit
   assign fetched_spare = record_out[35:32];
 
   always_ff @(posedge clk)
-    if (fetch_staged) begin
-      skid[skid_write]       <= fetched;
-      skid_spare[skid_write] <= fetched_spare;
-    end
+    if (fetch_staged) skid[skid_write] <= {fetched_spare, fetched};
 
   // Records waiting, registered from the pointers a cycle late
   always_ff @(posedge clk or posedge rst)
     if (rst) waiting <= '0;
     else     waiting <= record_tail - record_head;
 
-  // Words leave through a queue of two whose count is registered, so the
-  // transmit FIFO's ready reaches no decision of the streamer.
-  (* ram_style = "logic" *)
-  logic [32:0] out_queue [2];
-  logic [1:0]  out_count;
-  logic        out_room, out_read, out_write, out_push, out_pop;
+  // Words leave through a register that takes a word only when empty, so
+  // the transmit FIFO's ready reaches no decision of the streamer. A word
+  // every other cycle keeps well ahead of the transmit MAC.
+  logic        out_room, out_push;
   logic [32:0] out_word;
 
-  assign out_room   = out_count != 2'd2;
-  assign out_pop    = out_count != '0 && (word_ready || word_drop);
-  assign word_valid = out_count != '0;
-  assign {word_last, word_data} = out_queue[out_read];
+  assign out_room = !word_valid;
 
   always_ff @(posedge clk)
-    if (out_push) out_queue[out_write] <= out_word;
+    if (out_push) {word_last, word_data} <= out_word;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      out_count <= '0;
-      out_read  <= 1'b0;
-      out_write <= 1'b0;
-    end else begin
-      out_count <= out_count + 2'(out_push) - 2'(out_pop);
-      if (out_push) out_write <= !out_write;
-      if (out_pop)  out_read  <= !out_read;
-    end
+    if (rst)                                          word_valid <= 1'b0;
+    else if (out_push)                                word_valid <= 1'b1;
+    else if (word_valid && (word_ready || word_drop)) word_valid <= 1'b0;
 
   // Frame header of a status frame. Each word is registered a cycle after
   // its index moves, so a header word leaves every other cycle.
@@ -256,7 +243,7 @@ module host_transmit
   assign header_push = state == STATUS_HEADER && header_ready && out_room;
   assign take        = skid_count != '0 && (state == STAMP || out_room);
   assign out_push    = (take && state != STAMP) || header_push;
-  assign out_word    = state == STATUS_HEADER ? {1'b0, header_data} : {out_last, skid[skid_read]};
+  assign out_word    = state == STATUS_HEADER ? {1'b0, header_data} : {out_last, skid[skid_read][31:0]};
 
 
   task automatic start_stream(input logic [8:0] words);
@@ -326,15 +313,15 @@ module host_transmit
         fetch_index <= fetch_index + 9'd1;
         fetch_left  <= fetch_left - 9'd1;
       end
-      if (fetch && !take)      occupancy <= occupancy + 3'd1;
-      else if (!fetch && take) occupancy <= occupancy - 3'd1;
+      if (fetch && !take)      occupancy <= occupancy + 2'd1;
+      else if (!fetch && take) occupancy <= occupancy - 2'd1;
       if (take) begin
         out_left <= out_left - 9'd1;
         out_last <= out_left == 9'd2;
       end
-      if (fetch_staged) skid_write <= skid_write + 2'd1;
-      if (take)         skid_read  <= skid_read + 2'd1;
-      skid_count <= skid_count + 3'(fetch_staged) - 3'(take);
+      if (fetch_staged) skid_write <= !skid_write;
+      if (take)         skid_read  <= !skid_read;
+      skid_count <= skid_count + 2'(fetch_staged) - 2'(take);
 
 
       case (state)
@@ -399,12 +386,12 @@ module host_transmit
           end else if (take) begin
             stamp_word <= stamp_word + 2'd1;
             case (stamp_word)
-              2'd0: stamp[3:0]  <= skid_spare[skid_read];
-              2'd1: stamp[7:4]  <= skid_spare[skid_read];
-              2'd2: stamp[11:8] <= skid_spare[skid_read];
+              2'd0: stamp[3:0]  <= skid[skid_read][35:32];
+              2'd1: stamp[7:4]  <= skid[skid_read][35:32];
+              2'd2: stamp[11:8] <= skid[skid_read][35:32];
               2'd3: begin
                 oldest_known <= 1'b1;
-                oldest_stamp <= {skid_spare[skid_read], stamp};
+                oldest_stamp <= {skid[skid_read][35:32], stamp};
                 fetch_on     <= 1'b0;
                 state        <= IDLE;
               end
