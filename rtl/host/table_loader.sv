@@ -198,11 +198,6 @@ module table_loader
   logic [8:0]  zc, shift;
   logic [4:0]  crc_length;
 
-  // The word before the one in stage 1, across gaps between bursts
-  logic [31:0] held_word;
-
-  always_ff @(posedge clk)
-    if (valid_1) held_word <= word_1;
 
   assign graph2      = table_1 == 4'd3 || table_1 == 4'd4;
   assign column_high = graph2 ? above(32'(column), 32'd13) : above(32'(column), 32'd25);
@@ -213,7 +208,7 @@ module table_loader
   assign crc_length  = word_1[28:24];
 
   // Compares with the word before are made as a word arrives, against the
-  // word that is held when it reaches stage 1. A start-fraction numerator is
+  // last word checked, and reach stage 1 with it. A start-fraction numerator is
   // compared with the denominator that its group must hold (66 or 50), and
   // with the word before on seven bits, as any wider word fails anyway.
   logic [31:0] previous;
@@ -234,15 +229,40 @@ module table_loader
     return good;
   endfunction
 
-  assign previous = valid_1 ? word_1 : held_word;
+  // The word in stage 1 is zero above bit 6, 9, 11 or 12.
+  logic [3:0] high_zero;
+  logic       zero_above_6, zero_above_9, zero_above_11, zero_above_12;
+
+  assign zero_above_12 = high_zero[3];
+  assign zero_above_11 = zero_above_12 && high_zero[2];
+  assign zero_above_9  = zero_above_11 && high_zero[1];
+  assign zero_above_6  = zero_above_9 && high_zero[0];
+
+  // The word checked before the arriving one, across gaps between bursts
+  always_ff @(posedge clk)
+    if (check_word) previous <= data;
+
+  // The compares with the word before share one subtractor. Bit k of the
+  // difference, with bit k of both words, gives the borrow into bit k,
+  // which is set exactly when the words' low k bits compare below.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] difference;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        borrow_7, borrow_9, borrow_16;
+
+  assign difference = {1'b0, data} - {1'b0, previous};
+  assign borrow_7   = difference[7] ^ data[7] ^ previous[7];
+  assign borrow_9   = difference[9] ^ data[9] ^ previous[9];
+  assign borrow_16  = difference[16] ^ data[16] ^ previous[16];
 
   always_ff @(posedge clk) begin
-    below_held     <= data < previous;
-    above_held     <= previous[6:0] < data[6:0];
-    below_fraction <= data[31:7] == '0 && data[6:0] < (received[2] ? 7'd50 : 7'd66);
-    order_low      <= data[15:0] <= previous[15:0];
-    zc_low         <= data[8:0] <= previous[8:0];
+    below_held     <= difference[32];
+    above_held     <= !borrow_7 && data[6:0] != previous[6:0];
+    below_fraction <= data[6:0] < (received[2] ? 7'd50 : 7'd66);
+    order_low      <= borrow_16 || data[15:0] == previous[15:0];
+    zc_low         <= borrow_9 || data[8:0] == previous[8:0];
     size_bad       <= !standard_size(data[8:0], data[18:16]);
+    high_zero      <= {data[31:13] == '0, data[12] == '0, data[11:10] == '0, data[9:7] == '0};
   end
 
   logic order_bad, range_bad, core_bad, extension_bad, extension_hit, low_row;
@@ -280,20 +300,20 @@ module table_loader
         case (index_1[2:0])
           3'd1:    rule_bad <= below_held;
           3'd2,
-          3'd3:    rule_bad <= word_1[31:10] != '0;
+          3'd3:    rule_bad <= !zero_above_9;
           3'd6,
           3'd7:    rule_bad <= !below_held;
           default: rule_bad <= 1'b0;
         endcase
       4'd8:
         case (index_1[2:0])
-          3'd0:    rule_bad <= word_1 != 32'd66;
-          3'd4:    rule_bad <= word_1 != 32'd50;
+          3'd0:    rule_bad <= !zero_above_6 || word_1[6:0] != 7'd66;
+          3'd4:    rule_bad <= !zero_above_6 || word_1[6:0] != 7'd50;
           3'd1,
-          3'd5:    rule_bad <= !below_fraction;
-          default: rule_bad <= !above_held || !below_fraction;
+          3'd5:    rule_bad <= !zero_above_6 || !below_fraction;
+          default: rule_bad <= !above_held || !zero_above_6 || !below_fraction;
         endcase
-      4'd9:    rule_bad <= word_1[31:12] == '0 || above(word_1, 32'd4608);
+      4'd9:    rule_bad <= zero_above_11 || !zero_above_12 || above(32'(word_1[12:0]), 32'd4608);
       4'd10:   rule_bad <= above(32'(word_1[11:0]), 32'd3276)
                         || (word_1[17:12] != '0 && word_1[23:18] >= word_1[17:12]);
       default: rule_bad <= 1'b0;
