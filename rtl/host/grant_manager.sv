@@ -622,9 +622,11 @@ module grant_manager
           end else
             state <= IDLE;
 
-        // word 0 of the entry for its record, then word 1 for its buffer
+        // Word 0 of the entry for its record, then word 1 for its buffer.
+        // The word just read is still the one compared, so the entry's
+        // word 0 has a single source.
         RESUME_WORD: begin
-          entry_word0 <= read_word;
+          entry_word0 <= compare_word;
           word_index  <= 3'd1;
           wait_count  <= '0;
           after_word  <= RESUME_TABLE;
