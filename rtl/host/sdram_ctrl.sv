@@ -219,7 +219,9 @@ module sdram_ctrl
 
   // The picked port's address and the write side's next address are
   // registered too, so a choice loads every source from a register. The
-  // write side's address after a burst is formed in the burst's last cycle.
+  // write side's address after a burst is formed in the burst's last cycle
+  // and then held, as it changes in no other state while a descriptor is in
+  // progress.
   logic [23:5]       lane_address;
   logic [23:0]       write_target;
   logic [8:0]        head_count;
@@ -229,7 +231,7 @@ module sdram_ctrl
     lane_address <= port_address[lane_first][23:5];
     head_count   <= write_descriptor.count;
     if (state == ISSUE && kind == KIND_WRITE) write_target <= write_address + 24'd1;
-    else                                      write_target <= write_active ? write_address : write_descriptor.address;
+    else if (!write_active)                   write_target <= write_descriptor.address;
   end
 
   // A new buffer descriptor waits until the commit of the last one is taken.
