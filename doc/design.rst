@@ -345,7 +345,8 @@ clk_ctl   CLKDIVF of eclk_ctl                             100 MHz
 ========  ==============================================  =========
 
 The crossings are listed below. Each multi-bit crossing uses Gray-coded FIFO
-pointers or a four-phase handshake.
+pointers, a four-phase handshake, or a toggle handshake that holds one word
+until the far side has taken it.
 
 =========  =========  ================================  ====================
 From       To         Content                           Cell
@@ -354,8 +355,10 @@ clk_rx     clk_sys    received frames                   async_fifo
 clk_sys    clk_gtx    transmitted frames                async_fifo
 clk_sys    clk_gtx    transmitter hold                  sync_bit
 clk_gtx    clk_sys    transmitter held                  sync_bit
-clk_sys    clk_dp     grants, tables, read data         async_fifo
-clk_dp     clk_sys    read requests, records            async_fifo
+clk_sys    clk_dp     grant words                       toggle handshake
+clk_sys    clk_dp     tables, read data                 async_fifo
+clk_dp     clk_sys    read requests                     toggle handshake
+clk_dp     clk_sys    records                           async_fifo
 clk_dp     clk_sys    slots, message counts             four-phase handshake
 clk_dp     clk_sys    underrun events                   pulse_sync
 clk_sys    clk_dp     settings                          four-phase handshake
@@ -367,6 +370,15 @@ clk_ctl    clk_sys    CRC-error events                  pulse_sync
 ref_clk    clk_sys    activity                          divided toggle
 locks      each       reset                             reset_sync
 =========  =========  ================================  ====================
+
+A toggle handshake in ``host_crossing`` sends a word held in a register
+with a change of a toggle level, and the far side answers with a toggle of
+its own once it has taken the word. Words pass only while clk_sys holds the
+crossing open, which it does from a cycle after the crossing clear ends.
+While the crossing is closed, the receiving side follows the sender's
+toggle, so a toggle that a reset of either side puts back is never taken
+for a word. On the grant side the toggle is synchronized in three stages
+and the open flag in two, so a reset that moves both is seen closed first.
 
 An event crosses as a change of a toggle level (``pulse_sync``). The toggle
 and the destination's synchronizer take no reset and start from their

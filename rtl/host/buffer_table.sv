@@ -55,12 +55,12 @@ module buffer_table
   // needs no collision logic.
   (* no_rw_check *)
   buffer_entry_t entries [256];
-  buffer_entry_t read_entry, entry, updated, write_entry, store_entry;
+  buffer_entry_t read_entry, entry, updated, write_entry;
   logic          table_write;
   logic [7:0]    buffer;
 
   always_ff @(posedge clk) begin
-    if (table_write) entries[buffer] <= store_entry;
+    if (table_write) entries[buffer] <= write_entry;
     read_entry <= entries[buffer];
     entry      <= read_entry;
   end
@@ -78,12 +78,12 @@ module buffer_table
   assign commit_ready = !commit_held;
 
   // The new entry is registered in APPLY and written in STORE. The sweep
-  // after reset writes zero entries.
-  always_ff @(posedge clk)
-    write_entry <= updated;
+  // after reset writes the reset value of the register, which is zero.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                 write_entry <= '0;
+    else if (state == APPLY) write_entry <= updated;
 
   assign table_write = state == CLEAR || state == STORE;
-  assign store_entry = state == CLEAR ? '0 : write_entry;
 
   //============================================================================
   // Operations: comparisons in HOLD, the new entry in APPLY
