@@ -357,8 +357,7 @@ clk_sys    clk_gtx    transmitter hold                  sync_bit
 clk_gtx    clk_sys    transmitter held                  sync_bit
 clk_sys    clk_dp     grant words                       toggle handshake
 clk_sys    clk_dp     tables, read data                 async_fifo
-clk_dp     clk_sys    read requests                     toggle handshake
-clk_dp     clk_sys    records                           async_fifo
+clk_dp     clk_sys    read requests, records            toggle handshake
 clk_dp     clk_sys    slots, message counts             four-phase handshake
 clk_dp     clk_sys    underrun events                   pulse_sync
 clk_sys    clk_dp     settings                          four-phase handshake
@@ -373,7 +372,8 @@ locks      each       reset                             reset_sync
 
 A toggle handshake in ``host_crossing`` sends a word held in a register
 with a change of a toggle level, and the far side answers with a toggle of
-its own once it has taken the word. Words pass only while clk_sys holds the
+its own once it has taken the word. A status record is held by the
+datapath's port and crosses whole. Words pass only while clk_sys holds the
 crossing open, which it does from a cycle after the crossing clear ends.
 While the crossing is closed, the receiving side follows the sender's
 toggle, so a toggle that a reset of either side puts back is never taken

@@ -41,7 +41,6 @@ module host_crossing
 
   output logic                   sys_record_valid,
   output status_record_t         sys_record,
-  input  logic                   sys_record_turn,
   input  logic                   sys_record_ready,
 
   output logic [3:0]             sys_port_valid,
@@ -269,61 +268,64 @@ module host_crossing
     end
 
   //============================================================================
-  // Records, four words each
+  // Status records
   //============================================================================
 
-  // A record is sent as four words straight from the port, which holds it
-  // until the last word is taken.
-  logic        record_fifo_valid, record_fifo_ready, record_accept;
-  logic [31:0] record_fifo_data, record_word;
-  logic [1:0]  serial_word, assembled_words;
+  // The port holds a record until it is taken, so the whole record crosses
+  // in a toggle handshake and is copied into clk_sys at once. Records pass
+  // only while the record side is open. Closed, clk_sys follows the toggle,
+  // so a toggle that a datapath reset puts back is never taken for a record.
+  // The clear flag itself closes the side, as it rises a cycle before that
+  // toggle can arrive, and the datapath offers a record only once it sees
+  // the side open, so no record is taken and then dropped.
+  logic record_closing, record_open, record_open_sync;
+  logic record_toggle, record_offered, record_taken_sync;
+  logic record_request_sync, record_taken, record_new;
 
-  assign record_word  = record[127 - 32 * serial_word -: 32];
-  assign record_ready = record_valid && record_accept && serial_word == 2'd3;
+  assign record_closing = clear || clear_copy[2];
+
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys) record_open <= 1'b0;
+    else         record_open <= !record_closing;
+
+  // datapath half
+  sync_bit sync_record_open (.clk (clk_dp), .rst (rst_dp), .in (record_open), .out (record_open_sync));
+  sync_bit sync_record_taken (.clk (clk_dp), .rst (rst_dp), .in (record_taken), .out (record_taken_sync));
+
+  assign record_ready = record_offered && record_toggle == record_taken_sync;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp)                             serial_word <= '0;
-    else if (record_valid && record_accept) serial_word <= serial_word + 2'd1;
+    if (rst_dp) begin
+      record_toggle  <= 1'b0;
+      record_offered <= 1'b0;
+    end else if (record_offered) begin
+      if (record_ready) record_offered <= 1'b0;
+    end else if (record_valid && record_open_sync) begin
+      record_toggle  <= !record_toggle;
+      record_offered <= 1'b1;
+    end
 
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(3)) record_fifo (
-    .write_clk (clk_dp), .write_rst (rst_dp), .write_clear (1'b0),
-    .write_valid (record_valid), .write_data (record_word),
-    .write_ready (record_accept), .write_running (),
-    .read_clk (clk_sys), .read_rst (rst_sys), .read_clear (clear_copy[2]),
-    .read_valid (record_fifo_valid), .read_data (record_fifo_data), .read_ready (record_fifo_ready),
-    .read_running ()
-  );
+  // clk_sys half
+  sync_bit sync_record_request (.clk (clk_sys), .rst (rst_sys), .in (record_toggle), .out (record_request_sync));
 
-  // Each word read is registered before it joins the record, so the FIFO's
-  // flags reach only the take register. No word is read while the last word
-  // of a record is still on its way in.
-  logic        record_take;
-  logic [31:0] record_word_held;
-
-  assign record_fifo_ready = !sys_record_valid && !(record_take && assembled_words == 2'd3);
+  assign record_new = record_request_sync != record_taken && !sys_record_valid && !record_closing;
 
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
       sys_record_valid <= 1'b0;
-      assembled_words  <= '0;
-      record_take      <= 1'b0;
+      record_taken     <= 1'b0;
     end else begin
-      record_take <= record_fifo_valid && record_fifo_ready;
       if (sys_record_valid && sys_record_ready) sys_record_valid <= 1'b0;
-      if (clear_copy[2]) assembled_words <= '0;
-      else if (record_take) begin
-        assembled_words <= assembled_words + 2'd1;
-        if (assembled_words == 2'd3) sys_record_valid <= 1'b1;
+      if (record_closing)
+        record_taken <= record_request_sync;
+      else if (record_new) begin
+        record_taken     <= !record_taken;
+        sys_record_valid <= 1'b1;
       end
     end
 
-  // A held record is turned a word at a time as it is sent on, and four
-  // turns restore it. No word is taken while a record is held.
-  always_ff @(posedge clk_sys) begin
-    record_word_held <= record_fifo_data;
-    if (record_take || sys_record_turn)
-      sys_record <= {sys_record[95:0], sys_record_turn ? sys_record[127:96] : record_word_held};
-  end
+  always_ff @(posedge clk_sys)
+    if (record_new) sys_record <= record;
 
   //============================================================================
   // Lane read requests
@@ -450,78 +452,48 @@ module host_crossing
     .dest_clk (clk_sys), .dest_rst (rst_sys), .dest_pulse (sys_underrun)
   );
 
-  // The dropped-message count is sampled continuously and its increase
-  // counted; the count restarts from zero after a datapath reset.
-  logic        dropped_arrive;
-  logic [15:0] dropped_sample, dropped_last, dropped_step;
-  logic [16:0] dropped_difference;
+  // Each count's increase since the last handshake is taken in clk_dp as
+  // the handshake takes it, and limited to 63 in clk_sys. The count and its
+  // last value both restart from zero after a datapath reset.
+  logic        dropped_ready, dropped_arrive;
+  logic [15:0] dropped_last, dropped_increase, dropped_sample;
+
+  assign dropped_increase = dropped_messages - dropped_last;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp)             dropped_last <= '0;
+    else if (dropped_ready) dropped_last <= dropped_messages;
 
   handshake_sync #(.WIDTH(16)) dropped_cell (
-    .source_clk (clk_dp), .source_rst (rst_dp), .source_valid (1'b1), .source_data (dropped_messages),
-    .source_ready (),
+    .source_clk (clk_dp), .source_rst (rst_dp), .source_valid (1'b1), .source_data (dropped_increase),
+    .source_ready (dropped_ready),
     .dest_clk (clk_sys), .dest_rst (rst_sys), .dest_valid (dropped_arrive), .dest_data (dropped_sample)
   );
 
-  // The difference is registered before it is turned into a step.
-  logic        dropped_counted;
-  logic [15:0] dropped_held;
-
-  assign dropped_step = dropped_difference[16] ? dropped_held : dropped_difference[15:0];
-
   always_ff @(posedge clk_sys or posedge rst_sys)
-    if (rst_sys) begin
-      dropped_last       <= '0;
-      dropped_held       <= '0;
-      dropped_difference <= '0;
-      dropped_counted    <= 1'b0;
-      sys_dropped        <= '0;
-    end else begin
-      dropped_counted <= dropped_arrive;
-      sys_dropped     <= '0;
-      if (dropped_arrive) begin
-        dropped_last       <= dropped_sample;
-        dropped_held       <= dropped_sample;
-        dropped_difference <= {1'b0, dropped_sample} - {1'b0, dropped_last};
-      end
-      if (dropped_counted) sys_dropped <= dropped_step[15:6] != '0 ? 6'd63 : dropped_step[5:0];
-    end
+    if (rst_sys)             sys_dropped <= '0;
+    else if (dropped_arrive) sys_dropped <= dropped_sample[15:6] != '0 ? 6'd63 : dropped_sample[5:0];
+    else                     sys_dropped <= '0;
 
+  logic        stored_ready, stored_arrive;
+  logic [15:0] stored_last, stored_increase, stored_sample;
 
-  // The stored-message count is sampled continuously and its increase
-  // counted; the count restarts from zero after a datapath reset.
-  logic        stored_arrive;
-  logic [15:0] stored_sample, stored_last, stored_step;
-  logic [16:0] stored_difference;
+  assign stored_increase = stored_messages - stored_last;
+
+  always_ff @(posedge clk_dp or posedge rst_dp)
+    if (rst_dp)            stored_last <= '0;
+    else if (stored_ready) stored_last <= stored_messages;
 
   handshake_sync #(.WIDTH(16)) stored_cell (
-    .source_clk (clk_dp), .source_rst (rst_dp), .source_valid (1'b1), .source_data (stored_messages),
-    .source_ready (),
+    .source_clk (clk_dp), .source_rst (rst_dp), .source_valid (1'b1), .source_data (stored_increase),
+    .source_ready (stored_ready),
     .dest_clk (clk_sys), .dest_rst (rst_sys), .dest_valid (stored_arrive), .dest_data (stored_sample)
   );
 
-  // The difference is registered before it is turned into a step.
-  logic        stored_counted;
-  logic [15:0] stored_held;
-
-  assign stored_step = stored_difference[16] ? stored_held : stored_difference[15:0];
-
   always_ff @(posedge clk_sys or posedge rst_sys)
-    if (rst_sys) begin
-      stored_last       <= '0;
-      stored_held       <= '0;
-      stored_difference <= '0;
-      stored_counted    <= 1'b0;
-      sys_stored        <= '0;
-    end else begin
-      stored_counted <= stored_arrive;
-      sys_stored     <= '0;
-      if (stored_arrive) begin
-        stored_last       <= stored_sample;
-        stored_held       <= stored_sample;
-        stored_difference <= {1'b0, stored_sample} - {1'b0, stored_last};
-      end
-      if (stored_counted) sys_stored <= stored_step[15:6] != '0 ? 6'd63 : stored_step[5:0];
-    end
+    if (rst_sys)            sys_stored <= '0;
+    else if (stored_arrive) sys_stored <= stored_sample[15:6] != '0 ? 6'd63 : stored_sample[5:0];
+    else                    sys_stored <= '0;
 
 endmodule
 /* verilator lint_on PINCONNECTEMPTY */
