@@ -60,14 +60,28 @@ module rgmii_rx
   logic        data_push, end_push;
 
   logic tail_word, tail_overflow, tail_push;
+  logic out_ready;
 
   // The partial last word leaves ahead of the end word.
   assign tail_word     = lane != 2'd0 && stored != 9'(STORE_WORDS);
-  assign tail_overflow = tail_word && data_pending && !word_ready;
+  assign tail_overflow = tail_word && data_pending && !out_ready;
   assign tail_push     = tail_word && !tail_overflow;
 
-  assign data_push = data_pending && word_ready;
-  assign end_push  = end_pending && !data_pending && word_ready;
+  assign data_push = data_pending && out_ready;
+  assign end_push  = end_pending && !data_pending && out_ready;
+
+  // Bytes gather in a word that is cleared as each word leaves and as a
+  // frame starts, so a partial last word carries zeros. It has no reset, so
+  // the clear is the flip-flops' synchronous reset.
+  always_ff @(posedge clk)
+    if ((state == PREAMBLE && rx_valid && rx_byte == 8'hD5) || (state == DATA && rx_valid && lane == 2'd3))
+      assembly <= '0;
+    else if (state == DATA && rx_valid)
+      case (lane)
+        2'd0:    assembly[31:24] <= rx_byte;
+        2'd1:    assembly[23:16] <= rx_byte;
+        default: assembly[15:8]  <= rx_byte;
+      endcase
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -76,7 +90,6 @@ module rgmii_rx
       length         <= '0;
       lane           <= 2'd2;
       stored         <= '0;
-      assembly       <= '0;
       frame_error    <= 1'b0;
       frame_overflow <= 1'b0;
       lost           <= 1'b0;
@@ -106,7 +119,6 @@ module rgmii_rx
               length         <= '0;
               lane           <= 2'd2;
               stored         <= '0;
-              assembly       <= '0;
               frame_error    <= 1'b0;
               frame_overflow <= 1'b0;
             end
@@ -119,17 +131,10 @@ module rgmii_rx
             lane        <= lane + 2'd1;
             frame_error <= frame_error || rx_error;
             if (length != '1) length <= length + 11'd1;
-            case (lane)
-              2'd0: assembly[31:24] <= rx_byte;
-              2'd1: assembly[23:16] <= rx_byte;
-              2'd2: assembly[15:8]  <= rx_byte;
-              2'd3: assembly[7:0]   <= rx_byte;
-            endcase
             if (lane == 2'd3) begin
-              assembly <= '0;
               if (stored != 9'(STORE_WORDS)) begin
                 stored <= stored + 9'd1;
-                if (data_pending && !word_ready)
+                if (data_pending && !out_ready)
                   frame_overflow <= 1'b1;
                 else begin
                   data_pending <= 1'b1;
@@ -155,11 +160,22 @@ module rgmii_rx
     end
 
   //============================================================================
-  // Output: the data word ahead of the end word
+  // Output register, which takes a word only when empty, so the FIFO's ready
+  // reaches no decision above. A word every other cycle is twice the rate
+  // of the line.
   //============================================================================
 
-  assign word_valid = data_pending || end_pending;
-  assign word_end   = !data_pending;
-  assign word_data  = data_pending ? data_word : end_word;
+  logic out_push;
+
+  assign out_ready = !word_valid;
+  assign out_push  = (data_pending || end_pending) && out_ready;
+
+  always_ff @(posedge clk)
+    if (out_push) {word_end, word_data} <= data_pending ? {1'b0, data_word} : {1'b1, end_word};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)             word_valid <= 1'b0;
+    else if (out_push)   word_valid <= 1'b1;
+    else if (word_ready) word_valid <= 1'b0;
 
 endmodule
