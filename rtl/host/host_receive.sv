@@ -39,18 +39,16 @@ module host_receive
   //============================================================================
 
   // Only words of finished frames are read, and no write reaches them, so
-  // the memory needs no collision logic.
+  // the memory needs no collision logic. The halves are written apart, as
+  // the byte count of a frame replaces only the upper half of its word 0.
   (* no_rw_check *)
-  logic [31:0] ring [1024];
-  logic        ring_write;
+  logic [15:0] ring_high [1024];
+  (* no_rw_check *)
+  logic [15:0] ring_low [1024];
+  logic        ring_write, store;
   logic [9:0]  ring_write_address, ring_read_address;
-  logic [31:0] ring_write_data, ring_read;
-
-  always_ff @(posedge clk) begin
-    if (ring_write) ring[ring_write_address] <= ring_write_data;
-    ring_read <= ring[ring_read_address];
-    read_data <= ring_read;
-  end
+  logic [15:0] ring_write_high;
+  logic [31:0] ring_read;
 
   // Pointers carry a wrap bit. The oldest frame starts at the release
   // pointer, as frames are done in arrival order.
@@ -87,7 +85,7 @@ module host_receive
 
   always_ff @(posedge clk) in_data <= word_data;
 
-  logic        frame_full, store, ignore_frame;
+  logic        frame_full, ignore_frame;
   logic [2:0]  word_index;
   logic [47:0] destination;
   logic [15:0] ethertype;
@@ -112,12 +110,19 @@ module host_receive
   always_comb begin
     ring_write         = store;
     ring_write_address = write_pointer[9:0];
-    ring_write_data    = in_data;
+    ring_write_high    = in_data[31:16];
     if (end_valid && end_accept) begin
       ring_write         = 1'b1;
       ring_write_address = frame_start[9:0];
-      ring_write_data    = {5'd0, end_length, destination[47:32]};
+      ring_write_high    = {5'd0, end_length};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ring_write) ring_high[ring_write_address] <= ring_write_high;
+    if (store)      ring_low[write_pointer[9:0]]  <= in_data[15:0];
+    ring_read <= {ring_high[ring_read_address], ring_low[ring_read_address]};
+    read_data <= ring_read;
   end
 
   // The header fields arrive long before the end word.
