@@ -853,8 +853,10 @@ module host_protocol
           if (queue_popped == drain_mark) state <= MEMORY_READ;
 
         MEMORY_READ: begin
+          // A run that is not the last ends on an aligned run of 32, and
+          // after the last nothing more is asked.
           if (memory_taken) begin
-            memory_next <= memory_next + 24'(read_count);
+            memory_next <= {memory_next[23:5] + 19'd1, 5'd0};
             memory_left <= memory_left - 9'(read_count);
           end
           if (data_valid) begin

@@ -202,35 +202,34 @@ module host_registers
   // Reads, in two steps
   //============================================================================
 
-  logic        read_counter, read_mapped;
-  logic [31:0] counter_value, setting_value;
+  logic [31:0] read_value;
 
   always_ff @(posedge clk) begin
-    read_mapped   <= read_address[15:6] == '0;
-    read_counter  <= read_address[5:0] >= REG_COUNTER_FIRST[5:0] && read_address[5:0] <= REG_COUNTER_LAST[5:0];
-    counter_value <= counters[read_address[3:0]];
-    if (read_address[4] || (read_address[5] && read_address[3:2] != '0))
-      setting_value <= '0;
+    if (read_address[15:6] != '0 || (read_address[5] && read_address[3:2] != '0)
+        || (read_address[5:4] == 2'b01 && read_address[3:0] > REG_COUNTER_LAST[3:0]) || read_address[5:4] == 2'b11)
+      read_value <= '0;
+    else if (read_address[4])
+      read_value <= counters[read_address[3:0]];
     else if (read_address[5])
-      setting_value <= {14'd0, ctl_lane_state[read_address[1:0]]};
+      read_value <= {14'd0, ctl_lane_state[read_address[1:0]]};
     else
       case (read_address[3:0])
-        REG_ID[3:0]:           setting_value <= ID_VALUE;
-        REG_VERSION[3:0]:      setting_value <= IMAGE_VERSION;
-        REG_CONTROL[3:0]:      setting_value <= {29'd0, dp_reset, ctl_reset, output_enable};
-        REG_STATUS[3:0]:       setting_value <= {21'd0, table_busy, tables_valid, ctl_aligned, ctl_trained,
-                                                 ctl_locked, dp_running, ref_locked, ref_present};
-        REG_FAULT[3:0]:        setting_value <= {28'd0, fault};
-        REG_SLOT[3:0]:         setting_value <= {resume_slot, host_slot};
-        REG_EPOCH[3:0]:        setting_value <= {28'd0, epoch};
-        REG_TABLE_STATUS[3:0]: setting_value <= {23'd0, table_status};
-        REG_READ_BUDGET[3:0]:  setting_value <= {16'd0, read_budget};
-        REG_MAC_LO[3:0]:       setting_value <= mac_address[31:0];
-        REG_MAC_HI[3:0]:       setting_value <= {16'd0, mac_address[47:32]};
-        REG_LANE_HOLD[3:0]:    setting_value <= {28'd0, lane_hold};
-        default:               setting_value <= '0;
+        REG_ID[3:0]:           read_value <= ID_VALUE;
+        REG_VERSION[3:0]:      read_value <= IMAGE_VERSION;
+        REG_CONTROL[3:0]:      read_value <= {29'd0, dp_reset, ctl_reset, output_enable};
+        REG_STATUS[3:0]:       read_value <= {21'd0, table_busy, tables_valid, ctl_aligned, ctl_trained,
+                                              ctl_locked, dp_running, ref_locked, ref_present};
+        REG_FAULT[3:0]:        read_value <= {28'd0, fault};
+        REG_SLOT[3:0]:         read_value <= {resume_slot, host_slot};
+        REG_EPOCH[3:0]:        read_value <= {28'd0, epoch};
+        REG_TABLE_STATUS[3:0]: read_value <= {23'd0, table_status};
+        REG_READ_BUDGET[3:0]:  read_value <= {16'd0, read_budget};
+        REG_MAC_LO[3:0]:       read_value <= mac_address[31:0];
+        REG_MAC_HI[3:0]:       read_value <= {16'd0, mac_address[47:32]};
+        REG_LANE_HOLD[3:0]:    read_value <= {28'd0, lane_hold};
+        default:               read_value <= '0;
       endcase
-    read_data <= !read_mapped ? '0 : read_counter ? counter_value : setting_value;
+    read_data <= read_value;
   end
 
 endmodule

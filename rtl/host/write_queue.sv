@@ -51,13 +51,14 @@ module write_queue
 
   stored_descriptor_t descriptors [16];
   stored_descriptor_t head_stored;
-  logic [4:0]         descriptor_tail, descriptor_head, descriptor_count;
+  logic [3:0]         descriptor_tail, descriptor_head;
+  logic [4:0]         descriptor_count;
 
   always_ff @(posedge clk)
     if (push_descriptor)
-      descriptors[descriptor_tail[3:0]] <= '{address: push_entry.address, count: push_entry.count,
-                                             buffer_write: push_entry.buffer_write,
-                                             restart: push_entry.restart};
+      descriptors[descriptor_tail] <= '{address: push_entry.address, count: push_entry.count,
+                                        buffer_write: push_entry.buffer_write,
+                                        restart: push_entry.restart};
 
   // The head flag is registered from the next count, so the controller's
   // choice of burst sees no compare of the pointers. Both next counts are
@@ -80,16 +81,16 @@ module write_queue
       else if (!push_descriptor && head_pop) descriptor_count <= count_down;
       head_valid       <= push_descriptor || (head_pop ? descriptor_count > 5'd1 : descriptor_count != '0);
       if (push_descriptor) begin
-        descriptor_tail <= descriptor_tail + 5'd1;
+        descriptor_tail <= descriptor_tail + 4'd1;
         pushed          <= pushed + 8'd1;
       end
       if (head_pop) begin
-        descriptor_head <= descriptor_head + 5'd1;
+        descriptor_head <= descriptor_head + 4'd1;
         popped          <= popped + 8'd1;
       end
     end
 
-  assign head_stored = descriptors[descriptor_head[3:0]];
+  assign head_stored = descriptors[descriptor_head];
   assign head        = '{address: head_stored.address, count: head_stored.count,
                          buffer_write: head_stored.buffer_write, buffer: head_stored.address[21:14],
                          restart: head_stored.restart, offset: head_stored.address[13:0]};
@@ -102,15 +103,16 @@ module write_queue
   // of its word and the memory needs no collision logic.
   (* no_rw_check *)
   logic [31:0] words [1024];
-  logic [10:0] word_tail, word_fetch, word_head;
+  logic [9:0]  word_tail, word_fetch, word_head;
   logic [31:0] fetched, staged;
   logic        fetch, fetch_valid, staged_valid;
   logic [2:0]  skid_count, in_flight;
   logic [31:0] skid [SKID];
   logic [1:0]  skid_write;
-  logic [10:0] used;
+  logic [9:0]  used;
 
-  // Room for the longest entry and a free descriptor
+  // Room for the longest entry and a free descriptor. At most 1,022 words
+  // are held, so the pointers need no wrap bit.
   assign used = word_tail - word_head;
 
   always_ff @(posedge clk or posedge rst)
@@ -124,8 +126,8 @@ module write_queue
   assign fetch     = word_fetch != word_tail && (in_flight < 3'(SKID) || (data_pop && in_flight == 3'(SKID)));
 
   always_ff @(posedge clk) begin
-    if (push_data) words[word_tail[9:0]] <= push_word;
-    fetched <= words[word_fetch[9:0]];
+    if (push_data) words[word_tail] <= push_word;
+    fetched <= words[word_fetch];
     staged  <= fetched;
     if (staged_valid) skid[skid_write] <= staged;
   end
@@ -140,9 +142,9 @@ module write_queue
       skid_count   <= '0;
       skid_write   <= '0;
     end else begin
-      if (push_data) word_tail  <= word_tail + 11'd1;
-      if (fetch)     word_fetch <= word_fetch + 11'd1;
-      if (data_pop)  word_head  <= word_head + 11'd1;
+      if (push_data) word_tail  <= word_tail + 10'd1;
+      if (fetch)     word_fetch <= word_fetch + 10'd1;
+      if (data_pop)  word_head  <= word_head + 10'd1;
       fetch_valid  <= fetch;
       staged_valid <= fetch_valid;
       if (staged_valid) skid_write <= skid_write + 2'd1;
