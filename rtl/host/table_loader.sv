@@ -399,9 +399,11 @@ module table_loader
   logic        out_last;
 
   // Words leave through a queue of two whose count is registered, so the
-  // crossing FIFO's ready reaches no decision of the stream.
-  (* ram_style = "logic" *)
+  // crossing FIFO's ready reaches no decision of the stream. The mark word
+  // is written by the synchronous reset and set of an entry, and never
+  // meets a take, as a failed load streams nothing.
   logic [48:0] out_queue [2];
+  logic [48:0] out_word;
   logic [1:0]  out_count;
   logic        out_read, out_write, out_pop, mark;
 
@@ -416,12 +418,15 @@ module table_loader
   assign table_valid = out_count != '0;
   assign {table_id, table_addr, table_data, table_last} = out_queue[out_read];
 
-  always_ff @(posedge clk) begin
+  assign out_word = {out_table, out_index, skid[skid_read], out_table == LAST_TABLE && out_last};
+
+  always_ff @(posedge clk)
     next_final <= table_final(out_table + 4'd1);
-    if (take)
-      out_queue[out_write] <= {out_table, out_index, skid[skid_read], out_table == LAST_TABLE && out_last};
-    else if (mark)
-      out_queue[out_write] <= {4'd0, 12'd0, 32'd0, 1'b1};
+
+  for (genvar e = 0; e < 2; e++) begin : out_entry
+    always_ff @(posedge clk)
+      if (mark && out_write == e[0])      out_queue[e] <= {48'd0, 1'b1};
+      else if (take && out_write == e[0]) out_queue[e] <= out_word;
   end
 
   always_ff @(posedge clk or posedge rst)
