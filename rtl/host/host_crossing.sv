@@ -126,8 +126,8 @@ module host_crossing
   // flag in two, so a reset that changes both is seen closed first.
   logic        grant_open, grant_toggle, grant_taken, grant_taken_sync;
   logic        grant_open_sync, grant_request_sync, grant_request_late;
-  logic        grant_arrive, grant_fifo_ready;
-  logic [32:0] grant_fifo_data;
+  logic        grant_arrive, grant_room;
+  logic [32:0] grant_held;
 
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) grant_open <= 1'b0;
@@ -142,7 +142,7 @@ module host_crossing
     else if (sys_grant_valid && sys_grant_ready) grant_toggle <= !grant_toggle;
 
   always_ff @(posedge clk_sys)
-    if (sys_grant_valid && sys_grant_ready) grant_fifo_data <= {sys_grant_mark, sys_grant_word};
+    if (sys_grant_valid && sys_grant_ready) grant_held <= {sys_grant_mark, sys_grant_word};
 
   // A side that closes drops what is offered; the flag may come a cycle
   // late, as nothing offered then reaches the datapath either way.
@@ -155,7 +155,7 @@ module host_crossing
 
   always_ff @(posedge clk_dp) grant_request_sync <= grant_request_late;
 
-  assign grant_arrive = grant_open_sync && grant_request_sync != grant_taken && grant_fifo_ready;
+  assign grant_arrive = grant_open_sync && grant_request_sync != grant_taken && grant_room;
 
   always_ff @(posedge clk_dp)
     if (!grant_open_sync)  grant_taken <= grant_request_sync;
@@ -163,7 +163,7 @@ module host_crossing
 
   logic [2:0] grant_count;
 
-  assign grant_fifo_ready = !grant_valid;
+  assign grant_room = !grant_valid;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
@@ -172,7 +172,7 @@ module host_crossing
     end else begin
       if (grant_valid && grant_ready) grant_valid <= 1'b0;
       if (grant_arrive) begin
-        if (grant_fifo_data[32]) begin
+        if (grant_held[32]) begin
           grant_valid <= 1'b1;
           grant_count <= '0;
         end else begin
@@ -185,13 +185,13 @@ module host_crossing
   // Grant words shift in, word 0 ending at the top.
   always_ff @(posedge clk_dp)
     if (grant_arrive) begin
-      if (grant_fifo_data[32]) begin
+      if (grant_held[32]) begin
         grant_item.end_of_slot <= 1'b1;
-        grant_item.slot        <= grant_fifo_data[15:0];
+        grant_item.slot        <= grant_held[15:0];
       end else begin
         grant_item.end_of_slot <= 1'b0;
-        grant_item.grant       <= {grant_item.grant[223:0], grant_fifo_data[31:0]};
-        if (grant_count == 3'd0) grant_item.slot <= grant_fifo_data[31:16];
+        grant_item.grant       <= {grant_item.grant[223:0], grant_held[31:0]};
+        if (grant_count == 3'd0) grant_item.slot <= grant_held[31:16];
       end
     end
 
