@@ -399,6 +399,7 @@ docs               32              0
 The toggle handshakes have no testbench of their own, unlike the crossing
 FIFO, and their clear and reset rule was checked by reading against the
 order in which the clock and reset block raises the datapath reset and the
-port raises its clear. The four-state run, the merge cases and the long
-cases were not run, and the whole chip was neither synthesized nor placed
-with this pass.
+port raises its clear. The four-state run (57 passed) and the merge cases
+(655 passed) also passed at 0d9da84, without a count of 1b80ba3 to compare.
+The long cases were not run, and the whole chip was neither synthesized nor
+placed with this pass.
