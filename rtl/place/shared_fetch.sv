@@ -657,8 +657,10 @@ module shared_fetch
   logic            lane_01, lane_02, lane_12;
   // The part of each read in flight, one-hot, its lane and its port
   logic [3:0][3:1]      tag_hot;
-  logic [2:0][2:0][1:0] tag_lane;
-  logic [2:0][2:0]      tag_second;
+  logic [1:0][2:0][1:0] tag_lane;
+  logic [1:0][2:0]      tag_second;
+  logic [2:0][3:0]      tag_from;
+  logic [2:0]           tag_from_second;
 
   for (genvar p = 0; p < 3; p++) begin : lanes
     assign part_lane[p]   = part_handset[p][1:0];
@@ -749,8 +751,8 @@ module shared_fetch
   // The addresses follow the registered order alone; a port without a grant
   // ignores its address
   always_ff @(posedge clk) begin
-    tag_lane   <= {tag_lane[1:0], part_lane};
-    tag_second <= {tag_second[1:0], spare};
+    tag_lane   <= {tag_lane[0], part_lane};
+    tag_second <= {tag_second[0], spare};
     for (int l = 0; l < 4; l++) begin
       if (allowed[0] && part_lane[0] == 2'(l))      store_read_address[l] <= part_address[0];
       else if (allowed[1] && part_lane[1] == 2'(l)) store_read_address[l] <= part_address[1];
@@ -760,8 +762,23 @@ module shared_fetch
       else                                          store_second_address[l] <= part_address[2];
     end
     for (int p = 0; p < 3; p++)
-      part_line_in[p] <= tag_second[2][p] ? store_second_data[tag_lane[2][p]] : store_read_data[tag_lane[2][p]];
+      for (int l = 0; l < 4; l++) tag_from[p][l] <= !tag_second[1][p] && tag_lane[1][p] == 2'(l);
+    tag_from_second <= tag_second[1];
   end
+
+  // Only a lane with two parts in it reads its second port, and three parts
+  // fill no more than one such lane, so at most one second output is not
+  // cleared in a cycle. Each part then picks a read output by a one-hot
+  // lane and ORs in the second outputs.
+  logic [95:0] second_any;
+
+  assign second_any = store_second_data[0] | store_second_data[1] | store_second_data[2] | store_second_data[3];
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 3; p++)
+      part_line_in[p] <= (store_read_data[0] & {96{tag_from[p][0]}}) | (store_read_data[1] & {96{tag_from[p][1]}}) |
+                         (store_read_data[2] & {96{tag_from[p][2]}}) | (store_read_data[3] & {96{tag_from[p][3]}}) |
+                         (second_any & {96{tag_from_second[p]}});
 
   assign returned[3:1] = tag_hot[3];
 

@@ -22,6 +22,7 @@ module shared_store (
 
   logic [5:0][15:0] read_q, second_q;
   logic [9:0]       shared_address;
+  logic             second_held;
 
   assign shared_address = write_valid ? write_address : second_address;
 
@@ -36,9 +37,12 @@ module shared_store (
       if (read_enable) read_q[5 - c] <= column[read_address];
   end
 
+  // The second output is cleared when its port was not read, so the lanes'
+  // second outputs can be ORed
   always_ff @(posedge clk) begin
+    second_held <= second_enable && !write_valid;
     read_data   <= read_q;
-    second_data <= second_q;
+    second_data <= second_held ? second_q : '0;
   end
 
 endmodule
