@@ -418,24 +418,23 @@ module shared_classes
   always_ff @(posedge clk)
     if (move[1]) begin
       logic [23:0][2:0] circle;
-      logic [23:0]      marked;
       logic [3:0]       count;
+      logic [2:0]       code;
       circle = {held[1], held[0]};
-      for (int j = 0; j < 24; j++)
-        marked[j] = circle[j] == 3'(CLASS_RESERVED_DATA) || circle[j] == 3'(CLASS_RESERVED_CSI2);
       count = level_full ? per_word : level[3:0];
       for (int k = 0; k < 12; k++) begin
-        s1_class[k]    <= 3'(CLASS_NONE);
-        s1_reserved[k] <= 1'b0;
+        code = 3'(CLASS_NONE);
         if (4'(k) < count)
           case (read_at)
-            5'd6:    begin s1_class[k] <= circle[(k + 6) % 24];  s1_reserved[k] <= marked[(k + 6) % 24];  end
-            5'd8:    begin s1_class[k] <= circle[(k + 8) % 24];  s1_reserved[k] <= marked[(k + 8) % 24];  end
-            5'd12:   begin s1_class[k] <= circle[(k + 12) % 24]; s1_reserved[k] <= marked[(k + 12) % 24]; end
-            5'd16:   begin s1_class[k] <= circle[(k + 16) % 24]; s1_reserved[k] <= marked[(k + 16) % 24]; end
-            5'd18:   begin s1_class[k] <= circle[(k + 18) % 24]; s1_reserved[k] <= marked[(k + 18) % 24]; end
-            default: begin s1_class[k] <= circle[k];             s1_reserved[k] <= marked[k];             end
+            5'd6:    code = circle[(k + 6) % 24];
+            5'd8:    code = circle[(k + 8) % 24];
+            5'd12:   code = circle[(k + 12) % 24];
+            5'd16:   code = circle[(k + 16) % 24];
+            5'd18:   code = circle[(k + 18) % 24];
+            default: code = circle[k];
           endcase
+        s1_class[k]    <= code;
+        s1_reserved[k] <= code == 3'(CLASS_RESERVED_DATA) || code == 3'(CLASS_RESERVED_CSI2);
       end
       s1_count <= count;
       s1_first <= first_pending;
