@@ -83,14 +83,8 @@ module shared_frames
                               cutoff_tick: frame.cutoff_tick, first_of_slot: frame.first_of_slot,
                               last_of_slot: frame.last_of_slot};
 
-  // The tick after the cut-off is formed with the head, for the stamp tests
-  logic [19:0] cutoff_after;
-
   always_ff @(posedge clk)
-    if (refill) begin
-      head         <= queue[queue_read];
-      cutoff_after <= queue[queue_read].cutoff_tick + 20'd1;
-    end
+    if (refill) head <= queue[queue_read];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -156,7 +150,12 @@ module shared_frames
   logic [7:0] tally_known;
 
   assign frame_index = {head.handset, head.slot[0]};
-  assign tally_here  = tally_known[head.handset] ? tallies[head.handset] : '0;
+  // Only the claimed bits are cleared here; the other counts start again
+  // with a slot, and a handset not yet known starts them in the same way
+  always_comb begin
+    tally_here         = tallies[head.handset];
+    tally_here.claimed = tally_known[head.handset] ? tally_here.claimed : '0;
+  end
 
   pending_t   tabled, staged;
   // The cut-off is read in the stamp stage only
@@ -165,7 +164,6 @@ module shared_frames
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0] stages;
   logic       chosen_valid;
-  logic [19:0] tabled_after;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -178,7 +176,6 @@ module shared_frames
 
   always_ff @(posedge clk) begin
     tabled       <= head;
-    tabled_after <= cutoff_after;
     staged       <= tabled;
     chosen       <= staged;
   end
@@ -191,6 +188,7 @@ module shared_frames
   logic                  table_area_ok;
   logic [16:0]           table_received_bits;
   tally_t                table_tally;
+  logic                  table_known;
 
   always_ff @(posedge clk) begin
     table_state         <= frame_state;
@@ -200,12 +198,14 @@ module shared_frames
     table_area_ok       <= area_valid[frame_index] && frame_slot == head.slot;
     table_received_bits <= received[head.handset];
     table_tally         <= tally_here;
+    table_known         <= tally_known[head.handset];
   end
 
   logic [2:0][1:0] meets, good, late_one, good_after;
   logic [2:0]      newer, heard;
   logic            area_ok, short_data;
   tally_t          stage_tally;
+  logic            stage_known;
 
   // Bits received less bits claimed is negative while the lane is behind
   logic [16:0] unclaimed;
@@ -215,15 +215,13 @@ module shared_frames
   always_ff @(posedge clk) begin
     for (int p = 0; p < 3; p++)
       for (int v = 0; v < 2; v++) begin
-        // The sign comes from the difference, the two equal cases from
-        // compares of their own
-        /* verilator lint_off UNUSEDSIGNAL */
+        // The sign and the two cases at and after the cut-off all come from
+        // the one difference
         logic [19:0] lead;
-        /* verilator lint_on UNUSEDSIGNAL */
         logic        held, at, after;
         lead              = table_stamp[p][v] - tabled.cutoff_tick;
-        at                = table_stamp[p][v] == tabled.cutoff_tick;
-        after             = table_stamp[p][v] == tabled_after;
+        at                = lead == 20'd0;
+        after             = lead == 20'd1;
         held              = table_state[p][v] == VERSION_GOOD || table_state[p][v] == VERSION_BAD;
         meets[p][v]      <= held && (lead[19] || at || after);
         good[p][v]       <= table_state[p][v] == VERSION_GOOD;
@@ -235,6 +233,7 @@ module shared_frames
     area_ok     <= table_area_ok;
     short_data  <= tabled.data_bits != '0 && (unclaimed[16] || unclaimed[15:0] < 16'(tabled.data_bits));
     stage_tally <= table_tally;
+    stage_known <= table_known;
   end
 
   logic [2:0] next_placed, next_late, next_version, next_heard, needed;
@@ -244,6 +243,9 @@ module shared_frames
   // selects between registers
   tally_t           kept_tally;
   logic [2:0][12:0] missing_more, late_more;
+  logic             fresh;
+
+  assign fresh = staged.first_of_slot || !stage_known;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 3; p++) begin
@@ -258,13 +260,13 @@ module shared_frames
     next_heard    <= heard;
 
     kept_tally.claimed         <= stage_tally.claimed + 17'(staged.data_bits);
-    kept_tally.frames          <= (staged.first_of_slot ? 4'd0 : stage_tally.frames) + 4'd1;
-    kept_tally.underrun_frames <= (staged.first_of_slot ? 4'd0 : stage_tally.underrun_frames) + 4'(short_data);
+    kept_tally.frames          <= (fresh ? 4'd0 : stage_tally.frames) + 4'd1;
+    kept_tally.underrun_frames <= (fresh ? 4'd0 : stage_tally.underrun_frames) + 4'(short_data);
     for (int p = 0; p < 3; p++) begin
-      kept_tally.missing[p] <= staged.first_of_slot ? 13'd0 : stage_tally.missing[p];
-      kept_tally.late[p]    <= staged.first_of_slot ? 13'd0 : stage_tally.late[p];
-      missing_more[p]       <= (staged.first_of_slot ? 13'd0 : stage_tally.missing[p]) + staged.symbols[p];
-      late_more[p]          <= (staged.first_of_slot ? 13'd0 : stage_tally.late[p]) + staged.symbols[p];
+      kept_tally.missing[p] <= fresh ? 13'd0 : stage_tally.missing[p];
+      kept_tally.late[p]    <= fresh ? 13'd0 : stage_tally.late[p];
+      missing_more[p]       <= (fresh ? 13'd0 : stage_tally.missing[p]) + staged.symbols[p];
+      late_more[p]          <= (fresh ? 13'd0 : stage_tally.late[p]) + staged.symbols[p];
     end
   end
 
