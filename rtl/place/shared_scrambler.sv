@@ -237,13 +237,19 @@ module shared_scrambler
     end
 
   // The state after a frame's last word advances by its count, formed over
-  // three stages outside the word loop; the handset's next frame is far later
+  // four stages outside the word loop; the handset's next frame is far
+  // later. One shifter takes x1 and then x2. It is free again in time,
+  // because a frame's first group waits a cycle for the windows to switch to
+  // it, so two frames' last words are at least two cycles apart.
   logic [1:0][78:0] last_extended;
-  logic [1:0][38:0] jump_coarse;
+  logic [78:0]      jump_source;
+  logic [1:0][37:0] jump_coarse;
+  logic [37:0]      coarse_source, coarse_shifted;
+  logic [30:0]      fine_shifted;
   logic [5:0]       last_count;
   logic [2:0]       jump_fine;
-  logic             last_valid, jump_valid, jump_done;
-  logic [2:0]       last_handset, jump_handset, save_handset;
+  logic             last_valid, jump_valid, jump_done, jump_write;
+  logic [2:0]       last_handset, jump_handset, save_handset, write_handset;
   gold_t            jumped;
 
   always_ff @(posedge clk or posedge rst)
@@ -251,11 +257,32 @@ module shared_scrambler
       last_valid <= 1'b0;
       jump_valid <= 1'b0;
       jump_done  <= 1'b0;
+      jump_write <= 1'b0;
     end else begin
       last_valid <= pack_valid && pack_last;
       jump_valid <= last_valid;
       jump_done  <= jump_valid;
+      jump_write <= jump_done;
     end
+
+  // Shifts from the largest step down, each level only as wide as the
+  // steps below it still need
+  assign jump_source   = last_valid ? last_extended[1] : last_extended[0];
+  assign coarse_source = jump_valid ? jump_coarse[1] : jump_coarse[0];
+
+  always_comb begin
+    logic [61:0] by_32;
+    logic [45:0] by_16;
+    logic [33:0] by_4;
+    logic [31:0] by_2;
+    for (int i = 0; i < 62; i++)
+      by_32[i] = last_count[5] ? (i + 32 < 79 ? jump_source[i + 32] : 1'b0) : jump_source[i];
+    for (int i = 0; i < 46; i++) by_16[i] = last_count[4] ? by_32[i + 16] : by_32[i];
+    for (int i = 0; i < 38; i++) coarse_shifted[i] = last_count[3] ? by_16[i + 8] : by_16[i];
+    for (int i = 0; i < 34; i++) by_4[i] = jump_fine[2] ? coarse_source[i + 4] : coarse_source[i];
+    for (int i = 0; i < 32; i++) by_2[i] = jump_fine[1] ? by_4[i + 2] : by_4[i];
+    for (int i = 0; i < 31; i++) fine_shifted[i] = jump_fine[0] ? by_2[i + 1] : by_2[i];
+  end
 
   always_ff @(posedge clk) begin
     if (pack_valid && pack_last) begin
@@ -263,16 +290,18 @@ module shared_scrambler
       last_count    <= pack_count;
       last_handset  <= pack_handset;
     end
-    for (int r = 0; r < 2; r++)
-      jump_coarse[r] <= 39'(last_extended[r] >> {last_count[5:3], 3'b000});
-    jump_fine    <= last_count[2:0];
-    jump_handset <= last_handset;
-    jumped       <= '{x1: 31'(jump_coarse[1] >> jump_fine), x2: 31'(jump_coarse[0] >> jump_fine)};
-    save_handset <= jump_handset;
+    if (last_valid) jump_coarse[1] <= coarse_shifted;
+    if (jump_valid) jump_coarse[0] <= coarse_shifted;
+    if (jump_valid) jumped.x1 <= fine_shifted;
+    if (jump_done)  jumped.x2 <= fine_shifted;
+    jump_fine     <= last_count[2:0];
+    jump_handset  <= last_handset;
+    save_handset  <= jump_handset;
+    write_handset <= save_handset;
   end
 
   always_ff @(posedge clk)
-    if (jump_done) running[save_handset] <= jumped;
+    if (jump_write) running[write_handset] <= jumped;
 
   //============================================================================
   // Stage 2: value and copy flags of each bit
