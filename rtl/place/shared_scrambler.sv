@@ -195,13 +195,18 @@ module shared_scrambler
   // Stage 1: Gold values of the word, state of the next one
   //============================================================================
 
-  // Symbols below the count, as an OR of equality tests that stays in LUTs
-  // where a compare would take a carry chain
+  // Symbols below the count from decodes of its upper and lower three bits,
+  // which stay in LUTs where a compare would take a carry chain
   function automatic logic [47:0] below(input logic [5:0] count);
     logic [47:0] mask;
-    mask = '0;
-    for (int i = 0; i < 48; i++)
-      for (int value = i + 1; value < 64; value++) mask[i] |= count == 6'(value);
+    logic [5:0]  upper_above, upper_at;
+    logic [7:0]  lower_above;
+    for (int q = 0; q < 6; q++) begin
+      upper_above[q] = count[5:3] > 3'(q);
+      upper_at[q]    = count[5:3] == 3'(q);
+    end
+    for (int r = 0; r < 8; r++) lower_above[r] = count[2:0] > 3'(r);
+    for (int i = 0; i < 48; i++) mask[i] = upper_above[i / 8] || (upper_at[i / 8] && lower_above[i % 8]);
     return mask;
   endfunction
 
