@@ -450,33 +450,36 @@ module shared_fetch
   // Frame switches and takes
   //============================================================================
 
-  // Start offsets of the frames in request order, and the units left in
-  // each start line, taken at each frame's first group
+  // Start offsets of the frames in request order; the units left in each
+  // start line are formed as the head is loaded, and taken at each frame's
+  // first group
   typedef struct packed {
     logic [10:0]     data_line;
     logic [6:0]      data_offset;
-    logic [6:0]      data_left;
     logic [2:0][5:0] part_offset;
-    logic [2:0][6:0] part_left;
   } starts_t;
 
   // The head of the queue is a register, loaded straight from a frame
   // issued to an empty queue; it is valid while frames wait for their switch
-  starts_t    starts [16];
-  starts_t    starts_head, starts_entry;
-  logic       switched, starts_load, starts_bypass;
+  starts_t         starts [16];
+  starts_t         starts_head, starts_entry, starts_next;
+  logic [6:0]      head_data_left;
+  logic [2:0][6:0] head_part_left;
+  logic            switched, starts_load, starts_bypass;
 
   assign starts_entry  = '{data_line: data_position[17:7], data_offset: data_position[6:0],
-                           data_left: 7'd72 - data_position[6:0],
-                           part_offset: {part_position[2][5:0], part_position[1][5:0], part_position[0][5:0]},
-                           part_left: {7'd48 - 7'(part_position[2][5:0]), 7'd48 - 7'(part_position[1][5:0]),
-                                       7'd48 - 7'(part_position[0][5:0])}};
+                           part_offset: {part_position[2][5:0], part_position[1][5:0], part_position[0][5:0]}};
   assign starts_load   = !starts_waiting || switching;
   assign starts_bypass = starts_load && starts_write == starts_read;
+  assign starts_next   = starts_bypass ? starts_entry : starts[starts_read];
 
   always_ff @(posedge clk) begin
     if (next_segment && !starts_bypass) starts[starts_write] <= starts_entry;
-    if (starts_load) starts_head <= starts_bypass ? starts_entry : starts[starts_read];
+    if (starts_load) begin
+      starts_head    <= starts_next;
+      head_data_left <= 7'd72 - starts_next.data_offset;
+      for (int p = 0; p < 3; p++) head_part_left[p] <= 7'd48 - 7'(starts_next.part_offset[p]);
+    end
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -490,9 +493,9 @@ module shared_fetch
 
   assign switch_data_line   = starts_head.data_line;
   assign switch_data_offset = starts_head.data_offset;
-  assign switch_data_left   = starts_head.data_left;
+  assign switch_data_left   = head_data_left;
   assign switch_part_offset = starts_head.part_offset;
-  assign switch_part_left   = starts_head.part_left;
+  assign switch_part_left   = head_part_left;
 
   // A frame's first group waits one cycle while the windows switch to it
 
