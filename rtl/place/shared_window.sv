@@ -194,7 +194,7 @@ module shared_window #(
   // registered, so it is seen a cycle late, which only delays a frame.
   logic [4:0]      asked, back;
   logic [2:0]      finishes, switches;
-  logic [7:0][4:0] ends;
+  logic [4:0]      ends [8];
   // Only the signs of the differences are used
   /* verilator lint_off UNUSEDSIGNAL */
   logic [4:0]      beyond_switch, beyond_stay;
@@ -232,18 +232,20 @@ module shared_window #(
       back     <= '0;
       finishes <= '0;
       switches <= '0;
-      ends     <= '0;
     end else begin
       if (granted)      asked <= asked + 5'd1;
       if (returned)     back  <= back + 5'd1;
       if (switch_frame) switches <= switches + 3'd1;
-      // A frame's end is entered a cycle after its last grant, when the
-      // count holds that grant and no other
-      if (finished_late) begin
-        ends[finishes] <= asked;
-        finishes       <= finishes + 3'd1;
-      end
+      if (finished_late) finishes <= finishes + 3'd1;
     end
+
+  // A frame's end is entered a cycle after its last grant, when the count
+  // holds that grant and no other. The ends are kept in distributed RAM
+  // without a reset. An entry is read only once its frame has finished, but
+  // for the stay entry before the window's first switch, and the parent
+  // reads no priming of a window before its first switch.
+  always_ff @(posedge clk)
+    if (finished_late) ends[finishes] <= asked;
 
   // Offset loop: each value is formed from registers, the units left
   // after a pop from a second register that runs one line ahead, and the
