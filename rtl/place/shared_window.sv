@@ -102,20 +102,22 @@ module shared_window #(
   // Lines in distributed RAM, the window is the first two
   //============================================================================
 
-  // The window's second line is read straight from the queue, and its first
-  // line is a register that takes the second line, or a line returned into
-  // an empty first place
-  logic [WIDTH-1:0] queue [16];
-  logic [WIDTH-1:0] first_line;
-  logic [3:0]       queue_write, second;
+  // The window reads its two lines straight from two copies of the queue,
+  // so a take moves only the read pointers and no wide register
+  logic [WIDTH-1:0] queue_first  [16];
+  logic [WIDTH-1:0] queue_second [16];
+  logic [3:0]       queue_write, first, second;
   logic             drop, shift, leaves, fits, stay_ready;
   (* keep *) logic  pop_ready;
   logic [6:0]       left_in_line;
 
   always_ff @(posedge clk)
-    if (returned) queue[queue_write] <= returned_data;
+    if (returned) begin
+      queue_first[queue_write]  <= returned_data;
+      queue_second[queue_write] <= returned_data;
+    end
 
-  assign window = {first_line, queue[second]};
+  assign window = {queue_first[first], queue_second[second]};
 
   // Whether the group in hand ends in the first line (fits) or leaves it
   // (leaves), and whether it is ready, are registered flags formed below for
@@ -143,17 +145,18 @@ module shared_window #(
 
   assign valid0 = held[0];
 
-  always_ff @(posedge clk)
-    if (shift || !valid0) first_line <= shift && held[1] ? queue[second] : returned_data;
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       queue_write <= '0;
+      first       <= '0;
       second      <= 4'd1;
       held        <= '0;
     end else begin
       if (returned) queue_write <= queue_write + 4'd1;
-      if (shift) second <= second + 4'd1;
+      if (shift) begin
+        first  <= first + 4'd1;
+        second <= second + 4'd1;
+      end
       held <= take ? held_take : held_stay;
     end
 
