@@ -450,33 +450,36 @@ module shared_fetch
   // Frame switches and takes
   //============================================================================
 
-  // Start offsets of the frames in request order, and the units left in
-  // each start line, taken at each frame's first group
+  // Start offsets of the frames in request order; the units left in each
+  // start line are formed as the head is loaded, and taken at each frame's
+  // first group
   typedef struct packed {
     logic [10:0]     data_line;
     logic [6:0]      data_offset;
-    logic [6:0]      data_left;
     logic [2:0][5:0] part_offset;
-    logic [2:0][6:0] part_left;
   } starts_t;
 
   // The head of the queue is a register, loaded straight from a frame
   // issued to an empty queue; it is valid while frames wait for their switch
-  starts_t    starts [16];
-  starts_t    starts_head, starts_entry;
-  logic       switched, starts_load, starts_bypass;
+  starts_t         starts [16];
+  starts_t         starts_head, starts_entry, starts_next;
+  logic [6:0]      head_data_left;
+  logic [2:0][6:0] head_part_left;
+  logic            switched, starts_load, starts_bypass;
 
   assign starts_entry  = '{data_line: data_position[17:7], data_offset: data_position[6:0],
-                           data_left: 7'd72 - data_position[6:0],
-                           part_offset: {part_position[2][5:0], part_position[1][5:0], part_position[0][5:0]},
-                           part_left: {7'd48 - 7'(part_position[2][5:0]), 7'd48 - 7'(part_position[1][5:0]),
-                                       7'd48 - 7'(part_position[0][5:0])}};
+                           part_offset: {part_position[2][5:0], part_position[1][5:0], part_position[0][5:0]}};
   assign starts_load   = !starts_waiting || switching;
   assign starts_bypass = starts_load && starts_write == starts_read;
+  assign starts_next   = starts_bypass ? starts_entry : starts[starts_read];
 
   always_ff @(posedge clk) begin
     if (next_segment && !starts_bypass) starts[starts_write] <= starts_entry;
-    if (starts_load) starts_head <= starts_bypass ? starts_entry : starts[starts_read];
+    if (starts_load) begin
+      starts_head    <= starts_next;
+      head_data_left <= 7'd72 - starts_next.data_offset;
+      for (int p = 0; p < 3; p++) head_part_left[p] <= 7'd48 - 7'(starts_next.part_offset[p]);
+    end
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -490,9 +493,9 @@ module shared_fetch
 
   assign switch_data_line   = starts_head.data_line;
   assign switch_data_offset = starts_head.data_offset;
-  assign switch_data_left   = starts_head.data_left;
+  assign switch_data_left   = head_data_left;
   assign switch_part_offset = starts_head.part_offset;
-  assign switch_part_left   = starts_head.part_left;
+  assign switch_part_left   = head_part_left;
 
   // A frame's first group waits one cycle while the windows switch to it
 
@@ -657,8 +660,10 @@ module shared_fetch
   logic            lane_01, lane_02, lane_12;
   // The part of each read in flight, one-hot, its lane and its port
   logic [3:0][3:1]      tag_hot;
-  logic [2:0][2:0][1:0] tag_lane;
-  logic [2:0][2:0]      tag_second;
+  logic [2:0][1:0]      tag_lane;
+  logic [1:0][2:0]      tag_second;
+  logic [2:0][3:0]      tag_from;
+  logic [2:0]           tag_from_second;
 
   for (genvar p = 0; p < 3; p++) begin : lanes
     assign part_lane[p]   = part_handset[p][1:0];
@@ -749,8 +754,8 @@ module shared_fetch
   // The addresses follow the registered order alone; a port without a grant
   // ignores its address
   always_ff @(posedge clk) begin
-    tag_lane   <= {tag_lane[1:0], part_lane};
-    tag_second <= {tag_second[1:0], spare};
+    tag_lane   <= part_lane;
+    tag_second <= {tag_second[0], spare};
     for (int l = 0; l < 4; l++) begin
       if (allowed[0] && part_lane[0] == 2'(l))      store_read_address[l] <= part_address[0];
       else if (allowed[1] && part_lane[1] == 2'(l)) store_read_address[l] <= part_address[1];
@@ -760,8 +765,28 @@ module shared_fetch
       else                                          store_second_address[l] <= part_address[2];
     end
     for (int p = 0; p < 3; p++)
-      part_line_in[p] <= tag_second[2][p] ? store_second_data[tag_lane[2][p]] : store_read_data[tag_lane[2][p]];
+      for (int l = 0; l < 4; l++) tag_from[p][l] <= !tag_second[0][p] && tag_lane[p] == 2'(l);
+    tag_from_second <= tag_second[1];
   end
+
+  // Each part registers every lane's read output, cleared unless the lane
+  // was read for the part, so only its own lane's copy is not cleared. Only
+  // a lane with two parts in it reads its second port, and three parts fill
+  // no more than one such lane, so at most one second output is not cleared
+  // in a cycle. Each part ORs its copies and the second outputs.
+  logic [2:0][3:0][95:0] part_read;
+  logic [95:0]           second_any;
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 3; p++)
+      for (int l = 0; l < 4; l++) part_read[p][l] <= tag_from[p][l] ? store_read_data[l] : '0;
+
+  assign second_any = store_second_data[0] | store_second_data[1] | store_second_data[2] | store_second_data[3];
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 3; p++)
+      part_line_in[p] <= part_read[p][0] | part_read[p][1] | part_read[p][2] | part_read[p][3] |
+                         (second_any & {96{tag_from_second[p]}});
 
   assign returned[3:1] = tag_hot[3];
 
