@@ -163,7 +163,7 @@ the core parity. The plan also gives the number of columns the block sends,
 from which the encoder marks the last word.
 
 The encoder keeps the last table entry of every row in a table of 128 words
-of 9 bits in distributed RAM, written with the position table, since the
+of 9 bits in a DP16KD, written with the position table, since the
 entries arrive sorted by row. It looks up the plan's three rows before the
 handoff, walks the entries of rows 0 to *s*, and then continues at the first
 entry of row *g* + 1. The run ends on the last entry of row *l*, which waits
@@ -246,7 +246,8 @@ Downlink HARQ cache    slot of the latest message of each process    one DP16KD 
 Message state          versions, stamps, slot layout                 distributed RAM
 Merge state            ring and part positions, ACK carriers left,   distributed RAM
                        slot counts
-Scrambler state        Gold state after the last frame, last bit     distributed RAM
+Scrambler state        Gold state after the last frame, last bit,    DP16KD, four for all
+                       Gold state at the start of each slot
 =====================  ============================================  ===================
 
 One packer serves the rings of the four handsets of a lane pair. The UCI
@@ -345,8 +346,7 @@ clk_ctl   CLKDIVF of eclk_ctl                             100 MHz
 ========  ==============================================  =========
 
 The crossings are listed below. Each multi-bit crossing uses Gray-coded FIFO
-pointers, a four-phase handshake, or a toggle handshake that holds one word
-until the far side has taken it.
+pointers or a four-phase handshake.
 
 =========  =========  ================================  ====================
 From       To         Content                           Cell
@@ -355,9 +355,8 @@ clk_rx     clk_sys    received frames                   async_fifo
 clk_sys    clk_gtx    transmitted frames                async_fifo
 clk_sys    clk_gtx    transmitter hold                  sync_bit
 clk_gtx    clk_sys    transmitter held                  sync_bit
-clk_sys    clk_dp     grant words                       toggle handshake
-clk_sys    clk_dp     tables, read data                 async_fifo
-clk_dp     clk_sys    read requests, records            toggle handshake
+clk_sys    clk_dp     grants, tables, read data         async_fifo
+clk_dp     clk_sys    read requests, records            async_fifo
 clk_dp     clk_sys    slots, message counts             four-phase handshake
 clk_dp     clk_sys    underrun events                   pulse_sync
 clk_sys    clk_dp     settings                          four-phase handshake
@@ -369,16 +368,6 @@ clk_ctl    clk_sys    CRC-error events                  pulse_sync
 ref_clk    clk_sys    activity                          divided toggle
 locks      each       reset                             reset_sync
 =========  =========  ================================  ====================
-
-A toggle handshake in ``host_crossing`` sends a word held in a register
-with a change of a toggle level, and the far side answers with a toggle of
-its own once it has taken the word. A status record is held by the
-datapath's port and crosses whole. Words pass only while clk_sys holds the
-crossing open, which it does from a cycle after the crossing clear ends.
-While the crossing is closed, the receiving side follows the sender's
-toggle, so a toggle that a reset of either side puts back is never taken
-for a word. On the grant side the toggle is synchronized in three stages
-and the open flag in two, so a reset that moves both is seen closed first.
 
 An event crosses as a change of a toggle level (``pulse_sync``). The toggle
 and the destination's synchronizer take no reset and start from their

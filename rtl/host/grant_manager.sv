@@ -30,9 +30,11 @@ module grant_manager
   input  logic               resume_event,
   input  logic [15:0]        resume_slot,
 
-  // Status records of the datapath, held until taken
+  // Status records of the datapath, of which word 0 is read here
   input  logic               record_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  status_record_t     record,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic               record_ready,
 
   // Buffer table
@@ -51,10 +53,13 @@ module grant_manager
   input  logic               grant_ready,
   input  logic               grant_drop,
 
-  // Records for the status frames, a word at a time
+  // Records for the status frames, a word at a time. The crossing turns a
+  // datapath record by a word at each step, so its word 0 is the one shown.
+  output logic               record_turn,
   output logic               status_valid,
   output logic [31:0]        status_word,
   input  logic [1:0]         status_index,
+  input  logic               status_step,
   input  logic               status_ready,
 
   output logic               grant_refused,
@@ -199,7 +204,8 @@ module grant_manager
   assign host_word   = status_index == 2'd0 ? host_status[127:96]
                      : status_index == 2'd1 ? host_status[95:64] : '0;
   assign lost_word   = status_index == 2'd1 ? lost_status[95:64] : '0;
-  assign status_word = from_datapath ? record[127 - 32 * status_index -: 32] | lost_word : host_word;
+  assign status_word = from_datapath ? record[127:96] | lost_word : host_word;
+  assign record_turn = state == EMIT && from_datapath && status_step;
 
   //============================================================================
   // Checks that need the host slot: 2 to 32,767 slots ahead

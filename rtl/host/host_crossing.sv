@@ -41,6 +41,7 @@ module host_crossing
 
   output logic                   sys_record_valid,
   output status_record_t         sys_record,
+  input  logic                   sys_record_turn,
   input  logic                   sys_record_ready,
 
   output logic [3:0]             sys_port_valid,
@@ -118,52 +119,28 @@ module host_crossing
   // Grants: eight words, or one end-of-slot mark
   //============================================================================
 
-  // Grant words come at most one every five cycles, so each crosses alone
-  // in a toggle handshake and waits in a register until clk_dp takes it.
-  // Words are taken only while the grant side is open. Closed, clk_dp
-  // follows the toggle, so a word left over from a reset of either side is
-  // dropped and never taken. The toggle crosses in three stages and the open
-  // flag in two, so a reset that changes both is seen closed first.
-  logic        grant_open, grant_toggle, grant_taken, grant_taken_sync;
-  logic        grant_open_sync, grant_request_sync, grant_request_late;
-  logic        grant_arrive, grant_room;
-  logic [32:0] grant_held;
+  logic        grant_fifo_valid, grant_fifo_ready, grant_running;
+  logic [32:0] grant_fifo_data;
 
-  always_ff @(posedge clk_sys or posedge rst_sys)
-    if (rst_sys) grant_open <= 1'b0;
-    else         grant_open <= !clear_copy[0];
+  // Eight places hold a whole grant.
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(3)) grant_fifo (
+    .write_clk (clk_sys), .write_rst (rst_sys), .write_clear (clear_copy[0]),
+    .write_valid (sys_grant_valid), .write_data ({sys_grant_mark, sys_grant_word}),
+    .write_ready (sys_grant_ready), .write_running (grant_running),
+    .read_clk (clk_dp), .read_rst (rst_dp), .read_clear (1'b0),
+    .read_valid (grant_fifo_valid), .read_data (grant_fifo_data), .read_ready (grant_fifo_ready),
+    .read_running ()
+  );
 
-  sync_bit sync_grant_taken (.clk (clk_sys), .rst (rst_sys), .in (grant_taken), .out (grant_taken_sync));
-
-  assign sys_grant_ready = grant_open && grant_toggle == grant_taken_sync;
-
-  always_ff @(posedge clk_sys or posedge rst_sys)
-    if (rst_sys)                                 grant_toggle <= 1'b0;
-    else if (sys_grant_valid && sys_grant_ready) grant_toggle <= !grant_toggle;
-
-  always_ff @(posedge clk_sys)
-    if (sys_grant_valid && sys_grant_ready) grant_held <= {sys_grant_mark, sys_grant_word};
-
-  // A side that closes drops what is offered; the flag may come a cycle
+  // A queue that stops drops what is offered; the flag may come a cycle
   // late, as nothing offered then reaches the datapath either way.
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) sys_grant_drop <= 1'b1;
-    else         sys_grant_drop <= !grant_open;
-
-  sync_bit sync_grant_open (.clk (clk_dp), .rst (rst_dp), .in (grant_open), .out (grant_open_sync));
-  sync_bit sync_grant_request (.clk (clk_dp), .rst (1'b0), .in (grant_toggle), .out (grant_request_late));
-
-  always_ff @(posedge clk_dp) grant_request_sync <= grant_request_late;
-
-  assign grant_arrive = grant_open_sync && grant_request_sync != grant_taken && grant_room;
-
-  always_ff @(posedge clk_dp)
-    if (!grant_open_sync)  grant_taken <= grant_request_sync;
-    else if (grant_arrive) grant_taken <= !grant_taken;
+    else         sys_grant_drop <= !grant_running;
 
   logic [2:0] grant_count;
 
-  assign grant_room = !grant_valid;
+  assign grant_fifo_ready = !grant_valid;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
     if (rst_dp) begin
@@ -171,8 +148,8 @@ module host_crossing
       grant_count <= '0;
     end else begin
       if (grant_valid && grant_ready) grant_valid <= 1'b0;
-      if (grant_arrive) begin
-        if (grant_held[32]) begin
+      if (grant_fifo_valid && grant_fifo_ready) begin
+        if (grant_fifo_data[32]) begin
           grant_valid <= 1'b1;
           grant_count <= '0;
         end else begin
@@ -184,14 +161,14 @@ module host_crossing
 
   // Grant words shift in, word 0 ending at the top.
   always_ff @(posedge clk_dp)
-    if (grant_arrive) begin
-      if (grant_held[32]) begin
+    if (grant_fifo_valid && grant_fifo_ready) begin
+      if (grant_fifo_data[32]) begin
         grant_item.end_of_slot <= 1'b1;
-        grant_item.slot        <= grant_held[15:0];
+        grant_item.slot        <= grant_fifo_data[15:0];
       end else begin
         grant_item.end_of_slot <= 1'b0;
-        grant_item.grant       <= {grant_item.grant[223:0], grant_held[31:0]};
-        if (grant_count == 3'd0) grant_item.slot <= grant_held[31:16];
+        grant_item.grant       <= {grant_item.grant[223:0], grant_fifo_data[31:0]};
+        if (grant_count == 3'd0) grant_item.slot <= grant_fifo_data[31:16];
       end
     end
 
@@ -268,127 +245,94 @@ module host_crossing
     end
 
   //============================================================================
-  // Status records
+  // Records, four words each
   //============================================================================
 
-  // The port holds a record until it is taken, so the whole record crosses
-  // in a toggle handshake and is copied into clk_sys at once. Records pass
-  // only while the record side is open. Closed, clk_sys follows the toggle,
-  // so a toggle that a datapath reset puts back is never taken for a record.
-  // The clear flag itself closes the side, as it rises a cycle before that
-  // toggle can arrive, and the datapath offers a record only once it sees
-  // the side open, so no record is taken and then dropped.
-  logic record_closing, record_open, record_open_sync;
-  logic record_toggle, record_offered, record_taken_sync;
-  logic record_request_sync, record_taken, record_new;
+  // A record is sent as four words straight from the port, which holds it
+  // until the last word is taken.
+  logic        record_fifo_valid, record_fifo_ready, record_accept;
+  logic [31:0] record_fifo_data, record_word;
+  logic [1:0]  serial_word, assembled_words;
 
-  assign record_closing = clear || clear_copy[2];
-
-  always_ff @(posedge clk_sys or posedge rst_sys)
-    if (rst_sys) record_open <= 1'b0;
-    else         record_open <= !record_closing;
-
-  // datapath half
-  sync_bit sync_record_open (.clk (clk_dp), .rst (rst_dp), .in (record_open), .out (record_open_sync));
-  sync_bit sync_record_taken (.clk (clk_dp), .rst (rst_dp), .in (record_taken), .out (record_taken_sync));
-
-  assign record_ready = record_offered && record_toggle == record_taken_sync;
+  assign record_word  = record[127 - 32 * serial_word -: 32];
+  assign record_ready = record_valid && record_accept && serial_word == 2'd3;
 
   always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp) begin
-      record_toggle  <= 1'b0;
-      record_offered <= 1'b0;
-    end else if (record_offered) begin
-      if (record_ready) record_offered <= 1'b0;
-    end else if (record_valid && record_open_sync) begin
-      record_toggle  <= !record_toggle;
-      record_offered <= 1'b1;
-    end
+    if (rst_dp)                             serial_word <= '0;
+    else if (record_valid && record_accept) serial_word <= serial_word + 2'd1;
 
-  // clk_sys half
-  sync_bit sync_record_request (.clk (clk_sys), .rst (rst_sys), .in (record_toggle), .out (record_request_sync));
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(3)) record_fifo (
+    .write_clk (clk_dp), .write_rst (rst_dp), .write_clear (1'b0),
+    .write_valid (record_valid), .write_data (record_word),
+    .write_ready (record_accept), .write_running (),
+    .read_clk (clk_sys), .read_rst (rst_sys), .read_clear (clear_copy[2]),
+    .read_valid (record_fifo_valid), .read_data (record_fifo_data), .read_ready (record_fifo_ready),
+    .read_running ()
+  );
 
-  assign record_new = record_request_sync != record_taken && !sys_record_valid && !record_closing;
+  // Each word read is registered before it joins the record, so the FIFO's
+  // flags reach only the take register. No word is read while the last word
+  // of a record is still on its way in.
+  logic        record_take;
+  logic [31:0] record_word_held;
+
+  assign record_fifo_ready = !sys_record_valid && !(record_take && assembled_words == 2'd3);
 
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
       sys_record_valid <= 1'b0;
-      record_taken     <= 1'b0;
+      assembled_words  <= '0;
+      record_take      <= 1'b0;
     end else begin
+      record_take <= record_fifo_valid && record_fifo_ready;
       if (sys_record_valid && sys_record_ready) sys_record_valid <= 1'b0;
-      if (record_closing)
-        record_taken <= record_request_sync;
-      else if (record_new) begin
-        record_taken     <= !record_taken;
-        sys_record_valid <= 1'b1;
+      if (clear_copy[2]) assembled_words <= '0;
+      else if (record_take) begin
+        assembled_words <= assembled_words + 2'd1;
+        if (assembled_words == 2'd3) sys_record_valid <= 1'b1;
       end
     end
 
-  always_ff @(posedge clk_sys)
-    if (record_new) sys_record <= record;
+  // A held record is turned a word at a time as it is sent on, and four
+  // turns restore it. No word is taken while a record is held.
+  always_ff @(posedge clk_sys) begin
+    record_word_held <= record_fifo_data;
+    if (record_take || sys_record_turn)
+      sys_record <= {sys_record[95:0], sys_record_turn ? sys_record[127:96] : record_word_held};
+  end
 
   //============================================================================
   // Lane read requests
   //============================================================================
 
-  // The head request of each port waits in a register for the arbiter, and
-  // one more request waits in the lane's half of a toggle handshake. A lane
-  // asks for a burst of 32 words far less often than the arbiter comes back
-  // to its port, so two places per port keep its requests flowing.
-  //
-  // While the ports clear, each follows its lane's toggle, so the toggle a
-  // datapath reset puts back is never taken for a request. The clear flag
-  // itself is used, as it rises a cycle before that toggle can arrive. The
-  // lanes see the ports open only a cycle after the clear ends, so no
-  // request is taken and then dropped.
-  logic ports_clearing, ports_open, ports_open_sync;
-
-  assign ports_clearing = clear || clear_copy[3];
-
-  always_ff @(posedge clk_sys or posedge rst_sys)
-    if (rst_sys) ports_open <= 1'b0;
-    else         ports_open <= !ports_clearing;
-
-  sync_bit sync_ports_open (.clk (clk_dp), .rst (rst_dp), .in (ports_open), .out (ports_open_sync));
-
+  // The head request of each port waits in a register for the arbiter. A
+  // lane asks for a burst of 32 words far less often than the arbiter comes
+  // back to its port, so four places per port keep its requests flowing.
   for (genvar l = 0; l < 4; l++) begin : request_port
-    logic        request_toggle, taken_sync, request_sync, taken_toggle, request_new;
-    logic [23:0] request_held;
+    logic        fifo_valid, fifo_ready;
+    logic [23:0] fifo_address;
 
-    // lane half
-    sync_bit sync_taken (.clk (clk_dp), .rst (rst_dp), .in (taken_toggle), .out (taken_sync));
+    async_fifo #(.WIDTH(24), .DEPTH_LOG2(2)) request_fifo (
+      .write_clk (clk_dp), .write_rst (rst_dp), .write_clear (1'b0),
+      .write_valid (read_request_valid[l]), .write_data (read_request_address[l]),
+      .write_ready (read_request_ready[l]), .write_running (),
+      .read_clk (clk_sys), .read_rst (rst_sys), .read_clear (clear_copy[3]),
+      .read_valid (fifo_valid), .read_data (fifo_address), .read_ready (fifo_ready),
+      .read_running ()
+    );
 
-    assign read_request_ready[l] = ports_open_sync && request_toggle == taken_sync;
-
-    always_ff @(posedge clk_dp or posedge rst_dp)
-      if (rst_dp)                                              request_toggle <= 1'b0;
-      else if (read_request_valid[l] && read_request_ready[l]) request_toggle <= !request_toggle;
-
-    always_ff @(posedge clk_dp)
-      if (read_request_valid[l] && read_request_ready[l]) request_held <= read_request_address[l];
-
-    // port half, the held address stable from its toggle until the take is
-    // seen back in clk_dp
-    sync_bit sync_request (.clk (clk_sys), .rst (rst_sys), .in (request_toggle), .out (request_sync));
-
-    assign request_new = request_sync != taken_toggle;
+    // A popped head is refilled a cycle later, so the pop reaches no
+    // pointer of the FIFO.
+    assign fifo_ready = !sys_port_valid[l];
 
     always_ff @(posedge clk_sys or posedge rst_sys)
-      if (rst_sys) begin
-        sys_port_valid[l] <= 1'b0;
-        taken_toggle      <= 1'b0;
-      end else if (ports_clearing) begin
-        sys_port_valid[l] <= 1'b0;
-        taken_toggle      <= request_sync;
-      end else if (sys_port_pop[l])
-        sys_port_valid[l] <= 1'b0;
-      else if (!sys_port_valid[l] && request_new) begin
-        sys_port_valid[l] <= 1'b1;
-        taken_toggle      <= !taken_toggle;
-      end
+      if (rst_sys)                 sys_port_valid[l] <= 1'b0;
+      else if (clear_copy[3])      sys_port_valid[l] <= 1'b0;
+      else if (sys_port_pop[l])    sys_port_valid[l] <= 1'b0;
+      else if (!sys_port_valid[l]) sys_port_valid[l] <= fifo_valid;
 
     always_ff @(posedge clk_sys)
-      if (!sys_port_valid[l]) sys_port_address[l] <= request_held;
+      if (fifo_ready) sys_port_address[l] <= fifo_address;
   end
 
   //============================================================================
@@ -452,48 +396,78 @@ module host_crossing
     .dest_clk (clk_sys), .dest_rst (rst_sys), .dest_pulse (sys_underrun)
   );
 
-  // Each count's increase since the last handshake is taken in clk_dp as
-  // the handshake takes it, and limited to 63 in clk_sys. The count and its
-  // last value both restart from zero after a datapath reset.
-  logic        dropped_ready, dropped_arrive;
-  logic [15:0] dropped_last, dropped_increase, dropped_sample;
-
-  assign dropped_increase = dropped_messages - dropped_last;
-
-  always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp)             dropped_last <= '0;
-    else if (dropped_ready) dropped_last <= dropped_messages;
+  // The dropped-message count is sampled continuously and its increase
+  // counted; the count restarts from zero after a datapath reset.
+  logic        dropped_arrive;
+  logic [15:0] dropped_sample, dropped_last, dropped_step;
+  logic [16:0] dropped_difference;
 
   handshake_sync #(.WIDTH(16)) dropped_cell (
-    .source_clk (clk_dp), .source_rst (rst_dp), .source_valid (1'b1), .source_data (dropped_increase),
-    .source_ready (dropped_ready),
+    .source_clk (clk_dp), .source_rst (rst_dp), .source_valid (1'b1), .source_data (dropped_messages),
+    .source_ready (),
     .dest_clk (clk_sys), .dest_rst (rst_sys), .dest_valid (dropped_arrive), .dest_data (dropped_sample)
   );
 
+  // The difference is registered before it is turned into a step.
+  logic        dropped_counted;
+  logic [15:0] dropped_held;
+
+  assign dropped_step = dropped_difference[16] ? dropped_held : dropped_difference[15:0];
+
   always_ff @(posedge clk_sys or posedge rst_sys)
-    if (rst_sys)             sys_dropped <= '0;
-    else if (dropped_arrive) sys_dropped <= dropped_sample[15:6] != '0 ? 6'd63 : dropped_sample[5:0];
-    else                     sys_dropped <= '0;
+    if (rst_sys) begin
+      dropped_last       <= '0;
+      dropped_held       <= '0;
+      dropped_difference <= '0;
+      dropped_counted    <= 1'b0;
+      sys_dropped        <= '0;
+    end else begin
+      dropped_counted <= dropped_arrive;
+      sys_dropped     <= '0;
+      if (dropped_arrive) begin
+        dropped_last       <= dropped_sample;
+        dropped_held       <= dropped_sample;
+        dropped_difference <= {1'b0, dropped_sample} - {1'b0, dropped_last};
+      end
+      if (dropped_counted) sys_dropped <= dropped_step[15:6] != '0 ? 6'd63 : dropped_step[5:0];
+    end
 
-  logic        stored_ready, stored_arrive;
-  logic [15:0] stored_last, stored_increase, stored_sample;
 
-  assign stored_increase = stored_messages - stored_last;
-
-  always_ff @(posedge clk_dp or posedge rst_dp)
-    if (rst_dp)            stored_last <= '0;
-    else if (stored_ready) stored_last <= stored_messages;
+  // The stored-message count is sampled continuously and its increase
+  // counted; the count restarts from zero after a datapath reset.
+  logic        stored_arrive;
+  logic [15:0] stored_sample, stored_last, stored_step;
+  logic [16:0] stored_difference;
 
   handshake_sync #(.WIDTH(16)) stored_cell (
-    .source_clk (clk_dp), .source_rst (rst_dp), .source_valid (1'b1), .source_data (stored_increase),
-    .source_ready (stored_ready),
+    .source_clk (clk_dp), .source_rst (rst_dp), .source_valid (1'b1), .source_data (stored_messages),
+    .source_ready (),
     .dest_clk (clk_sys), .dest_rst (rst_sys), .dest_valid (stored_arrive), .dest_data (stored_sample)
   );
 
+  // The difference is registered before it is turned into a step.
+  logic        stored_counted;
+  logic [15:0] stored_held;
+
+  assign stored_step = stored_difference[16] ? stored_held : stored_difference[15:0];
+
   always_ff @(posedge clk_sys or posedge rst_sys)
-    if (rst_sys)            sys_stored <= '0;
-    else if (stored_arrive) sys_stored <= stored_sample[15:6] != '0 ? 6'd63 : stored_sample[5:0];
-    else                    sys_stored <= '0;
+    if (rst_sys) begin
+      stored_last       <= '0;
+      stored_held       <= '0;
+      stored_difference <= '0;
+      stored_counted    <= 1'b0;
+      sys_stored        <= '0;
+    end else begin
+      stored_counted <= stored_arrive;
+      sys_stored     <= '0;
+      if (stored_arrive) begin
+        stored_last       <= stored_sample;
+        stored_held       <= stored_sample;
+        stored_difference <= {1'b0, stored_sample} - {1'b0, stored_last};
+      end
+      if (stored_counted) sys_stored <= stored_step[15:6] != '0 ? 6'd63 : stored_step[5:0];
+    end
 
 endmodule
 /* verilator lint_on PINCONNECTEMPTY */

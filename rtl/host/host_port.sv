@@ -95,7 +95,7 @@ module host_port
   logic [9:0]  reply_address;
   logic [31:0] reply_data;
   logic [8:0]  reply_words;
-  logic        status_valid, status_ready;
+  logic        status_valid, status_ready, status_take, record_turn;
   logic [1:0]  status_index;
   logic [31:0] status_word;
   logic        tx_word_valid, tx_word_last, tx_word_ready, tx_running, tx_drop;
@@ -108,7 +108,7 @@ module host_port
     .mac_address, .source_address,
     .reply_free, .reply_write, .reply_address, .reply_data, .reply_send, .reply_slot, .reply_words,
     .record_valid (status_valid), .record_data (status_word), .record_index (status_index),
-    .record_take (), .record_ready (status_ready),
+    .record_take (status_take), .record_ready (status_ready),
     .word_valid (tx_word_valid), .word_last (tx_word_last), .word_data (tx_word),
     .word_ready (tx_word_ready), .word_drop (tx_drop),
     .frame_sent, .records_sent
@@ -449,7 +449,7 @@ module host_port
     .sys_table_ready, .sys_table_drop, .sys_loading (loading),
     .sys_data_valid (lane_data_valid), .sys_data_lane (lane_data_lane), .sys_data_last (lane_data_last),
     .sys_data (lane_data), .sys_data_overflow (data_overflow),
-    .sys_record_valid, .sys_record, .sys_record_ready,
+    .sys_record_valid, .sys_record, .sys_record_turn (record_turn), .sys_record_ready,
     .sys_port_valid (port_valid), .sys_port_address (port_address), .sys_port_pop (port_pop),
     .sys_slot_event (slot_event), .sys_slot (slot_event_slot),
     .sys_read_budget, .sys_lane_hold, .sys_output_enable, .sys_settings_refresh (dp_exit),
@@ -485,7 +485,7 @@ module host_port
     .table_lost (buffer_lost),
     .grant_valid (sys_grant_valid), .grant_mark (sys_grant_mark), .grant_word (sys_grant_word),
     .grant_ready (sys_grant_ready), .grant_drop (sys_grant_drop),
-    .status_valid, .status_word, .status_index, .status_ready,
+    .record_turn, .status_valid, .status_word, .status_index, .status_step (status_take), .status_ready,
     .grant_refused, .grant_expired
   );
 
