@@ -465,19 +465,30 @@ module framer
   // with a consumed word, and a word committed to that row in this cycle
   // is not yet in the flags
   // The flags are held twice, one copy read at each row, as synthesis would
-  // share one read port and put the read decision in front of the RAM
+  // share one read port and put the read decision in front of the RAM.
+  // Each RAM word holds the flags of four rows. Rows are written in order,
+  // so a write takes the flags of the earlier rows of its group from a
+  // register, and the later rows are rewritten before they are read.
   for (genvar l = 0; l < 4; l++) begin : lane_head
-    logic commit, flag_here, flag_ahead;
-    logic flags_here [64], flags_ahead [64];
+    logic       commit, flag_here, flag_ahead;
+    logic [3:0] group, group_written;
+    logic [3:0] flags_here [16], flags_ahead [16];
+    logic [3:0] word_here, word_ahead;
 
     assign commit     = taken_valid && taken_lane == 2'(l);
-    assign flag_here  = commit && write_row[l] == read_row[l] ? taken_last : flags_here[read_row[l]];
-    assign flag_ahead = commit && write_row[l] == read_ahead[l] ? taken_last : flags_ahead[read_ahead[l]];
+    assign word_here  = flags_here[read_row[l][5:2]];
+    assign word_ahead = flags_ahead[read_ahead[l][5:2]];
+    assign flag_here  = commit && write_row[l] == read_row[l] ? taken_last : word_here[read_row[l][1:0]];
+    assign flag_ahead = commit && write_row[l] == read_ahead[l] ? taken_last : word_ahead[read_ahead[l][1:0]];
+
+    always_comb
+      for (int j = 0; j < 4; j++) group_written[j] = write_row[l][1:0] == 2'(j) ? taken_last : group[j];
 
     always_ff @(posedge clk)
       if (commit) begin
-        flags_here[write_row[l]]  <= taken_last;
-        flags_ahead[write_row[l]] <= taken_last;
+        group                           <= group_written;
+        flags_here[write_row[l][5:2]]  <= group_written;
+        flags_ahead[write_row[l][5:2]] <= group_written;
       end
 
     always_ff @(posedge clk or posedge rst)
