@@ -39,6 +39,15 @@ module ctl_framer
     return value;
   endfunction
 
+  // Compares with constants are made bit by bit from the LSB up, which maps
+  // to LUTs rather than a carry chain.
+  function automatic logic above(input logic [12:0] value, input logic [12:0] limit);
+    logic greater;
+    greater = 1'b0;
+    for (int i = 0; i < 13; i++) greater = limit[i] ? value[i] && greater : value[i] || greater;
+    return greater;
+  endfunction
+
   //============================================================================
   // Start detection and room
   //============================================================================
@@ -61,7 +70,7 @@ module ctl_framer
 
   always_ff @(posedge clk or posedge rst)
     if (rst) room <= 1'b0;
-    else     room <= (RING_LOG2 + 1)'(base - read_pointer) <= (RING_LOG2 + 1)'(ROOM_LIMIT);
+    else     room <= !above(13'((RING_LOG2 + 1)'(base - read_pointer)), 13'(ROOM_LIMIT));
 
   //============================================================================
   // Message
@@ -94,8 +103,8 @@ module ctl_framer
   // dropped and framing waits for the next start word. A message for part 3
   // is framed and checked like any other, and the placement unit drops it.
   assign count_field   = word[12:0];
-  assign payload_words = 10'((14'(count_field) + 14'd7) >> 3);
-  assign malformed     = count_field > 13'(UCI_LIMIT);
+  assign payload_words = count_field[12:3] + 10'(count_field[2:0] != '0);
+  assign malformed     = above(count_field, 13'(UCI_LIMIT));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -72,13 +72,16 @@ module ctl_lane (
   logic [7:0]   run_length, best_length;
   logic [1:0]   bit_slip;
   logic         run_done, dwell_done;
-  logic [6:0]   next_tap, centre;
+  logic [6:0]   next_tap, centre_next;
 
   assign run_done   = clean && run == 5'(IDLE_RUN - 1);
   assign dwell_done = dwell_count == 11'(DWELL_WORDS - 1);
-  assign next_tap   = delay_direction ? tap - 1'b1 : tap + 1'b1;
+  assign next_tap   = tap + {{6{delay_direction}}, 1'b1};
 
-  always_ff @(posedge clk) centre <= best_start + 7'((best_length - 1'b1) >> 1);
+  // The tap after the centre, best_start + (best_length - 1) / 2 + 1, is
+  // formed by one adder, with the low length bit as the carry in.
+  always_ff @(posedge clk)
+    centre_next <= 7'(({best_start, best_length[0]} + {best_length[7:1], best_length[0]}) >> 1);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -177,11 +180,12 @@ module ctl_lane (
           state <= DECIDE;
 
         DECIDE:
-          if (best_length >= 8'(MIN_WINDOW)) begin
-            stop_tap        <= centre + 1'b1;
+          // MIN_WINDOW is a power of two, so the compare is a bit test
+          if ((best_length & ~8'(MIN_WINDOW - 1)) != '0) begin
+            stop_tap        <= centre_next;
             centring        <= 1'b1;
             delay_direction <= 1'b1;
-            if (centre == 7'(LAST_TAP)) state <= SETTLE_WAIT;
+            if (centre_next == '0)      state <= SETTLE_WAIT;
             else                        state <= STEP;
           end else begin
             state <= LOAD;

@@ -84,7 +84,7 @@ module ctl_reader
   assign advance       = discard || fifo_ready;
   assign header        = header_bits[57:0];
   assign crc_ok        = header_bits[58];
-  assign payload_words = 10'((14'(header.count) + 14'd7) >> 3);
+  assign payload_words = header.count[12:3] + 10'(header.count[2:0] != '0);
 
   always_comb begin
     pop        = 1'b0;
