@@ -107,17 +107,6 @@ module class_engine
     return {group, inner};
   endfunction
 
-  function automatic logic [11:0][3:0] ranks(input partial_t counts);
-    logic [1:0][2:0]  group;
-    logic [11:0][1:0] inner;
-    logic [11:0][3:0] rank;
-    {group, inner} = counts;
-    for (int k = 0; k < 12; k++)
-      rank[k] = (k < 4 ? 4'd0 : k < 8 ? 4'(group[0]) : 4'(group[0]) + 4'(group[1])) +
-                4'(inner[k]);
-    return rank;
-  endfunction
-
   function automatic logic [3:0] ones(input logic [11:0] mask);
     logic [3:0] count;
     count = '0;
@@ -383,7 +372,8 @@ module class_engine
     // A dense pass reads its comb at the position, a sparse one its single
     // choice, which lies in the word only below 12.
     logic [8:0]         window_address;
-    logic [11:0][3:0]   loop_offset;
+    partial_t           loop_partial;
+    logic [3:0]         loop_third;         // members below the third group
     logic [11:0]        loop_members;
     logic [3:0]         loop_limit;         // choices only below this member
     logic [11:0]        loop_window;
@@ -394,7 +384,8 @@ module class_engine
     always_ff @(posedge clk) begin
       looped        <= source;
       loop_members  <= members;
-      loop_offset   <= ranks(partial);
+      loop_partial  <= partial;
+      loop_third    <= 4'(partial.group[0]) + 4'(partial.group[1]);
       loop_window   <= windows[window_address];
       if (start_left <= 0)
         loop_limit <= '0;
@@ -410,7 +401,8 @@ module class_engine
 
     logic [11:0]      window_read, window_allowed, window;
     logic [11:0]      window_members;
-    logic [11:0][3:0] window_offset;
+    partial_t         window_partial;
+    logic [3:0]       window_third;
 
     assign window = window_read & window_allowed;
 
@@ -419,7 +411,8 @@ module class_engine
       window_read    <= loop_window;
       window_allowed <= below(loop_limit);
       window_members <= loop_members;
-      window_offset  <= loop_offset;
+      window_partial <= loop_partial;
+      window_third   <= loop_third;
     end
 
     //--------------------------------------------------------------------------
@@ -428,13 +421,28 @@ module class_engine
 
     logic [11:0] chosen;
 
+    // A member's rank is the members of the groups of four below its own plus
+    // those below it within its group. The window is shifted once for each
+    // group by the members below the group, and each member then picks one
+    // of four bits by its rank within the group.
+    logic [3:0]       second_window, third_window;
+    logic [2:0]       second_base;
+    logic [11:0][1:0] inner_rank;
+
+    assign second_base = window_partial.group[0];
+    assign inner_rank  = window_partial.inner;
+
     always_comb begin
-      // member k has at most k members below it
-      for (int k = 0; k < 12; k++) begin
-        chosen[k] = 1'b0;
-        for (int j = 0; j < 12; j++)
-          if (j <= k && window_offset[k] == 4'(j)) chosen[k] = window_members[k] && window[j];
+      for (int i = 0; i < 4; i++) begin
+        second_window[i] = window[i + 32'(second_base)];
+        third_window[i]  = 1'b0;
+        for (int j = 0; j < 9; j++)
+          if (window_third == 4'(j)) third_window[i] = window[i + j];
       end
+      for (int k = 0; k < 12; k++)
+        if (k < 4)      chosen[k] = window_members[k] && window[inner_rank[k]];
+        else if (k < 8) chosen[k] = window_members[k] && second_window[inner_rank[k]];
+        else            chosen[k] = window_members[k] && third_window[inner_rank[k]];
     end
 
     always_ff @(posedge clk) begin
