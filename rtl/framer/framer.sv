@@ -144,19 +144,38 @@ module framer
       else                  descriptor_write     <= descriptor_write + 6'd1;
     end
 
+  // The descriptor after the head waits in the RAM's read register, and the
+  // head is a plain register, so the header match does not start at the
+  // RAM's clock-to-out of about 4 ns. A descriptor that meets an empty queue
+  // reaches the head a cycle later for this, which matters only at leads of
+  // a few cycles.
+  logic        waiting_valid, waiting_take, waiting_load;
+  descriptor_t waiting;
+
+  assign waiting_take = waiting_valid && (!head_valid || head_pop);
+  assign waiting_load = (!waiting_valid || waiting_take) && !descriptors_empty;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      waiting_valid   <= 1'b0;
       head_valid      <= 1'b0;
       descriptor_read <= '0;
-    end else if ((!head_valid || head_pop) && !descriptors_empty) begin
-      head_valid      <= 1'b1;
-      descriptor_read <= descriptor_read + 6'd1;
-    end else if (head_pop) begin
-      head_valid      <= 1'b0;
+    end else begin
+      if (waiting_load) begin
+        waiting_valid   <= 1'b1;
+        descriptor_read <= descriptor_read + 6'd1;
+      end else if (waiting_take) begin
+        waiting_valid   <= 1'b0;
+      end
+
+      if (waiting_take)  head_valid <= 1'b1;
+      else if (head_pop) head_valid <= 1'b0;
     end
 
-  always_ff @(posedge clk)
-    if ((!head_valid || head_pop) && !descriptors_empty) head <= descriptors[descriptor_read[4:0]];
+  always_ff @(posedge clk) begin
+    if (waiting_load) waiting <= descriptors[descriptor_read[4:0]];
+    if (waiting_take) head    <= waiting;
+  end
 
   //============================================================================
   // Header flags, two sets queued per handset
@@ -540,11 +559,33 @@ module framer
                                 flags_one[head.handset] ? flags_first[head.handset] : '0,
                                 head.qm_code, 2'b00};
 
-  function automatic logic [7:0] header_crc(input logic [39:0] fields);
+  function automatic logic [7:0] serial_crc(input logic [39:0] fields);
     logic [7:0] register;
     register = '0;
     for (int position = 39; position >= 0; position--)
       register = {register[6:0], 1'b0} ^ ({8{fields[position] ^ register[7]}} & 8'h07);
+    return register;
+  endfunction
+
+  // The CRC is linear, so each bit is the parity of a fixed set of header
+  // bits, found at elaboration from the CRC of each single bit. The parities
+  // map to balanced trees, where the serial form left seven LUT levels.
+  function automatic logic [7:0][39:0] crc_sets();
+    logic [7:0][39:0] sets;
+    logic [7:0]       single;
+    sets = '0;
+    for (int position = 0; position < 40; position++) begin
+      single = serial_crc(40'd1 << position);
+      for (int k = 0; k < 8; k++) sets[k][position] = single[k];
+    end
+    return sets;
+  endfunction
+
+  localparam logic [7:0][39:0] CRC_SETS = crc_sets();
+
+  function automatic logic [7:0] header_crc(input logic [39:0] fields);
+    logic [7:0] register;
+    for (int k = 0; k < 8; k++) register[k] = ^(fields & CRC_SETS[k]);
     return register;
   endfunction
 
