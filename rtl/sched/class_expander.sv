@@ -182,28 +182,42 @@ module class_expander
   // Merge starts, announced in frame order
   //============================================================================
 
-  // The announced frame is read from its queue a cycle after its pointer
-  // moves, and the queue's fill is taken a cycle late, so a pulse never
-  // compares a stale entry; pulses are therefore two cycles apart at least,
-  // which no frame of two beats or more outruns. A read that meets the write
-  // of its entry finds the queue empty, so its result is not used.
+  // The queue is read one entry ahead into the RAM's read register, so the
+  // compared entry is a plain register. It takes the entry read ahead in the
+  // cycle after a pulse, when the pointer has moved on to it, and the last
+  // write where that write fills it, which also covers a read that meets
+  // the write of its entry. The queue's fill is taken a cycle late, so a
+  // pulse never compares a stale entry; pulses are therefore two cycles
+  // apart at least, which no frame of two beats or more outruns.
   (* ram_style = "block", no_rw_check *)
   logic [24:0] due_queue [16];
-  logic [24:0] due_frame;
+  logic [24:0] due_value, due_after, due_frame, written_value;
+  logic [3:0]  written_address;
+  logic        written_now;
   logic [4:0]  due_read, written;
   logic        announce;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [21:0] due_left;                // only the sign is read
   /* verilator lint_on UNUSEDSIGNAL */
 
+  assign due_value = {pushed.handset, pushed.merge_cycle - 22'(DECISION_LEAD)};
+
   always_ff @(posedge clk)
-    if (push) due_queue[queue_write[3:0]] <= {pushed.handset, pushed.merge_cycle - 22'(DECISION_LEAD)};
+    if (push) due_queue[queue_write[3:0]] <= due_value;
 
   assign due_left = cycle_count - due_frame[21:0];
   assign announce = !class_due && due_read != written && !due_left[21];
 
+  always_ff @(posedge clk or posedge rst)
+    if (rst) written_now <= 1'b0;
+    else     written_now <= push;
+
   always_ff @(posedge clk) begin
-    due_frame <= due_queue[due_read[3:0]];
+    written_address <= queue_write[3:0];
+    written_value   <= due_value;
+    due_after       <= due_queue[due_read[3:0] + 4'd1];
+    if (written_now && written_address == due_read[3:0]) due_frame <= written_value;
+    else if (class_due)                                 due_frame <= due_after;
     if (!class_due) class_due_handset <= due_frame[24:22];
   end
 
