@@ -425,12 +425,13 @@ module class_engine
     // those below it within its group. The window is shifted once for each
     // group by the members below the group, and each member then picks one
     // of four bits by its rank within the group.
-    logic [3:0]       second_window, third_window;
+    logic [3:0]       first_window, second_window, third_window;
     logic [2:0]       second_base;
     logic [11:0][1:0] inner_rank;
 
-    assign second_base = window_partial.group[0];
-    assign inner_rank  = window_partial.inner;
+    assign first_window = window[3:0];
+    assign second_base  = window_partial.group[0];
+    assign inner_rank   = window_partial.inner;
 
     always_comb begin
       for (int i = 0; i < 4; i++) begin
@@ -440,7 +441,7 @@ module class_engine
           if (window_third == 4'(j)) third_window[i] = window[i + j];
       end
       for (int k = 0; k < 12; k++)
-        if (k < 4)      chosen[k] = window_members[k] && window[inner_rank[k]];
+        if (k < 4)      chosen[k] = window_members[k] && first_window[inner_rank[k]];
         else if (k < 8) chosen[k] = window_members[k] && second_window[inner_rank[k]];
         else            chosen[k] = window_members[k] && third_window[inner_rank[k]];
     end
