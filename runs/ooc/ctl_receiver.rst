@@ -81,3 +81,47 @@ Final               1     181.7 MHz         997          1907          2
 Final               2     186.0 MHz         997          1907          2
 Final               3     186.1 MHz         997          1907          2
 ==================  ====  ================  ===========  ============  ======
+
+3 Area
+======
+
+The figures in this section count LUT sites, which are LUT4 cells plus two
+for each CCU2C and six for each TRELLIS_DPR16X4, from the yosys ``stat``
+output of ``ctl_core`` synthesized alone. Commit eaaabed brings it from 1,696
+to 1,581 LUT sites, with every port unchanged bit for bit and cycle for
+cycle.
+
+Each lane stepped its tap through two adders and a select, formed the centre
+of its widest window with a subtraction and an addition, and the stop tap
+from the centre with another addition. The tap step now takes the direction
+as its addend. The stop tap, best_start + (best_length - 1) / 2 + 1, is one
+addition of best_start and half the length with the low length bit as carry
+in, and a stop tap of zero marks a centre at the last tap. The minimum window
+of eight taps is a bit test. The framer compares the count limit and the
+ring room bit by bit from the LSB, and the framer and the reader form the
+payload word count, the count divided by eight and rounded up, as a 10-bit
+increment.
+
+The counts of the parts with the hierarchy kept, and the placed runs, are
+listed below. The receiver testbench passes its 3,931 checks before and
+after.
+
+==================  ==========  ==========
+Part                LUT sites   LUT sites
+                    before      after
+==================  ==========  ==========
+Lane, each of four  217         192
+Framer              270         257
+Reader              177         174
+Alignment           197         197
+Message FIFO        154         153
+ctl_core, flat      1,696       1,581
+==================  ==========  ==========
+
+==========  ====  ================  ===========  ============  ======
+Version     Seed  Fmax clk_ctl      TRELLIS_FF   TRELLIS_COMB  DP16KD
+==========  ====  ================  ===========  ============  ======
+eaaabed     1     172.6 MHz         998          1731          2
+eaaabed     2     183.4 MHz         998          1731          2
+eaaabed     3     181.8 MHz         998          1731          2
+==========  ====  ================  ===========  ============  ======

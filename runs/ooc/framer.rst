@@ -160,3 +160,52 @@ After           1,206   59     735    58       2       175.6   168.7   169.6
 The bit counts that each lane kept for its cut frames are gone, which frees
 the carry chains and flip-flops that pay for the last flags, the padding and
 the mask of the last beat.
+
+5 Area and Descriptor Block RAM
+===============================
+
+The figures in this section count LUT sites, which are LUT4 cells plus two
+for each CCU2C and six for each TRELLIS_DPR16X4 (its four RAM LUTs and the
+two that its write port blocks), from the yosys ``stat`` output of the framer
+synthesized alone. Commit abc8333 left the framer at 1,231 LUT sites and
+111.8 MHz on seed 1. Commit bb72d31 brings it to 1,096 LUT sites and
+185.4 MHz or more on seeds 1 to 3, with every output beat unchanged.
+
+5.1 Cause and Fix
+-----------------
+
+Each lane held its last flags twice in 64 x 1 memories, and yosys builds each
+of them from four TRELLIS_DPR16X4 cells with one bit in four used. A RAM word
+now holds the flags of four rows, so each copy takes one cell. Rows are
+written in order, so a write takes the flags of the earlier rows of its group
+from a register of four bits, and the later rows of the group are rewritten
+before they are read.
+
+Commit abc8333 moved the descriptor FIFO into block RAM, whose read register
+was the head register. The header match, the flag select and the header
+fields then started at the RAM's clock-to-out of 4.3 ns. The descriptor after
+the head now waits in the RAM's read register, and the head is a plain
+register loaded from it. A descriptor that meets an empty FIFO reaches the
+head one cycle later than before, which matters only at leads of a few
+cycles, far below the 112 of ``LATE_LIMIT``. The header CRC then set the limit
+on seed 2, through seven LUT levels of its serial form. It is now formed as
+eight parities of bit sets found at elaboration from the CRC of each single
+bit.
+
+5.2 Results
+-----------
+
+The synthesized counts and the placed runs of each step are listed below.
+The framer testbench passes its 261,365 checks at every step.
+
+==================  =====  =====  =======  ===  ======  =====  ======  ======  ======
+Version             LUT4   CCU2C  DPR16X4  FF   DP16KD  LUT    Seed 1  Seed 2  Seed 3
+                                                        sites  (MHz)   (MHz)   (MHz)
+==================  =====  =====  =======  ===  ======  =====  ======  ======  ======
+abc8333             921    59     32       686  4       1,231  111.8   113.8   122.0
+Flags (c61dc13)     913    59     8        702  4       1,079  120.3   123.3   115.4
+Head, serial CRC    919    59     8        752  4       1,085  165.1   158.4   169.6
+Head (bb72d31)      930    59     8        752  4       1,096  185.8   185.9   185.4
+==================  =====  =====  =======  ===  ======  =====  ======  ======  ======
+
+The version with the plain head and the serial CRC was not committed.

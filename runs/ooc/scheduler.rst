@@ -277,3 +277,78 @@ bits, about 170 LUT4. The record builder's select follows from its eight
 parallel count ports. A single count port carrying the handset number, which
 is how the datapath drives it, would let the counts sit in distributed RAM
 and save most of it.
+
+5 Third Area Pass
+=================
+
+The figures in this section count LUT sites, which are LUT4 cells plus two
+for each CCU2C and six for each TRELLIS_DPR16X4 (its four RAM LUTs and the
+two that its write port blocks). Commit abc8333 left the scheduler alone at
+4,167 LUT sites and 135.2 MHz on seed 1. Commit 93d60a8 brings it to 4,163
+LUT sites and back above 160 MHz on seeds 1 to 3, with every port unchanged
+bit for bit and cycle for cycle.
+
+5.1 Cause and Fix
+-----------------
+
+Each pass of the class engine formed a 4-bit rank for every RE, the members
+below it, and took the RE's choice from the window by a 12-way select. The
+rank is now kept as two parts, the members below the RE within its group of
+four and the members below the group. The window is shifted once for the
+second group and once for the third, and each RE then selects one of four
+bits. This takes 48 LUT sites and 96 flip-flops off the class engine alone.
+
+Commit abc8333 moved the due queue of the class expander into block RAM,
+whose read register fed the 22-bit announce compare. The queue is now read
+one entry ahead, and the compared entry is a plain register. It takes the
+entry read ahead in the cycle after a pulse, when its pointer has just moved
+on and no pulse can follow, and it takes the registered last write where that
+write fills the compared entry, which also stands in for a read that meets
+the write of its entry. Every pulse and handset keeps its cycle, for 29 LUT
+sites in the class expander.
+
+The following changes were tried and dropped, because the flattened
+synthesis gained nothing from them. The slot state was split into one copy
+for each reader with only its fields, which yosys already trims. The record
+builder's handset was held one-hot for its select, which cost 15 LUT4 more.
+The coded-slot compare against the current slot in place of the next slot
+less one saved its carry chain but was lost in the mapping.
+
+5.2 Results
+-----------
+
+The counts of the parts with the hierarchy kept and of the flattened
+scheduler are listed below. Parts not listed are unchanged.
+
+=======================  =====  =====  =======  =====  =========
+Part                     LUT4   CCU2C  DPR16X4  FF     LUT sites
+=======================  =====  =====  =======  =====  =========
+Class engine, before     910    113    0        1,735  1,136
+Class engine, after      865    113    0        1,639  1,091
+Class expander, before   109    68     37       259    467
+Class expander, after    138    68     37       314    496
+Scheduler flat, before   3,007  385    65       4,964  4,167
+Scheduler flat, after    3,003  385    65       4,923  4,163
+=======================  =====  =====  =======  =====  =========
+
+The placed runs are listed below. The unit testbenches of the scheduler, the
+class expander and the parameter engine pass with 175,160, 83,630 and 10,818
+checks, as before.
+
+===========  ====  ====================  ============  ==========  ======
+Version      Seed  Fmax                  TRELLIS_COMB  TRELLIS_FF  DP16KD
+===========  ====  ====================  ============  ==========  ======
+abc8333      1     135.2 MHz (fail)      4,429         4,964       16
+abc8333      2     134.1 MHz (fail)      4,429         4,964       16
+abc8333      3     134.5 MHz (fail)      4,429         4,964       16
+93d60a8      1     169.5 MHz             4,414         4,923       16
+93d60a8      2     170.4 MHz             4,414         4,923       16
+93d60a8      3     169.5 MHz             4,414         4,923       16
+===========  ====  ====================  ============  ==========  ======
+
+The largest parts left are set by the ports and rates. The record builder
+selects 55 bits of counts among eight parallel count ports, the parameter
+engine selects its operand among 20 sources, and the class engine spreads
+twelve choices a cycle in each of three passes. The class word queue of 32
+words of 41 bits takes 22 TRELLIS_DPR16X4 and its select, about 170 LUT
+sites, and would leave the LUTs in block RAM behind a read-ahead register.
