@@ -144,19 +144,38 @@ module framer
       else                  descriptor_write     <= descriptor_write + 6'd1;
     end
 
+  // The descriptor after the head waits in the RAM's read register, and the
+  // head is a plain register, so the header match does not start at the
+  // RAM's clock-to-out of about 4 ns. A descriptor that meets an empty queue
+  // reaches the head a cycle later for this, which matters only at leads of
+  // a few cycles.
+  logic        waiting_valid, waiting_take, waiting_load;
+  descriptor_t waiting;
+
+  assign waiting_take = waiting_valid && (!head_valid || head_pop);
+  assign waiting_load = (!waiting_valid || waiting_take) && !descriptors_empty;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      waiting_valid   <= 1'b0;
       head_valid      <= 1'b0;
       descriptor_read <= '0;
-    end else if ((!head_valid || head_pop) && !descriptors_empty) begin
-      head_valid      <= 1'b1;
-      descriptor_read <= descriptor_read + 6'd1;
-    end else if (head_pop) begin
-      head_valid      <= 1'b0;
+    end else begin
+      if (waiting_load) begin
+        waiting_valid   <= 1'b1;
+        descriptor_read <= descriptor_read + 6'd1;
+      end else if (waiting_take) begin
+        waiting_valid   <= 1'b0;
+      end
+
+      if (waiting_take)  head_valid <= 1'b1;
+      else if (head_pop) head_valid <= 1'b0;
     end
 
-  always_ff @(posedge clk)
-    if ((!head_valid || head_pop) && !descriptors_empty) head <= descriptors[descriptor_read[4:0]];
+  always_ff @(posedge clk) begin
+    if (waiting_load) waiting <= descriptors[descriptor_read[4:0]];
+    if (waiting_take) head    <= waiting;
+  end
 
   //============================================================================
   // Header flags, two sets queued per handset
@@ -465,19 +484,30 @@ module framer
   // with a consumed word, and a word committed to that row in this cycle
   // is not yet in the flags
   // The flags are held twice, one copy read at each row, as synthesis would
-  // share one read port and put the read decision in front of the RAM
+  // share one read port and put the read decision in front of the RAM.
+  // Each RAM word holds the flags of four rows. Rows are written in order,
+  // so a write takes the flags of the earlier rows of its group from a
+  // register, and the later rows are rewritten before they are read.
   for (genvar l = 0; l < 4; l++) begin : lane_head
-    logic commit, flag_here, flag_ahead;
-    logic flags_here [64], flags_ahead [64];
+    logic       commit, flag_here, flag_ahead;
+    logic [3:0] group, group_written;
+    logic [3:0] flags_here [16], flags_ahead [16];
+    logic [3:0] word_here, word_ahead;
 
     assign commit     = taken_valid && taken_lane == 2'(l);
-    assign flag_here  = commit && write_row[l] == read_row[l] ? taken_last : flags_here[read_row[l]];
-    assign flag_ahead = commit && write_row[l] == read_ahead[l] ? taken_last : flags_ahead[read_ahead[l]];
+    assign word_here  = flags_here[read_row[l][5:2]];
+    assign word_ahead = flags_ahead[read_ahead[l][5:2]];
+    assign flag_here  = commit && write_row[l] == read_row[l] ? taken_last : word_here[read_row[l][1:0]];
+    assign flag_ahead = commit && write_row[l] == read_ahead[l] ? taken_last : word_ahead[read_ahead[l][1:0]];
+
+    always_comb
+      for (int j = 0; j < 4; j++) group_written[j] = write_row[l][1:0] == 2'(j) ? taken_last : group[j];
 
     always_ff @(posedge clk)
       if (commit) begin
-        flags_here[write_row[l]]  <= taken_last;
-        flags_ahead[write_row[l]] <= taken_last;
+        group                           <= group_written;
+        flags_here[write_row[l][5:2]]  <= group_written;
+        flags_ahead[write_row[l][5:2]] <= group_written;
       end
 
     always_ff @(posedge clk or posedge rst)
@@ -529,11 +559,33 @@ module framer
                                 flags_one[head.handset] ? flags_first[head.handset] : '0,
                                 head.qm_code, 2'b00};
 
-  function automatic logic [7:0] header_crc(input logic [39:0] fields);
+  function automatic logic [7:0] serial_crc(input logic [39:0] fields);
     logic [7:0] register;
     register = '0;
     for (int position = 39; position >= 0; position--)
       register = {register[6:0], 1'b0} ^ ({8{fields[position] ^ register[7]}} & 8'h07);
+    return register;
+  endfunction
+
+  // The CRC is linear, so each bit is the parity of a fixed set of header
+  // bits, found at elaboration from the CRC of each single bit. The parities
+  // map to balanced trees, where the serial form left seven LUT levels.
+  function automatic logic [7:0][39:0] crc_sets();
+    logic [7:0][39:0] sets;
+    logic [7:0]       single;
+    sets = '0;
+    for (int position = 0; position < 40; position++) begin
+      single = serial_crc(40'd1 << position);
+      for (int k = 0; k < 8; k++) sets[k][position] = single[k];
+    end
+    return sets;
+  endfunction
+
+  localparam logic [7:0][39:0] CRC_SETS = crc_sets();
+
+  function automatic logic [7:0] header_crc(input logic [39:0] fields);
+    logic [7:0] register;
+    for (int k = 0; k < 8; k++) register[k] = ^(fields & CRC_SETS[k]);
     return register;
   endfunction
 
