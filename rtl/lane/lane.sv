@@ -35,52 +35,30 @@ module lane
   // Job queues
   //============================================================================
 
-  // Each handset keeps its running job and the next one, in slot order. A
-  // job is taken into the pending register and moves to the head register
-  // in the next cycle that finds the head free. The order logic reads a head
-  // no earlier than two cycles after its job is taken or the job before it
-  // leaves, when the move has landed. Both registers take a single source,
-  // so the queue has no input multiplexers.
-  lane_job_t   head_jobs [2];
-  lane_job_t   pending_jobs [2];
-  logic [1:0]  head_full, pending_full;
+  // Each handset keeps its running job and the next one, in slot order.
+  lane_job_t   jobs [4];
   logic [1:0]  job_count [2];
+  logic [1:0]  job_head;
   logic        job_taken;
   logic [1:0]  job_popped;
-  logic [1:0]  job_moved;
 
   assign job_ready = job_count[job.handset_high] != 2'd2;
   assign job_taken = job_valid && job_ready;
 
-  always_comb
-    for (int h = 0; h < 2; h++)
-      job_moved[h] = pending_full[h] && !head_full[h];
-
   always_ff @(posedge clk)
-    for (int h = 0; h < 2; h++) begin
-      if (job_taken && job.handset_high == h[0])
-        pending_jobs[h] <= job;
-      if (job_moved[h])
-        head_jobs[h] <= pending_jobs[h];
-    end
+    if (job_taken)
+      jobs[{job.handset_high, job_head[job.handset_high] ^ job_count[job.handset_high][0]}] <= job;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      head_full    <= '0;
-      pending_full <= '0;
+      job_head <= '0;
       for (int h = 0; h < 2; h++)
         job_count[h] <= '0;
     end else
       for (int h = 0; h < 2; h++) begin
         job_count[h] <= job_count[h] + 2'(job_taken && job.handset_high == h[0]) - 2'(job_popped[h]);
-        if (job_taken && job.handset_high == h[0])
-          pending_full[h] <= 1'b1;
-        else if (job_moved[h])
-          pending_full[h] <= 1'b0;
-        if (job_moved[h])
-          head_full[h] <= 1'b1;
-        else if (job_popped[h])
-          head_full[h] <= 1'b0;
+        if (job_popped[h])
+          job_head[h] <= !job_head[h];
       end
 
   //============================================================================
@@ -106,12 +84,7 @@ module lane
   logic [1:0]  started, last_sent;
   logic [1:0]  fill_place [2];
   logic [6:0]  next_block [2];
-  logic [6:0]  block_after;
-  logic        block_last;
-  /* verilator lint_off UNUSEDSIGNAL */
-  lane_job_t   head_job_0, head_job_1;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [6:0]  head_blocks [2];
+  logic [6:0]  blocks_left [2];
   logic [1:0]  wants_start, wants_block;
   logic [1:0]  areas_used [2];
   logic        pick_block;
@@ -121,33 +94,23 @@ module lane
   logic [7:0]  area_busy;
   logic        reading_handset;
 
-  // The chosen handset's head register holds still from the load to the
-  // start or block, so it is used in place. The choice of the block's E is
-  // registered at the load.
+  // The head job is read into a register before it is used, and so is the
+  // choice of the block's E.
+  lane_job_t   read_job;
   logic        e_high;
 
-  assign head = head_jobs[chosen];
+  assign read_job = jobs[{chosen, job_head[chosen]}];
 
   always_ff @(posedge clk)
-    if (order == ORDER_LOAD)
-      e_high <= next_block[chosen] >= head.e_split;
-
-  // A started job's block count is read from its head register, so the
-  // blocks still to send need no counter of their own.
-  assign block_after = next_block[chosen] + 7'd1;
-  assign block_last  = block_after == head.blocks;
-
-  // Icarus cannot select a member of an array element, so each head
-  // register is also seen as a plain struct.
-  assign head_job_0     = head_jobs[0];
-  assign head_job_1     = head_jobs[1];
-  assign head_blocks[0] = head_job_0.blocks;
-  assign head_blocks[1] = head_job_1.blocks;
+    if (order == ORDER_LOAD) begin
+      head   <= read_job;
+      e_high <= next_block[chosen] >= read_job.e_split;
+    end
 
   always_comb
     for (int h = 0; h < 2; h++) begin
       wants_start[h] = job_count[h] != 2'd0 && !started[h];
-      wants_block[h] = started[h] && next_block[h] != head_blocks[h] && !area_busy[{h[0], fill_place[h]}];
+      wants_block[h] = started[h] && blocks_left[h] != 7'd0 && !area_busy[{h[0], fill_place[h]}];
       areas_used[h]  = 2'(area_busy[{h[0], 2'd0}]) + 2'(area_busy[{h[0], 2'd1}]) +
                        2'(area_busy[{h[0], 2'd2}]);
     end
@@ -174,6 +137,7 @@ module lane
       last_sent   <= '0;
       for (int h = 0; h < 2; h++) begin
         next_block[h]  <= '0;
+        blocks_left[h] <= '0;
         fill_place[h]  <= '0;
       end
     end else begin
@@ -199,13 +163,15 @@ module lane
           order               <= ORDER_IDLE;
           started[chosen]     <= 1'b1;
           next_block[chosen]  <= '0;
+          blocks_left[chosen] <= head.blocks;
         end
 
         ORDER_BLOCK: begin
           order                <= ORDER_IDLE;
           fill_place[chosen]   <= fill_place[chosen] == 2'd2 ? 2'd0 : fill_place[chosen] + 2'd1;
-          next_block[chosen]   <= block_after;
-          if (block_last)
+          next_block[chosen]   <= next_block[chosen] + 7'd1;
+          blocks_left[chosen]  <= blocks_left[chosen] - 7'd1;
+          if (blocks_left[chosen] == 7'd1)
             last_sent[chosen] <= 1'b1;
         end
       endcase
@@ -241,7 +207,7 @@ module lane
     .block_set          (head.set_index),
     .block_crc_large    (head.crc_large),
     .block_segmented    (head.blocks != 7'd1),
-    .block_last         (block_last),
+    .block_last         (blocks_left[chosen] == 7'd1),
     .block_k_prime      (head.k_prime),
     .block_done,
     .block_done_handset,
