@@ -192,7 +192,7 @@ module rate_matcher (
   logic        prepare_resume;
   logic [18:0] prepare_remaining;
   logic        params_load, setup_start, setup_done;
-  logic [76:0] params_held;
+  logic [76:0] params_read, params_held;
 
   logic        setup_bg2;
   logic [8:0]  setup_zc;
@@ -201,9 +201,15 @@ module rate_matcher (
   logic [3:0]  setup_qm;
   logic [18:0] setup_e;
 
+  // The block RAM's output is registered once more before the set-up reads
+  // it, as its clock-to-output delay leaves too little of the cycle.
+  always_ff @(posedge clk)
+    if (prepare_go)
+      params_read <= area_params[prepare_area];
+
   always_ff @(posedge clk)
     if (params_load) begin
-      params_held   <= area_params[prepare_area];
+      params_held   <= params_read;
       prepare_start <= first_column(prepare_area);
     end
 

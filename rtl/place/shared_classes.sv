@@ -217,16 +217,12 @@ module shared_classes
 
   // The queue takes a frame's words at the pace of the bus while the window
   // stage waits, so the next frame starts, and asks for its lines, on time
-  // A read that meets the write of its entry finds the queue empty, and the
-  // head then takes the bypass
-  (* ram_style = "block", no_rw_check *)
   word_t      words [16];
   logic [3:0] word_write, word_read;
   logic [4:0] words_queued;
   word_t      next_word;
   logic       word_valid, word_load;
 
-  (* ram_style = "block", no_rw_check *)
   merge_t     contexts [16];
   logic [3:0] context_write, context_read;
   logic       started, take, first_take;

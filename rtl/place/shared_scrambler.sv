@@ -73,9 +73,6 @@ module shared_scrambler
   logic        any_waiting;
   logic [7:0]  steps;
   gold_t       prepared;
-  // A slot's starting state is prepared while the handset's other area is
-  // read
-  (* ram_style = "block", no_rw_check *)
   gold_t       slot_state [16];
 
   always_ff @(posedge clk)
@@ -139,9 +136,6 @@ module shared_scrambler
   logic [5:0]       pack_count;
   logic [2:0]       pack_handset;
   logic             opened;
-  // A handset's state is saved a few cycles after its frame and read with
-  // its next frame, a symbol later
-  (* ram_style = "block", no_rw_check *)
   gold_t            running [8];
   logic [6:0]       total;
   logic             complete;
