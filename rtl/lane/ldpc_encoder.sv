@@ -444,10 +444,12 @@ module ldpc_encoder
       3'd2:    lookup_row <= load_gap_row;
       default: lookup_row <= load_last_row;
     endcase
+    // row_end_held is the row table's block RAM output, so the resume entry
+    // is incremented at the handoff rather than here.
     row_end_held <= row_end;
     case (lookup_step)
       3'd3:    load_split      <= row_end_held;
-      3'd4:    load_resume     <= row_end_held + 9'd1;
+      3'd4:    load_resume     <= row_end_held;
       3'd5:    load_entry_last <= row_end_held;
       default: ;
     endcase
@@ -500,7 +502,7 @@ module ldpc_encoder
       parity       <= load_parity;
       entry_last   <= load_entry_last;
       entry_split  <= load_split;
-      entry_resume <= load_resume;
+      entry_resume <= load_resume + 9'd1;
       shift_base   <= set_start(load_bg2, load_set);
       for (int power = 1; power < 8; power++)
         reduce_fits[power] <= load_zc >> (9 - power) == 9'd0;
