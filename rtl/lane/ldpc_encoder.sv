@@ -268,16 +268,13 @@ module ldpc_encoder
   logic         issued_upper;
 
   (* no_rw_check *)
-  logic [191:0] store [128];
-  logic [191:0] store_read;
+  logic [383:0] store [64];
+  logic [383:0] store_read;
   logic         read_upper;
-  logic [191:0] source_low_early;
-  logic [191:0] source_low;
-  logic [191:0] source_high;
+  logic [383:0] source;
   logic         write_valid;
-  logic         write_upper;
   logic [5:0]   write_slot;
-  logic [191:0] write_data;
+  logic [383:0] write_data;
 
   logic [3:1]   pass_valid;
   pass_t        pass1, pass2;
@@ -316,7 +313,6 @@ module ldpc_encoder
   logic         sum_clear;
   logic [383:0] inject;
   logic [383:0] sum_next;
-  logic [383:192] write_hold;
   logic         close_emit;
   logic         close_write;
 
@@ -510,7 +506,6 @@ module ldpc_encoder
   // Store writes still on their way. Reads wait for them at four points: the
   // first term of a run, core steps 0 and 4 and the first extension row.
   assign write_issue = pick && picked.last && picked.target.write;
-  assign write_land  = write_valid && write_upper;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -874,10 +869,10 @@ module ldpc_encoder
   // Issue, one source every two cycles
   //============================================================================
 
-  // A row that emits closes only while an output word is free. Two rows that
-  // close into the block store in consecutive cycles would overlap at its
-  // write port, so an information slot never directly follows a row written
-  // to the store, and terms wait for a cycle while a slot is wanted.
+  // A row that emits closes only while an output word is free. An information
+  // slot never directly follows a row written to the store, and terms wait
+  // for a cycle while a slot is wanted. The store could take the two columns
+  // in consecutive cycles, and the gap is kept for the encoder's cycle timing.
   assign issue_free   = !issued_lower;
   assign close_writes = issued_upper && issued.last && issued.target.write;
 
@@ -953,46 +948,38 @@ module ldpc_encoder
   //============================================================================
 
   // One bank serves the block that runs and the other the block that loads.
-  // Each 384-bit column is two 192-bit words, lower half first. The second
-  // word of every read is taken with the first, which gives the rotator a
-  // source for two cycles.
+  // A column is read in the cycles of both passes and taken with the second,
+  // which gives the rotator a source for two cycles.
   always_ff @(posedge clk)
     if (write_valid)
-      store[{write_slot, write_upper}] <= write_data;
+      store[write_slot] <= write_data;
 
   always_ff @(posedge clk)
-    store_read <= store[{issued.source, issued_upper}];
+    store_read <= store[issued.source];
 
   always_ff @(posedge clk) begin
-    read_upper       <= issued_upper;
-    source_low_early <= store_read;
-    if (read_upper) begin
-      source_high <= store_read;
-      source_low  <= source_low_early;
-    end
+    read_upper <= issued_upper;
+    if (read_upper)
+      source <= store_read;
   end
 
+  // The row sum is cleared for the next row as this one closes, so the
+  // column waits a cycle in the write register. A write is counted as landed
+  // a cycle after it is made. The data does not need the extra cycle, but the
+  // reads that wait for it are timed by it.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       write_valid <= 1'b0;
-      write_upper <= 1'b0;
-    end else if (close_write) begin
-      write_valid <= 1'b1;
-      write_upper <= 1'b0;
+      write_land  <= 1'b0;
     end else begin
-      write_valid <= write_valid && !write_upper;
-      write_upper <= write_valid && !write_upper;
+      write_valid <= close_write;
+      write_land  <= write_valid;
     end
 
-  // The row sum is cleared for the next row as this one closes, so the upper
-  // half waits in a register of its own.
-  always_ff @(posedge clk)
-    if (close_write) begin
-      write_slot <= sum_slot;
-      write_data <= sum_next[191:0];
-      write_hold <= sum_next[383:192];
-    end else
-      write_data <= write_hold;
+  always_ff @(posedge clk) begin
+    write_slot <= sum_slot;
+    write_data <= sum_next;
+  end
 
   //============================================================================
   // Passes
@@ -1085,7 +1072,7 @@ module ldpc_encoder
 
   ldpc_rotator rotator (
     .clk         (clk),
-    .source      ({source_high, source_low}),
+    .source      (source),
     .shift       (rotation),
     .bit_group   (bit_group),
     .bit_edge    (bit_edge),

@@ -382,11 +382,11 @@ module ldpc_encoder_tb;
   // An information column enters the rotator's fourth stage through its own
   // input, so that input must be zero at every other time, and the pass
   // arriving at that stage must be zero when a column enters. A row written
-  // to the block store must not close while the previous one is still being
-  // written. The output stages must never hold more words than were promised,
-  // and a closing row must always find the first stage free. A column p shift
-  // of the core rows is stored a cycle after its entry is taken and must not
-  // be stored while the core parity reads it.
+  // to the block store must not close in the cycle after the previous one.
+  // The output stages must never hold more words than were promised, and a
+  // closing row must always find the first stage free. A column p shift of
+  // the core rows is stored a cycle after its entry is taken and must not be
+  // stored while the core parity reads it.
   bit info_taken;
 
   always @(posedge clk) info_taken <= info_valid && info_ready;
@@ -398,9 +398,9 @@ module ldpc_encoder_tb;
           $display("ldpc_encoder_tb: information column meets a pass at cycle %0d", cycle);
         invariant_failures = invariant_failures + 1;
       end
-      if (dut.close_write && dut.write_valid && !dut.write_upper) begin
+      if (dut.close_write && dut.write_valid) begin
         if (invariant_failures < 10)
-          $display("ldpc_encoder_tb: store writes overlap at cycle %0d", cycle);
+          $display("ldpc_encoder_tb: stored rows close in consecutive cycles at cycle %0d", cycle);
         invariant_failures = invariant_failures + 1;
       end
       if (dut.output_held > 2'(dut.OUTPUT_STAGES)
