@@ -76,21 +76,25 @@ sum and a first term.
 ---------------
 
 The information columns, the core parity and the row sums of rows 0 to 3 are
-kept in six DP16KD as words of 192 bits, two words to a column. One source is
-read every two cycles, which is the rate of the two passes. The store has two
-banks of 32 columns, one for the block that runs and one for the block that
-loads. The lower half of a result is written in the cycle after the row
-closes and the upper half in the next, from a register of its own, since the
-row sum is cleared as the row closes.
+kept in eleven DP16KD as words of 384 bits, one word a column. The store has
+two banks of 32 columns, one for the block that runs and one for the block
+that loads. A source is read in both cycles of its two passes and taken into
+the rotator's source register with the second read, so one source is read
+every two cycles, which is the rate of the two passes. A result is written in
+the cycle after the row closes, from a register of its own, since the row sum
+is cleared as the row closes. The count of landed writes, for which the reads
+wait, takes a write a cycle after it is made. That is the cycle in which the
+upper half of a column landed when the store held it as two words, and it
+keeps the encoder's cycle timing at its ports.
 
 An information column enters the rotator's fourth stage in a cycle that
 carries no pass, is written to the store from the row sum, and is sent
 later by a copy term of its own block that passes the rotator unshifted. The
 next block's columns are taken while a block is encoded. Their cycles are
 issued between two rows, one column at a time while terms are issued, and
-never right after a row that is written to the store, whose two write cycles
-they would overlap. Copy terms are issued at any row boundary while an output
-word is free.
+never right after a row that is written to the store. The store could take
+both writes, but the gap is part of the encoder's cycle timing and is kept.
+Copy terms are issued at any row boundary while an output word is free.
 
 2.3 Tables and Output
 ---------------------
@@ -206,6 +210,55 @@ wide and takes the two halves of a result in turn. The unit uses nine DP16KD
 against an estimate of four, six of them for the block store. A store read at
 full width would take eleven.
 
+3.1 Whole-Column Store
+----------------------
+
+The store now holds a whole column in each of its 64 words, in eleven DP16KD
+of 36 bits (the same configuration as before, five more blocks). A result is
+written in one cycle from the write register, so the write select and the
+192-bit register for the upper half are gone, and so is the register that
+kept the lower half of a read for the second. Both banks are needed at once,
+so the store cannot be fewer than 64 words. The count of landed writes takes
+a write a cycle after it is made, as before, and the gap after a stored row
+is kept. In a copy of the unit testbench that runs both encoders side by
+side, the port signals were compared on every cycle with those of the
+previous encoder on the unit vectors of seeds 1, 3, 4 and 5 (134,156 and
+about 290,000 cycles each) without a difference. Counting a write as landed
+in the cycle of the write keeps the results but changes the port timing (the
+comparison failed on 77,822 cycles of seed 1), so it was not taken.
+
+The figures below are from ``tools/ooc_timing.sh``, with the encoder and the
+lane (file list of ``lane.rst`` and ``rtl/lane/rm_window.sv``) synthesized
+alone. LUT sites count each CCU2C as two and each TRELLIS_DPR16X4 as six.
+
+==============================  =====  =====  =======  =====  ======  =========
+Unit and commit                 LUT4   CCU2C  DPR16X4  FF     DP16KD  LUT sites
+==============================  =====  =====  =======  =====  ======  =========
+Encoder, a7e6b92                4329   99     3        5108   10      4545
+Encoder, d8af959                4142   99     3        4916   15      4358
+Lane, a7e6b92                   7220   397    99       9246   26      8608
+Lane, d8af959                   7027   397    99       9054   31      8415
+==============================  =====  =====  =======  =====  ======  =========
+
+The frequencies after routing on seeds 1 to 3 are listed below.
+
+==============================  ===================
+Unit and commit                 Fmax (MHz)
+==============================  ===================
+Encoder, a7e6b92                160.2, 161.7, 161.9
+Encoder, d8af959                161.3, 160.2, 165.8
+Lane, a7e6b92                   110.4, 121.4, 120.4
+Lane, d8af959                   119.1, 119.9, 116.2
+==============================  ===================
+
+In every run the worst path starts at a block RAM output, which has 4.26 ns
+from the clock to its data without an output register. In the encoder it is
+the row table into the resume adder, and in the lane the rate matcher's area
+parameters into its row state. Neither is changed here. In the lane the
+store's outputs reach the source registers at 5.53, 5.59 and 5.66 ns on
+seeds 1 to 3 before and at 5.70, 5.58 and 5.61 ns after, against the 6.25 ns
+period (latest arrival from the detailed timing report of nextpnr).
+
 4 Timing
 ========
 
@@ -271,10 +324,11 @@ changed in the same way. The two-entry queue keeps its entries in place and
 is read through a pointer, so taking an entry enables two pointer and count
 flip-flops instead of 74 entry bits. The handoff, which loads the whole run
 set-up (about 85 registers), is registered and waits for a cycle without a
-run, a pass or a pick. The closing flags of a row, which enable the 390 store
-write registers and the 391 bits of the first output stage, are flip-flops
-formed a cycle ahead from the pass tags. Two nets are left driven by one LUT
-from two flip-flops: the information take (the handshake of a registered
+run, a pass or a pick. The closing flags of a row, which enable the store
+write and the 391 bits of the first output stage, are flip-flops formed a
+cycle ahead from the pass tags. The 390 store write registers load in every
+cycle and need no enable. Two nets are left driven by one LUT from two
+flip-flops: the information take (the handshake of a registered
 valid from the segmentation unit with a registered ready, loading the 384-bit
 injection register) and the move into the second output stage (a registered
 ready from the rate matcher, 391 bits).
@@ -304,9 +358,10 @@ walk. The run of the whole chip was not repeated here.
 
 The unit testbench also asserts on every cycle that an information column
 meets a zero pass at the rotator's fourth stage and that its input there is
-zero at every other time, that no two store writes overlap, that the output
-stages never hold more words than were promised, and that no column p shift
-is stored in the cycle in which the core parity reads it. Each check was run
+zero at every other time, that no two rows written to the store close in
+consecutive cycles, that the output stages never hold more words than were
+promised, and that no column p shift is stored in the cycle in which the core
+parity reads it. Each check was run
 once against a changed copy of the present RTL, as listed below.
 
 ====================================================  ===========================================
@@ -322,3 +377,9 @@ Column p shifts stored two cycles later                column p shift stored as 
 
 A room flag one word too large only in the cycle after a reservation is not
 caught, and cannot fail, since no row is issued in that cycle.
+
+The store check was named store writes overlap while a column took two write
+cycles. It now fails when two rows written to the store close in consecutive
+cycles, which is the same condition. With the whole-column store the first
+change of the table was run again on seed 1 and failed this check 951 times,
+while every column was still correct. The second change was not repeated.
