@@ -246,8 +246,7 @@ Downlink HARQ cache    slot of the latest message of each process    one DP16KD 
 Message state          versions, stamps, slot layout                 distributed RAM
 Merge state            ring and part positions, ACK carriers left,   distributed RAM
                        slot counts
-Scrambler state        Gold state after the last frame, last bit,    DP16KD, four for all
-                       Gold state at the start of each slot
+Scrambler state        Gold state after the last frame, last bit     distributed RAM
 =====================  ============================================  ===================
 
 One packer serves the rings of the four handsets of a lane pair. The UCI
