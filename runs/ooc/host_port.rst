@@ -250,38 +250,22 @@ The whole chip was not placed with these changes.
 
 The host port was made smaller with the same bits at its ports and in its
 registers. It was synthesized alone with the script and files above at
-1b80ba3 and at d85d63b, and placed at 160 MHz on seeds 1 to 3. A LUT site
+1b80ba3 and at a7e6b92, and placed at 160 MHz on seeds 1 to 3. A LUT site
 counts a LUT4 as one, a CCU2C as two and a TRELLIS_DPR16X4 as six, since a
 distributed RAM of 16 x 4 bits blocks six logic cells. The synthesis counts
-before and after are listed below.
+before and after are listed below. The row of d85d63b is the pass with the
+crossing handshakes of Section 6.4, which were withdrawn.
 
 =======  =====  =====  =======  ==========  ======  =========
 Commit   LUT4   CCU2C  DPR16X4  TRELLIS_FF  DP16KD  LUT sites
 =======  =====  =====  =======  ==========  ======  =========
 1b80ba3  5333   671    164      6139        12      7659
 d85d63b  4859   642    81       6094        12      6629
+a7e6b92  5124   644    118      6315        12      7120
 =======  =====  =====  =======  ==========  ======  =========
 
 6.1 Cause and Fix
 -----------------
-
-Three of the crossings moved little data through a dual-clock FIFO each. A
-lane asks for a burst of 32 words far less often than the arbiter comes back
-to its port, the grant manager sends a grant word at most every five cycles,
-and the datapath's record port holds a record until it is taken. Lane
-requests, grant words and records now cross in toggle handshakes, each word
-held in a register until the far side answers, and a record is copied into
-clk_sys whole. The grant manager selects the record word that the
-transmitter asks for, so the record FIFO, the word select in clk_dp, the
-record assembly and the turning of the held record went with it. Six of the
-ten crossing FIFOs are gone. The handshakes pass words only while clk_sys
-holds the crossing open, and a closed side follows the sender's toggle, so
-a clear or a reset of one side never makes a word. The design document sets
-out the rule. The dropped and stored message counts cross as their increase
-since the last handshake, taken in clk_dp. The ready signals of the lane
-requests and records and the arrival of grants at the datapath now follow
-the handshakes, so their cycle timing at the port differs from before,
-while every word passes as before.
 
 Queues of two words in front of the receive and transmit FIFOs and in the
 table loader were distributed RAM, at six LUT sites per 4 bits. The
@@ -311,95 +295,44 @@ The FIFO's ready then reached the frame decisions, and clk_rx fell to
 6.2 Timing
 ----------
 
-Both versions were placed with the same script and seeds. Every clock
-passes 160 MHz on every seed after the pass, and clk_sys stays between
-165.5 and 169.7 MHz. Seed 1 places clk_sys 11 MHz lower than before. Its
-worst path lies inside the grant manager and is mostly routing (1.5 ns
-logic, 4.6 ns routing). The results are listed below.
+Every clock passes 160 MHz on every seed after the pass. The results after
+routing are listed below.
 
-========  ====  ===========  ===========  ===========  ===========  ============  ==========
-Version   Seed  clk_sys      clk_gtx      clk_rx       clk_dp       TRELLIS_COMB  TRELLIS_FF
-========  ====  ===========  ===========  ===========  ===========  ============  ==========
-Before    1     176.5 MHz    204.1 MHz    190.2 MHz    223.6 MHz    8181          6139
-Before    2     171.2 MHz    192.0 MHz    203.1 MHz    208.4 MHz    8181          6139
-Before    3     167.6 MHz    214.0 MHz    207.4 MHz    220.8 MHz    8181          6139
-After     1     165.5 MHz    198.1 MHz    213.4 MHz    248.3 MHz    7127          6094
-After     2     167.8 MHz    197.4 MHz    198.0 MHz    281.5 MHz    7127          6094
-After     3     169.7 MHz    188.4 MHz    222.9 MHz    247.7 MHz    7127          6094
-========  ====  ===========  ===========  ===========  ===========  ============  ==========
+========  ====  ===========  ===========  ===========  ===========  ===========
+Version   Seed  clk_sys      clk_gtx      clk_rx       clk_dp       clk_ctl
+========  ====  ===========  ===========  ===========  ===========  ===========
+1b80ba3   1     176.5 MHz    204.1 MHz    190.2 MHz    223.6 MHz
+1b80ba3   2     171.2 MHz    192.0 MHz    203.1 MHz    208.4 MHz
+1b80ba3   3     167.6 MHz    214.0 MHz    207.4 MHz    220.8 MHz
+a7e6b92   1     170.9 MHz    177.6 MHz    229.6 MHz    213.8 MHz    449.2 MHz
+a7e6b92   2     168.0 MHz    197.0 MHz    199.5 MHz    230.9 MHz    450.7 MHz
+a7e6b92   3     169.6 MHz    195.3 MHz    219.0 MHz    225.3 MHz    456.4 MHz
+========  ====  ===========  ===========  ===========  ===========  ===========
 
-The lines of seed 1 after the pass are listed below.
-
-.. code-block:: text
-
-   Info:               DP16KD:      12/    208     5%
-   Info:           TRELLIS_FF:    6094/  83640     7%
-   Info:         TRELLIS_COMB:    7127/  83640     8%
-   Info:         TRELLIS_RAMW:      81/  10455     0%
-   Info: Max frequency for clock 'clk_gtx': 198.10 MHz (PASS at 160.00 MHz)
-   Info: Max frequency for clock  'clk_rx': 213.40 MHz (PASS at 160.00 MHz)
-   Info: Max frequency for clock  'clk_dp': 248.32 MHz (PASS at 160.00 MHz)
-   Info: Max frequency for clock 'clk_ctl': 452.69 MHz (PASS at 160.00 MHz)
-   Info: Max frequency for clock 'clk_sys': 165.48 MHz (PASS at 160.00 MHz)
-
-6.3 Units
----------
-
-Each unit was synthesized alone at both commits. The row of other cells is
-the rest of the flattened synthesis of the port. It holds the receive and
-transmit FIFOs, the PHY management and the port's own logic, and takes up
-the difference between the units alone and the whole. The grant manager
-grows, as it now selects the word of a held record that the crossing used
-to turn. The counts after the pass are listed below.
-
-=======================  ==========  ==========  ======  ======  ==========  ========  =======
-Unit                     Sites       Sites       LUT4    CCU2C   TRELLIS_FF  DPR16X4   DP16KD
-                         before      after
-=======================  ==========  ==========  ======  ======  ==========  ========  =======
-Protocol engine          1353        1344        1108    118     1284        0         0
-Table loader             1098        940         710     91      675         8         1
-Registers                701         657         427     67      383         16        0
-Transmitter              616         549         439     55      485         0         3
-SDRAM controller         621         595         507     44      483         0         0
-Grant manager            592         627         531     48      468         0         2
-Buffer table             437         387         253     67      264         0         2
-Crossing with its cells  979         398         210     28      1101        22        0
-Write queue              264         220         50      34      100         17        2
-RGMII receive            266         177         155     11      176         0         0
-Receive ring             215         201         141     30      198         0         2
-RGMII transmit           168         168         162     3       94          0         0
-Other cells and glue     349         366         166     46      383         18        0
-Host port                7659        6629        4859    642     6094        81        12
-=======================  ==========  ==========  ======  ======  ==========  ========  =======
-
-6.4 Checks and Open Points
---------------------------
+6.3 Checks
+----------
 
 The unit tests, the host-side and short top-level cases, the system reset
-case, the lint and the document check passed at the pass's last change of
-function (d85d63b) with the counts of 1b80ba3, listed below. A rename of
-two signals of the grant crossing followed and passed the lint, the
-host-port tests and the host-side cases again.
+case, the lint and the document check passed at d85d63b with the counts of
+1b80ba3 (host-port 75,364, sdram-ctrl 1,048,015, mac 127,952,
+host-registers 34, async-fifo 160,470, top-cases-host 171,
+top-system-reset 5 and top-cases-short 1,915 passed, none failed). The
+landed version was checked with the whole of ``make test`` (README).
 
-=================  ==============  ======
-Check              Passed          Failed
-=================  ==============  ======
-host-port          75,364          0
-sdram-ctrl         1,048,015       0
-mac                127,952         0
-host-registers     34              0
-async-fifo         160,470         0
-top-cases-host     171             0
-top-system-reset   5               0
-top-cases-short    1,915           0
-lint               clean           0
-docs               32              0
-=================  ==============  ======
+6.4 Crossing Handshakes Withdrawn
+---------------------------------
 
-The toggle handshakes have no testbench of their own, unlike the crossing
-FIFO, and their clear and reset rule was checked by reading against the
-order in which the clock and reset block raises the datapath reset and the
-port raises its clear. The four-state run (57 passed) and the merge cases
-(655 passed) also passed at 0d9da84, without a count of 1b80ba3 to compare.
-The long cases were not run, and the whole chip was neither synthesized nor
-placed with this pass.
+The pass first moved lane requests, grant words and status records from
+dual-clock FIFOs to toggle handshakes that hold one word until the far side
+answers, which saved about 580 LUT sites (d85d63b). A testbench of the
+crossing written for it, with random traffic at four clock ratios and
+random clears and one-sided resets, passed 458,692 to 543,047 checks with
+steady traffic and failed 466 to 516 a run with disturbances. A datapath
+reset ahead of the crossing clear, as a reference-clock loss gives, put the
+toggles back while clk_sys still held the crossing open, and clk_sys took
+the last lane request or record a second time. A short clk_sys reset alone
+reopened the crossing before the put-back toggle had crossed and repeated a
+record or a grant word. After every kind of disturbance the datapath side
+resumed counting grant words mid-grant, so a grant item mixed the words of
+two grants. The crossing of 1b80ba3 was put back (a7e6b92), and the
+handshake testbench, which fits only the withdrawn interface, was not kept.
