@@ -140,3 +140,11 @@ REs in the frame length D, which lengthens 21 of the 637 frames of the case,
 and the case, written from the model on demand, changed with it. The coverage run on
 86a43bc (``make coverage``), which holds every mend of the layout, ran the
 case again with 940 passed, 0 failed.
+
+6 Run After the Area Passes
+===========================
+
+The area passes of the lane, the placement unit, the host port, the
+scheduler, the framer and the control-link receiver, and the block RAM
+moves, keep every port of the units bit for bit. ``make top-long`` on
+0417c74, whose RTL is that of 7eba2e1, gave 940 passed, 0 failed.
