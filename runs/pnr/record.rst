@@ -75,37 +75,36 @@ The report lines of seed 3 of commit bf8ecf4 are listed below.
 3 Utilization per Unit
 ======================
 
-The cells of the synthesized netlist of commit 86a43bc, which holds every
-defect mend of this layout, are counted by the hierarchy prefix of their
-names. LUTs are LUT4 cells plus two per CCU2C carry cell, and the estimates
-are those of the requirements, multiplied by the instance count. Since the
-netlist is flattened before mapping, a cell on a unit boundary can carry the
-name of either side, so a unit's count is good to a few percent.
+The cells of the synthesized netlist of commit 7eba2e1, which holds every
+defect mend and the area passes, are counted by the hierarchy prefix of
+their names. LUTs are LUT4 cells plus two per CCU2C carry cell, and the
+estimates are those of the requirements, multiplied by the instance count.
+Since the netlist is flattened before mapping, a cell on a unit boundary can
+carry the name of either side, so a unit's count is good to a few percent.
 
 =====================  =====  ======  ========  ======  ======  ========  =======
 Unit                   Count  LUTs    Estimate  FFs     DP16KD  Estimate  DPR16X4
 =====================  =====  ======  ========  ======  ======  ========  =======
-Host port              1      6,405   4,500     6,068   12      12        164
-Scheduler              1      3,767   3,500     4,904   15      20        72
-Lane                   4      32,059  27,600    35,343  88      72        716
-Placement, scrambling  1      16,929  10,000    10,708  41      32        425
-Framer                 1      957               759     2       2         58
-Control-link receiver  1      1,521             988     2       6         20
-Datapath glue          1      23                53      0                 0
-Top level              1      463               392     0       0         0
-Total                         62,124            59,215  160               1,455
+Host port              1      6,323   4,500     6,308   12      12        118
+Scheduler              1      3,752   3,500     4,835   16      20        65
+Lane                   4      30,692  27,600    34,451  124     72        540
+Placement, scrambling  1      15,012  10,000    11,248  41      32        434
+Framer                 1      1,000             793     4       2         8
+Control-link receiver  1      1,504             1,013   2       6         20
+Datapath glue          1      9                 53      0                 0
+Top level              1      231               325     0       0         0
+Total                         58,523            59,026  199               1,185
 =====================  =====  ======  ========  ======  ======  ========  =======
 
-The whole design takes 62,124 LUTs against about 48,100, and 160 block RAMs
-against 144. At 1c2a47c it took 56,854 LUTs. The lanes grew by 3,163 LUTs
-(the readout window and row plan of the encoder, and the third circular
-buffer and early set-up of the rate matcher), and the placement and
-scrambling unit by 2,020 (per-lane UCI store reads and a second read port
-per store).
+The whole design takes 58,523 LUTs against about 48,100, and 199 block RAMs
+against 144. At 86a43bc, with the defect mends alone, it took 62,124 LUTs,
+160 block RAMs and 1,455 distributed RAMs. The lanes' 124 block RAMs hold
+the encoders' whole-column stores (11 each), the row tables and the rate
+matchers' area parameters, which were distributed RAM before.
 
 A TRELLIS_DPR16X4 distributed RAM packs into four logic cells and a write
-port that blocks two more, so the 1,455 of them take about 8,700 logic-cell
-sites, 2,910 of which the logic-cell count does not show.
+port that blocks two more, so the 1,185 of them take about 7,100 logic-cell
+sites, 2,370 of which the logic-cell count does not show.
 
 4 Floorplan
 ===========
@@ -258,6 +257,8 @@ fd8a054     78,891        94 %        design flattened before mapping
 3f7d5be     66,869        80 %        host port, rate matcher and encoder passes
 1c2a47c     67,648        81 %        before the defect mends of this layout
 86a43bc     74,088        88 %        lane and placement-unit defect mends
+abc8333     72,395        87 %        eight registered-read memories into block RAM
+7eba2e1     68,731        82 %        area passes, whole-column encoder stores
 ==========  ============  ==========  ==============================================
 
 A first placement of the 94 % netlist (commit fd8a054, seed 1) spread the

@@ -66,11 +66,14 @@ Runs outside CI:
 Figures below name the commit of the run that made them. Unit timing figures
 are out-of-context runs at 160 MHz on the LFE5U-85F, speed grade 8, with the
 static placer (records in runs/ooc/). Whole-chip figures are in
-runs/pnr/record.rst. The latest landing mends defects of the lane, the merge
-schedule, the tables, the host port, the event crossings and the control
-link, each with a regression test that fails on 1c2a47c and passes after the
-mend (doc/verification.rst, Section 2.4). The mended design has been
-synthesized and packed but not yet placed (Open, item 1).
+runs/pnr/record.rst. The landing before this one mended defects of the lane,
+the merge schedule, the tables, the host port, the event crossings and the
+control link, each with a regression test that fails on 1c2a47c and passes
+after the mend (doc/verification.rst, Section 2.4). This landing makes the
+mended design smaller with every port kept bit for bit: area passes of the
+lane, the placement unit, the host port, the scheduler, the framer and the
+control-link receiver, and 39 more block RAMs in place of distributed RAM
+and LUT logic (runs/ooc/area_pass.rst). PLACEMENT_STATUS
 
 ### Met
 
@@ -80,20 +83,20 @@ synthesized and packed but not yet placed (Open, item 1).
 | Frozen pin and bank plan | every port placed and checked against the Trellis database; check fails on 15 planted bad files | 05cf49d |
 | Reference model | 540 tests pass, parity of every code block for both base graphs and every lifting set, 189 checks re-derived from the documents | 86a43bc |
 | Ownership and arbiter models (`make model`) | 4,105,439 and 20,737,614 states, both pass; 14 broken rules all fail | b3418c1 |
-| No multiplier | synthesis of the whole design holds no MULT18X18D among 119,122 cells | 86a43bc |
+| No multiplier | synthesis of the whole design holds no MULT18X18D among 115,261 cells | 7eba2e1 |
 | Whole design placed and routed on the frozen pins, before the lane and placement-unit mends | 13 routed runs at 80 to 82 % of the logic cells, with utilization per unit, Fmax per clock and a floorplan picture (runs/pnr); clk_sys, clk_ctl, clk_gtx, clk_rx and ref_clk pass on every run | 8716d0a to 05984ce |
 | Hold | no hold violation reported on any routed run | 8716d0a to 05984ce |
 | Clock crossings bounded after routing | every crossing within one period of the faster clock of its pair on every routed run (tools/check_crossings.py) | 8716d0a to 05984ce |
 | Bitstream | ecppack packs every routed run | 8716d0a to 05984ce |
 | Top-level testbench against the model, full width, real top level | 29 committed cases pass in CI, among them the regression cases of every defect mend (`make test`) | this landing |
-| Long top-level case (both base graphs, redundancy versions 0 to 3, every Qm, eight handsets, ten slots) | 940 passed, 0 failed (`make top-long`, runs/top/long_case.rst) | 86a43bc |
+| Long top-level case (both base graphs, redundancy versions 0 to 3, every Qm, eight handsets, ten slots) | 940 passed, 0 failed (`make top-long`, runs/top/long_case.rst) | 0417c74 |
 | Merge of the densest UCI slot and of a link filled to the link check's limit | shared placement `--worst` 1,504,625 passed, 0 failed; top level merge_uci_reserved 146 and merge_full 363 checks pass, 0 fail (runs/ooc/uci_worst.rst) | e666076 |
 | Line coverage of rtl/ by the top-level testbench | 91.7 % over the 29 committed cases and the long case, 3,686 checks passed (`make coverage`, runs/top/coverage.rst) | 86a43bc |
 | Four-state run after reset (Icarus, on the synthesized netlist) | 57 passed, 0 failed; fails on a planted missing reset | this landing |
 | Top-level cases on the synthesized netlist | the first eight short cases 994 passed, 0 failed with the project's block RAM model, which matches seven synthesized memory styles under Verilator and Icarus (runs/top/gate_smoke.rst); smoke 87 passed, 0 failed on the netlist of ac71e32 | 1c2a47c, ac71e32 |
 | Testbench checkers against a loop-back stand-in | 21 variants, each bad one failing for its own reason (`make tb-selftest`, in CI) | this landing |
-| Planted faults | 4 of 4 active faults caught (one in the constraints); one retired when its line was removed | 0799b2b |
-| Units at 160 MHz alone, seeds 1 to 3 | encoder 169.4 to 189.7 MHz, segmentation 178.3 to 181.5, rate matcher 179.2 to 194.6, whole lane 160.3 to 166.3, scheduler 174.7 to 175.4, framer 168.7 to 175.6, host clk_sys 167.1 to 168.8, control-link receiver 181.7 to 186.1 | runs/ooc records |
+| Planted faults | 4 of 4 active faults caught (one in the constraints); two retired when their lines were removed, and one drawn in place of the second | 0417c74 |
+| Units at 160 MHz alone, seeds 1 to 3 | encoder 160.2 to 165.8 MHz (d8af959), segmentation 178.3 to 181.5, scheduler 169.5 to 170.4, framer 185.4 to 185.9, control-link receiver 172.6 to 183.4 (93d60a8), host clk_sys 168.0 to 170.9 (a7e6b92); the lane and the placement unit fall short (Open, item 4) | runs/ooc records |
 | Crossing FIFO and event crossing under one-sided resets | 160,470 checks at three clock ratios, planted faults caught | 86a43bc |
 | CI | every check passes | this landing |
 
@@ -125,17 +128,21 @@ The known issues below stand with their reasons.
    (runs/pnr/record.rst, Section 5). The worst paths of the last four runs
    (the segmentation CRC engine's step width and the table words out of the
    crossing FIFO) were cut in e5f3022 and 4159b89, which have not been placed.
-3. **Area above the requirements' estimates.** The netlist of 86a43bc takes
-   62,124 LUTs (LUT4 plus two per CCU2C) against about 48,100, and 160 block
-   RAMs against 144 (runs/pnr/record.rst, Section 3). The lanes take 32,059
-   against 27,600, the placement and scrambling unit 16,929 against 10,000,
-   and the host port 6,405 against 4,500. The defect mends of this landing
-   added 5,270 LUTs, most of them the encoder's readout window and row plan
-   and the placement unit's UCI store reads.
-4. **Placement unit short of the 160 MHz rule alone.** It reaches 132.0,
-   142.7 and 145.0 MHz on seeds 1 to 3 (runs/ooc/uci_worst.rst), with
-   routing about 70 to 86 % of its worst paths. The whole lane passes, with
-   0.3 MHz to spare on seed 3 (runs/ooc/lane_readout_window.rst).
+3. **Area above the requirements' estimates.** The netlist of 7eba2e1 takes
+   58,523 LUTs (LUT4 plus two per CCU2C) against about 48,100, and 199 block
+   RAMs against 144 (runs/pnr/record.rst, Section 3). The lanes take 30,692
+   against 27,600, the placement and scrambling unit 15,012 against 10,000,
+   the host port 6,323 against 4,500 and the scheduler 3,752 against 3,500.
+   The defect mends of the landing before added 5,270 LUTs. The area passes
+   of this landing took 3,601 off and added 39 block RAMs, 20 of them the
+   encoders' whole-column stores and 19 in place of distributed RAM.
+4. **Placement unit and lane short of the 160 MHz rule alone.** The
+   placement unit reaches 140.9, 148.0 and 134.7 MHz on seeds 1 to 3
+   (7a1a3c6), on paths of the set-up divider, the part windows and the
+   class stage. The lane
+   reaches 168.1, 166.3 and 155.6 MHz (7eba2e1); its worst path on seed 3
+   runs from the encoder's information flag into its issue
+   (runs/ooc/area_pass.rst).
 5. **RGMII receive capture is not signed off**: it holds only if the primary
    clock insertion delay lies between -0.795 and 0.903 ns, which the open
    database does not give (doc/timing_budget.rst). The SDRAM read capture
@@ -171,8 +178,18 @@ The known issues below stand with their reasons.
      so in hardware it can cut a word on the output clock pair; the
      testbench does not model this.
    - Block RAMs of the host port that are read and written in one cycle are
-     marked without collision logic; their safety rests on reasoning, not on
-     an assertion, since Verilator returns the old data on a collision.
+     marked without collision logic, and so are the encoders' row tables,
+     the rate matchers' area parameters, the framer's descriptor FIFO and
+     the class expander's due queue; their safety rests on reasoning given
+     in a comment at each memory, not on an assertion, since Verilator
+     returns the old data on a collision.
+   - The placement unit's scrambler does the end-of-frame Gold jump for x1
+     and x2 in one shifter, a cycle apart, which holds only while the last
+     words of two frames come at least two cycles apart; the spacing comes
+     from the fetch stage's window switch, and nothing checks it. Its fetch
+     stage ORs the lanes' second store ports, which holds only while one
+     lane at most reads its second port in a cycle, as the part order
+     gives.
    - The clk_sys to clk_dp crossing reaches 6.53 ns against its 8.33 ns
      bound on seed 1 of 05984ce.
    - The encoder decides its issue a cycle ahead; no assertion checks that
