@@ -16,7 +16,7 @@ CHECKS := pins model-tests async-fifo ctl-receiver framer ldpc-encoder \
           seg-crc rate-matcher lint top-io sim-models no-mult lane \
           timing-budget synth top-cases-short docs shared-placement crossings pack four-state \
           gear-reset-check gear-reset host-registers top-cases-host top-system-reset tb-selftest \
-          top-cases-merge shared-placement-worst
+          top-cases-merge shared-placement-worst reset-logic
 KNOWN_MISSES :=
 
 .PHONY: test $(CHECKS) $(KNOWN_MISSES)
@@ -118,6 +118,9 @@ sim-models:
 
 no-mult:
 	@$(STEP) no-mult 900 $(PYTHON) -m pytest -q tests/test_check_no_mult.py
+
+reset-logic:
+	@$(STEP) reset-logic 300 $(PYTHON) -m pytest -q tests/test_reset_to_logic.py
 
 timing-budget:
 	@$(STEP) timing-budget 900 $(PYTHON) -m pytest -q tests/test_timing_budget.py
