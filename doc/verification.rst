@@ -736,3 +736,17 @@ netlist, and ``tools/check_gear_reset.py`` then requires the following.
   reset net of that CLKDIVF on RST.
 
 A missing or unreadable netlist fails the check.
+
+5 Flow Transformation Check
+===========================
+
+The optional ``RESET_GROUPS`` step of ``flow/synth.sh`` rewrites the
+netlist between flip-flop legalisation and mapping. The check
+``tests/test_reset_to_logic.py`` (``make reset-logic``) synthesizes a case
+of eight flip-flops, one of each synchronous-reset kind that yosys forms
+(reset value 0 and 1, reset active high and low, reset over or under the
+enable, enable active high and low), rewrites them and requires yosys'
+equivalence passes to prove the rewritten netlist equal to the input. It
+also requires that a group larger than the limit is kept, that a missing
+netlist fails, and that a copy of the step with the reset gates of value 0
+swapped is not proved equal.

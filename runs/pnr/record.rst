@@ -213,32 +213,63 @@ The mends of the lanes and the placement unit grew the design by about
 5,300 LUTs. Its placement attempts are listed below. Every static run spread
 the cells within 5 to 25 minutes, with the same overlap as the runs that
 placed (COMB 10 %, FF 3 % at the end of spreading), and then stayed in strict
-legalisation until it was stopped. The HeAP run was stopped during its
-spreading iterations. The LUT sites count the logic cells plus
-two for each distributed-RAM write port.
+legalisation until it was stopped. The LUT sites count the logic cells plus
+two for each distributed-RAM write port, and the flip-flop share is that of
+the device's 83,640 flip-flops.
 
-=======  ======  ======  ===========  =============  ======  =======================
-Commit   Seeds   Placer  Logic cells  LUT sites      DP16KD  Stopped after
-=======  ======  ======  ===========  =============  ======  =======================
-1c2a47c  1, 4    static  67,648       70,320 (84 %)  160     placed
-05984ce  1, 2    static  68,550       71,246 (85 %)  160     placed
-95d9d35  1 to 4  static  72,206       75,116 (90 %)  160     37 min legalising
-ac71e32  1 to 4  static  73,055       75,965 (91 %)  160     50 to 66 min legalising
-ac71e32  1       HeAP    73,055       75,965 (91 %)  160     64 min, 6 iterations
-86a43bc  1 to 4  static  74,088       76,998 (92 %)  160     91 min legalising
-trial    1 to 3  static  72,607       74,767 (89 %)  205     75 min legalising
-=======  ======  ======  ===========  =============  ======  =======================
+=======  ======  ======  ===========  =============  =========  ======  =========================
+Commit   Seeds   Placer  Logic cells  LUT sites      FFs        DP16KD  Stopped after
+=======  ======  ======  ===========  =============  =========  ======  =========================
+1c2a47c  1, 4    static  67,648       70,320 (84 %)  66 %       160     placed
+05984ce  1, 2    static  68,550       71,246 (85 %)             160     placed
+95d9d35  1 to 4  static  72,206       75,116 (90 %)             160     37 min legalising
+ac71e32  1 to 4  static  73,055       75,965 (91 %)             160     50 to 66 min legalising
+ac71e32  1       HeAP    73,055       75,965 (91 %)             160     64 min, 6 iterations
+86a43bc  1 to 4  static  74,088       76,998 (92 %)  71 %       160     91 min legalising
+trial    1 to 3  static  72,607       74,767 (89 %)             205     75 min legalising
+1b80ba3  1       HeAP    74,088       76,998 (92 %)  71 %       160     39 min, 3 iterations
+merge    1, 2    static  68,451       70,361 (84 %)  72 %       186     LEGAL_MERGE
+merge    1       HeAP    68,451       70,361 (84 %)  72 %       186     error, see below
+merge    1       HeAP    68,451       70,361 (84 %)  72 %       186     52 min, 1 iteration
+7eba2e1  1 to 4  static  68,731       71,101 (85 %)  70 %       199     LEGAL_FINAL
+resets   1 to 3  static  68,779       71,149 (85 %)  70 %       199     LEGAL_RESETS
+=======  ======  ======  ===========  =============  =========  ======  =========================
 
 The legaliser places the largest macros first and searches ever wider
 windows for a free site of a matching control set, ripping up cells when it
-has to. At 84 and 85 % of the LUT sites it finished within the placement time of the
-routed runs. From 89 % on it ran for the times above without a result, and
-the HeAP placer needed 4 to 6 minutes for each of its spreading iterations.
-The trial row is 86a43bc with 378 distributed RAMs of registered read (the
-encoder's row table, the rate matcher's area parameters, residues and set-up
-files, the framer's descriptors and eight stores of the placement unit)
-mapped into 45 idle block RAMs by a ``ram_style`` attribute. It lowered the
-share of LUT sites to 89 % and did not place either, so it was not kept.
+has to. At 84 and 85 % of the LUT sites with about 66 % of the flip-flops it
+finished within the placement time of the routed runs. From 89 % of the LUT
+sites on it ran for the times above without a result, and the HeAP placer
+needed 2 to 18 minutes for each of its spreading iterations. The trial row
+is 86a43bc with 378 distributed RAMs of registered read mapped into 45 idle
+block RAMs by a ``ram_style`` attribute, which was not kept.
+
+The merge rows are a trial merge of abc8333 with the four area passes as
+they stood, the host port's still with its crossing handshakes. It is back
+at the LUT share of 1c2a47c, but it holds 61,025 flip-flops against 55,372.
+In the nextpnr source read for this record, flip-flops may share a PLC only
+on one clock and one LSR net, and a slice only on one clock enable. Grouping the flip-flops of each netlist
+by clock, LSR net and reset mode, and each group by clock enable into
+slices, the PLCs needed at the least are 68.9 % of the device's 10,455 at
+1c2a47c, 75.9 % for the trial merge and 73.5 % at 7eba2e1. A HeAP run of
+the trial merge ended with the error below, on a flip-flop of a group of
+five that shares a synchronous reset net with no other flip-flop and so
+needs a PLC free of other flip-flops.
+
+.. code-block:: text
+
+   ERROR: Unable to find legal placement for cell
+   'datapath.lanes[0].lane.window.upper_first_TRELLIS_FF_Q_5' of type
+   'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+
+The second HeAP run of the merge, with no limit on the attempts, spent
+945 s on its first iteration and was stopped. The flip-flops grew again
+with the lane's job queue in registers (466 a lane), which was taken back
+for 7eba2e1. The resets row is 7eba2e1 with the synchronous reset of every
+group of at most four flip-flops on one clock and reset net (147 groups,
+292 flip-flops) turned into a gate on D by ``flow/reset_to_logic.py``
+between flip-flop legalisation and mapping, which cost 56 LUTs and left 93
+groups of at most eight flip-flops where there were 240.
 
 8 Area History
 ==============

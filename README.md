@@ -104,20 +104,20 @@ and LUT logic (runs/ooc/area_pass.rst). PLACEMENT_STATUS
 
 The known issues below stand with their reasons.
 
-1. **The mended design is not placed.** With the mends of the lanes and the
-   placement unit, the netlist of 86a43bc packs to 74,088 logic cells
-   (88 %) and 1,455 distributed-RAM write ports, so about 92 % of the LUT
-   sites are taken, against 84 % at 1c2a47c. nextpnr's strict legalisation
-   did not finish on any of 13 attempts on 95d9d35, ac71e32 and 86a43bc,
-   stopped after 37 to 91 minutes (runs/pnr/record.rst,
-   Section 7), so the mended design has no Fmax,
-   crossing or hold figures and no bitstream. A trial that moved 378
-   distributed RAMs with a registered read into 45 idle block RAMs lowered
-   the share to 89 % and did not finish either. Area passes of the encoder
-   (1,607 logic cells fewer, with 24 more block RAMs) and of the placement
-   unit (821 LUTs fewer, with a lower Fmax alone) were made but not taken in,
-   as neither brings the share near 84 %. The design has to shrink by several
-   thousand LUTs before it places.
+1. **The mended design is not placed.** With the area passes, the netlist
+   of 7eba2e1 packs to 68,731 logic cells and 1,185 distributed-RAM write
+   ports, 85 % of the LUT sites, as 05984ce did when it placed, but its
+   58,906 flip-flops take 70 % of the device's against 66 % at 1c2a47c.
+   nextpnr's strict legalisation LEGAL_README (runs/pnr/record.rst,
+   Section 7), so the mended design has no Fmax, crossing or hold figures
+   and no bitstream. nextpnr keeps a PLC's flip-flops on one clock and LSR
+   net, and by that rule the flip-flops of 7eba2e1 need 73.5 % of the PLCs
+   at the least, against 68.9 % at 1c2a47c, and a HeAP run of an earlier
+   merge stopped on a flip-flop with a synchronous reset net of its own.
+   Turning the resets of the 147 smallest reset groups into logic
+   (``flow/reset_to_logic.py``) LEGAL_RESETS_README. The design has to
+   lose flip-flops as well as LUTs before it places; the encoder alone
+   holds about 4,900 a lane.
 2. **clk_dp misses 120 MHz in the whole chip.** The routed runs reach 89.7
    to 117.8 MHz (best 117.8 MHz, seed 4 of 3f7d5be, 0.16 ns short; 98.4 to
    105.9 MHz on 1c2a47c and 05984ce). Every unit but the placement unit
