@@ -54,3 +54,11 @@ Most lines of the parameter engine are the case items of its microprogram,
 one line per instruction, and a case runs only the instructions of the
 branches its grants take. The figure holds the top-level runs only, not
 the unit testbenches.
+
+3 Run After the Area Passes
+===========================
+
+``make coverage`` was run again on 0417c74, whose RTL is that of 7eba2e1
+with the area passes of every unit. All 30 runs passed (3,686 checks, 0
+failed), and they cover 7,790 of the 8,513 lines that Verilator counts,
+which is 91.5 %.

@@ -91,7 +91,7 @@ and LUT logic (runs/ooc/area_pass.rst). PLACEMENT_STATUS
 | Top-level testbench against the model, full width, real top level | 29 committed cases pass in CI, among them the regression cases of every defect mend (`make test`) | this landing |
 | Long top-level case (both base graphs, redundancy versions 0 to 3, every Qm, eight handsets, ten slots) | 940 passed, 0 failed (`make top-long`, runs/top/long_case.rst) | 0417c74 |
 | Merge of the densest UCI slot and of a link filled to the link check's limit | shared placement `--worst` 1,504,625 passed, 0 failed; top level merge_uci_reserved 146 and merge_full 363 checks pass, 0 fail (runs/ooc/uci_worst.rst) | e666076 |
-| Line coverage of rtl/ by the top-level testbench | 91.7 % over the 29 committed cases and the long case, 3,686 checks passed (`make coverage`, runs/top/coverage.rst) | 86a43bc |
+| Line coverage of rtl/ by the top-level testbench | 91.5 % over the 29 committed cases and the long case, 3,686 checks passed (`make coverage`, runs/top/coverage.rst) | 0417c74 |
 | Four-state run after reset (Icarus, on the synthesized netlist) | 57 passed, 0 failed; fails on a planted missing reset | this landing |
 | Top-level cases on the synthesized netlist | the first eight short cases 994 passed, 0 failed with the project's block RAM model, which matches seven synthesized memory styles under Verilator and Icarus (runs/top/gate_smoke.rst); smoke 87 passed, 0 failed on the netlist of ac71e32 | 1c2a47c, ac71e32 |
 | Testbench checkers against a loop-back stand-in | 21 variants, each bad one failing for its own reason (`make tb-selftest`, in CI) | this landing |
