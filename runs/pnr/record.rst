@@ -217,23 +217,24 @@ legalisation until it was stopped. The LUT sites count the logic cells plus
 two for each distributed-RAM write port, and the flip-flop share is that of
 the device's 83,640 flip-flops.
 
-=======  ======  ======  ===========  =============  =========  ======  =========================
-Commit   Seeds   Placer  Logic cells  LUT sites      FFs        DP16KD  Stopped after
-=======  ======  ======  ===========  =============  =========  ======  =========================
-1c2a47c  1, 4    static  67,648       70,320 (84 %)  66 %       160     placed
-05984ce  1, 2    static  68,550       71,246 (85 %)             160     placed
-95d9d35  1 to 4  static  72,206       75,116 (90 %)             160     37 min legalising
-ac71e32  1 to 4  static  73,055       75,965 (91 %)             160     50 to 66 min legalising
-ac71e32  1       HeAP    73,055       75,965 (91 %)             160     64 min, 6 iterations
-86a43bc  1 to 4  static  74,088       76,998 (92 %)  71 %       160     91 min legalising
-trial    1 to 3  static  72,607       74,767 (89 %)             205     75 min legalising
-1b80ba3  1       HeAP    74,088       76,998 (92 %)  71 %       160     39 min, 3 iterations
-merge    1, 2    static  68,451       70,361 (84 %)  72 %       186     LEGAL_MERGE
-merge    1       HeAP    68,451       70,361 (84 %)  72 %       186     error, see below
-merge    1       HeAP    68,451       70,361 (84 %)  72 %       186     52 min, 1 iteration
-7eba2e1  1 to 4  static  68,731       71,101 (85 %)  70 %       199     LEGAL_FINAL
-resets   1 to 3  static  68,779       71,149 (85 %)  70 %       199     LEGAL_RESETS
-=======  ======  ======  ===========  =============  =========  ======  =========================
+=======  ======  ======  ===========  =============  =====  ======  ====================================
+Commit   Seeds   Placer  Logic cells  LUT sites      FFs    DP16KD  Stopped after
+=======  ======  ======  ===========  =============  =====  ======  ====================================
+1c2a47c  1, 4    static  67,648       70,320 (84 %)  66 %   160     placed
+05984ce  1, 2    static  68,550       71,246 (85 %)         160     placed
+95d9d35  1 to 4  static  72,206       75,116 (90 %)         160     37 min legalising
+ac71e32  1 to 4  static  73,055       75,965 (91 %)         160     50 to 66 min legalising
+ac71e32  1       HeAP    73,055       75,965 (91 %)         160     64 min, 6 iterations
+86a43bc  1 to 4  static  74,088       76,998 (92 %)  71 %   160     91 min legalising
+trial    1 to 3  static  72,607       74,767 (89 %)         205     75 min legalising
+1b80ba3  1       HeAP    74,088       76,998 (92 %)  71 %   160     39 min, 3 iterations
+merge    1, 2    static  68,451       70,361 (84 %)  72 %   186     195 min legalising
+merge    1       HeAP    68,451       70,361 (84 %)  72 %   186     error, see below
+merge    1       HeAP    68,451       70,361 (84 %)  72 %   186     52 min, 1 iteration
+7eba2e1  1 to 4  static  68,731       71,101 (85 %)  70 %   199     101 min legalising
+7eba2e1  1 to 3  static  68,779       71,149 (85 %)  70 %   199     61 min legalising, reset groups to 4
+7eba2e1  1, 2    static  71,041       73,411 (88 %)  70 %   199     36 min legalising, reset groups to 16
+=======  ======  ======  ===========  =============  =====  ======  ====================================
 
 The legaliser places the largest macros first and searches ever wider
 windows for a free site of a matching control set, ripping up cells when it
@@ -265,11 +266,25 @@ needs a PLC free of other flip-flops.
 The second HeAP run of the merge, with no limit on the attempts, spent
 945 s on its first iteration and was stopped. The flip-flops grew again
 with the lane's job queue in registers (466 a lane), which was taken back
-for 7eba2e1. The resets row is 7eba2e1 with the synchronous reset of every
-group of at most four flip-flops on one clock and reset net (147 groups,
-292 flip-flops) turned into a gate on D by ``flow/reset_to_logic.py``
-between flip-flop legalisation and mapping, which cost 56 LUTs and left 93
-groups of at most eight flip-flops where there were 240.
+for 7eba2e1. The last two rows are 7eba2e1 synthesized with
+``RESET_GROUPS=4`` and ``RESET_GROUPS=16``, which turn the synchronous reset
+of every group of at most that many flip-flops on one clock and reset net
+into a gate on D by ``flow/reset_to_logic.py`` between flip-flop
+legalisation and mapping. Groups of at most four (147 groups, 292
+flip-flops) cost 56 LUTs and left 93 groups of at most eight flip-flops
+where there were 240. Groups of at most sixteen (361 groups, 2,907
+flip-flops) cost 2,318 LUTs, left 15, and took the PLCs needed from 73.5 %
+to 71.9 %. None of the nine runs of 7eba2e1 finished legalisation; all were
+stopped together, with the merge runs, when this record was written.
+
+The legaliser takes every cell in turn and gives up a search only when a
+legal site is found. A flip-flop whose clock and LSR net no other
+flip-flop of a PLC shares can only go to a PLC that holds no other
+flip-flop, and once the cells placed before it have left no such PLC the
+search does not end. This is the reading of the runs above, not a
+measurement of the legaliser's state. The design needs fewer flip-flops,
+fewer small reset groups, or both, before the whole-chip flow and its
+sign-off can be run again.
 
 8 Area History
 ==============

@@ -59,6 +59,7 @@ Runs outside CI:
 | `make gate-smoke` | synthesis and the smoke case on the synthesized netlist, about 80 minutes |
 | `make pnr SEED=N` | synthesis, place and route and bitstream on one seed |
 | `make pnr-seeds` | the same on seeds 1 to 4 side by side |
+| `RESET_GROUPS=N make pnr SEED=S` | the same with the synchronous resets of flip-flop groups of at most N turned into logic (`flow/reset_to_logic.py`) |
 | `make release` | every result above, from committed files |
 
 ## Status
@@ -73,7 +74,10 @@ after the mend (doc/verification.rst, Section 2.4). This landing makes the
 mended design smaller with every port kept bit for bit: area passes of the
 lane, the placement unit, the host port, the scheduler, the framer and the
 control-link receiver, and 39 more block RAMs in place of distributed RAM
-and LUT logic (runs/ooc/area_pass.rst). PLACEMENT_STATUS
+and LUT logic (runs/ooc/area_pass.rst). It packs to 85 % of the LUT sites,
+as the last design that placed, but with 70 % of the flip-flops against
+66 %, and nextpnr's strict legalisation did not finish on any of its nine
+runs (Open, item 1).
 
 ### Met
 
@@ -108,16 +112,18 @@ The known issues below stand with their reasons.
    of 7eba2e1 packs to 68,731 logic cells and 1,185 distributed-RAM write
    ports, 85 % of the LUT sites, as 05984ce did when it placed, but its
    58,906 flip-flops take 70 % of the device's against 66 % at 1c2a47c.
-   nextpnr's strict legalisation LEGAL_README (runs/pnr/record.rst,
-   Section 7), so the mended design has no Fmax, crossing or hold figures
-   and no bitstream. nextpnr keeps a PLC's flip-flops on one clock and LSR
-   net, and by that rule the flip-flops of 7eba2e1 need 73.5 % of the PLCs
-   at the least, against 68.9 % at 1c2a47c, and a HeAP run of an earlier
-   merge stopped on a flip-flop with a synchronous reset net of its own.
-   Turning the resets of the 147 smallest reset groups into logic
-   (``flow/reset_to_logic.py``) LEGAL_RESETS_README. The design has to
-   lose flip-flops as well as LUTs before it places; the encoder alone
-   holds about 4,900 a lane.
+   nextpnr's strict legalisation did not finish on seeds 1 to 4, which were
+   stopped after 101 minutes (runs/pnr/record.rst, Section 7), so the
+   mended design has no Fmax, crossing or hold figures and no bitstream. In
+   the nextpnr source read for the record, flip-flops share a PLC only on
+   one clock and one LSR net. By that rule the flip-flops of 7eba2e1 need
+   73.5 % of the PLCs at the least, against 68.9 % at 1c2a47c, and a HeAP
+   run of an earlier merge stopped on a flip-flop with a synchronous reset
+   net of its own. Turning the resets of the 147 smallest reset groups into
+   logic (`flow/reset_to_logic.py`), or those of the 361 smallest at 2,318
+   LUTs more, did not let it finish either (five runs, stopped after 36 to
+   61 minutes). The design has to lose flip-flops as well as LUTs before it
+   places; the encoder alone holds about 4,900 a lane.
 2. **clk_dp misses 120 MHz in the whole chip.** The routed runs reach 89.7
    to 117.8 MHz (best 117.8 MHz, seed 4 of 3f7d5be, 0.16 ns short; 98.4 to
    105.9 MHz on 1c2a47c and 05984ce). Every unit but the placement unit
