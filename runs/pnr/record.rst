@@ -20,8 +20,10 @@ crossing within its bound, and every clock passes its target except clk_dp,
 which reaches 117.8 MHz at best against 120 MHz.
 
 The design with every defect mend of this layout (commits 95d9d35 to 86a43bc)
-has not been placed. It fills about 92 % of the LUT sites, and nextpnr's
-strict legalisation did not finish on any of 13 attempts (Section 7).
+has not been placed. It filled about 92 % of the LUT sites, and after the
+area passes of 7eba2e1 it fills 85 %, as 05984ce did, with 70 % of the
+flip-flops against 66 %. nextpnr's strict legalisation did not finish on
+any attempt (Section 7).
 
 2 Runs
 ======
