@@ -126,9 +126,9 @@ The known issues below stand with their reasons.
    places; the encoder alone holds about 4,900 a lane.
 2. **clk_dp misses 120 MHz in the whole chip.** The routed runs reach 89.7
    to 117.8 MHz (best 117.8 MHz, seed 4 of 3f7d5be, 0.16 ns short; 98.4 to
-   105.9 MHz on 1c2a47c and 05984ce). Every unit but the placement unit
-   passes 160 MHz alone, but at 80 % of the logic cells the static placer
-   spreads each unit over a large part of the die, and signals formed
+   105.9 MHz on 1c2a47c and 05984ce). On those commits every unit but the
+   placement unit passed 160 MHz alone, but at 80 % of the logic cells the
+   static placer spreads each unit over a large part of the die, and signals formed
    through a few LUT levels that fan out to registers placed apart take 3 to
    7 ns of routing. The worst path moves from seed to seed
    (runs/pnr/record.rst, Section 5). The worst paths of the last four runs
