@@ -273,8 +273,6 @@ module ldpc_encoder
   logic         read_upper;
   logic [383:0] source;
   logic         write_valid;
-  logic [5:0]   write_slot;
-  logic [383:0] write_data;
 
   logic [3:1]   pass_valid;
   pass_t        pass1, pass2;
@@ -953,8 +951,8 @@ module ldpc_encoder
   // A column is read in the cycles of both passes and taken with the second,
   // which gives the rotator a source for two cycles.
   always_ff @(posedge clk)
-    if (write_valid)
-      store[write_slot] <= write_data;
+    if (close_write)
+      store[sum_slot] <= sum_next;
 
   always_ff @(posedge clk)
     store_read <= store[issued.source];
@@ -965,10 +963,10 @@ module ldpc_encoder
       source <= store_read;
   end
 
-  // The row sum is cleared for the next row as this one closes, so the
-  // column waits a cycle in the write register. A write is counted as landed
-  // a cycle after it is made. The data does not need the extra cycle, but the
-  // reads that wait for it are timed by it.
+  // A closing row is written straight from the row sum, in the cycle that
+  // clears the sum for the next row. A write is counted as landed two cycles
+  // later. The data does not need the two cycles, but the reads that wait for
+  // it are timed by them.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       write_valid <= 1'b0;
@@ -977,11 +975,6 @@ module ldpc_encoder
       write_valid <= close_write;
       write_land  <= write_valid;
     end
-
-  always_ff @(posedge clk) begin
-    write_slot <= sum_slot;
-    write_data <= sum_next;
-  end
 
   //============================================================================
   // Passes
