@@ -660,7 +660,7 @@ module shared_fetch
   logic            lane_01, lane_02, lane_12;
   // The part of each read in flight, one-hot, its lane and its port
   logic [3:0][3:1]      tag_hot;
-  logic [2:0][1:0]      tag_lane;
+  logic [1:0][2:0][1:0] tag_lane;
   logic [1:0][2:0]      tag_second;
   logic [2:0][3:0]      tag_from;
   logic [2:0]           tag_from_second;
@@ -754,7 +754,7 @@ module shared_fetch
   // The addresses follow the registered order alone; a port without a grant
   // ignores its address
   always_ff @(posedge clk) begin
-    tag_lane   <= part_lane;
+    tag_lane   <= {tag_lane[0], part_lane};
     tag_second <= {tag_second[0], spare};
     for (int l = 0; l < 4; l++) begin
       if (allowed[0] && part_lane[0] == 2'(l))      store_read_address[l] <= part_address[0];
@@ -765,27 +765,22 @@ module shared_fetch
       else                                          store_second_address[l] <= part_address[2];
     end
     for (int p = 0; p < 3; p++)
-      for (int l = 0; l < 4; l++) tag_from[p][l] <= !tag_second[0][p] && tag_lane[p] == 2'(l);
+      for (int l = 0; l < 4; l++) tag_from[p][l] <= !tag_second[1][p] && tag_lane[1][p] == 2'(l);
     tag_from_second <= tag_second[1];
   end
 
-  // Each part registers every lane's read output, cleared unless the lane
-  // was read for the part, so only its own lane's copy is not cleared. Only
-  // a lane with two parts in it reads its second port, and three parts fill
-  // no more than one such lane, so at most one second output is not cleared
-  // in a cycle. Each part ORs its copies and the second outputs.
-  logic [2:0][3:0][95:0] part_read;
-  logic [95:0]           second_any;
-
-  always_ff @(posedge clk)
-    for (int p = 0; p < 3; p++)
-      for (int l = 0; l < 4; l++) part_read[p][l] <= tag_from[p][l] ? store_read_data[l] : '0;
+  // Only a lane with two parts in it reads its second port, and three parts
+  // fill no more than one such lane, so at most one second output is not
+  // cleared in a cycle. Each part then picks a read output by a one-hot
+  // lane and ORs in the second outputs.
+  logic [95:0] second_any;
 
   assign second_any = store_second_data[0] | store_second_data[1] | store_second_data[2] | store_second_data[3];
 
   always_ff @(posedge clk)
     for (int p = 0; p < 3; p++)
-      part_line_in[p] <= part_read[p][0] | part_read[p][1] | part_read[p][2] | part_read[p][3] |
+      part_line_in[p] <= (store_read_data[0] & {96{tag_from[p][0]}}) | (store_read_data[1] & {96{tag_from[p][1]}}) |
+                         (store_read_data[2] & {96{tag_from[p][2]}}) | (store_read_data[3] & {96{tag_from[p][3]}}) |
                          (second_any & {96{tag_from_second[p]}});
 
   assign returned[3:1] = tag_hot[3];

@@ -37,13 +37,11 @@ module shared_store (
       if (read_enable) read_q[5 - c] <= column[read_address];
   end
 
-  // The read output leaves straight from the RAM and is registered by the
-  // reader. The second output is cleared when its port was not read, so the
-  // lanes' second outputs can be ORed.
-  assign read_data = read_q;
-
+  // The second output is cleared when its port was not read, so the lanes'
+  // second outputs can be ORed
   always_ff @(posedge clk) begin
     second_held <= second_enable && !write_valid;
+    read_data   <= read_q;
     second_data <= second_held ? second_q : '0;
   end
 
