@@ -16,7 +16,7 @@ CHECKS := pins model-tests async-fifo ctl-receiver framer ldpc-encoder \
           seg-crc rate-matcher lint top-io sim-models no-mult lane \
           timing-budget synth top-cases-short docs shared-placement crossings pack four-state \
           gear-reset-check gear-reset host-registers top-cases-host top-system-reset tb-selftest \
-          top-cases-merge shared-placement-worst reset-logic
+          top-cases-merge shared-placement-worst reset-logic domain-reset
 KNOWN_MISSES :=
 
 .PHONY: test $(CHECKS) $(KNOWN_MISSES)
@@ -121,6 +121,9 @@ no-mult:
 
 reset-logic:
 	@$(STEP) reset-logic 300 $(PYTHON) -m pytest -q tests/test_reset_to_logic.py
+
+domain-reset:
+	@$(STEP) domain-reset 300 $(PYTHON) -m pytest -q tests/test_domain_reset.py
 
 timing-budget:
 	@$(STEP) timing-budget 900 $(PYTHON) -m pytest -q tests/test_timing_budget.py

@@ -737,8 +737,8 @@ netlist, and ``tools/check_gear_reset.py`` then requires the following.
 
 A missing or unreadable netlist fails the check.
 
-5 Flow Transformation Check
-===========================
+5 Flow Transformation Checks
+============================
 
 The optional ``RESET_GROUPS`` step of ``flow/synth.sh`` rewrites the
 netlist between flip-flop legalisation and mapping. The check
@@ -750,3 +750,19 @@ equivalence passes to prove the rewritten netlist equal to the input. It
 also requires that a group larger than the limit is kept, that a missing
 netlist fails, and that a copy of the step with the reset gates of value 0
 swapped is not proved equal.
+
+The domain-reset step of ``flow/synth.sh`` (``flow/domain_reset.py``) gives
+every flip-flop of the datapath without a reset the asynchronous reset of its
+clock domain. The check ``tests/test_domain_reset.py``
+(``make domain-reset``) synthesizes a case with two domains that hold
+asynchronous resets (rising edge with reset active high, falling edge with
+reset active low), flip-flops without reset with and without an enable
+inside and outside the instance ``datapath``, a synchronous-reset flip-flop
+and a domain without an asynchronous reset. It requires that exactly the
+eight flip-flops without reset inside ``datapath`` in the two reset domains
+take their domain's reset net and polarity with reset value 0, that the
+others are kept, and that yosys' SAT solver proves by induction that the
+rewritten netlist equals the input in every cycle while both resets are
+held inactive. A copy of the step that connects the reset to the data input
+instead is not proved equal, and a missing netlist or a call without a
+prefix fails.
