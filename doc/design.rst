@@ -398,3 +398,12 @@ divided clock. The domain resets rst_dp and rst_ctl reach the fabric logic
 only. ``CONTROL.ctl_reset`` therefore retrains the control-link lanes without
 resetting their gearboxes, and only a loss of the control PLL's lock runs the
 sequence again.
+
+The RTL leaves the datapath registers without reset. In the netlist, the
+synthesis flow gives every flip-flop under the ``datapath`` instance that has
+no reset the asynchronous clk_dp reset ``rst_dp`` (``flow/domain_reset.py``),
+so that datapath and control registers can share a PLC. Outside reset such a
+flip-flop behaves as in the RTL; while the datapath is in reset it is
+cleared, where the RTL leaves it unchanged. No crossing cell lies under
+``datapath``, and the flip-flops of the other domains keep the resets of the
+RTL.

@@ -25,6 +25,8 @@ Lane               1b80ba3  7,179   417    183      8,886   22      9,111
 Lane               7eba2e1  6,877   401    139      8,665   31      8,513
 Placement unit     1b80ba3  15,326  947    425      10,801  41      19,770
 Placement unit     7a1a3c6  13,565  937    434      11,373  41      18,043
+Lane               77f0b7d  6,871   401    139      8,275   31      8,507
+Placement unit     2dcb17a  13,852  937    434      10,611  41      18,330
 =================  =======  ======  =====  =======  ======  ======  =========
 
 The placement unit's RTL is the same at 7a1a3c6 and 7eba2e1. The routed
@@ -43,11 +45,18 @@ Lane               7eba2e1  168.1   166.3   155.6
 Placement unit     1b80ba3  132.0   142.7   145.0
 Placement unit     abc8333  110.8   106.7   102.5
 Placement unit     7a1a3c6  140.9   148.0   134.7
+Lane               77f0b7d  156.7   172.7   159.5
+Placement unit     2dcb17a  142.2   122.5   146.2
 =================  =======  ======  ======  ======
 
 The lane fails 160 MHz on seed 3 at 7eba2e1 (the encoder's information
 flag into its issue, 155.6 MHz), and the placement unit on every seed, as
-before the pass (README, Open).
+before the pass (README, Open). The last two rows are the flip-flop pass of
+Section 6: the lane fails on seeds 1 and 3 (156.7 and 159.5 MHz, the
+encoder's output handshake into the rate matcher's queue pop and write
+address), and the placement unit's worst seed is its class unit's move and
+emit decision (122.5 MHz, 6.5 ns of routing in 8.2 ns); neither path runs
+through the changed logic.
 
 2 Block RAM Moves
 =================
@@ -100,9 +109,10 @@ seeds 1 to 3.
 ================
 
 The second UCI store ports are cleared when not read and ORed together, and
-each part keeps its own register of every lane's read output, cleared
-unless that lane was read for it, which replaces the 1,728-LUT line select
-with one of 672. The tests at and after a frame's cut-off come from the one
+each part picks its lane's registered read output by a one-hot select,
+which replaces the 1,728-LUT line select with a smaller one (a version in
+which each part registered every lane's read output itself saved about 290
+LUT sites more for 768 flip-flops and was reverted in Section 6). The tests at and after a frame's cut-off come from the one
 subtraction that gives the sign. One shifter does the end-of-frame Gold
 jump for x1 and then for x2 a cycle later, which relies on the last words
 of two frames being at least two cycles apart (each frame's first group
@@ -120,3 +130,25 @@ lane 65), the shared placement runs (1,835,422 and, with ``--worst``,
 1,504,625 checks) and the short and merge top-level cases (1,915 and 655)
 passed with the counts of 1b80ba3 on each pass. The landed RTL passed
 ``make test`` (README).
+
+6 Flip-Flop Pass
+================
+
+The whole chip did not finish nextpnr's strict legalisation with 70 % of the
+flip-flops (runs/pnr/record.rst, Section 7), so two changes take flip-flops
+out without changing a port.
+
+- The encoder writes a closing row into its block store straight from the
+  row sum, in the cycle that clears the sum, instead of from a 384-bit write
+  register a cycle later (77f0b7d). A write is still counted as landed at
+  the same time, so every read that waits for it sees the same data.
+  390 flip-flops fewer a lane.
+- Each part of the shared fetch again picks its lane's read output in LUT
+  logic from the store's registered read output (2dcb17a), which reverts
+  6d24cf2. Its 1,152 read registers with a synchronous clear formed twelve
+  reset groups of 96 flip-flops. 762 flip-flops fewer and 287 LUT sites
+  more.
+
+The encoder's unit test (215 checks), the lane test (65) and the shared
+placement runs (1,835,422 checks) passed with the counts above on the RTL
+of 2dcb17a.
