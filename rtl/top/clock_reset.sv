@@ -291,7 +291,14 @@ module clock_reset (
     end
 
   reset_sync rx_sync  (.clk (clk_rx),  .rst_in (rx_source),  .rst_out (rst_rx));
-  reset_sync dp_sync  (.clk (clk_dp),  .rst_in (dp_source),  .rst_out (rst_dp));
+  logic rst_dp_local;
+
+  reset_sync dp_sync  (.clk (clk_dp),  .rst_in (dp_source),  .rst_out (rst_dp_local));
+
+  // The datapath reset reaches every PLC of the datapath, since the
+  // synthesis flow gives it to the datapath's flip-flops without reset
+  // (flow/domain_reset.py), so it is carried on a global net.
+  DCCA dp_reset_buffer (.CLKI (rst_dp_local), .CE (1'b1), .CLKO (rst_dp));
   reset_sync ctl_sync_cell (.clk (clk_ctl), .rst_in (ctl_source), .rst_out (rst_ctl));
 
   //============================================================================

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 out=build/top/sim_models
 rm -rf "$out"
 mkdir -p "$out"
-models=(tests/sim_models/{EHXPLLL,ECLKSYNCB,ECLKBRIDGECS,CLKDIVF,ODDRX1F,IDDRX1F,ODDRX2F,IDDRX2F,DELAYF,BB,OFS1P3DX,OFS1P3BX,IFS1P3DX}.v)
+models=(tests/sim_models/{EHXPLLL,DCCA,ECLKSYNCB,ECLKBRIDGECS,CLKDIVF,ODDRX1F,IDDRX1F,ODDRX2F,IDDRX2F,DELAYF,BB,OFS1P3DX,OFS1P3BX,IFS1P3DX}.v)
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_models \
   -Mdir "$out/verilator" -o tb_models "${models[@]}" tests/sim_models/tb_models.sv \

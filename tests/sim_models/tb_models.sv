@@ -256,8 +256,31 @@ module tb_models;
   // Sequence
   //============================================================================
 
+  //============================================================================
+  // Global buffer
+  //============================================================================
+
+  reg  dcca_in = 1'b0, dcca_ce = 1'b1;
+  wire dcca_out;
+
+  DCCA dcca (.CLKI(dcca_in), .CE(dcca_ce), .CLKO(dcca_out));
+
+  task automatic test_dcca;
+    dcca_in = 1'b1;
+    #10;
+    check(dcca_out === 1'b1, "DCCA passes a high input");
+    dcca_in = 1'b0;
+    #10;
+    check(dcca_out === 1'b0, "DCCA passes a low input");
+    dcca_ce = 1'b0;
+    dcca_in = 1'b1;
+    #10;
+    check(dcca_out === 1'b0, "DCCA holds low without CE");
+  endtask
+
   initial begin
     fork
+      test_dcca;
       test_pll;
       begin
         test_gate;

@@ -55,7 +55,7 @@ elif [ "$variant" = gate ]; then
   # read as zeros, so the project's model takes its place.
   cells=$(yosys-config --datdir)/ecp5/cells_sim.v
   library=${TB_BUILD:-build/tb}/gate/cells_sim.v
-  models=(tests/sim_models/{EHXPLLL,ECLKSYNCB,ECLKBRIDGECS,CLKDIVF,ODDRX1F,ODDRX2F,IDDRX1F,IDDRX2F,DELAYF,BB,DP16KD}.v)
+  models=(tests/sim_models/{EHXPLLL,DCCA,ECLKSYNCB,ECLKBRIDGECS,CLKDIVF,ODDRX1F,ODDRX2F,IDDRX1F,IDDRX2F,DELAYF,BB,DP16KD}.v)
   if ! python3 tests/sim_models/gate_library.py "$cells" "$gate" "$library" "${models[@]}"; then
     echo "0 passed, 1 failed"
     exit 1

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 out=build/top/top_io
 rm -rf "$out"
 mkdir -p "$out"
-models=(tests/sim_models/{EHXPLLL,ECLKSYNCB,ECLKBRIDGECS,CLKDIVF,ODDRX1F,IDDRX1F,ODDRX2F,BB,OFS1P3DX,OFS1P3BX,IFS1P3DX}.v)
+models=(tests/sim_models/{EHXPLLL,DCCA,ECLKSYNCB,ECLKBRIDGECS,CLKDIVF,ODDRX1F,IDDRX1F,ODDRX2F,BB,OFS1P3DX,OFS1P3BX,IFS1P3DX}.v)
 rtl=(rtl/common/ulsch_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv
      rtl/top/gear_start.sv rtl/top/clock_reset.sv rtl/top/olink_tx.sv rtl/top/rgmii_io.sv rtl/top/sdram_io.sv)
 passed=0; failed=0
