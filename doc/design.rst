@@ -404,6 +404,8 @@ synthesis flow gives every flip-flop under the ``datapath`` instance that has
 no reset the asynchronous clk_dp reset ``rst_dp`` (``flow/domain_reset.py``),
 so that datapath and control registers can share a PLC. Outside reset such a
 flip-flop behaves as in the RTL; while the datapath is in reset it is
-cleared, where the RTL leaves it unchanged. No crossing cell lies under
+cleared, where the RTL leaves it unchanged. As ``rst_dp`` then reaches every
+PLC of the datapath, a DCCA after its synchronizer carries it on a global
+net. No crossing cell lies under
 ``datapath``, and the flip-flops of the other domains keep the resets of the
 RTL.
