@@ -128,6 +128,13 @@ the control link but not the second UCI store port of e666076. The testbench
 of cf06c53 was built with ``tests/top/run.sh --netlist`` from that netlist,
 and the case gave 87 passed, 0 failed.
 
+The smoke case was run once more with ``make gate-smoke`` on a clean export
+of 00dc407, whose synthesis turns the resets of the small reset groups into
+logic and gives the datapath's reset-free flip-flops the clk_dp reset
+(flow/domain_reset.py). It gave 87 passed, 0 failed, in 67 minutes with
+synthesis. The netlist of 6c6f807, which only adds the DCCA that carries
+the clk_dp reset, was not simulated when this record was written.
+
 4 Not Checked
 =============
 
