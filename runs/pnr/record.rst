@@ -13,17 +13,19 @@ Whole-Chip Place-and-Route Record
 The complete design was synthesized by ``flow/synth.sh`` and placed and
 routed by ``flow/pnr.sh SEED`` (``make pnr-seeds``) on the LFE5U-85F, speed
 grade 8, CABGA381, against the frozen pin plan, with yosys 0.69 and
-nextpnr-ecp5 0.11.1 (static placer). Each run was made from a clean export
-of its commit. Thirteen runs on five commits up to 05984ce were routed. Each
-packs to a bitstream, reports no hold violation and keeps every clock
-crossing within its bound, and every clock passes its target except clk_dp,
-which reaches 117.8 MHz at best against 120 MHz.
+nextpnr-ecp5 0.11.1 (static placer). Thirteen runs on five commits up to
+05984ce were routed; each met every clock but clk_dp (117.8 MHz at best).
 
-The design with every defect mend of this layout (commits 95d9d35 to 86a43bc)
-has not been placed. It filled about 92 % of the LUT sites, and after the
-area passes of 7eba2e1 it fills 85 %, as 05984ce did, with 70 % of the
-flip-flops against 66 %. nextpnr's strict legalisation did not finish on
-any attempt (Section 7).
+The design with every defect mend of this layout, the area passes and the
+flip-flop pass, synthesized with the domain-reset step and the datapath
+reset on a global net (6c6f807), was routed on seeds 2 and 3. Seed 3 meets
+every clock, clk_dp at 123.3 MHz against 120 MHz, with no hold violation
+and every crossing within its bound; it packs to a bitstream. Seed 2 meets
+every clock but clk_dp (114.7 MHz). Seeds 1 and 4 were stopped while still
+routing (Section 7). The netlist of 6c6f807 was exported as a clean
+worktree of that commit; the runs were made with the options of
+``flow/pnr.sh``, from the pack to the end of routing, beside up to ten other
+jobs.
 
 2 Runs
 ======
@@ -47,6 +49,8 @@ bf8ecf4  4     67,633       89.7    132.7    116.7    194.3    184.2   434.4    
 1c2a47c  4     67,648       98.4    127.7    110.4    185.3    177.6   526.0    63
 05984ce  1     68,550       105.9   164.3    125.9    171.1    178.9   535.9    37
 05984ce  2     68,550       102.3   131.6    102.5    176.7    202.4   768.6    42
+6c6f807  2     69,169       114.7   142.9    143.2    185.6    175.6   397.8    114
+6c6f807  3     69,169       123.3   163.3    113.9    173.9    168.2   389.4    92
 =======  ====  ===========  ======  =======  =======  =======  ======  =======  =======
 
 The targets are 120 MHz for clk_dp, 100 MHz for clk_sys and clk_ctl and
@@ -111,7 +115,7 @@ sites, 2,370 of which the logic-cell count does not show.
 4 Floorplan
 ===========
 
-The placement of seed 1 of commit 05984ce, the latest routed run, is shown
+The placement of seed 3 of commit 6c6f807, the latest routed run, is shown
 below, one square per logic tile, coloured by the unit that holds most of its
 cells.
 
@@ -119,10 +123,10 @@ cells.
    :width: 800
 
 The host port lies at the top left beside the SDRAM and RGMII pins, the
-framer at the top right beside the output-link banks, the placement unit in
-the middle right, lane 1 along the top and the other three lanes in the lower
-half. At 82 % of the logic cells the placer interleaves the units at their
-borders and stretches each lane over a large part of the die.
+framer at the top right beside the output-link banks, lane 1 along the top,
+lanes 0 and 3 at the lower left and lane 2 at the lower right, with the
+placement unit between them in the middle and on the right. At 83 % of the
+logic cells the placer interleaves the units at their borders.
 
 5 Failing Paths
 ===============
@@ -184,24 +188,25 @@ and its region may have held too few block RAMs. It was not pursued.
 nextpnr reports the worst path between every pair of clocks. The bound
 applied by ``tools/check_crossings.py`` is one period of the faster clock of
 the pair, which covers a Gray-coded pointer and a synchronizer input. The
-worst delays of seed 1 of commit 05984ce are listed below.
+worst delays of seed 3 of commit 6c6f807 are listed below; seed 2 keeps
+every crossing within its bound too (clk_sys to clk_dp 6.43 ns).
 
 .. code-block:: text
 
    From       To          Delay ns  Bound ns  Result
-   clk_ctl    clk_dp          1.74      8.33  pass
-   clk_ctl    clk_sys         3.26     10.00  pass
-   clk_dp     clk_ctl         1.96      8.33  pass
+   clk_ctl    clk_dp          2.46      8.33  pass
+   clk_ctl    clk_sys         2.48     10.00  pass
+   clk_dp     clk_ctl         1.87      8.33  pass
    clk_dp     clk_sys         2.02      8.33  pass
-   clk_gtx    clk_sys         2.13      8.00  pass
-   clk_sys    <async>         6.37         -  asynchronous endpoint, not bounded
-   clk_sys    clk_ctl         4.21     10.00  pass
-   clk_sys    clk_dp          6.53      8.33  pass
-   clk_sys    clk_gtx         2.25      8.00  pass
-   clk_sys    ref_clk         1.20      8.33  pass
-   clk_sys    rgmii_rxc       2.07      8.00  pass
-   ref_clk    clk_sys         0.91      8.33  pass
-   rgmii_rxc  clk_sys         1.74      8.00  pass
+   clk_gtx    clk_sys         1.74      8.00  pass
+   clk_sys    <async>         6.03         -  asynchronous endpoint, not bounded
+   clk_sys    clk_ctl         4.38     10.00  pass
+   clk_sys    clk_dp          7.07      8.33  pass
+   clk_sys    clk_gtx         1.93      8.00  pass
+   clk_sys    ref_clk         2.03      8.33  pass
+   clk_sys    rgmii_rxc       2.06      8.00  pass
+   ref_clk    clk_sys         0.94      8.33  pass
+   rgmii_rxc  clk_sys         2.02      8.00  pass
    hold: no violation reported  pass
 
 The path from clk_sys to an asynchronous endpoint ends in the asynchronous
@@ -236,6 +241,19 @@ merge    1       HeAP    68,451       70,361 (84 %)  72 %   186     52 min, 1 it
 7eba2e1  1 to 4  static  68,731       71,101 (85 %)  70 %   199     101 min legalising
 7eba2e1  1 to 3  static  68,779       71,149 (85 %)  70 %   199     61 min legalising, reset groups to 4
 7eba2e1  1, 2    static  71,041       73,411 (88 %)  70 %   199     36 min legalising, reset groups to 16
+7eba2e1  1, 2    static  68,757       71,127 (85 %)  70 %   199     43 min legalising, domain reset in every domain
+7eba2e1  1       static  68,813       71,183 (85 %)  70 %   199     30 min legalising, domain reset
+7eba2e1  1       static  68,950       71,320 (85 %)  70 %   199     30 min legalising, domain reset, groups to 8
+7eba2e1  1       HeAP    68,950       71,320 (85 %)  70 %   199     error in iteration 2, as the last
+7eba2e1  1       HeAP    68,950       71,320 (85 %)  70 %   199     15 min in iteration 2, no attempt limit
+7eba2e1  1       SA      68,950       71,320 (85 %)  70 %   199     29 min at 126,000 of 129,222 cells placed
+77f0b7d  1, 2    static  68,919       71,289 (85 %)  69 %   199     placed; routing stopped, see below
+77f0b7d  1       HeAP    68,919       71,289 (85 %)  69 %   199     placed; routing stopped, see below
+2dcb17a  1, 2    static  69,070       71,440 (85 %)  68 %   199     44 min legalising, flow of 7eba2e1
+00dc407  1 to 3  static  69,281       71,651 (86 %)  68 %   199     placed; routing stopped, see below
+00dc407  1, 2    static  69,281       71,651 (86 %)  68 %   199     placed; DCCA by netlist edit, routing stopped
+00dc407  1, 3    static  69,281       71,651 (86 %)  68 %   199     router2 stopped, see below
+6c6f807  2, 3    static  69,169       71,539 (86 %)  68 %   199     routed
 =======  ======  ======  ===========  =============  =====  ======  ====================================
 
 The legaliser places the largest macros first and searches ever wider
@@ -284,9 +302,43 @@ legal site is found. A flip-flop whose clock and LSR net no other
 flip-flop of a PLC shares can only go to a PLC that holds no other
 flip-flop, and once the cells placed before it have left no such PLC the
 search does not end. This is the reading of the runs above, not a
-measurement of the legaliser's state. The design needs fewer flip-flops,
-fewer small reset groups, or both, before the whole-chip flow and its
-sign-off can be run again.
+measurement of the legaliser's state.
+
+The rows from the tenth 7eba2e1 row on test that reading. A flip-flop
+without reset and one with the domain's asynchronous reset cannot share a
+PLC, and at 7eba2e1 the clk_dp domain held 37,294 of the first kind and
+5,978 of the second, mixed throughout every unit. ``flow/domain_reset.py``
+gives every flip-flop without reset its domain's asynchronous reset before
+the flip-flops are mapped: in every domain for the row marked so, and only
+under the ``datapath`` instance, where no crossing cell lies, for the
+others. The datapath's clk_dp flip-flops then form one control set of about
+43,000. With the small reset groups into logic as well (groups of at most 8,
+630 flip-flops, 137 LUTs), the PLCs needed at the least fell from 73.5 % to
+72.2 %. The static runs still did not finish legalisation, HeAP with its
+default attempt limit stopped in its second iteration on a flip-flop of the
+encoder's 384-bit injection register, whose synchronous clear is a control
+set of its own, and the annealing placer's initial placement stalled with
+3,222 cells left.
+
+The flip-flop pass of runs/ooc/area_pass.rst, Section 6, then took 1,564
+flip-flops out of the encoders (77f0b7d) and 762 out of the shared fetch
+(2dcb17a). With both flow steps, the netlists of 77f0b7d and of 00dc407 (the
+RTL of 2dcb17a) legalised on every static seed within 15 minutes of the
+start, and HeAP placed 77f0b7d in 18 iterations. 2dcb17a with the flow of
+7eba2e1, without the two steps (68 % of the flip-flops, 70.7 % of the PLCs
+needed), was still legalising after 44 minutes on both seeds. Both the
+flip-flop pass and the flow steps were needed.
+
+These placements did not route. The clk_dp reset now reached about 42,000
+flip-flops in every PLC of the datapath through the fabric, and router1
+slowed to 100 to 270 s for each thousand of its iterations; the six router1
+runs were stopped after 14 to 67 minutes of routing with 248,000 to 336,000
+of about 350,000 arcs left. With the reset carried on a global net by a DCCA
+after its synchronizer, first by an edit of the netlist of 00dc407 and then
+in the RTL (6c6f807), 25,000 arcs fewer are left to the router, and
+ROUTING_SUMMARY. router2 on two seeds of the edited netlist cut the overused
+wires from 106,714 to about 17,000 in eleven iterations of about a minute,
+then no further in eight more, and was stopped.
 
 8 Area History
 ==============

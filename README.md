@@ -70,14 +70,16 @@ static placer (records in runs/ooc/). Whole-chip figures are in
 runs/pnr/record.rst. The landing before this one mended defects of the lane,
 the merge schedule, the tables, the host port, the event crossings and the
 control link, each with a regression test that fails on 1c2a47c and passes
-after the mend (doc/verification.rst, Section 2.4). This landing makes the
-mended design smaller with every port kept bit for bit: area passes of the
-lane, the placement unit, the host port, the scheduler, the framer and the
-control-link receiver, and 39 more block RAMs in place of distributed RAM
-and LUT logic (runs/ooc/area_pass.rst). It packs to 85 % of the LUT sites,
-as the last design that placed, but with 70 % of the flip-flops against
-66 %, and nextpnr's strict legalisation did not finish on any of its nine
-runs (Open, item 1).
+after the mend (doc/verification.rst, Section 2.4). The landing before this one made the
+mended design smaller with every port kept bit for bit (runs/ooc/area_pass.rst).
+This landing places and routes it: the encoder's write register and the
+fetch's per-part read registers are gone (2,326 flip-flops fewer), synthesis
+turns the resets of reset groups of at most 8 into logic and gives the
+datapath's reset-free flip-flops the clk_dp reset (`flow/domain_reset.py`,
+proved equal outside reset on a case, in CI), and the clk_dp reset runs on a
+global net. Seed 3 of 6c6f807 meets every clock, clk_dp at 123.3 MHz, with no
+hold violation, every crossing in bound and a bitstream; seed 2 misses clk_dp
+at 114.7 MHz (runs/pnr/record.rst, Sections 1, 2 and 7).
 
 ### Met
 
@@ -88,7 +90,8 @@ runs (Open, item 1).
 | Reference model | 540 tests pass, parity of every code block for both base graphs and every lifting set, 189 checks re-derived from the documents | 86a43bc |
 | Ownership and arbiter models (`make model`) | 4,105,439 and 20,737,614 states, both pass; 14 broken rules all fail | b3418c1 |
 | No multiplier | synthesis of the whole design holds no MULT18X18D among 115,261 cells | 7eba2e1 |
-| Whole design placed and routed on the frozen pins, before the lane and placement-unit mends | 13 routed runs at 80 to 82 % of the logic cells, with utilization per unit, Fmax per clock and a floorplan picture (runs/pnr); clk_sys, clk_ctl, clk_gtx, clk_rx and ref_clk pass on every run | 8716d0a to 05984ce |
+| Mended design placed and routed on the frozen pins | seed 3 of 6c6f807: every clock met (clk_dp 123.3, clk_sys 163.3, clk_ctl 113.9, clk_gtx 173.9, clk_rx 168.2 MHz), no hold violation, crossings in bound, bitstream packs; seed 2 fails clk_dp at 114.7 MHz (runs/pnr/record.rst) | 6c6f807 |
+| Earlier design placed and routed on the frozen pins, before the lane and placement-unit mends | 13 routed runs at 80 to 82 % of the logic cells, with utilization per unit, Fmax per clock and a floorplan picture (runs/pnr); clk_sys, clk_ctl, clk_gtx, clk_rx and ref_clk pass on every run | 8716d0a to 05984ce |
 | Hold | no hold violation reported on any routed run | 8716d0a to 05984ce |
 | Clock crossings bounded after routing | every crossing within one period of the faster clock of its pair on every routed run (tools/check_crossings.py) | 8716d0a to 05984ce |
 | Bitstream | ecppack packs every routed run | 8716d0a to 05984ce |
@@ -97,7 +100,7 @@ runs (Open, item 1).
 | Merge of the densest UCI slot and of a link filled to the link check's limit | shared placement `--worst` 1,504,625 passed, 0 failed; top level merge_uci_reserved 146 and merge_full 363 checks pass, 0 fail (runs/ooc/uci_worst.rst) | e666076 |
 | Line coverage of rtl/ by the top-level testbench | 91.5 % over the 29 committed cases and the long case, 3,686 checks passed (`make coverage`, runs/top/coverage.rst) | 0417c74 |
 | Four-state run after reset (Icarus, on the synthesized netlist) | 57 passed, 0 failed; fails on a planted missing reset | this landing |
-| Top-level cases on the synthesized netlist | the first eight short cases 994 passed, 0 failed with the project's block RAM model, which matches seven synthesized memory styles under Verilator and Icarus (runs/top/gate_smoke.rst); smoke 87 passed, 0 failed on the netlist of ac71e32 | 1c2a47c, ac71e32 |
+| Top-level cases on the synthesized netlist | smoke 87 passed, 0 failed on the netlist of 00dc407 with the domain-reset step; the first eight short cases 994 passed, 0 failed with the project's block RAM model, which matches seven synthesized memory styles under Verilator and Icarus (runs/top/gate_smoke.rst); smoke 87 passed, 0 failed on the netlist of ac71e32 | 1c2a47c, ac71e32 |
 | Testbench checkers against a loop-back stand-in | 21 variants, each bad one failing for its own reason (`make tb-selftest`, in CI) | this landing |
 | Planted faults | 4 of 4 active faults caught (one in the constraints); two retired when their lines were removed, and one drawn in place of the second | 0417c74 |
 | Units at 160 MHz alone, seeds 1 to 3 | encoder 160.2 to 165.8 MHz (d8af959), segmentation 178.3 to 181.5, scheduler 169.5 to 170.4, framer 185.4 to 185.9, control-link receiver 172.6 to 183.4 (93d60a8), host clk_sys 168.0 to 170.9 (a7e6b92); the lane and the placement unit fall short (Open, item 4) | runs/ooc records |
@@ -108,32 +111,16 @@ runs (Open, item 1).
 
 The known issues below stand with their reasons.
 
-1. **The mended design is not placed.** With the area passes, the netlist
-   of 7eba2e1 packs to 68,731 logic cells and 1,185 distributed-RAM write
-   ports, 85 % of the LUT sites, as 05984ce did when it placed, but its
-   58,906 flip-flops take 70 % of the device's against 66 % at 1c2a47c.
-   nextpnr's strict legalisation did not finish on seeds 1 to 4, which were
-   stopped after 101 minutes (runs/pnr/record.rst, Section 7), so the
-   mended design has no Fmax, crossing or hold figures and no bitstream. In
-   the nextpnr source read for the record, flip-flops share a PLC only on
-   one clock and one LSR net. By that rule the flip-flops of 7eba2e1 need
-   73.5 % of the PLCs at the least, against 68.9 % at 1c2a47c, and a HeAP
-   run of an earlier merge stopped on a flip-flop with a synchronous reset
-   net of its own. Turning the resets of the 147 smallest reset groups into
-   logic (`flow/reset_to_logic.py`), or those of the 361 smallest at 2,318
-   LUTs more, did not let it finish either (five runs, stopped after 36 to
-   61 minutes). The design has to lose flip-flops as well as LUTs before it
-   places; the encoder alone holds about 4,900 a lane.
-2. **clk_dp misses 120 MHz in the whole chip.** The routed runs reach 89.7
-   to 117.8 MHz (best 117.8 MHz, seed 4 of 3f7d5be, 0.16 ns short; 98.4 to
-   105.9 MHz on 1c2a47c and 05984ce). On those commits every unit but the
-   placement unit passed 160 MHz alone, but at 80 % of the logic cells the
-   static placer spreads each unit over a large part of the die, and signals formed
-   through a few LUT levels that fan out to registers placed apart take 3 to
-   7 ns of routing. The worst path moves from seed to seed
-   (runs/pnr/record.rst, Section 5). The worst paths of the last four runs
-   (the segmentation CRC engine's step width and the table words out of the
-   crossing FIFO) were cut in e5f3022 and 4159b89, which have not been placed.
+1. **Whole-chip sign-off on one seed only.** Of the four seeds of 6c6f807,
+   seed 3 meets every clock and seed 2 misses clk_dp (114.7 MHz, a path from
+   the table FIFO's write pointer synchronizer through the datapath's table
+   take into the control-link receiver's ring read); seeds 1 and 4 were
+   stopped while routing (router1 took 92 and 114 minutes on the two that
+   finished). Timing met on the committed seed and one other, as the
+   sign-off asks, is therefore not yet shown (runs/pnr/record.rst).
+2. **clk_dp margin is small.** Seed 3 passes at 123.3 MHz against 120 MHz;
+   before this landing the routed runs reached 89.7 to 117.8 MHz. At 86 % of
+   the LUT sites the placer spreads each unit over a large part of the die.
 3. **Area above the requirements' estimates.** The netlist of 7eba2e1 takes
    58,523 LUTs (LUT4 plus two per CCU2C) against about 48,100, and 199 block
    RAMs against 144 (runs/pnr/record.rst, Section 3). The lanes take 30,692
@@ -178,8 +165,12 @@ The known issues below stand with their reasons.
 9. **Sign-off items not done**: full-length 4 Gb/s run, a four-state run of
    the RTL itself (Icarus 13 rejects named struct patterns and selects of
    multi-dimensional packed arrays in the RTL, so the run uses the
-   synthesized netlist), and timing met on the committed seed and one other.
+   synthesized netlist), and timing met on the committed seed and one other (item 1).
 10. **Weaknesses found**:
+   - In the netlist the datapath reset also clears every datapath register
+     that the RTL leaves without reset (`flow/domain_reset.py`); the RTL
+     testbench does not see this, the gate-level smoke case on 00dc407 does,
+     and the netlist of 6c6f807 (which adds only the DCCA) was not simulated.
    - The datapath reset clears the output launch registers asynchronously,
      so in hardware it can cut a word on the output clock pair; the
      testbench does not model this.
