@@ -291,10 +291,12 @@ The number of REs that carry data is
    N_RE = sum over l of M(l), and G = Qm N_RE - G_a - G_csi1 - G_csi2
 
 where G_a is g_ack in mode 2 and zero otherwise. Reserved REs carry data
-unless an ACK symbol is placed on them. The scheduler refuses a grant with
-G / Qm < C or with a segmentation fault. With Q = G / Qm and
-j = Q mod C, code block *r* has E_r = Qm floor(Q / C) for r < C - j and
-E_r = Qm ceil(Q / C) otherwise.
+unless an ACK symbol is placed on them. With Q = G / Qm and j = Q mod C,
+code block *r* has E_r = Qm floor(Q / C) for r < C - j and
+E_r = Qm ceil(Q / C) otherwise. The scheduler refuses a grant with
+G / Qm < C, with a segmentation fault, or with Qm floor(Q / C) < K'. The
+last is a code rate above one, at which segmentation cannot keep pace with
+the lane's readout.
 
 The circular buffer of a code block holds the N encoded bits that follow the
 first 2 Zc systematic bits, with filler positions marked. The start is
@@ -345,7 +347,8 @@ the number taken.
 A grant whose passes end with r > 0 is refused, because the allocation cannot
 hold its UCI. The scheduler checks a grant in this order and refuses it with
 the first reason that applies: segmentation (reason 1), an Ncb below K
-(reason 1), the class passes (reason 2), then G / Qm < C (reason 1).
+(reason 1), the class passes (reason 2), then G / Qm < C (reason 1), then
+Qm floor(Q / C) < K' (reason 1).
 
 In mode 1 the first g_ack / Qm reserved REs of the slot, in sending order,
 carry the ACK symbols. The data or CSI part 2 bits under them are consumed
@@ -446,7 +449,12 @@ lies inside it. The scheduler refuses a slot whose reads exceed the budget.
 
 A message carries all coded symbols of one UCI part (ACK, CSI part 1 or CSI
 part 2) of one handset and slot. It is accepted for slot *n* while the
-datapath is in slot *n* - 1 or *n*. A message for a later slot is dropped and
+datapath is in slot *n* - 1 or *n*, if its handset has a grant of slot *n*
+among those passed to the datapath at the start of slot *n* - 1, whether or
+not that grant is then admitted. Where a handset has two, the first counts.
+A message that arrives in slot *n* - 1 before the grants of slot *n* have
+passed is held until they have. A message for a handset without a passed
+grant of its slot is dropped. A message for a later slot is dropped and
 counted as early, one for an earlier slot is dropped and counted as stale, and
 one whose symbol count differs from the grant's is dropped and counted as a
 size error. The store holds two slots at the limit, so both the running and
