@@ -16,7 +16,7 @@ CHECKS := pins model-tests async-fifo ctl-receiver framer ldpc-encoder \
           seg-crc rate-matcher lint top-io sim-models no-mult lane \
           timing-budget synth top-cases-short docs shared-placement crossings pack four-state \
           gear-reset-check gear-reset host-registers top-cases-host top-system-reset tb-selftest \
-          top-cases-merge shared-placement-worst reset-logic domain-reset
+          top-cases-merge top-cases-sdram shared-placement-worst reset-logic domain-reset
 KNOWN_MISSES :=
 
 .PHONY: test $(CHECKS) $(KNOWN_MISSES)
@@ -101,6 +101,11 @@ tb-selftest:
 top-cases-merge:
 	@TB_BUILD=build/tb_merge $(STEP) top-cases-merge 1800 tests/top/run.sh merge_uci_qm merge_uci_reserved merge_full
 
+# Every handset at full band while blocks arrive at 900 Mb/s, in a testbench
+# build of its own beside top-cases-short
+top-cases-sdram:
+	@TB_BUILD=build/tb_sdram $(STEP) top-cases-sdram 900 tests/top/run.sh sdram_share
+
 top-system-reset:
 	@TB_BUILD=build/tb_system_reset $(STEP) top-system-reset 900 tests/top/run.sh system_reset
 
@@ -182,7 +187,7 @@ cases-all:
 	$(PYTHON) tests/cases/gen_cases.py --all --out build/cases
 
 top-cases:
-	tests/top/run.sh $(SHORT_CASES) merge_uci_qm merge_uci_reserved merge_full rx_cut system_reset mac_change power_up ctl_crc_reset ctl_reset_slot part3 hold_reset
+	tests/top/run.sh $(SHORT_CASES) merge_uci_qm merge_uci_reserved merge_full sdram_share rx_cut system_reset mac_change power_up ctl_crc_reset ctl_reset_slot part3 hold_reset
 
 # the long case is written from the model on demand and not committed
 top-long:
@@ -193,7 +198,7 @@ top-long:
 coverage:
 	$(PYTHON) tests/cases/gen_cases.py --case long --out build/cases
 	TB_BUILD=build/tb_coverage tests/top/run.sh --coverage --timeout 14400 \
-	  $(SHORT_CASES) merge_uci_qm merge_uci_reserved merge_full rx_cut system_reset mac_change power_up \
+	  $(SHORT_CASES) merge_uci_qm merge_uci_reserved merge_full sdram_share rx_cut system_reset mac_change power_up \
 	  ctl_crc_reset ctl_reset_slot part3 hold_reset build/cases/long
 	tests/top/coverage.sh build/tb_coverage/top_coverage
 

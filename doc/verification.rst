@@ -327,6 +327,11 @@ drop            2            a dropped block frame found by a GAP refusal and re
 budget          2            a slot over the SDRAM read budget, a slot over the
                              link, grants refused alone for the map and for
                              segmentation, and an underrun forced by ``LANE_HOLD``
+sdram_share     2            every handset at full band in slots 1 to 4 (4.26 Gb/s
+                             out, reads of 20,282 words a slot), while blocks of
+                             366 words for other buffers arrive at 900 Mb/s from
+                             100 us into slot 0 to 300 us into slot 4, each read
+                             back by MEM_READ, and no frame is padded
 uci             7            ACK placeholders of one and two bits at every
                              modulation order, reserved REs over data and CSI part 2
                              with the ACK present and absent, messages at the

@@ -14,8 +14,8 @@ sys.path.insert(0, str(ROOT))
 
 from model import olink, timing
 from model import protocol as proto
-from model.hostside import (CONTROL, CTL_CRC_ERRORS, CTL_DROPPED, CTL_RESET, DP_RESET, LANE_HOLD, OUTPUT_ENABLE,
-                            READ_BUDGET, UNDERRUNS)
+from model.hostside import (BUFFER_WORDS, CONTROL, CTL_CRC_ERRORS, CTL_DROPPED, CTL_RESET, DP_RESET, LANE_HOLD,
+                            OUTPUT_ENABLE, READ_BUDGET, READ_BUDGET_RESET, UNDERRUNS, buffer_address)
 from model.params import QM_OF_CODE, Grant, Refused, compute_params
 from model.system import Event, ModelError, check_robust, simulate
 from model.tables import (BG_SELECT, CRC, GRAPH_SHAPES, MAP_WORDS, MAPS, RV_START, SYMBOLS, TABLE_WORDS,
@@ -26,7 +26,8 @@ RULE         = "#" + "-" * 78
 TABLE_SEED   = 1
 SMALL_CASES  = ("smoke", "drop", "budget", "uci", "lowqm", "resume", "lifting", "short_blocks",
                 "merge_narrow", "merge_uci", "merge_ptrs", "merge_drain", "merge_uci_qm", "merge_uci_reserved",
-                "merge_full", "select_tbs", "select_kb", "table_load", "ctl_reset_slot", "part3", "hold_reset")
+                "merge_full", "select_tbs", "select_kb", "table_load", "ctl_reset_slot", "part3", "hold_reset",
+                "sdram_share")
 LARGE_CASES  = ("long",)
 # VERSION is left out, because the image version is not a model result
 REGISTERS    = (0x00,) + tuple(range(0x02, 0x0C)) + tuple(range(0x10, 0x1E))
@@ -1005,6 +1006,61 @@ def case_merge_full(tables):
     return script.first_slot, events, expect, script.forced
 
 
+def case_sdram_share(tables):
+    script = Script(first_slot=2, tables=tables, seed=34)
+    patch_tables(tables, [map_change(index, 3276) for index in range(8)])
+    script.setup()
+
+    # Every handset at full band in slots 1 to 4, so 4.26 Gb/s out and reads
+    # of 20,282 words a slot. Handset 0 has 84 short blocks on graph 2, and
+    # handsets 1 to 7 share one buffer of six blocks on graph 1.
+    slots = range(1, 5)
+    grants = []
+    for rv, index in enumerate(slots):
+        slot = script.slot(index)
+        grants.append(make_grant(slot, 0, 316824, 8, 0, buffer=0, rate=200, rv=rv, harq=1))
+        grants += [make_grant(slot, handset, 47448, 6, handset, buffer=1, rate=900, rv=rv, harq=1)
+                   for handset in range(1, 8)]
+    script.block(0, script.payload(grants[0].tbs))
+    script.block(1, script.payload(grants[1].tbs))
+    script.grants(grants)
+
+    # Blocks of 366 words for buffers 2 to 5 at 900 Mb/s of block data, from
+    # 100 us into slot 0 to 300 us into slot 4, each followed by a read of
+    # its last eight words
+    host = script.host
+    words = proto.MAX_BLOCK_WORDS
+    period = timing.ceil_div(words * 32 * 120, 900)
+    per_buffer = BUFFER_WORDS // words
+    at = script.start(0) + 12000
+    number = 0
+    while at < script.start(4) + 36000:
+        buffer, offset = 2 + number // per_buffer, number % per_buffer * words
+        frame = host.block_write(buffer, offset, [script.random.getrandbits(32) for _ in range(words)],
+                                 restart=offset == 0)
+        assert script.eth(frame, at=at) == at
+        script.eth(host.mem_read(buffer_address(buffer, offset + words - 8), 8))
+        at += period
+        number += 1
+    events = script.finish(at=script.start(5) + 15000)
+
+    def expect(result):
+        short, long = compute_params(grants[0], tables), compute_params(grants[1], tables)
+        assert (short.bg2, short.blocks, short.zc, short.e_low, short.e_high) == (True, 84, 384, 4056, 4056)
+        assert (long.bg2, long.blocks, long.e_low, long.e_high) == (False, 6, 42588, 42588)
+        assert sum(timing.ceil_div(grant.tbs, 32) for grant in grants[:8]) == 20282 <= READ_BUDGET_RESET
+        assert period == 1562 and number == 170
+        assert all_sent(result, 8 * len(slots)) and len(result.frames) == 8 * 13 * len(slots)
+        for index in slots:
+            frames = [frame for frame in result.frames if frame.slot == script.slot(index)]
+            assert sum(frame.header.bits for frame in frames) == 2129400
+            lane = [frame for frame in frames if frame.handset in (0, 4)]
+            assert {frame.header.bits for frame in lane if frame.handset == 0} == {26208}
+            assert sum(frame.header.bits for frame in lane) == 13 * 45864
+        assert not any(frame.header.underrun for frame in result.frames)
+    return script.first_slot, events, expect, script.forced
+
+
 def cut_selection(tables):
     words = dict(tables.words)
     words[BG_SELECT] = [word & 0x7FFFF for word in words[BG_SELECT]]
@@ -1132,6 +1188,7 @@ CASES = {
     "ctl_reset_slot": case_ctl_reset_slot,
     "part3":        case_part3,
     "hold_reset":   case_hold_reset,
+    "sdram_share":  case_sdram_share,
 }
 
 
