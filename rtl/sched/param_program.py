@@ -38,9 +38,10 @@ DESTS += ["UNUSED%d" % k for k in range(len(DESTS), 32)] + HOLDS
 CTLS = ["NONE", "T_SMALL", "T_RV", "T_LIFT", "T_MAP0", "T_MAPSYM", "SYM_CLR", "SYM_INC",
         "EWRITE", "MARK", "EINIT", "DONE", "CLEAR"]
 # Segmentation registers are dead before the symbol walk, which reuses them.
-REGISTERS = {"C": 0, "TMP": 1, "TMP2": 2, "B": 3, "REM0": 3, "KP": 4, "REM1": 4, "KB": 5,
+# K' alone is kept, for the code-rate check at the end.
+REGISTERS = {"C": 0, "TMP": 1, "TMP2": 2, "B": 3, "REM0": 3, "REM1": 4, "KB": 5,
              "REM2": 5, "LIM": 6, "ACK": 6, "IDX": 7, "UCI": 7, "ZC": 8, "TOT": 8, "N": 9,
-             "RES": 9, "K": 10, "MEM": 10, "NCB": 11, "T0": 11, "T1": 12, "T2": 13}
+             "RES": 9, "K": 10, "MEM": 10, "NCB": 11, "T0": 11, "T1": 12, "T2": 13, "KP": 14}
 
 # one-hot operand select, bit 0 first
 OPERANDS = ["RF", "IMM", "Q", "QM"] + ["T_" + f for f in TABLE_FIELDS] + \
@@ -99,15 +100,16 @@ def build():
     # Segmentation
     #--------------------------------------------------------------------------
 
+    # The sel4 request goes out with the first grant-field load, so the
+    # stores cover its read latency.
     L("start")
     p("LOAD", "GRANT", "TBS", ctl="CLEAR")
-    for field, hold in (("HELD", "H_TBS"), ("SLOT", "H_GRANT"), ("GACK", "H_SLOT"),
-                        ("GRES", "H_GACK"), ("GCSI1", "H_GRES"), ("GCSI2", "H_GCSI1"),
-                        ("CINITH", "H_GCSI2"), ("CINITL", "H_CINITH")):
+    table("T_SMALL", "sel4", "sel4", op="LOAD", src="GRANT", index="HELD", dest="H_TBS")
+    for field, hold in (("SLOT", "H_GRANT"), ("GACK", "H_SLOT"), ("GRES", "H_GACK"),
+                        ("GCSI1", "H_GRES"), ("GCSI2", "H_GCSI1"), ("CINITH", "H_GCSI2"),
+                        ("CINITL", "H_CINITH")):
         p("LOAD", "GRANT", field, dest=hold, note="grant fields to the store")
-    table("T_SMALL", "sel4", "sel4", op="LOAD", src="GRANT", index="TBS", dest="H_CINITL")
-    p()
-    p()
+    p("LOAD", "GRANT", "TBS", dest="H_CINITL")
     p("CMP", "TABLE", "WHOLE", expect="sel4", note="large-block CRC above sel4")
     table("T_SMALL", "crc", "crc_large", cond="GT", dest="CRCL")
     table("T_SMALL", "crc", "crc_small", cond="LE")
@@ -455,6 +457,8 @@ def build():
     p("LOAD", "IMM", imm=0, dest="H_ESPLIT")
     p("QLOADH", "QM")
     p("MUL", "RF", "TMP2", rep=SHORT)
+    p("CMP", "RF", "KP", note="code rate above one")
+    p("BR", cond="LT", target="refuse_segmentation")
     p("LOAD", "RF", "TMP", dest="H_ELOW")
     p("CMP", "IMM", imm=0)
     p("LOAD", "RF", "TMP2")

@@ -79,6 +79,10 @@ def pack(fields):
 # Parameters
 #------------------------------------------------------------------------------
 
+# segmentation refusals that come before the symbol walk
+BEFORE_WALK = ("B' = ", "no lifting size", "Ncb = ")
+
+
 def compute_params(g, tables):
     """Model parameters of one grant, or its refusal reason, with the symbol entries."""
     grant = model_grant(g)
@@ -86,11 +90,13 @@ def compute_params(g, tables):
     walked = True
     try:
         params = model_params.compute_params(grant, tables)
+        if params.e_low < params.k_prime:
+            raise model_params.Refused(model_params.REASON_SEGMENTATION,
+                                       f"E = {params.e_low} is below K' = {params.k_prime}")
     except model_params.Refused as refusal:
         p["reason"] = refusal.reason
         params = None
-        # the symbol walk runs unless segmentation refused the grant before it
-        walked = refusal.reason == model_params.REASON_MAP or "G / Qm" in str(refusal)
+        walked = not any(message in str(refusal) for message in BEFORE_WALK)
     if params is not None:
         p.update({name: int(getattr(params, name)) for name in
                   ("crc_large", "bg2", "blocks", "k_prime", "zc", "set_index", "ncb", "k0",
