@@ -193,13 +193,15 @@ Readout of E bits                           E / 32          E / 32
 
 Segmentation takes 16 bits a cycle and about 67 cycles more a block, mostly
 single-bit pieces at the ends of the data, CRC and filler segments and the
-hand-off between blocks. At a code rate of at most 1,023 / 1,024, E is at
-least K'. With E equal to K' a window holds at most 11 extension columns on
-graph 2 and 23 on graph 1, which take the encoder at most about 260 and 530
-cycles. Each further 384 bits of E add one extension row, about 7 cycles on
-graph 2 and 11 on graph 1, so a longer block only raises the rate.
-Segmentation is therefore the slowest stage, and it bounds the lane at
-16 E / (K' + 1,072) bits a cycle.
+hand-off between blocks. The parameter engine refuses a grant whose shorter
+blocks have E below K', so every admitted block has E of at least K'. With E
+equal to K' a window holds at most 11 extension columns on graph 2 and 23 on
+graph 1, which take the encoder at most about 260 and 530 cycles. Each
+further 384 bits of E add one extension row, about 7 cycles on graph 2 and
+11 on graph 1, so a longer block only raises the rate. Segmentation is
+therefore the slowest stage, and it bounds the lane at 16 E / (K' + 1,072)
+bits a cycle. Below E = K' the bound can fall under the demand, for example
+to 12.22 bits a cycle with 84 blocks of K' 3,830 at E 3,744.
 
 The densest demand has 26,208 bits in each of 12 or 13 symbols for both
 handsets. A block count of 12 or more needs Zc 384, and at 26,208 bits a

@@ -32,9 +32,9 @@ def directed_slots(rng):
     rows = [
         [dict(map=0, qm_code=1, ack_mode=1, g_ack=40, g_reserved=8000, g_csi1=2000, g_csi2=4000),
          dict(map=1, qm_code=2, ack_mode=2, g_ack=1000, g_csi1=1200, g_csi2=2000),
-         dict(map=3, qm_code=0, ack_mode=1, g_ack=10, g_reserved=700, g_csi1=300, g_csi2=1500, tbs=400),
+         dict(map=3, qm_code=0, ack_mode=1, g_ack=10, g_reserved=700, g_csi1=300, g_csi2=1500, tbs=152),
          dict(map=3, qm_code=3, ack_mode=2, g_ack=600, g_csi1=1200, g_csi2=2400, tbs=4000),
-         dict(map=2, qm_code=0, ack_mode=1, g_ack=2, g_reserved=5, g_csi1=9, g_csi2=4, tbs=8),
+         dict(map=2, qm_code=2, ack_mode=1, g_ack=8, g_reserved=20, g_csi1=36, g_csi2=16, tbs=8),
          dict(map=4, qm_code=4, ack_mode=1, g_ack=8, g_reserved=8000, g_csi1=800, g_csi2=800),
          dict(map=5, qm_code=1, ack_mode=2, g_ack=10, g_csi1=20, g_csi2=30, tbs=200),
          dict(map=0, qm_code=4, ack_mode=0, g_csi1=0, g_csi2=0)],
