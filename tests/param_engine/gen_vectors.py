@@ -49,7 +49,8 @@ def directed():
     case(map=3, qm_code=1, ack_mode=1, g_ack=40, g_reserved=400, g_csi1=200, g_csi2=3000)
     case(map=3, qm_code=3, ack_mode=2, g_ack=600, g_csi1=1200, g_csi2=2400)
     case(map=3, qm_code=4, ack_mode=1, g_ack=8, g_reserved=8000, g_csi1=0, g_csi2=800)
-    # code rate near one: E at K', 4 and Qm below K' on both graphs, then 84 blocks at E 3,744
+    # code rate near one: E at K' and 4 below it on both graphs, Qm below it on graph 2, and
+    # 84 blocks at E 3,744
     for tbs, rate in [(312232, 100), (312560, 100), (312888, 100), (313400, 900), (313552, 900),
                       (319680, 100)]:
         case(map=4, qm_code=4, tbs=tbs, rate=rate)
