@@ -83,9 +83,27 @@ the lanes see only the words that are taken.
 -------------
 
 The scheduler sends one ``lane_job_t`` per admitted grant to the lane of its
-handset, a ``slot_setup`` per grant to the placement and scrambling unit at
-admission, and a ``frame_t`` for every frame to the placement unit and the
-framer at least 64 cycles before the frame's merge starts.
+handset, a ``slot_setup_t`` per passed grant to the placement and scrambling
+unit, and a ``frame_t`` for every frame to the placement unit and the framer
+at least 64 cycles before the frame's merge starts.
+
+The grant intake takes grant items from the host port as they arrive and
+queues up to 16 of them for admission, which runs one grant at a time through
+the parameter engine (about 2,700 cycles each). Every field of a set-up is a
+grant field, so the intake sends the set-up of each grant as it passes, and
+the set-ups of slot *n* are in place a few cycles after its batch arrives at
+the start of slot *n* - 1. Admission of eight grants takes up to about 22,000
+cycles. The intake applies admission's checks of slot, fields and repeated
+handset, so it sets up exactly the grant that admission takes into the
+engine. A grant that admission then refuses keeps its set-up, and its
+messages are stored but never placed. A batch of a slot that has already
+passed sends no set-ups, so the set-up of a handset and slot is written once
+and never clears the messages stored for it.
+
+The intake also shows the placement unit whether the batch of the next slot
+has ended, on ``pass_waiting`` for the slot ``pass_slot``. Both are
+registered in one stage, and ``pass_waiting`` falls at least two cycles after
+the batch's last set-up.
 
 The parameter engine writes each frame's length D into the grant's symbol
 entry, from the sent REs and the allocated REs of the symbol. Admission adds
@@ -325,6 +343,22 @@ payload words, with ``crc_ok`` on the last word. The placement unit writes
 payload into its store as it arrives and marks the part valid only on a good
 last word. A message with a bad CRC that overwrote an earlier message of the
 same part leaves that part not valid.
+
+The placement unit checks a message header against the set-up held for its
+handset and slot parity. The entry must hold the message's slot, and the
+symbol count must equal the grant's. A message for the next slot that comes
+while ``pass_waiting`` is high for that slot leaves the check and holds the
+message FIFO until the batch has ended or the slot has begun. It is then
+checked again from the start, because its set-up may have arrived meanwhile.
+A message also waits for the store layout of its entry, which the set-up
+divider forms in 53 cycles an entry, one entry after another.
+
+The set-up of slot *n* overwrites the entry of slot *n* - 2 at the start of
+slot *n* - 1. No part of slot *n* - 2 reads the entry after that. Its frame
+decisions and merges end at least 32 cycles before its slot ends (link
+check), its slot counts leave three cycles after its last merge starts, and
+the batch of slot *n* reaches the datapath only after the slot boundary has
+crossed to the host port and back.
 
 3 Clocks and Resets
 ===================

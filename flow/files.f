@@ -33,6 +33,7 @@ rtl/sched/admission.sv
 rtl/sched/class_engine.sv
 rtl/sched/class_expander.sv
 rtl/sched/frame_sequencer.sv
+rtl/sched/grant_intake.sv
 rtl/sched/harq_cache.sv
 rtl/sched/param_engine.sv
 rtl/sched/record_builder.sv

@@ -202,7 +202,6 @@ package ulsch_pkg;
   typedef struct packed {
     logic [2:0]  handset;
     logic [15:0] slot;
-    logic        admitted;
     logic [2:0]  qm_code;
     logic [1:0]  ack_mode;
     logic [12:0] g_ack;

@@ -66,8 +66,9 @@ module datapath
   logic [19:0]     frame_tick;
   logic [3:0]      job_valid, job_ready;
   lane_job_t       job;
-  logic            setup_valid;
+  logic            setup_valid, pass_waiting;
   slot_setup_t     setup;
+  logic [15:0]     pass_slot;
   logic            frame_valid;
   frame_t          frame;
   logic            class_due, class_valid, class_last, class_ready;
@@ -112,7 +113,7 @@ module datapath
     .read_budget, .resume_slot, .epoch, .ctl_trained, .ctl_crc_error,
     .slot_start, .current_slot, .slot_cycle, .frame_tick, .frame_tick_gray,
     .job_valid, .job, .job_ready,
-    .setup_valid, .setup,
+    .setup_valid, .setup, .pass_waiting, .pass_slot,
     .frame_valid, .frame,
     .class_due, .class_due_handset,
     .class_valid, .class_word, .class_count, .class_last, .class_ready,
@@ -186,7 +187,7 @@ module datapath
   shared_placement placement (
     .clk, .rst,
     .current_slot,
-    .setup_valid, .setup,
+    .setup_valid, .setup, .pass_waiting, .pass_slot,
     .frame_valid, .frame,
     .class_due, .class_due_handset,
     .class_valid, .class_word, .class_count, .class_last, .class_ready,

@@ -9,6 +9,8 @@ module shared_messages
   input  logic                 clk,
   input  logic                 rst,
   input  logic [15:0]          current_slot,
+  input  logic                 pass_waiting,
+  input  logic [15:0]          pass_slot,
 
   input  logic                 message_valid,
   input  logic                 message_first,
@@ -24,7 +26,6 @@ module shared_messages
   output logic                 check_read,
   output logic [3:0]           check_index,
   input  logic [15:0]          area_valid,
-  input  logic [15:0]          area_admitted,
   input  logic [15:0]          area_ready,
   input  logic [15:0]          check_slot,
   input  logic [2:0][12:0]     check_symbols,
@@ -96,7 +97,7 @@ module shared_messages
   //============================================================================
 
   message_header_t header;
-  logic            checking, deciding;
+  logic            checking, deciding, holding, pass_hold;
   logic [1:0]      decide_age;
   logic            area;
   logic [1:0]      part;
@@ -123,7 +124,7 @@ module shared_messages
     if (checking) begin
       checked_slot <= check_slot;
       checked_size <= expected;
-      checked_area <= area_valid[check_index] && area_admitted[check_index];
+      checked_area <= area_valid[check_index];
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -191,6 +192,14 @@ module shared_messages
       target   <= target_now;
     end
 
+  // A message for the next slot whose grants have not passed leaves the
+  // decision and is checked again from the start once they have passed or
+  // the slot has begun, because the set-ups it is checked against come with
+  // the pass.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) pass_hold <= 1'b0;
+    else     pass_hold <= pass_waiting && header.slot == pass_slot;
+
   // A decision waits for the registered cache check and the set-up layout.
   // It also waits while a frame's tables are sampled, because that frame's
   // versions are not locked until its choice is made.
@@ -239,7 +248,7 @@ module shared_messages
   assign base = target ? base_second : base_first;
 
   // A header that is also the last word carries no payload and is dropped
-  assign message_ready = !checking && !deciding && !clearing;
+  assign message_ready = !checking && !deciding && !holding && !clearing;
   assign take_header   = message_valid && message_first && !message_last && message_ready;
   assign lone_header   = message_valid && message_first && message_last && message_ready;
   assign take_word     = message_valid && !message_first && active && message_ready;
@@ -249,14 +258,19 @@ module shared_messages
     if (rst) begin
       checking   <= 1'b0;
       deciding   <= 1'b0;
+      holding    <= 1'b0;
       decide_age <= '0;
       header     <= '0;
     end else begin
-      checking <= take_header;
+      checking <= take_header || (holding && !pass_hold);
       if (take_header) header <= message_header;
+      if (holding && !pass_hold) holding <= 1'b0;
       if (checking) begin
         deciding   <= 1'b1;
         decide_age <= '0;
+      end else if (deciding && decide_age == 2'd0 && pass_hold) begin
+        deciding <= 1'b0;
+        holding  <= 1'b1;
       end else if (decide)
         deciding <= 1'b0;
       else if (deciding && decide_age != 2'd2)

@@ -11,6 +11,8 @@ module shared_placement
   input  logic [15:0]      current_slot,
   input  logic             setup_valid,
   input  slot_setup_t      setup,
+  input  logic             pass_waiting,
+  input  logic [15:0]      pass_slot,
   input  logic             frame_valid,
   input  frame_t           frame,
 
@@ -148,7 +150,7 @@ module shared_placement
   logic [3:0]       area_reset_index;
   logic             check_read;
   logic [3:0]       check_index, frame_index, lines_index, carriers_index;
-  logic [15:0]      area_valid, area_admitted, area_ready;
+  logic [15:0]      area_valid, area_ready;
   logic [15:0]      check_slot, frame_slot;
   logic [2:0][12:0] check_symbols;
   logic [2:0][7:0]  check_lines, lines;
@@ -159,7 +161,6 @@ module shared_placement
     .area_reset, .area_reset_index,
     .check_read, .check_index,
     .valid         (area_valid),
-    .admitted      (area_admitted),
     .ready         (area_ready),
     .check_slot, .check_symbols, .check_lines,
     .frame_index, .frame_slot,
@@ -181,12 +182,12 @@ module shared_placement
   logic [2:0]            frame_newest, frame_received;
 
   shared_messages messages (
-    .clk, .rst, .current_slot,
+    .clk, .rst, .current_slot, .pass_waiting, .pass_slot,
     .message_valid, .message_first, .message_header, .message_data, .message_last, .message_crc_ok,
     .message_ready,
     .area_reset, .area_reset_index,
     .check_read, .check_index,
-    .area_valid, .area_admitted, .area_ready,
+    .area_valid, .area_ready,
     .check_slot, .check_symbols, .check_lines,
     .sampling, .head_lock, .head_index, .head_part, .head_version,
     .busy, .busy_area, .busy_part, .busy_version,

@@ -84,8 +84,7 @@ module shared_scrambler
       if (waiting[i]) first_waiting = 4'(i);
   end
 
-  // The entry to prepare next is chosen a cycle ahead. An entry refused in
-  // that cycle may still be prepared, which writes a state no frame reads.
+  // The entry to prepare next is chosen a cycle ahead
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       chosen      <= '0;
@@ -95,8 +94,8 @@ module shared_scrambler
       any_waiting <= waiting != '0;
     end
 
-  // A refused slot sends no frames and takes no state; a new set-up of the
-  // entry being prepared starts it again
+  // Every passed grant is prepared, refused or not. A new set-up of the
+  // entry being prepared starts it again.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       waiting   <= '0;
@@ -105,7 +104,7 @@ module shared_scrambler
       steps     <= '0;
       prepared  <= '0;
     end else begin
-      if (setup_valid) waiting[{setup.handset, setup.slot[0]}] <= setup.admitted;
+      if (setup_valid) waiting[{setup.handset, setup.slot[0]}] <= 1'b1;
       if (setup_valid && preparing && target == {setup.handset, setup.slot[0]})
         preparing <= 1'b0;
       else if (!preparing && any_waiting) begin

@@ -20,7 +20,6 @@ module shared_setup
   input  logic             check_read,
   input  logic [3:0]       check_index,
   output logic [15:0]      valid,
-  output logic [15:0]      admitted,
   output logic [15:0]      ready,
   output logic [15:0]      check_slot,
   output logic [2:0][12:0] check_symbols,
@@ -78,16 +77,12 @@ module shared_setup
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       valid            <= '0;
-      admitted         <= '0;
       area_reset       <= 1'b0;
       area_reset_index <= '0;
     end else begin
       area_reset       <= setup_valid;
       area_reset_index <= index;
-      if (setup_valid) begin
-        valid[index]    <= 1'b1;
-        admitted[index] <= setup.admitted;
-      end
+      if (setup_valid) valid[index] <= 1'b1;
     end
 
   //============================================================================
@@ -126,8 +121,7 @@ module shared_setup
       if (waiting[i]) first_waiting = 4'(i);
   end
 
-  // The entry to divide next is chosen a cycle ahead. An entry refused in
-  // that cycle may still be divided, which writes a layout no frame reads.
+  // The entry to divide next is chosen a cycle ahead
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       chosen      <= '0;
@@ -158,7 +152,7 @@ module shared_setup
       job_sizes    <= '0;
     end else begin
       if (setup_valid) begin
-        waiting[index] <= setup.admitted;
+        waiting[index] <= 1'b1;
         ready[index]   <= 1'b0;
       end
       if (setup_valid && (busy || loading) && index == divide_index) begin

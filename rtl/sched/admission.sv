@@ -1,5 +1,5 @@
 //------------------------------------------------------------------------------
-// admission.sv : grant intake, slot admission, jobs and set-ups
+// admission.sv : grant checks, slot admission and jobs
 //------------------------------------------------------------------------------
 
 module admission
@@ -41,8 +41,6 @@ module admission
   output logic [3:0]       job_valid,
   output lane_job_t        job,
   input  logic [3:0]       job_ready,
-  output logic             setup_valid,
-  output slot_setup_t      setup,
 
   output logic             refused_valid,
   output refusal_t         refusal,
@@ -51,7 +49,7 @@ module admission
 
   typedef enum logic [3:0] {
     IDLE, TAKEN, OPEN, CHECK, PARAMETERS, LINK_ADD, ADMIT, LINK_CHECK, BUDGET, HANDSET, FETCH,
-    HARQ, SEND_JOB, SEND_RECORD, SEND_SETUP, CLOSE
+    HARQ, SEND_JOB, SEND_RECORD, NEXT, CLOSE
   } state_t;
 
   state_t state;
@@ -60,9 +58,11 @@ module admission
   // Parameter engine and per-grant store
   //============================================================================
 
-  // The engine writes its results and the grant fields of the job and set-up
-  // into the handset's words of the store, and they are read back into the
-  // field registers below when the slot's jobs are sent.
+  // The engine writes its results and the grant fields of the job into the
+  // handset's words of the store, and they are read back into the field
+  // registers below when the slot's jobs are sent. The engine still writes
+  // the set-up words, which are skipped here because the grant intake sends
+  // the set-ups.
   logic          engine_start, engine_done;
   grant_t        grant;
   logic [7:0]    engine_reason;
@@ -107,9 +107,8 @@ module admission
   logic [18:0]  held_tbs, held_low, held_high;
   held_grant_t  held_grant;
   held_status_t held_status;
-  logic [15:0]  held_slot, held_c_init_low;
-  logic [14:0]  held_c_init_high, held_ncb, held_k0;
-  logic [12:0]  held_g_ack, held_g_reserved, held_g_csi1, held_g_csi2;
+  logic [15:0]  held_slot;
+  logic [14:0]  held_ncb, held_k0;
   logic [6:0]   held_blocks, held_split;
   logic [13:0]  held_k_prime;
   logic [8:0]   held_zc;
@@ -120,12 +119,7 @@ module admission
         HOLD_TBS:         held_tbs         <= held_word[18:0];
         HOLD_GRANT:       held_grant       <= held_word[18:0];
         HOLD_SLOT:        held_slot        <= held_word[15:0];
-        HOLD_G_ACK:       held_g_ack       <= held_word[12:0];
-        HOLD_G_RESERVED:  held_g_reserved  <= held_word[12:0];
-        HOLD_G_CSI1:      held_g_csi1      <= held_word[12:0];
-        HOLD_G_CSI2:      held_g_csi2      <= held_word[12:0];
-        HOLD_C_INIT_HIGH: held_c_init_high <= held_word[14:0];
-        HOLD_C_INIT_LOW:  held_c_init_low  <= held_word[15:0];
+        HOLD_G_ACK, HOLD_G_RESERVED, HOLD_G_CSI1, HOLD_G_CSI2, HOLD_C_INIT_HIGH, HOLD_C_INIT_LOW: ;
         HOLD_STATUS:      held_status      <= held_word;
         HOLD_BLOCKS:      held_blocks      <= held_word[6:0];
         HOLD_K_PRIME:     held_k_prime     <= held_word[13:0];
@@ -137,17 +131,12 @@ module admission
         default:          held_high        <= held_word[18:0];
       endcase
 
-  logic setup_admitted;
-
-  // in the field order of lane_job_t and slot_setup_t
+  // in the field order of lane_job_t
   assign job = {handset[2], held_slot, 2'b00, held_grant.buffer, 14'd0, held_tbs,
                 held_status.crc_large, held_status.bg2, held_blocks, held_k_prime, held_zc,
                 held_status.set_index, held_ncb, held_k0, qm_of(held_grant.qm_code), held_split,
                 held_low, held_high};
 
-  assign setup = {handset, held_slot, setup_admitted, held_grant.qm_code, held_grant.ack_mode,
-                  held_g_ack, held_g_reserved, held_g_csi1, held_g_csi2, held_c_init_high,
-                  held_c_init_low};
 
   //============================================================================
   // HARQ cache
@@ -268,7 +257,6 @@ module admission
       slot_reason    <= '0;
       state_slot     <= '0;
       fetch_field    <= '0;
-      setup_admitted <= 1'b0;
       state_address  <= '0;
       state_word     <= '0;
       batch_open     <= 1'b0;
@@ -278,13 +266,11 @@ module admission
       harq_request   <= 1'b0;
       state_write    <= 1'b0;
       job_valid      <= '0;
-      setup_valid    <= 1'b0;
       refused_valid  <= 1'b0;
       present        <= '0;
     end else begin
       engine_start <= 1'b0;
       harq_request <= 1'b0;
-      setup_valid  <= 1'b0;
       state_write  <= 1'b0;
       adding       <= state == LINK_ADD;
 
@@ -410,9 +396,8 @@ module admission
         FETCH: begin
           if (fetch_field != 5'(HOLD_WORDS)) fetch_field <= fetch_field + 1'b1;
           if (fetch_valid[1] && fetch_late == 5'(HOLD_WORDS - 1)) begin
-            setup_admitted <= 1'b0;
-            harq_pending   <= 1'b0;
-            state          <= HARQ;
+            harq_pending <= 1'b0;
+            state        <= HARQ;
           end
         end
 
@@ -444,24 +429,18 @@ module admission
 
         SEND_JOB:
           if (job_ready[lane]) begin
-            job_valid      <= '0;
-            setup_valid    <= 1'b1;
-            setup_admitted <= 1'b1;
-            state          <= SEND_SETUP;
+            job_valid <= '0;
+            state     <= NEXT;
           end
 
         SEND_RECORD:
           if (refused_ready) begin
             refused_valid <= 1'b0;
-            if (record_refused) begin
-              state <= IDLE;
-            end else begin
-              setup_valid <= 1'b1;
-              state       <= SEND_SETUP;
-            end
+            if (record_refused) state <= IDLE;
+            else                state <= NEXT;
           end
 
-        SEND_SETUP:
+        NEXT:
           if (handset == 3'd7)
             state <= CLOSE;
           else begin

@@ -35,6 +35,8 @@ module scheduler
   input  logic [3:0]     job_ready,
   output logic           setup_valid,
   output slot_setup_t    setup,
+  output logic           pass_waiting,
+  output logic [15:0]    pass_slot,
   output logic           frame_valid,
   output frame_t         frame,
   output logic           class_due,
@@ -88,8 +90,20 @@ module scheduler
   );
 
   //============================================================================
-  // Admission
+  // Grant intake and admission
   //============================================================================
+
+  logic        item_valid, item_ready;
+  grant_item_t item;
+
+  grant_intake #(.PROCESSES(PROCESSES)) intake (
+    .clk, .rst,
+    .running, .next_slot,
+    .grant_valid, .grant_item, .grant_ready,
+    .item_valid, .item, .item_ready,
+    .setup_valid, .setup,
+    .pass_waiting, .pass_slot
+  );
 
   logic             entry_write;
   logic [7:0]       entry_write_address;
@@ -104,7 +118,9 @@ module scheduler
 
   admission #(.PROCESSES(PROCESSES)) admit (
     .clk, .rst,
-    .grant_valid, .grant_item, .grant_ready,
+    .grant_valid    (item_valid),
+    .grant_item     (item),
+    .grant_ready    (item_ready),
     .read_budget, .tables_loading,
     .running, .next_slot, .symbol,
     .table_address, .table_word,
@@ -117,7 +133,7 @@ module scheduler
     .state_address  (state_write_address),
     .state_word     (state_write_word),
     .state_slot, .state_valid, .slots_coding,
-    .job_valid, .job, .job_ready, .setup_valid, .setup,
+    .job_valid, .job, .job_ready,
     .refused_valid, .refusal, .refused_ready
   );
 

@@ -208,6 +208,8 @@ def main():
                     taken.append(g)
             for g, reason in intake:
                 reasons_seen.add(reason)
+            # every taken grant is set up as it passes, before its slot is decided
+            setups += [ref.slot_setup(g) for g in taken]
             own = {g["handset"]: ref.compute_params(g, TABLES) for g in taken}
             slot_reason = ref.slot_reason(taken, TABLES, READ_BUDGET, tables_loading=k in LOAD_SLOTS)
             admitted, refused = [], []
@@ -217,7 +219,6 @@ def main():
                 reasons_seen.add(reason)
                 if reason:
                     refused.append((g, reason))
-                    setups.append(ref.slot_setup(g, 0))
                     continue
                 key = (g["handset"], g["harq"])
                 cached = harq_cache.get(key)
@@ -226,7 +227,6 @@ def main():
                 harq_cache[key] = (g["buffer"], g["tbs"], g["ndi"])
                 admitted.append(g)
                 jobs.append((g["handset"] & 3, ref.lane_job(g, own[g["handset"]])))
-                setups.append(ref.slot_setup(g, 1))
             refused_groups.append([
                 ref.status_record(g["slot"], g["handset"], g["harq"], epoch, {"refused"}, reason,
                                   TRAINED, 0, 0, 0, 0)

@@ -192,9 +192,9 @@ def lane_job(g, p):
     return pack(fields)
 
 
-def slot_setup(g, admitted):
+def slot_setup(g):
     fields = [
-        (3, g["handset"]), (16, g["slot"]), (1, admitted), (3, g["qm_code"]), (2, g["ack_mode"]),
+        (3, g["handset"]), (16, g["slot"]), (3, g["qm_code"]), (2, g["ack_mode"]),
         (13, g["g_ack"]), (13, g["g_reserved"]), (13, g["g_csi1"]), (13, g["g_csi2"]),
         (31, g["c_init"]),
     ]

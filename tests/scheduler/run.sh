@@ -26,7 +26,7 @@ done
 
 iverilog -g2012 -o "$out/scheduler_x.vvp" -Irtl/common rtl/common/ulsch_pkg.sv rtl/sched/sched_pkg.sv \
   rtl/sched/table_store.sv rtl/sched/slot_timer.sv \
-  rtl/sched/param_engine.sv rtl/sched/harq_cache.sv rtl/sched/admission.sv \
+  rtl/sched/param_engine.sv rtl/sched/harq_cache.sv rtl/sched/grant_intake.sv rtl/sched/admission.sv \
   rtl/sched/class_engine.sv rtl/sched/class_expander.sv rtl/sched/frame_sequencer.sv \
   rtl/sched/record_builder.sv rtl/sched/scheduler.sv \
   tests/scheduler/tb_scheduler_x.sv -s tb_scheduler_x > "$out/icarus.log" 2>&1 || fail "icarus build failed, see $out/icarus.log"
@@ -34,7 +34,7 @@ iverilog -g2012 -o "$out/scheduler_x.vvp" -Irtl/common rtl/common/ulsch_pkg.sv r
 verilator --binary --timing -Wno-fatal -j 8 --Mdir "$out/obj" --top-module tb_scheduler \
   rtl/sched/sched.vlt -Irtl/common rtl/common/ulsch_pkg.sv rtl/sched/sched_pkg.sv \
   rtl/sched/table_store.sv rtl/sched/slot_timer.sv \
-  rtl/sched/param_engine.sv rtl/sched/harq_cache.sv rtl/sched/admission.sv \
+  rtl/sched/param_engine.sv rtl/sched/harq_cache.sv rtl/sched/grant_intake.sv rtl/sched/admission.sv \
   rtl/sched/class_engine.sv rtl/sched/class_expander.sv rtl/sched/frame_sequencer.sv \
   rtl/sched/record_builder.sv rtl/sched/scheduler.sv \
   tests/scheduler/tb_scheduler.sv > "$out/build.log" 2>&1 || fail "verilator build failed, see $out/build.log"

@@ -30,8 +30,9 @@ module tb_scheduler;
   logic [19:0]    frame_tick, frame_tick_gray;
   logic [3:0]     job_valid, job_ready = '0;
   lane_job_t      job;
-  logic           setup_valid;
+  logic           setup_valid, pass_waiting;
   slot_setup_t    setup;
+  logic [15:0]    pass_slot;
   logic           frame_valid;
   frame_t         frame;
   logic           class_valid, class_last, class_ready = 1'b0;
@@ -60,7 +61,7 @@ module tb_scheduler;
   logic         grant_end [$];
   logic [1:0]   job_lane [$];
   logic [199:0] job_want [$];
-  logic [107:0] setup_want [$];
+  logic [106:0] setup_want [$];
   logic [191:0] frame_want [$];
   int           frame_header [$];
   logic [2:0]   due_want [$];
@@ -128,7 +129,7 @@ module tb_scheduler;
 
     file = $fopen({directory, "/setups.txt"}, "r");
     if (file == 0) $fatal(1, "no setups file");
-    while ($fscanf(file, "%h\n", value) == 1) setup_want.push_back(value[107:0]);
+    while ($fscanf(file, "%h\n", value) == 1) setup_want.push_back(value[106:0]);
     $fclose(file);
 
     file = $fopen({directory, "/frames.txt"}, "r");
@@ -239,8 +240,8 @@ module tb_scheduler;
             if (grant_end[item]) grant_item <= '{end_of_slot: 1'b1, slot: grant_words[item][15:0], grant: '0};
             else                 grant_item <= '{end_of_slot: 1'b0, slot: next_slot, grant: grant_t'(grant_words[item])};
             do @(posedge clk); while (!grant_ready && phase == batch_phase);
-            grant_valid    <= 1'b0;
-            tables_loading <= 1'b0;
+            grant_valid <= 1'b0;
+            if (phase != batch_phase || grant_end[item]) tables_loading <= 1'b0;
             if (phase != batch_phase) break;
             item++;
             if (grant_end[item - 1]) break;
@@ -305,6 +306,8 @@ module tb_scheduler;
   longint      last_word_cycle = 0;
   int          merge_of [$];
   int          early_frames = 0;
+  logic        pass_was_waiting = 1'b0;
+  logic [15:0] pass_slot_before = '0;
 
   always @(posedge clk)
     if (!rst) begin
@@ -331,6 +334,25 @@ module tb_scheduler;
           setup_index++;
         end
       end
+
+      // pass: every set-up of the next slot is out before its pass is shown
+      if (pass_was_waiting && !pass_waiting && pass_slot == pass_slot_before) begin
+        int sent, wanted;
+        sent   = 0;
+        wanted = 0;
+        foreach (setup_want[i]) begin
+          slot_setup_t entry;
+          entry = slot_setup_t'(setup_want[i]);
+          if (entry.slot == pass_slot) begin
+            wanted++;
+            if (i < setup_index) sent++;
+          end
+        end
+        if (sent != wanted) fail($sformatf("pass of slot %0d after %0d of its %0d set-ups", pass_slot, sent, wanted));
+        else passed++;
+      end
+      pass_was_waiting = pass_waiting;
+      pass_slot_before = pass_slot;
 
       // frame descriptors, cut-off ticks and lead time
       if (frame_valid) begin

@@ -30,8 +30,9 @@ module tb_scheduler_x;
   logic [19:0]    frame_tick, frame_tick_gray;
   logic [3:0]     job_valid, job_ready;
   lane_job_t      job;
-  logic           setup_valid;
+  logic           setup_valid, pass_waiting;
   slot_setup_t    setup;
+  logic [15:0]    pass_slot;
   logic           frame_valid;
   frame_t         frame;
   logic           class_valid, class_last, class_ready;
@@ -56,7 +57,7 @@ module tb_scheduler_x;
   always @(posedge clk)
     if (checking) begin
       if ((^{grant_ready, slot_start, current_slot, slot_cycle, frame_tick, frame_tick_gray,
-             job_valid, setup_valid, frame_valid, class_valid, record_valid, slots_coding}) === 1'bx) begin
+             job_valid, setup_valid, pass_waiting, frame_valid, class_valid, record_valid, slots_coding}) === 1'bx) begin
         failed++;
         if (failed < 10) $display("%0t: unknown control output", $time);
       end else

@@ -30,7 +30,8 @@ class Message:
     part:      int
     symbols:   list
     stamp:     object              # 0 for well before the first cut-off, or ("cutoff", frame, ticks)
-    at:        object              # cycle in the slot, ("merge", frame, cycles) or ("previous", cycle)
+    at:        object              # cycle in the slot, ("merge", frame, cycles), ("previous", cycle) after
+                                   # the pass or ("early", cycle) from the previous slot's start
     slot:      object = None       # ("offset", n) for a header slot other than the grant's
     count:     int | None = None   # the count written in the header, if not the length
     harq:      int = 0
@@ -49,6 +50,7 @@ class SlotCase:
     admitted:  bool = True
     packed:    bool = False    # headers back to back in every symbol
     gap:       int | None = None   # beats from a symbol's last frame end to the next symbol's first header
+    pass_at:   int | None = None   # cycle of the previous slot at which the slot's grants pass
 
 
 def map_words(res, dmrs, ptrs):
@@ -129,6 +131,20 @@ def directed_cases(rng):
     case.messages.append(Message(2, uci_symbols(rng, 10, 2), 0, 1500, count=10))
     case.messages.append(Message(2, uci_symbols(rng, 12, 2), 0, 1800))
     cases.append(case)
+
+    # Grants that pass 600 cycles into the slot before: an ACK message sent
+    # before the pass waits for it and is placed, a CSI part 1 message sent
+    # after it is placed, and a message for the next slot, in which the
+    # handset has no grant, waits for that slot's pass and is dropped. Its
+    # size is that of the grant two slots before, whose set-up its entry
+    # still holds.
+    grant = Grant(qm_code=1, ack_mode=ACK_RATE, g_ack=14, g_csi1=18)
+    case = SlotCase("pass_late", grant, SPREAD, pass_at=600)
+    case.messages.append(Message(0, uci_symbols(rng, 14, 2), 0, ("early", 100)))
+    case.messages.append(Message(1, uci_symbols(rng, 18, 2), 0, ("early", 700)))
+    case.messages.append(Message(1, uci_symbols(rng, 20, 2), 0, 20, slot=("offset", 1)))
+    cases.append(case)
+    cases.append(SlotCase("no_grant", None))
 
     # HARQ process already used by a newer slot, and a replacing message that
     # reaches only the later frames
@@ -483,18 +499,23 @@ def generate(seed, long_run, worst=False, full=False):
                 fed += frame["counts"].data_bits
                 flagged += 1
 
-    # Set-ups and slot numbers
+    # Slot numbers, then the pass of each slot's grants in the slot before:
+    # a set-up for every passed grant, refused or not, and then the pass
+    passes = []
     for index in range(slot_count):
         event(starts[index], f"S {FIRST_SLOT + index}")
-        setup_at = (starts[index - 1] if index else 0) + 5
+        delays = [entries[index].pass_at for entries in lists.values() if entries[index].pass_at is not None]
+        setup_at = (starts[index - 1] if index else 0) + (delays[0] if delays else 5)
         for handset, entries in sorted(lists.items()):
             case = entries[index]
             if case.grant is None:
                 continue
             grant = case.grant
-            event(setup_at + 7 * handset, f"U {handset} {grant.slot} {int(case.admitted)} {grant.qm_code} "
+            event(setup_at + 7 * handset, f"U {handset} {grant.slot} {grant.qm_code} "
                                           f"{grant.ack_mode} {grant.g_ack} {grant.g_reserved} {grant.g_csi1} "
                                           f"{grant.g_csi2} {grant.c_init}")
+        passes.append(setup_at + 7 * HANDSETS + 4)
+        event(passes[-1], f"P {FIRST_SLOT + index}")
 
     # Messages with the model's store rules
     store, harq_cache = {}, {}
@@ -512,6 +533,8 @@ def generate(seed, long_run, worst=False, full=False):
             cycle = frames[at[1]]["merge"] + at[2]
         elif isinstance(at, tuple) and at[0] == "previous":
             cycle = starts[index - 1] + at[1] + 1200
+        elif isinstance(at, tuple) and at[0] == "early":
+            cycle = starts[index - 1] + at[1]
         else:
             cycle = start + at
         cycle += 3 * handset
@@ -533,12 +556,17 @@ def generate(seed, long_run, worst=False, full=False):
                               message.symbols, message.crc_ok)
         event(cycle, f"M {len(messages)}")
         messages.append(lines)
-        busy_until = cycle + len(lines) + 12
-        arrival = cycle + len(lines) + 8
         here = FIRST_SLOT + max(i for i, s in enumerate(starts) if s <= cycle)
         target_index = header_slot - FIRST_SLOT
+        # A message for the next slot that comes before that slot's pass is
+        # checked once the pass is in, and holds up the messages behind it
+        checked = cycle
+        if header_slot == here + 1 and 0 <= target_index < slot_count and cycle < passes[target_index]:
+            checked = passes[target_index] + 4
+        busy_until = checked + len(lines) + 12
+        arrival = checked + len(lines) + 8
         target_case = lists[handset][target_index] if 0 <= target_index < slot_count else None
-        target_ok = target_case is not None and target_case.grant is not None and target_case.admitted
+        target_ok = target_case is not None and target_case.grant is not None
         in_window = here <= header_slot <= here + 1 and target_ok
         key = (handset, header_slot, message.part)
         if not message.crc_ok:

@@ -12,6 +12,11 @@ module tb_shared_placement;
   logic [15:0]      current_slot = '0;
   logic             setup_valid = 1'b0;
   slot_setup_t      setup = '0;
+  logic             slots_running = 1'b0;
+  logic             passed_any = 1'b0;
+  logic [15:0]      passed_slot = '0;
+  logic             pass_waiting;
+  logic [15:0]      pass_slot;
   logic             frame_valid = 1'b0;
   frame_t           frame = '0;
   logic             class_due = 1'b0;
@@ -43,6 +48,11 @@ module tb_shared_placement;
   slot_stats_t      stats;
   logic [15:0]      dropped_messages;
   logic [15:0]      stored_messages;
+
+  // The scheduler shows whether the grants of the slot after the current one
+  // have passed
+  assign pass_slot    = current_slot + 16'd1;
+  assign pass_waiting = slots_running && !(passed_any && passed_slot == pass_slot);
 
   shared_placement dut (.*);
 
@@ -599,12 +609,19 @@ module tb_shared_placement;
         "S": begin
           code = $fscanf(fd, "%d", a);
           #1 current_slot = 16'(a);
+          slots_running = 1'b1;
+        end
+        "P": begin
+          code = $fscanf(fd, "%d", a);
+          #1;
+          passed_any  = 1'b1;
+          passed_slot = 16'(a);
         end
         "U": begin
-          code = $fscanf(fd, "%d %d %d %d %d %d %d %d %d %d", a, b, c, d, e, f, g, h, i, c_init);
+          code = $fscanf(fd, "%d %d %d %d %d %d %d %d %d", a, b, d, e, f, g, h, i, c_init);
           #1;
           setup_valid = 1'b1;
-          setup = '{handset: 3'(a), slot: 16'(b), admitted: c != 0, qm_code: 3'(d), ack_mode: 2'(e),
+          setup = '{handset: 3'(a), slot: 16'(b), qm_code: 3'(d), ack_mode: 2'(e),
                     g_ack: 13'(f), g_reserved: 13'(g), g_csi1: 13'(h), g_csi2: 13'(i), c_init: 31'(c_init)};
           @(posedge clk);
           #1 setup_valid = 1'b0;
