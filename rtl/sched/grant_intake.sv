@@ -84,25 +84,31 @@ module grant_intake
   // Take
   //============================================================================
 
-  // An end-of-slot item holds the intake for three cycles, so that the next
-  // batch sees the pass of this one in next_passed
-  logic       take, room, settling;
+  // An item is taken at most every second cycle, so the set-up register
+  // still holds a grant in the cycle after its checks. An end-of-slot item
+  // holds the intake for three more cycles, so that the next batch sees the
+  // pass of this one in next_passed.
+  logic       take, room, settling, taken_valid;
   logic [1:0] settle_count;
-  logic [4:0] used;
+  logic [4:0] queued;
   logic       pop;
 
-  assign grant_ready = running && room && !settling;
+  assign grant_ready = running && room && !settling && !taken_valid;
   assign take        = grant_valid && grant_ready;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      used         <= '0;
+      queued       <= '0;
       room         <= 1'b1;
+      item_valid   <= 1'b0;
       settling     <= 1'b0;
       settle_count <= '0;
+      taken_valid  <= 1'b0;
     end else begin
-      used <= used + 5'(take) - 5'(pop);
-      room <= used + 5'(take) - 5'(pop) < 5'd16;
+      queued      <= queued + 5'(take) - 5'(pop);
+      room        <= queued + 5'(take) - 5'(pop) < 5'd16;
+      item_valid  <= queued + 5'(take) - 5'(pop) != '0;
+      taken_valid <= take;
       if (take && grant_item.end_of_slot) begin
         settling     <= 1'b1;
         settle_count <= 2'd2;
@@ -112,17 +118,15 @@ module grant_intake
       end
     end
 
-  // Checks of the taken item, registered with it
-  compact_t taken;
-  logic     taken_valid, taken_in_slot, taken_end_in_slot, taken_bad;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) taken_valid <= 1'b0;
-    else     taken_valid <= take;
+  // Checks of the taken item, registered with its set-up fields
+  logic taken_end, taken_in_slot, taken_end_in_slot, taken_bad;
 
   always_ff @(posedge clk)
     if (take) begin
-      taken             <= arriving;
+      setup             <= {arriving.handset, arriving.slot, arriving.qm_code, arriving.ack_mode,
+                            arriving.g_ack, arriving.g_reserved, arriving.g_csi1, arriving.g_csi2,
+                            arriving.c_init};
+      taken_end         <= grant_item.end_of_slot;
       taken_in_slot     <= grant_item.grant.slot == next_slot;
       taken_end_in_slot <= grant_item.slot == next_slot;
       taken_bad         <= grant_item.grant.qm_code > 3'd4 || grant_item.grant.ack_mode == 2'd3 ||
@@ -145,8 +149,8 @@ module grant_intake
 
   assign stray_now   = batch_open ? batch_stray : next_passed;
   assign present_now = batch_open ? present : '0;
-  assign setup_now   = taken_valid && !taken.end_of_slot && taken_in_slot && !taken_bad && !stray_now &&
-                       !present_now[taken.handset];
+  assign setup_now   = taken_valid && !taken_end && taken_in_slot && !taken_bad && !stray_now &&
+                       !present_now[setup.handset];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -159,21 +163,16 @@ module grant_intake
     end else begin
       setup_valid <= setup_now;
       if (taken_valid) begin
-        batch_open  <= !taken.end_of_slot;
+        batch_open  <= !taken_end;
         batch_stray <= stray_now;
         present     <= present_now;
-        if (setup_now) present[taken.handset] <= 1'b1;
-        if (taken.end_of_slot && taken_end_in_slot && !stray_now) begin
+        if (setup_now) present[setup.handset] <= 1'b1;
+        if (taken_end && taken_end_in_slot && !stray_now) begin
           passed_valid <= 1'b1;
-          passed_slot  <= taken.slot;
+          passed_slot  <= setup.slot;
         end
       end
     end
-
-  always_ff @(posedge clk)
-    if (setup_now)
-      setup <= {taken.handset, taken.slot, taken.qm_code, taken.ack_mode, taken.g_ack, taken.g_reserved,
-                taken.g_csi1, taken.g_csi2, taken.c_init};
 
   // The slot and its flag come from one register stage, so a message check
   // never pairs a new slot with the old flag
@@ -196,17 +195,27 @@ module grant_intake
   // Queue to admission
   //============================================================================
 
-  // Distributed RAM with the head in a register; admission takes an item
-  // at most every third cycle, so the refill bubble costs nothing
+  // Distributed RAM, read without a register because admission registers
+  // the item it takes
   compact_t   queue [16];
   compact_t   head;
   logic [3:0] write_pointer, read_pointer;
-  logic [4:0] queued;
-  logic       head_valid, refill;
 
-  assign refill     = queued != '0 && (!head_valid || pop);
-  assign pop        = head_valid && item_ready;
-  assign item_valid = head_valid;
+  assign pop  = item_valid && item_ready;
+  assign head = queue[read_pointer];
+
+  always_ff @(posedge clk)
+    if (take) queue[write_pointer] <= arriving;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+    end else begin
+      if (take) write_pointer <= write_pointer + 4'd1;
+      if (pop)  read_pointer  <= read_pointer + 4'd1;
+    end
+
   always_comb begin
     item                  = '0;
     item.end_of_slot      = head.end_of_slot;
@@ -229,24 +238,5 @@ module grant_intake
     item.grant.g_csi1     = head.g_csi1;
     item.grant.g_csi2     = head.g_csi2;
   end
-
-  always_ff @(posedge clk)
-    if (taken_valid) queue[write_pointer] <= taken;
-
-  always_ff @(posedge clk)
-    if (refill) head <= queue[read_pointer];
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      queued        <= '0;
-      head_valid    <= 1'b0;
-    end else begin
-      if (taken_valid) write_pointer <= write_pointer + 4'd1;
-      if (refill)      read_pointer  <= read_pointer + 4'd1;
-      queued     <= queued + 5'(taken_valid) - 5'(refill);
-      head_valid <= refill || (head_valid && !pop);
-    end
 
 endmodule
