@@ -222,6 +222,7 @@ module shared_messages
   logic [7:0]  line;
   logic [7:0]  base;
   logic        take_header, take_word, finish, lone_header;
+  logic [3:0]  message_index;
 
   // Store layout: both versions of ACK, then of CSI part 1, then of part 2.
   // The layout of a slot at the UCI limit ends below line 256. The base of
@@ -346,6 +347,20 @@ module shared_messages
   // Versions
   //============================================================================
 
+  // A set-up of the message's entry after its check means that the
+  // message's slot has ended and the entry now holds the slot two later. The
+  // message then leaves no version and is counted as dropped, because its
+  // last word would otherwise mark a part of the new slot valid.
+  logic orphaned, orphaned_now;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)           orphaned <= 1'b0;
+    else if (checking) orphaned <= 1'b0;
+    else if (area_reset && (deciding || active) && area_reset_index == (active ? message_index : check_index))
+      orphaned <= 1'b1;
+
+  assign orphaned_now = orphaned || (area_reset && area_reset_index == message_index);
+
   // The end of a message takes effect one cycle after its last word, which is
   // still before the next message can be decided
   logic good_end, bad_end, drop_end;
@@ -356,9 +371,11 @@ module shared_messages
       bad_end  <= 1'b0;
       drop_end <= 1'b0;
     end else begin
-      good_end <= finish && message_crc_ok && writing && final_word;
-      bad_end  <= finish && in_window && (!message_crc_ok || size_error || (writing && !final_word));
-      drop_end <= ((finish && (dropping || (writing && !final_word))) || lone_header) && message_crc_ok;
+      good_end <= finish && message_crc_ok && writing && final_word && !orphaned_now;
+      bad_end  <= finish && in_window && (!message_crc_ok || size_error || (writing && !final_word)) &&
+                  !orphaned_now;
+      drop_end <= ((finish && (dropping || (writing && !final_word) || orphaned_now)) || lone_header) &&
+                  message_crc_ok;
     end
 
   // Versions of each {handset, slot parity} in distributed RAM, one copy for
@@ -373,7 +390,7 @@ module shared_messages
   versions_t  for_messages [16];
   versions_t  for_frames [16];
   logic [15:0] cleared;
-  logic [3:0]  message_index, event_index;
+  logic [3:0]  event_index;
   versions_t   current, updated;
   logic        update;
 

@@ -31,7 +31,8 @@ class Message:
     symbols:   list
     stamp:     object              # 0 for well before the first cut-off, or ("cutoff", frame, ticks)
     at:        object              # cycle in the slot, ("merge", frame, cycles), ("previous", cycle) after
-                                   # the pass or ("early", cycle) from the previous slot's start
+                                   # the pass, ("early", cycle) from the previous slot's start or ("end",
+                                   # cycles) before the slot's end
     slot:      object = None       # ("offset", n) for a header slot other than the grant's
     count:     int | None = None   # the count written in the header, if not the length
     harq:      int = 0
@@ -145,6 +146,18 @@ def directed_cases(rng):
     case.messages.append(Message(1, uci_symbols(rng, 20, 2), 0, 20, slot=("offset", 1)))
     cases.append(case)
     cases.append(SlotCase("no_grant", None))
+
+    # A CSI part 1 message sent 20 cycles before its slot ends is still
+    # arriving when the set-up of the slot two later takes its entry. It is
+    # dropped, and that slot, which has no message of the part, sends the
+    # part as missing.
+    grant = Grant(qm_code=2, g_csi1=480)
+    case = SlotCase("straddle", grant, SPREAD)
+    case.messages.append(Message(1, uci_symbols(rng, 480, 4), 0, 50))
+    case.messages.append(Message(1, uci_symbols(rng, 480, 4), 0, ("end", 20)))
+    cases.append(case)
+    cases.append(SlotCase("straddle_gap", Grant(qm_code=1, g_csi1=24), SPREAD))
+    cases.append(SlotCase("straddle_next", Grant(qm_code=2, g_csi1=480), SPREAD))
 
     # HARQ process already used by a newer slot, and a replacing message that
     # reaches only the later frames
@@ -501,7 +514,7 @@ def generate(seed, long_run, worst=False, full=False):
 
     # Slot numbers, then the pass of each slot's grants in the slot before:
     # a set-up for every passed grant, refused or not, and then the pass
-    passes = []
+    passes, setup_times = [], {}
     for index in range(slot_count):
         event(starts[index], f"S {FIRST_SLOT + index}")
         delays = [entries[index].pass_at for entries in lists.values() if entries[index].pass_at is not None]
@@ -514,6 +527,7 @@ def generate(seed, long_run, worst=False, full=False):
             event(setup_at + 7 * handset, f"U {handset} {grant.slot} {grant.qm_code} "
                                           f"{grant.ack_mode} {grant.g_ack} {grant.g_reserved} {grant.g_csi1} "
                                           f"{grant.g_csi2} {grant.c_init}")
+            setup_times[(handset, index)] = setup_at + 7 * handset
         passes.append(setup_at + 7 * HANDSETS + 4)
         event(passes[-1], f"P {FIRST_SLOT + index}")
 
@@ -535,6 +549,8 @@ def generate(seed, long_run, worst=False, full=False):
             cycle = starts[index - 1] + at[1] + 1200
         elif isinstance(at, tuple) and at[0] == "early":
             cycle = starts[index - 1] + at[1]
+        elif isinstance(at, tuple) and at[0] == "end":
+            cycle = starts[index + 1] - at[1]
         else:
             cycle = start + at
         cycle += 3 * handset
@@ -576,6 +592,12 @@ def generate(seed, long_run, worst=False, full=False):
         cached = harq_cache.get((handset, message.harq))
         if header_slot > here + 1 or not target_ok or header_slot < here or \
                 (cached is not None and cached > header_slot):
+            dropped += 1
+            continue
+        # A message whose entry is set up for the slot two later before its
+        # last word is in leaves no version
+        taken_over = setup_times.get((handset, target_index + 2))
+        if taken_over is not None and taken_over <= checked + len(lines) + 2:
             dropped += 1
             continue
         grant = target_case.grant
