@@ -87,13 +87,13 @@ handset, a ``slot_setup_t`` per passed grant to the placement and scrambling
 unit, and a ``frame_t`` for every frame to the placement unit and the framer
 at least 64 cycles before the frame's merge starts.
 
-The grant intake takes grant items from the host port as they arrive and
-queues up to 16 of them for admission, which runs one grant at a time through
-the parameter engine (about 2,700 cycles each). Every field of a set-up is a
-grant field, so the intake sends the set-up of each grant as it passes, and
-the set-ups of slot *n* are in place a few cycles after its batch arrives at
-the start of slot *n* - 1. Admission of eight grants takes up to about 22,000
-cycles. The intake applies admission's checks of slot, fields and repeated
+The grant intake takes grant items from the host port as they arrive, at
+most one every second cycle, and queues up to 16 of them for admission.
+Admission runs one grant at a time through the parameter engine (about 2,700
+cycles each), so eight grants take up to about 22,000 cycles. Every field of
+a set-up is a grant field, so the intake sends the set-up of each grant as it
+passes, and the set-ups of slot *n* are in place a few cycles after its batch
+arrives at the start of slot *n* - 1. The intake applies admission's checks of slot, fields and repeated
 handset, so it sets up exactly the grant that admission takes into the
 engine. A grant that admission then refuses keeps its set-up, and its
 messages are stored but never placed. A batch of a slot that has already
@@ -358,7 +358,11 @@ slot *n* - 1. No part of slot *n* - 2 reads the entry after that. Its frame
 decisions and merges end at least 32 cycles before its slot ends (link
 check), its slot counts leave three cycles after its last merge starts, and
 the batch of slot *n* reaches the datapath only after the slot boundary has
-crossed to the host port and back.
+crossed to the host port and back. A message of slot *n* - 2 can still be
+arriving then, since the longest message takes about 700 cycles on the
+control link. A message whose entry is set up again after its check writes
+no version, stamp or cache entry and is counted as dropped, so it never
+marks a part of slot *n* valid.
 
 3 Clocks and Resets
 ===================
