@@ -234,6 +234,8 @@ def compute_params(grant, tables):
     q     = g // qm
     if q < blocks:
         raise Refused(REASON_SEGMENTATION, f"G / Qm = {q} is below C = {blocks}")
+    if qm * (q // blocks) < k_prime:
+        raise Refused(REASON_SEGMENTATION, f"E = {qm * (q // blocks)} is below K' = {k_prime}")
     split = q % blocks
 
     return Params(

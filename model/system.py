@@ -180,6 +180,8 @@ class System:
         self.tables      = None
         self.load        = None
         self.plans       = {}
+        self.passed      = {}
+        self.held        = []
         self.store       = {}
         self.dl_harq     = {}
         self.ul_harq     = {}
@@ -383,6 +385,8 @@ class System:
         self.generation += 1
         self.tables     = None
         self.plans      = {}
+        self.passed     = {}
+        self.held       = []
         self.store      = {}
         self.dl_harq    = {}
         self.ul_harq    = {}
@@ -452,7 +456,18 @@ class System:
         if generation != self.generation:
             return
         passed = self.host.pass_slot(index, time)
+        grants = self.passed.setdefault(index, {})
+        for entry, _ in passed:
+            grants.setdefault(entry.grant.handset, entry.grant)
+        for old in [old for old in self.passed if old < index - 1]:
+            del self.passed[old]
         self.at(time + self.latency.admission, self.admit, index, passed, generation, priority=ADMIT)
+
+        # Messages held for these grants, in arrival order
+        held = [item for item in self.held if item[0] == index]
+        self.held = [item for item in self.held if item[0] != index]
+        for _, arrival, message, stamp in held:
+            self.judge_message(arrival, message, stamp)
 
     def admit(self, time, index, passed, generation):
         if generation != self.generation:
@@ -692,15 +707,24 @@ class System:
         self.at(time + self.latency.message, self.store_message, message, timing.tick(time),
                 priority=MESSAGE)
 
+    # A message for the next slot that comes before its grants have passed
+    # waits for the pass, so that it is judged against them.
     def store_message(self, time, message, stamp):
         if not self.dp_running or self.dp_started is None or time < self.dp_started:
             return
         here = timing.slot_index(time)
         index = timing.nearest_index(message.slot, self.first_slot, here)
+        if index == here + 1 and index not in self.passed:
+            self.held.append((index, time, message, stamp))
+            return
+        self.judge_message(time, message, stamp)
+
+    def judge_message(self, time, message, stamp):
+        here = timing.slot_index(time)
+        index = timing.nearest_index(message.slot, self.first_slot, here)
         key = (message.handset, index, message.part)
-        plan = self.plans.get(index)
-        job = plan.jobs.get(message.handset) if plan is not None else None
-        in_window = here <= index <= here + 1 and job is not None and message.part in PARTS
+        grant = self.passed.get(index, {}).get(message.handset)
+        in_window = here <= index <= here + 1 and grant is not None and message.part in PARTS
 
         if not message.crc_ok:
             self.crc_slots.add(here)
@@ -711,14 +735,13 @@ class System:
             self.host.count(CTL_DROPPED)
             return
         cached = self.dl_harq.get((message.handset, message.harq))
-        if index > here + 1 or plan is None:
+        if index > here + 1 or grant is None:
             self.host.count(CTL_DROPPED)
             return
-        if index < here or (cached is not None and cached > index) or job is None:
+        if index < here or (cached is not None and cached > index):
             self.host.count(CTL_DROPPED)
             return
 
-        grant = job.grant
         expected = (grant.g_ack, grant.g_csi1, grant.g_csi2)[message.part]
         if message.count != expected or expected == 0:
             self.host.count(CTL_DROPPED)

@@ -14,8 +14,8 @@ sys.path.insert(0, str(ROOT))
 
 from model import olink, timing
 from model import protocol as proto
-from model.hostside import (CONTROL, CTL_CRC_ERRORS, CTL_DROPPED, CTL_RESET, DP_RESET, LANE_HOLD, OUTPUT_ENABLE,
-                            READ_BUDGET, UNDERRUNS)
+from model.hostside import (CONTROL, CTL_CRC_ERRORS, CTL_DROPPED, CTL_MESSAGES, CTL_RESET, DP_RESET, LANE_HOLD,
+                            OUTPUT_ENABLE, READ_BUDGET, UNDERRUNS)
 from model.params import QM_OF_CODE, Grant, Refused, compute_params
 from model.system import Event, ModelError, check_robust, simulate
 from model.tables import (BG_SELECT, CRC, GRAPH_SHAPES, MAP_WORDS, MAPS, RV_START, SYMBOLS, TABLE_WORDS,
@@ -26,7 +26,8 @@ RULE         = "#" + "-" * 78
 TABLE_SEED   = 1
 SMALL_CASES  = ("smoke", "drop", "budget", "uci", "lowqm", "resume", "lifting", "short_blocks",
                 "merge_narrow", "merge_uci", "merge_ptrs", "merge_drain", "merge_uci_qm", "merge_uci_reserved",
-                "merge_full", "select_tbs", "select_kb", "table_load", "ctl_reset_slot", "part3", "hold_reset")
+                "merge_full", "select_tbs", "select_kb", "table_load", "ctl_reset_slot", "part3", "hold_reset",
+                "rate_above_one", "uci_early")
 LARGE_CASES  = ("long",)
 # VERSION is left out, because the image version is not a model result
 REGISTERS    = (0x00,) + tuple(range(0x02, 0x0C)) + tuple(range(0x10, 0x1E))
@@ -135,13 +136,14 @@ def make_grant(slot, handset, tbs, qm, map_index, buffer, rate=512, rv=0, harq=0
 
 def fitted(grant, tables):
     # Segmentation refuses a block whose B' is not a multiple of C, so the
-    # size is raised to the next one that segments.
+    # size is raised to the next one that segments. A larger block never
+    # lowers the code rate, so a rate above one stays an error.
     while True:
         try:
             compute_params(grant, tables)
             return grant
         except Refused as refusal:
-            if refusal.reason != 1:
+            if refusal.reason != 1 or "below K'" in str(refusal):
                 raise
             grant.tbs += 8
 
@@ -291,7 +293,7 @@ def case_smoke(tables):
     for index in (1, 2):
         slot = script.slot(index)
         small = make_grant(slot, 0, 256, 4, 2, buffer=2 * index, rate=300, harq=index)
-        large = fitted(make_grant(slot, 5, 4400, 2, 2, buffer=2 * index + 1, rate=900, harq=index,
+        large = fitted(make_grant(slot, 5, 1000, 2, 2, buffer=2 * index + 1, rate=900, harq=index,
                                   rv=index), tables)
         grants += [small, large]
     for grant in grants:
@@ -325,7 +327,7 @@ def case_drop(tables):
     slot2, slot3 = script.slot(2), script.slot(3)
 
     # Lost frame found by a GAP refusal and resent before the pass
-    resent  = fitted(make_grant(slot2, 1, 30000, 2, 2, buffer=10, rate=700), tables)
+    resent  = fitted(make_grant(slot2, 1, 30000, 2, 0, buffer=10, rate=700), tables)
     data    = script.payload(resent.tbs)
     script.block(10, data, skip={1})
     script.block(10, data, first=proto.MAX_BLOCK_WORDS)
@@ -339,8 +341,8 @@ def case_drop(tables):
     script.block(12, script.payload(owned.tbs))
 
     # Two grants on one buffer
-    first  = make_grant(slot2, 4, 1024, 2, 4, buffer=13, harq=3)
-    second = make_grant(slot3, 4, 1024, 2, 4, buffer=13, harq=3, rv=2)
+    first  = make_grant(slot2, 4, 512, 2, 4, buffer=13, harq=3)
+    second = make_grant(slot3, 4, 512, 2, 4, buffer=13, harq=3, rv=2)
     shared = script.payload(first.tbs)
     script.block(13, shared)
 
@@ -385,15 +387,15 @@ def case_budget(tables):
     script.reg_write([(READ_BUDGET, 1000)])
 
     # Slot 1 over the read budget, slot 2 over the link
-    over_budget = [fitted(make_grant(script.slot(1), handset, 20000, 2, 2, buffer=handset, rate=800), tables)
+    over_budget = [fitted(make_grant(script.slot(1), handset, 20000, 2, 0, buffer=handset, rate=800), tables)
                    for handset in (0, 1)]
     over_link = [make_grant(script.slot(2), handset, 64, 8, 0, buffer=10 + handset)
                  for handset in range(8)]
 
     # Slot 3 with grants refused alone for the map and for segmentation
     map_refused = make_grant(script.slot(3), 0, 256, 2, 2, buffer=20, g_csi1=1400)
-    seg_refused = fitted(make_grant(script.slot(3), 2, 100000, 2, 2, buffer=21, rate=900), tables)
-    seg_refused.g_csi1 = 1232
+    seg_refused = fitted(make_grant(script.slot(3), 2, 100000, 4, 0, buffer=21, rate=900), tables)
+    seg_refused.map, seg_refused.g_csi1 = 2, 2464
     sent        = make_grant(script.slot(3), 3, 256, 2, 2, buffer=22)
 
     # Slot 4 with lane 1 held, so handset 1 underruns and handset 2 does not
@@ -619,6 +621,59 @@ def case_uci(tables):
     return script.first_slot, events, expect, script.forced
 
 
+def case_uci_early(tables):
+    script = Script(first_slot=2, tables=tables, seed=34)
+    rng = script.random
+    patch_tables(tables, [map_change(3, 280)])
+    script.setup()
+
+    # Eight handsets in slot 1 and seven in slot 2, ACK over reserved REs and
+    # CSI part 2 filling the first symbols
+    sizes = (480, 544, 608, 680, 744, 816, 880, 952)
+    grants = {index: [make_grant(script.slot(index), handset, sizes[handset], 2, 3,
+                                 buffer=8 * index + handset, harq=index, ack_mode=1, g_ack=1680,
+                                 g_reserved=1680, g_csi2=2800)
+                      for handset in range(8 if index == 1 else 7)]
+              for index in (1, 2)}
+    for index in (1, 2):
+        for grant in grants[index]:
+            script.block(grant.buffer, script.payload(grant.tbs))
+    script.grants(grants[1] + grants[2])
+
+    # Slot 1 ahead of time, then slot 2 while its grants wait for admission
+    # in every latency set. Handset 7 has no grant in slot 2.
+    at = script.start(0) + 24000
+    for grant in grants[1]:
+        for part in (proto.PART_ACK, proto.PART_CSI2):
+            total = (grant.g_ack, grant.g_csi1, grant.g_csi2)[part]
+            at = script.ctl(message(grant.handset, part, grant.slot, uci_symbols(rng, total, 2)), at,
+                            exact=False) + 50
+    at = script.start(1) + 10440
+    for grant in grants[2]:
+        for part in (proto.PART_ACK, proto.PART_CSI2):
+            total = (grant.g_ack, grant.g_csi1, grant.g_csi2)[part]
+            at = script.ctl(message(grant.handset, part, grant.slot, uci_symbols(rng, total, 2)), at,
+                            exact=False)
+    early_end = script.ctl(message(7, proto.PART_ACK, script.slot(2), uci_symbols(rng, 1680, 2)), at,
+                           exact=False)
+    events = script.finish(at=script.start(3) + 6500)
+
+    def expect(result):
+        admitted = script.start(1) + max(latency.pass_point + latency.admission
+                                         for latency in timing.LATENCY_SETS)
+        assert early_end < admitted
+        for index in (1, 2):
+            for grant in grants[index]:
+                assert record_for(result, grant.slot, grant.handset).flags == {"sent"}
+        slot2 = [frame for frame in result.frames if frame.slot == script.slot(2)]
+        assert len(slot2) == 7 * 13
+        assert not any(frame.header.ack_missing or frame.header.csi_missing for frame in slot2)
+        first = next(frame for frame in slot2 if (frame.handset, frame.symbol) == (0, 0))
+        assert first.csi2_symbols == 2 * first.res
+        assert result.registers[CTL_MESSAGES] == 30 and result.registers[CTL_DROPPED] == 1
+    return script.first_slot, events, expect, script.forced
+
+
 def last_header(tables, index, grants):
     cutoffs = frame_cutoffs(tables, index, grants)
     return timing.TICK_CYCLES * max(cutoffs.values()) + timing.CUTOFF_CYCLES
@@ -791,6 +846,34 @@ def case_short_blocks(tables):
         assert short_params.e_low == short_params.e_high == 4056
         assert (long_params.bg2, long_params.blocks) == (False, 6) and long_params.e_low > 36864
         assert all_sent(result, 2) and len(result.frames) == 2 * 13
+    return script.first_slot, events, expect, script.forced
+
+
+def case_rate_above_one(tables):
+    script = Script(first_slot=2, tables=tables, seed=35)
+    dmrs = 1 << 2 | 1 << 11
+    patch_tables(tables, [map_change(0, 3276, dmrs_mask=dmrs), map_change(1, 3276, dmrs_mask=dmrs)])
+    script.setup()
+
+    # Lane 0 in slot 2 at E = 3,744 below K' = 3,830, lane 1 in slot 3 at
+    # E = K' = 3,832
+    above = [make_grant(script.slot(2), handset, 319680, 8, map_index, buffer=handset, rate=100)
+             for handset, map_index in ((0, 0), (4, 1))]
+    at_limit = make_grant(script.slot(3), 1, 312232, 8, 0, buffer=1, rate=100)
+    for grant in above + [at_limit]:
+        script.block(grant.buffer, script.payload(grant.tbs))
+    script.grants(above + [at_limit])
+    events = script.finish(at=script.start(4) + 15000)
+
+    def expect(result):
+        for grant in above:
+            record = record_for(result, grant.slot, grant.handset)
+            assert record.flags == {"refused"} and record.reason == 1
+        params = compute_params(at_limit, tables)
+        assert (params.blocks, params.zc, params.e_low, params.k_prime) == (82, 384, 3832, 3832)
+        assert record_for(result, at_limit.slot, 1).flags == {"sent"}
+        assert {(frame.slot, frame.handset) for frame in result.frames} == {(at_limit.slot, 1)}
+        assert len(result.frames) == 12
     return script.first_slot, events, expect, script.forced
 
 
@@ -1132,6 +1215,8 @@ CASES = {
     "ctl_reset_slot": case_ctl_reset_slot,
     "part3":        case_part3,
     "hold_reset":   case_hold_reset,
+    "rate_above_one": case_rate_above_one,
+    "uci_early":    case_uci_early,
 }
 
 

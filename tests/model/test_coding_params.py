@@ -154,6 +154,8 @@ def reference(grant, tables, re_counts=None):
     assert q.denominator == 1
     if q < c:
         return 1
+    if qm * math.floor(q / c) < k_prime:
+        return 1
     j = q % c
     e = [qm * math.floor(q / c) if r < c - j else qm * math.ceil(q / c) for r in range(c)]
     return dict(crc_large=a > select.crc_threshold, bg2=bg2, blocks=c, k_prime=int(k_prime), zc=zc,

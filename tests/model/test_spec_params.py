@@ -16,7 +16,7 @@ sys.path.insert(0, str(ROOT))
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from model.params import Grant, Refused, compute_params
-from model.tables import BG_SELECT, CRC, LIFTING, RV_START, generate_tables
+from model.tables import BG_SELECT, CRC, LIFTING, MAP_WORDS, MAPS, RV_START, ResourceMap, Tables, generate_tables
 from test_spec_classes import (QM_VALUES, Refusal, available_sets, map_words_of, outcome,
                                reference_classes)
 
@@ -94,6 +94,8 @@ def reference_params(tables, grant):
     assert g % qm == 0
     q = g // qm
     if q < blocks:
+        raise Refusal(1)
+    if qm * floor_of(Fraction(q, blocks)) < values["k_prime"]:
         raise Refusal(1)
     j = q % blocks
     e = [qm * floor_of(Fraction(q, blocks)) if r < blocks - j else qm * ceil_of(Fraction(q, blocks))
@@ -261,11 +263,44 @@ def test_refusal_order():
         check_params(tables, grant, result)
         assert result == ("refused", reason)
 
-    # G / Qm = C is accepted
+    # G / Qm = C passes the block count but not the code rate
     grant = Grant(qm_code=0, tbs=316824, rate=rate_low, map=narrow, g_csi1=capacity - 84)
     result = model_params(tables, grant)
     check_params(tables, grant, result)
-    assert result["blocks"] == 84 and result["e"] == [1] * 84
+    assert result == ("refused", 1)
+
+
+def twelve_symbol_tables():
+    tables = generate_tables(1)
+    resource_map = ResourceMap(1 << 2 | 1 << 11, [0 if symbol in (2, 11) else 3276 for symbol in range(14)],
+                               [0] * 14, [0] * 14)
+    words = {table_id: list(values) for table_id, values in tables.words.items()}
+    words[MAPS][0:MAP_WORDS] = resource_map.to_words()
+    return Tables.from_words(words)
+
+
+def test_code_rate_limit_at_e_equal_to_k_prime():
+    tables = twelve_symbol_tables()
+
+    # E_low = K' is accepted
+    grant = Grant(qm_code=4, tbs=312232, rate=100, map=0)
+    result = model_params(tables, grant)
+    check_params(tables, grant, result)
+    assert (result["blocks"], result["k_prime"], min(result["e"])) == (82, 3832, 3832)
+
+    # The next size that segments has K' = 3,836 above E
+    grant = Grant(qm_code=4, tbs=312560, rate=100, map=0)
+    assert reference_segmentation(tables, grant)["k_prime"] == 3836
+    result = model_params(tables, grant)
+    check_params(tables, grant, result)
+    assert result == ("refused", 1)
+
+    # 84 blocks of K' = 3,830 at E = 3,744, with G / Qm well above C
+    grant = Grant(qm_code=4, tbs=319680, rate=100, map=0)
+    assert reference_segmentation(tables, grant)["k_prime"] == 3830
+    result = model_params(tables, grant)
+    check_params(tables, grant, result)
+    assert result == ("refused", 1)
 
 #------------------------------------------------------------------------------
 # Deliberately wrong inputs

@@ -68,8 +68,8 @@ def test_slot_over_the_link_is_refused_as_a_whole(tables):
 def test_slot_over_the_read_budget_is_refused(tables):
     script = script_for(tables)
     script.reg_write([(READ_BUDGET, 250)])
-    over = [make_grant(script.slot(1), handset, 4000, 2, 2, buffer=handset) for handset in (0, 1, 2)]
-    under = [make_grant(script.slot(2), handset, 4000, 2, 2, buffer=4 + handset, harq=1) for handset in (0, 1)]
+    over = [make_grant(script.slot(1), handset, 4000, 2, 0, buffer=handset) for handset in (0, 1, 2)]
+    under = [make_grant(script.slot(2), handset, 4000, 2, 0, buffer=4 + handset, harq=1) for handset in (0, 1)]
     result = run(script, over + under)
     assert [record_for(result, grant.slot, grant.handset).reason for grant in over] == [4, 4, 4]
     assert [record_for(result, grant.slot, grant.handset).flags for grant in under] == [{"sent"}] * 2
@@ -209,6 +209,58 @@ def test_early_and_stale_messages_are_dropped(tables):
     assert result.registers[CTL_DROPPED] == 3 and result.registers[CTL_MESSAGES] == 1
     assert [record.flags for record in result.records] == [
         {"sent"}, {"sent", "ack_missing"}, {"sent", "ack_missing"}]
+
+
+def ack_grants(script, handsets=(0,), slot_index=2, **fields):
+    return [make_grant(script.slot(slot_index), handset, 256, 2, 2, buffer=handset, harq=slot_index, ack_mode=2,
+                       g_ack=8, **fields) for handset in handsets]
+
+
+def test_message_before_the_pass_is_held_until_it(tables):
+    script = script_for(tables)
+    grants = ack_grants(script)
+    script.ctl(message(0, 0, grants[0].slot, [0, 1, 2, 2, 1, 3, 2, 2]), script.start(1) - 40)
+    latency = Latency(training=1000, pass_point=300, message=50)
+    held = run(script, grants, latency=latency)
+    assert held.registers[CTL_MESSAGES] == 1 and held.registers[CTL_DROPPED] == 0
+    assert [record.flags for record in held.records] == [{"sent"}]
+
+    script = script_for(tables)
+    script.ctl(message(0, 0, grants[0].slot, [0, 1, 2, 2, 1, 3, 2, 2]), script.start(1) - 40)
+    send_grants(script, grants)
+    events = script.finish(at=script.start(4) + 3000)
+    check_robust(events, script.first_slot)
+
+
+def test_message_after_the_pass_and_before_admission(tables):
+    script = script_for(tables)
+    grants = ack_grants(script, handsets=(0, 1))
+
+    # Handset 1's block is never written, so its grant does not pass
+    script.block(0, script.payload(256))
+    script.grants(grants)
+    for handset in (0, 1):
+        script.ctl(message(handset, 0, grants[0].slot, [0, 1, 2, 2, 1, 3, 2, 2]),
+                   script.start(1) + 1000 + 500 * handset)
+    events = script.finish(at=script.start(4) + 3000)
+    result = simulate(events, script.first_slot, Latency(training=1000, admission=20000))
+    assert result.registers[CTL_MESSAGES] == 1 and result.registers[CTL_DROPPED] == 1
+    assert record_for(result, grants[0].slot, 0).flags == {"sent"}
+    assert record_for(result, grants[1].slot, 1).flags == {"expired"}
+    check_robust(events, script.first_slot)
+
+
+def test_message_for_a_passed_grant_that_is_refused(tables):
+    script = script_for(tables)
+    refused = make_grant(script.slot(2), 0, 256, 2, 2, buffer=0, harq=2, g_csi1=1400)
+    sent = ack_grants(script, handsets=(1,))[0]
+    script.ctl(message(0, 1, refused.slot, [1] * 1400), script.start(1) + 30000)
+    script.ctl(message(1, 0, sent.slot, [0, 1, 2, 2, 1, 3, 2, 2]), script.start(1) + 32000)
+    result = run(script, [refused, sent])
+    assert result.registers[CTL_MESSAGES] == 2 and result.registers[CTL_DROPPED] == 0
+    record = record_for(result, refused.slot, 0)
+    assert record.flags == {"refused"} and record.reason == 2
+    assert {frame.handset for frame in result.frames} == {1}
 
 
 def test_crc_error_flags_the_running_slot(tables):
