@@ -81,7 +81,8 @@ lane:
 	@$(STEP) lane 900 tests/lane/run.sh
 
 SHORT_CASES := smoke sdram_read rx_burst lowqm drop budget uci resume lifting short_blocks \
-               merge_narrow merge_uci merge_ptrs merge_drain select_tbs select_kb table_load reset_reply
+               merge_narrow merge_uci merge_ptrs merge_drain select_tbs select_kb table_load reset_reply \
+               rate_above_one uci_early
 
 top-cases-short:
 	@$(STEP) top-cases-short 2400 tests/top/run.sh $(SHORT_CASES)

@@ -342,6 +342,10 @@ ctl_reset_slot  2            a bad CRC in slot 1, the UCI of slot 2 stored durin
                              slot 1, and ``CONTROL.ctl_reset`` held while the
                              records of slot 2 are formed
 part3           2            a part 3 message with a good CRC in a running slot
+uci_early       2            the ACK and CSI part 2 messages of the next slot
+                             for seven handsets sent back to back from 87 us
+                             into a slot, before that slot is admitted, and one
+                             for the eighth handset, which has no grant there
 hold_reset      2            seven frames padded by ``LANE_HOLD`` in one slot, then
                              ``CONTROL.dp_reset`` for 10 us
 long            7            ten slots of all eight handsets with random maps, both
@@ -350,8 +354,8 @@ long            7            ten slots of all eight handsets with random maps, b
 ==============  ===========  =======================================================
 
 The cases below each hold one slot at a corner of the coding chain or the
-merge schedule (merge_full holds two), and every frame must be sent exact
-and whole.
+merge schedule (merge_full and rate_above_one hold two), and every frame must
+be sent exact and whole.
 
 ==================  ===========  ====================================================
 Case                First slot   Content
@@ -361,6 +365,9 @@ lifting             2            one block a lane at Zc 32 (graph 1) and Zc 8, 4
 short_blocks        2            lane 0 with 84 blocks of E = 4,056 bits at Qm 8 on
                                  handset 0 and six blocks longer than the ring on
                                  handset 4, full band
+rate_above_one      2            two full-band grants on lane 0 at E = 3,744 below
+                                 K' = 3,830, refused, and one on lane 1 in the next
+                                 slot at E = K' = 3,832, both 12 symbols at Qm 8
 merge_narrow        2            eight frames of D = 3 back to back in every symbol
 merge_uci           7            eight frames of D = 85 a symbol, each with CSI
                                  part 1 of 600 and part 2 of 4,008 symbols
