@@ -198,7 +198,7 @@ def test_against_fractions(seed):
     rng = random.Random(seed)
     re_counts = [direct_re_count(resource_map) for resource_map in tables.maps]
     outcomes = {"match": 0, "refused": 0, "map": 0}
-    for _ in range(1500):
+    for _ in range(1800):
         grant = random_grant(rng)
         try:
             params = compute_params(grant, tables)

@@ -90,7 +90,7 @@ def test_naive_loop_sees_wrong_wrap(tables):
 
 
 def test_selection_start_and_length(tables):
-    grant = Grant(qm_code=1, tbs=4000, rate=500, rv=1, map=4)
+    grant = Grant(qm_code=1, tbs=4000, rate=500, rv=1, map=5)
     params = compute_params(grant, tables)
     codeword = encoded_block(random.Random(4), params, tables)
     selected = rate_match(codeword, params, 0)
