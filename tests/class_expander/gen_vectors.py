@@ -20,7 +20,7 @@ def directed_slots(rng):
     maps = [
         ref.make_map([2], {l: (3276, 0, 0) for l in range(14) if l != 2}),
         ref.make_map([2, 11], {l: (3276, 48, 7) for l in range(14) if l not in (2, 11)}),
-        ref.make_map([0], {1: (12, 0, 0), 5: (24, 2, 1)}),
+        ref.make_map([0], {1: (36, 0, 0), 5: (24, 2, 1)}),
         ref.make_map([1], {0: (600, 0, 0), 2: (300, 12, 3), 3: (300, 0, 0), 4: (300, 0, 0),
                            5: (300, 0, 0), 9: (300, 3, 0)}),
         ref.make_map([3], {l: (3275, 2, 1) for l in range(14) if l != 3}),
@@ -32,7 +32,7 @@ def directed_slots(rng):
     rows = [
         [dict(map=0, qm_code=1, ack_mode=1, g_ack=40, g_reserved=8000, g_csi1=2000, g_csi2=4000),
          dict(map=1, qm_code=2, ack_mode=2, g_ack=1000, g_csi1=1200, g_csi2=2000),
-         dict(map=3, qm_code=0, ack_mode=1, g_ack=10, g_reserved=700, g_csi1=300, g_csi2=1500, tbs=400),
+         dict(map=3, qm_code=0, ack_mode=1, g_ack=10, g_reserved=700, g_csi1=300, g_csi2=1500, tbs=64),
          dict(map=3, qm_code=3, ack_mode=2, g_ack=600, g_csi1=1200, g_csi2=2400, tbs=4000),
          dict(map=2, qm_code=0, ack_mode=1, g_ack=2, g_reserved=5, g_csi1=9, g_csi2=4, tbs=8),
          dict(map=4, qm_code=4, ack_mode=1, g_ack=8, g_reserved=8000, g_csi1=800, g_csi2=800),

@@ -90,7 +90,7 @@ def compute_params(g, tables):
         p["reason"] = refusal.reason
         params = None
         # the symbol walk runs unless segmentation refused the grant before it
-        walked = refusal.reason == model_params.REASON_MAP or "G / Qm" in str(refusal)
+        walked = refusal.reason == model_params.REASON_MAP or "G / Qm" in str(refusal) or "below K'" in str(refusal)
     if params is not None:
         p.update({name: int(getattr(params, name)) for name in
                   ("crc_large", "bg2", "blocks", "k_prime", "zc", "set_index", "ncb", "k0",
