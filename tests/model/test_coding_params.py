@@ -154,6 +154,8 @@ def reference(grant, tables, re_counts=None):
     assert q.denominator == 1
     if q < c:
         return 1
+    if qm * math.floor(q / c) < k_prime:
+        return 1
     j = q % c
     e = [qm * math.floor(q / c) if r < c - j else qm * math.ceil(q / c) for r in range(c)]
     return dict(crc_large=a > select.crc_threshold, bg2=bg2, blocks=c, k_prime=int(k_prime), zc=zc,
@@ -196,7 +198,7 @@ def test_against_fractions(seed):
     rng = random.Random(seed)
     re_counts = [direct_re_count(resource_map) for resource_map in tables.maps]
     outcomes = {"match": 0, "refused": 0, "map": 0}
-    for _ in range(1500):
+    for _ in range(1800):
         grant = random_grant(rng)
         try:
             params = compute_params(grant, tables)
