@@ -22,7 +22,7 @@ Unit                       Module, folder               Count  RAMs    Estimate
 Top level, clocks, resets  ulsch_top, clock_reset, top  1      0
 Host port, SDRAM           host_port, host              1      12      12
 Scheduler                  scheduler, sched             1      13      20
-Segmentation and CRC       seg_crc, lane                4      1       2
+Segmentation and CRC       seg_crc, lane                4      2       2
 LDPC encoder               ldpc_encoder, lane           4      9       4
 Rate matcher               rate_matcher, lane           4      12      12
 Readout window             rm_window, lane              4      0
@@ -65,6 +65,8 @@ read_request_ready[4]   out
 read_data_valid[4]      out    data 32, last      read completion words, in
                                                   request order, no back
                                                   pressure
+read_urgent[4]          in     1                  lane l runs low on input
+                                                  (level, 2.3.3)
 slot_start              in     pulse, slot 16     datapath slot boundary
 read_budget             out    16                 words per slot
 lane_hold               out    4                  diagnostic hold of lane reads
@@ -227,6 +229,49 @@ Where the bound falls below 12.24 bits a cycle (Zc 320 and below on graph
 Each handset's ring takes codeword bits in order as ``ring_data`` (32 bits)
 with ``ring_count`` (1 to 32) valid bits from bit 31 down.
 
+2.3.3 Lane input
+^^^^^^^^^^^^^^^^
+
+Segmentation reads each handset's transport block from its own 512 words of
+a 1,024-word buffer in two DP16KD. The lane keeps up to 16 bursts of 32
+words requested or buffered ahead of segmentation for each handset. A handset
+is urgent while one of its bursts is outstanding and fewer than 128 landed
+words are left ahead of segmentation, and the lane then raises
+``read_urgent``. The SDRAM arbiter alternates bursts between the write side
+and the lane side, and on the lane side it serves the urgent ports in turn
+ahead of the others (interface document, section 7).
+
+The lane rates of 2.3.2 assume that input is always ready. The SDRAM figures
+behind that assumption are listed below, for 0.9 Gb/s of block writes in
+blocks of 366 words, one block every 13.0 us.
+
+==============================================  ================  ============
+Quantity                                        Words/us          Bursts/us
+==============================================  ================  ============
+SDRAM, 32-word bursts with a row miss (38 cy)   84.2              2.63
+Block writes, 12 or 13 bursts a block           28.2              1.00
+Lane side under alternation, write side busy    42.1              1.32
+Lane side averaged over a block period          52.2              1.63
+Read budget (READ_BUDGET default)               41.9              1.31
+One lane at 12.24 output bits a cycle           45.9              1.43
+Segmentation at 16 bits a cycle                 60.0              1.88
+==============================================  ================  ============
+
+A block occupies 26 alternating bursts (9.9 us), and the lane side has the
+bus alone for the 3.1 us left of the period, which gives its average. The
+write side needs 1.00 of the 1.32 bursts a microsecond that alternation
+leaves it, so the write queue never backs up. A lane reads at most as many
+bits as it sends, because E is at least K', so over a symbol it needs at
+most 45.9 words a microsecond, and over a slot all lanes together need at
+most the read budget. Both are below the lane side's average.
+
+Because urgent ports are served first, a lane that runs low takes the whole
+lane side. During a block it falls behind segmentation at 16 bits a cycle by
+at most 60.0 - 42.1 = 17.9 words a microsecond, 177 words over the 9.9 us,
+which fits in the 384 words above the urgent level. The 128 words below that
+level cover the wait for its first burst, at most three bursts and a refresh
+(1.3 us, 78 words). Several urgent lanes share the lane side in turn.
+
 2.4 Placement, scrambler and framer
 -----------------------------------
 
@@ -358,6 +403,7 @@ clk_sys    clk_dp     grants, tables, read data         async_fifo
 clk_dp     clk_sys    read requests, records            async_fifo
 clk_dp     clk_sys    slots, message counts             four-phase handshake
 clk_dp     clk_sys    underrun events                   pulse_sync
+clk_dp     clk_sys    lane urgent levels                sync_bit
 clk_sys    clk_dp     settings                          four-phase handshake
 clk_ctl    clk_dp     messages with stamps              async_fifo
 clk_ctl    clk_dp     CRC-error events                  pulse_sync

@@ -396,8 +396,10 @@ block in bits 31:24 of word 0, and bit 7 of each byte first.
 Block reads from the lanes are requests of 32 aligned words tagged with the
 datapath epoch. The arbiter serves refresh first, waiting for the burst in
 progress, then alternates bursts between the write queue and the four lane
-ports: after a write burst it serves the next lane port in turn, and after a
-lane burst the write queue. A side with nothing to do yields to the other. A
+ports: after a write burst it serves a lane port, and after a lane burst the
+write queue. The lane ports are served in turn, and a port whose lane raises
+``read_urgent`` goes ahead of the ports that do not. A side with nothing to
+do yields to the other. A
 WRITE command waits until CAS latency + 2 cycles after the last READ, so
 read data and write data never meet on DQ. The arbiter model checks a
 bound on the service time of a lane request at its reduced size (two lane

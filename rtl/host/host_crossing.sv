@@ -45,6 +45,7 @@ module host_crossing
   input  logic                   sys_record_ready,
 
   output logic [3:0]             sys_port_valid,
+  output logic [3:0]             sys_port_urgent,
   output logic [3:0][23:0]       sys_port_address,
   input  logic [3:0]             sys_port_pop,
 
@@ -83,6 +84,7 @@ module host_crossing
   input  logic [3:0]             read_request_valid,
   input  logic [3:0][23:0]       read_request_address,
   output logic [3:0]             read_request_ready,
+  input  logic [3:0]             read_urgent,
 
   output logic [3:0]             read_data_valid,
   output logic [3:0][31:0]       read_data,
@@ -334,6 +336,10 @@ module host_crossing
     always_ff @(posedge clk_sys)
       if (fifo_ready) sys_port_address[l] <= fifo_address;
   end
+
+  // The urgent levels change slowly against a burst, so a level that is
+  // seen a few cycles late costs at most one burst of the wrong lane.
+  sync_bit #(.WIDTH(4)) urgent_cell (.clk (clk_sys), .rst (rst_sys), .in (read_urgent), .out (sys_port_urgent));
 
   //============================================================================
   // Slot boundaries

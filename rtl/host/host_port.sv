@@ -34,6 +34,7 @@ module host_port
   input  logic [3:0] read_request_valid, input logic [3:0][23:0] read_request_address,
   output logic [3:0] read_request_ready,
   output logic [3:0] read_data_valid, output logic [3:0][31:0] read_data, output logic [3:0] read_data_last,
+  input  logic [3:0] read_urgent,
   input  logic slot_start, input logic [15:0] current_slot,
   output logic [15:0] read_budget, output logic [3:0] lane_hold, output logic output_enable,
   output logic [3:0] epoch, output logic [15:0] resume_slot,
@@ -371,7 +372,7 @@ module host_port
 
   logic             commit_valid, commit_ready;
   commit_t          commit;
-  logic [3:0]       port_valid, port_pop;
+  logic [3:0]       port_valid, port_urgent, port_pop;
   logic [3:0][23:0] port_address;
   logic             host_read_valid, host_read_ready, host_read_tag, host_ready_tag;
   logic [23:0]      host_read_address;
@@ -387,7 +388,7 @@ module host_port
     .write_valid (head_valid), .write_descriptor (head), .write_pop (head_pop),
     .write_index, .write_word, .write_data_pop,
     .commit_valid, .commit, .commit_ready,
-    .port_valid, .port_address, .port_pop,
+    .port_valid, .port_urgent, .port_address, .port_pop,
     .host_valid (host_read_valid), .host_address (host_read_address), .host_count (host_read_count),
     .host_tag (host_read_tag), .host_ready (host_read_ready), .host_ready_tag,
     .lane_data_valid, .lane_data_lane, .lane_data_last, .lane_data,
@@ -450,14 +451,15 @@ module host_port
     .sys_data_valid (lane_data_valid), .sys_data_lane (lane_data_lane), .sys_data_last (lane_data_last),
     .sys_data (lane_data), .sys_data_overflow (data_overflow),
     .sys_record_valid, .sys_record, .sys_record_turn (record_turn), .sys_record_ready,
-    .sys_port_valid (port_valid), .sys_port_address (port_address), .sys_port_pop (port_pop),
+    .sys_port_valid (port_valid), .sys_port_urgent (port_urgent), .sys_port_address (port_address),
+    .sys_port_pop (port_pop),
     .sys_slot_event (slot_event), .sys_slot (slot_event_slot),
     .sys_read_budget, .sys_lane_hold, .sys_output_enable, .sys_settings_refresh (dp_exit),
     .sys_underrun (underrun_pulse), .sys_dropped (dropped_step), .sys_stored (stored_step),
     .grant_valid, .grant_item, .grant_ready,
     .table_valid, .table_id, .table_addr, .table_data, .table_last, .table_ready, .tables_loading,
     .record_valid, .record, .record_ready,
-    .read_request_valid, .read_request_address, .read_request_ready,
+    .read_request_valid, .read_request_address, .read_request_ready, .read_urgent,
     .read_data_valid, .read_data, .read_data_last,
     .slot_start, .current_slot,
     .read_budget, .lane_hold, .output_enable,

@@ -30,6 +30,7 @@ module sdram_ctrl
 
   // Lane ports, 32 aligned words a request
   input  logic [3:0]             port_valid,
+  input  logic [3:0]             port_urgent,
   input  logic [3:0][23:0]       port_address,
   output logic [3:0]             port_pop,
 
@@ -180,22 +181,27 @@ module sdram_ctrl
   //============================================================================
 
   // Refresh first, then the write side and the lane ports in turn. The
-  // write side alternates between the write queue and host reads.
-  logic [3:0] order;
+  // write side alternates between the write queue and host reads, and the
+  // lane side serves an urgent port ahead of the others.
+  logic [3:0] urgent, candidates, order;
   logic       lane_found;
   logic [1:0] lane_pick;
   logic       take_write, take_host, take_lane;
   logic       write_ready_side;
 
-  // The next lane is picked a cycle ahead from registered ports. A taken
-  // port drops three cycles later, and the next lane changes at a take, both
-  // long before the next selection.
+  // The next lane is picked a cycle ahead from registered ports, among the
+  // urgent ones if there are any. A taken port drops three cycles later,
+  // and the next lane changes at a take, both long before the next
+  // selection.
+  assign urgent     = port_valid & port_urgent;
+  assign candidates = urgent != '0 ? urgent : port_valid;
+
   always_comb
     case (next_lane)
-      2'd0:    order = port_valid;
-      2'd1:    order = {port_valid[0],   port_valid[3:1]};
-      2'd2:    order = {port_valid[1:0], port_valid[3:2]};
-      default: order = {port_valid[2:0], port_valid[3]};
+      2'd0:    order = candidates;
+      2'd1:    order = {candidates[0],   candidates[3:1]};
+      2'd2:    order = {candidates[1:0], candidates[3:2]};
+      default: order = {candidates[2:0], candidates[3]};
     endcase
 
   logic       lane_seen;

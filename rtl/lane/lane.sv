@@ -24,6 +24,7 @@ module lane
   input  logic [31:0]      read_data,
   input  logic             read_data_last,
   input  logic             lane_hold,
+  output logic             read_urgent,
 
   output logic [1:0]       ring_valid,
   output logic [1:0][31:0] ring_data,
@@ -212,7 +213,7 @@ module lane
     .block_done,
     .block_done_handset,
     .read_request_valid, .read_request_address, .read_request_ready,
-    .read_data_valid, .read_data, .read_data_last, .lane_hold,
+    .read_data_valid, .read_data, .read_data_last, .lane_hold, .read_urgent,
     .start_valid, .start_ready, .start_bg2, .start_zc, .start_set,
     .info_valid, .info_ready, .info_data
   );

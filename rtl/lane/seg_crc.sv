@@ -40,6 +40,7 @@ module seg_crc
   input  logic [31:0]  read_data,
   input  logic         read_data_last,
   input  logic         lane_hold,
+  output logic         read_urgent,
 
   output logic         start_valid,
   input  logic         start_ready,
@@ -99,13 +100,13 @@ module seg_crc
   // Read requests
   //============================================================================
 
-  // Each handset owns 256 words of the buffer. Pointers count words modulo
-  // 1,024, so a fetch pointer that a job start has moved past the write
+  // Each handset owns 512 words of the buffer. Pointers count words modulo
+  // 2,048, so a fetch pointer that a job start has moved past the write
   // pointer still compares as not yet written. Bursts are issued on whole
   // bursts of the buffer, so the issue pointer counts bursts.
-  logic [4:0]  issue_pointer [2];
-  logic [9:0]  write_pointer [2];
-  logic [9:0]  consume_pointer [2];
+  logic [5:0]  issue_pointer [2];
+  logic [10:0] write_pointer [2];
+  logic [10:0] consume_pointer [2];
 
   logic        request_pending;
   logic        request_handset;
@@ -138,7 +139,7 @@ module seg_crc
 
   always_comb
     for (int h = 0; h < 2; h++)
-      wanted_next[h] = bursts_more[h] && issue_pointer[h] - consume_pointer[h][9:5] <= 5'd7;
+      wanted_next[h] = bursts_more[h] && issue_pointer[h] - consume_pointer[h][10:5] <= 6'd15;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -229,7 +230,7 @@ module seg_crc
         else if (request_issue && request_pick == h[0])
           bursts_more[h] <= burst_read[8:0] != 9'd1;
         if (request_issue && request_pick == h[0])
-          issue_pointer[h] <= issue_pointer[h] + 5'd1;
+          issue_pointer[h] <= issue_pointer[h] + 6'd1;
       end
     end
 
@@ -242,12 +243,12 @@ module seg_crc
   //============================================================================
 
   (* no_rw_check *)
-  logic [31:0] buffer [512];
-  logic [9:0]  fetch_pointer;
+  logic [31:0] buffer [1024];
+  logic [10:0] fetch_pointer;
   logic        word_waiting, pointer_moved;
   logic        fetch;
   logic [31:0] fetched;
-  logic [9:0]  fetch_distance;
+  logic [10:0] fetch_distance;
 
   // Completion words are registered with their handset before they are
   // written, which keeps the tag lookup apart from the pointer increment.
@@ -285,9 +286,9 @@ module seg_crc
     end else begin
       popped <= pop;
       if (landed_valid)
-        write_pointer[completion_handset] <= write_pointer[completion_handset] + 10'd1;
+        write_pointer[completion_handset] <= write_pointer[completion_handset] + 11'd1;
       if (popped)
-        consume_pointer[handset] <= consume_pointer[handset] + 10'd1;
+        consume_pointer[handset] <= consume_pointer[handset] + 11'd1;
       if (job_apply)
         consume_pointer[job_apply_handset] <= {issue_pointer[job_apply_handset],
                                                job_apply_address[4:0]};
@@ -295,11 +296,35 @@ module seg_crc
 
   always_ff @(posedge clk)
     if (landed_valid)
-      buffer[{completion_handset, write_pointer[completion_handset][7:0]}] <= landed_data;
+      buffer[{completion_handset, write_pointer[completion_handset][8:0]}] <= landed_data;
+
+  // A handset is urgent while a burst of it is outstanding and fewer than
+  // 128 landed words are left ahead of segmentation. A job start that moves
+  // the consume pointer past the write pointer counts as nothing landed.
+  logic [10:0] landed_ahead [2];
+  logic [1:0] outstanding, running_low;
+
+  always_comb
+    for (int h = 0; h < 2; h++)
+      running_low[h] = landed_ahead[h][10] || landed_ahead[h][10:7] == 4'd0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      outstanding <= '0;
+      read_urgent <= 1'b0;
+      for (int h = 0; h < 2; h++)
+        landed_ahead[h] <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        landed_ahead[h] <= write_pointer[h] - consume_pointer[h];
+        outstanding[h]  <= issue_pointer[h] != write_pointer[h][10:5];
+      end
+      read_urgent <= |(outstanding & running_low);
+    end
 
   always_ff @(posedge clk)
     if (fetch)
-      fetched <= buffer[{handset, fetch_pointer[7:0]}];
+      fetched <= buffer[{handset, fetch_pointer[8:0]}];
 
   //============================================================================
   // Segmentation context, one per handset
@@ -577,9 +602,9 @@ module seg_crc
     if (phase == PREPARE)
       fetch_pointer <= consume_pointer[handset];
     else if (fetch)
-      fetch_pointer <= fetch_pointer + 10'd1;
+      fetch_pointer <= fetch_pointer + 11'd1;
     pointer_moved <= phase == PREPARE;
-    word_waiting  <= fetch_distance != 10'd0 && !fetch_distance[9];
+    word_waiting  <= fetch_distance != 11'd0 && !fetch_distance[10];
   end
 
   //============================================================================

@@ -106,7 +106,7 @@ module ulsch_top
   status_record_t      record;
   logic [3:0]          read_request_valid, read_request_ready;
   logic [3:0][23:0]    read_request_address;
-  logic [3:0]          read_data_valid, read_data_last;
+  logic [3:0]          read_data_valid, read_data_last, read_urgent;
   logic [3:0][31:0]    read_data;
   logic                slot_start;
   logic [15:0]         current_slot;
@@ -136,7 +136,7 @@ module ulsch_top
     .table_valid, .table_id, .table_addr, .table_data, .table_last, .table_ready, .tables_loading,
     .record_valid, .record, .record_ready,
     .read_request_valid, .read_request_address, .read_request_ready,
-    .read_data_valid, .read_data, .read_data_last,
+    .read_data_valid, .read_data, .read_data_last, .read_urgent,
     .slot_start, .current_slot,
     .read_budget, .lane_hold, .output_enable, .epoch, .resume_slot,
     .underrun_event, .dropped_messages, .stored_messages,
@@ -182,7 +182,7 @@ module ulsch_top
     .table_valid, .table_id, .table_addr, .table_data, .table_last, .table_ready, .tables_loading,
     .record_valid, .record, .record_ready,
     .read_request_valid, .read_request_address, .read_request_ready,
-    .read_data_valid, .read_data, .read_data_last,
+    .read_data_valid, .read_data, .read_data_last, .read_urgent,
     .slot_start, .current_slot,
     .read_budget, .lane_hold, .output_enable, .epoch, .resume_slot,
     .message_valid, .message_first, .message_header, .message_data,

@@ -127,7 +127,7 @@ module tb_host_port
     .grant_valid, .grant_item, .grant_ready,
     .table_valid, .table_id, .table_addr, .table_data, .table_last, .table_ready, .tables_loading,
     .record_valid, .record, .record_ready,
-    .read_request_valid, .read_request_address, .read_request_ready,
+    .read_request_valid, .read_request_address, .read_request_ready, .read_urgent (4'h0),
     .read_data_valid, .read_data, .read_data_last,
     .slot_start, .current_slot,
     .read_budget, .lane_hold, .output_enable, .epoch, .resume_slot,

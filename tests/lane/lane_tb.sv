@@ -31,6 +31,7 @@ module lane_tb
   logic [31:0]      read_data;
   logic             read_data_last = 1'b0;
   logic             lane_hold = 1'b0;
+  logic             read_urgent;
   logic [1:0]       ring_valid;
   logic [1:0][31:0] ring_data;
   logic [1:0][5:0]  ring_count;

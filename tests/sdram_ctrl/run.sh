@@ -64,7 +64,7 @@ for rule in "${rules[@]}"; do
 done
 
 # The checks of the load testbench on bad inputs
-for fault in data epoch order bound light; do
+for fault in data epoch order bound light urgent; do
   extra=()
   [ "$fault" = data ] && extra=(+sdram_corrupt_read=5000)
   ( timeout 300 "$out/load/Vtb_sdram_ctrl" +fault="$fault" +sdram_quiet "${extra[@]}" >"$out/fault_$fault.log" 2>&1 ) &
@@ -81,7 +81,7 @@ for seed in "${seeds[@]}"; do result "$out/load_$seed.log" "load, seed $seed" pa
 for seed in "${seeds[@]}"; do result "$out/reset_$seed.log" "resets, seed $seed" pass; done
 for fault in hold data; do result "$out/reset_fault_$fault.log" "reset bad input $fault" fail; done
 for rule in "${rules[@]}"; do result "$out/rule_${rule// /_}.log" "model rule $rule" pass; done
-for fault in data epoch order bound light; do result "$out/fault_$fault.log" "bad input $fault" fail; done
+for fault in data epoch order bound light urgent; do result "$out/fault_$fault.log" "bad input $fault" fail; done
 for name in $(cat "$out/cases.txt"); do result "$out/case_$name.log" "case $name" pass; done
 
 echo "$passed passed, $failed failed"

@@ -70,7 +70,7 @@ module tb_arbiter_cases
     .write_valid (head_valid && !held), .write_descriptor (head), .write_pop (head_pop),
     .write_index (data_index), .write_word (data_word), .write_data_pop (data_pop),
     .commit_valid, .commit, .commit_ready,
-    .port_valid, .port_address, .port_pop,
+    .port_valid, .port_urgent (4'h0), .port_address, .port_pop,
     .host_valid (1'b0), .host_address ('0), .host_count ('0), .host_tag (1'b0), .host_ready,
     .lane_data_valid, .lane_data_lane, .lane_data_last, .lane_data,
     .host_data_valid, .host_data_tag, .host_data,

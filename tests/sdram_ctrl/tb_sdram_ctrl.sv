@@ -34,7 +34,7 @@ module tb_sdram_ctrl
   logic [7:0]        pushed, popped;
   logic              commit_valid, commit_ready;
   commit_t           commit;
-  logic [3:0]        port_valid, port_pop;
+  logic [3:0]        port_valid, port_urgent, port_pop;
   logic [3:0][23:0]  port_address;
   logic              host_valid, host_ready, host_tag;
   logic [23:0]       host_address;
@@ -58,7 +58,7 @@ module tb_sdram_ctrl
     .write_valid (head_valid), .write_descriptor (head), .write_pop (head_pop),
     .write_index (data_index), .write_word (data_word), .write_data_pop (data_pop),
     .commit_valid, .commit, .commit_ready,
-    .port_valid, .port_address, .port_pop,
+    .port_valid, .port_urgent, .port_address, .port_pop,
     .host_valid, .host_address, .host_count, .host_tag, .host_ready,
     .lane_data_valid, .lane_data_lane, .lane_data_last, .lane_data,
     .host_data_valid, .host_data_tag, .host_data,
@@ -256,10 +256,14 @@ module tb_sdram_ctrl
   longint      lane_words = 0, lane_words_dropped = 0;
   int          purge_epoch = -1;
   bit          order_fault_done = 1'b0;
+  bit          urgent_phase = 1'b0;
+  longint      urgent_wait = 0;
 
+  // Lane 0 is marked urgent in its own phase, except in the fault run.
   always @(negedge clk)
     for (int l = 0; l < 4; l++) begin
       port_valid[l]   = lane_queue[l].size() != 0;
+      port_urgent[l]  = urgent_phase && l == 0 && fault != "urgent";
       port_address[l] = port_valid[l] ? 24'(lane_queue[l][0]) : 24'h0;
     end
 
@@ -304,7 +308,10 @@ module tb_sdram_ctrl
         lane_words++;
         lane_pending[l][0].received = r.received + 1;
         if (r.received == 31) begin
-          if (r.epoch == int'(epoch) && cycle - r.head > longest_wait) longest_wait = cycle - r.head;
+          if (urgent_phase) begin
+            if (l == 0 && cycle - r.head > urgent_wait) urgent_wait = cycle - r.head;
+          end else if (r.epoch == int'(epoch) && cycle - r.head > longest_wait)
+            longest_wait = cycle - r.head;
           void'(lane_pending[l].pop_front());
         end
       end
@@ -393,12 +400,19 @@ module tb_sdram_ctrl
   bit     measuring = 1'b0;
 
   longint busy_reads = 0;
+  longint urgent_writes = 0, urgent_lane_words [4] = '{0, 0, 0, 0};
 
   always @(posedge clk)
     if (measuring) begin
       busy_cycles++;
       if (!cs_n && !cas_n && ras_n) busy_words++;
       if (!cs_n && !cas_n && ras_n && we_n) busy_reads++;
+    end
+
+  always @(posedge clk)
+    if (urgent_phase) begin
+      if (!cs_n && !cas_n && ras_n && !we_n) urgent_writes++;
+      if (lane_data_valid) urgent_lane_words[lane_data_lane]++;
     end
 
   //============================================================================
@@ -490,6 +504,18 @@ module tb_sdram_ctrl
     lanes_on = 1'b0;
     repeat (2000) @(posedge clk);
 
+    // Lane 0 urgent while the write queue and the other three lanes keep
+    // requests waiting
+    read_base    = fill_base;
+    read_span    = 24'h8000;
+    urgent_phase = 1'b1;
+    lanes_on     = 1'b1;
+    write_region(24'h30_0000, 24'h4_0000, LOAD_CYCLES / 2000);
+    lanes_on = 1'b0;
+    repeat (2000) @(posedge clk);
+    urgent_phase = 1'b0;
+    drain();
+
     for (int l = 0; l < 4; l++)
       check(lane_pending[l].size() == 0 && lane_queue[l].size() == 0, $sformatf("lane %0d served every request", l));
     check(commits_due.size() == 0, "every buffer write committed");
@@ -500,6 +526,14 @@ module tb_sdram_ctrl
     // return, 16 cycles.
     bound = fault == "bound" ? 100 : 9 * 38 + 16;
     check(longest_wait <= bound, $sformatf("longest lane wait %0d cycles within %0d", longest_wait, bound));
+
+    // An urgent port waits for the burst in progress, one write-side burst
+    // and its own burst, and one refresh with the read return.
+    check(urgent_wait > 0 && urgent_wait <= 3 * 38 + 16,
+          $sformatf("longest urgent lane wait %0d cycles within %0d", urgent_wait, 3 * 38 + 16));
+    check(urgent_writes * 4 >= urgent_lane_words[0],
+          $sformatf("write side kept its turns beside the urgent lane (%0d WRITE commands, %0d lane 0 words)",
+                    urgent_writes, urgent_lane_words[0]));
     check(busy_words * 100 >= busy_cycles * 70,
           $sformatf("data on %0d of %0d cycles at full load, 70 %% or more", busy_words, busy_cycles));
     check(lane_words_dropped > 0, "completions of an old epoch were dropped");
@@ -508,6 +542,9 @@ module tb_sdram_ctrl
 
     $display("SDRAM: %0d commands, %0d reads, %0d writes, %0d refreshes, %0d activates",
              part.commands, part.reads, part.writes, part.refreshes, part.activates);
+    $display("urgent phase: lane words %0d %0d %0d %0d, WRITE commands %0d, longest urgent wait %0d cycles",
+             urgent_lane_words[0], urgent_lane_words[1], urgent_lane_words[2], urgent_lane_words[3],
+             urgent_writes, urgent_wait);
     $display("lane words %0d, dropped %0d, host words %0d, longest lane wait %0d cycles, load %0d of %0d cycles (%0d reads), fault %s",
              lane_words, lane_words_dropped, host_words, longest_wait, busy_words, busy_cycles, busy_reads, fault);
     $display("%0d passed, %0d failed", passed, failed);

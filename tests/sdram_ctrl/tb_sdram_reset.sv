@@ -61,7 +61,7 @@ module tb_sdram_reset
     .write_valid (head_valid), .write_descriptor (head), .write_pop (head_pop),
     .write_index (data_index), .write_word (data_word), .write_data_pop (data_pop),
     .commit_valid, .commit, .commit_ready,
-    .port_valid, .port_address, .port_pop,
+    .port_valid, .port_urgent (4'h0), .port_address, .port_pop,
     .host_valid, .host_address, .host_count, .host_tag, .host_ready, .host_ready_tag,
     .lane_data_valid, .lane_data_lane, .lane_data_last, .lane_data,
     .host_data_valid, .host_data_tag, .host_data,

@@ -46,6 +46,7 @@ module seg_crc_tb;
   logic [31:0]  read_data;
   logic         read_data_last = 1'b0;
   logic         lane_hold = 1'b0;
+  logic         read_urgent;
   logic         start_valid;
   logic         start_ready = 1'b0;
   logic         start_bg2;
