@@ -118,8 +118,9 @@ module seg_crc
   logic [8:0]  request_bursts;
   logic [1:0]  bursts_more;
 
-  logic        tag [16];
-  logic [3:0]  tag_write, tag_read;
+  // Handsets of the requests taken, as many as both handsets can have ahead
+  logic        tag [32];
+  logic [4:0]  tag_write, tag_read;
   logic        completion_handset;
 
   logic [18:0] job_reach;
@@ -212,7 +213,7 @@ module seg_crc
     end else begin
       if (request_taken) begin
         request_pending <= 1'b0;
-        tag_write       <= tag_write + 4'd1;
+        tag_write       <= tag_write + 5'd1;
       end else if (request_issue) begin
         request_pending <= 1'b1;
         request_handset <= request_pick;
@@ -265,7 +266,7 @@ module seg_crc
       if (read_data_valid) begin
         completion_handset <= tag[tag_read];
         if (read_data_last)
-          tag_read <= tag_read + 4'd1;
+          tag_read <= tag_read + 5'd1;
       end
     end
 
@@ -302,7 +303,7 @@ module seg_crc
   // 128 landed words are left ahead of segmentation. A job start that moves
   // the consume pointer past the write pointer counts as nothing landed.
   logic [10:0] landed_ahead [2];
-  logic [1:0] outstanding, running_low;
+  logic [1:0]  outstanding, running_low;
 
   always_comb
     for (int h = 0; h < 2; h++)
