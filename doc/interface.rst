@@ -399,9 +399,8 @@ progress, then alternates bursts between the write queue and the four lane
 ports: after a write burst it serves a lane port, and after a lane burst the
 write queue. The lane ports are served in turn, and a port whose lane raises
 ``read_urgent`` goes ahead of the ports that do not. A side with nothing to
-do yields to the other. A
-WRITE command waits until CAS latency + 2 cycles after the last READ, so
-read data and write data never meet on DQ. The arbiter model checks a
+do yields to the other. A WRITE command waits until CAS latency + 2 cycles
+after the last READ, so read data and write data never meet on DQ. The arbiter model checks a
 bound on the service time of a lane request at its reduced size (two lane
 ports, short bursts), given in its run record. A
 completion whose epoch is not the current one is dropped.
