@@ -14,7 +14,7 @@ STEP   := tools/run_step.sh
 CHECKS := pins model-tests async-fifo ctl-receiver framer ldpc-encoder \
           param-engine class-expander scheduler planted-faults host-port sdram-ctrl mac \
           seg-crc rate-matcher lint top-io sim-models no-mult lane \
-          timing-budget synth top-cases-short docs shared-placement crossings pack four-state \
+          timing-budget synth top-cases-short top-cases-coding docs shared-placement crossings pack four-state \
           gear-reset-check gear-reset host-registers top-cases-host top-system-reset tb-selftest \
           top-cases-merge top-cases-sdram shared-placement-worst reset-logic domain-reset
 KNOWN_MISSES :=
@@ -80,12 +80,17 @@ rate-matcher:
 lane:
 	@$(STEP) lane 900 tests/lane/run.sh
 
-SHORT_CASES := smoke sdram_read rx_burst lowqm drop budget uci resume lifting short_blocks \
-               merge_narrow merge_uci merge_ptrs merge_drain select_tbs select_kb table_load reset_reply \
-               rate_above_one uci_early
+SHORT_CASES  := smoke sdram_read rx_burst lowqm drop budget uci resume
+CODING_CASES := lifting short_blocks merge_narrow merge_uci merge_ptrs merge_drain select_tbs select_kb \
+                table_load reset_reply rate_above_one uci_early
 
 top-cases-short:
 	@$(STEP) top-cases-short 2400 tests/top/run.sh $(SHORT_CASES)
+
+# The coding and merge cases have a testbench build of their own, so the two
+# halves of the short cases run side by side.
+top-cases-coding:
+	@TB_BUILD=build/tb_coding $(STEP) top-cases-coding 2400 tests/top/run.sh $(CODING_CASES)
 
 # The host-side cases build their own copy of the testbench, so they can run
 # beside top-cases-short.
@@ -188,7 +193,7 @@ cases-all:
 	$(PYTHON) tests/cases/gen_cases.py --all --out build/cases
 
 top-cases:
-	tests/top/run.sh $(SHORT_CASES) merge_uci_qm merge_uci_reserved merge_full sdram_share rx_cut system_reset mac_change power_up ctl_crc_reset ctl_reset_slot part3 hold_reset
+	tests/top/run.sh $(SHORT_CASES) $(CODING_CASES) merge_uci_qm merge_uci_reserved merge_full sdram_share rx_cut system_reset mac_change power_up ctl_crc_reset ctl_reset_slot part3 hold_reset
 
 # the long case is written from the model on demand and not committed
 top-long:
@@ -199,7 +204,7 @@ top-long:
 coverage:
 	$(PYTHON) tests/cases/gen_cases.py --case long --out build/cases
 	TB_BUILD=build/tb_coverage tests/top/run.sh --coverage --timeout 14400 \
-	  $(SHORT_CASES) merge_uci_qm merge_uci_reserved merge_full sdram_share rx_cut system_reset mac_change power_up \
+	  $(SHORT_CASES) $(CODING_CASES) merge_uci_qm merge_uci_reserved merge_full sdram_share rx_cut system_reset mac_change power_up \
 	  ctl_crc_reset ctl_reset_slot part3 hold_reset build/cases/long
 	tests/top/coverage.sh build/tb_coverage/top_coverage
 

@@ -205,14 +205,22 @@ The known issues below stand with their reasons.
      mix (both handsets on graph 2, 82 blocks at code rate 1,023 / 1,024
      over 12 symbols) with about 2 % of margin, set by segmentation at 16
      bits a cycle and about 67 cycles a block (doc/design.rst, Section
-     2.3.2). Blocks at a code rate just above one, which no grant check
-     refuses, pad frames at that demand. Blocks with Zc below 384 rely on
-     the ring's spare 10,656 bits, which no test covers.
+     2.3.2). Blocks with Zc below 384 rely on the ring's spare 10,656
+     bits, which no test covers.
+   - The lane input is shown to keep up with block writes at 900 Mb/s for
+     one lane running low (doc/design.rst, Section 2.3.3). Several lanes
+     urgent at once share the lane side in turn, which rests on the
+     sdram_share case and 16 reproducer runs, not on a bound. Where all four
+     lanes read with the bus 87 % busy, segmentation still waits about
+     1,500 cycles, which pads no frame in those runs
+     (runs/top/port_mends.rst).
    - A trained control-link lane is never re-swept, so drift after training
      comes off its margin; on a jitter-free eye the receiver can train on a
      bit edge (the testbench card adds 60 ps of jitter).
-   - The parameter engine takes up to 2,755 cycles a grant, so an
+   - The parameter engine takes up to 2,754 cycles a grant, so an
      eight-grant slot is admitted about 22,000 cycles into the slot before.
+     Admission still fetches the six set-up words that the engine writes,
+     although the placement set-up now comes from the grant intake.
    - The SDRAM testbench's primitive models are functional, not cycle-exact
      to silicon.
    - The PLL simulation model takes the length of a reference stop as the
@@ -236,7 +244,7 @@ The known issues below stand with their reasons.
      frame a cycle.
    - A table load is also held while a grant batch is open (up to about
      21,000 cycles), longer than the coding of admitted slots needs.
-   - The parameter engine's microprogram fills its ROM (512 of 512 words),
+   - The parameter engine's microprogram takes 511 of its ROM's 512 words,
      so any further step needs a larger ROM.
    - The write that sets `CONTROL.reset` gets no reply only because the
      transmit hold reaches the MAC a few cycles before that reply's first
