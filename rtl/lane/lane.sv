@@ -43,8 +43,14 @@ module lane
   logic        job_taken;
   logic [1:0]  job_popped;
 
-  assign job_ready = job_count[job.handset_high] != 2'd2;
-  assign job_taken = job_valid && job_ready;
+  // The take is decided a cycle ahead from the scheduler's held job, so the
+  // hand-off never needs a path from the scheduler through the lane and back.
+  // A handset's next job comes a slot later, long after its count settles.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) job_taken <= 1'b0;
+    else     job_taken <= job_valid && !job_taken && job_count[job.handset_high] != 2'd2;
+
+  assign job_ready = job_taken;
 
   always_ff @(posedge clk)
     if (job_taken)
