@@ -16,9 +16,23 @@ grade 8, CABGA381, against the frozen pin plan, with yosys 0.69 and
 nextpnr-ecp5 0.11.1 (static placer). Thirteen runs on five commits up to
 05984ce were routed; each met every clock but clk_dp (117.8 MHz at best).
 
-The design with every defect mend of this layout, the area passes and the
-flip-flop pass, synthesized with the domain-reset step and the datapath
-reset on a global net (6c6f807), was routed on seeds 2 and 3. Seed 3 meets
+The layout of this record holds the mends of the lane input, the code-rate
+limit and the early UCI messages on top of 6c6f807 (61cf0d1). It was
+routed on seeds 1 to 6 side by side, from a clean worktree of that commit
+with ``flow/synth.sh`` and ``flow/pnr.sh``. Seeds 2, 3, 5 and 6 miss clk_dp
+at 116.7, 109.1, 105.4 and 107.2 MHz and meet every other clock, with no
+hold violation, every crossing within its bound and a bitstream each.
+Seeds 1 and 4 were stopped while router1 was still at work, after about
+three and a half hours of their runs (router1 about 170 minutes), with
+53,910 of 328,454 and 70,128 of 328,307 arcs still to route.
+Timing met on the committed seed and one other is therefore not shown for
+this layout. The worst path of seeds 5 and 6 is the job hand-off between
+the scheduler and the lanes, which crossed the die twice in one cycle, and
+7d16e51 makes the lane's take a register. That commit has not been placed
+and routed.
+
+The design before those mends, synthesized with the domain-reset step and
+the datapath reset on a global net (6c6f807), was routed on seeds 2 and 3. Seed 3 meets
 every clock, clk_dp at 123.3 MHz against 120 MHz, with no hold violation
 and every crossing within its bound; it packs to a bitstream. Seed 2 meets
 every clock but clk_dp (114.7 MHz). Seeds 1 and 4 were stopped while still
@@ -51,9 +65,15 @@ bf8ecf4  4     67,633       89.7    132.7    116.7    194.3    184.2   434.4    
 05984ce  2     68,550       102.3   131.6    102.5    176.7    202.4   768.6    42
 6c6f807  2     69,169       114.7   142.9    143.2    185.6    175.6   397.8    114
 6c6f807  3     69,169       123.3   163.3    113.9    173.9    168.2   389.4    92
+61cf0d1  2     69,972       116.7   139.3    149.6    184.6    166.9   768.6    177
+61cf0d1  3     69,972       109.1   147.3    145.9    188.9    163.3   306.8    204
+61cf0d1  5     69,972       105.4   125.7    112.4    174.7    177.3   462.5    188
+61cf0d1  6     69,972       107.2   140.8    115.1    174.9    185.4   702.2    147
 =======  ====  ===========  ======  =======  =======  =======  ======  =======  =======
 
-The targets are 120 MHz for clk_dp, 100 MHz for clk_sys and clk_ctl and
+The minutes of the 61cf0d1 rows are those of the whole ``flow/pnr.sh`` run,
+six runs side by side with other jobs, of which router1 took 143, 172,
+146 and 115 minutes. The targets are 120 MHz for clk_dp, 100 MHz for clk_sys and clk_ctl and
 125 MHz for clk_gtx and clk_rx (ref_clk is constrained to 120 MHz). Every
 clock except clk_dp passes on every run. The minutes run from packing to the
 end of routing, with up to eight runs and other jobs sharing the machine.
@@ -81,51 +101,55 @@ The report lines of seed 3 of commit bf8ecf4 are listed below.
 3 Utilization per Unit
 ======================
 
-The cells of the synthesized netlist of commit 7eba2e1, which holds every
-defect mend and the area passes, are counted by the hierarchy prefix of
-their names. LUTs are LUT4 cells plus two per CCU2C carry cell, and the
-estimates are those of the requirements, multiplied by the instance count.
-Since the netlist is flattened before mapping, a cell on a unit boundary can
-carry the name of either side, so a unit's count is good to a few percent.
+The cells of the synthesized netlist of commit 61cf0d1, which holds every
+defect mend, the area passes and the flip-flop pass, are counted by the
+hierarchy prefix of their names (``flow/pnr_summary.py``). LUTs are LUT4
+cells plus two per CCU2C carry cell, and the estimates are those of the
+requirements, multiplied by the instance count. Since the netlist is
+flattened before mapping, a cell on a unit boundary can carry the name of
+either side, so a unit's count is good to a few percent.
 
 =====================  =====  ======  ========  ======  ======  ========  =======
 Unit                   Count  LUTs    Estimate  FFs     DP16KD  Estimate  DPR16X4
 =====================  =====  ======  ========  ======  ======  ========  =======
-Host port              1      6,323   4,500     6,308   12      12        118
-Scheduler              1      3,752   3,500     4,835   16      20        65
-Lane                   4      30,692  27,600    34,451  124     72        540
-Placement, scrambling  1      15,012  10,000    11,248  41      32        434
-Framer                 1      1,000             793     4       2         8
-Control-link receiver  1      1,504             1,013   2       6         20
-Datapath glue          1      9                 53      0                 0
-Top level              1      231               325     0       0         0
-Total                         58,523            59,026  199               1,185
+Host port              1      6,551   4,500     6,325   12      12        118
+Scheduler              1      3,804   3,500     4,696   16      20        110
+Lane                   4      30,989  27,600    32,631  128     72        544
+Placement, scrambling  1      15,319  10,000    10,570  41      32        434
+Framer                 1      1,006             803     4       2         8
+Control-link receiver  1      1,038             751     2       6         20
+Datapath glue          1      107               259     0                 0
+Top level              1      592               817     0       0         0
+Total                         59,406            56,852  203               1,234
 =====================  =====  ======  ========  ======  ======  ========  =======
 
-The whole design takes 58,523 LUTs against about 48,100, and 199 block RAMs
-against 144. At 86a43bc, with the defect mends alone, it took 62,124 LUTs,
-160 block RAMs and 1,455 distributed RAMs. The lanes' 124 block RAMs hold
-the encoders' whole-column stores (11 each), the row tables and the rate
-matchers' area parameters, which were distributed RAM before.
+The whole design takes 59,406 LUTs against about 48,100, and 203 block RAMs
+against 144. At 7eba2e1, before the flip-flop pass and the last mends, it
+took 58,523 LUTs and 199 block RAMs, and at 86a43bc, with the first defect
+mends alone, 62,124 LUTs, 160 block RAMs and 1,455 distributed RAMs. The
+lanes' 128 block RAMs hold the encoders' whole-column stores (11 each), the
+row tables, the rate matchers' area parameters and the segmentation input
+(two each). The scheduler's distributed RAMs include the grant intake queue.
 
 A TRELLIS_DPR16X4 distributed RAM packs into four logic cells and a write
-port that blocks two more, so the 1,185 of them take about 7,100 logic-cell
-sites, 2,370 of which the logic-cell count does not show.
+port that blocks two more, so the 1,234 of them take about 7,400 logic-cell
+sites, 2,468 of which the logic-cell count does not show.
 
 4 Floorplan
 ===========
 
-The placement of seed 3 of commit 6c6f807, the latest routed run, is shown
-below, one square per logic tile, coloured by the unit that holds most of its
-cells.
+The placement of seed 2 of commit 61cf0d1, the routed run of this layout
+with the highest clk_dp, is shown below, one square per logic tile, coloured
+by the unit that holds most of its cells.
 
 .. image:: placed.png
    :width: 800
 
 The host port lies at the top left beside the SDRAM and RGMII pins, the
-framer at the top right beside the output-link banks, lane 1 along the top,
-lanes 0 and 3 at the lower left and lane 2 at the lower right, with the
-placement unit between them in the middle and on the right. At 83 % of the
+scheduler below and right of it in the upper middle, the placement unit in
+the upper right and along the middle right, and the framer at the top right
+beside the output-link banks. Lanes 3 and 2 fill the left half below the
+host port, lane 0 the lower middle and lane 1 the lower right. At 84 % of the
 logic cells the placer interleaves the units at their borders.
 
 5 Failing Paths
@@ -174,6 +198,21 @@ bf8ecf4  4     -2.81   segmentation CRC engine, as on 3f7d5be seed 1, with
                        is registered before it fans out since 4159b89
 05984ce  2     -1.44   segmentation CRC engine, as on 1c2a47c seed 1
                        (05984ce precedes e5f3022)
+61cf0d1  2     -0.24   segmentation of lane 0, from the piece decision
+                       through ``fire`` and ``pop`` into the enables of the
+                       fetch window, 7.1 ns of routing over one lane's area;
+                       not changed
+61cf0d1  3     -0.83   lane 3's rate-matcher output through the placement
+                       unit's ring accept and back into the rate matcher's
+                       output registers, the ring hand-off crossing between
+                       the two units twice; not changed
+61cf0d1  5     -1.16   scheduler job register through lane 3's job count
+                       and lane 2's ``job_taken`` into its job count, two
+                       crossings between scheduler and lanes; the take is a
+                       lane register since 7d16e51, not yet placed and routed
+61cf0d1  6     -1.00   scheduler job register through lane 3's job count
+                       back into the scheduler's state and lane 3's job
+                       registers, as on seed 5
 =======  ====  ======  ==========================================================
 
 Closing the clock needs either fewer logic levels on the nets that fan out
@@ -188,25 +227,27 @@ and its region may have held too few block RAMs. It was not pursued.
 nextpnr reports the worst path between every pair of clocks. The bound
 applied by ``tools/check_crossings.py`` is one period of the faster clock of
 the pair, which covers a Gray-coded pointer and a synchronizer input. The
-worst delays of seed 3 of commit 6c6f807 are listed below; seed 2 keeps
-every crossing within its bound too (clk_sys to clk_dp 6.43 ns).
+worst delays of seed 2 of commit 61cf0d1 are listed below. Seeds 3, 5 and 6
+keep every crossing within its bound too (clk_sys to clk_dp 4.81, 4.78 and
+4.57 ns against 8.33 ns), and so did both routed seeds of 6c6f807 (7.07 and
+6.43 ns).
 
 .. code-block:: text
 
    From       To          Delay ns  Bound ns  Result
-   clk_ctl    clk_dp          2.46      8.33  pass
-   clk_ctl    clk_sys         2.48     10.00  pass
-   clk_dp     clk_ctl         1.87      8.33  pass
-   clk_dp     clk_sys         2.02      8.33  pass
-   clk_gtx    clk_sys         1.74      8.00  pass
-   clk_sys    <async>         6.03         -  asynchronous endpoint, not bounded
-   clk_sys    clk_ctl         4.38     10.00  pass
-   clk_sys    clk_dp          7.07      8.33  pass
-   clk_sys    clk_gtx         1.93      8.00  pass
-   clk_sys    ref_clk         2.03      8.33  pass
-   clk_sys    rgmii_rxc       2.06      8.00  pass
-   ref_clk    clk_sys         0.94      8.33  pass
-   rgmii_rxc  clk_sys         2.02      8.00  pass
+   clk_ctl    clk_dp          1.55      8.33  pass
+   clk_ctl    clk_sys         1.53     10.00  pass
+   clk_dp     clk_ctl         1.89      8.33  pass
+   clk_dp     clk_sys         2.14      8.33  pass
+   clk_gtx    clk_sys         1.75      8.00  pass
+   clk_sys    <async>         3.58         -  asynchronous endpoint, not bounded
+   clk_sys    clk_ctl         5.00     10.00  pass
+   clk_sys    clk_dp          4.98      8.33  pass
+   clk_sys    clk_gtx         2.21      8.00  pass
+   clk_sys    ref_clk         2.13      8.33  pass
+   clk_sys    rgmii_rxc       2.92      8.00  pass
+   ref_clk    clk_sys         0.91      8.33  pass
+   rgmii_rxc  clk_sys         2.08      8.00  pass
    hold: no violation reported  pass
 
 The path from clk_sys to an asynchronous endpoint ends in the asynchronous
@@ -254,6 +295,7 @@ merge    1       HeAP    68,451       70,361 (84 %)  72 %   186     52 min, 1 it
 00dc407  1, 2    static  69,281       71,651 (86 %)  68 %   199     placed; DCCA by netlist edit, routing stopped
 00dc407  1, 3    static  69,281       71,651 (86 %)  68 %   199     router2 stopped, see below
 6c6f807  2, 3    static  69,169       71,539 (86 %)  68 %   199     routed
+61cf0d1  1 to 6  static  69,972       72,440 (87 %)  68 %   203     placed in about 30 min; see Section 1
 =======  ======  ======  ===========  =============  =====  ======  ====================================
 
 The legaliser places the largest macros first and searches ever wider

@@ -132,8 +132,24 @@ The smoke case was run once more with ``make gate-smoke`` on a clean export
 of 00dc407, whose synthesis turns the resets of the small reset groups into
 logic and gives the datapath's reset-free flip-flops the clk_dp reset
 (flow/domain_reset.py). It gave 87 passed, 0 failed, in 67 minutes with
-synthesis. The netlist of 6c6f807, which only adds the DCCA that carries
-the clk_dp reset, was not simulated when this record was written.
+synthesis.
+
+The netlist of 61cf0d1, the layout of runs/pnr/record.rst with the mends of
+the lane input, the code-rate limit and the early UCI messages, was built
+the same way from a clean worktree (47 minutes to build beside six
+place-and-route runs). The smoke case and the regression cases of the
+last two mends were run on it, each giving the counts of the RTL run.
+
+==============  ====================  ============
+Case            Netlist               Netlist time
+==============  ====================  ============
+smoke           87 passed, 0 failed   1,420 s
+uci_early       252 passed, 0 failed  1,573 s
+rate_above_one  125 passed, 0 failed  1,814 s
+==============  ====================  ============
+
+The case sdram_share was not run on the netlist. The netlist of 7d16e51,
+which changes the lanes' job hand-off, was not simulated.
 
 4 Not Checked
 =============

@@ -67,19 +67,20 @@ Runs outside CI:
 Figures below name the commit of the run that made them. Unit timing figures
 are out-of-context runs at 160 MHz on the LFE5U-85F, speed grade 8, with the
 static placer (records in runs/ooc/). Whole-chip figures are in
-runs/pnr/record.rst. The landing before this one mended defects of the lane,
-the merge schedule, the tables, the host port, the event crossings and the
-control link, each with a regression test that fails on 1c2a47c and passes
-after the mend (doc/verification.rst, Section 2.4). The landing before this one made the
-mended design smaller with every port kept bit for bit (runs/ooc/area_pass.rst).
-This landing places and routes it: the encoder's write register and the
-fetch's per-part read registers are gone (2,326 flip-flops fewer), synthesis
-turns the resets of reset groups of at most 8 into logic and gives the
-datapath's reset-free flip-flops the clk_dp reset (`flow/domain_reset.py`,
-proved equal outside reset on a case, in CI), and the clk_dp reset runs on a
-global net. Seed 3 of 6c6f807 meets every clock, clk_dp at 123.3 MHz, with no
-hold violation, every crossing in bound and a bitstream; seed 2 misses clk_dp
-at 114.7 MHz (runs/pnr/record.rst, Sections 1, 2 and 7).
+runs/pnr/record.rst. This landing mends three more defects at the ports,
+each with a top-level regression case that fails on d7809a7 and passes
+after the mend: a lane starved of SDRAM data while blocks arrive at
+900 Mb/s (urgent lane ports are served first and each handset holds 512
+words of input), grants at a code rate above one (now refused with reason
+1), and UCI messages that arrived before their slot was set up (the
+placement set-up now comes from the grant intake as the grants pass). The
+layout of 61cf0d1, which holds these mends and those of the landings
+before, was routed on six seeds: seeds 2, 3, 5 and 6 miss clk_dp at
+116.7, 109.1, 105.4 and 107.2 MHz and pass every other clock, hold and
+crossing check, and seeds 1 and 4 were stopped while routing. The job
+hand-off between the scheduler and the lanes, the worst path of seeds 5
+and 6, is decided in a lane register since 7d16e51, which has not been
+placed and routed (runs/pnr/record.rst, Sections 1, 2 and 5).
 
 ### Met
 
@@ -90,17 +91,17 @@ at 114.7 MHz (runs/pnr/record.rst, Sections 1, 2 and 7).
 | Reference model | 540 tests pass, parity of every code block for both base graphs and every lifting set, 189 checks re-derived from the documents | 86a43bc |
 | Ownership and arbiter models (`make model`) | 4,105,439 and 20,737,614 states, both pass; 14 broken rules all fail | b3418c1 |
 | No multiplier | synthesis of the whole design holds no MULT18X18D among 115,261 cells | 7eba2e1 |
-| Mended design placed and routed on the frozen pins | seed 3 of 6c6f807: every clock met (clk_dp 123.3, clk_sys 163.3, clk_ctl 113.9, clk_gtx 173.9, clk_rx 168.2 MHz), no hold violation, crossings in bound, bitstream packs; seed 2 fails clk_dp at 114.7 MHz (runs/pnr/record.rst) | 6c6f807 |
+| Mended design placed and routed on the frozen pins | seeds 2, 3, 5 and 6 of 61cf0d1 route with every clock but clk_dp met (clk_dp 116.7, 109.1, 105.4, 107.2 MHz), no hold violation, crossings in bound, bitstreams pack; seed 3 of 6c6f807, before the last three mends, met every clock (clk_dp 123.3 MHz) (runs/pnr/record.rst) | 61cf0d1, 6c6f807 |
 | Earlier design placed and routed on the frozen pins, before the lane and placement-unit mends | 13 routed runs at 80 to 82 % of the logic cells, with utilization per unit, Fmax per clock and a floorplan picture (runs/pnr); clk_sys, clk_ctl, clk_gtx, clk_rx and ref_clk pass on every run | 8716d0a to 05984ce |
 | Hold | no hold violation reported on any routed run | 8716d0a to 05984ce |
 | Clock crossings bounded after routing | every crossing within one period of the faster clock of its pair on every routed run (tools/check_crossings.py) | 8716d0a to 05984ce |
 | Bitstream | ecppack packs every routed run | 8716d0a to 05984ce |
-| Top-level testbench against the model, full width, real top level | 29 committed cases pass in CI, among them the regression cases of every defect mend (`make test`) | this landing |
+| Top-level testbench against the model, full width, real top level | 32 committed cases pass in CI, among them the regression cases of every defect mend (`make test`) | this landing |
 | Long top-level case (both base graphs, redundancy versions 0 to 3, every Qm, eight handsets, ten slots) | 940 passed, 0 failed (`make top-long`, runs/top/long_case.rst) | 0417c74 |
 | Merge of the densest UCI slot and of a link filled to the link check's limit | shared placement `--worst` 1,504,625 passed, 0 failed; top level merge_uci_reserved 146 and merge_full 363 checks pass, 0 fail (runs/ooc/uci_worst.rst) | e666076 |
 | Line coverage of rtl/ by the top-level testbench | 91.5 % over the 29 committed cases and the long case, 3,686 checks passed (`make coverage`, runs/top/coverage.rst) | 0417c74 |
 | Four-state run after reset (Icarus, on the synthesized netlist) | 57 passed, 0 failed; fails on a planted missing reset | this landing |
-| Top-level cases on the synthesized netlist | smoke 87 passed, 0 failed on the netlist of 00dc407 with the domain-reset step; the first eight short cases 994 passed, 0 failed with the project's block RAM model, which matches seven synthesized memory styles under Verilator and Icarus (runs/top/gate_smoke.rst); smoke 87 passed, 0 failed on the netlist of ac71e32 | 1c2a47c, ac71e32 |
+| Top-level cases on the synthesized netlist | smoke 87, uci_early 252 and rate_above_one 125 passed, 0 failed on the netlist of 61cf0d1; smoke 87 passed, 0 failed on the netlist of 00dc407 with the domain-reset step; the first eight short cases 994 passed, 0 failed with the project's block RAM model, which matches seven synthesized memory styles under Verilator and Icarus (runs/top/gate_smoke.rst); smoke 87 passed, 0 failed on the netlist of ac71e32 | 61cf0d1, 00dc407, 1c2a47c, ac71e32 |
 | Testbench checkers against a loop-back stand-in | 21 variants, each bad one failing for its own reason (`make tb-selftest`, in CI) | this landing |
 | Planted faults | 4 of 4 active faults caught (one in the constraints); two retired when their lines were removed, and one drawn in place of the second | 0417c74 |
 | Units at 160 MHz alone, seeds 1 to 3 | encoder 160.2 to 165.8 MHz (d8af959), segmentation 178.3 to 181.5, scheduler 169.5 to 170.4, framer 185.4 to 185.9, control-link receiver 172.6 to 183.4 (93d60a8), host clk_sys 168.0 to 170.9 (a7e6b92); the lane and the placement unit fall short (Open, item 4) | runs/ooc records |
@@ -111,24 +112,28 @@ at 114.7 MHz (runs/pnr/record.rst, Sections 1, 2 and 7).
 
 The known issues below stand with their reasons.
 
-1. **Whole-chip sign-off on one seed only.** Of the four seeds of 6c6f807,
-   seed 3 meets every clock and seed 2 misses clk_dp (114.7 MHz, a path from
-   the table FIFO's write pointer synchronizer through the datapath's table
-   take into the control-link receiver's ring read); seeds 1 and 4 were
-   stopped while routing (router1 took 92 and 114 minutes on the two that
-   finished). Timing met on the committed seed and one other, as the
-   sign-off asks, is therefore not yet shown (runs/pnr/record.rst).
-2. **clk_dp margin is small.** Seed 3 passes at 123.3 MHz against 120 MHz;
-   before this landing the routed runs reached 89.7 to 117.8 MHz. At 86 % of
-   the LUT sites the placer spreads each unit over a large part of the die.
-3. **Area above the requirements' estimates.** The netlist of 7eba2e1 takes
-   58,523 LUTs (LUT4 plus two per CCU2C) against about 48,100, and 199 block
-   RAMs against 144 (runs/pnr/record.rst, Section 3). The lanes take 30,692
-   against 27,600, the placement and scrambling unit 15,012 against 10,000,
-   the host port 6,323 against 4,500 and the scheduler 3,752 against 3,500.
-   The defect mends of the landing before added 5,270 LUTs. The area passes
-   of this landing took 3,601 off and added 39 block RAMs, 20 of them the
-   encoders' whole-column stores and 19 in place of distributed RAM.
+1. **Whole-chip sign-off not shown for this layout.** Seeds 2, 3, 5 and 6
+   of 61cf0d1 miss clk_dp at 116.7, 109.1, 105.4 and 107.2 MHz, and seeds
+   1 and 4 were stopped while routing. On seeds 5 and 6 the worst path runs
+   from the scheduler's job register through a lane's job count and back,
+   crossing the die twice in one cycle. 7d16e51 decides the lane's take in
+   a register, but has not been placed and routed. Seed 2 fails by 0.24 ns
+   inside lane 0's segmentation, and seed 3 by 0.83 ns on the ring hand-off
+   from lane 3's rate matcher into the placement unit and back. Before the
+   last three mends, seed 3 of 6c6f807 met every clock (clk_dp 123.3 MHz)
+   and seed 2 did not (114.7 MHz). Timing met on the committed seed and one
+   other, as the sign-off asks, is therefore not shown
+   (runs/pnr/record.rst).
+2. **clk_dp margin is small or negative.** The routed runs reached 105.4 to
+   123.3 MHz against 120 MHz since 6c6f807. At 84 % of the logic cells
+   (87 % of the LUT sites) the placer spreads each unit over a large part
+   of the die, and router1 takes two to two and a half hours a seed.
+3. **Area above the requirements' estimates.** The netlist of 61cf0d1 takes
+   59,406 LUTs (LUT4 plus two per CCU2C) against about 48,100, and 203 block
+   RAMs against 144 (runs/pnr/record.rst, Section 3). The lanes take 30,989
+   against 27,600, the placement and scrambling unit 15,319 against 10,000,
+   the host port 6,551 against 4,500 and the scheduler 3,804 against 3,500.
+   The lane-input mend added 4 block RAMs (512 words of input a handset).
 4. **Placement unit and lane short of the 160 MHz rule alone.** The
    placement unit reaches 140.9, 148.0 and 134.7 MHz on seeds 1 to 3
    (7a1a3c6), on paths of the set-up divider, the part windows and the
@@ -142,10 +147,10 @@ The known issues below stand with their reasons.
    relies on a round trip of 2.758 to 8.183 ns, and its hold side fails below
    68 % of the database's minimum I/O delays.
 6. **Output-link skew margin** is 26 ps on assumed device and board figures.
-7. **Gate-level runs.** The first eight short cases pass on the synthesized
-   netlist of 1c2a47c (runs/top/gate_smoke.rst), and the smoke case passes on
-   that of ac71e32, which holds every mend but the last UCI store port. The
-   long case was not run on a netlist, its testbench takes
+7. **Gate-level runs.** The smoke, uci_early and rate_above_one cases pass
+   on the synthesized netlist of 61cf0d1, and the first eight short cases on
+   that of 1c2a47c (runs/top/gate_smoke.rst). The netlist of 7d16e51 and the
+   sdram_share case were not simulated. The long case was not run on a netlist, its testbench takes
    70 minutes to build on four jobs, and the netlist is simulated without
    delays, so the runs say nothing about timing.
 8. **Output does not resume at the first slot boundary after relock.** The
@@ -169,8 +174,8 @@ The known issues below stand with their reasons.
 10. **Weaknesses found**:
    - In the netlist the datapath reset also clears every datapath register
      that the RTL leaves without reset (`flow/domain_reset.py`); the RTL
-     testbench does not see this, the gate-level smoke case on 00dc407 does,
-     and the netlist of 6c6f807 (which adds only the DCCA) was not simulated.
+     testbench does not see this; the gate-level cases on the netlists of
+     00dc407 and 61cf0d1 do.
    - The datapath reset clears the output launch registers asynchronously,
      so in hardware it can cut a word on the output clock pair; the
      testbench does not model this.
