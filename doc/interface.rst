@@ -437,7 +437,8 @@ Two messages for one part of a slot        The later one replaces the earlier
 Two messages for one HARQ process          The one for the newer slot is kept.
 Message stamped exactly at a cut-off       Placed, not flagged.
 Message stamped one tick after a cut-off   Placed and flagged late.
-Message for a refused slot                 Dropped and counted, nothing placed.
+Message for a refused slot                 Stored and counted in ``CTL_MESSAGES``,
+                                           never placed.
 Grant for a slot already started or next   Refused as LATE.
 Status record of an older epoch            Dropped.
 Two handsets' frames in one symbol         Sent in handset order.

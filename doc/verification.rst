@@ -204,9 +204,9 @@ Resets and the control link:
 UCI messages:
 
 - A message is taken by the datapath at its stamp time plus the message
-  latency. A message for slot *n* that arrives before slot *n* is admitted is
-  dropped as early.
-- A message for a handset without an admitted grant in its slot, a message
+  latency. A message for slot *n* that arrives in slot *n* - 1 before the
+  grants of slot *n* have passed is held until they have.
+- A message for a handset without a passed grant of its slot, a message
   for part 3 and a message whose count differs from the grant's are counted
   in ``CTL_DROPPED``. ``CTL_MESSAGES`` counts messages written into a store.
 - A message with a bad CRC or a wrong size that reaches a slot in the window
