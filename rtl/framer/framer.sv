@@ -244,9 +244,45 @@ module framer
   logic             taken_last;
   logic [47:0]      masked;
 
+  // Input registers. Each lane's word is held with a spare behind it, and
+  // ready is the spare's empty flag, so no path runs from the placement
+  // unit through this arbiter and back in one cycle.
+  logic [3:0]       held_valid, spare_valid;
+  logic [3:0][47:0] held_data, spare_data;
+  logic [3:0][5:0]  held_count, spare_count;
+  logic [3:0]       held_last, spare_last;
+
+  assign payload_ready = ~spare_valid;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      held_valid  <= '0;
+      spare_valid <= '0;
+    end else
+      for (int l = 0; l < 4; l++)
+        if (!held_valid[l] || grant[l]) begin
+          held_valid[l]  <= spare_valid[l] || payload_valid[l];
+          spare_valid[l] <= 1'b0;
+        end else if (payload_valid[l] && !spare_valid[l])
+          spare_valid[l] <= 1'b1;
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++) begin
+      if (!held_valid[l] || grant[l]) begin
+        held_data[l]  <= spare_valid[l] ? spare_data[l] : payload_data[l];
+        held_count[l] <= spare_valid[l] ? spare_count[l] : payload_count[l];
+        held_last[l]  <= spare_valid[l] ? spare_last[l] : payload_last[l];
+      end
+      if (!spare_valid[l]) begin
+        spare_data[l]  <= payload_data[l];
+        spare_count[l] <= payload_count[l];
+        spare_last[l]  <= payload_last[l];
+      end
+    end
+
   // Round robin, the lane after the last granted one first
   logic [3:0] eligible;
-  assign eligible = payload_valid & ~lane_full;
+  assign eligible = held_valid & ~lane_full;
 
   logic [3:0][1:0] rank;
 
@@ -260,7 +296,6 @@ module framer
         if (eligible[other] && rank[other] < rank[l]) grant[l] = 1'b0;
     end
 
-  assign payload_ready = grant;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -286,9 +321,9 @@ module framer
     taken_last  <= 1'b0;
     for (int l = 0; l < 4; l++)
       if (grant[l]) begin
-        taken_data  <= payload_data[l];
-        taken_count <= payload_count[l];
-        taken_last  <= payload_last[l];
+        taken_data  <= held_data[l];
+        taken_count <= held_count[l];
+        taken_last  <= held_last[l];
       end
   end
 

@@ -35,16 +35,55 @@ module shared_ring (
   localparam logic [5:0]         WORD_BITS  = 6'd36;
 
   //============================================================================
+  // Input registers
+  //============================================================================
+
+  // Each handset's word is held in a register, with a spare behind it, and
+  // ready is the spare's empty flag. The lanes sit far from this unit, so
+  // ready must come from a register: a ready formed from the lane's valid
+  // crosses between the units twice in one cycle.
+  logic [3:0]       held_valid, spare_valid;
+  logic [3:0][31:0] held_data, spare_data;
+  logic [3:0][5:0]  held_count, spare_count;
+  logic [3:0]       accept;
+
+  assign ring_ready = ~spare_valid;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      held_valid  <= '0;
+      spare_valid <= '0;
+    end else
+      for (int h = 0; h < 4; h++)
+        if (!held_valid[h] || accept[h]) begin
+          held_valid[h]  <= spare_valid[h] || ring_valid[h];
+          spare_valid[h] <= 1'b0;
+        end else if (ring_valid[h] && !spare_valid[h])
+          spare_valid[h] <= 1'b1;
+
+  always_ff @(posedge clk)
+    for (int h = 0; h < 4; h++) begin
+      if (!held_valid[h] || accept[h]) begin
+        held_data[h]  <= spare_valid[h] ? spare_data[h] : ring_data[h];
+        held_count[h] <= spare_valid[h] ? spare_count[h] : ring_count[h];
+      end
+      if (!spare_valid[h]) begin
+        spare_data[h]  <= ring_data[h];
+        spare_count[h] <= ring_count[h];
+      end
+    end
+
+  //============================================================================
   // Handset taken this cycle
   //============================================================================
 
   // Round robin from the handset after the last one taken; a handset without
   // room does not hold the others back
-  logic [3:0] room, eligible, accept, pick;
+  logic [3:0] room, eligible, pick;
   logic [1:0] last, grant;
   logic       any;
 
-  assign eligible = ring_valid & room;
+  assign eligible = held_valid & room;
 
   // Handset h wins when no eligible handset lies between the last one taken
   // and h, written out per distance so it stays two levels of logic
@@ -62,8 +101,7 @@ module shared_ring (
 
   assign any        = eligible != '0;
   assign grant      = {pick[3] || pick[2], pick[3] || pick[1]};
-  assign ring_ready = pick;
-  assign accept     = ring_valid & pick;
+  assign accept = held_valid & pick;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)      last <= 2'd3;
@@ -84,8 +122,8 @@ module shared_ring (
     /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0] beyond;
     /* verilator lint_on UNUSEDSIGNAL */
-    assign total       = used[h] + ring_count[h];
-    assign beyond      = 8'(used[h]) + (8'(ring_count[h]) - 8'(WORD_BITS));
+    assign total       = used[h] + held_count[h];
+    assign beyond      = 8'(used[h]) + (8'(held_count[h]) - 8'(WORD_BITS));
     assign full_now[h]  = !beyond[7];
     assign spill_now[h] = !beyond[7] && beyond[5:0] != '0;
 
@@ -119,8 +157,8 @@ module shared_ring (
     count = '0;
     fill  = '0;
     for (int h = 0; h < 4; h++) begin
-      data  |= ring_data[h] & {32{pick[h]}};
-      count |= ring_count[h] & {6{pick[h]}};
+      data  |= held_data[h] & {32{pick[h]}};
+      count |= held_count[h] & {6{pick[h]}};
       fill  |= used[h] & {6{pick[h]}};
     end
     taken_handset <= grant;
