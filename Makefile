@@ -16,7 +16,8 @@ CHECKS := pins model-tests async-fifo ctl-receiver framer ldpc-encoder \
           seg-crc rate-matcher lint top-io sim-models no-mult lane \
           timing-budget synth top-cases-short top-cases-coding docs shared-placement crossings pack four-state \
           gear-reset-check gear-reset host-registers top-cases-host top-system-reset tb-selftest \
-          top-cases-merge top-cases-sdram shared-placement-worst reset-logic domain-reset
+          top-cases-merge top-cases-sdram shared-placement-worst reset-logic domain-reset \
+          unit-paths unit-paths-check
 KNOWN_MISSES :=
 
 .PHONY: test $(CHECKS) $(KNOWN_MISSES)
@@ -129,6 +130,14 @@ sim-models:
 
 no-mult:
 	@$(STEP) no-mult 900 $(PYTHON) -m pytest -q tests/test_check_no_mult.py
+
+# Combinational paths from an input to an output of each datapath unit,
+# against constraints/unit_paths.txt
+unit-paths:
+	@$(STEP) unit-paths 600 flow/unit_paths.sh
+
+unit-paths-check:
+	@$(STEP) unit-paths-check 300 $(PYTHON) -m pytest -q tests/test_check_unit_paths.py
 
 reset-logic:
 	@$(STEP) reset-logic 300 $(PYTHON) -m pytest -q tests/test_reset_to_logic.py
