@@ -152,7 +152,15 @@ module seg_crc
     end
 
   assign request_issue        = !request_pending && request_wanted != 2'b00 && !job_apply;
-  assign read_request_valid   = request_pending && !lane_hold;
+  // The hold setting is registered here, because the request goes back to
+  // the unit that drives it.
+  logic hold;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) hold <= 1'b0;
+    else     hold <= lane_hold;
+
+  assign read_request_valid   = request_pending && !hold;
   assign read_request_address = {request_base, 5'd0};
   assign request_taken        = read_request_valid && read_request_ready;
 

@@ -186,9 +186,13 @@ module lane_tb
   // A planted protocol fault shows the first request raised during a hold.
   int requests_seen;
 
+  // The lane registers the hold, so a request is checked against the hold
+  // of the edge before.
+  logic hold_before = 1'b0;
+
   always @(posedge clk) begin
-    if (read_request_valid && (lane_hold || (plant_protocol && requests_seen == 0 &&
-                                             read_request_ready))) begin
+    if (read_request_valid && (hold_before || (plant_protocol && requests_seen == 0 &&
+                                               read_request_ready))) begin
       failed++;
       $display("FAIL read request raised during lane hold");
     end
@@ -196,6 +200,7 @@ module lane_tb
       request_queue.push_back(int'(read_request_address));
       requests_seen++;
     end
+    hold_before = lane_hold;
   end
 
   always @(negedge clk) begin

@@ -161,6 +161,10 @@ module seg_crc_tb;
   // during a hold.
   int requests_seen = 0;
 
+  // The unit registers the hold, so a request is checked against the hold
+  // of the edge before.
+  logic hold_before = 1'b0;
+
   always @(posedge clk) begin
     if (read_request_valid && read_request_ready) begin
       if ((int'(read_request_address) + int'(plant_protocol && requests_seen == 0)) % 32 != 0) begin
@@ -169,13 +173,14 @@ module seg_crc_tb;
       end
       request_queue.push_back(int'(read_request_address));
     end
-    if (read_request_valid && (lane_hold || (plant_protocol && requests_seen == 0 &&
-                                             read_request_ready))) begin
+    if (read_request_valid && (hold_before || (plant_protocol && requests_seen == 0 &&
+                                               read_request_ready))) begin
       failed++;
       $display("FAIL read request raised during lane hold");
     end
     if (read_request_valid && read_request_ready)
       requests_seen++;
+    hold_before = lane_hold;
   end
 
   always @(negedge clk) begin
