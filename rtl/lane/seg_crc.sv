@@ -511,7 +511,7 @@ module seg_crc
   // the counters' carry chains out of the piece decision.
   logic        wide, segment_any, fill_zero, spans, crossing, data_segment, crc_segment;
   logic        column_last_wide, column_last_one;
-  logic        column_end, advance;
+  logic        column_end, advance, armed;
   // The piece decision and its two terms are kept as nets of their own.
   // Synthesis would otherwise fold them into every flag that the decision
   // selects, which deepens those paths in the lane.
@@ -561,7 +561,7 @@ module seg_crc
     fire       = phase == RUN && segment_any && source_ok && column_ok;
     advance    = phase == RUN && !segment_any && !piece_valid;
     column_end = wide ? column_last_wide : column_last_one;
-    pop        = fire && data_segment && crossing;
+    pop        = armed && valid0 && (!spans || valid1) && column_ok;
   end
 
   //============================================================================
@@ -792,6 +792,17 @@ module seg_crc
           upcoming_wide   <= 1'b0;
         end
       endcase
+
+  // A pop needs a fired piece that crosses out of the first word of the data
+  // segment. Those terms are registered ahead as one flag, so the enables
+  // of the word queue take two levels of logic.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      armed <= 1'b0;
+    else
+      armed <= (phase == VECTORS && tables_ready && held_segment_any && held_crossing) ||
+               (phase == RUN && !advance && data_segment &&
+                (fire ? fired_any && fired_crossing : segment_any && crossing));
 
   // A wide piece spans into the second word when it starts past bit 16, and
   // the piece crosses out of the first word when it ends at its last bit.

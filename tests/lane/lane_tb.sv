@@ -190,6 +190,19 @@ module lane_tb
   // of the edge before.
   logic hold_before = 1'b0;
 
+  // The word queue's pop is formed from a flag registered ahead; it must
+  // match the fired piece that crosses out of the data segment's first word.
+  int pop_mismatches = 0;
+
+  always @(posedge clk)
+    if (dut.seg_crc.pop != (dut.seg_crc.fire && dut.seg_crc.data_segment && dut.seg_crc.crossing)) begin
+      if (pop_mismatches == 0) begin
+        failed++;
+        $display("FAIL word queue pop differs from the fired piece at %0t", $time);
+      end
+      pop_mismatches++;
+    end
+
   always @(posedge clk) begin
     if (read_request_valid && (hold_before || (plant_protocol && requests_seen == 0 &&
                                                read_request_ready))) begin

@@ -165,6 +165,19 @@ module seg_crc_tb;
   // of the edge before.
   logic hold_before = 1'b0;
 
+  // The word queue's pop is formed from a flag registered ahead; it must
+  // match the fired piece that crosses out of the data segment's first word.
+  int pop_mismatches = 0;
+
+  always @(posedge clk)
+    if (dut.pop != (dut.fire && dut.data_segment && dut.crossing)) begin
+      if (pop_mismatches == 0) begin
+        failed++;
+        $display("FAIL word queue pop differs from the fired piece at %0t", $time);
+      end
+      pop_mismatches++;
+    end
+
   always @(posedge clk) begin
     if (read_request_valid && read_request_ready) begin
       if ((int'(read_request_address) + int'(plant_protocol && requests_seen == 0)) % 32 != 0) begin
