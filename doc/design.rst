@@ -45,6 +45,14 @@ Every stream below is valid and ready, with a transfer on a cycle where both
 are high, and runs in clk_dp unless noted. Bit 31 of a 32-bit data word and
 bits 95:94 of a 96-bit symbol word are the first in time.
 
+The scheduler, the lanes, the placement unit and the framer are spread over
+the die, so no path may cross between two of them and back in one cycle.
+Each of these units forms its ready from its own registers, and none has a
+combinational path from an input port to an output port. A receiver whose
+ready would otherwise depend on the offered valid holds the word in an input
+register with a spare behind it and signals ready while the spare is empty.
+``make unit-paths`` elaborates the four units and fails on any such path.
+
 2.1 Host port and datapath
 --------------------------
 

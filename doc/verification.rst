@@ -749,6 +749,16 @@ netlist, and ``tools/check_gear_reset.py`` then requires the following.
 
 A missing or unreadable netlist fails the check.
 
+The unit-path check (``make unit-paths``) elaborates the scheduler, the lane,
+the placement unit and the framer to generic gates with yosys and traces
+every input port bit through combinational cells to the output ports.
+Flip-flops and synchronous memory reads end a path, and an asynchronous
+memory read passes its address to its data. Any input-to-output path that
+``constraints/unit_paths.txt`` does not list with a reason fails the check,
+and so do an unknown cell type, a missing module and an unreadable netlist.
+The list is empty. ``make unit-paths-check`` runs the checker on planted
+modules, one of which has a combinational grant and must fail.
+
 5 Flow Transformation Checks
 ============================
 
