@@ -2,12 +2,12 @@
 #------------------------------------------------------------------------------
 # pnr.sh : whole-chip place and route, bitstream and run summary
 #------------------------------------------------------------------------------
-# usage: flow/pnr.sh SEED
+# usage: [ROUTER=router2] flow/pnr.sh SEED
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 seed=${1:?usage: flow/pnr.sh SEED}
-out=build/pnr/seed$seed
+out=build/pnr/seed$seed${ROUTER:+_$ROUTER}
 mkdir -p "$out"
 rm -f "$out"/{report.json,pnr.log,placed.svg,placed.png,routed.json,ulsch_top.config,summary.rst,crossings.txt}
 
@@ -18,7 +18,7 @@ rm -f "$out"/{report.json,pnr.log,placed.svg,placed.png,routed.json,ulsch_top.co
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json build/synth/ulsch_top.json \
   --lpf constraints/ulsch_top.lpf \
-  --placer static --seed "$seed" \
+  --placer static --seed "$seed" ${ROUTER:+--router $ROUTER} \
   --report "$out/report.json" \
   --write "$out/routed.json" --textcfg "$out/ulsch_top.config" \
   --log "$out/pnr.log" >/dev/null 2>&1 && status=0 || status=$?
@@ -38,7 +38,7 @@ fi
 # Bitstream
 #==============================================================================
 
-ecppack --compress "$out/ulsch_top.config" "build/ulsch_top_seed$seed.bit"
+ecppack --compress "$out/ulsch_top.config" "$out/ulsch_top.bit"
 
 #==============================================================================
 # Picture and summary

@@ -148,8 +148,24 @@ uci_early       252 passed, 0 failed  1,573 s
 rate_above_one  125 passed, 0 failed  1,814 s
 ==============  ====================  ============
 
-The case sdram_share was not run on the netlist. The netlist of 7d16e51,
-which changes the lanes' job hand-off, was not simulated.
+The case sdram_share was not run on that netlist, and the netlist of
+7d16e51, which changes the lanes' job hand-off, was not simulated.
+
+The netlist of a0b675a, the layout of runs/pnr/record.rst that adds the
+registered ring, payload and lane-hold hand-offs and the registered pop flag
+of segmentation, was built the same way from a clean worktree (23 minutes
+to build beside eight place-and-route runs). The smoke case and the
+regression cases of the three mends before it were run on one build, side by
+side, each giving the counts of the RTL run.
+
+==============  ====================  ============
+Case            Netlist               Netlist time
+==============  ====================  ============
+smoke           87 passed, 0 failed   390 s
+uci_early       252 passed, 0 failed  364 s
+rate_above_one  125 passed, 0 failed  458 s
+sdram_share     850 passed, 0 failed  503 s
+==============  ====================  ============
 
 4 Not Checked
 =============
