@@ -185,8 +185,9 @@ pack: synth
 
 .PHONY: model model-mutants mutants pnr pnr-seeds cases-all top-cases top-long coverage gate-smoke release
 
-SEED  ?= 1
-SEEDS := 1 2 3 4
+# The committed seed and the three after it
+SEED  ?= 4
+SEEDS := 4 5 6 7
 
 pnr:
 	flow/synth.sh

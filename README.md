@@ -58,7 +58,7 @@ Runs outside CI:
 | `make coverage` | line coverage of rtl/ over every committed case and the long case, about 20 minutes |
 | `make gate-smoke` | synthesis and the smoke case on the synthesized netlist, about 80 minutes |
 | `make pnr SEED=N` | synthesis, place and route and bitstream on one seed |
-| `make pnr-seeds` | the same on seeds 1 to 4 side by side |
+| `make pnr-seeds` | the same on the committed seed 4 and seeds 5 to 7 side by side |
 | `ROUTER=router2 flow/pnr.sh N` | place and route on one seed with nextpnr's second router (router1 is the default) |
 | `RESET_GROUPS=N make pnr SEED=S` | the same with the synchronous resets of flip-flop groups of at most N (default 8, 0 for none) turned into logic (`flow/reset_to_logic.py`) |
 | `make release` | every result above, from committed files |
