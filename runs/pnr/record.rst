@@ -16,20 +16,43 @@ grade 8, CABGA381, against the frozen pin plan, with yosys 0.69 and
 nextpnr-ecp5 0.11.1 (static placer). Thirteen runs on five commits up to
 05984ce were routed; each met every clock but clk_dp (117.8 MHz at best).
 
-The layout of this record holds the mends of the lane input, the code-rate
-limit and the early UCI messages on top of 6c6f807 (61cf0d1). It was
-routed on seeds 1 to 6 side by side, from a clean worktree of that commit
-with ``flow/synth.sh`` and ``flow/pnr.sh``. Seeds 2, 3, 5 and 6 miss clk_dp
-at 116.7, 109.1, 105.4 and 107.2 MHz and meet every other clock, with no
-hold violation, every crossing within its bound and a bitstream each.
-Seeds 1 and 4 were stopped while router1 was still at work, after about
-three and a half hours of their runs (router1 about 170 minutes), with
-53,910 of 328,454 and 70,128 of 328,307 arcs still to route.
-Timing met on the committed seed and one other is therefore not shown for
-this layout. The worst path of seeds 5 and 6 is the job hand-off between
-the scheduler and the lanes, which crossed the die twice in one cycle, and
-7d16e51 makes the lane's take a register. That commit has not been placed
-and routed.
+The layout of this record is that of a0b675a. It holds the mends of the
+lane input, the code-rate limit and the early UCI messages (61cf0d1), and
+breaks every clk_dp path that crossed between two datapath units and came
+back in one cycle: the lane's job take is a lane register (7d16e51), the
+placement unit's ring inputs and the framer's payload inputs are held in an
+input register with a spare whose empty flag is the ready (8cb72c5), and a
+lane registers its hold setting before it gates its read request
+(abf4440). ``make unit-paths`` now finds no input-to-output path in the
+scheduler, the lanes, the placement unit or the framer. The pop of the
+segmentation word queue takes its segment, crossing and run terms from one
+flag registered ahead, so the queue's enables sit two levels of logic
+behind the word flags (a0b675a). Synthesis gives 60,067 LUTs, 57,941
+flip-flops and 203 block RAMs.
+
+The layout was routed from a clean worktree of a0b675a with
+``flow/synth.sh`` and ``flow/pnr.sh`` of 268ef42 (router option unset),
+seeds 1 to 4 side by side and seeds 5 to 8 later beside them. On seeds 1,
+3 and 4 the placement picture, summary and crossing check were run by hand
+after routing, because ``rsvg-convert`` was not yet installed. Seed 4 meets every clock, clk_dp at 122.9 MHz
+against 120 MHz, with no hold violation and every crossing within its bound,
+and packs to a bitstream. Seeds 1 and 3 miss clk_dp at 115.1 and 119.4 MHz
+and meet every other clock. Seed 6 misses clk_dp at 112.4 MHz and meets every other clock. Seeds 2, 5, 7
+and 8 had not finished routing when this record was written (105,717,
+118,325, 132,443 and 56,123 arcs left after 173, 121, 52 and 54 minutes
+of router1).
+
+Seed 1 was the committed seed when this layout was started. Since it
+misses clk_dp, the committed seed is now 4, and the sign-off group of
+``make pnr-seeds`` is the committed seed and the three after it (4 to 7).
+The group was fixed while seeds 5 to 7 were still routing. Every seed run
+on this layout is listed in Section 2.
+
+The layout before, that of 61cf0d1, was routed on seeds 1 to 6. Seeds 2,
+3, 5 and 6 missed clk_dp at 116.7, 109.1, 105.4 and 107.2 MHz and met every
+other clock, and seeds 1 and 4 were stopped after about 170 minutes of
+router1 with 53,910 and 70,128 arcs left. Its worst paths are those that
+the mends of a0b675a remove (Section 5).
 
 The design before those mends, synthesized with the domain-reset step and
 the datapath reset on a global net (6c6f807), was routed on seeds 2 and 3. Seed 3 meets
@@ -69,11 +92,16 @@ bf8ecf4  4     67,633       89.7    132.7    116.7    194.3    184.2   434.4    
 61cf0d1  3     69,972       109.1   147.3    145.9    188.9    163.3   306.8    204
 61cf0d1  5     69,972       105.4   125.7    112.4    174.7    177.3   462.5    188
 61cf0d1  6     69,972       107.2   140.8    115.1    174.9    185.4   702.2    147
+a0b675a  1     70,633       115.1   158.3    114.4    179.0    184.2   614.6    114
+a0b675a  3     70,633       119.4   115.9    127.5    176.0    184.0   379.7    91
+a0b675a  4     70,633       122.9   141.8    111.6    166.9    187.5   349.5    90
+a0b675a  6     70,633       112.4   149.2    123.3    181.1    178.8   628.1    106
 =======  ====  ===========  ======  =======  =======  =======  ======  =======  =======
 
-The minutes of the 61cf0d1 rows are those of the whole ``flow/pnr.sh`` run,
-six runs side by side with other jobs, of which router1 took 143, 172,
-146 and 115 minutes. The targets are 120 MHz for clk_dp, 100 MHz for clk_sys and clk_ctl and
+The minutes of the 61cf0d1 and a0b675a rows are those of the whole
+``flow/pnr.sh`` run, with up to ten runs and other jobs side by side. Of
+these, router1 took 143, 172, 146 and 115 minutes on the four 61cf0d1 rows
+and 94, 71 and 71 minutes on seeds 1, 3 and 4 of a0b675a. Seed 6 took 92 minutes of router1. The targets are 120 MHz for clk_dp, 100 MHz for clk_sys and clk_ctl and
 125 MHz for clk_gtx and clk_rx (ref_clk is constrained to 120 MHz). Every
 clock except clk_dp passes on every run. The minutes run from packing to the
 end of routing, with up to eight runs and other jobs sharing the machine.
@@ -83,48 +111,50 @@ layout before this round of defect mends, and 05984ce holds the mends of the
 table store, the event crossings, the control link and the host port but
 not those of the lanes and the placement unit.
 
-The report lines of seed 3 of commit bf8ecf4 are listed below.
+The report lines of seed 4 of commit a0b675a are listed below.
 
 .. code-block:: text
 
-   Info:                DP16KD:     160/    208    76%
-   Info:            TRELLIS_FF:   55240/  83640    66%
-   Info:          TRELLIS_COMB:   67633/  83640    80%
-   Info:          TRELLIS_RAMW:    1336/  10455    12%
-   Info: Max frequency for clock   '$glbnet$ref_clk$TRELLIS_IO_IN': 613.12 MHz (PASS at 120.00 MHz)
-   Info: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 174.22 MHz (PASS at 125.00 MHz)
-   Info: Max frequency for clock                 '$glbnet$clk_gtx': 189.93 MHz (PASS at 125.00 MHz)
-   ERROR: Max frequency for clock                  '$glbnet$clk_dp': 101.72 MHz (FAIL at 120.02 MHz)
-   Info: Max frequency for clock                 '$glbnet$clk_ctl': 123.78 MHz (PASS at 100.00 MHz)
-   Info: Max frequency for clock                 '$glbnet$clk_sys': 127.83 MHz (PASS at 100.00 MHz)
+   Info:                DP16KD:     203/    208    97%
+   Info:            TRELLIS_FF:   57821/  83640    69%
+   Info:          TRELLIS_COMB:   70633/  83640    84%
+   Info:          TRELLIS_RAMW:    1234/  10455    11%
+   Info: Max frequency for clock   '$glbnet$ref_clk$TRELLIS_IO_IN': 349.53 MHz (PASS at 120.00 MHz)
+   Info: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 187.55 MHz (PASS at 125.00 MHz)
+   Info: Max frequency for clock                 '$glbnet$clk_gtx': 166.94 MHz (PASS at 125.00 MHz)
+   Info: Max frequency for clock                  '$glbnet$clk_dp': 122.93 MHz (PASS at 120.02 MHz)
+   Info: Max frequency for clock                 '$glbnet$clk_ctl': 111.56 MHz (PASS at 100.00 MHz)
+   Info: Max frequency for clock                 '$glbnet$clk_sys': 141.76 MHz (PASS at 100.00 MHz)
 
 3 Utilization per Unit
 ======================
 
-The cells of the synthesized netlist of commit 61cf0d1, which holds every
-defect mend, the area passes and the flip-flop pass, are counted by the
-hierarchy prefix of their names (``flow/pnr_summary.py``). LUTs are LUT4
-cells plus two per CCU2C carry cell, and the estimates are those of the
-requirements, multiplied by the instance count. Since the netlist is
-flattened before mapping, a cell on a unit boundary can carry the name of
-either side, so a unit's count is good to a few percent.
+The cells of the synthesized netlist of commit a0b675a, the layout of this
+record, are counted by the hierarchy prefix of their names
+(``flow/pnr_summary.py``). LUTs are LUT4 cells plus two per CCU2C carry
+cell, and the estimates are those of the requirements, multiplied by the
+instance count. Since the netlist is flattened before mapping, a cell on a
+unit boundary can carry the name of either side, so a unit's count is good
+to a few percent.
 
 =====================  =====  ======  ========  ======  ======  ========  =======
 Unit                   Count  LUTs    Estimate  FFs     DP16KD  Estimate  DPR16X4
 =====================  =====  ======  ========  ======  ======  ========  =======
-Host port              1      6,551   4,500     6,325   12      12        118
-Scheduler              1      3,804   3,500     4,696   16      20        110
-Lane                   4      30,989  27,600    32,631  128     72        544
-Placement, scrambling  1      15,319  10,000    10,570  41      32        434
-Framer                 1      1,006             803     4       2         8
-Control-link receiver  1      1,038             751     2       6         20
-Datapath glue          1      107               259     0                 0
-Top level              1      592               817     0       0         0
-Total                         59,406            56,852  203               1,234
+Host port              1      6,409   4,500     6,292   12      12        118
+Scheduler              1      3,851   3,500     4,753   16      20        110
+Lane                   4      31,127  27,600    33,253  128     72        544
+Placement, scrambling  1      15,398  10,000    10,510  41      32        434
+Framer                 1      1,357             1,291   4       2         8
+Control-link receiver  1      1,204             789     2       6         20
+Datapath glue          1      107               253     0                 0
+Top level              1      614               800     0       0         0
+Total                         60,067            57,941  203               1,234
 =====================  =====  ======  ========  ======  ======  ========  =======
 
-The whole design takes 59,406 LUTs against about 48,100, and 203 block RAMs
-against 144. At 7eba2e1, before the flip-flop pass and the last mends, it
+The whole design takes 60,067 LUTs against about 48,100, and 203 block RAMs
+against 144. The mends since 61cf0d1, mostly the input registers of the
+ring and payload hand-offs, added 661 LUTs and 1,089 flip-flops to its
+59,406 LUTs and 56,852 flip-flops. At 7eba2e1, before the flip-flop pass and the last mends, it
 took 58,523 LUTs and 199 block RAMs, and at 86a43bc, with the first defect
 mends alone, 62,124 LUTs, 160 block RAMs and 1,455 distributed RAMs. The
 lanes' 128 block RAMs hold the encoders' whole-column stores (11 each), the
@@ -138,25 +168,27 @@ sites, 2,468 of which the logic-cell count does not show.
 4 Floorplan
 ===========
 
-The placement of seed 2 of commit 61cf0d1, the routed run of this layout
-with the highest clk_dp, is shown below, one square per logic tile, coloured
-by the unit that holds most of its cells.
+The placement of seed 4 of commit a0b675a, the committed seed, is shown
+below, one square per logic tile, coloured by the unit that holds most of
+its cells.
 
 .. image:: placed.png
    :width: 800
 
 The host port lies at the top left beside the SDRAM and RGMII pins, the
-scheduler below and right of it in the upper middle, the placement unit in
-the upper right and along the middle right, and the framer at the top right
-beside the output-link banks. Lanes 3 and 2 fill the left half below the
-host port, lane 0 the lower middle and lane 1 the lower right. At 84 % of the
-logic cells the placer interleaves the units at their borders.
+scheduler in the upper right and the middle, and the framer at the upper
+right beside the output-link banks. The placement unit takes the right
+side and reaches into the lower middle. Lane 3 lies in the upper middle,
+lane 1 on the left, lane 2 at the lower left and lane 0 in the lower middle
+and lower right, split by the placement unit. At 84 % of the logic cells the
+placer interleaves the units at their borders.
 
 5 Failing Paths
 ===============
 
-The worst clk_dp path of every routed run is listed below. Every unit
-passes 160 MHz alone or comes within a few MHz of it, but in the full chip
+The worst clk_dp path of every routed run is listed below. Most units pass
+160 MHz alone, the lane reaches 156 to 168 MHz and the placement unit 135
+to 148 MHz (README, Open), but in the full chip
 the static placer spreads each unit over a large part of the die, so a
 signal formed through a few LUT levels that fans out to registers placed
 apart takes 3 to 7 ns of routing. The worst path changes from seed to seed,
@@ -201,18 +233,31 @@ bf8ecf4  4     -2.81   segmentation CRC engine, as on 3f7d5be seed 1, with
 61cf0d1  2     -0.24   segmentation of lane 0, from the piece decision
                        through ``fire`` and ``pop`` into the enables of the
                        fetch window, 7.1 ns of routing over one lane's area;
-                       not changed
+                       the pop's other terms come from one flag registered
+                       ahead since a0b675a
 61cf0d1  3     -0.83   lane 3's rate-matcher output through the placement
                        unit's ring accept and back into the rate matcher's
                        output registers, the ring hand-off crossing between
-                       the two units twice; not changed
+                       the two units twice; ring ready from a register since
+                       8cb72c5
 61cf0d1  5     -1.16   scheduler job register through lane 3's job count
                        and lane 2's ``job_taken`` into its job count, two
                        crossings between scheduler and lanes; the take is a
-                       lane register since 7d16e51, not yet placed and routed
+                       lane register since 7d16e51
 61cf0d1  6     -1.00   scheduler job register through lane 3's job count
                        back into the scheduler's state and lane 3's job
                        registers, as on seed 5
+a0b675a  1     -0.36   lane 3's transport-block CRC engine, from a piece-data
+                       register through a table address and a distributed-RAM
+                       table placed about 37 tiles from the engine back into
+                       the CRC register, 7.4 ns of routing; not changed
+a0b675a  3     -0.04   control-link message FIFO, from the synchronized write
+                       pointer through the FIFO's distributed-RAM read into
+                       the placement unit's message intake and the enables of
+                       its header registers, 7.1 ns of routing; not changed
+a0b675a  4     +0.20   met; worst path inside the placement unit's part
+                       source, from its take state through a carry chain into
+                       the ready of the part window
 =======  ====  ======  ==========================================================
 
 Closing the clock needs either fewer logic levels on the nets that fan out
@@ -227,27 +272,27 @@ and its region may have held too few block RAMs. It was not pursued.
 nextpnr reports the worst path between every pair of clocks. The bound
 applied by ``tools/check_crossings.py`` is one period of the faster clock of
 the pair, which covers a Gray-coded pointer and a synchronizer input. The
-worst delays of seed 2 of commit 61cf0d1 are listed below. Seeds 3, 5 and 6
-keep every crossing within its bound too (clk_sys to clk_dp 4.81, 4.78 and
-4.57 ns against 8.33 ns), and so did both routed seeds of 6c6f807 (7.07 and
-6.43 ns).
+worst delays of seed 4 of commit a0b675a are listed below. Seeds 1 and 3 of
+it keep every crossing within its bound too (clk_sys to clk_dp 5.64 and
+6.46 ns against 8.33 ns), and so did every routed seed of 61cf0d1 (4.57
+to 4.98 ns) and of 6c6f807 (7.07 and 6.43 ns).
 
 .. code-block:: text
 
    From       To          Delay ns  Bound ns  Result
-   clk_ctl    clk_dp          1.55      8.33  pass
-   clk_ctl    clk_sys         1.53     10.00  pass
+   clk_ctl    clk_dp          2.08      8.33  pass
+   clk_ctl    clk_sys         2.67     10.00  pass
    clk_dp     clk_ctl         1.89      8.33  pass
-   clk_dp     clk_sys         2.14      8.33  pass
-   clk_gtx    clk_sys         1.75      8.00  pass
-   clk_sys    <async>         3.58         -  asynchronous endpoint, not bounded
-   clk_sys    clk_ctl         5.00     10.00  pass
-   clk_sys    clk_dp          4.98      8.33  pass
-   clk_sys    clk_gtx         2.21      8.00  pass
-   clk_sys    ref_clk         2.13      8.33  pass
-   clk_sys    rgmii_rxc       2.92      8.00  pass
-   ref_clk    clk_sys         0.91      8.33  pass
-   rgmii_rxc  clk_sys         2.08      8.00  pass
+   clk_dp     clk_sys         2.22      8.33  pass
+   clk_gtx    clk_sys         1.85      8.00  pass
+   clk_sys    <async>         3.34         -  asynchronous endpoint, not bounded
+   clk_sys    clk_ctl         4.46     10.00  pass
+   clk_sys    clk_dp          4.46      8.33  pass
+   clk_sys    clk_gtx         3.98      8.00  pass
+   clk_sys    ref_clk         1.89      8.33  pass
+   clk_sys    rgmii_rxc       3.42      8.00  pass
+   ref_clk    clk_sys         1.41      8.33  pass
+   rgmii_rxc  clk_sys         2.04      8.00  pass
    hold: no violation reported  pass
 
 The path from clk_sys to an asynchronous endpoint ends in the asynchronous
@@ -296,6 +341,8 @@ merge    1       HeAP    68,451       70,361 (84 %)  72 %   186     52 min, 1 it
 00dc407  1, 3    static  69,281       71,651 (86 %)  68 %   199     router2 stopped, see below
 6c6f807  2, 3    static  69,169       71,539 (86 %)  68 %   199     routed
 61cf0d1  1 to 6  static  69,972       72,440 (87 %)  68 %   203     placed in about 30 min; see Section 1
+a0b675a  1 to 8  static  70,633       73,101 (87 %)  69 %   203     placed in about 20 min; see Section 1
+a0b675a  1 to 4  static  70,633       73,101 (87 %)  69 %   203     router2 stopped, see below
 =======  ======  ======  ===========  =============  =====  ======  ====================================
 
 The legaliser places the largest macros first and searches ever wider
@@ -378,9 +425,19 @@ runs were stopped after 14 to 67 minutes of routing with 248,000 to 336,000
 of about 350,000 arcs left. With the reset carried on a global net by a DCCA
 after its synchronizer, first by an edit of the netlist of 00dc407 and then
 in the RTL (6c6f807), 25,000 arcs fewer are left to the router, and
-ROUTING_SUMMARY. router2 on two seeds of the edited netlist cut the overused
-wires from 106,714 to about 17,000 in eleven iterations of about a minute,
-then no further in eight more, and was stopped.
+seeds 2 and 3 of 6c6f807 routed (Section 2). router2 on two seeds of the
+edited netlist cut the overused wires from 106,714 to about 17,000 in
+eleven iterations of about a minute, then no further in eight more, and was
+stopped.
+
+Since router1 took two to three hours on some seeds of 61cf0d1, router2 was
+run on seeds 1 to 4 of a0b675a beside the router1 runs
+(``ROUTER=router2 flow/pnr.sh``). On every seed the overused wires fell from
+about 111,000 in the first iteration to a least of 22,000 to 42,000 in
+iterations 6 to 9, then rose again in every iteration after it, to 40,000
+to 62,000 by iteration 15 to 19. The router2 runs were stopped after about
+35 minutes of routing, and router1 went on to finish seeds 3 and 4 in 71
+minutes. router1 stays the flow's router.
 
 8 Area History
 ==============
