@@ -32,8 +32,8 @@ flip-flops and 203 block RAMs.
 
 The layout was routed from a clean worktree of a0b675a with
 ``flow/synth.sh`` and ``flow/pnr.sh`` of 268ef42 (router option unset),
-seeds 1 to 4 side by side and seeds 5 to 8 later beside them. On seeds 1,
-3 and 4 the placement picture, summary and crossing check were run by hand
+seeds 1 to 4 side by side and seeds 5 to 8 later beside them. On seeds 3
+and 4 the placement picture, summary and crossing check were run by hand
 after routing, because ``rsvg-convert`` was not yet installed. Seed 4 meets every clock, clk_dp at 122.9 MHz
 against 120 MHz, with no hold violation and every crossing within its bound,
 and packs to a bitstream. Seeds 1 and 3 miss clk_dp at 115.1 and 119.4 MHz
