@@ -34,13 +34,17 @@ The layout was routed from a clean worktree of a0b675a with
 ``flow/synth.sh`` and ``flow/pnr.sh`` of 268ef42 (router option unset),
 seeds 1 to 4 side by side and seeds 5 to 8 later beside them. On seeds 3
 and 4 the placement picture, summary and crossing check were run by hand
-after routing, because ``rsvg-convert`` was not yet installed. Seed 4 meets every clock, clk_dp at 122.9 MHz
-against 120 MHz, with no hold violation and every crossing within its bound,
-and packs to a bitstream. Seeds 1 and 3 miss clk_dp at 115.1 and 119.4 MHz
-and meet every other clock. Seed 6 misses clk_dp at 112.4 MHz and meets every other clock. Seeds 2, 5, 7
-and 8 had not finished routing when this record was written (105,717,
-118,325, 132,443 and 56,123 arcs left after 173, 121, 52 and 54 minutes
-of router1).
+after routing, because ``rsvg-convert`` was not yet installed.
+
+Seed 4 meets every clock, clk_dp at 122.9 MHz against 120 MHz, with no hold
+violation and every crossing within its bound, and packs to a bitstream.
+Seeds 1, 3 and 6 miss clk_dp at 115.1, 119.4 and 112.4 MHz and meet every
+other clock. Seed 8 misses clk_dp at 111.6 MHz and clk_ctl at 97.3 MHz
+against 100 MHz, the first miss of a clock other than clk_dp on any routed
+run. Every routed seed has no hold violation and every crossing within its
+bound. Seeds 2, 5 and 7 had not finished routing when this record was
+written (96,822, 86,964 and 67,052 arcs left after 261, 206 and 140
+minutes of router1).
 
 Seed 1 was the committed seed when this layout was started. Since it
 misses clk_dp, the committed seed is now 4, and the sign-off group of
@@ -96,20 +100,23 @@ a0b675a  1     70,633       115.1   158.3    114.4    179.0    184.2   614.6    
 a0b675a  3     70,633       119.4   115.9    127.5    176.0    184.0   379.7    91
 a0b675a  4     70,633       122.9   141.8    111.6    166.9    187.5   349.5    90
 a0b675a  6     70,633       112.4   149.2    123.3    181.1    178.8   628.1    106
+a0b675a  8     70,633       111.6   147.9    97.3     172.0    154.1   420.5    160
 =======  ====  ===========  ======  =======  =======  =======  ======  =======  =======
 
 The minutes of the 61cf0d1 and a0b675a rows are those of the whole
 ``flow/pnr.sh`` run, with up to ten runs and other jobs side by side. Of
 these, router1 took 143, 172, 146 and 115 minutes on the four 61cf0d1 rows
-and 94, 71 and 71 minutes on seeds 1, 3 and 4 of a0b675a. Seed 6 took 92 minutes of router1. The targets are 120 MHz for clk_dp, 100 MHz for clk_sys and clk_ctl and
-125 MHz for clk_gtx and clk_rx (ref_clk is constrained to 120 MHz). Every
-clock except clk_dp passes on every run. The minutes run from packing to the
-end of routing, with up to eight runs and other jobs sharing the machine.
-Seed 3 of commit 3f7d5be was stopped during routing with 262,816 arcs
-still to route, as its routing made almost no progress. Commit 1c2a47c is the
-layout before this round of defect mends, and 05984ce holds the mends of the
-table store, the event crossings, the control link and the host port but
-not those of the lanes and the placement unit.
+and 94, 71 and 71 minutes on seeds 1, 3 and 4 of a0b675a. Seeds 6 and 8 took
+92 and 141 minutes of router1. The targets are 120 MHz for clk_dp, 100 MHz
+for clk_sys and clk_ctl and 125 MHz for clk_gtx and clk_rx (ref_clk is
+constrained to 120 MHz). Every clock except clk_dp passes on every run but
+seed 8 of a0b675a, which also misses clk_ctl. The minutes run from packing
+to the end of routing, with up to eight runs and other jobs sharing the
+machine. Seed 3 of commit 3f7d5be was stopped during routing with 262,816
+arcs still to route, as its routing made almost no progress. Commit 1c2a47c
+is the layout before this round of defect mends, and 05984ce holds the mends
+of the table store, the event crossings, the control link and the host port
+but not those of the lanes and the placement unit.
 
 The report lines of seed 4 of commit a0b675a are listed below.
 
@@ -258,7 +265,18 @@ a0b675a  3     -0.04   control-link message FIFO, from the synchronized write
 a0b675a  4     +0.20   met; worst path inside the placement unit's part
                        source, from its take state through a carry chain into
                        the ready of the part window
+a0b675a  6     -0.57   lane 2's segmentation, from the bit-offset register
+                       through the piece decision into the next bit offset,
+                       three hops of 1.5 to 2.7 ns over the lane's area;
+                       not changed
+a0b675a  8     -0.63   the scheduler's set-up register into the placement
+                       unit's set-up queue, six LUT levels to the enable of
+                       its job lines, 7.3 ns of routing; not changed
 =======  ====  ======  ==========================================================
+
+On seed 8 clk_ctl also misses, by 0.28 ns: the control-link receiver's
+ring read pointer reaches a LUT placed about 60 tiles away and comes back
+into the read address, 8.3 ns of routing.
 
 Closing the clock needs either fewer logic levels on the nets that fan out
 far, replicated registers that synthesis does not merge, or a floorplan that

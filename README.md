@@ -77,12 +77,12 @@ request. A new check, `make unit-paths`, fails on any combinational path
 from an input port to an output port of the scheduler, the lanes, the
 placement unit and the framer. The pop of the segmentation word queue now
 comes from a flag registered ahead. The RTL, constraints and synthesis flow
-of this landing are those of a0b675a, whose layout was routed on seeds 1 to
-8 (runs/pnr/record.rst). The committed seed 4 meets every clock, clk_dp at
-122.9 MHz. Of the three other seeds of the sign-off group, seed 6 misses
-clk_dp at 112.4 MHz and seeds 5 and 7 had not finished routing when this
-landing was made, so the second seed that the sign-off asks for is not shown
-(Open, item 1).
+of this landing are those of a0b675a, whose layout was placed on seeds 1 to
+8 and routed on seeds 1, 3, 4, 6 and 8 (runs/pnr/record.rst). The committed
+seed 4 meets every clock, clk_dp at 122.9 MHz. Of the three other seeds of
+the sign-off group, seed 6 misses clk_dp at 112.4 MHz and seeds 5 and 7 had
+not finished routing when this landing was made, so the second seed that the
+sign-off asks for is not shown (Open, item 1).
 
 ### Met
 
@@ -120,24 +120,30 @@ The known issues below stand with their reasons.
    clock met on the committed seed and on at least one of three others.
    Seed 4, the committed seed, meets every clock. Of seeds 5 to 7, seed 6
    misses clk_dp at 112.4 MHz, and seeds 5 and 7 had not finished router1
-   when this landing was made (118,325 arcs left after 121 minutes and
-   132,443 after 52 minutes). Outside the group, seeds 1 and 3 miss clk_dp
-   at 115.1 and 119.4 MHz, and seeds 2 and 8 were still routing. Seed 1 was
-   the committed seed until this layout; the committed seed became 4 after
-   seed 1 missed, and the group became the committed seed and the three
-   after it while seeds 5 to 7 were still routing (runs/pnr/record.rst).
+   when this landing was made (86,964 arcs left after 206 minutes and
+   67,052 after 140 minutes). Outside the group, seeds 1 and 3 miss clk_dp
+   at 115.1 and 119.4 MHz, seed 8 misses clk_dp at 111.6 MHz and clk_ctl at
+   97.3 MHz, and seed 2 was still routing. Seed 1 was the committed seed
+   until this layout; the committed seed became 4 after seed 1 missed, and
+   the group became the committed seed and the three after it while seeds
+   5 to 7 were still routing (runs/pnr/record.rst).
 2. **clk_dp margin is small or negative.** The routed seeds of a0b675a
-   reach 112.4 to 122.9 MHz against 120 MHz. The paths that crossed between
-   units and came back are gone, and the worst paths left lie inside one
-   unit whose cells the static placer spreads over a large part of the die
+   reach 111.6 to 122.9 MHz against 120 MHz. The paths that crossed between
+   units and came back are gone, and the worst paths left run through deep
+   logic inside a unit, or from one unit's register into deep logic of the
+   next, whose cells the static placer spreads over a large part of the die
    at 84 % of the logic cells: on seed 1 the transport-block CRC engine of
    lane 3, whose distributed-RAM tables were placed about 37 tiles from it
    (-0.36 ns); on seed 6 the piece decision of lane 2's segmentation into
-   its next bit offset, three hops of 1.5 to 2.7 ns (-0.57 ns); on seed 3
-   the control-link message FIFO's read into the placement unit's message
-   intake (-0.04 ns). None of these was changed. router1 takes 70 to 95
-   minutes on the seeds that converge, and two to three hours or more on
-   the others (seeds 2 and 5 of a0b675a).
+   its next bit offset, three hops of 1.5 to 2.7 ns (-0.57 ns); on seed 8
+   the scheduler's set-up register into six LUT levels of the placement
+   unit's set-up queue (-0.63 ns); on seed 3 the control-link message
+   FIFO's read into the placement unit's message intake (-0.04 ns). None of
+   these was changed. Seed 8 also misses clk_ctl by 0.28 ns in the
+   control-link receiver's ring read pointer, the first miss of another
+   clock on a routed run. router1 takes 70 to 95 minutes on most seeds that
+   converge, and two to four hours or more on the others (seeds 2, 5, 7
+   and 8 of a0b675a).
 3. **Area above the requirements' estimates.** The netlist of a0b675a takes
    60,067 LUTs (LUT4 plus two per CCU2C) against about 48,100, and 203 block
    RAMs against 144 (runs/pnr/record.rst, Section 3). The lanes take 31,127
